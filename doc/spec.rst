@@ -1,0 +1,863 @@
+Burst synchronizer core specification
+=====================================
+
+The core synchronizes four upstream OFDMA ports. Each port has its own lane,
+and every lane runs the same units on the core clock at four clocks per
+sample: symbol timing, the ranging correlator, the window buffer and FFT, the
+subcarrier rotator, the pilot estimators with the loop update, and the burst
+map with the ranging state. Silicon clocks the core at 204.8 MHz and the
+prototype at 51.2 MHz, so one sample per port every four clocks holds in both.
+
+This document fixes the upstream format, every unit's arithmetic and the
+core's ports. The bit-exact model (``model/``) and the RTL implement exactly
+what is written here. Unit notes in ``doc/units/`` add the internal pipeline of
+each unit but never change its arithmetic.
+
+Fixed-point conventions
+-----------------------
+
+Formats follow the Q notation of SAMURAI deliverable D5.2, *Documentation of
+dlsim.c*, Section 2 (Fixed-point Arithmetic): a sum of two values keeps the
+fractional bits and may need one more magnitude bit, a product adds both
+magnitude and fraction bits, and a result narrower than its exact width is
+shifted right and saturated. Every value is two's complement unless marked
+unsigned. Three operators are used throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operator
+     - Definition
+   * - ``asr(x, s)``
+     - arithmetic shift right, ``floor(x / 2^s)``
+   * - ``rnd(x, s)``
+     - round half up, ``floor((x + 2^(s-1)) / 2^s)`` for ``s >= 1``, and ``x`` for ``s = 0``
+   * - ``sat(x, w)``
+     - clamp to ``[-2^(w-1), 2^(w-1) - 1]``
+
+Phases and angles use two scales.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Scale
+     - Source
+   * - CORDIC angle (``phi``)
+     - 24-bit signed, ``pi = 2^21``
+     - La and Stopar, *Evolution of a Monostatic RFSoC Platform to a Quasi-Bistatic Radar with Over-the-Air Synchronization*, Section 3.3.3.1
+   * - Rotator phase, slope and accumulated phase
+     - 32-bit unsigned, wraps, one turn ``= 2^32``
+     - the same thesis, Section 3.3.4.1, widened from 24 to 32 bits
+   * - Carrier offset ``eps21``
+     - 24-bit signed, one subcarrier spacing ``= 2^21``
+     - chosen so that ``eps21 * (N + L)`` is the phase advance per symbol in turns ``* 2^32``
+
+Upstream format
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+   * - Sample rate per port
+     - 51.2 Msps (12.8 Msps in the prototype)
+   * - FFT size ``N``
+     - 2,048, subcarrier spacing 25 kHz
+   * - Prefix ``L``
+     - 128, 256 or 512 samples (prefix code 0, 1, 2)
+   * - Symbol length
+     - ``N + L`` samples
+   * - Frame
+     - 8 symbols
+   * - Minislot
+     - 16 consecutive subcarriers for the 8 symbols of one frame
+   * - Minislots per frame
+     - 128
+   * - Modems per port
+     - 256 (modem identifier 0 to 255)
+   * - Window back-off ``B``
+     - 64 samples
+
+Subcarrier ``k`` runs from -1,024 to 1,023, and FFT bin ``b = k mod 2048``.
+Minislot ``j`` (0 to 127) covers ``k = -1024 + 16j`` to ``-1024 + 16j + 15``,
+so it starts at bin ``16 * ((j + 64) mod 128)``. Bins leave the FFT in natural
+order, 0 to 2,047, so the processing position of minislot ``j`` is
+``q = (j + 64) mod 128``. Minislot 64 holds DC and comes first.
+
+Samples are 12-bit I and 12-bit Q, Q1.11, packed as ``{I[11:0], Q[11:0]}``.
+
+Pilots
+~~~~~~
+
+Every bin with ``b mod 8 = 0`` carries a pilot in every symbol, two per
+minislot. The pilot is real, ``c(b) * A``, where ``A`` is the data
+constellation's amplitude and ``c(b) = +1`` when ``b`` has an even number of
+one bits and ``-1`` otherwise. The other 14 subcarriers of a minislot carry
+data.
+
+Grants and groups
+~~~~~~~~~~~~~~~~~
+
+A frame's burst map gives each minislot an owner or none. A group is a run of
+minislots with the same owner that is contiguous in processing order, so a
+grant across DC (minislots 63 and 64) is two groups, the first and the last of
+the symbol. The modem's centre is the midpoint of the span from its lowest to
+its highest minislot in the frame,
+``k_m = -1024 + 8 * (j_min + j_max + 1)``.
+
+Ranging frames
+~~~~~~~~~~~~~~
+
+A ranging frame belongs to one modem, which sends a ranging burst on its
+minislots in all 8 symbols. No other modem transmits on that port during the
+frame. The burst must be at least 8 minislots (128 subcarriers) wide. The
+derivation is in `Ranging width and threshold`_.
+
+Lane timing
+-----------
+
+A lane counts its input samples from the moment it is enabled. The first
+``START_OFFSET`` samples are stored but start no symbol. The local sample
+index ``n`` is zero at the first sample after them, and symbol 0 of frame 0
+starts at ``n = 0``. Each symbol starts ``N + L`` samples after the previous
+one, with the ``L`` of its own frame. ``T_s`` is the local index at which symbol
+``s`` starts, kept to 32 bits.
+
+At the first sample of every frame the lane latches:
+
+- the prefix code from ``PREFIX``, so a new prefix takes effect at the next
+  frame boundary;
+- the map page status. The page in slot ``frame mod 8`` is valid only if it is
+  complete and its header carries this frame number (16 bits). A valid page is
+  marked in use until the frame's last symbol has left the pilot estimator.
+  An invalid page makes the frame run with no owners and increments
+  ``LATE_MAP_COUNT``;
+- the ranging flag and ranging owner from the page header.
+
+Any sample before the lane's first input sample after enable is taken as zero.
+A sample that is missing at its phase (``sample_valid`` low) is taken as zero
+and increments ``UNDERRUN_COUNT``.
+
+Symbol tag
+~~~~~~~~~~
+
+Every symbol carries a tag from the window buffer through the FFT and the
+rotator to the pilot estimator. Units after the FFT switch prefix, map page
+and state on the tag, never on the input counters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``frame``
+     - 16
+     - frame number
+   * - ``symbol``
+     - 3
+     - symbol index in the frame
+   * - ``lcode``
+     - 2
+     - prefix code of the frame
+   * - ``page_valid``
+     - 1
+     - map page latched valid at frame start
+   * - ``ranging``
+     - 1
+     - ranging frame
+   * - ``ranging_owner``
+     - 8
+     - modem of the ranging frame
+   * - ``t_start``
+     - 32
+     - ``T_s``
+   * - ``win_shift``
+     - 10
+     - signed window shift applied to this symbol, ``tau_hat`` or 0
+
+The packed order is ``{win_shift, t_start, ranging_owner, ranging,
+page_valid, lcode, symbol, frame}``, 73 bits, ``frame`` in the low bits.
+
+Window buffer
+-------------
+
+The window buffer is a 4,096-sample circular memory written with every input
+sample at address ``n mod 4096``. For symbol ``s`` it reads ``N`` samples
+starting at window start ``W_s`` and feeds them to the FFT, one every four
+clocks.
+
+- Data symbols: ``W_s = T_s + L - B``.
+- Symbols of a ranging frame in which the correlator detected a peak:
+  ``W_s = T_s + tau_hat + L - B``. Without a detection the data window is
+  used.
+
+The read of symbol ``s`` starts when the input reaches ``n = T_s + 3072``. At
+that point the correlator has decided, because its last search position
+``T_0 - B + L - 1`` needs samples up to ``T_0 + N + 2L - B - 2``, which is at
+most ``T_0 + 3,006`` and leaves 66 samples (264 clocks) for its pipeline. The
+oldest sample read is at most 3,072 samples old, inside the 4,096 of the
+buffer. The read
+start does not depend on ``L``, so a prefix change never makes two reads
+overlap.
+
+A modem whose symbol starts ``tau`` samples after ``T_s`` is free of
+inter-symbol interference in the window when ``-B <= tau <= L - B``. These are
+the timing offsets inside the prefix that the format allows.
+
+Ranging correlator
+------------------
+
+The correlator implements the cyclic-prefix form of the Schmidl-Cox estimator
+(La and Stopar, Sections 2.3.2.1 and 3.3.1), with lag ``N`` and window ``L``,
+and the peak sequence of Section 3.3.2. It runs on every sample and keeps the
+sliding sums for all three prefixes at once, so a prefix change never
+restarts them. A ranging frame uses the sums of its own prefix.
+
+Products, for the sample ``r(n)`` just received::
+
+    c_re(n) = sat(asr(I(n-N)*I(n) + Q(n-N)*Q(n), 6), 18)
+    c_im(n) = sat(asr(I(n-N)*Q(n) - Q(n-N)*I(n), 6), 18)
+    e(n)    = asr(I(n)^2 + Q(n)^2, 6)                      (18 bits unsigned)
+
+Sliding sums for each ``L``, valid for position ``d = n - N - L + 1``::
+
+    P(d) = sum of c(n - i) for i = 0 .. L-1     (27 bits, exact)
+    R(d) = sum of e(n - i) for i = 0 .. L-1     (27 bits unsigned, exact)
+
+Metric. The reference metric is ``M = |P|^2 / R^2`` (Section 3.3.1.4). The
+core compares it in a base-2 logarithm with 8 fraction bits, which keeps the
+threshold and the track-maximum step free of division::
+
+    sh   = max(0, bitlen(R) - 17)
+    Pn   = sat(asr(P, sh), 18)   for each component
+    Rn   = asr(R, sh)
+    num  = Pn_re^2 + Pn_im^2
+    LM   = log2q(num) - 2 * log2q(Rn)       (16 bits signed)
+
+``log2q(x) = 256 * e + f`` for ``x >= 1``, where ``e = bitlen(x) - 1`` and ``f``
+is the 8 bits after the leading one (``floor(x * 256 / 2^e) - 256``). If
+``num`` or ``Rn`` is zero, ``LM = -32768``.
+
+Search. In the first symbol of a ranging frame the correlator examines the
+``L`` positions ``d = T_0 - B`` to ``T_0 - B + L - 1``, in order:
+
+1. Idle: the first ``d`` with ``LM(d) > CORR_THRESH`` becomes the candidate
+   (``LM``, ``d`` and ``P`` are kept) and the search moves to tracking.
+2. Tracking: a later ``d`` with ``LM(d) > LM_max`` replaces the candidate.
+3. After the last position, a candidate is a detection with
+   ``tau_hat = d_hat - T_0``. The correlator then holds off until the end of
+   the frame.
+
+``CORR_THRESH`` resets to -256, which is ``M = 0.5``.
+
+Carrier offset. After a detection the correlator adds the eight values
+``P(d_hat + s(N + L))``, ``s = 0 .. 7``, one from each symbol of the frame
+(30 bits), normalizes the sum with ``norm`` and takes its angle with the
+CORDIC, ``phi_P``. Because the lag is ``N``, ``phi_P`` is ``2 pi eps``, so
+``eps21 = rnd(phi_P, 1)`` and the acquisition range is half a subcarrier
+spacing either way (Section 3.3.3).
+
+Result. The result is queued with the frame number and applied to the ranging
+state when the frame's symbol 7 has left the rotator, in the gap before the
+next symbol's first bin. With a detection the owner's record becomes::
+
+    theta_ref = 0
+    t_ref     = T_7 + N + L          (start of the next symbol)
+    eps21     = rnd(phi_P, 1)
+    alpha     = -(B + tau_hat) * 2^21 mod 2^32
+    dalpha    = 0
+    stage     = 0
+    ranged    = 1
+
+Without a detection no record changes. Both outcomes produce a ranging
+result record.
+
+CORDIC arctangent
+-----------------
+
+One vectoring CORDIC serves the correlator and the loop update. Inputs are
+signed with ``|x|, |y| < 2^18``. The output angle uses ``pi = 2^21``
+(La and Stopar, Section 3.3.3.1, equations 3.13 and 3.14)::
+
+    if x = 0 and y = 0:   phi = 0, done
+    if x < 0:  x, y = -x, -y;  z = (y_in >= 0) ? 2^21 : -2^21
+    else:      z = 0
+    for i = 0 .. 19:
+        if y >= 0:  x, y, z = x + asr(y, i), y - asr(x, i), z + a_i
+        else:       x, y, z = x - asr(y, i), y + asr(x, i), z - a_i
+    phi = z
+
+``a_i = round(atan(2^-i) * 2^21 / pi)``: 524288, 309505, 163534, 83012,
+41667, 20854, 10430, 5215, 2608, 1304, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1.
+``x`` and ``y`` need 22 bits inside. ``phi`` is not wrapped and can pass
+``+-2^21`` by a few counts.
+
+``norm(x, y)`` prepares a wide vector for the CORDIC:
+``sh = max(0, bitlen(max(|x|, |y|)) - 17)`` and both components become
+``asr(., sh)``.
+
+FFT
+---
+
+The FFT is a 2,048-point radix-2\ :sup:`2` single-path delay feedback
+decimation-in-frequency pipeline with a reorder memory, so bins leave in
+natural order, one every four clocks, each symbol's 2,048 bins contiguous and
+with their tag. Input samples are 12-bit. Data inside and at the output are
+18 bits per component, twiddles are 18-bit with ``1.0 = 2^16``, each twiddle
+product is ``sat(rnd(x * w, 16), 18)``, and butterfly sums are saturated to
+18 bits. The output of stages 1, 3, 5, 7 and 9 (of 11) is halved with
+``rnd(., 1)``, so the output is the DFT scaled by 1/32. A full-scale tone
+(2,047 amplitude) gives about 131,000 and still fits. The exact order of
+stages and the points where rounding is applied are in ``doc/units/fft.rst``
+and are shared by the model and the RTL.
+
+The delay feedback pipeline advances only on valid samples, so a symbol's
+last bins are pushed out by the next symbol's samples. A stream's last symbol
+is therefore output only after one more symbol has entered.
+
+Subcarrier rotator
+------------------
+
+For bin ``b`` of a symbol with tag ``t`` the rotator looks up minislot
+``j = ((b >> 4) + 64) mod 128`` in page ``t.frame mod 8``. The bin passes
+unrotated if the page is invalid, the frame is a ranging frame, the entry has
+no owner, or the owner's record has ``ranged = 0``. Otherwise, with
+``k = b`` for ``b < 1024`` and ``b - 2048`` above::
+
+    rho   = theta_ref + eps21 * (t_start - t_ref) + k * alpha      (mod 2^32)
+    idx   = asr(rho + 2^19, 20) mod 4096
+    out_i = sat(rnd(x_i * cos(idx) + x_q * sin(idx), 15), 18)
+    out_q = sat(rnd(x_q * cos(idx) - x_i * sin(idx), 15), 18)
+
+which multiplies the bin by ``exp(-j rho)``. The products ``eps21 * (...)`` and
+``k * alpha`` are taken modulo ``2^32``. An implementation may compute ``rho``
+once per group and add ``alpha`` per bin, which gives the same values.
+
+The sine table holds ``S[i] = round(32767 * sin(2 pi i / 4096))`` for
+``i = 0 .. 1023`` (``rtl/gen/sine_q15.hex``, written by
+``model/gen_tables.py``)::
+
+    sin(idx): q = idx >> 10, r = idx & 1023
+      q = 0: S[r]       q = 1: r = 0 ? 32767 : S[1024 - r]
+      q = 2: -S[r]      q = 3: -(r = 0 ? 32767 : S[1024 - r])
+    cos(idx) = sin((idx + 1024) mod 4096)
+
+The rotator reads an owner's record at the first bin of each of its groups.
+The record is the one in force at the start of the symbol, because a modem's
+loop commit comes only after its last group.
+
+Pilot estimators
+----------------
+
+The pilot estimators take the rotated bins. A pilot at bin ``b`` is eligible
+if the symbol's page is valid, the frame is not a ranging frame, the entry has
+an owner ``m`` and ``m``'s record is ranged. Its value is
+``p(b) = c(b) * rot(b)`` (19 bits). Every pilot, eligible or not, is stored as
+the previous-symbol pilot of its bin together with its owner, or with no
+owner when it is not eligible. After lane enable the first symbol has no
+previous pilots.
+
+Phase step. For an eligible pilot whose previous-symbol pilot has the same
+owner::
+
+    u   = p(b) * conj(p_prev(b))                    (each component rnd(., 8))
+    psi = (k - k_m) * dalpha_m                      (mod 2^32)
+    idx = asr(psi + 2^19, 20) mod 4096
+    v_i = sat(rnd(u_i * cos(idx) - u_q * sin(idx), 15), 32)
+    v_q = sat(rnd(u_q * cos(idx) + u_i * sin(idx), 15), 32)
+    Z_step += v,  n_step += 1
+
+The rotation by ``+psi`` removes the ``(k - k_m) * dalpha`` that the slope
+update between the two symbols added.
+
+Phase slope. The spacing ``D`` is 8, 64 or 512 for stage 0, 1 or 2 of the
+owner's record. For an eligible pilot at ``b`` whose bin ``b - D`` holds an
+eligible pilot of the same owner in this symbol, with ``b - D >= 0`` and not
+``b >= 1024 > b - D``::
+
+    w = p(b) * conj(p(b - D))                       (each component rnd(., 8))
+    Z_slope += w,  n_slope += 1
+
+Sums are kept per modem, 40 bits per component with saturating adds in bin
+order, and the counts in 9 bits. When the modem's last pilot of the symbol has
+been added (the second pilot of the minislot marked last), the estimator
+sends a commit request to the loop update with ``m``, both sums and counts,
+``D``, ``k_m`` and the symbol's tag, and clears the sums.
+
+Loop update
+-----------
+
+The loop update commits once per modem and symbol, for symbol ``s`` of the
+request's tag. It reads the record and computes::
+
+    phi_slope = n_slope > 0 ? cordic(norm(Z_slope)) : 0
+    phi_step  = n_step  > 0 ? cordic(norm(Z_step))  : 0
+    d_alpha   = phi_slope * 1024 / D                 (shift left by 7, 4 or 1)
+    d_eps21   = rnd(phi_step * RECIP(L_prev), 16)    RECIP = 30840, 29127, 26214
+    eps21'    = n_step  > 0 ? sat(eps21 + rnd(d_eps21, G_F), 24) : eps21
+    alpha'    = n_slope > 0 ? alpha + rnd(d_alpha, G_A) : alpha        (mod 2^32)
+    dalpha'   = alpha' - alpha                                         (mod 2^32)
+    theta_ref'= theta_ref + eps21 * (t_start - t_ref) - k_m * dalpha'  (mod 2^32)
+    t_ref'    = t_start
+
+``RECIP(L) = round(2^26 / (N + L))``, so ``d_eps21`` is ``phi_step`` turned
+from a phase step into ``eps21`` units. The step spans ``T_s - T_(s-1) =
+N + L_prev`` samples, where ``L_prev`` is the prefix of the previous symbol,
+so the first symbol after a prefix change uses the old prefix. The pilot
+estimator passes ``L_prev`` with the request. ``G_A`` and
+``G_F`` come from ``LOOP_GAINS`` and reset to 1 and 2.
+
+The slope pivots at the modem's centre: the term ``-k_m * dalpha'`` keeps the
+phase at ``k_m`` unchanged when the slope changes. Because the rotation is
+``theta + k * alpha``, a grant change that moves ``k_m`` needs no correction
+of ``theta_ref``.
+
+Stage, which sets the slope spacing:
+
+- ``n_slope = 0`` and stage above 0: stage - 1;
+- ``n_slope >= 16``, ``|phi_slope| < 2^18`` (pi/8) and stage below 2:
+  stage + 1;
+- ``|phi_slope| > 2^20`` (pi/2) and stage above 0: stage - 1;
+- otherwise unchanged.
+
+Adjacent pilots (``D = 8``) acquire any slope for ``|tau| < 128`` samples.
+A full-band modem at 20 dB pilot SNR has 255 pairs at ``D = 8``, and the slope
+error per symbol is about 0.8 rad at the band edge. At ``D = 512`` the 192
+pairs give about 0.014 rad. A one-minislot grant stays at ``D = 8``, where
+``|k - k_m|`` is at most 8.
+
+The timing state is the slope: the window advance over the modem's symbol
+body is ``e = -alpha / 2^21`` samples and ``tau = e - B``.
+
+Ranging state
+-------------
+
+Each lane has 256 records, one per modem.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``theta_ref``
+     - 32
+     - phase at ``t_ref``, one turn ``= 2^32``
+   * - ``t_ref``
+     - 32
+     - local sample index at which ``theta_ref`` holds
+   * - ``eps21``
+     - 24
+     - carrier offset
+   * - ``alpha``
+     - 32
+     - phase slope per subcarrier
+   * - ``dalpha``
+     - 32
+     - slope change at the last commit
+   * - ``stage``
+     - 2
+     - slope spacing stage
+   * - ``ranged``
+     - 1
+     - record holds a ranging result
+
+Three sources write records, through one commit engine that serves them in
+arrival order and never has two writes to one record in flight: ranging
+results, loop commits and host writes. A host write that arrives while a loop
+commit to the same record is between its read and its write is applied after
+that commit. The engine accepts one commit every 64 clocks without a growing
+queue.
+
+If the rotator reads a record while a commit from an earlier symbol to the
+same record is still pending, ``HAZARD_COUNT`` increments. The testbench fails
+on any increment.
+
+Next-symbol deadline
+~~~~~~~~~~~~~~~~~~~~
+
+A full-band modem's last pilot is bin 2,040. Its symbol's last bin follows 28
+clocks later, then the FFT output is idle for ``4L`` clocks before the next
+symbol's bin 0, where the rotator reads the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Prefix
+     - Idle gap (clocks)
+     - Time from last pilot to next read (clocks)
+     - Loop budget (clocks)
+   * - 128
+     - 512
+     - 540
+     - 256
+   * - 256
+     - 1,024
+     - 1,052
+     - 256
+   * - 512
+     - 2,048
+     - 2,076
+     - 256
+
+The budget is half of the shortest gap. Modems can end every 16 bins, one
+commit every 64 clocks, which the engine sustains.
+
+Burst map
+---------
+
+Each lane has 8 page slots. Slot ``p`` holds the page for frames with
+``frame mod 8 = p``. The host writes the 128 minislot entries and then the
+header, which commits the page. The lane then scans the page (at most 600
+clocks) and stores for each minislot its owner, whether it is the owner's last
+minislot in processing order, and the owner's ``k_m``. The page is complete
+after the scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Page state
+     - Entered when
+     - Host entry write
+     - Host header write
+   * - empty
+     - reset, or an entry written after completion
+     - accepted
+     - accepted, starts scan
+   * - scanning
+     - header written
+     - refused
+     - refused
+   * - complete
+     - scan done
+     - accepted, page becomes empty
+     - accepted, rescans
+   * - in use
+     - latched valid at frame start
+     - refused
+     - refused
+
+A refused write returns an error and increments ``MAP_BUSY_COUNT``. The page
+leaves the in-use state when the frame's last symbol has left the pilot
+estimator, and becomes complete again.
+
+Results and trace
+-----------------
+
+The core emits 128-bit result records, word 0 first, with no back pressure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Commit record (type 1)
+     - Ranging record (type 2)
+   * - 0
+     - ``{type[3:0], lane[1:0], symbol[2:0], modem[7:0], frame[14:0]}``
+     - the same, modem is the ranging owner, symbol 7
+   * - 1
+     - ``eps21'`` sign-extended
+     - ``{detected, 5'b0, tau_hat[9:0], LM_max[15:0]}``
+   * - 2
+     - ``alpha'``
+     - ``eps21`` sign-extended, 0 without detection
+   * - 3
+     - ``{phi_step[23:8], phi_slope[23:8]}``
+     - ``phi_P`` sign-extended, 0 without detection
+
+Each lane also drives a trace port with every rotated bin:
+``{frame[15:0], symbol[2:0], bin[10:0], i[17:0], q[17:0]}``, 66 bits.
+
+Ranging width and threshold
+---------------------------
+
+The correlator sees the whole port band. At 20 dB pilot SNR the noise of all
+2,048 subcarriers is in the time domain, while a burst of ``W`` minislots puts
+signal in ``16W`` of them, so the time-domain SNR is
+``rho = 100 * 16W / 2048 = 0.78 W``. The normalized correlation is about
+``rho / (1 + rho)`` and the metric its square.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width (minislots)
+     - rho
+     - rho / (1 + rho)
+     - Metric
+   * - 1
+     - 0.78
+     - 0.44
+     - 0.19
+   * - 2
+     - 1.56
+     - 0.61
+     - 0.37
+   * - 4
+     - 3.1
+     - 0.76
+     - 0.57
+   * - 8
+     - 6.25
+     - 0.86
+     - 0.74
+
+The threshold is 0.5 and the narrowest burst 8 minislots. At the shortest
+prefix the estimate of ``rho / (1 + rho)`` has a standard deviation of about
+0.04 over 128 products, so the 8-minislot metric sits about four standard
+deviations above the threshold. A one-minislot burst has to rise by three to
+six standard deviations, depending on the prefix, to cross it. The carrier
+estimate over the 8 symbols of the frame has a standard deviation of about
+0.002 of a spacing at 8 minislots.
+
+Core ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 51.2 MHz (204.8 MHz in silicon)
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, asynchronous assert, release synchronous to ``clk``
+   * - ``test_mode``
+     - in
+     - 1
+     - clock-gate test enable, 0 in operation
+   * - ``sample_phase``
+     - out
+     - 1
+     - the divider's one-in-four phase, high in the clock that takes a sample
+   * - ``sample_valid``
+     - in
+     - 4
+     - a sample is present for each lane
+   * - ``sample_data``
+     - in
+     - 96
+     - lane ``l`` at ``[24l+23:24l]``, ``{I, Q}``
+   * - ``reg_req``, ``reg_we``, ``reg_addr[23:2]``, ``reg_wdata[31:0]``
+     - in
+     - 
+     - register request, held until ``reg_ack``
+   * - ``reg_ack``, ``reg_err``, ``reg_rdata[31:0]``
+     - out
+     - 
+     - one-clock acknowledge, error flag and read data
+   * - ``result_valid``, ``result_data[127:0]``
+     - out
+     - 
+     - one result record per valid clock
+   * - ``trace_valid[3:0]``, ``trace_data[263:0]``
+     - out
+     - 
+     - rotated bins, lane ``l`` at ``[66l+65:66l]``
+
+The boundary registers of the sample port take ``sample_data`` and
+``sample_valid`` only in the clock where ``sample_phase`` is high. The shell
+presents the next sample on the clock after ``sample_phase``.
+
+The register bus carries one request at a time and acknowledges within 64
+clocks. Addresses below are byte addresses. The core answers from 0x100000 to
+0x1FFFFF, lane ``l`` at ``0x100000 + 0x40000 * l``.
+
+Lane registers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x0000
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 enable. Enabling restarts the lane's counters at zero.
+   * - 0x0004
+     - ``PREFIX``
+     - RW
+     - 0
+     - prefix code, taken at the next frame boundary. Code 3 is refused.
+   * - 0x0008
+     - ``START_OFFSET``
+     - RW
+     - 0
+     - samples stored before symbol 0 of frame 0
+   * - 0x000C
+     - ``CORR_THRESH``
+     - RW
+     - 0xFFFFFF00
+     - signed metric threshold, ``log2 M`` with 8 fraction bits
+   * - 0x0010
+     - ``LOOP_GAINS``
+     - RW
+     - 0x21
+     - ``[3:0] G_A``, ``[7:4] G_F``
+   * - 0x0020
+     - ``IN_POS``
+     - RO
+     - 0
+     - ``{13'b0, symbol[2:0], frame[15:0]}`` at the input
+   * - 0x0024
+     - ``OUT_POS``
+     - RO
+     - 0
+     - the same at the rotator output
+   * - 0x0030
+     - ``LATE_MAP_COUNT``
+     - RC
+     - 0
+     - frames run without a valid page
+   * - 0x0034
+     - ``MAP_BUSY_COUNT``
+     - RC
+     - 0
+     - refused map writes
+   * - 0x0038
+     - ``HAZARD_COUNT``
+     - RC
+     - 0
+     - records read with a pending commit
+   * - 0x003C
+     - ``UNDERRUN_COUNT``
+     - RC
+     - 0
+     - missing input samples
+   * - 0x0040
+     - ``RANGING_COUNT``
+     - RC
+     - 0
+     - ``[15:0]`` detections, ``[31:16]`` misses
+   * - 0x0044
+     - ``COMMIT_COUNT``
+     - RC
+     - 0
+     - loop commits
+   * - 0x10000 + 0x400 p + 4 j
+     - ``MAP_ENTRY``
+     - RW
+     - 0
+     - page ``p``, minislot ``j``: ``[8]`` owned, ``[7:0]`` owner
+   * - 0x10200 + 0x400 p
+     - ``MAP_HEADER``
+     - RW
+     - 0
+     - ``[15:0]`` frame, ``[16]`` ranging, ``[31:24]`` ranging owner. Writing commits the page.
+   * - 0x10204 + 0x400 p
+     - ``MAP_STATUS``
+     - RO
+     - 0
+     - ``[1:0]`` 0 empty, 1 scanning, 2 complete, 3 in use
+   * - 0x20000 + 0x20 m
+     - ``REC_THETA``
+     - RW
+     - 
+     - ``theta_ref``. A read snapshots the whole record for the reads below.
+   * - 0x20004 + 0x20 m
+     - ``REC_TREF``
+     - RW
+     - 
+     - ``t_ref``
+   * - 0x20008 + 0x20 m
+     - ``REC_EPS``
+     - RW
+     - 
+     - ``eps21`` sign-extended
+   * - 0x2000C + 0x20 m
+     - ``REC_ALPHA``
+     - RW
+     - 
+     - ``alpha``
+   * - 0x20010 + 0x20 m
+     - ``REC_DALPHA``
+     - RW
+     - 
+     - ``dalpha``
+   * - 0x20014 + 0x20 m
+     - ``REC_FLAGS``
+     - RW
+     - 0
+     - ``[0]`` ranged, ``[2:1]`` stage. Writing commits the five staged words and this one as one host write.
+
+RC registers clear when read. A write to an undefined address, or to a
+read-only register, is refused with ``reg_err``.
+
+Core reset
+~~~~~~~~~~
+
+A core reset stops every lane (``CTRL`` returns to 0), empties all page slots,
+clears every counter and restores every register's reset value. After the
+release the core clears the ``ranged`` flag of all 1,024 records, which takes
+256 clocks. During the clear, and while the core is in reset, register
+accesses to the lanes are refused. The sample port ignores ``sample_valid``
+until a lane is enabled. Results in flight are lost.
+
+Wrappers
+--------
+
+The core reaches technology cells through three wrappers with the ASIC cells'
+ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Ports
+     - FPGA mapping
+   * - ``sram_2p``
+     - ``clk``, ``rd_en_n``, ``rd_addr``, ``rd_data``, ``wr_en_n``, ``wr_addr``, ``wr_data``
+     - inferred EBR, registered read one clock after ``rd_en_n`` low
+   * - ``clk_gate``
+     - ``clk``, ``en``, ``test_en``, ``gclk``
+     - ``gclk = clk``. Every register on ``gclk`` also tests ``en``.
+   * - ``clk_div4``
+     - ``clk``, ``rst_n``, ``clk_div``, ``phase``
+     - ``clk_div = clk``, ``phase`` high one clock in four
+
+A read and a write of the same ``sram_2p`` address in one clock give
+undefined read data, and the design never does it. The simulation model
+checks this. In silicon ``clk_div`` is the 51.2 MHz sample clock and
+``phase`` is tied high. Only the sample port's boundary registers are on
+``clk_div``.
+
+Model and testbench files
+-------------------------
+
+The model writes each test case into one folder. All files are text, one
+record per line, fields separated by single spaces, numbers in decimal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Line
+   * - ``lane<l>.in``
+     - ``<I> <Q>``, one input sample, signed
+   * - ``regs.txt``
+     - ``<sample> W <addr hex> <data hex>`` or ``<sample> R <addr hex> <expected hex>``, applied before input sample ``sample`` of every lane is presented, in file order
+   * - ``lane<l>.bins``
+     - ``<frame> <symbol> <bin> <I> <Q>`` for every rotated bin
+   * - ``lane<l>.commits``
+     - ``<frame> <symbol> <modem> <eps21> <alpha> <phi_step> <phi_slope> <theta_ref> <t_ref> <dalpha> <stage>`` after each loop commit, unsigned fields as unsigned
+   * - ``lane<l>.ranging``
+     - ``<frame> <modem> <detected> <tau_hat> <LM_max> <eps21> <phi_P>``
+   * - ``case.json``
+     - the generator's parameters, for reference
+
+The model lists every symbol it processed. The RTL can hold back the last
+symbol of a stream, so a testbench compares what the RTL produced, in order,
+and fails if fewer than all but the last two symbols of each lane arrived.
