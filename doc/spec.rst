@@ -292,8 +292,9 @@ signed with ``|x|, |y| < 2^18``. The output angle uses ``pi = 2^21``
 
 ``a_i = round(atan(2^-i) * 2^21 / pi)``: 524288, 309505, 163534, 83012,
 41667, 20854, 10430, 5215, 2608, 1304, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1.
-``x`` and ``y`` need 22 bits inside. ``phi`` is not wrapped and can pass
-``+-2^21`` by a few counts.
+``x`` and ``y`` need 22 bits inside. ``phi`` is not wrapped. It can pass
+``+-2^21`` near the negative real axis, by up to about 115,000 counts for
+the shortest vectors, and always fits 24 bits.
 
 ``norm(x, y)`` prepares a wide vector for the CORDIC:
 ``sh = max(0, bitlen(max(|x|, |y|)) - 17)`` and both components become
@@ -795,6 +796,12 @@ Lane registers
 
 RC registers clear when read. A write to an undefined address, or to a
 read-only register, is refused with ``reg_err``.
+
+One core-wide register sits at 0x1F0000, in the unused top quarter of lane 3's
+window. ``RESULT_DROP_COUNT`` (RO) counts result records lost inside the core
+because more than four waited in one lane's or the core's merge queue. Each
+lane queues its commit and ranging records four deep, and the core merges the
+lanes round robin, one record per clock.
 
 Core reset
 ~~~~~~~~~~

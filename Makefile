@@ -1,0 +1,58 @@
+BUILD   ?= build
+PYTHON  ?= python3
+SEED    ?= 1
+SEEDS   ?= 1 2 3 4
+JOBS    ?= 8
+
+UNITS := fft front map pilot model lvds sdram host core top
+
+-include $(wildcard mk/*.mk)
+
+.PHONY: all lint test test-python tables ci synth pack pnr pnr-seeds release model perf fulldepth mutate clean
+
+all: test synth pack
+
+# GENERATED TABLES
+tables:
+	$(PYTHON) model/gen_tables.py rtl/gen
+	$(PYTHON) -m model.fft rtl/gen
+	git diff --exit-code -- rtl/gen
+
+# LINT AND TESTS
+LINT_TARGETS := $(foreach u,$(UNITS),$(if $(wildcard mk/$(u).mk),lint-$(u)))
+TEST_TARGETS := $(foreach u,$(UNITS),$(if $(wildcard mk/$(u).mk),test-$(u)))
+
+lint: tables $(LINT_TARGETS)
+
+test-python:
+	$(PYTHON) -m pytest -q -m "not slow" tests/model
+
+test: lint test-python $(TEST_TARGETS)
+
+# IMPLEMENTATION
+synth: $(BUILD)/impl/gowanda_top.json
+
+$(BUILD)/impl/gowanda_top.json: $(RTL_TOP_FILES) flow/synth.ys
+	mkdir -p $(BUILD)/impl
+	yosys -q -l $(BUILD)/impl/synth.log -s flow/synth.ys
+
+pack: $(BUILD)/impl/gowanda_top.json constraints/gowanda.lpf
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< --lpf constraints/gowanda.lpf \
+		--pack-only --log $(BUILD)/impl/pack.log
+	$(PYTHON) flow/check_pack.py $(BUILD)/impl/pack.log
+
+pnr: $(BUILD)/impl/gowanda_top.json constraints/gowanda.lpf
+	flow/pnr.sh $(SEED)
+
+pnr-seeds: $(BUILD)/impl/gowanda_top.json constraints/gowanda.lpf
+	for s in $(SEEDS); do flow/pnr.sh $$s & done; wait
+	$(PYTHON) flow/check_timing.py $(addprefix $(BUILD)/pnr/seed,$(addsuffix /report.json,$(SEEDS)))
+
+# CONTINUOUS INTEGRATION
+ci:
+	$(MAKE) -j $(JOBS) -k test synth
+	$(MAKE) pack
+	$(MAKE) mutate
+
+clean:
+	rm -rf $(BUILD)/*
