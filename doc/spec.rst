@@ -335,7 +335,9 @@ no owner, or the owner's record has ``ranged = 0``. Otherwise, with
 
 which multiplies the bin by ``exp(-j rho)``. The products ``eps21 * (...)`` and
 ``k * alpha`` are taken modulo ``2^32``. An implementation may compute ``rho``
-once per group and add ``alpha`` per bin, which gives the same values.
+once per group and add ``alpha`` per bin, but ``k`` jumps from 1,023 to
+-1,024 at bin 1,024, so a group that holds minislots 127 and 0 must subtract
+``2048 * alpha`` there.
 
 The sine table holds ``S[i] = round(32767 * sin(2 pi i / 4096))`` for
 ``i = 0 .. 1023`` (``rtl/gen/sine_q15.hex``, written by
@@ -358,21 +360,25 @@ if the symbol's page is valid, the frame is not a ranging frame, the entry has
 an owner ``m`` and ``m``'s record is ranged. Its value is
 ``p(b) = c(b) * rot(b)`` (19 bits). Every pilot, eligible or not, is stored as
 the previous-symbol pilot of its bin together with its owner, or with no
-owner when it is not eligible. After lane enable the first symbol has no
-previous pilots.
+owner when it is not eligible, and with the owner's centre ``k_m``. Frame 0,
+symbol 0 has no previous pilots, so the first symbol after lane enable never
+pairs with pilots of an earlier stream.
 
 Phase step. For an eligible pilot whose previous-symbol pilot has the same
 owner::
 
     u   = p(b) * conj(p_prev(b))                    (each component rnd(., 8))
-    psi = (k - k_m) * dalpha_m                      (mod 2^32)
+    psi = (k - k_m_prev) * dalpha_m                 (mod 2^32)
     idx = asr(psi + 2^19, 20) mod 4096
     v_i = sat(rnd(u_i * cos(idx) - u_q * sin(idx), 15), 32)
     v_q = sat(rnd(u_q * cos(idx) + u_i * sin(idx), 15), 32)
     Z_step += v,  n_step += 1
 
 The rotation by ``+psi`` removes the ``(k - k_m) * dalpha`` that the slope
-update between the two symbols added.
+update between the two symbols added. ``k_m_prev`` is the centre stored with
+the previous-symbol pilot, because the last commit pivoted there. A grant
+change that moves the centre would otherwise read as a carrier step of
+``(k_m - k_m_prev) * dalpha``.
 
 Phase slope. The spacing ``D`` is 8, 64 or 512 for stage 0, 1 or 2 of the
 owner's record. For an eligible pilot at ``b`` whose bin ``b - D`` holds an
@@ -425,10 +431,12 @@ Stage, which sets the slope spacing:
 - otherwise unchanged.
 
 Adjacent pilots (``D = 8``) acquire any slope for ``|tau| < 128`` samples.
-A full-band modem at 20 dB pilot SNR has 255 pairs at ``D = 8``, and the slope
-error per symbol is about 0.8 rad at the band edge. At ``D = 512`` the 192
-pairs give about 0.014 rad. A one-minislot grant stays at ``D = 8``, where
-``|k - k_m|`` is at most 8.
+A full-band modem at 20 dB pilot SNR has 255 pairs at ``D = 8``. Their sum
+largely telescopes, so the noise of the inner pilots cancels and the slope
+error per symbol at the band edge is 0.086 rad rms. At ``D = 64`` it is
+0.030 rad and at ``D = 512``, with 128 pairs, 0.017 rad (model test
+``test_slope_error_at_band_edge_by_stage``). A one-minislot grant stays at
+``D = 8``, where ``|k - k_m|`` is at most 8.
 
 The timing state is the slope: the window advance over the modem's symbol
 body is ``e = -alpha / 2^21`` samples and ``tau = e - B``.

@@ -1,0 +1,326 @@
+Burst map, ranging state and rotator
+====================================
+
+These three units sit between the FFT and the pilot estimator of every lane.
+The burst map holds the host's pages and answers the rotator with each
+minislot's owner. The ranging state holds the 256 records and serializes every
+write to them. The rotator turns each owned bin back by its owner's phase. The
+arithmetic is the one in the specification's sections on the rotator, the
+ranging state and the burst map. This note adds the pipelines, the memory
+layouts and the register-side port.
+
+Rotator
+-------
+
+The rotator is a fixed pipeline of 15 clocks from ``f_valid`` to ``r_valid``.
+Bins arrive at most one every four clocks, so at most four are in flight and
+the bin values wait in a four-entry queue instead of a long shift register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - ``mr_slot`` and ``mr_minislot`` from ``f_tag`` and ``f_bin``
+   * - 1
+     - map entry back, group start decided, ``rs_rd`` for a group's first bin
+   * - 2, 3
+     - record captured on ``rs_rd_valid``
+   * - 4
+     - ``t_start - t_ref``
+   * - 5 to 8
+     - five 16-bit partial products on two multipliers, summed into ``rho``
+   * - 9
+     - bin phase, either the group's ``rho`` or the previous bin's plus ``alpha``
+   * - 10, 11
+     - sine then cosine from the one-port quarter-wave table
+   * - 13, 14
+     - I products, then Q products, on the other two multipliers
+   * - 15
+     - outputs registered, ``r_symbol_done`` one clock after bin 2,047
+
+A group starts at a minislot whose owner differs from the previous minislot's,
+and always at bin 0. We compute ``rho`` once per group, as the specification
+allows, and add ``alpha`` per bin. The specification's claim that this gives
+the same values fails in one case. A group that runs from minislot 127 into
+minislot 0 is contiguous in processing order, but ``k`` jumps from 1,023 to
+-1,024 there. At bin 1,024 inside such a group the rotator therefore adds
+``alpha - 2048 alpha`` instead of ``alpha``, which keeps every bin equal to the
+formula. The model evaluates the formula for every bin, and the testbench has a
+page with that grant.
+
+Bins that are not rotated (invalid page, ranging frame, no owner, or
+``ranged = 0``) leave exactly as they came in. ``r_owner``, ``r_last`` and
+``r_km`` are zero for unowned bins and for invalid pages. ``r_stage`` and
+``r_dalpha`` come from the record for every owned bin of a valid data frame,
+ranged or not, and are zero otherwise.
+
+Group start costs three multiplier clocks, and the next group cannot start
+within 64 clocks, so two multipliers serve the phase and two the complex
+multiply. The sine table is one EBR. The rotator's 15 clocks add to the
+pilot-to-rotator loop, and the next symbol's record read still happens at
+stage 1 of its bin 0.
+
+Burst map
+---------
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Size
+     - Contents
+   * - ``scanned_mem``
+     - 1,024 x 18
+     - per slot and minislot ``{owned, owner, last, s}`` with ``k_m = 8 s - 1024``
+   * - ``aux_mem`` words 0 to 255
+     - 256 x 36
+     - the host's entries, four per word
+   * - ``aux_mem`` words 256 to 511
+     - 256 x 22
+     - the scan's table per owner, ``{valid, j_last, j_max, j_min}``
+
+``k_m = -1024 + 8 (j_min + j_max + 1)``, so the stored ``s = j_min + j_max + 1``
+fits 8 bits and an entry fits one 18-bit word. The read port of
+``scanned_mem`` belongs to the rotator, so ``mr_entry`` always comes one clock
+after the address. If a scan write meets the rotator's read address in one
+clock the read is skipped. That can only happen on a page that is not in use,
+whose entries the rotator ignores.
+
+Scan
+~~~~
+
+A header write queues the slot. The scan then makes two passes over the
+entries in ascending ``j``:
+
+- The first pass builds each owner's ``j_min``, ``j_max`` and ``j_last`` in the
+  table. The owner of the previous entry is held in registers, so a run of one
+  owner costs one clock per entry and a change of owner two.
+- The second pass reads the table for each owned entry, writes the scanned
+  entry and clears the owner's table word at its ``j_max``. The table is empty
+  again when the scan ends.
+
+``j_last`` is the largest ``j`` below 64 if the owner has one, and otherwise
+its largest ``j``, which is the owner's last minislot in processing order. The
+worst page, two owners alternating, takes 450 clocks. Every host entry access
+during a scan delays it by at most two clocks, and scans of several slots run
+one after the other.
+
+After a reset the map clears the entry words in 256 clocks, while the lane
+refuses register accesses, and then the table words in 256 more. Host accesses
+are served during the second half and a header write waits for it to finish.
+
+Frame start and release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``map_latch_ok`` is high when the slot ``frame mod 8`` is complete and its
+header frame equals ``map_latch_frame``. ``map_ranging`` and
+``map_ranging_owner`` are given only with ``map_latch_ok`` and are zero
+otherwise. A latch that fails increments ``LATE_MAP_COUNT``. A host write that
+is decided in the same clock as a frame start on its slot sees the slot in use
+and is refused. ``map_release`` returns an in-use slot to complete.
+
+Ranging state
+-------------
+
+Record memory
+~~~~~~~~~~~~~
+
+Each record is two words of a 512 x 88 memory (three EBR). Word 0 holds
+``{eps21, t_ref, theta_ref}`` and word 1 holds ``{ranged, stage, dalpha,
+alpha}``. A full record of 155 bits would take five EBR. Reads and writes take
+both words on consecutive clocks.
+
+- The rotator's read starts in the ``rs_rd`` clock, and ``rs_rd_valid`` comes
+  exactly two clocks later. ``rs_rd_record`` is valid only in that clock.
+  ``rs_rd`` must be at least two clocks apart.
+- The loop update's and the host's reads take the port when the rotator does
+  not, and each keeps its own first word, so a rotator read may split them.
+  ``lu_record`` is valid only with ``lu_rd_valid``.
+- A write never starts on a record whose first word is read in the same clock
+  or whose split read is waiting for its second word. A read therefore sees a
+  record either wholly before or wholly after a write.
+
+Commit engine
+~~~~~~~~~~~~~
+
+Three slots feed the engine, and the engine writes one record every two
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Filled by
+     - Waits for
+   * - ranging
+     - ``r_symbol_done`` with symbol 7 of the queued result's frame
+     - the loop's lock on the record
+   * - loop
+     - ``lu_wr``, with ``lu_modem`` and ``lu_wr_record`` held until ``lu_wr_ack``
+     - nothing
+   * - host
+     - a ``REC_FLAGS`` write
+     - the loop's lock on the record
+
+The engine serves the oldest slot that may start. Slots that arrive in the
+same clock are taken as ranging, loop, host. The loop's lock runs from
+``lu_rd`` to its write, so a host write to that record lands after the loop
+commit, as the specification requires. A ranging result is held to the same
+rule. A loop or host read of a record waits while a write to it is queued, so
+the host reads back its own writes.
+
+``lu_wr_ack`` comes three clocks after ``lu_wr`` when nothing else is queued.
+The pending marks are four entries of modem numbers, set by ``cr_valid`` and
+cleared by the loop's write of that modem. The loop update holds at most three
+requests (one served and two queued), so four entries suffice. A fifth mark is
+not recorded. ``HAZARD_COUNT`` counts rotator reads of a marked record.
+
+Ranging results are queued two deep. The head is applied when
+``r_symbol_done`` shows symbol 7 of its frame, with
+``t_ref = t_start + 2048 + L`` from that tag. A head whose frame has already
+passed is dropped without a result record, and a third result while two wait
+is dropped. ``rs_res_valid`` strobes in the clock after the match, detected or
+not. Result words are packed with word 0 in ``rs_res_data[31:0]``, as the loop
+update does.
+
+After a reset the unit writes word 1 of every record to zero in 256 clocks,
+which clears ``ranged``, ``stage``, ``alpha`` and ``dalpha`` and leaves word 0
+as it was. ``rs_clearing`` is high meanwhile, and ``sync_lane`` refuses every
+register access while it is high.
+
+Register-side port
+------------------
+
+Both units take the same request port from ``sync_lane``'s decoder. The
+decoder strips the region base (0x10000 for the map, 0x20000 for records).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Bits
+     - Meaning
+   * - ``host_req``
+     - in
+     - 1
+     - strobe, one request, no new one before ``host_ack``
+   * - ``host_we``
+     - in
+     - 1
+     - write
+   * - ``host_offset``
+     - in
+     - 16
+     - byte offset in the region, bits 1:0 ignored
+   * - ``host_wdata``
+     - in
+     - 32
+     - write data
+   * - ``host_ack``
+     - out
+     - 1
+     - strobe, answer
+   * - ``host_err``
+     - out
+     - 1
+     - refused, with ``host_ack``
+   * - ``host_rdata``
+     - out
+     - 32
+     - read data, with ``host_ack``
+
+The request fields are sampled with the strobe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Answer after ``host_req``
+   * - map header, status or refused write
+     - 2 clocks
+   * - map entry read or write
+     - 3 clocks
+   * - record staged word write, record read of words 1 to 5
+     - 2 clocks
+   * - ``REC_THETA`` read
+     - about 5 clocks, longer while a write to the record is queued
+   * - ``REC_FLAGS`` write
+     - 2 clocks, or when the previous host commit has been written
+   * - offset outside the region's map, or during the post-reset clear
+     - 1 clock, with ``host_err``
+
+A host commit that waits for the loop's lock holds the next record write for
+at most the loop update's read-to-write time. If that is longer than about 60
+clocks, ``sync_lane`` cannot answer within the bus's 64 clocks for a second
+commit that follows at once. The counters leave the units as 32-bit outputs
+with clear strobes (``late_map_count``, ``map_busy_count``, ``hazard_count``).
+An event in the clock of a clear is counted in the new value.
+
+Resources and timing
+--------------------
+
+Out of context on LFE5U-85F-8 at 68 MHz (``make ooc-map``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - FF
+     - EBR
+     - MULT18
+     - fmax (MHz)
+   * - rotator
+     - 1,231
+     - 932
+     - 1
+     - 4
+     - 119.2
+   * - burst_map
+     - 1,292
+     - 473
+     - 2
+     - 0
+     - 86.5
+   * - range_state
+     - 1,427
+     - 1,094
+     - 3
+     - 0
+     - 81.8
+
+The LUT4 column is nextpnr's ``TRELLIS_COMB`` count, carry and LUT RAM
+included. The rotator is close to its estimate of 1,100. The burst map and
+ranging state together use 2,719 against an estimate of 600 and 5 EBR against
+4. The EBR follow from the layouts above: two for the map (the rotator needs
+its own read port) and three for the records. Most of the logic goes to the
+per-slot header registers and their multiplexers, the two-word record
+assembly and the engine's write multiplexer.
+
+Verification
+------------
+
+``make test-map`` runs three testbenches and the model's tests. Each testbench
+reads vectors that ``tb/map/gen_*.py`` writes from the model into
+``build/map/<unit>/vectors``.
+
+- ``tb_rotator`` runs ten symbols, with grants across DC and across bin 1,024,
+  a full-band owner, unranged owners, an invalid page, a ranging frame, extreme
+  bins that saturate and irregular bin spacing. Its record responder answers
+  in one or two clocks at random.
+- ``tb_burst_map`` covers refusals, scans with host traffic and random rotator
+  reads, the worst-case scan time (600 clocks), frame starts with good and bad
+  frame numbers, release, reopening and readback.
+- ``tb_range_state`` covers host commits and snapshots, loop commits with a
+  host write to the locked record, reads that race a loop write, hazards,
+  ranging results (found, missed, stale), a reset in mid-commit and the
+  post-reset clear.
+
+The map and ranging testbenches also fail on any clock that reads and writes
+one memory word, because the wrapper's simulation model does not check it.

@@ -1,0 +1,540 @@
+// Ranging records of one lane and the commit engine that writes them.
+module range_state #(
+    parameter LANE = 0
+) (
+    input                clk,
+    input                rst_n,
+
+    input                host_req,
+    input                host_we,
+    input         [15:0] host_offset,
+    input         [31:0] host_wdata,
+    output reg           host_ack,
+    output reg           host_err,
+    output reg    [31:0] host_rdata,
+    output               rs_clearing,
+
+    input                rs_rd,
+    input          [7:0] rs_rd_modem,
+    output reg           rs_rd_valid,
+    output       [154:0] rs_rd_record,
+
+    input                lu_rd,
+    input          [7:0] lu_modem,
+    output               lu_rd_valid,
+    output       [154:0] lu_record,
+    input                lu_wr,
+    input        [154:0] lu_wr_record,
+    output reg           lu_wr_ack,
+
+    input                cr_valid,
+    input          [7:0] cr_modem,
+
+    input                rr_valid,
+    input         [15:0] rr_frame,
+    input          [7:0] rr_owner,
+    input                rr_detected,
+    input          [9:0] rr_tau,
+    input         [15:0] rr_lm,
+    input         [23:0] rr_phi,
+
+    input                r_symbol_done,
+    input         [72:0] r_tag,
+
+    output reg           rs_res_valid,
+    output reg   [127:0] rs_res_data,
+
+    input                hazard_count_clr,
+    output reg    [31:0] hazard_count
+);
+
+    localparam [1:0] LANE_ID = LANE;
+    localparam [3:0] RANGING_TYPE = 4'd2;
+
+    // RECORD MEMORY
+    // Record m is two words: {m, 0} holds {eps21, t_ref, theta_ref} and
+    // {m, 1} holds {ranged, stage, dalpha, alpha}. A read takes both words on
+    // consecutive clocks and a write does the same, so a write never starts
+    // on a record whose first word is read in that clock or whose read was
+    // interrupted between its words.
+    reg         mem_rd;
+    reg   [8:0] mem_rd_addr;
+    wire [87:0] mem_rd_data;
+    reg         mem_wr;
+    reg   [8:0] mem_wr_addr;
+    reg  [87:0] mem_wr_data;
+
+    sram_2p #(
+        .DEPTH (512),
+        .WIDTH (88),
+        .AW    (9)
+    ) record_mem (
+        .clk     (clk),
+        .rd_en_n (~mem_rd),
+        .rd_addr (mem_rd_addr),
+        .rd_data (mem_rd_data),
+        .wr_en_n (~mem_wr),
+        .wr_addr (mem_wr_addr),
+        .wr_data (mem_wr_data)
+    );
+
+    // POST-RESET CLEAR
+    reg  [8:0] clear_count;
+
+    assign rs_clearing = !clear_count[8];
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            clear_count <= 9'd0;
+        else if (rs_clearing)
+            clear_count <= clear_count + 9'd1;
+
+    // READ REQUESTERS
+    // The rotator owns the port whenever it asks, the loop update comes
+    // next and the host last. Loop and host reads may be split by a rotator
+    // read, and each keeps its own first word.
+    reg        rot_second;
+    reg  [7:0] rot_modem;
+    reg        loop_wait, loop_second;
+    reg  [7:0] loop_modem;
+    reg        snap_wait, snap_second;
+    reg  [7:0] snap_modem;
+
+    // engine slots
+    // The loop update holds lu_modem and lu_wr_record until lu_wr_ack, and
+    // the staged words stay put while a host commit waits.
+    reg          rng_valid, loop_valid, host_valid;
+    reg    [7:0] rng_modem, host_modem;
+    reg   [31:0] rng_tref;
+    reg   [23:0] rng_eps;
+    reg   [10:0] rng_backoff;
+    reg    [2:0] host_flags;
+    wire   [7:0] loop_wr_modem = lu_modem;
+    reg          wr_second;
+    reg    [7:0] wr_modem;
+    reg   [66:0] wr_upper;
+
+    function write_due;
+        input [7:0] m;
+        begin
+            write_due = (rng_valid && rng_modem == m) || (host_valid && host_modem == m)
+                        || (loop_valid && loop_wr_modem == m) || (wr_second && wr_modem == m);
+        end
+    endfunction
+
+    wire loop_go = !rs_rd && !rot_second && loop_wait &&
+                   (loop_second || !write_due(loop_modem));
+    wire snap_go = !rs_rd && !rot_second && !loop_go && snap_wait &&
+                   (snap_second || !write_due(snap_modem));
+
+    always @* begin
+        mem_rd      = 1'b1;
+        mem_rd_addr = 9'd0;
+        if (rs_rd)
+            mem_rd_addr = {rs_rd_modem, 1'b0};
+        else if (rot_second)
+            mem_rd_addr = {rot_modem, 1'b1};
+        else if (loop_go)
+            mem_rd_addr = {loop_modem, loop_second};
+        else if (snap_go)
+            mem_rd_addr = {snap_modem, snap_second};
+        else
+            mem_rd = 1'b0;
+    end
+
+    // first word of a read, sent from the clock after it was issued
+    reg        rot_data, loop_data, snap_data;
+    reg        data_second;
+    reg [87:0] rot_lower, loop_lower, snap_lower;
+    reg [87:0] snap_upper;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            rot_second  <= 1'b0;
+            rot_modem   <= 8'd0;
+            loop_wait   <= 1'b0;
+            loop_second <= 1'b0;
+            loop_modem  <= 8'd0;
+            snap_second <= 1'b0;
+            rot_data    <= 1'b0;
+            loop_data   <= 1'b0;
+            snap_data   <= 1'b0;
+            data_second <= 1'b0;
+            rs_rd_valid <= 1'b0;
+            rot_lower   <= 88'd0;
+            loop_lower  <= 88'd0;
+            snap_lower  <= 88'd0;
+            snap_upper  <= 88'd0;
+        end else begin
+            rot_second <= rs_rd;
+            if (rs_rd)
+                rot_modem <= rs_rd_modem;
+
+            if (lu_rd) begin
+                loop_wait  <= 1'b1;
+                loop_modem <= lu_modem;
+            end else if (loop_go && loop_second)
+                loop_wait <= 1'b0;
+            if (loop_go)
+                loop_second <= !loop_second;
+
+            if (snap_go)
+                snap_second <= !snap_second;
+
+            rot_data    <= rs_rd || rot_second;
+            loop_data   <= loop_go;
+            snap_data   <= snap_go;
+            data_second <= rs_rd ? 1'b0 : rot_second ? 1'b1 : loop_go ? loop_second : snap_second;
+
+            rs_rd_valid <= rot_second;
+
+            if (rot_data && !data_second)
+                rot_lower <= mem_rd_data;
+            if (loop_data && !data_second)
+                loop_lower <= mem_rd_data;
+            if (snap_data && !data_second)
+                snap_lower <= mem_rd_data;
+            if (snap_data && data_second)
+                snap_upper <= mem_rd_data;
+        end
+
+    assign rs_rd_record = {mem_rd_data[66:0], rot_lower};
+    assign lu_rd_valid  = loop_data && data_second;
+    assign lu_record    = {mem_rd_data[66:0], loop_lower};
+
+    // LOCK AND PENDING MARKS
+    // The lock covers a loop commit from its read to its write. Pending marks
+    // cover a commit request until its write; the loop update holds at most
+    // three requests, so four marks are kept.
+    reg        lock_valid;
+    reg  [7:0] lock_modem;
+    reg  [3:0] mark_valid;
+    reg  [7:0] mark_modem [0:3];
+
+    wire locked_rng  = lock_valid && lock_modem == rng_modem;
+    wire locked_host = lock_valid && lock_modem == host_modem;
+
+    reg  [31:0] staged_theta, staged_tref, staged_alpha, staged_dalpha;
+    reg  [23:0] staged_eps;
+
+    // COMMIT ENGINE
+    // Three slots served oldest first among those that may start. older_xy
+    // is set while slot x has waited longer than slot y.
+    reg older_rl, older_rh, older_lh;
+
+    function read_blocks;
+        input [7:0] m;
+        begin
+            read_blocks = (mem_rd && !mem_rd_addr[0] && mem_rd_addr[8:1] == m)
+                          || (loop_wait && loop_second && loop_modem == m)
+                          || (snap_wait && snap_second && snap_modem == m);
+        end
+    endfunction
+
+    wire rng_ready  = rng_valid && !locked_rng && !read_blocks(rng_modem);
+    wire loop_ready = loop_valid && !read_blocks(loop_wr_modem);
+    wire host_ready = host_valid && !locked_host && !read_blocks(host_modem);
+
+    wire engine_free = !wr_second && !rs_clearing;
+    wire take_rng  = engine_free && rng_ready && !(loop_ready && !older_rl) && !(host_ready && !older_rh);
+    wire take_loop = engine_free && loop_ready && !(rng_ready && older_rl) && !(host_ready && !older_lh);
+    wire take_host = engine_free && host_ready && !(rng_ready && older_rh) && !(loop_ready && older_lh);
+
+    wire [154:0] rng_record  = {1'b1, 2'd0, 32'd0, rng_backoff, 21'd0, rng_eps, rng_tref, 32'd0};
+    wire [154:0] host_record = {host_flags[0], host_flags[2:1], staged_dalpha, staged_alpha,
+                                staged_eps, staged_tref, staged_theta};
+    wire [154:0] take_record = take_rng ? rng_record : take_loop ? lu_wr_record : host_record;
+    wire   [7:0] take_modem  = take_rng ? rng_modem  : take_loop ? loop_wr_modem : host_modem;
+    wire         take_any    = take_rng || take_loop || take_host;
+
+    always @* begin
+        mem_wr      = 1'b0;
+        mem_wr_addr = 9'd0;
+        mem_wr_data = 88'd0;
+        if (rs_clearing) begin
+            mem_wr      = 1'b1;
+            mem_wr_addr = {clear_count[7:0], 1'b1};
+        end else if (wr_second) begin
+            mem_wr      = 1'b1;
+            mem_wr_addr = {wr_modem, 1'b1};
+            mem_wr_data = {21'd0, wr_upper};
+        end else if (take_any) begin
+            mem_wr      = 1'b1;
+            mem_wr_addr = {take_modem, 1'b0};
+            mem_wr_data = take_record[87:0];
+        end
+    end
+
+    reg wr_loop;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            wr_second <= 1'b0;
+            wr_modem  <= 8'd0;
+            wr_upper  <= 67'd0;
+            wr_loop   <= 1'b0;
+            lu_wr_ack <= 1'b0;
+        end else begin
+            wr_second <= take_any;
+            lu_wr_ack <= wr_second && wr_loop;
+            if (take_any) begin
+                wr_modem <= take_modem;
+                wr_upper <= take_record[154:88];
+                wr_loop  <= take_loop;
+            end
+        end
+
+    wire loop_done = wr_second && wr_loop;
+
+    // RANGING RESULTS
+    reg  [74:0] rr_queue [0:1];
+    reg   [1:0] rr_count;
+    wire [74:0] rr_head = rr_queue[0];
+
+    wire [15:0] head_frame  = rr_head[15:0];
+    wire  [7:0] head_owner  = rr_head[23:16];
+    wire        head_found  = rr_head[24];
+    wire  [9:0] head_tau    = rr_head[34:25];
+    wire [15:0] head_lm     = rr_head[50:35];
+    wire [23:0] head_phi    = rr_head[74:51];
+
+    wire [15:0] tag_frame   = r_tag[15:0];
+    wire [15:0] frame_ahead = tag_frame - head_frame;
+    wire        symbol7     = r_symbol_done && r_tag[18:16] == 3'd7 && rr_count != 2'd0;
+    wire        apply       = symbol7 && frame_ahead == 16'd0 && !rng_valid;
+    wire        stale       = symbol7 && frame_ahead != 16'd0 && !frame_ahead[15];
+    wire        pop         = apply || stale;
+    wire        push        = rr_valid && (rr_count != 2'd2 || pop);
+
+    wire [31:0] t_next    = r_tag[62:31] + 32'd2048 + ({22'd0, r_tag[20:19] == 2'd2, r_tag[20:19] == 2'd1,
+                                                         r_tag[20:19] == 2'd0, 7'd0});
+    wire [23:0] eps_found = ($signed(head_phi) + 24'sd1) >>> 1;
+    wire [10:0] backoff   = 11'd0 - (11'd64 + {head_tau[9], head_tau});
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            rr_count    <= 2'd0;
+            rr_queue[0] <= 75'd0;
+            rr_queue[1] <= 75'd0;
+        end else begin
+            if (pop) begin
+                rr_queue[0] <= rr_queue[1];
+                if (push && rr_count == 2'd1)
+                    rr_queue[0] <= {rr_phi, rr_lm, rr_tau, rr_detected, rr_owner, rr_frame};
+                else if (push)
+                    rr_queue[1] <= {rr_phi, rr_lm, rr_tau, rr_detected, rr_owner, rr_frame};
+            end else if (push)
+                rr_queue[rr_count[0]] <= {rr_phi, rr_lm, rr_tau, rr_detected, rr_owner, rr_frame};
+            rr_count <= rr_count + {1'b0, push} - {1'b0, pop};
+        end
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            rs_res_valid <= 1'b0;
+            rs_res_data  <= 128'd0;
+        end else begin
+            rs_res_valid <= apply;
+            if (apply)
+                rs_res_data <= {head_found ? {{8{head_phi[23]}}, head_phi} : 32'd0,
+                                head_found ? {{8{eps_found[23]}}, eps_found} : 32'd0,
+                                head_found, 5'd0, head_tau, head_lm,
+                                RANGING_TYPE, LANE_ID, 3'd7, head_owner, head_frame[14:0]};
+        end
+
+    // HOST PORT
+    reg         req_busy;
+    reg         req_we;
+    reg   [7:0] req_modem;
+    reg   [2:0] req_word;
+    reg  [31:0] req_wdata;
+
+    wire        host_good = host_offset[15:13] == 3'd0 && host_offset[4:2] <= 3'd5;
+    wire [154:0] snapshot = {snap_upper[66:0], snap_lower};
+    wire        commit_host = req_busy && req_we && req_word == 3'd5 && !host_valid;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            req_busy      <= 1'b0;
+            req_we        <= 1'b0;
+            req_modem     <= 8'd0;
+            req_word      <= 3'd0;
+            req_wdata     <= 32'd0;
+            snap_wait     <= 1'b0;
+            snap_modem    <= 8'd0;
+            staged_theta  <= 32'd0;
+            staged_tref   <= 32'd0;
+            staged_eps    <= 24'd0;
+            staged_alpha  <= 32'd0;
+            staged_dalpha <= 32'd0;
+            host_ack      <= 1'b0;
+            host_err      <= 1'b0;
+            host_rdata    <= 32'd0;
+        end else begin
+            host_ack   <= 1'b0;
+            host_err   <= 1'b0;
+            host_rdata <= 32'd0;
+
+            if (host_req) begin
+                if (rs_clearing || !host_good) begin
+                    host_ack <= 1'b1;
+                    host_err <= 1'b1;
+                end else begin
+                    req_busy  <= 1'b1;
+                    req_we    <= host_we;
+                    req_modem <= host_offset[12:5];
+                    req_word  <= host_offset[4:2];
+                    req_wdata <= host_wdata;
+                    if (!host_we && host_offset[4:2] == 3'd0) begin
+                        snap_wait  <= 1'b1;
+                        snap_modem <= host_offset[12:5];
+                    end
+                end
+            end
+
+            if (snap_go && snap_second)
+                snap_wait <= 1'b0;
+
+            if (req_busy && req_we && !host_valid) begin
+                case (req_word)
+                    3'd0: staged_theta  <= req_wdata;
+                    3'd1: staged_tref   <= req_wdata;
+                    3'd2: staged_eps    <= req_wdata[23:0];
+                    3'd3: staged_alpha  <= req_wdata;
+                    3'd4: staged_dalpha <= req_wdata;
+                    default: ;
+                endcase
+                req_busy <= 1'b0;
+                host_ack <= 1'b1;
+            end
+
+            if (req_busy && !req_we && !snap_wait && !snap_data) begin
+                req_busy <= 1'b0;
+                host_ack <= 1'b1;
+                case (req_word)
+                    3'd0: host_rdata <= snapshot[31:0];
+                    3'd1: host_rdata <= snapshot[63:32];
+                    3'd2: host_rdata <= {{8{snapshot[87]}}, snapshot[87:64]};
+                    3'd3: host_rdata <= snapshot[119:88];
+                    3'd4: host_rdata <= snapshot[151:120];
+                    default: host_rdata <= {29'd0, snapshot[153:152], snapshot[154]};
+                endcase
+            end
+        end
+
+    // SLOTS
+    wire rng_new  = apply && head_found;
+    wire loop_new = lu_wr;
+    wire host_new = commit_host;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            rng_valid     <= 1'b0;
+            loop_valid    <= 1'b0;
+            host_valid    <= 1'b0;
+            rng_modem     <= 8'd0;
+            host_modem    <= 8'd0;
+            rng_tref      <= 32'd0;
+            rng_eps       <= 24'd0;
+            rng_backoff   <= 11'd0;
+            host_flags    <= 3'd0;
+            older_rl      <= 1'b0;
+            older_rh      <= 1'b0;
+            older_lh      <= 1'b0;
+        end else begin
+            if (take_rng)
+                rng_valid <= 1'b0;
+            if (take_loop)
+                loop_valid <= 1'b0;
+            if (take_host)
+                host_valid <= 1'b0;
+
+            if (rng_new) begin
+                rng_valid  <= 1'b1;
+                rng_modem   <= head_owner;
+                rng_tref    <= t_next;
+                rng_eps     <= eps_found;
+                rng_backoff <= backoff;
+            end
+            if (loop_new)
+                loop_valid <= 1'b1;
+            if (host_new) begin
+                host_valid <= 1'b1;
+                host_modem <= req_modem;
+                host_flags <= req_wdata[2:0];
+            end
+
+            // arrival order, ties taken as ranging, loop, host
+            if (rng_new)
+                older_rl <= !(loop_valid && !take_loop);
+            else if (loop_new)
+                older_rl <= 1'b1;
+            if (rng_new)
+                older_rh <= !(host_valid && !take_host);
+            else if (host_new)
+                older_rh <= 1'b1;
+            if (loop_new)
+                older_lh <= !(host_valid && !take_host);
+            else if (host_new)
+                older_lh <= 1'b1;
+        end
+
+    // LOCK, MARKS AND HAZARDS
+    reg [1:0] free_mark;
+    reg       mark_free;
+    reg [3:0] mark_hit;
+    integer   n;
+
+    always @* begin
+        free_mark = 2'd0;
+        mark_free = 1'b0;
+        for (n = 3; n >= 0; n = n - 1)
+            if (!mark_valid[n]) begin
+                free_mark = n[1:0];
+                mark_free = 1'b1;
+            end
+        for (n = 0; n < 4; n = n + 1)
+            mark_hit[n] = mark_valid[n] && mark_modem[n] == rs_rd_modem;
+    end
+
+    // the first mark of the written modem is cleared
+    reg [3:0] mark_done;
+
+    always @* begin
+        mark_done = 4'd0;
+        for (n = 3; n >= 0; n = n - 1)
+            if (mark_valid[n] && mark_modem[n] == wr_modem) begin
+                mark_done    = 4'd0;
+                mark_done[n] = loop_done;
+            end
+    end
+
+    wire hazard = rs_rd && mark_hit != 4'd0;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            lock_valid <= 1'b0;
+            lock_modem <= 8'd0;
+            mark_valid <= 4'd0;
+            for (n = 0; n < 4; n = n + 1)
+                mark_modem[n] <= 8'd0;
+            hazard_count <= 32'd0;
+        end else begin
+            if (lu_rd) begin
+                lock_valid <= 1'b1;
+                lock_modem <= lu_modem;
+            end else if (loop_done)
+                lock_valid <= 1'b0;
+
+            mark_valid <= mark_valid & ~mark_done;
+            if (cr_valid && mark_free) begin
+                mark_valid[free_mark] <= 1'b1;
+                mark_modem[free_mark] <= cr_modem;
+            end
+
+            if (hazard_count_clr)
+                hazard_count <= {31'd0, hazard};
+            else if (hazard)
+                hazard_count <= hazard_count + 32'd1;
+        end
+
+endmodule

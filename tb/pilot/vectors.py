@@ -1,0 +1,243 @@
+import math
+import os
+import random
+import sys
+from types import SimpleNamespace
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", ".."))
+
+from model.loop import loop_update                               # noqa: E402
+from model.pilots import PilotEstimator, pilot_sign, subcarrier  # noqa: E402
+
+N = 2048
+MINISLOTS = 128
+MODEMS = 256
+PREFIXES = (128, 256, 512)
+MASK32 = 0xFFFFFFFF
+GAINS = (1, 2)
+LANE = 2
+
+
+def new_record(rng, ranged=1):
+    return SimpleNamespace(theta_ref=rng.getrandbits(32), t_ref=rng.getrandbits(32),
+                           eps21=rng.randint(-(1 << 20), 1 << 20), alpha=rng.getrandbits(32),
+                           dalpha=rng.getrandbits(32), stage=rng.randint(0, 2), ranged=ranged)
+
+
+def record_line(r):
+    return "%d %d %d %d %d %d %d" % (r.theta_ref, r.t_ref, r.eps21, r.alpha, r.dalpha, r.stage, r.ranged)
+
+
+def minislot_of_bin(b):
+    return ((b >> 4) + 64) % MINISLOTS
+
+
+def scan(owners):
+    # owners[j] is a modem or None; returns per minislot (owner, last, km)
+    order = [(q + 64) % MINISLOTS for q in range(MINISLOTS)]
+    span = {}
+    for j, m in enumerate(owners):
+        if m is not None:
+            low, high = span.get(m, (j, j))
+            span[m] = (min(low, j), max(high, j))
+    last_seen = {}
+    for j in order:
+        if owners[j] is not None:
+            last_seen[owners[j]] = j
+    entries = []
+    for j, m in enumerate(owners):
+        if m is None:
+            entries.append((0, 0, 0))
+        else:
+            low, high = span[m]
+            entries.append((m, int(last_seen[m] == j), -1024 + 8 * (low + high + 1)))
+    return entries
+
+
+def frame_maps():
+    maps = []
+
+    # several groups per modem, a grant across DC, an unranged modem, a one-minislot grant
+    owners = [None] * MINISLOTS
+    for j in range(60, 68):
+        owners[j] = 5
+    for j in list(range(0, 4)) + list(range(100, 104)):
+        owners[j] = 9
+    for j in range(10, 31):
+        owners[j] = 17
+    for j in range(40, 46):
+        owners[j] = 3
+    owners[120] = 200
+    for j in range(70, 90):
+        owners[j] = 30 + (j & 1)
+    owners[95] = 250
+    owners[110] = 250
+    maps.append(owners)
+
+    # 64 modems open at once: processing positions q and 127 - q
+    owners = [None] * MINISLOTS
+    for q in range(64):
+        owners[(q + 64) % MINISLOTS] = 100 + q
+        owners[(127 - q + 64) % MINISLOTS] = 100 + q
+    maps.append(owners)
+
+    # one modem over the whole band
+    maps.append([77] * MINISLOTS)
+
+    # 32 modems open over the whole symbol around 64 one-minislot modems: 96 slot allocations
+    owners = [None] * MINISLOTS
+    for q in range(32):
+        owners[(q + 64) % MINISLOTS] = 10 + q
+        owners[(127 - q + 64) % MINISLOTS] = 10 + q
+    for q in range(32, 96):
+        owners[(q + 64) % MINISLOTS] = 100 + ((q * 37) % 64)
+    maps.append(owners)
+
+    # the first map with grants moved, so k_m changes for modems 5, 9 and 17
+    owners = list(maps[0])
+    for j in range(56, 72):
+        owners[j] = 5 if j >= 62 else None
+    owners[3] = None
+    owners[104] = 9
+    for j in range(10, 40):
+        owners[j] = 17 if j >= 14 else None
+    maps.append(owners)
+    return maps
+
+
+def pilot_value(rng, b, m, phase, slope, amplitude, km):
+    k = subcarrier(b)
+    angle = phase + 2 * math.pi * slope * (k - km) + rng.gauss(0, 0.1)
+    sign = pilot_sign(b)
+    return (int(round(sign * amplitude * math.cos(angle))), int(round(sign * amplitude * math.sin(angle))))
+
+
+def clip18(x):
+    return max(-(1 << 17), min((1 << 17) - 1, x))
+
+
+def chain_case(folder, seed):
+    rng = random.Random(seed)
+    records = [new_record(rng) for _ in range(MODEMS)]
+    records[3].ranged = 0
+    records[9].stage = 3
+    with open(os.path.join(folder, "records.txt"), "w") as f:
+        for r in records:
+            f.write(record_line(r) + "\n")
+
+    maps = frame_maps()
+    # frame, map, lcode, page_valid, ranging
+    frames = [(0, 0, 0, 1, 0), (1, 4, 0, 1, 0), (2, 1, 1, 1, 0), (3, 2, 2, 1, 0), (4, 2, 0, 1, 0),
+              (5, 0, 1, 0, 0), (6, 0, 0, 1, 1), (7, 2, 2, 1, 0), (8, 3, 1, 1, 0)]
+    slopes = {m: rng.uniform(-0.01, 0.01) for m in range(MODEMS)}
+    slopes[77] = 0.0004
+    phases = {m: rng.uniform(-math.pi, math.pi) for m in range(MODEMS)}
+
+    estimator = PilotEstimator()
+    stimulus = open(os.path.join(folder, "stimulus.txt"), "w")
+    requests_file = open(os.path.join(folder, "requests.txt"), "w")
+    commits_file = open(os.path.join(folder, "commits.txt"), "w")
+    releases = []
+    t_start = rng.getrandbits(32)
+    for frame, map_index, lcode, page_valid, ranging in frames:
+        entries = scan(maps[map_index])
+        L = PREFIXES[lcode]
+        for s in range(8):
+            tag = SimpleNamespace(frame=frame, symbol=s, lcode=lcode, page_valid=page_valid,
+                                  ranging=ranging, ranging_owner=77 if ranging else 0,
+                                  t_start=t_start & MASK32, win_shift=0)
+            stimulus.write("S %d %d %d %d %d %d %d %d\n" % (frame, s, lcode, page_valid, ranging,
+                                                             tag.ranging_owner, tag.t_start, 0))
+            out_i, out_q = [0] * N, [0] * N
+            info = {key: [0] * N for key in ("eligible", "owner", "last", "km", "stage", "dalpha")}
+            for b in range(N):
+                m, last, km = entries[minislot_of_bin(b)]
+                owned = maps[map_index][minislot_of_bin(b)] is not None
+                r = records[m]
+                eligible = int(owned and page_valid and not ranging and r.ranged)
+                if b % 8 == 0 and owned:
+                    phases[m] += 0.05
+                    x, y = pilot_value(rng, b, m, phases[m], slopes[m], rng.choice((20000, 60000, 120000)), km)
+                else:
+                    x, y = rng.randint(-40000, 40000), rng.randint(-40000, 40000)
+                if frame == 4 and s == 2 and b % 8 == 0:
+                    x, y = rng.choice((-(1 << 17), (1 << 17) - 1)), rng.choice((-(1 << 17), (1 << 17) - 1))
+                out_i[b], out_q[b] = clip18(x), clip18(y)
+                stage, dalpha = r.stage, r.dalpha
+                for key, value in (("eligible", eligible), ("owner", m), ("last", last), ("km", km),
+                                   ("stage", stage), ("dalpha", dalpha)):
+                    info[key][b] = value
+                gap = 4 if rng.random() < 0.9 else rng.randint(5, 9)
+                stimulus.write("B %d %d %d %d %d %d %d %d %d %d\n" % (
+                    gap, b, out_i[b], out_q[b], eligible, m, last, km & 0x7FF, stage, dalpha))
+            stimulus.write("D %d %d\n" % (rng.randint(1, 4), 4 * L))
+
+            for request in estimator.symbol(out_i, out_q, info, tag):
+                m = request["modem"]
+                requests_file.write("%d %d %d %d %d %d %d %d %d %d %d %d\n" % (
+                    m, request["zstep_i"], request["zstep_q"], request["zslope_i"], request["zslope_q"],
+                    request["nstep"], request["nslope"], request["stage"], request["km"] & 0x7FF,
+                    request["lprev"], frame, s))
+                record, commit = loop_update(records[m], request, *GAINS, lane=LANE)
+                records[m] = record
+                commits_file.write("%d %s %s\n" % (m, record_line(record),
+                                                  " ".join("%d" % w for w in commit["words"])))
+            if s == 7:
+                releases.append(frame & 7)
+            t_start += N + L
+    stimulus.close()
+    requests_file.close()
+    commits_file.close()
+    with open(os.path.join(folder, "releases.txt"), "w") as f:
+        for slot in releases:
+            f.write("%d\n" % slot)
+
+
+def extreme_sum(rng):
+    return rng.choice((0, 1, -1, (1 << 39) - 1, -(1 << 39), rng.randint(-(1 << 39), (1 << 39) - 1),
+                       rng.randint(-(1 << 20), 1 << 20), rng.randint(-300, 300)))
+
+
+def loop_case(folder, seed):
+    rng = random.Random(seed)
+    records = [new_record(rng) for _ in range(MODEMS)]
+    with open(os.path.join(folder, "records.txt"), "w") as f:
+        for r in records:
+            f.write(record_line(r) + "\n")
+
+    requests_file = open(os.path.join(folder, "loop_requests.txt"), "w")
+    commits_file = open(os.path.join(folder, "commits.txt"), "w")
+    count = 400
+    for n in range(count):
+        # one request every 64 clocks, then bursts of three filling the queue
+        gap = 64 if n < 300 else (1 if n % 3 else 200)
+        m = rng.randrange(MODEMS) if n % 5 else 42
+        sums = [extreme_sum(rng) for _ in range(4)]
+        nstep = rng.choice((0, 1, 16, 200, 511))
+        nslope = rng.choice((0, 1, 15, 16, 254, 511))
+        stage = rng.randint(0, 3)
+        km = rng.randint(-1024, 1023)
+        lprev = rng.randint(0, 2)
+        frame, symbol = rng.getrandbits(16), rng.randint(0, 7)
+        t_start = rng.getrandbits(32)
+        tag = SimpleNamespace(frame=frame, symbol=symbol, t_start=t_start)
+        request = {"modem": m, "zstep_i": sums[0], "zstep_q": sums[1], "zslope_i": sums[2],
+                   "zslope_q": sums[3], "nstep": nstep, "nslope": nslope, "stage": stage,
+                   "km": km, "lprev": lprev, "tag": tag}
+        requests_file.write("%d %d %d %d %d %d %d %d %d %d %d %d %d %d\n" % (
+            gap, m, sums[0], sums[1], sums[2], sums[3], nstep, nslope, stage, km & 0x7FF, lprev,
+            frame, symbol, t_start))
+        record, commit = loop_update(records[m], request, *GAINS, lane=LANE)
+        records[m] = record
+        commits_file.write("%d %s %s\n" % (m, record_line(record), " ".join("%d" % w for w in commit["words"])))
+    requests_file.close()
+    commits_file.close()
+
+
+if __name__ == "__main__":
+    out = sys.argv[1]
+    seed = int(sys.argv[2]) if len(sys.argv) > 2 else 1
+    for name, writer in (("chain", chain_case), ("loop", loop_case)):
+        folder = os.path.join(out, name)
+        os.makedirs(folder, exist_ok=True)
+        writer(folder, seed)
