@@ -1,0 +1,95 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets. A second reading of the plan added
+cases S1 to S4. Rows D1 to D3 are faults we found in the plan while fixing
+the formats, and they were reviewed the same way. Each row names the test or
+run that covers it. The README's known issues say which of these have not
+run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - A clock-alive flop toggled every word clock is a 51.2 MHz square wave sampled at 51.2 MHz. At 100 ppm the synchronized level holds for about 98 us, and forever with a shared reference, so a 64-clock detector stops every capture.
+     - high
+     - The toggle comes from a counter bit and changes every 8 word clocks (4 core clocks). Loss is declared after 7 core clocks without an edge (S4).
+     - ``tb/lvds`` clock-loss runs at 0 and +-100 ppm with no loss and a real loss flagged in bound; top-level run in ``tb/top``
+   * - R2
+     - A modem with two groups in a symbol (any grant across DC) is committed per group, so its second group is rotated with the first group's update and theta advances twice. At eps = 0.2 and L = 128 that is 1.34 rad.
+     - high
+     - Sums accumulate over all of a modem's groups, one commit follows its last group, and the rotator uses the record as it stood at symbol start.
+     - case ``r2_groups`` bit-exact in ``tb/core``; ``tests/model`` pilot and lane tests
+   * - R3
+     - Units after the FFT run about three symbols behind the input, so switching map and prefix on the input counters gives symbols 5 to 7 the next frame's owners and the wrong phase step.
+     - high
+     - Every symbol carries frame, symbol, prefix and page through the window buffer and FFT, units after the FFT switch on the tag, and ranging results are applied when their frame's last symbol leaves the rotator.
+     - case ``r3_changes`` bit-exact in ``tb/core``, with a prefix and a map change on every port and a ranging frame followed by the modem's data burst
+   * - R4
+     - The correlator sees the whole band. Data modems in the ranging symbols bias the estimate, and a 16-subcarrier burst at 20 dB pilot SNR has about -1 dB time-domain SNR, so the metric (0.19) never crosses the threshold.
+     - high
+     - Ranging frames are exclusive, at least 8 minislots wide, threshold M = 0.5, and P is summed over the 8 symbols (derivation in ``doc/spec.rst``).
+     - model performance run (``runs/model_performance.rst``) at all three prefixes, with the one-minislot negative case
+   * - R5
+     - A reset of one domain alone desynchronizes its crossings: a FIFO replays stale entries, a toggle receiver reruns the last request, a request caught by the reset is never answered.
+     - high
+     - A crossing is reset as a whole, both FIFO ends empty before either is released, toggle receivers take the request as seen at release, and a request caught by a reset times out with an error.
+     - ``tb/cdc`` reset tests; reset tests in ``tb/sdram``, ``tb/host``, ``tb/lvds``; domain resets through SYS_RESET in ``tb/top``
+   * - R6
+     - Two map pages give the host one frame (1.36 ms) to load the next. A host pause leaves a half-written page and pilot updates land in the wrong records unflagged. Results drop silently.
+     - medium
+     - Eight frame pages per port indexed by frame number. A missing or incomplete page runs the frame with no owners and counts it. The results FIFO counts drops.
+     - case ``late_map`` (model and ``tb/core``); results overflow in ``tb/host``
+   * - R7
+     - When alpha changes between two symbols, the pilot at bin k moves by k * dalpha. A 0.4-sample timing residual at bin 1,600 reads as a 0.295-spacing carrier error.
+     - medium
+     - The slope pivots at the modem's centre, and the step estimator removes (k - k_m) * dalpha before the angle.
+     - case ``r7_timing_step`` in the model tests and ``tb/core``
+   * - R8
+     - nextpnr has no multicycle exception, so logic on the divided clock gets 19.5 ns instead of 78 ns.
+     - medium
+     - Only the sample port's boundary registers are on the divided clock, enabled by the divider's phase, with no logic between them. All processing runs on the core clock.
+     - lane out-of-context run (``runs/lane_ooc.rst``) listing the phase-enabled registers
+   * - S1
+     - One modem on all 2,048 bins: a slope from adjacent pilot pairs was estimated at 9 rad rms at the band edge, so the rotated subcarriers would be useless while bit-exact tests pass.
+     - medium
+     - The figure is too high, because the sum of adjacent products telescopes: the model measures 0.086 rad rms per symbol. The slope spacing still widens with the modem's stage (8, 64, 512 bins) once the residual is small, which gives 0.017 rad.
+     - ``test_slope_error_at_band_edge_by_stage`` in ``tests/model``; case ``wide_grant``
+   * - S2
+     - A data pair one bit later than the frame pair cannot be aligned from the frame pair alone, and a pair with constant data has no edges for the eye search.
+     - high
+     - The front end sends 0x2D on every data pair and 0xE0 on the frame pair while training, after its clock starts and while the FPGA raises ``lvds_train_req``. The frame pair returns to 0xF0 to end training.
+     - ``tb/lvds`` alignment with random skew up to one bit period
+   * - S3
+     - A grant that widens moves the modem's centre, and a rotation pivoted at the old centre jumps by 16 * 2 pi * 100 / 2,048 rad, read as a 0.2-spacing carrier error. A minislot that passes to another modem gives a step product of two modems.
+     - high
+     - The rotation is theta + k * alpha, so a new centre needs no correction. The step estimator pivots at the centre of the previous commit, and skips pilots whose previous owner differs.
+     - case ``grant_change`` in the model tests and ``tb/core``
+   * - S4
+     - A 1 us clock dropout is 51 core clocks and stays below a 64-clock limit, so about 51 samples per port vanish and capture joins the parts.
+     - high
+     - Loss after 7 core clocks without an edge, and capture checks the frame word of every sample and ends with the cause recorded on a mismatch.
+     - ``tb/lvds`` 1 us dropout; frame-error end of capture in ``tb/sdram``
+   * - D1
+     - The phase step of the first symbol after a prefix change spans the old prefix, so dividing by the new N + L misreads the carrier offset.
+     - medium
+     - The loop update uses the previous symbol's prefix.
+     - case ``r3_changes``
+   * - D2
+     - A ranging frame's last P value needs samples of the next frame. If the correlator restarted its sums at a prefix change, that value would be wrong.
+     - medium
+     - The correlator keeps the sums of all three prefixes and never restarts them.
+     - case ``r3_changes``
+   * - D3
+     - A window read that starts N + 1.5 L after the symbol would overlap the previous read after a change from 512 to 128.
+     - medium
+     - Every read starts 3,072 samples after the symbol, whatever the prefix.
+     - case ``r3_changes``

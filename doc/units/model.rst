@@ -1,0 +1,266 @@
+Lane model, burst generator and test cases
+==========================================
+
+The model in ``model/`` is the reference for the core's RTL. Every unit of a
+lane has its own bit-exact model, and ``model/lane.py`` chains them in the
+order the lane does, one symbol at a time. ``model/core.py`` runs four lanes
+from one register file. ``model/burst_gen.py`` synthesizes the upstream
+signal, ``model/cases.py`` turns a case description into the files of the
+specification's *Model and testbench files*, and ``model/perf.py`` runs the
+performance measurement. Every bit-exact path uses Python integers or int64
+NumPy arrays. Only the generator, which stands for the channel, works in
+floating point.
+
+Lane model
+----------
+
+The lane model is not cycle-accurate. It reproduces what the RTL computes,
+symbol by symbol, and takes the timing of register effects from the rules of
+the specification. We run a lane in these steps:
+
+- Register writes before the enable set ``START_OFFSET``, ``CORR_THRESH``,
+  ``LOOP_GAINS`` and the host records. Map and ``PREFIX`` writes are kept
+  with their sample index.
+- The symbol schedule walks the frames from ``n = 0``. At each frame start the
+  lane applies the map writes up to that sample, latches ``PREFIX`` and
+  decides whether the page is valid. An invalid page counts in
+  ``LATE_MAP_COUNT`` and the frame runs with no owners.
+- A ranging frame on a valid page runs ``corr.ranging_search``. A detection
+  sets ``win_shift`` for all eight symbols.
+- Each symbol gets its tag, its window, the FFT, the rotator with the records
+  as they stand at the start of the symbol, and the pilot estimator. The loop
+  update then applies the commit requests in the order the estimator issues
+  them.
+- After symbol 7 of a ranging frame the result is applied with
+  ``state.apply_ranging`` and written to the ranging list.
+
+A symbol is listed only when its window read completes inside the input
+(``window.read_complete``). Because the RTL holds back the last symbol or two
+of a stream, the testbench compares a prefix of the listed symbols.
+
+Timing rules
+~~~~~~~~~~~~
+
+A register effect that depends on timing is modelled only when it falls well
+away from the boundary it affects. The lane model records a violation for any
+write or read that comes too close, and the case writer refuses the case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Rule
+   * - ``PREFIX`` write after enable
+     - at least 64 samples from every frame start
+   * - Page header or entry write
+     - at least 1,000 samples before the frame that uses the slot, pages
+       written before the enable included
+   * - Write to a slot in use
+     - after the release, which the model places 8,192 samples after the
+       start of the frame's symbol 7, plus 4,096 samples of margin
+   * - Host record, ``CTRL``, ``START_OFFSET``, ``CORR_THRESH``, ``LOOP_GAINS``
+     - before the enable only, with the enable at sample 0
+   * - Read of ``RANGING_COUNT``
+     - outside the span from ``T_0 + 2,900`` to 4,096 samples after the frame
+   * - Read of ``COMMIT_COUNT``
+     - outside the span in which any listed symbol may still commit
+   * - Read of ``LATE_MAP_COUNT``
+     - at least 64 samples from every frame start
+
+The 1,000-sample rule for pages written before the enable means that every
+case starts its lanes with ``START_OFFSET`` of at least 1,000. The page scan
+(600 clocks) then ends well before frame 0.
+
+Decisions where the specification is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The ranging flag is taken only from a valid page, and ``ranging_owner`` is 0
+  in a frame that is not a ranging frame.
+- A ranging line without a detection carries the ``tau_hat`` and ``LM_max`` of
+  the largest metric in the search, and zero for ``eps21`` and ``phi_P``.
+- All four lanes get the same number of samples. Frames that start after a
+  port's last planned frame carry noise only and get a valid empty page, so
+  they raise no late-map count.
+- The phase-step removal ``(k - k_m) * dalpha`` takes ``k_m`` from the
+  previous-symbol pilot, which is the centre the last commit pivoted on. With
+  the current page's ``k_m``, a grant change that moves the centre leaves
+  ``(k_m,new - k_m,old) * dalpha`` in the step, and ``grant_change`` sees a
+  carrier jump of 0.040 of a spacing (modem 7 of port 2).
+- End-of-stream reads (``LATE_MAP_COUNT``, ``MAP_BUSY_COUNT``,
+  ``HAZARD_COUNT``, ``UNDERRUN_COUNT``, ``RANGING_COUNT``) are placed before
+  the last input sample. ``COMMIT_COUNT`` is not read at the end, because the
+  RTL may not have finished the last symbols.
+
+Upstream signal
+---------------
+
+Each modem sends, in every symbol of a frame where it holds a grant, QPSK data
+of amplitude ``A`` on its subcarriers and the pilot ``c(b) * A`` on every bin
+with ``b mod 8 = 0``. The body is placed ``tau + L`` samples after ``T_s``
+with its cyclic prefix in front. A fractional ``tau`` is applied as a phase
+ramp before the inverse FFT, and the first sample of the symbol is the first
+whole sample at or after ``T_s + tau``. The carrier offset multiplies the
+modem's samples by ``exp(j(2 pi eps n / N + phase))`` with ``n`` the local
+index, so the phase runs on across symbols and frames.
+
+Complex Gaussian noise is added to the whole stream with a variance of
+``N A^2 / 10^(SNR/10)`` per sample, where ``A`` is the port's amplitude. A
+pilot of that amplitude then has the set SNR in its FFT bin. The sum is
+rounded to 12 bits, and every clipped component is counted.
+
+We use ``A = 8`` by default, which puts a bin at 512 after the FFT's 1/32
+scaling. A full-band modem then has an RMS level of 362 (15 dB below full
+scale), an 8-minislot burst 91, and the noise at 20 dB is 36. None of the
+cases clips.
+
+A random generator seeded from the case's ``seed`` and the port number draws
+the data and the noise, and any modem parameter that the case leaves out. The
+output is the same on every run with the same NumPy version.
+
+Case files
+----------
+
+A case in ``tests/cases/`` is a JSON object with exactly four ports. Missing
+fields take the defaults below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Default
+     - Meaning
+   * - ``seed``
+     - 1
+     - seed of the generator
+   * - ``corr_thresh``, ``loop_gains``
+     - reset values
+     - written before the enable (``loop_gains`` as ``{"g_a", "g_f"}``)
+   * - ``reads``
+     - none
+     - extra reads, ``{"port", "sample", "register"}``
+   * - ``page_samples``
+     - see below
+     - sample of a page write, ``{"port", "frame", "sample"}``
+   * - ``min_ranging_width``
+     - 8
+     - narrowest ranging burst the generator accepts
+
+Per port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Default
+     - Meaning
+   * - ``start_offset``
+     - 1,024
+     - ``START_OFFSET``, at least 1,000
+   * - ``snr_db``
+     - 20
+     - pilot SNR per subcarrier
+   * - ``amplitude``
+     - 8
+     - reference amplitude ``A`` of data and pilots
+   * - ``frames``
+     - 
+     - list of frames, see below
+   * - ``modems``
+     - 
+     - modem parameters by modem number
+
+Per frame, ``prefix`` (128, 256 or 512), ``grants`` (modem number to a list
+of inclusive minislot ranges ``[first, last]``), ``ranging`` (the owner of a
+ranging frame) and ``page``. The page is ``valid`` by default. ``missing``
+writes nothing for the frame, ``incomplete`` writes the entries without the
+header, and ``reopened`` rewrites an entry 600 samples after the header, which
+empties the page again. The modems transmit by their grants whatever the page
+says.
+
+Per modem, ``tau`` (samples, ``-B <= tau <= L - B`` in every frame it uses),
+``eps`` (spacings, inside half a spacing), ``amplitude``, ``phase``,
+``steps`` (``{"frame", "symbol", "delta"}``, a change of ``tau`` from that
+symbol on) and ``preset``. A preset modem is written to its record before the
+enable with ``eps21`` and ``alpha`` of its true offsets plus ``eps_error``
+and ``tau_error``, and with ``stage`` (default 0).
+
+Pages go in at sample 0 while their slot is free, and otherwise right after
+the margin that follows the release of the slot's previous frame.
+
+``python3 -m model.cases tests/cases/<name>.json <folder>`` writes the folder,
+and ``make cases-model`` writes every case under ``build/model/cases/``.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Content
+     - Model test
+   * - ``core_smoke``
+     - prefixes 128, 256, 512 and 256 to 128, preset modems, one ranging frame
+       per port followed by the owner's data
+     - detection, ``tau_hat`` within 8 samples, ``eps`` within 0.01, owner
+       rotated from the next frame, last-frame error below 2%
+   * - ``r2_groups``
+     - modems with two and three groups, grants across DC, 0.05 preset error
+     - one commit per modem and symbol, same record for all groups,
+       convergence to the true offset
+   * - ``r3_changes``
+     - a prefix change and a map change on every port, ranging followed by
+       data
+     - commits and ``k_m`` follow the frame's own page, frame-mean error below
+       2% in every frame
+   * - ``r7_timing_step``
+     - a timing step far from DC (``k_m = -896, 960, -960``, and a split grant
+       at both band edges)
+     - carrier error below 0.01 for two frames after the step, timing
+       estimate follows the step within one sample
+   * - ``grant_change``
+     - grants that widen and move ``k_m``, minislots passing to another modem
+     - change of the carrier estimate across the boundary not above 2% or the
+       modem's largest change between two symbols
+   * - ``late_map``
+     - missing, incomplete and reopened pages
+     - ``LATE_MAP_COUNT`` of 2, no eligible bin and no commit in those frames,
+       bins equal to the FFT output, no phase step after them
+   * - ``wide_grant``
+     - one modem on all 128 minislots per port
+     - stage 2 from the second symbol, band-edge phase error per frame
+       falling below 0.3 rad
+
+The timing step in ``r7_timing_step`` is a whole number of turns at the
+modem's centre (``N / |k_m|`` samples, or any step when ``k_m = 0``). A
+real timing step also turns the phase at ``k_m`` once, which the phase-step
+estimator cannot tell from a carrier phase jump. Choosing the step this way
+leaves only the slope and the ``alpha`` updates that follow, which is the
+effect the test checks.
+
+Performance run
+---------------
+
+``make perf`` runs the slow tests, which call ``perf.measure`` for each
+prefix. Every burst is its own stream: a ranging frame with one modem on 8
+minislots, then a data frame in which that modem keeps its grant next to up
+to four preset modems, then the noise-only tail. ``tau`` is drawn over the
+whole prefix and ``eps`` over the open interval of half a spacing either way.
+The residual is ``|eps - eps21 / 2^21|`` of the owner's last commit in the
+data frame. A burst without a detection counts as above the limit. The same
+run sends one-minislot ranging bursts, which must not be detected.
+``python3 -m model.perf`` gives the same figures as one table. The results are
+in ``runs/model_performance.rst``.
+
+Known issues
+------------
+
+- Modems at large ``|eps|`` carry inter-carrier interference into their
+  pilots, because the rotator corrects phase after the FFT. At 0.45 of a
+  spacing only ``sinc^2(0.45) = 0.53`` of a pilot's power stays in its bin.
+  Narrow grants then show carrier errors near 0.01 and timing wander of
+  several samples.
+- ``test_one_minislot_ranging_is_not_detected`` fails at prefixes 128 and 256.
+  One-minislot ranging bursts were detected in 7 and 1 of 100 runs, and 8 of
+  500 bursts of 8 minislots were missed at 128. The cause and figures are in
+  ``runs/model_performance.rst``.

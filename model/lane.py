@@ -1,0 +1,428 @@
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from model import corr, fft, window as win
+from model.burst_map import scan_page
+from model.loop import loop_update
+from model.pilots import PilotEstimator
+from model.rotator import rotate_symbol
+from model.state import Record, apply_ranging
+
+N = 2048
+B = 64
+SYMBOLS = 8
+SLOTS = 8
+MINISLOTS = 128
+MODEMS = 256
+PREFIXES = (128, 256, 512)
+READ_DELAY = 3072
+SCAN_SAMPLES = 150
+
+# Margins the case writer must respect. The RTL times of these events are only
+# known to within a few hundred clocks, so the model refuses to guess near them.
+PREFIX_MARGIN = 64
+HEADER_MARGIN = 1000
+RELEASE_DELAY = 8192
+RELEASE_MARGIN = 4096
+RANGING_WINDOW = (2900, 4096)      # after T_0, and after the next frame start
+COMMIT_WINDOW = (N + 3072, 4096)   # after T_s, and after T_(s+1) + N + 3072
+
+# LANE REGISTERS
+CTRL = 0x0000
+PREFIX = 0x0004
+START_OFFSET = 0x0008
+CORR_THRESH = 0x000C
+LOOP_GAINS = 0x0010
+LATE_MAP_COUNT = 0x0030
+MAP_BUSY_COUNT = 0x0034
+HAZARD_COUNT = 0x0038
+UNDERRUN_COUNT = 0x003C
+RANGING_COUNT = 0x0040
+COMMIT_COUNT = 0x0044
+MAP_BASE = 0x10000
+RECORD_BASE = 0x20000
+
+RECORD_FIELDS = ("theta_ref", "t_ref", "eps21", "alpha", "dalpha")
+
+
+def map_entry_address(page, j):
+    return MAP_BASE + 0x400 * page + 4 * j
+
+
+def map_header_address(page):
+    return MAP_BASE + 0x200 + 0x400 * page
+
+
+def record_address(modem, word):
+    return RECORD_BASE + 0x20 * modem + 4 * word
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+@dataclass
+class Tag:
+    frame: int
+    symbol: int
+    lcode: int
+    page_valid: int
+    ranging: int
+    ranging_owner: int
+    t_start: int
+    win_shift: int = 0
+
+    @property
+    def prefix(self):
+        return PREFIXES[self.lcode]
+
+    def __getitem__(self, name):
+        return getattr(self, name)
+
+    def pack(self):
+        value = self.frame & 0xFFFF
+        value |= (self.symbol & 7) << 16
+        value |= (self.lcode & 3) << 19
+        value |= (self.page_valid & 1) << 21
+        value |= (self.ranging & 1) << 22
+        value |= (self.ranging_owner & 0xFF) << 23
+        value |= (self.t_start & 0xFFFFFFFF) << 31
+        value |= (self.win_shift & 0x3FF) << 63
+        return value
+
+
+@dataclass
+class Page:
+    entries: list = field(default_factory=lambda: [(0, 0)] * MINISLOTS)
+    header: tuple = (0, 0, 0)                      # frame, ranging, ranging owner
+    committed: int = None                          # sample of the header write
+    written: int = None                            # sample of the last write after enable
+    user: int = None                               # frame holding the page
+    release: int = None
+
+    def complete(self, sample):
+        return self.committed is not None and sample >= self.committed + SCAN_SAMPLES
+
+
+@dataclass
+class FramePlan:
+    number: int
+    start: int                                     # T of symbol 0
+    lcode: int
+    page_valid: int
+    ranging: int
+    ranging_owner: int
+    page: list = None                              # scanned entries
+
+    @property
+    def prefix(self):
+        return PREFIXES[self.lcode]
+
+
+@dataclass
+class LaneResult:
+    symbols: list = field(default_factory=list)    # (frame, symbol, out_i, out_q)
+    commits: list = field(default_factory=list)
+    ranging: list = field(default_factory=list)
+    frames: list = field(default_factory=list)
+    records: list = None
+    counters: dict = field(default_factory=dict)
+    reads: list = field(default_factory=list)      # (sample, address, value)
+    violations: list = field(default_factory=list)
+    events: list = field(default_factory=list)     # (first, last sample, counter, count)
+    trace: list = field(default_factory=list)      # per symbol (tag, info, requests)
+
+
+class Lane:
+    def __init__(self, writes, keep_trace=False):
+        # writes: (sample, "W" or "R", offset, data) in file order
+        self.writes = list(writes)
+        self.keep_trace = keep_trace
+
+    # REGISTER SETUP
+
+    def setup(self, result):
+        self.start_offset = 0
+        self.thresh = -256
+        self.gains = (1, 2)
+        self.records = [Record() for _ in range(MODEMS)]
+        self.pages = [Page() for _ in range(SLOTS)]
+        self.prefix_writes = []
+        self.map_writes = []
+        self.reads = []
+        staged = {}
+        enabled = False
+
+        for sample, kind, offset, data in self.writes:
+            if kind == "R":
+                self.reads.append((sample, offset, data))
+                continue
+            before = not enabled
+            if offset == CTRL:
+                if sample != 0 or data & 1 == 0:
+                    result.violations.append("CTRL written at sample %d, only enable at 0 is modelled"
+                                             % sample)
+                enabled = True
+            elif offset == PREFIX:
+                if data & 3 == 3:
+                    result.violations.append("prefix code 3 is refused")
+                else:
+                    self.prefix_writes.append((sample, data & 3, before))
+            elif offset in (START_OFFSET, CORR_THRESH, LOOP_GAINS):
+                if not before:
+                    result.violations.append("register %#x written after enable" % offset)
+                if offset == START_OFFSET:
+                    self.start_offset = data
+                elif offset == CORR_THRESH:
+                    self.thresh = signed(data, 32)
+                else:
+                    self.gains = (data & 15, (data >> 4) & 15)
+            elif MAP_BASE <= offset < RECORD_BASE:
+                self.map_writes.append((sample, offset, data, before))
+            elif RECORD_BASE <= offset < RECORD_BASE + 0x20 * MODEMS:
+                if not before:
+                    result.violations.append("record written after enable")
+                modem, word = divmod(offset - RECORD_BASE, 0x20)
+                word //= 4
+                if word < len(RECORD_FIELDS):
+                    staged[RECORD_FIELDS[word]] = data
+                elif word == len(RECORD_FIELDS):
+                    self.records[modem] = host_record(staged, data)
+                else:
+                    result.violations.append("undefined record word %#x" % offset)
+            else:
+                result.violations.append("write to undefined or read-only register %#x" % offset)
+
+        if not enabled:
+            result.violations.append("lane never enabled")
+
+    def prefix_at(self, frame_sample, result):
+        code = 0
+        for sample, value, before in self.prefix_writes:
+            if not before and abs(sample - frame_sample) < PREFIX_MARGIN:
+                result.violations.append("PREFIX write at %d within %d samples of the frame start at %d"
+                                         % (sample, PREFIX_MARGIN, frame_sample))
+            if before or sample <= frame_sample:
+                code = value
+        return code
+
+    # BURST MAP
+
+    def map_write(self, sample, offset, data, before, result):
+        slot = (offset - MAP_BASE) // 0x400
+        word = (offset - MAP_BASE) % 0x400
+        page = self.pages[slot]
+
+        if page.user is not None and not before:
+            if sample < page.release + RELEASE_MARGIN:
+                result.violations.append("map write at %d to slot %d held by frame %d"
+                                         % (sample, slot, page.user))
+                result.counters["MAP_BUSY_COUNT"] += 1
+                return
+            page.user = None
+        if page.committed is not None and not page.complete(sample):
+            result.violations.append("map write at %d to slot %d during its scan" % (sample, slot))
+            result.counters["MAP_BUSY_COUNT"] += 1
+            return
+
+        if not before:
+            page.written = sample
+        if word < 0x200 and word % 4 == 0:
+            page.entries = list(page.entries)
+            page.entries[word // 4] = ((data >> 8) & 1, data & 0xFF)
+            page.committed = None
+        elif word == 0x200:
+            page.header = (data & 0xFFFF, (data >> 16) & 1, (data >> 24) & 0xFF)
+            page.committed = sample
+        else:
+            result.violations.append("write to map address %#x" % offset)
+
+    def latch_page(self, number, frame_sample, result):
+        slot = number % SLOTS
+        page = self.pages[slot]
+
+        # pending host writes up to this frame start
+        while self.map_writes and (self.map_writes[0][3] or self.map_writes[0][0] <= frame_sample):
+            sample, offset, data, before = self.map_writes.pop(0)
+            self.map_write(sample, offset, data, before, result)
+
+        if page.user is not None:
+            result.violations.append("slot %d still held by frame %d at frame %d"
+                                     % (slot, page.user, number))
+        if page.committed is not None and frame_sample - page.committed < HEADER_MARGIN:
+            result.violations.append("slot %d committed %d samples before frame %d starts"
+                                     % (slot, frame_sample - page.committed, number))
+        elif page.written is not None and frame_sample - page.written < HEADER_MARGIN:
+            result.violations.append("slot %d written %d samples before frame %d starts"
+                                     % (slot, frame_sample - page.written, number))
+        valid = page.complete(frame_sample) and page.header[0] == number & 0xFFFF
+        if not valid:
+            return False, 0, 0, None
+        page.user = number
+        ranging = page.header[1]
+        return True, ranging, page.header[2] if ranging else 0, scan_page(page.entries)
+
+    # SCHEDULE
+
+    def schedule(self, length, result):
+        so = self.start_offset
+        frames = []
+        t = 0
+        number = 0
+        while so + t + READ_DELAY + N <= length:
+            frame_sample = so + t
+            for slot_page in self.pages:
+                if slot_page.user is not None and slot_page.release is not None \
+                        and slot_page.release + RELEASE_MARGIN <= frame_sample:
+                    slot_page.user = None
+
+            lcode = self.prefix_at(frame_sample, result)
+            valid, ranging, owner, scanned = self.latch_page(number, frame_sample, result)
+            if not valid:
+                result.counters["LATE_MAP_COUNT"] += 1
+                result.events.append((frame_sample - PREFIX_MARGIN, frame_sample + PREFIX_MARGIN,
+                                      "LATE_MAP_COUNT", 1))
+            plan = FramePlan(number, t, lcode, int(valid), int(valid and ranging), owner, scanned)
+            frames.append(plan)
+
+            length_symbol = N + plan.prefix
+            if valid:
+                self.pages[number % SLOTS].release = so + t + 7 * length_symbol + RELEASE_DELAY
+            t += SYMBOLS * length_symbol
+            number += 1
+
+        while self.map_writes:
+            sample, offset, data, before = self.map_writes.pop(0)
+            self.map_write(sample, offset, data, before, result)
+        return frames
+
+    # RUN
+
+    def run(self, i, q):
+        result = LaneResult()
+        result.counters = {name: 0 for name in ("LATE_MAP_COUNT", "MAP_BUSY_COUNT", "HAZARD_COUNT",
+                                                "UNDERRUN_COUNT", "DETECTIONS", "MISSES",
+                                                "COMMIT_COUNT")}
+        self.setup(result)
+
+        i = np.asarray(i, dtype=np.int64)
+        q = np.asarray(q, dtype=np.int64)
+        length = len(i)
+        so = self.start_offset
+        frames = self.schedule(length, result)
+        result.frames = frames
+        g_a, g_f = self.gains
+        estimator = PilotEstimator()
+
+        for plan in frames:
+            L = plan.prefix
+            length_symbol = N + L
+            ranging_result = None
+            win_shift = 0
+
+            # correlator on ranging frames
+            if plan.ranging:
+                found = corr.ranging_search(i, q, plan.start, L, self.thresh, so)
+                ranging_result = found
+                if found["detected"]:
+                    win_shift = found["tau_hat"]
+                    result.counters["DETECTIONS"] += 1
+                else:
+                    result.counters["MISSES"] += 1
+                begin = so + plan.start + RANGING_WINDOW[0]
+                end = so + plan.start + SYMBOLS * length_symbol + RANGING_WINDOW[1]
+                result.events.append((begin, end, "DETECTIONS" if found["detected"] else "MISSES", 1))
+
+            for s in range(SYMBOLS):
+                t_start = plan.start + s * length_symbol
+                if not win.read_complete(t_start, so, length):
+                    break
+                tag = Tag(plan.number & 0xFFFF, s, plan.lcode, plan.page_valid, plan.ranging,
+                          plan.ranging_owner, t_start & 0xFFFFFFFF, win_shift)
+
+                start = win.window_start(t_start, L, win_shift)
+                xi, xq = win.window(i, q, start, so)
+                bins_i, bins_q = fft.fft2048(xi, xq)
+                out_i, out_q, info = rotate_symbol(bins_i, bins_q, tag, plan.page, self.records)
+                result.symbols.append((tag.frame, s, np.asarray(out_i), np.asarray(out_q)))
+
+                # loop commits, in the order the estimator issues them
+                requests = estimator.symbol(out_i, out_q, info, tag)
+                for request in requests:
+                    modem = request["modem"]
+                    record, commit = loop_update(self.records[modem], request, g_a, g_f)
+                    self.records[modem] = record
+                    result.commits.append(commit_line(tag, modem, record, commit))
+                    result.counters["COMMIT_COUNT"] += 1
+                    result.events.append((so + t_start + COMMIT_WINDOW[0],
+                                          so + t_start + length_symbol + COMMIT_WINDOW[0]
+                                          + COMMIT_WINDOW[1], "COMMIT_COUNT", 1))
+                if self.keep_trace:
+                    result.trace.append((tag, info, requests))
+
+                # ranging result after symbol 7 has left the rotator
+                if s == SYMBOLS - 1 and ranging_result is not None:
+                    owner = plan.ranging_owner
+                    found = ranging_result
+                    if found["detected"]:
+                        t_next = (t_start + length_symbol) & 0xFFFFFFFF
+                        self.records[owner] = apply_ranging(self.records[owner], found, t_next)
+                    result.ranging.append(ranging_line(tag.frame, owner, found))
+
+        result.records = self.records
+        self.expected_reads(result)
+        return result
+
+    # REGISTER READS
+
+    def expected_reads(self, result):
+        counted = {}
+        names = {LATE_MAP_COUNT: ("LATE_MAP_COUNT",), MAP_BUSY_COUNT: ("MAP_BUSY_COUNT",),
+                 HAZARD_COUNT: ("HAZARD_COUNT",), UNDERRUN_COUNT: ("UNDERRUN_COUNT",),
+                 RANGING_COUNT: ("DETECTIONS", "MISSES"), COMMIT_COUNT: ("COMMIT_COUNT",)}
+        for sample, offset, _ in self.reads:
+            if offset not in names:
+                result.violations.append("read of %#x is not modelled" % offset)
+                continue
+            values = []
+            for name in names[offset]:
+                total = 0
+                for begin, end, event, count in result.events:
+                    if event != name:
+                        continue
+                    if begin <= sample < end:
+                        result.violations.append("read of %s at %d while an update is due between %d and %d"
+                                                 % (name, sample, begin, end))
+                    if end <= sample:
+                        total += count
+                values.append(total - counted.get(name, 0))
+                counted[name] = total
+            if offset == RANGING_COUNT:
+                value = (values[0] & 0xFFFF) | ((values[1] & 0xFFFF) << 16)
+            else:
+                value = values[0] & 0xFFFFFFFF
+            result.reads.append((sample, offset, value))
+
+
+def host_record(staged, flags):
+    return Record(theta_ref=staged.get("theta_ref", 0) & 0xFFFFFFFF,
+                  t_ref=staged.get("t_ref", 0) & 0xFFFFFFFF,
+                  eps21=signed(staged.get("eps21", 0), 24),
+                  alpha=staged.get("alpha", 0) & 0xFFFFFFFF,
+                  dalpha=staged.get("dalpha", 0) & 0xFFFFFFFF,
+                  stage=(flags >> 1) & 3,
+                  ranged=flags & 1)
+
+
+def commit_line(tag, modem, record, commit):
+    return (tag.frame, tag.symbol, modem, record.eps21, record.alpha, commit["phi_step"],
+            commit["phi_slope"], record.theta_ref, record.t_ref, record.dalpha, record.stage)
+
+
+def ranging_line(frame, owner, found):
+    detected = int(bool(found["detected"]))
+    eps21 = found["eps21"] if detected else 0
+    phi_p = found["phi_p"] if detected else 0
+    return (frame, owner, detected, found["tau_hat"], found["lm_max"], eps21, phi_p)
