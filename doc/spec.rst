@@ -247,18 +247,26 @@ Search. In the first symbol of a ranging frame the correlator examines the
 1. Idle: the first ``d`` with ``LM(d) > CORR_THRESH`` becomes the candidate
    (``LM``, ``d`` and ``P`` are kept) and the search moves to tracking.
 2. Tracking: a later ``d`` with ``LM(d) > LM_max`` replaces the candidate.
-3. After the last position, a candidate is a detection with
-   ``tau_hat = d_hat - T_0``. The correlator then holds off until the end of
-   the frame.
+3. After the last position, a candidate gives ``tau_hat = d_hat - T_0``,
+   which places the window of the frame's symbols. The correlator then holds
+   off until the end of the frame.
 
-``CORR_THRESH`` resets to -256, which is ``M = 0.5``.
+Confirmation. After a candidate the correlator adds the eight values
+``P(d_hat + s(N + L))`` and ``R(d_hat + s(N + L))``, ``s = 0 .. 7``, one from
+each symbol of the frame (30 bits each), and computes ``LM_sum`` from the
+sums with the metric above. The candidate is a detection only if
+``LM_sum > CORR_CONFIRM``. The sums hold eight times as many independent
+products as one symbol, which is what separates a burst of the allowed width
+from a narrower one at the shortest prefix (see `Ranging width and
+threshold`_).
 
-Carrier offset. After a detection the correlator adds the eight values
-``P(d_hat + s(N + L))``, ``s = 0 .. 7``, one from each symbol of the frame
-(30 bits), normalizes the sum with ``norm`` and takes its angle with the
-CORDIC, ``phi_P``. Because the lag is ``N``, ``phi_P`` is ``2 pi eps``, so
-``eps21 = rnd(phi_P, 1)`` and the acquisition range is half a subcarrier
-spacing either way (Section 3.3.3).
+``CORR_THRESH`` resets to -384 (``M = 0.35``) and ``CORR_CONFIRM`` to -320
+(``M = 0.42``).
+
+Carrier offset. With a detection the correlator normalizes the sum of ``P``
+with ``norm`` and takes its angle with the CORDIC, ``phi_P``. Because the lag
+is ``N``, ``phi_P`` is ``2 pi eps``, so ``eps21 = rnd(phi_P, 1)`` and the
+acquisition range is half a subcarrier spacing either way (Section 3.3.3).
 
 Result. The result is queued with the frame number and applied to the ranging
 state when the frame's symbol 7 has left the rotator, in the gap before the
@@ -556,7 +564,8 @@ estimator, and becomes complete again.
 Results and trace
 -----------------
 
-The core emits 128-bit result records, word 0 first, with no back pressure.
+The core emits 128-bit result records with no back pressure. Word ``w`` is
+``result_data[32w+31:32w]``, so word 0 is in the low bits.
 
 .. list-table::
    :header-rows: 1
@@ -569,7 +578,7 @@ The core emits 128-bit result records, word 0 first, with no back pressure.
      - the same, modem is the ranging owner, symbol 7
    * - 1
      - ``eps21'`` sign-extended
-     - ``{detected, 5'b0, tau_hat[9:0], LM_max[15:0]}``
+     - ``{detected, candidate, 4'b0, tau_hat[9:0], LM[15:0]}``, ``LM`` is ``LM_sum`` after a candidate and ``LM_max`` without one
    * - 2
      - ``alpha'``
      - ``eps21`` sign-extended, 0 without detection
@@ -613,13 +622,20 @@ signal in ``16W`` of them, so the time-domain SNR is
      - 0.86
      - 0.74
 
-The threshold is 0.5 and the narrowest burst 8 minislots. At the shortest
-prefix the estimate of ``rho / (1 + rho)`` has a standard deviation of about
-0.04 over 128 products, so the 8-minislot metric sits about four standard
-deviations above the threshold. A one-minislot burst has to rise by three to
-six standard deviations, depending on the prefix, to cross it. The carrier
-estimate over the 8 symbols of the frame has a standard deviation of about
-0.002 of a spacing at 8 minislots.
+The spread of the estimate decides the margins. A burst on ``16W`` of the
+2,048 subcarriers decorrelates only every ``2048 / 16W`` samples, so one
+symbol's ``L`` products hold about ``16 W L / N`` independent terms, 8 for an
+8-minislot burst at ``L = 128`` and one for a one-minislot burst. A
+threshold on one symbol alone therefore both misses allowed bursts and
+accepts narrow ones at the shortest prefix. The search uses a low threshold
+(``M = 0.35``) on symbol 0, where the window must be placed, and the
+detection a higher one (``M = 0.42``) on the sums over the frame's eight
+symbols. In a model probe of 120 bursts per case (seed 7), the eight-symbol
+metric of an 8-minislot burst had its 1st percentile at -258 at ``L = 128``,
+and that of a one-minislot burst its 99th percentile at -392, either side of
+the confirmation threshold of -320. The narrowest ranging burst is 8
+minislots (128 subcarriers). The performance run in
+``runs/model_performance.rst`` gives the detection rates.
 
 Core ports
 ----------
@@ -709,13 +725,18 @@ Lane registers
    * - 0x000C
      - ``CORR_THRESH``
      - RW
-     - 0xFFFFFF00
-     - signed metric threshold, ``log2 M`` with 8 fraction bits
+     - 0xFFFFFE80
+     - signed search threshold, ``log2 M`` with 8 fraction bits
    * - 0x0010
      - ``LOOP_GAINS``
      - RW
      - 0x21
      - ``[3:0] G_A``, ``[7:4] G_F``
+   * - 0x0014
+     - ``CORR_CONFIRM``
+     - RW
+     - 0xFFFFFEC0
+     - signed confirmation threshold on the eight-symbol sums
    * - 0x0020
      - ``IN_POS``
      - RO
@@ -869,7 +890,7 @@ record per line, fields separated by single spaces, numbers in decimal.
    * - ``lane<l>.commits``
      - ``<frame> <symbol> <modem> <eps21> <alpha> <phi_step> <phi_slope> <theta_ref> <t_ref> <dalpha> <stage>`` after each loop commit, unsigned fields as unsigned
    * - ``lane<l>.ranging``
-     - ``<frame> <modem> <detected> <tau_hat> <LM_max> <eps21> <phi_P>``
+     - ``<frame> <modem> <detected> <tau_hat> <LM> <eps21> <phi_P>``, fields as in the ranging record
    * - ``case.json``
      - the generator's parameters, for reference
 

@@ -1,0 +1,629 @@
+Host bridge, register bank, results FIFO and trace buffer
+=========================================================
+
+The host reaches the prototype through a USB FIFO chip in synchronous 245
+mode (FT232H or one channel of an FT2232H). The chip drives a 60 MHz clock,
+and everything on its side of the bridge runs on ``usb_clk``. Command bytes
+cross into the core domain through an asynchronous FIFO, where a parser checks
+each frame and runs it as a register access on the 32-bit register bus.
+Responses come back through a second FIFO, one entry per response, and a
+serializer on ``usb_clk`` turns them into bytes. Bulk reads of the results
+FIFO and of the trace buffer are streamed by that serializer straight from
+their dual-clock memories, so the bulk data never passes through the core
+domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Contents
+   * - ``host_bridge``
+     - ``usb_clk``, ``core_clk``
+     - ``host_usb_io``, ``host_tx``, ``host_cmd``, command and response FIFOs
+   * - ``host_usb_io``
+     - ``usb_clk``
+     - pin registers, read and write sequencing, four-byte transmit staging
+   * - ``host_tx``
+     - ``usb_clk``
+     - response serializer, results and trace streams
+   * - ``host_cmd``
+     - ``core_clk``
+     - frame parser, register master, trace window check
+   * - ``regbank``
+     - ``core_clk``
+     - system registers, address decoder, ``reg_cdc`` to the word and SDRAM domains
+   * - ``results_fifo``
+     - ``core_clk`` to ``usb_clk``
+     - 512-record ``cdc_async_fifo`` in EBR, drop counter
+   * - ``trace_buffer``
+     - ``core_clk``, read on ``usb_clk``
+     - lane select, trigger, 4,096-bin store
+
+Command protocol
+----------------
+
+A command is a frame of bytes. Multi-byte fields are little-endian, and
+addresses are the byte addresses of the top-level map (bits 1:0 are ignored).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - header, 0xA5
+   * - 1
+     - opcode
+   * - 2 to n-2
+     - payload
+   * - n-1
+     - check byte, chosen so that the sum of all n bytes is 0 modulo 256
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+     - Payload
+     - Frame bytes
+     - Response
+   * - 0x01
+     - register write
+     - address (3), data (4)
+     - 10
+     - status, 0x01
+   * - 0x02
+     - register read
+     - address (3)
+     - 6
+     - status, 0x02, data (4)
+   * - 0x03
+     - results read
+     - records wanted (2)
+     - 5
+     - status, 0x03, count (2), then count records of 16 bytes
+   * - 0x04
+     - trace read
+     - first bin (2), bins wanted (2)
+     - 7
+     - status, 0x04, count (2), then count bins of 9 bytes
+   * - 0x05
+     - sync
+     - token (4)
+     - 7
+     - status, 0x05, token (4)
+
+Every response starts with a status byte and the opcode. A status of 0x10 or
+above is a frame error, and its response is exactly two bytes, the second
+being the byte that caused it. Any other status keeps the length of the
+opcode's normal response, with zero data on a failed read and a count of zero
+on a refused trace read. A host can therefore split the response stream
+without knowing which commands succeeded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0x00
+     - done
+   * - 0x01
+     - the target refused the access (undefined offset inside a block, write to a read-only register, core busy clearing its records)
+   * - 0x02
+     - no block at this address
+   * - 0x03
+     - the block's clock domain is in reset
+   * - 0x04
+     - no answer in time (an error from ``reg_cdc`` after at least half its 256-clock time-out, or 1,024 core clocks for a core-domain target)
+   * - 0x05
+     - trace read while no completed capture is held
+   * - 0x10
+     - a byte other than 0xA5 where a frame must start
+   * - 0x11
+     - unknown opcode
+   * - 0x12
+     - check byte wrong, nothing executed
+   * - 0x13
+     - frame incomplete after 65,536 core clocks (1.28 ms) without a byte
+
+A results record goes out as ``result_data[7:0]`` first and
+``result_data[127:120]`` last, so word ``w`` of the record (``result_data[32w+31:32w]``)
+occupies bytes ``4w`` to ``4w+3``. A trace bin is the 66-bit trace word of
+doc/spec.rst (Results and trace), padded with six zero bits to 72 and sent
+low byte first.
+
+Frames are executed strictly one after another. A command is not started
+until the response of the previous one has been queued for the USB side, and after a
+bulk read the parser also waits until the serializer has handed the last byte
+of the stream to the transmit staging. Register writes that follow a bulk
+read therefore never act during its stream.
+
+Resynchronization
+~~~~~~~~~~~~~~~~~
+
+After a frame error the parser drops every byte up to the next 0xA5, and only
+the first stray byte of a run is answered. A frame that was cut short ends
+with status 0x13 once the link has been idle for the gap time-out. To
+resynchronize, the host waits at least 1.3 ms, sends a sync frame with a fresh
+token and discards everything before the matching answer. A frame whose bytes
+happen to contain 0xA5 can be mistaken for a header after a cut, but it is
+then almost always rejected by its check byte (one false acceptance in 256).
+
+Pin interface
+-------------
+
+All pins are driven from registers and sampled into registers with no logic
+in between, so each can be placed in its I/O cell. The data bus is half-duplex
+and the bridge alternates between reading and writing.
+
+- Reading. ``OE#`` is asserted one clock before ``RD#``, as the chip requires.
+  A byte is taken at each edge where ``RD#`` was low and ``RXF#`` was low, both
+  as sampled at that edge. ``RD#`` stays low only while the command FIFO holds
+  12 entries or fewer, because three bytes can be in flight between the
+  decision and the FIFO write (16 entries in all).
+- Writing. The outcome of a byte, taken or refused by ``TXE#``, is known one
+  clock after the next byte is already on the pins. The four-byte staging
+  keeps every byte until it is known to be taken. A refused byte is sent again
+  together with its successor.
+- Turnaround. The bridge releases the bus one clock before ``OE#`` falls and
+  waits one clock after ``OE#`` rises before driving it.
+- Arbitration. Each direction keeps the bus for at most 64 clocks while the
+  other one has work, and otherwise for as long as it has bytes.
+- ``SIWU#`` is strobed for one clock when the transmit side has gone idle
+  after writing, so a short response is sent to the host at once instead of
+  waiting for the chip's latency timer.
+
+The resend scheme assumes that ``TXE#``, once high, stays high for at least
+two clocks (assumed figure). The chip raises ``TXE#`` when its buffer is full
+and lowers it only after a USB packet has left, which takes far longer. If a
+single-clock ``TXE#`` pulse ever occurred, one byte could be written out of
+order. The chip model enforces the two-clock minimum.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Reason
+   * - command FIFO
+     - 16 × 8 bits, LUT RAM
+     - three bytes in flight at 60 MHz plus room for a full frame
+   * - response FIFO
+     - 16 × 62 bits, LUT RAM
+     - one entry per response, so a core reset drops whole responses only
+   * - transmit staging
+     - 4 bytes
+     - two bytes unconfirmed, two filling
+   * - results FIFO
+     - 512 records in 4 EBR (512 × 36 each), plus one in the output register
+     - 128 bits per record
+   * - trace store
+     - 4,096 × 36 bits in 8 EBR
+     - two symbols of ``i`` and ``q``, the tag rebuilt on readout
+
+Storing the whole 66-bit trace word would take 270,336 bits, which is 15 EBR
+at least. The trace buffer therefore keeps only ``i`` and ``q`` and rebuilds
+frame, symbol and bin from the first bin's tag and the bin's position. That
+needs the stored bins to be consecutive, so the capture stops at the first bin
+that breaks the sequence. The four units together use 2,322 LUTs and 12 EBR
+in the out-of-context run below.
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Method
+   * - ``usb_clk``
+     - ``core_clk``
+     - command bytes
+     - ``cdc_async_fifo``, 16 × 8
+   * - ``core_clk``
+     - ``usb_clk``
+     - response entries, including the trace window and first tag
+     - ``cdc_async_fifo``, 16 × 62
+   * - ``core_clk``
+     - ``usb_clk``
+     - result records
+     - ``cdc_async_fifo``, 512 × 128 in EBR
+   * - ``core_clk``
+     - ``usb_clk``
+     - trace bins
+     - dual-clock EBR. No bin is written while a capture is done, and the read is queued only after the done state has been seen on the core side.
+   * - ``usb_clk``
+     - ``core_clk``
+     - stream finished (toggle), transmit side idle, USB reset
+     - ``cdc_sync``
+   * - ``core_clk``
+     - ``usb_clk``
+     - core reset
+     - ``cdc_sync``
+   * - any
+     - ``core_clk``
+     - ``SYS_STATUS`` inputs, word and SDRAM resets
+     - ``cdc_sync``
+   * - ``core_clk``
+     - ``word_clk``, ``sdram_clk``
+     - register requests and answers
+     - ``reg_cdc`` with a 256-clock time-out
+
+Ports
+-----
+
+``host_bridge``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Description
+   * - ``usb_clk``, ``usb_rst_n``
+     - in
+     - 1
+     -
+     - clock from the chip, USB domain reset
+   * - ``usb_data_in``, ``usb_data_out``, ``usb_data_oe``
+     - in, out, out
+     - 8, 8, 1
+     - usb
+     - data bus through a bidirectional buffer at the top level (drive while ``usb_data_oe``)
+   * - ``usb_rxf_n``, ``usb_txe_n``
+     - in
+     - 1
+     - usb
+     - chip status
+   * - ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``, ``usb_siwu_n``
+     - out
+     - 1
+     - usb
+     - chip strobes
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     -
+     - core clock and reset
+   * - ``host_req``, ``host_we``, ``host_addr[23:2]``, ``host_wdata``
+     - out
+     -
+     - core
+     - register request to ``regbank``, held until ``host_ack``
+   * - ``host_ack``, ``host_status[2:0]``, ``host_rdata``
+     - in
+     -
+     - core
+     - answer from ``regbank``, status 0 to 4 as in the status table
+   * - ``host_quiet``
+     - out
+     - 1
+     - core
+     - no response pending on the core side and the transmit side idle
+   * - ``trace_done``, ``trace_length[12:0]``, ``trace_first[18:0]``
+     - in
+     -
+     - core
+     - capture state from ``trace_buffer``
+   * - ``results_rinc``, ``results_rdata[127:0]``, ``results_rempty``, ``results_rlevel[9:0]``
+     - out, in, in, in
+     -
+     - usb
+     - read side of ``results_fifo``
+   * - ``trace_rd_en``, ``trace_rd_addr[11:0]``, ``trace_rd_data[35:0]``
+     - out, out, in
+     -
+     - usb
+     - read port of the trace store, data one clock after ``trace_rd_en``
+
+``regbank`` takes ``host_*`` and ``host_quiet`` from the bridge. It drives a
+shared ``reg_we``, ``reg_addr`` and ``reg_wdata`` with one request line per
+core-domain target (``core_reg_*``, ``clm_reg_*``, ``trace_reg_*``,
+``results_reg_*``, each with its own ``ack``, ``err`` and ``rdata``). Its two
+``reg_cdc`` instances give the far buses ``lvds_reg_*`` on ``word_clk`` and
+``cr_reg_*`` on ``sdram_clk``. Targets receive the full address and decode
+their own offset. The other ports are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Description
+   * - ``sys_reset_req``
+     - out
+     - 4
+     - one-clock requests on ``core_clk``: bit 0 word, 1 SDRAM, 2 USB, 3 core
+   * - ``pll_locked``, ``lvds_clock_present``, ``lvds_lost``, ``lvds_trained``, ``capture_active``, ``replay_active``
+     - in
+     - 1 each
+     - status levels from any clock, synchronized inside
+   * - ``word_clk``, ``word_rst_n``, ``sdram_clk``, ``sdram_rst_n``
+     - in
+     - 1 each
+     - far clocks and resets of the two crossings
+
+``results_fifo`` takes ``result_valid`` and ``result_data[127:0]`` from the
+core and ``rd_clk``, ``rd_rst_n`` (the USB clock and reset) for its read side.
+``trace_buffer`` takes ``trace_valid[3:0]`` and ``trace_data[263:0]`` from
+the core and ``rd_clk`` for its read port.
+
+Registers
+---------
+
+System registers at 0x000000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x474F5741
+     -
+   * - 0x04
+     - ``VERSION``
+     - RO
+     - 0x00010000
+     -
+   * - 0x08
+     - ``SCRATCH``
+     - RW
+     - 0
+     -
+   * - 0x0C
+     - ``SYS_STATUS``
+     - RO
+     -
+     - [0] PLL locked, [1] LVDS clock present, [2] LVDS clock lost flag, [3] lanes trained, [4] capture active, [5] replay active, [8] word domain in reset, [9] SDRAM domain in reset
+   * - 0x10
+     - ``SYS_RESET``
+     - W
+     - 0
+     - [0] word, [1] SDRAM, [2] USB, [3] core. A 1 requests a reset of that domain. Reads 0.
+   * - 0x100 to 0x1FC
+     - clock-loss monitor
+     -
+     -
+     - passed to ``clm_reg_*``
+
+Trace buffer at 0x030000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``TRACE_CTRL``
+     - RW
+     - 0
+     - [0] arm, [5:4] lane, [8] trigger on any symbol. Writing 1 to [0] starts a new capture, writing 0 abandons one. Reads [0] as 1 while armed or capturing.
+   * - 0x04
+     - ``TRACE_TRIGGER``
+     - RW
+     - 0
+     - [15:0] frame, [18:16] symbol
+   * - 0x08
+     - ``TRACE_STATUS``
+     - RO
+     - 0
+     - [1:0] 0 idle, 1 armed, 2 capturing, 3 done, [2] stopped by a bin out of sequence, [28:16] bins held
+   * - 0x0C
+     - ``TRACE_FIRST``
+     - RO
+     - 0
+     - ``{symbol[2:0], frame[15:0]}`` of the first bin held
+
+Results FIFO at 0x040000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``RESULTS_LEVEL``
+     - RO
+     - 0
+     - records in the EBR as seen from the core side, at most 512. The output register holds one more.
+   * - 0x04
+     - ``RESULTS_DROPS``
+     - RC
+     - 0
+     - records dropped because the FIFO was full, saturating
+
+An undefined offset, or a write to a read-only register, answers status 0x01.
+
+Normal operation
+----------------
+
+- A capture is armed with the lane and trigger set in the same ``TRACE_CTRL``
+  write (``TRACE_TRIGGER`` first). It starts at bin 0 of the first symbol whose
+  frame and symbol match, or of the next symbol when [8] is set, and stores the
+  lane's next 4,096 rotated bins (two symbols). The host polls
+  ``TRACE_STATUS`` and then reads with opcode 0x04, first bin 0 and 4,096 bins
+  (36,864 bytes).
+- Results collect in the FIFO while the core runs. Opcode 0x03 returns the
+  records present when the serializer takes the command, up to the number
+  asked for. A host that reads often enough never loses a record.
+- The FIFO holds 513 records. A lane commits at most once per modem and
+  symbol, and a symbol has at most 128 groups, so the worst case is 512
+  records per 8,704 core clocks on four lanes (3.0 M records/s, 48 MB/s). That
+  is more than the USB link carries, and such a load drops records and counts
+  them. With 16 modems per lane the rate is 6 MB/s, and the FIFO covers 1.4 ms
+  of host latency.
+- ``SYS_RESET`` bits 0 and 1 go out one clock after the write. Bits 2 and 3 wait
+  until ``host_quiet`` has been high for four clocks, so the write's own
+  response has already reached the USB chip when the reset arrives.
+
+Special cases
+-------------
+
+- A trace read while no completed capture is held answers status 0x05 with
+  count 0. A window beyond the bins held is clipped, down to count 0.
+- A capture that meets a bin out of sequence (a skipped bin or a symbol that
+  does not follow) stops there with ``TRACE_STATUS[2]`` set. The bins before it
+  are held and readable.
+- A bulk read of results while results arrive returns exactly the announced
+  count. Records arriving during the stream stay for the next read.
+- A register request to the word or SDRAM block while that domain is in reset
+  answers 0x03 at once. If the domain leaves reset or stops its clock during
+  the request, ``reg_cdc`` ends it with an error, which is answered 0x03 or
+  0x04. A write that timed out can still take effect when the far clock
+  returns, because the crossing delivers the request late rather than dropping
+  it.
+- The core-domain register watchdog (1,024 clocks) withdraws ``reg_req``
+  without an acknowledge. No target in the design needs it, since the core
+  answers within 64 clocks and the crossings within their time-out.
+
+Resets
+------
+
+USB domain alone. The pin registers return to idle (strobes high, bus
+released), the staging and the serializer are cleared, and both FIFOs are
+emptied by their crossing reset. The results FIFO is a crossing too, so it is
+emptied as well, and results that arrive while the USB side is in reset are
+counted as drops. The core side sees the reset through a synchronizer. A parser
+waiting on a register access lets it finish and drops its answer, any other
+parser state returns to idle, and nothing pushed for a command from before the
+reset reaches the host. The host may receive part of the response that was
+being written, so it resynchronizes with a sync frame. Bytes still in the chip
+are read in the first clocks after the crossing is released (within 8 clocks in
+the testbench).
+
+Core domain alone. The parser, the register bank, the trace buffer state and
+the results FIFO (both ends) are reset, and the command and response FIFOs are
+emptied. Responses are lost only as whole entries. A response or bulk stream
+already taken by the serializer is finished, and records of a results stream
+that the reset removed are sent as zeros (type 0, which no real record has).
+Such a stream does not report its end to the new parser, so the first bulk
+read after the reset cannot be released by it. System registers return to
+their reset values, and any request pending in ``SYS_RESET`` is lost. The
+trace store keeps its contents, but the capture state is idle, so a trace read
+answers 0x05 until a new capture completes. While the core domain is in reset
+the command FIFO reads full, and the bridge leaves the host's bytes in the
+chip.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - core registers
+     - host write and the core's own update
+     - the core's rules in doc/spec.rst apply (for example, a record write during a loop commit is applied after it)
+   * - RC registers
+     - host read and a new event in the same clock
+     - the event is counted after the clear, never lost
+   * - results FIFO
+     - bulk read and arriving results
+     - the count is fixed when the serializer takes the command
+   * - trace store
+     - bulk read and a new capture
+     - cannot meet, because the arm write is executed only after the read stream has ended
+   * - trace control
+     - arm and an incoming trigger bin in the same clock
+     - the arm wins, and the bin is ignored
+   * - ``SYS_RESET``
+     - USB or core reset and its own response
+     - the response is delivered first
+   * - ``SYS_RESET``
+     - core reset and commands sent right behind the write
+     - they may execute before the reset or be lost with it, so the host waits for the answer
+   * - far blocks
+     - host write that timed out and the returning far clock
+     - the write may take effect late
+
+Verification
+------------
+
+The testbench (``tb/host``) drives the bridge through the USB chip model
+(``sim/models/usb_fifo_model.sv``) with random ``TXE#`` busy periods, random
+packet gaps and long host stalls. It checks every response byte against the
+stub targets and sources. The chip model counts pin protocol errors (bus
+driven by both sides, ``RD#`` without ``OE#`` the clock before, ``WR#`` with
+``OE#`` low), and a watch in the testbench fails if the parser leaves a bulk
+wait while its entry is still queued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Covers
+   * - register write and read
+     - system registers, core, clock-loss monitor, both crossings
+   * - error status of register requests
+     - statuses 0x01 to 0x04, word domain held in reset, word clock stopped
+   * - system status inputs
+     - ``SYS_STATUS`` bits
+   * - malformed commands and resynchronization
+     - stray bytes, unknown opcode, wrong check byte (no side effect), cut frame, lone header
+   * - results FIFO overflow and drop count
+     - 600 records in 600 clocks: 513 kept in order, 87 counted, the count cleared by its read
+   * - results read while results arrive
+     - 400 records read in bulk reads of 37 while they are produced
+   * - trace capture on frame and symbol, and readout
+     - trigger match, refused read while armed, 4,096 bins compared, clipped window
+   * - trace capture stopped by a gap in the bins
+     - ``TRACE_STATUS[2]``, length and contents up to the gap
+   * - long host stall during a trace readout
+     - 40,000 clocks of host stall, ``TXE#`` refusals and resend
+   * - USB domain reset in mid-traffic
+     - reset during pipelined traffic, bytes waiting at release, no stray core write
+   * - USB domain reset while a register request waits
+     - the answer of the cut request never reaches the host
+   * - core domain reset in mid-traffic
+     - every response before the sync answer is whole, register and FIFO state after the reset
+   * - core reset during a results stream
+     - zero padding, the orphaned stream cannot release the next bulk wait
+   * - ``SYS_RESET`` requests
+     - all four bits, including USB and core requests queued behind a stalled stream
+   * - USB pin protocol and bridge order
+     - model error count, ``SIWU#`` use, no lost command byte, bulk order watch
+
+``make test-host`` runs three seeds (24 seeds were run once, all passing).
+``make xcheck-host`` is a short four-state run in Icarus. It checks that no
+control output is unknown after reset and sends one sync and one register read
+through a minimal chip. ``make ooc-host`` runs the out-of-context place and
+route (seed 1) at 80 MHz on ``usb_clk`` and 68 MHz on ``core_clk``, and fails
+above 2,400 LUTs or 12 EBR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target (MHz)
+     - Achieved (MHz)
+   * - ``usb_clk``
+     - 80
+     - 98.4
+   * - ``core_clk``
+     - 68
+     - 125.3
+
+Line coverage has not been measured on these units alone.

@@ -1,0 +1,50 @@
+HOST_BUILD := $(BUILD)/host
+HOST_SEEDS ?= 1 2 3
+
+HOST_RTL := rtl/shell/host_bridge.v rtl/shell/host_usb_io.v rtl/shell/host_cmd.v rtl/shell/host_tx.v \
+            rtl/shell/regbank.v rtl/shell/results_fifo.v rtl/shell/trace_buffer.v
+HOST_CDC := rtl/shell/cdc_sync.v rtl/shell/reset_sync.v rtl/shell/cdc_async_fifo.v \
+            rtl/shell/cdc_handshake.v rtl/shell/reg_cdc.v
+HOST_VLT := $(wildcard mk/sdram.vlt) mk/host.vlt
+HOST_TB  := tb/host/tb_host.sv tb/host/tb_host_tests.svh sim/models/usb_fifo_model.sv
+
+.PHONY: lint-host test-host ooc-host xcheck-host
+
+# LINT
+lint-host:
+	for top in host_bridge regbank results_fifo trace_buffer; do \
+		verilator --lint-only -Wall $(HOST_VLT) --top-module $$top $(HOST_RTL) $(HOST_CDC) || exit 1; \
+	done
+
+# TESTBENCH
+$(HOST_BUILD)/tb/tb_host: $(HOST_TB) $(HOST_RTL) $(HOST_CDC)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Itb/host \
+		--top-module tb_host -Mdir $(HOST_BUILD)/tb -o tb_host \
+		tb/host/tb_host.sv sim/models/usb_fifo_model.sv $(HOST_RTL) $(HOST_CDC)
+
+test-host: $(HOST_BUILD)/tb/tb_host
+	$(PYTHON) tb/cdc/run_seeds.py $< --seeds $(HOST_SEEDS) --timeout 900
+
+# OUT-OF-CONTEXT TIMING
+HOST_OOC := $(HOST_BUILD)/ooc
+
+$(HOST_OOC)/host_ooc.json: tb/host/host_ooc.v $(HOST_RTL) $(HOST_CDC)
+	mkdir -p $(HOST_OOC)
+	yosys -q -l $(HOST_OOC)/synth.log -p "read_verilog $^; synth_ecp5 -top host_ooc -nowidelut -json $@"
+
+$(HOST_OOC)/report.json: $(HOST_OOC)/host_ooc.json tb/host/ooc_clocks.py
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< --out-of-context \
+		--pre-pack tb/host/ooc_clocks.py --seed 1 --threads 1 --report $@ --log $(HOST_OOC)/pnr.log
+
+ooc-host: $(HOST_OOC)/report.json
+	$(PYTHON) -c "import json, sys; u = json.load(open('$<'))['utilization']; \
+		luts, ebr = u['TRELLIS_COMB']['used'], u['DP16KD']['used']; \
+		print('host units: %d LUTs of 2400, %d EBR of 12' % (luts, ebr)); sys.exit(luts > 2400 or ebr > 12)"
+
+# FOUR-STATE RUN
+$(HOST_BUILD)/xcheck/tb_host_xcheck: tb/host/tb_host_xcheck.v $(HOST_RTL) $(HOST_CDC)
+	mkdir -p $(HOST_BUILD)/xcheck
+	iverilog -g2005 -s tb_host_xcheck -o $@ $^
+
+xcheck-host: $(HOST_BUILD)/xcheck/tb_host_xcheck
+	vvp -n $<
