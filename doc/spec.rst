@@ -190,8 +190,8 @@ starting at window start ``W_s`` and feeds them to the FFT, one every four
 clocks.
 
 - Data symbols: ``W_s = T_s + L - B``.
-- Symbols of a ranging frame in which the correlator detected a peak:
-  ``W_s = T_s + tau_hat + L - B``. Without a detection the data window is
+- Symbols of a ranging frame in which the correlator found a candidate:
+  ``W_s = T_s + tau_hat + L - B``. Without a candidate the data window is
   used.
 
 The read of symbol ``s`` starts when the input reaches ``n = T_s + 3072``. At

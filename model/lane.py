@@ -34,6 +34,7 @@ PREFIX = 0x0004
 START_OFFSET = 0x0008
 CORR_THRESH = 0x000C
 LOOP_GAINS = 0x0010
+CORR_CONFIRM = 0x0014
 LATE_MAP_COUNT = 0x0030
 MAP_BUSY_COUNT = 0x0034
 HAZARD_COUNT = 0x0038
@@ -145,7 +146,8 @@ class Lane:
 
     def setup(self, result):
         self.start_offset = 0
-        self.thresh = -256
+        self.thresh = corr.CORR_THRESH
+        self.confirm = corr.CORR_CONFIRM
         self.gains = (1, 2)
         self.records = [Record() for _ in range(MODEMS)]
         self.pages = [Page() for _ in range(SLOTS)]
@@ -170,13 +172,15 @@ class Lane:
                     result.violations.append("prefix code 3 is refused")
                 else:
                     self.prefix_writes.append((sample, data & 3, before))
-            elif offset in (START_OFFSET, CORR_THRESH, LOOP_GAINS):
+            elif offset in (START_OFFSET, CORR_THRESH, LOOP_GAINS, CORR_CONFIRM):
                 if not before:
                     result.violations.append("register %#x written after enable" % offset)
                 if offset == START_OFFSET:
                     self.start_offset = data
                 elif offset == CORR_THRESH:
                     self.thresh = signed(data, 32)
+                elif offset == CORR_CONFIRM:
+                    self.confirm = signed(data, 32)
                 else:
                     self.gains = (data & 15, (data >> 4) & 15)
             elif MAP_BASE <= offset < RECORD_BASE:
@@ -324,10 +328,11 @@ class Lane:
 
             # correlator on ranging frames
             if plan.ranging:
-                found = corr.ranging_search(i, q, plan.start, L, self.thresh, so)
+                found = corr.ranging_search(i, q, plan.start, L, self.thresh, so, self.confirm)
                 ranging_result = found
-                if found["detected"]:
+                if found["candidate"]:
                     win_shift = found["tau_hat"]
+                if found["detected"]:
                     result.counters["DETECTIONS"] += 1
                 else:
                     result.counters["MISSES"] += 1
@@ -425,4 +430,4 @@ def ranging_line(frame, owner, found):
     detected = int(bool(found["detected"]))
     eps21 = found["eps21"] if detected else 0
     phi_p = found["phi_p"] if detected else 0
-    return (frame, owner, detected, found["tau_hat"], found["lm_max"], eps21, phi_p)
+    return (frame, owner, detected, found["tau_hat"], found["lm"], eps21, phi_p)

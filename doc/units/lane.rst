@@ -63,9 +63,12 @@ Correlator outputs
    * - ``rr_valid``
      - 1
      - strobe, a ranging result is ready (after symbol 7's last needed sample)
-   * - ``rr_frame``, ``rr_owner``, ``rr_detected``, ``rr_tau``, ``rr_lm``, ``rr_phi``
-     - 16, 8, 1, 10, 16, 24
+   * - ``rr_frame``, ``rr_owner``, ``rr_detected``, ``rr_candidate``, ``rr_tau``, ``rr_lm``, ``rr_phi``
+     - 16, 8, 1, 1, 10, 16, 24
      - the result
+
+The correlator reads ``corr_thresh`` and ``corr_confirm`` (CORR_THRESH and
+CORR_CONFIRM) at the ranging frame's first sample.
 
 ``corr_win_valid`` is high before the window read of the frame's symbol 0
 starts (``n = T_0 + 3072``) and stays high until that frame's symbol 7 has
@@ -195,3 +198,31 @@ strobe from the lane registers: the correlator its detection and miss counts,
 the burst map ``LATE_MAP_COUNT`` and ``MAP_BUSY_COUNT``, the ranging state
 ``HAZARD_COUNT``, the loop update ``COMMIT_COUNT`` and symbol timing
 ``UNDERRUN_COUNT``.
+
+Shared CORDIC
+-------------
+
+Each lane has one ``cordic_vec``, in ``cordic_share``, which serves the loop
+update first and the correlator second, one angle at a time. A unit that needs
+an angle raises ``<unit>_cordic_req`` with ``<unit>_cordic_x[19:0]`` and
+``<unit>_cordic_y[19:0]`` and holds all three until ``<unit>_cordic_done``
+strobes. ``cordic_phi[23:0]`` is valid in that clock and holds until the next
+angle completes. The unit may raise its request again in the clock after the
+strobe, with new inputs, for its next angle. One angle takes 24 clocks from
+the start, plus the wait for an angle of the other unit in progress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Request
+     - Inputs
+     - Done
+   * - loop update
+     - ``loop_cordic_req``
+     - ``loop_cordic_x``, ``loop_cordic_y``
+     - ``loop_cordic_done``
+   * - ranging correlator
+     - ``corr_cordic_req``
+     - ``corr_cordic_x``, ``corr_cordic_y``
+     - ``corr_cordic_done``

@@ -34,6 +34,7 @@ module range_state #(
     input         [15:0] rr_frame,
     input          [7:0] rr_owner,
     input                rr_detected,
+    input                rr_candidate,
     input          [9:0] rr_tau,
     input         [15:0] rr_lm,
     input         [23:0] rr_phi,
@@ -287,9 +288,9 @@ module range_state #(
     wire loop_done = wr_second && wr_loop;
 
     // RANGING RESULTS
-    reg  [74:0] rr_queue [0:1];
+    reg  [75:0] rr_queue [0:1];
     reg   [1:0] rr_count;
-    wire [74:0] rr_head = rr_queue[0];
+    wire [75:0] rr_head = rr_queue[0];
 
     wire [15:0] head_frame  = rr_head[15:0];
     wire  [7:0] head_owner  = rr_head[23:16];
@@ -297,6 +298,7 @@ module range_state #(
     wire  [9:0] head_tau    = rr_head[34:25];
     wire [15:0] head_lm     = rr_head[50:35];
     wire [23:0] head_phi    = rr_head[74:51];
+    wire        head_cand   = rr_head[75];
 
     wire [15:0] tag_frame   = r_tag[15:0];
     wire [15:0] frame_ahead = tag_frame - head_frame;
@@ -314,17 +316,17 @@ module range_state #(
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             rr_count    <= 2'd0;
-            rr_queue[0] <= 75'd0;
-            rr_queue[1] <= 75'd0;
+            rr_queue[0] <= 76'd0;
+            rr_queue[1] <= 76'd0;
         end else begin
             if (pop) begin
                 rr_queue[0] <= rr_queue[1];
                 if (push && rr_count == 2'd1)
-                    rr_queue[0] <= {rr_phi, rr_lm, rr_tau, rr_detected, rr_owner, rr_frame};
+                    rr_queue[0] <= {rr_candidate, rr_phi, rr_lm, rr_tau, rr_detected, rr_owner, rr_frame};
                 else if (push)
-                    rr_queue[1] <= {rr_phi, rr_lm, rr_tau, rr_detected, rr_owner, rr_frame};
+                    rr_queue[1] <= {rr_candidate, rr_phi, rr_lm, rr_tau, rr_detected, rr_owner, rr_frame};
             end else if (push)
-                rr_queue[rr_count[0]] <= {rr_phi, rr_lm, rr_tau, rr_detected, rr_owner, rr_frame};
+                rr_queue[rr_count[0]] <= {rr_candidate, rr_phi, rr_lm, rr_tau, rr_detected, rr_owner, rr_frame};
             rr_count <= rr_count + {1'b0, push} - {1'b0, pop};
         end
 
@@ -337,7 +339,7 @@ module range_state #(
             if (apply)
                 rs_res_data <= {head_found ? {{8{head_phi[23]}}, head_phi} : 32'd0,
                                 head_found ? {{8{eps_found[23]}}, eps_found} : 32'd0,
-                                head_found, 5'd0, head_tau, head_lm,
+                                head_found, head_cand, 4'd0, head_tau, head_lm,
                                 RANGING_TYPE, LANE_ID, 3'd7, head_owner, head_frame[14:0]};
         end
 
