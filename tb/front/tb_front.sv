@@ -1,0 +1,397 @@
+// Self-check of symbol timing, correlator and window buffer against model/ vectors.
+`timescale 1ns/1ps
+module tb_front;
+
+    logic clk = 1'b0;
+    logic rst_n = 1'b0;
+
+    always #5 clk = ~clk;
+
+    // DIVIDER
+    wire clk_div;
+    wire phase;
+
+    clk_div4 divider (.clk(clk), .rst_n(rst_n), .clk_div(clk_div), .phase(phase));
+
+    // LANE REGISTERS AND SAMPLE PORT
+    logic        sample_valid = 1'b0;
+    logic [23:0] sample_data  = 24'd0;
+    logic        enable       = 1'b0;
+    logic [1:0]  prefix_code  = 2'd0;
+    logic [31:0] start_offset = 32'd0;
+    logic [31:0] corr_thresh  = 32'd0;
+    logic [31:0] corr_confirm = 32'd0;
+
+    // MAP STUB
+    wire        map_latch;
+    wire [15:0] map_latch_frame;
+    logic       map_ok [0:255];
+    logic       map_rng [0:255];
+    logic [7:0] map_owner [0:255];
+    bit         stream_live = 1'b0;          // no valid page during the pre-pass
+    wire        in_map          = stream_live && map_latch_frame < 16'd256;
+    wire        map_latch_ok    = map_latch && in_map && map_ok[map_latch_frame[7:0]];
+    wire        map_ranging     = in_map && map_rng[map_latch_frame[7:0]];
+    wire [7:0]  map_ranging_owner = in_map ? map_owner[map_latch_frame[7:0]] : 8'd0;
+
+    // DUT
+    wire        s_en, s_sym_start, s_frame_start;
+    wire [11:0] s_i, s_q;
+    wire [31:0] s_nin, s_n;
+    wire [72:0] s_tag;
+    wire [31:0] underrun_count;
+
+    sym_timing timing (
+        .clk(clk), .rst_n(rst_n), .clk_div(clk_div), .phase(phase),
+        .sample_valid(sample_valid), .sample_data(sample_data),
+        .enable(enable), .prefix_code(prefix_code), .start_offset(start_offset),
+        .underrun_clear(1'b0), .underrun_count(underrun_count),
+        .map_latch(map_latch), .map_latch_frame(map_latch_frame),
+        .map_latch_ok(map_latch_ok), .map_ranging(map_ranging), .map_ranging_owner(map_ranging_owner),
+        .s_en(s_en), .s_i(s_i), .s_q(s_q), .s_nin(s_nin), .s_n(s_n),
+        .s_sym_start(s_sym_start), .s_frame_start(s_frame_start), .s_tag(s_tag)
+    );
+
+    wire        corr_win_valid;
+    wire [15:0] corr_win_frame;
+    wire [9:0]  corr_win_shift;
+    wire        rr_valid, rr_detected, rr_candidate;
+    wire [15:0] rr_frame, rr_lm;
+    wire [7:0]  rr_owner;
+    wire [9:0]  rr_tau;
+    wire [23:0] rr_phi;
+    wire [15:0] detect_count, miss_count;
+
+    range_corr corr (
+        .clk(clk), .rst_n(rst_n), .test_mode(1'b0),
+        .s_en(s_en), .s_i(s_i), .s_q(s_q), .s_nin(s_nin),
+        .s_frame_start(s_frame_start), .s_tag(s_tag),
+        .corr_thresh(corr_thresh), .corr_confirm(corr_confirm), .count_clear(1'b0),
+        .detect_count(detect_count), .miss_count(miss_count),
+        .corr_win_valid(corr_win_valid), .corr_win_frame(corr_win_frame), .corr_win_shift(corr_win_shift),
+        .rr_valid(rr_valid), .rr_frame(rr_frame), .rr_owner(rr_owner), .rr_detected(rr_detected),
+        .rr_candidate(rr_candidate), .rr_tau(rr_tau), .rr_lm(rr_lm), .rr_phi(rr_phi)
+    );
+
+    wire        w_valid, w_first;
+    wire [11:0] w_i, w_q;
+    wire [72:0] w_tag;
+
+    window_buf buffer (
+        .clk(clk), .rst_n(rst_n),
+        .s_en(s_en), .s_i(s_i), .s_q(s_q), .s_nin(s_nin), .s_n(s_n),
+        .s_sym_start(s_sym_start), .s_tag(s_tag),
+        .corr_win_valid(corr_win_valid), .corr_win_frame(corr_win_frame), .corr_win_shift(corr_win_shift),
+        .w_valid(w_valid), .w_i(w_i), .w_q(w_q), .w_first(w_first), .w_tag(w_tag)
+    );
+
+    // VECTORS
+    string folder;
+    int    stream_i[$], stream_q[$], stream_v[$];
+    int    write_at[$], write_code[$];
+    int    rr_expect[$][12];
+    int    tag_expect[$][8];
+    int    win_i[$], win_q[$];
+    int    expect_offset, expect_thresh, expect_confirm, expect_underruns, expect_detections, expect_misses;
+
+    int passed = 0;
+    int failed = 0;
+
+    task automatic check(input bit ok, input string what);
+        if (ok)
+            passed++;
+        else begin
+            failed++;
+            if (failed < 20)
+                $display("FAIL %s at %0t", what, $time);
+        end
+    endtask
+
+    function automatic int open_vector(input string name);
+        int fd = $fopen({folder, "/", name}, "r");
+        if (fd == 0) begin
+            $display("ERROR: cannot open %s/%s", folder, name);
+            $fatal(1);
+        end
+        return fd;
+    endfunction
+
+    task automatic load_vectors;
+        int fd, a, b, c, d, e, f, g, h, r, x, y, z;
+        fd = open_vector("stream.txt");
+        while ($fscanf(fd, "%d %d %d", a, b, c) == 3) begin
+            stream_i.push_back(a);
+            stream_q.push_back(b);
+            stream_v.push_back(c);
+        end
+        $fclose(fd);
+        fd = open_vector("prefix.txt");
+        while ($fscanf(fd, "%d %d", a, b) == 2) begin
+            write_at.push_back(a);
+            write_code.push_back(b);
+        end
+        $fclose(fd);
+        for (int k = 0; k < 256; k++) begin
+            map_ok[k] = 1'b0;
+            map_rng[k] = 1'b0;
+            map_owner[k] = 8'd0;
+        end
+        fd = open_vector("map.txt");
+        while ($fscanf(fd, "%d %d %d %d", a, b, c, d) == 4) begin
+            map_ok[a] = b[0];
+            map_rng[a] = c[0];
+            map_owner[a] = d[7:0];
+        end
+        $fclose(fd);
+        fd = open_vector("ranging.txt");
+        while ($fscanf(fd, "%d %d %d %d %d %d %d %d %d %d %d %d", a, b, c, d, e, f, g, h, r, x, y, z) == 12)
+            rr_expect.push_back('{a, b, c, d, e, f, g, h, r, x, y, z});
+        $fclose(fd);
+        fd = open_vector("win_tags.txt");
+        while ($fscanf(fd, "%d %d %d %d %d %d %d %d", a, b, c, d, e, f, g, h) == 8)
+            tag_expect.push_back('{a, b, c, d, e, f, g, h});
+        $fclose(fd);
+        fd = open_vector("win_samples.txt");
+        while ($fscanf(fd, "%d %d", a, b) == 2) begin
+            win_i.push_back(a);
+            win_q.push_back(b);
+        end
+        $fclose(fd);
+        fd = open_vector("counts.txt");
+        if ($fscanf(fd, "%d %d %d %d %d %d", expect_offset, expect_thresh, expect_confirm,
+                    expect_underruns, expect_detections, expect_misses) != 6) begin
+            $display("ERROR: counts.txt unreadable");
+            $fatal(1);
+        end
+        $fclose(fd);
+        if (stream_i.size() == 0 || tag_expect.size() == 0 || rr_expect.size() == 0
+                || win_i.size() != 2048 * tag_expect.size()) begin
+            $display("ERROR: incomplete vectors in %s", folder);
+            $fatal(1);
+        end
+    endtask
+
+    // SAMPLE FEED
+    // The shell presents the next sample after each clk_div edge with phase high, so the
+    // boundary registers take the previous one. A pre-pass of full-scale random samples,
+    // then a disabled gap, leaves stale data in every memory before the stream is enabled.
+    localparam int PRE = 3000;
+    localparam int GAP = 3;
+
+    int  feed_step = 0;
+    int  write_index = 0;
+    bit  feed_go = 1'b0;
+    bit  feed_done = 1'b0;
+    int  stream_from;
+
+    task automatic present(input int index);
+        while (write_index < write_at.size() && write_at[write_index] <= index) begin
+            prefix_code <= write_code[write_index][1:0];
+            write_index++;
+        end
+        sample_data  <= {stream_i[index][11:0], stream_q[index][11:0]};
+        sample_valid <= stream_v[index][0];
+    endtask
+
+    task automatic present_random;
+        sample_data  <= 24'($urandom());
+        sample_valid <= 1'($urandom_range(0, 1));
+    endtask
+
+    always @(posedge clk_div)
+        if (phase && feed_go && !feed_done) begin
+            stream_from = PRE + GAP + 1;
+            feed_step <= feed_step + 1;
+            if (feed_step < PRE) begin
+                enable       <= (feed_step >= 1);
+                sample_data  <= 24'($urandom());
+                sample_valid <= 1'b1;
+            end else if (feed_step < stream_from) begin
+                enable <= (feed_step == PRE);
+                present_random();
+            end else if (feed_step - stream_from < stream_i.size()) begin
+                enable      <= (feed_step > stream_from);
+                stream_live <= 1'b1;
+                present(feed_step - stream_from);
+            end else if (feed_step - stream_from == stream_i.size()) begin
+                sample_data  <= 24'd0;
+                sample_valid <= 1'b0;
+            end else begin
+                enable    <= 1'b0;
+                feed_done <= 1'b1;
+            end
+        end else if (phase)
+            present_random();
+
+    // MAP LATCH SEQUENCE
+    int next_latch = 0;
+    bit enable_d = 1'b0;
+
+    always @(posedge clk) begin
+        enable_d <= enable;
+        if (enable && !enable_d)
+            next_latch = 0;
+        if (map_latch) begin
+            check(int'(map_latch_frame) == next_latch, $sformatf("map latch frame %0d, expected %0d", map_latch_frame, next_latch));
+            next_latch++;
+        end
+    end
+
+    // RANGING RESULTS
+    int rr_index = 0;
+
+    always @(posedge clk)
+        if (rr_valid) begin
+            if (rr_index >= rr_expect.size())
+                check(1'b0, $sformatf("extra ranging result for frame %0d", rr_frame));
+            else begin
+                check(int'(rr_frame) == rr_expect[rr_index][0]
+                      && int'(rr_owner) == rr_expect[rr_index][1]
+                      && int'(rr_detected) == rr_expect[rr_index][2]
+                      && int'(rr_candidate) == rr_expect[rr_index][3]
+                      && int'($signed(rr_tau)) == rr_expect[rr_index][4]
+                      && int'($signed(rr_lm)) == rr_expect[rr_index][5]
+                      && int'($signed(rr_phi)) == rr_expect[rr_index][6],
+                      $sformatf("ranging result frame %0d owner %0d detected %0d candidate %0d tau %0d lm %0d phi %0d, expected %p",
+                                rr_frame, rr_owner, rr_detected, rr_candidate, $signed(rr_tau),
+                                $signed(rr_lm), $signed(rr_phi), rr_expect[rr_index]));
+                rr_index++;
+            end
+        end
+
+    // EIGHT-SYMBOL SUMS AND CORDIC INPUT
+    // These internal checks catch a normalization fault that moves the angle by a count or less.
+    int confirm_index = 0;
+    int cordic_index = 0;
+
+    always @(posedge clk) begin
+        if (corr.confirm_go) begin
+            while (confirm_index < rr_expect.size() && rr_expect[confirm_index][3] == 0)
+                confirm_index++;
+            if (confirm_index >= rr_expect.size())
+                check(1'b0, "confirmation without a candidate");
+            else begin
+                check(int'(corr.acc_re) == rr_expect[confirm_index][7]
+                      && int'(corr.acc_im) == rr_expect[confirm_index][8]
+                      && int'(corr.acc_r) == rr_expect[confirm_index][9],
+                      $sformatf("eight-symbol sums %0d %0d %0d, expected %p", corr.acc_re, corr.acc_im,
+                                corr.acc_r, rr_expect[confirm_index]));
+                confirm_index++;
+            end
+        end
+        if (corr.cordic_start) begin
+            while (cordic_index < rr_expect.size() && rr_expect[cordic_index][2] == 0)
+                cordic_index++;
+            if (cordic_index >= rr_expect.size())
+                check(1'b0, "CORDIC started without a detection");
+            else begin
+                check(int'(corr.cordic_x) == rr_expect[cordic_index][10]
+                      && int'(corr.cordic_y) == rr_expect[cordic_index][11],
+                      $sformatf("CORDIC input %0d %0d, expected %p", corr.cordic_x, corr.cordic_y,
+                                rr_expect[cordic_index]));
+                cordic_index++;
+            end
+        end
+    end
+
+    // WINDOWS
+    int  window_index = -1;
+    int  window_sample = 0;
+    int  window_errors = 0;
+    int  window_position;
+    bit  window_open = 1'b0;
+
+    task automatic close_window;
+        if (window_open) begin
+            check(window_sample == 2048 && window_errors == 0,
+                  $sformatf("window %0d: %0d samples, %0d wrong", window_index, window_sample, window_errors));
+            window_open = 1'b0;
+        end
+    endtask
+
+    always @(posedge clk)
+        if (w_valid) begin
+            if (w_first) begin
+                close_window();
+                window_index++;
+                window_sample = 0;
+                window_errors = 0;
+                window_open = 1'b1;
+                // the read starts with input sample T_s + 3072, still the newest one here
+                check(s_n == w_tag[62:31] + 32'd3072,
+                      $sformatf("window %0d read started at n = %0d, T_s = %0d", window_index, $signed(s_n), w_tag[62:31]));
+                if (window_index >= tag_expect.size())
+                    check(1'b0, $sformatf("extra window, frame %0d symbol %0d", w_tag[15:0], w_tag[18:16]));
+                else
+                    check(int'(w_tag[15:0]) == tag_expect[window_index][0]
+                          && int'(w_tag[18:16]) == tag_expect[window_index][1]
+                          && int'(w_tag[20:19]) == tag_expect[window_index][2]
+                          && int'(w_tag[21]) == tag_expect[window_index][3]
+                          && int'(w_tag[22]) == tag_expect[window_index][4]
+                          && int'(w_tag[30:23]) == tag_expect[window_index][5]
+                          && w_tag[62:31] == 32'(tag_expect[window_index][6])
+                          && int'($signed(w_tag[72:63])) == tag_expect[window_index][7],
+                          $sformatf("window %0d tag frame %0d symbol %0d lcode %0d page %0d ranging %0d owner %0d t_start %0d shift %0d, expected %p",
+                                    window_index, w_tag[15:0], w_tag[18:16], w_tag[20:19], w_tag[21],
+                                    w_tag[22], w_tag[30:23], w_tag[62:31], $signed(w_tag[72:63]),
+                                    tag_expect[window_index]));
+            end
+            if (!window_open)
+                check(1'b0, "window sample without a first sample");
+            else begin
+                window_position = 2048 * window_index + window_sample;
+                if (window_sample >= 2048 || window_position >= win_i.size()
+                        || int'($signed(w_i)) != win_i[window_position] || int'($signed(w_q)) != win_q[window_position]) begin
+                    if (window_errors == 0)
+                        $display("window %0d sample %0d: %0d %0d, expected %0d %0d", window_index,
+                                 window_sample, $signed(w_i), $signed(w_q),
+                                 window_position < win_i.size() ? win_i[window_position] : 0,
+                                 window_position < win_q.size() ? win_q[window_position] : 0);
+                    window_errors++;
+                end
+                window_sample++;
+            end
+        end
+
+    // RUN
+    initial begin
+        if (!$value$plusargs("case=%s", folder)) begin
+            $display("ERROR: no +case= given");
+            $fatal(1);
+        end
+        load_vectors();
+        start_offset = 32'(expect_offset);
+        corr_thresh  = 32'(expect_thresh);
+        corr_confirm = 32'(expect_confirm);
+
+        repeat (5) @(posedge clk);
+        rst_n = 1'b1;
+        repeat (40) @(posedge clk);
+        feed_go = 1'b1;
+
+        wait (feed_done);
+        repeat (200) @(posedge clk);
+        close_window();
+
+        check(window_index + 1 == tag_expect.size(),
+              $sformatf("%0d windows, expected %0d", window_index + 1, tag_expect.size()));
+        check(rr_index == rr_expect.size(),
+              $sformatf("%0d ranging results, expected %0d", rr_index, rr_expect.size()));
+        check(int'(underrun_count) == expect_underruns,
+              $sformatf("underrun count %0d, expected %0d", underrun_count, expect_underruns));
+        check(int'(detect_count) == expect_detections && int'(miss_count) == expect_misses,
+              $sformatf("detections %0d misses %0d, expected %0d %0d", detect_count, miss_count,
+                        expect_detections, expect_misses));
+
+        $display("tb_front: %0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+    // a hung simulation is a failure
+    initial begin
+        #100ms;
+        $display("ERROR: time-out");
+        $fatal(1);
+    end
+
+endmodule
