@@ -1,0 +1,160 @@
+Clock and reset plan
+====================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Drives
+   * - ``lvds_eclk``
+     - 204.8 MHz
+     - forwarded clock on PCLKT6_0 (R7), ECLKSYNCB in ``lvds_rx``
+     - IDDRX2F of the 13 data and frame pairs
+   * - ``word_clk``
+     - 102.4 MHz
+     - CLKDIVF divide by 2 of ``lvds_eclk``
+     - lane alignment, capture FIFO write side, alive counter
+   * - ``sdram_clk``
+     - 128 MHz
+     - EHXPLLL CLKOP, VCO 512 MHz / 4, feedback from CLKOP
+     - both SDRAM controllers, capture and replay
+   * - ``sdram_pin_clk``
+     - 128 MHz, shifted
+     - EHXPLLL CLKOS, ``PIN_CLK_CPHASE`` and ``PIN_CLK_FPHASE``
+     - the ODDRX1F of the two SDRAM clock pins only
+   * - ``core_clk``
+     - 51.2 MHz
+     - EHXPLLL CLKOS2, VCO / 10
+     - core, register bank, results FIFO and trace buffer write sides, clock-loss monitor
+   * - ``usb_clk``
+     - 60 MHz
+     - USB FIFO chip's clock output on PCLKT1_0 (A18)
+     - USB bridge, results and trace read sides
+   * - ``clk_ref``
+     - 25.6 MHz
+     - board oscillator on the PLL input B29 (assumed frequency)
+     - PLL reference, reset controller
+
+``constraints/gowanda.lpf`` gives every clock its frequency and
+``flow/check_constraints.py`` checks them against this table. The LVDS path
+has no PLL, so nothing relocks when a front end returns. ``core_clk`` and
+``sdram_clk`` share the PLL, but every crossing between them is asynchronous,
+because nextpnr takes no exception for them and the logic must not depend on
+their phase.
+
+Resets
+------
+
+``reset_ctrl`` makes one active-low reset per domain, each asserted
+asynchronously and released after three clocks of its own domain
+(``reset_sync``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+   * - ``word_rst_n``
+     - button, PLL unlock, SYS_RESET bit 0, clock-loss monitor (``word_hold_n``)
+   * - ``sdram_rst_n``
+     - button, PLL unlock, SYS_RESET bit 1
+   * - ``usb_rst_n``
+     - button, PLL unlock, SYS_RESET bit 2
+   * - ``core_rst_n``
+     - button, PLL unlock, SYS_RESET bit 3
+   * - alive counter reset
+     - button only, so that a returning LVDS clock is seen while the word domain is held
+
+A SYS_RESET write toggles a request flop on ``core_clk`` that no reset
+clears. The reference clock domain sees the toggle through ``cdc_sync``,
+holds the domain's reset for 16 reference clocks and releases it. The write
+that asks for a core reset is acknowledged before the reset arrives.
+
+Crossings
+---------
+
+Every crossing is reset as a whole. Each FIFO takes both domains' resets and
+empties both ends before either is released. Each handshake receiver takes a
+request as seen when its reset ends, and a request that meets a reset is
+answered by a time-out with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Method
+     - Module
+   * - ``word_clk``
+     - ``sdram_clk``
+     - captured samples, two FIFOs
+     - ``cdc_async_fifo`` in EBR, Gray pointers
+     - ``capture_replay``
+   * - ``sdram_clk``
+     - ``core_clk``
+     - replay samples, two FIFOs
+     - ``cdc_async_fifo``, Gray pointers
+     - ``capture_replay``
+   * - ``core_clk``
+     - ``sdram_clk``
+     - replay underrun toggle, LVDS lost level
+     - ``cdc_sync``
+     - ``capture_replay``
+   * - ``usb_clk``
+     - ``core_clk``
+     - command bytes
+     - ``cdc_async_fifo``
+     - ``host_bridge``
+   * - ``core_clk``
+     - ``usb_clk``
+     - responses, result records
+     - ``cdc_async_fifo``
+     - ``host_bridge``, ``results_fifo``
+   * - ``core_clk``
+     - ``usb_clk``
+     - trace samples
+     - dual-clock EBR, written before ``trace_done`` toggles
+     - ``trace_buffer``, ``host_bridge``
+   * - ``core_clk``
+     - ``sdram_clk``, and back
+     - capture and replay registers
+     - ``reg_cdc`` toggle handshake, data held stable
+     - ``regbank``
+   * - ``core_clk``
+     - ``word_clk``, and back
+     - LVDS registers
+     - ``reg_cdc`` with time-out, so a lost word clock gives an error
+     - ``regbank``
+   * - ``word_clk``
+     - ``core_clk``
+     - alive toggle, trained status
+     - ``cdc_sync``
+     - ``lvds_clock_monitor``, ``regbank``
+   * - ``core_clk``
+     - ``clk_ref``
+     - SYS_RESET requests
+     - toggle and ``cdc_sync``
+     - ``reset_ctrl``
+   * - each reset source
+     - every domain
+     - reset release
+     - ``reset_sync``
+     - ``reset_ctrl``
+
+Routed delays
+-------------
+
+After routing, ``flow/crossings.py`` (a nextpnr post-route script) lists the
+routed delay of every connection between flip-flops on different clocks,
+directly or through one LUT. ``flow/check_crossings.py`` fails on a clock pair
+that this table does not list and on any connection longer than the period
+of the faster clock. That bounds a Gray pointer's bit-to-bit skew, and a
+handshake's data path, which is held stable for at least two destination
+clocks before the request is seen. The results are in the place-and-route
+records in ``runs/``.
