@@ -8,7 +8,7 @@ UNITS := fft front map pilot model lvds sdram host core top
 
 -include $(wildcard mk/*.mk)
 
-.PHONY: all lint test test-python tables ci synth pack pnr pnr-seeds release model perf fulldepth mutate clean
+.PHONY: check-constraints all lint test test-python tables ci synth pack pnr pnr-seeds release model perf fulldepth mutate clean
 
 all: test synth pack
 
@@ -27,7 +27,7 @@ lint: tables $(LINT_TARGETS)
 test-python:
 	$(PYTHON) -m pytest -q -m "not slow" tests/model
 
-test: lint test-python $(TEST_TARGETS)
+test: lint test-python check-constraints $(TEST_TARGETS)
 
 # IMPLEMENTATION
 synth: $(BUILD)/impl/gowanda_top.json
@@ -56,3 +56,16 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# PIN AND CLOCK CONSTRAINTS
+SHELL_RTL := $(filter-out rtl/shell/gowanda_top.v,$(wildcard rtl/shell/*.v))
+
+check-constraints:
+	mkdir -p $(BUILD)/pins
+	yosys -q -p "read_verilog -lib +/ecp5/cells_bb.v; read_verilog -lib -I rtl/gen rtl/core/*.v rtl/wrap/*.v $(SHELL_RTL); read_verilog rtl/shell/gowanda_top.v; hierarchy -top gowanda_top; write_json $(BUILD)/pins/top.json"
+	$(PYTHON) flow/check_constraints.py constraints/gowanda.lpf
+	$(PYTHON) flow/check_pins.py constraints/gowanda.lpf $(BUILD)/pins/top.json gowanda_top
+
+# PLANTED FAULTS
+mutate:
+	$(PYTHON) flow/mutate.py run --build $(BUILD) --jobs 4

@@ -35,7 +35,11 @@ LPF_OPERATORS = [
 CHECKS = [
     ("constraints/", "check-constraints"),
     ("rtl/core/fft", "test-fft"),
-    ("rtl/core/cordic", "test-fft"),
+    ("rtl/core/cordic_vec", "test-fft"),
+    ("rtl/core/cordic_share", "test-pilot"),
+    ("rtl/core/result_merge", "test-coretb"),
+    ("rtl/core/sync_lane", "test-coretb"),
+    ("rtl/core/ofdma_sync_core", "test-coretb"),
     ("rtl/core/sym_timing", "test-front"),
     ("rtl/core/range_corr", "test-front"),
     ("rtl/core/window", "test-front"),
