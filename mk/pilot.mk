@@ -2,8 +2,9 @@ PILOT_BUILD := $(BUILD)/pilot
 PILOT_SEED  ?= 1
 
 PILOT_EST_RTL    := rtl/core/pilot_est.v rtl/wrap/sram_2p.v rtl/wrap/rom_1p.v
-LOOP_UPDATE_RTL  := rtl/core/loop_update.v rtl/core/cordic_vec.v
-PILOT_TB_SOURCES := tb/pilot/tb_pilot.sv $(PILOT_EST_RTL) $(LOOP_UPDATE_RTL)
+LOOP_UPDATE_RTL  := rtl/core/loop_update.v rtl/core/loop_norm.v
+PILOT_TB_SOURCES := tb/pilot/tb_pilot.sv $(PILOT_EST_RTL) $(LOOP_UPDATE_RTL) \
+	rtl/core/cordic_share.v rtl/core/cordic_vec.v
 
 .PHONY: lint-pilot test-pilot ooc-pilot
 
@@ -14,6 +15,7 @@ lint-pilot:
 
 # SELF-CHECK
 $(PILOT_BUILD)/obj/tb_pilot: $(PILOT_TB_SOURCES)
+	mkdir -p $(PILOT_BUILD)/obj
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_pilot \
 		-Mdir $(PILOT_BUILD)/obj -o tb_pilot $(PILOT_TB_SOURCES)
 
@@ -28,11 +30,14 @@ test-pilot: $(PILOT_BUILD)/obj/tb_pilot $(PILOT_BUILD)/tb_pilot.vvp
 	-$< +dir=$(PILOT_BUILD)/chain +mode=chain +rd_delay=6 +wr_delay=6 > $(PILOT_BUILD)/chain_6.log
 	-$< +dir=$(PILOT_BUILD)/loop +mode=loop +rd_delay=2 +wr_delay=2 > $(PILOT_BUILD)/loop_2.log
 	-$< +dir=$(PILOT_BUILD)/loop +mode=loop +rd_delay=6 +wr_delay=6 > $(PILOT_BUILD)/loop_6.log
+	-$< +dir=$(PILOT_BUILD)/chain +mode=chain +rd_delay=8 +wr_delay=8 +corr_load=1 > $(PILOT_BUILD)/chain_corr.log
+	-$< +dir=$(PILOT_BUILD)/loop +mode=loop +rd_delay=8 +wr_delay=8 +corr_load=1 > $(PILOT_BUILD)/loop_corr.log
 	-vvp -n $(PILOT_BUILD)/tb_pilot.vvp +dir=$(PILOT_BUILD)/loop +mode=loop > $(PILOT_BUILD)/loop_icarus.log
 	-$(PYTHON) -m pytest -q tests/model/test_pilots.py tests/model/test_loop.py > $(PILOT_BUILD)/pytest.log 2>&1
 	grep -h latency $(PILOT_BUILD)/chain_*.log || true
 	$(PYTHON) tb/pilot/summary.py $(PILOT_BUILD)/chain_2.log $(PILOT_BUILD)/chain_6.log \
 		$(PILOT_BUILD)/loop_2.log $(PILOT_BUILD)/loop_6.log $(PILOT_BUILD)/loop_icarus.log \
+		$(PILOT_BUILD)/chain_corr.log $(PILOT_BUILD)/loop_corr.log \
 		$(PILOT_BUILD)/pytest.log
 
 # OUT-OF-CONTEXT TIMING

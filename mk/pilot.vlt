@@ -7,9 +7,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/core/loop_update.v" -match "*round*"
 // The loop takes only frame, symbol and t_start from the tag.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/loop_update.v" -match "*'cr_tag'*"
 
-// Both CORDICs are started together from an idle state, so busy is never needed.
-lint_off -rule UNUSEDSIGNAL -file "*rtl/core/loop_update.v" -match "*_busy'*"
-
 // The slope step wraps modulo 2^32 and the carrier step fits 25 bits.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/loop_update.v" -match "*'alpha_step'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/loop_update.v" -match "*'eps_step'*"

@@ -149,9 +149,32 @@ signed upper and an unsigned lower part and recombined exactly before
 Loop update
 -----------
 
-Requests enter a two-entry queue. The update engine takes the oldest one
-when it is idle and runs the steps below. The two angles are taken by two
-``cordic_vec`` instances in parallel.
+The loop update is a two-stage pipeline around the lane's shared CORDIC, so
+that one request can take its angles while the one before it reads and
+writes its record.
+
+- Queue. Requests go into LUT RAM (eight rows of 236 bits). The sums are
+  stored in two rows of 80 bits, one per vector, and the other fields in a
+  row of 76 bits, with the counts reduced to the three flags the update uses
+  (``n_step > 0``, ``n_slope > 0``, ``n_slope >= 16``). At most five rows are
+  in use: the record stage, the angle stage, the slope normaliser and two
+  waiting requests. A request that arrives with two already waiting is
+  dropped.
+- Normalisers. ``loop_norm`` applies ``norm()`` to one vector by shifting
+  both components right by one bit per clock, at most 23 clocks. There is one
+  for ``Z_slope`` and one for ``Z_step``. Each loads the next request's
+  vector as soon as its previous vector has left the CORDIC, so
+  normalisation overlaps the angles of the request ahead.
+- Angles. The slope angle is requested first and the step angle in the clock
+  after its done strobe. The request and its inputs are held until done.
+  Both angles are always taken, and ``phi`` is forced to zero afterwards
+  where the count is zero.
+- Record stage. It runs the steps below and takes the next request's angles
+  only when it is idle.
+
+``loop_norm`` never forms a magnitude. A negative component still needs a
+shift while it is below ``-2^17``, or equal to ``-2^17`` with no one bit
+shifted out so far, which gives the shift count of ``norm()`` exactly.
 
 .. list-table::
    :header-rows: 1
@@ -159,12 +182,6 @@ when it is idle and runs the steps below. The two angles are taken by two
    * - State
      - Clocks
      - Work
-   * - normalise
-     - 2 to 9
-     - ``norm()`` of both sums by right shifts of 8 or 1, driven by the magnitudes
-   * - angles
-     - 22
-     - both CORDICs, ``phi = 0`` where the count is zero
    * - corrections
      - 5
      - ``d_eps21``, ``rnd(d_alpha, G_A)`` and ``k_m * dalpha'``
@@ -178,48 +195,77 @@ when it is idle and runs the steps below. The two angles are taken by two
      - 1 + acknowledge latency
      - ``lu_wr`` strobe, wait for ``lu_wr_ack``, then ``lu_res_valid``
 
-Two 18 x 18 multipliers serve four passes: ``phi_step * RECIP`` and
-``k_m * dalpha'`` before the read, and the three partial products of
-``eps21 * (t_start - t_ref)`` modulo 2^32 after it. Only the last two passes
-depend on the record, so the record is locked for the read latency, 4
-clocks and the acknowledge latency.
+Two 18 x 18 multipliers serve four passes in the record stage:
+``phi_step * RECIP`` and ``k_m * dalpha'`` before the read, and the three
+partial products of ``eps21 * (t_start - t_ref)`` modulo 2^32 after it. Only
+the last two passes depend on the record, so the record is locked for the
+read latency, 4 clocks and the acknowledge latency.
 
 The result record on ``lu_res_data`` has word 0 in bits 31:0 and word 3 in
 bits 127:96. ``COMMIT_COUNT`` counts result records.
 
+CORDIC port
+~~~~~~~~~~~
+
+The ports are those of the lane's shared CORDIC table in
+``doc/units/lane.rst``, with the loop update served first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Description
+   * - ``loop_cordic_req``
+     - out
+     - 1
+     - an angle is wanted, held until ``loop_cordic_done``
+   * - ``loop_cordic_x``, ``loop_cordic_y``
+     - out
+     - 20 each
+     - normalised vector, held with the request
+   * - ``loop_cordic_done``
+     - in
+     - 1
+     - strobe, the angle is in ``cordic_phi``
+   * - ``cordic_phi``
+     - in
+     - 24
+     - angle, read in the clock of ``loop_cordic_done``
+
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The commit request leaves ``pilot_est`` 14 clocks after the closing pilot. A
-request that finds the engine idle reaches ``lu_wr`` about
-``37 + read latency`` clocks later, depending on the normalisation. The
-self-check measures, from the closing pilot to ``lu_wr``:
+The angle stage needs two angles of 24 clocks each, about 50 clocks per
+request, which sets the throughput. The record stage takes about
+``12 + read latency + acknowledge latency`` clocks and therefore keeps up
+while both latencies stay within 18 clocks. A correlator angle already in
+progress delays the loop by up to 24 clocks, and a correlator request waits
+at most for both angles of one loop request.
+
+The commit request leaves ``pilot_est`` 14 clocks after the closing pilot.
+The self-check measures, from the closing pilot to ``lu_wr``:
 
 .. list-table::
    :header-rows: 1
 
    * - Read and acknowledge latency (clocks)
+     - Correlator angles in between
      - Latency to ``lu_wr`` (clocks)
-     - Sustains one request per 64 clocks
    * - 3 and 3
-     - 53 to 61
-     - yes
+     - no
+     - 79 to 94
    * - 7 and 7
-     - 57 to 65
-     - yes
+     - no
+     - 83 to 98
    * - 9 and 9
-     - 59 to 67
      - yes
-   * - 10 and 10
-     - grows
-     - no, the queue overflows
+     - 85 to 119
 
 The upper figures include waiting in the queue when 64 modems close one
 minislot apart. Against the 256 clocks of the next-symbol budget this leaves
-about 190 clocks. The engine serves one request in about
-``44 + read latency + acknowledge latency`` clocks, so the ranging state must
-answer ``lu_rd`` and acknowledge ``lu_wr`` within 9 clocks each. A request
-that arrives with two already waiting is dropped.
+at least 137 clocks.
 
 Ports beyond the lane signals
 -----------------------------
@@ -275,7 +321,9 @@ Decisions where the specification is silent
 Resources and timing
 --------------------
 
-Out-of-context runs (``make ooc-pilot``) on LFE5U-85F-8 at 68 MHz:
+Out-of-context runs (``make ooc-pilot``) on LFE5U-85F-8 at 68 MHz. Since the
+CORDIC moved into ``cordic_share``, ``loop_update`` no longer contains one.
+The earlier figures include its two CORDIC instances (about 640 LUTs each).
 
 .. list-table::
    :header-rows: 1
@@ -286,24 +334,57 @@ Out-of-context runs (``make ooc-pilot``) on LFE5U-85F-8 at 68 MHz:
      - EBR
      - MULT18
      - fmax (MHz)
-   * - ``pilot_est``
-     - 2,581
+   * - ``pilot_est``, before
+     - 2,585
      - 1,083
      - 4
      - 4
-     - 109.2
-   * - ``loop_update``
+     - 107.4
+   * - ``pilot_est``
+     - 2,314
+     - 1,083
+     - 4
+     - 4
+     - 114.5
+   * - ``loop_update`` with two CORDICs, before
      - 3,886
      - 1,737
      - 0
      - 2
      - 89.0
+   * - ``loop_update``
+     - 1,905
+     - 1,012
+     - 0
+     - 2
+     - 96.0
 
-Together the units take 6,467 LUTs and 4 EBR against estimates of 2,800 and
-3. The multipliers match the estimate of 6. The largest items are the two
-CORDIC instances (about 1,200 LUTs), the 251-bit request queue and working
-copy, the saturating 40-bit adds and the slot record register. The yosys
-mapping puts the 256 x 6 map in an EBR of its own.
+The LUT figure of ``loop_update`` includes the 59 LUT RAM blocks of the
+queue, about 350 LUTs. A hierarchical synthesis (``synth_ecp5 -nowidelut
+-noflatten``) gives, in LUT4 plus two per CCU2C:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Before
+     - Now
+   * - ``pilot_est``
+     - 2,409
+     - 2,145
+   * - ``loop_update``, without LUT RAM
+     - 2,772
+     - 1,175
+   * - ``loop_norm``, two instances
+     - 
+     - 256
+
+In ``pilot_est`` the conjugate and rotation products share one adder per
+component, the rounding of ``u`` and ``w`` shares another, and the slot
+record is written back from the low word of the shifting record register.
+Its largest remaining items are the four 40-bit saturating accumulators and
+the 64-slot allocation. In ``loop_update`` they are the two run-time rounding
+shifts (about 340 LUTs) and the queue RAM.
 
 Loop behaviour in the model
 ---------------------------
@@ -366,12 +447,22 @@ Verification
   writes, result records, releases and ``COMMIT_COUNT`` are compared with the
   model, and every latency from closing pilot to ``lu_wr`` must stay below
   256 clocks.
-- loop: 400 requests with extreme sums, zero counts and every stage, 300 of
-  them 64 clocks apart and the rest in bursts of three.
+- loop: 400 requests with extreme sums, sums at and next to every power of
+  two from 2^16 to 2^39, zero counts and every stage, 300 of them 64 clocks
+  apart and the rest in bursts of three.
 
-Both run with ranging-state latencies of 3 and 7 clocks. The ranging state
-is a stand-in inside the testbench. Faults planted in scratch copies (a
-rounding constant, the slope sign, the step pivot, a ``RECIP`` value, the
-stage threshold, an early shift by 8 in ``norm()``, a slot never freed, one
-wrong expected record, and in the model the pilot sign, the conjugate
-product, a ``RECIP`` value and the step pivot) were each caught.
+Both modes run with ranging-state latencies of 3 and 7 clocks, and again at 9
+clocks with ``+corr_load=1``, which lets the correlator port of the
+testbench's ``cordic_share`` ask for an angle every 100 to 900 clocks. The
+testbench uses the real ``cordic_share`` and ``cordic_vec``. It checks that
+the loop holds its CORDIC request and inputs until the done strobe and that a
+correlator angle completes within 80 clocks. The ranging state is a stand-in
+inside the testbench. The loop mode also runs in Icarus.
+
+Faults planted in scratch copies were each caught: a rounding constant, the
+slope sign, the step pivot, a ``RECIP`` value, the stage threshold, a slot
+never freed, one wrong expected record, and in the model the pilot sign, the
+conjugate product, a ``RECIP`` value and the step pivot. After the CORDIC
+moved to the shared port, two more were caught: ``loop_norm`` ignoring the
+bits already shifted out (caught only once the power-of-two sums were added
+to the loop mode) and the slope product rounded as negated for every pilot.

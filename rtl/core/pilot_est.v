@@ -236,10 +236,12 @@ module pilot_est #(
         prod_3 <= a_re * b_im;
     end
 
-    wire signed [36:0] conj_re = prod_0 + prod_1;
-    wire signed [36:0] conj_im = prod_2 - prod_3;
-    wire signed [36:0] rot_re  = prod_0 - prod_1;
-    wire signed [36:0] rot_im  = prod_2 + prod_3;
+    // One adder per component serves the conjugate products and the rotation passes.
+    wire               rotate_pass = (step == 5'd10) || (step == 5'd11);
+    wire        [36:0] term_re = {prod_1[35], prod_1} ^ {37{rotate_pass}};
+    wire        [36:0] term_im = {prod_3[35], prod_3} ^ {37{!rotate_pass}};
+    wire signed [36:0] pair_re = $signed({prod_0[35], prod_0} + term_re + {36'd0, rotate_pass});
+    wire signed [36:0] pair_im = $signed({prod_2[35], prod_2} + term_im + {36'd0, !rotate_pass});
 
     // STEP ROTATION ANGLE
     reg  [11:0] psi_index;
@@ -278,22 +280,21 @@ module pilot_est #(
     end
 
     // STEP AND SLOPE PRODUCTS
+    // u and w share the rounding adders. A negated slope product rounds as ~x + 129,
+    // which equals -x + 128.
     reg  signed [28:0] w_re, w_im;
-    wire signed [36:0] slope_re = slope_negate ? -conj_re : conj_re;
-    wire signed [36:0] slope_im = slope_negate ? -conj_im : conj_im;
-    wire signed [36:0] u_re_round = conj_re + 37'sd128;
-    wire signed [36:0] u_im_round = conj_im + 37'sd128;
-    wire signed [36:0] w_re_round = slope_re + 37'sd128;
-    wire signed [36:0] w_im_round = slope_im + 37'sd128;
+    wire               round_negate = (step == 5'd7) && slope_negate;
+    wire signed [36:0] round_re = (pair_re ^ {37{round_negate}}) + (round_negate ? 37'sd129 : 37'sd128);
+    wire signed [36:0] round_im = (pair_im ^ {37{round_negate}}) + (round_negate ? 37'sd129 : 37'sd128);
 
     always @(posedge clk) begin
         if (step == 5'd5) begin
-            u_re <= u_re_round[36:8];
-            u_im <= u_im_round[36:8];
+            u_re <= round_re[36:8];
+            u_im <= round_im[36:8];
         end
         if (step == 5'd7) begin
-            w_re <= w_re_round[36:8];
-            w_im <= w_im_round[36:8];
+            w_re <= round_re[36:8];
+            w_im <= round_im[36:8];
         end
     end
 
@@ -306,12 +307,12 @@ module pilot_est #(
 
     always @(posedge clk) begin
         if (step == 5'd10) begin
-            v_high_re <= rot_re;
-            v_high_im <= rot_im;
+            v_high_re <= pair_re;
+            v_high_im <= pair_im;
         end
         if (step == 5'd11) begin
-            v_exact_re <= $signed({v_high_re, 11'd0}) + $signed({{11{rot_re[36]}}, rot_re});
-            v_exact_im <= $signed({v_high_im, 11'd0}) + $signed({{11{rot_im[36]}}, rot_im});
+            v_exact_re <= $signed({v_high_re, 11'd0}) + $signed({{11{pair_re[36]}}, pair_re});
+            v_exact_im <= $signed({v_high_im, 11'd0}) + $signed({{11{pair_im[36]}}, pair_im});
         end
         if (step == 5'd12) begin
             v_re <= saturate_32(v_round_re[47:15]);
@@ -369,17 +370,7 @@ module pilot_est #(
     wire [2:0]   sums_wr_word = step[2:0] - 3'd6;
     wire         sums_rd_en = (step >= 5'd2) && (step <= 5'd7);
     wire         sums_wr_en = (step >= ST_WRITE) && (step <= ST_LAST) && eligible && !closes;
-    reg  [35:0]  sums_wr_data;
-
-    always @(*)
-        case (sums_wr_word)
-            3'd0:    sums_wr_data = sums[35:0];
-            3'd1:    sums_wr_data = sums[71:36];
-            3'd2:    sums_wr_data = sums[107:72];
-            3'd3:    sums_wr_data = sums[143:108];
-            3'd4:    sums_wr_data = sums[179:144];
-            default: sums_wr_data = sums[215:180];
-        endcase
+    wire [35:0]  sums_wr_data = sums[35:0];
 
     sram_2p #(.DEPTH(512), .WIDTH(36), .AW(9)) u_sums (
         .clk     (clk),
@@ -425,8 +416,9 @@ module pilot_est #(
     wire        [8:0]  nstep_old    = slot_found ? sums[16:8]    : 9'd0;
     wire        [8:0]  nslope_old   = slot_found ? sums[25:17]   : 9'd0;
 
+    // The record shifts by one word per clock, in while it is read and out while it is written.
     always @(posedge clk)
-        if (step >= 5'd3 && step <= 5'd8)
+        if ((step >= 5'd3 && step <= 5'd8) || step >= ST_WRITE)
             sums <= {sums_rd_data, sums[215:36]};
         else if (step == 5'd13) begin
             sums[7:0]     <= owner;

@@ -66,6 +66,24 @@ module sync_lane #(
         .s_sym_start(s_sym_start), .s_frame_start(s_frame_start), .s_tag(s_tag)
     );
 
+    // SHARED CORDIC
+    wire               loop_cordic_req;
+    wire signed [19:0] loop_cordic_x;
+    wire signed [19:0] loop_cordic_y;
+    wire               loop_cordic_done;
+    wire               corr_cordic_req;
+    wire signed [19:0] corr_cordic_x;
+    wire signed [19:0] corr_cordic_y;
+    wire               corr_cordic_done;
+    wire signed [23:0] cordic_phi;
+
+    cordic_share u_cordic (
+        .clk(clk), .rst_n(rst_n),
+        .loop_req(loop_cordic_req), .loop_x(loop_cordic_x), .loop_y(loop_cordic_y), .loop_done(loop_cordic_done),
+        .corr_req(corr_cordic_req), .corr_x(corr_cordic_x), .corr_y(corr_cordic_y), .corr_done(corr_cordic_done),
+        .phi(cordic_phi)
+    );
+
     // RANGING CORRELATOR
     wire        corr_win_valid;
     wire [15:0] corr_win_frame;
@@ -89,7 +107,9 @@ module sync_lane #(
         .detect_count(detect_count), .miss_count(miss_count),
         .corr_win_valid(corr_win_valid), .corr_win_frame(corr_win_frame), .corr_win_shift(corr_win_shift),
         .rr_valid(rr_valid), .rr_frame(rr_frame), .rr_owner(rr_owner), .rr_detected(rr_detected),
-        .rr_candidate(rr_candidate), .rr_tau(rr_tau), .rr_lm(rr_lm), .rr_phi(rr_phi)
+        .rr_candidate(rr_candidate), .rr_tau(rr_tau), .rr_lm(rr_lm), .rr_phi(rr_phi),
+        .corr_cordic_req(corr_cordic_req), .corr_cordic_x(corr_cordic_x), .corr_cordic_y(corr_cordic_y),
+        .corr_cordic_done(corr_cordic_done), .cordic_phi(cordic_phi)
     );
 
     // WINDOW BUFFER
@@ -201,6 +221,8 @@ module sync_lane #(
         .cr_nstep(cr_nstep), .cr_nslope(cr_nslope), .cr_stage(cr_stage), .cr_km(cr_km),
         .cr_lprev(cr_lprev), .cr_tag(cr_tag),
         .loop_gains(loop_gains),
+        .loop_cordic_req(loop_cordic_req), .loop_cordic_x(loop_cordic_x), .loop_cordic_y(loop_cordic_y),
+        .loop_cordic_done(loop_cordic_done), .cordic_phi(cordic_phi),
         .lu_rd(lu_rd), .lu_modem(lu_modem), .lu_rd_valid(lu_rd_valid), .lu_record(lu_record),
         .lu_wr(lu_wr), .lu_wr_record(lu_wr_record), .lu_wr_ack(lu_wr_ack),
         .lu_res_valid(lu_res_valid), .lu_res_data(lu_res_data),

@@ -71,6 +71,10 @@ module tb_pilot;
     logic         commit_count_clr = 1'b0;
     logic  [31:0] commit_count;
 
+    logic               loop_cordic_req, loop_cordic_done;
+    logic signed [19:0] loop_cordic_x, loop_cordic_y;
+    logic signed [23:0] cordic_phi;
+
     loop_update #(.LANE(2)) u_loop (
         .clk (clk), .rst_n (rst_n),
         .cr_valid    (chain ? pe_valid    : tb_valid),
@@ -86,11 +90,65 @@ module tb_pilot;
         .cr_lprev    (chain ? pe_lprev    : tb_lprev),
         .cr_tag      (chain ? pe_tag      : tb_tag),
         .loop_gains  (8'h21),
+        .loop_cordic_req (loop_cordic_req), .loop_cordic_x (loop_cordic_x), .loop_cordic_y (loop_cordic_y),
+        .loop_cordic_done (loop_cordic_done), .cordic_phi (cordic_phi),
         .lu_rd (lu_rd), .lu_modem (lu_modem), .lu_rd_valid (lu_rd_valid), .lu_record (lu_record),
         .lu_wr (lu_wr), .lu_wr_record (lu_wr_record), .lu_wr_ack (lu_wr_ack),
         .lu_res_valid (lu_res_valid), .lu_res_data (lu_res_data),
         .commit_count_clr (commit_count_clr), .commit_count (commit_count)
     );
+
+    // SHARED CORDIC
+    // With +corr_load the correlator port asks for an angle now and then, so that loop
+    // angles also wait behind one in progress.
+    logic               corr_req = 1'b0, corr_done;
+    logic signed [19:0] corr_x = '0, corr_y = '0;
+    int                 corr_load;
+    int                 corr_angles = 0;
+
+    cordic_share u_share (
+        .clk (clk), .rst_n (rst_n),
+        .loop_req (loop_cordic_req), .loop_x (loop_cordic_x), .loop_y (loop_cordic_y), .loop_done (loop_cordic_done),
+        .corr_req (corr_req), .corr_x (corr_x), .corr_y (corr_y), .corr_done (corr_done),
+        .phi (cordic_phi)
+    );
+
+    // the loop must hold its request and inputs until its angle is done
+    logic               loop_req_seen = 1'b0;
+    logic signed [19:0] loop_x_seen, loop_y_seen;
+    always @(posedge clk) begin
+        if (loop_cordic_req && loop_req_seen && !loop_cordic_done)
+            check(loop_cordic_x == loop_x_seen && loop_cordic_y == loop_y_seen, "CORDIC inputs changed before done");
+        if (loop_req_seen && !loop_cordic_req && !loop_cordic_done)
+            check(0, "CORDIC request dropped before done");
+        loop_req_seen <= loop_cordic_req && !loop_cordic_done;
+        loop_x_seen   <= loop_cordic_x;
+        loop_y_seen   <= loop_cordic_y;
+    end
+
+    initial begin
+        if (!$value$plusargs("corr_load=%d", corr_load)) corr_load = 0;
+        if (corr_load != 0) begin
+            @(posedge rst_n);
+            forever begin
+                int wait_clocks;
+                wait_clocks = $urandom_range(100, 900);
+                repeat (wait_clocks) @(posedge clk);
+                corr_req <= 1'b1;
+                corr_x   <= 20'($urandom_range(0, 262143)) - 20'sd131072;
+                corr_y   <= 20'($urandom_range(0, 262143)) - 20'sd131072;
+                wait_clocks = 0;
+                do begin
+                    @(posedge clk);
+                    wait_clocks++;
+                end while (!corr_done);
+                // behind both angles of one loop request at most
+                check(wait_clocks <= 80, $sformatf("correlator angle took %0d clocks", wait_clocks));
+                corr_angles++;
+                corr_req <= 1'b0;
+            end
+        end
+    end
 
     // RANGING STATE STAND-IN
     logic [154:0] records [0:255];
@@ -346,6 +404,10 @@ module tb_pilot;
         if (chain)
             $display("%s: latency from closing pilot to record write %0d to %0d clocks", mode,
                      min_latency, max_latency);
+        if (corr_load != 0) begin
+            check(corr_angles > 10, "too few correlator angles");
+            $display("%s: %0d correlator angles in between", mode, corr_angles);
+        end
         $display("%s: %0d checks, %0d mismatches", mode, checks, errors);
         $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
         $finish;

@@ -193,9 +193,16 @@ def chain_case(folder, seed):
             f.write("%d\n" % slot)
 
 
+def boundary_sum(rng):
+    # magnitudes at and next to a power of two, where norm() changes its shift
+    value = rng.choice((-1, 1)) * (1 << rng.randint(16, 39)) + rng.randint(-1, 1)
+    return max(-(1 << 39), min((1 << 39) - 1, value))
+
+
 def extreme_sum(rng):
     return rng.choice((0, 1, -1, (1 << 39) - 1, -(1 << 39), rng.randint(-(1 << 39), (1 << 39) - 1),
-                       rng.randint(-(1 << 20), 1 << 20), rng.randint(-300, 300)))
+                       rng.randint(-(1 << 20), 1 << 20), rng.randint(-300, 300),
+                       boundary_sum(rng), boundary_sum(rng)))
 
 
 def loop_case(folder, seed):
