@@ -1,6 +1,6 @@
 FRONT_OUT   := $(BUILD)/front
 FRONT_RTL   := rtl/core/sym_timing.v rtl/core/range_corr.v rtl/core/window_buf.v
-FRONT_LIB   := rtl/core/cordic_vec.v
+FRONT_LIB   := rtl/core/cordic_share.v rtl/core/cordic_vec.v
 FRONT_FPGA  := rtl/wrap/sram_2p.v rtl/wrap/clk_gate.v rtl/wrap/clk_div4.v
 FRONT_ASIC  := sim/asic/sram_2p.v sim/asic/clk_gate.v sim/asic/clk_div4.v
 FRONT_CASES := main early
@@ -12,15 +12,17 @@ FRONT_UNITS := sym_timing range_corr window_buf
 # LINT
 lint-front:
 	verilator --lint-only -Wall mk/front.vlt --top-module sym_timing rtl/core/sym_timing.v
-	verilator --lint-only -Wall mk/front.vlt --top-module range_corr rtl/core/range_corr.v $(FRONT_LIB) $(FRONT_FPGA)
+	verilator --lint-only -Wall mk/front.vlt --top-module range_corr rtl/core/range_corr.v rtl/wrap/sram_2p.v rtl/wrap/clk_gate.v
 	verilator --lint-only -Wall mk/front.vlt --top-module window_buf rtl/core/window_buf.v rtl/wrap/sram_2p.v
 
 # TESTBENCH BUILDS
 $(FRONT_OUT)/obj_fpga/Vtb_front: tb/front/tb_front.sv $(FRONT_RTL) $(FRONT_LIB) $(FRONT_FPGA) mk/front.vlt
+	mkdir -p $(FRONT_OUT)
 	verilator --binary --timing -j 2 --top-module tb_front -Mdir $(FRONT_OUT)/obj_fpga \
 		mk/front.vlt tb/front/tb_front.sv $(FRONT_RTL) $(FRONT_LIB) $(FRONT_FPGA)
 
 $(FRONT_OUT)/obj_asic/Vtb_front: tb/front/tb_front.sv $(FRONT_RTL) $(FRONT_LIB) $(FRONT_ASIC) mk/front.vlt
+	mkdir -p $(FRONT_OUT)
 	verilator --binary --timing -j 2 --top-module tb_front -Mdir $(FRONT_OUT)/obj_asic \
 		mk/front.vlt tb/front/tb_front.sv $(FRONT_RTL) $(FRONT_LIB) $(FRONT_ASIC)
 

@@ -9,14 +9,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/core/range_corr.v" -match "*'prod_sum'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/range_corr.v" -match "*'prod_diff'*"
 
 // log2q keeps the 8 bits after the leading one.
-lint_off -rule UNUSEDSIGNAL -file "*rtl/core/range_corr.v" -match "*'shifted'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/core/range_corr.v" -match "*'num_shift'*"
-
-// After the normalization shift R fits 17 bits, so the upper bits are zero.
-lint_off -rule UNUSEDSIGNAL -file "*rtl/core/range_corr.v" -match "*'g2_r_sh'*"
-
-// The CORDIC is started once per ranging frame, long after its previous use, so busy is never tested.
-lint_off -rule UNUSEDSIGNAL -file "*rtl/core/range_corr.v" -match "*'cordic_busy'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/core/range_corr.v" -match "*'log_norm'*"
 
 // The FPGA clock gate passes clk through, so en and test_en have no load.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/wrap/clk_gate.v" -match "*'en'*"

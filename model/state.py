@@ -65,10 +65,12 @@ def apply_ranging(record, result, t_next):
 
 def ranging_words(lane, frame, owner, result):
     detected = 1 if result["detected"] else 0
+    candidate = 1 if result.get("candidate", result["detected"]) else 0
+    lm = result.get("lm", result.get("lm_max"))
     word0 = (RANGING_TYPE << 28 | (lane & 3) << 26 | 7 << 23
              | (owner & 0xFF) << 15 | (frame & 0x7FFF))
-    word1 = (detected << 31 | (int(result["tau_hat"]) & 0x3FF) << 16
-             | (int(result["lm_max"]) & 0xFFFF))
+    word1 = (detected << 31 | candidate << 30 | (int(result["tau_hat"]) & 0x3FF) << 16
+             | (int(lm) & 0xFFFF))
     word2 = rnd(int(result["phi_p"]), 1) & 0xFFFFFFFF if detected else 0
     word3 = int(result["phi_p"]) & 0xFFFFFFFF if detected else 0
     return [word0, word1, word2, word3]

@@ -109,7 +109,7 @@ twice in one clock.
    * - 8
      - history write of ``{c_re, c_im, e}`` at ``n_in mod 512``
    * - 7, 8, 9
-     - metric stage 1 takes the new sums of ``L`` = 128, 256 or 512
+     - the metric engine loads the new sums of ``L`` = 128, 256 or 512
 
 The lag-512 product sits at the address of the new product. The history write
 therefore waits for that read in clock 7. The simulation model of the SRAM
@@ -132,7 +132,7 @@ stops on a read and write of one address in one clock, and it never fires.
      - ``{c_re, c_im, e}`` at ``n_in mod 512``
 
 Two multipliers form the six products in clocks 2 to 4. Two more square the
-normalized ``P`` in metric stage 4. That makes four per lane, all 18 x 18.
+normalized ``P`` in engine clock 4. That makes four per lane, all 18 x 18.
 
 Values from before enable must read as zero. Flags taken from ``s_nin`` zero
 the delay line output for ``n_in < 2048`` and the history output for
@@ -147,36 +147,47 @@ every turn the head gets ``c(n) - c(n-L)`` for the ``L`` whose old product the
 history returns in that clock, and moves to the tail. One adder per component
 then serves all three prefixes, and after the third turn the ring is back at
 ``P128, P256, P512``. The new sum of ``L`` is at the tail one, two or three
-clocks after the first turn. Metric stage 1 loads from the tail in that clock,
-so no select multiplexer is needed. Wrapping 27-bit arithmetic is exact,
+clocks after the first turn. The metric engine loads from the tail in that
+clock, so no select multiplexer is needed. Wrapping 27-bit arithmetic is exact,
 because every true sum fits in 27 bits.
 
-Metric pipeline
-~~~~~~~~~~~~~~~
+Metric engine
+~~~~~~~~~~~~~
+
+Only the frame's own prefix needs the metric, so one position arrives every
+four clocks at most. A single engine therefore serves it sequentially, with
+one right shifter for ``R``, ``P_re`` and ``P_im`` in turn and one
+normalizer for both logarithms. Clocks are counted from the load.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - Holds
+   * - Clock
+     - Work
+   * - 0
+     - ``sh = max(0, bitlen(R) - 17)`` from the loaded sums (30 bits)
    * - 1
-     - ``P`` and ``R`` of the frame's prefix (30 bits), or the eight-symbol sums
+     - shifter: ``Rn = asr(R, sh)``
    * - 2
-     - ``sh = max(0, bitlen(R) - 17)``
+     - shifter: ``Pn_re = sat(asr(P_re, sh), 18)``
    * - 3
-     - ``Pn = sat(asr(P, sh), 18)`` and ``Rn = asr(R, sh)``
+     - shifter: ``Pn_im``. Normalizer: ``log2q(Rn)``. The sums move to the hold registers.
    * - 4
-     - ``Pn_re^2``, ``Pn_im^2`` and ``log2q(Rn)``
+     - ``Pn_re^2`` and ``Pn_im^2``
    * - 5
      - ``num``
    * - 6
-     - exponent of ``num``
+     - normalizer: ``log2q(num)``
    * - 7
-     - ``LM``
+     - ``LM``, tracking, capture and the threshold comparisons
 
-``P`` and ``R`` ride along with the metric, so the tracking stage can store
-them with a new maximum or add them at a capture. Stage 7 of a search
-position is reached 14, 15 or 16 clocks after its ``s_en`` for the three
+A position uses the shifter in clocks 1 to 3 and the normalizer in clocks 3
+and 6, so loads four clocks apart never meet. A load within three clocks of
+the previous one is dropped. That only happens when the selected prefix
+changes between captures and a new search, where no result is used. The
+loaded sums wait in the hold registers from clock 4 to 7, so the tracking
+stage can store them with a new maximum or add them at a capture. ``LM`` of a
+search position is ready 15, 16 or 17 clocks after its ``s_en`` for the three
 prefixes.
 
 Search
@@ -194,7 +205,7 @@ Section 3.3.2. Every position before the first crossing has ``LM`` at or below
 the threshold, so the candidate found by the sequence is the first maximum of
 the whole window. The test ``test_search_equals_first_maximum`` shows the two
 agree. One clock after the last position the maximum is compared with
-``CORR_THRESH``. The decision is ready at most 17 clocks after the last
+``CORR_THRESH``. The decision is ready at most 18 clocks after the last
 search sample arrives, far inside the 264 clocks that the read schedule
 leaves.
 
@@ -205,14 +216,20 @@ After a candidate, a counter of positions since the best one triggers a
 capture every ``N + L`` samples. Each capture adds the ``P`` and ``R`` that
 reach the tracking stage. After the seventh capture, which is the sample
 ``T_0 + tau_hat + 8(N + L) - 1``, the 30-bit sums go through the metric
-pipeline once more. Stage 7 then gives ``LM_sum``, which is compared with
-``CORR_CONFIRM``.
+engine once more. Ring loads stop while these passes wait and run, and a
+pass waits for the engine to be free, at most three clocks. Clock 7 then
+gives ``LM_sum``, which is compared with ``CORR_CONFIRM``.
 
-With a detection the sums pass through the pipeline a third time. This pass
+With a detection the sums pass through the engine a third time. This pass
 takes ``sh`` from ``|P_re| OR |P_im|`` instead of ``R``, which is the
-specification's ``norm``, and stage 3 hands the vector to ``cordic_vec``.
-Saturation cannot act in this pass, because ``norm`` leaves both components
-within 18 bits. ``rr_valid`` follows the last capture after about 35 clocks.
+specification's ``norm``, and in clock 4 the vector goes to the lane's
+shared CORDIC. Saturation cannot act in this pass, because ``norm`` leaves
+both components within 18 bits. The correlator raises ``corr_cordic_req``
+with ``corr_cordic_x`` and ``corr_cordic_y`` and holds them until
+``corr_cordic_done``, when ``cordic_phi`` is taken as ``phi_P``. The
+``cordic_share`` arbiter serves the loop update first, so an angle of the
+loop update in progress delays the request by up to 26 clocks. ``rr_valid``
+follows the last capture after about 40 clocks, or about 66 with that wait.
 
 Results and window shift
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,6 +307,22 @@ ranging frames only the products and sums toggle.
      - out
      - 1
      - a candidate placed the window, with the other ``rr_*`` fields
+   * - ``corr_cordic_req``
+     - out
+     - 1
+     - angle request, held until ``corr_cordic_done``
+   * - ``corr_cordic_x``, ``corr_cordic_y``
+     - out
+     - 20 each
+     - normalized ``P`` of the eight-symbol sums, held with the request
+   * - ``corr_cordic_done``
+     - in
+     - 1
+     - strobe from ``cordic_share``, the angle is on ``cordic_phi``
+   * - ``cordic_phi``
+     - in
+     - 24
+     - angle of the shared CORDIC
 
 Window buffer
 -------------
@@ -315,8 +348,9 @@ buffer.
 Resources and timing
 --------------------
 
-Out-of-context runs of each unit alone (``make ooc-front``, yosys
-``synth_ecp5`` and nextpnr at 68 MHz, static placer) give:
+Out-of-context runs of each unit alone (yosys ``synth_ecp5 -nowidelut`` and
+nextpnr at 68 MHz, static placer) give the figures below. COMB counts every
+LUT4 and both halves of each carry cell.
 
 .. list-table::
    :header-rows: 1
@@ -333,12 +367,12 @@ Out-of-context runs of each unit alone (``make ooc-front``, yosys
      - 0
      - 0
      - 106.2
-   * - ``range_corr`` with ``cordic_vec``
-     - 2,947
-     - 2,054
+   * - ``range_corr``
+     - 1,934
+     - 1,443
      - 5
      - 4
-     - 105.2
+     - 79.2
    * - ``window_buf``
      - 218
      - 289
@@ -346,11 +380,14 @@ Out-of-context runs of each unit alone (``make ooc-front``, yosys
      - 0
      - 171.6
 
-The budget for the correlator with its CORDIC is 2,400 LUTs, 5 EBR and
-4 multipliers. Yosys maps it to 2,081 LUT4 and 342 carry cells (CCU2C), of
-which ``cordic_vec`` takes 486 and 57. nextpnr counts every LUT4 and both
-halves of each carry cell as COMB, which gives the 2,947 above. The LUT4
-count is inside the budget, and the COMB count is 23% above it.
+The correlator no longer holds a CORDIC. With its own ``cordic_vec`` it took
+2,711 COMB and 2,054 FF (101.9 MHz), of which the CORDIC was about 590 COMB.
+The sequential metric engine removed about 180 COMB and 610 FF from the rest.
+The lane's shared CORDIC is counted once, with the loop update. The 1,934
+COMB are still above the 1,500 we aimed at for the correlator without the
+CORDIC. The largest remaining parts are the six carry chains of the sliding
+sums, the two 30-bit negations of the norm pass, the accumulator and load
+multiplexers and the priority encoders.
 
 Verification
 ------------
@@ -377,7 +414,9 @@ SRAM:
   ``LM_max`` and another's ``LM_sum``, and both must miss.
 
 Before each stream the testbench runs 3,000 full-scale random samples and
-then disables the lane, so every memory holds stale data. It compares the
+then disables the lane, so every memory holds stale data. The correlator
+reaches the CORDIC through ``cordic_share``, and a stand-in for the loop
+update requests angles at random, so the correlator's request often waits. It compares the
 ranging results, the eight-symbol sums, the CORDIC input, every window sample
 and tag, the read start, the map latch sequence and the counters. ``make
 test-front`` prints the totals.

@@ -114,6 +114,16 @@ After a reset the map clears the entry words in 256 clocks, while the lane
 refuses register accesses, and then the table words in 256 more. Host accesses
 are served during the second half and a header write waits for it to finish.
 
+Page headers
+~~~~~~~~~~~~
+
+The eight headers (frame, ranging flag and ranging owner, 25 bits each) sit
+in a small memory with asynchronous reads, one read by the frame start latch
+and one by the host. It maps to LUT RAM. The memory has no reset, so the
+post-reset clear writes zero to every slot in its first eight clocks, long
+before host accesses are served. The page states stay in registers, because
+several events write them in one clock.
+
 Frame start and release
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -174,13 +184,19 @@ commit, as the specification requires. A ranging result is held to the same
 rule. A loop or host read of a record waits while a write to it is queued, so
 the host reads back its own writes.
 
+Each source holds its record until both words are written (the loop update
+holds ``lu_wr_record`` until ``lu_wr_ack``, and the ranging and host slots
+cannot be refilled before the second word), so the engine picks each word
+straight from the source registers and keeps no copy of the second word.
+
 ``lu_wr_ack`` comes three clocks after ``lu_wr`` when nothing else is queued.
 The pending marks are four entries of modem numbers, set by ``cr_valid`` and
 cleared by the loop's write of that modem. The loop update holds at most three
 requests (one served and two queued), so four entries suffice. A fifth mark is
 not recorded. ``HAZARD_COUNT`` counts rotator reads of a marked record.
 
-Ranging results are queued two deep. The head is applied when
+Ranging results are queued two deep in two registers, each written only from
+the correlator, with read and write pointers. The head is applied when
 ``r_symbol_done`` shows symbol 7 of its frame, with
 ``t_ref = t_start + 2048 + L`` from that tag. A head whose frame has already
 passed is dropped without a result record, and a third result while two wait
@@ -265,43 +281,53 @@ An event in the clock of a clear is counted in the new value.
 Resources and timing
 --------------------
 
-Out of context on LFE5U-85F-8 at 68 MHz (``make ooc-map``):
+Out of context on LFE5U-85F-8 at 68 MHz (yosys ``synth_ecp5 -nowidelut``,
+nextpnr with the static placer):
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - LUT4
+     - COMB
      - FF
+     - LUT RAM (16 x 4)
      - EBR
      - MULT18
      - fmax (MHz)
    * - rotator
      - 1,231
      - 932
+     - 0
      - 1
      - 4
      - 119.2
    * - burst_map
-     - 1,292
-     - 473
+     - 857
+     - 273
+     - 14
      - 2
      - 0
-     - 86.5
+     - 81.9
    * - range_state
-     - 1,427
-     - 1,094
+     - 1,153
+     - 1,034
+     - 0
      - 3
      - 0
-     - 81.8
+     - 84.8
 
-The LUT4 column is nextpnr's ``TRELLIS_COMB`` count, carry and LUT RAM
-included. The rotator is close to its estimate of 1,100. The burst map and
-ranging state together use 2,719 against an estimate of 600 and 5 EBR against
-4. The EBR follow from the layouts above: two for the map (the rotator needs
-its own read port) and three for the records. Most of the logic goes to the
-per-slot header registers and their multiplexers, the two-word record
-assembly and the engine's write multiplexer.
+COMB is nextpnr's ``TRELLIS_COMB`` count, carry and LUT RAM included. The
+rotator is close to its estimate of 1,100. Moving the page headers to LUT RAM
+took the burst map from 1,058 COMB and 473 FF to the figures above. The
+ranging state was 1,143 COMB and 1,097 FF. Its pointer queue and direct
+write data saved 63 FF, but the COMB count stayed within the synthesis
+noise. Together the two units use 2,010 COMB against an estimate of 600 and
+5 EBR against 4. The EBR follow from the layouts above: two for the map (the
+rotator needs its own read port) and three for the records. The largest
+remaining parts are the record write multiplexer, the host's snapshot read
+multiplexer and the commit engine's modem comparisons in the ranging state,
+and the entry merge and scan multiplexers and the two 32-bit counters in the
+burst map.
 
 Verification
 ------------
@@ -319,7 +345,8 @@ reads vectors that ``tb/map/gen_*.py`` writes from the model into
   frame numbers, release, reopening and readback.
 - ``tb_range_state`` covers host commits and snapshots, loop commits with a
   host write to the locked record, reads that race a loop write, hazards,
-  ranging results (found, missed, stale), a reset in mid-commit and the
+  ranging results (found, candidate without detection, missed, stale) with
+  ``rr_candidate`` in bit 30 of word 1, a reset in mid-commit and the
   post-reset clear.
 
 The map and ranging testbenches also fail on any clock that reads and writes

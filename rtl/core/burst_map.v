@@ -32,20 +32,28 @@ module burst_map (
 
     localparam EMPTY = 2'd0, SCANNING = 2'd1, COMPLETE = 2'd2, IN_USE = 2'd3;
 
-    // PAGE HEADERS AND STATES
+    // PAGE STATES AND HEADERS
+    // Headers {owner, ranging, frame} sit in a small memory with asynchronous reads, which
+    // maps to LUT RAM. It has no reset, so the post-reset clear writes zero to every slot.
     reg  [1:0] page_state [0:7];
-    reg [15:0] page_frame [0:7];
-    reg        page_ranging [0:7];
-    reg  [7:0] page_owner [0:7];
+    reg [24:0] page_header [0:7];
+    reg        header_wr;
+    reg  [2:0] header_wr_slot;
+    reg [24:0] header_wr_data;
+
+    always @(posedge clk)
+        if (header_wr)
+            page_header[header_wr_slot] <= header_wr_data;
 
     // FRAME START LATCH
-    wire [2:0] latch_slot = map_latch_frame[2:0];
-    wire       latch_good = page_state[latch_slot] == COMPLETE && page_frame[latch_slot] == map_latch_frame;
-    wire       latch_take = map_latch && latch_good;
+    wire [2:0]  latch_slot   = map_latch_frame[2:0];
+    wire [24:0] latch_header = page_header[latch_slot];
+    wire        latch_good   = page_state[latch_slot] == COMPLETE && latch_header[15:0] == map_latch_frame;
+    wire        latch_take   = map_latch && latch_good;
 
     assign map_latch_ok      = latch_good;
-    assign map_ranging       = latch_good && page_ranging[latch_slot];
-    assign map_ranging_owner = map_ranging ? page_owner[latch_slot] : 8'd0;
+    assign map_ranging       = latch_good && latch_header[16];
+    assign map_ranging_owner = map_ranging ? latch_header[24:17] : 8'd0;
 
     // AUXILIARY MEMORY
     // Words 0 to 255 hold the host's entries, four per word. Words 256 to 511
@@ -173,6 +181,8 @@ module burst_map (
         endcase
     end
 
+    wire [24:0] req_header_word = page_header[req_slot];
+
     // Answer one clock after the decision, or after the memory clock.
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -191,7 +201,7 @@ module burst_map (
                 if (refuse || !(req_entry || req_header || req_status) || (req_we && req_status))
                     host_err <= 1'b1;
                 else if (req_header)
-                    host_rdata <= {page_owner[req_slot], 7'd0, page_ranging[req_slot], page_frame[req_slot]};
+                    host_rdata <= {req_header_word[24:17], 7'd0, req_header_word[16:0]};
                 else
                     host_rdata <= {30'd0, page_state[req_slot]};
             end else if (req_c) begin
@@ -405,15 +415,17 @@ module burst_map (
     // PAGE STATE
     integer p;
 
+    always @* begin
+        header_wr      = header_ok || clear_count[9:3] == 7'd0;
+        header_wr_slot = header_ok ? req_slot : clear_count[2:0];
+        header_wr_data = header_ok ? {req_wdata[31:24], req_wdata[16:0]} : 25'd0;
+    end
+
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             scan_wanted <= 8'd0;
-            for (p = 0; p < 8; p = p + 1) begin
-                page_state[p]   <= EMPTY;
-                page_frame[p]   <= 16'd0;
-                page_ranging[p] <= 1'b0;
-                page_owner[p]   <= 8'd0;
-            end
+            for (p = 0; p < 8; p = p + 1)
+                page_state[p] <= EMPTY;
         end else begin
             if (scan_state == S_IDLE && table_clear && scan_wanted != 8'd0)
                 scan_wanted[next_slot] <= 1'b0;
@@ -426,11 +438,8 @@ module burst_map (
             if (entry_ok)
                 page_state[req_slot] <= EMPTY;
             if (header_ok) begin
-                page_state[req_slot]   <= SCANNING;
-                page_frame[req_slot]   <= req_wdata[15:0];
-                page_ranging[req_slot] <= req_wdata[16];
-                page_owner[req_slot]   <= req_wdata[31:24];
-                scan_wanted[req_slot]  <= 1'b1;
+                page_state[req_slot]  <= SCANNING;
+                scan_wanted[req_slot] <= 1'b1;
             end
         end
 

@@ -32,7 +32,14 @@ module range_corr (
     output            rr_candidate,
     output     [9:0]  rr_tau,
     output     [15:0] rr_lm,
-    output     [23:0] rr_phi
+    output     [23:0] rr_phi,
+
+    // shared CORDIC
+    output reg               corr_cordic_req,
+    output reg signed [19:0] corr_cordic_x,
+    output reg signed [19:0] corr_cordic_y,
+    input                    corr_cordic_done,
+    input      signed [23:0] cordic_phi
 );
 
     localparam N        = 2048;
@@ -315,42 +322,50 @@ module range_corr (
             sum_last  <= last_pos_b;
         end
 
-    // METRIC PIPELINE CONTROL
-    // The new sum of the selected prefix is at the ring tail one, two or three clocks after
-    // the turn starts, and stage 1 takes it there. After the last capture stage 1 takes the
-    // eight-symbol sums instead, once for LM_sum and, with a detection, once more to
-    // normalize P for the CORDIC. metric_valid[j] marks the clock in which metric stage
-    // j + 1 holds a ring sample.
-    reg        confirm_go;
-    reg        norm_go;
+    // METRIC ENGINE CONTROL
+    // One engine serves a position every four clocks at most. The new sum of the selected
+    // prefix is at the ring tail one, two or three clocks after the turn starts, and the
+    // engine takes it there. After the last capture it takes the eight-symbol sums instead,
+    // once for LM_sum and, with a detection, once more to normalize P for the CORDIC.
+    // metric_valid[j] marks engine clock j of a ring position.
+    reg        sums_wait;                // a pass on the eight-symbol sums is due
+    reg        sums_norm;                // that pass is the norm pass
     reg  [1:0] sel_lcode;
-    wire       ring_load = (sel_lcode == 2'd0) ? stage[6] : (sel_lcode == 2'd1) ? stage[7] : stage[8];
-    wire       sums_load = confirm_go || norm_go;
-    wire       ring_take = ring_load && !sums_load;
-    wire       g1_load   = ring_load || sums_load;
-    reg  [6:0] metric_valid;
-    reg  [6:0] metric_pos;
-    reg  [6:0] metric_first;
-    reg  [6:0] metric_last;
-    reg  [6:0] metric_confirm;
-    reg  [2:0] metric_norm;
+    reg  [2:0] recent;                   // loads in the last three clocks
+    wire       engine_free = recent == 3'd0;
+    wire       ring_load   = (sel_lcode == 2'd0) ? stage[6] : (sel_lcode == 2'd1) ? stage[7] : stage[8];
+    wire       sums_load   = sums_wait && engine_free;
+    wire       ring_take   = ring_load && !sums_wait && !confirming && engine_free;
+    wire       g1_load     = ring_take || sums_load;
+    wire       confirm_go  = sums_load && !sums_norm;
+    wire       norm_go     = sums_load && sums_norm;
+    reg  [7:0] metric_valid;
+    reg  [7:0] metric_pos;
+    reg  [7:0] metric_first;
+    reg  [7:0] metric_last;
+    reg  [7:0] metric_confirm;
+    reg  [4:0] metric_norm;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            metric_valid   <= 7'd0;
-            metric_pos     <= 7'd0;
-            metric_first   <= 7'd0;
-            metric_last    <= 7'd0;
-            metric_confirm <= 7'd0;
-            metric_norm    <= 3'd0;
+            recent         <= 3'd0;
+            metric_valid   <= 8'd0;
+            metric_pos     <= 8'd0;
+            metric_first   <= 8'd0;
+            metric_last    <= 8'd0;
+            metric_confirm <= 8'd0;
+            metric_norm    <= 5'd0;
         end else begin
-            metric_valid   <= {metric_valid[5:0],   ring_take};
-            metric_pos     <= {metric_pos[5:0],     ring_take & sum_pos};
-            metric_first   <= {metric_first[5:0],   ring_take & sum_first};
-            metric_last    <= {metric_last[5:0],    ring_take & sum_last};
-            metric_confirm <= {metric_confirm[5:0], confirm_go};
-            metric_norm    <= {metric_norm[1:0],    norm_go};
+            recent         <= {recent[1:0], g1_load};
+            metric_valid   <= {metric_valid[6:0],   ring_take};
+            metric_pos     <= {metric_pos[6:0],     ring_take & sum_pos};
+            metric_first   <= {metric_first[6:0],   ring_take & sum_first};
+            metric_last    <= {metric_last[6:0],    ring_take & sum_last};
+            metric_confirm <= {metric_confirm[6:0], confirm_go};
+            metric_norm    <= {metric_norm[3:0],    norm_go};
         end
+
+    wire [6:0] engine = metric_valid[6:0] | metric_confirm[6:0] | {2'd0, metric_norm};
 
     // CLOCK GATE
     reg  searching;
@@ -366,20 +381,20 @@ module range_corr (
         .gclk    (gclk)
     );
 
-    // METRIC PIPELINE
+    // METRIC ENGINE
     reg  [1:0] res_lcode;
 
     always @(*)
         sel_lcode = capture_active ? res_lcode : srch_lcode;
 
-    function [4:0] top_bit;
-        input [35:0] v;
+    function [4:0] top_bit30;
+        input [29:0] v;
         integer b;
         begin
-            top_bit = 5'd0;
-            for (b = 0; b < 32; b = b + 1)
+            top_bit30 = 5'd0;
+            for (b = 0; b < 30; b = b + 1)
                 if (v[b])
-                    top_bit = b[4:0];
+                    top_bit30 = b[4:0];
         end
     endfunction
 
@@ -394,128 +409,94 @@ module range_corr (
         end
     endfunction
 
-    function [17:0] sat30_18;
-        input signed [29:0] v;
-        sat30_18 = (v[29:17] == {13{v[29]}}) ? v[17:0] : {v[29], {17{~v[29]}}};
+    function [17:0] sat31_18;
+        input signed [30:0] v;
+        sat31_18 = (v[30:17] == {14{v[30]}}) ? v[17:0] : {v[30], {17{~v[30]}}};
     endfunction
 
-    // log2q of a 17-bit value, exponent and 8 fraction bits
-    function [12:0] log2q17;
-        input [16:0] v;
-        reg   [4:0]  exponent;
-        reg   [16:0] shifted;
-        begin
-            exponent = top_bit({19'd0, v});
-            shifted  = v << (5'd16 - exponent);
-            log2q17  = {exponent, shifted[15:8]};
-        end
-    endfunction
-
-    // The sums travel with the metric, so a capture can take them at the tracking stage.
-    // stage 1, sums of the selected prefix or of the eight symbols
-    reg signed [29:0] g1_re, g1_im;
+    // Engine clocks of one position, counted from the load:
+    //   0  sh from the leading one of R, or of |P_re| OR |P_im| in the norm pass
+    //   1  Rn through the shifter
+    //   2  Pn_re through the shifter
+    //   3  Pn_im through the shifter, log2q(Rn) through the normalizer, sums to the hold registers
+    //   4  squares
+    //   5  num
+    //   6  log2q(num) through the normalizer
+    //   7  LM, tracking and captures
+    // Loads are at least four clocks apart, so no shared part is used twice in one clock.
+    reg signed [29:0] g1_re, g1_im;      // loaded sums
     reg        [29:0] g1_r;
-    // stage 2, normalization shift
-    reg signed [29:0] g2_re, g2_im;
-    reg        [29:0] g2_r;
-    reg        [3:0]  g2_sh;
-    // stage 3, normalized values
-    reg signed [29:0] g3_re, g3_im;
-    reg        [29:0] g3_r;
-    reg signed [17:0] g3_pn_re, g3_pn_im;
-    reg        [16:0] g3_rn;
-    // stage 4, squares and log of R
-    reg signed [29:0] g4_re, g4_im;
-    reg        [29:0] g4_r;
-    reg        [34:0] g4_sq_re, g4_sq_im;
-    reg        [12:0] g4_lr;
-    reg               g4_rz;
-    // stage 5, |P|^2
-    reg signed [29:0] g5_re, g5_im;
-    reg        [29:0] g5_r;
-    reg        [35:0] g5_num;
-    reg        [12:0] g5_lr;
-    reg               g5_rz;
-    // stage 6, exponent of |P|^2
-    reg signed [29:0] g6_re, g6_im;
-    reg        [29:0] g6_r;
-    reg        [35:0] g6_num;
-    reg        [5:0]  g6_ne;
-    reg        [12:0] g6_lr;
-    reg               g6_zero;
-    // stage 7, metric
-    reg signed [29:0] g7_re, g7_im;
-    reg        [29:0] g7_r;
-    reg signed [15:0] g7_lm;
+    reg        [3:0]  shift;
+    reg signed [17:0] pn_re, pn_im;
+    reg        [16:0] rn;
+    reg               rn_zero;
+    reg        [12:0] log_r;
+    reg        [34:0] sq_re, sq_im;
+    reg        [35:0] num;
+    reg        [13:0] log_num;
+    reg               num_zero;
+    reg signed [29:0] hold_re, hold_im; // sums of the position in clocks 4 to 7
+    reg        [29:0] hold_r;
 
     reg signed [29:0] acc_re, acc_im;    // eight-symbol sums
     reg        [29:0] acc_r;
 
-    // The norm pass shifts by the size of |P| instead of R, and sat30_18 then changes nothing.
-    wire [29:0]        abs_re     = g1_re[29] ? -g1_re : g1_re;
-    wire [29:0]        abs_im     = g1_im[29] ? -g1_im : g1_im;
-    wire [4:0]         r_top      = top_bit({6'd0, metric_norm[0] ? abs_re | abs_im : g1_r});
-    wire [3:0]         r_excess   = (r_top > 5'd16) ? r_top[3:0] : 4'd0;
-    wire signed [29:0] g2_re_sh   = g2_re >>> g2_sh;
-    wire signed [29:0] g2_im_sh   = g2_im >>> g2_sh;
-    wire [29:0]        g2_r_sh    = g2_r >> g2_sh;
-    wire [35:0]        num_shift  = g6_num << (6'd35 - g6_ne);
-    wire signed [15:0] lm_value   = $signed({2'b00, g6_ne, num_shift[34:27]}) - $signed({2'b00, g6_lr, 1'b0});
+    // The norm pass shifts by the size of |P| instead of R, and the saturation then changes nothing.
+    wire [29:0]        abs_re    = g1_re[29] ? -g1_re : g1_re;
+    wire [29:0]        abs_im    = g1_im[29] ? -g1_im : g1_im;
+    wire [4:0]         size_top  = top_bit30(metric_norm[0] ? abs_re | abs_im : g1_r);
+    wire [3:0]         excess    = (size_top > 5'd16) ? size_top[3:0] : 4'd0;
 
-    always @(posedge gclk)
-        if (gate_en && g1_load) begin
-            if (sums_load) begin
-                g1_re <= acc_re;
-                g1_im <= acc_im;
-                g1_r  <= acc_r;
-            end else begin
-                g1_re <= {{3{ring_re[2][26]}}, ring_re[2]};
-                g1_im <= {{3{ring_im[2][26]}}, ring_im[2]};
-                g1_r  <= {3'd0, ring_r[2]};
-            end
-        end
+    wire signed [30:0] operand   = engine[1] ? {1'b0, g1_r} : engine[2] ? {g1_re[29], g1_re} : {g1_im[29], g1_im};
+    wire signed [30:0] shifted   = operand >>> shift;
+
+    wire [35:0]        log_in    = engine[3] ? {19'd0, rn} : num;
+    wire [5:0]         log_top   = top_bit36(log_in);
+    wire [35:0]        log_norm  = log_in << (6'd35 - log_top);
+    wire [13:0]        log_value = {log_top, log_norm[34:27]};
+
+    wire signed [15:0] lm_value  = $signed({2'b00, log_num}) - $signed({2'b00, log_r, 1'b0});
+    wire signed [15:0] lm        = (rn_zero || num_zero) ? LM_NONE : lm_value;
 
     always @(posedge gclk)
         if (gate_en) begin
-            g2_re    <= g1_re;
-            g2_im    <= g1_im;
-            g2_r     <= g1_r;
-            g2_sh    <= r_excess;
+            if (g1_load) begin
+                if (sums_load) begin
+                    g1_re <= acc_re;
+                    g1_im <= acc_im;
+                    g1_r  <= acc_r;
+                end else begin
+                    g1_re <= {{3{ring_re[2][26]}}, ring_re[2]};
+                    g1_im <= {{3{ring_im[2][26]}}, ring_im[2]};
+                    g1_r  <= {3'd0, ring_r[2]};
+                end
+            end
 
-            g3_re    <= g2_re;
-            g3_im    <= g2_im;
-            g3_r     <= g2_r;
-            g3_pn_re <= sat30_18(g2_re_sh);
-            g3_pn_im <= sat30_18(g2_im_sh);
-            g3_rn    <= g2_r_sh[16:0];
-
-            g4_re    <= g3_re;
-            g4_im    <= g3_im;
-            g4_r     <= g3_r;
-            g4_sq_re <= g3_pn_re * g3_pn_re;
-            g4_sq_im <= g3_pn_im * g3_pn_im;
-            g4_lr    <= log2q17(g3_rn);
-            g4_rz    <= (g3_rn == 17'd0);
-
-            g5_re    <= g4_re;
-            g5_im    <= g4_im;
-            g5_r     <= g4_r;
-            g5_num   <= g4_sq_re + g4_sq_im;
-            g5_lr    <= g4_lr;
-            g5_rz    <= g4_rz;
-
-            g6_re    <= g5_re;
-            g6_im    <= g5_im;
-            g6_r     <= g5_r;
-            g6_num   <= g5_num;
-            g6_ne    <= top_bit36(g5_num);
-            g6_lr    <= g5_lr;
-            g6_zero  <= g5_rz || (g5_num == 36'd0);
-
-            g7_re    <= g6_re;
-            g7_im    <= g6_im;
-            g7_r     <= g6_r;
-            g7_lm    <= g6_zero ? LM_NONE : lm_value;
+            if (engine[0])
+                shift <= excess;
+            if (engine[1]) begin
+                rn      <= shifted[16:0];
+                rn_zero <= shifted[16:0] == 17'd0;
+            end
+            if (engine[2])
+                pn_re <= sat31_18(shifted);
+            if (engine[3]) begin
+                pn_im   <= sat31_18(shifted);
+                log_r   <= log_value[12:0];
+                hold_re <= g1_re;
+                hold_im <= g1_im;
+                hold_r  <= g1_r;
+            end
+            if (engine[4]) begin
+                sq_re <= pn_re * pn_re;
+                sq_im <= pn_im * pn_im;
+            end
+            if (engine[5])
+                num <= sq_re + sq_im;
+            if (engine[6]) begin
+                log_num  <= log_value;
+                num_zero <= num == 36'd0;
+            end
         end
 
     // PEAK TRACKING
@@ -528,10 +509,10 @@ module range_corr (
     reg signed [9:0]  tau_next;
     reg               decided;           // the clock after the last position
 
-    wire               track     = metric_pos[6];
-    wire signed [9:0]  tau_now   = metric_first[6] ? -10'sd64 : tau_next;
-    wire               better    = metric_first[6] || (g7_lm > lm_max);
-    wire               decide    = track && metric_last[6];
+    wire               track     = metric_pos[7];
+    wire signed [9:0]  tau_now   = metric_first[7] ? -10'sd64 : tau_next;
+    wire               better    = metric_first[7] || (lm > lm_max);
+    wire               decide    = track && metric_last[7];
     wire               candidate = $signed({{16{lm_max[15]}}, lm_max}) > $signed(srch_thresh);
 
     // CARRIER CAPTURE
@@ -539,17 +520,17 @@ module range_corr (
     reg        [2:0]  captures;
 
     wire [11:0] capture_gap   = N + prefix_of(res_lcode);
-    wire        capture_point = metric_valid[6] && capture_active && (since + 12'd1 == capture_gap);
+    wire        capture_point = metric_valid[7] && capture_active && (since + 12'd1 == capture_gap);
 
     always @(posedge gclk)
         if (gate_en) begin
             if (track) begin
                 tau_next <= tau_now + 10'sd1;
                 if (better) begin
-                    lm_max   <= g7_lm;
-                    best_re  <= g7_re;
-                    best_im  <= g7_im;
-                    best_r   <= g7_r;
+                    lm_max   <= lm;
+                    best_re  <= hold_re;
+                    best_im  <= hold_im;
+                    best_r   <= hold_r;
                     best_tau <= tau_now;
                 end
             end
@@ -558,9 +539,9 @@ module range_corr (
                 acc_im <= best_im;
                 acc_r  <= best_r;
             end else if (capture_point) begin
-                acc_re <= acc_re + g7_re;
-                acc_im <= acc_im + g7_im;
-                acc_r  <= acc_r + g7_r;
+                acc_re <= acc_re + hold_re;
+                acc_im <= acc_im + hold_im;
+                acc_r  <= acc_r + hold_r;
             end
         end
 
@@ -576,17 +557,9 @@ module range_corr (
     reg [23:0] res_phi;
     reg [31:0] res_confirm;
     reg [31:0] srch_confirm;
-    reg        cordic_start;
-    reg        cordic_wait;
-    reg signed [19:0] cordic_x;
-    reg signed [19:0] cordic_y;
 
-    wire               cordic_busy;
-    wire               cordic_done;
-    wire signed [23:0] cordic_phi;
-
-    wire confirm_done = metric_confirm[6];
-    wire confirmed    = $signed({{16{g7_lm[15]}}, g7_lm}) > $signed(res_confirm);
+    wire confirm_done = metric_confirm[7];
+    wire confirmed    = $signed({{16{lm[15]}}, lm}) > $signed(res_confirm);
     wire detected     = confirm_done && confirmed;
     wire missed       = (decided && !candidate) || (confirm_done && !confirmed);
 
@@ -600,46 +573,44 @@ module range_corr (
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            armed          <= 1'b0;
-            searching      <= 1'b0;
-            decided        <= 1'b0;
-            frame_k        <= 12'd0;
-            srch_frame     <= 16'd0;
-            srch_owner     <= 8'd0;
-            srch_lcode     <= 2'd0;
-            srch_thresh    <= 32'd0;
-            srch_confirm   <= 32'd0;
-            capture_active <= 1'b0;
-            confirming     <= 1'b0;
-            confirm_go     <= 1'b0;
-            norm_go        <= 1'b0;
-            since          <= 12'd0;
-            captures       <= 3'd0;
-            res_detected   <= 1'b0;
-            res_candidate  <= 1'b0;
-            res_frame      <= 16'd0;
-            res_owner      <= 8'd0;
-            res_lcode      <= 2'd0;
-            res_tau        <= 10'd0;
-            res_lm         <= 16'd0;
-            res_phi        <= 24'd0;
-            res_confirm    <= 32'd0;
-            cordic_start   <= 1'b0;
-            cordic_wait    <= 1'b0;
-            cordic_x       <= 20'sd0;
-            cordic_y       <= 20'sd0;
-            corr_win_valid <= 1'b0;
-            corr_win_frame <= 16'd0;
-            corr_win_shift <= 10'd0;
-            rr_valid       <= 1'b0;
-            detect_count   <= 16'd0;
-            miss_count     <= 16'd0;
+            armed           <= 1'b0;
+            searching       <= 1'b0;
+            decided         <= 1'b0;
+            frame_k         <= 12'd0;
+            srch_frame      <= 16'd0;
+            srch_owner      <= 8'd0;
+            srch_lcode      <= 2'd0;
+            srch_thresh     <= 32'd0;
+            srch_confirm    <= 32'd0;
+            capture_active  <= 1'b0;
+            confirming      <= 1'b0;
+            sums_wait       <= 1'b0;
+            sums_norm       <= 1'b0;
+            since           <= 12'd0;
+            captures        <= 3'd0;
+            res_detected    <= 1'b0;
+            res_candidate   <= 1'b0;
+            res_frame       <= 16'd0;
+            res_owner       <= 8'd0;
+            res_lcode       <= 2'd0;
+            res_tau         <= 10'd0;
+            res_lm          <= 16'd0;
+            res_phi         <= 24'd0;
+            res_confirm     <= 32'd0;
+            corr_cordic_req <= 1'b0;
+            corr_cordic_x   <= 20'sd0;
+            corr_cordic_y   <= 20'sd0;
+            corr_win_valid  <= 1'b0;
+            corr_win_frame  <= 16'd0;
+            corr_win_shift  <= 10'd0;
+            rr_valid        <= 1'b0;
+            detect_count    <= 16'd0;
+            miss_count      <= 16'd0;
         end else begin
-            rr_valid     <= 1'b0;
-            confirm_go   <= 1'b0;
-            norm_go      <= 1'b0;
-            cordic_start <= 1'b0;
-            decided      <= decide;
+            rr_valid <= 1'b0;
+            decided  <= decide;
+            if (sums_load)
+                sums_wait <= 1'b0;
 
             // frame counter and window publication
             if (s_en && armed) begin
@@ -655,7 +626,7 @@ module range_corr (
             end
 
             // position counter for the captures
-            if (metric_valid[6]) begin
+            if (metric_valid[7]) begin
                 if ((track && better) || capture_point)
                     since <= 12'd0;
                 else if (track || capture_active)
@@ -686,33 +657,34 @@ module range_corr (
                 if (captures == 3'd6) begin
                     capture_active <= 1'b0;
                     confirming     <= 1'b1;
-                    confirm_go     <= 1'b1;
+                    sums_wait      <= 1'b1;
+                    sums_norm      <= 1'b0;
                 end
             end
 
             // confirmation on the eight-symbol sums, then the norm pass
             if (confirm_done) begin
-                res_lm <= g7_lm;
-                if (confirmed)
-                    norm_go <= 1'b1;
-                else begin
+                res_lm <= lm;
+                if (confirmed) begin
+                    sums_wait <= 1'b1;
+                    sums_norm <= 1'b1;
+                end else begin
                     confirming <= 1'b0;
                     rr_valid   <= 1'b1;
                 end
             end
-            if (metric_norm[2]) begin
-                confirming   <= 1'b0;
-                cordic_x     <= {{2{g3_pn_re[17]}}, g3_pn_re};
-                cordic_y     <= {{2{g3_pn_im[17]}}, g3_pn_im};
-                cordic_start <= 1'b1;
-                cordic_wait  <= 1'b1;
+            if (metric_norm[4]) begin
+                confirming      <= 1'b0;
+                corr_cordic_x   <= {{2{pn_re[17]}}, pn_re};
+                corr_cordic_y   <= {{2{pn_im[17]}}, pn_im};
+                corr_cordic_req <= 1'b1;
             end
 
-            if (cordic_done && cordic_wait) begin
-                cordic_wait  <= 1'b0;
-                res_detected <= 1'b1;
-                res_phi      <= cordic_phi;
-                rr_valid     <= 1'b1;
+            if (corr_cordic_done && corr_cordic_req) begin
+                corr_cordic_req <= 1'b0;
+                res_detected    <= 1'b1;
+                res_phi         <= cordic_phi;
+                rr_valid        <= 1'b1;
             end
 
             // counters
@@ -736,29 +708,15 @@ module range_corr (
                 srch_confirm <= corr_confirm;
             end
             if (restart) begin
-                armed          <= ranging_start;
-                searching      <= 1'b0;
-                decided        <= 1'b0;
-                capture_active <= 1'b0;
-                confirming     <= 1'b0;
-                confirm_go     <= 1'b0;
-                norm_go        <= 1'b0;
-                cordic_start   <= 1'b0;
-                cordic_wait    <= 1'b0;
-                corr_win_valid <= 1'b0;
+                armed           <= ranging_start;
+                searching       <= 1'b0;
+                decided         <= 1'b0;
+                capture_active  <= 1'b0;
+                confirming      <= 1'b0;
+                sums_wait       <= 1'b0;
+                corr_cordic_req <= 1'b0;
+                corr_win_valid  <= 1'b0;
             end
         end
-
-    // CORDIC
-    cordic_vec carrier_angle (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .start (cordic_start),
-        .x_in  (cordic_x),
-        .y_in  (cordic_y),
-        .busy  (cordic_busy),
-        .done  (cordic_done),
-        .phi   (cordic_phi)
-    );
 
 endmodule

@@ -113,7 +113,6 @@ module range_state #(
     wire   [7:0] loop_wr_modem = lu_modem;
     reg          wr_second;
     reg    [7:0] wr_modem;
-    reg   [66:0] wr_upper;
 
     function write_due;
         input [7:0] m;
@@ -241,56 +240,67 @@ module range_state #(
     wire take_loop = engine_free && loop_ready && !(rng_ready && older_rl) && !(host_ready && !older_lh);
     wire take_host = engine_free && host_ready && !(rng_ready && older_rh) && !(loop_ready && older_lh);
 
-    wire [154:0] rng_record  = {1'b1, 2'd0, 32'd0, rng_backoff, 21'd0, rng_eps, rng_tref, 32'd0};
-    wire [154:0] host_record = {host_flags[0], host_flags[2:1], staged_dalpha, staged_alpha,
-                                staged_eps, staged_tref, staged_theta};
-    wire [154:0] take_record = take_rng ? rng_record : take_loop ? lu_wr_record : host_record;
     wire   [7:0] take_modem  = take_rng ? rng_modem  : take_loop ? loop_wr_modem : host_modem;
     wire         take_any    = take_rng || take_loop || take_host;
+
+    // WRITE DATA
+    // Every source holds its record until both words are written, so each word is picked
+    // straight from the sources. A ranging word is mostly constant.
+    reg wr_rng, wr_loop, wr_host;
+
+    wire        use_rng  = wr_second ? wr_rng  : take_rng;
+    wire        use_loop = wr_second ? wr_loop : take_loop;
+    wire        use_host = wr_second ? wr_host : take_host;
+    wire [87:0] rng_word  = wr_second ? {21'd0, 1'b1, 2'd0, 32'd0, rng_backoff, 21'd0}
+                                      : {rng_eps, rng_tref, 32'd0};
+    wire [87:0] loop_word = wr_second ? {21'd0, lu_wr_record[154:88]} : lu_wr_record[87:0];
+    wire [87:0] host_word = wr_second ? {21'd0, host_flags[0], host_flags[2:1], staged_dalpha, staged_alpha}
+                                      : {staged_eps, staged_tref, staged_theta};
 
     always @* begin
         mem_wr      = 1'b0;
         mem_wr_addr = 9'd0;
-        mem_wr_data = 88'd0;
+        mem_wr_data = ({88{use_rng}} & rng_word) | ({88{use_loop}} & loop_word) | ({88{use_host}} & host_word);
         if (rs_clearing) begin
             mem_wr      = 1'b1;
             mem_wr_addr = {clear_count[7:0], 1'b1};
+            mem_wr_data = 88'd0;
         end else if (wr_second) begin
             mem_wr      = 1'b1;
             mem_wr_addr = {wr_modem, 1'b1};
-            mem_wr_data = {21'd0, wr_upper};
         end else if (take_any) begin
             mem_wr      = 1'b1;
             mem_wr_addr = {take_modem, 1'b0};
-            mem_wr_data = take_record[87:0];
         end
     end
-
-    reg wr_loop;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             wr_second <= 1'b0;
             wr_modem  <= 8'd0;
-            wr_upper  <= 67'd0;
+            wr_rng    <= 1'b0;
             wr_loop   <= 1'b0;
+            wr_host   <= 1'b0;
             lu_wr_ack <= 1'b0;
         end else begin
             wr_second <= take_any;
             lu_wr_ack <= wr_second && wr_loop;
             if (take_any) begin
                 wr_modem <= take_modem;
-                wr_upper <= take_record[154:88];
+                wr_rng   <= take_rng;
                 wr_loop  <= take_loop;
+                wr_host  <= take_host;
             end
         end
 
     wire loop_done = wr_second && wr_loop;
 
     // RANGING RESULTS
+    // Two entries, each written only from the correlator, with the head picked by pointer.
     reg  [75:0] rr_queue [0:1];
     reg   [1:0] rr_count;
-    wire [75:0] rr_head = rr_queue[0];
+    reg         rr_read, rr_write;
+    wire [75:0] rr_head = rr_queue[rr_read];
 
     wire [15:0] head_frame  = rr_head[15:0];
     wire  [7:0] head_owner  = rr_head[23:16];
@@ -313,20 +323,21 @@ module range_state #(
     wire [23:0] eps_found = ($signed(head_phi) + 24'sd1) >>> 1;
     wire [10:0] backoff   = 11'd0 - (11'd64 + {head_tau[9], head_tau});
 
+    // A push into a full queue that pops in the same clock overwrites the head being applied.
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             rr_count    <= 2'd0;
+            rr_read     <= 1'b0;
+            rr_write    <= 1'b0;
             rr_queue[0] <= 76'd0;
             rr_queue[1] <= 76'd0;
         end else begin
-            if (pop) begin
-                rr_queue[0] <= rr_queue[1];
-                if (push && rr_count == 2'd1)
-                    rr_queue[0] <= {rr_candidate, rr_phi, rr_lm, rr_tau, rr_detected, rr_owner, rr_frame};
-                else if (push)
-                    rr_queue[1] <= {rr_candidate, rr_phi, rr_lm, rr_tau, rr_detected, rr_owner, rr_frame};
-            end else if (push)
-                rr_queue[rr_count[0]] <= {rr_candidate, rr_phi, rr_lm, rr_tau, rr_detected, rr_owner, rr_frame};
+            if (push) begin
+                rr_queue[rr_write] <= {rr_candidate, rr_phi, rr_lm, rr_tau, rr_detected, rr_owner, rr_frame};
+                rr_write           <= !rr_write;
+            end
+            if (pop)
+                rr_read <= !rr_read;
             rr_count <= rr_count + {1'b0, push} - {1'b0, pop};
         end
 

@@ -62,6 +62,10 @@ module tb_front;
     wire [23:0] rr_phi;
     wire [15:0] detect_count, miss_count;
 
+    wire        corr_cordic_req, corr_cordic_done;
+    wire [19:0] corr_cordic_x, corr_cordic_y;
+    wire [23:0] cordic_phi;
+
     range_corr corr (
         .clk(clk), .rst_n(rst_n), .test_mode(1'b0),
         .s_en(s_en), .s_i(s_i), .s_q(s_q), .s_nin(s_nin),
@@ -70,8 +74,36 @@ module tb_front;
         .detect_count(detect_count), .miss_count(miss_count),
         .corr_win_valid(corr_win_valid), .corr_win_frame(corr_win_frame), .corr_win_shift(corr_win_shift),
         .rr_valid(rr_valid), .rr_frame(rr_frame), .rr_owner(rr_owner), .rr_detected(rr_detected),
-        .rr_candidate(rr_candidate), .rr_tau(rr_tau), .rr_lm(rr_lm), .rr_phi(rr_phi)
+        .rr_candidate(rr_candidate), .rr_tau(rr_tau), .rr_lm(rr_lm), .rr_phi(rr_phi),
+        .corr_cordic_req(corr_cordic_req), .corr_cordic_x(corr_cordic_x), .corr_cordic_y(corr_cordic_y),
+        .corr_cordic_done(corr_cordic_done), .cordic_phi(cordic_phi)
     );
+
+    // SHARED CORDIC
+    // A stand-in for the loop update asks for angles at random, so the correlator's
+    // request often waits behind one of them.
+    logic        loop_req = 1'b0;
+    logic [19:0] loop_x = 20'd0;
+    logic [19:0] loop_y = 20'd0;
+    wire         loop_done;
+    int          loop_angles = 0;
+
+    cordic_share share (
+        .clk(clk), .rst_n(rst_n),
+        .loop_req(loop_req), .loop_x(loop_x), .loop_y(loop_y), .loop_done(loop_done),
+        .corr_req(corr_cordic_req), .corr_x(corr_cordic_x), .corr_y(corr_cordic_y), .corr_done(corr_cordic_done),
+        .phi(cordic_phi)
+    );
+
+    always @(posedge clk)
+        if (loop_done) begin
+            loop_req <= 1'b0;
+            loop_angles++;
+        end else if (!loop_req && $urandom_range(0, 15) == 0) begin
+            loop_req <= 1'b1;
+            loop_x   <= 20'($urandom_range(0, 262143));
+            loop_y   <= 20'($urandom_range(0, 262143));
+        end
 
     wire        w_valid, w_first;
     wire [11:0] w_i, w_q;
@@ -263,6 +295,7 @@ module tb_front;
     // These internal checks catch a normalization fault that moves the angle by a count or less.
     int confirm_index = 0;
     int cordic_index = 0;
+    bit cordic_req_d = 1'b0;
 
     always @(posedge clk) begin
         if (corr.confirm_go) begin
@@ -279,15 +312,16 @@ module tb_front;
                 confirm_index++;
             end
         end
-        if (corr.cordic_start) begin
+        cordic_req_d <= corr_cordic_req;
+        if (corr_cordic_req && !cordic_req_d) begin
             while (cordic_index < rr_expect.size() && rr_expect[cordic_index][2] == 0)
                 cordic_index++;
             if (cordic_index >= rr_expect.size())
                 check(1'b0, "CORDIC started without a detection");
             else begin
-                check(int'(corr.cordic_x) == rr_expect[cordic_index][10]
-                      && int'(corr.cordic_y) == rr_expect[cordic_index][11],
-                      $sformatf("CORDIC input %0d %0d, expected %p", corr.cordic_x, corr.cordic_y,
+                check(int'($signed(corr_cordic_x)) == rr_expect[cordic_index][10]
+                      && int'($signed(corr_cordic_y)) == rr_expect[cordic_index][11],
+                      $sformatf("CORDIC input %0d %0d, expected %p", $signed(corr_cordic_x), $signed(corr_cordic_y),
                                 rr_expect[cordic_index]));
                 cordic_index++;
             end
@@ -382,6 +416,8 @@ module tb_front;
         check(int'(detect_count) == expect_detections && int'(miss_count) == expect_misses,
               $sformatf("detections %0d misses %0d, expected %0d %0d", detect_count, miss_count,
                         expect_detections, expect_misses));
+
+        check(loop_angles > 0, "no competing CORDIC requests");
 
         $display("tb_front: %0d passed, %0d failed", passed, failed);
         $finish;

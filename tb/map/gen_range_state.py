@@ -10,6 +10,12 @@ from model.state import Record, apply_ranging, pack_words, ranging_words  # noqa
 LANE = 1
 
 
+def with_candidate(words, candidate):
+    # The ranging record carries the candidate flag in bit 30 of word 1, which
+    # ranging_words leaves at zero.
+    return [words[0], words[1] | (candidate & 1) << 30] + words[2:]
+
+
 def random_record(rng):
     return Record(theta_ref=rng.getrandbits(32), t_ref=rng.getrandbits(32),
                   eps21=rng.randint(-(1 << 23), (1 << 23) - 1), alpha=rng.getrandbits(32),
@@ -100,13 +106,15 @@ def main(folder, seed=1):
     # ranging results
     t_start = rng.getrandbits(32)
     frame = 0x1230
-    cases = [(1, -30, 0x1F0000), (0, 12, 0), (1, 200, -0x200000), (1, -64, 0x7FFFF)]
-    for n, (found, tau, phi) in enumerate(cases):
+    # (detected, candidate, tau_hat, phi_P), with a candidate that was not confirmed and a miss
+    cases = [(1, 1, -30, 0x1F0000), (0, 1, 12, 0), (1, 1, 200, -0x200000), (1, 1, -64, 0x7FFFF), (0, 0, -5, 0)]
+    for n, (found, candidate, tau, phi) in enumerate(cases):
         owner = modems[12 + n % 4]
         lcode = n % 3
-        result = {"detected": found, "tau_hat": tau, "lm_max": rng.randint(-2000, 2000), "phi_p": phi}
-        lines.append("RR %x %x %x %x %x %x" % (frame, owner, found, tau & 0x3FF,
-                                              result["lm_max"] & 0xFFFF, phi & 0xFFFFFF))
+        result = {"detected": found, "candidate": candidate, "tau_hat": tau,
+                  "lm_max": rng.randint(-2000, 2000), "phi_p": phi}
+        lines.append("RR %x %x %x %x %x %x %x" % (frame, owner, found, tau & 0x3FF,
+                                                 result["lm_max"] & 0xFFFF, phi & 0xFFFFFF, candidate))
         for s in range(8):
             tag = dict(frame=frame, symbol=s, lcode=lcode, page_valid=1, ranging=1,
                        ranging_owner=owner, t_start=(t_start + s * (2048 + (128 << lcode))) & 0xFFFFFFFF,
@@ -114,7 +122,7 @@ def main(folder, seed=1):
             if s < 7:
                 lines.append("SD %019x 0" % pack_tag(tag))
             else:
-                words = ranging_words(LANE, frame, owner, result)
+                words = with_candidate(ranging_words(LANE, frame, owner, result), candidate)
                 lines.append("SD %019x 1 %032x" % (pack_tag(tag), pack_words(words)))
                 t_next = (tag["t_start"] + 2048 + (128 << lcode)) & 0xFFFFFFFF
                 ops.records[owner] = apply_ranging(ops.record(owner), result, t_next)
@@ -124,14 +132,14 @@ def main(folder, seed=1):
         frame += 1
 
     # a result whose frame has passed is dropped
-    lines.append("RR %x %x 1 5 0 100" % (frame - 3, modems[0]))
+    lines.append("RR %x %x 1 5 0 100 1" % (frame - 3, modems[0]))
     tag = dict(frame=frame, symbol=7, lcode=0, page_valid=1, ranging=1, ranging_owner=modems[0],
                t_start=0, win_shift=0)
     lines.append("SD %019x 0" % pack_tag(tag))
     result = {"detected": 1, "tau_hat": 40, "lm_max": 77, "phi_p": 0x1234}
-    lines.append("RR %x %x 1 %x %x %x" % (frame + 1, modems[0], 40, 77, 0x1234))
+    lines.append("RR %x %x 1 %x %x %x 1" % (frame + 1, modems[0], 40, 77, 0x1234))
     tag = dict(tag, frame=frame + 1, t_start=0x100)
-    words = ranging_words(LANE, frame + 1, modems[0], result)
+    words = with_candidate(ranging_words(LANE, frame + 1, modems[0], result), 1)
     lines.append("SD %019x 1 %032x" % (pack_tag(tag), pack_words(words)))
     ops.records[modems[0]] = apply_ranging(ops.record(modems[0]), result, 0x100 + 2048 + 128)
     ops.rotator_read(modems[0])

@@ -28,6 +28,7 @@ module tb_range_state;
     logic  [15:0] rr_frame = '0;
     logic   [7:0] rr_owner = '0;
     logic         rr_detected = 1'b0;
+    logic         rr_candidate = 1'b0;
     logic   [9:0] rr_tau = '0;
     logic  [15:0] rr_lm = '0;
     logic  [23:0] rr_phi = '0;
@@ -210,13 +211,16 @@ module tb_range_state;
                     cr_valid = 1'b0;
                 end
                 "RR": begin
-                    int f, o, dt, t, l, p;
-                    n = $sscanf(line, "%s %h %h %h %h %h %h", op, f, o, dt, t, l, p);
+                    int f, o, dt, t, l, p, cd;
+                    n = $sscanf(line, "%s %h %h %h %h %h %h %h", op, f, o, dt, t, l, p, cd);
+                    if (n != 8)
+                        fail({"unreadable line ", line});
                     @(negedge clk);
                     rr_valid    = 1'b1;
                     rr_frame    = 16'(f);
                     rr_owner    = 8'(o);
                     rr_detected = dt[0];
+                    rr_candidate = cd[0];
                     rr_tau      = 10'(t);
                     rr_lm       = 16'(l);
                     rr_phi      = 24'(p);

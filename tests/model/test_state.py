@@ -49,14 +49,16 @@ def test_miss_changes_nothing():
 
 
 def test_result_words():
-    result = {"detected": True, "tau_hat": -2, "lm_max": -5, "phi_p": -7}
+    result = {"detected": True, "candidate": True, "tau_hat": -2, "lm": -5, "phi_p": -7}
     words = ranging_words(3, 0x8123, 0x44, result)
     assert words[0] == 2 << 28 | 3 << 26 | 7 << 23 | 0x44 << 15 | 0x0123
-    assert words[1] == 1 << 31 | 0x3FE << 16 | 0xFFFB
+    assert words[1] == 1 << 31 | 1 << 30 | 0x3FE << 16 | 0xFFFB
     assert words[2] == 0xFFFFFFFD
     assert words[3] == 0xFFFFFFF9
-    miss = ranging_words(0, 1, 2, dict(result, detected=False))
-    assert miss[2] == 0 and miss[3] == 0 and miss[1] >> 31 == 0
+    unconfirmed = ranging_words(0, 1, 2, dict(result, detected=False))
+    assert unconfirmed[2] == 0 and unconfirmed[3] == 0 and unconfirmed[1] >> 30 == 1
+    miss = ranging_words(0, 1, 2, dict(result, detected=False, candidate=False))
+    assert miss[1] >> 30 == 0
     assert pack_words(words) & 0xFFFFFFFF == words[0]
 
 
