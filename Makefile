@@ -4,7 +4,7 @@ SEED    ?= 1
 SEEDS   ?= 1 2 3 4
 JOBS    ?= 8
 
-UNITS := fft front map pilot model lvds sdram host core top
+UNITS := fft front map pilot model lvds sdram host coretb toptb utest
 
 -include $(wildcard mk/*.mk)
 
@@ -30,11 +30,21 @@ test-python:
 test: lint test-python check-constraints $(TEST_TARGETS)
 
 # IMPLEMENTATION
+RTL_TOP_FILES := $(wildcard rtl/core/*.v rtl/wrap/*.v rtl/shell/*.v rtl/gen/*)
+
 synth: $(BUILD)/impl/gowanda_top.json
 
-$(BUILD)/impl/gowanda_top.json: $(RTL_TOP_FILES) flow/synth.ys
+# A later session can get build/ back with new file dates, so stages key on
+# the content of their inputs rather than on timestamps.
+$(BUILD)/impl/inputs.sha: FORCE
 	mkdir -p $(BUILD)/impl
+	cat $(RTL_TOP_FILES) flow/synth.ys | sha256sum > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+
+$(BUILD)/impl/gowanda_top.json: $(BUILD)/impl/inputs.sha
 	yosys -q -l $(BUILD)/impl/synth.log -s flow/synth.ys
+
+FORCE:
 
 pack: $(BUILD)/impl/gowanda_top.json constraints/gowanda.lpf
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< --lpf constraints/gowanda.lpf \
