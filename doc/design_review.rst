@@ -36,7 +36,7 @@ run yet.
    * - R4
      - The correlator sees the whole band. Data modems in the ranging symbols bias the estimate, and a 16-subcarrier burst at 20 dB pilot SNR has about -1 dB time-domain SNR, so the metric (0.19) never crosses the threshold.
      - high
-     - Ranging frames are exclusive, at least 8 minislots wide, threshold M = 0.5, and P is summed over the 8 symbols (derivation in ``doc/spec.rst``).
+     - Ranging frames are exclusive and at least 16 minislots wide. The search on symbol 0 uses M = 0.35, and detection is confirmed on P and R summed over the 8 symbols at M = 0.42 (derivation in ``doc/spec.rst``).
      - model performance run (``runs/model_performance.rst``) at all three prefixes, with the one-minislot negative case
    * - R5
      - A reset of one domain alone desynchronizes its crossings: a FIFO replays stale entries, a toggle receiver reruns the last request, a request caught by the reset is never answered.

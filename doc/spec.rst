@@ -112,7 +112,7 @@ Ranging frames
 
 A ranging frame belongs to one modem, which sends a ranging burst on its
 minislots in all 8 symbols. No other modem transmits on that port during the
-frame. The burst must be at least 8 minislots (128 subcarriers) wide. The
+frame. The burst must be at least 16 minislots (256 subcarriers) wide. The
 derivation is in `Ranging width and threshold`_.
 
 Lane timing
@@ -621,6 +621,10 @@ signal in ``16W`` of them, so the time-domain SNR is
      - 6.25
      - 0.86
      - 0.74
+   * - 16
+     - 12.5
+     - 0.93
+     - 0.86
 
 The spread of the estimate decides the margins. A burst on ``16W`` of the
 2,048 subcarriers decorrelates only every ``2048 / 16W`` samples, so one
@@ -630,12 +634,12 @@ threshold on one symbol alone therefore both misses allowed bursts and
 accepts narrow ones at the shortest prefix. The search uses a low threshold
 (``M = 0.35``) on symbol 0, where the window must be placed, and the
 detection a higher one (``M = 0.42``) on the sums over the frame's eight
-symbols. In a model probe of 120 bursts per case (seed 7), the eight-symbol
-metric of an 8-minislot burst had its 1st percentile at -258 at ``L = 128``,
-and that of a one-minislot burst its 99th percentile at -392, either side of
-the confirmation threshold of -320. The narrowest ranging burst is 8
-minislots (128 subcarriers). The performance run in
-``runs/model_performance.rst`` gives the detection rates.
+symbols, which rejects one-minislot bursts. At 8 minislots and ``L = 128``
+the search still picks a noise peak often enough to miss 4% of bursts, so the
+narrowest ranging burst is 16 minislots (256 subcarriers), with 16
+independent terms per symbol at the shortest prefix. The performance run
+(``runs/model_performance.rst``) gives the detection rates and the residual
+carrier offsets.
 
 Core ports
 ----------

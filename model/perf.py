@@ -40,7 +40,7 @@ def edge_phase_error(symbols, minislots):
     return float(np.angle(total) / spacing * edge)
 
 
-def burst_spec(prefix, seed, index, width=8, data_frame=True):
+def burst_spec(prefix, seed, index, width=gen.MIN_RANGING_WIDTH, data_frame=True):
     rng = np.random.default_rng([seed, prefix, index])
     owner = int(rng.integers(0, 256))
     first = int(rng.integers(0, gen.MINISLOTS - width + 1))
@@ -117,7 +117,7 @@ def run(jobs, processes):
 
 
 def measure_bursts(prefix, bursts, seed=1, processes=4):
-    outcomes = run([(prefix, seed, index, 8, True) for index in range(bursts)], processes)
+    outcomes = run([(prefix, seed, index, gen.MIN_RANGING_WIDTH, True) for index in range(bursts)], processes)
     final = summarize(outcomes, "final_error")
     return {"prefix": prefix,
             "ranging": summarize(outcomes, "ranging_error"),

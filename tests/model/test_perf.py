@@ -25,7 +25,7 @@ def test_burst_layout():
 
 @pytest.mark.parametrize("prefix", [128, 256, 512])
 def test_single_burst(prefix):
-    outcome = perf.run_burst((prefix, 5, 0, 8, True))
+    outcome = perf.run_burst((prefix, 5, 0, perf.gen.MIN_RANGING_WIDTH, True))
     assert outcome["detected"]
     assert outcome["commits"] == 8
     assert outcome["ranging_error"] < perf.LIMIT
