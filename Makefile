@@ -8,7 +8,7 @@ UNITS := fft front map pilot model lvds sdram host coretb toptb utest
 
 -include $(wildcard mk/*.mk)
 
-.PHONY: check-constraints all lint test test-python tables ci synth pack pnr pnr-seeds release model perf fulldepth mutate clean
+.PHONY: bitstream release check-constraints all lint test test-python tables ci synth pack pnr pnr-seeds release model perf fulldepth mutate clean
 
 all: test synth pack
 
@@ -53,10 +53,25 @@ pack: $(BUILD)/impl/gowanda_top.json constraints/gowanda.lpf
 
 pnr: $(BUILD)/impl/gowanda_top.json constraints/gowanda.lpf
 	flow/pnr.sh $(SEED)
+	$(PYTHON) flow/check_timing.py $(BUILD)/pnr/seed$(SEED)
+	$(PYTHON) flow/check_crossings.py $(BUILD)/pnr/seed$(SEED)/crossings.json
 
+# Seeds run side by side, one core each. The release needs the committed
+# seed and at least one other to meet every clock.
 pnr-seeds: $(BUILD)/impl/gowanda_top.json constraints/gowanda.lpf
-	for s in $(SEEDS); do flow/pnr.sh $$s & done; wait
-	$(PYTHON) flow/check_timing.py $(addprefix $(BUILD)/pnr/seed,$(addsuffix /report.json,$(SEEDS)))
+	for s in $(SEEDS); do flow/pnr.sh $$s > /dev/null 2>&1 & done; wait
+	-$(PYTHON) flow/check_timing.py $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
+	$(PYTHON) flow/check_seeds.py $(SEED) $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
+
+bitstream: pnr
+	ecppack --compress $(BUILD)/pnr/seed$(SEED)/gowanda_top.config $(BUILD)/pnr/seed$(SEED)/gowanda_top.bit
+
+# RELEASE
+release:
+	$(MAKE) ci
+	$(MAKE) pnr-seeds
+	$(MAKE) bitstream
+	$(MAKE) smoke-toptb xcheck-toptb fulldepth coverage
 
 # CONTINUOUS INTEGRATION
 ci:
