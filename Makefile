@@ -94,3 +94,24 @@ check-constraints:
 # PLANTED FAULTS
 mutate:
 	$(PYTHON) flow/mutate.py run --build $(BUILD) --jobs 4
+
+# LINE COVERAGE, OUTSIDE CI
+# The core testbench runs every case and the top-level testbench its main
+# path, both built with line coverage, and the counts are merged.
+COVERAGE := $(BUILD)/coverage
+COVERAGE_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --coverage-line
+
+coverage: cases-coretb
+	mkdir -p $(COVERAGE)/core $(COVERAGE)/top
+	$(COVERAGE_VERILATOR) --x-assign unique --x-initial unique --top-module tb_core -Mdir $(COVERAGE)/core \
+		-o tb_core tb/core/tb_core.sv $(CORETB_FPGA) > $(COVERAGE)/core/build.log 2>&1
+	for c in $(CORETB_CASES); do \
+		$(COVERAGE)/core/tb_core +case=$(CORETB_BUILD)/cases/$$c +verilator+rand+reset+2 \
+			+verilator+coverage+file+$(COVERAGE)/core_$$c.dat > $(COVERAGE)/core_$$c.log 2>&1; \
+	done
+	$(COVERAGE_VERILATOR) --timescale 1ps/1fs -Irtl/gen -Itb/top --top-module tb_top -Mdir $(COVERAGE)/top \
+		-o tb_top $(TOPTB_TB) $(TOPTB_MODELS) $(TOPTB_RTL) > $(COVERAGE)/top/build.log 2>&1
+	cd $(COVERAGE) && $(PYTHON) $(CURDIR)/tb/top/run_top.py --binary $(COVERAGE)/top/tb_top \
+		--out $(COVERAGE)/top_run --runs main r5 --jobs 2 --timeout 3600 || true
+	verilator_coverage --write-info $(COVERAGE)/merged.info $(COVERAGE)/*.dat $$(find $(COVERAGE)/top_run -name '*.dat')
+	$(PYTHON) flow/coverage_report.py $(COVERAGE)/merged.info rtl/ 90

@@ -4,9 +4,13 @@
 lint_off -rule UNUSEDSIGNAL -file "*rtl/wrap/clk_gate.v" -match "*'en'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/wrap/clk_gate.v" -match "*'test_en'*"
 
-// rnd(x, 1) of a 19-bit butterfly sum always fits 18 bits, so the top bits of the halved value are dropped.
+// rnd(x, 1) of a 19-bit butterfly sum always fits 18 bits, so the top bits of the halved values are dropped.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/fft_bf.v" -match "*'halved'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/core/fft_bf.v" -match "*'sum'*"
 
-// The low 15 bits of a twiddle sum only carry into the rounding bit and are not kept.
-lint_off -rule UNUSEDSIGNAL -file "*rtl/core/fft_twiddle.v" -match "*'real_next'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/core/fft_twiddle.v" -match "*'imag_next'*"
+// The low bit of a butterfly sum only makes the carry into bit 1.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/core/fft_bf.v" -match "*'total'*"
+
+// A halving stage is done two clocks after the read and never looks at the last slot.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/core/fft_bf.v" -match "*'slot'*"
+

@@ -121,7 +121,7 @@ because samples are at least four clocks apart. Bin ``i`` is read ``4i + 3``
 clocks after it. A read therefore always comes before the write to its
 address, and the two never meet in one clock.
 
-Bin 0 of symbol ``s`` leaves 79 clocks after the ``w_valid`` of sample 2,046
+Bin 0 of symbol ``s`` leaves 86 clocks after the ``w_valid`` of sample 2,046
 of symbol ``s + 1``. Bins then follow exactly four clocks apart, so the
 output repeats the input gaps. With the window buffer's timing the output is
 idle for ``4L`` clocks between symbols.
@@ -169,24 +169,50 @@ Pipeline
    * - input register
      - 1
      - position counter, tag capture
-   * - butterfly stage
+   * - halving stage (1, 3, 5, 7, 9)
      - 3
      - delay line read, real parts, imaginary parts, and the write one clock later
+   * - saturating stage (2, 4, 6, 8, 10, 11)
+     - 5
+     - delay line read, four additions in one adder, output register
    * - twiddle multiplier
-     - 8
-     - table read, four products through one multiplier, two sums, round and saturate
+     - 7
+     - table read, four products through one multiplier, two accumulations
    * - reorder
      - 5
      - write, start, read, output register
 
-One adder pair in each butterfly forms the real parts in one clock and the
-imaginary parts in the next. The twiddle multiplier forms ``x_re w_re``,
-``x_im w_im``, ``x_re w_im`` and ``x_im w_re`` in four consecutive clocks in
-one 18 x 18 multiplier. The delay lines of 16 samples and more use
-``sram_2p``. The shorter ones are shift registers of flip-flops. Each
-``sram_2p`` is read in the clock that takes a sample and written two clocks
-after the butterfly, so a read and a write of one address never fall in one
-clock.
+A halving stage has one adder pair, which forms the real parts in one clock
+and the imaginary parts in the next. The sum takes its rounding one as the
+carry into the adder, and only the difference has a separate increment.
+
+A saturating stage has a single adder, followed by one saturation, for all
+four real additions of a butterfly. The two parts written back to the line
+come first, in clocks 1 and 2, and the two outputs in clocks 3 and 4. In the
+first half of a block the adder passes ``x`` to the line with ``u`` forced to
+zero, and the output takes ``u`` directly. The sign and the swap of ``-j``
+are applied to ``x`` on its way into the adder, with the carry completing
+the negation.
+
+The twiddle multiplier feeds ``x_re w_re``, ``x_im (-w_im)``, ``x_re w_im``
+and ``x_im w_re`` to one 18 x 18 multiplier in four consecutive clocks. The
+quadrant rotation never forms the rotated twiddle. Each operand is a table
+part (``a`` or ``b``) that is negated on its way into the multiplier when
+needed, because ``(-j)^m (a + jb)`` is ``(a, b)``, ``(b, -a)`` or
+``(-a, -b)``. Table parts lie within ``+-2^16``, so the negation is exact and
+each product equals the one with the rotated twiddle. One 36-bit adder
+accumulates the two products of each part. It starts from ``2^15`` instead
+of zero, so bits 35 to 16 of the second sum are already ``rnd(., 16)``, and
+one saturation serves both parts. The table word and the quadrant hold from
+the clock after ``in_valid`` until the next sample, four clocks at least, so
+the operands are taken from them without a holding register.
+
+The delay lines of 16 samples and more use ``sram_2p`` (EBR from 64 samples,
+LUT RAM for 16 and 32). The shorter ones are shift registers of flip-flops.
+Each ``sram_2p`` is read in the clock that takes a sample and written three
+clocks later, so a read and a write of one address never fall in one clock.
+A shift register in a saturating stage moves in clock 4, after the last use
+of its tail.
 
 Model
 -----
@@ -234,12 +260,12 @@ Results
      - MULT18
      - fmax (MHz)
    * - ``fft2048``
-     - 4,380
-     - 4,082
+     - 3,345
+     - 3,658
      - 27
      - 12
      - 5
-     - 109.5
+     - 104.6
    * - ``cordic_vec``
      - 626
      - 100
@@ -252,3 +278,8 @@ These figures are from nextpnr out of context on LFE5U-85F-8, with the static
 placer at 68 MHz (``make ooc-fft``). The window buffer is not included.
 The EBR are the delay lines of stages 1 to 5 (2, 1, 1, 1, 1), the reorder
 memory (4) and the stage 2 and 4 twiddle tables (1 each).
+A hierarchical synthesis (``synth_ecp5 -nowidelut -noflatten``) counts
+2,726 COMB (LUT4 plus two per CCU2C) for ``fft2048``. The butterflies take
+about 120 COMB per saturating stage and 157 per halving stage, the twiddle
+multipliers 115 to 155 each, the stage 6 table in LUTs 127 and the tag
+queue and input register 187.

@@ -27,104 +27,87 @@ module fft_twiddle #(
         (quarter[1] ? index_wide : {(DELAY_BITS + 2){1'b0}}) +
         (quarter[0] ? {index_wide[DELAY_BITS:0], 1'b0} : {(DELAY_BITS + 2){1'b0}});
 
+    // The table word and the quadrant hold from the clock after in_valid until the next
+    // sample, at least four clocks, so the operands are taken from them directly.
     wire [35:0] rom_data;
     rom_1p #(.DEPTH(DELAY), .WIDTH(36), .AW(DELAY_BITS), .INIT(ROM_FILE)) table_rom (
         .clk(clk), .rd_en_n(~in_valid), .rd_addr(exponent[DELAY_BITS-1:0]), .rd_data(rom_data)
     );
 
-    // QUADRANT ROTATION
-    reg        [1:0]  quadrant;
-    wire signed [17:0] table_re = rom_data[35:18];
-    wire signed [17:0] table_im = rom_data[17:0];
-    wire signed [17:0] twiddle_re = quadrant[1] ? -table_re : quadrant[0] ? table_im : table_re;
-    wire signed [17:0] twiddle_im = quadrant[1] ? -table_im : quadrant[0] ? -table_re : table_im;
-
     // SEQUENCE
-    reg  [6:0]  step;
-    reg         [10:0] pos;
-    reg         [10:0] pos_hold;
+    reg  [5:0]         step;
+    reg  [1:0]         quadrant;                  // power of -j, 0 to 2
+    reg  [10:0]        pos;
     reg  signed [17:0] x_re;
     reg  signed [17:0] x_im;
-    reg  signed [17:0] w_re;
-    reg  signed [17:0] w_im;
-    reg  signed [17:0] operand_x;
-    reg  signed [17:0] operand_w;
-    reg  signed [35:0] product;
-    reg  signed [35:0] partial;
-    reg  signed [20:0] real_sum;                  // bits 35 to 15, the sums stay below 2^34
-    reg  signed [20:0] imag_sum;
-    wire signed [35:0] real_next = partial - product;
-    wire signed [35:0] imag_next = partial + product;
-
-    function [17:0] round_sat;
-        input signed [20:0] value;
-        reg   signed [19:0] rounded;
-        begin
-            rounded = value[20:1] + {19'd0, value[0]};
-            if (rounded[19:17] == 3'b000 || rounded[19:17] == 3'b111)
-                round_sat = rounded[17:0];
-            else
-                round_sat = rounded[19] ? 18'h20000 : 18'h1ffff;
-        end
-    endfunction
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            step      <= 7'd0;
+            step      <= 6'd0;
             out_valid <= 1'b0;
             quadrant  <= 2'd0;
             pos       <= 11'd0;
-            pos_hold  <= 11'd0;
             out_pos   <= 11'd0;
         end else begin
-            step      <= {step[5:0], in_valid};
-            out_valid <= step[6];
+            step      <= {step[4:0], in_valid};
+            out_valid <= step[5];
             if (in_valid) begin
                 quadrant <= exponent[DELAY_BITS+1:DELAY_BITS];
                 pos      <= in_pos;
             end
-            if (step[2])
-                pos_hold <= pos;
-            if (step[6])
-                out_pos <= pos_hold;
+            if (step[3])
+                out_pos <= pos;
         end
 
-    // Products xr*wr, xi*wi, xr*wi, xi*wr leave the multiplier in steps 2 to 5.
-    always @(posedge clk) begin
+    always @(posedge clk)
         if (in_valid) begin
             x_re <= in_re;
             x_im <= in_im;
         end
 
-        if (step[0]) begin
-            w_re      <= twiddle_re;
-            w_im      <= twiddle_im;
-            operand_x <= x_re;
-            operand_w <= twiddle_re;
-        end else if (step[1]) begin
-            operand_x <= x_im;
-            operand_w <= w_im;
-        end else if (step[2]) begin
-            operand_x <= x_re;
-            operand_w <= w_im;
-        end else if (step[3]) begin
-            operand_x <= x_im;
-            operand_w <= w_re;
-        end
+    // OPERANDS
+    // Steps 0 to 3 feed x_re*w_re, x_im*(-w_im), x_re*w_im and x_im*w_re. The rotated
+    // twiddle is (a, b), (b, -a) or (-a, -b) for quadrant 0, 1 or 2, so each operand is
+    // one table part, negated where needed. Table parts lie within +-2^16, so the
+    // negation is exact and every product equals the one with the rotated twiddle.
+    wire signed [17:0] table_re = rom_data[35:18];
+    wire signed [17:0] table_im = rom_data[17:0];
+    wire               real_twiddle = step[0] || step[3];
+    wire               take_im = real_twiddle ? quadrant[0] : !quadrant[0];
+    wire               negate  = real_twiddle ? quadrant[1] :
+                                 step[2]      ? (quadrant != 2'd0) : (quadrant == 2'd0);
+    wire        [17:0] chosen  = take_im ? table_im : table_re;
 
-        product <= operand_x * operand_w;
+    reg  signed [17:0] operand_x;
+    reg  signed [17:0] operand_w;
+    reg  signed [35:0] product;
 
+    always @(posedge clk) begin
+        operand_x <= (step[0] || step[2]) ? x_re : x_im;
+        operand_w <= (chosen ^ {18{negate}}) + {17'd0, negate};
+        product   <= operand_x * operand_w;
+    end
+
+    // ACCUMULATE AND ROUND
+    // The accumulator restarts at 2^15, the rounding constant, so bits 35 to 16 of the
+    // second sum are rnd(., 16) of the exact sum of two products.
+    reg  signed [35:0] partial;
+    wire signed [35:0] total = partial + product;
+    wire        [19:0] rounded = total[35:16];
+    wire        [17:0] limited =
+        (rounded[19:17] == 3'b000 || rounded[19:17] == 3'b111) ? rounded[17:0] :
+        rounded[19] ? 18'h20000 : 18'h1ffff;
+
+    always @(posedge clk) begin
         if (step[2] || step[4])
-            partial <= product;
-        if (step[3])
-            real_sum <= real_next[35:15];
-        if (step[5])
-            imag_sum <= imag_next[35:15];
+            partial <= total;
+        else
+            partial <= 36'sd32768;
 
-        if (step[6]) begin
-            out_re <= round_sat(real_sum);
-            out_im <= round_sat(imag_sum);
-        end
+        if (step[3])
+            out_re <= limited;
+        if (step[5])
+            out_im <= limited;
     end
 
 endmodule

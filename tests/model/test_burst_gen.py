@@ -155,9 +155,9 @@ def test_rejects_plans_outside_the_format():
          "modems": {"1": {"tau": 0.0, "eps": 0.5}}}, "half a spacing")
     bad({"frames": [{"prefix": 128, "grants": {"1": [[0, 3]], "2": [[3, 5]]}}],
          "modems": {"1": modem, "2": modem}}, "granted to")
-    bad({"frames": [{"prefix": 128, "ranging": 1, "grants": {"1": [[0, 6]]}}],
-         "modems": {"1": modem}}, "at least 8")
-    bad({"frames": [{"prefix": 128, "ranging": 1, "grants": {"1": [[0, 7]], "2": [[9, 9]]}}],
+    bad({"frames": [{"prefix": 128, "ranging": 1, "grants": {"1": [[0, 14]]}}],
+         "modems": {"1": modem}}, "at least 16")
+    bad({"frames": [{"prefix": 128, "ranging": 1, "grants": {"1": [[0, 15]], "2": [[17, 17]]}}],
          "modems": {"1": modem, "2": modem}}, "own modem only")
     bad({"frames": [{"prefix": 128, "grants": {"1": [[0, 3]]}}],
          "modems": {"1": {"tau": 60.0, "eps": 0.0,

@@ -15,7 +15,7 @@ def test_burst_layout():
         ranging, data = spec["frames"]
         assert ranging["ranging"] == owner and list(ranging["grants"]) == [str(owner)]
         first, last = ranging["grants"][str(owner)][0]
-        assert last - first + 1 == 8
+        assert last - first + 1 == gen.MIN_RANGING_WIDTH
         assert data["grants"][str(owner)] == ranging["grants"][str(owner)]
         assert len(data["grants"]) >= 2
         others = [m for m in data["grants"] if m != str(owner)]
