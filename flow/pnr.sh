@@ -14,4 +14,5 @@ CROSSINGS_JSON=$out/crossings.json nextpnr-ecp5 --85k --package CABGA756 --speed
     --post-route flow/crossings.py \
     --sdf "$out/gowanda_top.sdf" \
     --textcfg "$out/gowanda_top.config" \
+    --write "$out/routed.json" \
     --log "$out/nextpnr.log" "$@"
