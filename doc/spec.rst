@@ -397,7 +397,10 @@ eligible pilot of the same owner in this symbol, with ``b - D >= 0`` and not
     Z_slope += w,  n_slope += 1
 
 Sums are kept per modem, 40 bits per component with saturating adds in bin
-order, and the counts in 9 bits. When the modem's last pilot of the symbol has
+order, and the counts in 9 bits. Because ``|u| <= 2^27``, ``|v| < 2^28`` and at
+most 256 terms enter a sum, neither the 32-bit saturation of ``v`` nor the
+40-bit saturation of the sums can act. The model keeps both, and an
+implementation may leave them out. When the modem's last pilot of the symbol has
 been added (the second pilot of the minislot marked last), the estimator
 sends a commit request to the loop update with ``m``, both sums and counts,
 ``D``, ``k_m`` and the symbol's tag, and clears the sums.

@@ -14,7 +14,7 @@ open.
 Pilot estimator
 ---------------
 
-A pilot (``r_bin[2:0] = 0``) starts a job of 20 clocks. Pilots are at least
+A pilot (``r_bin[2:0] = 0``) starts a job of 23 clocks. Pilots are at least
 32 clocks apart, so one job never overlaps the next and the memories need no
 arbitration. Bins that are not pilots are ignored. The job steps are:
 
@@ -35,11 +35,13 @@ arbitration. Bins that are not pilots are ignored. The job steps are:
      - owner's slot record read, six words
    * - 9
      - slot hit or allocation decided
-   * - 13
-     - saturating adds of ``v`` and ``w`` into the record, counts incremented
-   * - 14
+   * - 10
+     - sums and counts cleared on a miss
+   * - 13 to 16
+     - ``v_re``, ``v_im``, ``w_re`` and ``w_im`` added into the record, counts incremented
+   * - 17
      - ``cr_valid`` if this pilot closes an eligible owner
-   * - 14 to 19
+   * - 17 to 22
      - slot record written back, unless the owner closed
 
 ``c(b)`` never needs a multiplier. The step product uses the same bin twice,
@@ -146,6 +148,25 @@ clock later. Each job makes five passes:
 signed upper and an unsigned lower part and recombined exactly before
 ``rnd(., 15)``.
 
+Accumulation
+~~~~~~~~~~~~
+
+One 40-bit adder serves all four sums. In steps 13 to 16 the four sum fields
+of the record register rotate down by one field per clock, and the field at the
+bottom takes ``v_re``, ``v_im``, ``w_re`` and ``w_im`` in turn. After four
+clocks every field is back in place. A term whose pair condition failed is
+zeroed when it is formed, and the record is zeroed in step 10 when the slot
+missed, so the adder needs no masking.
+
+The specification's saturations of ``v`` to 32 bits and of the sums to 40
+bits are not built, because they can never act:
+
+- ``|u| <= 2^27`` and ``|cos|, |sin| <= 32767``, so ``|v| < 2^28``.
+- A slot lives for at most one symbol, so a sum has at most 256 terms and
+  stays below ``2^36``. Even 2,048 terms of ``2^28`` would not reach ``2^39``.
+
+The model keeps both saturations, and the tests compare against it.
+
 Loop update
 -----------
 
@@ -156,19 +177,20 @@ writes its record.
 - Queue. Requests go into LUT RAM (eight rows of 236 bits). The sums are
   stored in two rows of 80 bits, one per vector, and the other fields in a
   row of 76 bits, with the counts reduced to the three flags the update uses
-  (``n_step > 0``, ``n_slope > 0``, ``n_slope >= 16``). At most five rows are
-  in use: the record stage, the angle stage, the slope normaliser and two
-  waiting requests. A request that arrives with two already waiting is
-  dropped.
-- Normalisers. ``loop_norm`` applies ``norm()`` to one vector by shifting
-  both components right by one bit per clock, at most 23 clocks. There is one
-  for ``Z_slope`` and one for ``Z_step``. Each loads the next request's
-  vector as soon as its previous vector has left the CORDIC, so
-  normalisation overlaps the angles of the request ahead.
+  (``n_step > 0``, ``n_slope > 0``, ``n_slope >= 16``). Every field is used
+  after the angles, so the width cannot shrink. At most five rows are in
+  use: the record stage, the angle stage, the normaliser and two waiting
+  requests. A request that arrives with two already waiting is dropped.
+- Normaliser. ``loop_norm`` applies ``norm()`` to one vector by shifting
+  both components right by one bit per clock, at most 23 clocks. One
+  instance takes the slope and the step vector of each request in turn. The
+  angle stage copies the ready vector into the CORDIC input register, so the
+  step vector normalises while the slope angle runs, and the next request's
+  slope vector while the step angle runs.
 - Angles. The slope angle is requested first and the step angle in the clock
-  after its done strobe. The request and its inputs are held until done.
-  Both angles are always taken, and ``phi`` is forced to zero afterwards
-  where the count is zero.
+  after its done strobe, or as soon as the step vector is ready. The request
+  and its inputs are held until done. Both angles are always taken, and
+  ``phi`` is forced to zero afterwards where the count is zero.
 - Record stage. It runs the steps below and takes the next request's angles
   only when it is idle.
 
@@ -183,23 +205,34 @@ shifted out so far, which gives the shift count of ``norm()`` exactly.
      - Clocks
      - Work
    * - corrections
-     - 5
-     - ``d_eps21``, ``rnd(d_alpha, G_A)`` and ``k_m * dalpha'``
+     - 5 + ``G_A``
+     - ``d_eps21``, ``k_m * dalpha'``
    * - read
      - 1 + read latency
      - ``lu_rd`` strobe, wait for ``lu_rd_valid``
    * - new record
-     - 4
+     - 4, plus what remains of the carrier shift
      - ``eps21 * (t_start - t_ref)``, new record
    * - write
      - 1 + acknowledge latency
      - ``lu_wr`` strobe, wait for ``lu_wr_ack``, then ``lu_res_valid``
 
+The two run-time roundings ``rnd(d_alpha, G_A)`` and ``rnd(d_eps21, G_F)``
+are formed one bit per clock. The value shifts right ``G`` times and the last
+bit shifted out is added back. For ``G >= 1`` that is
+``floor(x / 2^G) + x[G-1]``, which equals ``rnd(x, G)``. The slope shifter
+loads at the hand-over and the record stage waits for it before
+``k_m * dalpha'``. The carrier shifter loads
+after ``d_eps21`` and runs during the read, and the new record waits for it
+only when ``G_F`` exceeds the read latency plus one. Its rounding bit enters
+the ``eps21`` sum as a carry.
+
 Two 18 x 18 multipliers serve four passes in the record stage:
 ``phi_step * RECIP`` and ``k_m * dalpha'`` before the read, and the three
 partial products of ``eps21 * (t_start - t_ref)`` modulo 2^32 after it. Only
 the last two passes depend on the record, so the record is locked for the
-read latency, 4 clocks and the acknowledge latency.
+read latency, 4 clocks, the rest of the carrier shift and the acknowledge
+latency.
 
 The result record on ``lu_res_data`` has word 0 in bits 31:0 and word 3 in
 bits 127:96. ``COMMIT_COUNT`` counts result records.
@@ -238,14 +271,16 @@ Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The angle stage needs two angles of 24 clocks each, about 50 clocks per
-request, which sets the throughput. The record stage takes about
-``12 + read latency + acknowledge latency`` clocks and therefore keeps up
-while both latencies stay within 18 clocks. A correlator angle already in
+request, which sets the throughput. At the reset gains the record stage takes
+about ``13 + read latency + acknowledge latency`` clocks and therefore keeps
+up while both latencies stay within 18 clocks. At ``G_A = G_F = 15`` it takes
+about ``40 + acknowledge latency`` clocks. A correlator angle already in
 progress delays the loop by up to 24 clocks, and a correlator request waits
 at most for both angles of one loop request.
 
-The commit request leaves ``pilot_est`` 14 clocks after the closing pilot.
-The self-check measures, from the closing pilot to ``lu_wr``:
+The commit request leaves ``pilot_est`` 17 clocks after the closing pilot.
+The self-check measures, from the closing pilot to ``lu_wr``, at the reset
+gains:
 
 .. list-table::
    :header-rows: 1
@@ -255,17 +290,18 @@ The self-check measures, from the closing pilot to ``lu_wr``:
      - Latency to ``lu_wr`` (clocks)
    * - 3 and 3
      - no
-     - 79 to 94
+     - 83 to 98
    * - 7 and 7
      - no
-     - 83 to 98
+     - 87 to 102
    * - 9 and 9
      - yes
-     - 85 to 119
+     - 89 to 123
 
 The upper figures include waiting in the queue when 64 modems close one
 minislot apart. Against the 256 clocks of the next-symbol budget this leaves
-at least 137 clocks.
+at least 133 clocks. The waits for the rounding shifters add up to 25 clocks
+at ``G_A = G_F = 15``.
 
 Ports beyond the lane signals
 -----------------------------
@@ -321,9 +357,8 @@ Decisions where the specification is silent
 Resources and timing
 --------------------
 
-Out-of-context runs (``make ooc-pilot``) on LFE5U-85F-8 at 68 MHz. Since the
-CORDIC moved into ``cordic_share``, ``loop_update`` no longer contains one.
-The earlier figures include its two CORDIC instances (about 640 LUTs each).
+Out-of-context runs (``make ooc-pilot``) on LFE5U-85F-8 at 68 MHz. The
+figures before this revision are kept for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -331,33 +366,38 @@ The earlier figures include its two CORDIC instances (about 640 LUTs each).
    * - Unit
      - LUT
      - FF
+     - LUT RAM
      - EBR
      - MULT18
      - fmax (MHz)
    * - ``pilot_est``, before
-     - 2,585
-     - 1,083
-     - 4
-     - 4
-     - 107.4
-   * - ``pilot_est``
      - 2,314
      - 1,083
+     - 0
      - 4
      - 4
      - 114.5
-   * - ``loop_update`` with two CORDICs, before
-     - 3,886
-     - 1,737
+   * - ``pilot_est``
+     - 1,681
+     - 1,061
      - 0
-     - 2
-     - 89.0
-   * - ``loop_update``
+     - 4
+     - 4
+     - 104.0
+   * - ``loop_update``, before
      - 1,905
      - 1,012
+     - 59
      - 0
      - 2
      - 96.0
+   * - ``loop_update``
+     - 1,503
+     - 1,012
+     - 59
+     - 0
+     - 2
+     - 165.3
 
 The LUT figure of ``loop_update`` includes the 59 LUT RAM blocks of the
 queue, about 350 LUTs. A hierarchical synthesis (``synth_ecp5 -nowidelut
@@ -370,21 +410,32 @@ queue, about 350 LUTs. A hierarchical synthesis (``synth_ecp5 -nowidelut
      - Before
      - Now
    * - ``pilot_est``
-     - 2,409
      - 2,145
+     - 1,523
    * - ``loop_update``, without LUT RAM
-     - 2,772
      - 1,175
-   * - ``loop_norm``, two instances
-     - 
-     - 256
+     - 955
+   * - ``loop_norm``
+     - 256 (two)
+     - 128 (one)
 
-In ``pilot_est`` the conjugate and rotation products share one adder per
-component, the rounding of ``u`` and ``w`` shares another, and the slot
-record is written back from the low word of the shifting record register.
-Its largest remaining items are the four 40-bit saturating accumulators and
-the 64-slot allocation. In ``loop_update`` they are the two run-time rounding
-shifts (about 340 LUTs) and the queue RAM.
+We saved the most with these changes:
+
+- ``pilot_est``: one shared adder for the four sums instead of four
+  saturating ones, and ``v`` narrowed to 29 bits (about 590 LUTs).
+- ``loop_update``: serial rounding shifts instead of two barrel shifters
+  (about 190 LUTs), and one normaliser instead of two (about 100).
+- Both units: sums whose low operand bits are zero formed only over the bits
+  that carry (``psi``, ``k_m * dalpha'`` and ``eps21 * (t_start - t_ref)``,
+  about 60).
+- ``loop_update``: the stage thresholds read from the top bits of
+  ``phi_slope`` instead of its magnitude (about 25).
+
+The largest remaining items in ``pilot_est`` are the shifting record register,
+the operand multiplexers of the four multipliers and the 64-slot allocation
+(about 85 LUTs for the lowest-free search). The sine lookup spends about 60
+LUTs on its two negations. In ``loop_update`` the queue RAM stays the largest
+item.
 
 Loop behaviour in the model
 ---------------------------
@@ -451,13 +502,16 @@ Verification
   two from 2^16 to 2^39, zero counts and every stage, 300 of them 64 clocks
   apart and the rest in bursts of three.
 
-Both modes run with ranging-state latencies of 3 and 7 clocks, and again at 9
-clocks with ``+corr_load=1``, which lets the correlator port of the
+Both modes run at the reset gains with ranging-state latencies of 3 and 7
+clocks, and again at 9 clocks with ``+corr_load=1``, which lets the correlator port of the
 testbench's ``cordic_share`` ask for an angle every 100 to 900 clocks. The
 testbench uses the real ``cordic_share`` and ``cordic_vec``. It checks that
 the loop holds its CORDIC request and inputs until the done strobe and that a
 correlator angle completes within 80 clocks. The ranging state is a stand-in
-inside the testbench. The loop mode also runs in Icarus.
+inside the testbench. The loop mode also runs in Icarus, and with its own
+vectors at ``LOOP_GAINS`` 0xFF (3 and 9 clocks, the latter with correlator
+angles) and 0x70 (7 clocks), which covers the longest and the shortest
+rounding shifts.
 
 Faults planted in scratch copies were each caught: a rounding constant, the
 slope sign, the step pivot, a ``RECIP`` value, the stage threshold, a slot
@@ -466,3 +520,5 @@ conjugate product, a ``RECIP`` value and the step pivot. After the CORDIC
 moved to the shared port, two more were caught: ``loop_norm`` ignoring the
 bits already shifted out (caught only once the power-of-two sums were added
 to the loop mode) and the slope product rounded as negated for every pilot.
+A slope shifter that ignored the top bit of ``G_A`` passed every run at the
+reset gains and was caught by the 0xFF run.

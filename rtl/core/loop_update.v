@@ -84,32 +84,26 @@ module loop_update #(
     wire        [2:0]  symbol      = fields[43:41];
     wire        [31:0] t_start     = fields[75:44];
 
-    // NORMALISERS
-    // One per sum, each loaded as soon as the previous vector has left the CORDIC.
-    reg                slope_full, step_full;
-    wire               slope_ready, step_ready;
-    wire signed [19:0] slope_x, slope_y, step_x, step_y;
-    assign             slope_load = !slope_full && (written != slope_loads);
-    wire               step_load  = !step_full && (written != step_loads);
+    // NORMALISER
+    // One normaliser takes the slope and then the step vector of each request. The
+    // CORDIC works from a copy, so the normaliser can start on the next vector.
+    reg                norm_full;
+    reg                norm_step;       // the vector in the normaliser is a step sum
+    reg                next_step;       // the next vector to load is a step sum
+    wire               norm_ready;
+    wire signed [19:0] norm_x, norm_y;
+    wire               norm_load = !norm_full && (next_step || written != slope_loads);
+    wire [79:0]        norm_sums = next_step ? step_sums : slope_sums;
+    assign             slope_load = norm_load && !next_step;
 
-    loop_norm u_norm_slope (
+    loop_norm u_norm (
         .clk   (clk),
-        .load  (slope_load),
-        .x_in  (slope_sums[39:0]),
-        .y_in  (slope_sums[79:40]),
-        .x_out (slope_x),
-        .y_out (slope_y),
-        .ready (slope_ready)
-    );
-
-    loop_norm u_norm_step (
-        .clk   (clk),
-        .load  (step_load),
-        .x_in  (step_sums[39:0]),
-        .y_in  (step_sums[79:40]),
-        .x_out (step_x),
-        .y_out (step_y),
-        .ready (step_ready)
+        .load  (norm_load),
+        .x_in  (norm_sums[39:0]),
+        .y_in  (norm_sums[79:40]),
+        .x_out (norm_x),
+        .y_out (norm_y),
+        .ready (norm_ready)
     );
 
     // ANGLES
@@ -121,22 +115,32 @@ module loop_update #(
     reg  [1:0]         angle_state;
     reg                step_wait;
     reg  signed [23:0] angle_slope, angle_step;
+    reg  signed [19:0] angle_x, angle_y;
     wire               record_idle;
-    wire               angle_start;
 
-    assign angle_start     = (angle_state == A_IDLE) && slope_full && slope_ready;
+    wire   slope_ready     = norm_full && !norm_step && norm_ready;
+    wire   step_ready      = norm_full && norm_step && norm_ready;
+    wire   angle_start     = (angle_state == A_IDLE) && slope_ready;
+    wire   step_take       = (angle_state == A_SLOPE && loop_cordic_done) || (angle_state == A_STEP && step_wait);
     assign loop_cordic_req = (angle_state == A_SLOPE) || (angle_state == A_STEP && !step_wait);
-    assign loop_cordic_x   = (angle_state == A_STEP) ? step_x : slope_x;
-    assign loop_cordic_y   = (angle_state == A_STEP) ? step_y : slope_y;
+    assign loop_cordic_x   = angle_x;
+    assign loop_cordic_y   = angle_y;
     wire   hand_over       = (angle_state == A_HAND) && record_idle;
+
+    always @(posedge clk)
+        if (angle_start || (step_take && step_ready)) begin
+            angle_x <= norm_x;
+            angle_y <= norm_y;
+        end
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             written     <= 4'd0;
             slope_loads <= 4'd0;
             step_loads  <= 4'd0;
-            slope_full  <= 1'b0;
-            step_full   <= 1'b0;
+            norm_full   <= 1'b0;
+            norm_step   <= 1'b0;
+            next_step   <= 1'b0;
             angle_state <= A_IDLE;
             step_wait   <= 1'b0;
             angle_slope <= 24'sd0;
@@ -144,14 +148,17 @@ module loop_update #(
         end else begin
             if (push)
                 written <= written + 4'd1;
-            if (slope_load) begin
-                slope_full  <= 1'b1;
-                slope_loads <= slope_loads + 4'd1;
+            if (norm_load) begin
+                norm_full <= 1'b1;
+                norm_step <= next_step;
+                next_step <= !next_step;
+                if (next_step)
+                    step_loads <= step_loads + 4'd1;
+                else
+                    slope_loads <= slope_loads + 4'd1;
             end
-            if (step_load) begin
-                step_full  <= 1'b1;
-                step_loads <= step_loads + 4'd1;
-            end
+            if (angle_start || (step_take && step_ready))
+                norm_full <= 1'b0;
 
             case (angle_state)
                 A_IDLE:
@@ -161,17 +168,15 @@ module loop_update #(
                 A_SLOPE:
                     if (loop_cordic_done) begin
                         angle_slope <= cordic_phi;
-                        slope_full  <= 1'b0;
                         angle_state <= A_STEP;
-                        step_wait   <= !(step_full && step_ready);
+                        step_wait   <= !step_ready;
                     end
 
                 A_STEP:
                     if (step_wait)
-                        step_wait <= !(step_full && step_ready);
+                        step_wait <= !step_ready;
                     else if (loop_cordic_done) begin
                         angle_step  <= cordic_phi;
-                        step_full   <= 1'b0;
                         angle_state <= A_HAND;
                     end
 
@@ -204,27 +209,64 @@ module loop_update #(
     wire signed [23:0] phi_step  = nstep_any ? held_step : 24'sd0;
 
     // CORRECTIONS
-    // rnd(value, shift) with a run-time shift of 0 to 15.
-    function signed [32:0] round_by;
-        input signed [32:0] value;
-        input        [3:0]  shift;
-        reg   signed [33:0] biased;
-        begin
-            biased   = {value[32], value} + ((shift == 4'd0) ? 34'sd0 : (34'sd1 <<< (shift - 4'd1)));
-            biased   = biased >>> shift;
-            round_by = biased[32:0];
-        end
-    endfunction
-
+    // rnd(x, G) is formed one bit per clock. x shifts right G times and the last bit
+    // shifted out is added back. The slope shift starts at the hand-over and the
+    // carrier shift after d_eps21, and the sequence waits for them only with large gains.
     wire [3:0] gain_alpha = loop_gains[3:0];
     wire [3:0] gain_eps   = loop_gains[7:4];
 
     // Stage 3 is not produced by the loop and is taken as stage 2.
-    wire [2:0]         slope_scale  = (stage == 2'd0) ? 3'd7 : (stage == 2'd1) ? 3'd4 : 3'd1;
-    wire signed [32:0] d_alpha      = $signed({{9{phi_slope[23]}}, phi_slope}) <<< slope_scale;
-    wire signed [32:0] alpha_step   = round_by(d_alpha, gain_alpha);
-    wire [31:0]        dalpha_new   = nslope_any ? alpha_step[31:0] : 32'd0;
-    wire [14:0]        recip        = (lprev == 2'd0) ? 15'd30840 : (lprev == 2'd1) ? 15'd29127 : 15'd26214;
+    wire [2:0]         slope_scale = (stage == 2'd0) ? 3'd7 : (stage == 2'd1) ? 3'd4 : 3'd1;
+    wire signed [32:0] d_alpha     = $signed({{9{angle_slope[23]}}, angle_slope}) <<< slope_scale;
+    wire [14:0]        recip       = (lprev == 2'd0) ? 15'd30840 : (lprev == 2'd1) ? 15'd29127 : 15'd26214;
+
+    reg  signed [32:0] alpha_shift;
+    reg         [3:0]  alpha_count;
+    reg                alpha_carry;
+    reg  signed [23:0] eps_shift;
+    reg         [3:0]  eps_count;
+    reg                eps_carry;
+    reg  signed [23:0] d_eps21;
+    wire               alpha_busy = (alpha_count != 4'd0);
+    wire               eps_busy   = (eps_count != 4'd0);
+    wire               eps_load   = (state == S_PRE) && (count == 3'd4);
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            alpha_count <= 4'd0;
+            eps_count   <= 4'd0;
+        end else begin
+            if (hand_over)
+                alpha_count <= gain_alpha;
+            else if (alpha_busy)
+                alpha_count <= alpha_count - 4'd1;
+            if (eps_load)
+                eps_count <= gain_eps;
+            else if (eps_busy)
+                eps_count <= eps_count - 4'd1;
+        end
+
+    always @(posedge clk) begin
+        if (hand_over) begin
+            alpha_shift <= d_alpha;
+            alpha_carry <= 1'b0;
+        end else if (alpha_busy) begin
+            alpha_shift <= alpha_shift >>> 1;
+            alpha_carry <= alpha_shift[0];
+        end
+        if (eps_load) begin
+            eps_shift <= d_eps21;
+            eps_carry <= 1'b0;
+        end else if (eps_busy) begin
+            eps_shift <= eps_shift >>> 1;
+            eps_carry <= eps_shift[0];
+        end
+    end
+
+    // The shifter takes the raw slope angle. Masking after the rounding is the same,
+    // because rnd(0, G) = 0.
+    wire [31:0] alpha_step = alpha_shift[31:0] + {31'd0, alpha_carry};
+    wire [31:0] dalpha_new = nslope_any ? alpha_step : 32'd0;
 
     // SHARED MULTIPLIERS
     reg  signed [17:0] ma_0, mb_0, ma_1, mb_1;
@@ -272,23 +314,20 @@ module loop_update #(
 
     // PRODUCT SUMS
     reg  signed [39:0] eps_exact;
-    reg  signed [23:0] d_eps21;
-    reg  signed [32:0] eps_step;
     reg         [31:0] km_dalpha;
     reg         [31:0] eps_low;
     reg         [14:0] eps_cross;
     wire signed [39:0] eps_exact_round = eps_exact + 40'sd32768;
-    wire        [31:0] eps_elapsed = eps_low + {eps_cross + mp_0[14:0], 17'd0};
+    wire        [14:0] eps_elapsed_high = eps_low[31:17] + eps_cross + mp_0[14:0];
+    wire        [31:0] eps_elapsed      = {eps_elapsed_high, eps_low[16:0]};
 
     always @(posedge clk) begin
         if (state == S_PRE && count == 3'd2)
             eps_exact <= $signed({mp_0[27:0], 12'd0}) + $signed({{4{mp_1[35]}}, mp_1});
         if (state == S_PRE && count == 3'd3) begin
-            km_dalpha <= mp_0[31:0] + {mp_1[14:0], 17'd0};
+            km_dalpha <= {mp_0[31:17] + mp_1[14:0], mp_0[16:0]};
             d_eps21   <= eps_exact_round[39:16];
         end
-        if (state == S_PRE && count == 3'd4)
-            eps_step <= round_by({{9{d_eps21[23]}}, d_eps21}, gain_eps);
         if (state == S_POST && count == 3'd2) begin
             eps_low   <= mp_0[31:0];
             eps_cross <= mp_1[14:0];
@@ -296,22 +335,25 @@ module loop_update #(
     end
 
     // NEW RECORD
-    wire signed [24:0] eps_sum = {eps21[23], eps21} + eps_step[24:0];
+    wire signed [25:0] eps_carried = $signed({eps21[23], eps21, 1'b1}) + $signed({eps_shift[23], eps_shift, eps_carry});
+    wire signed [24:0] eps_sum     = eps_carried[25:1];
     wire signed [23:0] eps_new = !nstep_any ? eps21 :
                                  (eps_sum[24] != eps_sum[23]) ? {eps_sum[24], {23{!eps_sum[24]}}} :
                                  eps_sum[23:0];
     wire        [31:0] alpha_new = alpha + dalpha_new;
     wire        [31:0] theta_new = theta_ref + eps_elapsed - km_dalpha;
 
-    wire [23:0] phi_slope_magnitude = phi_slope[23] ? -phi_slope : phi_slope;
+    // |phi_slope| < 2^18 and |phi_slope| > 2^20, read from the top bits
+    wire slope_small = phi_slope[23] ? (&phi_slope[23:18] && |phi_slope[17:0]) : !(|phi_slope[23:18]);
+    wire slope_large = phi_slope[23] ? !(&phi_slope[23:20]) : (|phi_slope[23:21] || (phi_slope[20] && |phi_slope[19:0]));
     reg  [1:0]  stage_new;
 
     always @(*)
         if (!nslope_any && stage_old != 2'd0)
             stage_new = stage_old - 2'd1;
-        else if (nslope_many && phi_slope_magnitude < 24'd262144 && stage_old < 2'd2)
+        else if (nslope_many && slope_small && stage_old < 2'd2)
             stage_new = stage_old + 2'd1;
-        else if (phi_slope_magnitude > 24'd1048576 && stage_old != 2'd0)
+        else if (slope_large && stage_old != 2'd0)
             stage_new = stage_old - 2'd1;
         else
             stage_new = stage_old;
@@ -343,7 +385,9 @@ module loop_update #(
                     end
 
                 S_PRE:
-                    if (count == 3'd4) begin
+                    if (count == 3'd0 && alpha_busy)
+                        count <= 3'd0;
+                    else if (count == 3'd4) begin
                         state    <= S_READ;
                         lu_rd    <= 1'b1;
                         lu_modem <= modem;
@@ -357,7 +401,9 @@ module loop_update #(
                     end
 
                 S_POST:
-                    if (count == 3'd3) begin
+                    if (count == 3'd0 && eps_busy)
+                        count <= 3'd0;
+                    else if (count == 3'd3) begin
                         state        <= S_WRITE;
                         lu_wr        <= 1'b1;
                         lu_wr_record <= {ranged, stage_new, dalpha_new, alpha_new, eps_new, t_start, theta_new};

@@ -37,8 +37,10 @@ module pilot_est #(
 
     // STEPS OF A PILOT JOB
     localparam [4:0] ST_IDLE   = 5'd0;
-    localparam [4:0] ST_WRITE  = 5'd14;
-    localparam [4:0] ST_LAST   = 5'd19;
+    localparam [4:0] ST_ADD    = 5'd13;
+    localparam [4:0] ST_CLOSE  = 5'd16;
+    localparam [4:0] ST_WRITE  = 5'd17;
+    localparam [4:0] ST_LAST   = 5'd22;
 
     // JOB REGISTERS
     reg  [4:0]         step;
@@ -245,12 +247,12 @@ module pilot_est #(
 
     // STEP ROTATION ANGLE
     reg  [11:0] psi_index;
-    wire [31:0] psi = prod_0[31:0] + {prod_3[14:0], 17'd0};
-    wire [31:0] psi_round = psi + 32'h0008_0000;
+    wire [14:0] psi_high  = prod_0[31:17] + prod_3[14:0];
+    wire [12:0] psi_round = psi_high[14:2] + 13'd1;
 
     always @(posedge clk)
         if (step == 5'd4)
-            psi_index <= psi_round[31:20];
+            psi_index <= psi_round[12:1];
 
     // SINE LOOKUP
     // Quarter-wave table: odd quadrants read S[1024 - r], and r = 0 there is the peak 32767.
@@ -293,47 +295,34 @@ module pilot_est #(
             u_im <= round_im[36:8];
         end
         if (step == 5'd7) begin
-            w_re <= round_re[36:8];
-            w_im <= round_im[36:8];
+            w_re <= slope_ok ? round_re[36:8] : 29'sd0;
+            w_im <= slope_ok ? round_im[36:8] : 29'sd0;
         end
     end
 
     // ROTATION BY +PSI
-    reg  signed [36:0] v_high_re, v_high_im;
-    reg  signed [47:0] v_exact_re, v_exact_im;
-    reg  signed [31:0] v_re, v_im;
-    wire signed [47:0] v_round_re = v_exact_re + 48'sd16384;
-    wire signed [47:0] v_round_im = v_exact_im + 48'sd16384;
+    // v stays below 2^28 because |u| <= 2^27 and |cos|, |sin| < 2^15. Its 32-bit
+    // saturation can never act and is left out.
+    reg  signed [32:0] v_high_re, v_high_im;
+    reg  signed [43:0] v_exact_re, v_exact_im;
+    reg  signed [28:0] v_re, v_im;
+    wire signed [43:0] v_round_re = v_exact_re + 44'sd16384;
+    wire signed [43:0] v_round_im = v_exact_im + 44'sd16384;
 
     always @(posedge clk) begin
         if (step == 5'd10) begin
-            v_high_re <= pair_re;
-            v_high_im <= pair_im;
+            v_high_re <= pair_re[32:0];
+            v_high_im <= pair_im[32:0];
         end
         if (step == 5'd11) begin
-            v_exact_re <= $signed({v_high_re, 11'd0}) + $signed({{11{pair_re[36]}}, pair_re});
-            v_exact_im <= $signed({v_high_im, 11'd0}) + $signed({{11{pair_im[36]}}, pair_im});
+            v_exact_re <= $signed({v_high_re, 11'd0}) + $signed({{7{pair_re[36]}}, pair_re});
+            v_exact_im <= $signed({v_high_im, 11'd0}) + $signed({{7{pair_im[36]}}, pair_im});
         end
         if (step == 5'd12) begin
-            v_re <= saturate_32(v_round_re[47:15]);
-            v_im <= saturate_32(v_round_im[47:15]);
+            v_re <= step_ok ? v_round_re[43:15] : 29'sd0;
+            v_im <= step_ok ? v_round_im[43:15] : 29'sd0;
         end
     end
-
-    function signed [31:0] saturate_32;
-        input signed [32:0] value;
-        saturate_32 = (value[32] != value[31]) ? {value[32], {31{!value[32]}}} : value[31:0];
-    endfunction
-
-    function signed [39:0] add_saturate_40;
-        input signed [39:0] sum;
-        input signed [31:0] term;
-        reg   signed [40:0] wide;
-        begin
-            wide = {sum[39], sum} + {{9{term[31]}}, term};
-            add_saturate_40 = (wide[40] != wide[39]) ? {wide[40], {39{!wide[40]}}} : wide[39:0];
-        end
-    endfunction
 
     // MODEM TO SLOT MAP
     // Sums live in 64 slots, enough for every modem that can be open at one time.
@@ -367,7 +356,7 @@ module pilot_est #(
     reg  [215:0] sums;
     wire [35:0]  sums_rd_data;
     wire [2:0]   sums_rd_word = step[2:0] - 3'd2;
-    wire [2:0]   sums_wr_word = step[2:0] - 3'd6;
+    wire [2:0]   sums_wr_word = step[2:0] - 3'd1;
     wire         sums_rd_en = (step >= 5'd2) && (step <= 5'd7);
     wire         sums_wr_en = (step >= ST_WRITE) && (step <= ST_LAST) && eligible && !closes;
     wire [35:0]  sums_wr_data = sums[35:0];
@@ -409,26 +398,33 @@ module pilot_est #(
         end
 
     // ACCUMULATE
-    wire signed [39:0] zstep_i_old  = slot_found ? sums[65:26]   : 40'sd0;
-    wire signed [39:0] zstep_q_old  = slot_found ? sums[105:66]  : 40'sd0;
-    wire signed [39:0] zslope_i_old = slot_found ? sums[145:106] : 40'sd0;
-    wire signed [39:0] zslope_q_old = slot_found ? sums[185:146] : 40'sd0;
-    wire        [8:0]  nstep_old    = slot_found ? sums[16:8]    : 9'd0;
-    wire        [8:0]  nslope_old   = slot_found ? sums[25:17]   : 9'd0;
+    // One adder serves the four sums. In steps 13 to 16 the sums rotate down by one
+    // field per clock and the lowest one takes v_re, v_im, w_re and w_im in turn.
+    // At most 256 terms a symbol cannot reach the 40-bit saturation, which is left out.
+    reg  signed [28:0] term;
+    wire signed [39:0] sum_next = $signed(sums[65:26]) + {{11{term[28]}}, term};
+
+    always @(*)
+        case (step[1:0])
+            2'd1:    term = v_re;
+            2'd2:    term = v_im;
+            2'd3:    term = w_re;
+            default: term = w_im;
+        endcase
 
     // The record shifts by one word per clock, in while it is read and out while it is written.
     always @(posedge clk)
         if ((step >= 5'd3 && step <= 5'd8) || step >= ST_WRITE)
             sums <= {sums_rd_data, sums[215:36]};
-        else if (step == 5'd13) begin
-            sums[7:0]     <= owner;
-            sums[16:8]    <= nstep_old  + {8'd0, step_ok};
-            sums[25:17]   <= nslope_old + {8'd0, slope_ok};
-            sums[65:26]   <= step_ok  ? add_saturate_40(zstep_i_old, v_re) : zstep_i_old;
-            sums[105:66]  <= step_ok  ? add_saturate_40(zstep_q_old, v_im) : zstep_q_old;
-            sums[145:106] <= slope_ok ? add_saturate_40(zslope_i_old, {{3{w_re[28]}}, w_re}) : zslope_i_old;
-            sums[185:146] <= slope_ok ? add_saturate_40(zslope_q_old, {{3{w_im[28]}}, w_im}) : zslope_q_old;
-            sums[215:186] <= 30'd0;
+        else if (step == 5'd10 && !slot_found)
+            sums[215:8] <= 208'd0;
+        else if (step >= ST_ADD && step <= ST_CLOSE) begin
+            sums[185:26] <= {sum_next, sums[185:66]};
+            if (step == ST_ADD) begin
+                sums[7:0]   <= owner;
+                sums[16:8]  <= sums[16:8]  + {8'd0, step_ok};
+                sums[25:17] <= sums[25:17] + {8'd0, slope_ok};
+            end
         end
 
     // COMMIT AND SLOT RELEASE
@@ -440,7 +436,7 @@ module pilot_est #(
         end else begin
             cr_valid  <= 1'b0;
             map_wr_en <= 1'b0;
-            if (step == 5'd13) begin
+            if (step == ST_CLOSE) begin
                 if (closes) begin
                     cr_valid <= eligible;
                     if (slot_found)

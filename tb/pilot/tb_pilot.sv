@@ -11,6 +11,7 @@ module tb_pilot;
     string mode;
     int    rd_delay;
     int    wr_delay;
+    logic  [7:0] gains;
     int    errors = 0;
     int    checks = 0;
 
@@ -89,7 +90,7 @@ module tb_pilot;
         .cr_km       (chain ? pe_km       : tb_km),
         .cr_lprev    (chain ? pe_lprev    : tb_lprev),
         .cr_tag      (chain ? pe_tag      : tb_tag),
-        .loop_gains  (8'h21),
+        .loop_gains  (gains),
         .loop_cordic_req (loop_cordic_req), .loop_cordic_x (loop_cordic_x), .loop_cordic_y (loop_cordic_y),
         .loop_cordic_done (loop_cordic_done), .cordic_phi (cordic_phi),
         .lu_rd (lu_rd), .lu_modem (lu_modem), .lu_rd_valid (lu_rd_valid), .lu_record (lu_record),
@@ -357,6 +358,7 @@ module tb_pilot;
         if (!$value$plusargs("mode=%s", mode)) mode = "chain";
         if (!$value$plusargs("rd_delay=%d", rd_delay)) rd_delay = 2;
         if (!$value$plusargs("wr_delay=%d", wr_delay)) wr_delay = 2;
+        if (!$value$plusargs("gains=%h", gains)) gains = 8'h21;
         chain = (mode == "chain");
 
         f = $fopen({folder, "/records.txt"}, "r");

@@ -205,7 +205,7 @@ def extreme_sum(rng):
                        boundary_sum(rng), boundary_sum(rng)))
 
 
-def loop_case(folder, seed):
+def loop_case(folder, seed, gains=GAINS):
     rng = random.Random(seed)
     records = [new_record(rng) for _ in range(MODEMS)]
     with open(os.path.join(folder, "records.txt"), "w") as f:
@@ -234,7 +234,7 @@ def loop_case(folder, seed):
         requests_file.write("%d %d %d %d %d %d %d %d %d %d %d %d %d %d\n" % (
             gap, m, sums[0], sums[1], sums[2], sums[3], nstep, nslope, stage, km & 0x7FF, lprev,
             frame, symbol, t_start))
-        record, commit = loop_update(records[m], request, *GAINS, lane=LANE)
+        record, commit = loop_update(records[m], request, *gains, lane=LANE)
         records[m] = record
         commits_file.write("%d %s %s\n" % (m, record_line(record), " ".join("%d" % w for w in commit["words"])))
     requests_file.close()
@@ -244,7 +244,11 @@ def loop_case(folder, seed):
 if __name__ == "__main__":
     out = sys.argv[1]
     seed = int(sys.argv[2]) if len(sys.argv) > 2 else 1
-    for name, writer in (("chain", chain_case), ("loop", loop_case)):
+    # the longest rounding shifts, and no slope shift with a mid-range carrier one
+    cases = (("chain", chain_case), ("loop", loop_case),
+             ("loop_ff", lambda folder, seed: loop_case(folder, seed, (15, 15))),
+             ("loop_70", lambda folder, seed: loop_case(folder, seed, (0, 7))))
+    for name, writer in cases:
         folder = os.path.join(out, name)
         os.makedirs(folder, exist_ok=True)
         writer(folder, seed)
