@@ -23,7 +23,7 @@ test-map: $(foreach u,$(MAP_UNITS),$(MAP_BUILD)/$(u)/tb)
 # OUT-OF-CONTEXT TIMING
 $(MAP_BUILD)/ooc/%.json: rtl/core/%.v $(MAP_WRAP)
 	mkdir -p $(MAP_BUILD)/ooc
-	yosys -q -l $(MAP_BUILD)/ooc/$*_synth.log -p "read_verilog $(MAP_WRAP) $<; synth_ecp5 -top $* -json $@"
+	yosys -q -l $(MAP_BUILD)/ooc/$*_synth.log -p "read_verilog $(MAP_WRAP) $<; synth_ecp5 -nowidelut -top $* -json $@"
 
 $(MAP_BUILD)/ooc/%_report.json: $(MAP_BUILD)/ooc/%.json
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< --out-of-context --freq 68 \

@@ -16,3 +16,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/core/range_state.v" -match "*'r_tag'*"
 
 // The upper word of a record is 67 bits in an 88-bit memory.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/range_state.v" -match "*'snap_upper'[87:67]*"
+
+// Rounding by 15 bits needs only bit 14 of the low part of a sum.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/core/rotator.v" -match "*'sum'[13:0]*"

@@ -15,6 +15,8 @@ Rotator
 The rotator is a fixed pipeline of 15 clocks from ``f_valid`` to ``r_valid``.
 Bins arrive at most one every four clocks, so at most four are in flight and
 the bin values wait in a four-entry queue instead of a long shift register.
+The queue is LUT RAM with one read pointer, because stages 13 to 15 of one bin
+never overlap those of another.
 
 .. list-table::
    :header-rows: 1
@@ -33,10 +35,12 @@ the bin values wait in a four-entry queue instead of a long shift register.
      - five 16-bit partial products on two multipliers, summed into ``rho``
    * - 9
      - bin phase, either the group's ``rho`` or the previous bin's plus ``alpha``
-   * - 10, 11
-     - sine then cosine from the one-port quarter-wave table
+   * - 10 to 12
+     - sine, cosine and negated sine from the one-port quarter-wave table
    * - 13, 14
      - I products, then Q products, on the other two multipliers
+   * - 14
+     - ``r_stage`` and ``r_dalpha`` of a group's first bin taken from the record
    * - 15
      - outputs registered, ``r_symbol_done`` one clock after bin 2,047
 
@@ -58,9 +62,20 @@ ranged or not, and are zero otherwise.
 
 Group start costs three multiplier clocks, and the next group cannot start
 within 64 clocks, so two multipliers serve the phase and two the complex
-multiply. The sine table is one EBR. The rotator's 15 clocks add to the
-pilot-to-rotator loop, and the next symbol's record read still happens at
-stage 1 of its bin 0.
+multiply. The first phase multiplier takes a half of ``eps21`` against a half
+of ``t_start - t_ref`` and the second takes ``k`` against a half of ``alpha``,
+so each operand selects from at most two values. The record register holds
+for at least 64 clocks after a group starts. The group's ``stage`` and
+``dalpha`` are therefore read from it at stage 14, after the previous group's
+bins have left.
+
+The complex multiply uses one adder for both outputs. Stage 14 multiplies by
+the negated sine, so both outputs are a sum of two products (``x_q cos +
+x_i (-sin)`` for Q), rounded and saturated by the same logic. The products
+stay below ``2^32`` in magnitude. The sine table is one EBR.
+
+The rotator's 15 clocks add to the pilot-to-rotator loop, and the next
+symbol's record read still happens at stage 1 of its bin 0.
 
 Burst map
 ---------
@@ -178,7 +193,10 @@ clocks.
      - the loop's lock on the record
 
 The engine serves the oldest slot that may start. Slots that arrive in the
-same clock are taken as ranging, loop, host. The loop's lock runs from
+same clock are taken as ranging, loop, host. A slot may not start while the
+rotator, loop or host read of its record has its first word on the port or
+its second word still to come. These checks compare the modem registers of the
+reads directly, not the port address. The loop's lock runs from
 ``lu_rd`` to its write, so a host write to that record lands after the loop
 commit, as the specification requires. A ranging result is held to the same
 rule. A loop or host read of a record waits while a write to it is queued, so
@@ -196,7 +214,9 @@ requests (one served and two queued), so four entries suffice. A fifth mark is
 not recorded. ``HAZARD_COUNT`` counts rotator reads of a marked record.
 
 Ranging results are queued two deep in two registers, each written only from
-the correlator, with read and write pointers. The head is applied when
+the correlator, with read and write pointers. A result without a detection is
+queued with a zero angle, so words 2 and 3 of its record are zero without
+further gating. The head is applied when
 ``r_symbol_done`` shows symbol 7 of its frame, with
 ``t_ref = t_start + 2048 + L`` from that tag. A head whose frame has already
 passed is dropped without a result record, and a third result while two wait
@@ -281,53 +301,72 @@ An event in the clock of a clear is counted in the new value.
 Resources and timing
 --------------------
 
-Out of context on LFE5U-85F-8 at 68 MHz (yosys ``synth_ecp5 -nowidelut``,
-nextpnr with the static placer):
+Out of context on LFE5U-85F-8 at 68 MHz. Synthesis uses ``synth_ecp5
+-nowidelut`` as the full-design flow does, and nextpnr runs with the static
+placer (``make ooc-map``). COMB is the hierarchical synthesis count, LUT4 plus
+two per CCU2C, without LUT RAM. The nextpnr column is its ``TRELLIS_COMB``
+count, which also holds the LUT RAM and the feed-through cells.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - COMB
+     - nextpnr COMB
      - FF
      - LUT RAM (16 x 4)
      - EBR
      - MULT18
      - fmax (MHz)
    * - rotator
-     - 1,231
-     - 932
-     - 0
+     - 704
+     - 852
+     - 891
+     - 17
      - 1
      - 4
-     - 119.2
+     - 119.6
    * - burst_map
-     - 857
+     - 719
+     - 823
      - 273
      - 14
      - 2
      - 0
-     - 81.9
+     - 92.5
    * - range_state
-     - 1,153
+     - 979
+     - 1,016
      - 1,034
      - 0
      - 3
      - 0
-     - 84.8
+     - 113.5
 
-COMB is nextpnr's ``TRELLIS_COMB`` count, carry and LUT RAM included. The
-rotator is close to its estimate of 1,100. Moving the page headers to LUT RAM
-took the burst map from 1,058 COMB and 473 FF to the figures above. The
-ranging state was 1,143 COMB and 1,097 FF. Its pointer queue and direct
-write data saved 63 FF, but the COMB count stayed within the synthesis
-noise. Together the two units use 2,010 COMB against an estimate of 600 and
-5 EBR against 4. The EBR follow from the layouts above: two for the map (the
-rotator needs its own read port) and three for the records. The largest
-remaining parts are the record write multiplexer, the host's snapshot read
-multiplexer and the commit engine's modem comparisons in the ranging state,
-and the entry merge and scan multiplexers and the two 32-bit counters in the
-burst map.
+The previous version of the three units used 1,001, 763 and 1,119 COMB
+(1,198, 870 and 1,153 in nextpnr), 27 LUT RAM in the rotator and reached
+109.8, 87.0 and 84.8 MHz. The savings come from these changes:
+
+- The rotator computes I and Q with one adder, rounding and saturation, by
+  reading the negated sine as a third table value. Its bin queue has one read
+  pointer instead of two, its phase multipliers select from two operands each,
+  and ``r_stage`` and ``r_dalpha`` no longer pass through a second copy of the
+  group fields.
+- The ranging state merges the record write data as an AND-OR of six one-hot
+  word selects, checks reads against writes with comparisons that the two
+  waiting reads share, and zeroes the angle of an undetected result when it is
+  queued. The shorter decision path also gives the higher fmax.
+- The burst map scan picks a fresh word's first entry without the four-way
+  multiplexer, because a fetch always starts at ``j[1:0] = 0``.
+
+Together the burst map and the ranging state use 1,698 COMB against an
+estimate of 600, and 5 EBR against 4. The EBR follow from the layouts above:
+two for the map (the rotator needs its own read port) and three for the
+records. The largest remaining parts are the record write merge (five sources
+on 67 of the 88 bits), the snapshot read multiplexer and the ranging result
+queue in the ranging state, and the entry merge, the page state decoders and
+the two 32-bit counters in the burst map. The rotator is below its estimate of
+1,100.
 
 Verification
 ------------
@@ -344,10 +383,12 @@ reads vectors that ``tb/map/gen_*.py`` writes from the model into
   reads, the worst-case scan time (600 clocks), frame starts with good and bad
   frame numbers, release, reopening and readback.
 - ``tb_range_state`` covers host commits and snapshots, loop commits with a
-  host write to the locked record, reads that race a loop write, hazards,
+  host write to the locked record, reads that race a loop write, snapshots
+  split by rotator reads while a loop write to the same record lands at ten
+  offsets, hazards,
   ranging results (found, candidate without detection, missed, stale) with
-  ``rr_candidate`` in bit 30 of word 1, a reset in mid-commit and the
-  post-reset clear.
+  ``rr_candidate`` in bit 30 of word 1 and a nonzero angle on the results
+  without a detection, a reset in mid-commit and the post-reset clear.
 
 The map and ranging testbenches also fail on any clock that reads and writes
 one memory word, because the wrapper's simulation model does not check it.

@@ -230,17 +230,20 @@ module burst_map (
 
     wire go = !host_mem;
 
-    wire [35:0] word_now = fresh ? aux_rd_data : word;
-    reg   [8:0] raw;
+    // A fetch always lands on an entry with j[1:0] = 0, so a fresh word gives its
+    // lowest entry and only the held word needs the four-way pick.
+    reg   [8:0] held;
 
     always @* begin
         case (j[1:0])
-            2'd0: raw = word_now[8:0];
-            2'd1: raw = word_now[17:9];
-            2'd2: raw = word_now[26:18];
-            default: raw = word_now[35:27];
+            2'd0: held = word[8:0];
+            2'd1: held = word[17:9];
+            2'd2: held = word[26:18];
+            default: held = word[35:27];
         endcase
     end
+
+    wire  [8:0] raw = fresh ? aux_rd_data[8:0] : held;
 
     wire       raw_owned = raw[8];
     wire [7:0] raw_owner = raw[7:0];

@@ -114,18 +114,27 @@ module range_state #(
     reg          wr_second;
     reg    [7:0] wr_modem;
 
-    function write_due;
-        input [7:0] m;
-        begin
-            write_due = (rng_valid && rng_modem == m) || (host_valid && host_modem == m)
-                        || (loop_valid && loop_wr_modem == m) || (wr_second && wr_modem == m);
-        end
-    endfunction
+    // modem comparisons, shared by the read and write checks
+    wire loop_is_rng  = loop_modem == rng_modem;
+    wire loop_is_host = loop_modem == host_modem;
+    wire loop_is_lu   = loop_modem == loop_wr_modem;
+    wire loop_is_wr   = loop_modem == wr_modem;
+    wire snap_is_rng  = snap_modem == rng_modem;
+    wire snap_is_host = snap_modem == host_modem;
+    wire snap_is_lu   = snap_modem == loop_wr_modem;
+    wire snap_is_wr   = snap_modem == wr_modem;
+    wire rot_is_rng   = rs_rd_modem == rng_modem;
+    wire rot_is_host  = rs_rd_modem == host_modem;
+    wire rot_is_lu    = rs_rd_modem == loop_wr_modem;
 
-    wire loop_go = !rs_rd && !rot_second && loop_wait &&
-                   (loop_second || !write_due(loop_modem));
-    wire snap_go = !rs_rd && !rot_second && !loop_go && snap_wait &&
-                   (snap_second || !write_due(snap_modem));
+    // a write to the record is queued or in progress
+    wire loop_due = (rng_valid && loop_is_rng) || (host_valid && loop_is_host)
+                    || (loop_valid && loop_is_lu) || (wr_second && loop_is_wr);
+    wire snap_due = (rng_valid && snap_is_rng) || (host_valid && snap_is_host)
+                    || (loop_valid && snap_is_lu) || (wr_second && snap_is_wr);
+
+    wire loop_go = !rs_rd && !rot_second && loop_wait && (loop_second || !loop_due);
+    wire snap_go = !rs_rd && !rot_second && !loop_go && snap_wait && (snap_second || !snap_due);
 
     always @* begin
         mem_rd      = 1'b1;
@@ -222,18 +231,17 @@ module range_state #(
     // is set while slot x has waited longer than slot y.
     reg older_rl, older_rh, older_lh;
 
-    function read_blocks;
-        input [7:0] m;
-        begin
-            read_blocks = (mem_rd && !mem_rd_addr[0] && mem_rd_addr[8:1] == m)
-                          || (loop_wait && loop_second && loop_modem == m)
-                          || (snap_wait && snap_second && snap_modem == m);
-        end
-    endfunction
+    // A read blocks a write while its first word is read in this clock or
+    // its second word is still to come.
+    wire loop_reading = loop_wait && (loop_second || loop_go);
+    wire snap_reading = snap_wait && (snap_second || snap_go);
+    wire rng_blocked  = (rs_rd && rot_is_rng) || (loop_reading && loop_is_rng) || (snap_reading && snap_is_rng);
+    wire loop_blocked = (rs_rd && rot_is_lu) || (loop_reading && loop_is_lu) || (snap_reading && snap_is_lu);
+    wire host_blocked = (rs_rd && rot_is_host) || (loop_reading && loop_is_host) || (snap_reading && snap_is_host);
 
-    wire rng_ready  = rng_valid && !locked_rng && !read_blocks(rng_modem);
-    wire loop_ready = loop_valid && !read_blocks(loop_wr_modem);
-    wire host_ready = host_valid && !locked_host && !read_blocks(host_modem);
+    wire rng_ready  = rng_valid && !locked_rng && !rng_blocked;
+    wire loop_ready = loop_valid && !loop_blocked;
+    wire host_ready = host_valid && !locked_host && !host_blocked;
 
     wire engine_free = !wr_second && !rs_clearing;
     wire take_rng  = engine_free && rng_ready && !(loop_ready && !older_rl) && !(host_ready && !older_rh);
@@ -245,26 +253,29 @@ module range_state #(
 
     // WRITE DATA
     // Every source holds its record until both words are written, so each word is picked
-    // straight from the sources. A ranging word is mostly constant.
+    // straight from the sources. A ranging word is mostly constant. The six word selects
+    // are one-hot and all low during the clear, which keeps the merge to an AND-OR per bit.
     reg wr_rng, wr_loop, wr_host;
 
-    wire        use_rng  = wr_second ? wr_rng  : take_rng;
-    wire        use_loop = wr_second ? wr_loop : take_loop;
-    wire        use_host = wr_second ? wr_host : take_host;
-    wire [87:0] rng_word  = wr_second ? {21'd0, 1'b1, 2'd0, 32'd0, rng_backoff, 21'd0}
-                                      : {rng_eps, rng_tref, 32'd0};
-    wire [87:0] loop_word = wr_second ? {21'd0, lu_wr_record[154:88]} : lu_wr_record[87:0];
-    wire [87:0] host_word = wr_second ? {21'd0, host_flags[0], host_flags[2:1], staged_dalpha, staged_alpha}
-                                      : {staged_eps, staged_tref, staged_theta};
+    wire sel_rng_lower  = take_rng;
+    wire sel_loop_lower = take_loop;
+    wire sel_host_lower = take_host;
+    wire sel_rng_upper  = wr_second && wr_rng;
+    wire sel_loop_upper = wr_second && wr_loop;
+    wire sel_host_upper = wr_second && wr_host;
 
     always @* begin
         mem_wr      = 1'b0;
         mem_wr_addr = 9'd0;
-        mem_wr_data = ({88{use_rng}} & rng_word) | ({88{use_loop}} & loop_word) | ({88{use_host}} & host_word);
+        mem_wr_data = ({88{sel_rng_lower}}  & {rng_eps, rng_tref, 32'd0})
+                    | ({88{sel_rng_upper}}  & {21'd0, 1'b1, 2'd0, 32'd0, rng_backoff, 21'd0})
+                    | ({88{sel_loop_lower}} & lu_wr_record[87:0])
+                    | ({88{sel_loop_upper}} & {21'd0, lu_wr_record[154:88]})
+                    | ({88{sel_host_lower}} & {staged_eps, staged_tref, staged_theta})
+                    | ({88{sel_host_upper}} & {21'd0, host_flags[0], host_flags[2:1], staged_dalpha, staged_alpha});
         if (rs_clearing) begin
             mem_wr      = 1'b1;
             mem_wr_addr = {clear_count[7:0], 1'b1};
-            mem_wr_data = 88'd0;
         end else if (wr_second) begin
             mem_wr      = 1'b1;
             mem_wr_addr = {wr_modem, 1'b1};
@@ -297,6 +308,7 @@ module range_state #(
 
     // RANGING RESULTS
     // Two entries, each written only from the correlator, with the head picked by pointer.
+    // The angle is stored as zero without a detection, which also makes eps_found zero.
     reg  [75:0] rr_queue [0:1];
     reg   [1:0] rr_count;
     reg         rr_read, rr_write;
@@ -333,7 +345,8 @@ module range_state #(
             rr_queue[1] <= 76'd0;
         end else begin
             if (push) begin
-                rr_queue[rr_write] <= {rr_candidate, rr_phi, rr_lm, rr_tau, rr_detected, rr_owner, rr_frame};
+                rr_queue[rr_write] <= {rr_candidate, rr_detected ? rr_phi : 24'd0, rr_lm, rr_tau, rr_detected,
+                                       rr_owner, rr_frame};
                 rr_write           <= !rr_write;
             end
             if (pop)
@@ -348,8 +361,7 @@ module range_state #(
         end else begin
             rs_res_valid <= apply;
             if (apply)
-                rs_res_data <= {head_found ? {{8{head_phi[23]}}, head_phi} : 32'd0,
-                                head_found ? {{8{eps_found[23]}}, eps_found} : 32'd0,
+                rs_res_data <= {{8{head_phi[23]}}, head_phi, {8{eps_found[23]}}, eps_found,
                                 head_found, head_cand, 4'd0, head_tau, head_lm,
                                 RANGING_TYPE, LANE_ID, 3'd7, head_owner, head_frame[14:0]};
         end

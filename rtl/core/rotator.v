@@ -111,10 +111,10 @@ module rotator #(
         end
 
     // BIN QUEUE
-    // Written at stage 1, read for the multiply at stages 13 and 14 and for
-    // the outputs at stage 15.
+    // Written at stage 1 and read at stages 13 to 15. Bins are four clocks
+    // apart, so one read pointer serves the multiply and the outputs.
     reg  [66:0] queue [0:3];
-    reg   [1:0] queue_wr, queue_mul, queue_out;
+    reg   [1:0] queue_wr, queue_rd;
 
     always @(posedge clk)
         if (v[1])
@@ -122,17 +122,16 @@ module rotator #(
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            queue_wr  <= 2'd0;
-            queue_mul <= 2'd0;
-            queue_out <= 2'd0;
+            queue_wr <= 2'd0;
+            queue_rd <= 2'd0;
         end else begin
             if (v[1])
                 queue_wr <= queue_wr + 2'd1;
-            if (v[14])
-                queue_mul <= queue_mul + 2'd1;
             if (v[OUT])
-                queue_out <= queue_out + 2'd1;
+                queue_rd <= queue_rd + 2'd1;
         end
+
+    wire [66:0] entry = queue[queue_rd];
 
     // RECORD
     reg  [154:0] record;
@@ -161,6 +160,8 @@ module rotator #(
     // GROUP PHASE
     // rho = theta_ref + eps21 * (t_start - t_ref) + k * alpha, modulo 2^32,
     // from five 16-bit partial products on two multipliers over three clocks.
+    // The operands are left free outside stages 5 to 7, so the second
+    // multiplier always takes k and each port selects from two values only.
     reg  [31:0] elapsed;
 
     always @(posedge clk or negedge rst_n)
@@ -172,29 +173,11 @@ module rotator #(
     wire [31:0] eps32 = {{8{eps21[23]}}, eps21};
     wire [17:0] k18   = {{7{group_bin[10]}}, group_bin};
 
-    reg  signed [17:0] pa0, pb0, pa1, pb1;
+    wire signed [17:0] pa0 = grp[7] ? {2'b00, eps32[31:16]} : {2'b00, eps32[15:0]};
+    wire signed [17:0] pb0 = grp[6] ? {2'b00, elapsed[31:16]} : {2'b00, elapsed[15:0]};
+    wire signed [17:0] pa1 = k18;
+    wire signed [17:0] pb1 = grp[5] ? {2'b00, alpha[15:0]} : {2'b00, alpha[31:16]};
     reg  signed [31:0] pp0, pp1;       // products modulo 2^32
-
-    always @* begin
-        pa0 = 18'sd0;
-        pb0 = 18'sd0;
-        pa1 = 18'sd0;
-        pb1 = 18'sd0;
-        if (grp[5]) begin
-            pa0 = {2'b00, eps32[15:0]};
-            pb0 = {2'b00, elapsed[15:0]};
-            pa1 = k18;
-            pb1 = {2'b00, alpha[15:0]};
-        end else if (grp[6]) begin
-            pa0 = {2'b00, eps32[15:0]};
-            pb0 = {2'b00, elapsed[31:16]};
-            pa1 = {2'b00, eps32[31:16]};
-            pb1 = {2'b00, elapsed[15:0]};
-        end else if (grp[7]) begin
-            pa0 = k18;
-            pb0 = {2'b00, alpha[31:16]};
-        end
-    end
 
     always @(posedge clk) begin
         pp0 <= pa0 * pb0;
@@ -217,8 +200,6 @@ module rotator #(
     reg  [31:0] rho_prev;
     reg  [31:0] alpha_group;
     reg         ranged_group;
-    reg   [1:0] stage_next;
-    reg  [31:0] dalpha_next;
 
     wire [31:0] rho_step = rho_prev + alpha_group;
     wire [31:0] rho9     = grp[9]  ? group_rho :
@@ -231,16 +212,12 @@ module rotator #(
             rho_prev     <= 32'd0;
             alpha_group  <= 32'd0;
             ranged_group <= 1'b0;
-            stage_next   <= 2'd0;
-            dalpha_next  <= 32'd0;
         end else begin
             if (cand[9])
                 rho_prev <= rho9;
             if (grp[9]) begin
                 alpha_group  <= alpha;
                 ranged_group <= ranged;
-                stage_next   <= stage;
-                dalpha_next  <= dalpha;
             end
         end
 
@@ -259,8 +236,9 @@ module rotator #(
         else if (v[9])
             idx <= rho9[31:20] + {11'd0, rho9[19]};
 
-    // Sine at stage 10, cosine at stage 11, one quadrant apart.
-    wire  [1:0] quadrant = v[10] ? idx[11:10] : idx[11:10] + 2'd1;
+    // Sine at stage 10, cosine at stage 11 and the negated sine at stage 12,
+    // so that both outputs come from one sum of two products.
+    wire  [1:0] quadrant = v[11] ? idx[11:10] + 2'd1 : idx[11:10];
     wire  [9:0] offset   = idx[9:0];
     wire  [9:0] rom_addr = quadrant[0] ? 10'd0 - offset : offset;
     wire [15:0] rom_data;
@@ -272,7 +250,7 @@ module rotator #(
         .INIT  (SINE_FILE)
     ) sine_rom (
         .clk     (clk),
-        .rd_en_n (~(v[10] | v[11])),
+        .rd_en_n (~(v[10] | v[11] | v[12])),
         .rd_addr (rom_addr),
         .rd_data (rom_data)
     );
@@ -290,11 +268,11 @@ module rotator #(
             sin_val <= 17'sd0;
             cos_val <= 17'sd0;
         end else begin
-            if (v[10] || v[11]) begin
+            if (v[10] || v[11] || v[12]) begin
                 peak   <= quadrant[0] && offset == 10'd0;
-                negate <= quadrant[1];
+                negate <= quadrant[1] ^ v[12];
             end
-            if (v[11])
+            if (v[11] || v[13])
                 sin_val <= table_val;
             if (v[12])
                 cos_val <= table_val;
@@ -302,10 +280,9 @@ module rotator #(
 
     // COMPLEX MULTIPLY
     // One bin uses both multipliers for two clocks, I products at stage 13
-    // and Q products at stage 14.
-    wire [35:0] mul_x = queue[queue_mul][46:11];
-    wire signed [17:0] xi = mul_x[17:0];
-    wire signed [17:0] xq = mul_x[35:18];
+    // and Q products at stage 14, when sin_val already holds the negated sine.
+    wire signed [17:0] xi = entry[28:11];
+    wire signed [17:0] xq = entry[46:29];
 
     wire signed [17:0] ma0 = v[13] ? xi : xq;
     wire signed [17:0] ma1 = v[13] ? xq : xi;
@@ -316,22 +293,10 @@ module rotator #(
         mp1 <= ma1 * sin_val;
     end
 
-    wire signed [35:0] sum_i = mp0 + mp1;
-    wire signed [35:0] sum_q = mp0 - mp1;
-
-    function [17:0] round_sat;
-        input signed [35:0] value;
-        reg   signed [35:0] rounded;
-        begin
-            rounded = (value + 36'sd16384) >>> 15;
-            if (rounded > 36'sd131071)
-                round_sat = 18'h1FFFF;
-            else if (rounded < -36'sd131072)
-                round_sat = 18'h20000;
-            else
-                round_sat = rounded[17:0];
-        end
-    endfunction
+    wire signed [34:0] sum     = mp0 + mp1;
+    wire signed [19:0] rounded = sum[34:15] + {19'd0, sum[14]};
+    wire        [17:0] product = rounded > 20'sd131071  ? 18'h1FFFF :
+                                 rounded < -20'sd131072 ? 18'h20000 : rounded[17:0];
 
     reg  [17:0] out_i;
 
@@ -339,9 +304,12 @@ module rotator #(
         if (!rst_n)
             out_i <= 18'd0;
         else if (v[14])
-            out_i <= round_sat(sum_i);
+            out_i <= product;
 
     // GROUP FIELDS AT THE OUTPUT
+    // Taken from the record at stage 14 of a group's first bin. The previous
+    // group's bins have left by then and the next record is at least 64
+    // clocks away.
     reg   [1:0] stage_group;
     reg  [31:0] dalpha_group;
 
@@ -349,14 +317,12 @@ module rotator #(
         if (!rst_n) begin
             stage_group  <= 2'd0;
             dalpha_group <= 32'd0;
-        end else if (grp[OUT]) begin
-            stage_group  <= stage_next;
-            dalpha_group <= dalpha_next;
+        end else if (grp[OUT-1]) begin
+            stage_group  <= stage;
+            dalpha_group <= dalpha;
         end
 
     // OUTPUT
-    wire [66:0] out_entry = queue[queue_out];
-
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             r_valid       <= 1'b0;
@@ -375,16 +341,16 @@ module rotator #(
             r_valid       <= v[OUT];
             r_symbol_done <= r_valid && r_bin == 11'd2047;
             if (v[OUT]) begin
-                r_bin      <= out_entry[10:0];
-                r_i        <= rot[OUT] ? out_i : out_entry[28:11];
-                r_q        <= rot[OUT] ? round_sat(sum_q) : out_entry[46:29];
-                r_owner    <= out_entry[54:47];
-                r_last     <= out_entry[55];
-                r_km       <= out_entry[66:56];
+                r_bin      <= entry[10:0];
+                r_i        <= rot[OUT] ? out_i : entry[28:11];
+                r_q        <= rot[OUT] ? product : entry[46:29];
+                r_owner    <= entry[54:47];
+                r_last     <= entry[55];
+                r_km       <= entry[66:56];
                 r_eligible <= rot[OUT];
-                r_stage    <= !cand[OUT] ? 2'd0  : grp[OUT] ? stage_next  : stage_group;
-                r_dalpha   <= !cand[OUT] ? 32'd0 : grp[OUT] ? dalpha_next : dalpha_group;
-                if (out_entry[10:0] == 11'd0)
+                r_stage    <= cand[OUT] ? stage_group  : 2'd0;
+                r_dalpha   <= cand[OUT] ? dalpha_group : 32'd0;
+                if (entry[10:0] == 11'd0)
                     r_tag <= tag_in;
             end
         end

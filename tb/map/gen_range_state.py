@@ -67,6 +67,14 @@ def main(folder, seed=1):
     for m in modems:
         ops.host_read(m)
         ops.rotator_read(m)
+
+    # snapshots that a loop write meets at every offset
+    m = modems[0]
+    for offset in range(10):
+        new = random_record(rng)
+        lines.append("SX %x %x %039x %039x" % (m, offset, ops.record(m).pack(), new.pack()))
+        ops.records[m] = new
+    ops.host_read(m)
     lines.append("HW 0 6 0 1")
     lines.append("HR 0 7 0 1")
     lines.append("HW 100 0 0 1")
@@ -106,8 +114,10 @@ def main(folder, seed=1):
     # ranging results
     t_start = rng.getrandbits(32)
     frame = 0x1230
-    # (detected, candidate, tau_hat, phi_P), with a candidate that was not confirmed and a miss
-    cases = [(1, 1, -30, 0x1F0000), (0, 1, 12, 0), (1, 1, 200, -0x200000), (1, 1, -64, 0x7FFFF), (0, 0, -5, 0)]
+    # (detected, candidate, tau_hat, phi_P), with a candidate that was not confirmed and a miss,
+    # both carrying an angle that the record must not show
+    cases = [(1, 1, -30, 0x1F0000), (0, 1, 12, 0x0ABCDE), (1, 1, 200, -0x200000), (1, 1, -64, 0x7FFFF),
+             (0, 0, -5, -0x54321)]
     for n, (found, candidate, tau, phi) in enumerate(cases):
         owner = modems[12 + n % 4]
         lcode = n % 3

@@ -4,7 +4,7 @@ import sys
 
 def main(target, reports):
     failed = 0
-    print("%-12s %6s %6s %4s %5s %9s" % ("unit", "LUT4", "FF", "EBR", "MULT", "fmax MHz"))
+    print("%-12s %6s %6s %4s %5s %9s" % ("unit", "COMB", "FF", "EBR", "MULT", "fmax MHz"))
     for path in reports:
         with open(path) as f:
             report = json.load(f)

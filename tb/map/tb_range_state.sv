@@ -103,6 +103,15 @@ module tb_range_state;
         record = rs_rd_record;
     endtask
 
+    task automatic words(input logic [154:0] record, output logic [31:0] word [6]);
+        word[0] = record[31:0];
+        word[1] = record[63:32];
+        word[2] = {{8{record[87]}}, record[87:64]};
+        word[3] = record[119:88];
+        word[4] = record[151:120];
+        word[5] = {29'd0, record[153:152], record[154]};
+    endtask
+
     task automatic wait_ack;
         int clocks = 0;
         while (acks < writes && clocks < 100) begin
@@ -202,6 +211,42 @@ module tb_range_state;
                     if (record !== old_record && record !== new_record)
                         fail($sformatf("record %0d read %0d clocks after a write is torn: %h", a, b, record));
                     wait_ack();
+                end
+                "SX": begin
+                    // A snapshot split by rotator reads every third clock, with a loop
+                    // write to the same record landing b clocks after the request.
+                    logic [154:0] old_record, new_record;
+                    logic [31:0] got [6];
+                    logic [31:0] old_words [6];
+                    logic [31:0] new_words [6];
+                    n = $sscanf(line, "%s %h %h %h %h", op, a, b, old_record, new_record);
+                    fork
+                        access(1'b0, a, 0, 0, err, got[0]);
+                        begin
+                            repeat (b) @(negedge clk);
+                            lu_wr        = 1'b1;
+                            lu_modem     = 8'(a);
+                            lu_wr_record = new_record;
+                            writes++;
+                            @(negedge clk);
+                            lu_wr = 1'b0;
+                        end
+                        for (int k = 0; k < 4; k++) begin
+                            @(negedge clk);
+                            rs_rd       = 1'b1;
+                            rs_rd_modem = 8'(a) ^ 8'h01;
+                            @(negedge clk);
+                            rs_rd = 1'b0;
+                            @(negedge clk);
+                        end
+                    join
+                    wait_ack();
+                    for (int w = 1; w < 6; w++)
+                        access(1'b0, a, w, 0, err, got[w]);
+                    words(old_record, old_words);
+                    words(new_record, new_words);
+                    if (got != old_words && got != new_words)
+                        fail($sformatf("snapshot of %0d with a write %0d clocks in is torn", a, b));
                 end
                 "CR": begin
                     @(negedge clk);
