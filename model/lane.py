@@ -275,8 +275,21 @@ class Lane:
         frames = []
         t = 0
         number = 0
-        while so + t + READ_DELAY + N <= length:
+        # Frames keep starting while the input runs on to the last register
+        # read, and each one latches its page, so late pages are counted up to
+        # there. Only frames whose first window is complete are processed.
+        horizon = max([sample for sample, _offset, _data in self.reads] + [length])
+        while so + t < horizon:
             frame_sample = so + t
+            if so + t + READ_DELAY + N > length:
+                valid, _ranging, _owner, _scanned = self.latch_page(number, frame_sample, result)
+                if not valid:
+                    result.counters["LATE_MAP_COUNT"] += 1
+                    result.events.append((frame_sample - PREFIX_MARGIN, frame_sample + PREFIX_MARGIN,
+                                          "LATE_MAP_COUNT", 1))
+                t += SYMBOLS * (N + (128 << self.prefix_at(frame_sample, result)))
+                number += 1
+                continue
             for slot_page in self.pages:
                 if slot_page.user is not None and slot_page.release is not None \
                         and slot_page.release + RELEASE_MARGIN <= frame_sample:

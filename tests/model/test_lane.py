@@ -91,7 +91,8 @@ def test_every_read_has_an_expected_value():
     reads = [r for r in result.regs if r[1] == "R"]
     assert len(reads) == 4 * len(cases.END_READS)
     late = [r for r in reads if (r[2] - core.CORE_BASE) % core.LANE_SPAN == ln.LATE_MAP_COUNT]
-    assert [r[3] for r in late] == [2, 2, 2, 2]
+    # lanes 1 and 3 start one more frame, without a page, before the final read
+    assert [r[3] for r in late] == [2, 3, 2, 3]
 
 
 # CASE WRITER MARGINS
@@ -293,10 +294,11 @@ def test_grant_change_moves_the_centre():
 
 def test_late_map_frames_run_without_owners():
     result = built("late_map")
-    for port, lane in zip(result.ports, result.results):
+    # lanes 1 and 3 start one more frame, without a page, before the final read
+    for number, (port, lane) in enumerate(zip(result.ports, result.results)):
         late = [f for f, frame in enumerate(port.frames) if frame.page != "valid"]
         assert len(late) == 2
-        assert read_value(lane, ln.LATE_MAP_COUNT) == [2]
+        assert read_value(lane, ln.LATE_MAP_COUNT) == [[2, 3, 2, 3][number]]
         assert [plan.page_valid for plan in lane.frames[:len(port.frames)]] == \
             [int(f not in late) for f in range(len(port.frames))]
         assert not any(c[0] in late for c in lane.commits)

@@ -1,0 +1,129 @@
+Next-symbol deadline in the core
+================================
+
+The specification gives the loop from a modem's last pilot to its record
+write 256 core clocks, half of the 512-clock gap before the next symbol at
+the shortest prefix. We measured it in the core testbench for every commit of
+every case, from the closing pilot at the pilot estimator input
+(``r_valid`` with ``r_last``, ``r_eligible`` and ``r_bin[3:0] = 8``) to
+``lu_wr_ack``, when both words of the record are in the ranging state. The
+testbench fails any commit above 256 clocks, so the limit is checked on every
+CI run.
+
+Command::
+
+    make test-coretb
+
+The figures below come from the FPGA-wrapper runs of two cases:
+
+- ``wide_grant``, one modem on all 128 minislots of each port at prefix 128
+  (ports 0 and 3), 256 (port 1) and 512 (port 2);
+- ``deadline_minislots``, 128 one-minislot modems back to back at prefix 128,
+  256 and 512 (ports 0 to 2), so that a modem closes every 64 clocks, and on
+  port 3 a full-band modem and the one-minislot frames in turn at prefix 128.
+
+Results
+-------
+
+Commit 42fed77, FPGA wrappers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case and port
+     - Modems
+     - Prefix
+     - Commits
+     - Latency (clocks)
+     - Smallest margin to the next read (clocks)
+   * - ``wide_grant`` 0 and 3
+     - full band
+     - 128
+     - 96
+     - 86 to 87
+     - 442
+   * - ``wide_grant`` 1
+     - full band
+     - 256
+     - 40
+     - 86 to 87
+     - 954
+   * - ``wide_grant`` 2
+     - full band
+     - 512
+     - 40
+     - 86
+     - 1,979
+   * - ``deadline_minislots`` 0
+     - one minislot, back to back
+     - 128
+     - 3,072
+     - 86
+     - 8,571
+   * - ``deadline_minislots`` 1
+     - one minislot, back to back
+     - 256
+     - 3,072
+     - 86
+     - 9,083
+   * - ``deadline_minislots`` 2
+     - one minislot, back to back
+     - 512
+     - 3,072
+     - 86
+     - 10,107
+   * - ``deadline_minislots`` 3
+     - full band and one minislot in turn
+     - 128
+     - 2,064
+     - 86 to 87
+     - 442
+
+Lines from the ``deadline_minislots`` log::
+
+    deadline lane 0 prefix 128: 3072 commits, min 86 mean 86.0 max 86 clocks, smallest margin to the next read 8571 clocks
+    deadline lane 0 prefix 128 histogram 80-87:3072
+    deadline lane 3 prefix 128: 2064 commits, min 86 mean 86.0 max 87 clocks, smallest margin to the next read 442 clocks
+
+The distribution is a single 8-clock bin in every case. One-minislot modems
+closing every 64 clocks never queue, because the engine serves a request in
+less than 64 clocks, so back-to-back commits take exactly as long as a
+lone one. The margin is counted from the record write to the rotator's next
+read of that modem. For a full-band modem it is the tight one, 442 clocks at
+prefix 128, which matches the 540 clocks of the specification's table less
+the loop latency and the rotator's read lead.
+
+Over all nine cases of ``make test-coretb`` the 13,928 commits took 86 to 87
+clocks, and ``HAZARD_COUNT`` stayed at zero.
+
+History
+-------
+
+The latency changed with the loop update while we measured it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop update
+     - Latency (clocks)
+   * - two CORDIC instances of its own
+     - 56 to 58
+   * - shared CORDIC, normalization in ``loop_norm`` (commit a94e93c)
+     - 82
+   * - shared CORDIC, one rotating adder for the pilot sums (commit 42fed77)
+     - 86 to 87
+
+Each version leaves more than 160 clocks of the budget.
+
+Not covered
+-----------
+
+- Host record writes and ranging results that compete with loop commits for
+  the engine. The cases write records only before the enable, and a ranging
+  result lands in the gap after a ranging frame, where no loop commit is
+  pending. Neither delayed a commit in these runs.
+- Modems with several groups closing back to back. The one-minislot case
+  closes one modem per minislot, which is the highest commit rate the format
+  allows, but each modem has one group.
+- The ASIC-wrapper runs give the same outputs bit for bit, and their latency
+  was not tabulated separately.
