@@ -39,32 +39,38 @@ lints, runs the model tests, the unit, core and top-level testbenches, checks
 the pin and clock constraints, synthesizes the whole design, packs it for the
 device and runs the planted-fault check. Full-size runs are outside CI:
 `make pnr SEED=n` places and routes one seed, `make pnr-seeds` four side by
-side, `make perf` the model performance run.
+side, `make perf` the model performance run, `make coverage` line coverage,
+`make fulldepth` the full-depth capture and replay, and `make release` all of
+them with the bitstream.
 
 ## Status
 
-Figures name the commit they come from. Anything not listed as met is open.
+Each figure names the commit or run it comes from.
 
 | Item | State |
 |---|---|
 | Specification, review table, interface, pin and clock plans | written |
-| Bit-exact model, burst generator, seven cases | written; fast tests pass |
-| Carrier offset below 2% on 95% of bursts at 20 dB | met in the model at every prefix (95.6%, 97.0%, 98.6%), before the eight-symbol confirmation, `runs/model_performance.rst` |
-| Core RTL, all units at full size | written; unit self-checks pass, bit-exact with the model per unit |
-| Shell RTL | LVDS capture, USB bridge and register bank written and tested; capture and replay in progress |
-| Full design synthesis | 83,301 of 83,640 LUT cells at commit `1d2509d`, far over the 64% fill target (see known issues) |
+| Core RTL at full size, bit-exact with the model | met: `make test-coretb` at `c855466`, nine cases on all four lanes, 6,532,989 checks passed, 0 failed, on FPGA and ASIC wrapper models (identical outputs with the ASIC clock gate) |
+| Independent unit testbenches | `make test-utest` at `a48841d`: 1,033,025 checks passed, 0 failed |
+| Carrier offset below 2% on 95% of bursts at 20 dB | met in the model at `be344dc`: 98.8%, 99.6%, 99.6% at prefixes 128, 256, 512; no one-minislot ranging burst detected (`runs/model_performance.rst`) |
+| Next-symbol deadline | met: 86 to 87 clocks from last pilot to record write at every prefix, budget 256 (`runs/core_deadline.rst`) |
+| Lane out of context at 68 MHz | met with 0.6 MHz to spare at `42fed77` (`runs/lane_ooc.rst`) |
+| Whole-design LUT fill | 57,035 TRELLIS_COMB cells, 68.2%, at `42fed77`, against 64% (see known issues) |
+| Full-device timing | open: placement estimates below, routing in progress (`runs/pnr_first.rst`) |
 
 ## Known issues
 
-1. LUT use. The first whole-design synthesis (commit `1d2509d`) packs to
-   83,301 TRELLIS_COMB cells, 99.6% of the device, against 53,400 LUTs at 64%
-   fill in the requirements. The core's lanes use about 18,000 cells each
-   against 11,500 estimated. Result queues, three CORDICs per lane and wide
-   datapaths held in flip-flops are being reduced.
-2. R4 negative case. With detection on symbol 0 alone, one-minislot ranging
-   bursts were detected in 7 of 100 runs at prefix 128 and 1 of 100 at 256.
-   The specification now confirms a candidate on the eight-symbol sums; the
-   performance run has not been repeated with it.
+1. LUT fill is 68.2% (57,035 cells at `42fed77`) against the requirements'
+   64% (53,400 LUTs). The burst map and ranging state are about three times
+   their estimate, and the correlator, pilots and loop somewhat above.
+2. Full-device timing is not met yet. After placement at 68.2% fill, seed 2
+   estimates core_clk at 55.5 MHz, word_clk at 99.0 MHz and sdram_clk at
+   86.8 MHz against 51.2, 102.4 and 128 MHz. Routed figures, hold and the
+   crossing-delay check are pending.
 3. Carrier tracking near the edge of the acquisition range. Bursts with
    `|eps|` above 0.37 end above 2% more often, because the rotator corrects
-   after the FFT and the inter-carrier interference stays in the pilots.
+   after the FFT and the inter-carrier interference stays in the pilots
+   (`runs/model_performance.rst`). The target is met over offsets drawn
+   uniformly over the range.
+4. A clock dropout shorter than about 59 ns that drops whole samples without
+   shifting the bits is not flagged (`doc/units/lvds_rx.rst`).
