@@ -1,0 +1,375 @@
+// Capture of the four sample streams into two SDRAMs and their replay to the core at a quarter of the rate.
+module capture_replay #(
+    parameter INIT_CYCLES      = 25600,
+    parameter REFRESH_INTERVAL = 1950
+) (
+    input  wire        word_clk,
+    input  wire        word_rst_n,
+    input  wire        cap_valid,
+    input  wire [95:0] cap_data,
+    input  wire        cap_frame_err,
+
+    input  wire        sdram_clk,
+    input  wire        sdram_rst_n,
+    input  wire        sdram_pin_clk,
+    input  wire        lvds_lost,
+
+    input  wire        reg_req,
+    input  wire        reg_we,
+    input  wire [23:2] reg_addr,
+    input  wire [31:0] reg_wdata,
+    output reg         reg_ack,
+    output reg         reg_err,
+    output reg  [31:0] reg_rdata,
+
+    input  wire        core_clk,
+    input  wire        core_rst_n,
+    input  wire        sample_phase,
+    output wire [3:0]  sample_valid,
+    output wire [95:0] sample_data,
+
+    output wire        sdram_a_clk,
+    output wire        sdram_a_cke,
+    output wire        sdram_a_cs_n,
+    output wire        sdram_a_ras_n,
+    output wire        sdram_a_cas_n,
+    output wire        sdram_a_we_n,
+    output wire [1:0]  sdram_a_ba,
+    output wire [11:0] sdram_a_a,
+    output wire [3:0]  sdram_a_dqm,
+    inout  wire [31:0] sdram_a_dq,
+
+    output wire        sdram_b_clk,
+    output wire        sdram_b_cke,
+    output wire        sdram_b_cs_n,
+    output wire        sdram_b_ras_n,
+    output wire        sdram_b_cas_n,
+    output wire        sdram_b_we_n,
+    output wire [1:0]  sdram_b_ba,
+    output wire [11:0] sdram_b_a,
+    output wire [3:0]  sdram_b_dqm,
+    inout  wire [31:0] sdram_b_dq
+);
+
+    // WORD DOMAIN
+    // Both capture FIFOs take a sample only when both have room, so their
+    // entries stay paired. A refused sample is counted, and the count
+    // travels with the next accepted entry. The first entry after a word
+    // domain reset is marked, because the reset emptied the FIFOs.
+    wire        capture_a_full;
+    wire        capture_b_full;
+    wire        capture_take = cap_valid & ~capture_a_full & ~capture_b_full;
+    reg  [11:0] refused;
+    reg         restarted;
+
+    always @(posedge word_clk or negedge word_rst_n)
+        if (!word_rst_n) begin
+            refused   <= 12'd0;
+            restarted <= 1'b1;
+        end else if (capture_take) begin
+            refused   <= 12'd0;
+            restarted <= 1'b0;
+        end else if (cap_valid && refused != 12'hFFF) begin
+            refused <= refused + 12'd1;
+        end
+
+    wire [61:0] capture_a_data;
+    wire        capture_a_empty;
+    wire [9:0]  capture_a_level;
+    wire [47:0] capture_b_data;
+    wire        capture_b_empty;
+    wire [9:0]  capture_b_level;
+    wire        capture_pop;
+
+    cdc_async_fifo #(.W(62), .AW(9)) u_capture_fifo_a (
+        .wclk(word_clk), .wrst_n(word_rst_n), .winc(capture_take),
+        .wdata({restarted, refused, cap_frame_err, cap_data[47:0]}), .wfull(capture_a_full), .wlevel(),
+        .rclk(sdram_clk), .rrst_n(sdram_rst_n), .rinc(capture_pop),
+        .rdata(capture_a_data), .rempty(capture_a_empty), .rlevel(capture_a_level)
+    );
+
+    cdc_async_fifo #(.W(48), .AW(9)) u_capture_fifo_b (
+        .wclk(word_clk), .wrst_n(word_rst_n), .winc(capture_take),
+        .wdata(cap_data[95:48]), .wfull(capture_b_full), .wlevel(),
+        .rclk(sdram_clk), .rrst_n(sdram_rst_n), .rinc(capture_pop),
+        .rdata(capture_b_data), .rempty(capture_b_empty), .rlevel(capture_b_level)
+    );
+
+    // SDRAM DOMAIN SYNCHRONIZERS
+    wire lost_sync;
+    wire underrun_sync;
+
+    cdc_sync #(.W(1)) u_lost_sync (.clk(sdram_clk), .d(lvds_lost), .q(lost_sync));
+
+    // CONTROL STROBES FROM REGISTERS
+    reg        capture_start;
+    reg        capture_stop;
+    reg        auto_restart;
+    reg        replay_start;
+    reg        replay_stop;
+    reg [22:0] replay_first;
+    reg [22:0] replay_count;
+
+    // CAPTURE ENGINE
+    wire        writer_cmd_valid;
+    wire [22:0] writer_cmd_addr;
+    wire        writer_busy;
+    wire [1:0]  writer_state;
+    wire [2:0]  writer_cause;
+    wire [21:0] writer_groups;
+    wire [11:0] writer_drops;
+    wire        writer_drops_strobe;
+    wire [31:0] writer_data_a;
+    wire [31:0] writer_data_b;
+    wire        cmd_ready;
+    wire        wr_pull;
+
+    capture_writer u_writer (
+        .clk(sdram_clk), .rst_n(sdram_rst_n),
+        .start(capture_start), .stop(capture_stop), .auto_restart(auto_restart), .lvds_lost(lost_sync),
+        .fifo_a_data(capture_a_data), .fifo_a_empty(capture_a_empty), .fifo_a_level(capture_a_level),
+        .fifo_b_data(capture_b_data), .fifo_b_empty(capture_b_empty), .fifo_b_level(capture_b_level),
+        .fifo_pop(capture_pop),
+        .cmd_valid(writer_cmd_valid), .cmd_ready(cmd_ready), .cmd_addr(writer_cmd_addr),
+        .wr_pull(wr_pull), .wr_data_a(writer_data_a), .wr_data_b(writer_data_b),
+        .busy(writer_busy), .state(writer_state), .end_cause(writer_cause), .groups(writer_groups),
+        .drops_seen(writer_drops), .drops_strobe(writer_drops_strobe)
+    );
+
+    // REPLAY ENGINE
+    wire        reader_cmd_valid;
+    wire [22:0] reader_cmd_addr;
+    wire [9:0]  reader_cmd_len;
+    wire        rd_valid;
+    wire [31:0] rd_data_a;
+    wire [31:0] rd_data_b;
+    wire        replay_push;
+    wire [49:0] replay_a_in;
+    wire [47:0] replay_b_in;
+    wire        replay_a_full;
+    wire        replay_b_full;
+    wire [9:0]  replay_a_level;
+    wire [9:0]  replay_b_level;
+    wire        reader_busy;
+    wire        reader_done;
+    wire        reader_stopped;
+
+    replay_reader u_reader (
+        .clk(sdram_clk), .rst_n(sdram_rst_n),
+        .start(replay_start), .stop(replay_stop), .first_sample(replay_first), .sample_count(replay_count),
+        .cmd_valid(reader_cmd_valid), .cmd_ready(cmd_ready), .cmd_addr(reader_cmd_addr), .cmd_len(reader_cmd_len),
+        .rd_valid(rd_valid), .rd_data_a(rd_data_a), .rd_data_b(rd_data_b),
+        .fifo_push(replay_push), .fifo_a_data(replay_a_in), .fifo_b_data(replay_b_in),
+        .fifo_a_full(replay_a_full), .fifo_b_full(replay_b_full),
+        .fifo_a_level(replay_a_level), .fifo_b_level(replay_b_level),
+        .busy(reader_busy), .done(reader_done), .stopped(reader_stopped)
+    );
+
+    // SDRAM CONTROLLERS
+    // Both controllers get the same commands in the same clock and run in
+    // lockstep. Each takes a command on its own ready, which avoids a path
+    // between the two banks, and any difference in their handshakes is kept
+    // as a sticky error.
+    wire        cmd_ready_a;
+    wire        cmd_ready_b;
+    wire        wr_pull_a;
+    wire        wr_pull_b;
+    wire        rd_valid_a;
+    wire        rd_valid_b;
+    wire        init_done_a;
+    wire        init_done_b;
+    wire [31:0] refresh_count_a;
+    wire [31:0] refresh_count_b;
+
+    wire        cmd_valid = writer_cmd_valid | reader_cmd_valid;
+    wire [22:0] cmd_addr  = writer_cmd_valid ? writer_cmd_addr : reader_cmd_addr;
+    wire [9:0]  cmd_len   = writer_cmd_valid ? 10'd512 : reader_cmd_len;
+
+    assign cmd_ready = cmd_ready_a & cmd_ready_b;
+    assign wr_pull   = wr_pull_a;
+    assign rd_valid  = rd_valid_a;
+
+    sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES), .REFRESH_INTERVAL(REFRESH_INTERVAL)) u_sdram_a (
+        .clk(sdram_clk), .rst_n(sdram_rst_n), .pin_clk(sdram_pin_clk),
+        .cmd_valid(cmd_valid), .cmd_ready(cmd_ready_a), .cmd_write(writer_cmd_valid),
+        .cmd_addr(cmd_addr), .cmd_len(cmd_len),
+        .wr_pull(wr_pull_a), .wr_data(writer_data_a), .rd_valid(rd_valid_a), .rd_data(rd_data_a),
+        .init_done(init_done_a), .refresh_count(refresh_count_a),
+        .sdram_clk(sdram_a_clk), .sdram_cke(sdram_a_cke), .sdram_cs_n(sdram_a_cs_n),
+        .sdram_ras_n(sdram_a_ras_n), .sdram_cas_n(sdram_a_cas_n), .sdram_we_n(sdram_a_we_n),
+        .sdram_ba(sdram_a_ba), .sdram_a(sdram_a_a), .sdram_dqm(sdram_a_dqm), .sdram_dq(sdram_a_dq)
+    );
+
+    sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES), .REFRESH_INTERVAL(REFRESH_INTERVAL)) u_sdram_b (
+        .clk(sdram_clk), .rst_n(sdram_rst_n), .pin_clk(sdram_pin_clk),
+        .cmd_valid(cmd_valid), .cmd_ready(cmd_ready_b), .cmd_write(writer_cmd_valid),
+        .cmd_addr(cmd_addr), .cmd_len(cmd_len),
+        .wr_pull(wr_pull_b), .wr_data(writer_data_b), .rd_valid(rd_valid_b), .rd_data(rd_data_b),
+        .init_done(init_done_b), .refresh_count(refresh_count_b),
+        .sdram_clk(sdram_b_clk), .sdram_cke(sdram_b_cke), .sdram_cs_n(sdram_b_cs_n),
+        .sdram_ras_n(sdram_b_ras_n), .sdram_cas_n(sdram_b_cas_n), .sdram_we_n(sdram_b_we_n),
+        .sdram_ba(sdram_b_ba), .sdram_a(sdram_b_a), .sdram_dqm(sdram_b_dqm), .sdram_dq(sdram_b_dq)
+    );
+
+    reg lockstep_error;
+
+    always @(posedge sdram_clk or negedge sdram_rst_n)
+        if (!sdram_rst_n)
+            lockstep_error <= 1'b0;
+        else if (cmd_ready_a != cmd_ready_b || wr_pull_a != wr_pull_b || rd_valid_a != rd_valid_b ||
+                 init_done_a != init_done_b)
+            lockstep_error <= 1'b1;
+
+    // REPLAY FIFOS AND CORE SIDE
+    wire [49:0] replay_a_out;
+    wire        replay_a_empty;
+    wire [47:0] replay_b_out;
+    wire        replay_b_empty;
+    wire        replay_pop;
+    wire        replay_active;
+    wire        underrun_toggle;
+
+    cdc_async_fifo #(.W(50), .AW(9)) u_replay_fifo_a (
+        .wclk(sdram_clk), .wrst_n(sdram_rst_n), .winc(replay_push),
+        .wdata(replay_a_in), .wfull(replay_a_full), .wlevel(replay_a_level),
+        .rclk(core_clk), .rrst_n(core_rst_n), .rinc(replay_pop),
+        .rdata(replay_a_out), .rempty(replay_a_empty), .rlevel()
+    );
+
+    cdc_async_fifo #(.W(48), .AW(9)) u_replay_fifo_b (
+        .wclk(sdram_clk), .wrst_n(sdram_rst_n), .winc(replay_push),
+        .wdata(replay_b_in), .wfull(replay_b_full), .wlevel(replay_b_level),
+        .rclk(core_clk), .rrst_n(core_rst_n), .rinc(replay_pop),
+        .rdata(replay_b_out), .rempty(replay_b_empty), .rlevel()
+    );
+
+    cdc_sync #(.W(1)) u_active_sync (.clk(core_clk), .d(reader_busy), .q(replay_active));
+
+    replay_output u_output (
+        .clk(core_clk), .rst_n(core_rst_n), .sample_phase(sample_phase), .replay_active(replay_active),
+        .fifo_a_data(replay_a_out), .fifo_a_empty(replay_a_empty),
+        .fifo_b_data(replay_b_out), .fifo_b_empty(replay_b_empty), .fifo_pop(replay_pop),
+        .sample_valid(sample_valid), .sample_data(sample_data), .underrun_toggle(underrun_toggle)
+    );
+
+    cdc_sync #(.W(1)) u_underrun_sync (.clk(sdram_clk), .d(underrun_toggle), .q(underrun_sync));
+
+    // COUNTERS
+    reg        underrun_seen;
+    reg [31:0] overflow_count;
+    reg [31:0] underrun_count;
+
+    wire [22:0] capture_length = {writer_groups, 1'b0};
+    wire        underrun_event = underrun_sync ^ underrun_seen;
+
+    // REGISTERS
+    localparam [3:0] CAP_CTRL        = 4'd0;
+    localparam [3:0] CAP_STATUS      = 4'd1;
+    localparam [3:0] CAP_LENGTH      = 4'd2;
+    localparam [3:0] OVERFLOW_COUNT  = 4'd3;
+    localparam [3:0] REPLAY_CTRL     = 4'd4;
+    localparam [3:0] REPLAY_START    = 4'd5;
+    localparam [3:0] REPLAY_LENGTH   = 4'd6;
+    localparam [3:0] REPLAY_STATUS   = 4'd7;
+    localparam [3:0] UNDERRUN_COUNT  = 4'd8;
+    localparam [3:0] REFRESH_COUNT_A = 4'd9;
+    localparam [3:0] REFRESH_COUNT_B = 4'd10;
+    localparam [3:0] SDRAM_STATUS    = 4'd11;
+
+    reg [22:0] replay_start_reg;
+    reg [22:0] replay_length_reg;
+
+    wire [3:0] index   = reg_addr[5:2];
+    wire       decoded = (reg_addr[15:6] == 10'd0) & (index <= SDRAM_STATUS);
+    wire       access  = reg_req & ~reg_ack;
+    wire       writes  = access & reg_we & decoded;
+    wire       reads   = access & ~reg_we & decoded;
+    wire       ready   = init_done_a & init_done_b;
+
+    // Replay start is checked against the capture length, and a length of
+    // zero or one past the end replays to the end of the capture.
+    wire [23:0] replay_end   = {1'b0, replay_start_reg} + {1'b0, replay_length_reg};
+    wire        replay_whole = (replay_length_reg == 23'd0) | (replay_end > {1'b0, capture_length});
+    wire        replay_ok    = ready & ~writer_busy & (writer_state == 2'd0) & ~reader_busy &
+                               (replay_start_reg < capture_length);
+    wire        capture_ok   = ready & ~writer_busy & ~reader_busy;
+
+    // A start that cannot run is refused with an error and changes nothing
+    wire refuse = writes & (
+        (index == CAP_CTRL    && reg_wdata[0] && (!capture_ok || reg_wdata[1])) ||
+        (index == REPLAY_CTRL && reg_wdata[0] && (!replay_ok  || reg_wdata[1])) ||
+        index == CAP_STATUS || index == CAP_LENGTH || index == OVERFLOW_COUNT ||
+        index == REPLAY_STATUS || index == UNDERRUN_COUNT || index == REFRESH_COUNT_A ||
+        index == REFRESH_COUNT_B || index == SDRAM_STATUS);
+
+    always @(posedge sdram_clk or negedge sdram_rst_n)
+        if (!sdram_rst_n) begin
+            reg_ack           <= 1'b0;
+            reg_err           <= 1'b0;
+            reg_rdata         <= 32'd0;
+            capture_start     <= 1'b0;
+            capture_stop      <= 1'b0;
+            auto_restart      <= 1'b0;
+            replay_start      <= 1'b0;
+            replay_stop       <= 1'b0;
+            replay_first      <= 23'd0;
+            replay_count      <= 23'd0;
+            replay_start_reg  <= 23'd0;
+            replay_length_reg <= 23'd0;
+            overflow_count    <= 32'd0;
+            underrun_count    <= 32'd0;
+            underrun_seen     <= 1'b0;
+        end else begin
+            reg_ack       <= access;
+            reg_err       <= access & (~decoded | refuse);
+            capture_start <= 1'b0;
+            capture_stop  <= 1'b0;
+            replay_start  <= 1'b0;
+            replay_stop   <= 1'b0;
+            underrun_seen <= underrun_sync;
+
+            // Counters clear on read and never lose an event in that clock
+            overflow_count <= ((reads && index == OVERFLOW_COUNT) ? 32'd0 : overflow_count) +
+                              (writer_drops_strobe ? {20'd0, writer_drops} : 32'd0);
+            underrun_count <= ((reads && index == UNDERRUN_COUNT) ? 32'd0 : underrun_count) +
+                              {31'd0, underrun_event};
+
+            if (writes && !refuse) begin
+                case (index)
+                    CAP_CTRL: begin
+                        capture_start <= reg_wdata[0];
+                        capture_stop  <= reg_wdata[1];
+                        auto_restart  <= reg_wdata[2];
+                    end
+                    REPLAY_CTRL: begin
+                        replay_start <= reg_wdata[0];
+                        replay_stop  <= reg_wdata[1];
+                        replay_first <= replay_start_reg;
+                        replay_count <= replay_whole ? capture_length - replay_start_reg : replay_length_reg;
+                    end
+                    REPLAY_START:  replay_start_reg  <= reg_wdata[22:0];
+                    REPLAY_LENGTH: replay_length_reg <= reg_wdata[22:0];
+                    default: ;
+                endcase
+            end
+
+            reg_rdata <= 32'd0;
+            if (reads) begin
+                case (index)
+                    CAP_CTRL:        reg_rdata <= {29'd0, auto_restart, 2'b00};
+                    CAP_STATUS:      reg_rdata <= {25'd0, writer_cause, 2'b00, writer_state};
+                    CAP_LENGTH:      reg_rdata <= {9'd0, capture_length};
+                    OVERFLOW_COUNT:  reg_rdata <= overflow_count;
+                    REPLAY_START:    reg_rdata <= {9'd0, replay_start_reg};
+                    REPLAY_LENGTH:   reg_rdata <= {9'd0, replay_length_reg};
+                    REPLAY_STATUS:   reg_rdata <= {29'd0, reader_stopped, reader_done, reader_busy};
+                    UNDERRUN_COUNT:  reg_rdata <= underrun_count;
+                    REFRESH_COUNT_A: reg_rdata <= refresh_count_a;
+                    REFRESH_COUNT_B: reg_rdata <= refresh_count_b;
+                    SDRAM_STATUS:    reg_rdata <= {29'd0, lockstep_error, init_done_b, init_done_a};
+                    default: ;
+                endcase
+            end
+        end
+
+endmodule

@@ -1,0 +1,141 @@
+// Dual-clock FIFO with Gray pointers and a first-word-fall-through read side.
+module cdc_async_fifo #(
+    parameter W  = 32,
+    parameter AW = 4
+) (
+    input  wire          wclk,
+    input  wire          wrst_n,
+    input  wire          winc,
+    input  wire [W-1:0]  wdata,
+    output wire          wfull,
+    output reg  [AW:0]   wlevel,
+
+    input  wire          rclk,
+    input  wire          rrst_n,
+    input  wire          rinc,
+    output reg  [W-1:0]  rdata,
+    output wire          rempty,
+    output reg  [AW:0]   rlevel
+);
+
+    localparam DEPTH = 1 << AW;
+
+    function [AW:0] gray_to_bin;
+        input [AW:0] gray;
+        integer i;
+        begin
+            gray_to_bin[AW] = gray[AW];
+            for (i = AW - 1; i >= 0; i = i - 1)
+                gray_to_bin[i] = gray_to_bin[i + 1] ^ gray[i];
+        end
+    endfunction
+
+    // CROSSING RESET
+    // Either reset clears both pointer sets at once, and each side leaves
+    // reset through its own synchronizer, so no side ever sees the other's
+    // stale pointer.
+    wire both_rst_n = wrst_n & rrst_n;
+    wire wside_rst_n;
+    wire rside_rst_n;
+
+    reset_sync u_wside_reset (.clk(wclk), .arst_n(both_rst_n), .rst_n(wside_rst_n));
+    reset_sync u_rside_reset (.clk(rclk), .arst_n(both_rst_n), .rst_n(rside_rst_n));
+
+    reg [W-1:0] mem [0:DEPTH-1];
+
+    // WRITE SIDE
+    // The full flag is registered. It is set from the count and the write of
+    // the clock before, which bound the count of the next clock, so no
+    // capacity is lost. Both levels are registered and lag by one clock.
+    reg  [AW:0] wbin;
+    reg  [AW:0] wgray;
+    reg  [AW:0] rbin_at_w;                        // read pointer seen by the write side
+    (* ASYNC_REG = "TRUE" *) reg [AW:0] rgray_meta;
+    (* ASYNC_REG = "TRUE" *) reg [AW:0] rgray_sync;
+
+    reg         full_seen;
+
+    wire [AW:0] wbin_next = wbin + 1'b1;
+    wire [AW:0] wused     = wbin - rbin_at_w;
+    wire        wpush     = winc & ~wfull;
+
+    assign wfull = ~wside_rst_n | full_seen;
+
+    always @(posedge wclk or negedge wside_rst_n)
+        if (!wside_rst_n) begin
+            wbin       <= 0;
+            wgray      <= 0;
+            rgray_meta <= 0;
+            rgray_sync <= 0;
+            rbin_at_w  <= 0;
+            full_seen  <= 1'b0;
+            wlevel     <= 0;
+        end else begin
+            full_seen  <= (wused >= DEPTH - 1) & (wpush | (wused == DEPTH));
+            wlevel     <= wused;
+            rgray_meta <= rgray;
+            rgray_sync <= rgray_meta;
+            rbin_at_w  <= gray_to_bin(rgray_sync);
+            if (wpush) begin
+                wbin  <= wbin_next;
+                wgray <= wbin_next ^ (wbin_next >> 1);
+            end
+        end
+
+    always @(posedge wclk)
+        if (wpush)
+            mem[wbin[AW-1:0]] <= wdata;
+
+    // READ SIDE
+    // The memory output is registered once more in the fabric, because the
+    // block RAM's own clock-to-out leaves little of the clock for the logic
+    // that reads rdata. rbin counts words taken from the memory, so the two
+    // output stages hold two entries beyond the memory depth.
+    reg  [AW:0]  rbin;
+    reg  [AW:0]  rgray;
+    reg  [AW:0]  wbin_at_r;                       // write pointer seen by the read side
+    reg  [W-1:0] ram_data;
+    reg          ram_valid;
+    reg          out_valid;
+    (* ASYNC_REG = "TRUE" *) reg [AW:0] wgray_meta;
+    (* ASYNC_REG = "TRUE" *) reg [AW:0] wgray_sync;
+
+    wire [AW:0] rbin_next = rbin + 1'b1;
+    wire [AW:0] rstored   = wbin_at_r - rbin;
+    wire        advance   = ram_valid & (~out_valid | rinc);
+    wire        fetch     = (wbin_at_r != rbin) & (~ram_valid | advance);
+
+    assign rempty = ~out_valid;
+
+    always @(posedge rclk or negedge rside_rst_n)
+        if (!rside_rst_n) begin
+            rbin       <= 0;
+            rgray      <= 0;
+            wgray_meta <= 0;
+            wgray_sync <= 0;
+            wbin_at_r  <= 0;
+            ram_valid  <= 1'b0;
+            out_valid  <= 1'b0;
+            rlevel     <= 0;
+        end else begin
+            rlevel     <= rstored + ram_valid + out_valid;
+            wgray_meta <= wgray;
+            wgray_sync <= wgray_meta;
+            wbin_at_r  <= gray_to_bin(wgray_sync);
+            if (fetch) begin
+                rbin  <= rbin_next;
+                rgray <= rbin_next ^ (rbin_next >> 1);
+            end
+            ram_valid <= fetch | (ram_valid & ~advance);
+            out_valid <= advance | (out_valid & ~rinc);
+        end
+
+    always @(posedge rclk)
+        if (fetch)
+            ram_data <= mem[rbin[AW-1:0]];
+
+    always @(posedge rclk)
+        if (advance)
+            rdata <= ram_data;
+
+endmodule

@@ -1,0 +1,184 @@
+// Toggle handshake that carries one request and its response between two clocks.
+module cdc_handshake #(
+    parameter WQ      = 32,
+    parameter WR      = 32,
+    parameter TIMEOUT = 64
+) (
+    input  wire          sclk,
+    input  wire          srst_n,
+    input  wire          sreq,
+    input  wire [WQ-1:0] sdata,
+    output wire          sbusy,
+    output reg           sdone,
+    output reg  [WR-1:0] srsp,
+    output reg           stimeout,
+
+    input  wire          dclk,
+    input  wire          drst_n,
+    output reg           dvalid,
+    output wire [WQ-1:0] ddata,
+    input  wire          dack,
+    input  wire [WR-1:0] drsp
+);
+
+    localparam CW = $clog2(TIMEOUT + 1);
+
+    // CROSSING RESET
+    wire both_rst_n = srst_n & drst_n;
+    wire sside_rst_n;
+    wire dside_rst_n;
+
+    reset_sync u_sside_reset (.clk(sclk), .arst_n(both_rst_n), .rst_n(sside_rst_n));
+    reset_sync u_dside_reset (.clk(dclk), .arst_n(both_rst_n), .rst_n(dside_rst_n));
+
+    reg          req_toggle;
+    reg [WQ-1:0] data_hold;
+    reg          ack_toggle;
+    reg [WR-1:0] rsp_hold;
+    reg          dest_ready;
+
+    // SOURCE PROTOCOL
+    // The toggle and the ready flag follow the crossing reset. The
+    // synchronizer flops carry no reset so that they always show the far
+    // side's present value.
+    (* ASYNC_REG = "TRUE" *) reg ack_meta;
+    (* ASYNC_REG = "TRUE" *) reg ack_sync;
+    (* ASYNC_REG = "TRUE" *) reg ready_meta;
+    (* ASYNC_REG = "TRUE" *) reg ready_sync;
+
+    always @(posedge sclk) begin
+        ack_meta <= ack_toggle;
+        ack_sync <= ack_meta;
+    end
+
+    always @(posedge sclk or negedge sside_rst_n)
+        if (!sside_rst_n) begin
+            ready_meta <= 1'b0;
+            ready_sync <= 1'b0;
+        end else begin
+            ready_meta <= dest_ready;
+            ready_sync <= ready_meta;
+        end
+
+    // SOURCE FRONT
+    // The front runs on the source reset only, so a request caught by a far
+    // reset still ends with stimeout. After a time-out the source stays
+    // stale, holding its data and refusing requests, until the late answer
+    // has arrived.
+    reg          busy;
+    reg          stale;
+    reg [CW-1:0] wait_count;
+
+    wire answered = (ack_sync == req_toggle);
+    wire accept   = sreq & ~busy;
+    wire launch   = accept & ready_sync & ~stale;
+
+    assign sbusy = busy;
+
+    always @(posedge sclk or negedge sside_rst_n)
+        if (!sside_rst_n)
+            req_toggle <= 1'b0;
+        else if (launch)
+            req_toggle <= ~req_toggle;
+
+    always @(posedge sclk)
+        if (launch)
+            data_hold <= sdata;
+
+    always @(posedge sclk or negedge srst_n)
+        if (!srst_n) begin
+            busy       <= 1'b0;
+            stale      <= 1'b0;
+            wait_count <= 0;
+            sdone      <= 1'b0;
+            stimeout   <= 1'b0;
+            srsp       <= 0;
+        end else begin
+            sdone    <= 1'b0;
+            stimeout <= 1'b0;
+
+            if (busy) begin
+                if (!ready_sync) begin
+                    busy     <= 1'b0;
+                    stimeout <= 1'b1;
+                end else if (answered) begin
+                    busy  <= 1'b0;
+                    sdone <= 1'b1;
+                    srsp  <= rsp_hold;
+                end else if (wait_count == TIMEOUT - 1) begin
+                    busy     <= 1'b0;
+                    stale    <= 1'b1;
+                    stimeout <= 1'b1;
+                end else begin
+                    wait_count <= wait_count + 1'b1;
+                end
+            end
+
+            if (!ready_sync || answered)
+                stale <= 1'b0;
+
+            if (accept) begin
+                if (launch) begin
+                    busy       <= 1'b1;
+                    wait_count <= 0;
+                end else begin
+                    stimeout <= 1'b1;
+                end
+            end
+        end
+
+    // DESTINATION PROTOCOL
+    // In the first clock after its reset the receiver takes the synchronized
+    // toggle as already seen, so a request from before the reset never runs.
+    // It waits for an answer still owed to the application before it
+    // reports ready, and that answer is dropped.
+    (* ASYNC_REG = "TRUE" *) reg req_meta;
+    (* ASYNC_REG = "TRUE" *) reg req_sync;
+    reg seen;
+    reg serving;
+
+    assign ddata = data_hold;
+
+    always @(posedge dclk) begin
+        req_meta <= req_toggle;
+        req_sync <= req_meta;
+    end
+
+    wire take = dest_ready & ~serving & (req_sync != seen);
+
+    always @(posedge dclk or negedge dside_rst_n)
+        if (!dside_rst_n) begin
+            dest_ready <= 1'b0;
+            seen       <= 1'b0;
+            ack_toggle <= 1'b0;
+        end else if (!dest_ready) begin
+            if (!serving) begin
+                dest_ready <= 1'b1;
+                seen       <= req_sync;
+                ack_toggle <= req_sync;
+            end
+        end else begin
+            if (take)
+                seen <= req_sync;
+            if (serving && dack)
+                ack_toggle <= seen;
+        end
+
+    // DESTINATION FRONT
+    always @(posedge dclk or negedge drst_n)
+        if (!drst_n) begin
+            serving <= 1'b0;
+            dvalid  <= 1'b0;
+        end else begin
+            dvalid <= take;
+            if (take)
+                serving <= 1'b1;
+            else if (dack)
+                serving <= 1'b0;
+        end
+
+    always @(posedge dclk)
+        if (serving && dack && dest_ready)
+            rsp_hold <= drsp;
+
+endmodule
