@@ -1,0 +1,10 @@
+// Simulation model of the Yosys tristate buffer cell that synthesis leaves on the USB data pins.
+module \$_TBUF_ (
+    input  wire A,
+    input  wire E,
+    output wire Y
+);
+
+    assign Y = E ? A : 1'bz;
+
+endmodule
