@@ -26,9 +26,11 @@ never overlap those of another.
    * - 0
      - ``mr_slot`` and ``mr_minislot`` from ``f_tag`` and ``f_bin``
    * - 1
-     - map entry back, group start decided, ``rs_rd`` for a group's first bin
-   * - 2, 3
-     - record captured on ``rs_rd_valid``
+     - map entry back, group start decided
+   * - 2
+     - ``rs_rd`` for a group's first bin, from a register
+   * - 3, 4
+     - record captured on ``rs_rd_valid``, ``t_ref`` taken from the read data at stage 4
    * - 4
      - ``t_start - t_ref``
    * - 5 to 8

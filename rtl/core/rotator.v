@@ -15,8 +15,8 @@ module rotator #(
     output         [6:0] mr_minislot,
     input         [20:0] mr_entry,
 
-    output               rs_rd,
-    output         [7:0] rs_rd_modem,
+    output reg           rs_rd,
+    output reg     [7:0] rs_rd_modem,
     input                rs_rd_valid,
     input        [154:0] rs_rd_record,
 
@@ -85,8 +85,18 @@ module rotator #(
     wire grp1       = v[1] & cand1 & slot_start & ~same_group;
     wire wrap1      = v[1] & cand1 & ~grp1 & bin1 == 11'd1024;
 
-    assign rs_rd       = grp1;
-    assign rs_rd_modem = owner1;
+    // The record read leaves from a register, one clock after the group
+    // start, so the map memory's output never reaches the ranging state's
+    // arbitration in the same clock. The record then arrives at stage 4,
+    // where t_ref is taken straight from the read data.
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            rs_rd       <= 1'b0;
+            rs_rd_modem <= 8'd0;
+        end else begin
+            rs_rd       <= grp1;
+            rs_rd_modem <= owner1;
+        end
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -168,7 +178,7 @@ module rotator #(
         if (!rst_n)
             elapsed <= 32'd0;
         else if (grp[4])
-            elapsed <= t_start - t_ref;
+            elapsed <= t_start - (rs_rd_valid ? rs_rd_record[63:32] : t_ref);
 
     wire [31:0] eps32 = {{8{eps21[23]}}, eps21};
     wire [17:0] k18   = {{7{group_bin[10]}}, group_bin};

@@ -1,7 +1,7 @@
 // Prototype top level: pins, clocks, resets, LVDS capture, SDRAM capture and replay, USB bridge and the core.
 module gowanda_top #(
-    parameter PIN_CLK_CPHASE = 5,                // sdram_pin_clk phase, VCO cycles (3 is 0 degrees)
-    parameter PIN_CLK_FPHASE = 0,
+    parameter PIN_CLK_CPHASE = 4,                // sdram_pin_clk 135 degrees: 1.5 VCO cycles after CLKOP
+    parameter PIN_CLK_FPHASE = 4,
     parameter SDRAM_INIT     = 25600,            // SDRAM power-up wait, sdram clocks
     parameter STEADY_TIME    = 5120              // LVDS clock steady before restart, core clocks
 ) (
