@@ -335,6 +335,7 @@ module range_corr (
     wire       engine_free = recent == 3'd0;
     wire       ring_load   = (sel_lcode == 2'd0) ? stage[6] : (sel_lcode == 2'd1) ? stage[7] : stage[8];
     wire       sums_load   = sums_wait && engine_free;
+    reg  confirming;
     wire       ring_take   = ring_load && !sums_wait && !confirming && engine_free;
     wire       g1_load     = ring_take || sums_load;
     wire       confirm_go  = sums_load && !sums_norm;
@@ -370,7 +371,6 @@ module range_corr (
     // CLOCK GATE
     reg  searching;
     reg  capture_active;
-    reg  confirming;
     wire gate_en = searching | capture_active | confirming;
     wire gclk;
 

@@ -27,6 +27,8 @@ module capture_replay #(
     input  wire        sample_phase,
     output wire [3:0]  sample_valid,
     output wire [95:0] sample_data,
+    output wire        capture_active,           // sdram_clk
+    output wire        replay_running,           // core_clk
 
     output wire        sdram_a_clk,
     output wire        sdram_a_cke,
@@ -244,6 +246,7 @@ module capture_replay #(
     );
 
     cdc_sync #(.W(1)) u_active_sync (.clk(core_clk), .d(reader_busy), .q(replay_active));
+    assign replay_running = replay_active;
 
     replay_output u_output (
         .clk(core_clk), .rst_n(core_rst_n), .sample_phase(sample_phase), .replay_active(replay_active),
@@ -371,5 +374,7 @@ module capture_replay #(
                 endcase
             end
         end
+
+    assign capture_active = writer_busy;
 
 endmodule

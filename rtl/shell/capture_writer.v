@@ -78,7 +78,10 @@ module capture_writer (
     wire entry_gap   = fifo_a_data[60:49] != 12'd0;
     wire entry_error = fifo_a_data[48];
     wire entry_lost  = fifo_a_data[61];
-    wire entry_bad   = entry_gap | entry_error | entry_lost;
+    // A restart mark or a gap before the capture's first entry belongs to
+    // the stream before the capture started, so only a later one ends it.
+    reg  took_entry;
+    wire entry_bad   = entry_error | ((entry_gap | entry_lost) & took_entry);
     wire room        = queue_count + {2'b00, push_q} <= 3'd2;
     wire pull        = wr_pull & (queue_count != 3'd0);
     wire dry_pull    = wr_pull & (queue_count == 3'd0);
@@ -149,8 +152,13 @@ module capture_writer (
             word_b_q      <= 32'd0;
             drops_seen    <= 12'd0;
             drops_strobe  <= 1'b0;
+            took_entry    <= 1'b0;
         end else begin
             drops_strobe <= 1'b0;
+            if (mode == IDLE || mode == WAIT_LINK)
+                took_entry <= 1'b0;
+            else if (fifo_pop && feeding && !entry_bad)
+                took_entry <= 1'b1;
 
             // COMMANDS TO BOTH CONTROLLERS
             if (cmd_valid && cmd_ready)

@@ -50,6 +50,7 @@ module cdc_async_fifo #(
     reg  [AW:0] wbin;
     reg  [AW:0] wgray;
     reg  [AW:0] rbin_at_w;                        // read pointer seen by the write side
+    reg  [AW:0]  rgray;
     (* ASYNC_REG = "TRUE" *) reg [AW:0] rgray_meta;
     (* ASYNC_REG = "TRUE" *) reg [AW:0] rgray_sync;
 
@@ -92,7 +93,6 @@ module cdc_async_fifo #(
     // that reads rdata. rbin counts words taken from the memory, so the two
     // output stages hold two entries beyond the memory depth.
     reg  [AW:0]  rbin;
-    reg  [AW:0]  rgray;
     reg  [AW:0]  wbin_at_r;                       // write pointer seen by the read side
     reg  [W-1:0] ram_data;
     reg          ram_valid;

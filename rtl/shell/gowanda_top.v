@@ -147,6 +147,8 @@ module gowanda_top #(
     );
 
     // CAPTURE AND REPLAY
+    wire        capture_active;
+    wire        replay_running;
     wire        sample_phase;
     wire [3:0]  sample_valid;
     wire [95:0] sample_data;
@@ -166,6 +168,7 @@ module gowanda_top #(
         .reg_ack(cr_reg_ack), .reg_err(cr_reg_err), .reg_rdata(cr_reg_rdata),
         .core_clk(core_clk), .core_rst_n(core_rst_n), .sample_phase(sample_phase),
         .sample_valid(sample_valid), .sample_data(sample_data),
+        .capture_active(capture_active), .replay_running(replay_running),
         .sdram_a_clk(sda_clk), .sdram_a_cke(sda_cke), .sdram_a_cs_n(sda_cs_n), .sdram_a_ras_n(sda_ras_n),
         .sdram_a_cas_n(sda_cas_n), .sdram_a_we_n(sda_we_n), .sdram_a_ba(sda_ba), .sdram_a_a(sda_a),
         .sdram_a_dqm(sda_dqm), .sdram_a_dq(sda_dq),
@@ -266,7 +269,7 @@ module gowanda_top #(
         .host_ack(host_ack), .host_status(host_status), .host_rdata(host_rdata),
         .sys_reset_req(sys_reset_req), .host_quiet(host_quiet),
         .pll_locked(pll_lock), .lvds_clock_present(lvds_ready), .lvds_lost(lvds_lost),
-        .lvds_trained(lvds_trained), .capture_active(1'b0), .replay_active(1'b0),
+        .lvds_trained(lvds_trained), .capture_active(capture_active), .replay_active(replay_running),
         .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .core_reg_req(core_reg_req), .core_reg_ack(core_reg_ack), .core_reg_err(core_reg_err),
         .core_reg_rdata(core_reg_rdata),
