@@ -304,9 +304,9 @@ simulation.
 
 The netlist of the current RTL has 38,395 LUT4, 48,601 flip-flops, 152
 ``DP16KD`` and 76 ``MULT18X18D``. Verilator turns it into about 200 MB of
-C++, and the compile had not finished after 40 minutes, so the smoke test has
-not run yet. Nothing of the netlist has been simulated, and the block RAM
-model has not been checked against a run.
+C++, and the compile was stopped unfinished after 40 minutes, so the smoke
+test has not run. Nothing of the netlist has been simulated, and the block
+RAM model has not been checked against a run.
 
 Four-state run
 --------------
