@@ -4,10 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets. A second reading of the plan added
-cases S1 to S4. Rows D1 to D3 are faults we found in the plan while fixing
-the formats, and they were reviewed the same way. Each row names the test or
-run that covers it. The README's known issues say which of these have not
-run yet.
+cases S1 to S4. Rows D1 to D4 are faults we found ourselves, in the plan
+while fixing the formats (D1 to D3) and in the model's performance run (D4).
+Each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -93,3 +92,9 @@ run yet.
      - medium
      - Every read starts 3,072 samples after the symbol, whatever the prefix.
      - case ``r3_changes``
+   * - D4
+     - Detection on symbol 0 alone: one-minislot ranging bursts were detected in 7 of 100 runs at prefix 128, and 8 of 500 eight-minislot bursts were missed. A burst on 16W subcarriers has only about 16 W L / N independent products per symbol.
+     - high
+     - Confirmation on the eight-symbol sums of P and R, and a narrowest ranging burst of 16 minislots.
+     - model performance run (``runs/model_performance.rst``), before-and-after table
+

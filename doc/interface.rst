@@ -1208,60 +1208,36 @@ Open points
 -----------
 
 These differ between the notes, the specification and the RTL, or are
-specified in neither. Nothing here was changed in another file.
+specified in neither.
 
-- ``SYS_STATUS[4]`` and ``[5]`` (capture and replay active) are tied to 0 at
-  ``rtl/shell/gowanda_top.v`` line 269, while ``doc/units/host_bridge.rst``
-  (Registers) lists them as live bits.
 - ``SYS_STATUS[1]`` is called "LVDS clock present" in
-  ``doc/units/host_bridge.rst``, but ``rtl/shell/gowanda_top.v`` line 268
-  connects the monitor's ``lvds_ready`` (link running and lanes trained).
-- ``rtl/shell/regbank.v`` lines 224 to 228 and 294 answer 0x01 for any
-  ``reg_cdc`` error that comes within 128 core clocks. A far domain that is in
-  reset but not yet seen at decode, or not yet ready after its release, or a
-  crossing that is stale after a time-out, therefore gives the same status as
-  an undefined offset. In a short Icarus run of ``regbank`` an access one or
-  two core clocks after a word-domain release, and one to a stale crossing,
-  answered 0x01. ``doc/units/host_bridge.rst`` (Special cases) says 0x03 or
-  0x04.
+  ``doc/units/host_bridge.rst``, but ``rtl/shell/gowanda_top.v`` connects the
+  monitor's ``lvds_ready`` (link running and lanes trained).
+- ``rtl/shell/regbank.v`` answers 0x01 for any ``reg_cdc`` error that comes
+  within 128 core clocks. A far domain that is in reset but not yet seen at
+  decode, or not yet ready after its release, or a crossing that is stale
+  after a time-out, therefore gives the same status as an undefined offset.
+  ``doc/units/host_bridge.rst`` (Special cases) says 0x03 or 0x04.
 - Undefined offsets of the system block (0x000014 to 0x0000FC and 0x000200 to
-  0x00FFFC) answer 0x02 (``rtl/shell/regbank.v`` lines 190 and 267), not the
-  0x01 that ``doc/units/host_bridge.rst`` gives for undefined offsets.
-- The lane's RC counters lose an event that falls in the clock in which the
-  lane decodes the read. ``rtl/core/sync_lane.v`` lines 390 to 395 register
-  the clear strobe. The clear then acts one clock after the value is read, and
-  the units (for example ``rtl/core/burst_map.v`` lines 445 to 452) replace
-  the count by the event of that later clock only. In a short Icarus run of
-  the core with an enabled lane and no samples, 200 reads of
-  ``UNDERRUN_COUNT`` at varying gaps returned 343 of 400 underruns. The
-  specification is silent, and ``doc/units/host_bridge.rst`` (Where requests
-  meet) says no event is lost.
-- ``RESULT_DROP_COUNT`` counts only the drops of the core's merge
-  (``rtl/core/ofdma_sync_core.v`` line 97). Each lane's merge counts its drops
-  on ``result_drops``, which is not read (line 51), while the specification
-  says the register covers both.
-- ``rtl/shell/cdc_async_fifo.v`` has two output stages (lines 89 to 93), so
-  the results FIFO holds 514 records, and ``doc/units/host_bridge.rst``
-  (Sizes, Normal operation) still gives 513.
+  0x00FFFC) answer 0x02, not the 0x01 that ``doc/units/host_bridge.rst`` gives
+  for undefined offsets.
+- The lane's clear-on-read strobes now act in the clock that samples the
+  count. A unit that replaces its count by zero on a clear, rather than by the
+  event of that clock, still loses an event that falls in exactly that clock.
+- ``rtl/shell/cdc_async_fifo.v`` has two output stages, so the results FIFO
+  holds 514 records, and ``doc/units/host_bridge.rst`` (Sizes, Normal
+  operation) still gives 513.
 - The capture side is not told when the word side stops without a frame error,
   which happens on an LVDS retrain and on a word-domain reset. If no burst is
-  in flight (``rtl/shell/capture_writer.v`` lines 192 to 198 detect only a
-  pull from empty FIFOs), the capture continues after the realignment and
-  joins the two parts with no end cause and no count. Nothing specifies what
-  should happen.
+  in flight, the capture continues after the realignment and joins the two
+  parts with no end cause and no count.
 - A core reset during a replay resets ``underrun_toggle`` in
-  ``rtl/shell/replay_output.v`` line 30. If it was high,
-  ``rtl/shell/capture_replay.v`` lines 248 to 256 count one underrun that did
-  not happen. During the same reset ``rtl/shell/replay_reader.v`` lines 96 to
-  98 and 148 to 151 count samples as delivered although the full FIFO refused
-  them.
+  ``rtl/shell/replay_output.v``. If it was high, ``capture_replay`` counts one
+  underrun that did not happen. During the same reset ``replay_reader`` counts
+  samples as delivered although the full FIFO refused them.
 - What an SDRAM-domain reset should do to a held capture is specified nowhere.
-  As implemented it clears ``CAP_LENGTH`` (``rtl/shell/capture_writer.v`` line
-  127), although the SDRAM keeps its data.
-- The SDRAM read capture edge and the pin clock phase have no written timing
-  budget yet. The assumed part figures here come from
-  ``sim/models/sdram_model.sv``.
+  As implemented it clears ``CAP_LENGTH``, although the SDRAM keeps its data.
 - The first captured sample and the lane position of the first replayed sample
   are not tied to any register write (see `Capture`_ and `Replay`_). The
   top-level testbench works around the second by reading the lanes'
-  ``UNDERRUN_COUNT``. Nothing in the specification asks for a tighter tie.
+  ``UNDERRUN_COUNT``.
