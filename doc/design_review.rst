@@ -6,7 +6,12 @@ and saw only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets. A second reading of the plan added
 cases S1 to S4. Rows D1 to D4 are faults we found ourselves, in the plan
 while fixing the formats (D1 to D3) and in the model's performance run (D4).
-Each row names the test or run that covers it.
+The changes we made to the plan (ranging detection and width, the
+correlator's sums and the fixed window read, the clock-loss threshold and
+link training, the step pivot, the shared CORDIC and result merge, and the
+host-requested resets) were then reviewed by a reviewer who had no part in
+them, which gave rows C1 to C4. Each row names the test or run that covers
+it.
 
 .. list-table::
    :header-rows: 1
@@ -97,4 +102,24 @@ Each row names the test or run that covers it.
      - high
      - Confirmation on the eight-symbol sums of P and R, and a narrowest ranging burst of 16 minislots.
      - model performance run (``runs/model_performance.rst``), before-and-after table
+   * - C1
+     - The SYS_RESET request toggles survive the button, but the receiver cleared its seen flags on reset, so after a host reset and then the button every requested domain got a second, runt reset (sdram_rst_n high for two clocks, then low for 690 ns).
+     - low
+     - The first reference clock after the release takes the synchronized toggles as seen without acting on them.
+     - Icarus run of ``reset_ctrl``: one SYS_RESET with bits 1 and 3, then the button, gives one release per domain
+   * - C2
+     - The specification still described four-deep result queues, and RESULT_DROP_COUNT summed five saturating counters into 18 bits while the interface said 16.
+     - low
+     - The specification describes one held record per source, and the register is the sum saturated at 0xFFFF.
+     - ``tb/core`` register reads; specification text
+   * - C3
+     - The 32-bit count of samples since enable wraps after 2^32 samples, 84 s at 51.2 Msps in silicon. The window buffer and correlator take a zero count as a new enable, cut the read in progress, and the next symbol's phase step pairs with the wrong pilots (up to 0.11 of a spacing per modem).
+     - medium
+     - None yet. The prototype cannot reach the wrap (335 s at 12.8 Msps against a 437 ms replay). The fix is a registered enable strobe for the restart and a sequence bit with each previous-symbol pilot.
+     - open, listed in the README's known issues
+   * - C4
+     - The performance record still said the bursts were 8 minislots wide.
+     - low
+     - Corrected.
+     - ``runs/model_performance.rst``
 

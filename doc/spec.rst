@@ -834,10 +834,12 @@ RC registers clear when read. A write to an undefined address, or to a
 read-only register, is refused with ``reg_err``.
 
 One core-wide register sits at 0x1F0000, in the unused top quarter of lane 3's
-window. ``RESULT_DROP_COUNT`` (RO) counts result records lost inside the core
-because more than four waited in one lane's or the core's merge queue. Each
-lane queues its commit and ranging records four deep, and the core merges the
-lanes round robin, one record per clock.
+window. ``RESULT_DROP_COUNT`` (RO) is the sum of the records lost in the
+lanes' merges and in the core's merge, saturating at 0xFFFF. Each lane holds
+one commit record and one ranging record, and the core holds one record per
+lane and merges them round robin, one record per clock. A source's next
+record comes at least 64 clocks later, so a record is lost only if its
+source's previous one is still held.
 
 Core reset
 ~~~~~~~~~~

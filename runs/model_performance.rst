@@ -3,8 +3,8 @@ Model performance run
 
 We measured the residual carrier offset of the bit-exact lane model at 20 dB
 pilot SNR, as the requirements ask, at each prefix. Every burst is a ranging
-frame with one modem on 8 minislots, the narrowest the specification allows,
-followed by a data frame in which the same modem keeps its grant next to up to
+frame with one modem on 16 minislots, the narrowest the specification allows
+(8 in the first run below), followed by a data frame in which the same modem keeps its grant next to up to
 four preset modems. ``tau`` is drawn over the whole prefix (``-B`` to
 ``L - B``) and ``eps`` over the open interval of half a spacing either way. The
 residual is taken from the owner's last commit in the data frame, and a

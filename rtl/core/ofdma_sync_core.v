@@ -97,7 +97,7 @@ module ofdma_sync_core (
                 if (in_wide) begin
                     reg_ack   <= 1'b1;
                     reg_err   <= reg_we || reg_addr[15:2] != 14'd0;
-                    reg_rdata <= {14'd0, all_drops};
+                    reg_rdata <= {16'd0, all_drops[17:16] != 2'd0 ? 16'hFFFF : all_drops[15:0]};
                 end else if (in_core) begin
                     busy               <= 1'b1;
                     lane_req[lane_sel] <= 1'b1;

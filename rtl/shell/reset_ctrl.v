@@ -38,19 +38,24 @@ module reset_ctrl #(
     wire [3:0] request_sync;
     cdc_sync #(.W(4)) u_request_sync (.clk(ref_clk), .d(request_toggle), .q(request_sync));
 
+    // The toggles survive the button, so the first clock after the release
+    // takes their synchronized state as already seen instead of acting on it.
     reg  [3:0] request_seen;
+    reg        armed;
     reg  [7:0] stretch_count [0:3];
     reg  [3:0] domain_hold;
     always @(posedge ref_clk or negedge ref_rst_n)
         if (!ref_rst_n) begin
             request_seen <= 4'b0;
+            armed        <= 1'b0;
             domain_hold  <= 4'b0;
             for (i = 0; i < 4; i = i + 1)
                 stretch_count[i] <= 8'd0;
         end else begin
             request_seen <= request_sync;
+            armed        <= 1'b1;
             for (i = 0; i < 4; i = i + 1)
-                if (request_sync[i] != request_seen[i]) begin
+                if (armed && request_sync[i] != request_seen[i]) begin
                     domain_hold[i]   <= 1'b1;
                     stretch_count[i] <= STRETCH[7:0];
                 end else if (stretch_count[i] != 8'd0)
