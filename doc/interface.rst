@@ -1224,9 +1224,6 @@ specified in neither.
 - The lane's clear-on-read strobes now act in the clock that samples the
   count. A unit that replaces its count by zero on a clear, rather than by the
   event of that clock, still loses an event that falls in exactly that clock.
-- ``rtl/shell/cdc_async_fifo.v`` has two output stages, so the results FIFO
-  holds 514 records, and ``doc/units/host_bridge.rst`` (Sizes, Normal
-  operation) still gives 513.
 - The capture side is not told when the word side stops without a frame error,
   which happens on an LVDS retrain and on a word-domain reset. If no burst is
   in flight, the capture continues after the realignment and joins the two

@@ -18,6 +18,7 @@ lint-host:
 
 # TESTBENCH
 $(HOST_BUILD)/tb/tb_host: $(HOST_TB) $(HOST_RTL) $(HOST_CDC)
+	mkdir -p $(HOST_BUILD)/tb
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Itb/host \
 		--top-module tb_host -Mdir $(HOST_BUILD)/tb -o tb_host \
 		tb/host/tb_host.sv sim/models/usb_fifo_model.sv $(HOST_RTL) $(HOST_CDC)

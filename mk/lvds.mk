@@ -22,9 +22,11 @@ lint-lvds:
 
 # TESTBENCHES
 $(LVDS_BUILD)/sim/tb_lvds: tb/lvds/tb_lvds.sv sim/models/lvds_source.sv $(LVDS_MODELS) $(LVDS_RTL) $(LVDS_SHELL)
+	mkdir -p $(LVDS_BUILD)/sim
 	$(LVDS_VERILATOR) --top-module tb_lvds -Mdir $(LVDS_BUILD)/sim -o tb_lvds $(filter %.v %.sv,$^)
 
 $(LVDS_BUILD)/models/tb_ecp5_models: tb/lvds/tb_ecp5_models.sv $(LVDS_MODELS)
+	mkdir -p $(LVDS_BUILD)/models
 	$(LVDS_VERILATOR) --top-module tb_ecp5_models -Mdir $(LVDS_BUILD)/models -o tb_ecp5_models $^
 
 test-lvds: $(LVDS_BUILD)/sim/tb_lvds $(LVDS_BUILD)/models/tb_ecp5_models

@@ -467,7 +467,7 @@ Normal operation
 - Results collect in the FIFO while the core runs. Opcode 0x03 returns the
   records present when the serializer takes the command, up to the number
   asked for. A host that reads often enough never loses a record.
-- The FIFO holds 513 records. A lane commits at most once per modem and
+- The FIFO holds 514 records (512 in its memory and two output stages). A lane commits at most once per modem and
   symbol, and a symbol has at most 128 groups, so the worst case is 512
   records per 8,704 core clocks on four lanes (3.0 M records/s, 48 MB/s). That
   is more than the USB link carries, and such a load drops records and counts
@@ -584,7 +584,7 @@ wait while its entry is still queued.
    * - malformed commands and resynchronization
      - stray bytes, unknown opcode, wrong check byte (no side effect), cut frame, lone header
    * - results FIFO overflow and drop count
-     - 600 records in 600 clocks: 513 kept in order, 87 counted, the count cleared by its read
+     - 600 records in 600 clocks: 514 kept in order, 86 counted, the count cleared by its read
    * - results read while results arrive
      - 400 records read in bulk reads of 37 while they are produced
    * - trace capture on frame and symbol, and readout

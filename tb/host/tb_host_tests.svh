@@ -150,10 +150,10 @@
         make_results_burst(600);
         wait_core(20);
         read_expect(A_RLEVEL, 512);
-        read_expect(A_RDROPS, 87);
+        read_expect(A_RDROPS, 86);
         read_expect(A_RDROPS, 0);
         read_results(1000, count, records);
-        expect_that(count == 513, $sformatf("bulk read returned %0d records, expected 513", count));
+        expect_that(count == 514, $sformatf("bulk read returned %0d records, expected 514", count));
         for (int r = 0; r < records.size(); r++)
             if (records[r] != result_record(first + r)) begin
                 expect_that(1'b0, $sformatf("record %0d is %032x", r, records[r]));
