@@ -1,4 +1,4 @@
-# nextpnr pre-place script: keep the I/O-bound shell blocks beside their banks.
+# nextpnr pre-place script: keep the logic of the I/O-bound shell blocks beside their banks.
 REGIONS = [
     # name, cell name prefixes, x0, y0, x1, y1
     ("lvds", ("u_lvds.",), 0, 36, 34, 94),
@@ -13,8 +13,7 @@ for region, prefixes, x0, y0, x1, y1 in REGIONS:
 
 for name, cell in ctx.cells:
     for region, prefixes, x0, y0, x1, y1 in REGIONS:
-        if name.startswith(prefixes) and cell.type not in ("TRELLIS_IO", "EHXPLLL", "DCCA", "ECLKSYNCB",
-                                                             "CLKDIVF", "TRELLIS_ECLKBUF"):
+        if name.startswith(prefixes) and cell.type in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
             ctx.constrainCellToRegion(name, region)
             placed[region] += 1
             break

@@ -36,3 +36,79 @@ Run 2, after the first area pass
 
 The RTL of commit ``a94e93c`` (before the FFT and second area passes) packed
 to 68,408 cells (81.8%) and legalized in about 16 minutes.
+The router (nextpnr's default router1) had not converged after 21 minutes
+with 165,000 arcs left, and we stopped it.
+
+Run 3, after the second area pass
+---------------------------------
+
+The RTL of commit ``42fed77`` packs to 57,035 cells (68.2%, 54,313 LUT4 before
+packing, 64.9%). With ``--router router2`` the run placed in 17 minutes and
+routed in 14 (35 minutes in all, seed 1). No hold violation was reported.
+
+.. code-block:: text
+
+   Info:           TRELLIS_FF:   48363/  83640    57%
+   Info:         TRELLIS_COMB:   57035/  83640    68%
+   Info:               DP16KD:     152/    208    73%
+   Info:           MULT18X18D:      76/    156    48%
+   Info:              IOLOGIC:     125/    224    55%
+
+.. list-table:: Routed maximum frequency, seed 1
+   :header-rows: 1
+
+   * - Clock
+     - Target (MHz)
+     - Achieved (MHz)
+     - Critical path
+   * - core_clk
+     - 51.2
+     - 45.1
+     - burst map EBR output through the rotator's group start into the ranging state's write arbitration (22.2 ns)
+   * - sdram_clk
+     - 128
+     - 104.0
+     - capture FIFO output through the capture writer's entry check into its word register, three routes of about 2 ns
+   * - word_clk
+     - 102.4
+     - 92.9
+     - the LVDS eye-search update unit, 21 steps
+   * - usb_clk
+     - 60
+     - 94.2
+     - met
+   * - clk_ref
+     - 25.6
+     - 260.2
+     - met
+
+``flow/check_crossings.py`` on the run's post-route dump found the nine
+documented clock pairs and no other, each connection well inside its bound:
+
+.. code-block:: text
+
+     from       to          count    max ns  bound ns
+     core_clk   sdram_clk      61     2.924     7.812  ok
+     sdram_clk  core_clk       58     2.008     7.812  ok
+     word_clk   sdram_clk      20     1.231     7.812  ok
+     usb_clk    core_clk       23     1.490    16.667  ok
+
+The placement picture (``pnr_seed1_placement.png``, one colour per lane, the
+LVDS receiver purple, capture and replay cyan, the host blocks grey) shows
+the cause of the word_clk miss: the placer pulled the LVDS receiver's logic
+to the right half of the die, next to the capture FIFOs, while its pins and
+IDDRX2F cells are on the left edge.
+
+Fixes that followed:
+
+- The rotator registers its record read, so the map memory no longer reaches
+  the ranging state's arbitration in one clock (commit ``2327024``). On the
+  netlist with this change, seed 3's placement estimate for core_clk rose
+  from 49.3 to 59.5 MHz.
+- ``flow/floorplan.py`` keeps the logic of the LVDS receiver, capture and
+  replay and the host blocks beside their banks. A first version that also
+  constrained I/O logic cells never left strict legalisation and was stopped
+  after 20 minutes.
+
+Not done in this run: the other seeds, a bitstream, and timing of the I/O
+interfaces against their budgets (nextpnr does not time paths to pins).
