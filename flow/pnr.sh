@@ -9,7 +9,7 @@ mkdir -p "$out"
 CROSSINGS_JSON=$out/crossings.json nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json ${BUILD:-build}/impl/gowanda_top.json \
     --lpf constraints/gowanda.lpf \
-    --placer static --seed "$seed" \
+    --placer ${PLACER:-static} --seed "$seed" \
     --report "$out/report.json" --detailed-timing-report \
     --post-route flow/crossings.py \
     --sdf "$out/gowanda_top.sdf" \

@@ -93,10 +93,8 @@ documented clock pairs and no other, each connection well inside its bound:
      word_clk   sdram_clk      20     1.231     7.812  ok
      usb_clk    core_clk       23     1.490    16.667  ok
 
-The placement picture (``pnr_seed1_placement.png``, one colour per lane, the
-LVDS receiver purple, capture and replay cyan, the host blocks grey) shows
-the cause of the word_clk miss: the placer pulled the LVDS receiver's logic
-to the right half of the die, next to the capture FIFOs, while its pins and
+The placement picture of seed 1 showed the LVDS receiver's logic pulled to
+the right half of the die, next to the capture FIFOs, while its pins and
 IDDRX2F cells are on the left edge.
 
 Fixes that followed:
@@ -110,5 +108,70 @@ Fixes that followed:
   constrained I/O logic cells never left strict legalisation and was stopped
   after 20 minutes.
 
-Not done in this run: the other seeds, a bitstream, and timing of the I/O
+Run 4, registered record read
+-----------------------------
+
+Commit ``2327024`` (57,217 cells, 68%) on seed 4, static placer and router2:
+15 minutes of placement, 15 of routing, 38 in all. No hold violation.
+
+.. list-table:: Routed maximum frequency, before and after
+   :header-rows: 1
+
+   * - Clock
+     - Target (MHz)
+     - Run 3, seed 1
+     - Run 4, seed 4
+   * - core_clk
+     - 51.2
+     - 45.1
+     - 53.7
+   * - sdram_clk
+     - 128
+     - 104.0
+     - 112.5
+   * - word_clk
+     - 102.4
+     - 92.9
+     - 87.2
+   * - usb_clk
+     - 60
+     - 94.2
+     - 90.9
+   * - clk_ref
+     - 25.6
+     - 260.2
+     - 267.0
+
+core_clk now meets its clock, with 5% to spare instead of the third the
+out-of-context runs asked for. Its worst path stays inside the burst map's
+scan (page memory output back to the same memory's write address, 18.6 ns).
+The crossing check again found the nine documented pairs, all in bound.
+
+The two misses have these causes:
+
+- word_clk: the worst path is the word domain's reset, from its synchronizer
+  to the eye-search history registers of lane 4, with 9.5 ns of routing. The
+  picture (``pnr_seed4_placement.png``, one colour per lane, the LVDS
+  receiver purple, capture and replay cyan, the host blocks grey) again shows
+  the LVDS logic spread over the middle of the die, between its pins on the
+  left and the capture FIFOs on the right.
+- sdram_clk: 25 logic levels in SDRAM controller B, from its next-bank
+  register to the DQM register's enable, with routes of about 1.1 ns.
+
+Attempts that failed:
+
+- Regions from ``flow/floorplan.py`` with the static placer, both the version
+  that constrained I/O logic and the one that constrains only logic cells,
+  never left strict legalisation (stopped after 20 and 15 minutes).
+- The same regions with the heap placer stopped with "Unable to find legal
+  placement for cell ... CCU2C".
+- Seed 3 with router2 on the same netlist had 4,275 overused wires after 54
+  iterations and was stopped.
+
+Next steps: move the capture FIFOs' write side next to the LVDS receiver, so
+that only their registered read side crosses the die; give the word reset a
+local synchronizer per group of lanes; pipeline the SDRAM controller's
+command decision; and find why the regions do not legalize.
+
+Not done: the other release seeds, a bitstream, and timing of the I/O
 interfaces against their budgets (nextpnr does not time paths to pins).
