@@ -49,28 +49,50 @@ Each figure names the commit or run it comes from.
 
 | Item | State |
 |---|---|
-| Specification, review table, interface, pin and clock plans | written |
-| Core RTL at full size, bit-exact with the model | met: `make test-coretb` at `c855466`, nine cases on all four lanes, 6,532,989 checks passed, 0 failed, on FPGA and ASIC wrapper models (identical outputs with the ASIC clock gate) |
+| Specification, review table, interface, pin, clock and floorplan notes | written; review rows R1 to R8, S1 to S4, D1 to D4 and C1 to C4 each name their test or run |
+| Core RTL at full size, bit-exact with the model | met: `make test-coretb` at `c855466`, nine cases on all four lanes, 6,532,989 checks passed, 0 failed, on FPGA and ASIC wrapper models, identical outputs with the ASIC clock gate |
 | Independent unit testbenches | `make test-utest` at `a48841d`: 1,033,025 checks passed, 0 failed |
 | Carrier offset below 2% on 95% of bursts at 20 dB | met in the model at `be344dc`: 98.8%, 99.6%, 99.6% at prefixes 128, 256, 512; no one-minislot ranging burst detected (`runs/model_performance.rst`) |
 | Next-symbol deadline | met: 86 to 87 clocks from last pilot to record write at every prefix, budget 256 (`runs/core_deadline.rst`) |
 | Lane out of context at 68 MHz | met with 0.6 MHz to spare at `42fed77` (`runs/lane_ooc.rst`) |
-| Whole-design LUT fill | 57,035 TRELLIS_COMB cells, 68.2%, at `42fed77`, against 64% (see known issues) |
-| Full-device timing | open: placement estimates below, routing in progress (`runs/pnr_first.rst`) |
+| Top-level main path, LVDS pins to SDRAM to core to USB, bit-exact | met: `make test-toptb` at `cf411b1`, 719 passed, 0 failed, including R1 at 0 and +-100 ppm and each domain reset alone (R5) |
+| Shell units | `make test-lvds` 364 passed, `test-sdram` (CDC 204, capture 33) passed, `test-host` 45 passed, at `4a9f08c` |
+| Full-depth capture and replay | met: `make fulldepth`, 5,592,404 samples per port captured and replayed in order (`doc/units/capture_replay.rst`) |
+| Whole-design LUT fill | 57,217 TRELLIS_COMB cells, 68%, at `2327024` (54,313 LUT4 before packing, 65%), against 64% |
+| Full-device timing | partly met: seed 4 at `2327024` routes with no hold violation, core_clk 53.7, usb_clk 90.9 and clk_ref 267 MHz meet, sdram_clk 112.5 of 128 and word_clk 87.2 of 102.4 MHz miss (`runs/pnr_first.rst`) |
+| Clock crossings | met on seeds 1 and 4: nine documented pairs, every routed connection inside the faster clock's period |
+| Pins | met: 163 pins, every port located with its I/O standard, checked against the Trellis database in CI |
 
 ## Known issues
 
-1. LUT fill is 68.2% (57,035 cells at `42fed77`) against the requirements'
-   64% (53,400 LUTs). The burst map and ranging state are about three times
-   their estimate, and the correlator, pilots and loop somewhat above.
-2. Full-device timing is not met yet. After placement at 68.2% fill, seed 2
-   estimates core_clk at 55.5 MHz, word_clk at 99.0 MHz and sdram_clk at
-   86.8 MHz against 51.2, 102.4 and 128 MHz. Routed figures, hold and the
-   crossing-delay check are pending.
-3. Carrier tracking near the edge of the acquisition range. Bursts with
+1. sdram_clk and word_clk miss after routing (112.5 of 128 and 87.2 of
+   102.4 MHz, seed 4 at `2327024`). The LVDS receiver's logic is placed far
+   from its pins and the word reset has 9.5 ns of routing; SDRAM controller B
+   has 25 logic levels in its command decision. Placement regions did not
+   legalize with either placer. The release criterion (committed seed and one
+   other meeting every clock) is therefore not met, and the other seeds, the
+   bitstream and `make release` have not run.
+2. LUT fill is 68% (57,217 cells) against the requirements' 64% (53,400
+   LUTs). The burst map and ranging state are about three times their
+   estimate, and the correlator, pilots and loop somewhat above.
+3. The netlist smoke test has not run: Verilator's compile of the synthesized
+   netlist (about 200 MB of C++) did not finish in 40 minutes.
+4. The four-state Icarus run (`make xcheck-toptb`) passed only on a scratch
+   copy before two declaration-order fixes; it has not been run on the
+   committed tree. Line coverage (`make coverage`) has not been measured.
+5. The 32-bit count of samples since enable wraps after 84 s in silicon and
+   then corrupts one symbol's windows and the next phase step (review row
+   C3). The prototype cannot reach it.
+6. Carrier tracking near the edge of the acquisition range: bursts with
    `|eps|` above 0.37 end above 2% more often, because the rotator corrects
    after the FFT and the inter-carrier interference stays in the pilots
    (`runs/model_performance.rst`). The target is met over offsets drawn
-   uniformly over the range.
-4. A clock dropout shorter than about 59 ns that drops whole samples without
+   uniformly.
+7. A clock dropout shorter than about 59 ns that drops whole samples without
    shifting the bits is not flagged (`doc/units/lvds_rx.rst`).
+8. A host stall longer than the map queue (R6) is covered in the model and
+   core testbench (`late_map`) but not at the top level, where it needs about
+   11 ms of replay.
+9. `doc/interface.rst` lists open points of the shell (status codes of
+   crossing errors, a capture joined across a retrain, an underrun counted
+   across a core reset, CAP_LENGTH cleared by an SDRAM reset).
