@@ -42,7 +42,7 @@ $(BUILD)/impl/inputs.sha: FORCE
 	cmp -s $@.new $@ || mv $@.new $@
 
 $(BUILD)/impl/gowanda_top.json: $(BUILD)/impl/inputs.sha
-	yosys -q -l $(BUILD)/impl/synth.log -s flow/synth.ys
+	yosys -q -l $(BUILD)/impl/synth.log -p "script flow/synth.ys; write_json $@"
 
 FORCE:
 
@@ -110,8 +110,10 @@ coverage: cases-coretb
 			+verilator+coverage+file+$(COVERAGE)/core_$$c.dat > $(COVERAGE)/core_$$c.log 2>&1; \
 	done
 	$(COVERAGE_VERILATOR) --timescale 1ps/1fs -Irtl/gen -Itb/top --top-module tb_top -Mdir $(COVERAGE)/top \
-		-o tb_top $(TOPTB_TB) $(TOPTB_MODELS) $(TOPTB_RTL) > $(COVERAGE)/top/build.log 2>&1
-	cd $(COVERAGE) && $(PYTHON) $(CURDIR)/tb/top/run_top.py --binary $(COVERAGE)/top/tb_top \
-		--out $(COVERAGE)/top_run --runs main r5 --jobs 2 --timeout 3600 || true
-	verilator_coverage --write-info $(COVERAGE)/merged.info $(COVERAGE)/*.dat $$(find $(COVERAGE)/top_run -name '*.dat')
+		-o tb_top tb/top/tb_top.sv $(TOPTB_MODELS) $(TOPTB_RTL) > $(COVERAGE)/top/build.log 2>&1
+	for r in main r5; do \
+		$(PYTHON) tb/top/run_top.py --binary $(COVERAGE)/top/tb_top --out $(COVERAGE)/top_$$r --runs $$r \
+			--jobs 1 --timeout 3600 --plusarg verilator+coverage+file+$(abspath $(COVERAGE))/top_$$r.dat; \
+	done
+	verilator_coverage --write-info $(COVERAGE)/merged.info $(COVERAGE)/*.dat
 	$(PYTHON) flow/coverage_report.py $(COVERAGE)/merged.info rtl/ 90
