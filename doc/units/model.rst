@@ -260,7 +260,7 @@ Known issues
   spacing only ``sinc^2(0.45) = 0.53`` of a pilot's power stays in its bin.
   Narrow grants then show carrier errors near 0.01 and timing wander of
   several samples.
-- ``test_one_minislot_ranging_is_not_detected`` fails at prefixes 128 and 256.
-  One-minislot ranging bursts were detected in 7 and 1 of 100 runs, and 8 of
-  500 bursts of 8 minislots were missed at 128. The cause and figures are in
-  ``runs/model_performance.rst``.
+- With detection on symbol 0 alone, one-minislot ranging bursts were
+  detected in 7 and 1 of 100 runs at prefixes 128 and 256. The eight-symbol
+  confirmation and the 16-minislot ranging width removed this
+  (``runs/model_performance.rst``).
