@@ -1,0 +1,29 @@
+Line coverage of the RTL
+========================
+
+We measured line coverage of every file under ``rtl/`` with Verilator's
+``--coverage-line`` on the core testbench (all nine cases of ``tests/cases``)
+and the top-level testbench (runs ``main`` and ``r5``), merged with
+``verilator_coverage`` and counted by ``flow/coverage_report.py``. The target
+is 90% of the lines.
+
+Command: ``make coverage`` at commit ``dd246f4`` (RTL unchanged since
+``0d6a5c6``), about 12 minutes.
+
+.. code-block:: text
+
+   file                                       lines     hit percent
+   rtl/core/sync_lane.v                          79      65   82.3%
+   rtl/shell/host_cmd.v                         136     102   75.0%
+   rtl/shell/lvds_clock_monitor.v               105      80   76.2%
+   rtl/shell/trace_buffer.v                      65      57   87.7%
+   total                                       3544    3340   94.2%
+
+The target is met. The least covered files are the host command parser
+(malformed frames and resynchronization are exercised only by the unit
+testbench in ``tb/host``, which this run does not include), the clock-loss
+monitor (its restart sequence runs in ``tb/lvds`` and in the top-level R1
+runs, which were not part of this measurement) and the lane's register
+decode (refused accesses during the post-reset clear).
+
+Not measured: toggle and branch coverage, and the unit testbenches.

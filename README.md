@@ -62,6 +62,8 @@ Each figure names the commit or run it comes from.
 | Full-device timing | partly met: seed 4 at `2327024` routes with no hold violation, core_clk 53.7, usb_clk 90.9 and clk_ref 267 MHz meet, sdram_clk 112.5 of 128 and word_clk 87.2 of 102.4 MHz miss (`runs/pnr_first.rst`) |
 | Clock crossings | met on seeds 1 and 4: nine documented pairs, every routed connection inside the faster clock's period |
 | Pins | met: 163 pins, every port located with its I/O standard, checked against the Trellis database in CI |
+| Line coverage | met: 94.2% of the RTL's lines at `dd246f4`, core testbench on nine cases and top-level main and reset runs (`runs/coverage.rst`) |
+| Four-state run | met: `make xcheck-toptb` at `799f35b`, 6 passed, 0 failed, no unknown control output after reset |
 
 ## Known issues
 
@@ -77,22 +79,19 @@ Each figure names the commit or run it comes from.
    estimate, and the correlator, pilots and loop somewhat above.
 3. The netlist smoke test has not run: Verilator's compile of the synthesized
    netlist (about 200 MB of C++) did not finish in 40 minutes.
-4. The four-state Icarus run (`make xcheck-toptb`) passed only on a scratch
-   copy before two declaration-order fixes; it has not been run on the
-   committed tree. Line coverage (`make coverage`) has not been measured.
-5. The 32-bit count of samples since enable wraps after 84 s in silicon and
+4. The 32-bit count of samples since enable wraps after 84 s in silicon and
    then corrupts one symbol's windows and the next phase step (review row
    C3). The prototype cannot reach it.
-6. Carrier tracking near the edge of the acquisition range: bursts with
+5. Carrier tracking near the edge of the acquisition range: bursts with
    `|eps|` above 0.37 end above 2% more often, because the rotator corrects
    after the FFT and the inter-carrier interference stays in the pilots
    (`runs/model_performance.rst`). The target is met over offsets drawn
    uniformly.
-7. A clock dropout shorter than about 59 ns that drops whole samples without
+6. A clock dropout shorter than about 59 ns that drops whole samples without
    shifting the bits is not flagged (`doc/units/lvds_rx.rst`).
-8. A host stall longer than the map queue (R6) is covered in the model and
+7. A host stall longer than the map queue (R6) is covered in the model and
    core testbench (`late_map`) but not at the top level, where it needs about
    11 ms of replay.
-9. `doc/interface.rst` lists open points of the shell (status codes of
+8. `doc/interface.rst` lists open points of the shell (status codes of
    crossing errors, a capture joined across a retrain, an underrun counted
    across a core reset, CAP_LENGTH cleared by an SDRAM reset).
