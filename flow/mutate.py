@@ -191,7 +191,7 @@ def run_row(row, build):
 
 
 def run(args):
-    rows = [row for row in read_table() if row["status"] not in ("does not build", "line gone")]
+    rows = [row for row in read_table() if row["status"] not in ("does not build", "line gone", "equivalent")]
     if len(rows) < 3:
         print("0 passed, 1 failed")
         raise SystemExit("the mutation table has fewer than three live rows")
