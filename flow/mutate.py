@@ -5,10 +5,12 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 
 TABLE = "tests/mutations.tsv"
+ROW_TIMEOUT = 1200
 FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "status"]
 
 # FIXED OPERATOR LIST
@@ -183,19 +185,30 @@ def run_row(row, build):
     lines[number - 1] = mutated
     open(path, "w").write("\n".join(lines))
     log = os.path.join(folder, "check.log")
+    # A check that runs past its time with the fault in place has not passed,
+    # so the fault counts as caught; the time limit keeps a hung testbench
+    # from holding CI for the whole of every seed's own time-out.
     with open(log, "w") as handle:
-        result = subprocess.run(
+        process = subprocess.Popen(
             ["make", "-C", folder, row["check"], "BUILD=" + os.path.join(os.path.abspath(folder), "build")],
-            stdout=handle, stderr=subprocess.STDOUT, timeout=3600)
-    return row, "caught" if result.returncode != 0 else "missed", log
+            stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            code = process.wait(timeout=ROW_TIMEOUT)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            return row, "caught (time-out)", log
+    return row, "caught" if code != 0 else "missed", log
 
 
 def run(args):
     rows = [row for row in read_table() if row["status"] not in ("does not build", "line gone", "equivalent")]
-    if len(rows) < 3:
+    if args.ids:
+        rows = [row for row in rows if row["id"] in args.ids.split(",")]
+    elif len(rows) < 3:
         print("0 passed, 1 failed")
         raise SystemExit("the mutation table has fewer than three live rows")
-    if not any(row["file"].startswith("constraints/") or row["file"].startswith("flow/") for row in rows):
+    if not args.ids and not any(row["file"].startswith("constraints/") or row["file"].startswith("flow/") for row in rows):
         print("0 passed, 1 failed")
         raise SystemExit("no row plants a fault in constraints or flow settings")
     caught = missed = 0
@@ -203,7 +216,7 @@ def run(args):
         for row, outcome, log in pool.map(lambda row: run_row(row, args.build), rows):
             print("mutation %s %s:%s %s -> %s (%s)" % (row["id"], row["file"], row["line"],
                                                     row["operator"], outcome, row["check"]))
-            if outcome == "caught":
+            if outcome.startswith("caught"):
                 caught += 1
             else:
                 missed += 1
@@ -223,6 +236,7 @@ def main():
     parser_run = sub.add_parser("run")
     parser_run.add_argument("--build", default="build")
     parser_run.add_argument("--jobs", type=int, default=4)
+    parser_run.add_argument("--ids", help="comma-separated rows to run, for a manual check")
     args = parser.parse_args()
     draw(args) if args.command == "draw" else run(args)
 
