@@ -25,3 +25,20 @@ replaces both with the correct values, and the stale read time is at least
 3,072 samples after the new origin, so no read can start from it (only a
 stale start within 3,072 of 2^32 would, which takes 84 s of one stream). The
 row stays listed as ``equivalent`` and row 10 was drawn in its place.
+
+The remaining live rows, in the same run and, for row 10, alone:
+
+.. code-block:: text
+
+   mutation 7 rtl/shell/sdram_ctrl.v:323 and_to_or -> test-sdram failed
+              (tb_sdram_ctrl 1 passed, 4 failed on every seed)
+   mutation 8 rtl/core/fft_bf.v:132 one_to_zero -> caught (test-fft, 16 passed, 4 failed)
+   mutation 9 rtl/core/fft_twiddle.v:27 zero_to_one -> caught (test-fft, 16 passed, 4 failed)
+   mutation 10 rtl/core/loop_norm.v:35 asr_to_lsr -> caught (test-pilot)
+
+Row 7's check then ran the capture testbench, which the fault hangs until
+each seed's own 20-minute time-out, and we stopped it after 20 minutes. The
+runner now gives every row 20 minutes and counts a check still running then
+as caught, since it has not passed. The full CI sequence with the final table
+was not rerun in this session.
+
