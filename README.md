@@ -64,6 +64,7 @@ Each figure names the commit or run it comes from.
 | Pins | met: 163 pins, every port located with its I/O standard, checked against the Trellis database in CI |
 | Line coverage | met: 94.2% of the RTL's lines at `dd246f4`, core testbench on nine cases and top-level main and reset runs (`runs/coverage.rst`) |
 | Four-state run | met: `make xcheck-toptb` at `799f35b`, 6 passed, 0 failed, no unknown control output after reset |
+| Planted faults | every live row of `tests/mutations.tsv` caught, one row shown equivalent (`runs/planted_faults.rst`) |
 
 ## Known issues
 
@@ -92,6 +93,8 @@ Each figure names the commit or run it comes from.
 7. A host stall longer than the map queue (R6) is covered in the model and
    core testbench (`late_map`) but not at the top level, where it needs about
    11 ms of replay.
-8. `doc/interface.rst` lists open points of the shell (status codes of
+8. `make ci` takes about 35 minutes on this machine, above the 20-minute
+   aim, mostly because each planted fault reruns a whole unit test.
+9. `doc/interface.rst` lists open points of the shell (status codes of
    crossing errors, a capture joined across a retrain, an underrun counted
    across a core reset, CAP_LENGTH cleared by an SDRAM reset).
