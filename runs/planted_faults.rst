@@ -39,6 +39,16 @@ The remaining live rows, in the same run and, for row 10, alone:
 Row 7's check then ran the capture testbench, which the fault hangs until
 each seed's own 20-minute time-out, and we stopped it after 20 minutes. The
 runner now gives every row 20 minutes and counts a check still running then
-as caught, since it has not passed. The full CI sequence with the final table
-was not rerun in this session.
+as caught, since it has not passed. ``make ci`` at commit ``2b89218`` then
+ran the final table in 30 minutes with every live row caught:
+
+.. code-block:: text
+
+   mutation 1 constraints/gowanda.lpf:295 drop_site -> caught (check-constraints)
+   mutation 3 rtl/core/cordic_vec.v:92 one_to_zero -> caught (test-fft)
+   mutation 7 rtl/shell/sdram_ctrl.v:323 and_to_or -> caught (time-out) (test-sdram)
+   mutation 8 rtl/core/fft_bf.v:132 one_to_zero -> caught (test-fft)
+   mutation 9 rtl/core/fft_twiddle.v:27 zero_to_one -> caught (test-fft)
+   mutation 10 rtl/core/loop_norm.v:35 asr_to_lsr -> caught (test-pilot)
+   6 passed, 0 failed
 

@@ -93,8 +93,9 @@ Each figure names the commit or run it comes from.
 7. A host stall longer than the map queue (R6) is covered in the model and
    core testbench (`late_map`) but not at the top level, where it needs about
    11 ms of replay.
-8. `make ci` takes about 35 minutes on this machine, above the 20-minute
-   aim, mostly because each planted fault reruns a whole unit test.
+8. `make ci` took 30 minutes on this machine at `2b89218` (all passed),
+   above the 20-minute aim, mostly because each planted fault reruns a whole
+   unit test.
 9. `doc/interface.rst` lists open points of the shell (status codes of
    crossing errors, a capture joined across a retrain, an underrun counted
    across a core reset, CAP_LENGTH cleared by an SDRAM reset).
