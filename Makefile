@@ -25,7 +25,7 @@ TEST_TARGETS := $(foreach u,$(UNITS),$(if $(wildcard mk/$(u).mk),test-$(u)))
 lint: tables $(LINT_TARGETS)
 
 test-python:
-	$(PYTHON) -m pytest -q -m "not slow" tests/model
+	$(PYTHON) -m pytest -q -m "not slow" tests/model tests/flow
 
 test: lint test-python check-constraints $(TEST_TARGETS)
 
@@ -51,20 +51,42 @@ pack: $(BUILD)/impl/gowanda_top.json constraints/gowanda.lpf
 		--pack-only --log $(BUILD)/impl/pack.log
 	$(PYTHON) flow/check_pack.py $(BUILD)/impl/pack.log
 
+# Place-and-route inputs: the netlist's own inputs, the constraints and the
+# flow files. A routed run keeps the key it was made from.
+PNR_KEY = $$(cat $(BUILD)/impl/inputs.sha constraints/gowanda.lpf flow/floorplan.py flow/pnr.sh | sha256sum)
+
 pnr: $(BUILD)/impl/gowanda_top.json constraints/gowanda.lpf
 	flow/pnr.sh $(SEED)
+	echo "$(PNR_KEY)" > $(BUILD)/pnr/seed$(SEED)/inputs.sha
 	$(PYTHON) flow/check_timing.py $(BUILD)/pnr/seed$(SEED)
 	$(PYTHON) flow/check_crossings.py $(BUILD)/pnr/seed$(SEED)/crossings.json
+	$(PYTHON) flow/check_io_regs.py doc/io_timing.rst $(BUILD)/pnr/seed$(SEED)/routed.json
+
+# Registers that the I/O timing budgets need in the I/O cells
+.PHONY: check-io
+check-io:
+	$(PYTHON) flow/check_io_regs.py doc/io_timing.rst $(BUILD)/pnr/seed$(SEED)/routed.json
 
 # Seeds run side by side, one core each. The release needs the committed
-# seed and at least one other to meet every clock.
+# seed and at least one other to meet every clock, and every seed's
+# crossings in bound.
 pnr-seeds: $(BUILD)/impl/gowanda_top.json constraints/gowanda.lpf
-	for s in $(SEEDS); do flow/pnr.sh $$s > /dev/null 2>&1 & done; wait
+	for s in $(SEEDS); do (flow/pnr.sh $$s && echo "$(PNR_KEY)" > $(BUILD)/pnr/seed$$s/inputs.sha) & done; wait
 	-$(PYTHON) flow/check_timing.py $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
+	status=0; for s in $(SEEDS); do \
+		$(PYTHON) flow/check_crossings.py $(BUILD)/pnr/seed$$s/crossings.json || status=1; \
+		$(PYTHON) flow/check_io_regs.py doc/io_timing.rst $(BUILD)/pnr/seed$$s/routed.json || status=1; \
+	done; exit $$status
 	$(PYTHON) flow/check_seeds.py $(SEED) $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
 
-bitstream: pnr
+# Packs the committed seed's routed result, which must come from the present
+# netlist, constraints and flow. It never places and routes.
+bitstream:
+	test -f $(BUILD)/pnr/seed$(SEED)/gowanda_top.config
+	test "$$(cat $(BUILD)/pnr/seed$(SEED)/inputs.sha)" = "$(PNR_KEY)"
+	$(PYTHON) flow/check_timing.py $(BUILD)/pnr/seed$(SEED)
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/gowanda_top.config $(BUILD)/pnr/seed$(SEED)/gowanda_top.bit
+	ls -l $(BUILD)/pnr/seed$(SEED)/gowanda_top.bit
 
 # RELEASE
 release:

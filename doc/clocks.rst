@@ -45,7 +45,8 @@ Clocks
 has no PLL, so nothing relocks when a front end returns. ``core_clk`` and
 ``sdram_clk`` share the PLL, but every crossing between them is asynchronous,
 because nextpnr takes no exception for them and the logic must not depend on
-their phase.
+their phase. The phase of ``sdram_pin_clk`` and the pin timing of every
+interface are budgeted in ``doc/io_timing.rst``.
 
 Resets
 ------

@@ -42,3 +42,28 @@ its four lanes over the rest of the die.
 
 Regions are given to ``flow/pnr.sh`` with ``--pre-place flow/floorplan.py``.
 The placement picture of each routed run is in its record in ``runs/``.
+
+Clusters and regions
+--------------------
+
+The first version of the script constrained every logic cell whose name
+began with a block's prefix. Neither placer legalized with it: the static
+placer stayed in strict legalisation, and the heap placer stopped with
+"Unable to find legal placement for cell '$nextpnr_CCU2C_1150$CCU2_COMB0'".
+
+The cause is in the names. Yosys names each cell after a net that it drives
+or reads, so a carry chain of one block can hold cells named after a
+top-level net (``lvds_ready_LUT4_..._CCU2C_S0$CCU2_COMB1``), and the packer
+adds feed-in and feed-out cells of its own (``$nextpnr_CCU2C_n``). A carry
+chain and a LUT RAM with its write port are each placed as one cluster, and
+both placers choose the cluster's location from its root cell alone. A
+cluster whose root was free while some of its members were bound to a region
+therefore had no legal location in most of the die, and the legaliser kept
+trying.
+
+The script now joins the cells of each carry chain (through their ``FCI``
+and ``FCO`` nets) and of each LUT RAM (through their common name), and gives
+every cell of a cluster the region of its constrained members. A cluster
+with members in two regions would be left free and counted; there are none.
+On the netlist of commit ``2327024`` it constrains 2,108 cells to ``lvds``,
+5,844 to ``sdram`` and 3,617 to ``host``.

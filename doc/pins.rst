@@ -6,7 +6,8 @@ The LFE5U-85F in CABGA756 has 365 user I/O. The prototype uses 163 of them:
 right side, and the USB bridge, reference clock and board signals on the top.
 ``constraints/gowanda.lpf`` holds every location and I/O standard, and
 ``flow/check_pins.py`` checks them against the top level's ports and the
-Trellis database (``iodb.json``) on every CI run.
+Trellis database (``iodb.json``) on every CI run. The timing budget of each
+interface is in ``doc/io_timing.rst``.
 
 Banks
 -----

@@ -3,16 +3,21 @@ import os
 import re
 import sys
 
-# Clocks that must appear in every full-design report, by routed net name.
+# Clocks that must appear in every full-design report, by routed net name,
+# with the specification's frequency in MHz.
 REQUIRED = [
-    ("word_clk", r"word_clk"),
-    ("sdram_clk", r"sdram_clk"),
-    ("core_clk", r"core_clk"),
-    ("usb_clk", r"usb_clk"),
+    ("word_clk", r"word_clk", 102.4),
+    ("sdram_clk", r"sdram_clk", 128.0),
+    ("core_clk", r"core_clk", 51.2),
+    ("usb_clk", r"usb_clk", 60.0),
+    ("clk_ref", r"clk_ref", 25.6),
 ]
 
-FMAX_LINE = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
-HOLD_LINE = re.compile(r"(\d+) Hold/min time violations")
+ANY_FMAX_LINE = re.compile(r"Max frequency for clock.*")
+FMAX_LINE = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)$")
+# nextpnr prints a hold section only when it finds a violation.
+HOLD_LINE = re.compile(r"(\d+) Hold/min time violations|Hold/min time violation for")
+ROUTED_LINE = re.compile(r"Info: Routing complete|Router2 time|Info: Routing\.\.|Running router2")
 
 
 def check_run(folder):
@@ -30,15 +35,27 @@ def check_run(folder):
     # the last fmax block of the log is the post-route one
     log = open(log_path).read()
     final = {}
-    for match in FMAX_LINE.finditer(log):
+    for line in log.splitlines():
+        found = ANY_FMAX_LINE.search(line)
+        if not found:
+            continue
+        match = FMAX_LINE.search(line)
+        if not match:
+            errors.append("%s: unconstrained clock or unparsed line: %s" % (folder, found.group(0)))
+            continue
         final[match.group(1)] = (float(match.group(2)), match.group(3), float(match.group(4)))
     if not final:
         errors.append("%s: no 'Max frequency' line in the log" % folder)
     if "Program finished normally" not in log:
         errors.append("%s: nextpnr did not finish normally" % folder)
-    holds = [int(match.group(1)) for match in HOLD_LINE.finditer(log)]
-    if holds and holds[-1] > 0:
-        errors.append("%s: %d hold violations" % (folder, holds[-1]))
+    if not ROUTED_LINE.search(log) or "Slack histogram" not in log:
+        errors.append("%s: no routing or slack section in the log" % folder)
+    holds = HOLD_LINE.findall(log)
+    if holds:
+        errors.append("%s: hold violations reported (%d lines)" % (folder, len(holds)))
+    for clock, (achieved, status, constraint) in final.items():
+        if status != "PASS":
+            errors.append("%s: log reports %s %s at %.2f MHz" % (folder, clock, status, constraint))
 
     rows = []
     for clock, entry in sorted(fmax.items()):
@@ -47,9 +64,16 @@ def check_run(folder):
         if status == "FAIL":
             errors.append("%s: %s at %.1f MHz, needs %.1f" % (folder, clock, achieved, constraint))
         rows.append((clock, achieved, constraint, status))
-    for name, pattern in REQUIRED:
-        if not any(re.search(pattern, clock) for clock in fmax):
+    for name, pattern, frequency in REQUIRED:
+        matches = [clock for clock in fmax if re.search(pattern, clock)]
+        if not matches:
             errors.append("%s: clock %s missing from the report" % (folder, name))
+        for clock in matches:
+            if abs(fmax[clock]["constraint"] - frequency) > 0.001 * frequency:
+                errors.append("%s: %s constrained to %.3f MHz, the specification gives %.1f"
+                              % (folder, clock, fmax[clock]["constraint"], frequency))
+    if len(fmax) != len(REQUIRED):
+        errors.append("%s: %d clocks in the report, %d expected" % (folder, len(fmax), len(REQUIRED)))
     return errors, rows
 
 
