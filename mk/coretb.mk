@@ -72,7 +72,7 @@ $(CORETB_OOC)/hier_stat.txt: $(CORETB_LANE)
 $(CORETB_OOC)/report_s%.json: $(CORETB_OOC)/lane_ooc.json
 	rm -f $@
 	-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< --out-of-context --freq 68 \
-		--placer static --threads 1 --seed $* --report $@ --log $(CORETB_OOC)/pnr_s$*.log > /dev/null 2>&1
+		--placer static --router router2 --threads 1 --seed $* --report $@ --log $(CORETB_OOC)/pnr_s$*.log > /dev/null 2>&1
 
 ooc-coretb: $(CORETB_OOC)/hier_stat.txt $(CORETB_SEEDS:%=$(CORETB_OOC)/report_s%.json)
 	$(PYTHON) tb/core/ooc_report.py --stat $< --netlist $(CORETB_OOC)/lane_ooc.json \

@@ -96,6 +96,67 @@ the loop latency and the rotator's read lead.
 Over all nine cases of ``make test-coretb`` the 13,928 commits took 86 to 87
 clocks, and ``HAZARD_COUNT`` stayed at zero.
 
+Burst map scan pipeline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The burst map scan was pipelined so that the auxiliary memory's read data
+no longer reaches its own ports in one clock (``runs/lane_ooc.rst``). The
+scan is not in the loop, and we measured again to confirm that. Working tree
+on top of 867b8cd (only the burst map and the ranging state's loop
+variables changed), FPGA wrappers, ``make test-coretb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case and port
+     - Commits
+     - Latency (clocks)
+     - Smallest margin to the next read (clocks)
+   * - ``wide_grant`` 0 and 3
+     - 96
+     - 86 to 87
+     - 443
+   * - ``wide_grant`` 1
+     - 40
+     - 86 to 87
+     - 955
+   * - ``wide_grant`` 2
+     - 40
+     - 86
+     - 1,980
+   * - ``deadline_minislots`` 0
+     - 3,072
+     - 86
+     - 8,572
+   * - ``deadline_minislots`` 1
+     - 3,072
+     - 86
+     - 9,084
+   * - ``deadline_minislots`` 2
+     - 3,072
+     - 86
+     - 10,108
+   * - ``deadline_minislots`` 3
+     - 2,064
+     - 86 to 87
+     - 443
+
+::
+
+    deadline lane 0 prefix 128: 3072 commits, min 86 mean 86.0 max 86 clocks, smallest margin to the next read 8572 clocks
+    deadline lane 3 prefix 128: 2064 commits, min 86 mean 86.0 max 87 clocks, smallest margin to the next read 443 clocks
+    deadline prefix 128: 6208 commits, 86 to 87 clocks
+    deadline prefix 256: 4016 commits, 86 to 87 clocks
+    deadline prefix 512: 3704 commits, 86 to 86 clocks
+    6532989 passed, 0 failed
+
+The latency is unchanged, 86 to 87 clocks over the same 13,928 commits,
+against the budget of 256. Every margin is one clock larger than at 42fed77.
+Commit 2327024 registered the rotator's record read, which moves the read
+one clock later. We did not run 867b8cd on its own to confirm that this is
+the cause. ``HAZARD_COUNT`` stayed at zero, and the ASIC-wrapper runs gave
+the same output digests.
+
 History
 -------
 

@@ -11,27 +11,33 @@ The top is ``tb/core/lane_ooc.v``, the lane with the FPGA ``clk_div4`` in
 front of it as in ``ofdma_sync_core``. The whole lane is then on one clock,
 and the sample port's boundary registers are timed at one core period.
 
-Command, with the seeds placed side by side on one core each (10 minutes
-for two seeds, three seeds by default)::
+Command, with the seeds placed side by side on one core each (about 14
+minutes for three seeds on a loaded machine)::
 
-    make -j 2 ooc-coretb CORETB_SEEDS="1 2"
+    make -j 3 ooc-coretb
 
 which runs:
 
 - ``yosys synth_ecp5 -top lane_ooc`` for the netlist, and a second
   synthesis with ``-noflatten`` whose ``stat`` gives the figures per unit;
 - ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq
-  68 --placer static --threads 1 --seed N`` for each seed;
+  68 --placer static --router router2 --threads 1 --seed N`` for each seed;
 - ``tb/core/ooc_report.py``, which reads the reports, the per-unit
-  statistics and the netlist.
+  statistics and the netlist. It fails a seed below 68 MHz or without a clock
+  in its report, and fails the run if any block RAM's read data reaches the
+  same RAM's address, data or enables through logic alone.
+
+The runs up to 42fed77 used nextpnr's default router (router1). From 867b8cd
+on, the lane uses router2 as the full-device flow does.
 
 Timing
 ------
 
-The units changed while we ran the lane, so it was run three times. The
+The units changed while we ran the lane, so it was run several times. The
 first run used the tree before the shared CORDIC and the LUT-RAM queues, the
 second commit 7813778 with uncommitted changes to five units, and the third
-commit 42fed77.
+commit 42fed77. The last two rows are the burst map scan before and after
+its pipeline (see below), both with router2.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +72,22 @@ commit 42fed77.
      - not run
      - 12,913
      - 10,596
+     - 33
+     - 19
+   * - 867b8cd
+     - 73.58
+     - 77.08
+     - 74.15
+     - 12,635
+     - 10,604
+     - 33
+     - 19
+   * - commit a8d3aea plus the burst map and ranging state changes of the following commit
+     - 85.38
+     - 80.03
+     - 83.84
+     - 12,749
+     - 10,703
      - 33
      - 19
 
@@ -110,7 +132,90 @@ for routing. It can be cut in two places:
 Registering the map entry after the EBR would also take 4.26 ns off the path,
 but it changes the one-clock map read of the lane notes. These are changes to
 the rotator and the ranging state, which the core testbench would then
-verify.
+verify. Commit 2327024 registered the rotator's record read, and the path
+has not been critical since.
+
+Burst map scan
+~~~~~~~~~~~~~~
+
+At 867b8cd every seed's critical path ran from the burst map's auxiliary
+memory back into the same memory. It was also the worst core_clk path of the
+full device (18.6 ns on seed 4 at 2327024). Seed 1 at 867b8cd::
+
+    clk-to-q  4.10  4.10 u_lane.u_map.aux_mem.mem.0.0.DOA6
+    routing   1.49  5.59 u_lane.u_map.aux_rd_data[6]
+    logic     0.13  5.89 u_lane.u_map.raw_PFUMX_Z_4_BLUT_LUT4_Z.OFX
+    logic     0.18  9.75 u_lane.u_map.aux_rd_LUT4_Z_C_LUT4_Z_1.F
+    routing   1.29 13.42 u_lane.u_map.aux_rd_addr[5]
+    setup     0.17 13.59 u_lane.u_map.aux_mem.mem.0.0.ADB10
+    6.20 ns logic, 7.39 ns routing
+
+The scan took the entry straight from the memory output (``raw``), compared
+its owner with the current one, and from that chose the table read address
+and the flush or table-clear write in the same clock. The post-reset clear
+counter's step also depended on it. The memory's 4.1 ns clock to output
+therefore sat at the head of 10 to 11 logic levels that ended at its own
+address, data and enables.
+
+We pipelined the scan (``rtl/core/burst_map.v``, described in the unit note
+on the burst map):
+
+- every read lands in a register (``word`` and ``tail`` for entries,
+  ``aux_q`` for table words) before any logic uses it;
+- every write, the host's read-modify-write included, is decided one clock
+  and made from the ``aux_wr`` registers in the next;
+- the next entry word is fetched in a spare port clock, so most pages scan
+  faster than before. The worst page (two owners alternating) rises from
+  453 to 555 clocks in ``tb_burst_map``, against 600 in the specification.
+
+``ooc_report.py`` now fails a netlist in which any block RAM's read data
+reaches its own inputs through logic alone. On the 867b8cd netlist it lists
+``aux_mem`` with 59 such pins, and on the new netlist none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - 867b8cd (MHz)
+     - Worst path
+     - After (MHz)
+     - Worst path
+   * - 1
+     - 73.58
+     - ``aux_mem`` to ``aux_mem``, 11 levels, 13.59 ns
+     - 85.38
+     - rotator ``rs_rd`` register to ranging state record write data, 10
+       levels, 11.71 ns (9.35 ns routing)
+   * - 2
+     - 77.08
+     - ``aux_mem`` to ``aux_mem``, 10 levels, 12.97 ns
+     - 80.03
+     - ``map_latch_frame`` register through the page header LUT RAM read,
+       ``latch_take`` and ``header_ok`` to the same LUT RAM's write
+       address, 13 levels, 12.49 ns (9.91 ns routing)
+   * - 3
+     - 74.15
+     - ``aux_mem`` to ``aux_mem``, 11 levels, 13.49 ns
+     - 83.84
+     - FFT stage 2 line memory to the butterfly's saturated output
+       register, through one 16-bit carry chain, 11.93 ns
+
+Both runs used ``make -j 3 ooc-coretb`` with router2. The "after" run used
+commit 867b8cd with only the burst map, ``mk/coretb.mk`` and
+``tb/core/ooc_report.py`` changed, so the changes that other units had in
+the working tree at the time are not in it. The lane now meets 68 MHz on
+all three seeds with at least 12 MHz to spare. The next three paths are
+each in a different unit, and none starts at an EBR output feeding the same
+EBR. They can be cut as follows, if the full device needs it:
+
+- seed 1, by choosing the commit engine's write in the ranging state from
+  registered state instead of from ``rs_rd`` in the same clock;
+- seed 2, by registering the page header write (slot, data and strobe), since
+  a header written one clock later is still written before the slot can be
+  latched, because the slot is scanning;
+- seed 3, by registering the FFT line memory's read data before the
+  butterfly's shared adder and saturation, if its four-clock schedule has
+  room for the extra clock.
 
 Resources
 ---------
@@ -201,16 +306,20 @@ the critical path.
 Synthesis warnings
 ------------------
 
-yosys reports conflicting drivers on the 32 bits of ``n`` in
-``range_state``. The integer is the loop variable of two combinational
-blocks and of the reset branch of a clocked block, so synthesis builds a
-register for it that a constant also drives. It does not reach an output,
-but each block should have its own loop variable.
+Up to 867b8cd yosys reported conflicting drivers on the 32 bits of ``n`` in
+``range_state``. The integer was the loop variable of two combinational
+blocks and of the reset branch of a clocked block, so synthesis built a
+register for it that a constant also drove. Each block now has its own loop
+variable, and ``synth_ecp5 -nowidelut -top range_state`` gives the same
+counts (864 LUT4, 63 CCU2C, 1,034 flip-flops) without the warning. The
+"after" lane run was synthesized before this change.
 
 Not covered
 -----------
 
 - Seed 3 at 42fed77, and seed 2 of the second run.
+- The lane with the other units' uncommitted changes of the same working
+  tree (symbol timing, correlator, window buffer, pilot estimator).
 - Hold timing, which we did not examine.
 - Placement with three more lanes around it. The full-device run must show
   whether a lane per vertical quarter holds this figure.

@@ -122,10 +122,33 @@ entries in ascending ``j``:
   again when the scan ends.
 
 ``j_last`` is the largest ``j`` below 64 if the owner has one, and otherwise
-its largest ``j``, which is the owner's last minislot in processing order. The
-worst page, two owners alternating, takes 450 clocks. Every host entry access
-during a scan delays it by at most two clocks, and scans of several slots run
-one after the other.
+its largest ``j``, which is the owner's last minislot in processing order.
+
+The scan never drives the auxiliary memory's ports from its read data in the
+same clock. Every read lands in a register first (``word`` for entries,
+``aux_q`` for table words), and every write, the host's included, leaves from
+the ``aux_wr`` registers one clock after it is decided. A read therefore takes
+two clocks before the scan can use it:
+
+- The next entry word is fetched in a spare port clock while entry 2 of the
+  current word is handled. Entry 3 is kept in ``tail`` while the new word lands,
+  so a word costs one fetch clock at most and often none.
+- In the first pass a run of one owner costs one clock per entry and a change
+  of owner three (table read, landing, merge). The previous owner's table word
+  is written in the clock after the read of the new one.
+- In the second pass every entry takes one clock. The table word arrives two
+  clocks after its read, when the scanned entry is written and, at the owner's
+  ``j_max``, the table clear is decided.
+
+The worst page, two owners alternating, takes 555 clocks in ``tb_burst_map``
+(from the header write's answer to the status read that shows the page
+complete), against the specification's 600. The single-cycle read path of
+the previous version took 453. Every host entry access during a scan delays it
+by at most three clocks, and scans of several slots run one after the other.
+
+A second-pass table read waits while an entry access is requested, because its
+table clear would otherwise be decided in the access's memory clock and be
+lost. ``tb_burst_map`` fails on any clock where a clear meets an entry access.
 
 After a reset the map clears the entry words in 256 clocks, while the lane
 refuses register accesses, and then the table words in 256 more. Host accesses
@@ -329,13 +352,13 @@ count, which also holds the LUT RAM and the feed-through cells.
      - 4
      - 119.6
    * - burst_map
-     - 719
-     - 823
-     - 273
+     - 753
+     - 863
+     - 372
      - 14
      - 2
      - 0
-     - 92.5
+     - 122.7
    * - range_state
      - 979
      - 1,016
@@ -358,10 +381,17 @@ The previous version of the three units used 1,001, 763 and 1,119 COMB
   word selects, checks reads against writes with comparisons that the two
   waiting reads share, and zeroes the angle of an undetected result when it is
   queued. The shorter decision path also gives the higher fmax.
-- The burst map scan picks a fresh word's first entry without the four-way
-  multiplexer, because a fetch always starts at ``j[1:0] = 0``.
+- The burst map scan picked a fresh word's first entry straight from the
+  memory output. That path now goes through ``word`` (see Scan).
 
-Together the burst map and the ranging state use 1,698 COMB against an
+The burst map row is from the pipelined scan (working tree on top of
+867b8cd, ``make ooc-map`` for the burst map only). The row before it read
+719 COMB, 823 in nextpnr, 273 flip-flops and 92.5 MHz, with the worst path
+from the auxiliary memory's output back to its own address. The same
+synthesis of the unpipelined file gives 717 COMB today, so the pipeline costs
+36 COMB and 99 flip-flops.
+
+Together the burst map and the ranging state use 1,732 COMB against an
 estimate of 600, and 5 EBR against 4. The EBR follow from the layouts above:
 two for the map (the rotator needs its own read port) and three for the
 records. The largest remaining parts are the record write merge (five sources
@@ -381,9 +411,10 @@ reads vectors that ``tb/map/gen_*.py`` writes from the model into
   a full-band owner, unranged owners, an invalid page, a ranging frame, extreme
   bins that saturate and irregular bin spacing. Its record responder answers
   in one or two clocks at random.
-- ``tb_burst_map`` covers refusals, scans with host traffic and random rotator
-  reads, the worst-case scan time (600 clocks), frame starts with good and bad
-  frame numbers, release, reopening and readback.
+- ``tb_burst_map`` covers refusals, scans with host traffic (entry reads
+  through both passes) and random rotator reads, the worst-case scan time
+  (600 clocks), frame starts with good and bad frame numbers, release,
+  reopening and readback.
 - ``tb_range_state`` covers host commits and snapshots, loop commits with a
   host write to the locked record, reads that race a loop write, snapshots
   split by rotator reads while a loop write to the same record lands at ten

@@ -212,38 +212,49 @@ module burst_map (
         end
 
     // SCAN
-    localparam S_IDLE = 3'd0, S_FETCH1 = 3'd1, S_ENTRY1 = 3'd2, S_TABLE1 = 3'd3, S_FLUSH1 = 3'd4,
-               S_FETCH2 = 3'd5, S_ENTRY2 = 3'd6, S_DRAIN2 = 3'd7;
+    // The scan reads the auxiliary memory only through registers (word, tail,
+    // aux_q), and every write to it leaves from registers, so no path runs from
+    // the memory's output to its own address or data in one clock.
+    localparam S_IDLE = 4'd0, S_START = 4'd1, S_LAND = 4'd2, S_AHEAD = 4'd3, S_ENTRY1 = 4'd4,
+               S_WAIT1 = 4'd5, S_TABLE1 = 4'd6, S_FLUSH1 = 4'd7, S_ENTRY2 = 4'd8, S_DRAIN = 4'd9,
+               S_DONE = 4'd10;
 
-    reg  [2:0] scan_state;
+    reg  [3:0] scan_state;
     reg  [2:0] scan_slot;
     reg  [7:0] scan_wanted;
+    reg        second;               // second pass
     reg  [6:0] j;
-    reg        fresh;                // raw word on the memory output
     reg [35:0] word;
+    reg  [8:0] tail;                 // entry 3 of the word, kept while the next word lands
+    reg        ahead;                // next word already asked for
+    reg        landing;
+    reg [21:0] aux_q;
     reg        cur_valid;
     reg  [7:0] cur_owner;
     reg [21:0] cur_info;
-    reg        b_valid, b_owned;     // second pass, entry awaiting its table word
+    reg        a_valid, a_owned;     // second pass, table read in flight
+    reg  [6:0] a_j;
+    reg  [7:0] a_owner;
+    reg        b_valid, b_owned;     // second pass, table word in aux_q
     reg  [6:0] b_j;
     reg  [7:0] b_owner;
 
     wire go = !host_mem;
 
-    // A fetch always lands on an entry with j[1:0] = 0, so a fresh word gives its
-    // lowest entry and only the held word needs the four-way pick.
-    reg   [8:0] held;
+    // A second-pass table read waits while an entry access arrives, because the
+    // table clear that may follow it would meet the access's write two clocks later.
+    wire host_next = host_req && host_offset[15:13] == 3'd0 && !host_offset[9];
+
+    reg   [8:0] raw;
 
     always @* begin
         case (j[1:0])
-            2'd0: held = word[8:0];
-            2'd1: held = word[17:9];
-            2'd2: held = word[26:18];
-            default: held = word[35:27];
+            2'd0: raw = word[8:0];
+            2'd1: raw = word[17:9];
+            2'd2: raw = word[26:18];
+            default: raw = tail;
         endcase
     end
-
-    wire  [8:0] raw = fresh ? aux_rd_data[8:0] : held;
 
     wire       raw_owned = raw[8];
     wire [7:0] raw_owner = raw[7:0];
@@ -264,94 +275,141 @@ module burst_map (
     wire [2:0] next_slot = scan_wanted[0] ? 3'd0 : scan_wanted[1] ? 3'd1 : scan_wanted[2] ? 3'd2 :
                            scan_wanted[3] ? 3'd3 : scan_wanted[4] ? 3'd4 : scan_wanted[5] ? 3'd5 :
                            scan_wanted[6] ? 3'd6 : 3'd7;
-    wire       scan_done = scan_state == S_DRAIN2;
+    wire       scan_done = scan_state == S_DONE;
 
-    wire       last_j  = j == 7'd127;
-    wire [2:0] advance1 = last_j ? S_FLUSH1 : (j[1:0] == 2'd3) ? S_FETCH1 : S_ENTRY1;
-    wire [2:0] advance2 = last_j ? S_DRAIN2 : (j[1:0] == 2'd3) ? S_FETCH2 : S_ENTRY2;
+    // Entry steps
+    wire       same_owner = cur_valid && raw_owner == cur_owner;
+    wire       change     = scan_state == S_ENTRY1 && raw_owned && !same_owner && go;
+    wire       step1      = (scan_state == S_ENTRY1 && (!raw_owned || same_owner)) || scan_state == S_TABLE1;
+    wire       step2      = scan_state == S_ENTRY2 && (!raw_owned || (go && !host_next));
+    wire       table_rd   = change || (step2 && raw_owned);
 
-    wire [21:0] b_info = aux_rd_data[21:0];
+    // The next word is fetched in a spare port clock while entry 2 is handled,
+    // and lands while entry 3 is taken from tail. The last word only saves its tail.
+    wire       last_j      = j == 7'd127;
+    wire       last_word   = j[6:2] == 5'd31;
+    wire       port_spare  = step1 || (step2 && !raw_owned) || scan_state == S_WAIT1;
+    wire       fetch_ahead = !ahead && (go || last_word) &&
+                             (scan_state == S_AHEAD || (j[1:0] == 2'd2 && port_spare));
+    wire       fetch       = (scan_state == S_START && go) || (fetch_ahead && !last_word);
+    wire [4:0] fetch_word  = scan_state == S_START ? 5'd0 : j[6:2] + 5'd1;
+
+    wire [3:0] entry_state = second ? S_ENTRY2 : S_ENTRY1;
+    wire [3:0] advance     = last_j ? (second ? S_DRAIN : S_FLUSH1) :
+                             (j[1:0] == 2'd2 && !ahead && !fetch_ahead) ? S_AHEAD : entry_state;
+
+    wire [21:0] b_info = aux_q;
     wire  [7:0] b_sum  = {1'b0, b_info[6:0]} + {1'b0, b_info[13:7]} + 8'd1;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             scan_state <= S_IDLE;
             scan_slot  <= 3'd0;
+            second     <= 1'b0;
             j          <= 7'd0;
-            fresh      <= 1'b0;
             word       <= 36'd0;
+            tail       <= 9'd0;
+            ahead      <= 1'b0;
+            landing    <= 1'b0;
+            aux_q      <= 22'd0;
             cur_valid  <= 1'b0;
             cur_owner  <= 8'd0;
             cur_info   <= 22'd0;
+            a_valid    <= 1'b0;
+            a_owned    <= 1'b0;
+            a_j        <= 7'd0;
+            a_owner    <= 8'd0;
             b_valid    <= 1'b0;
             b_owned    <= 1'b0;
             b_j        <= 7'd0;
             b_owner    <= 8'd0;
         end else begin
-            fresh   <= 1'b0;
-            b_valid <= 1'b0;
-            if (fresh)
+            landing <= fetch;
+            if (landing)
                 word <= aux_rd_data;
+            aux_q <= aux_rd_data[21:0];
+            if (fetch_ahead) begin
+                tail  <= word[35:27];
+                ahead <= 1'b1;
+            end
+            if ((step1 || step2) && j[1:0] == 2'd3)
+                ahead <= 1'b0;
+
+            a_valid <= step2;
+            if (step2) begin
+                a_owned <= raw_owned;
+                a_owner <= raw_owner;
+                a_j     <= j;
+            end
+            b_valid <= a_valid;
+            b_owned <= a_owned;
+            b_owner <= a_owner;
+            b_j     <= a_j;
 
             case (scan_state)
                 S_IDLE:
                     if (table_clear && scan_wanted != 8'd0) begin
                         scan_slot  <= next_slot;
-                        scan_state <= S_FETCH1;
+                        scan_state <= S_START;
+                        second     <= 1'b0;
                         j          <= 7'd0;
+                        ahead      <= 1'b0;
                         cur_valid  <= 1'b0;
                     end
 
-                // first pass, spans per owner
-                S_FETCH1:
-                    if (go) begin
-                        fresh      <= 1'b1;
-                        scan_state <= S_ENTRY1;
-                    end
+                S_START:
+                    if (go)
+                        scan_state <= S_LAND;
 
+                S_LAND:
+                    scan_state <= entry_state;
+
+                S_AHEAD:
+                    if (go || last_word)
+                        scan_state <= entry_state;
+
+                // first pass, spans per owner
                 S_ENTRY1:
                     if (!raw_owned) begin
                         j          <= j + 7'd1;
-                        scan_state <= advance1;
-                    end else if (cur_valid && raw_owner == cur_owner) begin
+                        scan_state <= advance;
+                    end else if (same_owner) begin
                         cur_info   <= widen(cur_info, j);
                         j          <= j + 7'd1;
-                        scan_state <= advance1;
+                        scan_state <= advance;
                     end else if (go) begin
                         cur_owner  <= raw_owner;
-                        scan_state <= S_TABLE1;
+                        scan_state <= S_WAIT1;
                     end
 
+                S_WAIT1:
+                    scan_state <= S_TABLE1;
+
                 S_TABLE1: begin
-                    cur_info   <= widen(aux_rd_data[21:0], j);
+                    cur_info   <= widen(aux_q, j);
                     cur_valid  <= 1'b1;
                     j          <= j + 7'd1;
-                    scan_state <= advance1;
+                    scan_state <= advance;
                 end
 
                 S_FLUSH1:
                     if (go) begin
                         cur_valid  <= 1'b0;
+                        second     <= 1'b1;
                         j          <= 7'd0;
-                        scan_state <= S_FETCH2;
+                        ahead      <= 1'b0;
+                        scan_state <= S_START;
                     end
 
-                // second pass, entries out
-                S_FETCH2:
-                    if (go) begin
-                        fresh      <= 1'b1;
-                        scan_state <= S_ENTRY2;
-                    end
-
+                // second pass, entries out two clocks after their table read
                 S_ENTRY2:
-                    if (go || !raw_owned) begin
-                        b_valid    <= 1'b1;
-                        b_owned    <= raw_owned;
-                        b_owner    <= raw_owner;
-                        b_j        <= j;
+                    if (step2) begin
                         j          <= j + 7'd1;
-                        scan_state <= advance2;
+                        scan_state <= advance;
                     end
+
+                S_DRAIN:
+                    scan_state <= S_DONE;
 
                 default:
                     scan_state <= S_IDLE;
@@ -360,48 +418,60 @@ module burst_map (
 
     // Memory ports. The host takes the auxiliary memory first, then the scan,
     // then the post-reset clear of the owner table.
-    wire scan_table_rd = (scan_state == S_ENTRY1 && raw_owned && !(cur_valid && raw_owner == cur_owner))
-                         || (scan_state == S_ENTRY2 && raw_owned);
-    wire scan_raw_rd   = scan_state == S_FETCH1 || scan_state == S_FETCH2;
-    wire scan_flush    = (scan_state == S_ENTRY1 && scan_table_rd) || scan_state == S_FLUSH1;
-    wire b_clear       = b_valid && b_owned && b_j == b_info[13:7];
+    wire flush   = go && cur_valid && (change || scan_state == S_FLUSH1);
+    wire b_clear = b_valid && b_owned && b_j == b_info[13:7];
+
+    reg        wr_next;
+    reg  [8:0] wr_next_addr;
+    reg [35:0] wr_next_data;
 
     always @* begin
-        aux_rd      = 1'b0;
-        aux_rd_addr = 9'd0;
-        aux_wr      = 1'b0;
-        aux_wr_addr = 9'd0;
-        aux_wr_data = 36'd0;
+        aux_rd       = 1'b0;
+        aux_rd_addr  = 9'd0;
+        wr_next      = 1'b0;
+        wr_next_addr = 9'd0;
+        wr_next_data = 36'd0;
 
         if (req_b && req_entry) begin
             aux_rd      = 1'b1;
             aux_rd_addr = {1'b0, req_slot, req_j[6:2]};
-        end else if (go && scan_raw_rd) begin
+        end else if (fetch) begin
             aux_rd      = 1'b1;
-            aux_rd_addr = {1'b0, scan_slot, j[6:2]};
-        end else if (go && scan_table_rd) begin
+            aux_rd_addr = {1'b0, scan_slot, fetch_word};
+        end else if (table_rd) begin
             aux_rd      = 1'b1;
             aux_rd_addr = {1'b1, raw_owner};
         end
 
         if (req_c) begin
-            aux_wr      = write_c;
-            aux_wr_addr = {1'b0, req_offset[12:10], req_offset[8:4]};
-            aux_wr_data = merged;
-        end else if (go && scan_flush && cur_valid) begin
-            aux_wr      = 1'b1;
-            aux_wr_addr = {1'b1, cur_owner};
-            aux_wr_data = {14'd0, cur_info};
+            wr_next      = write_c;
+            wr_next_addr = {1'b0, req_offset[12:10], req_offset[8:4]};
+            wr_next_data = merged;
+        end else if (flush) begin
+            wr_next      = 1'b1;
+            wr_next_addr = {1'b1, cur_owner};
+            wr_next_data = {14'd0, cur_info};
         end else if (b_clear) begin
-            aux_wr      = 1'b1;
-            aux_wr_addr = {1'b1, b_owner};
+            wr_next      = 1'b1;
+            wr_next_addr = {1'b1, b_owner};
         end else if (!entries_clear || !table_clear) begin
-            aux_wr      = 1'b1;
-            aux_wr_addr = clear_count[8:0];
+            wr_next      = 1'b1;
+            wr_next_addr = clear_count[8:0];
         end
     end
 
-    wire clear_step = !table_clear && !req_c && !(go && scan_flush && cur_valid) && !b_clear;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            aux_wr      <= 1'b0;
+            aux_wr_addr <= 9'd0;
+            aux_wr_data <= 36'd0;
+        end else begin
+            aux_wr      <= wr_next;
+            aux_wr_addr <= wr_next_addr;
+            aux_wr_data <= wr_next_data;
+        end
+
+    wire clear_step = !table_clear && !req_c && !flush && !b_clear;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)

@@ -507,7 +507,7 @@ module range_state #(
     reg [1:0] free_mark;
     reg       mark_free;
     reg [3:0] mark_hit;
-    integer   n;
+    integer   n, m, r;
 
     always @* begin
         free_mark = 2'd0;
@@ -526,10 +526,10 @@ module range_state #(
 
     always @* begin
         mark_done = 4'd0;
-        for (n = 3; n >= 0; n = n - 1)
-            if (mark_valid[n] && mark_modem[n] == wr_modem) begin
+        for (m = 3; m >= 0; m = m - 1)
+            if (mark_valid[m] && mark_modem[m] == wr_modem) begin
                 mark_done    = 4'd0;
-                mark_done[n] = loop_done;
+                mark_done[m] = loop_done;
             end
     end
 
@@ -540,8 +540,8 @@ module range_state #(
             lock_valid <= 1'b0;
             lock_modem <= 8'd0;
             mark_valid <= 4'd0;
-            for (n = 0; n < 4; n = n + 1)
-                mark_modem[n] <= 8'd0;
+            for (r = 0; r < 4; r = r + 1)
+                mark_modem[r] <= 8'd0;
             hazard_count <= 32'd0;
         end else begin
             if (lu_rd) begin

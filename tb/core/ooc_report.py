@@ -4,6 +4,7 @@ import re
 import sys
 
 PRIMITIVES = ("LUT4", "CCU2C", "PFUMX", "L6MUX21", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "MULT18X18D")
+COMBINATIONAL = ("LUT4", "CCU2C", "PFUMX", "L6MUX21", "TRELLIS_DPR16X4")
 
 # lane units against the requirements' estimates per lane (LUTs, RAMs, multipliers)
 GROUPS = [
@@ -101,6 +102,41 @@ def phase_registers(netlist_path, top):
     return sorted(found)
 
 
+def ram_loops(netlist_path, top):
+    # block RAM input pins reached from the same RAM's read data through logic alone
+    cells = json.load(open(netlist_path))["modules"][top]["cells"]
+    sinks = {}
+    for name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"][port] == "input":
+                for bit in bits:
+                    sinks.setdefault(bit, []).append((name, port))
+    found = []
+    for ram, cell in cells.items():
+        if cell["type"] != "DP16KD":
+            continue
+        stack = [bit for port, bits in cell["connections"].items() if port.startswith("DO")
+                 for bit in bits if isinstance(bit, int)]
+        seen = set(stack)
+        pins = set()
+        while stack:
+            for name, port in sinks.get(stack.pop(), []):
+                if name == ram:
+                    pins.add(port)
+                if cells[name]["type"] not in COMBINATIONAL:
+                    continue
+                for out, bits in cells[name]["connections"].items():
+                    if cells[name]["port_directions"][out] != "output":
+                        continue
+                    for bit in bits:
+                        if isinstance(bit, int) and bit not in seen:
+                            seen.add(bit)
+                            stack.append(bit)
+        if pins:
+            found.append((ram, sorted(pins)))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stat", required=True)
@@ -134,7 +170,10 @@ def main():
             failed += 1
             continue
         used = report["utilization"]
-        clocks = report["fmax"]
+        clocks = report.get("fmax") or {}
+        if not clocks:
+            print("%s: no clock in the report" % path)
+            failed += 1
         for clock, figures in clocks.items():
             ok = figures["achieved"] >= args.freq
             failed += 0 if ok else 1
@@ -143,12 +182,20 @@ def main():
                      used["TRELLIS_FF"]["used"], used["DP16KD"]["used"], used["MULT18X18D"]["used"],
                      "" if ok else "  MISSED"))
 
+    # A block RAM whose read data reaches its own address or data in one clock
+    # puts the RAM's 4 ns output delay on a path with two long routes.
+    loops = ram_loops(args.netlist, "lane_ooc")
+    failed += 1 if loops else 0
+    print("%d block RAMs with a one-clock path from read data to their own inputs" % len(loops))
+    for ram, pins in loops:
+        print("  %s: %s  FAILED" % (ram, " ".join(pins)))
+
     registers = phase_registers(args.netlist, "lane_ooc")
     direct = sum(1 for _, source in registers if source != "logic")
     print("%d registers enabled by the divider phase, %d of them loaded straight from a port" % (len(registers), direct))
     for label, source in registers:
         print("  %s <= %s" % (label, source))
-    print("%d passed, %d failed" % (len(args.reports) - failed, failed))
+    print("%d passed, %d failed" % (len(args.reports) + 1 - failed, failed))
     return 1 if failed else 0
 
 

@@ -110,6 +110,9 @@ def main(folder, seed=1):
         if slot < 7:
             ops.write_entry(slot + 1, 0, 0x100 | rng.randint(0, 255))
             ops.read_entry(slot + 1, 0)
+        # entry reads through both passes, so that they meet the table clears
+        for j in range(128):
+            ops.read_entry(slot - 1, j)
         ops.scan(slot, False)
 
     for slot in range(8):

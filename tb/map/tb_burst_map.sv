@@ -43,6 +43,11 @@ module tb_burst_map;
         if (rst_n && !dut.scanned_mem.rd_en_n && !dut.scanned_mem.wr_en_n && dut.scanned_mem.rd_addr == dut.scanned_mem.wr_addr)
             fail($sformatf("scanned_mem read and written at %h", dut.scanned_mem.wr_addr));
 
+    // A table clear in the memory clock of a host entry access would be lost.
+    always @(posedge clk)
+        if (rst_n && dut.b_clear && dut.req_c)
+            fail("table clear lost to a host entry access");
+
     // The rotator port reads at random whenever no check drives it, so
     // that scan writes meet rotator reads.
     always @(negedge clk)
@@ -112,8 +117,11 @@ module tb_burst_map;
                     end while (rdata == 32'd1 && polls < 500);
                     if (rdata != 32'd2)
                         fail($sformatf("page at %h status %0d after the scan", a, rdata));
-                    if (b[0] && $time / 10 - header_time > 600 + 8)
-                        fail($sformatf("scan at %h took %0d clocks", a, $time / 10 - header_time));
+                    if (b[0]) begin
+                        $display("tb_burst_map: scan at %h done within %0d clocks", a, $time / 10 - header_time);
+                        if ($time / 10 - header_time > 600 + 8)
+                            fail($sformatf("scan at %h took %0d clocks", a, $time / 10 - header_time));
+                    end
                 end
                 "L": begin
                     @(negedge clk);
@@ -168,6 +176,22 @@ module tb_burst_map;
         else
             $fatal(1, "tb_burst_map: FAIL %0d errors", errors);
         $finish;
+    end
+
+    // WATCHDOG
+    initial begin : watchdog
+        string  stimulus_folder;
+        integer stimulus_file, stimulus_char, stimulus_lines, watchdog_clocks;
+        if (!$value$plusargs("dir=%s", stimulus_folder)) stimulus_folder = "";
+        stimulus_lines = 0;
+        stimulus_file = $fopen({stimulus_folder, "/ops.txt"}, "r");
+        if (stimulus_file != 0)
+            for (stimulus_char = $fgetc(stimulus_file); stimulus_char != -1; stimulus_char = $fgetc(stimulus_file))
+                if (stimulus_char == "\n") stimulus_lines++;
+        watchdog_clocks = 16 * stimulus_lines + 20000;
+        repeat (watchdog_clocks) @(posedge clk);
+        $display("FAIL watchdog: tb_burst_map did not end within %0d clocks for %0d stimulus lines", watchdog_clocks, stimulus_lines);
+        $fatal(1);
     end
 
 endmodule
