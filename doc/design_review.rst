@@ -115,8 +115,8 @@ it.
    * - C3
      - The 32-bit count of samples since enable wraps after 2^32 samples, 84 s at 51.2 Msps in silicon. The window buffer and correlator take a zero count as a new enable, cut the read in progress, and the next symbol's phase step pairs with the wrong pilots (up to 0.11 of a spacing per modem).
      - medium
-     - None yet. The prototype cannot reach the wrap (335 s at 12.8 Msps against a 437 ms replay). The fix is a registered enable strobe for the restart and a sequence bit with each previous-symbol pilot.
-     - open, listed in the README's known issues
+     - A registered strobe with the first sample after enable restarts the window buffer and the correlator, and the correlator masks samples from before enable with its own count that stops at 2,048. The counts then wrap freely. A step pairs only pilots of consecutive symbols in (frame, symbol) order. The prototype cannot reach the wrap (335 s at 12.8 Msps against a 437 ms replay), so the core testbench presets the count.
+     - case ``count_wrap`` bit-exact in ``tb/core``, each port crossing 2^32 at a different prefix during a window read, a ranging search or a confirmation; the lost symbol in ``tb/pilot``
    * - C4
      - The performance record still said the bursts were 8 minislots wide.
      - low

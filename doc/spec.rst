@@ -125,6 +125,12 @@ starts at ``n = 0``. Each symbol starts ``N + L`` samples after the previous
 one, with the ``L`` of its own frame. ``T_s`` is the local index at which symbol
 ``s`` starts, kept to 32 bits.
 
+The count since enable, ``n`` and ``T_s`` wrap freely at ``2^32``, which a lane
+reaches after 84 s in silicon. They are only compared for equality or
+subtracted modulo ``2^32``, and no value of them means a new enable. The first
+sample after enable is marked by a strobe that travels with it, and only that
+strobe restarts the window buffer and the correlator.
+
 At the first sample of every frame the lane latches:
 
 - the prefix code from ``PREFIX``, so a new prefix takes effect at the next
@@ -370,7 +376,11 @@ an owner ``m`` and ``m``'s record is ranged. Its value is
 the previous-symbol pilot of its bin together with its owner, or with no
 owner when it is not eligible, and with the owner's centre ``k_m``. Frame 0,
 symbol 0 has no previous pilots, so the first symbol after lane enable never
-pairs with pilots of an earlier stream.
+pairs with pilots of an earlier stream. Any other symbol has previous pilots
+only if the symbol that left the estimator just before it has the sequence
+number ``8 * frame + symbol`` one lower, modulo ``2^19``. A symbol lost
+upstream therefore costs the next symbol its phase step, and a step never
+spans two symbols.
 
 Phase step. For an eligible pilot whose previous-symbol pilot has the same
 owner::

@@ -30,14 +30,14 @@ class Build:
     length: int
 
 
-def preset_words(modem):
+def preset_words(modem, count_start=0):
     preset = modem.preset if isinstance(modem.preset, dict) else {}
     eps = modem.eps + float(preset.get("eps_error", 0.0))
     tau = modem.tau + float(preset.get("tau_error", 0.0))
     eps21 = int(round(eps * (1 << 21)))
     alpha = int(round(-(gen.B + tau) * (1 << 21))) & 0xFFFFFFFF
     stage = int(preset.get("stage", 0))
-    return [0, 0, eps21 & 0xFFFFFFFF, alpha, 0, 1 | (stage << 1)]
+    return [0, count_start, eps21 & 0xFFFFFFFF, alpha, 0, 1 | (stage << 1)]
 
 
 def frame_schedule(port, length):
@@ -66,7 +66,12 @@ def page_content(frame):
     return entries, (0, 0)
 
 
-def port_writes(lane, port, length, case):
+def count_start_of(spec):
+    # testbench preset of the lane's counts, so that a case can cross their wrap
+    return int(spec.get("count_start", 0)) & 0xFFFFFFFF
+
+
+def port_writes(lane, port, length, case, count_start=0):
     def base(offset):
         return core.lane_address(lane, offset)
 
@@ -86,7 +91,7 @@ def port_writes(lane, port, length, case):
     for ident in sorted(port.modems):
         modem = port.modems[ident]
         if modem.preset is not None and modem.preset is not False:
-            for word, value in enumerate(preset_words(modem)):
+            for word, value in enumerate(preset_words(modem, count_start)):
                 setup.append((0, "W", base(ln.record_address(ident, word)), value))
 
     # prefix changes in the middle of the frame before
@@ -165,16 +170,17 @@ def build(case, keep_trace=False):
         port.tail = length - port.start_offset - content
     signals = [gen.generate(port, seed, lane) for lane, port in enumerate(ports)]
 
+    count_starts = [count_start_of(spec) for spec in specs]
     setup = []
     later = []
     for lane, port in enumerate(ports):
-        lane_setup, lane_later = port_writes(lane, port, length, case)
+        lane_setup, lane_later = port_writes(lane, port, length, case, count_starts[lane])
         setup += lane_setup
         later += lane_later
     enables = [(0, "W", core.lane_address(lane, ln.CTRL), 1) for lane in range(core.LANES)]
     regs = setup + enables + sorted(later, key=lambda item: item[0])
 
-    results = core.run_core(regs, [(s.i, s.q) for s in signals], keep_trace)
+    results = core.run_core(regs, [(s.i, s.q) for s in signals], keep_trace, count_starts)
     problems = ["lane %d: %s" % (lane, text)
                 for lane, result in enumerate(results) for text in result.violations]
     if problems:
@@ -196,7 +202,8 @@ def parameters(built):
                                   "phase": modem.phase,
                                   "steps": [list(step) for step in modem.steps],
                                   "preset": modem.preset}
-        ports.append({"start_offset": port.start_offset, "snr_db": port.snr_db,
+        ports.append({"start_offset": port.start_offset,
+                      "count_start": count_start_of(built.case["ports"][lane]), "snr_db": port.snr_db,
                       "amplitude": port.amplitude, "tail": port.tail, "clipped": signal.clipped,
                       "frames": frames, "modems": modems})
     return {"seed": int(built.case.get("seed", 1)), "length": built.length, "ports": ports}
@@ -227,6 +234,10 @@ def write(built, folder):
 
     with open(os.path.join(folder, "regs.txt"), "w") as out:
         out.write("\n".join(core.format_regs(built.regs)) + "\n")
+
+    with open(os.path.join(folder, "counts.txt"), "w") as out:
+        for spec in built.case["ports"]:
+            out.write("%08x\n" % count_start_of(spec))
 
     with open(os.path.join(folder, "case.json"), "w") as out:
         json.dump(parameters(built), out, indent=1)

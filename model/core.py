@@ -36,11 +36,12 @@ def split_lanes(regs):
     return lanes
 
 
-def run_core(regs, streams, keep_trace=False):
+def run_core(regs, streams, keep_trace=False, count_starts=None):
     results = []
     for lane, writes in enumerate(split_lanes(regs)):
         i, q = streams[lane]
-        results.append(Lane(writes, keep_trace).run(i, q))
+        count_start = count_starts[lane] if count_starts else 0
+        results.append(Lane(writes, keep_trace, count_start).run(i, q))
     return results
 
 

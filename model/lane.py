@@ -137,10 +137,12 @@ class LaneResult:
 
 
 class Lane:
-    def __init__(self, writes, keep_trace=False):
-        # writes: (sample, "W" or "R", offset, data) in file order
+    def __init__(self, writes, keep_trace=False, count_start=0):
+        # writes: (sample, "W" or "R", offset, data) in file order. count_start is
+        # the local index of symbol 0 of frame 0, zero except in wrap tests.
         self.writes = list(writes)
         self.keep_trace = keep_trace
+        self.count_start = count_start & 0xFFFFFFFF
 
     # REGISTER SETUP
 
@@ -358,7 +360,7 @@ class Lane:
                 if not win.read_complete(t_start, so, length):
                     break
                 tag = Tag(plan.number & 0xFFFF, s, plan.lcode, plan.page_valid, plan.ranging,
-                          plan.ranging_owner, t_start & 0xFFFFFFFF, win_shift)
+                          plan.ranging_owner, (self.count_start + t_start) & 0xFFFFFFFF, win_shift)
 
                 start = win.window_start(t_start, L, win_shift)
                 xi, xq = win.window(i, q, start, so)
@@ -385,7 +387,7 @@ class Lane:
                     owner = plan.ranging_owner
                     found = ranging_result
                     if found["detected"]:
-                        t_next = (t_start + length_symbol) & 0xFFFFFFFF
+                        t_next = (self.count_start + t_start + length_symbol) & 0xFFFFFFFF
                         self.records[owner] = apply_ranging(self.records[owner], found, t_next)
                     result.ranging.append(ranging_line(tag.frame, owner, found))
 

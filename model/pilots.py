@@ -74,19 +74,29 @@ class Sums:
         self.nslope += 1
 
 
+SEQUENCE_MASK = (1 << 19) - 1
+
+
+def sequence(tag):
+    return ((tag.frame & 0xFFFF) << 3) | (tag.symbol & 7)
+
+
 class PilotEstimator:
     def __init__(self):
         self.previous = None
         self.lcode_prev = None
+        self.sequence_prev = None
 
     def symbol(self, out_i, out_q, info, tag):
         current = [None] * PILOTS
         sums = {}
         requests = []
-        if tag.frame == 0 and tag.symbol == 0:
-            self.previous = None
-            self.lcode_prev = None
-        lprev = tag.lcode if self.lcode_prev is None else self.lcode_prev
+
+        # never at frame 0 symbol 0, and steps only against the symbol just before
+        stored = self.previous is not None and sequence(tag) != 0
+        consecutive = stored and sequence(tag) == (self.sequence_prev + 1) & SEQUENCE_MASK
+        previous = self.previous if consecutive else None
+        lprev = self.lcode_prev if stored else tag.lcode
 
         for index in range(PILOTS):
             b = index * PILOT_SPACING
@@ -104,8 +114,8 @@ class PilotEstimator:
                 entry = sums.setdefault(owner, Sums())
 
                 # phase step against the previous symbol, pivoting where the last commit did
-                if self.previous is not None and self.previous[index][0] == owner:
-                    _, previous_p, previous_km = self.previous[index]
+                if previous is not None and previous[index][0] == owner:
+                    _, previous_p, previous_km = previous[index]
                     u = conj_product(p, previous_p)
                     psi = (subcarrier(b) - previous_km) * dalpha
                     entry.add_step(rotate(u, psi))
@@ -132,4 +142,5 @@ class PilotEstimator:
 
         self.previous = current
         self.lcode_prev = tag.lcode
+        self.sequence_prev = sequence(tag)
         return requests

@@ -12,8 +12,14 @@ Stimulus
 --------
 
 The testbench reads the whole folder before reset: ``lane<l>.in``,
-``regs.txt``, ``lane<l>.bins``, ``lane<l>.commits`` and ``lane<l>.ranging``.
-A file that is missing, or a line that does not parse, is a failed check.
+``regs.txt``, ``counts.txt``, ``lane<l>.bins``, ``lane<l>.commits`` and
+``lane<l>.ranging``. A file that is missing, or a line that does not parse,
+is a failed check.
+
+``counts.txt`` gives each lane's ``count_start``. The testbench forces the
+net of that name in the lane's ``sym_timing``, which is a constant zero in
+the core, so a case can cross the ``2^32`` wrap of the lane's counts. Every
+case but ``count_wrap`` has zeros there.
 
 Reset is asserted by an edge before the first clock and released after four
 clocks. The testbench then waits 300 clocks, which covers the 256-clock clear
@@ -170,7 +176,7 @@ comparisons. A run without a closing line, or with a non-zero exit status,
 counts as failed. One run is bounded to 600 s by ``timeout``.
 
 On this machine a build takes about 55 s and a case 10 to 15 s. The whole
-target, nine cases written by the model, both builds and 18 runs, takes
+target, ten cases written by the model, both builds and 20 runs, takes
 about 6 minutes on one core and about half of that with ``make -j 2``. The
 ASIC runs are therefore part of ``test-coretb``.
 
@@ -206,6 +212,10 @@ with the same testbench. Every one failed the run.
      - one ``bin``, ``commit`` and ``record``, ``record`` only (``t_ref`` is not in the result record), ``ranging``, ``reg``
    * - a missing expected file, an unparsable input line, a short input file
      - ``core``, and the run stops before the reset
+   * - ``count_wrap`` on the core of commit ``867b8cd`` with only the count preset added, whose window buffer and correlator take a zero count as a new enable
+     - 256,286 failed checks with zeroed memories (``+verilator+rand+reset+0``), from the first ``bin`` after each port's wrap. Lane 0 loses frame 0 symbol 6, only 6 to 15 symbols per lane arrive, and lanes 0 and 2 count no detection. The same core passes the case with every count preset at zero.
+   * - ``counts.txt`` of ``count_wrap`` set to zeros, so the preset is not forced
+     - 31,741 failed checks, ``bin``, ``commit`` and ``record`` on every lane from frame 0, symbol 0, because ``T_s`` no longer matches the model's. Without ``counts.txt`` the run stops with ``core``.
 
 Two weaknesses remain. A ``$readmemh`` table that cannot be found is only a
 Verilator warning, so the run goes on with random table contents and fails

@@ -31,13 +31,22 @@ The sample reaches the ``s_*`` outputs two clocks after the boundary load:
 Counters:
 
 - ``s_nin`` restarts at 0 on the first sample after ``enable`` rises, and a
-  sample taken with ``enable`` low stops the lane.
+  sample taken with ``enable`` low stops the lane. ``s_first`` is high with
+  that first sample and low with every other one.
 - ``s_n = s_nin - START_OFFSET``. ``START_OFFSET`` is read at that first
   sample.
 - The next symbol starts at ``next_start``, which is 0 after enable and
   advances by ``N + L`` at every symbol start. ``L`` is latched from
   ``PREFIX`` at each frame start.
 - ``symbol`` counts 0 to 7 and ``frame`` wraps at 16 bits.
+- ``s_nin``, ``s_n`` and ``next_start`` wrap at ``2^32``. Only ``s_first``
+  marks a new stream, so a count of zero after the wrap is an ordinary
+  sample.
+
+The start value of the counts is the net ``count_start`` (``s_nin`` and
+``next_start``, and ``s_n`` less ``START_OFFSET``), tied to zero. Only the
+core testbench forces it, to run a lane across the wrap without 2^32 samples
+of input. It is no register and no port.
 
 A missing sample is replaced by zero and counts in ``UNDERRUN_COUNT``.
 
@@ -134,9 +143,12 @@ stops on a read and write of one address in one clock, and it never fires.
 Two multipliers form the six products in clocks 2 to 4. Two more square the
 normalized ``P`` in engine clock 4. That makes four per lane, all 18 x 18.
 
-Values from before enable must read as zero. Flags taken from ``s_nin`` zero
-the delay line output for ``n_in < 2048`` and the history output for
-``n_in < L``. The first sample after enable clears the sums.
+Values from before enable must read as zero. A count of samples since
+``s_first``, which stops at 2,048, zeroes the delay line output for the first
+2,048 samples and the history output for the first ``L``. The sample with
+``s_first`` clears the sums. The count is separate from ``s_nin`` because
+``s_nin`` wraps. Only the low 11 bits of ``s_nin`` reach the correlator, as
+the delay line and history addresses, and they run on through the wrap.
 
 Sliding sums
 ~~~~~~~~~~~~
@@ -339,6 +351,11 @@ one clock after the write and never touches the sample being written.
 clocks, and ``w_first`` and ``w_tag`` (with ``win_shift``) come with the first
 sample.
 
+A sample with ``s_first`` ends any read in progress and drops both tags,
+so the first read after enable is that of symbol 0. The read start
+compares ``s_n`` with ``T_s + 3072`` for equality, which holds through the
+wrap.
+
 The read never reaches a sample from before enable, so no masking is
 needed. The earliest window start is ``T_s + L - 2B >= T_s >= 0``, and
 ``n >= -START_OFFSET`` holds for every stored sample. The oldest sample read
@@ -420,3 +437,7 @@ update requests angles at random, so the correlator's request often waits. It co
 ranging results, the eight-symbol sums, the CORDIC input, every window sample
 and tag, the read start, the map latch sequence and the counters. ``make
 test-front`` prints the totals.
+
+The streams of ``tb/front`` start their counts at zero and never reach the
+wrap. The wrap of ``s_nin``, ``s_n`` and ``T_s`` is covered in the core
+testbench by the case ``count_wrap`` (``doc/units/core_tb.rst``).

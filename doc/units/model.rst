@@ -156,6 +156,9 @@ Per port:
    * - ``start_offset``
      - 1,024
      - ``START_OFFSET``, at least 1,000
+   * - ``count_start``
+     - 0
+     - lane counts at the first sample after enable, see below
    * - ``snr_db``
      - 20
      - pilot SNR per subcarrier
@@ -186,6 +189,15 @@ and ``tau_error``, and with ``stage`` (default 0).
 
 Pages go in at sample 0 while their slot is free, and otherwise right after
 the margin that follows the release of the slot's previous frame.
+
+``count_start`` is a testbench preset, not a register. The lane's count since
+enable starts at it, and ``T_0`` of frame 0 is ``count_start`` instead of 0,
+so every ``T_s`` in the tags and ``t_ref`` of a ranging result move by the
+same amount modulo ``2^32``. Preset records get ``t_ref = count_start``, which
+keeps their phase where it would be without the preset. A value just below
+``2^32`` makes the lane cross the wrap inside the case. Every case folder
+has ``counts.txt``, one hexadecimal line per lane, which the core testbench
+reads.
 
 ``python3 -m model.cases tests/cases/<name>.json <folder>`` writes the folder,
 and ``make cases-model`` writes every case under ``build/model/cases/``.
@@ -230,6 +242,13 @@ Cases
      - one modem on all 128 minislots per port
      - stage 2 from the second symbol, band-edge phase error per frame
        falling below 0.3 rad
+   * - ``count_wrap``
+     - every port crosses the ``2^32`` wrap of its counts, at prefix 128
+       during a ranging search, at 256 during a window read, at 512 during a
+       confirmation, and at 128 to 256 during the first read after a prefix
+       change, with a later ranging frame
+     - one wrap of ``T_s`` per port, detection with ``eps`` within 2%,
+       frame-mean error below 2% for every modem in every frame
 
 The timing step in ``r7_timing_step`` is a whole number of turns at the
 modem's centre (``N / |k_m|`` samples, or any step when ``k_m = 0``). A

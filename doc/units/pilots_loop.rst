@@ -98,6 +98,15 @@ this symbol, so the same memory is the delay line for the slope at
 ``r_symbol_done`` following reset, because every symbol rewrites all 256
 entries.
 
+With each ``r_symbol_done`` the estimator also keeps the symbol's sequence
+number ``{frame, symbol}`` (19 bits). The next symbol uses the stored pilots
+for steps only if its own sequence number is one higher, modulo ``2^19``, and
+it is not frame 0, symbol 0. One register per symbol is enough because every
+symbol that reaches the estimator rewrites all 256 pilots. A symbol that never
+arrives then leaves the next symbol with no steps, instead of a step across
+two symbols. ``cr_lprev`` is still the prefix of the symbol stored last, which
+has no effect without steps.
+
 Sums per modem
 ~~~~~~~~~~~~~~
 
@@ -490,11 +499,12 @@ Verification
 ``make test-pilot`` writes vectors with ``tb/pilot/vectors.py`` and runs
 ``tb/pilot/tb_pilot.sv`` in Verilator in two modes:
 
-- chain: ``pilot_est`` feeds ``loop_update`` from 72 symbols of rotated bins
+- chain: ``pilot_est`` feeds ``loop_update`` from 71 symbols of rotated bins
   with several groups per modem, a grant across DC, grants that move ``k_m``
   between frames, 64 modems open at once,
   96 slot allocations in one symbol, an unranged modem, an invalid page, a
-  ranging frame, prefix changes and full-scale pilots. Requests, record
+  ranging frame, prefix changes and full-scale pilots. Symbol 5 of frame 2
+  is left out, so symbol 6 must come without steps. Requests, record
   writes, result records, releases and ``COMMIT_COUNT`` are compared with the
   model, and every latency from closing pilot to ``lu_wr`` must stay below
   256 clocks.
@@ -522,3 +532,9 @@ bits already shifted out (caught only once the power-of-two sums were added
 to the loop mode) and the slope product rounded as negated for every pilot.
 A slope shifter that ignored the top bit of ``G_A`` passed every run at the
 reset gains and was caught by the 0xFF run.
+
+The ``pilot_est`` of commit ``867b8cd``, which has no sequence check, fails
+the chain mode on the lost symbol at 2 and 6 clocks and with correlator
+angles (1,344 of 64,910 checks at 2 clocks, from the requests of frame 2,
+symbol 6 on). The model of that commit
+fails ``test_step_pairs_consecutive_symbols_only`` in ``tests/model``.

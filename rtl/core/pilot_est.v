@@ -61,16 +61,22 @@ module pilot_est #(
 
     // SYMBOL STATE
     // Frame 0, symbol 0 is the first symbol after the lane is enabled, so it
-    // never pairs with pilots left from an earlier stream.
-    reg        have_prev;
-    reg  [1:0] lcode_prev;
-    wire       first_symbol = (tag[15:0] == 16'd0) && (tag[18:16] == 3'd0);
-    wire       prev_usable  = have_prev && !first_symbol;
+    // never pairs with pilots left from an earlier stream. Any other symbol takes
+    // steps only against the one just before it in {frame, symbol} order, so a
+    // symbol lost upstream can never make a step of two symbols apart.
+    reg         have_prev;
+    reg  [1:0]  lcode_prev;
+    reg  [18:0] sequence_prev;
+    wire [18:0] sequence_now = {tag[15:0], tag[18:16]};
+    wire        first_symbol = sequence_now == 19'd0;
+    wire        prev_stored  = have_prev && !first_symbol;
+    wire        prev_usable  = prev_stored && (sequence_now == sequence_prev + 19'd1);
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             have_prev        <= 1'b0;
             lcode_prev       <= 2'd0;
+            sequence_prev    <= 19'd0;
             map_release      <= 1'b0;
             map_release_slot <= 3'd0;
         end else begin
@@ -78,6 +84,7 @@ module pilot_est #(
             if (r_symbol_done) begin
                 have_prev        <= 1'b1;
                 lcode_prev       <= r_tag[20:19];
+                sequence_prev    <= {r_tag[15:0], r_tag[18:16]};
                 map_release      <= (r_tag[18:16] == 3'd7);
                 map_release_slot <= r_tag[2:0];
             end
@@ -461,7 +468,7 @@ module pilot_est #(
     assign cr_nslope   = sums[25:17];
     assign cr_stage    = stage;
     assign cr_km       = km;
-    assign cr_lprev    = prev_usable ? lcode_prev : tag[20:19];
+    assign cr_lprev    = prev_stored ? lcode_prev : tag[20:19];
     assign cr_tag      = tag;
 
 endmodule

@@ -8,7 +8,8 @@ module range_corr (
     input             s_en,
     input      [11:0] s_i,
     input      [11:0] s_q,
-    input      [31:0] s_nin,
+    input      [10:0] s_nin,
+    input             s_first,
     input             s_frame_start,
     input      [72:0] s_tag,
 
@@ -63,7 +64,7 @@ module range_corr (
     // PER-SAMPLE SCHEDULE
     // stage[k] is high k + 1 clocks after s_en. Samples must come at least four clocks apart.
     reg  [8:0] stage;
-    wire       restart = s_en && (s_nin == 32'd0);
+    wire       restart = s_en && s_first;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -84,6 +85,18 @@ module range_corr (
     wire [11:0] first_k       = N + srch_prefix - 12'd65;
     wire [11:0] last_k        = N + {srch_prefix, 1'b0} - 12'd66;
     wire        in_window     = armed && frame_k >= first_k && frame_k <= last_k;
+
+    // SAMPLES SINCE ENABLE
+    // Delayed samples and old products from before the enable are taken as zero. The
+    // count stops at 2,048 because the sample count itself wraps.
+    reg  [11:0] filled;
+    wire [11:0] filled_now = restart ? 12'd0 : filled;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            filled <= 12'd0;
+        else if (s_en)
+            filled <= filled_now + {11'd0, !filled_now[11]};
 
     // CONTEXT A, from s_en to stage[3]
     reg signed [11:0] x_i;
@@ -114,12 +127,12 @@ module range_corr (
         end else if (s_en) begin
             x_i         <= s_i;
             x_q         <= s_q;
-            base        <= s_nin[10:0];
+            base        <= s_nin;
             first_a     <= restart;
-            zero_delay  <= (s_nin[31:11] == 21'd0);
-            zero_128_a  <= (s_nin[31:7] == 25'd0);
-            zero_256_a  <= (s_nin[31:8] == 24'd0);
-            zero_512_a  <= (s_nin[31:9] == 23'd0);
+            zero_delay  <= !filled_now[11];
+            zero_128_a  <= (filled_now[11:7] == 5'd0);
+            zero_256_a  <= (filled_now[11:8] == 4'd0);
+            zero_512_a  <= (filled_now[11:9] == 3'd0);
             pos_a       <= in_window && !restart;
             first_pos_a <= in_window && !restart && frame_k == first_k;
             last_pos_a  <= in_window && !restart && frame_k == last_k;
@@ -162,7 +175,7 @@ module range_corr (
     sram_2p #(.DEPTH(2048), .WIDTH(24), .AW(11)) delay_line (
         .clk     (clk),
         .rd_en_n (~s_en),
-        .rd_addr (s_nin[10:0]),
+        .rd_addr (s_nin),
         .rd_data (delay_data),
         .wr_en_n (~stage[0]),
         .wr_addr (base),

@@ -29,6 +29,7 @@ module sym_timing (
     output reg [11:0] s_q,
     output reg [31:0] s_nin,
     output reg [31:0] s_n,
+    output reg        s_first,
     output reg        s_sym_start,
     output reg        s_frame_start,
     output reg [72:0] s_tag
@@ -54,6 +55,11 @@ module sym_timing (
             port_toggle <= ~port_toggle;
         end
 
+    // COUNT PRESET
+    // Zero in silicon. The core testbench forces it to start a lane's counts just
+    // below their wrap.
+    wire [31:0] count_start = 32'd0;
+
     // COUNTERS
     reg        seen_toggle;
     reg        running;
@@ -67,8 +73,8 @@ module sym_timing (
 
     wire        take       = (port_toggle != seen_toggle);
     wire        accept     = take && enable;
-    wire [31:0] n_now      = running ? n_next : (32'd0 - start_offset);
-    wire [31:0] start_now  = running ? next_start : 32'd0;
+    wire [31:0] n_now      = running ? n_next : (count_start - start_offset);
+    wire [31:0] start_now  = running ? next_start : count_start;
     wire        sym_now    = (n_now == start_now);
     wire        frame_now  = sym_now && (!running || !started || symbol == 3'd7);
     wire [1:0]  lcode_now  = frame_now ? prefix_code : lcode;
@@ -87,6 +93,7 @@ module sym_timing (
     reg [11:0] st_q;
     reg [31:0] st_nin;
     reg [31:0] st_n;
+    reg        st_first;
     reg        st_sym;
     reg        st_frame;
 
@@ -106,6 +113,7 @@ module sym_timing (
             st_q            <= 12'd0;
             st_nin          <= 32'd0;
             st_n            <= 32'd0;
+            st_first        <= 1'b0;
             st_sym          <= 1'b0;
             st_frame        <= 1'b0;
             map_latch       <= 1'b0;
@@ -123,15 +131,16 @@ module sym_timing (
                 running  <= 1'b1;
                 st_i     <= port_valid ? port_data[23:12] : 12'd0;
                 st_q     <= port_valid ? port_data[11:0] : 12'd0;
-                st_nin   <= running ? nin_next : 32'd0;
+                st_nin   <= running ? nin_next : count_start;
                 st_n     <= n_now;
+                st_first <= !running;
                 st_sym   <= sym_now;
                 st_frame <= frame_now;
-                nin_next <= (running ? nin_next : 32'd0) + 32'd1;
+                nin_next <= (running ? nin_next : count_start) + 32'd1;
                 n_next   <= n_now + 32'd1;
                 if (!running) begin
                     started    <= 1'b0;
-                    next_start <= 32'd0;
+                    next_start <= count_start;
                 end
 
                 if (sym_now) begin
@@ -172,6 +181,7 @@ module sym_timing (
             s_q           <= 12'd0;
             s_nin         <= 32'd0;
             s_n           <= 32'd0;
+            s_first       <= 1'b0;
             s_sym_start   <= 1'b0;
             s_frame_start <= 1'b0;
             s_tag         <= 73'd0;
@@ -183,10 +193,11 @@ module sym_timing (
             s_sym_start   <= st_en && st_sym;
             s_frame_start <= st_en && st_frame;
             if (st_en) begin
-                s_i   <= st_i;
-                s_q   <= st_q;
-                s_nin <= st_nin;
-                s_n   <= st_n;
+                s_i     <= st_i;
+                s_q     <= st_q;
+                s_nin   <= st_nin;
+                s_n     <= st_n;
+                s_first <= st_first;
                 if (st_frame) begin
                     page_valid    <= page_next;
                     ranging       <= range_next;

@@ -49,6 +49,7 @@ module sync_lane #(
     wire [11:0] s_q;
     wire [31:0] s_nin;
     wire [31:0] s_n;
+    wire        s_first;
     wire        s_sym_start;
     wire        s_frame_start;
     wire [72:0] s_tag;
@@ -62,7 +63,7 @@ module sync_lane #(
         .underrun_clear(underrun_clear), .underrun_count(underrun_count),
         .map_latch(map_latch), .map_latch_frame(map_latch_frame), .map_latch_ok(map_latch_ok),
         .map_ranging(map_ranging), .map_ranging_owner(map_ranging_owner),
-        .s_en(s_en), .s_i(s_i), .s_q(s_q), .s_nin(s_nin), .s_n(s_n),
+        .s_en(s_en), .s_i(s_i), .s_q(s_q), .s_nin(s_nin), .s_n(s_n), .s_first(s_first),
         .s_sym_start(s_sym_start), .s_frame_start(s_frame_start), .s_tag(s_tag)
     );
 
@@ -102,7 +103,8 @@ module sync_lane #(
 
     range_corr u_corr (
         .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
-        .s_en(s_en), .s_i(s_i), .s_q(s_q), .s_nin(s_nin), .s_frame_start(s_frame_start), .s_tag(s_tag),
+        .s_en(s_en), .s_i(s_i), .s_q(s_q), .s_nin(s_nin[10:0]), .s_first(s_first), .s_frame_start(s_frame_start),
+        .s_tag(s_tag),
         .corr_thresh(corr_thresh), .corr_confirm(corr_confirm), .count_clear(ranging_clear),
         .detect_count(detect_count), .miss_count(miss_count),
         .corr_win_valid(corr_win_valid), .corr_win_frame(corr_win_frame), .corr_win_shift(corr_win_shift),
@@ -121,7 +123,7 @@ module sync_lane #(
 
     window_buf u_window (
         .clk(clk), .rst_n(rst_n),
-        .s_en(s_en), .s_i(s_i), .s_q(s_q), .s_nin(s_nin), .s_n(s_n), .s_sym_start(s_sym_start), .s_tag(s_tag),
+        .s_en(s_en), .s_i(s_i), .s_q(s_q), .s_n(s_n), .s_first(s_first), .s_sym_start(s_sym_start), .s_tag(s_tag),
         .corr_win_valid(corr_win_valid), .corr_win_frame(corr_win_frame), .corr_win_shift(corr_win_shift),
         .w_valid(w_valid), .w_i(w_i), .w_q(w_q), .w_first(w_first), .w_tag(w_tag)
     );

@@ -7,8 +7,8 @@ module window_buf (
     input             s_en,
     input      [11:0] s_i,
     input      [11:0] s_q,
-    input      [31:0] s_nin,
     input      [31:0] s_n,
+    input             s_first,
     input             s_sym_start,
     input      [72:0] s_tag,
 
@@ -45,7 +45,7 @@ module window_buf (
             default: prefix_cur = 11'd512;
         endcase
 
-    wire restart    = s_en && (s_nin == 32'd0);
+    wire restart    = s_en && s_first;
     wire shifted    = corr_win_valid && (corr_win_frame == tag_prev[15:0]);
     wire [9:0] shift = shifted ? corr_win_shift : 10'd0;
     wire read_start = s_en && prev_ok && !restart && (s_n == read_at);

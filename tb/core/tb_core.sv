@@ -104,6 +104,18 @@ module tb_core #(
         assign hazard_count[l] = dut.g_lane[l].u_lane.hazard_count;
     end
 
+    // COUNT PRESETS
+    // A wrap case starts a lane's sample counts just below 2^32. The timing
+    // unit's preset net is a constant zero in the core and is forced here.
+    logic [31:0] count_start [LANES];
+
+    for (genvar l = 0; l < LANES; l++) begin : g_preset
+        initial begin
+            count_start[l] = 32'd0;
+            force dut.g_lane[l].u_lane.u_timing.count_start = count_start[l];
+        end
+    end
+
     // CHECK COUNTS
     int    passed [LANES][KINDS];
     int    failed [LANES][KINDS];
@@ -194,6 +206,14 @@ module tb_core #(
             reg_count++;
         end
         check_core($feof(fd) != 0, $sformatf("regs.txt line %0d does not parse", reg_count + 1));
+        $fclose(fd);
+
+        // count presets, one line per lane
+        fd = open_file({folder, "/counts.txt"});
+        for (int lane = 0; lane < LANES; lane++)
+            check_core($fscanf(fd, "%h\n", count_start[lane]) == 1,
+                       $sformatf("counts.txt line %0d does not parse", lane + 1));
+        check_core($feof(fd) != 0, "counts.txt has more than one line per lane");
         $fclose(fd);
 
         for (int lane = 0; lane < LANES; lane++) begin
@@ -695,6 +715,17 @@ module tb_core #(
         $finish;
     endtask
 
+    // WATCHDOG
+    // The sequence below bounds the stream, the register accesses and the
+    // drain on its own, so a run past twice the sum of those bounds has hung.
+    task automatic watchdog();
+        int limit = int'(2 * (4 * longint'(length) + 100000 + longint'(DRAIN_CLOCKS) + 2300 + 70 * longint'(reg_count)));
+        repeat (limit) @(negedge clk);
+        $display("FAIL core: watchdog, no end within %0d clocks", limit);
+        $display("0 passed, 1 failed");
+        $fatal(1);
+    endtask
+
     // MAIN SEQUENCE
     // Every counter is cleared here, because a run with random initial
     // values would otherwise start them anywhere.
@@ -748,7 +779,9 @@ module tb_core #(
             $fatal(1);
         end
         load_case();
-        $display("case %s: %0d samples per lane, %0d register accesses", folder, length, reg_count);
+        fork watchdog(); join_none
+        $display("case %s: %0d samples per lane, %0d register accesses, counts from %08x %08x %08x %08x", folder,
+                 length, reg_count, count_start[0], count_start[1], count_start[2], count_start[3]);
         if (core_failed != 0)
             report();
 

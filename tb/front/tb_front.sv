@@ -35,7 +35,7 @@ module tb_front;
     wire [7:0]  map_ranging_owner = in_map ? map_owner[map_latch_frame[7:0]] : 8'd0;
 
     // DUT
-    wire        s_en, s_sym_start, s_frame_start;
+    wire        s_en, s_first, s_sym_start, s_frame_start;
     wire [11:0] s_i, s_q;
     wire [31:0] s_nin, s_n;
     wire [72:0] s_tag;
@@ -48,7 +48,7 @@ module tb_front;
         .underrun_clear(1'b0), .underrun_count(underrun_count),
         .map_latch(map_latch), .map_latch_frame(map_latch_frame),
         .map_latch_ok(map_latch_ok), .map_ranging(map_ranging), .map_ranging_owner(map_ranging_owner),
-        .s_en(s_en), .s_i(s_i), .s_q(s_q), .s_nin(s_nin), .s_n(s_n),
+        .s_en(s_en), .s_i(s_i), .s_q(s_q), .s_nin(s_nin), .s_n(s_n), .s_first(s_first),
         .s_sym_start(s_sym_start), .s_frame_start(s_frame_start), .s_tag(s_tag)
     );
 
@@ -68,7 +68,7 @@ module tb_front;
 
     range_corr corr (
         .clk(clk), .rst_n(rst_n), .test_mode(1'b0),
-        .s_en(s_en), .s_i(s_i), .s_q(s_q), .s_nin(s_nin),
+        .s_en(s_en), .s_i(s_i), .s_q(s_q), .s_nin(s_nin[10:0]), .s_first(s_first),
         .s_frame_start(s_frame_start), .s_tag(s_tag),
         .corr_thresh(corr_thresh), .corr_confirm(corr_confirm), .count_clear(1'b0),
         .detect_count(detect_count), .miss_count(miss_count),
@@ -111,7 +111,7 @@ module tb_front;
 
     window_buf buffer (
         .clk(clk), .rst_n(rst_n),
-        .s_en(s_en), .s_i(s_i), .s_q(s_q), .s_nin(s_nin), .s_n(s_n),
+        .s_en(s_en), .s_i(s_i), .s_q(s_q), .s_n(s_n), .s_first(s_first),
         .s_sym_start(s_sym_start), .s_tag(s_tag),
         .corr_win_valid(corr_win_valid), .corr_win_frame(corr_win_frame), .corr_win_shift(corr_win_shift),
         .w_valid(w_valid), .w_i(w_i), .w_q(w_q), .w_first(w_first), .w_tag(w_tag)
@@ -423,10 +423,13 @@ module tb_front;
         $finish;
     end
 
-    // a hung simulation is a failure
+    // WATCHDOG
+    // The feed takes four clocks per sample, so a run still going after twice
+    // that has hung.
     initial begin
-        #100ms;
-        $display("ERROR: time-out");
+        #1;
+        repeat (8 * (PRE + GAP + stream_i.size() + 8) + 1000) @(posedge clk);
+        $display("FAIL watchdog: no end within twice the feed time of %0d samples", stream_i.size());
         $fatal(1);
     end
 

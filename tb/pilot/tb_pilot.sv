@@ -415,4 +415,25 @@ module tb_pilot;
         $finish;
     end
 
+    // WATCHDOG
+    // A chain run takes about five clocks per stimulus line and a loop run
+    // about seventy per request.
+    initial begin : watchdog
+        reg     [8*1024-1:0] stimulus_text;
+        integer stimulus_file, stimulus_lines, watchdog_clocks;
+        #1;
+        stimulus_lines = 0;
+        if (chain)
+            stimulus_file = $fopen({folder, "/stimulus.txt"}, "r");
+        else
+            stimulus_file = $fopen({folder, "/loop_requests.txt"}, "r");
+        if (stimulus_file != 0)
+            while ($fgets(stimulus_text, stimulus_file) != 0) stimulus_lines = stimulus_lines + 1;
+        watchdog_clocks = (chain ? 16 : 256) * stimulus_lines + 20000;
+        repeat (watchdog_clocks) @(posedge clk);
+        $display("FAIL watchdog: %s run did not end within %0d clocks for %0d stimulus lines", mode, watchdog_clocks, stimulus_lines);
+        $display("0 passed, 1 failed");
+        $fatal(1);
+    end
+
 endmodule

@@ -139,10 +139,15 @@ def chain_case(folder, seed):
     commits_file = open(os.path.join(folder, "commits.txt"), "w")
     releases = []
     t_start = rng.getrandbits(32)
+    # symbol 5 of frame 2 never arrives, so symbol 6 must not pair with symbol 4
+    lost = {(2, 5)}
     for frame, map_index, lcode, page_valid, ranging in frames:
         entries = scan(maps[map_index])
         L = PREFIXES[lcode]
         for s in range(8):
+            if (frame, s) in lost:
+                t_start += N + L
+                continue
             tag = SimpleNamespace(frame=frame, symbol=s, lcode=lcode, page_valid=page_valid,
                                   ranging=ranging, ranging_owner=77 if ranging else 0,
                                   t_start=t_start & MASK32, win_shift=0)

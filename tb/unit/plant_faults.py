@@ -70,7 +70,10 @@ def main(build, units):
         passed, failed, code, text = run([os.path.join(folder, "obj", "tb"), "+dir=" + folder],
                                          os.path.join(folder, "testbench.log"))
         first = next((line for line in text.splitlines() if line.startswith("FAIL")), "")
-        if failed > baseline and code != 0:
+        if code == 124:
+            missed += 1
+            print("%-12s TIME-OUT %s, the run neither passed nor failed" % (unit, planted))
+        elif failed > baseline and code != 0:
             caught += 1
             print("%-12s caught   %d failed, %d without the fault   %s" % (unit, failed, baseline, first[:80]))
         else:

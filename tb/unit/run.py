@@ -19,8 +19,10 @@ def run(command, log, timeout=300):
     try:
         done = subprocess.run(command, cwd=ROOT, env=ENV, capture_output=True, text=True, timeout=timeout)
         code, text = done.returncode, done.stdout + done.stderr
-    except (OSError, subprocess.TimeoutExpired) as error:
+    except OSError as error:
         code, text = 1, "could not run %s: %s\n" % (" ".join(command), error)
+    except subprocess.TimeoutExpired:
+        code, text = 124, "FAIL %s still running after %d s\n" % (" ".join(command), timeout)
     with open(log, "w") as f:
         f.write(text)
     found = CLOSING.findall(text)

@@ -39,7 +39,8 @@ module tb_range_corr;
 
     range_corr dut (
         .clk (clk), .rst_n (rst_n), .test_mode (1'b0),
-        .s_en (s_en), .s_i (s_i), .s_q (s_q), .s_nin (s_nin), .s_frame_start (s_frame_start), .s_tag (s_tag),
+        .s_en (s_en), .s_i (s_i), .s_q (s_q), .s_nin (s_nin[10:0]), .s_first (s_nin == 32'd0),
+        .s_frame_start (s_frame_start), .s_tag (s_tag),
         .corr_thresh (corr_thresh), .corr_confirm (corr_confirm), .count_clear (count_clear),
         .detect_count (detect_count), .miss_count (miss_count),
         .corr_win_valid (corr_win_valid), .corr_win_frame (corr_win_frame), .corr_win_shift (corr_win_shift),
@@ -219,6 +220,22 @@ module tb_range_corr;
         if (failed)
             $fatal(1);
         $finish;
+    end
+
+    // WATCHDOG
+    initial begin : watchdog
+        string  stimulus_folder;
+        integer stimulus_file, stimulus_char, stimulus_lines, watchdog_clocks;
+        if (!$value$plusargs("dir=%s", stimulus_folder)) stimulus_folder = "";
+        stimulus_lines = 0;
+        stimulus_file = $fopen({stimulus_folder, "/stimulus.txt"}, "r");
+        if (stimulus_file != 0)
+            for (stimulus_char = $fgetc(stimulus_file); stimulus_char != -1; stimulus_char = $fgetc(stimulus_file))
+                if (stimulus_char == "\n") stimulus_lines++;
+        watchdog_clocks = 16 * stimulus_lines + 20000;
+        repeat (watchdog_clocks) @(posedge clk);
+        $display("FAIL watchdog: tb_range_corr did not end within %0d clocks for %0d stimulus lines", watchdog_clocks, stimulus_lines);
+        $fatal(1);
     end
 
 endmodule

@@ -22,7 +22,7 @@ module tb_sym_timing;
     wire        s_en;
     wire [11:0] s_i, s_q;
     wire [31:0] s_nin, s_n;
-    wire        s_sym_start, s_frame_start;
+    wire        s_first, s_sym_start, s_frame_start;
     wire [72:0] s_tag;
 
     clk_div4 divider (.clk (clk), .rst_n (rst_n), .clk_div (clk_div), .phase (phase));
@@ -34,8 +34,8 @@ module tb_sym_timing;
         .underrun_clear (underrun_clear), .underrun_count (underrun_count),
         .map_latch (map_latch), .map_latch_frame (map_latch_frame), .map_latch_ok (map_latch_ok),
         .map_ranging (map_ranging), .map_ranging_owner (map_ranging_owner),
-        .s_en (s_en), .s_i (s_i), .s_q (s_q), .s_nin (s_nin), .s_n (s_n), .s_sym_start (s_sym_start),
-        .s_frame_start (s_frame_start), .s_tag (s_tag)
+        .s_en (s_en), .s_i (s_i), .s_q (s_q), .s_nin (s_nin), .s_n (s_n), .s_first (s_first),
+        .s_sym_start (s_sym_start), .s_frame_start (s_frame_start), .s_tag (s_tag)
     );
 
     always #5 clk = ~clk;
@@ -131,6 +131,7 @@ module tb_sym_timing;
                 e = expected.pop_front();
                 check(s_nin == e.nin && s_n == e.n, $sformatf("s_nin %0d s_n %0d, expected %0d %0d", s_nin,
                                                              $signed(s_n), e.nin, $signed(e.n)));
+                check(s_first == (e.nin == 0), $sformatf("sample %0d: s_first %0d", e.nin, s_first));
                 check(s_i == e.i && s_q == e.q, $sformatf("sample %0d is (%h, %h), expected (%h, %h)", e.nin,
                                                           s_i, s_q, e.i, e.q));
                 check(s_sym_start == e.sym && s_frame_start == e.frame_start,
@@ -245,6 +246,22 @@ module tb_sym_timing;
         if (failed)
             $fatal(1);
         $finish;
+    end
+
+    // WATCHDOG
+    initial begin : watchdog
+        string  stimulus_folder;
+        integer stimulus_file, stimulus_char, stimulus_lines, watchdog_clocks;
+        if (!$value$plusargs("dir=%s", stimulus_folder)) stimulus_folder = "";
+        stimulus_lines = 0;
+        stimulus_file = $fopen({stimulus_folder, "/stimulus.txt"}, "r");
+        if (stimulus_file != 0)
+            for (stimulus_char = $fgetc(stimulus_file); stimulus_char != -1; stimulus_char = $fgetc(stimulus_file))
+                if (stimulus_char == "\n") stimulus_lines++;
+        watchdog_clocks = 16 * stimulus_lines + 20000;
+        repeat (watchdog_clocks) @(posedge clk);
+        $display("FAIL watchdog: tb_sym_timing did not end within %0d clocks for %0d stimulus lines", watchdog_clocks, stimulus_lines);
+        $fatal(1);
     end
 
 endmodule

@@ -21,7 +21,7 @@ module tb_window_buf;
 
     window_buf dut (
         .clk (clk), .rst_n (rst_n),
-        .s_en (s_en), .s_i (s_i), .s_q (s_q), .s_nin (s_nin), .s_n (s_n), .s_sym_start (s_sym_start),
+        .s_en (s_en), .s_i (s_i), .s_q (s_q), .s_n (s_n), .s_first (s_nin == 32'd0), .s_sym_start (s_sym_start),
         .s_tag (s_tag), .corr_win_valid (corr_win_valid), .corr_win_frame (corr_win_frame),
         .corr_win_shift (corr_win_shift),
         .w_valid (w_valid), .w_i (w_i), .w_q (w_q), .w_first (w_first), .w_tag (w_tag)
@@ -182,6 +182,22 @@ module tb_window_buf;
         if (failed)
             $fatal(1);
         $finish;
+    end
+
+    // WATCHDOG
+    initial begin : watchdog
+        string  stimulus_folder;
+        integer stimulus_file, stimulus_char, stimulus_lines, watchdog_clocks;
+        if (!$value$plusargs("dir=%s", stimulus_folder)) stimulus_folder = "";
+        stimulus_lines = 0;
+        stimulus_file = $fopen({stimulus_folder, "/stimulus.txt"}, "r");
+        if (stimulus_file != 0)
+            for (stimulus_char = $fgetc(stimulus_file); stimulus_char != -1; stimulus_char = $fgetc(stimulus_file))
+                if (stimulus_char == "\n") stimulus_lines++;
+        watchdog_clocks = 16 * stimulus_lines + 20000;
+        repeat (watchdog_clocks) @(posedge clk);
+        $display("FAIL watchdog: tb_window_buf did not end within %0d clocks for %0d stimulus lines", watchdog_clocks, stimulus_lines);
+        $fatal(1);
     end
 
 endmodule

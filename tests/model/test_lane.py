@@ -362,3 +362,30 @@ def test_wide_grant_slope_stage_and_edge_phase():
               if frame == len(result.ports[lane].frames) - 1]
     firsts = [abs(edge) for lane, prefix, frame, edge, stages in rows if frame == 0]
     assert max(finals) < min(firsts)
+
+
+# COUNT WRAP
+
+def test_count_wrap_crosses_2_32_on_every_port():
+    result = built("count_wrap")
+    for lane, outcome in enumerate(result.results):
+        count_start = cases.count_start_of(result.case["ports"][lane])
+        port = result.ports[lane]
+        # the count since enable wraps inside the run, the local index SO samples later
+        assert 0 < (1 << 32) - count_start < result.length - port.start_offset - 4 * (gen.N + 512)
+        starts = [tag.t_start for tag, _info, _requests in outcome.trace]
+        assert starts[0] == count_start
+        assert sum(1 for a, b in zip(starts, starts[1:]) if b < a) == 1
+
+
+def test_count_wrap_estimates_and_ranging_hold():
+    result = built("count_wrap")
+    for port, lane in zip(result.ports, result.results):
+        frame, owner, detected = lane.ranging[0][:3]
+        assert detected == 1
+        assert abs(lane.ranging[0][5] / SPACING - port.modems[owner].eps) < LIMIT
+        for modem in port.modems:
+            errors = eps_errors(port, lane, modem)
+            assert errors, modem
+            for frame in sorted({f for f, s in errors}):
+                assert abs(frame_mean(errors, frame)) < LIMIT, (modem, frame)

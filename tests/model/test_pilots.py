@@ -186,3 +186,25 @@ def test_full_scale_pilots_stay_in_range():
     for name in ("zstep_i", "zstep_q", "zslope_i", "zslope_q"):
         assert -(1 << 39) <= request[name] < (1 << 39)
     assert request["nstep"] == 256 and request["nslope"] == 254
+
+
+def test_step_pairs_consecutive_symbols_only():
+    owners = {j: 5 for j in range(64, 72)}
+    out_i, out_q = pilots(lambda k: 0.0)
+    estimator = PilotEstimator()
+    estimator.symbol(out_i, out_q, grant(owners), tag(2, lcode=1, frame=3))
+    (after_gap,) = estimator.symbol(out_i, out_q, grant(owners), tag(4, lcode=2, frame=3))
+    assert after_gap["nstep"] == 0
+    (following,) = estimator.symbol(out_i, out_q, grant(owners), tag(5, lcode=2, frame=3))
+    assert following["nstep"] == 16 and following["lprev"] == 2
+
+
+def test_frame_number_wrap_keeps_frame_0_symbol_0_without_step():
+    owners = {j: 5 for j in range(64, 72)}
+    out_i, out_q = pilots(lambda k: 0.0)
+    estimator = PilotEstimator()
+    estimator.symbol(out_i, out_q, grant(owners), tag(6, frame=0xFFFF, t_start=0xFFFFE000))
+    (last,) = estimator.symbol(out_i, out_q, grant(owners), tag(7, frame=0xFFFF, t_start=0xFFFFE880))
+    (first,) = estimator.symbol(out_i, out_q, grant(owners), tag(0, frame=0, t_start=0x100))
+    (second,) = estimator.symbol(out_i, out_q, grant(owners), tag(1, frame=0, t_start=0x980))
+    assert [last["nstep"], first["nstep"], second["nstep"]] == [16, 0, 16]
