@@ -10,7 +10,7 @@ The changes we made to the plan (ranging detection and width, the
 correlator's sums and the fixed window read, the clock-loss threshold and
 link training, the step pivot, the shared CORDIC and result merge, and the
 host-requested resets) were then reviewed by a reviewer who had no part in
-them, which gave rows C1 to C4. Each row names the test or run that covers
+them, which gave rows C1 to C5. Each row names the test or run that covers
 it.
 
 .. list-table::
@@ -122,4 +122,9 @@ it.
      - low
      - Corrected.
      - ``runs/model_performance.rst``
+   * - C5
+     - The 16-bit frame number wraps every 65,536 frames, 22.3 s at prefix 128 in silicon. Frame 0, symbol 0 after the wrap follows frame 65,535, symbol 7, but the pilot estimator took sequence number 0 for the first symbol after enable and dropped its phase step, once per lane at every wrap.
+     - low
+     - The first-sample strobe marks the start of a stream in the pilot estimator, and the first symbol 0 after it has no steps, whatever its frame number. Symbols of the earlier stream still in the FFT come before it. The wrap then pairs like any other consecutive symbols. The prototype cannot reach it (89 s at 12.8 Msps against a 437 ms replay), so the core testbench presets the first frame number as well as the count.
+     - case ``count_wrap`` bit-exact in ``tb/core``, ports 0, 1 and 2 crossing the frame number wrap at prefixes 128, 256 and 512; the chain mode of ``tb/pilot``; lane starts in ``tb/unit/tb_pilot_est.sv``
 

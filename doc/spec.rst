@@ -129,7 +129,8 @@ The count since enable, ``n`` and ``T_s`` wrap freely at ``2^32``, which a lane
 reaches after 84 s in silicon. They are only compared for equality or
 subtracted modulo ``2^32``, and no value of them means a new enable. The first
 sample after enable is marked by a strobe that travels with it, and only that
-strobe restarts the window buffer and the correlator.
+strobe restarts the window buffer and the correlator and starts a new stream
+in the pilot estimator. The frame number wraps freely at ``2^16`` as well.
 
 At the first sample of every frame the lane latches:
 
@@ -374,13 +375,16 @@ if the symbol's page is valid, the frame is not a ranging frame, the entry has
 an owner ``m`` and ``m``'s record is ranged. Its value is
 ``p(b) = c(b) * rot(b)`` (19 bits). Every pilot, eligible or not, is stored as
 the previous-symbol pilot of its bin together with its owner, or with no
-owner when it is not eligible, and with the owner's centre ``k_m``. Frame 0,
-symbol 0 has no previous pilots, so the first symbol after lane enable never
-pairs with pilots of an earlier stream. Any other symbol has previous pilots
-only if the symbol that left the estimator just before it has the sequence
-number ``8 * frame + symbol`` one lower, modulo ``2^19``. A symbol lost
-upstream therefore costs the next symbol its phase step, and a step never
-spans two symbols.
+owner when it is not eligible, and with the owner's centre ``k_m``. The
+first symbol 0 to reach the estimator after lane enable has no previous
+pilots. Symbols of the earlier stream that were still in the FFT reach the
+estimator before it, and the first symbol 0 among them takes its place, so
+frame 0, symbol 0 of a new stream never pairs with pilots of an earlier
+stream. Any other symbol has previous pilots only if the symbol that left the
+estimator just before it has the sequence number ``8 * frame + symbol`` one
+lower, modulo ``2^19``. Frame 0, symbol 0 after the frame number wraps
+therefore pairs with frame 65,535, symbol 7. A symbol lost upstream costs
+the next symbol its phase step, and a step never spans two symbols.
 
 Phase step. For an eligible pilot whose previous-symbol pilot has the same
 owner::

@@ -71,7 +71,12 @@ def count_start_of(spec):
     return int(spec.get("count_start", 0)) & 0xFFFFFFFF
 
 
-def port_writes(lane, port, length, case, count_start=0):
+def frame_start_of(spec):
+    # testbench preset of the first frame number, so that a case can cross its wrap
+    return int(spec.get("frame_start", 0)) & 0xFFFF
+
+
+def port_writes(lane, port, length, case, count_start=0, frame_start=0):
     def base(offset):
         return core.lane_address(lane, offset)
 
@@ -108,7 +113,7 @@ def port_writes(lane, port, length, case, count_start=0):
         state = frame.page if frame is not None else "valid"
         if state == "missing":
             continue
-        slot = number % ln.SLOTS
+        slot = (frame_start + number) % ln.SLOTS
         sample = 0
         if number >= ln.SLOTS:
             t_old, prefix_old = schedule[number - ln.SLOTS]
@@ -127,7 +132,7 @@ def port_writes(lane, port, length, case, count_start=0):
         slots[slot] = entries
         if state == "incomplete":
             continue
-        header = (number & 0xFFFF) | (ranging << 16) | (owner << 24)
+        header = ((frame_start + number) & 0xFFFF) | (ranging << 16) | (owner << 24)
         target.append((sample, "W", base(ln.map_header_address(slot)), header))
 
         # an entry written after the scan empties the page again
@@ -171,16 +176,17 @@ def build(case, keep_trace=False):
     signals = [gen.generate(port, seed, lane) for lane, port in enumerate(ports)]
 
     count_starts = [count_start_of(spec) for spec in specs]
+    frame_starts = [frame_start_of(spec) for spec in specs]
     setup = []
     later = []
     for lane, port in enumerate(ports):
-        lane_setup, lane_later = port_writes(lane, port, length, case, count_starts[lane])
+        lane_setup, lane_later = port_writes(lane, port, length, case, count_starts[lane], frame_starts[lane])
         setup += lane_setup
         later += lane_later
     enables = [(0, "W", core.lane_address(lane, ln.CTRL), 1) for lane in range(core.LANES)]
     regs = setup + enables + sorted(later, key=lambda item: item[0])
 
-    results = core.run_core(regs, [(s.i, s.q) for s in signals], keep_trace, count_starts)
+    results = core.run_core(regs, [(s.i, s.q) for s in signals], keep_trace, count_starts, frame_starts)
     problems = ["lane %d: %s" % (lane, text)
                 for lane, result in enumerate(results) for text in result.violations]
     if problems:
@@ -202,8 +208,9 @@ def parameters(built):
                                   "phase": modem.phase,
                                   "steps": [list(step) for step in modem.steps],
                                   "preset": modem.preset}
-        ports.append({"start_offset": port.start_offset,
-                      "count_start": count_start_of(built.case["ports"][lane]), "snr_db": port.snr_db,
+        spec = built.case["ports"][lane]
+        ports.append({"start_offset": port.start_offset, "count_start": count_start_of(spec),
+                      "frame_start": frame_start_of(spec), "snr_db": port.snr_db,
                       "amplitude": port.amplitude, "tail": port.tail, "clipped": signal.clipped,
                       "frames": frames, "modems": modems})
     return {"seed": int(built.case.get("seed", 1)), "length": built.length, "ports": ports}
@@ -237,7 +244,7 @@ def write(built, folder):
 
     with open(os.path.join(folder, "counts.txt"), "w") as out:
         for spec in built.case["ports"]:
-            out.write("%08x\n" % count_start_of(spec))
+            out.write("%08x %04x\n" % (count_start_of(spec), frame_start_of(spec)))
 
     with open(os.path.join(folder, "case.json"), "w") as out:
         json.dump(parameters(built), out, indent=1)

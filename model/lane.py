@@ -137,12 +137,14 @@ class LaneResult:
 
 
 class Lane:
-    def __init__(self, writes, keep_trace=False, count_start=0):
+    def __init__(self, writes, keep_trace=False, count_start=0, frame_start=0):
         # writes: (sample, "W" or "R", offset, data) in file order. count_start is
-        # the local index of symbol 0 of frame 0, zero except in wrap tests.
+        # the local index of the first symbol and frame_start its frame number,
+        # both zero except in wrap tests.
         self.writes = list(writes)
         self.keep_trace = keep_trace
         self.count_start = count_start & 0xFFFFFFFF
+        self.frame_start = frame_start & 0xFFFF
 
     # REGISTER SETUP
 
@@ -276,7 +278,7 @@ class Lane:
         so = self.start_offset
         frames = []
         t = 0
-        number = 0
+        number = self.frame_start
         # Frames keep starting while the input runs on to the last register
         # read, and each one latches its page, so late pages are counted up to
         # there. Only frames whose first window is complete are processed.

@@ -86,14 +86,22 @@ class PilotEstimator:
         self.previous = None
         self.lcode_prev = None
         self.sequence_prev = None
+        self.awaiting_first = True
+
+    def lane_start(self):
+        # symbols of the earlier stream may still follow, so the next symbol 0 is the first
+        self.awaiting_first = True
 
     def symbol(self, out_i, out_q, info, tag):
         current = [None] * PILOTS
         sums = {}
         requests = []
 
-        # never at frame 0 symbol 0, and steps only against the symbol just before
-        stored = self.previous is not None and sequence(tag) != 0
+        # never at the first symbol 0 after the start, and steps only against the symbol just before
+        first = self.awaiting_first and tag.symbol == 0
+        if tag.symbol == 0:
+            self.awaiting_first = False
+        stored = self.previous is not None and not first
         consecutive = stored and sequence(tag) == (self.sequence_prev + 1) & SEQUENCE_MASK
         previous = self.previous if consecutive else None
         lprev = self.lcode_prev if stored else tag.lcode

@@ -16,10 +16,13 @@ The testbench reads the whole folder before reset: ``lane<l>.in``,
 ``lane<l>.ranging``. A file that is missing, or a line that does not parse,
 is a failed check.
 
-``counts.txt`` gives each lane's ``count_start``. The testbench forces the
-net of that name in the lane's ``sym_timing``, which is a constant zero in
-the core, so a case can cross the ``2^32`` wrap of the lane's counts. Every
-case but ``count_wrap`` has zeros there.
+``counts.txt`` gives each lane's ``count_start`` and ``frame_start``, in
+hexadecimal. The testbench forces the nets of those names in the lane's
+``sym_timing``, which are constant zeros in the core, so a case can cross the
+``2^32`` wrap of the lane's counts and the ``2^16`` wrap of its frame number.
+Every case but ``count_wrap`` has zeros there. The end checks compare frame
+numbers modulo ``2^15``, the width in the result records, so the order of
+symbols holds across the wrap.
 
 Reset is asserted by an edge before the first clock and released after four
 clocks. The testbench then waits 300 clocks, which covers the 256-clock clear
@@ -215,7 +218,11 @@ with the same testbench. Every one failed the run.
    * - ``count_wrap`` on the core of commit ``867b8cd`` with only the count preset added, whose window buffer and correlator take a zero count as a new enable
      - 256,286 failed checks with zeroed memories (``+verilator+rand+reset+0``), from the first ``bin`` after each port's wrap. Lane 0 loses frame 0 symbol 6, only 6 to 15 symbols per lane arrive, and lanes 0 and 2 count no detection. The same core passes the case with every count preset at zero.
    * - ``counts.txt`` of ``count_wrap`` set to zeros, so the preset is not forced
-     - 31,741 failed checks, ``bin``, ``commit`` and ``record`` on every lane from frame 0, symbol 0, because ``T_s`` no longer matches the model's. Without ``counts.txt`` the run stops with ``core``.
+     - 31,741 failed checks, ``bin``, ``commit`` and ``record`` on every lane from frame 0, symbol 0, because ``T_s`` no longer matches the model's. Without ``counts.txt`` the run stops with ``core``. This and the row above were run before the case had frame presets.
+   * - ``count_wrap`` on the core of commit ``e08a579`` with only the frame preset added, whose pilot estimator takes frame 0, symbol 0 for the first symbol after enable
+     - 11,259 failed checks (FPGA build, ``+verilator+rand+reset+2``), ``bin``, ``commit`` and ``record`` on lanes 0 to 2 from the commits of frame 0, symbol 0, whose ``phi_step`` is 0 where the model has a step. Lane 3, which has no frame preset, passes.
+   * - the ``frame_start`` fields of ``count_wrap``'s ``counts.txt`` set to zero
+     - 254,066 failed checks, ``bin`` on lanes 0 to 2 from their first symbol, which the model numbers 65,533 or 65,535. Lane 3, which has no frame preset, passes. A ``counts.txt`` with one field per line stops the run with ``core``.
 
 Two weaknesses remain. A ``$readmemh`` table that cannot be found is only a
 Verilator warning, so the run goes on with random table contents and fails

@@ -44,9 +44,10 @@ Counters:
   sample.
 
 The start value of the counts is the net ``count_start`` (``s_nin`` and
-``next_start``, and ``s_n`` less ``START_OFFSET``), tied to zero. Only the
-core testbench forces it, to run a lane across the wrap without 2^32 samples
-of input. It is no register and no port.
+``next_start``, and ``s_n`` less ``START_OFFSET``), tied to zero. The first
+frame number is the net ``frame_start``, also tied to zero. Only the core
+testbench forces them, to run a lane across the wraps without 2^32 samples
+or 2^16 frames of input. They are no registers and no ports.
 
 A missing sample is replaced by zero and counts in ``UNDERRUN_COUNT``.
 

@@ -159,6 +159,9 @@ Per port:
    * - ``count_start``
      - 0
      - lane counts at the first sample after enable, see below
+   * - ``frame_start``
+     - 0
+     - number of the lane's first frame, see below
    * - ``snr_db``
      - 20
      - pilot SNR per subcarrier
@@ -195,9 +198,12 @@ enable starts at it, and ``T_0`` of frame 0 is ``count_start`` instead of 0,
 so every ``T_s`` in the tags and ``t_ref`` of a ranging result move by the
 same amount modulo ``2^32``. Preset records get ``t_ref = count_start``, which
 keeps their phase where it would be without the preset. A value just below
-``2^32`` makes the lane cross the wrap inside the case. Every case folder
-has ``counts.txt``, one hexadecimal line per lane, which the core testbench
-reads.
+``2^32`` makes the lane cross the wrap inside the case. ``frame_start`` is
+the same kind of preset for the frame number. The lane's first frame takes
+that number, and its map page goes to slot ``frame_start mod 8``, so a value
+just below ``2^16`` makes the frame number wrap inside the case. Every case
+folder has ``counts.txt``, one line per lane with ``count_start`` and
+``frame_start`` in hexadecimal, which the core testbench reads.
 
 ``python3 -m model.cases tests/cases/<name>.json <folder>`` writes the folder,
 and ``make cases-model`` writes every case under ``build/model/cases/``.
@@ -246,9 +252,11 @@ Cases
      - every port crosses the ``2^32`` wrap of its counts, at prefix 128
        during a ranging search, at 256 during a window read, at 512 during a
        confirmation, and at 128 to 256 during the first read after a prefix
-       change, with a later ranging frame
+       change, with a later ranging frame. Ports 0 to 2 also cross the
+       frame number wrap, between two frames with the same grants.
      - one wrap of ``T_s`` per port, detection with ``eps`` within 2%,
-       frame-mean error below 2% for every modem in every frame
+       frame-mean error below 2% for every modem in every frame, steps for
+       every modem at frame 0, symbol 0 after the frame number wrap
 
 The timing step in ``r7_timing_step`` is a whole number of turns at the
 modem's centre (``N / |k_m|`` samples, or any step when ``k_m = 0``). A

@@ -101,11 +101,33 @@ entries.
 With each ``r_symbol_done`` the estimator also keeps the symbol's sequence
 number ``{frame, symbol}`` (19 bits). The next symbol uses the stored pilots
 for steps only if its own sequence number is one higher, modulo ``2^19``, and
-it is not frame 0, symbol 0. One register per symbol is enough because every
-symbol that reaches the estimator rewrites all 256 pilots. A symbol that never
-arrives then leaves the next symbol with no steps, instead of a step across
-two symbols. ``cr_lprev`` is still the prefix of the symbol stored last, which
-has no effect without steps.
+it is not the first symbol of a stream. One register per symbol is enough
+because every symbol that reaches the estimator rewrites all 256 pilots. A
+symbol that never arrives then leaves the next symbol with no steps, instead
+of a step across two symbols. ``cr_lprev`` is still the prefix of the symbol
+stored last, which has no effect without steps. Frame 65,535, symbol 7 and
+frame 0, symbol 0 are consecutive, so the wrap of the frame number keeps its
+step.
+
+The first symbol of a stream is found with ``lane_start``, which
+``sync_lane`` drives with ``s_en && s_first``, the first sample after
+enable. The strobe sets ``awaiting_first``. At bin 0 of every symbol the
+estimator latches ``first_symbol = awaiting_first && symbol == 0`` for the
+whole symbol, and a symbol 0 clears ``awaiting_first``. The strobe cannot
+clear the stored pilots directly, because the last symbols of the earlier
+stream are still in the FFT when the new stream starts. They reach the
+estimator first, since the new stream's samples push them out. A left-over
+symbol other than symbol 0 pairs as it would have before the start. A
+left-over symbol 0 takes the first symbol's place, and the new stream's frame
+0, symbol 0 still cannot pair because it does not follow that symbol. It
+could only follow a left-over frame 65,535, symbol 7 if eight symbols of the
+earlier stream were left over, and the FFT holds at most two complete
+symbols. A strobe in the same clock as bin 0 acts from the next symbol on.
+``awaiting_first`` resets to 1.
+
+A stream that loses its frame 0, symbol 0 between the window buffer and the
+estimator keeps ``awaiting_first`` until its next symbol 0, which then has no
+steps. That costs one more step.
 
 Sums per modem
 ~~~~~~~~~~~~~~
@@ -503,8 +525,11 @@ Verification
   with several groups per modem, a grant across DC, grants that move ``k_m``
   between frames, 64 modems open at once,
   96 slot allocations in one symbol, an unranged modem, an invalid page, a
-  ranging frame, prefix changes and full-scale pilots. Symbol 5 of frame 2
-  is left out, so symbol 6 must come without steps. Requests, record
+  ranging frame, prefix changes and full-scale pilots. The frames are
+  numbered from 65,532, so the frame number wraps between two full-band
+  frames, at a prefix change from 512 to 128. ``vectors.py`` stops if frame
+  0, symbol 0 comes without steps or without ``L_prev`` = 512. Symbol 5 of the
+  third frame is left out, so symbol 6 must come without steps. Requests, record
   writes, result records, releases and ``COMMIT_COUNT`` are compared with the
   model, and every latency from closing pilot to ``lu_wr`` must stay below
   256 clocks.
@@ -536,5 +561,13 @@ reset gains and was caught by the 0xFF run.
 The ``pilot_est`` of commit ``867b8cd``, which has no sequence check, fails
 the chain mode on the lost symbol at 2 and 6 clocks and with correlator
 angles (1,344 of 64,910 checks at 2 clocks, from the requests of frame 2,
-symbol 6 on). The model of that commit
+symbol 6 on, with the frames then numbered from 0). The model of that commit
 fails ``test_step_pairs_consecutive_symbols_only`` in ``tests/model``.
+
+The ``pilot_est`` of commit ``e08a579``, with only the ``lane_start`` port
+added, takes frame 0, symbol 0 for the first symbol of a stream. It fails
+the chain mode at 2 and 6 clocks with 33 of 64,910 checks, every one from the
+request of modem 77 at the frame number wrap on. The model of that commit fails
+``test_frame_number_wrap_keeps_the_step`` in ``tests/model``. The lane
+starts, with left-over symbols before the new stream's first, are covered by
+``tb/unit/tb_pilot_est.sv`` (``doc/units/unit_tests.rst``).

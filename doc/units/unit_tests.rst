@@ -128,11 +128,14 @@ FFT and rotator
 Pilots and loop
 ~~~~~~~~~~~~~~~
 
-- ``pilot_est`` takes eighteen symbols. They cover grants across DC and bin
+- ``pilot_est`` takes 26 symbols. They cover grants across DC and bin
   1,024, three groups of one modem, grants that move ``k_m``, 64 modems open
   at once, every stage, an unranged modem that becomes ranged, an invalid
   page, a ranging frame, prefix changes and the frame number wrapping from
-  0xFFFF to frame 0 symbol 0, which has no previous pilots. Requests must come
+  0xFFFF to frame 0 symbol 0, which pairs with frame 0xFFFF symbol 7. Two
+  ``lane_start`` strobes follow, one in the middle of a left-over symbol 7
+  that still pairs, and one before a left-over symbol 0. The new stream's
+  frame 0 symbol 0 has no steps after either. Requests must come
   in order within 64 clocks of the closing pilot, and releases after symbol 7.
 - ``loop_update`` takes 443 requests with extreme and zero sums, every count
   class, the stage thresholds on both sides, four gain settings, bursts of
@@ -254,7 +257,9 @@ specification before this run:
 - ``pilot_est`` and ``model/pilots.py`` drop the previous-symbol pilots at
   every frame 0 symbol 0, including after the 16-bit frame number wraps, while
   the specification said this only of the first symbol after lane enable. The
-  specification now states the frame 0 symbol 0 rule, and the test follows it.
+  specification then stated the frame 0 symbol 0 rule. Review row C5 later
+  restored the first-symbol rule, so the wrap keeps its step, and the test
+  follows it.
 - ``model/state.py`` did not set the candidate bit of the ranging result
   record after the specification added it. The model now sets it.
 
@@ -317,8 +322,8 @@ Where the specification leaves a point open we read it as follows:
   record and committed with another record's ``REC_FLAGS`` are not tested.
 - A write to an undefined or read-only map offset is answered with an error
   and does not count in ``MAP_BUSY_COUNT``.
-- ``cr_lprev`` at frame 0 symbol 0 is the current symbol's code. It has no
-  effect, because that symbol has no step products.
+- ``cr_lprev`` at the first symbol 0 after a lane start is the current
+  symbol's code. It has no effect, because that symbol has no step products.
 - Without a candidate, ``rr_tau`` and ``rr_lm`` are the first maximum of the
   search, as the front-end note gives them.
 - Latency limits come from the unit notes where the specification gives

@@ -17,6 +17,7 @@ module pilot_est #(
     input          [1:0] r_stage,
     input         [31:0] r_dalpha,
     input                r_symbol_done,
+    input                lane_start,
 
     output reg           cr_valid,
     output         [7:0] cr_modem,
@@ -60,15 +61,17 @@ module pilot_est #(
     wire closes    = last && second;
 
     // SYMBOL STATE
-    // Frame 0, symbol 0 is the first symbol after the lane is enabled, so it
-    // never pairs with pilots left from an earlier stream. Any other symbol takes
-    // steps only against the one just before it in {frame, symbol} order, so a
-    // symbol lost upstream can never make a step of two symbols apart.
+    // The first symbol 0 after the lane starts takes no steps, because symbols of the
+    // earlier stream can still leave the FFT after the start. Every other symbol pairs
+    // only with the one just before it in {frame, symbol} order, modulo 2^19, so the
+    // frame number wrap keeps its step and a lost symbol gives none.
     reg         have_prev;
     reg  [1:0]  lcode_prev;
     reg  [18:0] sequence_prev;
+    reg         awaiting_first;          // no symbol 0 since the lane started
+    reg         first_symbol;
+    wire        symbol_begin = r_valid && (r_bin == 11'd0);
     wire [18:0] sequence_now = {tag[15:0], tag[18:16]};
-    wire        first_symbol = sequence_now == 19'd0;
     wire        prev_stored  = have_prev && !first_symbol;
     wire        prev_usable  = prev_stored && (sequence_now == sequence_prev + 19'd1);
 
@@ -77,10 +80,18 @@ module pilot_est #(
             have_prev        <= 1'b0;
             lcode_prev       <= 2'd0;
             sequence_prev    <= 19'd0;
+            awaiting_first   <= 1'b1;
+            first_symbol     <= 1'b0;
             map_release      <= 1'b0;
             map_release_slot <= 3'd0;
         end else begin
             map_release <= 1'b0;
+            if (lane_start)
+                awaiting_first <= 1'b1;
+            else if (symbol_begin && r_tag[18:16] == 3'd0)
+                awaiting_first <= 1'b0;
+            if (symbol_begin)
+                first_symbol <= awaiting_first && (r_tag[18:16] == 3'd0);
             if (r_symbol_done) begin
                 have_prev        <= 1'b1;
                 lcode_prev       <= r_tag[20:19];

@@ -55,10 +55,11 @@ module sym_timing (
             port_toggle <= ~port_toggle;
         end
 
-    // COUNT PRESET
-    // Zero in silicon. The core testbench forces it to start a lane's counts just
-    // below their wrap.
+    // COUNT PRESETS
+    // Zero in silicon. The core testbench forces them to start a lane's counts and
+    // frame number just below their wrap.
     wire [31:0] count_start = 32'd0;
+    wire [15:0] frame_start = 16'd0;
 
     // COUNTERS
     reg        seen_toggle;
@@ -149,9 +150,9 @@ module sym_timing (
                     symbol     <= frame_now ? 3'd0 : symbol + 3'd1;
                     lcode      <= lcode_now;
                     if (frame_now) begin
-                        frame           <= (running && started) ? frame + 16'd1 : 16'd0;
+                        frame           <= (running && started) ? frame + 16'd1 : frame_start;
                         map_latch       <= 1'b1;
-                        map_latch_frame <= (running && started) ? frame + 16'd1 : 16'd0;
+                        map_latch_frame <= (running && started) ? frame + 16'd1 : frame_start;
                     end
                 end
             end

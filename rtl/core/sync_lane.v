@@ -195,7 +195,7 @@ module sync_lane #(
         .clk(clk), .rst_n(rst_n),
         .r_valid(r_valid), .r_bin(r_bin), .r_i(r_i), .r_q(r_q), .r_tag(r_tag),
         .r_eligible(r_eligible), .r_owner(r_owner), .r_last(r_last), .r_km(r_km),
-        .r_stage(r_stage), .r_dalpha(r_dalpha), .r_symbol_done(r_symbol_done),
+        .r_stage(r_stage), .r_dalpha(r_dalpha), .r_symbol_done(r_symbol_done), .lane_start(s_en && s_first),
         .cr_valid(cr_valid), .cr_modem(cr_modem),
         .cr_zstep_i(cr_zstep_i), .cr_zstep_q(cr_zstep_q), .cr_zslope_i(cr_zslope_i), .cr_zslope_q(cr_zslope_q),
         .cr_nstep(cr_nstep), .cr_nslope(cr_nslope), .cr_stage(cr_stage), .cr_km(cr_km),

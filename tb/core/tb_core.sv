@@ -105,14 +105,18 @@ module tb_core #(
     end
 
     // COUNT PRESETS
-    // A wrap case starts a lane's sample counts just below 2^32. The timing
-    // unit's preset net is a constant zero in the core and is forced here.
+    // A wrap case starts a lane's sample counts just below 2^32 and its frame
+    // number just below 2^16. The timing unit's preset nets are constant zeros
+    // in the core and are forced here.
     logic [31:0] count_start [LANES];
+    logic [15:0] frame_start [LANES];
 
     for (genvar l = 0; l < LANES; l++) begin : g_preset
         initial begin
             count_start[l] = 32'd0;
+            frame_start[l] = 16'd0;
             force dut.g_lane[l].u_lane.u_timing.count_start = count_start[l];
+            force dut.g_lane[l].u_lane.u_timing.frame_start = frame_start[l];
         end
     end
 
@@ -208,10 +212,10 @@ module tb_core #(
         check_core($feof(fd) != 0, $sformatf("regs.txt line %0d does not parse", reg_count + 1));
         $fclose(fd);
 
-        // count presets, one line per lane
+        // count and frame presets, one line per lane
         fd = open_file({folder, "/counts.txt"});
         for (int lane = 0; lane < LANES; lane++)
-            check_core($fscanf(fd, "%h\n", count_start[lane]) == 1,
+            check_core($fscanf(fd, "%h %h\n", count_start[lane], frame_start[lane]) == 2,
                        $sformatf("counts.txt line %0d does not parse", lane + 1));
         check_core($feof(fd) != 0, "counts.txt has more than one line per lane");
         $fclose(fd);
@@ -384,8 +388,7 @@ module tb_core #(
     longint late_symbol [LANES];
 
     function automatic void note_late(int lane, longint frame, longint symbol);
-        if (late_records[lane] == 0 || frame < late_frame[lane] ||
-            (frame == late_frame[lane] && symbol < late_symbol[lane])) begin
+        if (late_records[lane] == 0 || after(late_frame[lane], late_symbol[lane], frame, symbol)) begin
             late_frame[lane]  = frame;
             late_symbol[lane] = symbol;
         end
@@ -597,8 +600,12 @@ module tb_core #(
         end
 
     // END OF CASE
+    // Frames are compared modulo 2^15, the width in the result records, because
+    // a wrap case crosses frame 0. A case spans far fewer frames than that.
     function automatic bit after(longint frame, longint symbol, longint ref_frame, longint ref_symbol);
-        return frame > ref_frame || (frame == ref_frame && symbol > ref_symbol);
+        logic [14:0] ahead;
+        ahead = 15'(frame - ref_frame);
+        return (ahead != 15'd0 && !ahead[14]) || (ahead == 15'd0 && symbol > ref_symbol);
     endfunction
 
     function automatic bit all_arrived();
@@ -629,7 +636,9 @@ module tb_core #(
             word = bins_exp[lane][bins_total[lane] - 1];
             listed_frame  = longint'(word[65:50]);
             listed_symbol = longint'(word[49:47]);
-            arrived_frame  = -1;
+            // with nothing arrived, the frame before the first listed symbol's
+            word = bins_exp[lane][0];
+            arrived_frame  = longint'(word[65:50]) - 1;
             arrived_symbol = 7;
             if (symbols_arrived[lane] > 0) begin
                 word = bins_exp[lane][2048 * symbols_arrived[lane] - 1];
@@ -780,8 +789,9 @@ module tb_core #(
         end
         load_case();
         fork watchdog(); join_none
-        $display("case %s: %0d samples per lane, %0d register accesses, counts from %08x %08x %08x %08x", folder,
-                 length, reg_count, count_start[0], count_start[1], count_start[2], count_start[3]);
+        $display("case %s: %0d samples per lane, %0d register accesses, counts from %08x %08x %08x %08x, frames from %0d %0d %0d %0d",
+                 folder, length, reg_count, count_start[0], count_start[1], count_start[2], count_start[3],
+                 frame_start[0], frame_start[1], frame_start[2], frame_start[3]);
         if (core_failed != 0)
             report();
 

@@ -49,12 +49,13 @@ module tb_pilot;
     logic [72:0] tb_tag = '0;
 
     logic        chain;
+    logic        lane_start = 1'b0;
 
     pilot_est u_pilot (
         .clk (clk), .rst_n (rst_n),
         .r_valid (r_valid), .r_bin (r_bin), .r_i (r_i), .r_q (r_q), .r_tag (r_tag),
         .r_eligible (r_eligible), .r_owner (r_owner), .r_last (r_last), .r_km (r_km),
-        .r_stage (r_stage), .r_dalpha (r_dalpha), .r_symbol_done (r_symbol_done),
+        .r_stage (r_stage), .r_dalpha (r_dalpha), .r_symbol_done (r_symbol_done), .lane_start (lane_start),
         .cr_valid (pe_valid), .cr_modem (pe_modem),
         .cr_zstep_i (pe_zstep_i), .cr_zstep_q (pe_zstep_q),
         .cr_zslope_i (pe_zslope_i), .cr_zslope_q (pe_zslope_q),

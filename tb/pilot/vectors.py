@@ -16,6 +16,7 @@ PREFIXES = (128, 256, 512)
 MASK32 = 0xFFFFFFFF
 GAINS = (1, 2)
 LANE = 2
+FIRST_FRAME = 65532
 
 
 def new_record(rng, ranged=1):
@@ -126,9 +127,11 @@ def chain_case(folder, seed):
             f.write(record_line(r) + "\n")
 
     maps = frame_maps()
-    # frame, map, lcode, page_valid, ranging
+    # frame, map, lcode, page_valid, ranging. The frame number wraps from 65535 to 0
+    # between two full-band frames with a prefix change.
     frames = [(0, 0, 0, 1, 0), (1, 4, 0, 1, 0), (2, 1, 1, 1, 0), (3, 2, 2, 1, 0), (4, 2, 0, 1, 0),
               (5, 0, 1, 0, 0), (6, 0, 0, 1, 1), (7, 2, 2, 1, 0), (8, 3, 1, 1, 0)]
+    frames = [((FIRST_FRAME + n) & 0xFFFF,) + tuple(rest) for n, *rest in frames]
     slopes = {m: rng.uniform(-0.01, 0.01) for m in range(MODEMS)}
     slopes[77] = 0.0004
     phases = {m: rng.uniform(-math.pi, math.pi) for m in range(MODEMS)}
@@ -139,8 +142,8 @@ def chain_case(folder, seed):
     commits_file = open(os.path.join(folder, "commits.txt"), "w")
     releases = []
     t_start = rng.getrandbits(32)
-    # symbol 5 of frame 2 never arrives, so symbol 6 must not pair with symbol 4
-    lost = {(2, 5)}
+    # symbol 5 of the third frame never arrives, so symbol 6 must not pair with symbol 4
+    lost = {(frames[2][0], 5)}
     for frame, map_index, lcode, page_valid, ranging in frames:
         entries = scan(maps[map_index])
         L = PREFIXES[lcode]
@@ -165,7 +168,7 @@ def chain_case(folder, seed):
                     x, y = pilot_value(rng, b, m, phases[m], slopes[m], rng.choice((20000, 60000, 120000)), km)
                 else:
                     x, y = rng.randint(-40000, 40000), rng.randint(-40000, 40000)
-                if frame == 4 and s == 2 and b % 8 == 0:
+                if frame == frames[4][0] and s == 2 and b % 8 == 0:
                     x, y = rng.choice((-(1 << 17), (1 << 17) - 1)), rng.choice((-(1 << 17), (1 << 17) - 1))
                 out_i[b], out_q[b] = clip18(x), clip18(y)
                 stage, dalpha = r.stage, r.dalpha
@@ -178,6 +181,8 @@ def chain_case(folder, seed):
             stimulus.write("D %d %d\n" % (rng.randint(1, 4), 4 * L))
 
             for request in estimator.symbol(out_i, out_q, info, tag):
+                if (frame, s) == (0, 0) and not (request["nstep"] > 0 and request["lprev"] == 2):
+                    sys.exit("frame 0 symbol 0 after the frame number wrap lost its step")
                 m = request["modem"]
                 requests_file.write("%d %d %d %d %d %d %d %d %d %d %d %d\n" % (
                     m, request["zstep_i"], request["zstep_q"], request["zslope_i"], request["zslope_q"],

@@ -22,14 +22,23 @@ class Estimator:
     def __init__(self):
         self.previous = None
         self.lcode_prev = None
+        self.number_prev = None
+        self.started = True
+
+    def lane_start(self):
+        self.started = True
 
     def symbol(self, bins, tag):
-        # Frame 0 symbol 0 has no previous pilots, also after the frame number
-        # wraps. Its L_prev then has no effect, and the current code is sent.
-        if tag["frame"] == 0 and tag["symbol"] == 0:
+        # The first symbol 0 after the lane starts has no previous pilots. Its
+        # L_prev then has no effect, and the current code is sent. Other symbols
+        # pair only with the one numbered just before them, across the frame wrap too.
+        number = (tag["frame"] * 8 + tag["symbol"]) % (1 << 19)
+        if tag["symbol"] == 0 and self.started:
+            self.started = False
             self.previous = None
             self.lcode_prev = None
         lprev = tag["lcode"] if self.lcode_prev is None else self.lcode_prev
+        previous = self.previous if self.number_prev == (number - 1) % (1 << 19) else None
         current = {}
         sums = {}
         requests = []
@@ -39,8 +48,8 @@ class Estimator:
             current[b] = (owner if eligible else None, p, km)
             if eligible:
                 z = sums.setdefault(owner, [0, 0, 0, 0, 0, 0])
-                if self.previous and self.previous[b][0] == owner:
-                    _, p_prev, km_prev = self.previous[b]
+                if previous and previous[b][0] == owner:
+                    _, p_prev, km_prev = previous[b]
                     u = conj_product(p, p_prev)
                     idx = phase_index((subcarrier(b) - km_prev) * dalpha)
                     c, s = table_cosine(idx), table_sine(idx)
@@ -59,6 +68,7 @@ class Estimator:
                     requests.append((b, owner, z, stage, km, lprev))
         self.previous = current
         self.lcode_prev = tag["lcode"]
+        self.number_prev = number
         return requests
 
 
@@ -115,7 +125,19 @@ def main(folder):
             ("groups", "ranging", "random", 512, 0), ("nested", "data", "random", 512, 0),
             ("nested", "data", "random", 700, 0), ("nested", "data", "random", 512, 0),
             ("wide", "data", "random", 512, 0), ("wide", "data", "random", 512, 1),
-            ("groups", "data", "full_scale", 512, 0), ("full", "data", "random", 512, 0)]
+            ("groups", "data", "full_scale", 512, 0), ("full", "data", "random", 512, 0),
+            ("groups", "data", "random", 512, 0), ("groups", "data", "random", 512, 0),
+            ("groups", "data", "random", 512, 0), ("groups", "data", "random", 512, 0),
+            ("groups", "data", "random", 512, 0), ("nested", "data", "random", 512, 0),
+            ("nested", "data", "random", 512, 0), ("nested", "data", "random", 512, 0)]
+
+    # Symbol 18 is the first symbol 0 after the reset. Lane starts follow, in the
+    # middle of symbol 20, which is left over from the earlier stream and still
+    # pairs, and before symbol 23, a left-over symbol 0 that takes the place of
+    # the first one. Symbols 21 and 24 are the new streams' frame 0, symbol 0 and
+    # never pair, though 21 follows 20 in number.
+    starts = {20: 700, 23: 0}
+    frame_jumps = {18: (0xFFFF, 0), 19: (0xFFFF, 6), 23: (5, 0), 24: (0, 0)}
 
     mine, theirs = Estimator(), PilotEstimator()
     frame, symbol = 0, 0
@@ -131,6 +153,8 @@ def main(folder):
         # the 16-bit frame number wraps to frame 0 symbol 0 in mid-stream
         if number == 11:
             frame, symbol = 0xFFFF, 7
+        if number in frame_jumps:
+            frame, symbol = frame_jumps[number]
         if number in (5, 6):
             stage[100] = number - 4
 
@@ -164,6 +188,9 @@ def main(folder):
 
         # the rotator passes k_m as 11 bits, the estimator works with it signed
         signed_bins = [bn[:5] + (bn[5] - 2048 if bn[5] >= 1024 else bn[5],) + bn[6:] for bn in bins]
+        if starts.get(number) == 0:
+            mine.lane_start()
+            theirs.lane_start()
         requests = mine.symbol(signed_bins, tag)
         info = [{"eligible": bn[2], "owner": bn[3], "last": bn[4], "km": bn[5], "stage": bn[6],
                  "dalpha": bn[7]} for bn in signed_bins]
@@ -173,6 +200,9 @@ def main(folder):
             == (q["modem"], q["zstep_i"], q["zstep_q"], q["zslope_i"], q["zslope_q"], q["nstep"], q["nslope"],
                 q["stage"], q["km"], q["lprev"])
             for r, q in zip(requests, model_requests))
+        if starts.get(number, 0) > 0:
+            mine.lane_start()
+            theirs.lane_start()
         checks.check(same, "model.pilots disagrees with the spec formulas in symbol %d (frame %d symbol %d)"
                      % (number, tag["frame"], tag["symbol"]))
         if number == 0:
@@ -180,15 +210,22 @@ def main(folder):
         if number == 2:
             steps = {r[1]: r[2][4] for r in requests}
             checks.check(steps.get(5, 0) > 0 and steps.get(18, 0) > 0, "moved grants lost their step products")
-        if number == 12:
-            checks.check(len(requests) == 64 and all(r[2][4] == 0 for r in requests),
-                         "frame 0 symbol 0 after the wrap has step products")
-        if number == 13:
+        if number in (12, 13):
             checks.check(len(requests) == 64 and all(r[2][4] > 0 for r in requests),
-                         "the symbol after the wrap has no step products")
+                         "symbol %d at the frame number wrap has no step products" % number)
+        if number in (18, 19, 21, 23, 24):
+            checks.check(len(requests) > 0 and all(r[2][4] == 0 for r in requests),
+                         "symbol %d has step products" % number)
+        if number in (20, 22, 25):
+            checks.check(len(requests) > 0 and all(r[2][4] > 0 for r in requests),
+                         "symbol %d has no step products" % number)
 
         stim.write("T %d %019x\n" % (number, packed))
+        if starts.get(number) == 0:
+            stim.write("S\n")
         for b, bn in enumerate(bins):
+            if b > 0 and starts.get(number) == b:
+                stim.write("S\n")
             idle = max(gap - 1, 0) if b == 0 else 3 + (rng.randrange(3) if rng.random() < 0.2 else 0)
             stim.write("B %d %d %05x %05x %d %d %d %03x %d %08x\n" % (idle, b, bn[0] & 0x3FFFF, bn[1] & 0x3FFFF,
                                                                    bn[2], bn[3], bn[4], bn[5], bn[6], bn[7]))

@@ -16,6 +16,7 @@ module tb_pilot_est;
     reg    [1:0] r_stage = 2'd0;
     reg   [31:0] r_dalpha = 32'd0;
     reg          r_symbol_done = 1'b0;
+    reg          lane_start = 1'b0;
 
     wire         cr_valid;
     wire   [7:0] cr_modem;
@@ -32,7 +33,7 @@ module tb_pilot_est;
         .clk (clk), .rst_n (rst_n),
         .r_valid (r_valid), .r_bin (r_bin), .r_i (r_i), .r_q (r_q), .r_tag (r_tag), .r_eligible (r_eligible),
         .r_owner (r_owner), .r_last (r_last), .r_km (r_km), .r_stage (r_stage), .r_dalpha (r_dalpha),
-        .r_symbol_done (r_symbol_done),
+        .r_symbol_done (r_symbol_done), .lane_start (lane_start),
         .cr_valid (cr_valid), .cr_modem (cr_modem), .cr_zstep_i (cr_zstep_i), .cr_zstep_q (cr_zstep_q),
         .cr_zslope_i (cr_zslope_i), .cr_zslope_q (cr_zslope_q), .cr_nstep (cr_nstep), .cr_nslope (cr_nslope),
         .cr_stage (cr_stage), .cr_km (cr_km), .cr_lprev (cr_lprev), .cr_tag (cr_tag),
@@ -211,6 +212,14 @@ module tb_pilot_est;
                     r_stage = stage;
                     r_dalpha = dalpha;
                     pilot_cycle[bin] = cycle + 1;
+                end
+                "S": begin
+                    // lane start strobe, one clock between bins or symbols
+                    @(negedge clk);
+                    quiet();
+                    lane_start = 1'b1;
+                    @(negedge clk);
+                    lane_start = 1'b0;
                 end
                 "D": begin
                     // symbol done in the clock after bin 2047, as the rotator gives it

@@ -389,3 +389,21 @@ def test_count_wrap_estimates_and_ranging_hold():
             assert errors, modem
             for frame in sorted({f for f, s in errors}):
                 assert abs(frame_mean(errors, frame)) < LIMIT, (modem, frame)
+
+
+def test_count_wrap_crosses_the_frame_number_wrap_with_steps():
+    result = built("count_wrap")
+    crossed = 0
+    for lane, outcome in enumerate(result.results):
+        frame_start = cases.frame_start_of(result.case["ports"][lane])
+        tags = [tag for tag, _info, _requests in outcome.trace]
+        assert (tags[0].frame, tags[0].symbol) == (frame_start, 0)
+        steps = {(tag.frame, tag.symbol): [r["nstep"] for r in requests] for tag, _info, requests in outcome.trace}
+        assert steps[(frame_start, 0)] and not any(steps[(frame_start, 0)])
+        if frame_start == 0:
+            continue
+        # frame 0 symbol 0 follows frame 65535 symbol 7 and pairs with it, modem by modem
+        assert (0xFFFF, 7) in steps and len(steps[(0, 0)]) >= 2
+        assert all(n > 0 for n in steps[(0, 0)]) and all(n > 0 for n in steps[(0xFFFF, 7)])
+        crossed += 1
+    assert crossed == 3

@@ -157,6 +157,7 @@ def test_previous_prefix_is_passed_on():
     owners = {j: 1 for j in range(64, 66)}
     out_i, out_q = pilots(lambda k: 0.0)
     estimator = PilotEstimator()
+    estimator.symbol(out_i, out_q, grant(owners), tag(0, lcode=0))
     (first,) = estimator.symbol(out_i, out_q, grant(owners), tag(7, lcode=0))
     (second,) = estimator.symbol(out_i, out_q, grant(owners), tag(0, lcode=2, frame=1))
     assert first["lprev"] == 0 and second["lprev"] == 0
@@ -199,12 +200,38 @@ def test_step_pairs_consecutive_symbols_only():
     assert following["nstep"] == 16 and following["lprev"] == 2
 
 
-def test_frame_number_wrap_keeps_frame_0_symbol_0_without_step():
+def test_frame_number_wrap_keeps_the_step():
     owners = {j: 5 for j in range(64, 72)}
     out_i, out_q = pilots(lambda k: 0.0)
     estimator = PilotEstimator()
-    estimator.symbol(out_i, out_q, grant(owners), tag(6, frame=0xFFFF, t_start=0xFFFFE000))
-    (last,) = estimator.symbol(out_i, out_q, grant(owners), tag(7, frame=0xFFFF, t_start=0xFFFFE880))
-    (first,) = estimator.symbol(out_i, out_q, grant(owners), tag(0, frame=0, t_start=0x100))
-    (second,) = estimator.symbol(out_i, out_q, grant(owners), tag(1, frame=0, t_start=0x980))
-    assert [last["nstep"], first["nstep"], second["nstep"]] == [16, 0, 16]
+    steps = []
+    for frame, symbol in [(0xFFFF, s) for s in range(8)] + [(0, 0), (0, 1)]:
+        (request,) = estimator.symbol(out_i, out_q, grant(owners), tag(symbol, lcode=symbol % 3, frame=frame))
+        steps.append(request["nstep"])
+    assert steps == [0] + [16] * 9
+    assert request["lprev"] == 0
+
+
+def test_first_symbol_0_after_lane_start_never_pairs():
+    owners = {j: 5 for j in range(64, 72)}
+    out_i, out_q = pilots(lambda k: 0.0)
+
+    # the earlier stream's last symbols leave the FFT after the start
+    estimator = PilotEstimator()
+    for symbol in range(7):
+        estimator.symbol(out_i, out_q, grant(owners), tag(symbol, frame=0xFFFF))
+    estimator.lane_start()
+    (stale,) = estimator.symbol(out_i, out_q, grant(owners), tag(7, frame=0xFFFF))
+    (first,) = estimator.symbol(out_i, out_q, grant(owners), tag(0, frame=0))
+    (second,) = estimator.symbol(out_i, out_q, grant(owners), tag(1, frame=0))
+    assert [stale["nstep"], first["nstep"], second["nstep"]] == [16, 0, 16]
+
+    # a symbol 0 of the earlier stream takes the first symbol's place, and frame 0 symbol 0
+    # still cannot pair, because it does not follow that symbol
+    estimator = PilotEstimator()
+    estimator.symbol(out_i, out_q, grant(owners), tag(0, frame=9))
+    estimator.symbol(out_i, out_q, grant(owners), tag(7, frame=9))
+    estimator.lane_start()
+    (stale,) = estimator.symbol(out_i, out_q, grant(owners), tag(0, frame=10))
+    (first,) = estimator.symbol(out_i, out_q, grant(owners), tag(0, frame=0))
+    assert [stale["nstep"], first["nstep"]] == [0, 0]
