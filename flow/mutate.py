@@ -52,13 +52,30 @@ CHECKS = [
     ("rtl/core/loop", "test-pilot"),
     ("rtl/shell/lvds", "test-lvds"),
     ("rtl/shell/cdc", "test-sdram"),
-    ("rtl/shell/sdram", "test-sdram"),
-    ("rtl/shell/capture", "test-sdram"),
+    ("rtl/shell/reg_cdc", "test-sdram"),
+    ("rtl/shell/reset_sync", "test-sdram"),
+    ("rtl/shell/sdram", "test-capture"),
+    ("rtl/shell/capture", "test-capture"),
+    ("rtl/shell/replay", "test-capture"),
     ("rtl/shell/host", "test-host"),
     ("rtl/shell/regbank", "test-host"),
     ("rtl/shell/results", "test-host"),
     ("rtl/shell/trace", "test-host"),
 ]
+
+
+# The clock-crossing testbenches of test-sdram build none of the capture and
+# replay files, so a fault there runs only the part of the check that sees it.
+NARROWER = {("test-sdram", "rtl/shell/sdram"): "test-capture",
+            ("test-sdram", "rtl/shell/capture"): "test-capture",
+            ("test-sdram", "rtl/shell/replay"): "test-capture"}
+
+
+def target_for(row):
+    for (check, prefix), target in NARROWER.items():
+        if row["check"] == check and row["file"].startswith(prefix):
+            return target
+    return row["check"]
 
 
 def check_for(path):
@@ -164,6 +181,25 @@ def draw(args):
     print("drew %d rows into %s" % (drawn, TABLE))
 
 
+def find_line(lines, row):
+    # The row's line by number, or else the nearest line with the same text,
+    # since edits above it move it. None when the text is gone.
+    number = int(row["line"])
+    if number <= len(lines) and lines[number - 1].strip() == row["original"]:
+        return number
+    found = [n for n, text in enumerate(lines, 1) if text.strip() == row["original"]]
+    if not found:
+        return None
+    return min(found, key=lambda n: abs(n - number))
+
+
+def locate(row, root="."):
+    path = os.path.join(root, row["file"])
+    if not os.path.exists(path):
+        return None
+    return find_line(open(path).read().split("\n"), row)
+
+
 def run_row(row, build):
     folder = os.path.join(build, "mutate", "m%s" % row["id"])
     shutil.rmtree(folder, ignore_errors=True)
@@ -173,32 +209,31 @@ def run_row(row, build):
         os.makedirs(os.path.dirname(target), exist_ok=True)
         shutil.copy2(path, target)
     path = os.path.join(folder, row["file"])
-    if not os.path.exists(path):
-        return row, "line gone", ""
+    number = locate(row, folder)
+    if number is None:
+        return row, "line gone", "", None
     lines = open(path).read().split("\n")
-    number = int(row["line"])
-    if number > len(lines) or lines[number - 1].strip() != row["original"]:
-        return row, "line gone", ""
     mutated = mutate_line(lines[number - 1], row["operator"], row["file"])
     if mutated is None or mutated.strip() != row["mutated"]:
-        return row, "line gone", ""
+        return row, "line gone", "", None
     lines[number - 1] = mutated
     open(path, "w").write("\n".join(lines))
     log = os.path.join(folder, "check.log")
-    # A check that runs past its time with the fault in place has not passed,
-    # so the fault counts as caught; the time limit keeps a hung testbench
-    # from holding CI for the whole of every seed's own time-out.
+    # The testbench watchdogs end a hung run within seconds to minutes. A check
+    # still running at the row's time limit is undecided, so the row fails.
+    # Each row's make runs alone, outside the job slots of a calling make.
+    env = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
     with open(log, "w") as handle:
         process = subprocess.Popen(
-            ["make", "-C", folder, row["check"], "BUILD=" + os.path.join(os.path.abspath(folder), "build")],
-            stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
+            ["make", "-C", folder, target_for(row), "BUILD=" + os.path.join(os.path.abspath(folder), "build")],
+            stdout=handle, stderr=subprocess.STDOUT, start_new_session=True, env=env)
         try:
             code = process.wait(timeout=ROW_TIMEOUT)
         except subprocess.TimeoutExpired:
             os.killpg(process.pid, signal.SIGKILL)
             process.wait()
-            return row, "caught (time-out)", log
-    return row, "caught" if code != 0 else "missed", log
+            return row, "time-out after %d s" % ROW_TIMEOUT, log, number
+    return row, "caught" if code != 0 else "missed", log, number
 
 
 def run(args):
@@ -213,17 +248,34 @@ def run(args):
         raise SystemExit("no row plants a fault in constraints or flow settings")
     caught = missed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for row, outcome, log in pool.map(lambda row: run_row(row, args.build), rows):
-            print("mutation %s %s:%s %s -> %s (%s)" % (row["id"], row["file"], row["line"],
-                                                    row["operator"], outcome, row["check"]))
-            if outcome.startswith("caught"):
+        for row, outcome, log, number in pool.map(lambda row: run_row(row, args.build), rows):
+            where = row["line"] if number in (None, int(row["line"])) else "%s, now %d" % (row["line"], number)
+            print("mutation %s %s:%s %s -> %s (%s)" % (row["id"], row["file"], where,
+                                                    row["operator"], outcome, target_for(row)))
+            if outcome == "caught":
                 caught += 1
             else:
                 missed += 1
+                if outcome == "line gone":
+                    print("  its text is no longer in the file: mark the row 'line gone' and draw another")
                 if log:
                     print("  see " + log)
     print("%d passed, %d failed" % (caught, missed))
     sys.exit(1 if missed else 0)
+
+
+def status(args):
+    for row in read_table():
+        number = locate(row)
+        if row["status"] != "drawn":
+            state = row["status"]
+        elif number is None:
+            state = "line gone"
+        elif number != int(row["line"]):
+            state = "moved to line %d" % number
+        else:
+            state = "in place"
+        print("%s %s:%s %s -> %s" % (row["id"], row["file"], row["line"], row["operator"], state))
 
 
 def main():
@@ -237,8 +289,9 @@ def main():
     parser_run.add_argument("--build", default="build")
     parser_run.add_argument("--jobs", type=int, default=4)
     parser_run.add_argument("--ids", help="comma-separated rows to run, for a manual check")
+    sub.add_parser("status")
     args = parser.parse_args()
-    draw(args) if args.command == "draw" else run(args)
+    {"draw": draw, "run": run, "status": status}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -34,8 +34,8 @@ test-front: $(FRONT_OUT)/obj_fpga/Vtb_front $(FRONT_OUT)/obj_asic/Vtb_front
 		> $(FRONT_OUT)/pytest.log 2>&1
 	-for c in $(FRONT_CASES); do \
 		$(PYTHON) -m tb.front.vectors --case $$c $(FRONT_OUT)/$$c > $(FRONT_OUT)/vectors_$$c.log 2>&1; \
-		$(FRONT_OUT)/obj_fpga/Vtb_front +case=$(FRONT_OUT)/$$c > $(FRONT_OUT)/fpga_$$c.log 2>&1; \
-		$(FRONT_OUT)/obj_asic/Vtb_front +case=$(FRONT_OUT)/$$c > $(FRONT_OUT)/asic_$$c.log 2>&1; \
+		timeout 600 $(FRONT_OUT)/obj_fpga/Vtb_front +case=$(FRONT_OUT)/$$c > $(FRONT_OUT)/fpga_$$c.log 2>&1; \
+		timeout 600 $(FRONT_OUT)/obj_asic/Vtb_front +case=$(FRONT_OUT)/$$c > $(FRONT_OUT)/asic_$$c.log 2>&1; \
 	done
 	$(PYTHON) tb/front/summary.py $(FRONT_OUT) $(FRONT_RUNS)
 

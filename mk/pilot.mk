@@ -1,5 +1,6 @@
 PILOT_BUILD := $(BUILD)/pilot
 PILOT_SEED  ?= 1
+PILOT_TIMEOUT := 600
 
 PILOT_EST_RTL    := rtl/core/pilot_est.v rtl/wrap/sram_2p.v rtl/wrap/rom_1p.v
 LOOP_UPDATE_RTL  := rtl/core/loop_update.v rtl/core/loop_norm.v
@@ -26,16 +27,16 @@ $(PILOT_BUILD)/tb_pilot.vvp: $(PILOT_TB_SOURCES)
 test-pilot: $(PILOT_BUILD)/obj/tb_pilot $(PILOT_BUILD)/tb_pilot.vvp
 	rm -f $(PILOT_BUILD)/chain_*.log $(PILOT_BUILD)/loop_*.log $(PILOT_BUILD)/pytest.log
 	$(PYTHON) tb/pilot/vectors.py $(PILOT_BUILD) $(PILOT_SEED)
-	-$< +dir=$(PILOT_BUILD)/chain +mode=chain +rd_delay=2 +wr_delay=2 > $(PILOT_BUILD)/chain_2.log
-	-$< +dir=$(PILOT_BUILD)/chain +mode=chain +rd_delay=6 +wr_delay=6 > $(PILOT_BUILD)/chain_6.log
-	-$< +dir=$(PILOT_BUILD)/loop +mode=loop +rd_delay=2 +wr_delay=2 > $(PILOT_BUILD)/loop_2.log
-	-$< +dir=$(PILOT_BUILD)/loop +mode=loop +rd_delay=6 +wr_delay=6 > $(PILOT_BUILD)/loop_6.log
-	-$< +dir=$(PILOT_BUILD)/chain +mode=chain +rd_delay=8 +wr_delay=8 +corr_load=1 > $(PILOT_BUILD)/chain_corr.log
-	-$< +dir=$(PILOT_BUILD)/loop +mode=loop +rd_delay=8 +wr_delay=8 +corr_load=1 > $(PILOT_BUILD)/loop_corr.log
-	-$< +dir=$(PILOT_BUILD)/loop_ff +mode=loop +gains=ff +rd_delay=2 +wr_delay=2 > $(PILOT_BUILD)/loop_ff.log
-	-$< +dir=$(PILOT_BUILD)/loop_ff +mode=loop +gains=ff +rd_delay=8 +wr_delay=8 +corr_load=1 > $(PILOT_BUILD)/loop_ff_corr.log
-	-$< +dir=$(PILOT_BUILD)/loop_70 +mode=loop +gains=70 +rd_delay=6 +wr_delay=6 > $(PILOT_BUILD)/loop_70.log
-	-vvp -n $(PILOT_BUILD)/tb_pilot.vvp +dir=$(PILOT_BUILD)/loop +mode=loop > $(PILOT_BUILD)/loop_icarus.log
+	-timeout $(PILOT_TIMEOUT) $< +dir=$(PILOT_BUILD)/chain +mode=chain +rd_delay=2 +wr_delay=2 > $(PILOT_BUILD)/chain_2.log
+	-timeout $(PILOT_TIMEOUT) $< +dir=$(PILOT_BUILD)/chain +mode=chain +rd_delay=6 +wr_delay=6 > $(PILOT_BUILD)/chain_6.log
+	-timeout $(PILOT_TIMEOUT) $< +dir=$(PILOT_BUILD)/loop +mode=loop +rd_delay=2 +wr_delay=2 > $(PILOT_BUILD)/loop_2.log
+	-timeout $(PILOT_TIMEOUT) $< +dir=$(PILOT_BUILD)/loop +mode=loop +rd_delay=6 +wr_delay=6 > $(PILOT_BUILD)/loop_6.log
+	-timeout $(PILOT_TIMEOUT) $< +dir=$(PILOT_BUILD)/chain +mode=chain +rd_delay=8 +wr_delay=8 +corr_load=1 > $(PILOT_BUILD)/chain_corr.log
+	-timeout $(PILOT_TIMEOUT) $< +dir=$(PILOT_BUILD)/loop +mode=loop +rd_delay=8 +wr_delay=8 +corr_load=1 > $(PILOT_BUILD)/loop_corr.log
+	-timeout $(PILOT_TIMEOUT) $< +dir=$(PILOT_BUILD)/loop_ff +mode=loop +gains=ff +rd_delay=2 +wr_delay=2 > $(PILOT_BUILD)/loop_ff.log
+	-timeout $(PILOT_TIMEOUT) $< +dir=$(PILOT_BUILD)/loop_ff +mode=loop +gains=ff +rd_delay=8 +wr_delay=8 +corr_load=1 > $(PILOT_BUILD)/loop_ff_corr.log
+	-timeout $(PILOT_TIMEOUT) $< +dir=$(PILOT_BUILD)/loop_70 +mode=loop +gains=70 +rd_delay=6 +wr_delay=6 > $(PILOT_BUILD)/loop_70.log
+	-timeout $(PILOT_TIMEOUT) vvp -n $(PILOT_BUILD)/tb_pilot.vvp +dir=$(PILOT_BUILD)/loop +mode=loop > $(PILOT_BUILD)/loop_icarus.log
 	-$(PYTHON) -m pytest -q tests/model/test_pilots.py tests/model/test_loop.py > $(PILOT_BUILD)/pytest.log 2>&1
 	grep -h latency $(PILOT_BUILD)/chain_*.log || true
 	$(PYTHON) tb/pilot/summary.py $(PILOT_BUILD)/chain_2.log $(PILOT_BUILD)/chain_6.log \

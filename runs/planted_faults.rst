@@ -52,3 +52,70 @@ ran the final table in 30 minutes with every live row caught:
    mutation 10 rtl/core/loop_norm.v:35 asr_to_lsr -> caught (test-pilot)
    6 passed, 0 failed
 
+
+Watchdogs and the CI time
+-------------------------
+
+At ``2b89218`` row 7 held ``make ci`` for the whole 20-minute row limit,
+because its fault hangs the capture testbench and the runner then counted the
+time-out as a catch. Every testbench now has a watchdog in simulated time,
+with a bound taken from its own stimulus, which prints a FAIL line and exits
+with an error. We changed the runner in three ways:
+
+- A row still running at its 20-minute limit is undecided and fails ``make
+  mutate``. Only a failed check counts as caught.
+- Rows in the SDRAM controller and the capture and replay files run
+  ``test-capture``, the part of ``test-sdram`` that builds those files. The
+  clock-crossing testbenches of ``test-sdram`` build none of them.
+- A row's line is found by its number or, when edits above it have moved it,
+  by its text, taking the nearest match. A row whose text is gone is reported
+  as ``line gone`` and fails the run until the table marks it and a new row is
+  drawn. ``flow/mutate.py status`` lists where each row stands. In a scratch
+  clone with two lines added at the top of the constraints and row 9's line
+  edited, ``flow/mutate.py run --ids 1,9`` found row 1 at line 297 and caught
+  it, and reported row 9 as ``line gone`` (1 passed, 1 failed).
+
+``make ci`` now starts synthesis first and runs the planted faults beside it,
+since each row builds its own checks in a copy of the tree. It then ran from
+a clean clone of ``9982fc7`` with these changes on top (``time .ci/run``).
+Every row was caught, and row 7's six runs all ended at their watchdogs:
+
+.. code-block:: text
+
+   mutation 1 constraints/gowanda.lpf:295 drop_site -> caught (check-constraints)
+   mutation 3 rtl/core/cordic_vec.v:92 one_to_zero -> caught (test-fft)
+   mutation 7 rtl/shell/sdram_ctrl.v:323 and_to_or -> caught (test-capture)
+   mutation 8 rtl/core/fft_bf.v:132 one_to_zero -> caught (test-fft)
+   mutation 9 rtl/core/fft_twiddle.v:27 zero_to_one -> caught (test-fft)
+   mutation 10 rtl/core/loop_norm.v:35 asr_to_lsr -> caught (test-pilot)
+   6 passed, 0 failed
+
+   tb_sdram_ctrl seed 1: 0 passed, 1 failed
+   FAIL watchdog: no end after 3999740094
+   tb_capture_replay seed 1: 0 passed, 1 failed
+   FAIL watchdog: no end after 24000000000
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``make ci``
+     - Planted faults
+     - Longest step
+   * - ``2b89218``, faults after synthesis and pack
+     - 30 min
+     - 20 min, row 7 held to the row limit
+     - the planted faults
+   * - ``e08a579`` and changes, faults after synthesis and pack, load
+       average 14 to 48
+     - 33 min 54 s
+     - 3 min 27 s, row 7 3 min 23 s
+     - synthesis, 23 min on the loaded machine
+   * - ``9982fc7`` and changes, faults beside synthesis, load average 6 to 16
+     - 10 min 45 s
+     - 3 min 20 s, row 7 3 min 20 s
+     - synthesis, 10 min 25 s
+
+The machine was shared with other place-and-route runs and builds in both of
+the later runs, so the figures vary with the load. The planted faults now lie
+off the critical path, which is synthesis.

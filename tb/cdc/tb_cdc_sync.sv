@@ -28,6 +28,8 @@ module tb_cdc_sync;
     int err_latency;
     int err_assert;
     int err_release;
+    bit latency_done;
+    bit reset_done;
 
     // SYNCHRONIZER LATENCY
     initial begin
@@ -44,6 +46,7 @@ module tb_cdc_sync;
             #1;
             if (q !== value) err_latency++;
         end
+        latency_done = 1'b1;
     end
 
     // RESET ASSERTION AND RELEASE
@@ -63,10 +66,18 @@ module tb_cdc_sync;
             end
             repeat (2) @(posedge clk);
         end
+        reset_done = 1'b1;
     end
 
+    // WATCHDOG
+    // Both sequences take under 1,000 periods of the slowest clock, and the
+    // report comes after 2,000.
     initial begin
         #(2000 * 2 * 10000);
+        if (!latency_done || !reset_done) begin
+            $display("FAIL watchdog: stimulus still running at %0t", $time);
+            $fatal(1, "tb_cdc_sync timed out");
+        end
         report();
         $finish;
     end

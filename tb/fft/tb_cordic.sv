@@ -78,4 +78,20 @@ module tb_cordic;
         $finish;
     end
 
+    // WATCHDOG
+    // A vector takes at most 33 clocks.
+    initial begin : watchdog
+        int     stimulus_file, x_read, y_read, phi_read;
+        longint vectors;
+        #1;
+        vectors = 0;
+        stimulus_file = $fopen(vector_file, "r");
+        if (stimulus_file != 0)
+            while ($fscanf(stimulus_file, "%d %d %d", x_read, y_read, phi_read) == 3)
+                vectors++;
+        repeat (2 * (33 * vectors + 10)) @(posedge clk);
+        $display("FAIL watchdog: tb_cordic did not end within %0d clocks for %0d vectors", 2 * (33 * vectors + 10), vectors);
+        $fatal(1);
+    end
+
 endmodule

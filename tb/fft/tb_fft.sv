@@ -130,4 +130,22 @@ module tb_fft;
         $finish;
     end
 
+    // WATCHDOG
+    // The input takes gap + 1 clocks per sample and the drain 20,000, so the
+    // run must end within twice their sum.
+    initial begin : watchdog
+        int          stimulus_file, gap, first, value_i, value_q;
+        logic [72:0] tag;
+        longint      input_clocks;
+        #1;
+        input_clocks = 0;
+        stimulus_file = $fopen({case_name, ".in"}, "r");
+        if (stimulus_file != 0)
+            while ($fscanf(stimulus_file, "%d %d %d %d %h", gap, first, value_i, value_q, tag) == 5)
+                input_clocks += gap + 1;
+        repeat (2 * (input_clocks + 20100)) @(posedge clk);
+        $display("FAIL watchdog: tb_fft %s did not end within %0d clocks", case_name, 2 * (input_clocks + 20100));
+        $fatal(1);
+    end
+
 endmodule

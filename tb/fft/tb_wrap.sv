@@ -130,4 +130,12 @@ module tb_wrap;
         $finish;
     end
 
+    // WATCHDOG
+    // The sequence takes about 150 clocks.
+    initial begin
+        repeat (1000) @(posedge clk);
+        $display("FAIL watchdog: tb_wrap did not end within 1000 clocks");
+        $fatal(1);
+    end
+
 endmodule

@@ -304,4 +304,13 @@ initial begin
     $finish;
 end
 
+// WATCHDOG
+// The tests take about 6 us together.
+initial begin
+    #(20.0e6);
+    check(1'b0, "watchdog: finished within 20 us of simulated time");
+    $display("%0d passed, %0d failed", passed, failed);
+    $fatal(1, "tb_ecp5_models timed out");
+end
+
 endmodule

@@ -126,4 +126,20 @@ module tb_rotator;
         end
     end
 
+    // WATCHDOG
+    initial begin : watchdog
+        string  stimulus_folder;
+        integer stimulus_file, stimulus_char, stimulus_lines, watchdog_clocks;
+        if (!$value$plusargs("dir=%s", stimulus_folder)) stimulus_folder = "";
+        stimulus_lines = 0;
+        stimulus_file = $fopen({stimulus_folder, "/bins.txt"}, "r");
+        if (stimulus_file != 0)
+            for (stimulus_char = $fgetc(stimulus_file); stimulus_char != -1; stimulus_char = $fgetc(stimulus_file))
+                if (stimulus_char == "\n") stimulus_lines++;
+        watchdog_clocks = 16 * stimulus_lines + 20000;
+        repeat (watchdog_clocks) @(posedge clk);
+        $display("FAIL watchdog: tb_rotator did not end within %0d clocks for %0d stimulus lines", watchdog_clocks, stimulus_lines);
+        $fatal(1);
+    end
+
 endmodule
