@@ -89,17 +89,25 @@ bitstream:
 	ls -l $(BUILD)/pnr/seed$(SEED)/gowanda_top.bit
 
 # RELEASE
+# After CI, the full-size runs go side by side. The seeds take one core
+# each and the netlist build eight, and the bitstream waits for the seeds.
+# Every stage runs even when an earlier one fails, and the target fails if
+# any did.
+RELEASE_RUNS := pnr-seeds smoke-toptb xcheck-toptb fulldepth coverage rates-toptb r6-toptb rate-sdram
+
 release:
-	$(MAKE) ci
-	$(MAKE) pnr-seeds
-	$(MAKE) bitstream
-	$(MAKE) smoke-toptb xcheck-toptb fulldepth coverage
+	status=0; \
+	$(MAKE) ci || status=1; \
+	$(MAKE) -j 8 -k $(RELEASE_RUNS) || status=1; \
+	$(MAKE) bitstream || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
+# Synthesis is the longest step, so it takes the first job slot, and the
+# planted faults run beside it, each in its own copy of the tree.
 ci:
-	$(MAKE) -j $(JOBS) -k test synth
+	$(MAKE) -j $(JOBS) -k synth mutate test
 	$(MAKE) pack
-	$(MAKE) mutate
 
 clean:
 	rm -rf $(BUILD)/*

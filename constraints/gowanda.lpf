@@ -66,20 +66,20 @@ LOCATE COMP "usb_rd_n" SITE "A22";
 LOCATE COMP "usb_wr_n" SITE "B22";
 LOCATE COMP "usb_oe_n" SITE "C22";
 LOCATE COMP "usb_siwu_n" SITE "D22";
-IOBUF PORT "usb_d[0]" IO_TYPE=LVCMOS33;
-IOBUF PORT "usb_d[1]" IO_TYPE=LVCMOS33;
-IOBUF PORT "usb_d[2]" IO_TYPE=LVCMOS33;
-IOBUF PORT "usb_d[3]" IO_TYPE=LVCMOS33;
-IOBUF PORT "usb_d[4]" IO_TYPE=LVCMOS33;
-IOBUF PORT "usb_d[5]" IO_TYPE=LVCMOS33;
-IOBUF PORT "usb_d[6]" IO_TYPE=LVCMOS33;
-IOBUF PORT "usb_d[7]" IO_TYPE=LVCMOS33;
+IOBUF PORT "usb_d[0]" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
+IOBUF PORT "usb_d[1]" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
+IOBUF PORT "usb_d[2]" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
+IOBUF PORT "usb_d[3]" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
+IOBUF PORT "usb_d[4]" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
+IOBUF PORT "usb_d[5]" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
+IOBUF PORT "usb_d[6]" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
+IOBUF PORT "usb_d[7]" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
 IOBUF PORT "usb_rxf_n" IO_TYPE=LVCMOS33;
 IOBUF PORT "usb_txe_n" IO_TYPE=LVCMOS33;
-IOBUF PORT "usb_rd_n" IO_TYPE=LVCMOS33;
-IOBUF PORT "usb_wr_n" IO_TYPE=LVCMOS33;
-IOBUF PORT "usb_oe_n" IO_TYPE=LVCMOS33;
-IOBUF PORT "usb_siwu_n" IO_TYPE=LVCMOS33;
+IOBUF PORT "usb_rd_n" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
+IOBUF PORT "usb_wr_n" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
+IOBUF PORT "usb_oe_n" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
+IOBUF PORT "usb_siwu_n" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
 
 # BOARD CONTROL, BANK 0
 LOCATE COMP "rst_btn_n" SITE "A2";

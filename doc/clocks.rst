@@ -76,13 +76,31 @@ clears. The reference clock domain sees the toggle through ``cdc_sync``,
 holds the domain's reset for 16 reference clocks and releases it. The write
 that asks for a core reset is acknowledged before the reset arrives.
 
+Inside a domain a reset net is kept short where its logic spreads:
+
+- The word reset enters ``lvds_align`` through five ``reset_sync`` stages,
+  one for each port's three pairs and one for the frame pair with the
+  alignment sequence. The register port and the write side of the capture
+  crossing take ``word_rst_n`` itself. The lane history, the bit selectors,
+  the sample bytes and the captured sample have no reset, because each of
+  them is overwritten before it is used.
+- The SDRAM reset reaches the far end of the capture crossing through one
+  register per hop (``capture_link``). It is held for 16 clocks after
+  ``sdram_rst_n`` rises, so all hops are in reset together for at least 12
+  clocks and no entry or credit survives it.
+
 Crossings
 ---------
 
-Every crossing is reset as a whole. Each FIFO takes both domains' resets and
-empties both ends before either is released. Each handshake receiver takes a
-request as seen when its reset ends, and a request that meets a reset is
-answered by a time-out with an error.
+Every crossing is reset as a whole. Each FIFO side takes its own domain's
+reset at once and the other domain's reset through two flops on its own
+clock, so it never changes part-way through its clock for a reset of the
+other domain, and both ends are empty before either is released. This
+needs every domain reset to last at least three clocks of the other side,
+which ``reset_ctrl`` (16 reference clocks) and ``capture_link`` (16
+``sdram_clk`` clocks) give. Each handshake receiver takes a request as seen
+when its reset ends, and a request that meets a reset is answered by a
+time-out with an error.
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +113,8 @@ answered by a time-out with an error.
    * - ``word_clk``
      - ``sdram_clk``
      - captured samples, two FIFOs
-     - ``cdc_async_fifo`` in EBR, Gray pointers
-     - ``capture_replay``
+     - ``cdc_async_fifo`` in EBR beside bank 6, Gray pointers, then registered hops on ``sdram_clk``
+     - ``capture_link``
    * - ``sdram_clk``
      - ``core_clk``
      - replay samples, two FIFOs
@@ -153,9 +171,24 @@ Routed delays
 
 After routing, ``flow/crossings.py`` (a nextpnr post-route script) lists the
 routed delay of every connection between flip-flops on different clocks,
-directly or through one LUT. ``flow/check_crossings.py`` fails on a clock pair
+directly or through one LUT, into a data pin (``M``, ``DI``, ``CE``) or the
+set/reset pin (``LSR``). ``flow/check_crossings.py`` fails on a clock pair
 that this table does not list and on any connection longer than the period
 of the faster clock. That bounds a Gray pointer's bit-to-bit skew, and a
 handshake's data path, which is held stable for at least two destination
 clocks before the request is seen. The results are in the place-and-route
 records in ``runs/``.
+
+An asynchronous reset from another clock is allowed only where a domain
+reset is asserted, from ``reset_ctrl`` on ``clk_ref`` or from the clock-loss
+hold of ``lvds_clock_monitor``. The check fails on any other, because the
+flops it clears would change part-way through a clock of registers that it
+does not clear. A synchronous reset from another clock is checked like a
+data pin.
+
+For the capture crossing the bound stays one ``sdram_clk`` period (7.8 ns),
+against the 9.8 ns of ``word_clk``. Both sides of the capture FIFOs now sit
+beside bank 6, so a pointer bit only crosses the few columns between the
+write and read logic. The span of the die is covered after the crossing by
+four registered hops on ``sdram_clk``, which are ordinary paths of one clock
+and are timed by nextpnr like any other (``doc/units/capture_replay.rst``).

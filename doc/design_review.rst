@@ -10,8 +10,11 @@ The changes we made to the plan (ranging detection and width, the
 correlator's sums and the fixed window read, the clock-loss threshold and
 link training, the step pivot, the shared CORDIC and result merge, and the
 host-requested resets) were then reviewed by a reviewer who had no part in
-them, which gave rows C1 to C5. Each row names the test or run that covers
-it.
+them, which gave rows C1 to C5. The timing work on the full device moved the
+capture crossing beside the LVDS pins, gave the word domain local resets and
+pipelined the SDRAM command decision, and a reviewer who had no part in these
+changes worked them through, which gave rows X1 to X4. Each row names the
+test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -127,4 +130,23 @@ it.
      - low
      - The first-sample strobe marks the start of a stream in the pilot estimator, and the first symbol 0 after it has no steps, whatever its frame number. Symbols of the earlier stream still in the FFT come before it. The wrap then pairs like any other consecutive symbols. The prototype cannot reach it (89 s at 12.8 Msps against a 437 ms replay), so the core testbench presets the first frame number as well as the count.
      - case ``count_wrap`` bit-exact in ``tb/core``, ports 0, 1 and 2 crossing the frame number wrap at prefixes 128, 256 and 512; the chain mode of ``tb/pilot``; lane starts in ``tb/unit/tb_pilot_est.sv``
-
+   * - X1
+     - A word-domain reset asserted the capture FIFOs' read-side reset in the middle of an ``sdram_clk`` cycle. The credit count and the first hop of the crossing, which that reset does not clear, could take a mix of old and new values: with 0.6 ns more route to one flop and the reset 0.3 ns before an edge, the loop's credits went from 16 to 19 over three resets, and with 18 credits every capture skipped 16 samples unflagged.
+     - high
+     - Each side of the dual-clock FIFO, and of the register handshake, takes the other domain's reset through two flops on its own clock and keeps an asynchronous assertion only for its own reset. A push into a full near FIFO sets a sticky ``SDRAM_STATUS`` bit. The post-route crossing check bounds reset and enable pins too.
+     - ``tb/cdc`` edge, order and refusal checks with resets at random sub-cycle offsets; credit total and overflow flag checked every clock in ``tb/sdram/tb_capture_replay.sv``; ``flow/check_crossings.py`` on every release seed
+   * - X2
+     - The note counted 534 entries held for the capture writer, but the hops and the near FIFO share the 16 credits.
+     - low
+     - Corrected to 530, and 183 entries (3.57 us) of room at a burst start.
+     - ``doc/units/capture_replay.rst``
+   * - X3
+     - After a word reset the writer can act on a stale level for up to 8 clocks (4 hops, the level register and its 3-stage decision), not the 4 the note gave. The outcome, cause 3, is as documented.
+     - low
+     - Corrected in the note.
+     - ``tb/sdram/tb_capture_replay.sv`` level check
+   * - X4
+     - The pilot estimator took sequence number 0 for the first symbol after enable, so the frame-number wrap lost one phase step per lane.
+     - low
+     - As row C5.
+     - as row C5

@@ -16,9 +16,10 @@ The I/O fixes three places on the die:
 - the USB bridge, register bank, results FIFO and trace buffer beside bank 1
   on the top edge.
 
-``flow/floorplan.py`` is a nextpnr pre-place script that keeps these blocks
-in rectangles beside their banks. The core is left free: the placer spreads
-its four lanes over the rest of the die.
+``flow/floorplan.py`` is a nextpnr pre-place script. It keeps the word
+domain and the capture FIFOs in one rectangle beside bank 6, and leaves the
+rest to the placer: the SDRAM side and the host blocks follow their pins, and
+the core spreads its four lanes over the rest of the die.
 
 .. list-table::
    :header-rows: 1
@@ -28,20 +29,26 @@ its four lanes over the rest of the die.
      - Columns
      - Rows
    * - ``lvds``
-     - ``u_lvds``
+     - ``u_lvds``, and ``u_capture.u_link`` except its register hops and near FIFO
      - 0 to 34
      - 36 to 94
-   * - ``sdram``
-     - ``u_capture``
-     - 92 to 126
-     - 2 to 94
-   * - ``host``
-     - ``u_bridge``, ``u_regbank``, ``u_results``, ``u_trace``
-     - 36 to 90
-     - 0 to 24
 
 Regions are given to ``flow/pnr.sh`` with ``--pre-place flow/floorplan.py``.
 The placement picture of each routed run is in its record in ``runs/``.
+
+Placement without the region
+----------------------------
+
+Without a region the static placer put the capture FIFOs in column 90, next
+to the register hops that lead to the capture writer, and pulled the LVDS
+alignment logic to column 45, away from its pins (run 6 of
+``runs/pnr_closure.rst``), so the word domain reached across a third of the
+die to its pins and the four hops shared the last 35 columns. With the region the word domain and the FIFOs sit in columns 2 to
+34, and the hops spread from column 21 to 124 (run 7).
+
+The SDRAM and host regions of the first version are gone. The SDRAM side
+lands beside its pins without one, and with one the router did not converge:
+3,112 and 5,037 wires were still overused after 55 and 49 iterations (run 5).
 
 Clusters and regions
 --------------------
@@ -52,18 +59,22 @@ placer stayed in strict legalisation, and the heap placer stopped with
 "Unable to find legal placement for cell '$nextpnr_CCU2C_1150$CCU2_COMB0'".
 
 The cause is in the names. Yosys names each cell after a net that it drives
-or reads, so a carry chain of one block can hold cells named after a
-top-level net (``lvds_ready_LUT4_..._CCU2C_S0$CCU2_COMB1``), and the packer
-adds feed-in and feed-out cells of its own (``$nextpnr_CCU2C_n``). A carry
-chain and a LUT RAM with its write port are each placed as one cluster, and
-both placers choose the cluster's location from its root cell alone. A
-cluster whose root was free while some of its members were bound to a region
-therefore had no legal location in most of the die, and the legaliser kept
-trying.
+or reads, and a flip-flop after its output net, which often belongs to the
+block it feeds. A carry chain of one block can hold cells named after a
+top-level net, and the packer adds feed-in and feed-out cells of its own
+(``$nextpnr_CCU2C_n``). A carry chain, a LUT RAM with its write port, and a
+flip-flop with the LUT that drives its ``DI`` are each placed as one cluster.
+A cluster whose members carried different regions, or a region on some
+members and none on the rest, had no legal location. Runs with one region
+at a time showed it: with the SDRAM region alone the heap placer stopped on a
+free LUT of the LVDS receiver (``u_lvds.align.evaluating_LUT4_...``), and with
+the host region alone on one of the clock-loss monitor, each packed with a
+flip-flop named after a net of the constrained block.
 
 The script now joins the cells of each carry chain (through their ``FCI``
-and ``FCO`` nets) and of each LUT RAM (through their common name), and gives
-every cell of a cluster the region of its constrained members. A cluster
-with members in two regions would be left free and counted; there are none.
-On the netlist of commit ``2327024`` it constrains 2,108 cells to ``lvds``,
-5,844 to ``sdram`` and 3,617 to ``host``.
+and ``FCO`` nets), of each LUT RAM (through their common name) and each
+flip-flop with the LUT on its ``DI``, and gives every cell of a cluster the
+region of its constrained members. A cluster with members in two regions is
+left free and counted. With these clusters the static placer legalized on
+every run. The heap placer still stopped on a flip-flop of the capture
+writer, and we did not use it further.

@@ -298,23 +298,35 @@ stays high and the host's bytes wait in the chip.
 Host protocol
 -------------
 
-A command is a frame of bytes. Multi-byte fields are little-endian. Addresses
-are byte addresses of the register map, three bytes long, and bits 1:0 are
-ignored.
+Commands and responses are frames of bytes. Multi-byte fields are
+little-endian, except the CRC. Addresses are byte addresses of the register
+map, three bytes long, and bits 1:0 are ignored.
+
+Every frame is protected by a CRC-16/CCITT-FALSE: polynomial 0x1021, initial
+value 0xFFFF, no reflection and no final XOR, with the check value 0x29B1 for
+the nine ASCII bytes "123456789". The two CRC bytes follow the bytes they
+protect, high byte first, so the CRC computed over the protected bytes and
+the two CRC bytes together is zero.
 
 .. list-table::
    :header-rows: 1
 
    * - Byte
-     - Content
+     - Command content
    * - 0
      - header, 0xA5
    * - 1
      - opcode
-   * - 2 to ``n - 2``
+   * - 2 to ``n - 3``
      - payload
-   * - ``n - 1``
-     - check byte, chosen so that the sum of all ``n`` bytes is 0 modulo 256
+   * - ``n - 2``, ``n - 1``
+     - CRC of bytes 0 to ``n - 3``
+
+A response starts with a header of the status, the opcode and the opcode's
+fixed fields, followed by the CRC of that header. A bulk response whose count
+is not zero continues with its ``count`` records or bins and a second CRC,
+computed afresh over those data bytes alone. With a count of zero the response
+ends after the header CRC.
 
 .. list-table::
    :header-rows: 1
@@ -323,34 +335,42 @@ ignored.
      - Command
      - Payload
      - Frame bytes
-     - Response bytes
+     - Response header
+     - Header bytes with CRC
    * - 0x01
      - register write
      - address (3), data (4)
-     - 10
+     - 11
      - status, 0x01
+     - 4
    * - 0x02
      - register read
      - address (3)
-     - 6
+     - 7
      - status, 0x02, data (4)
+     - 8
    * - 0x03
      - results read
      - records wanted (2)
-     - 5
+     - 6
      - 0x00, 0x03, count (2), then ``count`` records of 16 bytes
+     - 6
    * - 0x04
      - trace read
      - first bin (2), bins wanted (2)
-     - 7
+     - 8
      - status, 0x04, count (2), then ``count`` bins of 9 bytes
+     - 6
    * - 0x05
      - sync
      - token (4)
-     - 7
+     - 8
      - 0x00, 0x05, token (4)
+     - 8
 
-The data of a failed read is zero. A refused trace read has count 0.
+A results read of ``c`` records is therefore ``6 + 16 c + 2`` bytes long, and
+a trace read of ``c`` bins ``6 + 9 c + 2`` bytes, for ``c`` above zero. The
+data of a failed read is zero. A refused trace read has count 0.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +384,7 @@ The data of a failed read is zero. A refused trace read has count 0.
    * - 0x02
      - no block at this address
    * - 0x03
-     - the word or SDRAM domain was in reset when the request was decoded
+     - the word or SDRAM domain is in reset, or its crossing is not yet ready after the release
    * - 0x04
      - no answer in time (see `Register access outcomes`_)
    * - 0x05
@@ -374,15 +394,31 @@ The data of a failed read is zero. A refused trace read has count 0.
    * - 0x11
      - unknown opcode
    * - 0x12
-     - check byte wrong, nothing executed
+     - CRC wrong, nothing executed
    * - 0x13
      - frame incomplete after 65,536 core clocks (1.28 ms) without a byte
 
-A response to a frame error is exactly two bytes, the status and a second
-byte. The second byte is the stray byte for 0x10 and the opcode for 0x11 and
-0x12. For 0x13 it is the opcode, or 0x00 if the frame was cut right after its
-header. Every other response has the length of its opcode's table row, so a
-host can split the response stream without knowing which commands succeeded.
+A response to a frame error is exactly four bytes: the status, a second byte
+and the CRC of those two. The second byte is the stray byte for 0x10 and the
+opcode for 0x11 and 0x12. For 0x13 it is the opcode, or 0x00 if the frame was
+cut right after its header. Every other response has the length given by its
+opcode's row and count, so a host can split the response stream without
+knowing which commands succeeded.
+
+The parser tests the CRC when the last byte of a frame arrives, and the frame
+is executed only if the CRC is correct. Otherwise it answers 0x12 with the
+opcode and then drops bytes as after any frame error (see
+`Resynchronization`_). The host checks the CRC of every response header and
+of every data part. A failed check, or a header with an unknown status or
+opcode, means that bytes were lost or damaged on the USB link, and the host
+resynchronizes.
+
+The CRC detects every error of an odd number of bits and every burst of up to
+16 bits in a frame. Up to 4,093 protected bytes it also detects every pair of
+bit errors. A data part above that length (more than 255 records or 454 bins)
+can pass a double bit error, and other random damage passes with a
+probability of about 1 in 65,536. A host that wants the stronger check reads
+in smaller parts.
 
 Order
 ~~~~~
@@ -399,11 +435,13 @@ Resynchronization
 
 After a frame error the parser drops all bytes up to the next 0xA5 without an
 answer. A stray byte that arrives between frames is answered with 0x10, but
-only the first of a run. An 0xA5 inside a cut frame can be taken as a header,
-and the frame that follows is then almost always rejected by its check byte
-(one false acceptance in 256). To resynchronize, the host waits at least 1.3
-ms, sends a sync frame with a fresh token and discards everything before the
-matching answer.
+only the first of a run. A frame is taken by its length, so a frame cut short
+by the host absorbs bytes of the frame behind it, and an 0xA5 inside a frame
+can later be taken as a header. Such misaligned frames are rejected by their
+CRC, and one passes with a probability of about 1 in 65,536. To
+resynchronize, the host waits at least 1.3 ms, sends a sync frame with a fresh
+token and discards everything before the matching answer whose CRC is
+correct.
 
 Results read
 ~~~~~~~~~~~~
@@ -432,7 +470,7 @@ Register map
      - Block
      - Domain
      - Path
-   * - 0x000000 to 0x000010
+   * - 0x000000 to 0x00002C
      - system registers
      - ``core_clk``
      - ``regbank``
@@ -461,14 +499,16 @@ Register map
      - ``core_clk``
      - ``regbank``
 
-Every other address answers 0x02, including the rest of 0x000000 to 0x00FFFF
-as implemented. Inside a block, an undefined offset or a write to a read-only
-register answers 0x01 and changes nothing. The register bus carries one
+Every other address answers 0x02. The rest of 0x000000 to 0x00FFFF belongs to
+the system block, and inside a block an undefined offset or a write to a
+read-only register answers 0x01 and changes nothing. The register bus carries one
 request at a time. An access that ends with a nonzero status returns zero read
 data.
 
-RC registers return their count and clear it. W1C bits clear where a 1 is
-written. A strobe bit acts once per write and reads 0.
+RC registers return their count and clear it. An event in the clock in which
+the read samples the count is not in the value returned and is the first
+event of the new count, so no event is lost or counted twice. W1C bits clear
+where a 1 is written. A strobe bit acts once per write and reads 0.
 
 System registers
 ~~~~~~~~~~~~~~~~
@@ -489,7 +529,7 @@ System registers
    * - 0x000004
      - ``VERSION``
      - RO
-     - 0x00010000
+     - 0x00020000
      - 
    * - 0x000008
      - ``SCRATCH``
@@ -500,22 +540,43 @@ System registers
      - ``SYS_STATUS``
      - RO
      - 
-     - [0] PLL locked, [1] link ready, [2] ``lvds_lost``, [3] lanes trained, [4] capture active, [5] replay active, [8] word domain in reset, [9] SDRAM domain in reset
+     - [0] PLL locked, [1] link ready, [2] ``lvds_lost``, [3] lanes trained, [4] capture active, [5] replay active, [6] replay phase held, [8] word domain in reset, [9] SDRAM domain in reset
    * - 0x000010
      - ``SYS_RESET``
      - W, strobes
      - 0
      - [0] word, [1] SDRAM, [2] USB, [3] core. A 1 requests a reset of that domain.
+   * - 0x000014
+     - ``PHASE_COUNT``
+     - RO
+     - 0
+     - number of the present sample phase, counted from 0 after the core-domain reset, wrapping
+   * - 0x000018
+     - ``REPLAY_PHASE``
+     - RO
+     - 0
+     - number of the sample phase at which the lanes took the first sample of the latest replay. Reading it clears ``SYS_STATUS[6]``.
+   * - 0x000020 + 4 l
+     - ``LANE_PHASE``
+     - RO
+     - 0
+     - lane ``l`` (0 to 3): number of the sample phase at which the lane took its input sample 0 after its latest enable
 
-Each ``SYS_STATUS`` bit passes through a two-flop synchronizer and lags its
-source by two to three core clocks. As implemented, bit 1 is the monitor's
-``lvds_ready`` (link running and all lanes trained), and bits 4 and 5 always
-read 0.
+Bit 1 of ``SYS_STATUS`` is the monitor's ``lvds_ready``: the link is running
+and all lanes are trained. Bit 6 and ``REPLAY_PHASE`` are written in the clock
+after the shell takes the first sample of a replay from its FIFO, one sample
+phase before the lanes take that sample, and bit 6 falls when
+``REPLAY_PHASE`` is read. If both happen in the same clock, the read returns
+the previous phase and bit 6 stays high. Every other
+bit passes through a two-flop synchronizer and lags its source by two to three
+core clocks. Offsets 0x00001C and 0x000030 to 0x0000FC, and 0x000200 to
+0x00FFFC, are undefined.
 
 Bits 0 and 1 of ``SYS_RESET`` leave ``regbank`` one clock after the write.
 Bits 2 and 3 wait until no response is pending on the core side and the
 transmit side has been idle for four clocks, which lets the write's response
-reach the chip before the reset. The reset controller holds the domain in
+reach the chip before the reset. The reset can therefore take place before
+the host has read that response from the chip. The reset controller holds the domain in
 reset for 16 reference clocks and releases it through the domain's reset
 synchronizer (``doc/clocks.rst``, Resets).
 
@@ -605,7 +666,7 @@ the same samples of all four ports.
      - ``CAP_CTRL``
      - RW
      - 0
-     - [0] strobe, start a capture, [1] strobe, stop it, [2] auto-restart after a link loss
+     - [0] strobe, start a capture, [1] strobe, stop it, [2] auto-restart after end cause 3 or 6
    * - 0x020004
      - ``CAP_STATUS``
      - RO
@@ -640,7 +701,7 @@ the same samples of all four ports.
      - ``REPLAY_STATUS``
      - RO
      - 0
-     - [0] running, [1] done, [2] stopped by the host
+     - [0] running, [1] done, [2] stopped before its end, by the host or by a core-domain reset, [3] stopped by a core-domain reset
    * - 0x020020
      - ``UNDERRUN_COUNT``
      - RC
@@ -660,7 +721,7 @@ the same samples of all four ports.
      - ``SDRAM_STATUS``
      - RO
      - 0
-     - [0] SDRAM A initialized, [1] SDRAM B initialized, [2] the controllers' handshakes differed once (sticky)
+     - [0] SDRAM A initialized, [1] SDRAM B initialized, [2] the controllers' handshakes differed once (sticky), [3] an entry reached the capture crossing's near FIFO while it held 16 (sticky, a broken credit loop)
 
 .. list-table::
    :header-rows: 1
@@ -679,6 +740,8 @@ the same samples of all four ports.
      - frame error
    * - 5
      - samples refused at the capture FIFOs (overrun)
+   * - 6
+     - word stream restarted (retrain or word-domain reset)
 
 A ``CAP_CTRL`` write with [0] set is refused unless both controllers are
 initialized, no capture is running or finishing and no replay is running. A
@@ -910,24 +973,43 @@ Register access outcomes
    :header-rows: 1
 
    * - Target
-     - Answered 0x01 when
-     - Answered 0x03 or 0x04 when
+     - 0x01, refused
+     - 0x03, domain in reset
+     - 0x04, no answer in time
    * - system registers
-     - write to a read-only register
+     - undefined offset, write to a read-only register
+     - never
      - never
    * - clock-loss monitor, trace, results
      - undefined offset, write to a read-only register
-     - 0x04 if no answer in 1,024 core clocks, which no present block needs
+     - never
+     - no answer in 1,024 core clocks, which no present block needs
    * - core lanes
      - undefined offset, read-only register, ``PREFIX`` of 3, map write refused by the page state, any access during the 256 clocks after a core reset
-     - 0x04 as above
+     - never
+     - as above
    * - LVDS, capture and replay
-     - undefined offset, read-only register, refused start, and as implemented any error from ``reg_cdc`` within 128 core clocks
-     - 0x03 if the domain's reset is seen at decode, 0x04 for an error from ``reg_cdc`` after 128 core clocks or more
+     - undefined offset, read-only register, refused start
+     - the domain's reset is seen at decode (``SYS_STATUS[8]`` or ``[9]``), the crossing is not ready, or the domain enters reset before it answers
+     - no answer in 256 core clocks, or the crossing is still waiting for the late answer to an earlier request
+
+A crossing is not ready from the assertion of its far domain's reset until
+both sides have left the crossing reset and the far side's ready flag has
+crossed back. The flag rises four far clocks after the far reset is released
+and takes two to three core clocks to cross, while the near side leaves its
+own crossing reset three to four core clocks after the release. The crossing
+is therefore ready at most 6 core clocks after the release for both far
+clocks.
+After a time-out the crossing answers every further request with 0x04 at once
+until the late answer has arrived, and the late answer is dropped. A request
+answered 0x03 or 0x04 may have taken effect in the far domain, because the
+request may have been delivered before the reset or the far side may serve it
+late. The host reads the register back. A request answered 0x03 at decode has
+not been sent.
 
 The core answers within the 64 clocks of ``doc/spec.rst`` (Core ports), and
 the other core-domain blocks in one clock. An access through ``reg_cdc`` takes
-about 8 core clocks when the far block runs.
+about 9 core clocks when the far block runs.
 
 Results and trace formats
 -------------------------
@@ -1013,12 +1095,27 @@ Capture
 ~~~~~~~
 
 ``CAP_CTRL[0]`` starts a capture at word 0 and sets ``CAP_LENGTH`` to 0. The
-first sample captured is the first one to reach the SDRAM side after the
-start, and its position in the front end's stream is not defined any closer.
-The capture runs until one of the end causes and then stays in state 3 until
-its last burst has been written. With ``CAP_CTRL[2]`` set, a capture that ends
+first sample captured is the first one that the capture engine takes from the
+capture FIFOs after the start has reached it, so it arrived at the word side a
+few sample periods before or after the write. From that sample on, the
+capture holds consecutive samples of the front end's stream, the same sample
+periods for all four ports, until its end cause. The position of the first
+sample in the front end's stream is deliberately left free. The LVDS link
+carries no sample number, so no register value could name that position to
+the host, and the synchronizer finds bursts in the replay by itself. A
+capture of a known pattern is located by its contents. The capture runs until
+one of the end causes and then stays in state 3 until its last burst has been
+written. With ``CAP_CTRL[2]`` set, a capture that ends
 by a link loss waits in state 1 and starts again at word 0 when the link is
-back, which overwrites the capture that was cut.
+back, which overwrites the capture that was cut. A capture that ends with
+cause 6 starts again at word 0 at once.
+
+Every stop of the word stream (a retrain, a loss of alignment or a
+word-domain reset) marks the first sample that reaches the SDRAM side after
+it. A marked sample that is not the first of a capture ends the capture at
+its last complete group with cause 6, and the marked sample is not stored.
+The end is therefore seen only when the stream resumes, after the lanes have
+aligned again.
 
 Replay
 ~~~~~~
@@ -1032,12 +1129,32 @@ Msps per port) for which a sample is ready, with ``sample_valid`` all ones and
 zeros otherwise. ``REPLAY_STATUS[1]`` rises when the last sample has been read
 from the SDRAM.
 
-A lane counts sample phases from its enable, and each phase without a sample
-counts in its ``UNDERRUN_COUNT``. Where the first replayed sample falls in a
-lane's input count is therefore set by the time between the lane's enable and
-the replay start, which the host does not control to the clock. The host
-enables the lanes first and, before any real underrun, reads that position
-back as each lane's ``UNDERRUN_COUNT`` (see `Where requests meet`_).
+Sample phases are numbered from 0 after the core-domain reset, and
+``PHASE_COUNT`` reads the number of the present one. The lanes' input
+registers take a sample at every phase. The sample taken at phase ``n`` is
+the one that the shell presents in the clock after phase ``n - 1``, or none.
+An enabled lane takes one input sample at every phase, with a missing sample
+taken as zero and counted in its ``UNDERRUN_COUNT``. Lane ``l``'s input sample
+``i`` is therefore taken at phase ``LANE_PHASE l + i``. All phase arithmetic
+is modulo 2^32.
+
+``LANE_PHASE l`` is written when the core accepts, with status 0x00, a
+``CTRL`` write of lane ``l`` with bit 0 set while the lane is disabled. Such a
+write restarts the lane's count. A write with bit 0 set to an enabled lane
+restarts nothing and leaves ``LANE_PHASE l`` unchanged. ``REPLAY_PHASE`` is
+written at the phase at which the lanes take the first sample of a replay
+(sample ``REPLAY_START``), and ``SYS_STATUS[6]`` rises with it. Replayed sample
+``j``, counted from 0 at ``REPLAY_START``, is taken at phase ``REPLAY_PHASE + j
++ u``, where ``u`` is the number of underruns of the replay before it
+(``UNDERRUN_COUNT`` of the capture and replay block). It is thus lane
+``l``'s input sample ``REPLAY_PHASE - LANE_PHASE l + j + u``, provided that
+the lane was enabled at or before phase ``REPLAY_PHASE``. For a lane enabled
+later, input sample 0 is replayed sample ``LANE_PHASE l - REPLAY_PHASE - u``.
+
+To place a replay, the host enables the lanes, starts the replay, waits for
+``SYS_STATUS[6]`` and reads ``REPLAY_PHASE`` and each ``LANE_PHASE``. The
+values stay valid until the next enable of that lane or the next replay, and
+a core-domain reset returns all of them to 0.
 
 Results and trace
 ~~~~~~~~~~~~~~~~~
@@ -1059,19 +1176,22 @@ seen from the host:
 - Word domain. The LVDS registers return to their reset values, the stream of
   captured samples stops, ``lvds_train_req`` rises and the lanes align again.
   Data resumes after the alignment time. The monitor takes no loss. Accesses
-  to 0x010000 answer 0x03 while ``SYS_STATUS[8]`` is high and 0x01 for the few
-  clocks the crossing needs after the release. A capture in progress ends with
-  cause 3 if a burst was in flight, and with ``CAP_CTRL[2]`` set it then
-  starts again at word 0. Otherwise, as implemented, it joins the samples
-  before and after the gap (see `Open points`_). Replay and the core are not
-  affected.
+  to 0x010000 answer 0x03 from the assertion until the crossing is ready
+  again, at most 6 core clocks after the release. A capture in progress ends at
+  its last complete group, with cause 6 when the first sample after the reset
+  arrives, or with cause 3 if a burst already issued runs out of samples
+  first. With ``CAP_CTRL[2]`` set it then starts again at word 0. Replay and
+  the core are not affected.
 - SDRAM domain. The capture and replay registers return to their reset values,
   ``CAP_LENGTH`` included, so a capture held before the reset can no longer be
-  replayed. A capture or replay in progress stops. Both sides of the capture
-  and replay FIFOs are emptied, and the core receives no samples until a new
-  replay. The controllers repeat their short initialization, and refresh
-  pauses only for the length of the reset. Accesses to 0x020000 answer as for
-  the word domain, with ``SYS_STATUS[9]``.
+  replayed, although the SDRAMs may still hold its data. We chose this
+  because refresh stops while the reset is held, and the reset can be held for
+  any time (the button, a PLL unlock), so after it the controllers cannot
+  vouch for the data. A capture cut by the reset also loses its last burst. A
+  capture or replay in progress stops. Both sides of the capture and replay
+  FIFOs are emptied, and the core receives no samples until a new replay. The
+  controllers repeat their short initialization. Accesses to 0x020000 answer
+  as for the word domain, with ``SYS_STATUS[9]``.
 - USB domain. The pins return to idle and the command, response and results
   FIFOs are emptied. The results held are lost, and results that arrive during
   the reset are counted in ``RESULTS_DROPS``. A register access that the
@@ -1089,8 +1209,15 @@ seen from the host:
   readable (0x05). The monitor restarts the link as at power-up, which holds
   the word domain in reset for at least 100 us, raises ``lvds_lost``, clears
   ``LOST``, ``LOSS_COUNT`` and ``RESTART_COUNT``, and ends a capture in
-  progress with cause 3. A replay in progress goes on, and the samples it
-  delivers during the reset are lost.
+  progress with cause 3. The reset empties the replay FIFOs and the replay
+  engine sees them full, so a replay that is still reading stops delivering at
+  once, finishes the reads it has issued without using their data, and then
+  reads ``REPLAY_STATUS`` 0xC. A replay that has
+  already read its last sample keeps ``REPLAY_STATUS[1]``, and the samples it
+  had queued for the core are lost. No sample of a replay from before the
+  reset reaches the core after it, ``UNDERRUN_COUNT`` does not change because
+  of the reset, and ``PHASE_COUNT``, ``REPLAY_PHASE``, ``LANE_PHASE`` and
+  ``SYS_STATUS[6]`` return to 0.
 
 Where requests meet
 -------------------
@@ -1128,12 +1255,12 @@ Where requests meet
    * - map page
      - host entry write to a complete page
      - accepted, the page becomes empty
-   * - lane RC counter
-     - host read and an event in the clock the lane decodes the read
-     - as implemented the event is lost (see `Open points`_), and an event in the clock after it is counted in the new value
-   * - ``RESULTS_DROPS``, ``OVERFLOW_COUNT``, ``UNDERRUN_COUNT`` (capture and replay)
-     - host read and an event in the same clock
-     - the read returns the count without the event, which is counted after the clear
+   * - every RC count (lane counters, ``RESULTS_DROPS``, ``OVERFLOW_COUNT``, ``UNDERRUN_COUNT``)
+     - host read and an event in the clock in which the read samples the count
+     - the read returns the count without the event, and the new count starts at 1
+   * - ``REPLAY_PHASE``, ``SYS_STATUS[6]``
+     - host read and the first sample of a replay in the same clock
+     - the read returns the previous phase, and bit 6 stays high with the new one
    * - ``FRAME_ERR_COUNT``
      - clearing write and a frame error in the same clock
      - the count reads 1 afterwards
@@ -1154,10 +1281,10 @@ Where requests meet
      - they may execute before the reset or be lost with it, so the host waits for the answer
    * - ``SYS_RESET``
      - word or SDRAM reset and the next access to that domain
-     - the access is served before the reset, answered 0x03, or answered 0x01 while the crossing settles. The host waits for ``SYS_STATUS[9:8]`` to clear.
+     - the access is served before the reset or answered 0x03, also in the first clock after the release while the crossing settles. The host waits for ``SYS_STATUS[9:8]`` to clear.
    * - word or SDRAM block
      - access while the domain is in reset or without its clock
-     - answered as in `Register access outcomes`_. After a time-out the crossing refuses further requests with 0x01 until the late answer has arrived.
+     - answered as in `Register access outcomes`_, 0x03 in reset and 0x04 without a clock. After a time-out the crossing answers further requests with 0x04 until the late answer has arrived.
    * - word or SDRAM block
      - write that ended in an error and the far domain answering late
      - the write may still take effect. The host reads the register back.
@@ -1196,7 +1323,13 @@ Where requests meet
      - the capture ends with cause 3 at its last complete group, or waits to restart with ``CAP_CTRL[2]``
    * - lane sample index
      - lane enable and replay start
-     - with the enable first, the first replayed sample is the lane's input sample number ``k``, where ``k`` is the number of sample phases between the two and reads as the lane's ``UNDERRUN_COUNT`` until the first real underrun. With the replay first, the lane starts at a replayed sample that no register shows.
+     - in either order, the positions follow from ``REPLAY_PHASE`` and ``LANE_PHASE`` as in `Replay`_
+   * - replay
+     - core-domain reset during a replay
+     - the replay stops with ``REPLAY_STATUS[3]`` if it was still reading, no underrun is counted, and no sample from before the reset reaches the core
+   * - host command
+     - frame with a wrong CRC
+     - answered 0x12, nothing executed, bytes dropped up to the next 0xA5
    * - LVDS alignment
      - retrain written during an alignment
      - the alignment restarts from its first step
@@ -1207,34 +1340,7 @@ Where requests meet
 Open points
 -----------
 
-These differ between the notes, the specification and the RTL, or are
-specified in neither.
+The point below is left free on purpose.
 
-- ``SYS_STATUS[1]`` is called "LVDS clock present" in
-  ``doc/units/host_bridge.rst``, but ``rtl/shell/gowanda_top.v`` connects the
-  monitor's ``lvds_ready`` (link running and lanes trained).
-- ``rtl/shell/regbank.v`` answers 0x01 for any ``reg_cdc`` error that comes
-  within 128 core clocks. A far domain that is in reset but not yet seen at
-  decode, or not yet ready after its release, or a crossing that is stale
-  after a time-out, therefore gives the same status as an undefined offset.
-  ``doc/units/host_bridge.rst`` (Special cases) says 0x03 or 0x04.
-- Undefined offsets of the system block (0x000014 to 0x0000FC and 0x000200 to
-  0x00FFFC) answer 0x02, not the 0x01 that ``doc/units/host_bridge.rst`` gives
-  for undefined offsets.
-- The lane's clear-on-read strobes now act in the clock that samples the
-  count. A unit that replaces its count by zero on a clear, rather than by the
-  event of that clock, still loses an event that falls in exactly that clock.
-- The capture side is not told when the word side stops without a frame error,
-  which happens on an LVDS retrain and on a word-domain reset. If no burst is
-  in flight, the capture continues after the realignment and joins the two
-  parts with no end cause and no count.
-- A core reset during a replay resets ``underrun_toggle`` in
-  ``rtl/shell/replay_output.v``. If it was high, ``capture_replay`` counts one
-  underrun that did not happen. During the same reset ``replay_reader`` counts
-  samples as delivered although the full FIFO refused them.
-- What an SDRAM-domain reset should do to a held capture is specified nowhere.
-  As implemented it clears ``CAP_LENGTH``, although the SDRAM keeps its data.
-- The first captured sample and the lane position of the first replayed sample
-  are not tied to any register write (see `Capture`_ and `Replay`_). The
-  top-level testbench works around the second by reading the lanes'
-  ``UNDERRUN_COUNT``.
+- The position of the first captured sample in the front end's stream is left
+  free, for the reason given in `Capture`_.

@@ -67,9 +67,9 @@ at the same corner and add the assumed on-die mismatch.
      - 0.15
      - assumed, because the database has one figure per standard, with no term for slew rate, drive or load
 
-The buffer figures do not depend on ``SLEWRATE``. The SDRAM pins are set to
-fast slew, but the USB pins have no ``SLEWRATE`` in ``constraints/gowanda.lpf``
-and so take the default, which may be slower than the database figure.
+The buffer figures do not depend on ``SLEWRATE``. The SDRAM and USB outputs
+are set to fast slew in ``constraints/gowanda.lpf``, and the default slew may
+be slower than the database figure.
 
 SDRAM
 -----
@@ -280,7 +280,7 @@ edge after the one that launched them. T = 16.667.
 
 From the FPGA's clock pin to its I/O logic the clock takes 0.921 + 1.5 = 2.42
 to 0.970 + 3.0 = 3.97 (``t_clk``). With input and output registers in the I/O
-cells:
+cells, all on the rising edge:
 
 - Input setup: T + 0.2 + 2.42 − (7.15 + 0.5 + 0.970) − 0.317 = 10.35.
 - Input hold: 1.0 + 0.2 + 0.921 − (0.5 + 3.97) − 0.258 = −2.61.
@@ -291,46 +291,72 @@ cells:
 
 The input hold is negative. The chip may change its outputs 1.0 after its
 clock edge, which is sooner than the FPGA's clock reaches its registers, so
-the register in the I/O cell alone does not close it. Either of two changes
-would:
+a rising-edge register in the I/O cell does not close it. We therefore take
+``usb_d``, ``usb_rxf_n`` and ``usb_txe_n`` on the falling edge of
+``usb_clk`` in the I/O cell, and a fabric register moves each bit to the
+following rising edge. The data reach the fabric at the same rising edge as
+before, so the bridge's cycles do not change.
 
-- An input delay of about 3.0 (``DELAYG``, ``DEL_MODE`` "USER_DEFINED",
-  ``DEL_VALUE`` 120 at the assumed 25 ps) gives an input hold of 0.39 and a
-  setup of 7.35. In a small test design yosys and nextpnr pack such a
-  ``DELAYG`` and an ``IFS1P3DX`` into one ``SIOLOGIC`` of the top bank, but
-  the tap delay is not in the database, so the setting must be confirmed on
-  the board. nextpnr turns ``DEL_MODE`` "SCLK_ZEROHOLD" into 59 taps (about
-  1.5), which would leave the hold at −1.13.
-- Capture on the falling edge of ``usb_clk`` gives an input setup of
-  7.5 + 0.2 + 2.42 − (7.15 + 0.5 + 0.970) − 0.317 = 1.18 and a hold of
-  16.667 + 1.0 + 0.2 + 0.921 − (9.17 + 0.5 + 3.97) − 0.258 = 4.89. The I/O
-  logic's input clock mux has an inverting setting (``CLKIMUX`` ``INV`` in
-  the Trellis tile database), but in the same test design an ``IFS1P3DX``
-  on ``~usb_clk`` got a LUT inverter and a second global clock instead, so
-  this needs more than an RTL change.
+- Input setup: 7.5 + 0.2 + 2.42 − (7.15 + 0.5 + 0.970) − 0.317 = 1.18.
+- Input hold: 16.667 + 1.0 + 0.2 + 0.921 − (9.17 + 0.5 + 3.97) − 0.258 = 4.89.
+- Transfer from the falling-edge register to the fabric register, within the
+  clock's low time: 7.5 − 0.364 − 1.53 = 5.61. The 0.364 is
+  ``IOLOGIC:MODE=IREG``, ``CLK`` to ``INFF``, and 1.53 is the longest
+  routed delay of these connections in two runs of the small design below
+  (1.53 and 1.19). The fabric flip-flop's setup from ``M`` is zero in the
+  database.
 
-The output setup of 0.39 is thin and depends almost entirely on the assumed
-clock network delay. Each 0.1 more of it takes 0.1 from the margin.
+nextpnr's timing report of the small design below has no falling-edge path
+for these registers, so nextpnr neither checks nor reports this half-period
+transfer. The figure above is the only check of it.
 
-None of the USB pins has its register in the I/O cell in the routed design of
-``make pnr SEED=4`` at commit ``2327024``. ``host_usb_io`` keeps
-``data_in_q``, ``rxf_n_q``, ``txe_n_q``, ``usb_data_out``, ``usb_rd_n``,
-``usb_wr_n``, ``usb_oe_n`` and ``usb_siwu_n`` in fabric flip-flops, and the
-eight tristate enables come from the single ``usb_data_oe`` register through
-one LUT each. From that run's SDF, with the fabric flip-flop's 0.395 clock to
-output, 0.231 hold and 0.180 LUT:
+We chose this over an input delay. A ``DELAYG`` with ``DEL_MODE``
+"USER_DEFINED" and ``DEL_VALUE`` 120 would give an input hold of 0.39 and a
+setup of 7.35, but only at the assumed 25 ps per tap, which is in neither
+the database nor nextpnr. At 20 ps per tap the hold would be −0.21.
+nextpnr's "SCLK_ZEROHOLD" setting gives 59 taps and would leave −1.13. The
+falling-edge capture needs one more figure, the chip's clock high and low
+time, but that is a figure of the part's data sheet, whereas the tap delay
+can only be measured on the board. Its smaller margin is on setup, which
+grows with the clock network delay, whereas with the input delay that
+delay takes directly from a hold margin of 0.39.
+
+The inversion is in the I/O logic's input clock mux (``CLKIMUX`` "INV"). An
+``IFS1P3DX`` on ``~usb_clk`` gets a LUT inverter and a second global clock
+in yosys and nextpnr, so ``host_usb_io`` instantiates the flip-flop as
+nextpnr's ``TRELLIS_FF`` with ``CLKMUX`` "INV" and the ``syn_useioff``
+attribute that yosys puts on ``IFS1P3DX``. nextpnr then packs it into the
+pin's ``SIOLOGIC`` with ``CLKIMUX`` "INV" on the one global ``usb_clk``.
+
+The clock's high time enters the setup, and its low time the hold and the
+transfer, so the chip's duty cycle must be confirmed together with its
+clock-to-output times.
+
+The outputs and the per-pin enables are registers in the I/O cells
+(``OFS1P3DX`` for the data bits, ``OFS1P3BX`` for the strobes and for each
+data pin's enable), and each pin has its own ``BB``. Each register takes
+the value that its fabric copy takes at the same edge. The fabric copies
+remain because the arbiter holds the pin values and ``rd_seen`` and
+``wr_seen`` read the strobes back. ``usb_data_oe`` remains as a fabric
+register that only the testbenches read.
+
+The table gives the routed delays of ``make pnr SEED=4`` at commit
+``2327024``, where every USB register was in the fabric and the eight
+enables came from one register through one LUT each. With the fabric
+flip-flop's 0.395 clock to output, 0.231 hold and 0.180 LUT from that run's
+SDF, the margins were:
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Routed delay
-     - Margin today
-     - Margin with I/O registers
+     - Routed delay at ``2327024``
+     - Margin with fabric registers
+     - Margin now
    * - pad to ``data_in_q``, shortest (``usb_d[4]``)
      - 0.629
      - input hold −1.95
-     - −2.61, or 0.39 with the input delay
+     - 4.89 (setup 1.18)
    * - ``usb_data_out`` to pad, longest (``usb_d[0]``)
      - 1.840
      - output setup −0.73
@@ -348,21 +374,11 @@ output, 0.231 hold and 0.180 LUT:
      - output setup 0.20, 0.20, 0.37
      - 0.49
 
-To put the registers in the I/O cells, ``host_usb_io`` would instantiate them:
-``IFS1P3DX`` for ``usb_d`` and ``IFS1P3BX`` (preset by the reset) for
-``usb_rxf_n`` and ``usb_txe_n``, each behind the ``DELAYG`` above,
-``OFS1P3BX`` for the four strobes, ``OFS1P3DX`` for each data output bit and
-one ``OFS1P3BX`` per data pin for its enable, with a ``BB`` per pin in place
-of the top level's
-``assign usb_d = usb_data_oe ? usb_data_out : 8'bz``. Each register takes
-the value that the fabric register takes today, at the same edge, so the
-protocol timing does not change. The fabric copies of the strobes stay for
-``rd_seen`` and ``wr_seen``, which read them back.
-
-The USB bridge therefore misses its budget today, by 1.95 on input hold and
-1.35 on output setup. With the registers in the I/O cells the outputs pass
-with 0.39, and the input hold still needs the input delay or the capture on
-the falling edge.
+The smallest USB margin is now 0.39, on the first byte of a write. It
+depends almost entirely on the assumed clock network delay, and each 0.1
+more of that delay takes 0.1 from it. The outputs are set to fast slew in
+``constraints/gowanda.lpf`` so that the buffer is the one that the database
+figure describes.
 
 I/O register check
 ------------------
@@ -413,6 +429,15 @@ the routed design of ``make pnr SEED=4`` at commit ``2327024``) passes the
 On a copy of that netlist in which the output register of ``sda_a[3]`` was
 moved into the fabric, it also reports ``sda_a[3]`` as driven by the fabric
 flip-flop ``a_q``.
+
+With the USB registers in the I/O cells (working tree on top of
+``e08a579``), we routed a small top level that holds ``host_bridge``, the
+eight ``BB`` and four LED outputs (``flow/pnr.sh`` seed 4 with ``NETLIST``
+set, nextpnr 0.11). The check passes all 14 USB ports there. In that run
+each data pin's ``SIOLOGIC`` has ``CLKIMUX`` "INV", ``CLKOMUX`` "CLK" and
+input, output and tristate registers, and the design has one ``DCCA``. The
+small top level is not kept in the repository, and the full design has not
+been routed with this change.
 
 Limits
 ------

@@ -25,6 +25,19 @@ EXPECTED = {
 }
 
 
+# RESET SOURCES
+# Flip-flops that may clear a flip-flop of another clock asynchronously. Only
+# the reset controller on clk_ref and the clock-loss hold of the word domain
+# (lvds_clock_monitor on core_clk, applied by reset_ctrl) do, because they
+# reset whole domains through their reset_sync. Anywhere else a reset from
+# another clock must be synchronized to the flip-flop's own clock first, or
+# the logic it clears changes part-way through a clock of registers that it
+# does not clear. Cell names follow yosys's net names, so the check goes by
+# clock and source file rather than by name.
+RESET_SOURCE_CLOCKS = {"clk_ref"}
+RESET_SOURCE_FILES = {"lvds_clock_monitor.v"}
+
+
 def clock_name(net):
     for pattern, name, period in CLOCKS:
         if re.search(pattern, net):
@@ -43,8 +56,16 @@ def main():
             print("ERROR: %s lists no crossing connection" % path)
             failures += 1
             continue
+        unkind = [c for c in connections if c.get("kind") not in ("data", "sync_reset", "async_reset")]
+        if unkind:
+            print("ERROR: %s gives no pin kind for %d connections, so its reset pins were not listed"
+                  % (path, len(unkind)))
+            failures += 1
+            continue
         groups = collections.defaultdict(list)
+        resets = collections.defaultdict(list)
         for connection in connections:
+            kind = connection["kind"]
             source, source_period = clock_name(connection["from_clock"])
             target, target_period = clock_name(connection["to_clock"])
             if source is None or target is None:
@@ -52,6 +73,9 @@ def main():
                 failures += 1
                 continue
             if source == target:
+                continue
+            if kind == "async_reset":
+                resets[(source, target)].append(connection)
                 continue
             bound = min(source_period, target_period)
             groups[(source, target)].append((connection["delay_ns"], bound, connection))
@@ -69,6 +93,19 @@ def main():
                 failures += 1
             print("  %-10s %-10s %6d %9.3f %9.3f  %s" % (pair[0], pair[1], len(entries),
                                                          max(e[0] for e in entries), worst[1], status))
+        print("  asynchronous resets from another clock:")
+        print("  %-10s %-10s %6s %9s" % ("from", "to", "count", "max ns"))
+        for pair in sorted(resets):
+            entries = resets[pair]
+            status = "ok"
+            strays = [c for c in entries
+                      if pair[0] not in RESET_SOURCE_CLOCKS and c.get("from_file") not in RESET_SOURCE_FILES]
+            if strays:
+                status = "RESET CROSSING (%s in %s -> %s in %s)" % (
+                    strays[0]["from"], strays[0].get("from_file"), strays[0]["to"], strays[0].get("to_file"))
+                failures += 1
+            print("  %-10s %-10s %6d %9.3f  %s" % (pair[0], pair[1], len(entries),
+                                                 max(c["delay_ns"] for c in entries), status))
     print("%d failures" % failures)
     sys.exit(1 if failures else 0)
 

@@ -1,11 +1,23 @@
 # nextpnr pre-place script: keep the logic of the I/O-bound shell blocks beside their banks.
-REGIONS = [
-    # name, cell name prefixes, x0, y0, x1, y1
-    ("lvds", ("u_lvds.",), 0, 36, 34, 94),
-    ("sdram", ("u_capture.",), 92, 2, 126, 94),
-    ("host", ("u_bridge.", "u_regbank.", "u_results.", "u_trace."), 36, 0, 90, 24),
+RECTANGLES = {
+    # name: x0, y0, x1, y1
+    "lvds": (0, 36, 34, 94),
+}
+
+# The first rule whose prefix starts a cell's name gives its region. The word
+# domain and the capture FIFOs stay beside the LVDS pins, and the crossing's
+# register hops and near FIFO are left to the placer, which puts them on the
+# way to the capture writer. The SDRAM and host blocks follow their pins
+# without a region.
+RULES = [
+    ("u_capture.u_link.hop_", None),
+    ("u_capture.u_link.credit_hop", None),
+    ("u_capture.u_link.far_ready", None),
+    ("u_capture.u_link.near_", None),
+    ("u_capture.u_link.", "lvds"),
+    ("u_lvds.", "lvds"),
 ]
-LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
 
 # CLUSTERS
@@ -47,10 +59,21 @@ for members in carry_nets.values():
     for member in members[1:]:
         join(members[0], member)
 
+# A flip-flop is packed with the LUT that drives its DI, and the pair is a
+# cluster too. Its name comes from its output net, which often belongs to the
+# block it feeds.
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_FF":
+        for port in cell.ports:
+            net = port.second.net
+            if port.first == "DI" and net is not None and net.driver.cell is not None \
+                    and net.driver.cell.type == "TRELLIS_COMB":
+                join(net.driver.cell.name, name)
+
 
 def region_of(name):
-    for region, prefixes, x0, y0, x1, y1 in REGIONS:
-        if name.startswith(prefixes):
+    for prefix, region in RULES:
+        if name.startswith(prefix):
             return region
     return None
 
@@ -63,10 +86,10 @@ for name, cell in ctx.cells:
             cluster_regions.setdefault(find(name), set()).add(region)
 
 # PLACEMENT REGIONS
-for region, prefixes, x0, y0, x1, y1 in REGIONS:
+for region, (x0, y0, x1, y1) in RECTANGLES.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
-placed = {region[0]: 0 for region in REGIONS}
+placed = {region: 0 for region in RECTANGLES}
 split = 0
 for name, cell in ctx.cells:
     if cell.type not in LOGIC_TYPES:

@@ -2,9 +2,10 @@ HOST_BUILD := $(BUILD)/host
 HOST_SEEDS ?= 1 2 3
 
 HOST_RTL := rtl/shell/host_bridge.v rtl/shell/host_usb_io.v rtl/shell/host_cmd.v rtl/shell/host_tx.v \
-            rtl/shell/regbank.v rtl/shell/results_fifo.v rtl/shell/trace_buffer.v
+            rtl/shell/host_crc.v rtl/shell/regbank.v rtl/shell/results_fifo.v rtl/shell/trace_buffer.v
 HOST_CDC := rtl/shell/cdc_sync.v rtl/shell/reset_sync.v rtl/shell/cdc_async_fifo.v \
             rtl/shell/cdc_handshake.v rtl/shell/reg_cdc.v
+HOST_PRIMITIVES := $(addprefix sim/models/ecp5/,TRELLIS_FF.v OFS1P3BX.v OFS1P3DX.v)
 HOST_VLT := $(wildcard mk/sdram.vlt) mk/host.vlt
 HOST_TB  := tb/host/tb_host.sv tb/host/tb_host_tests.svh sim/models/usb_fifo_model.sv
 
@@ -13,15 +14,15 @@ HOST_TB  := tb/host/tb_host.sv tb/host/tb_host_tests.svh sim/models/usb_fifo_mod
 # LINT
 lint-host:
 	for top in host_bridge regbank results_fifo trace_buffer; do \
-		verilator --lint-only -Wall $(HOST_VLT) --top-module $$top $(HOST_RTL) $(HOST_CDC) || exit 1; \
+		verilator --lint-only -Wall $(HOST_VLT) --top-module $$top $(HOST_RTL) $(HOST_CDC) $(HOST_PRIMITIVES) || exit 1; \
 	done
 
 # TESTBENCH
-$(HOST_BUILD)/tb/tb_host: $(HOST_TB) $(HOST_RTL) $(HOST_CDC)
+$(HOST_BUILD)/tb/tb_host: $(HOST_TB) $(HOST_RTL) $(HOST_CDC) $(HOST_PRIMITIVES)
 	mkdir -p $(HOST_BUILD)/tb
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Itb/host \
 		--top-module tb_host -Mdir $(HOST_BUILD)/tb -o tb_host \
-		tb/host/tb_host.sv sim/models/usb_fifo_model.sv $(HOST_RTL) $(HOST_CDC)
+		tb/host/tb_host.sv sim/models/usb_fifo_model.sv $(HOST_RTL) $(HOST_CDC) $(HOST_PRIMITIVES)
 
 test-host: $(HOST_BUILD)/tb/tb_host
 	$(PYTHON) tb/cdc/run_seeds.py $< --seeds $(HOST_SEEDS) --timeout 900
@@ -43,7 +44,7 @@ ooc-host: $(HOST_OOC)/report.json
 		print('host units: %d LUTs of 2400, %d EBR of 12' % (luts, ebr)); sys.exit(luts > 2400 or ebr > 12)"
 
 # FOUR-STATE RUN
-$(HOST_BUILD)/xcheck/tb_host_xcheck: tb/host/tb_host_xcheck.v $(HOST_RTL) $(HOST_CDC)
+$(HOST_BUILD)/xcheck/tb_host_xcheck: tb/host/tb_host_xcheck.v $(HOST_RTL) $(HOST_CDC) $(HOST_PRIMITIVES)
 	mkdir -p $(HOST_BUILD)/xcheck
 	iverilog -g2005 -s tb_host_xcheck -o $@ $^
 

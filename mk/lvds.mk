@@ -35,22 +35,25 @@ test-lvds: $(LVDS_BUILD)/sim/tb_lvds $(LVDS_BUILD)/models/tb_ecp5_models
 		--models $(LVDS_BUILD)/models/tb_ecp5_models --samples $(LVDS_BUILD)/samples \
 		--logs $(LVDS_BUILD)/logs $(if $(LVDS_ONLY),--only "$(LVDS_ONLY)")
 
-# OUT-OF-CONTEXT TIMING
-# lvds_align holds all of the word-domain logic except the alive counter. The
-# primitives of lvds_rx need their I/O sites and are placed only in the full design.
-$(LVDS_BUILD)/ooc/lvds_align.json: rtl/shell/lvds_align.v
-	mkdir -p $(LVDS_BUILD)/ooc
-	yosys -q -l $(LVDS_BUILD)/ooc/lvds_align_synth.log \
-		-p "read_verilog $<; synth_ecp5 -top lvds_align -json $@"
+# OUT-OF-CONTEXT TIMING, OUTSIDE CI
+# The word domain and the crossing up to the capture writer, placed alone on
+# three seeds side by side. The primitives of lvds_rx need their I/O sites
+# and are timed only in the full design.
+LVDS_OOC := $(LVDS_BUILD)/ooc
+LVDS_OOC_SEEDS := 1 2 3
+LVDS_OOC_RTL := rtl/shell/lvds_align.v rtl/shell/capture_link.v rtl/shell/cdc_async_fifo.v rtl/shell/reset_sync.v \
+                tb/lvds/ooc_word_domain.v
 
-$(LVDS_BUILD)/ooc/lvds_clock_monitor.json: rtl/shell/lvds_clock_monitor.v rtl/shell/cdc_sync.v
-	mkdir -p $(LVDS_BUILD)/ooc
-	yosys -q -l $(LVDS_BUILD)/ooc/lvds_clock_monitor_synth.log \
-		-p "read_verilog $^; synth_ecp5 -top lvds_clock_monitor -json $@"
+$(LVDS_OOC)/word_domain.json: $(LVDS_OOC_RTL)
+	mkdir -p $(LVDS_OOC)
+	TMPDIR=/tmp yosys -q -l $(LVDS_OOC)/synth.log -p "read_verilog $^; synth_ecp5 -top ooc_word_domain -json $@; \
+		tee -q -o $(LVDS_OOC)/stat.txt stat"
 
-ooc-lvds: $(LVDS_BUILD)/ooc/lvds_align.json $(LVDS_BUILD)/ooc/lvds_clock_monitor.json
-	$(LVDS_PNR) --json $(LVDS_BUILD)/ooc/lvds_align.json --freq 137 \
-		--report $(LVDS_BUILD)/ooc/lvds_align_report.json --log $(LVDS_BUILD)/ooc/lvds_align_pnr.log
-	$(LVDS_PNR) --json $(LVDS_BUILD)/ooc/lvds_clock_monitor.json --freq 68 \
-		--report $(LVDS_BUILD)/ooc/lvds_clock_monitor_report.json --log $(LVDS_BUILD)/ooc/lvds_clock_monitor_pnr.log
-	grep -h "Max frequency for clock" $(LVDS_BUILD)/ooc/lvds_align_pnr.log $(LVDS_BUILD)/ooc/lvds_clock_monitor_pnr.log | tail -2
+ooc-lvds: $(LVDS_OOC)/word_domain.json
+	printf '%s\n' 'ctx.addClock("word_clk", 136)' 'ctx.addClock("sdram_clk", 171)' > $(LVDS_OOC)/clocks.py
+	for s in $(LVDS_OOC_SEEDS); do \
+		mkdir -p $(LVDS_OOC)/seed$$s; rm -f $(LVDS_OOC)/seed$$s/report.json; \
+		$(LVDS_PNR) --router router2 --seed $$s --json $< --pre-pack $(LVDS_OOC)/clocks.py \
+			--report $(LVDS_OOC)/seed$$s/report.json --log $(LVDS_OOC)/seed$$s/pnr.log > /dev/null 2>&1 & \
+	done; wait
+	$(PYTHON) tb/lvds/check_ooc.py $(addprefix $(LVDS_OOC)/seed,$(LVDS_OOC_SEEDS))

@@ -6,13 +6,13 @@ CDC_RTL := rtl/shell/cdc_sync.v rtl/shell/reset_sync.v rtl/shell/cdc_async_fifo.
            rtl/shell/cdc_handshake.v rtl/shell/reg_cdc.v
 CDC_TESTS := cdc_sync cdc_fifo cdc_handshake reg_cdc
 
-SDRAM_RTL := rtl/shell/sdram_ctrl.v rtl/shell/capture_replay.v rtl/shell/capture_writer.v \
+SDRAM_RTL := rtl/shell/sdram_ctrl.v rtl/shell/capture_replay.v rtl/shell/capture_link.v rtl/shell/capture_writer.v \
              rtl/shell/replay_reader.v rtl/shell/replay_output.v
 SDRAM_PRIMITIVES := $(addprefix sim/models/ecp5/,BB.v ODDRX1F.v OFS1P3DX.v OFS1P3BX.v IFS1P3DX.v)
 SDRAM_SIM := sim/models/sdram_model.sv $(SDRAM_PRIMITIVES) $(CDC_RTL) $(SDRAM_RTL)
 SDRAM_TESTS := sdram_ctrl capture_replay
 
-.PHONY: lint-sdram test-sdram test-cdc test-capture fulldepth-sdram ooc-sdram
+.PHONY: lint-sdram test-sdram test-cdc test-capture fulldepth-sdram ooc-sdram rate-sdram
 
 # LINT
 lint-sdram:
@@ -44,7 +44,8 @@ test-sdram: test-cdc test-capture
 # Clocks a third above their use: sdram 171 MHz, word 137 MHz, core 68 MHz.
 # The SDRAM pins keep their sites from the board constraints, so the I/O
 # registers are packed as in the full design.
-SDRAM_OOC := $(SDRAM_BUILD)/ooc
+SDRAM_OOC_SEED ?= 1
+SDRAM_OOC := $(SDRAM_BUILD)/ooc-seed$(SDRAM_OOC_SEED)
 
 ooc-sdram:
 	mkdir -p $(SDRAM_OOC)
@@ -55,8 +56,17 @@ ooc-sdram:
 		'FREQUENCY PORT "word_clk" 137 MHZ;' 'FREQUENCY PORT "core_clk" 68 MHZ;' >> $(SDRAM_OOC)/ooc.lpf
 	rm -f $(SDRAM_OOC)/report.json
 	-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(SDRAM_OOC)/ooc.json --lpf $(SDRAM_OOC)/ooc.lpf \
-		--lpf-allow-unconstrained --seed 1 --threads 1 --report $(SDRAM_OOC)/report.json --log $(SDRAM_OOC)/pnr.log
+		--lpf-allow-unconstrained --router router2 --seed $(SDRAM_OOC_SEED) --threads 1 --report $(SDRAM_OOC)/report.json --log $(SDRAM_OOC)/pnr.log
 	$(PYTHON) tb/sdram/check_ooc.py $(SDRAM_OOC)
+
+# WRITE RATE OVER THE FULL DEPTH, OUTSIDE CI
+# SDRAM_RATE_ARGS adds plusargs, for example rate_gap=900 for idle clocks
+# between bursts.
+SDRAM_RATE_ARGS ?=
+
+rate-sdram: $(SDRAM_BUILD)/sim/sdram_ctrl/tb
+	$(PYTHON) tb/cdc/run_seeds.py $< --seeds 1 --plusarg rate $(addprefix --plusarg ,$(SDRAM_RATE_ARGS)) \
+		--timeout 1800 --show
 
 # FULL-DEPTH CAPTURE AND REPLAY, OUTSIDE CI
 fulldepth: fulldepth-sdram

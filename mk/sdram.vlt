@@ -11,6 +11,7 @@ lint_off -rule UNUSEDPARAM -file "*sim/models/ecp5/*" -match "*'GSR'*"
 
 // Unused FIFO levels
 lint_off -rule PINCONNECTEMPTY -file "*rtl/shell/capture_replay.v"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/shell/capture_link.v"
 
 // The block sees its own 64 KB range, and no register is wider than 23 bits
 lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/capture_replay.v" -match "*'reg_addr'[23:16]*"

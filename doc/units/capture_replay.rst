@@ -9,8 +9,10 @@ same time.
 
 The unit has four parts:
 
-- two capture FIFOs (``cdc_async_fifo``, 512 entries each, lvds_word to
-  sdram_clk), one per SDRAM;
+- ``capture_link``, the crossing from the word domain: two capture FIFOs
+  (``cdc_async_fifo``, 512 entries each, lvds_word to sdram_clk) beside the
+  LVDS pins, four registered hops across the die and a 16-entry FIFO beside
+  the writer;
 - ``capture_writer``, which packs sample pairs into 3-word groups and writes
   them in full-page bursts;
 - ``replay_reader`` and two replay FIFOs (sdram_clk to core_clk), which read
@@ -39,6 +41,11 @@ Ports
      - 1, 96, 1
      - word
      - one sample per port, port ``p`` at ``[24p+23:24p]``, with the frame error of that sample
+   * - ``lvds_trained``
+     - in
+     - 1
+     - word
+     - lanes aligned, low from any stop of the stream until the lanes align again
    * - ``sdram_clk``, ``sdram_rst_n``
      - in
      - 1
@@ -103,12 +110,12 @@ undefined offset or to an RO or RC register is refused with ``reg_err``.
      - ``CAP_CTRL``
      - RW
      - 0
-     - ``[0]`` start (write 1), ``[1]`` stop (write 1), ``[2]`` auto-restart after a lost LVDS clock. Reads ``[2]`` only.
+     - ``[0]`` start (write 1), ``[1]`` stop (write 1), ``[2]`` auto-restart after end cause 3 or 6. Reads ``[2]`` only.
    * - 0x04
      - ``CAP_STATUS``
      - RO
      - 0
-     - ``[1:0]`` state: 0 idle, 1 waiting for the LVDS clock, 2 capturing, 3 finishing. ``[6:4]`` end cause: 0 none, 1 host stop, 2 memory full, 3 LVDS clock lost or word reset, 4 frame error, 5 FIFO overflow.
+     - ``[1:0]`` state: 0 idle, 1 waiting for the LVDS clock, 2 capturing, 3 finishing. ``[6:4]`` end cause: 0 none, 1 host stop, 2 memory full, 3 LVDS clock lost or a burst left without samples, 4 frame error, 5 FIFO overflow, 6 word stream restarted.
    * - 0x08
      - ``CAP_LENGTH``
      - RO
@@ -158,7 +165,79 @@ undefined offset or to an RO or RC register is refused with ``reg_err``.
      - ``SDRAM_STATUS``
      - RO
      - 0
-     - ``[0]`` SDRAM A initialised, ``[1]`` SDRAM B initialised, ``[2]`` sticky lockstep error
+     - ``[0]`` SDRAM A initialised, ``[1]`` SDRAM B initialised, ``[2]`` sticky lockstep error, ``[3]`` sticky near FIFO overflow
+
+Crossing
+--------
+
+The LVDS pins are on the left edge of the die (bank 6) and the SDRAMs on the
+right, 126 columns apart. ``capture_link`` keeps the whole crossing from the
+word clock at the left edge, with the capture FIFOs in EBR beside the word
+domain, and crosses the die on ``sdram_clk`` in registered hops:
+
+- The far end pops a pair of entries from the capture FIFOs whenever both
+  hold one and it has a credit. Nothing flows back to it in the same clock.
+- The pair, 110 bits, goes right through 4 registers into a 16-entry
+  LUT-memory FIFO beside the writer (the near FIFO), which has a registered
+  first-word-fall-through output.
+- Every entry the writer pops from the near FIFO returns a credit to the far
+  end through 4 registers. The far end starts with 16 credits, so the near
+  FIFO never overflows.
+- The level of the capture FIFOs (the lower of the two) travels right beside
+  the entries. The writer sees the sum of that level and the near FIFO's
+  count less the entry written in the clock before, which counts every entry
+  held between the capture FIFOs and the writer exactly once.
+
+The writer sees the same interface as before (data, empty, level and pop),
+with both halves from one FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Span to cross
+     - about 120 columns
+     - capture FIFOs beside bank 6, writer beside banks 2 and 3
+   * - Hops each way (``STAGES``)
+     - 4
+     - 120 / 4 = 30 columns per hop, inside the 30 to 40 columns that one route covers comfortably in 7.8 ns
+   * - Credit round trip
+     - 11 clocks
+     - 4 hops right, fetch into the output register, pop, 4 hops back, credit count
+   * - Near FIFO depth
+     - 16 entries
+     - above the round trip, so the far end can pop one pair per clock, and one LUT memory deep
+   * - Entries held for the writer
+     - 530
+     - 514 in the capture FIFOs, and 16 between them and the writer, because the hops and the near FIFO share the 16 credits
+
+The credits, the entries in the hops and the near FIFO and the credits on
+their way back always add up to 16. The near FIFO therefore never holds
+more than 16 entries, and a push that finds it holding 16 with no pop in the
+same clock sets the sticky ``near_overflow`` flag (``SDRAM_STATUS`` bit 3).
+The flag can only rise when the loop has gained a credit, so a broken loop
+never passes unseen. A lost credit shows as a lower rate, and with no
+credit left every later capture ends with cause 3.
+
+The level the writer sees never exceeds the entries held by more than the
+one it may pop while the level is registered (checked in every clock of
+``tb_capture_replay``). A word-domain reset empties the capture FIFOs under
+the levels already in the hops. The stale level reaches the writer's level
+register through the 4 hops and ``fifo_level`` (5 clocks), and the writer's
+3-stage burst decision can act on it for 3 clocks more, so a burst can be
+issued on a level that is too high for up to 8 clocks after the reset
+reaches the read side of the capture FIFOs. Such a burst runs dry and ends
+the capture with cause 3, as a burst in flight during that reset always
+could.
+
+The capture FIFOs take the word reset on ``sdram_clk`` through the two-flop
+reset synchronizer of ``cdc_async_fifo`` (``doc/units/cdc.rst``), so
+``far_pop`` falls just after an ``sdram_clk`` edge. ``credits`` and
+``hop_valid``, which the word reset does not clear, always see one value of
+it at their next edge. The two FIFOs may enter reset one clock apart, and
+``far_pop`` needs both, so the entries stay paired.
 
 Capture
 -------
@@ -167,7 +246,8 @@ Both capture FIFOs take a sample in the same clock, and only when both have
 room, so their entries stay paired. Entry A is ``{restarted, refused[11:0],
 frame_err, port 1, port 0}`` and entry B is ``{port 3, port 2}``. ``refused``
 counts samples that arrived while the FIFOs were full, and ``restarted`` marks
-the first entry after a word-domain reset.
+the first entry after any stop of the stream: a word-domain reset, or
+``lvds_trained`` low (a retrain or a loss of alignment).
 
 In the SDRAM, two entries (times ``t`` and ``t + 1``) make one group of three
 words. For SDRAM A the 96 bits are ``{p1[t+1], p0[t+1], p1[t], p0[t]}``, word 0
@@ -186,14 +266,16 @@ A capture ends at its last complete group:
 
 - host stop: bursts already issued finish, and the FIFO contents are dropped;
 - memory full: after the last page, word 2^23 - 1;
-- lost LVDS clock (``lvds_lost``), or an entry marked ``restarted``;
+- lost LVDS clock (``lvds_lost``), cause 3;
+- an entry marked ``restarted``, which is not written, cause 6;
 - an entry with ``frame_err``, which is not written;
 - an entry with ``refused`` above zero, which is not written.
 
 A burst that loses its data source to a word-domain reset is completed with
-filler words, which ``CAP_LENGTH`` does not count. With auto-restart set, a
-capture ended by a lost clock waits in state 1 and starts again from word 0
-when ``lvds_lost`` falls.
+filler words, which ``CAP_LENGTH`` does not count, and the capture ends with
+cause 3. With auto-restart set, a capture ended by a lost clock waits in
+state 1 and starts again from word 0 when ``lvds_lost`` falls, and one ended
+with cause 6 starts again at once.
 
 Replay
 ------
@@ -229,14 +311,14 @@ Rates and depths
      - 60.0%
      - 76.8 / 128
    * - Capture FIFO fill per sdram clock
-     - 0.2 entry
-     - 25.6 M entries/s / 128 MHz
+     - 0.4 entry
+     - 51.2 M entries/s / 128 MHz
    * - Burst start level
      - 347 entries
      - (512 + 8) / 1.5 with nothing owed
-   * - FIFO room at a burst start
-     - 167 entries, 6.5 us
-     - 514 - 347, at 0.2 entry per clock
+   * - Room at a burst start
+     - 183 entries, 3.57 us
+     - 530 - 347, at 0.4 entry per clock
    * - Longest stall of the write stream
      - about 30 clocks
      - refresh (BST, tWR, precharge-all, tRP, REF, tRFC, ACT, tRCD)
@@ -304,9 +386,133 @@ sends PRECHARGE ALL, eight AUTO REFRESH and LOAD MODE (full page, sequential,
 CAS latency 3). The controller runs its own refresh timer in every state,
 capture, replay, idle and a lost LVDS clock alike. A refresh waits for the
 current burst, at most 512 clocks, so it is never more than one interval late.
-The bank timers and conditions are registered, and after every command the
-controller waits one clock before its next decision so that the conditions
-see that command.
+
+Command pipeline
+~~~~~~~~~~~~~~~~
+
+A command passes three registered stages before it reaches the fabric stage
+of the pin registers:
+
+- bank flags: each bank's conditions (row open and matching the next command,
+  tRCD, tRP, tRAS, tRC and tWR counters expired, bank not in the running
+  burst) are formed from the timers, and the next command's bank is selected
+  from them one-hot (``next_select``) and registered;
+- choice: one command (READ or WRITE, PRECHARGE, PRECHARGE ALL, AUTO REFRESH
+  or ACTIVE) is chosen from the flags and the registered refresh request, and
+  held in the issue registers;
+- issue: the held command is written into ``command_q``, ``ba_q`` and
+  ``a_q``, and the bank state, burst counter and timers are updated.
+
+The flags show the state of the clock before, so no choice is made in the
+clock after an issue (``settled`` low). Chosen commands are therefore at least
+three clocks apart. The row compare of each bank against the next command has
+a register of its own, so a new client command waits two clocks. An ACTIVE
+always opens the row of the next command and sets its match at once.
+
+The end of a burst is fixed by its counter. BURST TERMINATE goes out in the
+clock after the last data word, unless a READ or WRITE chosen in the last data
+clock continues the burst. Nothing else is chosen in the last data clock, so
+no command can meet the end slot.
+
+The client command fields, the open rows, the burst counter and the data
+registers have no reset, which keeps the domain reset net small. Each is
+written before any valid flag or command uses it.
+
+A timer loaded with L at an issue lets the next command that waits on it issue
+L + 3 clocks later. Each timer is therefore loaded with its figure less three,
+and figures of three clocks or less are met by the pipeline alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wait
+     - Clocks
+     - Load
+     - Spacing given
+   * - tRCD, tRP
+     - 3
+     - 0
+     - 3
+   * - tRAS
+     - 6
+     - 3
+     - 7 (ACTIVE, READ or WRITE, one word, BURST TERMINATE, PRECHARGE)
+   * - tRC
+     - 9
+     - 6
+     - 10 (through tRAS and tRP)
+   * - tRFC
+     - 9
+     - 6
+     - 9
+   * - tRRD
+     - 2
+     - 0
+     - 3
+   * - tWR, last write word to PRECHARGE
+     - 2
+     - 0
+     - 4
+   * - BURST TERMINATE of a read to the next WRITE
+     - 6
+     - 3
+     - 6
+
+Latencies are counted from the clock in which a client command is taken
+(``cmd_valid`` and ``cmd_ready`` high) to the clock whose edge writes the
+command into ``command_q``. The pin follows one clock later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Clocks
+   * - Row open and matching: READ or WRITE
+     - 4
+   * - Bank closed: ACTIVE, then READ or WRITE
+     - 4, 7
+   * - Other row open: PRECHARGE, ACTIVE, then READ or WRITE
+     - 4, 7, 10
+   * - ``wr_pull`` and the first word into ``dq_q``
+     - in the clock that writes the WRITE
+   * - ``rd_valid`` after the READ is written into ``command_q``
+     - READ_DELAY + 1 = 6
+   * - ``cmd_ready`` after the READ or WRITE of the command in the slot
+     - 1
+
+A burst continues into the next one without a gap when the next command is
+taken at least three clocks before the last data word and its row is open, or
+nine clocks before when its bank needs PRECHARGE and ACTIVE first. Capture
+bursts are 512 words long, so every capture burst chains unless a refresh is
+due.
+
+Write efficiency
+~~~~~~~~~~~~~~~~
+
+Two 32-bit SDRAMs at 128 MHz carry 8,192 Mb/s. Capture needs 4,915.2 Mb/s,
+which is 60.0% of the data bus, and the requirements plan for 70% (5,734
+Mb/s). Capture writes full pages in address order, so each burst goes to the
+next bank and chains onto the one before. The stream stops only for refresh:
+BURST TERMINATE, PRECHARGE ALL three clocks later, AUTO REFRESH three clocks
+after that, ACTIVE after tRFC and the first WRITE after tRCD. That is 18
+clocks without data in every refresh interval of 1,950 clocks, or 99.1%.
+
+``make rate-sdram`` measures it on one controller and the part model. The
+testbench writes all 16,384 pages (2^23 words, every row of every bank) with
+no idle clock at the client, counts the clocks with a write word on the bus
+from the first word to the last, refresh included, and fails below 60.0%.
+The plusargs ``rate_pages`` and ``rate_gap`` shorten the sweep and add idle
+clocks after each burst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make rate-sdram``, working tree on top of ``be5b245``
+     - 4 passed, 0 failed: 8,388,608 busy clocks of 8,466,746, 99.08%, 4,349 refreshes, no model error, 59 s
+   * - ``make rate-sdram SDRAM_RATE_ARGS="rate_gap=900 rate_pages=2000"``
+     - 3 passed, 1 failed as intended: 1,024,000 busy clocks of 1,803,610, 56.78%
 
 Every command, address, mask and data pin is driven by an output register in
 its I/O cell (``OFS1P3BX``, ``OFS1P3DX``) and every data input is taken by an
@@ -386,9 +592,9 @@ Resets
    * - ``sdram_rst_n``
      - Capture and replay stop and every register returns to its reset value, so the old capture is no longer replayable. Both crossings' FIFOs empty at both ends. The controllers end any burst (BST), wait 16 clocks for tRAS and tWR, and repeat precharge, refresh and mode load without the power-up wait. Refresh pauses for the reset, so the SDRAM contents survive a reset shorter than about 100 us. Register accesses return ``reg_err`` through ``reg_cdc`` until the crossing is ready.
    * - ``word_rst_n``
-     - The capture FIFOs empty. A running capture ends with cause 3 at the entry marked ``restarted``, or at the burst that runs dry, whichever comes first. Replay is not affected.
+     - The capture FIFOs empty, the write side at once and the read side two or three ``sdram_clk`` clocks later, while the hops and the near FIFO keep their entries and the credit count. A running capture ends with cause 6 at the entry marked ``restarted``, or with cause 3 at a burst that runs dry, whichever comes first. Replay is not affected.
    * - ``core_rst_n``
-     - The replay FIFOs empty and the reader sees them full for the reset, which stops a running replay (``REPLAY_STATUS`` bit 2). The core receives no sample after the reset. Capture is not affected.
+     - The replay FIFOs empty, the read side at once and the write side two or three ``sdram_clk`` clocks later, and the reader sees them full from then on for the reset, which stops a running replay (``REPLAY_STATUS`` bit 2). The core receives no sample after the reset. Capture is not affected.
 
 Requests that meet
 ------------------
@@ -428,7 +634,7 @@ Verification
    * - ``tb_sdram_ctrl``
      - one controller and the part model: consecutive full pages, reads split in pages, random mixed bursts, four sdram resets in mid-traffic, 40,000 idle clocks, read-back of everything written, refresh rate, no model violation
    * - ``tb_capture_replay``
-     - a counting pattern ``{port, n}`` through capture and replay: host stop, replays of the whole capture, an odd start and length, one sample, a length past the end, core stalls, controller stalls with the underrun count, a lost LVDS clock, auto-restart, a frame error, a FIFO overflow, sdram resets in capture and in replay with an access in the first clock after, a word reset in capture, a core reset in replay with an access in the first clock after, refusals, and refresh in every state
+     - a counting pattern ``{port, n}`` through capture and replay: host stop, replays of the whole capture, an odd start and length, one sample, a length past the end, core stalls, controller stalls with the underrun count, a lost LVDS clock, auto-restart, a frame error, a FIFO overflow, sdram resets in capture and in replay with an access in the first clock after, a word reset in capture (cause 6, or cause 3 when a burst runs dry), a stop of the stream without a reset as on a retrain (cause 6, and with auto-restart a new capture that starts after the gap), the level seen by the writer against the entries held in the crossing in every clock, 16 credits in the link and no near FIFO overflow in every clock and in ``SDRAM_STATUS`` at the end, capture and replay FIFO flags that change only at an edge of the clock that reads them (outside that clock's own reset), a core reset in replay with an access in the first clock after, refusals, and refresh in every state
    * - ``make fulldepth``
      - a full-depth capture of the counting pattern (2^23 words per SDRAM, cause 2, 5,592,404 samples per port), replayed with every sample checked
 
@@ -449,10 +655,10 @@ Results
      - Result
    * - CDC testbenches, 12 seeds each
      - ``make test-cdc``
-     - 204 passed, 0 failed
+     - 216 passed, 0 failed, working tree on top of ``e08a579``
    * - Controller and capture/replay testbenches, 3 seeds each
      - ``make test-capture``
-     - 33 passed, 0 failed
+     - 42 passed, 0 failed, working tree on top of ``e08a579``
    * - Full-depth capture and replay
      - ``make fulldepth``
      - 6 passed, 0 failed: cause 2 after 5,592,404 samples per port, all 5,592,404 replayed in order, 546 ms simulated in 800 s and 98 MB, 35,861 refreshes per SDRAM, no model error
@@ -466,7 +672,13 @@ clock early, tRCD of one clock, tRFC of five clocks, a refresh interval of
 refresh interval by one step was not caught, because the controller waits one
 clock after every command and so keeps a clock of margin on each timer. The
 mark on the first entry after a word reset is backed up by the refused count
-of that entry, and removing the mark alone was not caught either.
+of that entry, and removing the mark alone was not caught either. The level
+check caught a near FIFO count that kept the entry written in the clock
+before (a level two above the entries held). A far end that starts with 17
+credits failed the credit check from the first clock out of reset, and
+``SDRAM_STATUS`` read 0x0000000B at the end, with the overflow bit set.
+FIFOs that reset both sides from the AND of both resets failed the edge
+check on seed 1, at word resets, at an sdram reset and at the core reset.
 
 Known issues
 ------------

@@ -19,35 +19,110 @@ treat every pair of clocks as asynchronous, including ``core_clk`` and
      - release on the third clock
    * - ``cdc_async_fifo #(W, AW)``
      - sample streams, Gray pointers, first-word-fall-through read
-     - a word is readable five to six read clocks after it is written
+     - a word is readable six to seven read clocks after it is written
    * - ``cdc_handshake #(WQ, WR, TIMEOUT)``
      - one request and its response, toggle protocol
-     - about three clocks each way
+     - about four clocks each way
    * - ``reg_cdc #(TIMEOUT)``
      - the register bus into another domain, built on ``cdc_handshake``
-     - about eight near clocks for a far block that answers at once
+     - about nine near clocks for a far block that answers at once
 
 Crossing reset
 --------------
 
-A crossing is reset as a whole. Each crossing module takes both domain resets
-and drives its own ``reset_sync`` in each clock from their AND. A reset of
-either domain therefore clears the state on both sides at once, without a
-clock, and each side leaves reset three of its own clocks after the later of
-the two resets ends. We use this for every module with state on both sides:
+A crossing is reset as a whole, but each side takes the other side's reset on
+its own clock. A side enters reset at once, without a clock, for its own
+domain reset. For the other domain's reset it enters reset just after one of
+its own clock edges, from a register, so that nothing it drives changes
+part-way through its clock. Registers behind it that no reset clears
+therefore see an ordinary change at an edge. Each side leaves reset three of
+its own clocks after its own reset ends and two after it sees the other one
+end.
 
-- ``cdc_async_fifo`` clears both pointers and both synchronized copies, so
-  both ends are empty before either is released. While either side is in
-  reset ``wfull`` is high and ``rempty`` is high. The memory keeps its
-  contents, but no pointer can reach them.
-- ``cdc_handshake`` clears both toggles and a ready flag that the destination
-  raises one clock after its release. The source launches a request only while
-  it sees that flag, so the toggles can never disagree after a reset.
+``cdc_async_fifo`` does this with two ``ASYNC_REG`` flops per side
+(``rrst_meta``, ``rrst_seen`` on the write side, ``wrst_meta``, ``wrst_seen``
+on the read side). They sample the other side's reset input and are cleared
+by their own side's reset. The side reset is the AND of that flop and the
+side's own ``reset_sync``, and it drives the asynchronous clear of every
+register of the side. While either side is in reset ``wfull`` and
+``rempty`` are high on that side. The memory keeps its contents, but no
+pointer can reach them.
 
-The flops that face the application (``busy``, ``sdone``, ``stimeout`` at the
-source, ``serving`` and ``dvalid`` at the destination) run on their own domain
-reset only. This keeps every request that a far reset catches visible until it
-has been answered.
+No side ever uses the other side's stale pointer. Take a write reset that
+asserts at time T (the read reset is the same with the sides swapped):
+
+- ``wgray`` clears at T, which can change many bits at once, so the read
+  side's first synchronizer flop may take any mix of old and new bits.
+- The read side sees the mix no earlier than in ``wgray_meta`` at its first
+  edge after T, in ``wgray_sync`` at the second and in ``wbin_at_r`` at the
+  third. ``wbin_at_r`` is first used by a register at the fourth edge.
+- The reset passes ``wrst_meta`` and ``wrst_seen``. Even if ``wrst_meta``
+  misses the first edge, ``wrst_seen`` falls at the third, and the read side
+  is cleared a clock-to-out and a route after it, before the fourth.
+- While the read side is in reset its synchronizer flops are held at zero,
+  and ``wgray`` stays zero while the write side is in reset. On release the
+  read side samples either zero or pointers of words written after the
+  reset, which move one bit at a time.
+
+The read side therefore computes its level and empty flag from pointers of
+one moment only. The argument needs one condition from the user. A domain
+reset must last at least three clocks of the other side, so that the other
+side cannot miss it and enters reset before the reset side is released and
+its pointer synchronized. ``reset_ctrl`` holds every domain reset for 16
+reference clocks (625 ns), and ``capture_link`` holds the read reset of the
+capture FIFOs for at least 16 ``sdram_clk`` clocks, well above three clocks
+of the slowest domain (59 ns at 51.2 MHz). A side whose clock stops does not
+follow the other side's reset until its clock runs again. The only clock
+that stops is the LVDS word clock, and the clock-loss monitor then holds the
+whole word domain in reset, which clears the write side of the capture FIFOs
+by its own reset.
+
+Up to three clocks after the other side's reset, a side still works on the
+old contents. After a write reset the read side can still deliver words
+written before it, in order. After a read reset the write side can still
+accept up to three words, which its own reset then drops although they were
+written after the read reset began. A writer that must not lose words across
+a reset of the reading domain cannot rely on ``wfull`` alone. This is the
+price of taking the other reset at a clock edge.
+
+``cdc_handshake`` takes the other side's reset the same way, through
+``drst_meta`` and ``drst_seen`` at the source and ``srst_meta`` and
+``srst_seen`` at the destination. These side resets clear the protocol flops
+(the toggles, ``seen``, the ready flag and its synchronizer). The flops that
+face the application (``busy``, ``sdone``, ``stimeout``, ``sdown`` at the
+source, ``serving`` and ``dvalid`` at the destination) run on their own
+domain reset only, which keeps every request that a far reset catches
+visible until it has been answered.
+
+Each toggle passes three registers of the receiving clock before it is used
+(``req_meta``, ``req_sync``, ``req_at_d`` and ``ack_meta``, ``ack_sync``,
+``ack_at_s``), one more than the other side's reset. With two, a toggle
+cleared by a reset could be acted on one clock before the reset arrives:
+
+- A source reset clears ``req_toggle``. With the toggle through two flops,
+  and the reset one clock late because ``srst_meta`` missed its first edge,
+  the destination would see a changed toggle and deliver the previous
+  request a second time.
+- A destination reset clears ``ack_toggle``. The source would see the
+  toggles equal while its ready flag was still high and end the request with
+  ``sdone`` and the previous answer.
+
+With the third register the side is in reset before the toggle is used. A
+far reset reaches the source's ready flag through the side reset or through
+``ready_meta`` and ``ready_sync`` no later than the third source clock, and
+``busy`` tests the ready flag before the toggles, so the request ends with
+``sdown``. The destination raises its ready flag one clock after its release
+and takes the request toggle as seen, and the source launches a request only
+while it sees that flag, so the toggles agree after every reset. The same
+condition as for the FIFO applies: a domain reset must last at least three
+clocks of the other side.
+
+``capture_replay`` clears the underrun toggle of ``replay_output``, which
+lives on ``core_clk`` but follows the SDRAM reset, through a ``cdc_sync`` of
+``sdram_rst_n`` on ``core_clk``. The toggle therefore changes at a core clock
+edge. The SDRAM reset lasts far longer than the two clocks of this path, so
+the toggle is clear before the SDRAM side leaves reset and compares it with
+its own cleared copy.
 
 FIFO
 ----
@@ -91,10 +166,12 @@ Every accepted request ends in exactly one ``sdone`` or one ``stimeout``:
      - ``sdone`` with the answer to this request
    * - no answer within ``TIMEOUT`` clocks
      - ``stimeout``, and the source becomes stale
-   * - request while stale, or while the destination is not ready
+   * - request while stale
      - ``stimeout`` in the next clock, nothing is sent
+   * - request while the destination is not ready
+     - ``stimeout`` with ``sdown`` in the next clock, nothing is sent
    * - destination or crossing reset while a request is in flight
-     - ``stimeout`` in the clock after the reset reaches the source
+     - ``stimeout`` with ``sdown`` in the clock after the reset reaches the source
    * - source reset
      - the transfer is dropped together with its requester
 
@@ -119,7 +196,9 @@ register bus ports of the core domain, and the far side the same names with
 the prefix ``far_``. ``reg_req`` is still high in the clock of ``reg_ack``, so
 the bridge takes a new request no earlier than the clock after it. A time-out,
 a refused request and a far side in reset all give ``reg_ack`` with
-``reg_err`` and zero read data. The far bus holds ``far_reg_req`` until
+``reg_err`` and zero read data. ``reg_down`` marks an error of a far side
+that was not ready (``sdown``), and ``reg_late`` any other time-out, so that
+the register bank can answer each with its own status. The far bus holds ``far_reg_req`` until
 ``far_reg_ack``, even across a near-side reset.
 
 A write that ends in an error may still have been carried out, because the far
@@ -128,7 +207,7 @@ needs to know.
 
 The time-out is set by the instance. With ``TIMEOUT`` 32 at 51.2 MHz the bridge
 waits 625 ns. The far blocks of this design answer in one or two of their own
-clocks, and a complete access takes about eight core clocks.
+clocks, and a complete access takes about nine core clocks.
 
 Timing of the crossings
 -----------------------
@@ -144,6 +223,14 @@ routed-delay bound that the crossing check reads from the report:
   periods.
 - Synchronizer inputs must have no logic between the launching flop and the
   first ``ASYNC_REG`` flop. Every module registers the signal it sends.
+- The other side's reset in ``cdc_async_fifo`` and ``cdc_handshake`` reaches
+  the clear pins of a side from the last flop of its synchronizer
+  (``rrst_seen``, ``wrst_seen``, ``drst_seen``, ``srst_seen``) through one LUT. That is a path
+  of one clock, which nextpnr times to the ``LSR`` pins like any other, and
+  it must settle within the clock for the argument of the crossing reset to
+  hold.
+- An asynchronous reset from another clock fails the check unless it is a
+  domain reset from ``reset_ctrl`` or the clock-loss hold.
 
 Verification
 ------------
@@ -159,25 +246,47 @@ period from 3 to 27 ns per seed. ``make test-cdc`` runs twelve seeds of each.
    * - ``tb_cdc_sync``
      - two-clock latency, reset asserted without a clock, release on the third clock
    * - ``tb_cdc_fifo``
-     - data in order with unique values (no stale, lost or repeated entry), full
-       and empty while either side is in reset, level bounds, drain, a write
-       and a read in the first clock after each reset ends
+     - data in order with unique values (no stale, lost or repeated entry, and
+       words written before a write reset only until the read side follows),
+       full and empty from the third clock of the other side's reset, level
+       bounds, drain, every output changing only at its own clock edge outside
+       its own reset, a write and a read in the first clock after each reset
+       ends
    * - ``tb_cdc_handshake``
      - every answer belongs to its own request, no answer without a request,
        every request answered within ``TIMEOUT`` plus eight clocks, no phantom
        or repeated request at the destination, late answers and ignored strobes,
-       a request and a spurious ``dack`` in the first clock after each reset
+       outputs and protocol flops changing only at their own clock edge outside
+       their own reset, a request and a spurious ``dack`` in the first clock
+       after each reset and after each side reset ends
    * - ``tb_reg_cdc``
      - read data against a shadow of the far registers, bus protocol on both
-       sides, an acknowledge for every request, slow far answers, a request in
-       the first clock after each reset
+       sides, an acknowledge for every request, slow far answers, ``reg_down``
+       for a request made while the far reset has been low for three near
+       clocks, outputs and protocol flops changing only at their own clock
+       edge, a request in the first clock after each reset and after each side
+       reset ends
 
-Each testbench resets each side alone, and both together, thirty times in
-mid-traffic. Each also fails when its traffic did not reach the cases above.
-We checked that the testbenches catch faults by breaking scratch copies of the
-RTL: a read side that ignores the write reset, binary instead of Gray
-pointers, a source that misses a far reset, a source that does not go stale,
+Each testbench resets each side alone, and both together, in mid-traffic,
+30 times (``tb_cdc_fifo`` 24 times), each reset starting at a random point of
+its clock and lasting at least three clocks of the other side. Each also
+fails when its traffic did not reach the cases above. We checked that the
+testbenches catch faults by breaking scratch copies of the RTL: a read side
+that ignores the write reset, the FIFO reset of both sides from the AND of
+both resets (outputs changing between clock edges on every seed), the other
+side's reset through four flops instead of two (full and empty late, and a
+stale entry on one seed in six), binary instead of Gray pointers, the handshake reset from the AND of both
+resets (protocol flops changing between clock edges on every seed of both
+handshake testbenches), a source that misses a far reset, a source that does not go stale,
 a bridge that takes a request in the clock of ``reg_ack`` and a one-flop
 synchronizer. Each of them failed. Taking zero instead of the synchronized
 toggle at the destination's release was not caught, because both toggles are
-cleared together and the two are equivalent.
+cleared together and the two are equivalent. Two registers instead of three
+on the handshake toggles, and a source that ignores the destination reset
+(it keeps its toggle, which the destination takes as seen at its release),
+passed every seed. The first loses only the clock that a late synchronizer
+flop costs, which a simulation without metastability cannot show, and the
+second behaves the same at the ports. Three flops for the other
+side's reset were not tried, because without metastability or route delay a
+simulation cannot show the clock that it loses, and the argument above
+covers it.

@@ -43,112 +43,35 @@ domain.
 Command protocol
 ----------------
 
-A command is a frame of bytes. Multi-byte fields are little-endian, and
-addresses are the byte addresses of the top-level map (bits 1:0 are ignored).
+The frame formats, the CRC, the status codes and the order rules are given in
+``doc/interface.rst`` (Host protocol). Here we note how the bridge implements
+them.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Byte
-     - Content
-   * - 0
-     - header, 0xA5
-   * - 1
-     - opcode
-   * - 2 to n-2
-     - payload
-   * - n-1
-     - check byte, chosen so that the sum of all n bytes is 0 modulo 256
-
-.. list-table::
-   :header-rows: 1
-
-   * - Opcode
-     - Command
-     - Payload
-     - Frame bytes
-     - Response
-   * - 0x01
-     - register write
-     - address (3), data (4)
-     - 10
-     - status, 0x01
-   * - 0x02
-     - register read
-     - address (3)
-     - 6
-     - status, 0x02, data (4)
-   * - 0x03
-     - results read
-     - records wanted (2)
-     - 5
-     - status, 0x03, count (2), then count records of 16 bytes
-   * - 0x04
-     - trace read
-     - first bin (2), bins wanted (2)
-     - 7
-     - status, 0x04, count (2), then count bins of 9 bytes
-   * - 0x05
-     - sync
-     - token (4)
-     - 7
-     - status, 0x05, token (4)
-
-Every response starts with a status byte and the opcode. A status of 0x10 or
-above is a frame error, and its response is exactly two bytes, the second
-being the byte that caused it. Any other status keeps the length of the
-opcode's normal response, with zero data on a failed read and a count of zero
-on a refused trace read. A host can therefore split the response stream
-without knowing which commands succeeded.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Status
-     - Meaning
-   * - 0x00
-     - done
-   * - 0x01
-     - the target refused the access (undefined offset inside a block, write to a read-only register, core busy clearing its records)
-   * - 0x02
-     - no block at this address
-   * - 0x03
-     - the block's clock domain is in reset
-   * - 0x04
-     - no answer in time (an error from ``reg_cdc`` after at least half its 256-clock time-out, or 1,024 core clocks for a core-domain target)
-   * - 0x05
-     - trace read while no completed capture is held
-   * - 0x10
-     - a byte other than 0xA5 where a frame must start
-   * - 0x11
-     - unknown opcode
-   * - 0x12
-     - check byte wrong, nothing executed
-   * - 0x13
-     - frame incomplete after 65,536 core clocks (1.28 ms) without a byte
-
-A results record goes out as ``result_data[7:0]`` first and
-``result_data[127:120]`` last, so word ``w`` of the record (``result_data[32w+31:32w]``)
-occupies bytes ``4w`` to ``4w+3``. A trace bin is the 66-bit trace word of
-doc/spec.rst (Results and trace), padded with six zero bits to 72 and sent
-low byte first.
-
-Frames are executed strictly one after another. A command is not started
-until the response of the previous one has been queued for the USB side, and after a
-bulk read the parser also waits until the serializer has handed the last byte
-of the stream to the transmit staging. Register writes that follow a bulk
-read therefore never act during its stream.
+- The CRC-16/CCITT-FALSE is computed in one module, ``host_crc``, a byte-wide
+  combinational step. The parser on ``core_clk`` and the serializer on
+  ``usb_clk`` each own one instance.
+- The parser seeds its CRC with the header and steps it with every later byte
+  of the frame, the two CRC bytes included, and executes the frame only if the
+  result is zero after the last byte. The frame length comes from the opcode,
+  so the CRC never decides where a frame ends.
+- The serializer steps its CRC with every byte that the transmit staging
+  takes, and after the header, and after the data part of a bulk response,
+  sends the CRC high byte first and restarts it at 0xFFFF. The response FIFO
+  entries therefore carry no CRC, and a response is still lost only as a whole
+  entry.
+- A results stream cut by a core reset is finished with zero records, and its
+  data CRC covers those zeros, so the stream passes its check and the host
+  recognizes the type-0 records.
 
 Resynchronization
 ~~~~~~~~~~~~~~~~~
 
 After a frame error the parser drops every byte up to the next 0xA5, and only
 the first stray byte of a run is answered. A frame that was cut short ends
-with status 0x13 once the link has been idle for the gap time-out. To
-resynchronize, the host waits at least 1.3 ms, sends a sync frame with a fresh
-token and discards everything before the matching answer. A frame whose bytes
-happen to contain 0xA5 can be mistaken for a header after a cut, but it is
-then almost always rejected by its check byte (one false acceptance in 256).
+with status 0x13 once the link has been idle for the gap time-out. A frame
+that absorbed bytes of its successor after a cut is rejected by its CRC
+except with a probability of about 1 in 65,536. The host's procedure is in
+``doc/interface.rst`` (Resynchronization).
 
 Pin interface
 -------------
@@ -209,8 +132,9 @@ Storing the whole 66-bit trace word would take 270,336 bits, which is 15 EBR
 at least. The trace buffer therefore keeps only ``i`` and ``q`` and rebuilds
 frame, symbol and bin from the first bin's tag and the bin's position. That
 needs the stored bins to be consecutive, so the capture stops at the first bin
-that breaks the sequence. The four units together use 2,322 LUTs and 12 EBR
-in the out-of-context run below.
+that breaks the sequence. The four units together use 2,630 LUTs and 12 EBR
+in the out-of-context run below, against 2,400 LUTs in the budget. The CRC
+and the phase registers added about 290 LUTs to the 2,341 of ``867b8cd``.
 
 Clock crossings
 ---------------
@@ -343,10 +267,14 @@ their own offset. The other ports are these:
      - out
      - 4
      - one-clock requests on ``core_clk``: bit 0 word, 1 SDRAM, 2 USB, 3 core
-   * - ``pll_locked``, ``lvds_clock_present``, ``lvds_lost``, ``lvds_trained``, ``capture_active``, ``replay_active``
+   * - ``pll_locked``, ``lvds_ready``, ``lvds_lost``, ``lvds_trained``, ``capture_active``, ``replay_active``
      - in
      - 1 each
-     - status levels from any clock, synchronized inside
+     - status levels from any clock, synchronized inside. ``lvds_ready`` is the monitor's flag for a running link with all lanes trained.
+   * - ``sample_phase``, ``replay_first``
+     - in
+     - 1 each
+     - on ``core_clk``: the core's sample phase, and the pop of the first entry of a replay from ``capture_replay``
    * - ``word_clk``, ``word_rst_n``, ``sdram_clk``, ``sdram_rst_n``
      - in
      - 1 each
@@ -360,100 +288,24 @@ the core and ``rd_clk`` for its read port.
 Registers
 ---------
 
-System registers at 0x000000:
+The system, trace and results registers are listed in ``doc/interface.rst``
+(System registers, Trace buffer, Results FIFO). ``regbank`` answers an
+undefined offset of the system block with 0x01, like every other block, and
+only block numbers without a block with 0x02.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Offset
-     - Name
-     - Access
-     - Reset
-     - Description
-   * - 0x00
-     - ``ID``
-     - RO
-     - 0x474F5741
-     -
-   * - 0x04
-     - ``VERSION``
-     - RO
-     - 0x00010000
-     -
-   * - 0x08
-     - ``SCRATCH``
-     - RW
-     - 0
-     -
-   * - 0x0C
-     - ``SYS_STATUS``
-     - RO
-     -
-     - [0] PLL locked, [1] LVDS clock present, [2] LVDS clock lost flag, [3] lanes trained, [4] capture active, [5] replay active, [8] word domain in reset, [9] SDRAM domain in reset
-   * - 0x10
-     - ``SYS_RESET``
-     - W
-     - 0
-     - [0] word, [1] SDRAM, [2] USB, [3] core. A 1 requests a reset of that domain. Reads 0.
-   * - 0x100 to 0x1FC
-     - clock-loss monitor
-     -
-     -
-     - passed to ``clm_reg_*``
-
-Trace buffer at 0x030000:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Offset
-     - Name
-     - Access
-     - Reset
-     - Description
-   * - 0x00
-     - ``TRACE_CTRL``
-     - RW
-     - 0
-     - [0] arm, [5:4] lane, [8] trigger on any symbol. Writing 1 to [0] starts a new capture, writing 0 abandons one. Reads [0] as 1 while armed or capturing.
-   * - 0x04
-     - ``TRACE_TRIGGER``
-     - RW
-     - 0
-     - [15:0] frame, [18:16] symbol
-   * - 0x08
-     - ``TRACE_STATUS``
-     - RO
-     - 0
-     - [1:0] 0 idle, 1 armed, 2 capturing, 3 done, [2] stopped by a bin out of sequence, [28:16] bins held
-   * - 0x0C
-     - ``TRACE_FIRST``
-     - RO
-     - 0
-     - ``{symbol[2:0], frame[15:0]}`` of the first bin held
-
-Results FIFO at 0x040000:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Offset
-     - Name
-     - Access
-     - Reset
-     - Description
-   * - 0x00
-     - ``RESULTS_LEVEL``
-     - RO
-     - 0
-     - records in the EBR as seen from the core side, at most 512. The output register holds one more.
-   * - 0x04
-     - ``RESULTS_DROPS``
-     - RC
-     - 0
-     - records dropped because the FIFO was full, saturating
-
-An undefined offset, or a write to a read-only register, answers status 0x01.
+The phase registers are kept in ``regbank`` on ``core_clk``. ``PHASE_COUNT``
+increments in the clock after each ``sample_phase``. ``REPLAY_PHASE`` takes
+the incremented count when ``replay_output`` pops the entry marked first, in
+a ``sample_phase`` clock, because the lanes' input registers take that sample
+at the next phase. ``LANE_PHASE l`` relies on the core's register timing: a
+lane sets its enable in the clock before the core's ``reg_ack``, and its first
+input sample is the one taken at the first phase clock at or after the clock
+before that. ``regbank`` therefore stores the count as it stood two clocks
+before the acknowledge, from a two-stage delay of the count. It keeps a copy of each lane's enable, built from the
+accepted ``CTRL`` writes and cleared by the core reset, so that only an enable
+of a disabled lane is recorded. A change of the core's register pipeline
+breaks this relation, and the top-level replay test, which compares the lanes'
+outputs with the model, is the check that catches it.
 
 Normal operation
 ----------------
@@ -467,8 +319,8 @@ Normal operation
 - Results collect in the FIFO while the core runs. Opcode 0x03 returns the
   records present when the serializer takes the command, up to the number
   asked for. A host that reads often enough never loses a record.
-- The FIFO holds 514 records (512 in its memory and two output stages). A lane commits at most once per modem and
-  symbol, and a symbol has at most 128 groups, so the worst case is 512
+- The FIFO holds 514 records (512 in its memory and two output stages). A
+  lane commits at most once per modem and symbol, and a symbol has at most 128 groups, so the worst case is 512
   records per 8,704 core clocks on four lanes (3.0 M records/s, 48 MB/s). That
   is more than the USB link carries, and such a load drops records and counts
   them. With 16 modems per lane the rate is 6 MB/s, and the FIFO covers 1.4 ms
@@ -488,11 +340,14 @@ Special cases
 - A bulk read of results while results arrive returns exactly the announced
   count. Records arriving during the stream stay for the next read.
 - A register request to the word or SDRAM block while that domain is in reset
-  answers 0x03 at once. If the domain leaves reset or stops its clock during
-  the request, ``reg_cdc`` ends it with an error, which is answered 0x03 or
-  0x04. A write that timed out can still take effect when the far clock
-  returns, because the crossing delivers the request late rather than dropping
-  it.
+  answers 0x03 at once. ``cdc_handshake`` reports whether a request ended
+  because its far side was not ready (in reset, entering it, or not yet ready
+  after the release) or because it timed out or found the crossing still
+  waiting for a late answer, and ``reg_cdc`` passes this on as ``reg_down`` and
+  ``reg_late``. ``regbank`` answers the first with 0x03, the second with 0x04
+  and any other error with 0x01. A write that timed out can still take effect
+  when the far clock returns, because the crossing delivers the request late
+  rather than dropping it.
 - The core-domain register watchdog (1,024 clocks) withdraws ``reg_req``
   without an acknowledge. No target in the design needs it, since the core
   answers within 64 clocks and the crossings within their time-out.
@@ -565,7 +420,8 @@ Verification
 The testbench (``tb/host``) drives the bridge through the USB chip model
 (``sim/models/usb_fifo_model.sv``) with random ``TXE#`` busy periods, random
 packet gaps and long host stalls. It checks every response byte against the
-stub targets and sources. The chip model counts pin protocol errors (bus
+stub targets and sources, and the CRC of every response header and data part.
+The chip model counts pin protocol errors (bus
 driven by both sides, ``RD#`` without ``OE#`` the clock before, ``WR#`` with
 ``OE#`` low), and a watch in the testbench fails if the parser leaves a bulk
 wait while its entry is still queued.
@@ -575,14 +431,24 @@ wait while its entry is still queued.
 
    * - Test
      - Covers
+   * - CRC-16/CCITT-FALSE check value
+     - 0x29B1 for "123456789" from the testbench's CRC and from ``host_crc``
    * - register write and read
      - system registers, core, clock-loss monitor, both crossings
    * - error status of register requests
-     - statuses 0x01 to 0x04, word domain held in reset, word clock stopped
+     - 0x01 for undefined offsets of the system block and the other blocks, 0x02 for block numbers without a block, 0x03 with the word domain held in reset, caught by its reset while waiting, and out of reset with its crossing not yet ready, 0x04 for a stopped word clock and then at once while the crossing is stale
    * - system status inputs
      - ``SYS_STATUS`` bits
+   * - sample phase registers
+     - ``PHASE_COUNT`` against the testbench's count in the clock of the read, ``LANE_PHASE`` for enables of disabled lanes only (not for an enabled lane, a disable or a refused write), ``REPLAY_PHASE`` and ``SYS_STATUS[6]`` set by the first replayed sample and cleared by the read, all cleared by a core reset
    * - malformed commands and resynchronization
-     - stray bytes, unknown opcode, wrong check byte (no side effect), cut frame, lone header
+     - stray bytes, unknown opcode, wrong CRC (no side effect), cut frame, lone header
+   * - corrupted frames
+     - one bit flipped in each byte of a write frame in turn: answered 0x10, 0x11 or 0x12, nothing written, the next frame served
+   * - cut frame followed at once by a frame
+     - the cut frame absorbs the head of the next, 0x12, the rest dropped without answer up to the next header
+   * - back-to-back frames with one damaged
+     - 79 frames in one transfer, the damaged one answered 0x12 and every other one served in order
    * - results FIFO overflow and drop count
      - 600 records in 600 clocks: 514 kept in order, 86 counted, the count cleared by its read
    * - results read while results arrive
@@ -606,24 +472,32 @@ wait while its entry is still queued.
    * - USB pin protocol and bridge order
      - model error count, ``SIWU#`` use, no lost command byte, bulk order watch
 
-``make test-host`` runs three seeds (24 seeds were run once, all passing).
+``make test-host`` runs three seeds. A run with ``+flip_response=n`` inverts
+one bit of the ``n``-th response byte and must fail its CRC check.
 ``make xcheck-host`` is a short four-state run in Icarus. It checks that no
 control output is unknown after reset and sends one sync and one register read
 through a minimal chip. ``make ooc-host`` runs the out-of-context place and
 route (seed 1) at 80 MHz on ``usb_clk`` and 68 MHz on ``core_clk``, and fails
-above 2,400 LUTs or 12 EBR.
+above 2,400 LUTs or 12 EBR. It does not pack at present, because the pin
+registers of ``host_usb_io`` are now I/O cell primitives, which have no pins
+out of context. The figures below come from the same yosys and nextpnr
+commands run on the working tree on top of ``867b8cd`` with ``host_usb_io.v``
+and ``host_bridge.v`` of ``867b8cd``.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Target (MHz)
-     - Achieved (MHz)
+     - ``867b8cd`` (MHz)
+     - With CRC and phase registers (MHz)
    * - ``usb_clk``
      - 80
-     - 98.4
+     - 103.8
+     - 101.0
    * - ``core_clk``
      - 68
-     - 125.3
+     - 131.2
+     - 126.3
 
 Line coverage has not been measured on these units alone.

@@ -64,7 +64,10 @@ Structure
   first bit received. ``ALIGNWD`` is tied low because the word boundary is
   found in fabric.
 - ``lvds_align`` holds the alignment sequence, the sample capture and the
-  registers, all on the word clock.
+  registers, all on the word clock. Its reset is split into five groups, one
+  per port's three pairs and one for the frame pair with the sequence and the
+  capture, each through its own ``reset_sync``. The register port takes
+  ``word_rst_n`` directly.
 - A 4-bit counter on the word clock gives the alive toggle (bit 3, which
   changes every 8 word clocks). It is reset only by ``alive_arst_n``, never by
   the word reset.
@@ -184,10 +187,13 @@ lanes are aligned, and while the override bit is set.
    lane is watched for 64 word clocks after 8 clocks of settling, and it is
    stable when every new 4-bit word repeats the bits of 8 bit periods before.
    One shared update unit keeps, per lane, the current run of stable taps, the
-   widest run and its centre in a 16-entry LUT memory. A lane whose widest run
-   is below 16 taps sends the sequence back to step 1.
+   widest run and its centre in a 16-entry LUT memory. It reads, updates and
+   writes in three registered stages. A lane whose widest run is below 16
+   taps sends the sequence back to step 1.
 3. Centring. Every tap is loaded back to 0, and the lanes are moved one after
-   the other to the centre of their widest run.
+   the other to the centre of their widest run. The centre is read from the
+   memory into a register, one clock after the lane changes, and each move
+   pulse comes two clocks after that.
 4. Frame word. The frame lane is read at every eighth bit as a byte. After
    each miss the byte is taken one bit earlier (a new offset within the
    4-bit word, and every fourth miss also one word clock later). Sixteen
@@ -376,6 +382,11 @@ sequence. Capture stops at once, ``lvds_train_req`` rises, ``CTRL`` and the
 frame error count are cleared and the lanes train again. The alive counter
 keeps running, so the monitor never takes a word reset for a lost clock.
 Register accesses are answered from the first word clock after the release.
+The sequence and the lanes leave reset three word clocks later, through their
+group synchronizers. An access in those clocks reads their reset values, and a
+retrain written then changes nothing because the sequence starts from its
+first step anyway. The lane history, the bit selectors, the sample bytes and
+the captured sample have no reset, since each is overwritten before use.
 While the word domain is in reset, ``reg_cdc`` refuses accesses with an error,
 and it keeps refusing for the few clocks its crossing needs to settle after
 the release.
@@ -452,33 +463,52 @@ models. ``make test-lvds`` runs the cases below, two at a time.
      - samples from ``lane<l>.in`` files of different lengths
      - 6,000 samples equal
 
+Every case also checks that each gap of more than one sample period in the
+sample stream sees ``trained`` low or the word reset, because capture marks
+the first sample after a stop on that level.
+
 Most cases shorten the front end's training after clock start to 2,048
 samples to save simulation time. The training request keeps the front end
 training for as long as the receiver needs.
 
-Out-of-context timing (``make ooc-lvds``, nextpnr, LFE5U-85F speed 8):
+Out-of-context timing (``make ooc-lvds``, outside CI) synthesizes
+``lvds_align`` with ``capture_link`` (``tb/lvds/ooc_word_domain.v``) and
+places it alone on seeds 1, 2 and 3 side by side, nextpnr with router2,
+LFE5U-85F speed 8. Targets are a third above use: word_clk 136 MHz and
+sdram_clk 171 MHz. ``tb/lvds/check_ooc.py`` prints the figure and the logic
+levels of the worst path per clock and seed, and fails on a missed target or
+a missing report. The block takes 1,980 LUTs, 1,970 flip-flops, 38 LUT RAM
+and 4 EBR.
 
 .. list-table::
    :header-rows: 1
 
-   * - Block
-     - Target
-     - Achieved
-     - LUTs
-     - Flip-flops
-     - Other
-   * - ``lvds_align``
-     - 137 MHz
-     - 164.7 MHz
-     - 1,400
-     - 959
-     - 6 LUT RAM slices, no EBR
-   * - ``lvds_clock_monitor``
-     - 68 MHz
-     - 251.1 MHz
-     - 188
-     - 79
-     -
+   * - Run
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Worst path
+   * - before, ``lvds_align`` alone, word_clk (``867b8cd``)
+     - 148.0 MHz
+     - 125.7 MHz
+     - 118.9 MHz
+     - eye entry read to the centring decision, 6 to 8 levels
+   * - after, word_clk (working tree on top of ``a8d3aea``)
+     - 151.0 MHz
+     - 161.2 MHz
+     - 150.9 MHz
+     - sequence state to lane control, 5 levels
+   * - after, sdram_clk (same run)
+     - 158.2 MHz
+     - 166.7 MHz
+     - 161.2 MHz
+     - EBR read data of a capture FIFO to its output register, no logic
 
-The primitives and the alive counter of ``lvds_rx`` need their I/O sites and
-are timed only in the full design.
+The word domain meets its target on all three seeds. The SDRAM side misses
+171 MHz on all three. Its worst path is the EBR clock-to-out of 4.26 ns
+followed by one route to the FIFO's output register, so only the route is
+left to improve. At the 128 MHz of use it leaves 3.5 ns for that route. The
+EBR's own output register would remove it, but the inferred memory cannot
+use it. The primitives and the alive counter of ``lvds_rx`` need their I/O
+sites and are timed only in the full design, as is ``lvds_clock_monitor``
+on the core clock.

@@ -152,8 +152,8 @@ Runs
 ``make test-toptb`` builds the bench and runs ``tb/top/run_top.py``, which
 writes the case with the model, runs two simulations at a time and adds up
 their checks. A run without a closing line, with a non-zero exit or past its
-time-out counts as failed. The main run takes about 4.5 minutes and the
-others 2.5 minutes together, so the runs end after the main run. The
+time-out counts as failed. The main run takes about 4.5 minutes, the R1 and
+R5 runs 2.5 minutes together and the two interface runs about 3 minutes. The
 Verilator build comes on top and takes several minutes on a loaded machine.
 
 .. list-table::
@@ -182,6 +182,14 @@ Verilator build comes on top and takes several minutes on a loaded machine.
      - -150 ppm
      - +10 ppm
      - resets of each domain through ``SYS_RESET`` in mid-traffic
+   * - ``iface_capture``
+     - -50 ppm
+     - 0 ppm
+     - capture rules of ``doc/interface.rst`` (see `Interface runs`_)
+   * - ``iface_host``
+     - +50 ppm
+     - 0 ppm
+     - host link, register map and replay rules (see `Interface runs`_)
 
 R1, clock offset and loss
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,12 +278,316 @@ domain.
      - 7 USB clocks to the first RD#
      - read done
 
+Watchdog
+~~~~~~~~
+
+Every run also has a limit in simulated time, taken from its own stimulus.
+Start-up and the reads after a replay take about 2.5 ms, capture runs at
+51.2 Msps and replay at 12.8 Msps, so a main run still going after twice the
+sum has hung (15.7 ms for ``top_main``). The R1 runs stop at 3 ms, the R5
+run at 6 ms and a test without a bound of its own at 20 ms. The bench then
+prints a FAIL line and its closing counts and exits with an error, in minutes
+rather than at the runner's time-out. ``+limit_us`` sets another limit.
+
+Interface runs
+--------------
+
+The ``iface_capture`` and ``iface_host`` runs check rules of
+``doc/interface.rst`` that the main, R1 and R5 runs leave open. Both use the
+front end's counting pattern, so every captured entry is placed in the source
+stream by its contents, and the source does not advance while it trains. The
+source count at a rise of ``lvds_train_req`` therefore separates the samples
+sent before a stop of the word stream from those sent after it. Each group of
+checks ends with a line ``PASS: <group>`` or ``FAIL: <group>``, and the run
+repeats them all before its closing counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Group
+     - Rule checked
+   * - ``iface_capture``
+     - ``SYS_STATUS[1]``
+     - bit 1 follows ``LINK_STATUS[1]``: low before the link starts, high with
+       the link up and the lanes trained, low with bit 3 during a retrain
+   * - 
+     - first captured sample
+     - the first captured sample left the front end within 32 sample periods
+       of the ``CAP_CTRL`` write on the register bus
+   * - 
+     - retrain in mid-capture
+     - cause 6 (or 3) only once the lanes have aligned again, every sample
+       held consecutive and sent before the training request rose
+   * - 
+     - retrain with ``CAP_CTRL[2]``
+     - the capture runs again after the gap and holds consecutive samples
+       sent after it, from word 0
+   * - 
+     - word reset in mid-capture
+     - cause 6 or 3, every sample held consecutive and sent before the reset
+   * - 
+     - capture started during realignment
+     - a capture started after a retrain or a word reset, before the lanes
+       align, still runs 40 us after the alignment and holds consecutive
+       samples from after the gap
+   * - 
+     - LVDS clock lost
+     - 40 reads of the word block span a 20 us clock stop: 0x00 before the
+       stop, 0x03 once the monitor holds the word domain in reset, 0x00 after
+       the link returns
+   * - 
+     - SDRAM reset with a capture held
+     - ``CAP_LENGTH``, ``CAP_CTRL`` (auto-restart included) and the replay
+       registers read their reset values, a replay of the old capture is
+       refused with 0x01 and no sample reaches the core, and a capture cut
+       by the reset leaves ``CAP_LENGTH`` at 0
+   * - ``iface_host``
+     - host link CRC
+     - good frames of every opcode, a damaged data, address or CRC byte
+       (0x12 and nothing executed), ten frames back to back with a damaged
+       one, an unknown opcode and two stray bytes among them (each answered
+       in order, one 0x10 for the run of strays), a cut frame that absorbs
+       the head of the next (0x12 and the next frame dropped), a frame cut
+       and left alone (0x13 after 65,536 core clocks), a damaged read and
+       write response caught by the host's CRC check, and the sync procedure
+   * - 
+     - undefined offsets
+     - 18 undefined offsets in every block, the system block's included,
+       answer 0x01 and 5 addresses outside every block 0x02, with zero data,
+       for reads and writes, and writes to read-only registers change nothing
+   * - 
+     - clear-on-read
+     - lane 0 enabled without samples counts an underrun every phase, and
+       97 reads of its ``UNDERRUN_COUNT`` at drifting offsets add up to every
+       event counted at the lane's input, with events in the clock of a clear
+   * - 
+     - replay placement
+     - ``PHASE_COUNT`` against time, ``SYS_STATUS[6]`` rising with the first
+       sample and cleared by the ``REPLAY_PHASE`` read, the first replayed
+       sample at input sample ``REPLAY_PHASE - LANE_PHASE`` of lanes 0 and 1
+       enabled before the replay, input sample 0 of lanes 2 and 3 enabled
+       later equal to replayed sample ``LANE_PHASE - REPLAY_PHASE``, a second
+       enable leaving ``LANE_PHASE`` unchanged, and a trace read with its
+       data CRC
+   * - 
+     - core reset during a replay
+     - ``REPLAY_STATUS`` 0xC while reading, ``[1]`` kept and ``[3]`` clear once
+       the last sample is read, ``UNDERRUN_COUNT`` unchanged by the reset, no
+       sample at the core after it, ``REPLAY_PHASE``, ``LANE_PHASE`` and
+       ``SYS_STATUS[6]`` at 0, ``PHASE_COUNT`` restarted, and a later replay
+       whole
+   * - 
+     - SDRAM and word resets
+     - 24 reads of the far block and of ``SYS_STATUS`` sent with the reset:
+       0x03 for a read decoded in the reset, 0x00 from 6 core clocks after the
+       release, never any other status, and ``SYS_STATUS[9]`` or ``[8]`` high
+       only around the reset
+
+The bench times the answers by the request and answer of the core-side
+register bus (``host_req`` and ``host_ack`` of ``regbank``), the samples at
+the lanes by the boundary registers used by the sample port watch, and the
+clear-on-read events by the ``underrun_clear`` port of the lane's timing
+unit.
+
+Results
+~~~~~~~
+
+The figures below come from ``make test-toptb`` on the working tree on top
+of ``9982fc7``, in which every run passed (1,334 checks). ``iface_capture``
+passed 176 checks in 58 s and ``iface_host`` 441 checks in 103 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+     - Figures of the run
+   * - ``SYS_STATUS[1]``
+     - pass
+     - low at 9 us, high with the link up, low during a retrain
+   * - first captured sample
+     - pass
+     - sent 5.9 sample periods before the write reached the register bus,
+       which answered 11.0 periods later
+   * - retrain in mid-capture
+     - pass
+     - cause 6 after the alignment, 2,144 samples held, the last 5 samples
+       before the training request lost
+   * - retrain with ``CAP_CTRL[2]``
+     - pass
+     - ``CAP_STATUS`` reads 0x02 in the restarted capture
+   * - word reset in mid-capture
+     - pass
+     - cause 3, seen 7.2 us after the reset and before the alignment
+   * - capture started during realignment
+     - pass
+     - after a retrain and after a word reset
+   * - LVDS clock lost
+     - pass
+     - word reset 158 ns after the last edge, 7 reads answered 0x00 and 33
+       0x03, 2 of them between the stop and the reset
+   * - SDRAM reset with a capture held
+     - pass
+     - replay start answered 0x01
+   * - host link CRC
+     - pass
+     - cut frame answered after 65,536 core clocks, no byte dropped by the
+       sync
+   * - undefined offsets
+     - pass
+     - 36 accesses at undefined offsets, 10 outside every block and 5
+       writes to read-only registers
+   * - clear-on-read
+     - pass
+     - 97 reads, 2,803 events, 26 clears in the clock of an event
+   * - replay placement
+     - pass
+     - ``REPLAY_PHASE`` 24,226, ``LANE_PHASE`` 24,211, 24,215, 24,261 and
+       24,265
+   * - core reset during a replay
+     - pass
+     - 0xC after 529 samples, 0x2 with 43 of 128 samples delivered and all
+       192 words read
+   * - SDRAM and word resets
+     - pass
+     - resets of 688 and 687 ns, 2 reads inside each answered 0x03
+
+Limits
+~~~~~~
+
+- The document gives no number for "a few sample periods" between the
+  ``CAP_CTRL`` write and the first captured sample. The run takes 32.
+- A capture end with cause 3 is accepted wherever the document allows it,
+  because the host cannot see whether a burst ran dry. With the restart mark
+  ignored in a scratch copy the word-reset groups still passed, because the
+  capture then ended with cause 3.
+- A stale crossing (0x04) is not reached. Every stop of ``word_clk`` also
+  makes the monitor reset the word domain, so the reads answer 0x03, and the
+  SDRAM and core clocks come from the PLL. The 1,024-clock time-out of the
+  core-domain blocks is not reached either.
+- No read fell in the first 6 core clocks after a word or SDRAM release, so
+  that bound is checked only from the sixth clock on.
+- Each core reset falls at one point of the replay, so the state of the
+  underrun crossing at the reset is not controlled.
+- A results read with records, and its data CRC, is not run at the top level.
+
+Release runs
+------------
+
+``make rates-toptb`` and ``make r6-toptb`` run outside CI, as part of ``make
+release``, because each needs several milliseconds of replay. Both use the
+front end's counting pattern with the front end and the reference at 0 ppm,
+and every sample that reaches the SDRAMs or a lane is compared with the
+pattern.
+
+Stated rates
+~~~~~~~~~~~~
+
+The ``rates`` run captures for 2 ms (``+capture_us``), checks every captured
+entry against the pattern and replays the whole capture into the four lanes.
+The bench measures:
+
+- the LVDS pair rate, from the edges of the forwarded clock, two bits per
+  clock;
+- the capture input rate, from the first to the last entry that
+  ``capture_replay`` takes from the receiver, 96 bits per entry;
+- the SDRAM write efficiency of controller A (B runs in lockstep), as the
+  words written over the clocks in which a page write waits for the
+  controller or still owes data;
+- each lane's replay rate from its first to its last sample, and the spacing
+  of its samples in core clocks.
+
+The run fails below 409.6 Mb/s per pair, 4,915.2 Mb/s captured, 12.8 Msps per
+lane (each less 1 ppm for rounding) or 70% write efficiency. It also fails on
+a lost, repeated or wrong sample, a capture overflow, a phase without a sample
+between a lane's first and last sample, or samples not exactly four core
+clocks apart.
+
+The capture needs 4,915.2 of the 8,192 Mb/s that the two buses carry, a 60%
+share. The requirements rate the SDRAMs at 5,734 Mb/s with 70% efficiency, so
+the run checks the controller against 70%. A refresh or precharge that falls
+while no page write waits is not counted against the controller, which at
+this load makes the figure about one percent better than a run with a page
+always waiting.
+
+The figures below come from ``make rates-toptb`` on the working tree on top
+of ``a8d3aea`` (10 ms simulated, 18 minutes on a loaded machine, 52 checks
+passed, 0 failed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specified
+     - Measured
+   * - LVDS pair rate
+     - 409.6 Mb/s
+     - 409.6000 Mb/s over 411,324 clock edges
+   * - capture input
+     - 4,915.2 Mb/s
+     - 4,915.2000 Mb/s, 102,831 samples per port
+   * - capture
+     - no lost sample
+     - 102,400 samples per port, every one equal to the pattern, no overflow
+   * - SDRAM write efficiency
+     - 70%
+     - 98.84%: 153,600 words in 155,400 busy clocks
+   * - SDRAM data share during capture
+     - 60% needed
+     - 59.16% of 259,638 clocks
+   * - replay per lane
+     - 12.8 Msps
+     - 12.8000 Msps on all four lanes, 102,400 samples each, every one four
+       core clocks after the last, no gap, none wrong
+
+The same run with the front end at -100 ppm and a 200 us capture fails on
+the pair rate and the capture input rate, as it must.
+
+R6, map queue overflow
+~~~~~~~~~~~~~~~~~~~~~~
+
+A lane counts frames from its enable whether samples arrive or not, so the run
+keeps the lanes going for more than the eight frames of the queue (10.9 ms at
+L = 128). The ``r6`` run captures twelve frames of the pattern, commits the
+headers of frames 0 to 7 to pages 0 to 7 of every lane with no owners, enables
+the lanes with the replay and loads no page after that, except page 3 again
+for frame 11 while frame 9 runs. The host follows the frames through
+``IN_POS`` and reads ``LATE_MAP_COUNT`` of every lane while frames 7, 9 and
+11 run. Each read clears the count.
+
+The figures come from ``make r6-toptb`` on the working tree on top of
+``a8d3aea`` (20 ms simulated, 27 minutes on a loaded machine, 882 checks
+passed, 0 failed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read while
+     - Expected
+     - ``LATE_MAP_COUNT``, lanes 0 to 3
+   * - frame 7 runs
+     - 0
+     - 0, 0, 0, 0
+   * - frame 9 runs
+     - 2, frames 8 and 9 found the pages of frames 0 and 1
+     - 2, 2, 2, 2
+   * - frame 11 runs
+     - 1, frame 10 late, frame 11 on its page
+     - 1, 1, 1, 1
+
+Page 3 reads in use while frame 11 runs, ``MAP_BUSY_COUNT`` stays 0, and
+every replayed sample reaches the lanes in order with no gap.
+
 Netlist smoke test
 ------------------
 
-``make smoke-toptb`` synthesizes ``gowanda_top`` with ``synth_ecp5`` as the
-flow does (``tb/top/smoke_synth.ys``), writes the netlist with
-``write_verilog`` and runs the ``smoke`` run on it. The run covers:
+``make smoke-toptb`` runs the ``smoke`` run on the netlist that goes to place
+and route, ``$(BUILD)/impl/gowanda_top.json`` from ``make synth``, so the
+netlist is synthesized again only when its inputs change. Yosys writes it back
+as Verilog (``read_json``, ``write_verilog -noattr``) without any
+optimization, and Verilator builds the bench around it with ``NETLIST``
+defined. ``SMOKE_NETLIST`` names another netlist file. The run covers:
 
 - register access over USB (``ID``, scratch, a refused frame, every set-up
   write of the case, the counters at the end);
@@ -283,9 +595,14 @@ flow does (``tb/top/smoke_synth.ys``), writes the netlist with
   every captured sample in the SDRAM models;
 - a replay of the first 9,000 samples into the four lanes, with the lead of
   each lane read from ``UNDERRUN_COUNT``;
-- the commit records that arrive within 1 ms after the replay, compared in
-  order with the model run on the stream each lane saw, at least one per lane,
-  and the two symbols of lane 0 from frame 0 read from the trace buffer.
+- the commit records that arrive within 3 ms after the replay
+  (``+tail_reads=75``), compared in order with the model run on the stream
+  each lane saw, at least one per lane, and the two symbols of lane 0 from
+  frame 0 read from the trace buffer.
+
+Lanes 1 and 3 range in frame 0 and commit first in frame 1, more than 1 ms
+after a replay cut at 9,000 samples ends. With the main run's 1 ms of reads
+they had no record to compare, on the RTL as on the netlist.
 
 The bench leaves out its internal probes when built with ``NETLIST``, so the
 sample port watch, the replay read watch, the comparison with the core's own
@@ -296,17 +613,104 @@ Yosys's ``cells_sim.v`` is read where Yosys installed it, for ``LUT4``,
 ``TRELLIS_FF``, ``CCU2C`` and ``TRELLIS_DPR16X4``. Yosys ships ``DP16KD`` and
 ``MULT18X18D`` only as black boxes, so ``tb/top/cells`` holds models of the
 modes the netlist uses: ``DP16KD`` at widths 36 (one write and one read port),
-18, 9 and 4, with ``INITVAL`` in the x18 layout (checked against the sine
-table in the netlist), ``MULT18X18D`` with all registers bypassed,
-``TRELLIS_IO`` without the unknown-state test that Verilator refuses, and the
-``$_TBUF_`` cell left on the USB data pins. A mode outside these stops the
-simulation.
+18, 9 and 4, ``MULT18X18D`` with all registers bypassed, ``TRELLIS_IO``
+without the unknown-state test that Verilator refuses, and the ``$_TBUF_``
+cell left on the USB data pins. A mode outside these stops the simulation.
+``INITVAL`` holds 18-bit words, and in the x36 mode word n is held in words
+2n (low half) and 2n + 1. This is the order in which Yosys writes the FFT
+twiddle ROMs, and it has not been checked against the device.
 
-The netlist of the current RTL has 38,395 LUT4, 48,601 flip-flops, 152
-``DP16KD`` and 76 ``MULT18X18D``. Verilator turns it into about 200 MB of
-C++, and the compile was stopped unfinished after 40 minutes, so the smoke
-test has not run. Nothing of the netlist has been simulated, and the block
-RAM model has not been checked against a run.
+Build and run
+~~~~~~~~~~~~~
+
+The netlist at ``867b8cd`` has 38,611 ``LUT4``, 48,649 ``TRELLIS_FF``, 6,475
+``CCU2C``, 494 ``TRELLIS_DPR16X4``, 152 ``DP16KD`` and 76 ``MULT18X18D``.
+Verilator makes 217 MB of C++ in 198 files from it. By default Verilator joins
+the files into one group per build job, and the two groups of a two-job build
+were still compiling at -Os after 40 minutes. The target therefore compiles
+every file on its own (``--output-groups 0``), fast code at -O1 and slow code
+at -O0, with eight jobs. The netlist run advanced 6 to 10 simulated us per
+second, against 35 for the RTL build of the same run.
+
+The figures below come from ``make smoke-toptb`` on the working tree on top of
+``a8d3aea`` (RTL as at ``867b8cd``), with the netlist of ``make synth`` at
+``867b8cd``, on a machine with a load of 20 to 45 on 15 cores. The build times
+are those of two builds from an empty folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Output
+   * - ``write_verilog``
+     - 10 s
+     - 75 MB of Verilog
+   * - Verilator
+     - 498 and 606 s
+     - 217 MB of C++
+   * - C++ compile, eight jobs
+     - 549 and 766 s
+     - 20 MB binary
+   * - ``smoke`` run
+     - 666 s
+     - 6.26 ms simulated
+
+A missing netlist, a failed build, a build past two hours or a run past one
+hour fails the target, and a failed build leaves no binary behind. We showed
+each on a bad input: a netlist file that does not exist (make has no rule for
+it), a netlist with one ``LUT4`` retyped as ``LUT5`` (Verilator stops after
+72 s and the target prints ``netlist build failed``) and the run with a 60 s
+time-out (``time-out after 60 s``, three failures). A netlist with one
+``LUT4`` of lane 0's pilot estimator inverted fails the comparison (see the
+table of faults below).
+
+Results
+~~~~~~~
+
+The first netlist row was built by hand with the same Verilator and compiler
+options. The RTL rows use the bench of ``make test-toptb`` with ``run_top.py
+--runs smoke``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Bench checks
+     - Model comparison
+     - Failures
+   * - netlist, first block RAM model
+     - 252 passed, 0 failed
+     - 11 passed, 6 failed
+     - every bin of both traced symbols, the commit records of lanes 0 and 2,
+       none for lanes 1 and 3
+   * - netlist, x36 order corrected, 1 ms of reads
+     - 252 passed, 0 failed
+     - 15 passed, 2 failed
+     - no commit record of lanes 1 and 3 within 1 ms
+   * - RTL, 1 ms of reads
+     - 273 passed, 0 failed
+     - 15 passed, 7 failed
+     - lanes 1 and 3 as on the netlist, and checks the netlist build lacks
+   * - RTL, 3 ms of reads
+     - 323 passed, 0 failed
+     - 22 passed, 0 failed
+     -
+   * - netlist, 3 ms of reads
+     - 302 passed, 0 failed
+     - 17 passed, 0 failed
+     -
+
+The first run failed because of the block RAM model, not the netlist. A
+quarter of the traced bins were zero, in groups of four every sixteen bins,
+and the rest differed. The twiddle ROMs of FFT stages 2 and 4 are 512 words
+of 36 bits, and each is placed as one ``DP16KD`` in the x36 mode. Yosys puts
+word n of such a ROM in 18-bit words 2n and 2n + 1 of ``INITVAL``, while the
+model read the high half from word n + 512, so the butterflies used wrong
+twiddles. With the order corrected, ``fft2048`` synthesized alone with
+``synth_ecp5 -nowidelut`` and simulated in ``tb/fft/tb_fft.sv`` on these
+models matches the model on both cases (12,288 and 16,384 bins). With the old
+order it failed 9,200 and 11,127 bins.
 
 Four-state run
 --------------
@@ -340,6 +744,17 @@ failed.
      - ``check_top.py``, lane 0 commit records
    * - a lead one phase longer than the lane saw
      - ``check_top.py``, all 48 commit records of lane 0
+   * - ``sym_timing`` clears the lane's underrun count to zero on a read,
+       dropping the event of that clock
+     - ``iface_host`` clear-on-read group, 2,840 counted against 2,876 events
+   * - ``host_cmd`` executes every frame whatever its CRC
+     - ``iface_host`` host link CRC group, 17 checks
+   * - ``capture_writer`` ignores the restart mark
+     - ``iface_capture`` retrain groups, the capture joined across the gap
+       with no end cause
+   * - one ``LUT4`` of the netlist inverted (``a_re`` bit 5 of lane 0's pilot
+       estimator, ``setparam`` on the ``make synth`` netlist at ``867b8cd``)
+     - netlist smoke test, all 48 commit records of lane 0 and traced symbol 1
 
 Known failures
 --------------
@@ -364,9 +779,7 @@ passed all six checks, and the word domain left reset at 107 us.
 Not covered
 -----------
 
-- A host stall longer than the map queue (R6). Eight frames at L = 128 take
-  10.9 ms of replay, several times the main run, so no run covers it.
 - Register writes at a sample index during the stream. A replay cannot place
   them, and the bench refuses such cases.
 - The ASIC clock-gate models at the top level.
-- The netlist smoke test, which has not run (see above).
+- The x36 ``INITVAL`` order of the block RAM model against the device.

@@ -8,6 +8,7 @@ module capture_replay #(
     input  wire        cap_valid,
     input  wire [95:0] cap_data,
     input  wire        cap_frame_err,
+    input  wire        lvds_trained,             // word_clk
 
     input  wire        sdram_clk,
     input  wire        sdram_rst_n,
@@ -29,6 +30,7 @@ module capture_replay #(
     output wire [95:0] sample_data,
     output wire        capture_active,           // sdram_clk
     output wire        replay_running,           // core_clk
+    output wire        replay_first_taken,       // core_clk
 
     output wire        sdram_a_clk,
     output wire        sdram_a_cke,
@@ -53,48 +55,20 @@ module capture_replay #(
     inout  wire [31:0] sdram_b_dq
 );
 
-    // WORD DOMAIN
-    // Both capture FIFOs take a sample only when both have room, so their
-    // entries stay paired. A refused sample is counted, and the count
-    // travels with the next accepted entry. The first entry after a word
-    // domain reset is marked, because the reset emptied the FIFOs.
-    wire        capture_a_full;
-    wire        capture_b_full;
-    wire        capture_take = cap_valid & ~capture_a_full & ~capture_b_full;
-    reg  [11:0] refused;
-    reg         restarted;
-
-    always @(posedge word_clk or negedge word_rst_n)
-        if (!word_rst_n) begin
-            refused   <= 12'd0;
-            restarted <= 1'b1;
-        end else if (capture_take) begin
-            refused   <= 12'd0;
-            restarted <= 1'b0;
-        end else if (cap_valid && refused != 12'hFFF) begin
-            refused <= refused + 12'd1;
-        end
-
+    // CROSSING TO THE SDRAM SIDE
     wire [61:0] capture_a_data;
-    wire        capture_a_empty;
-    wire [9:0]  capture_a_level;
     wire [47:0] capture_b_data;
-    wire        capture_b_empty;
-    wire [9:0]  capture_b_level;
+    wire        capture_empty;
+    wire [9:0]  capture_level;
     wire        capture_pop;
+    wire        near_overflow;
 
-    cdc_async_fifo #(.W(62), .AW(9)) u_capture_fifo_a (
-        .wclk(word_clk), .wrst_n(word_rst_n), .winc(capture_take),
-        .wdata({restarted, refused, cap_frame_err, cap_data[47:0]}), .wfull(capture_a_full), .wlevel(),
-        .rclk(sdram_clk), .rrst_n(sdram_rst_n), .rinc(capture_pop),
-        .rdata(capture_a_data), .rempty(capture_a_empty), .rlevel(capture_a_level)
-    );
-
-    cdc_async_fifo #(.W(48), .AW(9)) u_capture_fifo_b (
-        .wclk(word_clk), .wrst_n(word_rst_n), .winc(capture_take),
-        .wdata(cap_data[95:48]), .wfull(capture_b_full), .wlevel(),
-        .rclk(sdram_clk), .rrst_n(sdram_rst_n), .rinc(capture_pop),
-        .rdata(capture_b_data), .rempty(capture_b_empty), .rlevel(capture_b_level)
+    capture_link u_link (
+        .word_clk(word_clk), .word_rst_n(word_rst_n),
+        .cap_valid(cap_valid), .cap_data(cap_data), .cap_frame_err(cap_frame_err), .lvds_trained(lvds_trained),
+        .sdram_clk(sdram_clk), .sdram_rst_n(sdram_rst_n),
+        .fifo_a_data(capture_a_data), .fifo_b_data(capture_b_data), .fifo_empty(capture_empty),
+        .fifo_level(capture_level), .fifo_pop(capture_pop), .near_overflow(near_overflow)
     );
 
     // SDRAM DOMAIN SYNCHRONIZERS
@@ -129,8 +103,8 @@ module capture_replay #(
     capture_writer u_writer (
         .clk(sdram_clk), .rst_n(sdram_rst_n),
         .start(capture_start), .stop(capture_stop), .auto_restart(auto_restart), .lvds_lost(lost_sync),
-        .fifo_a_data(capture_a_data), .fifo_a_empty(capture_a_empty), .fifo_a_level(capture_a_level),
-        .fifo_b_data(capture_b_data), .fifo_b_empty(capture_b_empty), .fifo_b_level(capture_b_level),
+        .fifo_a_data(capture_a_data), .fifo_a_empty(capture_empty), .fifo_a_level(capture_level),
+        .fifo_b_data(capture_b_data), .fifo_b_empty(capture_empty), .fifo_b_level(capture_level),
         .fifo_pop(capture_pop),
         .cmd_valid(writer_cmd_valid), .cmd_ready(cmd_ready), .cmd_addr(writer_cmd_addr),
         .wr_pull(wr_pull), .wr_data_a(writer_data_a), .wr_data_b(writer_data_b),
@@ -155,6 +129,7 @@ module capture_replay #(
     wire        reader_busy;
     wire        reader_done;
     wire        reader_stopped;
+    wire        reader_cut;
 
     replay_reader u_reader (
         .clk(sdram_clk), .rst_n(sdram_rst_n),
@@ -164,7 +139,7 @@ module capture_replay #(
         .fifo_push(replay_push), .fifo_a_data(replay_a_in), .fifo_b_data(replay_b_in),
         .fifo_a_full(replay_a_full), .fifo_b_full(replay_b_full),
         .fifo_a_level(replay_a_level), .fifo_b_level(replay_b_level),
-        .busy(reader_busy), .done(reader_done), .stopped(reader_stopped)
+        .busy(reader_busy), .done(reader_done), .stopped(reader_stopped), .cut(reader_cut)
     );
 
     // SDRAM CONTROLLERS
@@ -248,11 +223,18 @@ module capture_replay #(
     cdc_sync #(.W(1)) u_active_sync (.clk(core_clk), .d(reader_busy), .q(replay_active));
     assign replay_running = replay_active;
 
+    wire underrun_rst_n;
+
+    // The SDRAM reset clears the underrun toggle from a core_clk flop, so the
+    // toggle changes only at a core clock edge.
+    cdc_sync #(.W(1)) u_underrun_reset (.clk(core_clk), .d(sdram_rst_n), .q(underrun_rst_n));
+
     replay_output u_output (
-        .clk(core_clk), .rst_n(core_rst_n), .sample_phase(sample_phase), .replay_active(replay_active),
-        .fifo_a_data(replay_a_out), .fifo_a_empty(replay_a_empty),
+        .clk(core_clk), .rst_n(core_rst_n), .count_rst_n(underrun_rst_n), .sample_phase(sample_phase),
+        .replay_active(replay_active), .fifo_a_data(replay_a_out), .fifo_a_empty(replay_a_empty),
         .fifo_b_data(replay_b_out), .fifo_b_empty(replay_b_empty), .fifo_pop(replay_pop),
-        .sample_valid(sample_valid), .sample_data(sample_data), .underrun_toggle(underrun_toggle)
+        .sample_valid(sample_valid), .sample_data(sample_data), .first_taken(replay_first_taken),
+        .underrun_toggle(underrun_toggle)
     );
 
     cdc_sync #(.W(1)) u_underrun_sync (.clk(sdram_clk), .d(underrun_toggle), .q(underrun_sync));
@@ -282,25 +264,54 @@ module capture_replay #(
     reg [22:0] replay_start_reg;
     reg [22:0] replay_length_reg;
 
-    wire [3:0] index   = reg_addr[5:2];
-    wire       decoded = (reg_addr[15:6] == 10'd0) & (index <= SDRAM_STATUS);
-    wire       access  = reg_req & ~reg_ack;
-    wire       writes  = access & reg_we & decoded;
-    wire       reads   = access & ~reg_we & decoded;
-    wire       ready   = init_done_a & init_done_b;
+    // REGISTER ACCESS
+    // A request is taken into registers before it is decoded, and the start
+    // checks are registered every clock, so no register-bus path reaches the
+    // control registers in one clock. A check is at most one clock old, and
+    // a start that became legal in that clock is refused, never the reverse.
+    reg        access;
+    reg        access_we;
+    reg [3:0]  index;
+    reg        decoded;
+    reg [22:0] access_data;
+
+    always @(posedge sdram_clk or negedge sdram_rst_n)
+        if (!sdram_rst_n)
+            access <= 1'b0;
+        else
+            access <= reg_req & ~reg_ack & ~access;
+
+    always @(posedge sdram_clk) begin
+        access_we   <= reg_we;
+        index       <= reg_addr[5:2];
+        decoded     <= (reg_addr[15:6] == 10'd0) & (reg_addr[5:2] <= SDRAM_STATUS);
+        access_data <= reg_wdata[22:0];
+    end
+
+    wire writes = access & access_we & decoded;
+    wire reads  = access & ~access_we & decoded;
+    wire ready  = init_done_a & init_done_b;
 
     // Replay start is checked against the capture length, and a length of
     // zero or one past the end replays to the end of the capture.
-    wire [23:0] replay_end   = {1'b0, replay_start_reg} + {1'b0, replay_length_reg};
-    wire        replay_whole = (replay_length_reg == 23'd0) | (replay_end > {1'b0, capture_length});
-    wire        replay_ok    = ready & ~writer_busy & (writer_state == 2'd0) & ~reader_busy &
-                               (replay_start_reg < capture_length);
-    wire        capture_ok   = ready & ~writer_busy & ~reader_busy;
+    reg        replay_whole;
+    reg        replay_ok;
+    reg        capture_ok;
+    reg [22:0] replay_rest;
+
+    always @(posedge sdram_clk) begin
+        replay_whole <= (replay_length_reg == 23'd0) |
+                        ({1'b0, replay_start_reg} + {1'b0, replay_length_reg} > {1'b0, capture_length});
+        replay_ok    <= ready & ~writer_busy & (writer_state == 2'd0) & ~reader_busy &
+                        (replay_start_reg < capture_length);
+        capture_ok   <= ready & ~writer_busy & ~reader_busy;
+        replay_rest  <= capture_length - replay_start_reg;
+    end
 
     // A start that cannot run is refused with an error and changes nothing
     wire refuse = writes & (
-        (index == CAP_CTRL    && reg_wdata[0] && (!capture_ok || reg_wdata[1])) ||
-        (index == REPLAY_CTRL && reg_wdata[0] && (!replay_ok  || reg_wdata[1])) ||
+        (index == CAP_CTRL    && access_data[0] && (!capture_ok || access_data[1])) ||
+        (index == REPLAY_CTRL && access_data[0] && (!replay_ok  || access_data[1])) ||
         index == CAP_STATUS || index == CAP_LENGTH || index == OVERFLOW_COUNT ||
         index == REPLAY_STATUS || index == UNDERRUN_COUNT || index == REFRESH_COUNT_A ||
         index == REFRESH_COUNT_B || index == SDRAM_STATUS);
@@ -340,18 +351,18 @@ module capture_replay #(
             if (writes && !refuse) begin
                 case (index)
                     CAP_CTRL: begin
-                        capture_start <= reg_wdata[0];
-                        capture_stop  <= reg_wdata[1];
-                        auto_restart  <= reg_wdata[2];
+                        capture_start <= access_data[0];
+                        capture_stop  <= access_data[1];
+                        auto_restart  <= access_data[2];
                     end
                     REPLAY_CTRL: begin
-                        replay_start <= reg_wdata[0];
-                        replay_stop  <= reg_wdata[1];
+                        replay_start <= access_data[0];
+                        replay_stop  <= access_data[1];
                         replay_first <= replay_start_reg;
-                        replay_count <= replay_whole ? capture_length - replay_start_reg : replay_length_reg;
+                        replay_count <= replay_whole ? replay_rest : replay_length_reg;
                     end
-                    REPLAY_START:  replay_start_reg  <= reg_wdata[22:0];
-                    REPLAY_LENGTH: replay_length_reg <= reg_wdata[22:0];
+                    REPLAY_START:  replay_start_reg  <= access_data[22:0];
+                    REPLAY_LENGTH: replay_length_reg <= access_data[22:0];
                     default: ;
                 endcase
             end
@@ -365,11 +376,11 @@ module capture_replay #(
                     OVERFLOW_COUNT:  reg_rdata <= overflow_count;
                     REPLAY_START:    reg_rdata <= {9'd0, replay_start_reg};
                     REPLAY_LENGTH:   reg_rdata <= {9'd0, replay_length_reg};
-                    REPLAY_STATUS:   reg_rdata <= {29'd0, reader_stopped, reader_done, reader_busy};
+                    REPLAY_STATUS:   reg_rdata <= {28'd0, reader_cut, reader_stopped, reader_done, reader_busy};
                     UNDERRUN_COUNT:  reg_rdata <= underrun_count;
                     REFRESH_COUNT_A: reg_rdata <= refresh_count_a;
                     REFRESH_COUNT_B: reg_rdata <= refresh_count_b;
-                    SDRAM_STATUS:    reg_rdata <= {29'd0, lockstep_error, init_done_b, init_done_a};
+                    SDRAM_STATUS:    reg_rdata <= {28'd0, near_overflow, lockstep_error, init_done_b, init_done_a};
                     default: ;
                 endcase
             end

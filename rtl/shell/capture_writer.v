@@ -42,6 +42,7 @@ module capture_writer (
     localparam [2:0] CAUSE_LOST    = 3'd3;
     localparam [2:0] CAUSE_FRAME   = 3'd4;
     localparam [2:0] CAUSE_OVERRUN = 3'd5;
+    localparam [2:0] CAUSE_RESTART = 3'd6;
 
     localparam [9:0] PAGE = 10'd512;
 
@@ -77,11 +78,11 @@ module capture_writer (
     wire feeding     = busy & ~stream_ended;
     wire entry_gap   = fifo_a_data[60:49] != 12'd0;
     wire entry_error = fifo_a_data[48];
-    wire entry_lost  = fifo_a_data[61];
+    wire entry_restart = fifo_a_data[61];
     // A restart mark or a gap before the capture's first entry belongs to
     // the stream before the capture started, so only a later one ends it.
     reg  took_entry;
-    wire entry_bad   = entry_error | ((entry_gap | entry_lost) & took_entry);
+    wire entry_bad   = entry_error | ((entry_gap | entry_restart) & took_entry);
     wire room        = queue_count + {2'b00, push_q} <= 3'd2;
     wire pull        = wr_pull & (queue_count != 3'd0);
     wire dry_pull    = wr_pull & (queue_count == 3'd0);
@@ -174,8 +175,9 @@ module capture_writer (
             if (fifo_pop && feeding && entry_bad) begin
                 stream_ended <= 1'b1;
                 if (end_cause == CAUSE_NONE)
-                    end_cause <= entry_lost ? CAUSE_LOST : entry_error ? CAUSE_FRAME : CAUSE_OVERRUN;
-                if (entry_gap && !entry_lost) begin
+                    end_cause <= (entry_restart && took_entry) ? CAUSE_RESTART :
+                                 entry_error ? CAUSE_FRAME : CAUSE_OVERRUN;
+                if (entry_gap && !entry_restart) begin
                     drops_seen   <= fifo_a_data[60:49];
                     drops_strobe <= 1'b1;
                 end
@@ -246,7 +248,8 @@ module capture_writer (
                     end
                 default:
                     if (owed == 11'd0 && !cmd_valid) begin
-                        mode         <= (auto_restart && end_cause == CAUSE_LOST) ? WAIT_LINK : IDLE;
+                        mode         <= (auto_restart && (end_cause == CAUSE_LOST || end_cause == CAUSE_RESTART)) ?
+                                        WAIT_LINK : IDLE;
                         stream_ended <= 1'b1;
                     end
             endcase

@@ -4,14 +4,18 @@ module cdc_async_fifo #(
     parameter AW = 4
 ) (
     input  wire          wclk,
-    input  wire          wrst_n,
+    /* verilator lint_off SYNCASYNCNET */
+    input  wire          wrst_n,                      // also sampled by the other side's reset synchronizer
+    /* verilator lint_on SYNCASYNCNET */
     input  wire          winc,
     input  wire [W-1:0]  wdata,
     output wire          wfull,
     output reg  [AW:0]   wlevel,
 
     input  wire          rclk,
-    input  wire          rrst_n,
+    /* verilator lint_off SYNCASYNCNET */
+    input  wire          rrst_n,                      // also sampled by the other side's reset synchronizer
+    /* verilator lint_on SYNCASYNCNET */
     input  wire          rinc,
     output reg  [W-1:0]  rdata,
     output wire          rempty,
@@ -31,15 +35,43 @@ module cdc_async_fifo #(
     endfunction
 
     // CROSSING RESET
-    // Either reset clears both pointer sets at once, and each side leaves
-    // reset through its own synchronizer, so no side ever sees the other's
-    // stale pointer.
-    wire both_rst_n = wrst_n & rrst_n;
-    wire wside_rst_n;
-    wire rside_rst_n;
+    // Each side enters reset at once for its own reset, but only at its own
+    // clock edge for the other side's, so that nothing it drives changes
+    // part-way through its clock. The other side's reset passes two flops,
+    // one fewer than that side's pointer (two flops and the binary
+    // register), so this side is in reset before a pointer cleared by that
+    // reset can be used. Either reset must last three clocks of the other
+    // side, or the other side may miss it or release too early.
+    wire wown_rst_n;
+    wire rown_rst_n;
+    (* ASYNC_REG = "TRUE" *) reg rrst_meta;
+    (* ASYNC_REG = "TRUE" *) reg rrst_seen;     // read reset as seen by the write side, low in reset
+    (* ASYNC_REG = "TRUE" *) reg wrst_meta;
+    (* ASYNC_REG = "TRUE" *) reg wrst_seen;     // write reset as seen by the read side, low in reset
 
-    reset_sync u_wside_reset (.clk(wclk), .arst_n(both_rst_n), .rst_n(wside_rst_n));
-    reset_sync u_rside_reset (.clk(rclk), .arst_n(both_rst_n), .rst_n(rside_rst_n));
+    reset_sync u_wside_reset (.clk(wclk), .arst_n(wrst_n), .rst_n(wown_rst_n));
+    reset_sync u_rside_reset (.clk(rclk), .arst_n(rrst_n), .rst_n(rown_rst_n));
+
+    always @(posedge wclk or negedge wrst_n)
+        if (!wrst_n) begin
+            rrst_meta <= 1'b0;
+            rrst_seen <= 1'b0;
+        end else begin
+            rrst_meta <= rrst_n;
+            rrst_seen <= rrst_meta;
+        end
+
+    always @(posedge rclk or negedge rrst_n)
+        if (!rrst_n) begin
+            wrst_meta <= 1'b0;
+            wrst_seen <= 1'b0;
+        end else begin
+            wrst_meta <= wrst_n;
+            wrst_seen <= wrst_meta;
+        end
+
+    wire wside_rst_n = wown_rst_n & rrst_seen;
+    wire rside_rst_n = rown_rst_n & wrst_seen;
 
     reg [W-1:0] mem [0:DEPTH-1];
 
@@ -91,19 +123,22 @@ module cdc_async_fifo #(
     // The memory output is registered once more in the fabric, because the
     // block RAM's own clock-to-out leaves little of the clock for the logic
     // that reads rdata. rbin counts words taken from the memory, so the two
-    // output stages hold two entries beyond the memory depth.
+    // output stages hold two entries beyond the memory depth. The memory
+    // read is enabled from a registered flag rather than from the pointer
+    // compare, so a word written to an empty FIFO is fetched one clock later.
     reg  [AW:0]  rbin;
     reg  [AW:0]  wbin_at_r;                       // write pointer seen by the read side
     reg  [W-1:0] ram_data;
     reg          ram_valid;
     reg          out_valid;
+    reg          rhas;                            // the memory holds a word not yet fetched
     (* ASYNC_REG = "TRUE" *) reg [AW:0] wgray_meta;
     (* ASYNC_REG = "TRUE" *) reg [AW:0] wgray_sync;
 
     wire [AW:0] rbin_next = rbin + 1'b1;
     wire [AW:0] rstored   = wbin_at_r - rbin;
     wire        advance   = ram_valid & (~out_valid | rinc);
-    wire        fetch     = (wbin_at_r != rbin) & (~ram_valid | advance);
+    wire        fetch     = rhas & (~ram_valid | advance);
 
     assign rempty = ~out_valid;
 
@@ -116,6 +151,7 @@ module cdc_async_fifo #(
             wbin_at_r  <= 0;
             ram_valid  <= 1'b0;
             out_valid  <= 1'b0;
+            rhas       <= 1'b0;
             rlevel     <= 0;
         end else begin
             rlevel     <= rstored + ram_valid + out_valid;
@@ -126,6 +162,7 @@ module cdc_async_fifo #(
                 rbin  <= rbin_next;
                 rgray <= rbin_next ^ (rbin_next >> 1);
             end
+            rhas      <= (rstored[AW:1] != 0) | (rstored[0] & ~fetch);
             ram_valid <= fetch | (ram_valid & ~advance);
             out_valid <= advance | (out_valid & ~rinc);
         end

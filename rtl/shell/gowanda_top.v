@@ -82,6 +82,7 @@ module gowanda_top #(
     wire       word_clk;
     wire       word_rst_n;
     wire       sdram_rst_n;
+    wire       capture_rst_n;
     wire       core_rst_n;
     wire       usb_rst_n;
     wire [3:0] sys_reset_req;
@@ -92,7 +93,8 @@ module gowanda_top #(
         .ref_clk(clk_ref), .rst_btn_n(rst_btn_n), .pll_lock(pll_lock),
         .core_clk(core_clk), .sys_reset_req(sys_reset_req), .word_hold_n(word_hold_n),
         .word_clk(word_clk), .sdram_clk(sdram_clk), .usb_clk(usb_clk),
-        .word_rst_n(word_rst_n), .sdram_rst_n(sdram_rst_n), .core_rst_n(core_rst_n), .usb_rst_n(usb_rst_n)
+        .word_rst_n(word_rst_n), .sdram_rst_n(sdram_rst_n), .capture_rst_n(capture_rst_n),
+        .core_rst_n(core_rst_n), .usb_rst_n(usb_rst_n)
     );
 
     // The LVDS alive counter runs from power-on so that a returning clock is
@@ -149,6 +151,7 @@ module gowanda_top #(
     // CAPTURE AND REPLAY
     wire        capture_active;
     wire        replay_running;
+    wire        replay_first;
     wire        sample_phase;
     wire [3:0]  sample_valid;
     wire [95:0] sample_data;
@@ -162,13 +165,14 @@ module gowanda_top #(
 
     capture_replay #(.INIT_CYCLES(SDRAM_INIT)) u_capture (
         .word_clk(word_clk), .word_rst_n(word_rst_n),
-        .cap_valid(cap_valid), .cap_data(cap_data), .cap_frame_err(cap_frame_err),
-        .sdram_clk(sdram_clk), .sdram_rst_n(sdram_rst_n), .sdram_pin_clk(sdram_pin_clk), .lvds_lost(lvds_lost),
+        .cap_valid(cap_valid), .cap_data(cap_data), .cap_frame_err(cap_frame_err), .lvds_trained(lvds_trained),
+        .sdram_clk(sdram_clk), .sdram_rst_n(capture_rst_n), .sdram_pin_clk(sdram_pin_clk), .lvds_lost(lvds_lost),
         .reg_req(cr_reg_req), .reg_we(cr_reg_we), .reg_addr(cr_reg_addr), .reg_wdata(cr_reg_wdata),
         .reg_ack(cr_reg_ack), .reg_err(cr_reg_err), .reg_rdata(cr_reg_rdata),
         .core_clk(core_clk), .core_rst_n(core_rst_n), .sample_phase(sample_phase),
         .sample_valid(sample_valid), .sample_data(sample_data),
         .capture_active(capture_active), .replay_running(replay_running),
+        .replay_first_taken(replay_first),
         .sdram_a_clk(sda_clk), .sdram_a_cke(sda_cke), .sdram_a_cs_n(sda_cs_n), .sdram_a_ras_n(sda_ras_n),
         .sdram_a_cas_n(sda_cas_n), .sdram_a_we_n(sda_we_n), .sdram_a_ba(sda_ba), .sdram_a_a(sda_a),
         .sdram_a_dqm(sda_dqm), .sdram_a_dq(sda_dq),
@@ -244,14 +248,24 @@ module gowanda_top #(
     wire [2:0]  host_status;
     wire [31:0] host_rdata;
     wire        host_quiet;
+    wire [7:0]  usb_data_in;
     wire [7:0]  usb_data_out;
     wire        usb_data_oe;
+    wire [7:0]  usb_data_tristate;
 
-    assign usb_d = usb_data_oe ? usb_data_out : 8'bz;
+    // The registers of every USB pin are in host_usb_io, in the pin's I/O cell.
+    genvar usb_bit;
+    generate
+        for (usb_bit = 0; usb_bit < 8; usb_bit = usb_bit + 1) begin : usb_pad
+            BB u_pad (.I(usb_data_out[usb_bit]), .T(usb_data_tristate[usb_bit]), .O(usb_data_in[usb_bit]),
+                      .B(usb_d[usb_bit]));
+        end
+    endgenerate
 
     host_bridge u_bridge (
         .usb_clk(usb_clk), .usb_rst_n(usb_rst_n),
-        .usb_data_in(usb_d), .usb_data_out(usb_data_out), .usb_data_oe(usb_data_oe),
+        .usb_data_in(usb_data_in), .usb_data_out(usb_data_out), .usb_data_oe(usb_data_oe),
+        .usb_data_tristate(usb_data_tristate),
         .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n), .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n),
         .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n),
         .core_clk(core_clk), .core_rst_n(core_rst_n),
@@ -268,8 +282,9 @@ module gowanda_top #(
         .host_req(host_req), .host_we(host_we), .host_addr(host_addr), .host_wdata(host_wdata),
         .host_ack(host_ack), .host_status(host_status), .host_rdata(host_rdata),
         .sys_reset_req(sys_reset_req), .host_quiet(host_quiet),
-        .pll_locked(pll_lock), .lvds_clock_present(lvds_ready), .lvds_lost(lvds_lost),
+        .pll_locked(pll_lock), .lvds_ready(lvds_ready), .lvds_lost(lvds_lost),
         .lvds_trained(lvds_trained), .capture_active(capture_active), .replay_active(replay_running),
+        .sample_phase(sample_phase), .replay_first(replay_first),
         .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .core_reg_req(core_reg_req), .core_reg_ack(core_reg_ack), .core_reg_err(core_reg_err),
         .core_reg_rdata(core_reg_rdata),

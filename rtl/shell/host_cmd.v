@@ -50,15 +50,16 @@ module host_cmd #(
     localparam KIND_RESULTS = 2'd2;
     localparam KIND_TRACE   = 2'd3;
 
-    localparam IDLE      = 4'd0;
-    localparam HUNT      = 4'd1;
-    localparam OPCODE    = 4'd2;
-    localparam PAYLOAD   = 4'd3;
-    localparam CHECK     = 4'd4;
-    localparam EXECUTE   = 4'd5;
-    localparam WAIT_ACK  = 4'd6;
-    localparam PUSH      = 4'd7;
-    localparam WAIT_BULK = 4'd8;
+    localparam IDLE       = 4'd0;
+    localparam HUNT       = 4'd1;
+    localparam OPCODE     = 4'd2;
+    localparam PAYLOAD    = 4'd3;
+    localparam CHECK_HIGH = 4'd4;
+    localparam EXECUTE    = 4'd5;
+    localparam WAIT_ACK   = 4'd6;
+    localparam PUSH       = 4'd7;
+    localparam WAIT_BULK  = 4'd8;
+    localparam CHECK_LOW  = 4'd9;
 
     reg  [3:0]  state;
     reg  [3:0]  after_push;
@@ -66,20 +67,28 @@ module host_cmd #(
     reg  [55:0] payload;
     reg  [2:0]  payload_index;
     reg  [2:0]  payload_last;
-    reg  [7:0]  sum;
+    reg  [15:0] crc;
     reg  [16:0] gap_count;
     reg         flushed;
     reg         done_seen;
 
-    wire collecting = (state == IDLE) | (state == HUNT) | (state == OPCODE) |
-                      (state == PAYLOAD) | (state == CHECK);
-    wire in_frame   = (state == OPCODE) | (state == PAYLOAD) | (state == CHECK);
+    wire hunting    = (state == IDLE) | (state == HUNT);
+    wire checking   = (state == CHECK_HIGH) | (state == CHECK_LOW);
+    wire in_frame   = (state == OPCODE) | (state == PAYLOAD) | checking;
+    wire collecting = hunting | in_frame;
     wire take       = collecting & ~cmd_empty & ~usb_down;
     wire gap_over   = in_frame & cmd_empty & (gap_count == GAP_CLOCKS - 1);
 
     assign cmd_pop  = take;
     assign rsp_push = (state == PUSH) & ~rsp_full & ~flushed;
     assign busy     = (state == EXECUTE) | (state == WAIT_ACK) | (state == PUSH);
+
+    // FRAME CHECK
+    // The CRC restarts at every header, and a frame with its two CRC bytes
+    // leaves the register at zero.
+    wire [15:0] crc_next;
+
+    host_crc u_crc (.crc(hunting ? 16'hFFFF : crc), .data(cmd_data), .next(crc_next));
 
     // FRAME LENGTHS
     reg       known;
@@ -113,7 +122,7 @@ module host_cmd #(
             payload       <= 56'd0;
             payload_index <= 3'd0;
             payload_last  <= 3'd0;
-            sum           <= 8'd0;
+            crc           <= 16'hFFFF;
             gap_count     <= 17'd0;
             flushed       <= 1'b0;
             done_seen     <= 1'b0;
@@ -142,7 +151,7 @@ module host_cmd #(
                     else if (take) begin
                         if (cmd_data == HEADER) begin
                             state <= OPCODE;
-                            sum   <= HEADER;
+                            crc   <= crc_next;
                         end else if (state == IDLE) begin
                             rsp_entry  <= {KIND_SHORT, ST_HEADER, cmd_data, 44'd0};
                             state      <= PUSH;
@@ -160,7 +169,7 @@ module host_cmd #(
                         after_push <= HUNT;
                     end else if (take) begin
                         opcode        <= cmd_data;
-                        sum           <= sum + cmd_data;
+                        crc           <= crc_next;
                         payload_index <= 3'd0;
                         payload_last  <= last_index;
                         if (known)
@@ -181,13 +190,13 @@ module host_cmd #(
                         after_push <= HUNT;
                     end else if (take) begin
                         payload[{payload_index, 3'b000} +: 8] <= cmd_data;
-                        sum           <= sum + cmd_data;
+                        crc           <= crc_next;
                         payload_index <= payload_index + 3'd1;
                         if (payload_index == payload_last)
-                            state <= CHECK;
+                            state <= CHECK_HIGH;
                     end
 
-                CHECK:
+                CHECK_HIGH, CHECK_LOW:
                     if (usb_down)
                         state <= IDLE;
                     else if (gap_over) begin
@@ -195,7 +204,10 @@ module host_cmd #(
                         state      <= PUSH;
                         after_push <= HUNT;
                     end else if (take) begin
-                        if (sum + cmd_data == 8'd0)
+                        crc <= crc_next;
+                        if (state == CHECK_HIGH)
+                            state <= CHECK_LOW;
+                        else if (crc_next == 16'd0)
                             state <= EXECUTE;
                         else begin
                             rsp_entry  <= {KIND_SHORT, ST_CHECK, opcode, 44'd0};

@@ -35,6 +35,7 @@ module host_tx (
     localparam FETCH   = 3'd3;
     localparam TRACE   = 3'd4;
     localparam FINISH  = 3'd5;
+    localparam CHECK   = 3'd6;
 
     reg  [2:0]  state;
     reg  [1:0]  kind;
@@ -47,6 +48,8 @@ module host_tx (
     reg  [18:0] first_tag;
     reg  [18:0] second_tag;
     reg         orphan;
+    reg         tail;                           // the CRC being sent ends the response
+    reg  [15:0] crc;
 
     wire accept = tx_valid & tx_ready;
 
@@ -66,11 +69,13 @@ module host_tx (
                         (kind == KIND_SHORT) ? (byte_index == 4'd1) : (byte_index == 4'd3);
     wire results_last = (byte_index == 4'd15);
     wire trace_last   = (byte_index == 4'd8);
+    wire check_last   = (byte_index == 4'd1);
+    wire bulk         = (kind == KIND_RESULTS) | (kind == KIND_TRACE);
 
     assign results_pop   = (state == RESULTS) & accept & results_last & ~results_empty;
-    assign trace_rd_en   = ((state == HEAD) & accept & head_last & (kind == KIND_TRACE) & (remaining != 16'd0)) |
+    assign trace_rd_en   = ((state == CHECK) & accept & check_last & ~tail & (kind == KIND_TRACE)) |
                            ((state == TRACE) & accept & trace_last & (remaining != 16'd1));
-    assign trace_rd_addr = (state == HEAD) ? trace_addr : trace_addr + 12'd1;
+    assign trace_rd_addr = (state == CHECK) ? trace_addr : trace_addr + 12'd1;
 
     // BYTE SELECT
     reg [7:0] head_byte;
@@ -94,10 +99,18 @@ module host_tx (
             HEAD:    tx_data = head_byte;
             RESULTS: tx_data = record[{byte_index, 3'b000} +: 8];
             TRACE:   tx_data = bin_word[{byte_index, 3'b000} +: 8];
+            CHECK:   tx_data = byte_index[0] ? crc[7:0] : crc[15:8];
             default: tx_data = 8'd0;
         endcase
-        tx_valid = (state == HEAD) | (state == RESULTS) | (state == TRACE);
+        tx_valid = (state == HEAD) | (state == RESULTS) | (state == TRACE) | (state == CHECK);
     end
+
+    // FRAME CHECK
+    // The header and the data part of a bulk response each end with the CRC
+    // of their own bytes, high byte first.
+    wire [15:0] crc_next;
+
+    host_crc u_crc (.crc(crc), .data(tx_data), .next(crc_next));
 
     // SEQUENCE
     always @(posedge clk or negedge rst_n)
@@ -113,8 +126,13 @@ module host_tx (
             first_tag   <= 19'd0;
             second_tag  <= 19'd0;
             orphan      <= 1'b0;
+            tail        <= 1'b0;
+            crc         <= 16'hFFFF;
             done_toggle <= 1'b0;
         end else begin
+            if (accept && state != CHECK)
+                crc <= crc_next;
+
             if (core_down && (kind == KIND_RESULTS || kind == KIND_TRACE) && state != IDLE)
                 orphan <= 1'b1;
 
@@ -128,6 +146,7 @@ module host_tx (
                         word       <= entry[31:0];
                         byte_index <= 4'd0;
                         orphan     <= 1'b0;
+                        crc        <= 16'hFFFF;
                         trace_addr <= entry[24:13];
                         first_tag  <= {entry_symbol, entry_frame};
                         second_tag <= {entry_symbol + 3'd1, frame_after};
@@ -142,9 +161,20 @@ module host_tx (
                         byte_index <= byte_index + 4'd1;
                         if (head_last) begin
                             byte_index <= 4'd0;
-                            if (kind == KIND_SHORT || kind == KIND_LONG)
+                            state      <= CHECK;
+                            tail       <= ~bulk | (remaining == 16'd0);
+                        end
+                    end
+
+                CHECK:
+                    if (accept) begin
+                        byte_index <= byte_index + 4'd1;
+                        if (check_last) begin
+                            byte_index <= 4'd0;
+                            crc        <= 16'hFFFF;
+                            if (!bulk)
                                 state <= IDLE;
-                            else if (remaining == 16'd0)
+                            else if (tail)
                                 state <= FINISH;
                             else if (kind == KIND_RESULTS)
                                 state <= RESULTS;
@@ -159,8 +189,10 @@ module host_tx (
                         byte_index <= byte_index + 4'd1;
                         if (results_last) begin
                             remaining <= remaining - 16'd1;
-                            if (remaining == 16'd1)
-                                state <= FINISH;
+                            if (remaining == 16'd1) begin
+                                state <= CHECK;
+                                tail  <= 1'b1;
+                            end
                         end
                     end
 
@@ -174,8 +206,10 @@ module host_tx (
                             byte_index <= 4'd0;
                             trace_addr <= trace_addr + 12'd1;
                             remaining  <= remaining - 16'd1;
-                            if (remaining == 16'd1)
-                                state <= FINISH;
+                            if (remaining == 16'd1) begin
+                                state <= CHECK;
+                                tail  <= 1'b1;
+                            end
                         end
                     end
 

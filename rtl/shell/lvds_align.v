@@ -8,7 +8,7 @@ module lvds_align #(
 
     input  wire [51:0]  lane_word,      // lane l at [4l+3:4l], bit 3 received first
     output reg          delay_loadn,
-    output reg  [12:0]  delay_move,
+    output wire [12:0]  delay_move,
 
     output reg          train_req,
     output wire         trained,
@@ -71,14 +71,36 @@ wire [LANES-1:0] lane_stable;
 wire [LANES-1:0] lane_trained;
 wire [11:0]      lane_locked;
 wire [7:0]       lane_byte [0:LANES-1];
+wire [LANES-1:0] lane_is_train;
+wire [LANES-1:0] lane_is_data;
 wire [15:0]      lane_status [0:LANES-1];
+
+// RESET GROUPS
+// Each port's three pairs and the frame pair with the sequence get their own
+// synchronizer, so no reset net spans the receiver. The register port stays
+// on rst_n and answers from the first clock after the release. For the next
+// three clocks it sees the sequence and the lanes still in reset, where a
+// retrain write changes nothing.
+wire [4:0] group_rst_n;
+wire       ctrl_rst_n = group_rst_n[4];
+
+genvar g;
+generate
+    for (g = 0; g < 5; g = g + 1) begin : group
+        reset_sync sync (
+            .clk(clk),
+            .arst_n(rst_n),
+            .rst_n(group_rst_n[g])
+        );
+    end
+endgenerate
 
 wire sweeping   = (state == S_SWEEP);
 wire centring   = (state == S_CENTRE);
 wire observing  = sweeping && step >= OBSERVE_START && step <= OBSERVE_END;
 wire evaluating = sweeping && step >= EVALUATE && step <= EVALUATE_END;
-wire frame_byte_train = (lane_byte[FRAME] == FRAME_TRAIN);
-wire frame_byte_data  = (lane_byte[FRAME] == FRAME_DATA);
+wire frame_byte_train = lane_is_train[FRAME];
+wire frame_byte_data  = lane_is_data[FRAME];
 
 assign trained = (state == S_TRAINED) || (state == S_DATA);
 
@@ -87,6 +109,7 @@ assign trained = (state == S_TRAINED) || (state == S_DATA);
 // far and its centre. Entries go through a read, an update and a write stage.
 // The first tap ignores what an earlier search left.
 reg  [22:0] eye_ram [0:15];
+reg  [6:0]  centre;                 // centre of eye_lane, one clock behind it
 reg  [22:0] eye_read;
 reg         eye_read_stable;
 reg  [3:0]  eye_read_lane;
@@ -94,36 +117,37 @@ reg         eye_read_valid;
 reg  [22:0] eye_update;
 reg  [3:0]  eye_update_lane;
 reg         eye_write;
+reg         eye_narrow;             // the entry written is below MIN_EYE
 reg         first_tap;
 
 wire [3:0]  reg_lane = reg_addr[5:2];
-wire [3:0]  eye_address = (sweeping || centring) ? eye_lane : reg_lane;
-wire [22:0] eye_entry = eye_ram[eye_address];
-wire [6:0]  eye_centre = eye_entry[6:0];
+wire [22:0] eye_entry = eye_ram[eye_lane];
+wire [14:0] reg_entry = eye_ram[reg_lane][14:0];
 wire [7:0]  eye_run = first_tap ? 8'd0 : eye_read[22:15];
 wire [7:0]  eye_best = first_tap ? 8'd0 : eye_read[14:7];
 wire [6:0]  eye_best_centre = first_tap ? 7'd0 : eye_read[6:0];
 wire [7:0]  eye_run_next = eye_run + 8'd1;
 wire        eye_wider = eye_read_stable && (eye_run >= eye_best);
+wire [7:0]  eye_best_next = eye_wider ? eye_run_next : eye_best;
 
-always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-        eye_read <= 23'd0;
-        eye_read_stable <= 1'b0;
-        eye_read_lane <= 4'd0;
+always @(posedge clk) begin
+    centre <= eye_entry[6:0];
+    eye_read <= eye_entry;
+    eye_read_stable <= lane_stable[eye_lane];
+    eye_read_lane <= eye_lane;
+    eye_update <= {eye_read_stable ? eye_run_next : 8'd0,
+                   eye_best_next,
+                   eye_wider ? tap - eye_run_next[7:1] : eye_best_centre};
+    eye_narrow <= eye_best_next < MIN_EYE;
+    eye_update_lane <= eye_read_lane;
+end
+
+always @(posedge clk or negedge ctrl_rst_n) begin
+    if (!ctrl_rst_n) begin
         eye_read_valid <= 1'b0;
-        eye_update <= 23'd0;
-        eye_update_lane <= 4'd0;
         eye_write <= 1'b0;
     end else begin
-        eye_read <= eye_entry;
-        eye_read_stable <= lane_stable[eye_lane];
-        eye_read_lane <= eye_lane;
         eye_read_valid <= evaluating;
-        eye_update <= {eye_read_stable ? eye_run_next : 8'd0,
-                       eye_wider ? eye_run_next : eye_best,
-                       eye_wider ? tap - eye_run_next[7:1] : eye_best_centre};
-        eye_update_lane <= eye_read_lane;
         eye_write <= eye_read_valid;
     end
 end
@@ -146,7 +170,10 @@ generate
         reg         locked;
         reg  [3:0]  index;
         reg  [7:0]  sample_byte;
+        reg         byte_train;     // sample_byte is the training word of its lane
+        reg         byte_data;      // sample_byte is the frame word of data mode
 
+        wire        lane_rst_n = group_rst_n[l / 3];
         wire        periodic = (history[3:0] == history[11:8]);
 
         // The word index picks a bit offset in the newest word and a delay of
@@ -154,42 +181,40 @@ generate
         // sample words after an index change are mixed.
         wire [3:0]  word_index = (l == FRAME) ? {2'b01, frame_offset} : index;
         wire [3:0]  aligned_now = history[{2'b00, word_index[1:0]} +: 4];
+        reg  [7:0]  byte_next;
 
-        always @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                history <= 12'd0;
-                aligned[1] <= 4'd0;
-                aligned[2] <= 4'd0;
-                aligned[3] <= 4'd0;
-                sample_byte <= 8'd0;
-            end else begin
-                history <= {history[7:0], lane_word[4*l+3:4*l]};
-                aligned[1] <= aligned_now;
-                aligned[2] <= aligned[1];
-                aligned[3] <= aligned[2];
-                if (phase) begin
-                    case (word_index[3:2])
-                    2'd0:    sample_byte <= {aligned[1], aligned_now};
-                    2'd1:    sample_byte <= {aligned[2], aligned[1]};
-                    default: sample_byte <= {aligned[3], aligned[2]};
-                    endcase
-                end
+        always @(*) begin
+            case (word_index[3:2])
+            2'd0:    byte_next = {aligned[1], aligned_now};
+            2'd1:    byte_next = {aligned[2], aligned[1]};
+            default: byte_next = {aligned[3], aligned[2]};
+            endcase
+        end
+
+        // Data path, no reset
+        always @(posedge clk) begin
+            history <= {history[7:0], lane_word[4*l+3:4*l]};
+            aligned[1] <= aligned_now;
+            aligned[2] <= aligned[1];
+            aligned[3] <= aligned[2];
+            if (phase) begin
+                sample_byte <= byte_next;
+                byte_train <= byte_next == ((l == FRAME) ? FRAME_TRAIN : DATA_TRAIN);
+                byte_data <= byte_next == FRAME_DATA;
             end
         end
 
-        // Stable sampling over the observation window
-        always @(posedge clk or negedge rst_n) begin
-            if (!rst_n)
-                stable <= 1'b0;
-            else if (observing)
+        // Stable sampling over the observation window, started afresh at every tap
+        always @(posedge clk) begin
+            if (observing)
                 stable <= (step == OBSERVE_START || stable) && periodic;
         end
 
         // Bit slip against the frame word
         wire [2:0]  slip_next = slip + 3'd1;
 
-        always @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
+        always @(posedge clk or negedge lane_rst_n) begin
+            if (!lane_rst_n) begin
                 slip <= 3'd0;
                 index <= 4'd4;
                 match_count <= 4'd0;
@@ -204,7 +229,7 @@ generate
             end else if (state == S_SLIP && byte_valid && !locked) begin
                 if (skip != 2'd0)
                     skip <= skip - 2'd1;
-                else if (sample_byte == DATA_TRAIN) begin
+                else if (byte_train) begin
                     match_count <= match_count + 4'd1;
                     if (match_count == 4'd15)
                         locked <= 1'b1;
@@ -218,6 +243,8 @@ generate
         end
 
         assign lane_byte[l] = sample_byte;
+        assign lane_is_train[l] = byte_train;
+        assign lane_is_data[l] = byte_data;
         assign lane_stable[l] = stable;
         assign lane_trained[l] = (l == FRAME) ? frame_locked : locked;
         if (l != FRAME) begin : data_lane
@@ -226,19 +253,25 @@ generate
         assign lane_status[l] = {7'd0, lane_trained[l], 4'd0,
                                  (l == FRAME) ? {2'b00, frame_offset} : {slip[2], slip}};
 
-        always @(posedge clk or negedge rst_n) begin
-            if (!rst_n)
-                delay_move[l] <= 1'b0;
+        // While centring, the move pulse comes in steps 5 and 6, after centre
+        // has followed a change of eye_lane at step 7.
+        reg move;
+
+        always @(posedge clk or negedge lane_rst_n) begin
+            if (!lane_rst_n)
+                move <= 1'b0;
             else
-                delay_move[l] <= (sweeping && step >= MOVE_START && step <= MOVE_END && tap != 7'd127) ||
-                                 (centring && step[2] && !step[1] && eye_lane == l && tap != eye_centre);
+                move <= (sweeping && step >= MOVE_START && step <= MOVE_END && tap != 7'd127) ||
+                        (centring && step[2] && (step[1] ^ step[0]) && eye_lane == l && tap != centre);
         end
+
+        assign delay_move[l] = move;
     end
 endgenerate
 
 // ALIGNMENT SEQUENCE
-always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+always @(posedge clk or negedge ctrl_rst_n) begin
+    if (!ctrl_rst_n) begin
         state <= S_WAIT;
         timer <= 16'd0;
         tap <= 7'd0;
@@ -285,7 +318,7 @@ always @(posedge clk or negedge rst_n) begin
                 eye_lane <= eye_lane + 4'd1;
             if (step == TAP_END)
                 first_tap <= 1'b0;
-            if (eye_write && tap == 7'd127 && eye_update[14:7] < MIN_EYE)
+            if (eye_write && tap == 7'd127 && eye_narrow)
                 eye_fail <= 1'b1;
             if (step == MOVE_START && tap == 7'd127) begin
                 step <= 7'd0;
@@ -303,7 +336,7 @@ always @(posedge clk or negedge rst_n) begin
                 delay_loadn <= 1'b1;
             step <= (step == 7'd7) ? 7'd4 : step + 7'd1;
             if (step == 7'd7) begin
-                if (tap != eye_centre)
+                if (tap != centre)
                     tap <= tap + 7'd1;
                 else begin
                     tap <= 7'd0;
@@ -392,26 +425,23 @@ end
 // first bad frame word, and that sample is flagged too.
 reg [95:0] held;
 
-always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-        held <= 96'd0;
+always @(posedge clk) begin
+    if (byte_valid) begin
+        held <= {lane_byte[9],  lane_byte[10], lane_byte[11],
+                 lane_byte[6],  lane_byte[7],  lane_byte[8],
+                 lane_byte[3],  lane_byte[4],  lane_byte[5],
+                 lane_byte[0],  lane_byte[1],  lane_byte[2]};
+        cap_data <= held;
+    end
+end
+
+always @(posedge clk or negedge ctrl_rst_n) begin
+    if (!ctrl_rst_n) begin
         cap_valid <= 1'b0;
-        cap_data <= 96'd0;
         cap_frame_err <= 1'b0;
     end else begin
-        cap_valid <= 1'b0;
-        cap_frame_err <= 1'b0;
-        if (byte_valid) begin
-            held <= {lane_byte[9],  lane_byte[10], lane_byte[11],
-                     lane_byte[6],  lane_byte[7],  lane_byte[8],
-                     lane_byte[3],  lane_byte[4],  lane_byte[5],
-                     lane_byte[0],  lane_byte[1],  lane_byte[2]};
-            if (state == S_DATA) begin
-                cap_valid <= 1'b1;
-                cap_data <= held;
-                cap_frame_err <= !frame_byte_data;
-            end
-        end
+        cap_valid <= byte_valid && state == S_DATA;
+        cap_frame_err <= byte_valid && state == S_DATA && !frame_byte_data;
     end
 end
 
@@ -451,7 +481,7 @@ always @(posedge clk or negedge rst_n) begin
                     reg_rdata <= {16'd0, frame_errors};
                 else if (reg_is_lane)
                     reg_rdata <= {lane_status[reg_lane],
-                                  (sweeping || centring) ? 16'd0 : {eye_entry[14:7], 1'b0, eye_centre}};
+                                  (sweeping || centring) ? 16'd0 : {reg_entry[14:7], 1'b0, reg_entry[6:0]}};
                 else
                     reg_err <= 1'b1;
             end

@@ -10,6 +10,8 @@ module reg_cdc #(
     input  wire [31:0] reg_wdata,
     output reg         reg_ack,
     output reg         reg_err,
+    output reg         reg_down,                // with reg_err: far domain in reset or not ready
+    output reg         reg_late,                // with reg_err: no answer in time, or still waiting for one
     output reg  [31:0] reg_rdata,
 
     input  wire        far_clk,
@@ -26,6 +28,7 @@ module reg_cdc #(
     wire        start;
     wire        done;
     wire        timed_out;
+    wire        far_down;
     wire [32:0] response;
     wire        far_valid;
     wire [54:0] far_request;
@@ -44,6 +47,7 @@ module reg_cdc #(
         .sdone    (done),
         .srsp     (response),
         .stimeout (timed_out),
+        .sdown    (far_down),
         .dclk     (far_clk),
         .drst_n   (far_rst_n),
         .dvalid   (far_valid),
@@ -64,6 +68,8 @@ module reg_cdc #(
             active    <= 1'b0;
             reg_ack   <= 1'b0;
             reg_err   <= 1'b0;
+            reg_down  <= 1'b0;
+            reg_late  <= 1'b0;
             reg_rdata <= 32'd0;
         end else begin
             reg_ack <= 1'b0;
@@ -73,6 +79,8 @@ module reg_cdc #(
                 active    <= 1'b0;
                 reg_ack   <= 1'b1;
                 reg_err   <= timed_out | response[32];
+                reg_down  <= timed_out & far_down;
+                reg_late  <= timed_out & ~far_down;
                 reg_rdata <= timed_out ? 32'd0 : response[31:0];
             end
         end

@@ -1,6 +1,6 @@
 // System registers and address decoder for host register requests.
 module regbank #(
-    parameter VERSION     = 32'h0001_0000,
+    parameter VERSION     = 32'h0002_0000,
     parameter CDC_TIMEOUT = 256,                // core clocks before a crossing gives up
     parameter WATCHDOG    = 1024                // core clocks before a local target is abandoned
 ) (
@@ -22,11 +22,15 @@ module regbank #(
 
     // STATUS FROM THE TOP LEVEL, ANY CLOCK
     input  wire        pll_locked,
-    input  wire        lvds_clock_present,
+    input  wire        lvds_ready,              // link running and all lanes trained
     input  wire        lvds_lost,
     input  wire        lvds_trained,
     input  wire        capture_active,
     input  wire        replay_active,
+
+    // SAMPLE PHASES, CORE CLOCK
+    input  wire        sample_phase,
+    input  wire        replay_first,            // first entry of a replay taken for the core
 
     // CORE-DOMAIN TARGETS
     output reg         reg_we,
@@ -95,22 +99,28 @@ module regbank #(
     cdc_sync #(.W(8)) u_status_sync (
         .clk (clk),
         .d   ({~sdram_rst_n, ~word_rst_n, replay_active, capture_active,
-               lvds_trained, lvds_lost, lvds_clock_present, pll_locked}),
+               lvds_trained, lvds_lost, lvds_ready, pll_locked}),
         .q   (status_sync)
     );
 
+    reg         phase_held;
+
     wire        word_down  = status_sync[6];
     wire        sdram_down = status_sync[7];
-    wire [31:0] sys_status = {22'd0, status_sync[7:6], 2'd0, status_sync[5:0]};
+    wire [31:0] sys_status = {22'd0, status_sync[7:6], 1'b0, phase_held, status_sync[5:0]};
 
     // CROSSINGS
     reg         lvds_near_req;
     wire        lvds_near_ack;
     wire        lvds_near_err;
+    wire        lvds_near_down;
+    wire        lvds_near_late;
     wire [31:0] lvds_near_rdata;
     reg         cr_near_req;
     wire        cr_near_ack;
     wire        cr_near_err;
+    wire        cr_near_down;
+    wire        cr_near_late;
     wire [31:0] cr_near_rdata;
 
     reg_cdc #(.TIMEOUT(CDC_TIMEOUT)) u_lvds_cdc (
@@ -122,6 +132,8 @@ module regbank #(
         .reg_wdata     (reg_wdata),
         .reg_ack       (lvds_near_ack),
         .reg_err       (lvds_near_err),
+        .reg_down      (lvds_near_down),
+        .reg_late      (lvds_near_late),
         .reg_rdata     (lvds_near_rdata),
         .far_clk       (word_clk),
         .far_rst_n     (word_rst_n),
@@ -143,6 +155,8 @@ module regbank #(
         .reg_wdata     (reg_wdata),
         .reg_ack       (cr_near_ack),
         .reg_err       (cr_near_err),
+        .reg_down      (cr_near_down),
+        .reg_late      (cr_near_late),
         .reg_rdata     (cr_near_rdata),
         .far_clk       (sdram_clk),
         .far_rst_n     (sdram_rst_n),
@@ -182,18 +196,28 @@ module regbank #(
     // SYSTEM REGISTERS
     reg  [31:0] scratch;
     reg  [3:0]  reset_pending;
-    reg         local_hit;
+    reg  [31:0] phase_count;
+    reg  [31:0] replay_phase;
+    reg  [31:0] lane_phase [0:3];                // LUT RAM, read as 0 until written
+    reg  [3:0]  lane_phase_held;
+    reg         local_known;
     reg         local_writable;
     reg  [31:0] local_rdata;
 
+    wire [13:0] offset    = host_addr[15:2];
+    wire        local_hit = (block == 8'h00) && (host_addr[15:8] != 8'h01);
+
     always @(*) begin
-        local_hit      = (block == 8'h00) && (host_addr[15:5] == 11'd0) && (host_addr[4:2] <= 3'd4);
-        local_writable = (host_addr[4:2] == 3'd2) || (host_addr[4:2] == 3'd4);
-        case (host_addr[4:2])
-            3'd0:    local_rdata = 32'h474F5741;
-            3'd1:    local_rdata = VERSION;
-            3'd2:    local_rdata = scratch;
-            3'd3:    local_rdata = sys_status;
+        local_known    = (offset[13:4] == 10'd0) && (offset[3:0] != 4'd7) && (offset[3:0] <= 4'd11);
+        local_writable = (offset[3:0] == 4'd2) || (offset[3:0] == 4'd4);
+        case (offset[3:0])
+            4'd0:    local_rdata = 32'h474F5741;
+            4'd1:    local_rdata = VERSION;
+            4'd2:    local_rdata = scratch;
+            4'd3:    local_rdata = sys_status;
+            4'd5:    local_rdata = phase_count;
+            4'd6:    local_rdata = replay_phase;
+            4'd8, 4'd9, 4'd10, 4'd11: local_rdata = lane_phase_held[offset[1:0]] ? lane_phase[offset[1:0]] : 32'd0;
             default: local_rdata = 32'd0;
         endcase
     end
@@ -221,11 +245,10 @@ module regbank #(
         endcase
     end
 
-    // A crossing that answers with an error after half its time-out has
-    // timed out, since a far block that is running answers in a few clocks.
-    wire       crossing = (active == T_LVDS) | (active == T_CR);
-    wire       late     = (wait_count >= CDC_TIMEOUT / 2);
-    wire [2:0] refusal  = (crossing && late) ? ST_TIMEOUT : ST_TARGET;
+    // Crossing errors carry their cause
+    wire       target_down = (active == T_LVDS) ? lvds_near_down : (active == T_CR) & cr_near_down;
+    wire       target_late = (active == T_LVDS) ? lvds_near_late : (active == T_CR) & cr_near_late;
+    wire [2:0] refusal     = target_down ? ST_RESET : target_late ? ST_TIMEOUT : ST_TARGET;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -258,11 +281,11 @@ module regbank #(
                         reg_wdata <= host_wdata;
                         if (local_hit) begin
                             host_ack    <= 1'b1;
-                            host_rdata  <= host_we ? 32'd0 : local_rdata;
-                            host_status <= (host_we && !local_writable) ? ST_TARGET : ST_OK;
-                            if (host_we && host_addr[4:2] == 3'd2)
+                            host_rdata  <= (host_we || !local_known) ? 32'd0 : local_rdata;
+                            host_status <= (!local_known || (host_we && !local_writable)) ? ST_TARGET : ST_OK;
+                            if (host_we && offset == 14'd2)
                                 scratch <= host_wdata;
-                            if (host_we && host_addr[4:2] == 3'd4)
+                            if (host_we && offset == 14'd4)
                                 reset_pending <= reset_pending | host_wdata[3:0];
                         end else if (target == T_NONE) begin
                             host_ack    <= 1'b1;
@@ -314,5 +337,52 @@ module regbank #(
                 reset_pending[3:2]  <= 2'd0;
             end
         end
+
+    // SAMPLE PHASE NUMBERS
+    // A lane sets its enable one clock before the core acknowledges the
+    // CTRL write, and its input sample 0 is taken at the first phase from
+    // the clock before that on. The number recorded is therefore the count
+    // as it stood two clocks before the acknowledge.
+    reg  [31:0] phase_earlier;
+    reg  [31:0] phase_lane;                     // the count two clocks back
+    reg  [3:0]  lane_enabled;                   // copy of the lanes' CTRL[0]
+
+    wire [31:0] phase_next = phase_count + {31'd0, sample_phase};
+
+    wire [1:0] ctrl_lane  = reg_addr[19:18];
+    wire       ctrl_write = (state == WAIT) & (active == T_CORE) & core_reg_ack & ~core_reg_err & reg_we &
+                            (reg_addr[23:20] == 4'h1) & (reg_addr[17:2] == 16'd0);
+    wire       phase_read = start & local_hit & ~host_we & (offset == 14'd6);
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            phase_count   <= 32'd0;
+            phase_earlier <= 32'd0;
+            phase_lane    <= 32'd0;
+            replay_phase  <= 32'd0;
+            phase_held    <= 1'b0;
+            lane_enabled    <= 4'd0;
+            lane_phase_held <= 4'd0;
+        end else begin
+            phase_count   <= phase_next;
+            phase_earlier <= phase_count;
+            phase_lane    <= phase_earlier;
+
+            if (replay_first) begin
+                replay_phase <= phase_next;
+                phase_held   <= 1'b1;
+            end else if (phase_read)
+                phase_held <= 1'b0;
+
+            if (ctrl_write) begin
+                lane_enabled[ctrl_lane] <= reg_wdata[0];
+                if (reg_wdata[0] && !lane_enabled[ctrl_lane])
+                    lane_phase_held[ctrl_lane] <= 1'b1;
+            end
+        end
+
+    always @(posedge clk)
+        if (ctrl_write && reg_wdata[0] && !lane_enabled[ctrl_lane])
+            lane_phase[ctrl_lane] <= phase_lane;
 
 endmodule

@@ -26,7 +26,8 @@ module replay_reader (
 
     output wire        busy,
     output reg         done,
-    output reg         stopped
+    output reg         stopped,
+    output reg         cut                       // stopped by a core-domain reset
 );
 
     localparam [1:0] IDLE  = 2'd0;
@@ -111,6 +112,7 @@ module replay_reader (
     wire [47:0] entry_b    = (word_phase == 2'd1) ? {rd_data_b[15:0], word0_b} : {rd_data_b, word1_b};
     wire        deliver    = have_entry & ~skip_first & (entries_left != 23'd0) & (mode == RUN | mode == DRAIN) & ~stopped;
 
+    // Only entries that the FIFOs take are counted
     assign fifo_push   = deliver & ~fifo_a_full & ~fifo_b_full;
     assign fifo_a_data = {entries_left == 23'd1, first_pending, entry_a};
     assign fifo_b_data = entry_b;
@@ -126,6 +128,7 @@ module replay_reader (
             first_pending  <= 1'b0;
             done           <= 1'b0;
             stopped        <= 1'b0;
+            cut            <= 1'b0;
             cmd_valid      <= 1'b0;
             cmd_addr       <= 23'd0;
             cmd_len        <= 10'd0;
@@ -162,7 +165,7 @@ module replay_reader (
             end
             if (have_entry && skip_first)
                 skip_first <= 1'b0;
-            if (deliver) begin
+            if (fifo_push) begin
                 entries_left   <= entries_left - 23'd1;
                 first_pending  <= 1'b0;
             end
@@ -171,8 +174,10 @@ module replay_reader (
             // during a replay means that a core-domain reset emptied it.
             // The replay then stops, and the core never receives a stream
             // with a hole in it.
-            if (busy && (fifo_a_full || fifo_b_full))
+            if (busy && (fifo_a_full || fifo_b_full)) begin
                 stopped <= 1'b1;
+                cut     <= 1'b1;
+            end
 
             // REPLAY STATE
             case (mode)
@@ -186,6 +191,7 @@ module replay_reader (
                         word_phase     <= 2'd0;
                         done           <= 1'b0;
                         stopped        <= 1'b0;
+                        cut            <= 1'b0;
                     end
                 SETUP: begin
                     setup_count <= setup_count + 2'd1;

@@ -16,6 +16,7 @@ module reset_ctrl #(
 
     output wire       word_rst_n,
     output wire       sdram_rst_n,
+    output wire       capture_rst_n,            // sdram_clk, a second synchronizer for capture and replay
     output wire       core_rst_n,
     output wire       usb_rst_n
 );
@@ -29,11 +30,11 @@ module reset_ctrl #(
     // core reset itself, so a core reset asked by the host cannot cut its own
     // request short.
     reg  [3:0] request_toggle = 4'b0;
-    integer i;
+    integer request;
     always @(posedge core_clk)
-        for (i = 0; i < 4; i = i + 1)
-            if (sys_reset_req[i])
-                request_toggle[i] <= ~request_toggle[i];
+        for (request = 0; request < 4; request = request + 1)
+            if (sys_reset_req[request])
+                request_toggle[request] <= ~request_toggle[request];
 
     wire [3:0] request_sync;
     cdc_sync #(.W(4)) u_request_sync (.clk(ref_clk), .d(request_toggle), .q(request_sync));
@@ -44,6 +45,7 @@ module reset_ctrl #(
     reg        armed;
     reg  [7:0] stretch_count [0:3];
     reg  [3:0] domain_hold;
+    integer i;
     always @(posedge ref_clk or negedge ref_rst_n)
         if (!ref_rst_n) begin
             request_seen <= 4'b0;
@@ -66,7 +68,10 @@ module reset_ctrl #(
 
     // DOMAIN RELEASE
     reset_sync u_word_sync  (.clk(word_clk),  .arst_n(ref_rst_n & ~domain_hold[0] & word_hold_n), .rst_n(word_rst_n));
-    reset_sync u_sdram_sync (.clk(sdram_clk), .arst_n(ref_rst_n & ~domain_hold[1]),               .rst_n(sdram_rst_n));
+    // Capture and replay get a synchronizer of their own, which is placed
+    // beside them on the right edge, while the first serves the register bank.
+    reset_sync u_sdram_sync   (.clk(sdram_clk), .arst_n(ref_rst_n & ~domain_hold[1]),             .rst_n(sdram_rst_n));
+    reset_sync u_capture_sync (.clk(sdram_clk), .arst_n(ref_rst_n & ~domain_hold[1]),             .rst_n(capture_rst_n));
     reset_sync u_usb_sync   (.clk(usb_clk),   .arst_n(ref_rst_n & ~domain_hold[2]),               .rst_n(usb_rst_n));
     reset_sync u_core_sync  (.clk(core_clk),  .arst_n(ref_rst_n & ~domain_hold[3]),               .rst_n(core_rst_n));
 

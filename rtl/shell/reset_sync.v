@@ -7,6 +7,9 @@ module reset_sync (
 
     (* ASYNC_REG = "TRUE" *) reg [2:0] stage;
 
+    // Kept apart from identical synchronizers, so that each is placed beside
+    // the logic it releases instead of being merged into one.
+    (* keep *)
     always @(posedge clk or negedge arst_n)
         if (!arst_n)
             stage <= 3'b000;

@@ -21,6 +21,8 @@ module usb_fifo_model #(
     input  logic       siwu_n
 );
 
+    typedef byte unsigned bytes_t[$];
+
     // HOST SIDE QUEUES
     byte unsigned host_to_chip[$];
     byte unsigned rx_buffer[$];
@@ -163,6 +165,30 @@ module usb_fifo_model #(
         else
             data_to_fpga = 8'($urandom);
     end
+
+    // HOST FRAME CHECK
+    // CRC-16/CCITT-FALSE of the host protocol, for the testbenches that act
+    // as the host. A frame followed by its CRC, high byte first, gives zero.
+    function automatic logic [15:0] crc16(input byte unsigned bytes[$]);
+        logic [15:0] crc;
+        crc = 16'hFFFF;
+        foreach (bytes[i]) begin
+            crc = crc ^ {bytes[i], 8'h00};
+            repeat (8)
+                crc = crc[15] ? {crc[14:0], 1'b0} ^ 16'h1021 : {crc[14:0], 1'b0};
+        end
+        return crc;
+    endfunction
+
+    function automatic bytes_t with_crc(input byte unsigned bytes[$]);
+        logic [15:0] crc;
+        bytes_t      framed;
+        crc = crc16(bytes);
+        framed = bytes;
+        framed.push_back(crc[15:8]);
+        framed.push_back(crc[7:0]);
+        return framed;
+    endfunction
 
     // TESTBENCH API
     task automatic send(input byte unsigned bytes[$]);

@@ -50,6 +50,7 @@ module tb_cdc_fifo;
     int err_refuse;
     int err_level;
     int err_drain;
+    int err_edge;
     int err_coverage;
     int pushes;
     int pops;
@@ -60,12 +61,52 @@ module tb_cdc_fifo;
     int rresets;
 
     // SCOREBOARD
+    // A reset of either side drops the contents. The other side follows on
+    // its own clock, so after a write reset the reader may still take the
+    // entries written before it (leftover) until its own side is in reset,
+    // and after a read reset the writer may still add entries that its own
+    // reset then drops.
     logic [W-1:0] expected[$];
+    logic [W-1:0] leftover[$];
     logic [W-1:0] next_value = 1;
 
     initial wdata = next_value;
 
-    always @(negedge wrst_n or negedge rrst_n) expected.delete();
+    always @(negedge dut.wside_rst_n) begin
+        if (dut.rside_rst_n)
+            foreach (expected[i]) leftover.push_back(expected[i]);
+        expected.delete();
+    end
+
+    always @(negedge dut.rside_rst_n) begin
+        expected.delete();
+        leftover.delete();
+    end
+
+    // OUTPUTS MOVE ONLY AT OWN CLOCK EDGES
+    // Outside its own reset no output of a side may change between that
+    // side's clock edges, because the registers behind it may have no reset.
+    time last_wedge = 0;
+    time last_redge = 0;
+
+    always @(posedge wclk) last_wedge = $time;
+    always @(posedge rclk) last_redge = $time;
+
+    always @(wfull or wlevel)
+        if (wrst_n && $time != last_wedge && $time > 0) begin
+            err_edge++;
+            $display("%t: write-side output changed between write clock edges", $time);
+        end
+
+    always @(rempty or rlevel or rdata)
+        if (rrst_n && $time != last_redge && $time > 0) begin
+            err_edge++;
+            $display("%t: read-side output changed between read clock edges", $time);
+        end
+
+    // The other side's reset takes effect within three clocks of this side.
+    int rrst_low_wedges = 0;
+    int wrst_low_redges = 0;
 
     // TRAFFIC
     int  wrate = 50;
@@ -77,13 +118,14 @@ module tb_cdc_fifo;
     bit  rside_prev = 1'b0;
 
     always @(posedge wclk) begin
-        if (wrst_n && rrst_n && winc && !wfull) begin
+        rrst_low_wedges = rrst_n ? 0 : rrst_low_wedges + 1;
+        if (winc && !wfull) begin
             expected.push_back(wdata);
             pushes++;
             if (first_write) first_write_taken++;
         end
         if (wfull && wrst_n && rrst_n) full_seen++;
-        if ((!wrst_n || !rrst_n) && !wfull) err_refuse++;
+        if ((!wrst_n || rrst_low_wedges >= 3) && !wfull) err_refuse++;
         if (wlevel > DEPTH) err_level++;
 
         first_write = (wrst_n && !wside_prev) || (dut.wside_rst_n && !wside_prev);
@@ -98,10 +140,17 @@ module tb_cdc_fifo;
         if (rlevel > DEPTH + 2) err_level++;
         // rlevel is registered and may still count the entry read at the
         // previous edge
-        if (wrst_n && rrst_n && rlevel > expected.size() + 1) err_level++;
-        if (wrst_n && rrst_n && rinc && !rempty) begin
+        wrst_low_redges = wrst_n ? 0 : wrst_low_redges + 1;
+        if (wrst_n && rrst_n && rlevel > expected.size() + leftover.size() + 1) err_level++;
+        if (rinc && !rempty) begin
             pops++;
-            if (expected.size() == 0) begin
+            if (leftover.size() != 0) begin
+                if (rdata !== leftover[0]) begin
+                    err_order++;
+                    $display("%t: read %h, expected %h written before a write reset", $time, rdata, leftover[0]);
+                end
+                void'(leftover.pop_front());
+            end else if (expected.size() == 0) begin
                 err_order++;
                 $display("%t: read %h with nothing expected", $time, rdata);
             end else begin
@@ -112,7 +161,7 @@ module tb_cdc_fifo;
                 void'(expected.pop_front());
             end
         end
-        if ((!wrst_n || !rrst_n) && !rempty) err_refuse++;
+        if ((!rrst_n || wrst_low_redges >= 3) && !rempty) err_refuse++;
 
         first_read = (rrst_n && !rside_prev) || (dut.rside_rst_n && !rside_prev);
         rside_prev = rrst_n && dut.rside_rst_n;
@@ -122,21 +171,33 @@ module tb_cdc_fifo;
     end
 
     // RESETS IN MID-TRAFFIC
+    // A reset starts at a random point of its clock, never on an edge, and
+    // lasts at least three clocks of the other side.
     task automatic reset_write(int cycles);
+        int offset = $urandom_range(1, 2 * whalf - 2);
+        time start;
+        if (offset == whalf) offset++;
         @(negedge wclk);
-        #($urandom_range(1, 2 * whalf - 2));
+        #(offset);
         wrst_n = 1'b0;
+        start = $time;
         wresets++;
         repeat (cycles) @(posedge wclk);
+        while ($time - start <= 3 * 2 * rhalf) @(posedge wclk);
         wrst_n <= 1'b1;
     endtask
 
     task automatic reset_read(int cycles);
+        int offset = $urandom_range(1, 2 * rhalf - 2);
+        time start;
+        if (offset == rhalf) offset++;
         @(negedge rclk);
-        #($urandom_range(1, 2 * rhalf - 2));
+        #(offset);
         rrst_n = 1'b0;
+        start = $time;
         rresets++;
         repeat (cycles) @(posedge rclk);
+        while ($time - start <= 3 * 2 * whalf) @(posedge rclk);
         rrst_n <= 1'b1;
     endtask
 
@@ -166,9 +227,9 @@ module tb_cdc_fifo;
         rrate = 100;
         repeat (100) @(posedge wclk);
         repeat (100) @(posedge rclk);
-        if (expected.size() != 0) begin
+        if (expected.size() != 0 || leftover.size() != 0) begin
             err_drain++;
-            $display("%0d entries never arrived", expected.size());
+            $display("%0d entries never arrived", expected.size() + leftover.size());
         end
 
         if (full_seen == 0 || wresets == 0 || rresets == 0 || first_write_taken == 0 ||
@@ -181,6 +242,16 @@ module tb_cdc_fifo;
         $finish;
     end
 
+    // WATCHDOG
+    // Each round lasts at most 412 periods of the slower clock and the drain
+    // 500, so the run must end within twice their sum.
+    initial begin
+        #1;
+        #(longint'(2 * (24 * 412 + 500)) * 2 * (whalf > rhalf ? whalf : rhalf));
+        $display("FAIL watchdog: no end after %0t", $time);
+        $fatal(1, "tb_cdc_fifo timed out");
+    end
+
     // REPORT
     task automatic report();
         int passed = 0;
@@ -189,6 +260,7 @@ module tb_cdc_fifo;
         check("full and empty while either side is in reset", err_refuse, passed, failed);
         check("levels within bounds", err_level, passed, failed);
         check("every accepted entry delivered", err_drain, passed, failed);
+        check("outputs change only at their own clock edges", err_edge, passed, failed);
         check("traffic reached full, resets and first-cycle accesses", err_coverage, passed, failed);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "tb_cdc_fifo failed");

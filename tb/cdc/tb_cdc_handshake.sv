@@ -41,6 +41,7 @@ module tb_cdc_handshake;
     logic          sdone;
     logic [WR-1:0] srsp;
     logic          stimeout;
+    logic          sdown;
     logic          dvalid;
     logic [WQ-1:0] ddata;
     logic          dack = 1'b0;
@@ -59,6 +60,7 @@ module tb_cdc_handshake;
     int err_unexpected;
     int err_unanswered;
     int err_phantom;
+    int err_edge;
     int err_coverage;
     int done_count;
     int timeout_count;
@@ -80,6 +82,7 @@ module tb_cdc_handshake;
 
     always @(posedge drst_n) dest_released = 1'b1;
     always @(posedge srst_n) source_released = 1'b1;
+    always @(posedge dut.sside_rst_n) source_released = 1'b1;
     always @(negedge srst_n) begin
         outstanding = 1'b0;
         sreq        = 1'b0;
@@ -95,6 +98,7 @@ module tb_cdc_handshake;
                 if (verbose && (sreq || sdone || stimeout))
                     $display("%t: sreq %b sdata %h sdone %b stimeout %b srsp %h busy %b", $time, sreq, sdata, sdone, stimeout, srsp, sbusy);
                 if (sdone && stimeout) err_answer++;
+                if (sdown && !stimeout) err_answer++;
                 if ((sdone || stimeout) && !outstanding) begin
                     err_unexpected++;
                     $display("%t: answer with no request outstanding", $time);
@@ -142,6 +146,29 @@ module tb_cdc_handshake;
     bit dest_first;
 
     always @(posedge drst_n) dest_first = 1'b1;
+    always @(posedge dut.dside_rst_n) dest_first = 1'b1;
+
+    // OUTPUTS MOVE ONLY AT OWN CLOCK EDGES
+    // Outside its own reset nothing a side drives, its protocol flops
+    // included, may change between that side's clock edges, because the
+    // registers behind it may have no reset.
+    time last_sedge = 0;
+    time last_dedge = 0;
+
+    always @(posedge sclk) last_sedge = $time;
+    always @(posedge dclk) last_dedge = $time;
+
+    always @(sbusy or sdone or srsp or stimeout or sdown or dut.req_toggle or dut.ready_sync or dut.stale)
+        if (srst_n && $time != last_sedge && $time > 0) begin
+            err_edge++;
+            $display("%t: source signal changed between source clock edges", $time);
+        end
+
+    always @(dvalid or dut.dest_ready or dut.seen or dut.ack_toggle or dut.serving)
+        if (drst_n && $time != last_dedge && $time > 0) begin
+            err_edge++;
+            $display("%t: destination signal changed between destination clock edges", $time);
+        end
 
     initial begin
         forever begin
@@ -187,21 +214,35 @@ module tb_cdc_handshake;
     endtask
 
     // RESETS IN MID-TRAFFIC
+    // A reset starts at a random point of its clock, never on an edge, and
+    // lasts at least three clocks of the other side.
     task automatic reset_source(int cycles);
-        #($urandom_range(1, 2 * shalf - 2));
+        int  offset = $urandom_range(1, 2 * shalf - 2);
+        time start;
+        if (offset == shalf) offset++;
+        @(negedge sclk);
+        #(offset);
         srst_n = 1'b0;
+        start = $time;
         sresets++;
         if (verbose) $display("%t: source reset", $time);
         repeat (cycles) @(posedge sclk);
+        while ($time - start <= 3 * 2 * dhalf) @(posedge sclk);
         srst_n <= 1'b1;
     endtask
 
     task automatic reset_dest(int cycles);
-        #($urandom_range(1, 2 * dhalf - 2));
+        int  offset = $urandom_range(1, 2 * dhalf - 2);
+        time start;
+        if (offset == dhalf) offset++;
+        @(negedge dclk);
+        #(offset);
         drst_n = 1'b0;
+        start = $time;
         dresets++;
         if (verbose) $display("%t: destination reset", $time);
         repeat (cycles) @(posedge dclk);
+        while ($time - start <= 3 * 2 * shalf) @(posedge dclk);
         drst_n <= 1'b1;
     endtask
 
@@ -234,6 +275,16 @@ module tb_cdc_handshake;
         $finish;
     end
 
+    // WATCHDOG
+    // Each round lasts at most 610 periods of the slower clock and the drain
+    // 400, so the run must end within twice their sum.
+    initial begin
+        #3;
+        #(longint'(2 * (30 * 610 + 400)) * 2 * (shalf > dhalf ? shalf : dhalf));
+        $display("FAIL watchdog: no end after %0t", $time);
+        $fatal(1, "tb_cdc_handshake timed out");
+    end
+
     // REPORT
     task automatic report();
         int passed = 0;
@@ -242,6 +293,7 @@ module tb_cdc_handshake;
         check("no answer without a request", err_unexpected, passed, failed);
         check("every request answered or timed out", err_unanswered, passed, failed);
         check("no phantom, repeated or ignored request delivered", err_phantom, passed, failed);
+        check("outputs and protocol flops change only at their own clock edges", err_edge, passed, failed);
         check("traffic reached time-outs, resets and first-cycle accesses", err_coverage, passed, failed);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "tb_cdc_handshake failed");

@@ -38,6 +38,8 @@ module tb_reg_cdc;
     logic [31:0] reg_wdata = '0;
     logic        reg_ack;
     logic        reg_err;
+    logic        reg_down;
+    logic        reg_late;
     logic [31:0] reg_rdata;
     logic        far_rst_n = 1'b0;
     logic        far_reg_req;
@@ -58,12 +60,14 @@ module tb_reg_cdc;
     int err_data;
     int err_protocol;
     int err_unanswered;
+    int err_edge;
     int err_coverage;
     int ok_reads;
     int ok_writes;
     int error_acks;
     int first_near;
     int first_far;
+    int down_acks;
 
     // FAR REGISTER FILE
     // Registers 0 to 15 exist; other addresses answer with an error. Most
@@ -72,6 +76,7 @@ module tb_reg_cdc;
     bit          far_first;
 
     always @(posedge far_rst_n) far_first = 1'b1;
+    always @(posedge dut.u_handshake.dside_rst_n) far_first = 1'b1;
 
     bit          far_reset_seen;
     int          far_epoch;
@@ -142,6 +147,35 @@ module tb_reg_cdc;
         end
 
     always @(posedge rst_n) near_first = 1'b1;
+    always @(posedge dut.u_handshake.sside_rst_n) near_first = 1'b1;
+
+    // OUTPUTS MOVE ONLY AT OWN CLOCK EDGES
+    time last_edge = 0;
+    time last_far_edge = 0;
+
+    always @(posedge clk) last_edge = $time;
+    always @(posedge far_clk) last_far_edge = $time;
+
+    always @(reg_ack or reg_err or reg_down or reg_late or reg_rdata or
+             dut.u_handshake.req_toggle or dut.u_handshake.ready_sync)
+        if (rst_n && $time != last_edge && $time > 0) begin
+            err_edge++;
+            $display("%t: near signal changed between near clock edges", $time);
+        end
+
+    always @(far_reg_req or far_reg_we or far_reg_addr or far_reg_wdata or
+             dut.u_handshake.dest_ready or dut.u_handshake.ack_toggle)
+        if (far_rst_n && $time != last_far_edge && $time > 0) begin
+            err_edge++;
+            $display("%t: far signal changed between far clock edges", $time);
+        end
+
+    // A request made after the far reset has been low for three near clocks
+    // must end with reg_down.
+    int  far_low_edges = 0;
+    bit  issue_down;
+
+    always @(posedge clk) far_low_edges = far_rst_n ? 0 : far_low_edges + 1;
 
     always @(negedge rst_n) begin
         if (pending && reg_we && reg_addr < NREGS) known[reg_addr] = 1'b0;
@@ -156,6 +190,7 @@ module tb_reg_cdc;
             #1;
             if (rst_n) begin
                 if (reg_ack && !pending) err_protocol++;
+                if (reg_ack && ((reg_down && reg_late) || ((reg_down || reg_late) && !reg_err))) err_protocol++;
                 // A registered requester still holds reg_req in the clock of
                 // reg_ack and drops it, or presents the next request, after it.
                 if (holding) begin
@@ -165,10 +200,19 @@ module tb_reg_cdc;
                 if (reg_ack && pending) begin
                     pending = 1'b0;
                     holding = 1'b1;
+                    if (issue_down) begin
+                        down_acks++;
+                        if (!reg_err || !reg_down) begin
+                            err_protocol++;
+                            $display("%t: request during a far reset answered without reg_down", $time);
+                        end
+                    end
                     if (issue_epoch != far_epoch) begin
                         if (reg_we && reg_addr < NREGS) known[reg_addr] = 1'b0;
                     end else if (reg_err) begin
                         error_acks++;
+                        // Registers below NREGS never refuse, so their errors carry a cause.
+                        if (reg_addr < NREGS && !reg_down && !reg_late) err_data++;
                         if (reg_we && reg_addr < NREGS) known[reg_addr] = 1'b0;
                     end else if (reg_addr >= NREGS) begin
                         err_data++;
@@ -199,6 +243,7 @@ module tb_reg_cdc;
                     pending     = 1'b1;
                     age         = 0;
                     issue_epoch = far_epoch;
+                    issue_down  = far_low_edges >= 3;
                 end
                 near_first = 1'b0;
             end
@@ -206,6 +251,24 @@ module tb_reg_cdc;
     end
 
     // RESETS IN MID-TRAFFIC
+    // A reset starts at a random point of its clock, never on an edge, and
+    // lasts at least three clocks of the other side.
+    task automatic reset_side(bit near);
+        int  half  = near ? chalf : fhalf;
+        int  other = near ? fhalf : chalf;
+        int  offset = $urandom_range(1, 2 * half - 2);
+        int  cycles = $urandom_range(1, 8);
+        time start;
+        if (offset == half) offset++;
+        if (near) @(negedge clk); else @(negedge far_clk);
+        #(offset);
+        if (near) rst_n = 1'b0; else far_rst_n = 1'b0;
+        start = $time;
+        repeat (cycles) if (near) @(posedge clk); else @(posedge far_clk);
+        while ($time - start <= 3 * 2 * other) if (near) @(posedge clk); else @(posedge far_clk);
+        if (near) rst_n <= 1'b1; else far_rst_n <= 1'b1;
+    endtask
+
     initial begin
         repeat (4) @(posedge clk);
         rst_n <= 1'b1;
@@ -214,25 +277,26 @@ module tb_reg_cdc;
 
         for (int round = 0; round < 30; round++) begin
             repeat ($urandom_range(200, 800)) @(posedge clk);
-            #($urandom_range(2, 2000));
-            if (round % 2 == 0) begin
-                rst_n = 1'b0;
-                repeat ($urandom_range(1, 8)) @(posedge clk);
-                rst_n <= 1'b1;
-            end else begin
-                far_rst_n = 1'b0;
-                repeat ($urandom_range(1, 8)) @(posedge far_clk);
-                far_rst_n <= 1'b1;
-            end
+            reset_side(round % 2 == 0);
         end
         repeat (200) @(posedge clk);
 
-        if (ok_reads < 100 || ok_writes < 100 || error_acks == 0 || first_near == 0 || first_far == 0)
+        if (ok_reads < 100 || ok_writes < 100 || error_acks == 0 || first_near == 0 || first_far == 0 || down_acks == 0)
             err_coverage++;
-        $display("reads %0d, writes %0d, error answers %0d, first-cycle requests %0d, first-cycle far acks %0d",
-                 ok_reads, ok_writes, error_acks, first_near, first_far);
+        $display("reads %0d, writes %0d, error answers %0d, answers during far resets %0d, first-cycle requests %0d, first-cycle far acks %0d",
+                 ok_reads, ok_writes, error_acks, down_acks, first_near, first_far);
         report();
         $finish;
+    end
+
+    // WATCHDOG
+    // Each round lasts at most 809 periods of the slower clock and the drain
+    // 200, so the run must end within twice their sum.
+    initial begin
+        #3;
+        #(longint'(2 * (30 * 809 + 200)) * 2 * (chalf > fhalf ? chalf : fhalf));
+        $display("FAIL watchdog: no end after %0t", $time);
+        $fatal(1, "tb_reg_cdc timed out");
     end
 
     // REPORT
@@ -242,6 +306,7 @@ module tb_reg_cdc;
         check("read data matches the far registers", err_data, passed, failed);
         check("bus protocol on both sides", err_protocol, passed, failed);
         check("every request acknowledged", err_unanswered, passed, failed);
+        check("outputs and protocol flops change only at their own clock edges", err_edge, passed, failed);
         check("traffic reached errors, resets and first-cycle accesses", err_coverage, passed, failed);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "tb_reg_cdc failed");

@@ -17,6 +17,9 @@ module tb_host;
     localparam int A_SCRATCH  = 32'h000008;
     localparam int A_STATUS   = 32'h00000C;
     localparam int A_RESET    = 32'h000010;
+    localparam int A_PHASE    = 32'h000014;
+    localparam int A_RPHASE   = 32'h000018;
+    localparam int A_LPHASE   = 32'h000020;
     localparam int A_CLM      = 32'h000100;
     localparam int A_LVDS     = 32'h010000;
     localparam int A_CR       = 32'h020000;
@@ -33,12 +36,13 @@ module tb_host;
     logic word_clk  = 1'b0;
     logic sdram_clk = 1'b0;
     bit   word_clock_on = 1'b1;
+    int   word_half = 4883;                     // ps
     wire  usb_clk;
 
     initial forever #9766 core_clk = ~core_clk;
     initial forever #3906 sdram_clk = ~sdram_clk;
     initial forever begin
-        #4883;
+        #(word_half);
         if (word_clock_on)
             word_clk = ~word_clk;
     end
@@ -135,7 +139,7 @@ module tb_host;
         .trace_rd_data  (trace_rd_data)
     );
 
-    logic        pll_locked = 1'b1, lvds_clock_present = 1'b1, lvds_lost = 1'b0;
+    logic        pll_locked = 1'b1, lvds_ready = 1'b1, lvds_lost = 1'b0;
     logic        lvds_trained = 1'b0, capture_active = 1'b0, replay_active = 1'b0;
     wire  [3:0]  sys_reset_req;
     wire         reg_we;
@@ -152,6 +156,36 @@ module tb_host;
     logic        lvds_reg_ack, lvds_reg_err, cr_reg_ack, cr_reg_err;
     logic [31:0] lvds_reg_rdata, cr_reg_rdata;
 
+    // SAMPLE PHASES
+    // One core clock in four, restarted by the core reset as in the core's
+    // divider. The testbench keeps its own phase numbers to check against.
+    logic [1:0]  phase_divider;
+    logic        sample_phase;
+    int unsigned phase_number;
+    int unsigned phase_number_d1, phase_number_d2;
+    bit          first_armed = 1'b0;
+    int unsigned first_expected;
+    wire         replay_first = first_armed & sample_phase;
+
+    always @(posedge core_clk or negedge core_rst_n)
+        if (!core_rst_n) begin
+            phase_divider   <= 2'd0;
+            sample_phase    <= 1'b0;
+            phase_number    <= 0;
+            phase_number_d1 <= 0;
+            phase_number_d2 <= 0;
+        end else begin
+            phase_divider   <= phase_divider + 2'd1;
+            sample_phase    <= (phase_divider == 2'd2);
+            phase_number    <= phase_number + sample_phase;
+            phase_number_d1 <= phase_number;
+            phase_number_d2 <= phase_number_d1;
+            if (replay_first) begin
+                first_armed    <= 1'b0;
+                first_expected <= phase_number + 1;
+            end
+        end
+
     regbank u_regbank (
         .clk                (core_clk),
         .rst_n              (core_rst_n),
@@ -165,11 +199,13 @@ module tb_host;
         .sys_reset_req      (sys_reset_req),
         .host_quiet         (host_quiet),
         .pll_locked         (pll_locked),
-        .lvds_clock_present (lvds_clock_present),
+        .lvds_ready         (lvds_ready),
         .lvds_lost          (lvds_lost),
         .lvds_trained       (lvds_trained),
         .capture_active     (capture_active),
         .replay_active      (replay_active),
+        .sample_phase       (sample_phase),
+        .replay_first       (replay_first),
         .reg_we             (reg_we),
         .reg_addr           (reg_addr),
         .reg_wdata          (reg_wdata),
@@ -263,6 +299,10 @@ module tb_host;
     int          core_delay;
     bit          core_busy;
     wire [21:0]  core_index = reg_addr - 22'h040000;
+    wire         lane_ctrl  = (reg_addr[23:20] == 4'h1) && (reg_addr[17:2] == 16'd0) && (reg_addr[19:18] != 2'd0);
+    bit          core_refuse = 1'b0;            // the next lane CTRL write is refused
+    logic [3:0]  lane_enable;
+    int unsigned lane_expected [4];             // phase number due for a lane's sample 0
 
     always @(posedge core_clk or negedge core_rst_n)
         if (!core_rst_n) begin
@@ -270,9 +310,20 @@ module tb_host;
             core_reg_err <= 1'b0;
             core_busy    <= 1'b0;
             core_delay   <= 0;
+            lane_enable  <= 4'd0;
             for (int i = 0; i < 64; i++)
                 core_regs[i] <= 32'd0;
+            for (int l = 0; l < 4; l++)
+                lane_expected[l] <= 0;
         end else begin
+            // A lane enable acts one clock before the acknowledge, as in the
+            // core, and its sample 0 is taken at the first phase from the
+            // clock before that on.
+            if (core_reg_ack && !core_reg_err && reg_we && reg_addr[23:20] == 4'h1 && reg_addr[17:2] == 16'd0) begin
+                if (reg_wdata[0] && !lane_enable[reg_addr[19:18]])
+                    lane_expected[reg_addr[19:18]] <= phase_number_d2;
+                lane_enable[reg_addr[19:18]] <= reg_wdata[0];
+            end
             core_reg_ack <= 1'b0;
             if (core_reg_req && !core_busy && !core_reg_ack) begin
                 core_busy  <= 1'b1;
@@ -281,8 +332,10 @@ module tb_host;
                 if (core_delay == 0) begin
                     core_busy      <= 1'b0;
                     core_reg_ack   <= 1'b1;
-                    core_reg_err   <= (core_index >= 64);
+                    core_reg_err   <= (core_index >= 64) && !lane_ctrl || lane_ctrl && core_refuse;
                     core_reg_rdata <= 32'd0;
+                    if (lane_ctrl)
+                        core_refuse <= 1'b0;
                     if (core_index < 64) begin
                         if (reg_we)
                             core_regs[core_index[5:0]] <= reg_wdata;
@@ -379,6 +432,14 @@ module tb_host;
             end
     end
 
+    // RTL CRC STEP
+    // The design's own CRC step, driven by the check-value test.
+    logic [15:0] crc_probe_in = 16'hFFFF;
+    logic [7:0]  crc_probe_data = 8'h00;
+    wire  [15:0] crc_probe_out;
+
+    host_crc u_crc_probe (.crc(crc_probe_in), .data(crc_probe_data), .next(crc_probe_out));
+
     // RESULT SOURCE
     int unsigned results_made = 0;
 
@@ -386,27 +447,30 @@ module tb_host;
         return {32'h3000_0000 + n, 32'h2000_0000 ^ (n * 7), 32'h1000_0000 + n * 3, 32'h1 << 28 | n};
     endfunction
 
+    // The source changes on the falling edge. Verilator may let a process
+    // that resumes at the rising edge commit its update before the FIFO
+    // samples it.
     task automatic make_results(input int count, input int spacing);
         for (int k = 0; k < count; k++) begin
-            @(posedge core_clk);
-            result_valid <= 1'b1;
-            result_data  <= result_record(results_made);
+            @(negedge core_clk);
+            result_valid = 1'b1;
+            result_data  = result_record(results_made);
             results_made++;
-            @(posedge core_clk);
-            result_valid <= 1'b0;
-            repeat (spacing) @(posedge core_clk);
+            @(negedge core_clk);
+            result_valid = 1'b0;
+            repeat (spacing) @(negedge core_clk);
         end
     endtask
 
     task automatic make_results_burst(input int count);
         for (int k = 0; k < count; k++) begin
-            @(posedge core_clk);
-            result_valid <= 1'b1;
-            result_data  <= result_record(results_made);
+            @(negedge core_clk);
+            result_valid = 1'b1;
+            result_data  = result_record(results_made);
             results_made++;
         end
-        @(posedge core_clk);
-        result_valid <= 1'b0;
+        @(negedge core_clk);
+        result_valid = 1'b0;
     endtask
 
     // TRACE SOURCE
@@ -487,17 +551,12 @@ module tb_host;
 
     // FRAMES
     function automatic bytes_t frame_of(logic [7:0] op, bytes_t payload);
-        bytes_t      f;
-        logic [7:0]  sum;
+        bytes_t f;
         f.push_back(8'hA5);
         f.push_back(op);
         foreach (payload[i])
             f.push_back(payload[i]);
-        sum = 8'd0;
-        foreach (f[i])
-            sum = sum + f[i];
-        f.push_back(8'd0 - sum);
-        return f;
+        return usb.with_crc(f);
     endfunction
 
     function automatic bytes_t le(logic [31:0] value, int count);
@@ -528,7 +587,15 @@ module tb_host;
     endfunction
 
     // RECEIVE
-    bit rx_timeout = 1'b0;
+    // +flip_response=n inverts bit 0 of the n-th byte received, to show
+    // that the CRC checks catch a damaged response.
+    bit          rx_timeout = 1'b0;
+    int unsigned rx_bytes = 0;
+    int unsigned flip_at = 0;
+    int unsigned crc_errors = 0;
+
+    initial
+        void'($value$plusargs("flip_response=%d", flip_at));
 
     task automatic get_byte(output byte unsigned value);
         bit ok;
@@ -539,34 +606,60 @@ module tb_host;
         if (!ok) begin
             rx_timeout = 1'b1;
             $display("%t no byte from the USB chip", $time);
+            return;
+        end
+        rx_bytes++;
+        if (rx_bytes == flip_at)
+            value = value ^ 8'h01;
+    endtask
+
+    // Reads the two CRC bytes behind a header or data part and checks them.
+    task automatic check_crc(bytes_t part, string what);
+        byte unsigned high, low;
+        get_byte(high);
+        get_byte(low);
+        if (!rx_timeout && usb.crc16({part, high, low}) != 16'd0) begin
+            crc_errors++;
+            expect_that(1'b0, $sformatf("CRC of the %s wrong", what));
         end
     endtask
 
     task automatic get_response(output byte unsigned status, output byte unsigned op, output bytes_t body);
         byte unsigned b;
+        bytes_t data;
         int n;
         body = {};
         get_byte(status);
         get_byte(op);
-        if (status >= 8'h10)
+        if (status >= 8'h10) begin
+            check_crc({status, op}, "frame error response");
             return;
+        end
         case (op)
-            OP_WRITE: ;
-            OP_READ, OP_SYNC:
+            OP_WRITE:
+                check_crc({status, op}, "write response");
+            OP_READ, OP_SYNC: begin
                 repeat (4) begin
                     get_byte(b);
                     body.push_back(b);
                 end
+                check_crc({status, op, body}, "read or sync response");
+            end
             OP_RESULTS, OP_TRACE: begin
                 repeat (2) begin
                     get_byte(b);
                     body.push_back(b);
                 end
+                check_crc({status, op, body}, "bulk response header");
                 n = body[0] | (body[1] << 8);
+                data = {};
                 repeat (n * (op == OP_RESULTS ? 16 : 9)) begin
                     get_byte(b);
-                    body.push_back(b);
+                    data.push_back(b);
                 end
+                if (n > 0)
+                    check_crc(data, "bulk data");
+                body = {body, data};
             end
             default: begin
                 $display("%t response with unknown opcode %02x", $time, op);
@@ -585,6 +678,7 @@ module tb_host;
         test_name  = name;
         test_ok    = 1'b1;
         rx_timeout = 1'b0;
+        crc_errors = 0;
     endtask
 
     task automatic expect_that(bit condition, string what);
@@ -645,20 +739,22 @@ module tb_host;
         expect_that(status == 8'h00, $sformatf("read of %06x gave status %02x", addr, status));
     endtask
 
-    // Scans the byte stream for the answer to a SYNC with this token.
+    // Scans the byte stream for the answer to a SYNC with this token and a
+    // correct CRC.
     task automatic find_sync(logic [31:0] token, input int limit, output bit found);
-        byte unsigned window [6];
+        byte unsigned window [8];
         byte unsigned b;
         found = 1'b0;
-        for (int i = 0; i < 6; i++)
+        for (int i = 0; i < 8; i++)
             window[i] = 8'hFF;
         for (int n = 0; n < limit && !rx_timeout; n++) begin
             get_byte(b);
-            for (int i = 0; i < 5; i++)
+            for (int i = 0; i < 7; i++)
                 window[i] = window[i + 1];
-            window[5] = b;
+            window[7] = b;
             if (window[0] == 8'h00 && window[1] == OP_SYNC &&
-                {window[5], window[4], window[3], window[2]} == token) begin
+                {window[5], window[4], window[3], window[2]} == token &&
+                usb.crc16({window[0], window[1], window[2], window[3], window[4], window[5], window[6], window[7]}) == 16'd0) begin
                 found = 1'b1;
                 return;
             end

@@ -4,7 +4,7 @@
         begin_test("register write and read");
         resync();
         read_expect(A_ID, 32'h474F5741);
-        read_expect(A_VERSION, 32'h0001_0000);
+        read_expect(A_VERSION, 32'h0002_0000);
         write_ok(A_SCRATCH, 32'hDEADBEEF);
         read_expect(A_SCRATCH, 32'hDEADBEEF);
         for (int i = 0; i < 16; i++) begin
@@ -28,9 +28,18 @@
         resync();
         read_expect(A_CORE + 4 * 64, 0, 8'h01);
         read_expect(32'h050000, 0, 8'h02);
-        read_expect(32'h000014, 0, 8'h02);
-        read_expect(32'h0000FC, 0, 8'h02);
+        read_expect(32'h0F0000, 0, 8'h02);
         read_expect(32'h200000, 0, 8'h02);
+        read_expect(32'hFF0000, 0, 8'h02);
+        read_expect(32'h00001C, 0, 8'h01);
+        read_expect(32'h000030, 0, 8'h01);
+        read_expect(32'h0000FC, 0, 8'h01);
+        read_expect(32'h000200, 0, 8'h01);
+        read_expect(32'h00FFFC, 0, 8'h01);
+        reg_write(A_PHASE, 32'h1, status);
+        expect_that(status == 8'h01, $sformatf("write to PHASE_COUNT gave %02x", status));
+        reg_write(32'h000030, 32'h1, status);
+        expect_that(status == 8'h01, $sformatf("write to an undefined system offset gave %02x", status));
         reg_write(A_ID, 32'h1, status);
         expect_that(status == 8'h01, $sformatf("write to ID gave %02x", status));
         read_expect(A_LVDS + 8, 0, 8'h01);
@@ -46,11 +55,67 @@
         wait_core(8);
         read_expect(A_LVDS + 4, 32'h1A2B3C4D);
 
-        // Word clock stopped without a reset
+        // Word clock stopped without a reset: a time-out, then the crossing
+        // answers at once with 0x04 until the late answer has arrived
         word_clock_on = 1'b0;
         read_expect(A_LVDS + 4, 0, 8'h04);
+        begin
+            int waited;
+            waited = 0;
+            usb.send(read_frame(A_LVDS + 4));
+            wait (u_regbank.state == 1'b1);
+            while (u_regbank.state == 1'b1 && waited < 1000) begin
+                wait_core(1);
+                waited++;
+            end
+            expect_that(waited < 8, $sformatf("stale crossing answered after %0d clocks", waited));
+            begin
+                byte unsigned op;
+                bytes_t body;
+                get_response(status, op, body);
+            end
+            expect_that(status == 8'h04, $sformatf("stale crossing answered %02x", status));
+        end
         word_clock_on = 1'b1;
         wait_core(64);
+        read_expect(A_LVDS + 4, 32'h1A2B3C4D);
+
+        // Word domain entering reset while a request waits for its answer
+        word_clock_on = 1'b0;
+        begin
+            byte unsigned op;
+            bytes_t body;
+            usb.send(read_frame(A_LVDS + 4));
+            wait (u_regbank.state == 1'b1);
+            wait_core(20);
+            word_arst_n = 1'b0;
+            get_response(status, op, body);
+            expect_that(status == 8'h03, $sformatf("request caught by the word reset answered %02x", status));
+        end
+        word_clock_on = 1'b1;
+        wait_core(8);
+        word_arst_n = 1'b1;
+        wait_core(64);
+        read_expect(A_LVDS + 4, 32'h1A2B3C4D);
+
+        // Word domain out of reset but its crossing not yet ready. A slow
+        // word clock stretches the four far clocks that the ready flag needs.
+        word_half = 2_000_000;
+        word_arst_n = 1'b0;
+        wait_core(400);
+        word_arst_n = 1'b1;
+        @(posedge word_rst_n);
+        wait_core(4);
+        begin
+            byte unsigned op;
+            bytes_t body;
+            usb.send_now(read_frame(A_LVDS + 4));
+            get_response(status, op, body);
+            expect_that(status == 8'h03, $sformatf("request before the crossing is ready answered %02x", status));
+            expect_that(u_regbank.status_sync[6] == 1'b0, "word reset still seen at decode");
+        end
+        word_half = 4883;
+        wait_core(400);
         read_expect(A_LVDS + 4, 32'h1A2B3C4D);
         sdram_arst_n = 1'b0;
         wait_core(8);
@@ -64,15 +129,225 @@
     task automatic test_status();
         begin_test("system status inputs");
         resync();
-        pll_locked = 1'b1; lvds_clock_present = 1'b0; lvds_lost = 1'b1;
+        pll_locked = 1'b1; lvds_ready = 1'b0; lvds_lost = 1'b1;
         lvds_trained = 1'b0; capture_active = 1'b1; replay_active = 1'b0;
         wait_core(4);
         read_expect(A_STATUS, 32'h0000_0015);
-        lvds_clock_present = 1'b1; lvds_lost = 1'b0; lvds_trained = 1'b1;
+        lvds_ready = 1'b1; lvds_lost = 1'b0; lvds_trained = 1'b1;
         capture_active = 1'b0; replay_active = 1'b1;
         wait_core(4);
         read_expect(A_STATUS, 32'h0000_002B);
         replay_active = 1'b0; lvds_trained = 1'b0;
+        end_test();
+    endtask
+
+    // CRC
+    task automatic test_crc_value();
+        bytes_t check;
+        begin_test("CRC-16/CCITT-FALSE check value");
+        check = {8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
+        expect_that(usb.crc16(check) == 16'h29B1, $sformatf("testbench CRC of 123456789 is %04x", usb.crc16(check)));
+        crc_probe_in = 16'hFFFF;
+        foreach (check[i]) begin
+            crc_probe_data = check[i];
+            #1;
+            crc_probe_in = crc_probe_out;
+        end
+        expect_that(crc_probe_in == 16'h29B1, $sformatf("RTL CRC of 123456789 is %04x", crc_probe_in));
+        expect_that(usb.crc16(usb.with_crc(check)) == 16'd0, "a frame with its CRC does not give zero");
+        end_test();
+    endtask
+
+    function automatic bit holds_header(bytes_t b, int from);
+        for (int i = from; i < b.size(); i++)
+            if (b[i] == 8'hA5)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    // True if a flipped opcode names another command whose shorter frame
+    // happens to pass its CRC, which would execute it.
+    function automatic bit opcode_flip_passes(bytes_t good);
+        int lengths [6] = '{0, 11, 7, 6, 8, 8};
+        for (int b = 0; b < 8; b++) begin
+            bytes_t bad;
+            logic [7:0] op;
+            op = good[1] ^ (8'h01 << b);
+            if (op >= 8'h01 && op <= 8'h05) begin
+                bad = good;
+                bad[1] = op;
+                bad = bad[0:lengths[op] - 1];
+                if (usb.crc16(bad) == 16'd0)
+                    return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    // Every single-bit error of a write frame is caught and nothing is
+    // written. The frame's bytes hold no 0xA5 beyond the header, so the
+    // parser is back at a frame start right after the damaged frame.
+    task automatic test_corrupted();
+        bytes_t good, bad;
+        logic [31:0] value;
+        byte unsigned status, op;
+        bytes_t body;
+        int bit_number;
+        begin_test("corrupted frames");
+        resync();
+        write_ok(A_SCRATCH, 32'h13572468);
+        do begin
+            value = $urandom;
+            good = write_frame(A_SCRATCH, value);
+        end while (holds_header(good, 1) || opcode_flip_passes(good));
+        for (int position = 0; position < good.size(); position++) begin
+            bad = good;
+            bit_number = $urandom_range(0, 7);
+            bad[position] = bad[position] ^ (8'h01 << bit_number);
+            usb.send({bad, read_frame(A_SCRATCH)});
+            get_response(status, op, body);
+            if (position == 0)
+                expect_that(status == 8'h10 && op == bad[0],
+                            $sformatf("damaged header answered %02x %02x", status, op));
+            else if (position == 1)
+                expect_that((status == 8'h11 && op == bad[1]) || (status == 8'h12 && op == bad[1]),
+                            $sformatf("damaged opcode %02x answered %02x %02x", bad[1], status, op));
+            else
+                expect_that(status == 8'h12 && op == OP_WRITE,
+                            $sformatf("bit %0d of byte %0d flipped, answered %02x %02x", bit_number, position, status, op));
+            get_response(status, op, body);
+            expect_that(status == 8'h00 && op == OP_READ && body.size() == 4 &&
+                        {body[3], body[2], body[1], body[0]} == 32'h13572468,
+                        $sformatf("after the damaged byte %0d the read answered %02x %02x", position, status, op));
+            if (!test_ok)
+                resync();
+        end
+        expect_that(crc_errors == 0, $sformatf("%0d response CRC errors", crc_errors));
+        write_ok(A_SCRATCH, 32'h11111111);
+        end_test();
+    endtask
+
+    // A frame cut by the host swallows the head of the next one, which the
+    // CRC then rejects, and the rest of it is dropped up to the next header.
+    task automatic test_cut_then_frame();
+        bytes_t cut, next, taken;
+        logic [31:0] value;
+        byte unsigned status, op;
+        bytes_t body;
+        logic [31:0] token;
+        begin_test("cut frame followed at once by a frame");
+        resync();
+        write_ok(A_SCRATCH, 32'h24681357);
+        cut = {8'hA5, OP_READ, 8'h08};
+        do begin
+            value = $urandom;
+            next = write_frame(A_SCRATCH, value);
+            taken = {cut, next[0:3]};
+        end while (holds_header(next, 4) || usb.crc16(taken) == 16'd0);
+        token = $urandom;
+        usb.send({cut, next, sync_frame(token)});
+        get_response(status, op, body);
+        expect_that(status == 8'h12 && op == OP_READ, $sformatf("cut frame answered %02x %02x", status, op));
+        get_response(status, op, body);
+        expect_that(status == 8'h00 && op == OP_SYNC && body.size() == 4 && {body[3], body[2], body[1], body[0]} == token,
+                    $sformatf("sync after the cut answered %02x %02x", status, op));
+        read_expect(A_SCRATCH, 32'h24681357);
+        write_ok(A_SCRATCH, 32'h11111111);
+        end_test();
+    endtask
+
+    // Frames back to back in one transfer, one damaged in the middle
+    task automatic test_back_to_back();
+        bytes_t stream, bad;
+        logic [31:0] values [40];
+        byte unsigned status, op;
+        bytes_t body;
+        int damaged;
+        begin_test("back-to-back frames with one damaged");
+        resync();
+        damaged = $urandom_range(5, 34);
+        stream = {};
+        for (int i = 0; i < 40; i++) begin
+            values[i] = $urandom;
+            if (i == damaged) begin
+                bad = write_frame(A_CORE + 4 * (i % 16), values[i]);
+                bad[bad.size() - 1] = bad[bad.size() - 1] ^ 8'h80;
+                stream = {stream, bad};
+            end else
+                stream = {stream, write_frame(A_CORE + 4 * (i % 16), values[i]), read_frame(A_CORE + 4 * (i % 16))};
+        end
+        usb.send(stream);
+        for (int i = 0; i < 40; i++) begin
+            get_response(status, op, body);
+            if (i == damaged) begin
+                expect_that(status == 8'h12 && op == OP_WRITE, $sformatf("damaged frame %0d answered %02x %02x", i, status, op));
+                continue;
+            end
+            expect_that(status == 8'h00 && op == OP_WRITE, $sformatf("write %0d answered %02x %02x", i, status, op));
+            get_response(status, op, body);
+            expect_that(status == 8'h00 && op == OP_READ && body.size() == 4 &&
+                        {body[3], body[2], body[1], body[0]} == values[i],
+                        $sformatf("read %0d answered %02x %02x", i, status, op));
+        end
+        expect_that(crc_errors == 0, $sformatf("%0d response CRC errors", crc_errors));
+        end_test();
+    endtask
+
+    // SAMPLE PHASE REGISTERS
+    task automatic test_phases();
+        logic [31:0] value, earlier, later, sys;
+        byte unsigned status;
+        begin_test("sample phase registers");
+        resync();
+
+        // PHASE_COUNT read in the clock that regbank takes the request
+        for (int i = 0; i < 3; i++) begin
+            int unsigned at_read;
+            fork
+                begin
+                    @(posedge core_clk iff (u_regbank.start && u_regbank.local_hit && u_regbank.offset == 14'd5));
+                    at_read = phase_number;
+                end
+            join_none
+            read_value(A_PHASE, value);
+            expect_that(value == at_read, $sformatf("PHASE_COUNT read %0d, expected %0d", value, at_read));
+            wait_core($urandom_range(1, 500));
+        end
+
+        // Lane enables: only an enable of a disabled lane is recorded
+        for (int l = 0; l < 4; l++)
+            write_ok(A_CORE + 32'h40000 * l, 32'h0);
+        for (int l = 0; l < 4; l++) begin
+            write_ok(A_CORE + 32'h40000 * l, 32'h1);
+            read_expect(A_LPHASE + 4 * l, lane_expected[l]);
+        end
+        read_value(A_LPHASE + 4, earlier);
+        write_ok(A_CORE + 32'h40000, 32'h1);
+        read_expect(A_LPHASE + 4, earlier);
+        write_ok(A_CORE + 32'h40000, 32'h0);
+        read_expect(A_LPHASE + 4, earlier);
+        core_refuse = 1'b1;
+        reg_write(A_CORE + 32'h40000, 32'h1, status);
+        expect_that(status == 8'h01, $sformatf("refused enable answered %02x", status));
+        read_expect(A_LPHASE + 4, earlier);
+        write_ok(A_CORE + 32'h40000, 32'h1);
+        read_value(A_LPHASE + 4, later);
+        expect_that(later != earlier && later == lane_expected[1],
+                    $sformatf("LANE_PHASE 1 is %0d after a new enable, expected %0d", later, lane_expected[1]));
+
+        // First replayed sample, and SYS_STATUS[6] cleared by the read
+        read_value(A_STATUS, sys);
+        expect_that(sys[6] == 1'b0, "replay phase flag set before any replay");
+        @(negedge core_clk);
+        first_armed = 1'b1;
+        wait (first_armed == 1'b0);
+        wait_core(2);
+        read_value(A_STATUS, sys);
+        expect_that(sys[6] == 1'b1, "replay phase flag not set");
+        read_expect(A_RPHASE, first_expected);
+        read_value(A_STATUS, sys);
+        expect_that(sys[6] == 1'b0, "replay phase flag not cleared by the read");
+        read_expect(A_RPHASE, first_expected);
         end_test();
     endtask
 
@@ -104,16 +379,16 @@
         get_response(status, op, body);
         expect_that(status == 8'h00 && op == OP_READ && body.size() == 4 && body[0] == 8'h11, "read after unknown opcode");
 
-        // Wrong check byte, and the write must not happen
+        // Wrong CRC, and the write must not happen
         bad = write_frame(A_SCRATCH, 32'h22222222);
         bad[bad.size() - 1] = bad[bad.size() - 1] + 8'd1;
         usb.send(bad);
         usb.send(read_frame(A_SCRATCH));
         get_response(status, op, body);
-        expect_that(status == 8'h12 && op == OP_WRITE, $sformatf("bad check answered %02x %02x", status, op));
+        expect_that(status == 8'h12 && op == OP_WRITE, $sformatf("bad CRC answered %02x %02x", status, op));
         get_response(status, op, body);
         expect_that(status == 8'h00 && body.size() == 4 && {body[3], body[2], body[1], body[0]} == 32'h11111111,
-                    "write with a bad check byte took effect");
+                    "write with a bad CRC took effect");
 
         // Frame cut short, ended by the gap time-out
         usb.send({8'hA5, OP_READ, 8'h08});
@@ -528,6 +803,9 @@
         wait_core(200);
         expect_that(reset_requests[3] == snapshot[3] + 1, "core request missing");
         read_expect(A_SCRATCH, 32'h0);
+        for (int l = 0; l < 4; l++)
+            read_expect(A_LPHASE + 4 * l, 32'h0);
+        read_expect(A_RPHASE, 32'h0);
 
         reg_write(A_RESET, 32'h4, status);
         expect_that(status == 8'h00, "USB reset write not acknowledged");
@@ -587,10 +865,15 @@
         #1000000;
 
         usb.set_back_pressure(5, 200, 120);
+        test_crc_value();
         test_registers();
         test_errors();
         test_status();
+        test_phases();
         test_framing();
+        test_corrupted();
+        test_cut_then_frame();
+        test_back_to_back();
         test_results_overflow();
         test_results_stream();
         test_trace();
@@ -609,9 +892,11 @@
         $finish;
     end
 
+    // WATCHDOG
+    // The test sequence takes about 4 ms.
     initial begin
-        #400_000_000_000;
-        $display("time limit reached");
+        #12_000_000_000;
+        $display("FAIL watchdog: no end within 12 ms");
         $display("%0d passed, %0d failed", passed, failed + 1);
         $fatal(1, "host testbench timed out");
     end

@@ -30,12 +30,11 @@ module tb_host_xcheck;
     reg        chip_on = 1'b0;
 
     initial begin
-        // sync, token 0x44332211
+        // sync, token 0x44332211, and a read of ID, each with its CRC-16/CCITT-FALSE
         to_fpga[0] = 8'hA5; to_fpga[1] = 8'h05; to_fpga[2] = 8'h11; to_fpga[3] = 8'h22;
-        to_fpga[4] = 8'h33; to_fpga[5] = 8'h44; to_fpga[6] = 8'h00 - (8'hA5 + 8'h05 + 8'h11 + 8'h22 + 8'h33 + 8'h44);
-        // read of ID
-        to_fpga[7] = 8'hA5; to_fpga[8] = 8'h02; to_fpga[9] = 8'h00; to_fpga[10] = 8'h00;
-        to_fpga[11] = 8'h00; to_fpga[12] = 8'h00 - (8'hA5 + 8'h02);
+        to_fpga[4] = 8'h33; to_fpga[5] = 8'h44; to_fpga[6] = 8'h52; to_fpga[7] = 8'h5D;
+        to_fpga[8] = 8'hA5; to_fpga[9] = 8'h02; to_fpga[10] = 8'h00; to_fpga[11] = 8'h00;
+        to_fpga[12] = 8'h00; to_fpga[13] = 8'hF5; to_fpga[14] = 8'h57;
     end
 
     always @(posedge usb_clk) begin
@@ -46,8 +45,8 @@ module tb_host_xcheck;
             write_index = write_index + 1;
         end
         #7000;
-        usb_rxf_n   = !(chip_on && read_index < 13);
-        usb_data_in = (!usb_oe_n && read_index < 13) ? to_fpga[read_index] : 8'hxx;
+        usb_rxf_n   = !(chip_on && read_index < 15);
+        usb_data_in = (!usb_oe_n && read_index < 15) ? to_fpga[read_index] : 8'hxx;
     end
 
     // DESIGN
@@ -91,8 +90,8 @@ module tb_host_xcheck;
         .clk(core_clk), .rst_n(core_rst_n), .host_req(host_req), .host_we(host_we), .host_addr(host_addr),
         .host_wdata(host_wdata), .host_ack(host_ack), .host_status(host_status), .host_rdata(host_rdata),
         .sys_reset_req(sys_reset_req), .host_quiet(host_quiet),
-        .pll_locked(1'b1), .lvds_clock_present(1'b1), .lvds_lost(1'b0), .lvds_trained(1'b0),
-        .capture_active(1'b0), .replay_active(1'b0),
+        .pll_locked(1'b1), .lvds_ready(1'b1), .lvds_lost(1'b0), .lvds_trained(1'b0),
+        .capture_active(1'b0), .replay_active(1'b0), .sample_phase(1'b0), .replay_first(1'b0),
         .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .core_reg_req(core_reg_req), .core_reg_ack(1'b0), .core_reg_err(1'b0), .core_reg_rdata(32'd0),
         .clm_reg_req(clm_reg_req), .clm_reg_ack(1'b0), .clm_reg_err(1'b0), .clm_reg_rdata(32'd0),
@@ -141,12 +140,13 @@ module tb_host_xcheck;
     integer failed = 0;
     integer wrong = 0;
     integer i;
-    reg [7:0] expected [0:11];
+    reg [7:0] expected [0:15];
 
     initial begin
         expected[0] = 8'h00; expected[1] = 8'h05; expected[2] = 8'h11; expected[3] = 8'h22;
-        expected[4] = 8'h33; expected[5] = 8'h44; expected[6] = 8'h00; expected[7] = 8'h02;
-        expected[8] = 8'h41; expected[9] = 8'h57; expected[10] = 8'h4F; expected[11] = 8'h47;
+        expected[4] = 8'h33; expected[5] = 8'h44; expected[6] = 8'hF0; expected[7] = 8'h74;
+        expected[8] = 8'h00; expected[9] = 8'h02; expected[10] = 8'h41; expected[11] = 8'h57;
+        expected[12] = 8'h4F; expected[13] = 8'h47; expected[14] = 8'hAC; expected[15] = 8'h34;
         #1 arst_n = 1'b0;
         #200000 arst_n = 1'b1;
         #400000 chip_on = 1'b1;
@@ -160,10 +160,10 @@ module tb_host_xcheck;
             $display("FAIL %0d clocks with an unknown control output", unknown);
         end
 
-        for (i = 0; i < 12; i = i + 1)
+        for (i = 0; i < 16; i = i + 1)
             if (from_fpga[i] !== expected[i])
                 wrong = wrong + 1;
-        if (write_index == 12 && wrong == 0) begin
+        if (write_index == 16 && wrong == 0) begin
             passed = passed + 1;
             $display("PASS sync and ID read answered");
         end else begin

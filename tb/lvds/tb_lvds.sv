@@ -281,6 +281,32 @@ always @(posedge word_clk) begin
         after_flag = 1'b0;
 end
 
+// Capture marks the first sample after a stop of the stream on the trained
+// level, so every gap of more than one sample period must see trained low or
+// the word reset.
+int  stream_gaps = 0;
+int  unmarked_gaps = 0;
+int  idle_clocks = 0;
+bit  stop_seen = 1'b0;
+bit  stream_seen = 1'b0;
+
+always @(posedge word_clk) begin
+    if (!trained || !word_rst_n)
+        stop_seen = 1'b1;
+    if (cap_valid) begin
+        if (stream_seen && idle_clocks > 1) begin
+            stream_gaps++;
+            if (!stop_seen)
+                unmarked_gaps++;
+        end
+        stream_seen = 1'b1;
+        idle_clocks = 0;
+        stop_seen = 1'b0;
+    end else begin
+        idle_clocks++;
+    end
+end
+
 // A loss raised while the test does not expect one
 bit     loss_expected = 1'b0;
 int     unexpected_losses = 0;
@@ -637,16 +663,27 @@ initial begin
     default:      check(1'b0, {"known test name ", test_name});
     endcase
 
+    check(unmarked_gaps == 0, $sformatf("%0d of %0d gaps in the sample stream without trained low",
+                                        unmarked_gaps, stream_gaps));
+    if (test_name == "dropout" || test_name == "slip" || test_name == "word_reset")
+        check(stream_gaps > 0, "the sample stream stopped and resumed");
+    $display("%0d gaps in the sample stream", stream_gaps);
+
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0)
         $fatal(1, "tb_lvds %s failed", test_name);
     $finish;
 end
 
-// Guard against a hang
+// WATCHDOG
+// Every test boots and trains within 1 ms plus the training pattern, and the
+// long test then runs for run_us, so twice that is never reached.
 initial begin
-    #(20.0e9);
-    check(1'b0, "finished within 20 ms of simulated time");
+    realtime limit;
+    #1;
+    limit = 2.0 * (1.0e9 + train_min * 19531.25 + (test_name == "long" ? run_us * 1.0e6 : 0.0));
+    #(limit);
+    check(1'b0, $sformatf("watchdog: finished within %0.0f us of simulated time", limit / 1.0e6));
     $display("%0d passed, %0d failed", passed, failed);
     $fatal(1, "tb_lvds timed out");
 end

@@ -26,6 +26,7 @@ module tb_capture_replay;
     localparam int CAUSE_LOST    = 3;
     localparam int CAUSE_FRAME   = 4;
     localparam int CAUSE_OVERRUN = 5;
+    localparam int CAUSE_RESTART = 6;
 
     int unsigned seed;
     bit          fulldepth = $test$plusargs("fulldepth");
@@ -77,6 +78,8 @@ module tb_capture_replay;
     logic        cap_valid;
     logic [95:0] cap_data;
     logic        cap_frame_err;
+    logic        lvds_trained = 1'b1;
+    bit          stream_on = 1'b1;
     logic        lvds_lost = 1'b0;
     logic        sample_phase = 1'b0;
     logic [3:0]  sample_valid;
@@ -103,7 +106,7 @@ module tb_capture_replay;
 
     capture_replay #(.INIT_CYCLES(INIT)) dut (
         .word_clk(word_clk), .word_rst_n(word_rst_n), .cap_valid(cap_valid), .cap_data(cap_data),
-        .cap_frame_err(cap_frame_err),
+        .cap_frame_err(cap_frame_err), .lvds_trained(lvds_trained),
         .sdram_clk(sdram_clk), .sdram_rst_n(sdram_rst_n), .sdram_pin_clk(sdram_pin_clk), .lvds_lost(lvds_lost),
         .reg_req(far_req), .reg_we(far_we), .reg_addr(far_addr), .reg_wdata(far_wdata),
         .reg_ack(far_ack), .reg_err(far_err), .reg_rdata(far_rdata),
@@ -155,6 +158,9 @@ module tb_capture_replay;
     int err_reset;
     int err_model;
     int err_coverage;
+    int err_level;
+    int err_restart;
+    int err_credit;
 
     // REGISTER ACCESS
     // A requester in the core domain, registered as the bridge expects.
@@ -219,7 +225,7 @@ module tb_capture_replay;
         end
 
     always_comb begin
-        cap_valid     = word_rst_n && word_phase;
+        cap_valid     = word_rst_n && word_phase && stream_on;
         cap_frame_err = (source_n == frame_error_at);
         for (int p = 0; p < 4; p++) cap_data[24*p +: 24] = sample_of(p, source_n);
     end
@@ -357,7 +363,7 @@ module tb_capture_replay;
         bit          error;
         #($urandom_range(1, 7000));
         sdram_rst_n = 1'b0;
-        repeat ($urandom_range(2, 40)) @(posedge sdram_clk);
+        repeat ($urandom_range(8, 40)) @(posedge sdram_clk);
         sdram_rst_n <= 1'b1;
         @(posedge core_clk);
         #1;
@@ -569,21 +575,156 @@ module tb_capture_replay;
                 while (dut.u_writer.owed != 0 || dut.u_writer.cmd_valid || dut.u_writer.level_min >= 330);
             end
             word_rst_n = 1'b0;
-            repeat ($urandom_range(1, 10)) @(posedge word_clk);
+            repeat ($urandom_range(4, 10)) @(posedge word_clk);
             word_rst_n <= 1'b1;
             wait_capture_end(100);
-            if (capture_cause != CAUSE_LOST || capture_length == 0) begin
+            if (!(capture_cause == CAUSE_RESTART || (round == 0 && capture_cause == CAUSE_LOST)) ||
+                capture_length == 0) begin
                 err_reset++;
                 $display("word reset: cause %0d, length %0d", capture_cause, capture_length);
             end
             replay_and_check(0, 0, capture_length, "capture cut by a word reset", 1'b1);
         end
 
+        // RETRAIN IN MID-CAPTURE
+        // The stream stops without a reset or a frame error, as on a retrain,
+        // and resumes after a gap.
+        retrain_in_capture(1'b0);
+        retrain_in_capture(1'b1);
+
         // CORE RESET ALONE IN MID-REPLAY
         core_reset_in_replay();
 
         finish_run();
     end
+
+    // Without auto-restart the capture ends with cause 6 before the gap. With
+    // it, the capture starts again at word 0 on the samples after the gap.
+    task automatic retrain_in_capture(bit auto_restart);
+        logic [31:0] value;
+        int unsigned stop_n;
+        int unsigned resume_n;
+        reg_write(CAP_CTRL, auto_restart ? 32'h5 : 32'h1);
+        // Sample stop_n still leaves in the clock that stops the stream when
+        // that clock is a sample clock.
+        #(150_000_000);
+        #($urandom_range(1, 9000));
+        @(posedge word_clk);
+        stream_on    <= 1'b0;
+        lvds_trained <= 1'b0;
+        stop_n = source_n + (word_phase ? 1 : 0);
+        #($urandom_range(2_000_000, 20_000_000));
+        @(posedge word_clk);
+        lvds_trained <= 1'b1;
+        repeat ($urandom_range(0, 30)) @(posedge word_clk);
+        stream_on <= 1'b1;
+        resume_n = source_n;
+        if (auto_restart) begin
+            #(100_000_000);
+            reg_read(CAP_STATUS, value);
+            if (value[1:0] != 2'd2 || value[6:4] != 3'd0) begin
+                err_restart++;
+                $display("retrain with auto-restart: status %h", value);
+            end
+            reg_write(CAP_CTRL, 32'h2);
+        end
+        wait_capture_end(100);
+        if (capture_cause != (auto_restart ? CAUSE_HOST : CAUSE_RESTART) || capture_length == 0) begin
+            err_restart++;
+            $display("retrain: cause %0d, length %0d", capture_cause, capture_length);
+        end
+        replay_and_check(0, 0, capture_length, auto_restart ? "capture restarted after a retrain" :
+                         "capture ended by a retrain", 1'b1);
+        if (!auto_restart && capture_base + capture_length > stop_n) begin
+            err_restart++;
+            $display("retrain: capture from %0d to %0d runs past the stop at %0d", capture_base,
+                     capture_base + capture_length, stop_n);
+        end
+        if (auto_restart && capture_base < resume_n) begin
+            err_restart++;
+            $display("retrain: restarted capture begins at %0d, before the resume at %0d", capture_base, resume_n);
+        end
+    endtask
+
+    // LEVEL SEEN BY THE WRITER
+    // The level may lag the entries held between the capture FIFOs and the
+    // writer, but must never exceed them by more than the one entry the
+    // writer can take while it is registered. A reset of either side voids
+    // the levels in flight for a few clocks.
+    int holdoff;
+    int level_checks;
+
+    always @(posedge sdram_clk) begin
+        int         held;
+        logic [9:0] far_stored;
+        logic [4:0] near_stored;
+        far_stored  = dut.u_link.u_fifo_a.wbin - dut.u_link.u_fifo_a.rbin;
+        near_stored = dut.u_link.near_write - dut.u_link.near_read;
+        held = int'(far_stored) + int'(dut.u_link.u_fifo_a.ram_valid) + int'(dut.u_link.u_fifo_a.out_valid) +
+               $countones(dut.u_link.hop_valid) + int'(near_stored) + int'(dut.u_link.near_out_valid);
+        if (!dut.u_link.u_fifo_a.rside_rst_n || !dut.u_link.u_fifo_a.wside_rst_n || !dut.u_link.near_ready ||
+            !dut.u_link.reset_chain[4])
+            holdoff = 12;
+        else if (holdoff > 0)
+            holdoff--;
+        else begin
+            level_checks++;
+            if (dut.u_link.fifo_level > held + 1 || dut.u_link.fifo_level + 8 < held) begin
+                err_level++;
+                if (err_level < 5)
+                    $display("%t: writer sees a level of %0d with %0d entries held", $time,
+                             dut.u_link.fifo_level, held);
+            end
+        end
+    end
+
+    // CREDIT LOOP
+    // Far credits, entries in the hops and the near FIFO, and credits on
+    // their way back always add up to the near FIFO depth once every hop is
+    // out of reset. The overflow flag must never rise.
+    int credit_checks;
+
+    always @(posedge sdram_clk) begin
+        int total;
+        total = int'(dut.u_link.credits) + $countones(dut.u_link.hop_valid) + int'(dut.u_link.near_held) +
+                $countones(dut.u_link.credit_hop);
+        if (&dut.u_link.reset_chain) begin
+            credit_checks++;
+            if (total != 16) begin
+                err_credit++;
+                if (err_credit < 5)
+                    $display("%t: %0d credits in the capture link, expected 16", $time, total);
+            end
+        end
+        if (dut.u_link.near_overflow) begin
+            err_credit++;
+            if (err_credit < 5)
+                $display("%t: near FIFO overflow flag set", $time);
+        end
+    end
+
+    // FIFO OUTPUTS MOVE ONLY AT EDGES
+    // A reset of the other domain must reach the capture and replay FIFO
+    // flags at an edge of the clock that reads them, because the credit
+    // count, the hops and the reader's registers are not cleared with it.
+    time last_sdram_edge = 0;
+    time last_core_edge = 0;
+
+    always @(posedge sdram_clk) last_sdram_edge = $time;
+    always @(posedge core_clk) last_core_edge = $time;
+
+    always @(dut.u_link.far_pop or dut.u_link.far_a_level or dut.u_link.far_b_level or
+             dut.replay_a_full or dut.replay_b_full or dut.replay_a_level or dut.replay_b_level)
+        if (sdram_rst_n && $time != last_sdram_edge && $time > 0) begin
+            err_credit++;
+            $display("%t: an sdram_clk FIFO flag changed between sdram_clk edges", $time);
+        end
+
+    always @(dut.replay_a_empty or dut.replay_b_empty)
+        if (core_rst_n && $time != last_core_edge && $time > 0) begin
+            err_credit++;
+            $display("%t: a core_clk FIFO flag changed between core_clk edges", $time);
+        end
 
     // The replay must stop rather than deliver a stream with a hole, and a
     // register access in the first core clock after the reset is answered.
@@ -598,7 +739,7 @@ module tb_capture_replay;
         #(100_000_000);
         #($urandom_range(1, 19000));
         core_rst_n = 1'b0;
-        repeat ($urandom_range(1, 10)) @(posedge core_clk);
+        repeat ($urandom_range(3, 10)) @(posedge core_clk);
         core_rst_n <= 1'b1;
         @(posedge core_clk);
         #1;
@@ -636,6 +777,12 @@ module tb_capture_replay;
     endtask
 
     task automatic finish_run();
+        logic [31:0] value;
+        reg_read(SDRAM_STATUS, value);
+        if (value[3]) begin
+            err_credit++;
+            $display("SDRAM_STATUS %h reports a near FIFO overflow", value);
+        end
         if (part_a.error_count != 0 || part_b.error_count != 0) err_model++;
         if (received_bad != 0) begin
             err_replay++;
@@ -648,6 +795,18 @@ module tb_capture_replay;
         $finish;
     endtask
 
+    // WATCHDOG
+    // The scenarios take 11.8 ms. A full-depth run captures 5,592,404 samples
+    // per port in 109 ms and replays them at 12.8 Msps, 546 ms in all.
+    initial begin
+        if (fulldepth)
+            #(64'd1_200_000_000_000);
+        else
+            #(64'd24_000_000_000);
+        $display("FAIL watchdog: no end after %0t", $time);
+        $fatal(1, "tb_capture_replay timed out");
+    end
+
     // REPORT
     task automatic report();
         int passed = 0;
@@ -657,7 +816,11 @@ module tb_capture_replay;
         check("replay without lost, repeated or shifted samples", err_replay, passed, failed);
         check("refresh in every state", err_refresh, passed, failed);
         check("sdram reset alone and the access after it", err_reset, passed, failed);
+        check("capture ended or restarted by a retrain", err_restart, passed, failed);
+        check("capture level never above the entries held", err_level + (level_checks == 0), passed, failed);
         check("SDRAM models and controller lockstep", err_model, passed, failed);
+        check("capture link keeps 16 credits, no near FIFO overflow, FIFO flags move only at edges",
+              err_credit + (credit_checks == 0), passed, failed);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "tb_capture_replay failed");
     endtask

@@ -164,7 +164,7 @@ module tb_sdram_ctrl;
                     epoch++;
                     for (int i = 0; i < b.length; i++) begin
                         write_words.push_back(pattern(b.address + i, epoch));
-                        reference[b.address + i] = pattern(b.address + i, epoch);
+                        if (!rate_mode) reference[b.address + i] = pattern(b.address + i, epoch);
                     end
                     words_written += b.length;
                     if (verbose) $display("%t: write %h length %0d epoch %0d", $time, b.address, b.length, epoch);
@@ -183,7 +183,7 @@ module tb_sdram_ctrl;
             if (verbose && init_done)
                 $display("%t: valid %b ready %b offered %b next %b burst %b left %0d cmd %b pull %b rd %b plan %0d", $time,
                          cmd_valid, cmd_ready, offered, dut.next_valid, dut.burst_active, dut.burst_left, dut.command_q, wr_pull, rd_valid, plan.size());
-            if (dut.chain) chains++;
+            if (dut.issue_burst && dut.end_slot) chains++;
         end
     end
 
@@ -233,10 +233,74 @@ module tb_sdram_ctrl;
         rst_n <= 1'b1;
     endtask
 
+    // WRITE RATE
+    // A capture needs 4,915.2 Mb/s from two 32-bit parts at 128 MHz, which
+    // is 60.0% of the raw data bus.
+    localparam longint NEED_NUMERATOR   = 49152;
+    localparam longint NEED_DENOMINATOR = 81920;
+
+    bit      rate_mode = $test$plusargs("rate");
+    int      rate_pages;
+    int      rate_gap;
+    longint  bus_busy;
+    longint  bus_clocks;
+    longint  bus_idle;
+    int      err_rate;
+
+    initial begin
+        if (!$value$plusargs("rate_pages=%d", rate_pages)) rate_pages = 16384;
+        if (!$value$plusargs("rate_gap=%d", rate_gap)) rate_gap = 0;
+    end
+
+    // The window runs from the first write word to the last one
+    always @(posedge clk)
+        if (rate_mode && rst_n && (bus_busy != 0 || wr_pull)) begin
+            if (wr_pull) begin
+                bus_busy++;
+                bus_clocks = bus_clocks + 1 + bus_idle;
+                bus_idle = 0;
+            end else begin
+                bus_idle++;
+            end
+        end
+
+    task automatic rate_run();
+        // Full pages in capture order, every row of every bank once
+        for (int p = 0; p < rate_pages; p++) begin
+            plan_burst(1'b1, p * PAGE, PAGE);
+            while (plan.size() > 0 || cmd_valid) @(posedge clk);
+            repeat (rate_gap) @(posedge clk);
+        end
+        wait_plan(4 * PAGE);
+
+        if (part.error_count != 0) err_model++;
+        if (part.refresh_count < ($time / 15_625_000) - 8) err_refresh++;
+        if (bus_busy * NEED_DENOMINATOR < bus_clocks * NEED_NUMERATOR) err_rate++;
+        $display("written %0d words in %0d pages, data bus busy %0d of %0d clocks, efficiency %.2f%%, needed 60.00%%, refreshes %0d",
+                 words_written, rate_pages, bus_busy, bus_clocks, 100.0 * bus_busy / bus_clocks, refresh_count);
+        rate_report();
+    endtask
+
+    task automatic rate_report();
+        int passed = 0;
+        int failed = 0;
+        check("every burst completed", err_hang, passed, failed);
+        check("SDRAM model saw no timing or protocol violation", err_model, passed, failed);
+        check("refresh count keeps the rate and matches the part", err_refresh, passed, failed);
+        check("write efficiency at least what the capture needs", err_rate, passed, failed);
+        $display("%0d passed, %0d failed", passed, failed);
+        if (failed != 0) $fatal(1, "tb_sdram_ctrl failed");
+    endtask
+
     initial begin
         repeat (5) @(posedge clk);
         rst_n <= 1'b1;
         wait (init_done);
+
+        if (rate_mode) begin
+            rate_run();
+            $finish;
+        end
 
         // Consecutive full pages as capture writes them, then read back
         for (int p = 0; p < 24; p++) plan_burst(1'b1, p * PAGE, PAGE);
@@ -274,6 +338,22 @@ module tb_sdram_ctrl;
                  words_written, words_read, words_checked, chains, resets, refresh_count);
         report();
         $finish;
+    end
+
+    // WATCHDOG
+    // The mixed traffic ends within about 190,000 clocks, and a rate run
+    // takes about one page time per page plus its gap.
+    initial begin
+        int pages;
+        int gap;
+        if (!$value$plusargs("rate_pages=%d", pages)) pages = 16384;
+        if (!$value$plusargs("rate_gap=%d", gap)) gap = 0;
+        if ($test$plusargs("rate"))
+            repeat (2 * longint'(pages) * (PAGE + gap + 64) + 100000) @(posedge clk);
+        else
+            repeat (512000) @(posedge clk);
+        $display("FAIL watchdog: no end after %0t", $time);
+        $fatal(1, "tb_sdram_ctrl timed out");
     end
 
     // REPORT

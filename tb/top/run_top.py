@@ -25,7 +25,11 @@ RUNS = {
     "r1_m100": ("r1", None, ["+lvds_ppm=-100", "+ref_ppm=0", "+seed=4"], False),
     "r5": ("r5", "top_main", ["+lvds_ppm=-150", "+ref_ppm=10", "+seed=5"], False),
     "smoke": ("main", "top_main", ["+lvds_ppm=100", "+ref_ppm=0", "+seed=6", "+replay_cut=9000",
-                                   "+trace_lane=0", "+trace_frame=0", "+trace_symbol=0"] + LEADS, True),
+                                   "+trace_lane=0", "+trace_frame=0", "+trace_symbol=0", "+tail_reads=75"] + LEADS, True),
+    "rates": ("rates", None, ["+lvds_ppm=0", "+ref_ppm=0", "+seed=7"], False),
+    "r6": ("r6", None, ["+lvds_ppm=0", "+ref_ppm=0", "+seed=8"], False),
+    "iface_capture": ("iface_capture", None, ["+lvds_ppm=-50", "+ref_ppm=0", "+seed=9", "+limit_us=8000"], False),
+    "iface_host": ("iface_host", None, ["+lvds_ppm=50", "+ref_ppm=0", "+seed=10", "+limit_us=8000"], False),
 }
 
 SPEED = ["+jitter_ps=0", "+skew_levels=4"]

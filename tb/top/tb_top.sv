@@ -83,7 +83,7 @@ module tb_top;
         if (!$value$plusargs("lvds_ppm=%f", lvds_ppm)) lvds_ppm = 250.0;
         if (!$value$plusargs("ref_ppm=%f", ref_ppm)) ref_ppm = -20.0;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
-        if (!$value$plusargs("limit_us=%d", limit_us)) limit_us = 20000;
+        if (!$value$plusargs("limit_us=%d", limit_us)) limit_us = 0;
         if (!$value$plusargs("replay_cut=%d", replay_cut)) replay_cut = 0;
         if (!$value$plusargs("trace_lane=%d", trace_lane)) trace_lane = 1;
         if (!$value$plusargs("trace_frame=%d", trace_frame)) trace_frame = 1;
@@ -118,6 +118,7 @@ module tb_top;
         force dut.u_resets.u_ref_sync.stage   = 3'b111;
         force dut.u_resets.u_word_sync.stage  = 3'b111;
         force dut.u_resets.u_sdram_sync.stage = 3'b111;
+        force dut.u_resets.u_capture_sync.stage = 3'b111;
         force dut.u_resets.u_usb_sync.stage   = 3'b111;
         force dut.u_resets.u_core_sync.stage  = 3'b111;
         force dut.u_alive_sync.stage          = 3'b111;
@@ -125,6 +126,7 @@ module tb_top;
         force dut.u_resets.u_ref_sync.stage   = 3'b000;
         force dut.u_resets.u_word_sync.stage  = 3'b000;
         force dut.u_resets.u_sdram_sync.stage = 3'b000;
+        force dut.u_resets.u_capture_sync.stage = 3'b000;
         force dut.u_resets.u_usb_sync.stage   = 3'b000;
         force dut.u_resets.u_core_sync.stage  = 3'b000;
         force dut.u_alive_sync.stage          = 3'b000;
@@ -132,6 +134,7 @@ module tb_top;
         release dut.u_resets.u_ref_sync.stage;
         release dut.u_resets.u_word_sync.stage;
         release dut.u_resets.u_sdram_sync.stage;
+        release dut.u_resets.u_capture_sync.stage;
         release dut.u_resets.u_usb_sync.stage;
         release dut.u_resets.u_core_sync.stage;
         release dut.u_alive_sync.stage;
@@ -253,17 +256,12 @@ module tb_top;
     endfunction
 
     function automatic bytes_t frame_of(logic [7:0] op, bytes_t payload);
-        bytes_t     f;
-        logic [7:0] sum;
+        bytes_t f;
         f.push_back(8'hA5);
         f.push_back(op);
         foreach (payload[i])
             f.push_back(payload[i]);
-        sum = 8'd0;
-        foreach (f[i])
-            sum = sum + f[i];
-        f.push_back(8'd0 - sum);
-        return f;
+        return usb.with_crc(f);
     endfunction
 
     function automatic bytes_t write_frame(int addr, logic [31:0] data);
@@ -282,41 +280,64 @@ module tb_top;
         end
     endtask
 
+    // Two CRC bytes behind a header or data part. A wrong CRC fails the
+    // response, like a missing byte.
+    task automatic check_crc(bytes_t part, inout bit ok);
+        byte unsigned high, low;
+        if (ok) get_byte(high, ok);
+        if (ok) get_byte(low, ok);
+        if (ok && usb.crc16({part, high, low}) != 16'd0) begin
+            $display("%0t response CRC wrong", $time);
+            ok = 1'b0;
+        end
+    endtask
+
     // One response: status, opcode and the body that the opcode implies.
     task automatic get_response(input logic [7:0] want_op, output byte unsigned status,
                                 output bytes_t body, output bit ok);
         byte unsigned op;
         byte unsigned b;
+        bytes_t       data;
         int           count;
         body = {};
         get_byte(status, ok);
         if (ok) get_byte(op, ok);
         if (!ok)
             return;
-        if (status >= 8'h10)
+        if (status >= 8'h10) begin
+            check_crc({status, op}, ok);
             return;
+        end
         if (op != want_op) begin
             $display("%0t response opcode %02x, expected %02x", $time, op, want_op);
             ok = 1'b0;
             return;
         end
         case (op)
-            OP_WRITE: ;
-            OP_READ, OP_SYNC:
+            OP_WRITE:
+                check_crc({status, op}, ok);
+            OP_READ, OP_SYNC: begin
                 repeat (4) begin
                     get_byte(b, ok);
                     body.push_back(b);
                 end
+                check_crc({status, op, body}, ok);
+            end
             default: begin
                 repeat (2) begin
                     get_byte(b, ok);
                     body.push_back(b);
                 end
+                check_crc({status, op, body}, ok);
                 count = body[0] | (body[1] << 8);
+                data = {};
                 repeat (count * (op == OP_RESULTS ? 16 : 9)) begin
                     get_byte(b, ok);
-                    body.push_back(b);
+                    data.push_back(b);
                 end
+                if (count > 0)
+                    check_crc(data, ok);
+                body = {body, data};
             end
         endcase
     endtask
@@ -875,6 +896,8 @@ module tb_top;
     endtask
 
     `include "top_tests.svh"
+    `include "release_tests.svh"
+    `include "interface_tests.svh"
 
     // TEST SELECTION AND END
     initial begin
@@ -887,16 +910,41 @@ module tb_top;
             test_r5();
         else if (test_name == "smoke")
             test_main();
+        else if (test_name == "rates")
+            test_rates();
+        else if (test_name == "r6")
+            test_r6();
+        else if (test_name == "iface_capture")
+            test_iface_capture();
+        else if (test_name == "iface_host")
+            test_iface_host();
         else
             $fatal(1, "unknown test %s", test_name);
         finish_run();
     end
 
+    // WATCHDOG
+    // Start-up and the reads after a replay take about 2.5 ms. The main test
+    // captures two copies of the case at 51.2 Msps and replays one at
+    // 12.8 Msps, so a run past twice that has hung. The case is loaded at 2 ps.
+    // A test without its own bound here stops at 20 ms.
     initial begin
-        #1;
-        #(limit_us * 1.0e6);
-        $display("%0t time limit of %0d us reached", $time, limit_us);
-        failed++;
+        int capture_us;
+        #3;
+        if (!$value$plusargs("capture_us=%d", capture_us))
+            capture_us = 2000;
+        if (limit_us == 0)
+            case (test_name)
+            "r1":    limit_us = 3000;
+            "r5":    limit_us = 6000;
+            "rates": limit_us = release_limit_us(int'(capture_us * 51.2));
+            "r6":    limit_us = release_limit_us(12 * 17408 + 4096);
+            "main", "smoke":
+                     limit_us = int'(2.0 * (2500.0 + case_length * (2.0 / 51.2 + 1.0 / 12.8)));
+            default: limit_us = 20000;
+            endcase
+        #(limit_us * 1.0e6 - 3.0);
+        check(1'b0, $sformatf("watchdog: no end within %0d us", limit_us));
         finish_run();
     end
 

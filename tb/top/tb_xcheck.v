@@ -44,7 +44,7 @@ module tb_xcheck;
     // USB FIFO CHIP
     // One read of the ID register, then idle. The chip drives the bus only
     // while OE# is low.
-    reg  [7:0] command [0:5];
+    reg  [7:0] command [0:6];
     integer    command_left = 0;
     integer    command_index = 0;
     reg  [7:0] answer [0:15];
@@ -63,9 +63,10 @@ module tb_xcheck;
         command[2] = 8'h00;
         command[3] = 8'h00;
         command[4] = 8'h00;
-        command[5] = 8'h59;                    // checksum: A5 + 02 + 59 = 100
+        command[5] = 8'hF5;                    // CRC-16/CCITT-FALSE of A5 02 00 00 00
+        command[6] = 8'h57;
         #(30_000_000);
-        command_left = 6;
+        command_left = 7;
     end
 
     always @(posedge usb_clk) begin
@@ -113,10 +114,10 @@ module tb_xcheck;
 
     // CONTROL OUTPUTS
     // Data buses count only while the design drives them, which the SDRAM
-    // pads show on their tristate control and the bridge on its enable.
+    // and USB pads show on their tristate controls.
     wire [31:0] sda_driven = ~dut.u_capture.u_sdram_a.g_dq[0].tristate ? sda_dq : 32'd0;
     wire [31:0] sdb_driven = ~dut.u_capture.u_sdram_b.g_dq[0].tristate ? sdb_dq : 32'd0;
-    wire [7:0]  usb_driven = dut.usb_data_oe ? usb_d : 8'd0;
+    wire [7:0]  usb_driven = ~dut.usb_data_tristate & usb_d;
 
     wire [75:0] pins = {led, lvds_lost_flag, lvds_train_req,
                         sda_clk, sda_cke, sda_cs_n, sda_ras_n, sda_cas_n, sda_we_n, sda_ba, sda_a, sda_dqm,
@@ -154,12 +155,16 @@ module tb_xcheck;
             end
         end
 
-    always @(buses or checking)
+    // A pad takes its new value a delta after its enable, so the buses are
+    // read 1 ps after they change.
+    always @(buses or checking) begin
+        #1;
         if (checking && (^buses) === 1'bx) begin
             bus_events = bus_events + 1;
             if (bus_events <= 10)
                 $display("%0t driven data bus unknown: %b", $time, buses);
         end
+    end
 
     // END
     integer passed = 0;
@@ -183,8 +188,9 @@ module tb_xcheck;
         result(word_release > 0.0, "word domain left reset");
         $display("checks from %0.2f us, word domain released at %0.2f us, run ends at %0.0f us",
                  check_start / 1.0e6, word_release / 1.0e6, END_US);
-        result(answer_count == 6 && answer[0] == 8'h00 && answer[1] == 8'h02 && answer[2] == 8'h41 &&
-               answer[3] == 8'h57 && answer[4] == 8'h4F && answer[5] == 8'h47, "ID read answered over USB");
+        result(answer_count == 8 && answer[0] == 8'h00 && answer[1] == 8'h02 && answer[2] == 8'h41 &&
+               answer[3] == 8'h57 && answer[4] == 8'h4F && answer[5] == 8'h47 && answer[6] == 8'hAC &&
+               answer[7] == 8'h34, "ID read answered over USB");
         $display("response bytes: %0d", answer_count);
         for (i = 0; i < answer_count && i < 16; i = i + 1)
             $display("  %02x", answer[i]);

@@ -74,20 +74,18 @@
         check(unexpected_losses == 0, $sformatf("lost flag raised %0d times", unexpected_losses));
     endtask
 
-    // A write frame with a wrong checksum must be answered with the
-    // checksum error and change nothing.
+    // A write frame with a wrong CRC must be answered with the CRC error
+    // and change nothing.
     task automatic bad_checksum_write();
         bytes_t       frame;
+        bytes_t       body;
         byte unsigned status;
-        byte unsigned op;
         bit           ok;
         frame = write_frame(A_SCRATCH, 32'hBAD0_0000);
         frame[frame.size() - 1] = frame[frame.size() - 1] + 8'd1;
         usb.send(frame);
-        get_byte(status, ok);
-        if (ok) get_byte(op, ok);
-        check(ok && status == 8'h12 && op == OP_WRITE,
-              $sformatf("frame with a bad checksum answered %02x %02x", status, op));
+        get_response(OP_WRITE, status, body, ok);
+        check(ok && status == 8'h12, $sformatf("frame with a bad CRC answered %02x", ok ? status : 8'hFF));
     endtask
 
     task automatic test_main();
@@ -98,6 +96,7 @@
         int          replay_length;
         int          addrs[$];
         logic [31:0] values[$];
+        int          tail_reads;                 // result reads every 40 us after the replay
 
         load_case();
         check(later_writes == 0, $sformatf("case has %0d writes after sample 0", later_writes));
@@ -178,7 +177,9 @@
         end
         check(value[2:0] == 3'b010, $sformatf("replay ends done and not stopped, status %0x", value[2:0]));
         $display("%s replay done, %0d results so far", us_now(), usb_results.size());
-        for (int t = 0; t < 25; t++) begin
+        if (!$value$plusargs("tail_reads=%d", tail_reads))
+            tail_reads = 25;
+        for (int t = 0; t < tail_reads; t++) begin
             int count;
             #(40_000_000);
             read_results(256, count);
@@ -437,6 +438,7 @@
         bytes_t       body;
         bit           ok;
         int           clocks;
+        realtime      asked;
 
         start_front_end();
         wait_usb_up();
@@ -499,10 +501,17 @@
         #(30_000_000);
         raw_skip_ok = 1'b1;
         expect_link = 1'b0;
+        // The reset can fall before the answer to its write reaches the host,
+        // so the reads go into the chip at the reset edge.
+        asked = $realtime;
+        fork
+            begin
+                @(negedge domain_rst_n[D_CORE]);
+                usb.send_now({read_frame(A_ID), read_frame(A_CORE + L_CTRL)});
+            end
+        join_none
         write_ok(A_SYS_RESET, 1 << D_CORE);
-        wait (domain_rst_n[D_CORE] === 1'b0);
-        usb.send_now({read_frame(A_ID), read_frame(A_CORE + L_CTRL)});
-        wait (domain_rst_n[D_CORE] === 1'b1);
+        wait (reset_fall[D_CORE] > asked && domain_rst_n[D_CORE] === 1'b1);
         core_reset_done = 1'b1;
         get_response(OP_READ, status, body, ok);
         check(ok && status == ST_OK && body.size() == 4 && {body[3], body[2], body[1], body[0]} == 32'h474F5741,
@@ -529,10 +538,15 @@
         // so the reset falls between commands. A read placed in the chip
         // during the reset is taken in the first clocks after it.
         write_ok(A_SCRATCH, 32'hC0DE_0005);
+        asked = $realtime;
+        fork
+            begin
+                @(negedge domain_rst_n[D_USB]);
+                usb.send_now(read_frame(A_SCRATCH));
+            end
+        join_none
         write_ok(A_SYS_RESET, 1 << D_USB);
-        wait (domain_rst_n[D_USB] === 1'b0);
-        usb.send_now(read_frame(A_SCRATCH));
-        wait (domain_rst_n[D_USB] === 1'b1);
+        wait (reset_fall[D_USB] > asked && domain_rst_n[D_USB] === 1'b1);
         get_response(OP_READ, status, body, ok);
         check(ok && status == ST_OK && body.size() == 4 && {body[3], body[2], body[1], body[0]} == 32'hC0DE_0005,
               $sformatf("USB reset: read waiting at the release answered %02x", ok ? status : 8'hFF));

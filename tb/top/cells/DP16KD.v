@@ -183,7 +183,8 @@ module DP16KD (
     // NARROW MODES
     // A word of width 9 or 4 is a field of one 18-bit word. In the x36 mode
     // port A writes DIA and DIB through four byte enables on ADA[3:0] and
-    // port B reads into DOA and DOB, with the high half 512 words up.
+    // port B reads into DOA and DOB. Word n is held in 18-bit words 2n (low
+    // half) and 2n + 1, which is the INITVAL order that Yosys writes.
     function automatic [17:0] field_mask(input integer width, input [13:0] ad);
         case (width)
             18:      field_mask = {{9{ad[1]}}, {9{ad[0]}}};
@@ -198,7 +199,7 @@ module DP16KD (
             18:      word_of = ad[13:4];
             9:       word_of = ad[13:4];
             4:       word_of = ad[13:4];
-            default: word_of = {1'b0, ad[13:5]};
+            default: word_of = {ad[13:5], 1'b0};
         endcase
     endfunction
 
@@ -225,7 +226,7 @@ module DP16KD (
                 if (WEA) begin
                     mem[word_of(36, ada)]       <= (mem[word_of(36, ada)] & ~{{9{ada[1]}}, {9{ada[0]}}}) |
                                                    (dia & {{9{ada[1]}}, {9{ada[0]}}});
-                    mem[word_of(36, ada) + 512] <= (mem[word_of(36, ada) + 512] & ~{{9{ada[3]}}, {9{ada[2]}}}) |
+                    mem[word_of(36, ada) + 1]   <= (mem[word_of(36, ada) + 1] & ~{{9{ada[3]}}, {9{ada[2]}}}) |
                                                    (dib & {{9{ada[3]}}, {9{ada[2]}}});
                 end
             end else if (WEA) begin
@@ -244,7 +245,7 @@ module DP16KD (
         if (CEB) begin
             if (DATA_WIDTH_B == 36) begin
                 doa <= mem[word_of(36, adb)];
-                dob <= mem[word_of(36, adb) + 512];
+                dob <= mem[word_of(36, adb) + 1];
             end else if (WEB) begin
                 mem[word_of(DATA_WIDTH_B, adb)] <= (mem[word_of(DATA_WIDTH_B, adb)] & ~field_mask(DATA_WIDTH_B, adb)) |
                                                    (spread(DATA_WIDTH_B, adb, dib) & field_mask(DATA_WIDTH_B, adb));

@@ -1,0 +1,118 @@
+Closing timing on the full device
+=================================
+
+The first full-size runs (``runs/pnr_first.rst``) met core_clk and usb_clk
+but missed word_clk (87.2 of 102.4 MHz) and sdram_clk (112.5 of 128 MHz) on
+seed 4. This record follows the runs that closed them. Every run used
+nextpnr-ecp5 0.11.1 with the static placer and router2, one core each, and
+seeds ran side by side. Runs 1 to 5 placed the netlist of commit ``867b8cd``
+to find why the placement regions did not legalize. Runs 6 to 9 placed
+snapshots of the working tree while the RTL changes below were in progress,
+so their figures point the way but are not reproducible from a commit. The
+release seeds (last section) ran from a clean checkout with ``make release``.
+
+Changes between the first runs and the release
+----------------------------------------------
+
+- word_clk. The capture FIFOs moved from the SDRAM side to the LVDS
+  receiver, and their read side crosses the die in four registered hops on
+  sdram_clk into a 16-entry FIFO beside the capture writer, with credits
+  returned the same way (``doc/units/capture_replay.rst``). The word domain
+  has five local reset synchronizers and resets only its control state, and
+  the eye search is pipelined (``doc/units/lvds_rx.rst``). Out of context the
+  word domain went from 148.0, 125.7 and 118.9 MHz to 151.0, 161.2 and
+  150.9 MHz on seeds 1 to 3 (target 136).
+- sdram_clk. The SDRAM controller chooses its next command a clock ahead from
+  registered per-bank flags. The controller alone went from 160.9, 163.5 and
+  162.8 MHz to 213.3, 186.9 and 218.3 MHz on seeds 1 to 3, and its write
+  efficiency on a full-depth sweep is 99.08% (``make rate-sdram``, 60.0% of
+  the bus needed). The capture and replay register block takes each request
+  into registers before decoding it, and registers its start checks (run 6).
+  Capture and replay synchronize the SDRAM domain's reset beside their own
+  logic (run 8).
+- core_clk. The burst map registers its page memory's reads and writes. The
+  lane alone went from 73.6, 77.1 and 74.2 MHz to 85.4, 80.0 and 83.8 MHz on
+  seeds 1 to 3 (``runs/lane_ooc.rst``).
+- Placement. ``flow/floorplan.py`` gives each placement cluster one region,
+  and keeps only the word domain and the capture FIFOs in a region
+  (``doc/floorplan.rst``).
+
+Runs 1 to 5: why the regions did not legalize
+---------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Regions and placer
+     - Outcome
+   * - 1
+     - three regions by name prefix, static, seeds 4 and 5
+     - still in strict legalisation of 68,448 cells after 10 minutes, stopped
+   * - 2
+     - carry chains joined, heap, seed 5
+     - "Unable to find legal placement for cell 'u_regbank.u_cr_cdc.u_handshake.u_dside_reset...LUT4_Z_9'"
+   * - 3
+     - one region at a time, heap, seed 7
+     - ``lvds`` alone legalized; ``sdram`` alone stopped on a free LUT of ``u_lvds.align``, ``host`` alone on one of ``u_monitor``
+   * - 4
+     - LUT and flip-flop pairs joined as well, static, seed 4
+     - legalized; router2 still had 5,181 overused wires at iteration 32, stopped
+   * - 5
+     - as run 4, heap, seed 4, also with ``--placer-heap-cell-placement-timeout 400000``
+     - "Unable to find legal placement for cell 'u_capture.u_writer.queue_a[1]_TRELLIS_FF_Q_9'"
+
+Run 3 showed that the failing cells were not in any region: they were
+packed with flip-flops named after a net of the constrained block. Joining
+carry chains, LUT RAMs and LUT and flip-flop pairs (run 4) made the static
+placer legalize, which it has done on every run since.
+
+Runs 6 to 9: the working tree
+-----------------------------
+
+Run 6 placed the working tree of 21:01 on top of ``e08a579`` (word domain,
+crossing and burst map changes) without regions, seed 3. It routed with
+word_clk at 127.0 MHz, but the placement put the LVDS alignment logic in
+column 45 and the capture FIFOs in column 90. sdram_clk reached 108.2 MHz,
+limited by the capture and replay register block: from ``reg_ack`` through
+the request decode and the start checks to the enable of
+``replay_start_reg``, 12 LUT levels.
+
+Run 7 placed the same netlist with the three regions of the new rules, seeds
+1 and 2. It legalized, but the router did not converge (5,037 and 3,112
+overused wires after 49 and 55 iterations) and we stopped it. The SDRAM and
+host regions were then dropped.
+
+Run 8 kept only the ``lvds`` region, seeds 1 and 2. Seed 1 routed with
+word_clk at 135.5 MHz, core_clk 57.0 and usb_clk 72.4. sdram_clk reached
+108.0 MHz, limited by the SDRAM domain's reset: its synchronizer was placed
+in column 15 and its route to the capture writer in column 118 took 8.4 ns.
+
+.. list-table:: Routed maximum frequency (MHz)
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Run 4 of the first record, seed 4
+     - Run 6, seed 3
+     - Run 8, seed 1
+   * - word_clk
+     - 102.4
+     - 87.2
+     - 127.0
+     - 135.5
+   * - sdram_clk
+     - 128
+     - 112.5
+     - 108.2
+     - 108.0
+   * - core_clk
+     - 51.2
+     - 53.7
+     - 57.5
+     - 57.0
+   * - usb_clk
+     - 60
+     - 90.9
+     - 81.3
+     - 72.4
