@@ -5,16 +5,19 @@ RECTANGLES = {
 }
 
 # The first rule whose prefix starts a cell's name gives its region. The word
-# domain and the capture FIFOs stay beside the LVDS pins, and the crossing's
-# register hops and near FIFO are left to the placer, which puts them on the
-# way to the capture writer. The SDRAM and host blocks follow their pins
-# without a region.
+# domain and the far side of the capture crossing (its FIFOs, the refusal
+# count and the credits) stay beside the LVDS pins. The crossing's register
+# hops and near FIFO are left to the placer, which puts them on the way to
+# the capture writer, and the SDRAM and host blocks follow their pins.
 RULES = [
-    ("u_capture.u_link.hop_", None),
-    ("u_capture.u_link.credit_hop", None),
-    ("u_capture.u_link.far_ready", None),
-    ("u_capture.u_link.near_", None),
-    ("u_capture.u_link.", "lvds"),
+    ("u_capture.u_link.u_fifo_", "lvds"),
+    ("u_capture.u_link.refused", "lvds"),
+    ("u_capture.u_link.restarted", "lvds"),
+    ("u_capture.u_link.capture_take", "lvds"),
+    ("u_capture.u_link.far_a", "lvds"),
+    ("u_capture.u_link.far_b", "lvds"),
+    ("u_capture.u_link.far_pop", "lvds"),
+    ("u_capture.u_link.credits", "lvds"),
     ("u_lvds.", "lvds"),
 ]
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")

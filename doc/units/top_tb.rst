@@ -61,7 +61,7 @@ Main run
 The host sequence is:
 
 1. Read ``ID`` once the USB side answers, write and read back the scratch
-   register, and send one write frame with a wrong check byte, which must be
+   register, and send one write frame with a wrong CRC, which must be
    answered with status 0x12 and change nothing. From here on the USB chip
    refuses a byte now and then (TXE# busy in 2% of the clocks).
 2. Wait for ``LINK_STATUS`` ready, for both SDRAMs to be initialized and for
@@ -756,25 +756,16 @@ failed.
        estimator, ``setparam`` on the ``make synth`` netlist at ``867b8cd``)
      - netlist smoke test, all 48 commit records of lane 0 and traced symbol 1
 
-Known failures
+Fixed failures
 --------------
 
-A capture started before the first data sample after a word-domain reset ends
-at once with cause 3 and length 0. ``capture_replay`` marks the first entry
-after the word reset as restarted, and ``capture_writer`` ends any running
-capture at a marked entry, also one that started after the reset. The 0 ppm
-R1 run fails on it. The same path is taken when auto-restart starts a capture
-after a lost clock, before the first sample arrives.
-
-``SYS_STATUS`` bits 4 and 5 (capture active, replay active) never rise,
-because ``gowanda_top`` ties the ``capture_active`` and ``replay_active``
-inputs of ``regbank`` low. The main run checks both bits and fails on them.
-
-Icarus stops at elaboration because ``cdc_async_fifo`` uses ``rgray`` and
-``range_corr`` uses ``confirming`` before their declarations, so ``make
-xcheck-toptb`` fails. With the ``cdc_async_fifo`` declaration moved up in a
-scratch copy (before ``range_corr`` had the same fault) the four-state run
-passed all six checks, and the word domain left reset at 107 us.
+Three failures of earlier runs no longer occur. A capture started before the
+first sample after a word-domain reset ended at once with cause 3, because the
+writer ended it at the entry marked restarted; the writer now ignores the mark
+on a capture's first entry (``iface_capture``). ``SYS_STATUS`` bits 4 and 5
+never rose, because ``gowanda_top`` tied the inputs low; they are connected
+(main run). Icarus stopped at elaboration on two uses before declaration;
+``make xcheck-toptb`` passes.
 
 Not covered
 -----------

@@ -21,12 +21,12 @@ the core at 12.8 Msps per port, and the host controls everything over a
 | `tests` | Python tests, test case definitions, planted-fault table |
 | `constraints` | pin, bank and clock constraints |
 | `flow` | synthesis, place and route, report checks, planted faults |
-| `doc` | specification, interface, pins, clocks, review table, unit notes |
+| `doc` | specification, interface, pins, clocks, I/O timing, floorplan, review table, unit notes |
 | `runs` | short records of runs that decided something |
 
 Start with `doc/spec.rst` (core), `doc/interface.rst` (ports, registers,
-host protocol), `doc/pins.rst`, `doc/clocks.rst` and
-`doc/design_review.rst`.
+host protocol), `doc/pins.rst`, `doc/clocks.rst`, `doc/io_timing.rst`,
+`doc/floorplan.rst` and `doc/design_review.rst`.
 
 ## Test command
 
@@ -38,10 +38,14 @@ make ci
 lints, runs the model tests, the unit, core and top-level testbenches, checks
 the pin and clock constraints, synthesizes the whole design, packs it for the
 device and runs the planted-fault check. Full-size runs are outside CI:
-`make pnr SEED=n` places and routes one seed, `make pnr-seeds` four side by
-side, `make perf` the model performance run, `make coverage` line coverage,
-`make fulldepth` the full-depth capture and replay, and `make release` all of
-them with the bitstream.
+`make pnr SEED=n` places and routes one seed with the recorded settings,
+`make pnr-seeds` four side by side, `make bitstream` packs the committed
+seed's routed result, `make smoke-toptb` runs the top-level smoke test on the
+synthesized netlist, `make rates-toptb` and `make r6-toptb` the stated rates
+and the map-queue overflow at the top level, `make rate-sdram` the SDRAM
+write efficiency, `make perf` the model performance run, `make coverage` line
+coverage, `make fulldepth` the full-depth capture and replay, and
+`make release` all of them from an empty build folder.
 
 ## Status
 
@@ -49,53 +53,59 @@ Each figure names the commit or run it comes from.
 
 | Item | State |
 |---|---|
-| Specification, review table, interface, pin, clock and floorplan notes | written; review rows R1 to R8, S1 to S4, D1 to D4 and C1 to C4 each name their test or run |
-| Core RTL at full size, bit-exact with the model | met: `make test-coretb` at `c855466`, nine cases on all four lanes, 6,532,989 checks passed, 0 failed, on FPGA and ASIC wrapper models, identical outputs with the ASIC clock gate |
-| Independent unit testbenches | `make test-utest` at `a48841d`: 1,033,025 checks passed, 0 failed |
-| Carrier offset below 2% on 95% of bursts at 20 dB | met in the model at `be344dc`: 98.8%, 99.6%, 99.6% at prefixes 128, 256, 512; no one-minislot ranging burst detected (`runs/model_performance.rst`) |
+| Specification, review table, interface, pin, clock, I/O timing and floorplan notes | written; review rows R1 to R8, S1 to S4, D1 to D4, C1 to C5 and X1 to X4 each name their test or run |
+| Core RTL at full size, bit-exact with the model | met: `make test-coretb` at `9982fc7`, ten cases on all four lanes (the sample count and frame number crossing their wraps in `count_wrap`), 7,222,696 checks passed, 0 failed, on FPGA and ASIC wrapper models |
+| Independent unit testbenches | `make test-utest` at `9982fc7`: 1,128,733 checks passed, 0 failed |
+| Carrier offset below 2% on 95% of bursts at 20 dB | met in the model at `be344dc`: 98.8%, 99.6%, 99.6% at prefixes 128, 256, 512 (`runs/model_performance.rst`) |
 | Next-symbol deadline | met: 86 to 87 clocks from last pilot to record write at every prefix, budget 256 (`runs/core_deadline.rst`) |
-| Lane out of context at 68 MHz | met with 0.6 MHz to spare at `42fed77` (`runs/lane_ooc.rst`) |
-| Top-level main path, LVDS pins to SDRAM to core to USB, bit-exact | met: `make test-toptb` at `cf411b1`, 719 passed, 0 failed, including R1 at 0 and +-100 ppm and each domain reset alone (R5) |
-| Shell units | `make test-lvds` 364 passed, `test-sdram` (CDC 204, capture 33) passed, `test-host` 45 passed, at `4a9f08c` |
+| Lane out of context at 68 MHz | met on three seeds: 85.4, 80.0 and 83.8 MHz at `be5b245` (`runs/lane_ooc.rst`) |
+| Top-level testbench, LVDS pins to SDRAM to core to USB, bit-exact | met: `make test-toptb` on the working tree that became `6abe2b2`, 1,334 passed, 0 failed (main, R1 at 0 and +-100 ppm, each domain reset alone, and the interface runs written from `doc/interface.rst`) |
+| Shell units | `test-lvds` 387, `test-cdc` 240, `test-capture` 42 and `test-host` 60 passed, 0 failed, on the working tree that became `6abe2b2` |
+| Stated rates at the top level | met: `make rates-toptb`, 409.6 Mb/s per pair, 4,915.2 Mb/s captured with every sample checked, 12.8 Msps per port replayed one sample per four core clocks, SDRAM write efficiency 98.84% (`doc/units/top_tb.rst`) |
+| SDRAM write efficiency | met: `make rate-sdram`, 99.08% on a full-depth sweep against 60.0% of the bus needed for the capture rate |
+| Map-queue overflow (R6) at the top level | met: `make r6-toptb`, `LATE_MAP_COUNT` seen at the registers on all four lanes |
 | Full-depth capture and replay | met: `make fulldepth`, 5,592,404 samples per port captured and replayed in order (`doc/units/capture_replay.rst`) |
-| Whole-design LUT fill | 57,217 TRELLIS_COMB cells, 68%, at `2327024` (54,313 LUT4 before packing, 65%), against 64% |
-| Full-device timing | partly met: seed 4 at `2327024` routes with no hold violation, core_clk 53.7, usb_clk 90.9 and clk_ref 267 MHz meet, sdram_clk 112.5 of 128 and word_clk 87.2 of 102.4 MHz miss (`runs/pnr_first.rst`) |
-| Clock crossings | met on seeds 1 and 4: nine documented pairs, every routed connection inside the faster clock's period |
+| Full-device timing | see `runs/pnr_closure.rst` |
+| Whole-design size | 57,217 TRELLIS_COMB cells (68%) at `2327024`; the specification's unit sizes are estimates |
+| Clock crossings | checked on every routed seed by `flow/check_crossings.py`, data, enable and reset pins |
+| I/O timing | budgets in `doc/io_timing.rst`: worst margins SDRAM 0.51 ns, LVDS 0.43 ns, USB 0.39 ns, each on assumed board and part figures; I/O registers checked on every routed seed |
 | Pins | met: 163 pins, every port located with its I/O standard, checked against the Trellis database in CI |
-| Line coverage | met: 94.2% of the RTL's lines at `dd246f4`, core testbench on nine cases and top-level main and reset runs (`runs/coverage.rst`) |
-| Four-state run | met: `make xcheck-toptb` at `799f35b`, 6 passed, 0 failed, no unknown control output after reset |
+| Netlist smoke test | met on the netlist of `867b8cd`: 319 passed, 0 failed (`doc/units/top_tb.rst`) |
+| Four-state run | met: `make xcheck-toptb`, 6 passed, 0 failed, on the working tree that became `6abe2b2` |
 | Planted faults | every live row of `tests/mutations.tsv` caught, one row shown equivalent (`runs/planted_faults.rst`) |
+| CI time | `make ci` 10 min 45 s on a clean clone of `9982fc7` with the watchdog changes (`runs/planted_faults.rst`) |
 
 ## Known issues
 
-1. sdram_clk and word_clk miss after routing (112.5 of 128 and 87.2 of
-   102.4 MHz, seed 4 at `2327024`). The LVDS receiver's logic is placed far
-   from its pins and the word reset has 9.5 ns of routing; SDRAM controller B
-   has 25 logic levels in its command decision. Placement regions did not
-   legalize with either placer. The release criterion (committed seed and one
-   other meeting every clock) is therefore not met, and the other seeds, the
-   bitstream and `make release` have not run.
-2. LUT fill is 68% (57,217 cells) against the requirements' 64% (53,400
-   LUTs). The burst map and ranging state are about three times their
-   estimate, and the correlator, pilots and loop somewhat above.
-3. The netlist smoke test has not run: Verilator's compile of the synthesized
-   netlist (about 200 MB of C++) did not finish in 40 minutes.
-4. The 32-bit count of samples since enable wraps after 84 s in silicon and
-   then corrupts one symbol's windows and the next phase step (review row
-   C3). The prototype cannot reach it.
-5. Carrier tracking near the edge of the acquisition range: bursts with
+1. Full-device timing on the release seeds: see `runs/pnr_closure.rst`.
+2. Carrier tracking near the edge of the acquisition range: bursts with
    `|eps|` above 0.37 end above 2% more often, because the rotator corrects
    after the FFT and the inter-carrier interference stays in the pilots
    (`runs/model_performance.rst`). The target is met over offsets drawn
    uniformly.
-6. A clock dropout shorter than about 59 ns that drops whole samples without
+3. A clock dropout shorter than about 59 ns that drops whole samples without
    shifting the bits is not flagged (`doc/units/lvds_rx.rst`).
-7. A host stall longer than the map queue (R6) is covered in the model and
-   core testbench (`late_map`) but not at the top level, where it needs about
-   11 ms of replay.
-8. `make ci` took 30 minutes on this machine at `2b89218` (all passed),
-   above the 20-minute aim, mostly because each planted fault reruns a whole
-   unit test.
-9. `doc/interface.rst` lists open points of the shell (status codes of
-   crossing errors, a capture joined across a retrain, an underrun counted
-   across a core reset, CAP_LENGTH cleared by an SDRAM reset).
+4. The first captured sample is not tied to a register write: the LVDS
+   stream carries no sample number (`doc/interface.rst`, Open points).
+5. End cause 6 is seen only when the word stream resumes, so a stream that
+   never returns leaves the capture running until the host stops it.
+6. Up to three host command bytes can enter the command FIFO after a core
+   reset starts and are then dropped, so the host resynchronizes after a core
+   reset, as `doc/interface.rst` says.
+7. The crossing FIFOs rely on every reset lasting at least three clocks of
+   the other side. `reset_ctrl` gives 625 ns and the capture link 16
+   `sdram_clk` clocks, but no check enforces it.
+8. A lost credit in the capture crossing does not set the overflow flag; it
+   shows only as a lower rate, or cause 3 when no credit is left.
+9. The host link CRC can pass a double bit error in a bulk data part above
+   4,093 bytes, and the zero records that a core reset puts into a results
+   stream pass their CRC.
+10. nextpnr prints hold violations only when it finds one, so the timing
+    check treats their absence as no violation. The falling-edge USB input
+    registers' transfer to the rising edge is not timed by nextpnr; its
+    budget (5.61 ns) comes from the routed delays of a small design.
+11. The I/O budgets rest on assumed board and part figures, and the SDRAM
+    read-to-write bus turnaround is not budgeted (`doc/io_timing.rst`).
+12. `make ooc-host` does not pack, because the USB registers now belong in
+    I/O cells that an out-of-context run has no pins for.
+13. The R6 late-map checks have not been seen to fail on a bad input.
