@@ -119,3 +119,24 @@ Every row was caught, and row 7's six runs all ended at their watchdogs:
 The machine was shared with other place-and-route runs and builds in both of
 the later runs, so the figures vary with the load. The planted faults now lie
 off the critical path, which is synthesis.
+
+Rows 11 to 13
+-------------
+
+The SDRAM controller's command pipeline rewrote row 7's line, and the release
+run at ``905ec21`` reported it as ``line gone``. Three rows were drawn after
+it, each with the next seed of ``flow/mutate.py draw``:
+
+- Row 11 (``host_usb_io.v``, a generate loop counting down) does not build:
+  Verilator stops with "Unrolling generate loop took too long". It is marked
+  ``does not build``.
+- Row 12 (``lvds_clock_monitor.v``, ``eclk_stop`` set in the state machine's
+  ``default`` branch) was missed by ``test-lvds``. The branch cannot be
+  reached: the state register is only ever loaded with the six defined
+  states and resets to ``M_WAIT``, so codes 6 and 7 never occur. It is marked
+  ``equivalent``.
+- Row 13 (``sync_lane.v``, ``OUT_POS`` latched on every bin but the first)
+  was missed by ``test-coretb``. The register then changes one clock late in
+  each symbol, and no register read fell in that clock. The core testbench
+  now checks ``OUT_POS`` in the clock after every first bin at the rotator
+  output, which the specification's "the same at the rotator output" means.

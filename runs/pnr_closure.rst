@@ -85,8 +85,20 @@ host regions were then dropped.
 
 Run 8 kept only the ``lvds`` region, seeds 1 and 2. Seed 1 routed with
 word_clk at 135.5 MHz, core_clk 57.0 and usb_clk 72.4. sdram_clk reached
-108.0 MHz, limited by the SDRAM domain's reset: its synchronizer was placed
-in column 15 and its route to the capture writer in column 118 took 8.4 ns.
+108.0 MHz on seed 1 and 80.4 MHz on seed 2, limited both times by the SDRAM
+domain's reset: its synchronizer was placed in columns 12 to 15, beside the
+capture FIFOs' read side, and its route to the capture writer in column 118
+or 124 took 8.4 and 10.3 ns. Capture and replay now have a synchronizer of
+their own, and synchronizers are kept from being merged, so each is placed by
+the logic it releases.
+
+Run 9 placed the working tree of 22:17 (with the SDRAM command pipeline, the
+USB I/O registers and the registered request decode) with the same region,
+seeds 3 and 4. Seed 4 routed with sdram_clk at 92.0 MHz: the near FIFO's
+counters had joined the ``lvds`` region through the crossing's catch-all
+rule, so the path from the capture writer's ``busy`` to ``near_held`` crossed
+80 columns. The rules now name only the far side of the crossing. Seed 3 was
+stopped.
 
 .. list-table:: Routed maximum frequency (MHz)
    :header-rows: 1
@@ -96,23 +108,33 @@ in column 15 and its route to the capture writer in column 118 took 8.4 ns.
      - Run 4 of the first record, seed 4
      - Run 6, seed 3
      - Run 8, seed 1
+     - Run 8, seed 2
+     - Run 9, seed 4
    * - word_clk
      - 102.4
      - 87.2
      - 127.0
      - 135.5
+     - 136.8
+     - 129.6
    * - sdram_clk
      - 128
      - 112.5
      - 108.2
      - 108.0
+     - 80.4
+     - 92.0
    * - core_clk
      - 51.2
      - 53.7
      - 57.5
      - 57.0
+     - 55.4
+     - 56.5
    * - usb_clk
      - 60
      - 90.9
      - 81.3
      - 72.4
+     - 66.5
+     - 78.6
