@@ -267,8 +267,10 @@ module capture_replay #(
     // REGISTER ACCESS
     // A request is taken into registers before it is decoded, and the start
     // checks are registered every clock, so no register-bus path reaches the
-    // control registers in one clock. A check is at most one clock old, and
-    // a start that became legal in that clock is refused, never the reverse.
+    // control registers in one clock. A check is at most two clocks old, and
+    // a start that became legal in those clocks is refused, never the reverse.
+    // The window registers change only by register writes, which come tens of
+    // clocks apart through the register crossing.
     reg        access;
     reg        access_we;
     reg [3:0]  index;
@@ -294,14 +296,16 @@ module capture_replay #(
 
     // Replay start is checked against the capture length, and a length of
     // zero or one past the end replays to the end of the capture.
+    reg [23:0] replay_end;
     reg        replay_whole;
     reg        replay_ok;
     reg        capture_ok;
     reg [22:0] replay_rest;
 
+    // The end of the window takes a clock of its own before its compare.
     always @(posedge sdram_clk) begin
-        replay_whole <= (replay_length_reg == 23'd0) |
-                        ({1'b0, replay_start_reg} + {1'b0, replay_length_reg} > {1'b0, capture_length});
+        replay_end   <= {1'b0, replay_start_reg} + {1'b0, replay_length_reg};
+        replay_whole <= (replay_length_reg == 23'd0) | (replay_end > {1'b0, capture_length});
         replay_ok    <= ready & ~writer_busy & (writer_state == 2'd0) & ~reader_busy &
                         (replay_start_reg < capture_length);
         capture_ok   <= ready & ~writer_busy & ~reader_busy;
