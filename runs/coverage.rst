@@ -26,4 +26,25 @@ monitor (its restart sequence runs in ``tb/lvds`` and in the top-level R1
 runs, which were not part of this measurement) and the lane's register
 decode (refused accesses during the post-reset clear).
 
+Release run
+-----------
+
+``make release`` from a clean checkout of commit ``905ec21`` ran ``make
+coverage`` again, on the ten core cases and the same two top-level runs, with
+the word domain, the capture crossing, the host-link CRC and the interface
+changes in place:
+
+.. code-block:: text
+
+   file                                       lines     hit percent
+   rtl/core/sync_lane.v                          79      65   82.3%
+   rtl/shell/capture_replay.v                    79      71   89.9%
+   rtl/shell/host_cmd.v                         139     105   75.5%
+   rtl/shell/lvds_clock_monitor.v               105      80   76.2%
+   rtl/shell/trace_buffer.v                      65      57   87.7%
+   total                                       3826    3630   94.9%
+
+The target is met. The least covered files are the same, for the same
+reasons.
+
 Not measured: toggle and branch coverage, and the unit testbenches.

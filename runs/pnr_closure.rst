@@ -138,3 +138,51 @@ stopped.
      - 72.4
      - 66.5
      - 78.6
+
+Run 10: release run at 905ec21
+------------------------------
+
+``make release`` from a clean checkout of ``905ec21`` into an empty build
+folder. CI passed every test but the planted-fault check (row 12, shown
+equivalent afterwards, ``runs/planted_faults.rst``). The side-by-side stages
+passed: ``xcheck-toptb`` 6 of 6, ``rate-sdram`` 99.08%, ``rates-toptb`` 52
+of 52 (409.6 Mb/s per pair, 4,915.2 Mb/s captured, write efficiency 98.62%,
+12.8 Msps on every lane, four core clocks apart), ``r6-toptb`` 878 of 878,
+``fulldepth`` 5,592,404 samples per port in 954 s, ``coverage`` 94.9%, and
+``smoke-toptb`` 319 of 319 on this commit's netlist.
+
+The seeds missed sdram_clk. Seeds 2 and 4 routed with sdram_clk at 73.3 and
+76.8 MHz. Both worst paths end at ``replay_whole``, the registered start
+check of the replay window, which added the window's start and length and
+compared the sum with the capture length in one clock (23 logic levels).
+core_clk reached 50.1 and 52.0 MHz, limited by the correlator's peak
+tracking: from ``rn_zero`` through the metric ``lm`` and its compare with
+``lm_max`` to the enables of ``best_tau`` and the held sums (20 logic levels,
+with routes of up to 4.3 ns across the lane).
+
+.. list-table:: Run 10, routed maximum frequency (MHz)
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Seed 2
+     - Seed 4
+   * - word_clk
+     - 102.4
+     - 124.8
+     - 130.3
+   * - sdram_clk
+     - 128
+     - 73.3
+     - 76.8
+   * - core_clk
+     - 51.2
+     - 50.1
+     - 52.0
+   * - usb_clk
+     - 60
+     - 78.5
+     - 75.2
+
+The window's end now gets a register of its own before the compare (commit
+``aae94b1``).

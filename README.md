@@ -54,24 +54,25 @@ Each figure names the commit or run it comes from.
 | Item | State |
 |---|---|
 | Specification, review table, interface, pin, clock, I/O timing and floorplan notes | written; review rows R1 to R8, S1 to S4, D1 to D4, C1 to C5 and X1 to X4 each name their test or run |
-| Core RTL at full size, bit-exact with the model | met: `make test-coretb` at `9982fc7`, ten cases on all four lanes (the sample count and frame number crossing their wraps in `count_wrap`), 7,222,696 checks passed, 0 failed, on FPGA and ASIC wrapper models |
+| Core RTL at full size, bit-exact with the model | met: `make test-coretb` at `43f2fe6`, ten cases on all four lanes (the sample count and frame number crossing their wraps in `count_wrap`), 7,226,212 checks passed, 0 failed, on FPGA and ASIC wrapper models |
 | Independent unit testbenches | `make test-utest` at `9982fc7`: 1,128,733 checks passed, 0 failed |
 | Carrier offset below 2% on 95% of bursts at 20 dB | met in the model at `be344dc`: 98.8%, 99.6%, 99.6% at prefixes 128, 256, 512 (`runs/model_performance.rst`) |
 | Next-symbol deadline | met: 86 to 87 clocks from last pilot to record write at every prefix, budget 256 (`runs/core_deadline.rst`) |
 | Lane out of context at 68 MHz | met on three seeds: 85.4, 80.0 and 83.8 MHz at `be5b245` (`runs/lane_ooc.rst`) |
-| Top-level testbench, LVDS pins to SDRAM to core to USB, bit-exact | met: `make test-toptb` on the working tree that became `6abe2b2`, 1,334 passed, 0 failed (main, R1 at 0 and +-100 ppm, each domain reset alone, and the interface runs written from `doc/interface.rst`) |
-| Shell units | `test-lvds` 387, `test-cdc` 240, `test-capture` 42 and `test-host` 60 passed, 0 failed, on the working tree that became `6abe2b2` |
-| Stated rates at the top level | met: `make rates-toptb`, 409.6 Mb/s per pair, 4,915.2 Mb/s captured with every sample checked, 12.8 Msps per port replayed one sample per four core clocks, SDRAM write efficiency 98.84% (`doc/units/top_tb.rst`) |
-| SDRAM write efficiency | met: `make rate-sdram`, 99.08% on a full-depth sweep against 60.0% of the bus needed for the capture rate |
-| Map-queue overflow (R6) at the top level | met: `make r6-toptb`, `LATE_MAP_COUNT` seen at the registers on all four lanes |
-| Full-depth capture and replay | met: `make fulldepth`, 5,592,404 samples per port captured and replayed in order (`doc/units/capture_replay.rst`) |
+| Top-level testbench, LVDS pins to SDRAM to core to USB, bit-exact | met: `make test-toptb` in the release run at `905ec21`, 1,334 passed, 0 failed (main, R1 at 0 and +-100 ppm, each domain reset alone, and the interface runs written from `doc/interface.rst`) |
+| Shell units | `test-lvds` 387, `test-cdc` 240, `test-capture` 42 and `test-host` 60 passed, 0 failed, in the release run at `905ec21` |
+| Stated rates at the top level | met: `make rates-toptb` in the release run at `905ec21`, 52 passed: 409.6 Mb/s per pair, 4,915.2 Mb/s captured with every sample checked, 12.8 Msps per port replayed one sample per four core clocks, SDRAM write efficiency 98.62% against 70% |
+| SDRAM write efficiency | met: `make rate-sdram` in the release run at `905ec21`, 99.08% on a full-depth sweep against 60.0% of the bus needed for the capture rate |
+| Map-queue overflow (R6) at the top level | met: `make r6-toptb` in the release run at `905ec21`, 878 passed, `LATE_MAP_COUNT` seen at the registers on all four lanes |
+| Full-depth capture and replay | met: `make fulldepth` in the release run at `905ec21`, 5,592,404 samples per port captured and replayed in order |
 | Full-device timing | see `runs/pnr_closure.rst` |
 | Whole-design size | 57,217 TRELLIS_COMB cells (68%) at `2327024`; the specification's unit sizes are estimates |
 | Clock crossings | checked on every routed seed by `flow/check_crossings.py`, data, enable and reset pins |
 | I/O timing | budgets in `doc/io_timing.rst`: worst margins SDRAM 0.51 ns, LVDS 0.43 ns, USB 0.39 ns, each on assumed board and part figures; I/O registers checked on every routed seed |
+| Line coverage | met: `make coverage` in the release run at `905ec21`, 94.9% of the RTL's lines (`runs/coverage.rst`) |
 | Pins | met: 163 pins, every port located with its I/O standard, checked against the Trellis database in CI |
-| Netlist smoke test | met on the netlist of `867b8cd`: 319 passed, 0 failed (`doc/units/top_tb.rst`) |
-| Four-state run | met: `make xcheck-toptb`, 6 passed, 0 failed, on the working tree that became `6abe2b2` |
+| Netlist smoke test | met: `make smoke-toptb` in the release run at `905ec21`, 319 passed, 0 failed, on the netlist that went to place and route |
+| Four-state run | met: `make xcheck-toptb` in the release run at `905ec21`, 6 passed, 0 failed |
 | Planted faults | every live row of `tests/mutations.tsv` caught, one row shown equivalent (`runs/planted_faults.rst`) |
 | CI time | `make ci` 10 min 45 s on a clean clone of `9982fc7` with the watchdog changes (`runs/planted_faults.rst`) |
 
