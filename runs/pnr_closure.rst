@@ -184,5 +184,12 @@ with routes of up to 4.3 ns across the lane).
      - 78.5
      - 75.2
 
+Seeds 1 and 3 were still routing after 61 minutes, with 3,433 and 1,152 wires
+overused at router2 iterations 22 and 100, and we stopped them to free their
+cores for the next run. On seeds 2 and 4 the crossing check found every
+documented pair in bound (data, enable and reset pins, the largest 2.0 ns
+from ``clk_ref`` to ``word_clk``), and the I/O register check found all 139
+ports' registers in their I/O cells.
+
 The window's end now gets a register of its own before the compare (commit
 ``aae94b1``).

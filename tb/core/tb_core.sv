@@ -178,15 +178,20 @@ module tb_core #(
     // OUT_POS takes a symbol's frame and symbol number in the clock after the
     // symbol's first bin leaves the rotator.
     for (genvar l = 0; l < LANES; l++) begin : g_out_pos
-        logic        first_bin = 1'b0;
+        logic        first_bin;
         logic [18:0] first_tag;
+
+        always @(posedge clk or negedge rst_n)
+            if (!rst_n)
+                first_bin <= 1'b0;
+            else
+                first_bin <= pe_valid[l] && pe_bin[l] == 11'd0;
 
         always @(posedge clk) begin
             if (first_bin)
                 check(l, 0, {dut.g_lane[l].u_lane.out_symbol, dut.g_lane[l].u_lane.out_frame} == first_tag,
                       $sformatf("OUT_POS %h after a first bin tagged %h",
                                 {dut.g_lane[l].u_lane.out_symbol, dut.g_lane[l].u_lane.out_frame}, first_tag));
-            first_bin <= pe_valid[l] && pe_bin[l] == 11'd0;
             first_tag <= dut.g_lane[l].u_lane.r_tag[18:0];
         end
     end
