@@ -29,7 +29,7 @@ the core spreads its four lanes over the rest of the die.
      - Columns
      - Rows
    * - ``lvds``
-     - ``u_lvds``, and ``u_capture.u_link`` except its register hops and near FIFO
+     - ``u_lvds``, and the far side of ``u_capture.u_link`` (its FIFOs, the refusal count and the credits)
      - 0 to 34
      - 36 to 94
 
@@ -44,11 +44,11 @@ to the register hops that lead to the capture writer, and pulled the LVDS
 alignment logic to column 45, away from its pins (run 6 of
 ``runs/pnr_closure.rst``), so the word domain reached across a third of the
 die to its pins and the four hops shared the last 35 columns. With the region the word domain and the FIFOs sit in columns 2 to
-34, and the hops spread from column 21 to 124 (run 7).
+34, and the hops spread from column 21 to 124 (run 8).
 
 The SDRAM and host regions of the first version are gone. The SDRAM side
 lands beside its pins without one, and with one the router did not converge:
-3,112 and 5,037 wires were still overused after 55 and 49 iterations (run 5).
+3,112 and 5,037 wires were still overused after 55 and 49 iterations (run 7).
 
 Clusters and regions
 --------------------

@@ -193,3 +193,102 @@ ports' registers in their I/O cells.
 
 The window's end now gets a register of its own before the compare (commit
 ``aae94b1``).
+
+Run 11: seeds at aae94b1
+------------------------
+
+The RTL of ``aae94b1`` (run 10 with the replay window check split over two
+clocks) from a clean checkout, ``make synth`` and then ``make -j 3
+pnr-seeds smoke-toptb``: the settings of ``flow/pnr.sh``, four seeds side by
+side. The netlist smoke test ran on the same netlist. The placement picture
+of seed 1 is ``pnr_release_placement.png`` (one colour per lane, the LVDS
+receiver purple, capture and replay cyan, the host blocks grey): the word
+domain sits beside bank 6 in columns 2 to 25, capture and replay on the
+right edge, and the host blocks below the USB pins.
+
+.. list-table:: Run 11, routed maximum frequency (MHz)
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - word_clk
+     - 102.4
+     - 133.7
+     - 145.5
+     - not routed
+     - not routed
+   * - sdram_clk
+     - 128
+     - 92.4
+     - 95.6
+     - not routed
+     - not routed
+   * - core_clk
+     - 51.2
+     - 57.3
+     - 60.4
+     - not routed
+     - not routed
+   * - usb_clk
+     - 60
+     - 71.6
+     - 79.4
+     - not routed
+     - not routed
+
+Seeds 3 and 4 did not finish routing in the time left: router2 still had
+1,694 overused wires at iteration 154 on seed 3, growing again, and 3,621 at
+iteration 20 on seed 4, and both were stopped. Their placement estimates were
+54.3 and 80.3 MHz for sdram_clk and 55.2 and 58.6 MHz for core_clk, against
+60.9 and 63.0, and 64.2 and 57.5 MHz, on seeds 1 and 2.
+
+sdram_clk still misses, by 28% and 25%. The report excerpts of the two
+limiting paths:
+
+.. code-block:: text
+
+   seed 1, sdram_clk, 1 logic level
+     clk-to-q 0.40  u_capture.u_underrun_reset.d_TRELLIS_FF_Q   (18, 29)
+     routing  6.06  -> u_capture.u_underrun_reset.d_LUT4_D      (112, 74)
+     routing  3.90  -> u_capture.u_replay_fifo_a.rrst_meta      (70, 36)
+   seed 2, sdram_clk, 15 logic levels
+     clk-to-q 0.40  u_capture.u_reader.chunk ...                (123, 83)
+     routing  1.68  -> u_capture.u_reader.can_issue ...         (112, 76)
+     routing  1.87  -> u_capture.u_writer.cmd_valid CE          (115, 80)
+
+On seed 1 a register of the SDRAM domain that nextpnr names after the
+underrun synchronizer (a merged name) was placed in column 18 and reaches the
+replay FIFO's reset flops in the middle of the die through a LUT beside the
+right edge: 10 ns of routing on one net. On seed 2 the replay reader's
+command request decides, through 15 levels, whether the capture writer's
+command register is loaded. Both are in capture and replay's control, not in
+the controllers or the crossing, whose paths no longer show.
+
+On seeds 1 and 2 the crossing check found the nine documented pairs and the
+asynchronous resets from ``clk_ref`` and the monitor in bound (largest data
+connection 4.27 ns from ``sdram_clk`` to ``core_clk`` against 7.81 ns), and
+all 139 ports have their registers in their I/O cells.
+
+core_clk met on both seeds, by 12% and 18%. Its worst paths are the
+correlator's peak tracking (seed 1, 21 levels) and the ranging state's
+record memory address (seed 2, with a 6.9 ns route across the die).
+
+Release criterion
+-----------------
+
+The committed seed (1) and one other must meet every clock. In run 11
+word_clk, core_clk, usb_clk and clk_ref meet on both routed seeds (core_clk
+missed on one seed of run 10, at 50.1 MHz), and sdram_clk misses on every
+seed: best 95.6 MHz of 128 (run 11, seed 2). Three
+fixes, each aimed at the limiting path that the run before reported (the
+controller's command pipeline with the registered request decode, the
+reset synchronizer of capture and replay, and the replay window check), raised
+it from 73 to 96 MHz, and the next limiting paths are those above. The
+criterion is not met, and ``make bitstream`` therefore stops at the timing
+check. The next fixes are to register the replay reader's command request
+before the writer's arbitration, and to give the replay FIFOs' foreign-reset
+flops a reset source beside them.

@@ -151,7 +151,7 @@ The two misses have these causes:
 
 - word_clk: the worst path is the word domain's reset, from its synchronizer
   to the eye-search history registers of lane 4, with 9.5 ns of routing. The
-  picture (``pnr_seed4_placement.png``, one colour per lane, the LVDS
+  picture of that run (not kept, one colour per lane, the LVDS
   receiver purple, capture and replay cyan, the host blocks grey) again shows
   the LVDS logic spread over the middle of the die, between its pins on the
   left and the capture FIFOs on the right.

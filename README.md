@@ -49,7 +49,15 @@ coverage, `make fulldepth` the full-depth capture and replay, and
 
 ## Status
 
-Each figure names the commit or run it comes from.
+This is release 1.0. `make release` ran from a clean checkout of `905ec21`
+into an empty build folder (`runs/pnr_closure.rst`, run 10), and synthesis,
+the seeds and the netlist smoke test again at `aae94b1` (run 11). Every
+release stage passed except place and route, where sdram_clk misses on every
+seed (known issue 1), so the bitstream target refuses the routed result. The
+RTL, constraints and flow of `aae94b1` are those of the latest commit, whose
+later changes are in the core testbench and the records. `.ci/run` passed on
+a clean checkout of `8125d12` in 21 min 48 s with two place-and-route seeds
+running beside it. Each figure names the commit or run it comes from.
 
 | Item | State |
 |---|---|
@@ -65,20 +73,28 @@ Each figure names the commit or run it comes from.
 | SDRAM write efficiency | met: `make rate-sdram` in the release run at `905ec21`, 99.08% on a full-depth sweep against 60.0% of the bus needed for the capture rate |
 | Map-queue overflow (R6) at the top level | met: `make r6-toptb` in the release run at `905ec21`, 878 passed, `LATE_MAP_COUNT` seen at the registers on all four lanes |
 | Full-depth capture and replay | met: `make fulldepth` in the release run at `905ec21`, 5,592,404 samples per port captured and replayed in order |
-| Full-device timing | see `runs/pnr_closure.rst` |
-| Whole-design size | 57,217 TRELLIS_COMB cells (68%) at `2327024`; the specification's unit sizes are estimates |
+| Full-device timing | not met: in run 11 (`aae94b1`, `runs/pnr_closure.rst`) word_clk 133.7 and 145.5, core_clk 57.3 and 60.4, usb_clk 71.6 and 79.4 MHz meet on seeds 1 and 2, and sdram_clk reaches 92.4 and 95.6 of 128 MHz. Crossings and I/O registers in bound on every routed seed |
+| Whole-design size | 57,874 TRELLIS_COMB (69%), 49,690 TRELLIS_FF, 152 DP16KD, 76 MULT18X18D and 149 I/O after packing, `make pack` in CI at `8125d12`; the specification's unit sizes are estimates |
 | Clock crossings | checked on every routed seed by `flow/check_crossings.py`, data, enable and reset pins |
 | I/O timing | budgets in `doc/io_timing.rst`: worst margins SDRAM 0.51 ns, LVDS 0.43 ns, USB 0.39 ns, each on assumed board and part figures; I/O registers checked on every routed seed |
 | Line coverage | met: `make coverage` in the release run at `905ec21`, 94.9% of the RTL's lines (`runs/coverage.rst`) |
 | Pins | met: 163 pins, every port located with its I/O standard, checked against the Trellis database in CI |
-| Netlist smoke test | met: `make smoke-toptb` in the release run at `905ec21`, 319 passed, 0 failed, on the netlist that went to place and route |
+| Netlist smoke test | met: `make smoke-toptb` on the netlist that went to place and route, 319 passed, 0 failed, at `905ec21` (run 10) and at `aae94b1` (run 11) |
 | Four-state run | met: `make xcheck-toptb` in the release run at `905ec21`, 6 passed, 0 failed |
-| Planted faults | every live row of `tests/mutations.tsv` caught, one row shown equivalent (`runs/planted_faults.rst`) |
-| CI time | `make ci` 10 min 45 s on a clean clone of `9982fc7` with the watchdog changes (`runs/planted_faults.rst`) |
+| Planted faults | every live row of `tests/mutations.tsv` caught in CI at `8125d12` (rows 1, 3, 8, 9, 10, 13), rows 5 and 12 shown equivalent, rows 2, 4, 6 and 7 gone with their lines and row 11 not building (`runs/planted_faults.rst`) |
+| CI | `.ci/run` passed on a clean checkout of `8125d12`: 21 min 48 s with two place-and-route seeds beside it, 10 min 45 s on a quieter machine at `9982fc7` with the watchdog changes (`runs/planted_faults.rst`) |
 
 ## Known issues
 
-1. Full-device timing on the release seeds: see `runs/pnr_closure.rst`.
+1. sdram_clk misses on every seed after three fixes aimed at its limiting
+   paths: best 95.6 of 128 MHz (run 11, seed 2 at `aae94b1`). The limiting
+   paths are the replay reader's command request into the capture writer's
+   command register (15 levels) and a 10 ns reset route to the replay FIFOs'
+   foreign-reset flops (`runs/pnr_closure.rst`). The release criterion
+   (committed seed and one other meeting every clock) is therefore not met,
+   and `make bitstream` refuses the routed result; `ecppack` run by hand
+   packs it. The other clocks meet on every routed seed of runs 10 and 11
+   except core_clk on one seed of run 10 (50.1 MHz).
 2. Carrier tracking near the edge of the acquisition range: bursts with
    `|eps|` above 0.37 end above 2% more often, because the rotator corrects
    after the FFT and the inter-carrier interference stays in the pilots
