@@ -263,9 +263,12 @@ limiting paths:
 On seed 1 a register of the SDRAM domain that nextpnr names after the
 underrun synchronizer (a merged name) was placed in column 18 and reaches the
 replay FIFO's reset flops in the middle of the die through a LUT beside the
-right edge: 10 ns of routing on one net. On seed 2 the replay reader's
-command request decides, through 15 levels, whether the capture writer's
-command register is loaded. Both are in capture and replay's control, not in
+right edge: 10 ns of routing on one net. The register is most likely the
+capture and replay reset synchronizer, whose output also feeds the underrun
+synchronizer, and the flops are reset by it asynchronously. On seed 2 the
+path runs from the replay reader's ``chunk`` through its command decision
+(``can_issue``, with the FIFO room compare) to a register that nextpnr names
+after the capture writer's ``cmd_valid``, 15 levels. Both are in capture and replay's control, not in
 the controllers or the crossing, whose paths no longer show.
 
 On seeds 1 and 2 the crossing check found the nine documented pairs and the
@@ -289,6 +292,9 @@ controller's command pipeline with the registered request decode, the
 reset synchronizer of capture and replay, and the replay window check), raised
 it from 73 to 96 MHz, and the next limiting paths are those above. The
 criterion is not met, and ``make bitstream`` therefore stops at the timing
-check. The next fixes are to register the replay reader's command request
-before the writer's arbitration, and to give the replay FIFOs' foreign-reset
-flops a reset source beside them.
+check. The next fixes are to register the replay reader's FIFO room compare
+(an issue is followed by at least three clocks of pause, so a room one clock
+old cannot overfill the FIFO, which needs a testbench assertion), and to take
+the replay FIFOs' write-side reset from the reference-clock domain, as the
+domain synchronizers do, so that its route is a crossing and not a path of
+sdram_clk.

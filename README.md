@@ -53,7 +53,9 @@ This is release 1.0. `make release` ran from a clean checkout of `905ec21`
 into an empty build folder (`runs/pnr_closure.rst`, run 10), and synthesis,
 the seeds and the netlist smoke test again at `aae94b1` (run 11). Every
 release stage passed except place and route, where sdram_clk misses on every
-seed (known issue 1), so the bitstream target refuses the routed result. The
+seed (known issue 1), so the bitstream target refuses the routed result, and
+the planted-fault check of that run's CI, whose new row 12 was missed and
+then shown equivalent (`runs/planted_faults.rst`). The
 RTL, constraints and flow of `aae94b1` are those of the latest commit, whose
 later changes are in the core testbench and the records. `.ci/run` passed on
 a clean checkout of `8125d12` in 21 min 48 s with two place-and-route seeds
@@ -62,13 +64,13 @@ running beside it. Each figure names the commit or run it comes from.
 | Item | State |
 |---|---|
 | Specification, review table, interface, pin, clock, I/O timing and floorplan notes | written; review rows R1 to R8, S1 to S4, D1 to D4, C1 to C5 and X1 to X4 each name their test or run |
-| Core RTL at full size, bit-exact with the model | met: `make test-coretb` at `43f2fe6`, ten cases on all four lanes (the sample count and frame number crossing their wraps in `count_wrap`), 7,226,212 checks passed, 0 failed, on FPGA and ASIC wrapper models |
-| Independent unit testbenches | `make test-utest` at `9982fc7`: 1,128,733 checks passed, 0 failed |
+| Core RTL at full size, bit-exact with the model | met: `make test-coretb` in CI at `8125d12`, ten cases on all four lanes (the sample count and frame number crossing their wraps in `count_wrap`), 7,226,212 checks passed, 0 failed, on FPGA and ASIC wrapper models |
+| Independent unit testbenches | `make test-utest` in CI at `8125d12`: 1,128,733 checks passed, 0 failed |
 | Carrier offset below 2% on 95% of bursts at 20 dB | met in the model at `be344dc`: 98.8%, 99.6%, 99.6% at prefixes 128, 256, 512 (`runs/model_performance.rst`) |
 | Next-symbol deadline | met: 86 to 87 clocks from last pilot to record write at every prefix, budget 256 (`runs/core_deadline.rst`) |
 | Lane out of context at 68 MHz | met on three seeds: 85.4, 80.0 and 83.8 MHz at `be5b245` (`runs/lane_ooc.rst`) |
-| Top-level testbench, LVDS pins to SDRAM to core to USB, bit-exact | met: `make test-toptb` in the release run at `905ec21`, 1,334 passed, 0 failed (main, R1 at 0 and +-100 ppm, each domain reset alone, and the interface runs written from `doc/interface.rst`) |
-| Shell units | `test-lvds` 387, `test-cdc` 240, `test-capture` 42 and `test-host` 60 passed, 0 failed, in the release run at `905ec21` |
+| Top-level testbench, LVDS pins to SDRAM to core to USB, bit-exact | met: `make test-toptb` in CI at `8125d12`, 1,334 passed, 0 failed (main, R1 at 0 and +-100 ppm, each domain reset alone, and the interface runs written from `doc/interface.rst`) |
+| Shell units | `test-lvds` 387, `test-cdc` 240, `test-capture` 42 and `test-host` 60 passed, 0 failed, in CI at `8125d12` |
 | Stated rates at the top level | met: `make rates-toptb` in the release run at `905ec21`, 52 passed: 409.6 Mb/s per pair, 4,915.2 Mb/s captured with every sample checked, 12.8 Msps per port replayed one sample per four core clocks, SDRAM write efficiency 98.62% against 70% |
 | SDRAM write efficiency | met: `make rate-sdram` in the release run at `905ec21`, 99.08% on a full-depth sweep against 60.0% of the bus needed for the capture rate |
 | Map-queue overflow (R6) at the top level | met: `make r6-toptb` in the release run at `905ec21`, 878 passed, `LATE_MAP_COUNT` seen at the registers on all four lanes |
@@ -88,8 +90,8 @@ running beside it. Each figure names the commit or run it comes from.
 
 1. sdram_clk misses on every seed after three fixes aimed at its limiting
    paths: best 95.6 of 128 MHz (run 11, seed 2 at `aae94b1`). The limiting
-   paths are the replay reader's command request into the capture writer's
-   command register (15 levels) and a 10 ns reset route to the replay FIFOs'
+   paths are the replay reader's command decision (15 levels) and a 10 ns
+   route from the capture and replay reset synchronizer to the replay FIFOs'
    foreign-reset flops (`runs/pnr_closure.rst`). The release criterion
    (committed seed and one other meeting every clock) is therefore not met,
    and `make bitstream` refuses the routed result; `ecppack` run by hand
