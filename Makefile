@@ -78,6 +78,15 @@ pnr-seeds: $(BUILD)/impl/gowanda_top.json constraints/gowanda.lpf
 		$(PYTHON) flow/check_io_regs.py doc/io_timing.rst $(BUILD)/pnr/seed$$s/routed.json || status=1; \
 	done; exit $$status
 	$(PYTHON) flow/check_seeds.py $(SEED) $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
+	$(MAKE) endpoints
+
+# Every endpoint of each routed seed, for the run records
+.PHONY: endpoints
+endpoints:
+	for s in $(SEEDS); do \
+		$(PYTHON) flow/endpoint_report.py $(BUILD)/pnr/seed$$s/routed.json $(BUILD)/pnr/seed$$s/report.json \
+			--top 40 --json $(BUILD)/pnr/seed$$s/endpoints.json > $(BUILD)/pnr/seed$$s/endpoints.txt || exit 1; \
+	done
 
 # Packs the committed seed's routed result, which must come from the present
 # netlist, constraints and flow. It never places and routes.
