@@ -84,6 +84,16 @@ Inside a domain a reset net is kept short where its logic spreads:
   crossing take ``word_rst_n`` itself. The lane history, the bit selectors,
   the sample bytes and the captured sample have no reset, because each of
   them is overwritten before it is used.
+- Capture and replay take ``capture_rst_n``, a second ``sdram_clk``
+  synchronizer, through two ``reset_stage`` copies per group: the crossing's
+  near end, the writer, the reader, each controller, each replay FIFO and the
+  register block. A copy asserts at once with the raw reset
+  (``capture_arst_n``, on ``clk_ref``) and releases one clock after its
+  input, so every group leaves reset in the same clock, two clocks after the
+  synchronizer, and the two controllers stay in lockstep. The routes from the
+  synchronizer to the copies and from the copies to their flops are paths of
+  ``sdram_clk`` and stay short, where one net to every flop of the domain
+  spanned the die (10.5 ns, run 11 of ``runs/pnr_closure.rst``).
 - The SDRAM reset reaches the far end of the capture crossing through one
   register per hop (``capture_link``). It is held for 16 clocks after
   ``sdram_rst_n`` rises, so all hops are in reset together for at least 12

@@ -33,6 +33,36 @@ the core spreads its four lanes over the rest of the die.
      - 0 to 34
      - 36 to 94
 
+The register hops of the capture crossing get bands of columns, chosen by
+the name of each flop's output net: hop 1 stays in ``lvds``, and hops 2, 3
+and 4 take columns 36 to 54, 54 to 72 and 72 to 90 over the whole height.
+The credits and the reset chain of the crossing run the other way and take
+the band of the hop they travel beside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Flops
+     - Columns
+   * - ``link2``
+     - ``hop_data[2]``, ``hop_level[2]``, ``hop_valid[2]``, ``credit_hop[3]``, ``far_ready[3]``
+     - 36 to 54
+   * - ``link3``
+     - ``hop_data[3]``, ``hop_level[3]``, ``hop_valid[3]``, ``credit_hop[2]``, ``far_ready[2]``
+     - 54 to 72
+   * - ``link4``
+     - ``hop_data[4]``, ``hop_level[4]``, ``hop_valid[4]``, ``credit_hop[1]``, ``far_ready[1]``
+     - 72 to 90
+
+Without the bands the data hops spread across the die, but the valid,
+credit and reset-chain flops of all four hops sat together in columns 19 to
+24 on seed 1 of run 11. A chain of registers costs the placer the same wire
+wherever it is cut, and these flops also share the reset chain, so nothing
+pulled them apart, and the last hop reached the near end across 60 columns
+in one clock (7.8 ns of routing). The script stops with an error if no flop
+matches one of the bands.
+
 Regions are given to ``flow/pnr.sh`` with ``--pre-place flow/floorplan.py``.
 The placement picture of each routed run is in its record in ``runs/``.
 

@@ -1,7 +1,12 @@
 # nextpnr pre-place script: keep the logic of the I/O-bound shell blocks beside their banks.
+import re
+
 RECTANGLES = {
     # name: x0, y0, x1, y1
     "lvds": (0, 36, 34, 94),
+    "link2": (36, 0, 54, 94),
+    "link3": (54, 0, 72, 94),
+    "link4": (72, 0, 90, 94),
 }
 
 # The first rule whose prefix starts a cell's name gives its region. The word
@@ -20,6 +25,33 @@ RULES = [
     ("u_capture.u_link.credits", "lvds"),
     ("u_lvds.", "lvds"),
 ]
+
+# REGISTER HOPS OF THE CAPTURE CROSSING
+# The placer gathers the hops' valid, credit and reset flops beside the far
+# end, since their chain costs the same wire wherever it is cut, and leaves
+# one hop to cross the die. Each hop therefore gets a band of columns
+# between the LVDS pins and the capture writer, chosen by the flop's output
+# net. Hop 1 is beside the far end, and credits and the reset chain run the
+# other way (four hops).
+LINK_STAGES = 4
+HOP_BANDS = {1: "lvds", 2: "link2", 3: "link3", 4: "link4"}
+HOP_NETS = [
+    (re.compile(r"u_capture\.u_link\.(hop_data|hop_level)\[(\d)\]\[\d+\]$"), False),
+    (re.compile(r"u_capture\.u_link\.(hop_valid)\[(\d)\]$"), False),
+    (re.compile(r"u_capture\.u_link\.(credit_hop|far_ready)\[(\d)\]$"), True),
+]
+
+
+def hop_region(cell):
+    if cell.type != "TRELLIS_FF" or "Q" not in cell.ports or cell.ports["Q"].net is None:
+        return None
+    net = cell.ports["Q"].net.name
+    for pattern, reverse in HOP_NETS:
+        match = pattern.match(net)
+        if match:
+            hop = int(match.group(2))
+            return HOP_BANDS[LINK_STAGES + 1 - hop if reverse else hop]
+    return None
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
 
@@ -82,11 +114,19 @@ def region_of(name):
 
 
 cluster_regions = {}
+hop_cells = {region: 0 for region in RECTANGLES}
 for name, cell in ctx.cells:
     if cell.type in LOGIC_TYPES:
-        region = region_of(name)
+        region = hop_region(cell)
+        if region is not None:
+            hop_cells[region] += 1
+        else:
+            region = region_of(name)
         if region is not None:
             cluster_regions.setdefault(find(name), set()).add(region)
+for region in ("link2", "link3", "link4"):
+    if hop_cells[region] == 0:
+        raise RuntimeError("floorplan: no flop of the capture crossing matched band %s" % region)
 
 # PLACEMENT REGIONS
 for region, (x0, y0, x1, y1) in RECTANGLES.items():

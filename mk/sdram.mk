@@ -2,7 +2,7 @@ SDRAM_BUILD := $(BUILD)/sdram
 SDRAM_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
 SDRAM_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Irtl/shell -Isim/models -Isim/models/ecp5
 
-CDC_RTL := rtl/shell/cdc_sync.v rtl/shell/reset_sync.v rtl/shell/cdc_async_fifo.v \
+CDC_RTL := rtl/shell/cdc_sync.v rtl/shell/reset_sync.v rtl/shell/reset_stage.v rtl/shell/cdc_async_fifo.v \
            rtl/shell/cdc_handshake.v rtl/shell/reg_cdc.v
 CDC_TESTS := cdc_sync cdc_fifo cdc_handshake reg_cdc
 

@@ -634,7 +634,7 @@ Verification
    * - ``tb_sdram_ctrl``
      - one controller and the part model: consecutive full pages, reads split in pages, random mixed bursts, four sdram resets in mid-traffic, 40,000 idle clocks, read-back of everything written, refresh rate, no model violation
    * - ``tb_capture_replay``
-     - a counting pattern ``{port, n}`` through capture and replay: host stop, replays of the whole capture, an odd start and length, one sample, a length past the end, core stalls, controller stalls with the underrun count, a lost LVDS clock, auto-restart, a frame error, a FIFO overflow, sdram resets in capture and in replay with an access in the first clock after, a word reset in capture (cause 6, or cause 3 when a burst runs dry), a stop of the stream without a reset as on a retrain (cause 6, and with auto-restart a new capture that starts after the gap), the level seen by the writer against the entries held in the crossing in every clock, 16 credits in the link and no near FIFO overflow in every clock and in ``SDRAM_STATUS`` at the end, capture and replay FIFO flags that change only at an edge of the clock that reads them (outside that clock's own reset), a core reset in replay with an access in the first clock after, refusals, and refresh in every state
+     - a counting pattern ``{port, n}`` through capture and replay: host stop, replays of the whole capture, an odd start and length, one sample, a length past the end, core stalls, controller stalls with the underrun count, a lost LVDS clock, auto-restart, a frame error, a FIFO overflow, sdram resets in capture and in replay with an access in the first clock after, a word reset in capture (cause 6, or cause 3 when a burst runs dry), a stop of the stream without a reset as on a retrain (cause 6, and with auto-restart a new capture that starts after the gap), the level seen by the writer against the entries held in the crossing in every clock, 16 credits in the link and no near FIFO overflow in every clock and in ``SDRAM_STATUS`` at the end, capture and replay FIFO flags that change only at an edge of the clock that reads them (outside that clock's own reset), a core reset in replay with an access in the first clock after, refusals, refresh in every state, all eight reset groups entering reset with ``sdram_arst_n`` and leaving it in the same clock two clocks after ``sdram_rst_n``, every replay read against the words left and the room in both replay FIFOs (entries taken from the FIFO pointers and words owed counted by the testbench), no refused push in a replay that no core reset met, and no burst or entry after a dry pull, which ends the capture with cause 3 unless a cause was set before
    * - ``make fulldepth``
      - a full-depth capture of the counting pattern (2^23 words per SDRAM, cause 2, 5,592,404 samples per port), replayed with every sample checked
 
@@ -693,6 +693,9 @@ Known issues
 - Every SDRAM and board figure in the budget is assumed and must be replaced
   by the fitted part's data sheet and the board's trace lengths. The
   testbenches check the budget only at its nominal delays.
+- The clock right after a dry pull, in which the writer must not issue a
+  burst, is never reached with a burst ready in ``make test-capture``, and a
+  writer that issues there passes. On seed 2 no dry pull ends a capture.
 - The part model has no unknown values, so it cannot show contention when the
   FPGA and the part drive the data bus together. It supports full-page bursts
   only, and the read mask latency is modelled but not exercised.

@@ -40,11 +40,13 @@ its own clocks after its own reset ends and two after it sees the other one
 end.
 
 ``cdc_async_fifo`` does this with two ``ASYNC_REG`` flops per side
-(``rrst_meta``, ``rrst_seen`` on the write side, ``wrst_meta``, ``wrst_seen``
-on the read side). They sample the other side's reset input and are cleared
-by their own side's reset. The side reset is the AND of that flop and the
-side's own ``reset_sync``, and it drives the asynchronous clear of every
-register of the side. While either side is in reset ``wfull`` and
+(``rrst_meta`` and ``wside_rst_n`` on the write side, ``wrst_meta`` and
+``rside_rst_n`` on the read side), cleared by their own side's reset. The
+first samples the other side's reset input. The second is the side reset
+itself: it takes the AND of the first and of the side's own release chain
+(``wown_stage``, ``rown_stage``, two flops), so it equals the AND of a
+three-flop ``reset_sync`` and a two-flop synchronizer clock for clock, and it
+drives the asynchronous clear of every register of the side from one flop. While either side is in reset ``wfull`` and
 ``rempty`` are high on that side. The memory keeps its contents, but no
 pointer can reach them.
 
@@ -56,9 +58,9 @@ asserts at time T (the read reset is the same with the sides swapped):
 - The read side sees the mix no earlier than in ``wgray_meta`` at its first
   edge after T, in ``wgray_sync`` at the second and in ``wbin_at_r`` at the
   third. ``wbin_at_r`` is first used by a register at the fourth edge.
-- The reset passes ``wrst_meta`` and ``wrst_seen``. Even if ``wrst_meta``
-  misses the first edge, ``wrst_seen`` falls at the third, and the read side
-  is cleared a clock-to-out and a route after it, before the fourth.
+- The reset passes ``wrst_meta`` and ``rside_rst_n``. Even if ``wrst_meta``
+  misses the first edge, ``rside_rst_n`` falls at the third, and the read
+  side is cleared a clock-to-out and a route after it, before the fourth.
 - While the read side is in reset its synchronizer flops are held at zero,
   and ``wgray`` stays zero while the write side is in reset. On release the
   read side samples either zero or pointers of words written after the
@@ -223,12 +225,12 @@ routed-delay bound that the crossing check reads from the report:
   periods.
 - Synchronizer inputs must have no logic between the launching flop and the
   first ``ASYNC_REG`` flop. Every module registers the signal it sends.
-- The other side's reset in ``cdc_async_fifo`` and ``cdc_handshake`` reaches
-  the clear pins of a side from the last flop of its synchronizer
-  (``rrst_seen``, ``wrst_seen``, ``drst_seen``, ``srst_seen``) through one LUT. That is a path
-  of one clock, which nextpnr times to the ``LSR`` pins like any other, and
-  it must settle within the clock for the argument of the crossing reset to
-  hold.
+- The other side's reset reaches the clear pins of a side from the last flop
+  of its synchronizer: directly in ``cdc_async_fifo`` (``wside_rst_n``,
+  ``rside_rst_n``) and through one LUT in ``cdc_handshake`` (``drst_seen``,
+  ``srst_seen``). That is a path of one clock, which nextpnr times to the
+  ``LSR`` pins like any other, and it must settle within the clock for the
+  argument of the crossing reset to hold.
 - An asynchronous reset from another clock fails the check unless it is a
   domain reset from ``reset_ctrl`` or the clock-loss hold.
 

@@ -12,6 +12,7 @@ module capture_replay #(
 
     input  wire        sdram_clk,
     input  wire        sdram_rst_n,
+    input  wire        sdram_arst_n,             // asynchronous, asserted with sdram_rst_n
     input  wire        sdram_pin_clk,
     input  wire        lvds_lost,
 
@@ -55,6 +56,37 @@ module capture_replay #(
     inout  wire [31:0] sdram_b_dq
 );
 
+    // RESET RELEASE
+    // Each group of the SDRAM domain takes its reset from two copies of the
+    // synchronizer's output, which assert at once with the raw reset and
+    // release in the same clock everywhere, so the two controllers stay in
+    // lockstep. The copies keep every reset route short at the cost of two
+    // clocks of release.
+    localparam LINK   = 0;
+    localparam WRITER = 1;
+    localparam READER = 2;
+    localparam CTRL_A = 3;
+    localparam CTRL_B = 4;
+    localparam FIFO_A = 5;
+    localparam FIFO_B = 6;
+    localparam REGS   = 7;
+    localparam GROUPS = 8;
+
+    wire [GROUPS-1:0] release_near;
+    wire [GROUPS-1:0] group_rst_n;
+
+    genvar g;
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : reset_group
+            reset_stage u_near  (.clk(sdram_clk), .arst_n(sdram_arst_n), .release_n(sdram_rst_n),
+                                 .rst_n(release_near[g]));
+            reset_stage u_local (.clk(sdram_clk), .arst_n(sdram_arst_n), .release_n(release_near[g]),
+                                 .rst_n(group_rst_n[g]));
+        end
+    endgenerate
+
+    wire regs_rst_n = group_rst_n[REGS];
+
     // CROSSING TO THE SDRAM SIDE
     wire [61:0] capture_a_data;
     wire [47:0] capture_b_data;
@@ -66,7 +98,7 @@ module capture_replay #(
     capture_link u_link (
         .word_clk(word_clk), .word_rst_n(word_rst_n),
         .cap_valid(cap_valid), .cap_data(cap_data), .cap_frame_err(cap_frame_err), .lvds_trained(lvds_trained),
-        .sdram_clk(sdram_clk), .sdram_rst_n(sdram_rst_n),
+        .sdram_clk(sdram_clk), .sdram_rst_n(group_rst_n[LINK]),
         .fifo_a_data(capture_a_data), .fifo_b_data(capture_b_data), .fifo_empty(capture_empty),
         .fifo_level(capture_level), .fifo_pop(capture_pop), .near_overflow(near_overflow)
     );
@@ -101,7 +133,7 @@ module capture_replay #(
     wire        wr_pull;
 
     capture_writer u_writer (
-        .clk(sdram_clk), .rst_n(sdram_rst_n),
+        .clk(sdram_clk), .rst_n(group_rst_n[WRITER]),
         .start(capture_start), .stop(capture_stop), .auto_restart(auto_restart), .lvds_lost(lost_sync),
         .fifo_a_data(capture_a_data), .fifo_a_empty(capture_empty), .fifo_a_level(capture_level),
         .fifo_b_data(capture_b_data), .fifo_b_empty(capture_empty), .fifo_b_level(capture_level),
@@ -132,7 +164,7 @@ module capture_replay #(
     wire        reader_cut;
 
     replay_reader u_reader (
-        .clk(sdram_clk), .rst_n(sdram_rst_n),
+        .clk(sdram_clk), .rst_n(group_rst_n[READER]),
         .start(replay_start), .stop(replay_stop), .first_sample(replay_first), .sample_count(replay_count),
         .cmd_valid(reader_cmd_valid), .cmd_ready(cmd_ready), .cmd_addr(reader_cmd_addr), .cmd_len(reader_cmd_len),
         .rd_valid(rd_valid), .rd_data_a(rd_data_a), .rd_data_b(rd_data_b),
@@ -167,7 +199,7 @@ module capture_replay #(
     assign rd_valid  = rd_valid_a;
 
     sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES), .REFRESH_INTERVAL(REFRESH_INTERVAL)) u_sdram_a (
-        .clk(sdram_clk), .rst_n(sdram_rst_n), .pin_clk(sdram_pin_clk),
+        .clk(sdram_clk), .rst_n(group_rst_n[CTRL_A]), .pin_clk(sdram_pin_clk),
         .cmd_valid(cmd_valid), .cmd_ready(cmd_ready_a), .cmd_write(writer_cmd_valid),
         .cmd_addr(cmd_addr), .cmd_len(cmd_len),
         .wr_pull(wr_pull_a), .wr_data(writer_data_a), .rd_valid(rd_valid_a), .rd_data(rd_data_a),
@@ -178,7 +210,7 @@ module capture_replay #(
     );
 
     sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES), .REFRESH_INTERVAL(REFRESH_INTERVAL)) u_sdram_b (
-        .clk(sdram_clk), .rst_n(sdram_rst_n), .pin_clk(sdram_pin_clk),
+        .clk(sdram_clk), .rst_n(group_rst_n[CTRL_B]), .pin_clk(sdram_pin_clk),
         .cmd_valid(cmd_valid), .cmd_ready(cmd_ready_b), .cmd_write(writer_cmd_valid),
         .cmd_addr(cmd_addr), .cmd_len(cmd_len),
         .wr_pull(wr_pull_b), .wr_data(writer_data_b), .rd_valid(rd_valid_b), .rd_data(rd_data_b),
@@ -190,8 +222,8 @@ module capture_replay #(
 
     reg lockstep_error;
 
-    always @(posedge sdram_clk or negedge sdram_rst_n)
-        if (!sdram_rst_n)
+    always @(posedge sdram_clk or negedge regs_rst_n)
+        if (!regs_rst_n)
             lockstep_error <= 1'b0;
         else if (cmd_ready_a != cmd_ready_b || wr_pull_a != wr_pull_b || rd_valid_a != rd_valid_b ||
                  init_done_a != init_done_b)
@@ -207,14 +239,14 @@ module capture_replay #(
     wire        underrun_toggle;
 
     cdc_async_fifo #(.W(50), .AW(9)) u_replay_fifo_a (
-        .wclk(sdram_clk), .wrst_n(sdram_rst_n), .winc(replay_push),
+        .wclk(sdram_clk), .wrst_n(group_rst_n[FIFO_A]), .winc(replay_push),
         .wdata(replay_a_in), .wfull(replay_a_full), .wlevel(replay_a_level),
         .rclk(core_clk), .rrst_n(core_rst_n), .rinc(replay_pop),
         .rdata(replay_a_out), .rempty(replay_a_empty), .rlevel()
     );
 
     cdc_async_fifo #(.W(48), .AW(9)) u_replay_fifo_b (
-        .wclk(sdram_clk), .wrst_n(sdram_rst_n), .winc(replay_push),
+        .wclk(sdram_clk), .wrst_n(group_rst_n[FIFO_B]), .winc(replay_push),
         .wdata(replay_b_in), .wfull(replay_b_full), .wlevel(replay_b_level),
         .rclk(core_clk), .rrst_n(core_rst_n), .rinc(replay_pop),
         .rdata(replay_b_out), .rempty(replay_b_empty), .rlevel()
@@ -227,7 +259,7 @@ module capture_replay #(
 
     // The SDRAM reset clears the underrun toggle from a core_clk flop, so the
     // toggle changes only at a core clock edge.
-    cdc_sync #(.W(1)) u_underrun_reset (.clk(core_clk), .d(sdram_rst_n), .q(underrun_rst_n));
+    cdc_sync #(.W(1)) u_underrun_reset (.clk(core_clk), .d(regs_rst_n), .q(underrun_rst_n));
 
     replay_output u_output (
         .clk(core_clk), .rst_n(core_rst_n), .count_rst_n(underrun_rst_n), .sample_phase(sample_phase),
@@ -276,9 +308,16 @@ module capture_replay #(
     reg [3:0]  index;
     reg        decoded;
     reg [22:0] access_data;
+    reg        select_cap_ctrl;
+    reg        select_replay_ctrl;
+    reg        select_replay_start;
+    reg        select_replay_length;
+    reg        select_read_only;
+    reg        select_overflow;
+    reg        select_underrun;
 
-    always @(posedge sdram_clk or negedge sdram_rst_n)
-        if (!sdram_rst_n)
+    always @(posedge sdram_clk or negedge regs_rst_n)
+        if (!regs_rst_n)
             access <= 1'b0;
         else
             access <= reg_req & ~reg_ack & ~access;
@@ -288,6 +327,17 @@ module capture_replay #(
         index       <= reg_addr[5:2];
         decoded     <= (reg_addr[15:6] == 10'd0) & (reg_addr[5:2] <= SDRAM_STATUS);
         access_data <= reg_wdata[22:0];
+
+        select_cap_ctrl      <= reg_addr[5:2] == CAP_CTRL;
+        select_replay_ctrl   <= reg_addr[5:2] == REPLAY_CTRL;
+        select_replay_start  <= reg_addr[5:2] == REPLAY_START;
+        select_replay_length <= reg_addr[5:2] == REPLAY_LENGTH;
+        select_read_only     <= reg_addr[5:2] == CAP_STATUS || reg_addr[5:2] == CAP_LENGTH ||
+                                reg_addr[5:2] == OVERFLOW_COUNT || reg_addr[5:2] == REPLAY_STATUS ||
+                                reg_addr[5:2] == UNDERRUN_COUNT || reg_addr[5:2] == REFRESH_COUNT_A ||
+                                reg_addr[5:2] == REFRESH_COUNT_B || reg_addr[5:2] == SDRAM_STATUS;
+        select_overflow      <= reg_addr[5:2] == OVERFLOW_COUNT;
+        select_underrun      <= reg_addr[5:2] == UNDERRUN_COUNT;
     end
 
     wire writes = access & access_we & decoded;
@@ -314,14 +364,13 @@ module capture_replay #(
 
     // A start that cannot run is refused with an error and changes nothing
     wire refuse = writes & (
-        (index == CAP_CTRL    && access_data[0] && (!capture_ok || access_data[1])) ||
-        (index == REPLAY_CTRL && access_data[0] && (!replay_ok  || access_data[1])) ||
-        index == CAP_STATUS || index == CAP_LENGTH || index == OVERFLOW_COUNT ||
-        index == REPLAY_STATUS || index == UNDERRUN_COUNT || index == REFRESH_COUNT_A ||
-        index == REFRESH_COUNT_B || index == SDRAM_STATUS);
+        (select_cap_ctrl    & access_data[0] & (~capture_ok | access_data[1])) |
+        (select_replay_ctrl & access_data[0] & (~replay_ok  | access_data[1])) |
+        select_read_only);
+    wire accept = writes & ~refuse;
 
-    always @(posedge sdram_clk or negedge sdram_rst_n)
-        if (!sdram_rst_n) begin
+    always @(posedge sdram_clk or negedge regs_rst_n)
+        if (!regs_rst_n) begin
             reg_ack           <= 1'b0;
             reg_err           <= 1'b0;
             reg_rdata         <= 32'd0;
@@ -347,29 +396,26 @@ module capture_replay #(
             underrun_seen <= underrun_sync;
 
             // Counters clear on read and never lose an event in that clock
-            overflow_count <= ((reads && index == OVERFLOW_COUNT) ? 32'd0 : overflow_count) +
+            overflow_count <= ((reads && select_overflow) ? 32'd0 : overflow_count) +
                               (writer_drops_strobe ? {20'd0, writer_drops} : 32'd0);
-            underrun_count <= ((reads && index == UNDERRUN_COUNT) ? 32'd0 : underrun_count) +
+            underrun_count <= ((reads && select_underrun) ? 32'd0 : underrun_count) +
                               {31'd0, underrun_event};
 
-            if (writes && !refuse) begin
-                case (index)
-                    CAP_CTRL: begin
-                        capture_start <= access_data[0];
-                        capture_stop  <= access_data[1];
-                        auto_restart  <= access_data[2];
-                    end
-                    REPLAY_CTRL: begin
-                        replay_start <= access_data[0];
-                        replay_stop  <= access_data[1];
-                        replay_first <= replay_start_reg;
-                        replay_count <= replay_whole ? replay_rest : replay_length_reg;
-                    end
-                    REPLAY_START:  replay_start_reg  <= access_data[22:0];
-                    REPLAY_LENGTH: replay_length_reg <= access_data[22:0];
-                    default: ;
-                endcase
+            if (accept && select_cap_ctrl) begin
+                capture_start <= access_data[0];
+                capture_stop  <= access_data[1];
+                auto_restart  <= access_data[2];
             end
+            if (accept && select_replay_ctrl) begin
+                replay_start <= access_data[0];
+                replay_stop  <= access_data[1];
+                replay_first <= replay_start_reg;
+                replay_count <= replay_whole ? replay_rest : replay_length_reg;
+            end
+            if (accept && select_replay_start)
+                replay_start_reg <= access_data[22:0];
+            if (accept && select_replay_length)
+                replay_length_reg <= access_data[22:0];
 
             reg_rdata <= 32'd0;
             if (reads) begin

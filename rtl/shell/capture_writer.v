@@ -73,9 +73,10 @@ module capture_writer (
     reg        push_q;
     reg [32:0] word_a_q;
     reg [31:0] word_b_q;
+    reg        dry_pulled;                       // a pull found the queue empty in the clock before
 
     wire both_ready  = ~fifo_a_empty & ~fifo_b_empty;
-    wire feeding     = busy & ~stream_ended;
+    wire feeding     = busy & ~stream_ended & ~dry_pulled;
     wire entry_gap   = fifo_a_data[60:49] != 12'd0;
     wire entry_error = fifo_a_data[48];
     wire entry_restart = fifo_a_data[61];
@@ -91,6 +92,7 @@ module capture_writer (
     assign fifo_pop = both_ready & (feeding ? (room & needs_entry) : 1'b1);
 
     wire        push   = feeding & room & (needs_entry ? (both_ready & ~entry_bad) : 1'b1);
+    wire        take   = feeding & room & needs_entry & both_ready;
     wire [31:0] word_a = (phase == 2'd0) ? fifo_a_data[31:0] :
                          (phase == 2'd1) ? {fifo_a_data[15:0], carry_a[15:0]} : carry_a;
     wire [31:0] word_b = (phase == 2'd0) ? fifo_b_data[31:0] :
@@ -114,8 +116,8 @@ module capture_writer (
     reg        enough;
     reg [1:0]  pause;
 
-    wire can_issue = (mode == CAPTURE) & ~stream_ended & ~write_address[23] & enough & ~cmd_valid &
-                     (pause == 2'd0);
+    wire can_issue = (mode == CAPTURE) & ~stream_ended & ~dry_pulled & ~write_address[23] & enough &
+                     ~cmd_valid & (pause == 2'd0);
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -154,6 +156,7 @@ module capture_writer (
             drops_seen    <= 12'd0;
             drops_strobe  <= 1'b0;
             took_entry    <= 1'b0;
+            dry_pulled    <= 1'b0;
         end else begin
             drops_strobe <= 1'b0;
             if (mode == IDLE || mode == WAIT_LINK)
@@ -190,12 +193,16 @@ module capture_writer (
                 queue_b[queue_write] <= word_b_q;
                 queue_write          <= queue_write + 2'd1;
             end
-            if (push) begin
+            if (push)
                 phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+
+            // The carry also loads from a bad entry, which ends the stream,
+            // so its enable stays clear of the entry checks.
+            if (take) begin
                 if (phase == 2'd0) begin
                     carry_a <= {16'd0, fifo_a_data[47:32]};
                     carry_b <= {16'd0, fifo_b_data[47:32]};
-                end else if (phase == 2'd1) begin
+                end else begin
                     carry_a <= fifo_a_data[47:16];
                     carry_b <= fifo_b_data[47:16];
                 end
@@ -211,8 +218,11 @@ module capture_writer (
 
             // A pull from an empty queue means the FIFOs were emptied by a
             // reset of the word side, which only a lost or reset LVDS link
-            // does. The burst is finished with whatever the queue holds.
-            if (dry_pull && feeding) begin
+            // does. The burst is finished with whatever the queue holds. The
+            // pull is acted on a clock later, which keeps the controller's
+            // pull off the end logic, and feeding stops in that clock.
+            dry_pulled <= dry_pull & feeding;
+            if (dry_pulled) begin
                 stream_ended <= 1'b1;
                 if (end_cause == CAUSE_NONE)
                     end_cause <= CAUSE_LOST;

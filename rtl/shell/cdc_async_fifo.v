@@ -42,36 +42,39 @@ module cdc_async_fifo #(
     // register), so this side is in reset before a pointer cleared by that
     // reset can be used. Either reset must last three clocks of the other
     // side, or the other side may miss it or release too early.
-    wire wown_rst_n;
-    wire rown_rst_n;
-    (* ASYNC_REG = "TRUE" *) reg rrst_meta;
-    (* ASYNC_REG = "TRUE" *) reg rrst_seen;     // read reset as seen by the write side, low in reset
-    (* ASYNC_REG = "TRUE" *) reg wrst_meta;
-    (* ASYNC_REG = "TRUE" *) reg wrst_seen;     // write reset as seen by the read side, low in reset
+    // The second of those flops takes the AND with the side's own release
+    // one clock early and is the side reset itself, so the clear pins are
+    // driven from one flop and not through a LUT.
+    (* ASYNC_REG = "TRUE" *) reg [1:0] wown_stage;
+    (* ASYNC_REG = "TRUE" *) reg       rrst_meta;   // read reset as seen by the write side
+    (* ASYNC_REG = "TRUE" *) reg       wside_rst_n;
+    (* ASYNC_REG = "TRUE" *) reg [1:0] rown_stage;
+    (* ASYNC_REG = "TRUE" *) reg       wrst_meta;   // write reset as seen by the read side
+    (* ASYNC_REG = "TRUE" *) reg       rside_rst_n;
 
-    reset_sync u_wside_reset (.clk(wclk), .arst_n(wrst_n), .rst_n(wown_rst_n));
-    reset_sync u_rside_reset (.clk(rclk), .arst_n(rrst_n), .rst_n(rown_rst_n));
-
+    (* keep *)
     always @(posedge wclk or negedge wrst_n)
         if (!wrst_n) begin
-            rrst_meta <= 1'b0;
-            rrst_seen <= 1'b0;
+            wown_stage  <= 2'b00;
+            rrst_meta   <= 1'b0;
+            wside_rst_n <= 1'b0;
         end else begin
-            rrst_meta <= rrst_n;
-            rrst_seen <= rrst_meta;
+            wown_stage  <= {wown_stage[0], 1'b1};
+            rrst_meta   <= rrst_n;
+            wside_rst_n <= wown_stage[1] & rrst_meta;
         end
 
+    (* keep *)
     always @(posedge rclk or negedge rrst_n)
         if (!rrst_n) begin
-            wrst_meta <= 1'b0;
-            wrst_seen <= 1'b0;
+            rown_stage  <= 2'b00;
+            wrst_meta   <= 1'b0;
+            rside_rst_n <= 1'b0;
         end else begin
-            wrst_meta <= wrst_n;
-            wrst_seen <= wrst_meta;
+            rown_stage  <= {rown_stage[0], 1'b1};
+            wrst_meta   <= wrst_n;
+            rside_rst_n <= rown_stage[1] & wrst_meta;
         end
-
-    wire wside_rst_n = wown_rst_n & rrst_seen;
-    wire rside_rst_n = rown_rst_n & wrst_seen;
 
     reg [W-1:0] mem [0:DEPTH-1];
 

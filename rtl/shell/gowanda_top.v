@@ -83,6 +83,7 @@ module gowanda_top #(
     wire       word_rst_n;
     wire       sdram_rst_n;
     wire       capture_rst_n;
+    wire       capture_arst_n;
     wire       core_rst_n;
     wire       usb_rst_n;
     wire [3:0] sys_reset_req;
@@ -94,6 +95,7 @@ module gowanda_top #(
         .core_clk(core_clk), .sys_reset_req(sys_reset_req), .word_hold_n(word_hold_n),
         .word_clk(word_clk), .sdram_clk(sdram_clk), .usb_clk(usb_clk),
         .word_rst_n(word_rst_n), .sdram_rst_n(sdram_rst_n), .capture_rst_n(capture_rst_n),
+        .capture_arst_n(capture_arst_n),
         .core_rst_n(core_rst_n), .usb_rst_n(usb_rst_n)
     );
 
@@ -166,7 +168,8 @@ module gowanda_top #(
     capture_replay #(.INIT_CYCLES(SDRAM_INIT)) u_capture (
         .word_clk(word_clk), .word_rst_n(word_rst_n),
         .cap_valid(cap_valid), .cap_data(cap_data), .cap_frame_err(cap_frame_err), .lvds_trained(lvds_trained),
-        .sdram_clk(sdram_clk), .sdram_rst_n(capture_rst_n), .sdram_pin_clk(sdram_pin_clk), .lvds_lost(lvds_lost),
+        .sdram_clk(sdram_clk), .sdram_rst_n(capture_rst_n), .sdram_arst_n(capture_arst_n),
+        .sdram_pin_clk(sdram_pin_clk), .lvds_lost(lvds_lost),
         .reg_req(cr_reg_req), .reg_we(cr_reg_we), .reg_addr(cr_reg_addr), .reg_wdata(cr_reg_wdata),
         .reg_ack(cr_reg_ack), .reg_err(cr_reg_err), .reg_rdata(cr_reg_rdata),
         .core_clk(core_clk), .core_rst_n(core_rst_n), .sample_phase(sample_phase),

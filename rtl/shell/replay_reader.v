@@ -71,19 +71,20 @@ module replay_reader (
     // and the reads still in flight can bring, so the FIFOs never overflow
     // and replay never runs ahead of the core. The length and room tests
     // are pipelined, and a pause of three clocks after each read lets them
-    // see that read.
+    // see that read. The room test also holds the test of a nonzero length,
+    // which is zero once no words are left.
     // The margin covers the level, which lags the FIFO by one clock.
     localparam [11:0] MARGIN = 12'd4;
 
     reg [9:0] chunk_page;                        // read length allowed by the page
     reg [9:0] chunk;
     reg [9:0] level_max;
-    reg       room;
+    reg       room;                              // room for chunk, and chunk is not zero
+    reg       words_short;                       // words_left below 1024
     reg [1:0] pause;
 
     wire [9:0] page_left  = DEPTH - {1'b0, read_address[8:0]};
-    wire       can_issue  = (mode == RUN) & (words_left != 24'd0) & ~cmd_valid & room & (pause == 2'd0) &
-                            (chunk != 10'd0);
+    wire       can_issue  = (mode == RUN) & ~cmd_valid & room & (pause == 2'd0);
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -91,12 +92,15 @@ module replay_reader (
             chunk      <= 10'd0;
             level_max  <= 10'd0;
             room       <= 1'b0;
+            words_short <= 1'b0;
             pause      <= 2'd0;
         end else begin
             chunk_page <= (page_left < CHUNK) ? page_left : CHUNK;
-            chunk      <= (words_left < {14'd0, chunk_page}) ? words_left[9:0] : chunk_page;
+            words_short <= words_left[23:10] == 14'd0;
+            chunk      <= (words_short && words_left[9:0] < chunk_page) ? words_left[9:0] : chunk_page;
             level_max  <= (fifo_a_level > fifo_b_level) ? fifo_a_level : fifo_b_level;
-            room       <= {2'b00, level_max} + {2'b00, words_owed} + {2'b00, chunk} + MARGIN <= {2'b00, DEPTH};
+            room       <= ({2'b00, level_max} + {2'b00, words_owed} + {2'b00, chunk} + MARGIN <= {2'b00, DEPTH}) &
+                          (chunk != 10'd0);
             pause      <= (can_issue || start || mode == SETUP) ? 2'd3 : (pause != 2'd0) ? pause - 2'd1 : 2'd0;
         end
 

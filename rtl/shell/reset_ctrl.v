@@ -17,6 +17,7 @@ module reset_ctrl #(
     output wire       word_rst_n,
     output wire       sdram_rst_n,
     output wire       capture_rst_n,            // sdram_clk, a second synchronizer for capture and replay
+    output wire       capture_arst_n,           // asynchronous, for the release copies of capture and replay
     output wire       core_rst_n,
     output wire       usb_rst_n
 );
@@ -68,10 +69,13 @@ module reset_ctrl #(
 
     // DOMAIN RELEASE
     reset_sync u_word_sync  (.clk(word_clk),  .arst_n(ref_rst_n & ~domain_hold[0] & word_hold_n), .rst_n(word_rst_n));
-    // Capture and replay get a synchronizer of their own, which is placed
-    // beside them on the right edge, while the first serves the register bank.
+    // Capture and replay get a synchronizer of their own, whose release is
+    // copied to each of their groups, while the first serves the register
+    // bank.
+    assign capture_arst_n = ref_rst_n & ~domain_hold[1];
+
     reset_sync u_sdram_sync   (.clk(sdram_clk), .arst_n(ref_rst_n & ~domain_hold[1]),             .rst_n(sdram_rst_n));
-    reset_sync u_capture_sync (.clk(sdram_clk), .arst_n(ref_rst_n & ~domain_hold[1]),             .rst_n(capture_rst_n));
+    reset_sync u_capture_sync (.clk(sdram_clk), .arst_n(capture_arst_n),                           .rst_n(capture_rst_n));
     reset_sync u_usb_sync   (.clk(usb_clk),   .arst_n(ref_rst_n & ~domain_hold[2]),               .rst_n(usb_rst_n));
     reset_sync u_core_sync  (.clk(core_clk),  .arst_n(ref_rst_n & ~domain_hold[3]),               .rst_n(core_rst_n));
 

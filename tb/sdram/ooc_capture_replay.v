@@ -74,7 +74,7 @@ module ooc_capture_replay (
         .word_clk(word_clk), .word_rst_n(word_rst_n),
         .cap_valid(word_shift[97]), .cap_data(word_shift[95:0]), .cap_frame_err(word_shift[96]),
         .lvds_trained(word_shift[0]),
-        .sdram_clk(sdram_clk), .sdram_rst_n(sdram_rst_n), .sdram_pin_clk(sdram_pin_clk),
+        .sdram_clk(sdram_clk), .sdram_rst_n(sdram_rst_n), .sdram_arst_n(rst_n), .sdram_pin_clk(sdram_pin_clk),
         .lvds_lost(sdram_shift[56]),
         .reg_req(sdram_shift[55]), .reg_we(sdram_shift[54]), .reg_addr(sdram_shift[53:32]),
         .reg_wdata(sdram_shift[31:0]), .reg_ack(reg_ack), .reg_err(reg_err), .reg_rdata(reg_rdata),

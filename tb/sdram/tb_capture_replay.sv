@@ -74,6 +74,21 @@ module tb_capture_replay;
         core_rst_n  = 1'b0;
     end
 
+    // The release copies of the SDRAM reset start at zero in two-state
+    // simulation, so they are pulsed from high to low at 1 ps as well.
+    for (genvar g = 0; g < 8; g++) begin : reset_copies
+        initial begin
+            force dut.reset_group[g].u_near.rst_n  = 1'b1;
+            force dut.reset_group[g].u_local.rst_n = 1'b1;
+            #1;
+            force dut.reset_group[g].u_near.rst_n  = 1'b0;
+            force dut.reset_group[g].u_local.rst_n = 1'b0;
+            #1;
+            release dut.reset_group[g].u_near.rst_n;
+            release dut.reset_group[g].u_local.rst_n;
+        end
+    end
+
     // DUT
     logic        cap_valid;
     logic [95:0] cap_data;
@@ -107,7 +122,7 @@ module tb_capture_replay;
     capture_replay #(.INIT_CYCLES(INIT)) dut (
         .word_clk(word_clk), .word_rst_n(word_rst_n), .cap_valid(cap_valid), .cap_data(cap_data),
         .cap_frame_err(cap_frame_err), .lvds_trained(lvds_trained),
-        .sdram_clk(sdram_clk), .sdram_rst_n(sdram_rst_n), .sdram_pin_clk(sdram_pin_clk), .lvds_lost(lvds_lost),
+        .sdram_clk(sdram_clk), .sdram_rst_n(sdram_rst_n), .sdram_arst_n(sdram_rst_n), .sdram_pin_clk(sdram_pin_clk), .lvds_lost(lvds_lost),
         .reg_req(far_req), .reg_we(far_we), .reg_addr(far_addr), .reg_wdata(far_wdata),
         .reg_ack(far_ack), .reg_err(far_err), .reg_rdata(far_rdata),
         .core_clk(core_clk), .core_rst_n(core_rst_n), .sample_phase(sample_phase),
@@ -161,6 +176,9 @@ module tb_capture_replay;
     int err_level;
     int err_restart;
     int err_credit;
+    int err_release;
+    int err_issue;
+    int err_dry_pull;
 
     // REGISTER ACCESS
     // A requester in the core domain, registered as the bridge expects.
@@ -364,7 +382,7 @@ module tb_capture_replay;
         #($urandom_range(1, 7000));
         sdram_rst_n = 1'b0;
         repeat ($urandom_range(8, 40)) @(posedge sdram_clk);
-        sdram_rst_n <= 1'b1;
+        #1 sdram_rst_n = 1'b1;
         @(posedge core_clk);
         #1;
         reg_req   = 1'b1;
@@ -414,8 +432,11 @@ module tb_capture_replay;
         core_rst_n <= 1'b1;
         repeat (4) @(posedge word_clk);
         word_rst_n <= 1'b1;
+        // The SDRAM reset rises 1 ps after the edge, as from a synchronizer
+        // flop. Verilator lets a flop take a testbench NBA made at the same
+        // edge, which would release the reset copies one clock early.
         repeat (4) @(posedge sdram_clk);
-        sdram_rst_n <= 1'b1;
+        #1 sdram_rst_n = 1'b1;
         wait (dut.init_done_a && dut.init_done_b);
         reg_read(SDRAM_STATUS, value);
         if (value[1:0] != 2'b11) err_register++;
@@ -703,6 +724,157 @@ module tb_capture_replay;
         end
     end
 
+    // SDRAM RESET ENTRY AND RELEASE
+    // Every reset group of capture and replay enters reset in the time step
+    // in which sdram_arst_n falls, and all leave it in the second sdram_clk
+    // edge after sdram_rst_n rises, so the two controllers stay in lockstep.
+    int        reset_entries;
+    int        reset_releases;
+    time       group_fall [8];
+    time       group_rise [8];
+    wire [7:0] group_rst_n;
+
+    for (genvar g = 0; g < 8; g++) begin : reset_taps
+        assign group_rst_n[g] = dut.reset_group[g].u_local.rst_n;
+        always @(negedge dut.reset_group[g].u_local.rst_n) group_fall[g] = $time;
+        always @(posedge dut.reset_group[g].u_local.rst_n) group_rise[g] = $time;
+    end
+
+    always @(negedge dut.sdram_arst_n) begin
+        time entry;
+        entry = $time;
+        #1;
+        reset_entries++;
+        for (int g = 0; g < 8; g++)
+            if (group_fall[g] != entry || group_rst_n[g]) begin
+                err_release++;
+                $display("%t: reset group %0d entered reset at %0t, sdram_arst_n fell at %0t", $time, g,
+                         group_fall[g], entry);
+            end
+    end
+
+    // The value given at time zero is no release
+    always @(posedge dut.sdram_rst_n)
+        if ($time > 0) begin
+            time second_edge;
+            @(posedge sdram_clk);
+            @(negedge sdram_clk);
+            if (group_rst_n != 8'h00) begin
+                err_release++;
+                $display("%t: reset groups %b released one sdram_clk edge after sdram_rst_n", $time, group_rst_n);
+            end
+            @(posedge sdram_clk);
+            second_edge = $time;
+            @(negedge sdram_clk);
+            reset_releases++;
+            for (int g = 0; g < 8; g++)
+                if (group_rise[g] != second_edge || !group_rst_n[g]) begin
+                    err_release++;
+                    $display("%t: reset group %0d released at %0t, expected %0t", $time, g, group_rise[g],
+                             second_edge);
+                end
+        end
+
+    // REPLAY READ ISSUE
+    // A read is seen at the edge that raises the reader's command or loads a
+    // new one after a handshake. The words owed are counted here from the
+    // reads and the returned words, and the FIFO contents from the pointers,
+    // so the check does not lean on the reader's own room test.
+    int          issue_checks;
+    int          owed_words;
+    bit          reader_valid_before;
+    bit          reader_ready_before;
+    logic [23:0] words_left_before;
+    logic [9:0]  stored_before [2];
+    bit          returned_before;
+    bit          replay_reset_by_core;           // a core reset met the running replay
+
+    always @(posedge sdram_clk) begin
+        reader_valid_before = dut.u_reader.cmd_valid;
+        reader_ready_before = dut.u_reader.cmd_ready;
+        words_left_before   = dut.u_reader.words_left;
+        stored_before[0]    = dut.u_replay_fifo_a.wbin - dut.u_replay_fifo_a.rbin;
+        stored_before[1]    = dut.u_replay_fifo_b.wbin - dut.u_replay_fifo_b.rbin;
+        returned_before     = dut.rd_valid;
+
+        if (!dut.u_reader.busy)
+            replay_reset_by_core = !core_rst_n;
+        else if (!core_rst_n)
+            replay_reset_by_core = 1'b1;
+        if (dut.u_reader.rst_n && dut.u_reader.deliver && (dut.replay_a_full || dut.replay_b_full) &&
+            !replay_reset_by_core) begin
+            err_issue++;
+            if (err_issue < 5)
+                $display("%t: a replay FIFO refused an entry", $time);
+        end
+    end
+
+    always @(negedge sdram_clk)
+        if (!dut.u_reader.rst_n) begin
+            owed_words = 0;
+        end else begin
+            if (dut.u_reader.cmd_valid && (!reader_valid_before || reader_ready_before)) begin
+                issue_checks++;
+                if (words_left_before == 24'd0 || dut.u_reader.cmd_len == 10'd0 ||
+                    int'(stored_before[0]) + owed_words + int'(dut.u_reader.cmd_len) > 512 ||
+                    int'(stored_before[1]) + owed_words + int'(dut.u_reader.cmd_len) > 512) begin
+                    err_issue++;
+                    if (err_issue < 5)
+                        $display("%t: read of %0d words issued with %0d words left, %0d owed, %0d and %0d stored",
+                                 $time, dut.u_reader.cmd_len, words_left_before, owed_words, stored_before[0],
+                                 stored_before[1]);
+                end
+                owed_words += int'(dut.u_reader.cmd_len);
+            end
+            owed_words -= int'(returned_before);
+        end
+
+    // DRY PULL
+    // A pull from the empty write queue of a busy writer stops bursts and
+    // entries from the next clock until the capture ends. The capture ends
+    // with cause 3 in that clock unless it already had a cause.
+    int         dry_pulls;
+    int         dry_ends;                        // dry pulls that end a capture
+    bit         dry_before;
+    bit         dry_last;                        // the last edge took a dry pull
+    bit         writer_valid_before;
+    bit         writer_ready_before;
+    bit         push_before;
+    bit         after_dry;
+    logic [2:0] cause_at_pull;
+
+    always @(posedge sdram_clk) begin
+        writer_valid_before = dut.u_writer.cmd_valid;
+        writer_ready_before = dut.u_writer.cmd_ready;
+        push_before         = dut.u_writer.push;
+        dry_before          = dut.u_writer.busy && dut.u_writer.wr_pull && dut.u_writer.queue_count == 3'd0;
+    end
+
+    always @(negedge sdram_clk)
+        if (!dut.u_writer.rst_n) begin
+            dry_last  = 1'b0;
+            after_dry = 1'b0;
+        end else begin
+            if (after_dry && (push_before ||
+                              (dut.u_writer.cmd_valid && (!writer_valid_before || writer_ready_before)))) begin
+                err_dry_pull++;
+                $display("%t: burst issued or entry taken after a dry pull", $time);
+            end
+            if (dry_last && dut.u_writer.end_cause != ((cause_at_pull == 3'd0) ? 3'(CAUSE_LOST) : cause_at_pull)) begin
+                err_dry_pull++;
+                $display("%t: cause %0d after a dry pull, %0d before it", $time, dut.u_writer.end_cause,
+                         cause_at_pull);
+            end
+            if (dry_before) begin
+                if (!dry_last) dry_pulls++;
+                if (dut.u_writer.end_cause == 3'd0) dry_ends++;
+                cause_at_pull = dut.u_writer.end_cause;
+                after_dry     = 1'b1;
+            end
+            dry_last = dry_before;
+            if (!dut.u_writer.busy) after_dry = 1'b0;
+        end
+
     // FIFO OUTPUTS MOVE ONLY AT EDGES
     // A reset of the other domain must reach the capture and replay FIFO
     // flags at an edge of the clock that reads them, because the credit
@@ -821,6 +993,14 @@ module tb_capture_replay;
         check("SDRAM models and controller lockstep", err_model, passed, failed);
         check("capture link keeps 16 credits, no near FIFO overflow, FIFO flags move only at edges",
               err_credit + (credit_checks == 0), passed, failed);
+        $display("%0d sdram reset entries, %0d releases, %0d replay reads, %0d dry pulls (%0d ending a capture) checked",
+                 reset_entries, reset_releases, issue_checks, dry_pulls, dry_ends);
+        check("sdram reset groups enter reset with sdram_arst_n and leave it together two clocks after sdram_rst_n",
+              err_release + (reset_entries == 0) + (reset_releases == 0), passed, failed);
+        check("replay reads issued with words left, a nonzero length and room for the words owed, no FIFO refusal",
+              err_issue + (issue_checks == 0), passed, failed);
+        check("no burst or entry after a dry pull, which ends the capture with cause 3",
+              err_dry_pull + (dry_pulls == 0), passed, failed);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "tb_capture_replay failed");
     endtask

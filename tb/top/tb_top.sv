@@ -139,6 +139,19 @@ module tb_top;
         release dut.u_resets.u_core_sync.stage;
         release dut.u_alive_sync.stage;
     end
+
+    for (genvar g = 0; g < 8; g++) begin : reset_copies
+        initial begin
+            force dut.u_capture.reset_group[g].u_near.rst_n  = 1'b1;
+            force dut.u_capture.reset_group[g].u_local.rst_n = 1'b1;
+            #1;
+            force dut.u_capture.reset_group[g].u_near.rst_n  = 1'b0;
+            force dut.u_capture.reset_group[g].u_local.rst_n = 1'b0;
+            #1;
+            release dut.u_capture.reset_group[g].u_near.rst_n;
+            release dut.u_capture.reset_group[g].u_local.rst_n;
+        end
+    end
 `endif
 
     // PINS
