@@ -116,6 +116,15 @@ module capture_writer (
     reg        enough;
     reg [1:0]  pause;
 
+    // END CAUSE
+    // The first cause of a capture is kept. Of causes found in the same
+    // clock the state's own comes first, then a dry pull, then the entry.
+    wire       starting    = (mode == IDLE || mode == WAIT_LINK) && (start || (mode == WAIT_LINK && !lvds_lost));
+    wire       state_end   = (mode == CAPTURE) && (stop || lvds_lost || write_address[23] || stream_ended);
+    wire [2:0] state_cause = stop ? CAUSE_HOST : lvds_lost ? CAUSE_LOST : CAUSE_FULL;
+    wire       entry_end   = take & entry_bad;
+    wire [2:0] entry_cause = (entry_restart && took_entry) ? CAUSE_RESTART : entry_error ? CAUSE_FRAME : CAUSE_OVERRUN;
+
     wire can_issue = (mode == CAPTURE) & ~stream_ended & ~dry_pulled & ~write_address[23] & enough &
                      ~cmd_valid & (pause == 2'd0);
 
@@ -161,7 +170,7 @@ module capture_writer (
             drops_strobe <= 1'b0;
             if (mode == IDLE || mode == WAIT_LINK)
                 took_entry <= 1'b0;
-            else if (fifo_pop && feeding && !entry_bad)
+            else if (take && !entry_bad)
                 took_entry <= 1'b1;
 
             // COMMANDS TO BOTH CONTROLLERS
@@ -175,11 +184,8 @@ module capture_writer (
             owed <= owed + (can_issue ? {1'b0, PAGE} : 11'd0) - {10'd0, wr_pull};
 
             // ENTRIES INTO WORDS
-            if (fifo_pop && feeding && entry_bad) begin
+            if (entry_end) begin
                 stream_ended <= 1'b1;
-                if (end_cause == CAUSE_NONE)
-                    end_cause <= (entry_restart && took_entry) ? CAUSE_RESTART :
-                                 entry_error ? CAUSE_FRAME : CAUSE_OVERRUN;
                 if (entry_gap && !entry_restart) begin
                     drops_seen   <= fifo_a_data[60:49];
                     drops_strobe <= 1'b1;
@@ -222,18 +228,25 @@ module capture_writer (
             // pull is acted on a clock later, which keeps the controller's
             // pull off the end logic, and feeding stops in that clock.
             dry_pulled <= dry_pull & feeding;
-            if (dry_pulled) begin
+            if (dry_pulled)
                 stream_ended <= 1'b1;
-                if (end_cause == CAUSE_NONE)
+
+            if (starting)
+                end_cause <= CAUSE_NONE;
+            else if (end_cause == CAUSE_NONE) begin
+                if (state_end)
+                    end_cause <= state_cause;
+                else if (dry_pulled)
                     end_cause <= CAUSE_LOST;
+                else if (entry_end)
+                    end_cause <= entry_cause;
             end
 
             // CAPTURE STATE
             case (mode)
                 IDLE, WAIT_LINK:
-                    if (start || (mode == WAIT_LINK && !lvds_lost)) begin
+                    if (starting) begin
                         mode          <= CAPTURE;
-                        end_cause     <= CAUSE_NONE;
                         write_address <= 24'd0;
                         stream_ended  <= 1'b0;
                         groups        <= 22'd0;
@@ -246,16 +259,8 @@ module capture_writer (
                         mode <= IDLE;
                     end
                 CAPTURE:
-                    if (stop) begin
+                    if (state_end)
                         mode <= FINISH;
-                        if (end_cause == CAUSE_NONE) end_cause <= CAUSE_HOST;
-                    end else if (lvds_lost) begin
-                        mode <= FINISH;
-                        if (end_cause == CAUSE_NONE) end_cause <= CAUSE_LOST;
-                    end else if (write_address[23] || stream_ended) begin
-                        mode <= FINISH;
-                        if (end_cause == CAUSE_NONE) end_cause <= CAUSE_FULL;
-                    end
                 default:
                     if (owed == 11'd0 && !cmd_valid) begin
                         mode         <= (auto_restart && (end_cause == CAUSE_LOST || end_cause == CAUSE_RESTART)) ?

@@ -43,6 +43,8 @@ module replay_reader (
     reg [23:0] words_left;
     reg [9:0]  words_owed;                       // words of issued reads not yet returned
     reg [22:0] entries_left;
+    reg        entries_last;                     // entries_left is one
+    reg        entries_done;                     // entries_left is zero
     reg        skip_first;
     reg        first_pending;
 
@@ -114,11 +116,11 @@ module replay_reader (
     wire        have_entry = rd_valid & (word_phase != 2'd0);
     wire [47:0] entry_a    = (word_phase == 2'd1) ? {rd_data_a[15:0], word0_a} : {rd_data_a, word1_a};
     wire [47:0] entry_b    = (word_phase == 2'd1) ? {rd_data_b[15:0], word0_b} : {rd_data_b, word1_b};
-    wire        deliver    = have_entry & ~skip_first & (entries_left != 23'd0) & (mode == RUN | mode == DRAIN) & ~stopped;
+    wire        deliver    = have_entry & ~skip_first & ~entries_done & (mode == RUN | mode == DRAIN) & ~stopped;
 
     // Only entries that the FIFOs take are counted
     assign fifo_push   = deliver & ~fifo_a_full & ~fifo_b_full;
-    assign fifo_a_data = {entries_left == 23'd1, first_pending, entry_a};
+    assign fifo_a_data = {entries_last, first_pending, entry_a};
     assign fifo_b_data = entry_b;
 
     always @(posedge clk or negedge rst_n)
@@ -128,6 +130,8 @@ module replay_reader (
             words_left     <= 24'd0;
             words_owed     <= 10'd0;
             entries_left   <= 23'd0;
+            entries_last   <= 1'b0;
+            entries_done   <= 1'b1;
             skip_first     <= 1'b0;
             first_pending  <= 1'b0;
             done           <= 1'b0;
@@ -171,6 +175,8 @@ module replay_reader (
                 skip_first <= 1'b0;
             if (fifo_push) begin
                 entries_left   <= entries_left - 23'd1;
+                entries_last   <= entries_left == 23'd2;
+                entries_done   <= entries_last;
                 first_pending  <= 1'b0;
             end
 
@@ -190,6 +196,8 @@ module replay_reader (
                         mode           <= SETUP;
                         setup_count    <= 2'd0;
                         entries_left   <= sample_count;
+                        entries_last   <= sample_count == 23'd1;
+                        entries_done   <= sample_count == 23'd0;
                         skip_first     <= first_sample[0];
                         first_pending  <= 1'b1;
                         word_phase     <= 2'd0;
