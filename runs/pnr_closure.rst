@@ -280,6 +280,106 @@ core_clk met on both seeds, by 12% and 18%. Its worst paths are the
 correlator's peak tracking (seed 1, 21 levels) and the ranging state's
 record memory address (seed 2, with a 6.9 ns route across the die).
 
+Every endpoint of run 11
+------------------------
+
+nextpnr reports one path per clock, so each run above fixed one path.
+``flow/endpoint_report.py`` times every endpoint of a routed seed from its
+routed netlist, its SDF and the Trellis speed-8 cell delays, and matches
+nextpnr's worst path and its arrival at every endpoint on both seeds of run 11
+(``make endpoints`` writes it beside each seed). On sdram_clk 1,422 endpoints
+failed on seed 1 and 912 on seed 2, and 1,229 and 749 of them were clear pins
+reached from the one capture reset synchronizer across the die. The rest, in
+groups:
+
+.. code-block:: text
+
+   seed 1                                                slack  ends levels
+   capture_rst_n -> clear pins of every group            -3.008  1229   1
+   u_link.hop_valid -> near FIFO (7.8 ns route)          -1.960    19   2-5
+   u_sdram_a.next_single -> wr_pull -> writer state      -1.878    22   5-8
+   u_reader.chunk -> can_issue -> command registers      -1.570    60   5-15
+   index -> register block enables                       -1.198    40   7-8
+   capture_a_data -> writer carry enables                -0.699    26   5
+   seed 2
+   u_reader.chunk -> can_issue -> command registers      -2.644    12  15
+   access -> clear-on-read counters (32-bit adders)      -1.519    61  30
+   index -> register block enables                       -0.605    21   7-8
+
+The hops of the capture crossing had spread their data flops across the die,
+but their valid, credit and reset-chain flops sat together in columns 19 to
+24 (``doc/floorplan.rst``).
+
+Runs 12 and 13: every group at once
+-----------------------------------
+
+Run 12 placed the working tree of 02:00 on top of ``a537ddd``: the reset
+copies (``doc/clocks.rst``) and the replay reader's issue test from
+registered flags. Seed 3 routed with sdram_clk at 83.2 MHz, and its 147
+failing endpoints started at the replay FIFOs' view of the core reset, an
+AND of two flops that cleared the write side and set the full flag (5.1 ns
+route). Seeds 1, 2 and 4 were stopped with router2 diverging (4,410, 6,273
+and 2,424 overused wires at iterations 22, 25 and 80).
+
+Run 13 placed ``aae0316``, which acts on every group of run 11 and run 12:
+the reset copies, each FIFO side reset from one flop, the reader's room and
+length tests registered, a dry pull acted on a clock later, the register
+selects and counter clears decoded with the request, the writer's carry
+enable clear of the entry checks, and the hop bands. A first start of run 13
+was stopped during placement and restarted with the FIFO reset change.
+
+.. list-table:: Runs 12 and 13, routed maximum frequency (MHz)
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Run 12 seed 3
+     - Run 13 seed 1
+     - Run 13 seed 4
+   * - word_clk
+     - 102.4
+     - 112.7
+     - 126.4
+     - 124.2
+   * - sdram_clk
+     - 128
+     - 83.2
+     - 107.3
+     - 121.6
+   * - core_clk
+     - 51.2
+     - 53.5
+     - 50.3
+     - 54.8
+   * - usb_clk
+     - 60
+     - 76.0
+     - 74.6
+     - 77.6
+
+Seeds 2 and 3 of run 13 were still routing after 45 minutes (5,906 and
+4,467 overused wires at iterations 11 and 16). On the routed seeds the
+crossing check and the I/O register check passed. Seed 4 leaves one failing
+endpoint on sdram_clk and seed 1 eight, all in capture and replay control:
+
+.. code-block:: text
+
+   seed 1                                                slack  ends levels
+   writer state -> end cause and mode (via the link)     -1.512     4   6-11
+   writer state -> carry and queue enables               -0.139     1   4
+   index -> reg_rdata                                    -0.052     1   5
+   reader delivery -> replay FIFO A byte enables         -0.042     2   5
+   seed 4
+   writer state -> end cause and mode (via the link)     -0.411     1  11
+   seed 1, core_clk
+   u_state.take_modem -> record_mem write data           -0.350     7  14
+
+The writer's end cause was a chain of priority assignments, and the reader's
+delivery test compared 23 bits. ``6581177`` computes the end cause from flat
+conditions and keeps registered last and done flags for the reader. Core_clk
+missed on seed 1 by 0.35 ns on the ranging state's record memory write (a
+3.3 ns route to the block RAM), a path that met by 2.1 ns on seed 4.
+
 Release criterion
 -----------------
 

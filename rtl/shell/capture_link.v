@@ -161,6 +161,14 @@ module capture_link #(
 
     wire near_fetch = near_stored & (~near_out_valid | fifo_pop);
 
+    // The counts are formed both ways from registers, and the writer's pop
+    // only selects one, so the pop path ends in a LUT.
+    wire [NEAR_AW:0] count_pushed = near_count + {{NEAR_AW{1'b0}}, near_push};
+    wire [NEAR_AW:0] held_pushed  = near_held + {{NEAR_AW{1'b0}}, near_push};
+    wire [NEAR_AW:0] count_less   = count_pushed - 1'b1;
+    wire [NEAR_AW:0] held_less    = held_pushed - 1'b1;
+    wire [NEAR_AW:0] older_less   = near_held - 1'b1;
+
     assign near_take   = fifo_pop & near_out_valid;
     assign fifo_empty  = ~near_out_valid;
     assign fifo_a_data = near_out[109:48];
@@ -195,10 +203,10 @@ module capture_link #(
             if (near_fetch)
                 near_read <= near_read + 1'b1;
             near_out_valid <= near_fetch | (near_out_valid & ~fifo_pop);
-            near_count     <= near_count + {{NEAR_AW{1'b0}}, near_push} - {{NEAR_AW{1'b0}}, near_fetch};
+            near_count     <= near_fetch ? count_less : count_pushed;
             near_stored    <= near_push | (near_count[NEAR_AW:1] != 0) | (near_count[0] & ~near_fetch);
-            near_held      <= near_held + {{NEAR_AW{1'b0}}, near_push} - {{NEAR_AW{1'b0}}, near_take};
-            near_older     <= near_held - {{NEAR_AW{1'b0}}, near_take};
+            near_held      <= near_take ? held_less : held_pushed;
+            near_older     <= near_take ? older_less : near_held;
             fifo_level     <= hop_level[STAGES] + {{(9-NEAR_AW){1'b0}}, near_older};
             if (near_push && !near_take && near_held == NEAR_DEPTH[NEAR_AW:0])
                 near_overflow <= 1'b1;
