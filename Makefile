@@ -67,23 +67,24 @@ pnr: $(BUILD)/impl/gowanda_top.json constraints/gowanda.lpf
 check-io:
 	$(PYTHON) flow/check_io_regs.py doc/io_timing.rst $(BUILD)/pnr/seed$(SEED)/routed.json
 
-# Seeds run side by side, one core each. The release needs the committed
-# seed and at least one other to meet every clock, and every seed's
-# crossings in bound.
+# Seeds run side by side, one core each, and a seed whose router has not
+# converged within PNR_LIMIT is stopped and counts as failed. The release
+# needs the committed seed and at least one other to meet every clock with
+# their crossings and I/O registers in bound.
+PNR_LIMIT ?= 110m
+
 pnr-seeds: $(BUILD)/impl/gowanda_top.json constraints/gowanda.lpf
-	for s in $(SEEDS); do (flow/pnr.sh $$s && echo "$(PNR_KEY)" > $(BUILD)/pnr/seed$$s/inputs.sha) & done; wait
-	-$(PYTHON) flow/check_timing.py $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
-	status=0; for s in $(SEEDS); do \
-		$(PYTHON) flow/check_crossings.py $(BUILD)/pnr/seed$$s/crossings.json || status=1; \
-		$(PYTHON) flow/check_io_regs.py doc/io_timing.rst $(BUILD)/pnr/seed$$s/routed.json || status=1; \
-	done; exit $$status
-	$(PYTHON) flow/check_seeds.py $(SEED) $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
+	for s in $(SEEDS); do rm -rf $(BUILD)/pnr/seed$$s; done
+	for s in $(SEEDS); do (timeout $(PNR_LIMIT) flow/pnr.sh $$s && \
+		echo "$(PNR_KEY)" > $(BUILD)/pnr/seed$$s/inputs.sha) & done; wait
 	$(MAKE) endpoints
+	$(PYTHON) flow/check_seeds.py $(SEED) $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
 
 # Every endpoint of each routed seed, for the run records
 .PHONY: endpoints
 endpoints:
 	for s in $(SEEDS); do \
+		if [ ! -f $(BUILD)/pnr/seed$$s/report.json ]; then echo "seed $$s: no routed result"; continue; fi; \
 		$(PYTHON) flow/endpoint_report.py $(BUILD)/pnr/seed$$s/routed.json $(BUILD)/pnr/seed$$s/report.json \
 			--top 40 --json $(BUILD)/pnr/seed$$s/endpoints.json > $(BUILD)/pnr/seed$$s/endpoints.txt || exit 1; \
 	done

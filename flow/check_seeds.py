@@ -1,16 +1,37 @@
+import os
 import subprocess
 import sys
 
-# The committed seed must meet every clock, and at least one other seed too.
+# A seed passes when it meets every clock and its crossings and I/O registers
+# are in bound. The committed seed must pass, and at least one other too.
 committed = sys.argv[1]
 folders = sys.argv[2:]
+if not folders:
+    raise SystemExit("check_seeds: no seed folders given")
+
+
+def check(command):
+    result = subprocess.run([sys.executable] + command, capture_output=True, text=True)
+    return result.returncode == 0
+
+
 passing = []
 for folder in folders:
-    result = subprocess.run([sys.executable, "flow/check_timing.py", folder], capture_output=True, text=True)
-    if result.returncode == 0:
+    if not os.path.isfile(os.path.join(folder, "report.json")):
+        print("%s: no routed result, failed" % folder)
+        continue
+    timing = check(["flow/check_timing.py", folder])
+    crossings = check(["flow/check_crossings.py", os.path.join(folder, "crossings.json")])
+    io_regs = check(["flow/check_io_regs.py", "doc/io_timing.rst", os.path.join(folder, "routed.json")])
+    verdict = "passed" if timing and crossings and io_regs else "failed"
+    print("%s: timing %s, crossings %s, I/O registers %s, %s" % (
+        folder, "met" if timing else "missed", "in bound" if crossings else "out of bound",
+        "in place" if io_regs else "misplaced", verdict))
+    if verdict == "passed":
         passing.append(folder)
-committed_ok = any(folder.endswith("seed" + committed) for folder in passing)
-others_ok = any(not folder.endswith("seed" + committed) for folder in passing)
-print("seeds meeting every clock: %s" % (", ".join(passing) or "none"))
+
+committed_ok = any(os.path.basename(folder.rstrip("/")) == "seed" + committed for folder in passing)
+others_ok = any(os.path.basename(folder.rstrip("/")) != "seed" + committed for folder in passing)
+print("seeds passing: %s" % (", ".join(passing) or "none"))
 print("%d passed, %d failed" % (int(committed_ok) + int(others_ok), int(not committed_ok) + int(not others_ok)))
 sys.exit(0 if committed_ok and others_ok else 1)

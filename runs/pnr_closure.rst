@@ -380,6 +380,74 @@ conditions and keeps registered last and done flags for the reader. Core_clk
 missed on seed 1 by 0.35 ns on the ranging state's record memory write (a
 3.3 ns route to the block RAM), a path that met by 2.1 ns on seed 4.
 
+Run 14: end cause and delivery flags
+------------------------------------
+
+Run 14 placed ``6581177``. Seeds 1 and 4 routed; seeds 2 and 3 did not
+converge (below).
+
+.. list-table:: Run 14, routed maximum frequency (MHz)
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Seed 1
+     - Seed 4
+   * - word_clk
+     - 102.4
+     - 126.6
+     - 129.8
+   * - sdram_clk
+     - 128
+     - 115.5
+     - 120.1
+   * - core_clk
+     - 51.2
+     - 58.4
+     - 55.1
+   * - usb_clk
+     - 60
+     - 75.9
+     - 75.3
+
+The placement estimates of sdram_clk were 147.2 and 118.9 MHz. Every
+failing endpoint of both seeds is in one group, the writer's pop reaching
+the near FIFO of the capture crossing:
+
+.. code-block:: text
+
+   seed 1                                                slack  ends levels
+   writer state -> pop -> near_count                     -0.843     5  11
+   seed 4
+   writer state -> pop -> near_count                     -0.513     4  11
+   writer state -> pop -> near_out enable (2.9 ns route) -0.069    23   6
+   writer state -> pop -> capture_a_data enable          -0.005    18   6
+
+The near FIFO's counts added the push and subtracted the fetch or take in
+two adders after the pop. ``fc291dd`` forms both results from registers and
+lets the pop select one. The output register's enable (six levels, with a
+route of 2.9 ns to flops that span 60 rows between the two SDRAM queues) is
+left as it is, with 0.07 ns to find.
+
+Router convergence
+------------------
+
+Seeds 2 and 3 have not converged in runs 13 and 14, while seeds 1 and 4
+converged in 69 to 155 iterations. On seed 2 of run 14 router2 came down to
+551 overused wires at iteration 27 and then grew again (5,780 at iteration
+62). The same placement routed with ``--router2-alt-weights`` (outside the
+recorded flow, to learn whether the weights matter) used 4% fewer wires and
+ran more iterations in the same time, but stayed near 1,000 overused wires
+from iteration 85 to 127, and on seed 3 it was not better than the default.
+The weights are therefore not adopted, and the cause of the congestion on
+these seeds is not known.
+
+Because such a seed never ends, ``make pnr-seeds`` now stops each seed after
+``PNR_LIMIT`` (110 minutes) and counts a stopped seed as failed.
+``flow/check_seeds.py`` checks timing, crossings and I/O registers on every
+seed and prints one line per seed; it failed on the folders of run 14 (no
+seed passing, two without a routed result).
+
 Release criterion
 -----------------
 
