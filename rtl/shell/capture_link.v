@@ -143,23 +143,31 @@ module capture_link #(
     endgenerate
 
     // NEAR FIFO
-    // LUT memory with one output register, first word fall through. It holds
+    // LUT memory with two output slots, first word fall through. It holds
     // at most NEAR_DEPTH entries while the credit loop is intact, so a push
     // beyond that sets a sticky flag instead of passing unseen.
+    // A slot is filled whenever one is free, and the writer's pop only
+    // moves the head, so the pop reaches no slot's enable and no count
+    // except through one LUT. The slots still give one entry per clock.
     wire near_rst_n = reset_chain[0];
     wire near_push  = hop_valid[STAGES];
 
     reg [109:0]     near_mem [0:NEAR_DEPTH-1];
     reg [NEAR_AW:0] near_write;
     reg [NEAR_AW:0] near_read;
-    reg [109:0]     near_out;
-    reg             near_out_valid;
-    reg [NEAR_AW:0] near_held;                   // entries in the memory and the output register
+    reg [109:0]     near_slot0;
+    reg [109:0]     near_slot1;
+    reg [1:0]       slot_valid;
+    reg             slot_head;
+    reg             near_out_valid;              // the head slot is valid
+    reg [NEAR_AW:0] near_held;                   // entries in the memory and the slots
     reg [NEAR_AW:0] near_older;                  // near_held less the entry written in the last clock
     reg [NEAR_AW:0] near_count;                  // entries in the memory only
     reg             near_stored;                 // near_count above zero
 
-    wire near_fetch = near_stored & (~near_out_valid | fifo_pop);
+    wire near_fetch = near_stored & ~&slot_valid;
+    wire fill_slot  = slot_valid[slot_head] ? ~slot_head : slot_head;
+    wire other_valid = slot_head ? slot_valid[0] : slot_valid[1];
 
     // The counts are formed both ways from registers, and the writer's pop
     // only selects one, so the pop path ends in a LUT.
@@ -171,6 +179,8 @@ module capture_link #(
 
     assign near_take   = fifo_pop & near_out_valid;
     assign fifo_empty  = ~near_out_valid;
+    wire [109:0] near_out = slot_head ? near_slot1 : near_slot0;
+
     assign fifo_a_data = near_out[109:48];
     assign fifo_b_data = near_out[47:0];
 
@@ -178,9 +188,12 @@ module capture_link #(
         if (near_push)
             near_mem[near_write[NEAR_AW-1:0]] <= hop_data[STAGES];
 
-    always @(posedge sdram_clk)
-        if (near_fetch)
-            near_out <= near_mem[near_read[NEAR_AW-1:0]];
+    always @(posedge sdram_clk) begin
+        if (near_fetch && !fill_slot)
+            near_slot0 <= near_mem[near_read[NEAR_AW-1:0]];
+        if (near_fetch && fill_slot)
+            near_slot1 <= near_mem[near_read[NEAR_AW-1:0]];
+    end
 
     // The far level counts every entry that has left the capture FIFOs in
     // the last STAGES clocks, the one written into the near FIFO in the
@@ -191,6 +204,8 @@ module capture_link #(
             near_write     <= 0;
             near_read      <= 0;
             near_out_valid <= 1'b0;
+            slot_valid     <= 2'b00;
+            slot_head      <= 1'b0;
             near_count     <= 0;
             near_stored    <= 1'b0;
             near_held      <= 0;
@@ -202,7 +217,13 @@ module capture_link #(
                 near_write <= near_write + 1'b1;
             if (near_fetch)
                 near_read <= near_read + 1'b1;
-            near_out_valid <= near_fetch | (near_out_valid & ~fifo_pop);
+            near_out_valid <= near_fetch | (near_take ? other_valid : near_out_valid);
+            if (near_fetch)
+                slot_valid[fill_slot] <= 1'b1;
+            if (near_take) begin
+                slot_valid[slot_head] <= 1'b0;
+                slot_head             <= ~slot_head;
+            end
             near_count     <= near_fetch ? count_less : count_pushed;
             near_stored    <= near_push | (near_count[NEAR_AW:1] != 0) | (near_count[0] & ~near_fetch);
             near_held      <= near_take ? held_less : held_pushed;

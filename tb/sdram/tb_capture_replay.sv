@@ -682,7 +682,7 @@ module tb_capture_replay;
         far_stored  = dut.u_link.u_fifo_a.wbin - dut.u_link.u_fifo_a.rbin;
         near_stored = dut.u_link.near_write - dut.u_link.near_read;
         held = int'(far_stored) + int'(dut.u_link.u_fifo_a.ram_valid) + int'(dut.u_link.u_fifo_a.out_valid) +
-               $countones(dut.u_link.hop_valid) + int'(near_stored) + int'(dut.u_link.near_out_valid);
+               $countones(dut.u_link.hop_valid) + int'(near_stored) + $countones(dut.u_link.slot_valid);
         if (!dut.u_link.u_fifo_a.rside_rst_n || !dut.u_link.u_fifo_a.wside_rst_n || !dut.u_link.near_ready ||
             !dut.u_link.reset_chain[4])
             holdoff = 12;
