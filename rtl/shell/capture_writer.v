@@ -143,6 +143,29 @@ module capture_writer (
             pause      <= (can_issue || start) ? 2'd3 : (pause != 2'd0) ? pause - 2'd1 : 2'd0;
         end
 
+    // WORD DATA
+    // The words, the carry and the queues take no reset, because each is
+    // written before it is read, and their reset net would span both
+    // queues. The carry also loads from a bad entry, which ends the stream,
+    // so its enable stays clear of the entry checks.
+    always @(posedge clk) begin
+        word_a_q <= {phase == 2'd2, word_a};
+        word_b_q <= word_b;
+        if (push_q) begin
+            queue_a[queue_write] <= word_a_q;
+            queue_b[queue_write] <= word_b_q;
+        end
+        if (take) begin
+            if (phase == 2'd0) begin
+                carry_a <= {16'd0, fifo_a_data[47:32]};
+                carry_b <= {16'd0, fifo_b_data[47:32]};
+            end else begin
+                carry_a <= fifo_a_data[47:16];
+                carry_b <= fifo_b_data[47:16];
+            end
+        end
+    end
+
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             mode          <= IDLE;
@@ -154,14 +177,10 @@ module capture_writer (
             cmd_valid     <= 1'b0;
             cmd_addr      <= 23'd0;
             phase         <= 2'd0;
-            carry_a       <= 32'd0;
-            carry_b       <= 32'd0;
             queue_write   <= 2'd0;
             queue_read    <= 2'd0;
             queue_count   <= 3'd0;
             push_q        <= 1'b0;
-            word_a_q      <= 33'd0;
-            word_b_q      <= 32'd0;
             drops_seen    <= 12'd0;
             drops_strobe  <= 1'b0;
             took_entry    <= 1'b0;
@@ -191,28 +210,11 @@ module capture_writer (
                     drops_strobe <= 1'b1;
                 end
             end
-            push_q   <= push;
-            word_a_q <= {phase == 2'd2, word_a};
-            word_b_q <= word_b;
-            if (push_q) begin
-                queue_a[queue_write] <= word_a_q;
-                queue_b[queue_write] <= word_b_q;
-                queue_write          <= queue_write + 2'd1;
-            end
+            push_q <= push;
+            if (push_q)
+                queue_write <= queue_write + 2'd1;
             if (push)
                 phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
-
-            // The carry also loads from a bad entry, which ends the stream,
-            // so its enable stays clear of the entry checks.
-            if (take) begin
-                if (phase == 2'd0) begin
-                    carry_a <= {16'd0, fifo_a_data[47:32]};
-                    carry_b <= {16'd0, fifo_b_data[47:32]};
-                end else begin
-                    carry_a <= fifo_a_data[47:16];
-                    carry_b <= fifo_b_data[47:16];
-                end
-            end
 
             // WORDS TO THE CONTROLLERS
             if (pull) begin
