@@ -448,6 +448,84 @@ Because such a seed never ends, ``make pnr-seeds`` now stops each seed after
 seed and prints one line per seed; it failed on the folders of run 14 (no
 seed passing, two without a routed result).
 
+Runs 15 and 16: first seeds meeting every clock
+-----------------------------------------------
+
+Run 15 placed ``fc291dd``, and run 16, started while run 15 routed,
+``d6b7492``, whose near FIFO has two output slots filled whenever one is
+free, so that the writer's pop moves only the head and reaches no slot
+enable or count.
+
+.. list-table:: Runs 15 and 16, routed maximum frequency (MHz)
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Run 15 seed 2
+     - Run 15 seed 4
+     - Run 16 seed 1
+     - Run 16 seed 3
+     - Run 16 seed 4
+   * - word_clk
+     - 102.4
+     - 113.7
+     - 119.5
+     - 139.5
+     - 139.5
+     - 130.4
+   * - sdram_clk
+     - 128
+     - 128.6
+     - 119.5
+     - 123.3
+     - 133.7
+     - 121.6
+   * - core_clk
+     - 51.2
+     - 55.9
+     - 54.4
+     - 50.8
+     - 62.6
+     - 55.4
+   * - usb_clk
+     - 60
+     - 60.7
+     - 72.5
+     - 79.6
+     - 73.4
+     - 78.3
+
+Seed 2 of run 15 and seed 3 of run 16 meet every clock, with their crossings
+and I/O registers in bound (``flow/check_seeds.py``). Seed 2 of run 15 took
+280 router iterations; seeds 1 and 3 of run 15 and seed 2 of run 16 were
+stopped with router2 diverging (3,063, 2,496 and 1,368 overused wires at
+iterations 40, 22 and 50). The failing groups of the other routed seeds:
+
+.. code-block:: text
+
+   run 15 seed 4                                         slack  ends levels
+   writer state -> pop -> near_out_valid (2.8 ns route)  -0.555     1   7
+   writer state -> pop -> near_count                     -0.417     5   7
+   writer state -> pop -> near_out enable                -0.274    28   6
+   run 16 seed 4
+   writer reset copy -> word_b_q clear (4.6 ns route)    -0.415     1   1
+   run 16 seed 1
+   writer reset copy -> word_a_q clear (4.5 ns route)    -0.300    15   1
+   link slot_head -> writer state (slot data mux)        -0.134    15   6
+   access -> clear-on-read counters                      -0.111    12  33
+   u_sdram_a.next_single -> register block               -0.083     5   5
+   run 16 seed 1, core_clk
+   u_corr.rn_zero -> best_tau enable (3.4 ns route)      -0.142    10  20
+
+The two slots removed the pop group of run 15. The writer's word, carry and
+queue registers needed no reset, and their clear net spanned both SDRAM
+queues (``ff9d41e``). The counter clears are now decoded with the request,
+and the correlator's peak test compares ``log_num`` with a threshold
+``lm_max + 2 log_r`` registered in engine clock 6, which takes the 16-bit
+subtraction out of the path to the 116 enables of the peak registers; the
+core testbench, the front-end and the unit testbenches pass unchanged with
+it (7,226,212, 669 and 1,128,733 checks).
+
 Release criterion
 -----------------
 

@@ -178,8 +178,11 @@ domain, and crosses the die on ``sdram_clk`` in registered hops:
 - The far end pops a pair of entries from the capture FIFOs whenever both
   hold one and it has a credit. Nothing flows back to it in the same clock.
 - The pair, 110 bits, goes right through 4 registers into a 16-entry
-  LUT-memory FIFO beside the writer (the near FIFO), which has a registered
-  first-word-fall-through output.
+  LUT-memory FIFO beside the writer (the near FIFO), which has two
+  registered output slots and a first-word-fall-through head. A slot is
+  filled whenever one is free, and a pop only moves the head, so the
+  writer's pop reaches no slot enable and no count except through one LUT.
+  The slots still give one entry per clock.
 - Every entry the writer pops from the near FIFO returns a credit to the far
   end through 4 registers. The far end starts with 16 credits, so the near
   FIFO never overflows.
@@ -205,7 +208,7 @@ with both halves from one FIFO.
      - 120 / 4 = 30 columns per hop, inside the 30 to 40 columns that one route covers comfortably in 7.8 ns
    * - Credit round trip
      - 11 clocks
-     - 4 hops right, fetch into the output register, pop, 4 hops back, credit count
+     - 4 hops right, fetch into an output slot, pop, 4 hops back, credit count
    * - Near FIFO depth
      - 16 entries
      - above the round trip, so the far end can pop one pair per clock, and one LUT memory deep
