@@ -448,6 +448,8 @@ module range_corr (
     reg        [35:0] num;
     reg        [13:0] log_num;
     reg               num_zero;
+    reg signed [15:0] lm_max;
+    reg signed [17:0] lm_bar;            // lm_max + 2 log_r, the level log_num must pass
     reg signed [29:0] hold_re, hold_im; // sums of the position in clocks 4 to 7
     reg        [29:0] hold_r;
 
@@ -509,13 +511,13 @@ module range_corr (
             if (engine[6]) begin
                 log_num  <= log_value;
                 num_zero <= num == 36'd0;
+                lm_bar   <= $signed({{2{lm_max[15]}}, lm_max}) + $signed({4'd0, log_r, 1'b0});
             end
         end
 
     // PEAK TRACKING
     // The first strict maximum over the window equals the threshold, track-maximum sequence,
     // because every position before the first crossing lies at or below the threshold.
-    reg signed [15:0] lm_max;
     reg signed [29:0] best_re, best_im;
     reg        [29:0] best_r;
     reg signed [9:0]  best_tau;
@@ -524,7 +526,10 @@ module range_corr (
 
     wire               track     = metric_pos[7];
     wire signed [9:0]  tau_now   = metric_first[7] ? -10'sd64 : tau_next;
-    wire               better    = metric_first[7] || (lm > lm_max);
+    // lm > lm_max is tested as log_num > lm_max + 2 log_r, with the sum taken
+    // in engine clock 6. Positions are at least four clocks apart, so lm_max
+    // has taken the last position's peak by then.
+    wire               better    = metric_first[7] || (!rn_zero && !num_zero && $signed({4'd0, log_num}) > lm_bar);
     wire               decide    = track && metric_last[7];
     wire               candidate = $signed({{16{lm_max[15]}}, lm_max}) > $signed(srch_thresh);
 

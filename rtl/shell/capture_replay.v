@@ -313,14 +313,24 @@ module capture_replay #(
     reg        select_replay_start;
     reg        select_replay_length;
     reg        select_read_only;
-    reg        select_overflow;
-    reg        select_underrun;
+    reg        clear_overflow;                  // this access reads OVERFLOW_COUNT
+    reg        clear_underrun;                  // this access reads UNDERRUN_COUNT
 
+    wire access_next = reg_req & ~reg_ack & ~access;
+    wire valid_next  = (reg_addr[15:6] == 10'd0) & ~reg_we;
+
+    // The counter clears are decoded with the request, so that a single flop
+    // selects the clear ahead of each 32-bit adder.
     always @(posedge sdram_clk or negedge regs_rst_n)
-        if (!regs_rst_n)
-            access <= 1'b0;
-        else
-            access <= reg_req & ~reg_ack & ~access;
+        if (!regs_rst_n) begin
+            access         <= 1'b0;
+            clear_overflow <= 1'b0;
+            clear_underrun <= 1'b0;
+        end else begin
+            access         <= access_next;
+            clear_overflow <= access_next & valid_next & (reg_addr[5:2] == OVERFLOW_COUNT);
+            clear_underrun <= access_next & valid_next & (reg_addr[5:2] == UNDERRUN_COUNT);
+        end
 
     always @(posedge sdram_clk) begin
         access_we   <= reg_we;
@@ -336,8 +346,6 @@ module capture_replay #(
                                 reg_addr[5:2] == OVERFLOW_COUNT || reg_addr[5:2] == REPLAY_STATUS ||
                                 reg_addr[5:2] == UNDERRUN_COUNT || reg_addr[5:2] == REFRESH_COUNT_A ||
                                 reg_addr[5:2] == REFRESH_COUNT_B || reg_addr[5:2] == SDRAM_STATUS;
-        select_overflow      <= reg_addr[5:2] == OVERFLOW_COUNT;
-        select_underrun      <= reg_addr[5:2] == UNDERRUN_COUNT;
     end
 
     wire writes = access & access_we & decoded;
@@ -396,9 +404,9 @@ module capture_replay #(
             underrun_seen <= underrun_sync;
 
             // Counters clear on read and never lose an event in that clock
-            overflow_count <= ((reads && select_overflow) ? 32'd0 : overflow_count) +
+            overflow_count <= (clear_overflow ? 32'd0 : overflow_count) +
                               (writer_drops_strobe ? {20'd0, writer_drops} : 32'd0);
-            underrun_count <= ((reads && select_underrun) ? 32'd0 : underrun_count) +
+            underrun_count <= (clear_underrun ? 32'd0 : underrun_count) +
                               {31'd0, underrun_event};
 
             if (accept && select_cap_ctrl) begin

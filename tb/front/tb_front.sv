@@ -328,6 +328,22 @@ module tb_front;
         end
     end
 
+    // PEAK DECISION
+    // The correlator tests log_num against lm_bar, summed in engine clock 6. This holds only
+    // while lm_max and log_r keep their values up to the tracking clock, so compare with lm > lm_max.
+    int peak_checks = 0;
+    bit peak_reference;
+
+    always @(posedge clk)
+        if (corr.gate_en && corr.track) begin
+            peak_reference = corr.metric_first[7] || ($signed(corr.lm) > $signed(corr.lm_max));
+            if (corr.better != peak_reference)
+                check(1'b0, $sformatf("peak decision %0d, expected %0d (lm %0d, lm_max %0d, first %0d)",
+                                      corr.better, peak_reference, $signed(corr.lm), $signed(corr.lm_max),
+                                      corr.metric_first[7]));
+            peak_checks++;
+        end
+
     // WINDOWS
     int  window_index = -1;
     int  window_sample = 0;
@@ -418,7 +434,9 @@ module tb_front;
                         expect_detections, expect_misses));
 
         check(loop_angles > 0, "no competing CORDIC requests");
+        check(peak_checks > 0, "no peak decision checked");
 
+        $display("peak decisions checked: %0d", peak_checks);
         $display("tb_front: %0d passed, %0d failed", passed, failed);
         $finish;
     end
