@@ -35,7 +35,7 @@ the core spreads its four lanes over the rest of the die.
 
 The register hops of the capture crossing get bands of columns, chosen by
 the name of each flop's output net: hop 1 stays in ``lvds``, and hops 2, 3
-and 4 take columns 36 to 54, 54 to 72 and 72 to 90 over the whole height.
+and 4 take columns 38 to 62, 62 to 86 and 86 to 110 over the whole height.
 The credits and the reset chain of the crossing run the other way and take
 the band of the hop they travel beside.
 
@@ -47,13 +47,13 @@ the band of the hop they travel beside.
      - Columns
    * - ``link2``
      - ``hop_data[2]``, ``hop_level[2]``, ``hop_valid[2]``, ``credit_hop[3]``, ``far_ready[3]``
-     - 36 to 54
+     - 38 to 62
    * - ``link3``
      - ``hop_data[3]``, ``hop_level[3]``, ``hop_valid[3]``, ``credit_hop[2]``, ``far_ready[2]``
-     - 54 to 72
+     - 62 to 86
    * - ``link4``
      - ``hop_data[4]``, ``hop_level[4]``, ``hop_valid[4]``, ``credit_hop[1]``, ``far_ready[1]``
-     - 72 to 90
+     - 86 to 110
 
 Without the bands the data hops spread across the die, but the valid,
 credit and reset-chain flops of all four hops sat together in columns 19 to
@@ -61,7 +61,9 @@ credit and reset-chain flops of all four hops sat together in columns 19 to
 wherever it is cut, and these flops also share the reset chain, so nothing
 pulled them apart, and the last hop reached the near end across 60 columns
 in one clock (7.8 ns of routing). The script stops with an error if no flop
-matches one of the bands.
+matches one of the bands. The first bands ended at column 90, and on seed 1
+of run 18 the writer sat at column 123, so the last hop reached it through a
+4.6 ns route; the bands were moved 14 to 20 columns to the right.
 
 Regions are given to ``flow/pnr.sh`` with ``--pre-place flow/floorplan.py``.
 The placement picture of each routed run is in its record in ``runs/``.

@@ -4,9 +4,9 @@ import re
 RECTANGLES = {
     # name: x0, y0, x1, y1
     "lvds": (0, 36, 34, 94),
-    "link2": (36, 0, 54, 94),
-    "link3": (54, 0, 72, 94),
-    "link4": (72, 0, 90, 94),
+    "link2": (38, 0, 62, 94),
+    "link3": (62, 0, 86, 94),
+    "link4": (86, 0, 110, 94),
 }
 
 # The first rule whose prefix starts a cell's name gives its region. The word
