@@ -423,6 +423,9 @@ the near FIFO of the capture crossing:
    writer state -> pop -> near_out enable (2.9 ns route) -0.069    23   6
    writer state -> pop -> capture_a_data enable          -0.005    18   6
 
+The ``ends`` column counts the group's endpoints with less than 0.8 ns of
+slack; 5 endpoints fail on seed 1 and 12 on seed 4.
+
 The near FIFO's counts added the push and subtracted the fetch or take in
 two adders after the pop. ``fc291dd`` forms both results from registers and
 lets the pop select one. The output register's enable (six levels, with a
@@ -517,7 +520,9 @@ iterations 40, 22 and 50). The failing groups of the other routed seeds:
    run 16 seed 1, core_clk
    u_corr.rn_zero -> best_tau enable (3.4 ns route)      -0.142    10  20
 
-The two slots removed the pop group of run 15. The writer's word, carry and
+The ``ends`` column counts endpoints with less than 0.3 ns of slack; 18,
+1 and 20 endpoints fail on these three seeds. The two slots removed the pop
+group of run 15. The writer's word, carry and
 queue registers needed no reset, and their clear net spanned both SDRAM
 queues (``ff9d41e``). The counter clears are now decoded with the request,
 and the correlator's peak test compares ``log_num`` with a threshold
@@ -526,21 +531,116 @@ subtraction out of the path to the 116 enables of the peak registers; the
 core testbench, the front-end and the unit testbenches pass unchanged with
 it (7,226,212, 669 and 1,128,733 checks).
 
+Runs 17 and 18
+--------------
+
+Run 17 placed ``ff9d41e`` (writer data without reset) and run 18
+``63aa606`` (with the counter clears and the correlator's registered peak
+threshold). Seed 3 of run 17 and seeds 1 and 4 of run 18 routed; seeds 1, 2
+and 4 of run 17 and seeds 2 and 3 of run 18 were stopped with router2
+diverging or short of convergence when run 19 needed their cores (1,970,
+4,225 and 5,763, and 1,595 and 1,521 overused wires).
+
+.. list-table:: Runs 17 and 18, routed maximum frequency (MHz)
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Run 17 seed 3
+     - Run 18 seed 1
+     - Run 18 seed 4
+   * - word_clk
+     - 102.4
+     - 129.8
+     - 133.4
+     - 115.3
+   * - sdram_clk
+     - 128
+     - 124.7
+     - 123.8
+     - 123.9
+   * - core_clk
+     - 51.2
+     - 56.7
+     - 58.9
+     - 52.7
+   * - usb_clk
+     - 60
+     - 74.8
+     - 80.0
+     - 79.4
+
+Each of these seeds misses sdram_clk on one to three endpoints, each time on
+a long route inside capture and replay:
+
+.. code-block:: text
+
+   run 17 seed 3                                         slack  ends levels
+   reader entry -> replay FIFO A block RAM data (2.8 ns) -0.207     1   2
+   run 18 seed 1
+   hop_valid[4] -> near_count (4.6 ns route)             -0.265     3   6
+   run 18 seed 4
+   replay FIFO A wbin -> its own flops (3.7 ns route)    -0.261     1   9
+
+On seed 1 of run 18 the last hop of the capture crossing sat in its band at
+column 72 and the writer at column 123. ``729e722`` moves the bands to
+columns 38 to 110. The other two are routes between the replay FIFOs' block
+RAMs and their logic, which the floorplan does not place.
+
 Release criterion
 -----------------
 
-The committed seed (1) and one other must meet every clock. In run 11
-word_clk, core_clk, usb_clk and clk_ref meet on both routed seeds (core_clk
-missed on one seed of run 10, at 50.1 MHz), and sdram_clk misses on every
-seed: best 95.6 MHz of 128 (run 11, seed 2). Three
-fixes, each aimed at the limiting path that the run before reported (the
-controller's command pipeline with the registered request decode, the
-reset synchronizer of capture and replay, and the replay window check), raised
-it from 73 to 96 MHz, and the next limiting paths are those above. The
-criterion is not met, and ``make bitstream`` therefore stops at the timing
-check. The next fixes are to register the replay reader's FIFO room compare
-(an issue is followed by at least three clocks of pause, so a room one clock
-old cannot overfill the FIFO, which needs a testbench assertion), and to take
-the replay FIFOs' write-side reset from the reference-clock domain, as the
-domain synchronizers do, so that its route is a crossing and not a path of
-sdram_clk.
+The committed seed (1) and one other must meet every clock in the same run.
+Two seeds have now met every clock with their crossings and I/O registers in
+bound: seed 2 of run 15 (``fc291dd``, sdram_clk 128.6 MHz) and seed 3 of
+run 16 (``d6b7492``, 133.7 MHz). No run has yet had two passing seeds, and
+seed 1 has not passed in any run: it missed sdram_clk by 0.3 to 1.5 ns in
+runs 13, 14, 16 and 18, did not converge in run 15, and missed core_clk by
+0.1 to 0.35 ns in runs 13 and 16. The criterion is therefore not met, and
+``make bitstream`` stops at the timing check.
+
+.. list-table:: sdram_clk by run, best routed seed (MHz)
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Best seed
+     - Failing endpoints on the best seed
+   * - 11
+     - ``aae94b1``
+     - 95.6
+     - 912
+   * - 12
+     - working tree
+     - 83.2
+     - 147
+   * - 13
+     - ``aae0316``
+     - 121.6
+     - 1
+   * - 14
+     - ``6581177``
+     - 120.1
+     - 12
+   * - 15
+     - ``fc291dd``
+     - 128.6
+     - 0
+   * - 16
+     - ``d6b7492``
+     - 133.7
+     - 0
+   * - 17
+     - ``ff9d41e``
+     - 124.7
+     - 1
+   * - 18
+     - ``63aa606``
+     - 123.9
+     - 1
+
+The fixes since run 11 each removed a group that the endpoint report showed,
+and the remaining misses are single long routes that move from seed to seed:
+the crossing's last hop (addressed in ``729e722``, run 19), and routes
+between the replay FIFOs' block RAMs and their logic. Two of the four seeds
+of each run do not converge in router2.
