@@ -200,11 +200,9 @@ Run 11: seeds at aae94b1
 The RTL of ``aae94b1`` (run 10 with the replay window check split over two
 clocks) from a clean checkout, ``make synth`` and then ``make -j 3
 pnr-seeds smoke-toptb``: the settings of ``flow/pnr.sh``, four seeds side by
-side. The netlist smoke test ran on the same netlist. The placement picture
-of seed 1 is ``pnr_release_placement.png`` (one colour per lane, the LVDS
-receiver purple, capture and replay cyan, the host blocks grey): the word
-domain sits beside bank 6 in columns 2 to 25, capture and replay on the
-right edge, and the host blocks below the USB pins.
+side. The netlist smoke test ran on the same netlist. In the placement of
+seed 1 the word domain sat beside bank 6 in columns 2 to 25, capture and
+replay on the right edge, and the host blocks below the USB pins.
 
 .. list-table:: Run 11, routed maximum frequency (MHz)
    :header-rows: 1
@@ -499,7 +497,9 @@ enable or count.
      - 78.3
 
 Seed 2 of run 15 and seed 3 of run 16 meet every clock, with their crossings
-and I/O registers in bound (``flow/check_seeds.py``). Seed 2 of run 15 took
+and I/O registers in bound (``flow/check_seeds.py``). The placement picture
+of seed 3 of run 16 is ``pnr_release_placement.png`` (one colour per lane,
+the LVDS receiver purple, capture and replay cyan, the host blocks grey). Seed 2 of run 15 took
 280 router iterations; seeds 1 and 3 of run 15 and seed 2 of run 16 were
 stopped with router2 diverging (3,063, 2,496 and 1,368 overused wires at
 iterations 40, 22 and 50). The failing groups of the other routed seeds:

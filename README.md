@@ -39,7 +39,8 @@ lints, runs the model tests, the unit, core and top-level testbenches, checks
 the pin and clock constraints, synthesizes the whole design, packs it for the
 device and runs the planted-fault check. Full-size runs are outside CI:
 `make pnr SEED=n` places and routes one seed with the recorded settings,
-`make pnr-seeds` four side by side, `make bitstream` packs the committed
+`make pnr-seeds` four side by side, `make endpoints` lists every failing
+endpoint of each routed seed, `make bitstream` packs the committed
 seed's routed result, `make smoke-toptb` runs the top-level smoke test on the
 synthesized netlist, `make rates-toptb` and `make r6-toptb` the stated rates
 and the map-queue overflow at the top level, `make rate-sdram` the SDRAM
@@ -49,35 +50,35 @@ coverage, `make fulldepth` the full-depth capture and replay, and
 
 ## Status
 
-This is release 1.0. `make release` ran from a clean checkout of `905ec21`
-into an empty build folder (`runs/pnr_closure.rst`, run 10), and synthesis,
-the seeds and the netlist smoke test again at `aae94b1` (run 11). Every
-release stage passed except place and route, where sdram_clk misses on every
-seed (known issue 1), so the bitstream target refuses the routed result, and
-the planted-fault check of that run's CI, whose new row 12 was missed and
-then shown equivalent (`runs/planted_faults.rst`). The
-RTL, constraints and flow of `aae94b1` are those of the latest commit, whose
-later changes are in the core testbench and the records. `.ci/run` passed on
-a clean checkout of `8125d12` in 21 min 48 s with two place-and-route seeds
-running beside it. Each figure names the commit or run it comes from.
+Release 1.0 landed at `a537ddd` with sdram_clk missing on every seed. This
+update reworks capture and replay for sdram_clk (reset copies per group,
+FIFO side resets from one flop, registered replay and writer decisions, a
+two-slot near FIFO, hop bands in the floorplan) and the correlator's peak
+test for core_clk, all found with `flow/endpoint_report.py`, which lists
+every failing endpoint of a routed seed (`runs/pnr_closure.rst`, runs 12 to
+18). The unit, core and top-level testbenches pass at `63aa606`. The release
+stages that need hours (rates, R6, full depth, coverage, four-state run and
+the netlist smoke test) last ran at `905ec21` and `aae94b1`, before these
+changes, and have not been run again. Each figure names the commit or run it
+comes from.
 
 | Item | State |
 |---|---|
 | Specification, review table, interface, pin, clock, I/O timing and floorplan notes | written; review rows R1 to R8, S1 to S4, D1 to D4, C1 to C5 and X1 to X4 each name their test or run |
-| Core RTL at full size, bit-exact with the model | met: `make test-coretb` in CI at `8125d12`, ten cases on all four lanes (the sample count and frame number crossing their wraps in `count_wrap`), 7,226,212 checks passed, 0 failed, on FPGA and ASIC wrapper models |
-| Independent unit testbenches | `make test-utest` in CI at `8125d12`: 1,128,733 checks passed, 0 failed |
+| Core RTL at full size, bit-exact with the model | met: `make test-coretb` at `63aa606`, ten cases on all four lanes (the sample count and frame number crossing their wraps in `count_wrap`), 7,226,212 checks passed, 0 failed, on FPGA and ASIC wrapper models |
+| Independent unit testbenches | `make test-utest` at `63aa606`: 1,128,733 checks passed, 0 failed; `make test-front` 673 passed, 0 failed, with every peak decision of the correlator checked |
 | Carrier offset below 2% on 95% of bursts at 20 dB | met in the model at `be344dc`: 98.8%, 99.6%, 99.6% at prefixes 128, 256, 512 (`runs/model_performance.rst`) |
 | Next-symbol deadline | met: 86 to 87 clocks from last pilot to record write at every prefix, budget 256 (`runs/core_deadline.rst`) |
 | Lane out of context at 68 MHz | met on three seeds: 85.4, 80.0 and 83.8 MHz at `be5b245` (`runs/lane_ooc.rst`) |
-| Top-level testbench, LVDS pins to SDRAM to core to USB, bit-exact | met: `make test-toptb` in CI at `8125d12`, 1,334 passed, 0 failed (main, R1 at 0 and +-100 ppm, each domain reset alone, and the interface runs written from `doc/interface.rst`) |
-| Shell units | `test-lvds` 387, `test-cdc` 240, `test-capture` 42 and `test-host` 60 passed, 0 failed, in CI at `8125d12` |
+| Top-level testbench, LVDS pins to SDRAM to core to USB, bit-exact | met: `make test-toptb` at `63aa606`, 1,334 passed, 0 failed (main, R1 at 0 and +-100 ppm, each domain reset alone, and the interface runs written from `doc/interface.rst`) |
+| Shell units | `test-lvds` 387, `test-cdc` 240 and `test-host` 60 passed, 0 failed, at `aae0316`; `test-capture` 51 passed, 0 failed, at `63aa606`, with the reset release, replay issue and dry pull checks |
 | Stated rates at the top level | met: `make rates-toptb` in the release run at `905ec21`, 52 passed: 409.6 Mb/s per pair, 4,915.2 Mb/s captured with every sample checked, 12.8 Msps per port replayed one sample per four core clocks, SDRAM write efficiency 98.62% against 70% |
 | SDRAM write efficiency | met: `make rate-sdram` in the release run at `905ec21`, 99.08% on a full-depth sweep against 60.0% of the bus needed for the capture rate |
 | Map-queue overflow (R6) at the top level | met: `make r6-toptb` in the release run at `905ec21`, 878 passed, `LATE_MAP_COUNT` seen at the registers on all four lanes |
 | Full-depth capture and replay | met: `make fulldepth` in the release run at `905ec21`, 5,592,404 samples per port captured and replayed in order |
-| Full-device timing | not met: in run 11 (`aae94b1`, `runs/pnr_closure.rst`) word_clk 133.7 and 145.5, core_clk 57.3 and 60.4, usb_clk 71.6 and 79.4 MHz meet on seeds 1 and 2, and sdram_clk reaches 92.4 and 95.6 of 128 MHz. Crossings and I/O registers in bound on every routed seed |
+| Full-device timing | not met as the release criterion asks (the committed seed and one other in one run). Single seeds meet every clock: run 15 seed 2 at `fc291dd` (word 113.7, sdram 128.6, core 55.9, usb 60.7 MHz) and run 16 seed 3 at `d6b7492` (word 139.5, sdram 133.7, core 62.6, usb 73.4 MHz), crossings and I/O registers in bound. At `63aa606` (run 18) seeds 1 and 4 reach sdram_clk 123.8 and 123.9 MHz with every other clock met (`runs/pnr_closure.rst`) |
 | Whole-design size | 57,874 TRELLIS_COMB (69%), 49,690 TRELLIS_FF, 152 DP16KD, 76 MULT18X18D and 149 I/O after packing, `make pack` in CI at `8125d12`; the specification's unit sizes are estimates |
-| Clock crossings | checked on every routed seed by `flow/check_crossings.py`, data, enable and reset pins |
+| Clock crossings | checked on every routed seed by `flow/check_crossings.py`, data, enable and reset pins; in bound on every routed seed of runs 13 to 18 |
 | I/O timing | budgets in `doc/io_timing.rst`: worst margins SDRAM 0.51 ns, LVDS 0.43 ns, USB 0.39 ns, each on assumed board and part figures; I/O registers checked on every routed seed |
 | Line coverage | met: `make coverage` in the release run at `905ec21`, 94.9% of the RTL's lines (`runs/coverage.rst`) |
 | Pins | met: 163 pins, every port located with its I/O standard, checked against the Trellis database in CI |
@@ -88,15 +89,14 @@ running beside it. Each figure names the commit or run it comes from.
 
 ## Known issues
 
-1. sdram_clk misses on every seed after three fixes aimed at its limiting
-   paths: best 95.6 of 128 MHz (run 11, seed 2 at `aae94b1`). The limiting
-   paths are the replay reader's command decision (15 levels) and a 10 ns
-   route from the capture and replay reset synchronizer to the replay FIFOs'
-   foreign-reset flops (`runs/pnr_closure.rst`). The release criterion
-   (committed seed and one other meeting every clock) is therefore not met,
-   and `make bitstream` refuses the routed result; `ecppack` run by hand
-   packs it. The other clocks meet on every routed seed of runs 10 and 11
-   except core_clk on one seed of run 10 (50.1 MHz).
+1. The release criterion is not met: no run has had the committed seed (1)
+   and another seed meeting every clock together. Run 15 seed 2 and run 16
+   seed 3 each meet every clock; at `63aa606` (run 18) seeds 1 and 4 miss
+   sdram_clk at 123.8 and 123.9 of 128 MHz, each on one to three endpoints
+   of a long route in capture and replay (the crossing's last hop, addressed
+   in `729e722` and not yet routed, and the replay FIFOs' block RAM routes).
+   Seed 1 also missed core_clk by 0.1 to 0.35 ns in runs 13 and 16. `make
+   bitstream` therefore refuses every routed result (`runs/pnr_closure.rst`).
 2. Carrier tracking near the edge of the acquisition range: bursts with
    `|eps|` above 0.37 end above 2% more often, because the rotator corrects
    after the FFT and the inter-carrier interference stays in the pilots
@@ -128,3 +128,20 @@ running beside it. Each figure names the commit or run it comes from.
 12. `make ooc-host` does not pack, because the USB registers now belong in
     I/O cells that an out-of-context run has no pins for.
 13. The R6 late-map checks have not been seen to fail on a bad input.
+14. Router2 did not converge on about half of the seeds of runs 11 to 18
+    (overuse stuck near 1,000 wires or growing again); the cause of the
+    congestion is not known. `make pnr-seeds` stops such a seed after
+    `PNR_LIMIT` (110 minutes) and counts it as failed.
+15. The release stages that take hours (`rates-toptb`, `r6-toptb`,
+    `rate-sdram`, `fulldepth`, `coverage`, `xcheck-toptb`, `smoke-toptb`)
+    have not run since the capture and replay changes of `aae0316` to
+    `63aa606`; their figures above are from `905ec21` and `aae94b1`. The
+    near FIFO's two output slots in particular have not been through the
+    full-rate run.
+16. In `make test-capture` no burst is ever ready in the clock right after a
+    dry pull, so a writer that issued a burst there would pass, and on one of
+    the three seeds no dry pull ends a capture.
+17. The correlator's peak threshold is loaded in engine clock 6, which is
+    right for positions four or more clocks apart. Every test has them
+    exactly four apart, so a threshold loaded in clock 2 also passes
+    (`make test-front`).
