@@ -56,7 +56,7 @@ FIFO side resets from one flop, registered replay and writer decisions, a
 two-slot near FIFO, hop bands in the floorplan) and the correlator's peak
 test for core_clk, all found with `flow/endpoint_report.py`, which lists
 every failing endpoint of a routed seed (`runs/pnr_closure.rst`, runs 12 to
-18). The unit, core and top-level testbenches pass at `63aa606`. The release
+18). `.ci/run` passed on a clean checkout of `63aa606`. The release
 stages that need hours (rates, R6, full depth, coverage, four-state run and
 the netlist smoke test) last ran at `905ec21` and `aae94b1`, before these
 changes, and have not been run again. Each figure names the commit or run it
@@ -77,15 +77,15 @@ comes from.
 | Map-queue overflow (R6) at the top level | met: `make r6-toptb` in the release run at `905ec21`, 878 passed, `LATE_MAP_COUNT` seen at the registers on all four lanes |
 | Full-depth capture and replay | met: `make fulldepth` in the release run at `905ec21`, 5,592,404 samples per port captured and replayed in order |
 | Full-device timing | not met as the release criterion asks (the committed seed and one other in one run). Single seeds meet every clock: run 15 seed 2 at `fc291dd` (word 113.7, sdram 128.6, core 55.9, usb 60.7 MHz) and run 16 seed 3 at `d6b7492` (word 139.5, sdram 133.7, core 62.6, usb 73.4 MHz), crossings and I/O registers in bound. At `63aa606` (run 18) seeds 1 and 4 reach sdram_clk 123.8 and 123.9 MHz with every other clock met (`runs/pnr_closure.rst`) |
-| Whole-design size | 57,874 TRELLIS_COMB (69%), 49,690 TRELLIS_FF, 152 DP16KD, 76 MULT18X18D and 149 I/O after packing, `make pack` in CI at `8125d12`; the specification's unit sizes are estimates |
+| Whole-design size | 58,231 TRELLIS_COMB (69%), 49,905 TRELLIS_FF, 152 DP16KD, 76 MULT18X18D and 149 I/O after packing, `make pack` in CI at `63aa606`; the specification's unit sizes are estimates |
 | Clock crossings | checked on every routed seed by `flow/check_crossings.py`, data, enable and reset pins; in bound on every routed seed of runs 13 to 18 |
 | I/O timing | budgets in `doc/io_timing.rst`: worst margins SDRAM 0.51 ns, LVDS 0.43 ns, USB 0.39 ns, each on assumed board and part figures; I/O registers checked on every routed seed |
 | Line coverage | met: `make coverage` in the release run at `905ec21`, 94.9% of the RTL's lines (`runs/coverage.rst`) |
 | Pins | met: 163 pins, every port located with its I/O standard, checked against the Trellis database in CI |
 | Netlist smoke test | met: `make smoke-toptb` on the netlist that went to place and route, 319 passed, 0 failed, at `905ec21` (run 10) and at `aae94b1` (run 11) |
 | Four-state run | met: `make xcheck-toptb` in the release run at `905ec21`, 6 passed, 0 failed |
-| Planted faults | every live row of `tests/mutations.tsv` caught in CI at `8125d12` (rows 1, 3, 8, 9, 10, 13), rows 5 and 12 shown equivalent, rows 2, 4, 6 and 7 gone with their lines and row 11 not building (`runs/planted_faults.rst`) |
-| CI | `.ci/run` passed on a clean checkout of `8125d12`: 21 min 48 s with two place-and-route seeds beside it, 10 min 45 s on a quieter machine at `9982fc7` with the watchdog changes (`runs/planted_faults.rst`) |
+| Planted faults | every live row of `tests/mutations.tsv` caught in CI at `63aa606` (rows 1, 3, 8, 9, 10, 13), rows 5 and 12 shown equivalent, rows 2, 4, 6 and 7 gone with their lines and row 11 not building (`runs/planted_faults.rst`) |
+| CI | `.ci/run` passed on a clean checkout of `63aa606` with an empty HOME: 27 min 3 s with up to twelve place-and-route seeds beside it; 10 min 45 s on a quieter machine at `9982fc7` (`runs/planted_faults.rst`) |
 
 ## Known issues
 
