@@ -538,8 +538,8 @@ Run 17 placed ``ff9d41e`` (writer data without reset) and run 18
 ``63aa606`` (with the counter clears and the correlator's registered peak
 threshold). Seed 3 of run 17 and seeds 1 and 4 of run 18 routed; seeds 1, 2
 and 4 of run 17 and seeds 2 and 3 of run 18 were stopped with router2
-diverging or short of convergence when run 19 needed their cores (1,970,
-4,225 and 5,763, and 1,595 and 1,521 overused wires).
+diverging (1,970, 4,225 and 5,763 overused wires at iterations 62, 39 and
+21, and 1,595 and 3,676 at iterations 41 and 178).
 
 .. list-table:: Runs 17 and 18, routed maximum frequency (MHz)
    :header-rows: 1
