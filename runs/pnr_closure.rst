@@ -587,17 +587,69 @@ column 72 and the writer at column 123. ``729e722`` moves the bands to
 columns 38 to 110. The other two are routes between the replay FIFOs' block
 RAMs and their logic, which the floorplan does not place.
 
+Run 19: hop bands to the right
+------------------------------
+
+Run 19 placed the netlist of run 18 (``63aa606``) with the floorplan of
+``729e722``, whose hop bands end at column 110. Seeds 1 and 2 routed; seeds
+3 and 4 were still routing when the record was written (1,680 and 4,258
+overused wires at iterations 62 and 22).
+
+.. list-table:: Run 19, routed maximum frequency (MHz)
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Seed 1
+     - Seed 2
+   * - word_clk
+     - 102.4
+     - 119.5
+     - 135.7
+   * - sdram_clk
+     - 128
+     - 127.3
+     - 128.9
+   * - core_clk
+     - 51.2
+     - 58.9
+     - 58.4
+   * - usb_clk
+     - 60
+     - 78.4
+     - 61.7
+
+Seed 2 meets every clock with its crossings and I/O registers in bound.
+Seed 1 misses sdram_clk on one endpoint by 45 ps, the byte enable of a
+replay FIFO's block RAM:
+
+.. code-block:: text
+
+   seed 1, sdram_clk, slack -0.045 ns
+     clk-to-q 0.40  u_replay_fifo_a side reset / full flop   (113, 68)
+     routing  2.20  -> full flag LUT
+     routing  0.67  -> u_reader push LUT
+     routing  1.16  -> u_replay_fifo_a write enable LUT
+     routing  2.69  -> u_replay_fifo_a.mem.0.1 ADA1           (109, 46)
+     setup    0.20
+
+The full flag, the reader's push and the FIFO's write enable are three LUTs
+in series before a block RAM 22 rows away. A registered write into the
+replay FIFOs' memory would end this path at a flop, but it changes the
+FIFO's write timing against its pointers and was not done in this run.
+
 Release criterion
 -----------------
 
 The committed seed (1) and one other must meet every clock in the same run.
-Two seeds have now met every clock with their crossings and I/O registers in
-bound: seed 2 of run 15 (``fc291dd``, sdram_clk 128.6 MHz) and seed 3 of
-run 16 (``d6b7492``, 133.7 MHz). No run has yet had two passing seeds, and
-seed 1 has not passed in any run: it missed sdram_clk by 0.3 to 1.5 ns in
-runs 13, 14, 16 and 18, did not converge in run 15, and missed core_clk by
-0.1 to 0.35 ns in runs 13 and 16. The criterion is therefore not met, and
-``make bitstream`` stops at the timing check.
+Three seeds have now met every clock with their crossings and I/O registers
+in bound: seed 2 of run 15 (``fc291dd``, sdram_clk 128.6 MHz), seed 3 of
+run 16 (``d6b7492``, 133.7 MHz) and seed 2 of run 19 (``63aa606`` with the
+floorplan of ``729e722``, 128.9 MHz). No run has yet had two passing seeds,
+and seed 1 has not passed in any run: it missed sdram_clk by 0.045 to 1.5 ns
+in runs 13, 14, 16, 18 and 19, did not converge in run 15, and missed
+core_clk by 0.1 to 0.35 ns in runs 13 and 16. The criterion is therefore not
+met, and ``make bitstream`` stops at the timing check.
 
 .. list-table:: sdram_clk by run, best routed seed (MHz)
    :header-rows: 1
@@ -638,9 +690,13 @@ runs 13, 14, 16 and 18, did not converge in run 15, and missed core_clk by
      - ``63aa606``
      - 123.9
      - 1
+   * - 19
+     - ``729e722``
+     - 128.9
+     - 0
 
 The fixes since run 11 each removed a group that the endpoint report showed,
 and the remaining misses are single long routes that move from seed to seed:
 the crossing's last hop (addressed in ``729e722``, run 19), and routes
-between the replay FIFOs' block RAMs and their logic. Two of the four seeds
-of each run do not converge in router2.
+between the replay FIFOs' block RAMs and their logic, which remain. Two of
+the four seeds of each run do not converge in router2.
