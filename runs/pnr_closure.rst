@@ -497,9 +497,7 @@ enable or count.
      - 78.3
 
 Seed 2 of run 15 and seed 3 of run 16 meet every clock, with their crossings
-and I/O registers in bound (``flow/check_seeds.py``). The placement picture
-of seed 3 of run 16 is ``pnr_release_placement.png`` (one colour per lane,
-the LVDS receiver purple, capture and replay cyan, the host blocks grey). Seed 2 of run 15 took
+and I/O registers in bound (``flow/check_seeds.py``). Seed 2 of run 15 took
 280 router iterations; seeds 1 and 3 of run 15 and seed 2 of run 16 were
 stopped with router2 diverging (3,063, 2,496 and 1,368 overused wires at
 iterations 40, 22 and 50). The failing groups of the other routed seeds:
@@ -619,7 +617,9 @@ overused wires at iterations 62 and 22).
      - 78.4
      - 61.7
 
-Seed 2 meets every clock with its crossings and I/O registers in bound.
+Seed 2 meets every clock with its crossings and I/O registers in bound. Its
+placement picture is ``pnr_release_placement.png`` (one colour per lane,
+the LVDS receiver purple, capture and replay cyan, the host blocks grey).
 Seed 1 misses sdram_clk on one endpoint by 45 ps, the byte enable of a
 replay FIFO's block RAM:
 

@@ -56,7 +56,7 @@ FIFO side resets from one flop, registered replay and writer decisions, a
 two-slot near FIFO, hop bands in the floorplan) and the correlator's peak
 test for core_clk, all found with `flow/endpoint_report.py`, which lists
 every failing endpoint of a routed seed (`runs/pnr_closure.rst`, runs 12 to
-18). `.ci/run` passed on a clean checkout of `63aa606`. The release
+19). `.ci/run` passed on a clean checkout of `63aa606`. The release
 stages that need hours (rates, R6, full depth, coverage, four-state run and
 the netlist smoke test) last ran at `905ec21` and `aae94b1`, before these
 changes, and have not been run again. Each figure names the commit or run it
