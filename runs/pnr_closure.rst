@@ -590,8 +590,8 @@ Run 19: hop bands to the right
 
 Run 19 placed the netlist of run 18 (``63aa606``) with the floorplan of
 ``729e722``, whose hop bands end at column 110. Seeds 1 and 2 routed; seeds
-3 and 4 were still routing when the record was written (1,680 and 4,258
-overused wires at iterations 62 and 22).
+3 and 4 were stopped with router2 diverging (2,708 and 6,206 overused wires
+at iterations 69 and 28).
 
 .. list-table:: Run 19, routed maximum frequency (MHz)
    :header-rows: 1

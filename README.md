@@ -76,7 +76,7 @@ comes from.
 | SDRAM write efficiency | met: `make rate-sdram` in the release run at `905ec21`, 99.08% on a full-depth sweep against 60.0% of the bus needed for the capture rate |
 | Map-queue overflow (R6) at the top level | met: `make r6-toptb` in the release run at `905ec21`, 878 passed, `LATE_MAP_COUNT` seen at the registers on all four lanes |
 | Full-depth capture and replay | met: `make fulldepth` in the release run at `905ec21`, 5,592,404 samples per port captured and replayed in order |
-| Full-device timing | not met as the release criterion asks (the committed seed and one other in one run). In run 19 (`63aa606` with the floorplan of `729e722`, the present flow) seed 2 meets every clock (word 135.7, sdram 128.9, core 58.4, usb 61.7 MHz) and seed 1 misses sdram_clk by 45 ps on one endpoint (127.3 MHz, every other clock met); seeds 3 and 4 had not converged. Run 15 seed 2 (`fc291dd`) and run 16 seed 3 (`d6b7492`) also met every clock. Crossings and I/O registers in bound on every routed seed (`runs/pnr_closure.rst`) |
+| Full-device timing | not met as the release criterion asks (the committed seed and one other in one run). In run 19 (`63aa606` with the floorplan of `729e722`, the present flow) seed 2 meets every clock (word 135.7, sdram 128.9, core 58.4, usb 61.7 MHz) and seed 1 misses sdram_clk by 45 ps on one endpoint (127.3 MHz, every other clock met); seeds 3 and 4 did not converge. Run 15 seed 2 (`fc291dd`) and run 16 seed 3 (`d6b7492`) also met every clock. Crossings and I/O registers in bound on every routed seed (`runs/pnr_closure.rst`) |
 | Whole-design size | 58,231 TRELLIS_COMB (69%), 49,905 TRELLIS_FF, 152 DP16KD, 76 MULT18X18D and 149 I/O after packing, `make pack` in CI at `63aa606`; the specification's unit sizes are estimates |
 | Clock crossings | checked on every routed seed by `flow/check_crossings.py`, data, enable and reset pins; in bound on every routed seed of runs 13 to 18 |
 | I/O timing | budgets in `doc/io_timing.rst`: worst margins SDRAM 0.51 ns, LVDS 0.43 ns, USB 0.39 ns, each on assumed board and part figures; I/O registers checked on every routed seed |
