@@ -294,8 +294,11 @@ between the first and the last entry of a running replay that counts as an
 underrun.
 
 The reader issues a read only when ``level + words in flight + read length +
-4 <= 512``. Words bound entries from above, so the replay FIFOs never fill and
-replay never runs ahead of the core. A stalled core (no ``sample_phase``) only
+6 <= 512``. Words bound entries from above, so the replay FIFOs never fill and
+replay never runs ahead of the core. The margin covers the levels, which lag
+by two clocks, and the entry in the register that every entry passes before
+the replay FIFOs, which keeps the full flags and the FIFOs' write enables
+out of one path to the block RAMs. A stalled core (no ``sample_phase``) only
 pauses the reads.
 
 Rates and depths

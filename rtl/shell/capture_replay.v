@@ -238,16 +238,36 @@ module capture_replay #(
     wire        replay_active;
     wire        underrun_toggle;
 
+    // The reader's entries pass one register before the replay FIFOs, so
+    // that the full flags, the reader's push and the FIFOs' write enables
+    // are not in series before the block RAMs. An entry that meets a core
+    // reset in that register is lost, and the reader then stops the replay
+    // on the full flag, as it does for a reset that empties the FIFOs.
+    reg         replay_push_q;
+    reg  [49:0] replay_a_q;
+    reg  [47:0] replay_b_q;
+
+    always @(posedge sdram_clk or negedge group_rst_n[READER])
+        if (!group_rst_n[READER])
+            replay_push_q <= 1'b0;
+        else
+            replay_push_q <= replay_push;
+
+    always @(posedge sdram_clk) begin
+        replay_a_q <= replay_a_in;
+        replay_b_q <= replay_b_in;
+    end
+
     cdc_async_fifo #(.W(50), .AW(9)) u_replay_fifo_a (
-        .wclk(sdram_clk), .wrst_n(group_rst_n[FIFO_A]), .winc(replay_push),
-        .wdata(replay_a_in), .wfull(replay_a_full), .wlevel(replay_a_level),
+        .wclk(sdram_clk), .wrst_n(group_rst_n[FIFO_A]), .winc(replay_push_q),
+        .wdata(replay_a_q), .wfull(replay_a_full), .wlevel(replay_a_level),
         .rclk(core_clk), .rrst_n(core_rst_n), .rinc(replay_pop),
         .rdata(replay_a_out), .rempty(replay_a_empty), .rlevel()
     );
 
     cdc_async_fifo #(.W(48), .AW(9)) u_replay_fifo_b (
-        .wclk(sdram_clk), .wrst_n(group_rst_n[FIFO_B]), .winc(replay_push),
-        .wdata(replay_b_in), .wfull(replay_b_full), .wlevel(replay_b_level),
+        .wclk(sdram_clk), .wrst_n(group_rst_n[FIFO_B]), .winc(replay_push_q),
+        .wdata(replay_b_q), .wfull(replay_b_full), .wlevel(replay_b_level),
         .rclk(core_clk), .rrst_n(core_rst_n), .rinc(replay_pop),
         .rdata(replay_b_out), .rempty(replay_b_empty), .rlevel()
     );

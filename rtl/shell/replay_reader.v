@@ -75,8 +75,9 @@ module replay_reader (
     // are pipelined, and a pause of three clocks after each read lets them
     // see that read. The room test also holds the test of a nonzero length,
     // which is zero once no words are left.
-    // The margin covers the level, which lags the FIFO by one clock.
-    localparam [11:0] MARGIN = 12'd4;
+    // The margin covers the levels, which lag the FIFOs by two clocks, and
+    // the entry in the register before the FIFOs.
+    localparam [11:0] MARGIN = 12'd6;
 
     reg [9:0] chunk_page;                        // read length allowed by the page
     reg [9:0] chunk;
