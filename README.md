@@ -56,7 +56,8 @@ FIFO side resets from one flop, registered replay and writer decisions, a
 two-slot near FIFO, hop bands in the floorplan) and the correlator's peak
 test for core_clk, all found with `flow/endpoint_report.py`, which lists
 every failing endpoint of a routed seed (`runs/pnr_closure.rst`, runs 12 to
-19). `.ci/run` passed on a clean checkout of `63aa606`. The release
+19). `.ci/run` passed on a clean checkout of `63aa606`; the one later RTL
+commit, `6feb072`, passed `make test-capture` and `make test-toptb`. The release
 stages that need hours (rates, R6, full depth, coverage, four-state run and
 the netlist smoke test) last ran at `905ec21` and `aae94b1`, before these
 changes, and have not been run again. Each figure names the commit or run it
@@ -94,8 +95,9 @@ comes from.
    RTL, constraints and flow) seed 2 meets every clock and seed 1 misses
    sdram_clk by 45 ps (127.3 of 128 MHz) on one endpoint: a replay FIFO's
    full flag, the reader's push and the FIFO's write enable, three LUTs in
-   series before a block RAM 22 rows away. A registered write into the
-   replay FIFOs' memory is the next fix. Seed 1 also missed core_clk by 0.1
+   series before a block RAM 22 rows away. `6feb072` registers every
+   replay entry once before the FIFOs to end that path at a flop; it passes
+   the testbenches but has not been routed yet. Seed 1 also missed core_clk by 0.1
    to 0.35 ns in runs 13 and 16. `make bitstream` therefore refuses every
    routed result (`runs/pnr_closure.rst`).
 2. Carrier tracking near the edge of the acquisition range: bursts with
