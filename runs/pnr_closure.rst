@@ -617,9 +617,7 @@ at iterations 69 and 28).
      - 78.4
      - 61.7
 
-Seed 2 meets every clock with its crossings and I/O registers in bound. Its
-placement picture is ``pnr_release_placement.png`` (one colour per lane,
-the LVDS receiver purple, capture and replay cyan, the host blocks grey).
+Seed 2 meets every clock with its crossings and I/O registers in bound.
 Seed 1 misses sdram_clk on one endpoint by 45 ps, the byte enable of a
 replay FIFO's block RAM:
 
@@ -638,18 +636,70 @@ in series before a block RAM 22 rows away. A registered write into the
 replay FIFOs' memory would end this path at a flop, but it changes the
 FIFO's write timing against its pointers and was not done in this run.
 
+Run 20: registered replay write
+-------------------------------
+
+Run 20 placed ``6feb072``, whose replay entries pass one register before the
+replay FIFOs, with the floorplan of run 19. Seeds 1, 3 and 4 routed; seed 2
+was still routing when this record was written (821 overused wires at
+iteration 48).
+
+.. list-table:: Run 20, routed maximum frequency (MHz)
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Seed 1
+     - Seed 3
+     - Seed 4
+   * - word_clk
+     - 102.4
+     - 128.7
+     - 125.5
+     - 108.2
+   * - sdram_clk
+     - 128
+     - 141.2
+     - 127.3
+     - 114.4
+   * - core_clk
+     - 51.2
+     - 59.8
+     - 57.1
+     - 57.1
+   * - usb_clk
+     - 60
+     - 80.2
+     - 81.8
+     - 70.8
+
+Seed 1, the committed seed, meets every clock with its crossings and I/O
+registers in bound, and ``make bitstream`` packed its routed result after
+checking its key and timing (1,652,700 bytes). Its placement picture is
+``pnr_release_placement.png`` (one colour per lane, the LVDS receiver
+purple, capture and replay cyan, the host blocks grey). Seed 3 misses
+sdram_clk by 43 ps, and seed 4 by 0.93 ns:
+
+.. code-block:: text
+
+   seed 3                                                slack  ends levels
+   link slot_head -> writer state enables (2.1 ns route) -0.043     6   6
+   seed 4
+   writer state -> carry enables (2.4 ns route)          -0.929    16   5
+   index -> reg_rdata                                    -0.231     1   4
+   writer state -> carry_b enables                       -0.181     6   5
+
 Release criterion
 -----------------
 
 The committed seed (1) and one other must meet every clock in the same run.
-Three seeds have now met every clock with their crossings and I/O registers
+Four seeds have now met every clock with their crossings and I/O registers
 in bound: seed 2 of run 15 (``fc291dd``, sdram_clk 128.6 MHz), seed 3 of
-run 16 (``d6b7492``, 133.7 MHz) and seed 2 of run 19 (``63aa606`` with the
-floorplan of ``729e722``, 128.9 MHz). No run has yet had two passing seeds,
-and seed 1 has not passed in any run: it missed sdram_clk by 0.045 to 1.5 ns
-in runs 13, 14, 16, 18 and 19, did not converge in run 15, and missed
-core_clk by 0.1 to 0.35 ns in runs 13 and 16. The criterion is therefore not
-met, and ``make bitstream`` stops at the timing check.
+run 16 (``d6b7492``, 133.7 MHz), seed 2 of run 19 (``63aa606`` with the
+floorplan of ``729e722``, 128.9 MHz) and seed 1 of run 20 (``6feb072``,
+141.2 MHz), which ``make bitstream`` packed. No run has yet had two passing
+seeds: in run 20 seed 3 misses by 43 ps and seed 4 by 0.93 ns, and seed 2
+had not finished routing. The criterion is therefore not met.
 
 .. list-table:: sdram_clk by run, best routed seed (MHz)
    :header-rows: 1
@@ -693,6 +743,10 @@ met, and ``make bitstream`` stops at the timing check.
    * - 19
      - ``729e722``
      - 128.9
+     - 0
+   * - 20
+     - ``6feb072``
+     - 141.2
      - 0
 
 The fixes since run 11 each removed a group that the endpoint report showed,

@@ -56,8 +56,9 @@ FIFO side resets from one flop, registered replay and writer decisions, a
 two-slot near FIFO, hop bands in the floorplan) and the correlator's peak
 test for core_clk, all found with `flow/endpoint_report.py`, which lists
 every failing endpoint of a routed seed (`runs/pnr_closure.rst`, runs 12 to
-19). `.ci/run` passed on a clean checkout of `63aa606`; the one later RTL
-commit, `6feb072`, passed `make test-capture` and `make test-toptb`. The release
+20). `.ci/run` passed on a clean checkout of `63aa606`; the one later RTL
+commit, `6feb072`, passed `make test-capture` and `make test-toptb`, and its
+CI run was in progress at this commit. The release
 stages that need hours (rates, R6, full depth, coverage, four-state run and
 the netlist smoke test) last ran at `905ec21` and `aae94b1`, before these
 changes, and have not been run again. Each figure names the commit or run it
@@ -77,12 +78,13 @@ comes from.
 | SDRAM write efficiency | met: `make rate-sdram` in the release run at `905ec21`, 99.08% on a full-depth sweep against 60.0% of the bus needed for the capture rate |
 | Map-queue overflow (R6) at the top level | met: `make r6-toptb` in the release run at `905ec21`, 878 passed, `LATE_MAP_COUNT` seen at the registers on all four lanes |
 | Full-depth capture and replay | met: `make fulldepth` in the release run at `905ec21`, 5,592,404 samples per port captured and replayed in order |
-| Full-device timing | not met as the release criterion asks (the committed seed and one other in one run). In run 19 (`63aa606` with the floorplan of `729e722`, the present flow) seed 2 meets every clock (word 135.7, sdram 128.9, core 58.4, usb 61.7 MHz) and seed 1 misses sdram_clk by 45 ps on one endpoint (127.3 MHz, every other clock met); seeds 3 and 4 did not converge. Run 15 seed 2 (`fc291dd`) and run 16 seed 3 (`d6b7492`) also met every clock. Crossings and I/O registers in bound on every routed seed (`runs/pnr_closure.rst`) |
+| Full-device timing | the committed seed meets every clock, the release criterion (it and one other in one run) not yet: in run 20 (`6feb072`, the present RTL, constraints and flow) seed 1 meets word 128.7, sdram 141.2, core 59.8 and usb 80.2 MHz; seed 3 misses sdram_clk by 43 ps (127.3 MHz) and seed 4 reaches 114.4 MHz, every other clock met on both; seed 2 was still routing. Single seeds also met every clock in runs 15, 16 and 19. Crossings and I/O registers in bound on every routed seed (`runs/pnr_closure.rst`) |
 | Whole-design size | 58,231 TRELLIS_COMB (69%), 49,905 TRELLIS_FF, 152 DP16KD, 76 MULT18X18D and 149 I/O after packing, `make pack` in CI at `63aa606`; the specification's unit sizes are estimates |
 | Clock crossings | checked on every routed seed by `flow/check_crossings.py`, data, enable and reset pins; in bound on every routed seed of runs 13 to 18 |
 | I/O timing | budgets in `doc/io_timing.rst`: worst margins SDRAM 0.51 ns, LVDS 0.43 ns, USB 0.39 ns, each on assumed board and part figures; I/O registers checked on every routed seed |
 | Line coverage | met: `make coverage` in the release run at `905ec21`, 94.9% of the RTL's lines (`runs/coverage.rst`) |
 | Pins | met: 163 pins, every port located with its I/O standard, checked against the Trellis database in CI |
+| Bitstream | `make bitstream` packed run 20 seed 1 at `6feb072` after checking its key and timing: 1,652,700 bytes |
 | Netlist smoke test | met: `make smoke-toptb` on the netlist that went to place and route, 319 passed, 0 failed, at `905ec21` (run 10) and at `aae94b1` (run 11) |
 | Four-state run | met: `make xcheck-toptb` in the release run at `905ec21`, 6 passed, 0 failed |
 | Planted faults | every live row of `tests/mutations.tsv` caught in CI at `63aa606` (rows 1, 3, 8, 9, 10, 13), rows 5 and 12 shown equivalent, rows 2, 4, 6 and 7 gone with their lines and row 11 not building (`runs/planted_faults.rst`) |
@@ -91,15 +93,13 @@ comes from.
 ## Known issues
 
 1. The release criterion is not met: no run has had the committed seed (1)
-   and another seed meeting every clock together. In run 19 (the present
-   RTL, constraints and flow) seed 2 meets every clock and seed 1 misses
-   sdram_clk by 45 ps (127.3 of 128 MHz) on one endpoint: a replay FIFO's
-   full flag, the reader's push and the FIFO's write enable, three LUTs in
-   series before a block RAM 22 rows away. `6feb072` registers every
-   replay entry once before the FIFOs to end that path at a flop; it passes
-   the testbenches but has not been routed yet. Seed 1 also missed core_clk by 0.1
-   to 0.35 ns in runs 13 and 16. `make bitstream` therefore refuses every
-   routed result (`runs/pnr_closure.rst`).
+   and another seed meeting every clock together. In run 20 (`6feb072`)
+   seed 1 meets every clock and `make bitstream` packs it, but seed 3 misses
+   sdram_clk by 43 ps (the near FIFO's head select reaching the writer's
+   state enables through a 2.1 ns route), seed 4 by 0.93 ns (the writer's
+   state reaching its carry enables across 21 rows), and seed 2 had not
+   finished routing. Earlier, seed 1 missed core_clk by 0.1 to 0.35 ns in
+   runs 13 and 16 (`runs/pnr_closure.rst`).
 2. Carrier tracking near the edge of the acquisition range: bursts with
    `|eps|` above 0.37 end above 2% more often, because the rotator corrects
    after the FFT and the inter-carrier interference stays in the pilots
