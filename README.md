@@ -56,9 +56,7 @@ FIFO side resets from one flop, registered replay and writer decisions, a
 two-slot near FIFO, hop bands in the floorplan) and the correlator's peak
 test for core_clk, all found with `flow/endpoint_report.py`, which lists
 every failing endpoint of a routed seed (`runs/pnr_closure.rst`, runs 12 to
-20). `.ci/run` passed on a clean checkout of `63aa606`; the one later RTL
-commit, `6feb072`, passed `make test-capture` and `make test-toptb`, and its
-CI run was in progress at this commit. The release
+20). `.ci/run` passed on a clean checkout of `6feb072`, the latest RTL. The release
 stages that need hours (rates, R6, full depth, coverage, four-state run and
 the netlist smoke test) last ran at `905ec21` and `aae94b1`, before these
 changes, and have not been run again. Each figure names the commit or run it
@@ -67,19 +65,19 @@ comes from.
 | Item | State |
 |---|---|
 | Specification, review table, interface, pin, clock, I/O timing and floorplan notes | written; review rows R1 to R8, S1 to S4, D1 to D4, C1 to C5 and X1 to X4 each name their test or run |
-| Core RTL at full size, bit-exact with the model | met: `make test-coretb` at `63aa606`, ten cases on all four lanes (the sample count and frame number crossing their wraps in `count_wrap`), 7,226,212 checks passed, 0 failed, on FPGA and ASIC wrapper models |
-| Independent unit testbenches | `make test-utest` at `63aa606`: 1,128,733 checks passed, 0 failed; `make test-front` 673 passed, 0 failed, with every peak decision of the correlator checked |
+| Core RTL at full size, bit-exact with the model | met: `make test-coretb` in CI at `6feb072`, ten cases on all four lanes (the sample count and frame number crossing their wraps in `count_wrap`), 7,226,212 checks passed, 0 failed, on FPGA and ASIC wrapper models |
+| Independent unit testbenches | `make test-utest` in CI at `6feb072`: 1,128,733 checks passed, 0 failed; `make test-front` 673 passed, 0 failed, with every peak decision of the correlator checked |
 | Carrier offset below 2% on 95% of bursts at 20 dB | met in the model at `be344dc`: 98.8%, 99.6%, 99.6% at prefixes 128, 256, 512 (`runs/model_performance.rst`) |
 | Next-symbol deadline | met: 86 to 87 clocks from last pilot to record write at every prefix, budget 256 (`runs/core_deadline.rst`) |
 | Lane out of context at 68 MHz | met on three seeds: 85.4, 80.0 and 83.8 MHz at `be5b245` (`runs/lane_ooc.rst`) |
-| Top-level testbench, LVDS pins to SDRAM to core to USB, bit-exact | met: `make test-toptb` at `63aa606`, 1,334 passed, 0 failed (main, R1 at 0 and +-100 ppm, each domain reset alone, and the interface runs written from `doc/interface.rst`) |
-| Shell units | `test-lvds` 387, `test-cdc` 240 and `test-host` 60 passed, 0 failed, at `aae0316`; `test-capture` 51 passed, 0 failed, at `63aa606`, with the reset release, replay issue and dry pull checks |
+| Top-level testbench, LVDS pins to SDRAM to core to USB, bit-exact | met: `make test-toptb` in CI at `6feb072`, 1,334 passed, 0 failed (main, R1 at 0 and +-100 ppm, each domain reset alone, and the interface runs written from `doc/interface.rst`) |
+| Shell units | `test-lvds` 387, `test-cdc` 240, `test-capture` 51 (with the reset release, replay issue and dry pull checks) and `test-host` 60 passed, 0 failed, in CI at `6feb072` |
 | Stated rates at the top level | met: `make rates-toptb` in the release run at `905ec21`, 52 passed: 409.6 Mb/s per pair, 4,915.2 Mb/s captured with every sample checked, 12.8 Msps per port replayed one sample per four core clocks, SDRAM write efficiency 98.62% against 70% |
 | SDRAM write efficiency | met: `make rate-sdram` in the release run at `905ec21`, 99.08% on a full-depth sweep against 60.0% of the bus needed for the capture rate |
 | Map-queue overflow (R6) at the top level | met: `make r6-toptb` in the release run at `905ec21`, 878 passed, `LATE_MAP_COUNT` seen at the registers on all four lanes |
 | Full-depth capture and replay | met: `make fulldepth` in the release run at `905ec21`, 5,592,404 samples per port captured and replayed in order |
 | Full-device timing | the committed seed meets every clock, the release criterion (it and one other in one run) not yet: in run 20 (`6feb072`, the present RTL, constraints and flow) seed 1 meets word 128.7, sdram 141.2, core 59.8 and usb 80.2 MHz; seed 3 misses sdram_clk by 43 ps (127.3 MHz) and seed 4 reaches 114.4 MHz, every other clock met on both; seed 2 was still routing. Single seeds also met every clock in runs 15, 16 and 19. Crossings and I/O registers in bound on every routed seed (`runs/pnr_closure.rst`) |
-| Whole-design size | 58,231 TRELLIS_COMB (69%), 49,905 TRELLIS_FF, 152 DP16KD, 76 MULT18X18D and 149 I/O after packing, `make pack` in CI at `63aa606`; the specification's unit sizes are estimates |
+| Whole-design size | 58,155 TRELLIS_COMB (69%), 50,004 TRELLIS_FF, 152 DP16KD, 76 MULT18X18D and 149 I/O after packing, `make pack` in CI at `6feb072`; the specification's unit sizes are estimates |
 | Clock crossings | checked on every routed seed by `flow/check_crossings.py`, data, enable and reset pins; in bound on every routed seed of runs 13 to 18 |
 | I/O timing | budgets in `doc/io_timing.rst`: worst margins SDRAM 0.51 ns, LVDS 0.43 ns, USB 0.39 ns, each on assumed board and part figures; I/O registers checked on every routed seed |
 | Line coverage | met: `make coverage` in the release run at `905ec21`, 94.9% of the RTL's lines (`runs/coverage.rst`) |
@@ -87,8 +85,8 @@ comes from.
 | Bitstream | `make bitstream` packed run 20 seed 1 at `6feb072` after checking its key and timing: 1,652,700 bytes |
 | Netlist smoke test | met: `make smoke-toptb` on the netlist that went to place and route, 319 passed, 0 failed, at `905ec21` (run 10) and at `aae94b1` (run 11) |
 | Four-state run | met: `make xcheck-toptb` in the release run at `905ec21`, 6 passed, 0 failed |
-| Planted faults | every live row of `tests/mutations.tsv` caught in CI at `63aa606` (rows 1, 3, 8, 9, 10, 13), rows 5 and 12 shown equivalent, rows 2, 4, 6 and 7 gone with their lines and row 11 not building (`runs/planted_faults.rst`) |
-| CI | `.ci/run` passed on a clean checkout of `63aa606` with an empty HOME: 27 min 3 s with up to twelve place-and-route seeds beside it; 10 min 45 s on a quieter machine at `9982fc7` (`runs/planted_faults.rst`) |
+| Planted faults | every live row of `tests/mutations.tsv` caught in CI at `6feb072` (rows 1, 3, 8, 9, 10, 13), rows 5 and 12 shown equivalent, rows 2, 4, 6 and 7 gone with their lines and row 11 not building (`runs/planted_faults.rst`) |
+| CI | `.ci/run` passed on a clean checkout of `6feb072` with an empty HOME: 24 min 37 s with four place-and-route seeds beside it (27 min 3 s at `63aa606`); 10 min 45 s on a quieter machine at `9982fc7` (`runs/planted_faults.rst`) |
 
 ## Known issues
 
