@@ -78,7 +78,7 @@ comes from.
 | Full-depth capture and replay | met: `make fulldepth` in the release run at `905ec21`, 5,592,404 samples per port captured and replayed in order |
 | Full-device timing | the committed seed meets every clock, the release criterion (it and one other in one run) not yet: in run 20 (`6feb072`, the present RTL, constraints and flow) seed 1 meets word 128.7, sdram 141.2, core 59.8 and usb 80.2 MHz; seed 3 misses sdram_clk by 43 ps (127.3 MHz) and seed 4 reaches 114.4 MHz, every other clock met on both; seed 2 was still routing. Single seeds also met every clock in runs 15, 16 and 19. Crossings and I/O registers in bound on every routed seed (`runs/pnr_closure.rst`) |
 | Whole-design size | 58,155 TRELLIS_COMB (69%), 50,004 TRELLIS_FF, 152 DP16KD, 76 MULT18X18D and 149 I/O after packing, `make pack` in CI at `6feb072`; the specification's unit sizes are estimates |
-| Clock crossings | checked on every routed seed by `flow/check_crossings.py`, data, enable and reset pins; in bound on every routed seed of runs 13 to 18 |
+| Clock crossings | checked on every routed seed by `flow/check_crossings.py`, data, enable and reset pins; in bound on every routed seed of runs 13 to 20 |
 | I/O timing | budgets in `doc/io_timing.rst`: worst margins SDRAM 0.51 ns, LVDS 0.43 ns, USB 0.39 ns, each on assumed board and part figures; I/O registers checked on every routed seed |
 | Line coverage | met: `make coverage` in the release run at `905ec21`, 94.9% of the RTL's lines (`runs/coverage.rst`) |
 | Pins | met: 163 pins, every port located with its I/O standard, checked against the Trellis database in CI |
