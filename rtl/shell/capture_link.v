@@ -14,6 +14,7 @@ module capture_link #(
     input  wire         sdram_rst_n,
     output wire [61:0]  fifo_a_data,             // {restarted, refused, frame_err, port 1, port 0}
     output wire [47:0]  fifo_b_data,             // {port 3, port 2}
+    output wire         fifo_a_gap,              // refused count of the head entry above zero
     output wire         fifo_empty,
     output reg  [9:0]   fifo_level,
     input  wire         fifo_pop,
@@ -152,11 +153,14 @@ module capture_link #(
     wire near_rst_n = reset_chain[0];
     wire near_push  = hop_valid[STAGES];
 
-    reg [109:0]     near_mem [0:NEAR_DEPTH-1];
+    // Each entry is stored with a flag for a refused count above zero, formed
+    // from the last hop's register, so the writer's entry checks take a
+    // flag from the head slot instead of a 12-bit test.
+    reg [110:0]     near_mem [0:NEAR_DEPTH-1];
     reg [NEAR_AW:0] near_write;
     reg [NEAR_AW:0] near_read;
-    reg [109:0]     near_slot0;
-    reg [109:0]     near_slot1;
+    reg [110:0]     near_slot0;
+    reg [110:0]     near_slot1;
     reg [1:0]       slot_valid;
     reg             slot_head;
     reg             near_out_valid;              // the head slot is valid
@@ -179,14 +183,17 @@ module capture_link #(
 
     assign near_take   = fifo_pop & near_out_valid;
     assign fifo_empty  = ~near_out_valid;
-    wire [109:0] near_out = slot_head ? near_slot1 : near_slot0;
+    wire [110:0] near_out = slot_head ? near_slot1 : near_slot0;
 
+    assign fifo_a_gap  = near_out[110];
     assign fifo_a_data = near_out[109:48];
     assign fifo_b_data = near_out[47:0];
 
+    wire [109:0] near_in = hop_data[STAGES];
+
     always @(posedge sdram_clk)
         if (near_push)
-            near_mem[near_write[NEAR_AW-1:0]] <= hop_data[STAGES];
+            near_mem[near_write[NEAR_AW-1:0]] <= {near_in[108:97] != 12'd0, near_in};
 
     always @(posedge sdram_clk) begin
         if (near_fetch && !fill_slot)

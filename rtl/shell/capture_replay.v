@@ -90,6 +90,7 @@ module capture_replay #(
     // CROSSING TO THE SDRAM SIDE
     wire [61:0] capture_a_data;
     wire [47:0] capture_b_data;
+    wire        capture_a_gap;
     wire        capture_empty;
     wire [9:0]  capture_level;
     wire        capture_pop;
@@ -99,7 +100,8 @@ module capture_replay #(
         .word_clk(word_clk), .word_rst_n(word_rst_n),
         .cap_valid(cap_valid), .cap_data(cap_data), .cap_frame_err(cap_frame_err), .lvds_trained(lvds_trained),
         .sdram_clk(sdram_clk), .sdram_rst_n(group_rst_n[LINK]),
-        .fifo_a_data(capture_a_data), .fifo_b_data(capture_b_data), .fifo_empty(capture_empty),
+        .fifo_a_data(capture_a_data), .fifo_b_data(capture_b_data), .fifo_a_gap(capture_a_gap),
+        .fifo_empty(capture_empty),
         .fifo_level(capture_level), .fifo_pop(capture_pop), .near_overflow(near_overflow)
     );
 
@@ -135,7 +137,8 @@ module capture_replay #(
     capture_writer u_writer (
         .clk(sdram_clk), .rst_n(group_rst_n[WRITER]),
         .start(capture_start), .stop(capture_stop), .auto_restart(auto_restart), .lvds_lost(lost_sync),
-        .fifo_a_data(capture_a_data), .fifo_a_empty(capture_empty), .fifo_a_level(capture_level),
+        .fifo_a_data(capture_a_data), .fifo_a_gap(capture_a_gap), .fifo_a_empty(capture_empty),
+        .fifo_a_level(capture_level),
         .fifo_b_data(capture_b_data), .fifo_b_empty(capture_empty), .fifo_b_level(capture_level),
         .fifo_pop(capture_pop),
         .cmd_valid(writer_cmd_valid), .cmd_ready(cmd_ready), .cmd_addr(writer_cmd_addr),
@@ -324,6 +327,12 @@ module capture_replay #(
     // The window registers change only by register writes, which come tens of
     // clocks apart through the register crossing.
     reg        access;
+    reg        answer;                          // the access is done, the acknowledge follows
+    reg        answer_err;
+    reg        read_use_low;                    // the read answers from read_low
+    reg        read_use_high;                   // the read answers from read_high
+    reg [31:0] read_low;                        // registers 0 to 7 by index[2:0]
+    reg [31:0] read_high;                       // registers 8 to 11 by index[1:0]
     reg        access_we;
     reg [3:0]  index;
     reg        decoded;
@@ -336,7 +345,7 @@ module capture_replay #(
     reg        clear_overflow;                  // this access reads OVERFLOW_COUNT
     reg        clear_underrun;                  // this access reads UNDERRUN_COUNT
 
-    wire access_next = reg_req & ~reg_ack & ~access;
+    wire access_next = reg_req & ~reg_ack & ~access & ~answer;
     wire valid_next  = (reg_addr[15:6] == 10'd0) & ~reg_we;
 
     // The counter clears are decoded with the request, so that a single flop
@@ -402,6 +411,10 @@ module capture_replay #(
             reg_ack           <= 1'b0;
             reg_err           <= 1'b0;
             reg_rdata         <= 32'd0;
+            answer            <= 1'b0;
+            answer_err        <= 1'b0;
+            read_use_low      <= 1'b0;
+            read_use_high     <= 1'b0;
             capture_start     <= 1'b0;
             capture_stop      <= 1'b0;
             auto_restart      <= 1'b0;
@@ -415,8 +428,13 @@ module capture_replay #(
             underrun_count    <= 32'd0;
             underrun_seen     <= 1'b0;
         end else begin
-            reg_ack       <= access;
-            reg_err       <= access & (~decoded | refuse);
+            answer        <= access;
+            answer_err    <= access & (~decoded | refuse);
+            read_use_low  <= reads & ~index[3];
+            read_use_high <= reads & index[3];
+            reg_ack       <= answer;
+            reg_err       <= answer_err;
+            reg_rdata     <= read_use_low ? read_low : read_use_high ? read_high : 32'd0;
             capture_start <= 1'b0;
             capture_stop  <= 1'b0;
             replay_start  <= 1'b0;
@@ -444,25 +462,29 @@ module capture_replay #(
                 replay_start_reg <= access_data[22:0];
             if (accept && select_replay_length)
                 replay_length_reg <= access_data[22:0];
-
-            reg_rdata <= 32'd0;
-            if (reads) begin
-                case (index)
-                    CAP_CTRL:        reg_rdata <= {29'd0, auto_restart, 2'b00};
-                    CAP_STATUS:      reg_rdata <= {25'd0, writer_cause, 2'b00, writer_state};
-                    CAP_LENGTH:      reg_rdata <= {9'd0, capture_length};
-                    OVERFLOW_COUNT:  reg_rdata <= overflow_count;
-                    REPLAY_START:    reg_rdata <= {9'd0, replay_start_reg};
-                    REPLAY_LENGTH:   reg_rdata <= {9'd0, replay_length_reg};
-                    REPLAY_STATUS:   reg_rdata <= {28'd0, reader_cut, reader_stopped, reader_done, reader_busy};
-                    UNDERRUN_COUNT:  reg_rdata <= underrun_count;
-                    REFRESH_COUNT_A: reg_rdata <= refresh_count_a;
-                    REFRESH_COUNT_B: reg_rdata <= refresh_count_b;
-                    SDRAM_STATUS:    reg_rdata <= {28'd0, near_overflow, lockstep_error, init_done_b, init_done_a};
-                    default: ;
-                endcase
-            end
         end
+
+    // The read sources are taken in the clock of the access, as the counter
+    // clears assume, in two halves by index, and the answer picks a half a
+    // clock later, so the index reaches the read data through one mux only.
+    always @(posedge sdram_clk) begin
+        case (index[2:0])
+            3'd0:    read_low <= {29'd0, auto_restart, 2'b00};                               // CAP_CTRL
+            3'd1:    read_low <= {25'd0, writer_cause, 2'b00, writer_state};                 // CAP_STATUS
+            3'd2:    read_low <= {9'd0, capture_length};                                     // CAP_LENGTH
+            3'd3:    read_low <= overflow_count;                                             // OVERFLOW_COUNT
+            3'd4:    read_low <= 32'd0;                                                      // REPLAY_CTRL
+            3'd5:    read_low <= {9'd0, replay_start_reg};                                   // REPLAY_START
+            3'd6:    read_low <= {9'd0, replay_length_reg};                                  // REPLAY_LENGTH
+            default: read_low <= {28'd0, reader_cut, reader_stopped, reader_done, reader_busy}; // REPLAY_STATUS
+        endcase
+        case (index[1:0])
+            2'd0:    read_high <= underrun_count;                                            // UNDERRUN_COUNT
+            2'd1:    read_high <= refresh_count_a;                                           // REFRESH_COUNT_A
+            2'd2:    read_high <= refresh_count_b;                                           // REFRESH_COUNT_B
+            default: read_high <= {28'd0, near_overflow, lockstep_error, init_done_b, init_done_a}; // SDRAM_STATUS
+        endcase
+    end
 
     assign capture_active = writer_busy;
 

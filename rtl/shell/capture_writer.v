@@ -9,6 +9,7 @@ module capture_writer (
     input  wire        lvds_lost,
 
     input  wire [61:0] fifo_a_data,              // {restarted, drops, frame_err, port 1, port 0}
+    input  wire        fifo_a_gap,               // drops of the head entry above zero
     input  wire        fifo_a_empty,
     input  wire [9:0]  fifo_a_level,
     input  wire [47:0] fifo_b_data,              // {port 3, port 2}
@@ -62,9 +63,16 @@ module capture_writer (
     // only the queue pointers. The last word of each group is marked. The
     // write into the queue is registered once, because the queue of SDRAM B
     // is placed near its far bank.
+    // The carry is bits 47:16 of the last entry taken. The heads are sampled
+    // every clock and kept a clock later when they were taken, so no carry
+    // register has the take in its enable; the words take the sampled heads
+    // directly in the clock after a take.
     reg [1:0]  phase;
-    reg [31:0] carry_a;
-    reg [31:0] carry_b;
+    reg        take_q;                           // the heads were taken in the clock before
+    reg [31:0] head_a_q;                         // bits 47:16 of the heads in the clock before
+    reg [31:0] head_b_q;
+    reg [31:0] held_a;                           // bits 47:16 of the last entry taken before that clock
+    reg [31:0] held_b;
     (* mem2reg *) reg [32:0] queue_a [0:3];
     (* mem2reg *) reg [31:0] queue_b [0:3];
     reg [1:0]  queue_write;
@@ -77,7 +85,7 @@ module capture_writer (
 
     wire both_ready  = ~fifo_a_empty & ~fifo_b_empty;
     wire feeding     = busy & ~stream_ended & ~dry_pulled;
-    wire entry_gap   = fifo_a_data[60:49] != 12'd0;
+    wire entry_gap   = fifo_a_gap;
     wire entry_error = fifo_a_data[48];
     wire entry_restart = fifo_a_data[61];
     // A restart mark or a gap before the capture's first entry belongs to
@@ -93,10 +101,12 @@ module capture_writer (
 
     wire        push   = feeding & room & (needs_entry ? (both_ready & ~entry_bad) : 1'b1);
     wire        take   = feeding & room & needs_entry & both_ready;
+    wire [31:0] carry_a = take_q ? head_a_q : held_a;
+    wire [31:0] carry_b = take_q ? head_b_q : held_b;
     wire [31:0] word_a = (phase == 2'd0) ? fifo_a_data[31:0] :
-                         (phase == 2'd1) ? {fifo_a_data[15:0], carry_a[15:0]} : carry_a;
+                         (phase == 2'd1) ? {fifo_a_data[15:0], carry_a[31:16]} : carry_a;
     wire [31:0] word_b = (phase == 2'd0) ? fifo_b_data[31:0] :
-                         (phase == 2'd1) ? {fifo_b_data[15:0], carry_b[15:0]} : carry_b;
+                         (phase == 2'd1) ? {fifo_b_data[15:0], carry_b[31:16]} : carry_b;
 
     assign wr_data_a = queue_a[queue_read][31:0];
     assign wr_data_b = queue_b[queue_read];
@@ -146,8 +156,8 @@ module capture_writer (
     // WORD DATA
     // The words, the carry and the queues take no reset, because each is
     // written before it is read, and their reset net would span both
-    // queues. The carry also loads from a bad entry, which ends the stream,
-    // so its enable stays clear of the entry checks.
+    // queues. A bad entry is taken too, which ends the stream, so the carry
+    // stays clear of the entry checks.
     always @(posedge clk) begin
         word_a_q <= {phase == 2'd2, word_a};
         word_b_q <= word_b;
@@ -155,15 +165,10 @@ module capture_writer (
             queue_a[queue_write] <= word_a_q;
             queue_b[queue_write] <= word_b_q;
         end
-        if (take) begin
-            if (phase == 2'd0) begin
-                carry_a <= {16'd0, fifo_a_data[47:32]};
-                carry_b <= {16'd0, fifo_b_data[47:32]};
-            end else begin
-                carry_a <= fifo_a_data[47:16];
-                carry_b <= fifo_b_data[47:16];
-            end
-        end
+        head_a_q <= fifo_a_data[47:16];
+        head_b_q <= fifo_b_data[47:16];
+        held_a   <= carry_a;
+        held_b   <= carry_b;
     end
 
     always @(posedge clk or negedge rst_n)
@@ -185,8 +190,10 @@ module capture_writer (
             drops_strobe  <= 1'b0;
             took_entry    <= 1'b0;
             dry_pulled    <= 1'b0;
+            take_q        <= 1'b0;
         end else begin
             drops_strobe <= 1'b0;
+            take_q       <= take;
             if (mode == IDLE || mode == WAIT_LINK)
                 took_entry <= 1'b0;
             else if (take && !entry_bad)

@@ -29,6 +29,7 @@ module ooc_word_domain (
     wire        cap_frame_err;
     wire [61:0] fifo_a_data;
     wire [47:0] fifo_b_data;
+    wire        fifo_a_gap;
 
     lvds_align align (
         .clk(word_clk), .rst_n(word_rst_n), .lane_word(lane_word),
@@ -42,11 +43,12 @@ module ooc_word_domain (
         .word_clk(word_clk), .word_rst_n(word_rst_n),
         .cap_valid(cap_valid), .cap_data(cap_data), .cap_frame_err(cap_frame_err), .lvds_trained(trained),
         .sdram_clk(sdram_clk), .sdram_rst_n(sdram_rst_n),
-        .fifo_a_data(fifo_a_data), .fifo_b_data(fifo_b_data), .fifo_empty(fifo_empty),
+        .fifo_a_data(fifo_a_data), .fifo_b_data(fifo_b_data), .fifo_a_gap(fifo_a_gap),
+        .fifo_empty(fifo_empty),
         .fifo_level(fifo_level), .fifo_pop(fifo_pop)
     );
 
     always @(posedge sdram_clk)
-        fifo_out <= ^{fifo_a_data, fifo_b_data};
+        fifo_out <= ^{fifo_a_gap, fifo_a_data, fifo_b_data};
 
 endmodule
