@@ -986,9 +986,17 @@ module tb_capture_replay;
         check("register accesses and refusals", err_register, passed, failed);
         check("capture length and end cause", err_capture, passed, failed);
         check("replay without lost, repeated or shifted samples", err_replay, passed, failed);
-        check("refresh in every state", err_refresh, passed, failed);
-        check("sdram reset alone and the access after it", err_reset, passed, failed);
-        check("capture ended or restarted by a retrain", err_restart, passed, failed);
+        // The full-depth scenario is one capture to the end and its replay,
+        // so the checks of the other scenarios are reported as not run.
+        if (fulldepth) begin
+            not_run("refresh in every state");
+            not_run("sdram reset alone and the access after it");
+            not_run("capture ended or restarted by a retrain");
+        end else begin
+            check("refresh in every state", err_refresh, passed, failed);
+            check("sdram reset alone and the access after it", err_reset, passed, failed);
+            check("capture ended or restarted by a retrain", err_restart, passed, failed);
+        end
         check("capture level never above the entries held", err_level + (level_checks == 0), passed, failed);
         check("SDRAM models and controller lockstep", err_model, passed, failed);
         check("capture link keeps 16 credits, no near FIFO overflow, FIFO flags move only at edges",
@@ -999,10 +1007,18 @@ module tb_capture_replay;
               err_release + (reset_entries == 0) + (reset_releases == 0), passed, failed);
         check("replay reads issued with words left, a nonzero length and room for the words owed, no FIFO refusal",
               err_issue + (issue_checks == 0), passed, failed);
-        check("no burst or entry after a dry pull, which ends the capture with cause 3",
-              err_dry_pull + (dry_pulls == 0), passed, failed);
+        if (fulldepth)
+            check("no dry pull in the full-depth capture, whose word side is never reset",
+                  dry_pulls + err_dry_pull, passed, failed);
+        else
+            check("no burst or entry after a dry pull, which ends the capture with cause 3",
+                  err_dry_pull + (dry_pulls == 0), passed, failed);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "tb_capture_replay failed");
+    endtask
+
+    task automatic not_run(string name);
+        $display("NOT RUN %s (not part of the full-depth scenario)", name);
     endtask
 
     task automatic check(string name, int errors, inout int passed, inout int failed);
