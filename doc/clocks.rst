@@ -98,6 +98,19 @@ Inside a domain a reset net is kept short where its logic spreads:
   register per hop (``capture_link``). It is held for 16 clocks after
   ``sdram_rst_n`` rises, so all hops are in reset together for at least 12
   clocks and no entry or credit survives it.
+- The core (``ofdma_sync_core``) takes ``core_rst_n`` through a ``DCCA``
+  onto a global line, inverted, so that the flops' reset pins take it active
+  high and no inverter stands between the global line and them. Its 22,373
+  flops spread over most of the die, and as a fabric net it took 41,087
+  routed wires, 3.2% of the design's (run 21 seed 1), and had the most
+  overused wires of any net in a router2 run that did not converge
+  (``runs/pnr_closure.rst``). The release still comes from the one
+  synchronizer flop. nextpnr gives the global line no delay in its timing
+  (it writes 0 ns for the ``DCCA`` and its routes in the SDF), so the slack it
+  reports for the release is optimistic by the global line's insertion
+  delay, which the 19.5 ns ``core_clk`` period covers many times over. The
+  other core-domain blocks and the crossings that read the core reset keep
+  the fabric net.
 
 Crossings
 ---------

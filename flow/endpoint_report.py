@@ -301,6 +301,16 @@ def build_graph(top, model, interconnect):
                     if not isinstance(bit, str):
                         driver[bit] = (name, port)
 
+    # A DCCA fed from logic rather than from a clock source carries a data
+    # signal (the core reset) on a global line: a path with nextpnr's delay.
+    data_buffers = set()
+    for name, cell in cells.items():
+        if cell["type"] == "DCCA":
+            bits = cell["connections"].get("CLKI", [])
+            source = driver.get(bits[0]) if bits and not isinstance(bits[0], str) else None
+            if source and cells[source[0]]["type"] in ("TRELLIS_COMB", "TRELLIS_FF"):
+                data_buffers.add(name)
+
     pin_id = {}
     pins = []
 
@@ -322,7 +332,7 @@ def build_graph(top, model, interconnect):
         if not bits or isinstance(bits[0], str) or bits[0] not in driver:
             return None
         source = driver[bits[0]]
-        if cells[source[0]]["type"] in CLOCK_CELLS:
+        if cells[source[0]]["type"] in CLOCK_CELLS and source[0] not in data_buffers:
             return None
         delay = interconnect.get((name, port))
         if delay is None:
@@ -334,6 +344,11 @@ def build_graph(top, model, interconnect):
         connected = {port for port, bits in cell["connections"].items()
                      if bits and not isinstance(bits[0], str)}
         paths, launch_arcs, checks = model.arcs(name, cell, connected)
+        if name in data_buffers:
+            delay = model.sdf_paths.get(name, {}).get(("CLKI", "CLKO"))
+            if delay is None:
+                raise ReportError("DCCA %s carries logic but has no CLKI to CLKO delay in the SDF" % name)
+            paths = [("CLKI", "CLKO", delay)]
         for source_port, target_port, delay in paths:
             fanin = wire(name, source_port)
             if fanin is not None:
@@ -650,9 +665,10 @@ def write_text(result, stream):
                      % (check["nextpnr_delay"], check["delay"], 100 * check["error"],
                         "same" if check["same_cells"] else "DIFFERENT", "PASS" if check["pass"] else "FAIL"))
         stream.write("  endpoint arrivals within 3%% of nextpnr: %d of %d compared (largest difference %.3f ns), "
-                     "%d nextpnr endpoints not found\n"
+                     "%d nextpnr endpoints not found%s\n"
                      % (entry["nextpnr_arrival_within_3pct"], entry["nextpnr_arrival_compared"],
-                        entry["nextpnr_arrival_largest_difference"], entry["nextpnr_endpoints_not_found"]))
+                        entry["nextpnr_arrival_largest_difference"], entry["nextpnr_endpoints_not_found"],
+                        " -> FAIL" if entry["nextpnr_endpoints_not_found"] else ""))
         stream.write("  slack histogram (ns)\n")
         for low, high, count in entry["histogram"]:
             stream.write("    [%8.3f, %8.3f)  %6d\n" % (low, high, count))
@@ -700,7 +716,10 @@ def main(argv=None):
     if args.json:
         with open(args.json, "w") as handle:
             json.dump(result, handle, indent=1)
-    return 0 if all(entry["acceptance"]["pass"] for entry in result["clocks"].values()) else 1
+    # An endpoint that nextpnr timed and this analysis did not find is a gap
+    # in the timing graph, so it fails the run as a wrong critical path does.
+    return 0 if all(entry["acceptance"]["pass"] and not entry["nextpnr_endpoints_not_found"]
+                    for entry in result["clocks"].values()) else 1
 
 
 if __name__ == "__main__":

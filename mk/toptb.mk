@@ -9,7 +9,7 @@ TOPTB_TB := tb/top/tb_top.sv tb/top/top_tests.svh tb/top/release_tests.svh tb/to
 
 # Yosys's own cell library is read where Yosys installed it, never copied.
 TOPTB_YOSYS_ECP5 = $(shell yosys-config --datdir)/ecp5
-TOPTB_NET_PRIMITIVES := $(addprefix sim/models/ecp5/,EHXPLLL.v ECLKSYNCB.v CLKDIVF.v DELAYF.v IDDRX2F.v ODDRX1F.v)
+TOPTB_NET_PRIMITIVES := $(addprefix sim/models/ecp5/,EHXPLLL.v ECLKSYNCB.v CLKDIVF.v DELAYF.v IDDRX2F.v ODDRX1F.v DCCA.v)
 
 .PHONY: lint-toptb test-toptb smoke-toptb xcheck-toptb rates-toptb r6-toptb
 

@@ -194,8 +194,20 @@ module gowanda_top #(
     wire [3:0]   trace_valid;
     wire [263:0] trace_data;
 
+    // The core's reset reaches about 22,000 flops over the whole die. It is
+    // carried on a global line, active high as the flops' LSR pins take it,
+    // instead of a fabric net that needs routing in every tile of the core.
+    // Its release still comes from the one synchronizer flop, so every flop
+    // of the core leaves reset on the same clock. The other blocks of the
+    // core domain keep the fabric net, which also feeds the crossings that
+    // read the reset.
+    wire core_rst_global;
+    wire core_lanes_rst_n = ~core_rst_global;
+
+    DCCA u_core_reset_buffer (.CLKI(~core_rst_n), .CE(1'b1), .CLKO(core_rst_global));
+
     ofdma_sync_core u_core (
-        .clk(core_clk), .rst_n(core_rst_n), .test_mode(1'b0),
+        .clk(core_clk), .rst_n(core_lanes_rst_n), .test_mode(1'b0),
         .sample_phase(sample_phase), .sample_valid(sample_valid), .sample_data(sample_data),
         .reg_req(core_reg_req), .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_ack(core_reg_ack), .reg_err(core_reg_err), .reg_rdata(core_reg_rdata),
