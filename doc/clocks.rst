@@ -100,17 +100,19 @@ Inside a domain a reset net is kept short where its logic spreads:
   clocks and no entry or credit survives it.
 - The core (``ofdma_sync_core``) takes ``core_rst_n`` through a ``DCCA``
   onto a global line, inverted, so that the flops' reset pins take it active
-  high and no inverter stands between the global line and them. Its 22,373
-  flops spread over most of the die, and as a fabric net it took 41,087
-  routed wires, 3.2% of the design's (run 21 seed 1), and had the most
+  high and no inverter stands between the global line and them. Its 21,330
+  reset pins spread over most of the die, and the fabric net that fed them
+  and the rest of the core domain (22,373 pins) took 41,087 routed wires,
+  3.2% of the design's (run 21 seed 1), and had the most
   overused wires of any net in a router2 run that did not converge
   (``runs/pnr_closure.rst``). The release still comes from the one
   synchronizer flop. nextpnr gives the global line no delay in its timing
   (it writes 0 ns for the ``DCCA`` and its routes in the SDF), so the slack it
   reports for the release is optimistic by the global line's insertion
-  delay, which the 19.5 ns ``core_clk`` period covers many times over. The
-  other core-domain blocks and the crossings that read the core reset keep
-  the fabric net.
+  delay. On seed 1 of run 22 the release reaches the ``DCCA`` 5.4 ns after
+  the clock edge and has 14.1 ns of slack in the 19.5 ns ``core_clk``
+  period. The other core-domain blocks and the crossings that read the
+  core reset keep the fabric net.
 
 Crossings
 ---------

@@ -107,6 +107,9 @@ The script now joins the cells of each carry chain (through their ``FCI``
 and ``FCO`` nets), of each LUT RAM (through their common name) and each
 flip-flop with the LUT on its ``DI``, and gives every cell of a cluster the
 region of its constrained members. A cluster with members in two regions is
-left free and counted. With these clusters the static placer legalized on
-every run. The heap placer still stopped on a flip-flop of the capture
-writer, and we did not use it further.
+left free and counted. With these clusters the static placer legalized
+every seed it placed from run 4 to run 22 but one: seed 3 of run 21 stayed in its second
+strict legalisation for 100 minutes until the run's time limit stopped it,
+with the same netlist and regions on which seeds 1, 2 and 4 legalized; the
+cause was not found. The heap placer still stopped on a flip-flop of the
+capture writer, and it was not used further.

@@ -65,7 +65,8 @@ Runs 1 to 5: why the regions did not legalize
 Run 3 showed that the failing cells were not in any region: they were
 packed with flip-flops named after a net of the constrained block. Joining
 carry chains, LUT RAMs and LUT and flip-flop pairs (run 4) made the static
-placer legalize, which it has done on every run since.
+placer legalize, which it did on every seed of runs 6 to 22 except seed 3 of
+run 21, which stayed in its second strict legalisation (run 21 below).
 
 Runs 6 to 9: the working tree
 -----------------------------
@@ -688,6 +689,127 @@ sdram_clk by 43 ps, and seed 4 by 0.93 ns:
    writer state -> carry enables (2.4 ns route)          -0.929    16   5
    index -> reg_rdata                                    -0.231     1   4
    writer state -> carry_b enables                       -0.181     6   5
+
+Run 21: carry, gap flag and register read
+-----------------------------------------
+
+Run 21 placed ``f2028a1``, which acts on the three misses of run 20: the
+writer's carry is bits 47:16 of the FIFO heads sampled every clock and kept
+a clock later when taken, so no carry register has the take in its enable
+(seed 4 missed by 0.93 ns there); the near FIFO stores a flag for a refused
+count above zero with each entry, so the writer's entry checks take one bit
+from the head slot instead of a 12-bit test (seed 3 missed by 43 ps); and
+the capture register read takes its sources in two halves by index and
+answers a clock later (seed 4 missed by 0.23 ns).
+
+Seed 1 met every clock with its crossings and I/O registers in bound:
+word_clk 113.0, sdram_clk 130.7, core_clk 62.7 and usb_clk 78.5 MHz. Its
+worst sdram_clk group was the replay reader's room test (read length into
+a three-term sum and compare, nine levels, 0.16 ns slack). The other three
+seeds failed: router2 did not converge on seeds 2 and 4 (overuse fell to
+1,236 and 3,422 wires and rose again to 8,727 at iteration 55 and 6,194 at
+iteration 34 when the 110-minute limit stopped them), and seed 3 was still
+in the static placer's second strict legalisation after 100 minutes, the
+first time in runs 13 to 21 that a seed stopped there.
+
+.. code-block:: text
+
+   make pnr-seeds, run 21 (flow/check_seeds.py)
+   build/pnr/seed1: timing met, crossings in bound, I/O registers in place, passed
+   build/pnr/seed2: no routed result, failed
+   build/pnr/seed3: no routed result, failed
+   build/pnr/seed4: no routed result, failed
+
+Router2 congestion
+------------------
+
+Half of the seeds of runs 13 to 21 did not converge, so the release
+criterion depended on the router as much as on timing. Seed 2 of run 20 was
+placed again with the netlist of run 20 and routed with ``--router2-heatmap``,
+which writes the overused wires of each iteration by tile, by wire type and
+by net:
+
+- The overuse stays in two places, columns 52 to 74 around rows 14 to 30
+  (block RAM row 22) and columns 74 to 100 around rows 44 to 70 (multiplier
+  row 58). A placement-only run of the same seed (``--no-route --write``)
+  put lane 1's record memory and commit engine (``u_state``, ``u_loop``)
+  in the first, at about 650 to 700 cells per 8 by 8 tiles. The overuse is
+  spread thinly over many nets, most with one or two overused wires.
+- The one net with the most overused wires at iterations 50 and 60 was the
+  core reset (19 and 27): one inverter in fabric drove 22,373 pins of the
+  core domain, 21,330 of them reset pins in the core, and the net took
+  41,087 routed wires on seed 1 of run 21, 3.2% of all the design's routed
+  wires and the most of any net after ``core_clk``.
+- Placement wirelength decides most of the outcome. Of the 31 seeds of runs
+  14 to 21 that left the placer, the 9 whose wirelength after refinement
+  was below 470,000 all converged, 6 of the 15 between 470,000 and 500,000
+  converged, and 1 of the 7 above 500,000 (at 500,197).
+- The same placement was routed again from the placed netlist: router2 as
+  in the flow stayed at 626 overused wires at iteration 50;
+  ``--router2-alt-weights`` had 4,304 at iteration 36; ``--tmg-ripup`` 922 at
+  iteration 54; router1 still had 216,807 arcs to route after 11 minutes.
+  None was adopted.
+
+``b5c459c`` therefore takes the core's reset onto a global line through a
+``DCCA`` (``doc/clocks.rst``), and yosys connects that line to the 21,330 LSR
+pins with no inverter between; the other core-domain blocks keep the fabric
+net. nextpnr promoted it as a global and routed it on
+global 6, whose spine wires reach the slices' LSR inputs directly.
+
+Run 22: core reset on a global line
+-----------------------------------
+
+Run 22 placed ``b5c459c``. Seeds 1 and 2 converged at iteration 90, seed 2
+with a wirelength of 495,918, in the band where half of the seeds had failed
+before. Both meet every clock with their crossings and I/O registers in
+bound.
+
+.. list-table:: Run 22, routed maximum frequency (MHz)
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Seed 1
+     - Seed 2
+   * - word_clk
+     - 102.4
+     - 127.5
+     - 135.7
+   * - sdram_clk
+     - 128
+     - 133.9
+     - 152.0
+   * - core_clk
+     - 51.2
+     - 60.5
+     - 61.0
+   * - usb_clk
+     - 60
+     - 80.3
+     - 77.5
+
+.. code-block:: text
+
+   seed 1, sdram_clk (make endpoints)
+     endpoints 7208  failing 0  worst slack 0.343 ns
+     nextpnr critical path 7.469 ns, this analysis 7.469 ns (-0.00%), start/end same -> PASS
+     slack  ends levels  start -> end
+     0.343    11      6  writer state -> capture register read_low
+     0.505     7      5  replay_ok -> replay_first
+   seed 1, core_clk: endpoints 122835 (the core's LSR pins through the DCCA
+   included), worst slack 3.002 ns; the core reset release 14.100 ns
+   seed 2, sdram_clk: worst slack 1.232 ns, no group under 1 ns
+
+``make bitstream`` packed seed 1 after checking its key and timing
+(1,651,498 bytes). Its placement picture is now
+``pnr_release_placement.png``.
+
+Seeds 3 and 4 were still in router2 when the machine running the run was
+shut down, before the 110-minute limit (seed 3 at a wirelength of 499,000
+with 2,894 overused wires at iteration 17, seed 4 at 544,000 with 3,538 at
+iteration 34). They have no result, and ``make endpoints`` and
+``flow/check_seeds.py`` did not run, so the checks of seeds 1 and 2 above
+were run by hand with the same scripts.
 
 Release criterion
 -----------------
