@@ -28,8 +28,10 @@ $(FRONT_OUT)/obj_asic/Vtb_front: tb/front/tb_front.sv $(FRONT_RTL) $(FRONT_LIB) 
 
 # TESTS
 # Each run writes its own log, and the summary counts a missing or unfinished log as a failure.
+# Old vectors are removed too, so a generator that fails leaves the testbench nothing to pass on.
 test-front: $(FRONT_OUT)/obj_fpga/Vtb_front $(FRONT_OUT)/obj_asic/Vtb_front
 	rm -f $(foreach r,$(FRONT_RUNS) $(addprefix vectors_,$(FRONT_CASES)),$(FRONT_OUT)/$(r).log)
+	rm -rf $(addprefix $(FRONT_OUT)/,$(FRONT_CASES))
 	-$(PYTHON) -m pytest -q -p no:cacheprovider tests/model/test_corr.py tests/model/test_window.py \
 		> $(FRONT_OUT)/pytest.log 2>&1
 	-for c in $(FRONT_CASES); do \

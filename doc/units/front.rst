@@ -439,6 +439,26 @@ ranging results, the eight-symbol sums, the CORDIC input, every window sample
 and tag, the read start, the map latch sequence and the counters. ``make
 test-front`` prints the totals.
 
+Symbol timing gives the correlator exactly one sample in four clocks, while
+the correlator's own schedule allows any spacing of four clocks or more. At
+four clocks, engine clock 2 of a position is clock 6 of the one before. A peak
+threshold (``lm_max + 2 log_r``) loaded in engine clock 0, 1 or 2 instead of 6
+then gives the same decisions, and the lane feed cannot tell them apart. A
+second correlator therefore takes the same samples from a queue. Half of its
+gaps are four clocks, the rest 5 to 40, and one in 1,024 is a stall of up to
+2,040 clocks. It must give the model's ranging results, eight-symbol sums and
+CORDIC inputs. Every peak decision of both correlators is compared with
+``lm > lm_max``. The testbench also counts the decisions that ``log_r`` of the
+previous position would reverse and that are followed by a gap of five clocks
+or more, and a run without one fails. ``main`` has 66 of them and ``early``
+16.
+
+With the threshold loaded in engine clock 2, the lane feed still passes and
+the spaced feed fails 56 checks in ``main`` and 18 in ``early``. Loads in
+clocks 0 and 1 fail as well. A load in clock 4 or 5 is correct at
+every spacing of four clocks or more, and it passes. Only the lane feed
+reaches the window buffer.
+
 The streams of ``tb/front`` start their counts at zero and never reach the
 wrap. The wrap of ``s_nin``, ``s_n`` and ``T_s`` is covered in the core
 testbench by the case ``count_wrap`` (``doc/units/core_tb.rst``).

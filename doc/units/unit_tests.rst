@@ -342,6 +342,10 @@ The following are not covered:
 - ``sym_timing`` with the silicon divider model, and its 16-bit frame wrap;
 - ``range_corr`` with ``test_mode`` high, and the per-position metric, which
   is only visible through the result;
+- a ``range_corr`` peak threshold loaded one position early. One sample in
+  twenty comes 5 to 7 clocks after the last, which exposes it, but only the
+  results are compared, and a copy with the threshold loaded in engine clock 2
+  passed. The front-end testbench checks every decision and catches it;
 - rotator reads during the post-reset clear, which a reset lane cannot issue;
 - stage 3 in a record, a fifth pending mark and host record writes in
   mid-symbol, which the specification excludes or leaves open.
