@@ -579,6 +579,11 @@ passed, 0 failed).
 Page 3 reads in use while frame 11 runs, ``MAP_BUSY_COUNT`` stays 0, and
 every replayed sample reaches the lanes in order with no gap.
 
+The run was seen to fail on a copy of ``b5c459c`` whose ``burst_map`` never
+increments ``LATE_MAP_COUNT``: 870 passed and 8 failed, the reads while
+frames 9 and 11 run on each of the four lanes (``frame9: lane 0
+LATE_MAP_COUNT 0, expected 2``), in 694 s.
+
 Netlist smoke test
 ------------------
 
