@@ -640,7 +640,7 @@ Verification
    * - ``tb_sdram_ctrl``
      - one controller and the part model: consecutive full pages, reads split in pages, random mixed bursts, four sdram resets in mid-traffic, 40,000 idle clocks, read-back of everything written, refresh rate, no model violation
    * - ``tb_capture_replay``
-     - a counting pattern ``{port, n}`` through capture and replay: host stop, replays of the whole capture, an odd start and length, one sample, a length past the end, core stalls, controller stalls with the underrun count, a lost LVDS clock, auto-restart, a frame error, a FIFO overflow, sdram resets in capture and in replay with an access in the first clock after, a word reset in capture (cause 6, or cause 3 when a burst runs dry), a stop of the stream without a reset as on a retrain (cause 6, and with auto-restart a new capture that starts after the gap), the level seen by the writer against the entries held in the crossing in every clock, 16 credits in the link and no near FIFO overflow in every clock and in ``SDRAM_STATUS`` at the end, capture and replay FIFO flags that change only at an edge of the clock that reads them (outside that clock's own reset), a core reset in replay with an access in the first clock after, refusals, refresh in every state, all eight reset groups entering reset with ``sdram_arst_n`` and leaving it in the same clock two clocks after ``sdram_rst_n``, every replay read against the words left and the room in both replay FIFOs (entries taken from the FIFO pointers and words owed counted by the testbench), no refused push in a replay that no core reset met, and no burst or entry after a dry pull, which ends the capture with cause 3 unless a cause was set before
+     - a counting pattern ``{port, n}`` through capture and replay: host stop, replays of the whole capture, an odd start and length, one sample, a length past the end, core stalls, controller stalls with the underrun count, a lost LVDS clock, auto-restart, a frame error, a FIFO overflow, sdram resets in capture and in replay with an access in the first clock after, a word reset in capture (cause 6, or cause 3 when a burst runs dry), a word reset held for 1 to 3 us just after a burst, which must end the capture with a dry pull and cause 3, a stop of the stream without a reset as on a retrain (cause 6, and with auto-restart a new capture that starts after the gap), the level seen by the writer against the entries held in the crossing in every clock, 16 credits in the link and no near FIFO overflow in every clock and in ``SDRAM_STATUS`` at the end, capture and replay FIFO flags that change only at an edge of the clock that reads them (outside that clock's own reset), a core reset in replay with an access in the first clock after, refusals, refresh in every state, all eight reset groups entering reset with ``sdram_arst_n`` and leaving it in the same clock two clocks after ``sdram_rst_n``, every replay read against the words left and the room in both replay FIFOs (entries taken from the FIFO pointers and words owed counted by the testbench), no refused push in a replay that no core reset met, and no burst or entry after a dry pull, which ends the capture with cause 3 unless a cause was set before
    * - ``make fulldepth``
      - a full-depth capture of the counting pattern (2^23 words per SDRAM, cause 2, 5,592,404 samples per port), replayed with every sample checked
 
@@ -661,13 +661,13 @@ Results
      - Result
    * - CDC testbenches, 12 seeds each
      - ``make test-cdc``
-     - 216 passed, 0 failed, working tree on top of ``e08a579``
+     - 240 passed, 0 failed, ``b5c459c``
    * - Controller and capture/replay testbenches, 3 seeds each
      - ``make test-capture``
-     - 42 passed, 0 failed, working tree on top of ``e08a579``
+     - 51 passed, 0 failed, 14.1 ms simulated per seed, with a dry pull ending a capture on every seed
    * - Full-depth capture and replay
      - ``make fulldepth``
-     - 6 passed, 0 failed: cause 2 after 5,592,404 samples per port, all 5,592,404 replayed in order, 546 ms simulated in 800 s and 98 MB, 35,861 refreshes per SDRAM, no model error
+     - 9 passed, 0 failed, 3 not run (the refresh, sdram reset and retrain checks of other scenarios), ``b5c459c``: cause 2 after 5,592,404 samples per port, all 5,592,404 replayed in order, no dry pull, 546 ms simulated in 1,437 s and 97 MB, 35,861 refreshes per SDRAM, no model error
    * - Out-of-context place and route, seed 1
      - ``make ooc-sdram``
      - sdram_clk 141.4 MHz (target 171), word_clk 195.9 MHz (137), core_clk 176.6 MHz (68), 112 IOLOGIC, 8 EBR, 3,643 LUTs
@@ -684,7 +684,10 @@ before (a level two above the entries held). A far end that starts with 17
 credits failed the credit check from the first clock out of reset, and
 ``SDRAM_STATUS`` read 0x0000000B at the end, with the overflow bit set.
 FIFOs that reset both sides from the AND of both resets failed the edge
-check on seed 1, at word resets, at an sdram reset and at the core reset.
+check on seed 1, at word resets, at an sdram reset and at the core reset. A
+writer that leaves the end cause unset at a dry pull failed the dry-pull
+check on seed 2 (``cause 0 after a dry pull``), where no dry pull had ended a
+capture before the held word reset was added.
 
 Known issues
 ------------
@@ -699,9 +702,18 @@ Known issues
 - Every SDRAM and board figure in the budget is assumed and must be replaced
   by the fitted part's data sheet and the board's trace lengths. The
   testbenches check the budget only at its nominal delays.
-- The clock right after a dry pull, in which the writer must not issue a
-  burst, is never reached with a burst ready in ``make test-capture``, and a
-  writer that issues there passes. On seed 2 no dry pull ends a capture.
+- On every seed of ``make test-capture`` a word reset held for 1 to 3 us
+  just after a burst ends the capture with a dry pull. The clock right after
+  such a dry pull, in which the writer must not issue a burst, is still never
+  reached with a burst ready, so a writer whose burst test leaves out
+  ``dry_pulled`` passes. We found no port sequence that reaches it. A dry
+  pull in capture needs the word reset held until the hops, the near FIFO and
+  the write queue have drained, which takes 20 clocks or more, while the
+  stale level reaches the burst test for 8 clocks only. A sweep of 900 random
+  word resets, run once outside the committed testbench, gave 599 dry pulls
+  that ended a capture and none with a burst ready. With the burst test
+  forced true in that clock, the check failed on the faulty writer on all
+  three seeds and passed on the writer as written.
 - The part model has no unknown values, so it cannot show contention when the
   FPGA and the part drive the data bus together. It supports full-page bursts
   only, and the read mask latency is modelled but not exercised.

@@ -585,24 +585,38 @@ module tb_capture_replay;
         // WORD RESET ALONE IN MID-CAPTURE
         // Once at a random time, which often catches a burst in flight, and
         // once with no burst owed, where only the mark on the first entry
-        // after the reset can end the capture.
-        for (int round = 0; round < 2; round++) begin
+        // after the reset can end the capture. The third reset falls within
+        // 300 clocks of a burst being taken and lasts 1 to 3 us, longer than
+        // the entries left in the link, so the burst runs dry before the
+        // marked entry arrives and the dry pull ends the capture.
+        for (int round = 0; round < 3; round++) begin
+            int dry_ends_before;
             reg_write(CAP_CTRL, 32'h1);
             #(150_000_000);
             if (round == 0) begin
                 #($urandom_range(1, 9000));
-            end else begin
+            end else if (round == 1) begin
                 do @(posedge sdram_clk);
                 while (dut.u_writer.owed != 0 || dut.u_writer.cmd_valid || dut.u_writer.level_min >= 330);
+            end else begin
+                do @(posedge sdram_clk);
+                while (!(dut.u_writer.cmd_valid && dut.u_writer.cmd_ready));
+                repeat ($urandom_range(0, 300)) @(posedge sdram_clk);
             end
+            dry_ends_before = dry_ends;
             word_rst_n = 1'b0;
-            repeat ($urandom_range(4, 10)) @(posedge word_clk);
+            repeat ((round == 2) ? $urandom_range(100, 300) : $urandom_range(4, 10)) @(posedge word_clk);
             word_rst_n <= 1'b1;
             wait_capture_end(100);
-            if (!(capture_cause == CAUSE_RESTART || (round == 0 && capture_cause == CAUSE_LOST)) ||
+            if (!(capture_cause == CAUSE_RESTART || (round != 1 && capture_cause == CAUSE_LOST)) ||
                 capture_length == 0) begin
                 err_reset++;
                 $display("word reset: cause %0d, length %0d", capture_cause, capture_length);
+            end
+            if (round == 2 && (capture_cause != CAUSE_LOST || dry_ends == dry_ends_before)) begin
+                err_dry_pull++;
+                $display("word reset held past a burst: cause %0d, %0d dry pulls ending the capture",
+                         capture_cause, dry_ends - dry_ends_before);
             end
             replay_and_check(0, 0, capture_length, "capture cut by a word reset", 1'b1);
         end
@@ -675,14 +689,18 @@ module tb_capture_replay;
     int holdoff;
     int level_checks;
 
-    always @(posedge sdram_clk) begin
-        int         held;
+    function automatic int entries_held();
         logic [9:0] far_stored;
         logic [4:0] near_stored;
         far_stored  = dut.u_link.u_fifo_a.wbin - dut.u_link.u_fifo_a.rbin;
         near_stored = dut.u_link.near_write - dut.u_link.near_read;
-        held = int'(far_stored) + int'(dut.u_link.u_fifo_a.ram_valid) + int'(dut.u_link.u_fifo_a.out_valid) +
+        return int'(far_stored) + int'(dut.u_link.u_fifo_a.ram_valid) + int'(dut.u_link.u_fifo_a.out_valid) +
                $countones(dut.u_link.hop_valid) + int'(near_stored) + $countones(dut.u_link.slot_valid);
+    endfunction
+
+    always @(posedge sdram_clk) begin
+        int held;
+        held = entries_held();
         if (!dut.u_link.u_fifo_a.rside_rst_n || !dut.u_link.u_fifo_a.wside_rst_n || !dut.u_link.near_ready ||
             !dut.u_link.reset_chain[4])
             holdoff = 12;
@@ -833,8 +851,14 @@ module tb_capture_replay;
     // A pull from the empty write queue of a busy writer stops bursts and
     // entries from the next clock until the capture ends. The capture ends
     // with cause 3 in that clock unless it already had a cause.
+    // The clock after a dry pull that ends a capture is counted apart when
+    // the link holds the words of a burst and of those owed (1.5 x entries
+    // >= owed + 520), since only then could a faulty writer issue there.
     int         dry_pulls;
     int         dry_ends;                        // dry pulls that end a capture
+    int         ready_after_dry;                 // of those, a burst's words held in the clock after
+    int         writer_owed;                     // words of accepted bursts not yet pulled
+    bit         dry_end_before;
     bit         dry_before;
     bit         dry_last;                        // the last edge took a dry pull
     bit         writer_valid_before;
@@ -844,10 +868,23 @@ module tb_capture_replay;
     logic [2:0] cause_at_pull;
 
     always @(posedge sdram_clk) begin
+        bit dry;
+        if (dry_end_before &&
+            3 * entries_held() >= 2 * (writer_owed + 512 * int'(dut.u_writer.cmd_valid) + 520))
+            ready_after_dry++;
+
+        dry                 = dut.u_writer.busy && dut.u_writer.wr_pull && dut.u_writer.queue_count == 3'd0;
+        dry_end_before      = dry && !dry_before && dut.u_writer.end_cause == 3'd0;
+        dry_before          = dry;
         writer_valid_before = dut.u_writer.cmd_valid;
         writer_ready_before = dut.u_writer.cmd_ready;
         push_before         = dut.u_writer.push;
-        dry_before          = dut.u_writer.busy && dut.u_writer.wr_pull && dut.u_writer.queue_count == 3'd0;
+
+        if (!dut.u_writer.rst_n)
+            writer_owed = 0;
+        else
+            writer_owed += 512 * int'(dut.u_writer.cmd_valid && dut.u_writer.cmd_ready) -
+                           int'(dut.u_writer.wr_pull);
     end
 
     always @(negedge sdram_clk)
@@ -968,7 +1005,7 @@ module tb_capture_replay;
     endtask
 
     // WATCHDOG
-    // The scenarios take 11.8 ms. A full-depth run captures 5,592,404 samples
+    // The scenarios take 14.1 ms. A full-depth run captures 5,592,404 samples
     // per port in 109 ms and replays them at 12.8 Msps, 546 ms in all.
     initial begin
         if (fulldepth)
@@ -1001,8 +1038,8 @@ module tb_capture_replay;
         check("SDRAM models and controller lockstep", err_model, passed, failed);
         check("capture link keeps 16 credits, no near FIFO overflow, FIFO flags move only at edges",
               err_credit + (credit_checks == 0), passed, failed);
-        $display("%0d sdram reset entries, %0d releases, %0d replay reads, %0d dry pulls (%0d ending a capture) checked",
-                 reset_entries, reset_releases, issue_checks, dry_pulls, dry_ends);
+        $display("%0d sdram reset entries, %0d releases, %0d replay reads, %0d dry pulls (%0d ending a capture, %0d of those with a burst held in the clock after) checked",
+                 reset_entries, reset_releases, issue_checks, dry_pulls, dry_ends, ready_after_dry);
         check("sdram reset groups enter reset with sdram_arst_n and leave it together two clocks after sdram_rst_n",
               err_release + (reset_entries == 0) + (reset_releases == 0), passed, failed);
         check("replay reads issued with words left, a nonzero length and room for the words owed, no FIFO refusal",
@@ -1011,8 +1048,8 @@ module tb_capture_replay;
             check("no dry pull in the full-depth capture, whose word side is never reset",
                   dry_pulls + err_dry_pull, passed, failed);
         else
-            check("no burst or entry after a dry pull, which ends the capture with cause 3",
-                  err_dry_pull + (dry_pulls == 0), passed, failed);
+            check("a capture ended by a dry pull, no burst or entry after a dry pull, which ends the capture with cause 3",
+                  err_dry_pull + (dry_pulls == 0) + (dry_ends == 0), passed, failed);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "tb_capture_replay failed");
     endtask
