@@ -50,54 +50,53 @@ coverage, `make fulldepth` the full-depth capture and replay, and
 
 ## Status
 
-Release 1.0 landed at `a537ddd` with sdram_clk missing on every seed. This
-update reworks capture and replay for sdram_clk (reset copies per group,
-FIFO side resets from one flop, registered replay and writer decisions, a
-two-slot near FIFO, hop bands in the floorplan) and the correlator's peak
-test for core_clk, all found with `flow/endpoint_report.py`, which lists
-every failing endpoint of a routed seed (`runs/pnr_closure.rst`, runs 12 to
-20). `.ci/run` passed on a clean checkout of `6feb072`, the latest RTL. The release
-stages that need hours (rates, R6, full depth, coverage, four-state run and
-the netlist smoke test) last ran at `905ec21` and `aae94b1`, before these
-changes, and have not been run again. Each figure names the commit or run it
-comes from.
+The release criterion for timing is met. Run 23 is `make release` on a clean
+checkout of `b5c459c`, which holds the present RTL, constraints and flow.
+Seeds 1 (the committed seed) and 2 meet every clock, setup and hold, with
+their crossings and I/O registers in bound, and `make bitstream` packed seed 1.
+Seeds 3 and 4 did not finish routing within the 110-minute limit
+(`runs/pnr_closure.rst`, run 23). The same run passed CI and every long
+release stage (rates, R6, SDRAM efficiency, full depth, coverage, four-state
+run and the netlist smoke test). Later commits change only testbenches and
+documents. Each figure names the commit or run it comes from.
 
 | Item | State |
 |---|---|
 | Specification, review table, interface, pin, clock, I/O timing and floorplan notes | written; review rows R1 to R8, S1 to S4, D1 to D4, C1 to C5 and X1 to X4 each name their test or run |
-| Core RTL at full size, bit-exact with the model | met: `make test-coretb` in CI at `6feb072`, ten cases on all four lanes (the sample count and frame number crossing their wraps in `count_wrap`), 7,226,212 checks passed, 0 failed, on FPGA and ASIC wrapper models |
-| Independent unit testbenches | `make test-utest` in CI at `6feb072`: 1,128,733 checks passed, 0 failed; `make test-front` 673 passed, 0 failed, with every peak decision of the correlator checked |
+| Core RTL at full size, bit-exact with the model | met: `make test-coretb` in run 23 at `b5c459c`, ten cases on all four lanes (the sample count and frame number crossing their wraps in `count_wrap`), 7,226,212 checks passed, 0 failed, on FPGA and ASIC wrapper models |
+| Independent unit testbenches | `make test-utest` in run 23 at `b5c459c`: 1,128,733 checks passed, 0 failed; `make test-front` at `11c1b65`: 729 passed, 0 failed, with every peak decision of the correlator checked on the lane feed and on a second feed with gaps of 4 to 40 clocks |
 | Carrier offset below 2% on 95% of bursts at 20 dB | met in the model at `be344dc`: 98.8%, 99.6%, 99.6% at prefixes 128, 256, 512 (`runs/model_performance.rst`) |
 | Next-symbol deadline | met: 86 to 87 clocks from last pilot to record write at every prefix, budget 256 (`runs/core_deadline.rst`) |
 | Lane out of context at 68 MHz | met on three seeds: 85.4, 80.0 and 83.8 MHz at `be5b245` (`runs/lane_ooc.rst`) |
-| Top-level testbench, LVDS pins to SDRAM to core to USB, bit-exact | met: `make test-toptb` in CI at `6feb072`, 1,334 passed, 0 failed (main, R1 at 0 and +-100 ppm, each domain reset alone, and the interface runs written from `doc/interface.rst`) |
-| Shell units | `test-lvds` 387, `test-cdc` 240, `test-capture` 51 (with the reset release, replay issue and dry pull checks) and `test-host` 60 passed, 0 failed, in CI at `6feb072` |
-| Stated rates at the top level | met: `make rates-toptb` in the release run at `905ec21`, 52 passed: 409.6 Mb/s per pair, 4,915.2 Mb/s captured with every sample checked, 12.8 Msps per port replayed one sample per four core clocks, SDRAM write efficiency 98.62% against 70% |
-| SDRAM write efficiency | met: `make rate-sdram` in the release run at `905ec21`, 99.08% on a full-depth sweep against 60.0% of the bus needed for the capture rate |
-| Map-queue overflow (R6) at the top level | met: `make r6-toptb` in the release run at `905ec21`, 878 passed, `LATE_MAP_COUNT` seen at the registers on all four lanes |
-| Full-depth capture and replay | met: `make fulldepth` in the release run at `905ec21`, 5,592,404 samples per port captured and replayed in order |
-| Full-device timing | the committed seed meets every clock, the release criterion (it and one other in one run) not yet: in run 20 (`6feb072`, the present RTL, constraints and flow) seed 1 meets word 128.7, sdram 141.2, core 59.8 and usb 80.2 MHz; seed 3 misses sdram_clk by 43 ps (127.3 MHz) and seed 4 reaches 114.4 MHz, every other clock met on both; seed 2 was still routing. Single seeds also met every clock in runs 15, 16 and 19. Crossings and I/O registers in bound on every routed seed (`runs/pnr_closure.rst`) |
-| Whole-design size | 58,155 TRELLIS_COMB (69%), 50,004 TRELLIS_FF, 152 DP16KD, 76 MULT18X18D and 149 I/O after packing, `make pack` in CI at `6feb072`; the specification's unit sizes are estimates |
-| Clock crossings | checked on every routed seed by `flow/check_crossings.py`, data, enable and reset pins; in bound on every routed seed of runs 13 to 20 |
+| Top-level testbench, LVDS pins to SDRAM to core to USB, bit-exact | met: `make test-toptb` in run 23 at `b5c459c`, 1,334 passed, 0 failed (main, R1 at 0 and +-100 ppm, each domain reset alone, and the interface runs written from `doc/interface.rst`) |
+| Shell units | `test-lvds` 387, `test-cdc` 240, `test-capture` 51 and `test-host` 60 passed, 0 failed, in run 23 at `b5c459c`; `test-capture` 51 passed at `3828fd3` with a dry pull ending a capture on every seed |
+| Stated rates at the top level | met: `make rates-toptb` in run 23 at `b5c459c`, 52 passed: 409.6 Mb/s per pair, 4,915.2 Mb/s captured with every sample checked, 12.8 Msps per port replayed one sample per four core clocks, SDRAM write efficiency 98.63% against 70% |
+| SDRAM write efficiency | met: `make rate-sdram` in run 23 at `b5c459c`, 99.08% on a full-depth sweep against 60.0% of the bus needed for the capture rate |
+| Map-queue overflow (R6) at the top level | met: `make r6-toptb` in run 23 at `b5c459c`, 878 passed, `LATE_MAP_COUNT` seen at the registers on all four lanes; a burst map that never counts fails 8 checks (`doc/units/top_tb.rst`) |
+| Full-depth capture and replay | met: `make fulldepth` in run 23 at `b5c459c`, 5,592,404 samples per port captured and replayed in order, no dry pull, 9 passed, 0 failed; the refresh, SDRAM reset and retrain checks belong to other scenarios and print NOT RUN |
+| Full-device timing | met in run 23 at `b5c459c`: seed 1 word 127.5, sdram 133.9, core 60.5 and usb 80.3 MHz; seed 2 word 135.7, sdram 152.0, core 61.0 and usb 77.5 MHz; no hold violation; seeds 3 and 4 stopped unrouted at the limit (`runs/pnr_closure.rst`) |
+| Whole-design size | 58,155 TRELLIS_COMB (69%), 50,004 TRELLIS_FF, 152 DP16KD, 76 MULT18X18D and 149 I/O after packing, `make pack` at `6feb072`; the specification's unit sizes are estimates |
+| Clock crossings | checked on every routed seed by `flow/check_crossings.py`, data, enable and reset pins; in bound on seeds 1 and 2 of run 23 and on every routed seed of runs 13 to 22 |
 | I/O timing | budgets in `doc/io_timing.rst`: worst margins SDRAM 0.51 ns, LVDS 0.43 ns, USB 0.39 ns, each on assumed board and part figures; I/O registers checked on every routed seed |
-| Line coverage | met: `make coverage` in the release run at `905ec21`, 94.9% of the RTL's lines (`runs/coverage.rst`) |
+| Line coverage | met: `make coverage` in run 23 at `b5c459c`, 95.2% of the RTL's lines, 3,695 of 3,882 (`runs/coverage.rst`) |
 | Pins | met: 163 pins, every port located with its I/O standard, checked against the Trellis database in CI |
-| Bitstream | `make bitstream` packed run 20 seed 1 at `6feb072` after checking its key and timing: 1,652,700 bytes |
-| Netlist smoke test | met: `make smoke-toptb` on the netlist that went to place and route, 319 passed, 0 failed, at `905ec21` (run 10) and at `aae94b1` (run 11) |
-| Four-state run | met: `make xcheck-toptb` in the release run at `905ec21`, 6 passed, 0 failed |
-| Planted faults | every live row of `tests/mutations.tsv` caught in CI at `6feb072` (rows 1, 3, 8, 9, 10, 13), rows 5 and 12 shown equivalent, rows 2, 4, 6 and 7 gone with their lines and row 11 not building (`runs/planted_faults.rst`) |
-| CI | `.ci/run` passed on a clean checkout of `6feb072` with an empty HOME: 24 min 37 s with four place-and-route seeds beside it (27 min 3 s at `63aa606`); 10 min 45 s on a quieter machine at `9982fc7` (`runs/planted_faults.rst`) |
+| Bitstream | `make bitstream` in run 23 packed seed 1 at `b5c459c` after checking its key and timing: 1,651,498 bytes |
+| Netlist smoke test | met: `make smoke-toptb` in run 23 on the netlist of `b5c459c` that went to place and route, 319 passed, 0 failed |
+| Four-state run | met: `make xcheck-toptb` in run 23 at `b5c459c`, 6 passed, 0 failed |
+| Planted faults | every live row of `tests/mutations.tsv` caught in run 23 at `b5c459c` (rows 1, 3, 8, 9, 10, 13), rows 5 and 12 shown equivalent, rows 2, 4, 6 and 7 gone with their lines and row 11 not building (`runs/planted_faults.rst`) |
+| CI | `make ci` passed in run 23 at `b5c459c` in about 17 minutes, the first stage of `make release` on a clean checkout with an empty HOME |
 
 ## Known issues
 
-1. The release criterion is not met: no run has had the committed seed (1)
-   and another seed meeting every clock together. In run 20 (`6feb072`)
-   seed 1 meets every clock and `make bitstream` packs it, but seed 3 misses
-   sdram_clk by 43 ps (the near FIFO's head select reaching the writer's
-   state enables through a 2.1 ns route), seed 4 by 0.93 ns (the writer's
-   state reaching its carry enables across 21 rows), and seed 2 had not
-   finished routing. Earlier, seed 1 missed core_clk by 0.1 to 0.35 ns in
-   runs 13 and 16 (`runs/pnr_closure.rst`).
+1. Router2 does not converge on about half of the seeds. In run 23 seeds 3
+   and 4 stayed above 2,900 overused wires and were stopped at the
+   110-minute limit, as in runs 11 to 22. The overuse sits around the block
+   RAM and multiplier rows where the lanes' record memories and commit
+   engines are placed, spread thinly over many nets, and seeds whose placement
+   wirelength is above 500,000 rarely converge (`runs/pnr_closure.rst`,
+   Router2 congestion). `make pnr-seeds` counts such a seed as failed. On
+   seed 3 of run 21 the static placer also stayed in its second strict
+   legalisation for 100 minutes, for a reason not found.
 2. Carrier tracking near the edge of the acquisition range: bursts with
    `|eps|` above 0.37 end above 2% more often, because the rotator corrects
    after the FFT and the inter-carrier interference stays in the pilots
@@ -124,25 +123,17 @@ comes from.
     check treats their absence as no violation. The falling-edge USB input
     registers' transfer to the rising edge is not timed by nextpnr; its
     budget (5.61 ns) comes from the routed delays of a small design.
-11. The I/O budgets rest on assumed board and part figures, and the SDRAM
+11. nextpnr gives the core reset's global line no delay, so the reported
+    slack of the core reset release (14.1 ns on seed 1 of run 22) is
+    optimistic by the line's insertion delay (`doc/clocks.rst`).
+12. The I/O budgets rest on assumed board and part figures, and the SDRAM
     read-to-write bus turnaround is not budgeted (`doc/io_timing.rst`).
-12. `make ooc-host` does not pack, because the USB registers now belong in
+13. `make ooc-host` does not pack, because the USB registers now belong in
     I/O cells that an out-of-context run has no pins for.
-13. The R6 late-map checks have not been seen to fail on a bad input.
-14. Router2 did not converge on about half of the seeds of runs 11 to 18
-    (overuse stuck near 1,000 wires or growing again); the cause of the
-    congestion is not known. `make pnr-seeds` stops such a seed after
-    `PNR_LIMIT` (110 minutes) and counts it as failed.
-15. The release stages that take hours (`rates-toptb`, `r6-toptb`,
-    `rate-sdram`, `fulldepth`, `coverage`, `xcheck-toptb`, `smoke-toptb`)
-    have not run since the capture and replay changes of `aae0316` to
-    `63aa606`; their figures above are from `905ec21` and `aae94b1`. The
-    near FIFO's two output slots in particular have not been through the
-    full-rate run.
-16. In `make test-capture` no burst is ever ready in the clock right after a
-    dry pull, so a writer that issued a burst there would pass, and on one of
-    the three seeds no dry pull ends a capture.
-17. The correlator's peak threshold is loaded in engine clock 6, which is
-    right for positions four or more clocks apart. Every test has them
-    exactly four apart, so a threshold loaded in clock 2 also passes
-    (`make test-front`).
+14. No port sequence puts a burst ready in the clock right after a dry pull
+    (`doc/units/capture_replay.rst`), so `make test-capture` never reaches it
+    and a writer that issued a burst there would pass. The writer's
+    `dry_pulled` term in its burst test is redundant for the specified inputs.
+15. The independent unit testbench of `range_corr` compares only results, and
+    a peak threshold loaded one position early passes it; `make test-front`
+    catches that fault (`doc/units/unit_tests.rst`).
