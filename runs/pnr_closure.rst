@@ -811,17 +811,90 @@ iteration 34). They have no result, and ``make endpoints`` and
 ``flow/check_seeds.py`` did not run, so the checks of seeds 1 and 2 above
 were run by hand with the same scripts.
 
+Run 23: release run
+-------------------
+
+Run 23 is ``make release`` on a clean checkout of ``b5c459c`` with an empty
+build folder, on a new machine, from 11:05 to 13:14. CI passed first, then
+the four seeds ran side by side beside the long simulation stages, every one
+of which passed (``README.md``). Seeds 1 and 2 gave exactly the placement,
+routing and figures of run 22, so the flow repeats from committed files.
+Seeds 3 and 4 placed with wirelengths of 499,090 and 544,496 and did not
+converge: seed 3 had 7,039 overused wires at iteration 40 and seed 4 17,255
+at iteration 47 when the 110-minute limit stopped them.
+
+.. list-table:: Run 23, routed maximum frequency (MHz)
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - word_clk
+     - 102.4
+     - 127.5
+     - 135.7
+     - not routed
+     - not routed
+   * - sdram_clk
+     - 128
+     - 133.9
+     - 152.0
+     - not routed
+     - not routed
+   * - core_clk
+     - 51.2
+     - 60.5
+     - 61.0
+     - not routed
+     - not routed
+   * - usb_clk
+     - 60
+     - 80.3
+     - 77.5
+     - not routed
+     - not routed
+
+.. code-block:: text
+
+   make pnr-seeds, run 23 (flow/check_seeds.py)
+   build/pnr/seed1: timing met, crossings in bound, I/O registers in place, passed
+   build/pnr/seed2: timing met, crossings in bound, I/O registers in place, passed
+   build/pnr/seed3: no routed result, failed
+   build/pnr/seed4: no routed result, failed
+   seeds passing: build/pnr/seed1, build/pnr/seed2
+
+   make endpoints, seed 1
+   Clock $glbnet$sdram_clk  period 7.812 ns
+     endpoints 7208  failing 0  worst slack 0.343 ns  total negative slack 0.000 ns
+   Clock $glbnet$core_clk  period 19.531 ns
+     endpoints 122835  failing 0  worst slack 3.002 ns  total negative slack 0.000 ns
+
+   make bitstream
+   -rw-r--r-- 1 root root 1651498 Dec 21 13:14 build/pnr/seed1/gowanda_top.bit
+
+nextpnr reported no hold violation on either routed seed. The longest
+routed crossing on seed 1 is the button reset into the near FIFO's reset
+group on sdram_clk (5.160 ns), within its bound.
+
 Release criterion
 -----------------
 
-The committed seed (1) and one other must meet every clock in the same run.
-Four seeds have now met every clock with their crossings and I/O registers
-in bound: seed 2 of run 15 (``fc291dd``, sdram_clk 128.6 MHz), seed 3 of
-run 16 (``d6b7492``, 133.7 MHz), seed 2 of run 19 (``63aa606`` with the
-floorplan of ``729e722``, 128.9 MHz) and seed 1 of run 20 (``6feb072``,
-141.2 MHz), which ``make bitstream`` packed. No run has yet had two passing
-seeds: in run 20 seed 3 misses by 43 ps and seed 4 by 0.93 ns, and seed 2
-had not finished routing. The criterion is therefore not met.
+The committed seed (1) and one other must meet every clock in the same run,
+with all four seeds reported. Run 22 first had two passing seeds, and run 23,
+the release run from a clean checkout of ``b5c459c``, repeated them: seeds 1
+and 2 meet every clock, setup and hold, with their crossings and I/O registers
+in bound, and ``make bitstream`` packed seed 1. The criterion is met. Seeds 3
+and 4 did not route, which leaves router2's convergence as the open weakness
+of the flow (Router2 congestion above).
+
+Before run 22, four single seeds had met every clock with their crossings and
+I/O registers in bound: seed 2 of run 15 (``fc291dd``, sdram_clk 128.6 MHz),
+seed 3 of run 16 (``d6b7492``, 133.7 MHz), seed 2 of run 19 (``63aa606``
+with the floorplan of ``729e722``, 128.9 MHz) and seed 1 of run 20
+(``6feb072``, 141.2 MHz).
 
 .. list-table:: sdram_clk by run, best routed seed (MHz)
    :header-rows: 1
@@ -870,9 +943,23 @@ had not finished routing. The criterion is therefore not met.
      - ``6feb072``
      - 141.2
      - 0
+   * - 21
+     - ``f2028a1``
+     - 130.7
+     - 0
+   * - 22
+     - ``b5c459c``
+     - 152.0
+     - 0
+   * - 23
+     - ``b5c459c``
+     - 152.0
+     - 0
 
-The fixes since run 11 each removed a group that the endpoint report showed,
-and the remaining misses are single long routes that move from seed to seed:
-the crossing's last hop (addressed in ``729e722``, run 19), and routes
-between the replay FIFOs' block RAMs and their logic, which remain. Two of
-the four seeds of each run do not converge in router2.
+The fixes since run 11 each removed a group that the endpoint report showed.
+On seed 1 of run 23 four sdram_clk groups have less than 0.7 ns of slack:
+the writer's ``busy`` into the capture register's low half and into ``take``
+(0.343 and 0.539 ns, six levels), and ``replay_ok`` into ``replay_first``
+and replay FIFO B's push (0.505 and 0.609 ns, five levels), each with about
+80% of its delay in routing (``flow/endpoint_report.py --below 0.7``).
+About half of the seeds of runs 11 to 23 did not converge in router2.
