@@ -61,6 +61,7 @@ pnr: $(BUILD)/impl/gowanda_top.json constraints/gowanda.lpf
 	$(PYTHON) flow/check_timing.py $(BUILD)/pnr/seed$(SEED)
 	$(PYTHON) flow/check_crossings.py $(BUILD)/pnr/seed$(SEED)/crossings.json
 	$(PYTHON) flow/check_io_regs.py doc/io_timing.rst $(BUILD)/pnr/seed$(SEED)/routed.json
+	$(PYTHON) flow/check_fall_transfer.py $(BUILD)/pnr/seed$(SEED)
 
 # Registers that the I/O timing budgets need in the I/O cells
 .PHONY: check-io

@@ -300,15 +300,21 @@ before, so the bridge's cycles do not change.
 - Input setup: 7.5 + 0.2 + 2.42 − (7.15 + 0.5 + 0.970) − 0.317 = 1.18.
 - Input hold: 16.667 + 1.0 + 0.2 + 0.921 − (9.17 + 0.5 + 3.97) − 0.258 = 4.89.
 - Transfer from the falling-edge register to the fabric register, within the
-  clock's low time: 7.5 − 0.364 − 1.53 = 5.61. The 0.364 is
-  ``IOLOGIC:MODE=IREG``, ``CLK`` to ``INFF``, and 1.53 is the longest
-  routed delay of these connections in two runs of the small design below
-  (1.53 and 1.19). The fabric flip-flop's setup from ``M`` is zero in the
-  database.
+  clock's low time: 7.5 − 0.364 − 1.59 = 5.55. The 0.364 is
+  ``IOLOGIC:MODE=IREG``, ``CLK`` to ``INFF``, and 1.59 is the longest
+  routed delay of these connections on the two routed seeds of run 23
+  (``usb_txe_n``, 1.586 on seed 2, and ``usb_pad[6]``, 1.280 on seed 1). The
+  fabric flip-flop's setup from ``M`` is zero in the database.
 
-nextpnr's timing report of the small design below has no falling-edge path
-for these registers, so nextpnr neither checks nor reports this half-period
-transfer. The figure above is the only check of it.
+nextpnr has no falling-edge path for these registers, so it neither checks
+nor reports this half-period transfer. ``flow/check_fall_transfer.py`` does,
+on every routed seed from ``make pnr`` and ``make pnr-seeds``. It finds the
+ten input registers whose I/O logic has ``CLKIMUX`` "INV", takes the routed
+delay of each ``INFF`` connection from the SDF and fails when one exceeds
+7.5 − 0.364 − 0, when a register or its connection is missing, or on an
+unparsed line. Like the budget, it takes the clock to reach the I/O logic and
+the fabric register at the same time, and nextpnr writes no delay for the
+global clock routes that would show a difference.
 
 We chose this over an input delay. A ``DELAYG`` with ``DEL_MODE``
 "USER_DEFINED" and ``DEL_VALUE`` 120 would give an input hold of 0.39 and a

@@ -2,8 +2,8 @@ import os
 import subprocess
 import sys
 
-# A seed passes when it meets every clock and its crossings and I/O registers
-# are in bound. The committed seed must pass, and at least one other too.
+# A seed passes when it meets every clock and its crossings, I/O registers and
+# falling-edge input transfers are in bound. The committed seed must pass, and at least one other too.
 committed = sys.argv[1]
 folders = sys.argv[2:]
 if not folders:
@@ -23,10 +23,11 @@ for folder in folders:
     timing = check(["flow/check_timing.py", folder])
     crossings = check(["flow/check_crossings.py", os.path.join(folder, "crossings.json")])
     io_regs = check(["flow/check_io_regs.py", "doc/io_timing.rst", os.path.join(folder, "routed.json")])
-    verdict = "passed" if timing and crossings and io_regs else "failed"
-    print("%s: timing %s, crossings %s, I/O registers %s, %s" % (
+    transfer = check(["flow/check_fall_transfer.py", folder])
+    verdict = "passed" if timing and crossings and io_regs and transfer else "failed"
+    print("%s: timing %s, crossings %s, I/O registers %s, falling-edge transfers %s, %s" % (
         folder, "met" if timing else "missed", "in bound" if crossings else "out of bound",
-        "in place" if io_regs else "misplaced", verdict))
+        "in place" if io_regs else "misplaced", "in bound" if transfer else "out of bound", verdict))
     if verdict == "passed":
         passing.append(folder)
 

@@ -877,7 +877,10 @@ at iteration 47 when the 110-minute limit stopped them.
 
 nextpnr reported no hold violation on either routed seed. The longest
 routed crossing on seed 1 is the button reset into the near FIFO's reset
-group on sdram_clk (5.160 ns), within its bound.
+group on sdram_clk (5.160 ns), within its bound. ``flow/check_fall_transfer.py``
+was written after the run and then run on its routed seeds. It passes on
+both, and the longest transfer from a falling-edge USB input register is
+1.586 ns (``usb_txe_n``, seed 2) against 7.136 ns.
 
 Release criterion
 -----------------

@@ -77,7 +77,7 @@ documents. Each figure names the commit or run it comes from.
 | Full-device timing | met in run 23 at `b5c459c`: seed 1 word 127.5, sdram 133.9, core 60.5 and usb 80.3 MHz; seed 2 word 135.7, sdram 152.0, core 61.0 and usb 77.5 MHz; no hold violation; seeds 3 and 4 stopped unrouted at the limit (`runs/pnr_closure.rst`) |
 | Whole-design size | 58,188 TRELLIS_COMB (69%), 50,139 TRELLIS_FF, 152 DP16KD, 76 MULT18X18D and 149 I/O after packing, `make pack` in CI at `9723106`; the specification's unit sizes are estimates |
 | Clock crossings | checked on every routed seed by `flow/check_crossings.py`, data, enable and reset pins; in bound on seeds 1 and 2 of run 23 and on every routed seed of runs 13 to 22 |
-| I/O timing | budgets in `doc/io_timing.rst`: worst margins SDRAM 0.51 ns, LVDS 0.43 ns, USB 0.39 ns, each on assumed board and part figures; I/O registers checked on every routed seed |
+| I/O timing | budgets in `doc/io_timing.rst`: worst margins SDRAM 0.51 ns, LVDS 0.43 ns, USB 0.39 ns, each on assumed board and part figures; I/O registers and the falling-edge USB input transfers checked on every routed seed, the transfers with 5.55 ns of margin or more on seeds 1 and 2 of run 23 |
 | Line coverage | met: `make coverage` in run 23 at `b5c459c`, 95.2% of the RTL's lines, 3,695 of 3,882 (`runs/coverage.rst`) |
 | Pins | met: 163 pins, every port located with its I/O standard, checked against the Trellis database in CI |
 | Bitstream | `make bitstream` in run 23 packed seed 1 at `b5c459c` after checking its key and timing: 1,651,498 bytes |
@@ -120,9 +120,11 @@ documents. Each figure names the commit or run it comes from.
    4,093 bytes, and the zero records that a core reset puts into a results
    stream pass their CRC.
 10. nextpnr prints hold violations only when it finds one, so the timing
-    check treats their absence as no violation. The falling-edge USB input
-    registers' transfer to the rising edge is not timed by nextpnr; its
-    budget (5.61 ns) comes from the routed delays of a small design.
+    check treats their absence as no violation. nextpnr does not time the
+    falling-edge USB input registers' transfer to the rising edge;
+    `flow/check_fall_transfer.py` checks it from the routed SDF (5.55 ns of
+    margin on run 23), taking the clock to reach the I/O logic and the fabric
+    register together.
 11. nextpnr gives the core reset's global line no delay, so the reported
     slack of the core reset release (14.1 ns on seed 1 of run 22) is
     optimistic by the line's insertion delay (`doc/clocks.rst`).
