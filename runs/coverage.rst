@@ -47,4 +47,22 @@ changes in place:
 The target is met. The least covered files are the same, for the same
 reasons.
 
+Run 23, ``make release`` from a clean checkout of ``b5c459c``, ran it again
+on the RTL of the timing closure (capture link, writer, replay reader and the
+core reset's global line):
+
+.. code-block:: text
+
+   file                                       lines     hit percent
+   rtl/core/ofdma_sync_core.v                    28      25   89.3%
+   rtl/core/sync_lane.v                          79      65   82.3%
+   rtl/shell/host_cmd.v                         139     105   75.5%
+   rtl/shell/lvds_align.v                       236     211   89.4%
+   rtl/shell/lvds_clock_monitor.v               105      80   76.2%
+   rtl/shell/trace_buffer.v                      65      57   87.7%
+   total                                       3882    3695   95.2%
+
+The target is met. ``lvds_align.v`` and ``ofdma_sync_core.v`` are new in the
+list, just under 90%.
+
 Not measured: toggle and branch coverage, and the unit testbenches.
