@@ -28,20 +28,24 @@ test-host: $(HOST_BUILD)/tb/tb_host
 	$(PYTHON) tb/cdc/run_seeds.py $< --seeds $(HOST_SEEDS) --timeout 900
 
 # OUT-OF-CONTEXT TIMING
+# Clocks a third above their use. The USB pins keep their sites and I/O
+# standards from the board constraints, so that the pin registers are packed
+# into the I/O cells as in the full design. The wrapper's clock, reset and
+# stand-in ports have no board pin and are left to the placer.
 HOST_OOC := $(HOST_BUILD)/ooc
+HOST_OOC_CLOCKS := usb_clk=80 core_clk=68 word_clk=137 sdram_clk=171
 
-$(HOST_OOC)/host_ooc.json: tb/host/host_ooc.v $(HOST_RTL) $(HOST_CDC)
+ooc-host:
 	mkdir -p $(HOST_OOC)
-	yosys -q -l $(HOST_OOC)/synth.log -p "read_verilog $^; synth_ecp5 -top host_ooc -nowidelut -json $@"
-
-$(HOST_OOC)/report.json: $(HOST_OOC)/host_ooc.json tb/host/ooc_clocks.py
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< --out-of-context \
-		--pre-pack tb/host/ooc_clocks.py --seed 1 --threads 1 --report $@ --log $(HOST_OOC)/pnr.log
-
-ooc-host: $(HOST_OOC)/report.json
-	$(PYTHON) -c "import json, sys; u = json.load(open('$<'))['utilization']; \
-		luts, ebr = u['TRELLIS_COMB']['used'], u['DP16KD']['used']; \
-		print('host units: %d LUTs of 2400, %d EBR of 12' % (luts, ebr)); sys.exit(luts > 2400 or ebr > 12)"
+	yosys -q -l $(HOST_OOC)/synth.log -p "read_verilog $(HOST_RTL) $(HOST_CDC) tb/host/host_ooc.v; \
+		synth_ecp5 -top host_ooc -nowidelut -json $(HOST_OOC)/host_ooc.json"
+	grep '"usb_' constraints/gowanda.lpf | grep -v '^FREQUENCY' > $(HOST_OOC)/ooc.lpf
+	for clock in $(HOST_OOC_CLOCKS); do echo "FREQUENCY PORT \"$${clock%=*}\" $${clock#*=} MHZ;"; done >> $(HOST_OOC)/ooc.lpf
+	rm -f $(HOST_OOC)/report.json $(HOST_OOC)/routed.json $(HOST_OOC)/pnr.status
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(HOST_OOC)/host_ooc.json --lpf $(HOST_OOC)/ooc.lpf \
+		--lpf-allow-unconstrained --router router2 --seed 1 --threads 1 --report $(HOST_OOC)/report.json \
+		--write $(HOST_OOC)/routed.json --log $(HOST_OOC)/pnr.log > $(HOST_OOC)/pnr.out 2>&1; echo $$? > $(HOST_OOC)/pnr.status
+	$(PYTHON) tb/host/check_ooc.py $(HOST_OOC) $(HOST_OOC_CLOCKS)
 
 # FOUR-STATE RUN
 $(HOST_BUILD)/xcheck/tb_host_xcheck: tb/host/tb_host_xcheck.v $(HOST_RTL) $(HOST_CDC) $(HOST_PRIMITIVES)

@@ -132,8 +132,9 @@ Storing the whole 66-bit trace word would take 270,336 bits, which is 15 EBR
 at least. The trace buffer therefore keeps only ``i`` and ``q`` and rebuilds
 frame, symbol and bin from the first bin's tag and the bin's position. That
 needs the stored bins to be consecutive, so the capture stops at the first bin
-that breaks the sequence. The four units together use 2,630 LUTs and 12 EBR
-in the out-of-context run below, against 2,400 LUTs in the budget. The CRC
+that breaks the sequence. The four units together use about 2,655 LUTs and
+12 EBR in the out-of-context run below (2,716 with its wrapper), against the
+specification's estimate of 2,400 LUTs. The CRC
 and the phase registers added about 290 LUTs to the 2,341 of ``867b8cd``.
 
 Clock crossings
@@ -476,28 +477,77 @@ wait while its entry is still queued.
 one bit of the ``n``-th response byte and must fail its CRC check.
 ``make xcheck-host`` is a short four-state run in Icarus. It checks that no
 control output is unknown after reset and sends one sync and one register read
-through a minimal chip. ``make ooc-host`` runs the out-of-context place and
-route (seed 1) at 80 MHz on ``usb_clk`` and 68 MHz on ``core_clk``, and fails
-above 2,400 LUTs or 12 EBR. It does not pack at present, because the pin
-registers of ``host_usb_io`` are now I/O cell primitives, which have no pins
-out of context. The figures below come from the same yosys and nextpnr
-commands run on the working tree on top of ``867b8cd`` with ``host_usb_io.v``
-and ``host_bridge.v`` of ``867b8cd``.
+through a minimal chip.
+
+``make ooc-host`` places and routes the four units on their own, in a
+wrapper that keeps the USB pins. The USB ports take their sites and I/O
+standards from the board constraints when the run starts, so the pin
+registers of ``host_usb_io`` are packed into the I/O cells as in the full
+design. An ``--out-of-context`` run has no pins for these cells and does not
+pack. The wrapper's other ports have no pin on the board. They are the core,
+word and SDRAM clocks, one reset, and per domain a serial input and a
+registered parity output that stand in for the units' fabric ports. These are
+left to the placer with ``--lpf-allow-unconstrained``, which the full-device
+flow never uses. The check therefore confirms that every USB port has its
+site and I/O standard, so the option cannot hide a lost USB constraint.
+
+The clocks run a third above their use: ``usb_clk`` at 80 MHz, ``core_clk``
+at 68 MHz, ``word_clk`` at 137 MHz and ``sdram_clk`` at 171 MHz. The run uses
+router2, seed 1 and one thread, and fails when:
+
+- nextpnr exits with an error, or its report is missing or cannot be parsed;
+- a clock misses its target, has no figure or is constrained at another
+  frequency, or the report holds a clock without a target;
+- a USB port lacks its site or I/O standard, or its registers are not in its
+  I/O cell (the USB rows of the I/O register check in I/O timing budgets);
+- the run uses more than 2,400 LUTs, wrapper included, or 12 EBR.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Target (MHz)
-     - ``867b8cd`` (MHz)
-     - With CRC and phase registers (MHz)
+   * - Figure
+     - Limit
+     - ``6db1f6c``, seed 1
    * - ``usb_clk``
-     - 80
-     - 103.8
-     - 101.0
+     - 80 MHz
+     - 91.9 MHz
    * - ``core_clk``
-     - 68
-     - 131.2
-     - 126.3
+     - 68 MHz
+     - 115.4 MHz
+   * - ``word_clk``
+     - 137 MHz
+     - 275.7 MHz
+   * - ``sdram_clk``
+     - 171 MHz
+     - 281.2 MHz
+   * - LUTs (``TRELLIS_COMB``)
+     - 2,400
+     - 2,716
+   * - EBR
+     - 12
+     - 12
+   * - I/O logic cells
+     -
+     - 14, holding 30 registers
+
+The run fails on LUTs. The wrapper's parity trees take 61 of the 2,716
+(yosys on the wrapper with the four units as black boxes), which leaves about
+2,655 for the units. The last run without pins, with the CRC and phase
+registers but ``host_usb_io`` and ``host_bridge`` of ``867b8cd``, reached
+101.0 MHz on ``usb_clk`` and 126.3 MHz on ``core_clk``. With the pins in
+place the ``usb_clk`` logic is placed near the pins at the top edge, and the
+critical path runs from a trace store EBR output (4.26 ns clock to output)
+through the transmit byte selection to the trace read address, with 5.4 of
+its 10.9 ns in routing. nextpnr does not time the transfer of the falling-edge USB inputs to
+the rising edge, and this run does not check it. The full-device flow checks
+it from the SDF.
+
+The check was seen to fail on bad inputs. With ``HOST_OOC_CLOCKS`` set to
+500 MHz for ``usb_clk``, nextpnr exits with status 1 and the check fails both
+the exit status and ``usb_clk`` (91.9 MHz against 500 MHz). Run on a folder
+without ``report.json``, or on a report cut after 2,000 bytes, it fails as
+unable to read the run. It also fails on constraints without the site of
+``usb_rd_n``, on a missing routed netlist and on a clock left without a
+target.
 
 Line coverage has not been measured on these units alone.

@@ -130,8 +130,10 @@ documents. Each figure names the commit or run it comes from.
     optimistic by the line's insertion delay (`doc/clocks.rst`).
 12. The I/O budgets rest on assumed board and part figures, and the SDRAM
     read-to-write bus turnaround is not budgeted (`doc/io_timing.rst`).
-13. `make ooc-host` does not pack, because the USB registers now belong in
-    I/O cells that an out-of-context run has no pins for.
+13. `make ooc-host` fails on the host units' size: 2,716 LUTs with its
+    wrapper (about 2,655 without) against the specification's estimate of
+    2,400, at `6db1f6c`. Its clocks are met (`usb_clk` 91.9 of 80 MHz) and its
+    12 EBR are within the estimate (`doc/units/host_bridge.rst`).
 14. No port sequence puts a burst ready in the clock right after a dry pull
     (`doc/units/capture_replay.rst`), so `make test-capture` never reaches it
     and a writer that issued a burst there would pass. The writer's
