@@ -23,9 +23,10 @@ lint-sdram:
 	yosys -q -p "read_verilog -lib +/ecp5/cells_sim.v +/ecp5/cells_bb.v; read_verilog $(CDC_RTL) $(SDRAM_RTL); hierarchy -top capture_replay; proc; check -assert"
 
 # CDC TESTBENCHES
-$(SDRAM_BUILD)/cdc/%/tb: tb/cdc/tb_%.sv $(CDC_RTL)
+# The reset pulse checker comes first, because the benches use its package.
+$(SDRAM_BUILD)/cdc/%/tb: tb/cdc/tb_%.sv tb/top/cdc_reset_check.sv $(CDC_RTL)
 	mkdir -p $(SDRAM_BUILD)/cdc
-	$(SDRAM_VERILATOR) --top-module tb_$* -Mdir $(SDRAM_BUILD)/cdc/$* -o tb $< $(CDC_RTL)
+	$(SDRAM_VERILATOR) --top-module tb_$* -Mdir $(SDRAM_BUILD)/cdc/$* -o tb tb/top/cdc_reset_check.sv $< $(CDC_RTL)
 
 test-cdc: $(foreach t,$(CDC_TESTS),$(SDRAM_BUILD)/cdc/$(t)/tb)
 	$(PYTHON) tb/cdc/run_seeds.py $^ --seeds $(SDRAM_SEEDS)

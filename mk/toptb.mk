@@ -5,7 +5,8 @@ TOPTB_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-st
 TOPTB_RTL := $(wildcard rtl/wrap/*.v) $(wildcard rtl/core/*.v) $(wildcard rtl/shell/*.v)
 TOPTB_MODELS := sim/models/lvds_source.sv sim/models/sdram_model.sv sim/models/usb_fifo_model.sv \
                 $(wildcard sim/models/ecp5/*.v)
-TOPTB_TB := tb/top/tb_top.sv tb/top/top_tests.svh tb/top/release_tests.svh tb/top/interface_tests.svh
+TOPTB_TB := tb/top/tb_top.sv tb/top/top_tests.svh tb/top/release_tests.svh tb/top/interface_tests.svh \
+            tb/top/cdc_reset_check.sv
 
 # Yosys's own cell library is read where Yosys installed it, never copied.
 TOPTB_YOSYS_ECP5 = $(shell yosys-config --datdir)/ecp5

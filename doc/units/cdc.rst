@@ -292,3 +292,45 @@ second behaves the same at the ports. Three flops for the other
 side's reset were not tried, because without metastability or route delay a
 simulation cannot show the clock that it loses, and the argument above
 covers it.
+
+Reset length check
+~~~~~~~~~~~~~~~~~~
+
+The condition on the length of a domain reset is checked in simulation.
+``tb/top/cdc_reset_check.sv`` is bound to both sides of every
+``cdc_async_fifo`` and ``cdc_handshake`` in the top-level testbench and in
+``tb_cdc_fifo``, ``tb_cdc_handshake`` and ``tb_reg_cdc``, so the RTL is
+unchanged. For each pulse of a side's reset input it counts the rising edges
+of the other side's clock that fall strictly inside the pulse. An edge in the
+same time step as the assertion or the release is not counted, because in
+hardware it could sample either value. A pulse passes with three edges. It
+also passes when the other side's own reset input is low at some time during
+it, because that side is then cleared by its own reset. This covers the
+stopped word clock, and a core reset, which resets the word domain through
+the clock-loss monitor.
+
+A short pulse is printed when it ends, with the instance, the reset, its
+length in ns and its edge count, and it fails the run. At the end of a run
+the testbench prints for each of the two modules the number of pulses, how
+many were measured against the clock and the fewest edges among them, how
+many were covered by the other side's reset, and how many were short. A run
+in which no pulse of a module was measured against the other clock fails as
+well. A rise at time zero is the two-state start value and is not counted as
+a pulse, and a reset that is still low when the run ends is not checked. The
+netlist smoke run has no crossing modules to bind to and runs without the
+check.
+
+In ``make test-toptb`` every pulse spanned at least 35 clocks of the other
+side, and none relied on the other side's reset. The shortest was a
+``SYS_RESET`` domain reset measured against ``core_clk``. The ``tb/cdc``
+testbenches hold their resets just over three clocks of the other side and
+reach exactly three edges. On some seeds the first reset, which both sides
+start together, is covered by the other side's reset. We saw the check fail on
+scratch copies: a write reset of one write clock in ``tb_cdc_fifo`` and a
+destination reset of one destination clock in ``tb_cdc_handshake`` (8 to 16
+short pulses on each of seeds 1 to 3), the read reset of the capture FIFOs cut
+to one ``sdram_clk`` in ``capture_link`` in the R5 run (7.8 ns with one word
+clock edge, on both FIFOs), and ``core_rst_n`` forced low for one core clock
+in an R1 run (19.5 ns with one edge, on the results FIFO and both host bridge
+FIFOs). With the bind lines removed, ``tb_cdc_fifo`` counted no pulse and
+failed.

@@ -139,6 +139,11 @@ Checks
    * - link
      - ``lvds_lost_flag`` pin
      - never rises while the link is expected up
+   * - crossing resets
+     - reset inputs of every ``cdc_async_fifo`` and ``cdc_handshake`` (RTL only)
+     - each reset pulse of one side spans three rising edges of the other
+       side's clock or meets that side's own reset, and at least one pulse of
+       each module is measured against the clock (``doc/units/cdc.rst``)
    * - models
      - SDRAM and USB models
      - no timing or pin error
@@ -611,8 +616,8 @@ they had no record to compare, on the RTL as on the netlist.
 
 The bench leaves out its internal probes when built with ``NETLIST``, so the
 sample port watch, the replay read watch, the comparison with the core's own
-ports and the R5 cases do not run on the netlist. The USB model takes the
-bridge's output enable from WR# there.
+ports, the crossing reset check and the R5 cases do not run on the netlist.
+The USB model takes the bridge's output enable from WR# there.
 
 Yosys's ``cells_sim.v`` is read where Yosys installed it, for ``LUT4``,
 ``TRELLIS_FF``, ``CCU2C`` and ``TRELLIS_DPR16X4``. Yosys ships ``DP16KD`` and

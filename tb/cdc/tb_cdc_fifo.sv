@@ -45,6 +45,12 @@ module tb_cdc_fifo;
 
     cdc_async_fifo #(.W(W), .AW(AW)) dut (.*);
 
+    // CROSSING RESET CHECKS
+    bind cdc_async_fifo cdc_reset_check #(.KIND("cdc_async_fifo"), .RESET("wrst_n"), .FAR_CLOCK("rclk"))
+        u_wrst_check (.rst_n(wrst_n), .far_clk(rclk), .far_rst_n(rrst_n));
+    bind cdc_async_fifo cdc_reset_check #(.KIND("cdc_async_fifo"), .RESET("rrst_n"), .FAR_CLOCK("wclk"))
+        u_rrst_check (.rst_n(rrst_n), .far_clk(wclk), .far_rst_n(wrst_n));
+
     // CHECK COUNTERS
     int err_order;
     int err_refuse;
@@ -262,6 +268,8 @@ module tb_cdc_fifo;
         check("every accepted entry delivered", err_drain, passed, failed);
         check("outputs change only at their own clock edges", err_edge, passed, failed);
         check("traffic reached full, resets and first-cycle accesses", err_coverage, passed, failed);
+        $display("%s", cdc_reset_check_pkg::summary("cdc_async_fifo"));
+        check("reset pulses over three clocks of the other side", cdc_reset_check_pkg::misses("cdc_async_fifo"), passed, failed);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "tb_cdc_fifo failed");
     endtask

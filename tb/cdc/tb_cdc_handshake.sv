@@ -49,6 +49,12 @@ module tb_cdc_handshake;
 
     cdc_handshake #(.WQ(WQ), .WR(WR), .TIMEOUT(TIMEOUT)) dut (.*);
 
+    // CROSSING RESET CHECKS
+    bind cdc_handshake cdc_reset_check #(.KIND("cdc_handshake"), .RESET("srst_n"), .FAR_CLOCK("dclk"))
+        u_srst_check (.rst_n(srst_n), .far_clk(dclk), .far_rst_n(drst_n));
+    bind cdc_handshake cdc_reset_check #(.KIND("cdc_handshake"), .RESET("drst_n"), .FAR_CLOCK("sclk"))
+        u_drst_check (.rst_n(drst_n), .far_clk(sclk), .far_rst_n(srst_n));
+
     // The destination answers with a function of the request, so an answer
     // paired with the wrong request is seen at the source.
     function automatic logic [WR-1:0] answer_of(logic [WQ-1:0] request);
@@ -295,6 +301,8 @@ module tb_cdc_handshake;
         check("no phantom, repeated or ignored request delivered", err_phantom, passed, failed);
         check("outputs and protocol flops change only at their own clock edges", err_edge, passed, failed);
         check("traffic reached time-outs, resets and first-cycle accesses", err_coverage, passed, failed);
+        $display("%s", cdc_reset_check_pkg::summary("cdc_handshake"));
+        check("reset pulses over three clocks of the other side", cdc_reset_check_pkg::misses("cdc_handshake"), passed, failed);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "tb_cdc_handshake failed");
     endtask

@@ -52,6 +52,12 @@ module tb_reg_cdc;
 
     reg_cdc #(.TIMEOUT(TIMEOUT)) dut (.*);
 
+    // CROSSING RESET CHECKS
+    bind cdc_handshake cdc_reset_check #(.KIND("cdc_handshake"), .RESET("srst_n"), .FAR_CLOCK("dclk"))
+        u_srst_check (.rst_n(srst_n), .far_clk(dclk), .far_rst_n(drst_n));
+    bind cdc_handshake cdc_reset_check #(.KIND("cdc_handshake"), .RESET("drst_n"), .FAR_CLOCK("sclk"))
+        u_drst_check (.rst_n(drst_n), .far_clk(sclk), .far_rst_n(srst_n));
+
     function automatic logic [31:0] reset_value(int index);
         return 32'hC0DE0000 + index;
     endfunction
@@ -308,6 +314,8 @@ module tb_reg_cdc;
         check("every request acknowledged", err_unanswered, passed, failed);
         check("outputs and protocol flops change only at their own clock edges", err_edge, passed, failed);
         check("traffic reached errors, resets and first-cycle accesses", err_coverage, passed, failed);
+        $display("%s", cdc_reset_check_pkg::summary("cdc_handshake"));
+        check("reset pulses over three clocks of the other side", cdc_reset_check_pkg::misses("cdc_handshake"), passed, failed);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "tb_reg_cdc failed");
     endtask

@@ -1,5 +1,7 @@
 `timescale 1ps / 1fs
 
+`include "cdc_reset_check.sv"
+
 module tb_top;
 
     typedef byte unsigned bytes_t[$];
@@ -152,6 +154,16 @@ module tb_top;
             release dut.u_capture.reset_group[g].u_local.rst_n;
         end
     end
+
+    // CROSSING RESET CHECKS
+    bind cdc_async_fifo cdc_reset_check #(.KIND("cdc_async_fifo"), .RESET("wrst_n"), .FAR_CLOCK("rclk"))
+        u_wrst_check (.rst_n(wrst_n), .far_clk(rclk), .far_rst_n(rrst_n));
+    bind cdc_async_fifo cdc_reset_check #(.KIND("cdc_async_fifo"), .RESET("rrst_n"), .FAR_CLOCK("wclk"))
+        u_rrst_check (.rst_n(rrst_n), .far_clk(wclk), .far_rst_n(wrst_n));
+    bind cdc_handshake cdc_reset_check #(.KIND("cdc_handshake"), .RESET("srst_n"), .FAR_CLOCK("dclk"))
+        u_srst_check (.rst_n(srst_n), .far_clk(dclk), .far_rst_n(drst_n));
+    bind cdc_handshake cdc_reset_check #(.KIND("cdc_handshake"), .RESET("drst_n"), .FAR_CLOCK("sclk"))
+        u_drst_check (.rst_n(drst_n), .far_clk(sclk), .far_rst_n(srst_n));
 `endif
 
     // PINS
@@ -962,10 +974,20 @@ module tb_top;
     end
 
     task automatic finish_run();
+        string crossing_kinds[2] = '{"cdc_async_fifo", "cdc_handshake"};
         check(usb.errors == 0, $sformatf("USB chip model saw %0d pin errors", usb.errors));
         check(sdram_a.error_count == 0, $sformatf("SDRAM A model saw %0d timing errors", sdram_a.error_count));
         check(sdram_b.error_count == 0, $sformatf("SDRAM B model saw %0d timing errors", sdram_b.error_count));
         check(!link_broken, "every USB request answered");
+`ifndef NETLIST
+        foreach (crossing_kinds[k]) begin
+            string line = cdc_reset_check_pkg::summary(crossing_kinds[k]);
+            $display("%s", line);
+            record({crossing_kinds[k], "_reset_pulses"},
+                   $sformatf("%0d", cdc_reset_check_pkg::get(crossing_kinds[k]).pulses));
+            check(cdc_reset_check_pkg::misses(crossing_kinds[k]) == 0, line);
+        end
+`endif
         record("tb_passed", $sformatf("%0d", passed));
         record("tb_failed", $sformatf("%0d", failed));
         $fclose(run_fd);
