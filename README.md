@@ -57,25 +57,25 @@ their crossings and I/O registers in bound, and `make bitstream` packed seed 1.
 Seeds 3 and 4 did not finish routing within the 110-minute limit
 (`runs/pnr_closure.rst`, run 23). The same run passed CI and every long
 release stage (rates, R6, SDRAM efficiency, full depth, coverage, four-state
-run and the netlist smoke test). Later commits change only testbenches and
-documents. Each figure names the commit or run it comes from.
+run and the netlist smoke test). Later commits change testbenches, checks and
+documents, not the RTL, constraints or place-and-route flow. Each figure names the commit or run it comes from.
 
 | Item | State |
 |---|---|
 | Specification, review table, interface, pin, clock, I/O timing and floorplan notes | written; review rows R1 to R8, S1 to S4, D1 to D4, C1 to C5 and X1 to X4 each name their test or run |
-| Core RTL at full size, bit-exact with the model | met: `make test-coretb` in run 23 at `b5c459c`, ten cases on all four lanes (the sample count and frame number crossing their wraps in `count_wrap`), 7,226,212 checks passed, 0 failed, on FPGA and ASIC wrapper models |
-| Independent unit testbenches | `make test-utest` in run 23 at `b5c459c`: 1,128,733 checks passed, 0 failed; `make test-front` in CI at `9723106`: 729 passed, 0 failed, with every peak decision of the correlator checked on the lane feed and on a second feed with gaps of 4 to 40 clocks |
+| Core RTL at full size, bit-exact with the model | met: `make test-coretb` in CI at `bf761ad` and in run 23, ten cases on all four lanes (the sample count and frame number crossing their wraps in `count_wrap`), 7,226,212 checks passed, 0 failed, on FPGA and ASIC wrapper models |
+| Independent unit testbenches | `make test-utest` in CI at `bf761ad`: 1,128,733 checks passed, 0 failed; `make test-front` in CI at `bf761ad`: 729 passed, 0 failed, with every peak decision of the correlator checked on the lane feed and on a second feed with gaps of 4 to 40 clocks |
 | Carrier offset below 2% on 95% of bursts at 20 dB | met in the model at `be344dc`: 98.8%, 99.6%, 99.6% at prefixes 128, 256, 512 (`runs/model_performance.rst`) |
 | Next-symbol deadline | met: 86 to 87 clocks from last pilot to record write at every prefix, budget 256 (`runs/core_deadline.rst`) |
 | Lane out of context at 68 MHz | met on three seeds: 85.4, 80.0 and 83.8 MHz at `be5b245` (`runs/lane_ooc.rst`) |
-| Top-level testbench, LVDS pins to SDRAM to core to USB, bit-exact | met: `make test-toptb` in run 23 at `b5c459c`, 1,334 passed, 0 failed (main, R1 at 0 and +-100 ppm, each domain reset alone, and the interface runs written from `doc/interface.rst`) |
-| Shell units | `test-lvds` 387, `test-cdc` 240, `test-capture` 51 and `test-host` 60 passed, 0 failed, in run 23 at `b5c459c`; `test-capture` 51 passed in CI at `9723106` with a dry pull ending a capture on every seed |
+| Top-level testbench, LVDS pins to SDRAM to core to USB, bit-exact | met: `make test-toptb` in CI at `bf761ad`, 1,348 passed, 0 failed (main, R1 at 0 and +-100 ppm, each domain reset alone, and the interface runs written from `doc/interface.rst`), with every crossing reset checked for length |
+| Shell units | `test-lvds` 387, `test-cdc` 276, `test-capture` 51 and `test-host` 60 passed, 0 failed, in CI at `bf761ad`, with a dry pull ending a capture on every seed of `test-capture` |
 | Stated rates at the top level | met: `make rates-toptb` in run 23 at `b5c459c`, 52 passed: 409.6 Mb/s per pair, 4,915.2 Mb/s captured with every sample checked, 12.8 Msps per port replayed one sample per four core clocks, SDRAM write efficiency 98.63% against 70% |
 | SDRAM write efficiency | met: `make rate-sdram` in run 23 at `b5c459c`, 99.08% on a full-depth sweep against 60.0% of the bus needed for the capture rate |
 | Map-queue overflow (R6) at the top level | met: `make r6-toptb` in run 23 at `b5c459c`, 878 passed, `LATE_MAP_COUNT` seen at the registers on all four lanes; a burst map that never counts fails 8 checks (`doc/units/top_tb.rst`) |
 | Full-depth capture and replay | met: `make fulldepth` in run 23 at `b5c459c`, 5,592,404 samples per port captured and replayed in order, no dry pull, 9 passed, 0 failed; the refresh, SDRAM reset and retrain checks belong to other scenarios and print NOT RUN |
 | Full-device timing | met in run 23 at `b5c459c`: seed 1 word 127.5, sdram 133.9, core 60.5 and usb 80.3 MHz; seed 2 word 135.7, sdram 152.0, core 61.0 and usb 77.5 MHz; no hold violation; seeds 3 and 4 stopped unrouted at the limit (`runs/pnr_closure.rst`) |
-| Whole-design size | 58,188 TRELLIS_COMB (69%), 50,139 TRELLIS_FF, 152 DP16KD, 76 MULT18X18D and 149 I/O after packing, `make pack` in CI at `9723106`; the specification's unit sizes are estimates |
+| Whole-design size | 58,188 TRELLIS_COMB (69%), 50,139 TRELLIS_FF, 152 DP16KD, 76 MULT18X18D and 149 I/O after packing, `make pack` in CI at `bf761ad`; the specification's unit sizes are estimates |
 | Clock crossings | checked on every routed seed by `flow/check_crossings.py`, data, enable and reset pins; in bound on seeds 1 and 2 of run 23 and on every routed seed of runs 13 to 22 |
 | I/O timing | budgets in `doc/io_timing.rst`: worst margins SDRAM 0.51 ns, LVDS 0.43 ns, USB 0.39 ns, each on assumed board and part figures; I/O registers and the falling-edge USB input transfers checked on every routed seed, the transfers with 5.55 ns of margin or more on seeds 1 and 2 of run 23 |
 | Line coverage | met: `make coverage` in run 23 at `b5c459c`, 95.2% of the RTL's lines, 3,695 of 3,882 (`runs/coverage.rst`) |
@@ -83,8 +83,8 @@ documents. Each figure names the commit or run it comes from.
 | Bitstream | `make bitstream` in run 23 packed seed 1 at `b5c459c` after checking its key and timing: 1,651,498 bytes |
 | Netlist smoke test | met: `make smoke-toptb` in run 23 on the netlist of `b5c459c` that went to place and route, 319 passed, 0 failed |
 | Four-state run | met: `make xcheck-toptb` in run 23 at `b5c459c`, 6 passed, 0 failed |
-| Planted faults | every live row of `tests/mutations.tsv` caught in run 23 at `b5c459c` (rows 1, 3, 8, 9, 10, 13), rows 5 and 12 shown equivalent, rows 2, 4, 6 and 7 gone with their lines and row 11 not building (`runs/planted_faults.rst`) |
-| CI | `.ci/run` passed on a clean checkout of `9723106` with an empty HOME in 19 min 25 s, with two place-and-route seeds running beside it; `make ci` passed in run 23 at `b5c459c` in about 17 minutes, as the first stage of `make release` |
+| Planted faults | every live row of `tests/mutations.tsv` caught in CI at `bf761ad` (rows 1, 3, 8, 9, 10, 13), rows 5 and 12 shown equivalent, rows 2, 4, 6 and 7 gone with their lines and row 11 not building (`runs/planted_faults.rst`) |
+| CI | `.ci/run` passed on a clean checkout of `bf761ad` with an empty HOME in 22 min 4 s, with two place-and-route seeds running beside it (19 min 25 s at `9723106`); `make ci` passed in run 23 at `b5c459c` in about 17 minutes, as the first stage of `make release` |
 
 ## Known issues
 
@@ -112,8 +112,9 @@ documents. Each figure names the commit or run it comes from.
    reset starts and are then dropped, so the host resynchronizes after a core
    reset, as `doc/interface.rst` says.
 7. The crossing FIFOs rely on every reset lasting at least three clocks of
-   the other side. `reset_ctrl` gives 625 ns and the capture link 16
-   `sdram_clk` clocks, but no check enforces it.
+   the other side. The testbenches check every reset pulse they produce
+   (`doc/units/cdc.rst`, Reset length check), and the design gives 625 ns
+   and 16 `sdram_clk` clocks, but no check in the design enforces it.
 8. A lost credit in the capture crossing does not set the overflow flag; it
    shows only as a lower rate, or cause 3 when no credit is left.
 9. The host link CRC can pass a double bit error in a bulk data part above
