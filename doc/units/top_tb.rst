@@ -401,6 +401,8 @@ Results
 The figures below come from ``make test-toptb`` on the working tree on top
 of ``9982fc7``, in which every run passed (1,334 checks). ``iface_capture``
 passed 176 checks in 58 s and ``iface_host`` 441 checks in 103 s.
+At ``bf761ad``, with the crossing reset check, the same target passed
+1,348 checks in CI, 493 of them in ``main``.
 
 .. list-table::
    :header-rows: 1
