@@ -882,6 +882,28 @@ was written after the run and then run on its routed seeds. It passes on
 both, and the longest transfer from a falling-edge USB input register is
 1.586 ns (``usb_txe_n``, seed 2) against 7.136 ns.
 
+Run 24: release run with the new checks
+---------------------------------------
+
+Run 24 is ``make release`` on a clean checkout of ``b5675e7``, from 13:40 to
+15:57. It has the RTL, constraints and flow of ``b5c459c``, so its routed
+seeds have the same key, together with the new capture testbench in the
+full-depth run and ``flow/check_fall_transfer.py`` in ``flow/check_seeds.py``.
+Seeds 1 and 2 gave the figures of runs 22 and 23 again, and seeds 3 and 4
+stopped at the limit without converging (6,393 overused wires at iteration
+39 and 15,487 at iteration 46). Every stage passed, and ``make bitstream``
+packed seed 1 (1,651,498 bytes).
+
+.. code-block:: text
+
+   make pnr-seeds, run 24 (flow/check_seeds.py)
+   build/pnr/seed1: timing met, crossings in bound, I/O registers in place, falling-edge transfers in bound, passed
+   build/pnr/seed2: timing met, crossings in bound, I/O registers in place, falling-edge transfers in bound, passed
+   build/pnr/seed3: no routed result, failed
+   build/pnr/seed4: no routed result, failed
+   seeds passing: build/pnr/seed1, build/pnr/seed2
+   2 passed, 0 failed
+
 Release criterion
 -----------------
 
@@ -889,7 +911,8 @@ The committed seed (1) and one other must meet every clock in the same run,
 with all four seeds reported. Run 22 first had two passing seeds, and run 23,
 the release run from a clean checkout of ``b5c459c``, repeated them: seeds 1
 and 2 meet every clock, setup and hold, with their crossings and I/O registers
-in bound, and ``make bitstream`` packed seed 1. The criterion is met. Seeds 3
+in bound, and ``make bitstream`` packed seed 1. Run 24 repeated this at
+``b5675e7`` with the falling-edge transfer check added. The criterion is met. Seeds 3
 and 4 did not route, which leaves router2's convergence as the open weakness
 of the flow (Router2 congestion above).
 

@@ -57,7 +57,10 @@ their crossings and I/O registers in bound, and `make bitstream` packed seed 1.
 Seeds 3 and 4 did not finish routing within the 110-minute limit
 (`runs/pnr_closure.rst`, run 23). The same run passed CI and every long
 release stage (rates, R6, SDRAM efficiency, full depth, coverage, four-state
-run and the netlist smoke test). Later commits change testbenches, checks and
+run and the netlist smoke test). Run 24, `make release` on a clean checkout of `b5675e7` with the same
+RTL, constraints and flow, repeated every figure. It also ran the new
+falling-edge transfer check on each routed seed and the new capture testbench
+at full depth, and passed. Later commits change testbenches, checks and
 documents, not the RTL, constraints or place-and-route flow. Each figure names the commit or run it comes from.
 
 | Item | State |
@@ -74,7 +77,7 @@ documents, not the RTL, constraints or place-and-route flow. Each figure names t
 | SDRAM write efficiency | met: `make rate-sdram` in run 23 at `b5c459c`, 99.08% on a full-depth sweep against 60.0% of the bus needed for the capture rate |
 | Map-queue overflow (R6) at the top level | met: `make r6-toptb` in run 23 at `b5c459c`, 878 passed, `LATE_MAP_COUNT` seen at the registers on all four lanes; a burst map that never counts fails 8 checks (`doc/units/top_tb.rst`) |
 | Full-depth capture and replay | met: `make fulldepth` in run 23 at `b5c459c`, 5,592,404 samples per port captured and replayed in order, no dry pull, 9 passed, 0 failed; the refresh, SDRAM reset and retrain checks belong to other scenarios and print NOT RUN |
-| Full-device timing | met in run 23 at `b5c459c`: seed 1 word 127.5, sdram 133.9, core 60.5 and usb 80.3 MHz; seed 2 word 135.7, sdram 152.0, core 61.0 and usb 77.5 MHz; no hold violation; seeds 3 and 4 stopped unrouted at the limit (`runs/pnr_closure.rst`) |
+| Full-device timing | met in runs 23 and 24 at `b5c459c` and `b5675e7`: seed 1 word 127.5, sdram 133.9, core 60.5 and usb 80.3 MHz; seed 2 word 135.7, sdram 152.0, core 61.0 and usb 77.5 MHz; no hold violation; seeds 3 and 4 stopped unrouted at the limit (`runs/pnr_closure.rst`) |
 | Whole-design size | 58,188 TRELLIS_COMB (69%), 50,139 TRELLIS_FF, 152 DP16KD, 76 MULT18X18D and 149 I/O after packing, `make pack` in CI at `bf761ad`; the specification's unit sizes are estimates |
 | Clock crossings | checked on every routed seed by `flow/check_crossings.py`, data, enable and reset pins; in bound on seeds 1 and 2 of run 23 and on every routed seed of runs 13 to 22 |
 | I/O timing | budgets in `doc/io_timing.rst`: worst margins SDRAM 0.51 ns, LVDS 0.43 ns, USB 0.39 ns, each on assumed board and part figures; I/O registers and the falling-edge USB input transfers checked on every routed seed, the transfers with 5.55 ns of margin or more on seeds 1 and 2 of run 23 |
