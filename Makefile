@@ -8,7 +8,7 @@ UNITS := fft front map pilot model lvds sdram host coretb toptb utest
 
 -include $(wildcard mk/*.mk)
 
-.PHONY: bitstream release check-constraints all lint test test-python tables ci synth pack pnr pnr-seeds release model perf fulldepth mutate clean
+.PHONY: unit-sizes bitstream release check-constraints all lint test test-python tables ci synth pack pnr pnr-seeds release model perf fulldepth mutate clean
 
 all: test synth pack
 
@@ -50,6 +50,12 @@ pack: $(BUILD)/impl/gowanda_top.json constraints/gowanda.lpf
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< --lpf constraints/gowanda.lpf \
 		--pack-only --log $(BUILD)/impl/pack.log
 	$(PYTHON) flow/check_pack.py $(BUILD)/impl/pack.log
+
+# UNIT SIZES
+# Lane units measured alone against their figures at the release before the
+# drift change.
+unit-sizes:
+	$(PYTHON) flow/unit_sizes.py $(BUILD)/sizes --baseline runs/unit_sizes_a45fbd1.json
 
 # Place-and-route inputs: the netlist's own inputs, the constraints and the
 # flow files. A routed run keeps the key it was made from.
