@@ -851,8 +851,8 @@ the table below adds absolute offsets and what the RTL does.
    * - 0x00010
      - ``LOOP_GAINS``
      - RW
-     - 0x21
-     - [3:0] ``G_A``, [7:4] ``G_F``
+     - 0x421
+     - [3:0] ``G_A``, [7:4] ``G_F``, [11:8] ``G_D`` (15 holds the drift)
    * - 0x00014
      - ``CORR_CONFIRM``
      - RW
@@ -943,6 +943,11 @@ the table below adds absolute offsets and what the RTL does.
      - RW
      - 0
      - [0] ranged, [2:1] stage. Writing commits the staged words to record ``m``.
+   * - 0x20018 + 0x20 m
+     - ``REC_DRIFT``
+     - RW
+     - 0
+     - ``drift``, [17:0] written, sign-extended on reads
 
 The lane counters are 32 bits. ``UNDERRUN_COUNT`` and the two halves of
 ``RANGING_COUNT`` saturate, and the other counters wrap. A ``MAP_ENTRY`` read
@@ -952,14 +957,14 @@ Every other offset in the lane's 0x40000 bytes answers 0x01.
 The record registers behave as follows, as implemented:
 
 - A lane has one set of staged words, not one per record. Writes of
-  ``REC_THETA`` to ``REC_DALPHA`` go to it whatever modem they address, and a
+  ``REC_THETA`` to ``REC_DALPHA`` and ``REC_DRIFT`` go to it whatever modem they address, and a
   ``REC_FLAGS`` write of modem ``m`` commits the set as it stands to record
   ``m``. The set keeps its values after the commit.
 - A ``REC_THETA`` read of modem ``m`` takes a snapshot of the whole record
-  ``m``. Reads of ``REC_TREF`` to ``REC_FLAGS`` return words of the last
+  ``m``. Reads of ``REC_TREF`` to ``REC_DRIFT`` return words of the last
   snapshot whatever modem they address.
-- A core reset clears ``ranged``, ``stage``, ``alpha`` and ``dalpha`` of all
-  records. ``theta_ref``, ``t_ref`` and ``eps21`` keep their contents, which
+- A core reset clears ``ranged``, ``stage``, ``alpha``, ``dalpha`` and
+  ``drift`` of all records. ``theta_ref``, ``t_ref`` and ``eps21`` keep their contents, which
   are undefined after power-up.
 
 0x1F0000 holds ``RESULT_DROP_COUNT`` (RO, reset 0), the records lost in the
@@ -1243,6 +1248,9 @@ Where requests meet
    * - ranging record
      - rotator or loop read during a write
      - the read sees the record wholly before or wholly after the write
+   * - ranging record
+     - ranging result while a loop commit or host commit to that record is queued or between its read and write
+     - the ranging result reads ``ranged`` and ``drift`` after the writes that arrived before it, and writes before those that arrived after it
    * - map page
      - host entry or header write while the page is scanning or in use
      - refused (0x01), ``MAP_BUSY_COUNT`` increments, the page is unchanged

@@ -115,6 +115,22 @@ minislots in all 8 symbols. No other modem transmits on that port during the
 frame. The burst must be at least 16 minislots (256 subcarriers) wide. The
 derivation is in `Ranging width and threshold`_.
 
+Sampling-clock drift
+~~~~~~~~~~~~~~~~~~~~
+
+A modem's sample clock can run off the port's by up to 50 ppm. An offset
+``delta`` turns subcarrier ``k`` by ``2 pi k delta t / N`` at time ``t``, a
+slope about DC that grows with time, so the modem's timing offset walks by
+``delta (N + L)`` samples per symbol, 0.109 samples at prefix 128 and 0.128
+at prefix 512 for 50 ppm. The phase at DC is untouched. The model's generator
+applies the offset as a timing offset ``tau = tau_0 + delta t`` that it holds
+constant over each symbol, with ``t`` the symbol's first sample. It leaves out
+the phase ramp within the symbol, whose mean square at subcarrier ``k`` is
+``(2 pi k delta)^2 / 12``. At 50 ppm that is -20.6 dB of the subcarrier's
+power at the band edge and -25.4 dB averaged over the band, against the
+pilots' -20 dB noise at 20 dB pilot SNR, so the model is optimistic for wide
+grants of fast-drifting modems near the band edge.
+
 Lane timing
 -----------
 
@@ -282,10 +298,20 @@ next symbol's first bin. With a detection the owner's record becomes::
     theta_ref = 0
     t_ref     = T_7 + N + L          (start of the next symbol)
     eps21     = rnd(phi_P, 1)
-    alpha     = -(B + tau_hat) * 2^21 mod 2^32
+    alpha     = -(B + tau_hat) * 2^21 + adv              (mod 2^32)
     dalpha    = 0
     stage     = 0
     ranged    = 1
+    drift     = ranged_old ? drift_old : 0
+    adv       = ranged_old ? drift_old * (2^5 + 2^(1+c)) : 0
+
+where ``ranged_old`` and ``drift_old`` are the record's fields as the commit
+engine finds them and ``c`` is the frame's prefix code. The drift belongs to
+the modem's clock, not to one burst, so a ranged record keeps it. The window
+is placed on symbol 0, but the new slope applies from ``t_ref``, eight symbols
+later, when a drifting modem has moved by ``drift * 8(N + L)``. ``adv`` is
+that walk, exact because ``8(N + L) / 2^9 = 2^5 + 2^(1+c)``. Without it the
+loop would read the walk as a drift error and overshoot.
 
 Without a detection no record changes. Both outcomes produce a ranging
 result record.
@@ -343,16 +369,17 @@ unrotated if the page is invalid, the frame is a ranging frame, the entry has
 no owner, or the owner's record has ``ranged = 0``. Otherwise, with
 ``k = b`` for ``b < 1024`` and ``b - 2048`` above::
 
-    rho   = theta_ref + eps21 * (t_start - t_ref) + k * alpha      (mod 2^32)
+    rho   = theta_ref + eps21 * (t_start - t_ref) + k * alpha_x    (mod 2^32)
     idx   = asr(rho + 2^19, 20) mod 4096
     out_i = sat(rnd(x_i * cos(idx) + x_q * sin(idx), 15), 18)
     out_q = sat(rnd(x_q * cos(idx) - x_i * sin(idx), 15), 18)
 
-which multiplies the bin by ``exp(-j rho)``. The products ``eps21 * (...)`` and
-``k * alpha`` are taken modulo ``2^32``. An implementation may compute ``rho``
-once per group and add ``alpha`` per bin, but ``k`` jumps from 1,023 to
--1,024 at bin 1,024, so a group that holds minislots 127 and 0 must subtract
-``2048 * alpha`` there.
+which multiplies the bin by ``exp(-j rho)``. ``alpha_x`` is the slope
+extrapolated to ``t_start`` (see `Record read`_). The products ``eps21 *
+(...)`` and ``k * alpha_x`` are taken modulo ``2^32``. An implementation may
+compute ``rho`` once per group and add ``alpha_x`` per bin, but ``k`` jumps
+from 1,023 to -1,024 at bin 1,024, so a group that holds minislots 127 and 0
+must subtract ``2048 * alpha_x`` there.
 
 The sine table holds ``S[i] = round(32767 * sin(2 pi i / 4096))`` for
 ``i = 0 .. 1023`` (``rtl/gen/sine_q15.hex``, written by
@@ -365,7 +392,9 @@ The sine table holds ``S[i] = round(32767 * sin(2 pi i / 4096))`` for
 
 The rotator reads an owner's record at the first bin of each of its groups.
 The record is the one in force at the start of the symbol, because a modem's
-loop commit comes only after its last group.
+loop commit comes only after its last group. The estimators receive the
+record's ``dalpha`` and its capped stage ``stage_x`` with every bin of the
+group.
 
 Pilot estimators
 ----------------
@@ -397,13 +426,15 @@ owner::
     Z_step += v,  n_step += 1
 
 The rotation by ``+psi`` removes the ``(k - k_m) * dalpha`` that the slope
-update between the two symbols added. ``k_m_prev`` is the centre stored with
+update between the two symbols added. It leaves the drift's extrapolation
+alone, because that follows a real slope change, which the rotator has
+already removed from both symbols. ``k_m_prev`` is the centre stored with
 the previous-symbol pilot, because the last commit pivoted there. A grant
 change that moves the centre would otherwise read as a carrier step of
 ``(k_m - k_m_prev) * dalpha``.
 
-Phase slope. The spacing ``D`` is 8, 64 or 512 for stage 0, 1 or 2 of the
-owner's record. For an eligible pilot at ``b`` whose bin ``b - D`` holds an
+Phase slope. The spacing ``D`` is 8, 64 or 512 for ``stage_x`` 0, 1 or 2 of
+the owner's record. For an eligible pilot at ``b`` whose bin ``b - D`` holds an
 eligible pilot of the same owner in this symbol, with ``b - D >= 0`` and not
 ``b >= 1024 > b - D``::
 
@@ -423,31 +454,51 @@ Loop update
 -----------
 
 The loop update commits once per modem and symbol, for symbol ``s`` of the
-request's tag. It reads the record and computes::
+request's tag. It reads the record, forms ``alpha_x`` and ``stage_x`` for the
+request's ``t_start`` as the rotator does (see `Record read`_), and
+computes::
 
     phi_slope = n_slope > 0 ? cordic(norm(Z_slope)) : 0
     phi_step  = n_step  > 0 ? cordic(norm(Z_step))  : 0
     d_alpha   = phi_slope * 1024 / D                 (shift left by 7, 4 or 1)
     d_eps21   = rnd(phi_step * RECIP(L_prev), 16)    RECIP = 30840, 29127, 26214
     eps21'    = n_step  > 0 ? sat(eps21 + rnd(d_eps21, G_F), 24) : eps21
-    alpha'    = n_slope > 0 ? alpha + rnd(d_alpha, G_A) : alpha        (mod 2^32)
-    dalpha'   = alpha' - alpha                                         (mod 2^32)
+    alpha'    = n_slope > 0 ? alpha_x + rnd(d_alpha, G_A) : alpha_x    (mod 2^32)
+    dalpha'   = alpha' - alpha_x                                       (mod 2^32)
     theta_ref'= theta_ref + eps21 * (t_start - t_ref) - k_m * dalpha'  (mod 2^32)
     t_ref'    = t_start
+    d_drift   = asr(d_alpha * RECIP(L_prev), 17)
+    drift'    = next && G_D != 15 ? sat(drift + rnd(d_drift, G_D), 18) : drift
+    next      = (t_start - t_ref) mod 2^32 = N + L_prev
 
 ``RECIP(L) = round(2^26 / (N + L))``, so ``d_eps21`` is ``phi_step`` turned
-from a phase step into ``eps21`` units. The step spans ``T_s - T_(s-1) =
+from a phase step into ``eps21`` units, and ``d_drift`` is the slope residual
+over the symbol span turned into a slope per sample with the drift's nine
+fraction bits (``2^26 / 2^9 = 2^17``). The step spans ``T_s - T_(s-1) =
 N + L_prev`` samples, where ``L_prev`` is the prefix of the previous symbol,
 so the first symbol after a prefix change uses the old prefix. The pilot
-estimator passes ``L_prev`` with the request. ``G_A`` and
-``G_F`` come from ``LOOP_GAINS`` and reset to 1 and 2.
+estimator passes ``L_prev`` with the request. ``G_A``, ``G_F`` and ``G_D``
+come from ``LOOP_GAINS`` and reset to 1, 2 and 4.
+
+The drift is a second integrator on the slope residual. It takes the
+residual only when the record was last written at the start of the previous
+symbol (``next``), which after a commit means that the modem's previous
+commit was for symbol ``s - 1``, the pairing that the phase step also needs.
+After a silence, a ranging write or a host write that left ``t_ref``
+elsewhere the residual spans an unknown time, so the drift is kept. ``G_D =
+15`` holds the drift at its value, which with a drift of 0 gives the first
+order loop of release 1.0. A modem whose carrier and sample clock come from
+one crystal has a walk of 0.109 samples per symbol at 50 ppm and prefix 128.
+The first order loop lags that walk by about the walk divided by its gain,
+0.22 samples at ``G_A = 1``, or 0.69 rad at the edge of a full-band grant,
+while the second integrator takes the lag to zero.
 
 The slope pivots at the modem's centre: the term ``-k_m * dalpha'`` keeps the
 phase at ``k_m`` unchanged when the slope changes. Because the rotation is
 ``theta + k * alpha``, a grant change that moves ``k_m`` needs no correction
 of ``theta_ref``.
 
-Stage, which sets the slope spacing:
+Stage, which sets the slope spacing, starts from ``stage_x``:
 
 - ``n_slope = 0`` and stage above 0: stage - 1;
 - ``n_slope >= 16``, ``|phi_slope| < 2^18`` (pi/8) and stage below 2:
@@ -498,6 +549,19 @@ Each lane has 256 records, one per modem.
    * - ``ranged``
      - 1
      - record holds a ranging result
+   * - ``drift``
+     - 18
+     - slope change per sample, signed, 9 fraction bits
+
+The record is 173 bits, ``{drift, ranged, stage, dalpha, alpha, eps21,
+t_ref, theta_ref}`` from the top, and its memory holds it in two 88-bit
+words, ``{eps21, t_ref, theta_ref}`` and ``{drift, ranged, stage, dalpha,
+alpha}``. One sample of timing offset is a slope of ``2^21`` (``2^32 / N``),
+so 50 ppm is 104.9 slope units per sample, or 53,687 in ``drift``. The field
+holds 122 ppm either way, and its step of 0.00093 ppm is far below the noise
+of one commit's residual. For a full-band modem at 20 dB pilot SNR that noise
+is 0.017 rad at the band edge (see `Loop update`_), a slope of 11,350 over a
+symbol span of 2,176 samples, or 2.5 ppm, and narrower grants are noisier.
 
 Three sources write records, through one commit engine that serves them in
 arrival order and never has two writes to one record in flight: ranging
@@ -506,9 +570,61 @@ commit to the same record is between its read and its write is applied after
 that commit. The engine accepts one commit every 64 clocks without a growing
 queue.
 
+A ranging result reads the record's ``ranged`` and ``drift`` in the commit
+engine's order, after every write that arrived before it and before any that
+arrived after it, and writes the record as in `Ranging correlator`_. A host
+write sets every field, ``drift`` included. The post-reset clear writes the
+second word, so it clears ``drift`` with ``ranged``, ``stage``, ``alpha`` and
+``dalpha``.
+
 If the rotator reads a record while a commit from an earlier symbol to the
 same record is still pending, ``HAZARD_COUNT`` increments. The testbench fails
 on any increment.
+
+Record read
+~~~~~~~~~~~
+
+The rotator and the loop update apply a record at a symbol start
+``t_start``. Both extrapolate the slope to that time and cap the stage by the
+time since ``t_ref``::
+
+    e       = (t_start - t_ref) mod 2^32, read as signed 32 bits
+    alpha_x = e = -2^31 ? alpha : alpha + rnd(drift * e, 9)   (mod 2^32)
+    stage_x = |e| >= 2^20 ? 0 : |e| >= 2^17 ? min(stage, 1) : stage
+
+``rnd(drift * e, 9)`` is taken on the exact product. Only its bits 0 to 40
+reach the result, so an implementation forms the product modulo ``2^41``.
+``e`` must be signed. A record written ahead of the rotator (a host write, or
+a lane enabled again without a core reset) has ``t_ref`` after ``t_start``,
+and reading ``e`` as unsigned would add ``drift * 2^32 / 2^9``, a whole number
+of turns at every pilot spacing that no estimator could see. ``e = -2^31`` is
+the one value whose sign is ambiguous, so it gets no extrapolation and stage
+0. Every other field is applied as stored.
+
+The stage cap bounds what a drift error can do over a silence. With a drift
+error ``delta``, a modem silent for ``e`` samples returns ``delta * e``
+samples off. Stage ``s`` reads the slope from pilots ``D`` apart and drops a
+stage only above a quarter turn, which is ``N / (4D)`` samples, 1 sample at
+``D = 512`` and 8 at ``D = 64``. Beyond half a turn it locks a whole number
+of turns off for good (a 50 ppm modem estimated at 43 ppm and silent for 24
+frames at prefix 512 returns 3.4 samples off and settles 4 samples off). We
+bound the drift error by 7 ppm, and each cap is the largest power of two for
+which ``7e-6 * e`` stays inside the quarter turn: ``2^17`` (0.92 samples) for
+stage 2 and ``2^20`` (7.3 samples) for stage 1. A commit after a longer
+silence measures at a spacing where the error cannot wrap, and the stage
+climbs again one commit at a time.
+
+The rotator forms ``alpha_x``. Its group multipliers take ``drift * e`` as
+two more partial products before ``k * alpha_x``. That delays the group's
+phase by a few clocks inside the rotator, not the record read, and costs no
+multiplier or block RAM. The alternative
+was a lookahead in the ranging state, which would take the next group's
+owner from the burst map at least 40 clocks ahead, read the record and hold
+the product until the rotator's read, coherent with every write in between.
+Its registers alone (owner, ``t_start``, a 41-bit product and the held slope,
+113 flip-flops) nearly fill the 140 that the burst map and ranging
+state may grow by, before the ranging read of ``drift`` and the host's drift
+register.
 
 Next-symbol deadline
 ~~~~~~~~~~~~~~~~~~~~
@@ -538,7 +654,9 @@ symbol's bin 0, where the rotator reads the record.
      - 256
 
 The budget is half of the shortest gap. Modems can end every 16 bins, one
-commit every 64 clocks, which the engine sustains.
+commit every 64 clocks, which the engine sustains. The drift adds the record
+read's product and the drift update to the loop update's sequence, and both
+limits still hold (``runs/core_deadline.rst``).
 
 Burst map
 ---------
@@ -751,8 +869,8 @@ Lane registers
    * - 0x0010
      - ``LOOP_GAINS``
      - RW
-     - 0x21
-     - ``[3:0] G_A``, ``[7:4] G_F``
+     - 0x421
+     - ``[3:0] G_A``, ``[7:4] G_F``, ``[11:8] G_D``, 15 holds the drift
    * - 0x0014
      - ``CORR_CONFIRM``
      - RW
@@ -842,7 +960,12 @@ Lane registers
      - ``REC_FLAGS``
      - RW
      - 0
-     - ``[0]`` ranged, ``[2:1]`` stage. Writing commits the five staged words and this one as one host write.
+     - ``[0]`` ranged, ``[2:1]`` stage. Writing commits the six staged words and this one as one host write.
+   * - 0x20018 + 0x20 m
+     - ``REC_DRIFT``
+     - RW
+     - 0
+     - ``drift``, sign-extended on reads, ``[17:0]`` written
 
 RC registers clear when read. A write to an undefined address, or to a
 read-only register, is refused with ``reg_err``.
@@ -911,7 +1034,7 @@ record per line, fields separated by single spaces, numbers in decimal.
    * - ``lane<l>.bins``
      - ``<frame> <symbol> <bin> <I> <Q>`` for every rotated bin
    * - ``lane<l>.commits``
-     - ``<frame> <symbol> <modem> <eps21> <alpha> <phi_step> <phi_slope> <theta_ref> <t_ref> <dalpha> <stage>`` after each loop commit, unsigned fields as unsigned
+     - ``<frame> <symbol> <modem> <eps21> <alpha> <phi_step> <phi_slope> <theta_ref> <t_ref> <dalpha> <stage> <drift>`` after each loop commit, unsigned fields as unsigned, ``drift`` signed
    * - ``lane<l>.ranging``
      - ``<frame> <modem> <detected> <tau_hat> <LM> <eps21> <phi_P>``, fields as in the ranging record
    * - ``case.json``
