@@ -32,6 +32,14 @@ LPF_OPERATORS = [
     ("swap_standard", r"IO_TYPE=LVCMOS33", "IO_TYPE=LVCMOS25"),
     ("drop_site", r"^LOCATE COMP .*;$", "# removed"),
 ]
+FLOW_OPERATORS = [
+    ("ge_to_gt", r">=", ">"),
+    ("le_to_lt", r"<=", "<"),
+    ("gt_to_ge", r" > ", " >= "),
+    ("lt_to_le", r" < ", " <= "),
+    ("plus_to_minus", r" \+ ", " - "),
+    ("minus_to_plus", r" - ", " + "),
+]
 
 # CHECK FOR EACH SOURCE
 CHECKS = [
@@ -61,6 +69,9 @@ CHECKS = [
     ("rtl/shell/regbank", "test-host"),
     ("rtl/shell/results", "test-host"),
     ("rtl/shell/trace", "test-host"),
+    ("flow/check_timing.py", "test-python"),
+    ("flow/endpoint_report.py", "test-python"),
+    ("flow/check_fall_transfer.py", "test-python"),
 ]
 
 
@@ -86,7 +97,11 @@ def check_for(path):
 
 
 def operators_for(path):
-    return LPF_OPERATORS if path.endswith(".lpf") else VERILOG_OPERATORS
+    if path.endswith(".lpf"):
+        return LPF_OPERATORS
+    if path.endswith(".py"):
+        return FLOW_OPERATORS
+    return VERILOG_OPERATORS
 
 
 def mutate_line(text, operator, path):
@@ -124,6 +139,8 @@ def candidate_lines(path):
                 continue
         elif stripped.startswith("#") or not stripped:
             continue
+        elif path.endswith(".py") and re.match(r"\s*(import|from|def|class|print|parser\.)\b", text):
+            continue
         for name, _pattern, _replacement in operators_for(path):
             if mutate_line(text, name, path) not in (None, text):
                 candidates.append((number, name, text))
@@ -149,7 +166,8 @@ def draw(args):
     rng = random.Random(args.seed)
     sources = sorted(
         path for path in subprocess.check_output(["git", "ls-files"], text=True).split()
-        if check_for(path) and (path.endswith(".v") or path.endswith(".lpf")))
+        if check_for(path) and (path.endswith(".v") or path.endswith(".lpf") or path.endswith(".py"))
+        and (not args.within or any(path.startswith(prefix) for prefix in args.within)))
     if not sources:
         raise SystemExit("no source has a check")
     next_id = max([int(row["id"]) for row in rows] + [0]) + 1
@@ -161,7 +179,7 @@ def draw(args):
         if want_constraint:
             pool = [path for path in sources if path.endswith(".lpf")]
         else:
-            pool = [path for path in sources if path.endswith(".v")]
+            pool = [path for path in sources if not path.endswith(".lpf")]
         path = rng.choice(pool)
         candidates = candidate_lines(path)
         if not candidates:
@@ -285,6 +303,7 @@ def main():
     parser_draw.add_argument("--seed", type=int, required=True)
     parser_draw.add_argument("--count", type=int, default=3)
     parser_draw.add_argument("--constraints", action="store_true")
+    parser_draw.add_argument("--within", nargs="+", help="draw only from files under these prefixes")
     parser_run = sub.add_parser("run")
     parser_run.add_argument("--build", default="build")
     parser_run.add_argument("--jobs", type=int, default=4)
