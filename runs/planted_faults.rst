@@ -140,3 +140,27 @@ it, each with the next seed of ``flow/mutate.py draw``:
   each symbol, and no register read fell in that clock. The core testbench
   now checks ``OUT_POS`` in the clock after every first bin at the rotator
   output, which the specification's "the same at the rotator output" means.
+
+Rows 14 to 17, shell faults
+---------------------------
+
+Every live row up to 13 sat in the core or the constraints, so we drew the
+next rows from the shell alone with ``flow/mutate.py draw --within``, one
+call per block and a seed of its own, and committed the table (``ff3c9e0``)
+before running them. Each row ran alone on a clean checkout with ``flow/mutate.py run
+--ids``:
+
+.. code-block:: text
+
+   mutation 14 rtl/shell/capture_link.v:226 one_to_zero -> caught (test-capture)
+   mutation 15 rtl/shell/host_tx.v:75 eq_to_ne -> caught (test-host)
+   mutation 16 rtl/shell/lvds_rx.v:123 plus_to_minus -> missed (test-lvds)
+   mutation 17 rtl/shell/lvds_align.v:444 eq_to_ne -> caught (test-lvds)
+
+Row 16 makes the clock-alive counter count down. Bit 3 of a 4-bit counter
+then still toggles every 8 word clocks, and only its phase moves by 7 word
+clocks. The monitor in the core domain looks only for edges within its gap
+limit and for a steady toggle over 100 us, so no decision changes. Loss
+detection and recovery move by at most those 7 word clocks (68 ns), far
+inside the bounds that the specification gives them. The row is marked ``equivalent``, and row 17
+was drawn from the LVDS receiver in its place.
