@@ -1,7 +1,11 @@
 import json
+import math
 import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import endpoint_report  # noqa: E402
 
 # Clocks that must appear in every full-design report, by routed net name,
 # with the specification's frequency in MHz.
@@ -15,7 +19,8 @@ REQUIRED = [
 
 ANY_FMAX_LINE = re.compile(r"Max frequency for clock.*")
 FMAX_LINE = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)$")
-# nextpnr prints a hold section only when it finds a violation.
+# nextpnr prints a hold section only when it finds a violation, so the hold
+# figures come from the routed SDF as well (endpoint_report.hold_analysis).
 HOLD_LINE = re.compile(r"(\d+) Hold/min time violations|Hold/min time violation for")
 ROUTED_LINE = re.compile(r"Info: Routing complete|Router2 time|Info: Routing\.\.|Running router2")
 
@@ -77,15 +82,50 @@ def check_run(folder):
     return errors, rows
 
 
+def check_hold(folder):
+    sdf = os.path.join(folder, "gowanda_top.sdf")
+    try:
+        hold = endpoint_report.analyse_hold(os.path.join(folder, "routed.json"), os.path.join(folder, "report.json"), sdf)
+    except (endpoint_report.ReportError, KeyError, ValueError, TypeError, IndexError) as error:
+        return ["%s: no hold figures: %s" % (folder, error)], {}
+
+    errors = []
+    figures = {}
+    for clock, entry in hold["clocks"].items():
+        slack = entry.get("worst_slack")
+        if not isinstance(slack, (int, float)) or math.isnan(slack) or math.isinf(slack):
+            errors.append("%s: hold figure of %s unreadable: %r" % (folder, clock, slack))
+            continue
+        figures[clock] = entry
+        if slack < 0:
+            errors.append("%s: %s hold slack %.3f ns at %s (%d endpoints negative)"
+                          % (folder, clock, slack, entry["worst_end_pin"], entry["failing_count"]))
+        if not entry["pass"]:
+            errors.append("%s: %s minimum arrivals differ from nextpnr's (%d differing, %d not found, %d compared)"
+                          % (folder, clock, entry["nextpnr_differing"], entry["nextpnr_endpoints_not_found"],
+                             entry["nextpnr_matched"] + entry["nextpnr_io_launched"]))
+    for name, pattern, _ in REQUIRED:
+        if not any(re.search(pattern, clock) for clock in figures):
+            errors.append("%s: no hold figure for clock %s" % (folder, name))
+    return errors, figures
+
+
 def main():
     if len(sys.argv) < 2:
         raise SystemExit("usage: check_timing.py PNR_FOLDER...")
     all_errors = []
     for folder in sys.argv[1:]:
         errors, rows = check_run(folder)
+        hold_errors, holds = check_hold(folder)
+        errors += hold_errors
         print(folder)
         for clock, achieved, constraint, status in rows:
-            print("  %-40s %8.2f MHz  target %7.2f  %s" % (clock, achieved, constraint, status))
+            hold = holds.get(clock)
+            print("  %-40s %8.2f MHz  target %7.2f  %s   hold %s" % (
+                clock, achieved, constraint, status,
+                "%7.3f ns  %s" % (hold["worst_slack"], hold["worst_end_pin"]) if hold else "missing"))
+        for clock in sorted(set(holds) - {row[0] for row in rows}):
+            print("  %-40s %34s hold %7.3f ns  %s" % (clock, "", holds[clock]["worst_slack"], holds[clock]["worst_end_pin"]))
         for error in errors:
             print("  ERROR: " + error)
         all_errors += errors

@@ -13,6 +13,8 @@ LUT_INPUTS = ("A", "B", "C", "D")
 CLOCK_PORTS = {"CLK", "CLKA", "CLKB", "WCK", "ECLK", "CLK0", "CLK1", "CLK2", "CLK3"}
 CLOCK_CELLS = {"DCCA", "DCSC", "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "TRELLIS_ECLKBUF", "ECLKBRIDGECS", "DQSBUFM"}
 HISTOGRAM_BINS = 10
+IOLOGIC_MODES = {"IREG_OREG": ("IREG", "OREG", "TSREG"), "IDDRXN": ("IDDRX2F",), "ODDRXN": ("ODDRX2F",),
+                 "IDDRX1_ODDRX1": ("IDDRX1F", "ODDRX1F")}
 
 
 class ReportError(Exception):
@@ -33,15 +35,18 @@ def load_timing_db(folder):
     raw = load_json(path, "Trellis timing database")
     database = {}
     for cell_type, entries in raw.items():
-        paths, setups = {}, {}
+        paths, setups, fastest, holds = {}, {}, {}, {}
         for entry in entries:
             if entry["type"] == "IOPath":
                 key = (entry["from_pin"], entry["to_pin"])
                 paths[key] = max(paths.get(key, 0.0), max(entry["rising"][2], entry["falling"][2]) / 1000.0)
+                shortest = min(entry["rising"][0], entry["falling"][0]) / 1000.0
+                fastest[key] = min(fastest.get(key, shortest), shortest)
             elif entry["type"] == "SetupHold" and entry["clock"][0] == "posedge" and isinstance(entry["pin"], str):
                 key = (entry["pin"], entry["clock"][1])
                 setups[key] = max(setups.get(key, 0.0), entry["setup"][2] / 1000.0)
-        database[cell_type] = (paths, setups)
+                holds[key] = max(holds.get(key, 0.0), max(entry["hold"]) / 1000.0)
+        database[cell_type] = (paths, setups, fastest, holds)
     return database
 
 
@@ -56,46 +61,73 @@ def split_pin(text):
     return sdf_name(match.group(1)), match.group(2)
 
 
+class Delays:
+    def __init__(self):
+        self.interconnect = {}
+        self.interconnect_min = {}
+        self.paths = collections.defaultdict(dict)
+        self.paths_min = collections.defaultdict(dict)
+        self.setups = collections.defaultdict(dict)
+        self.holds = collections.defaultdict(dict)
+
+
+def shortest(match):
+    return min(float(match.group(3)), float(match.group(6) or match.group(3)))
+
+
 def load_sdf(path):
     if not os.path.isfile(path):
         raise ReportError("SDF not found (per-sink route delays come from it): %s" % path)
-    interconnect = {}
-    paths = collections.defaultdict(dict)
-    setups = collections.defaultdict(dict)
+    delays = Delays()
     value = r"\((-?[\d.]+):(-?[\d.]+):(-?[\d.]+)\)"
-    wire_re = re.compile(r"^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s+" + value)
-    path_re = re.compile(r"^\s*\(IOPATH\s+(\S+)\s+(\S+)\s+" + value)
-    check_re = re.compile(r"^\s*\(SETUPHOLD\s+\((?:posedge|negedge)\s+(\S+)\)\s+\((?:posedge|negedge)\s+(\S+)\)\s+" + value)
+    rise_fall = value + r"(?:\s+" + value + r")?\)\s*$"
+    wire_re = re.compile(r"^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s+" + rise_fall)
+    path_re = re.compile(r"^\s*\(IOPATH\s+(\S+)\s+(\S+)\s+" + rise_fall)
+    check_re = re.compile(r"^\s*\(SETUPHOLD\s+\((?:posedge|negedge)\s+(\S+)\)\s+\((?:posedge|negedge)\s+(\S+)\)\s+"
+                          + value + r"\s+" + value + r"\)\s*$")
+    entry_re = re.compile(r"^\s*\((INTERCONNECT|IOPATH|SETUPHOLD|SETUP|HOLD)\b")
     instance_re = re.compile(r"^\s*\(INSTANCE\s*(.*)\)\s*$")
     instance = None
     scale = None
     with open(path) as handle:
-        for line in handle:
+        for number, line in enumerate(handle, 1):
             if "TIMESCALE" in line:
                 match = re.search(r"TIMESCALE\s+(\d+)\s*(ps|ns)", line)
                 if not match:
                     raise ReportError("unparsed SDF timescale: %s" % line.strip())
                 scale = int(match.group(1)) * (0.001 if match.group(2) == "ps" else 1.0)
                 continue
-            match = wire_re.match(line)
-            if match:
-                sink = split_pin(match.group(2))
-                interconnect[sink] = float(match.group(5)) * scale
-                continue
             match = instance_re.match(line)
             if match:
                 instance = sdf_name(match.group(1).strip())
                 continue
+            if not entry_re.match(line):
+                continue
+            if scale is None:
+                raise ReportError("SDF %s has a delay before its TIMESCALE (line %d)" % (path, number))
+            match = wire_re.match(line)
+            if match:
+                sink = split_pin(match.group(2))
+                delays.interconnect[sink] = float(match.group(5)) * scale
+                delays.interconnect_min[sink] = shortest(match) * scale
+                continue
             match = path_re.match(line)
             if match:
-                paths[instance][(match.group(1), match.group(2))] = float(match.group(5)) * scale
+                key = (match.group(1), match.group(2))
+                delays.paths[instance][key] = float(match.group(5)) * scale
+                delays.paths_min[instance][key] = shortest(match) * scale
                 continue
             match = check_re.match(line)
             if match:
-                setups[instance][(match.group(1), match.group(2))] = float(match.group(5)) * scale
-    if scale is None or not interconnect:
+                key = (match.group(1), match.group(2))
+                delays.setups[instance][key] = float(match.group(5)) * scale
+                hold = float(match.group(8)) * scale
+                delays.holds[instance][key] = max(delays.holds[instance].get(key, hold), hold)
+                continue
+            raise ReportError("unparsed SDF line %d: %s" % (number, line.strip()))
+    if scale is None or not delays.interconnect:
         raise ReportError("SDF has no TIMESCALE or no INTERCONNECT entries: %s" % path)
-    return interconnect, paths, setups
+    return delays
 
 
 def load_report(path):
@@ -116,14 +148,19 @@ def load_report(path):
 
 # CELL TIMING MODEL
 
+# The max corner gives the setup figures. The min corner takes each delay at
+# its smallest and the check at the cell's hold time, and it has no fallback
+# to nextpnr's critical paths, which hold max-corner delays only.
 class Model:
-    def __init__(self, database, report, sdf_paths, sdf_setups, cells):
+    def __init__(self, database, report, delays, cells, corner="max"):
         self.database = database
-        self.sdf_paths = sdf_paths
-        self.sdf_setups = sdf_setups
+        self.corner = corner
+        self.sdf_paths = delays.paths if corner == "max" else delays.paths_min
+        self.sdf_setups = delays.setups if corner == "max" else delays.holds
+        self.tables = (0, 1) if corner == "max" else (2, 3)
         self.sources = collections.Counter()
         self.fallback = {}
-        for critical in report["critical_paths"]:
+        for critical in report["critical_paths"] if corner == "max" else ():
             for step in critical["path"]:
                 if step["type"] in ("logic", "clk-to-q", "setup"):
                     cell = cells.get(step["from"]["cell"])
@@ -134,7 +171,7 @@ class Model:
 
     def lookup(self, name, cell, kind, from_port, to_port, db_type, db_key):
         if db_type is not None and db_type in self.database:
-            table = self.database[db_type][0 if kind != "setup" else 1]
+            table = self.database[db_type][self.tables[kind == "setup"]]
             if db_key in table:
                 self.sources["trellis database"] += 1
                 return table[db_key]
@@ -149,8 +186,10 @@ class Model:
         if value is not None:
             self.sources["nextpnr SDF cell entries"] += 1
             return value
-        raise ReportError("no %s figure for %s %s -> %s of cell %s (type %s, mode %s)"
-                          % (kind, kind, from_port, to_port, name, cell["type"],
+        if kind == "setup" and self.corner == "min":
+            kind = "hold"
+        raise ReportError("no %s figure for %s -> %s of cell %s (type %s, mode %s)"
+                          % (kind, from_port, to_port, name, cell["type"],
                              cell["parameters"].get("MODE", "LOGIC")))
 
     def arcs(self, name, cell, connected):
@@ -257,13 +296,19 @@ class Model:
             return paths, launches, checks
 
         if kind in ("IOLOGIC", "SIOLOGIC"):
+            # nextpnr writes fixed figures for the I/O logic (0.5 ns out, 0 ns hold), so the
+            # min corner also takes the database's figure for the mode where it is the worse one.
+            tables = [self.database.get("IOLOGIC:MODE=" + part, ({}, {}, {}, {}))
+                      for part in IOLOGIC_MODES.get(mode, ())] if self.corner == "min" else []
             for (source, target), delay in self.sdf_paths.get(name, {}).items():
                 if source == "CLK" and target in connected:
                     self.sources["nextpnr SDF cell entries"] += 1
+                    delay = min([delay] + [table[2][(source, target)] for table in tables if (source, target) in table[2]])
                     launches.append(("CLK", target, delay))
             for (pin, clock), delay in self.sdf_setups.get(name, {}).items():
                 if pin in connected and clock in connected:
                     self.sources["nextpnr SDF cell entries"] += 1
+                    delay = max([delay] + [table[3][(pin, clock)] for table in tables if (pin, clock) in table[3]])
                     checks.append((pin, clock, delay))
             return paths, launches, checks
 
@@ -482,19 +527,23 @@ def resolve_clock(periods, text):
     return matches[0]
 
 
-def analyse(routed_path, report_path, sdf_path, db_folder, clock_filter, top_count, through, below=0.0):
-    started = time.time()
+def load_design(routed_path, report_path, sdf_path, db_folder):
     report, periods = load_report(report_path)
     database = load_timing_db(db_folder)
-    interconnect, sdf_paths, sdf_setups = load_sdf(sdf_path)
+    delays = load_sdf(sdf_path)
     routed = load_json(routed_path, "routed netlist")
     modules = routed.get("modules", {})
     if len(modules) != 1:
         raise ReportError("routed netlist must hold exactly one module, found %d" % len(modules))
-    top = next(iter(modules.values()))
+    return report, periods, database, delays, next(iter(modules.values()))
+
+
+def analyse(routed_path, report_path, sdf_path, db_folder, clock_filter, top_count, through, below=0.0):
+    started = time.time()
+    report, periods, database, delays, top = load_design(routed_path, report_path, sdf_path, db_folder)
     cells = top["cells"]
-    model = Model(database, report, sdf_paths, sdf_setups, cells)
-    pins, edges, launches, endpoints, bit_net = build_graph(top, model, interconnect)
+    model = Model(database, report, delays, cells)
+    pins, edges, launches, endpoints, bit_net = build_graph(top, model, delays.interconnect)
     order = topological_order(len(pins), edges)
     labels = register_labels(top)
 
@@ -562,7 +611,170 @@ def analyse(routed_path, report_path, sdf_path, db_folder, clock_filter, top_cou
         summarise(cells, entry, top_count, through, below, labels)
         acceptance(report, clock, entry)
     result["delay_sources"] = dict(model.sources)
+    del pins, edges, launches, endpoints, order
+    result["hold"] = hold_analysis(top, report, periods, database, delays, clocks, labels)
     result["runtime_s"] = time.time() - started
+    return result
+
+
+def analyse_hold(routed_path, report_path, sdf_path, db_folder=TIMING_DB):
+    report, periods, database, delays, top = load_design(routed_path, report_path, sdf_path, db_folder)
+    return hold_analysis(top, report, periods, database, delays, sorted(periods), register_labels(top))
+
+
+# HOLD
+
+def propagate_min(pins, edges, order, launches, net, route):
+    arrival = [math.inf] * len(pins)
+    previous = [None] * len(pins)
+    for node, launch_clock, delay in launches:
+        if launch_clock is not None and launch_clock[1] == net and delay < arrival[node]:
+            arrival[node] = delay
+            previous[node] = ("launch", delay)
+    for node in order:
+        for source, wire_delays, cell_delay, port in edges.get(node, ()):
+            if arrival[source] == math.inf:
+                continue
+            value = arrival[source] + wire_delays[route] + cell_delay
+            if value < arrival[node]:
+                arrival[node] = value
+                previous[node] = (source, wire_delays[route], cell_delay, port)
+    return arrival, previous
+
+
+def falling_cells(cells):
+    falling = set()
+    for name, cell in cells.items():
+        parameters = cell["parameters"]
+        if cell["type"] == "TRELLIS_FF" and parameters.get("CLKMUX", "").strip() == "INV":
+            falling.add(name)
+        if cell["type"] in ("IOLOGIC", "SIOLOGIC") and parameters.get("CLKIMUX", "").strip() == "INV":
+            falling.add(name)
+    return falling
+
+
+# The global clock lines have no delay in nextpnr's SDF, so the clock reaches
+# every register at the same time and a hold check is the shortest data
+# arrival less the hold time on the same edge. Crossings between clocks are
+# asynchronous by design and have no hold relation.
+#
+# nextpnr's own minimum arrival takes the shortest cell delays with the
+# longest route delays, so a second pass with those routes is compared with
+# it endpoint by endpoint.
+def hold_analysis(top, report, periods, database, delays, clocks, labels=None):
+    cells = top["cells"]
+    model = Model(database, report, delays, cells, corner="min")
+    routes = {sink: (delays.interconnect_min[sink], delay) for sink, delay in delays.interconnect.items()}
+    pins, edges, launches, endpoints, bit_net = build_graph(top, model, routes)
+    del routes
+    order = topological_order(len(pins), edges)
+    falling = falling_cells(cells)
+    io_types = ("IOLOGIC", "SIOLOGIC")
+
+    # nextpnr gives INDD, the pad input after the delay line, a clock-to-out
+    # arc. It carries pad data, which the input budgets time, so it launches nothing here.
+    delay_line = {node for node, _, _ in launches if pins[node][1] == "INDD" and cells[pins[node][0]]["type"] in io_types}
+    launches = [launch for launch in launches if launch[0] not in delay_line]
+    delay_line_ends = {(name, port) for name, port, source, _, _, _ in endpoints if source in delay_line}
+
+    nextpnr_min = {}
+    for net in report["detailed_net_timings"]:
+        for sink in net["endpoints"]:
+            if sink["event"] == net["event"] and sink["event"].startswith("posedge "):
+                key = (sink["cell"], sink["port"], sink["event"][len("posedge "):])
+                nextpnr_min[key] = min(nextpnr_min.get(key, math.inf), sink["delay"][0])
+
+    nets = sorted({clock[1] for _, clock, _ in launches if clock and clock[1]})
+    result = {"clocks": {}, "cross_clock": [], "delay_sources": {}}
+    reached = set()
+    cross = collections.Counter()
+    for net in nets:
+        arrival, previous = propagate_min(pins, edges, order, launches, net, 0)
+        points = []
+        for index, (name, port, source, wire_delays, hold, capture_clock) in enumerate(endpoints):
+            if arrival[source] == math.inf:
+                continue
+            reached.add(index)
+            if capture_clock is None or capture_clock[1] != net:
+                cross[(net, capture_clock[1] if capture_clock else "none")] += 1
+                continue
+            total = arrival[source] + wire_delays[0]
+            points.append((total - hold, total, hold, name, port, source, wire_delays[0], index))
+        if not points:
+            continue
+        points.sort(key=lambda point: point[0])
+        slack, total, hold, name, port, source, wire_delay, _ = points[0]
+        steps = trace(pins, previous, source)
+        steps.append(("routing", pins[source], (name, port), wire_delay))
+        steps.append(("hold", (name, port), (name, port), -hold))
+        start = steps[0][1][0]
+        io_points = [point for point in points if cells[point[3]]["type"] in io_types]
+
+        # Comparison with nextpnr's minimum arrivals
+        long_arrival, long_previous = propagate_min(pins, edges, order, launches, net, 1)
+        matched = io_launched = 0
+        differing = []
+        ours = set()
+        for point in points:
+            name_, port_, source_, index = point[3], point[4], point[5], point[7]
+            ours.add((name_, port_))
+            key = (name_, port_, net)
+            if key not in nextpnr_min:
+                continue
+            value = long_arrival[source_] + endpoints[index][3][1]
+            if abs(value - nextpnr_min[key]) <= max(0.001, 0.03 * nextpnr_min[key]):
+                matched += 1
+            elif cells[trace(pins, long_previous, source_)[0][1][0]]["type"] in io_types:
+                io_launched += 1
+            else:
+                differing.append("%s.%s %.3f ns, nextpnr %.3f ns" % (name_, port_, value, nextpnr_min[key]))
+        not_found = sum(1 for key in nextpnr_min if key[2] == net and key[:2] not in ours and key[:2] not in delay_line_ends)
+        del long_arrival, long_previous
+
+        result["clocks"][net] = {
+            "endpoint_count": len(points),
+            "failing_count": sum(1 for point in points if point[0] < 0),
+            "worst_slack": slack, "worst_arrival": total, "worst_hold": hold,
+            "worst_end_pin": "%s.%s" % (name, port), "worst_start_cell": start,
+            "worst_start": register_name(start, labels), "worst_end": register_name(name, labels),
+            "worst_path": [[step[0], "%s.%s" % step[1], "%s.%s" % step[2], step[3]] for step in steps],
+            "io_endpoint_count": len(io_points),
+            "io_worst_slack": io_points[0][0] if io_points else None,
+            "io_worst_end_pin": "%s.%s" % (io_points[0][3], io_points[0][4]) if io_points else None,
+            "falling_launch_cells": len({pins[node][0] for node, clock, _ in launches
+                                         if clock and clock[1] == net and pins[node][0] in falling}),
+            "nextpnr_matched": matched,
+            "nextpnr_io_launched": io_launched,
+            "nextpnr_differing": len(differing),
+            "nextpnr_differing_first": differing[:5],
+            "nextpnr_endpoints_not_found": not_found,
+            "pass": not differing and not not_found and matched + io_launched > 0,
+        }
+    for net in clocks:
+        if net not in result["clocks"]:
+            raise ReportError("no hold endpoint found on clock %s" % net)
+    result["cross_clock"] = [{"from": key[0], "to": key[1], "endpoints": count} for key, count in sorted(cross.items())]
+
+    # Endpoints that no register launches
+    from_pad = [cells[name]["type"] == "TRELLIS_IO" for name, _ in pins]
+    for node in order:
+        if not from_pad[node]:
+            from_pad[node] = any(from_pad[edge[0]] for edge in edges.get(node, ()))
+    unlaunched = [endpoint for index, endpoint in enumerate(endpoints) if index not in reached]
+    result["delay_line_endpoints"] = len(delay_line_ends)
+    result["pad_endpoints"] = sum(1 for endpoint in unlaunched if from_pad[endpoint[2]] and endpoint[2] not in delay_line)
+    result["constant_endpoints"] = len(unlaunched) - result["pad_endpoints"] - len(delay_line_ends)
+
+    clock_pins = collections.Counter()
+    for name, cell in cells.items():
+        if cell["type"] in ("TRELLIS_FF", "TRELLIS_COMB", "DP16KD", "IOLOGIC", "SIOLOGIC", "MULT18X18D"):
+            for port in CLOCK_PORTS:
+                bits = cell["connections"].get(port, [])
+                if bits and not isinstance(bits[0], str):
+                    clock_pins[bit_net.get(bits[0])] += 1
+    result["clocks_without_hold"] = {net: count for net, count in sorted(clock_pins.items(), key=str)
+                                     if net not in result["clocks"]}
+    result["delay_sources"] = dict(model.sources)
     return result
 
 
@@ -653,6 +865,38 @@ def acceptance(report, clock, entry):
 
 # OUTPUT
 
+def write_hold_clock(entry, stream):
+    stream.write("  hold: endpoints %d  failing %d  worst slack %.3f ns  (%s -> %s)\n"
+                 % (entry["endpoint_count"], entry["failing_count"], entry["worst_slack"],
+                    entry["worst_start_cell"], entry["worst_end_pin"]))
+    if entry["io_endpoint_count"]:
+        stream.write("  hold at I/O registers: endpoints %d  worst slack %.3f ns  (%s)\n"
+                     % (entry["io_endpoint_count"], entry["io_worst_slack"], entry["io_worst_end_pin"]))
+    if entry["falling_launch_cells"]:
+        stream.write("  hold: %d falling-edge launch cells timed from the rising edge\n" % entry["falling_launch_cells"])
+    stream.write("  hold: minimum arrivals with nextpnr's longest routes equal to nextpnr's on %d endpoints, "
+                 "%d launched from I/O logic, %d differing, %d nextpnr endpoints not found -> %s\n"
+                 % (entry["nextpnr_matched"], entry["nextpnr_io_launched"], entry["nextpnr_differing"],
+                    entry["nextpnr_endpoints_not_found"], "PASS" if entry["pass"] else "FAIL"))
+    for line in entry["nextpnr_differing_first"]:
+        stream.write("    differs: %s\n" % line)
+
+
+def write_hold(hold, written, stream):
+    for clock, entry in hold["clocks"].items():
+        if clock not in written:
+            stream.write("\nClock %s (hold only)\n" % clock)
+            write_hold_clock(entry, stream)
+    stream.write("\nHold left out\n")
+    for entry in hold["cross_clock"]:
+        stream.write("  %-40s -> %-40s %6d endpoints (asynchronous crossing)\n" % (entry["from"], entry["to"], entry["endpoints"]))
+    stream.write("  %d endpoints fed only from pads, %d from an input delay line (INDD), %d only from constants "
+                 "or unconnected pins\n" % (hold["pad_endpoints"], hold["delay_line_endpoints"], hold["constant_endpoints"]))
+    for clock, count in hold["clocks_without_hold"].items():
+        stream.write("  clock %s: %d clock pins, no register-to-register path\n" % (clock, count))
+    stream.write("Hold cell delay sources: %s\n" % ", ".join("%s %d" % item for item in sorted(hold["delay_sources"].items())))
+
+
 def write_text(result, stream):
     for clock, entry in result["clocks"].items():
         check = entry["acceptance"]
@@ -661,6 +905,8 @@ def write_text(result, stream):
                      % (entry["endpoint_count"], entry["failing_count"], entry["worst_slack"], entry["tns"]))
         if entry["failing_by_pin"]:
             stream.write("  failing endpoints by pin: %s\n" % ", ".join("%s %d" % item for item in sorted(entry["failing_by_pin"].items())))
+        if clock in result["hold"]["clocks"]:
+            write_hold_clock(result["hold"]["clocks"][clock], stream)
         stream.write("  nextpnr critical path %.3f ns, this analysis %.3f ns (%+.2f%%), start/end %s -> %s\n"
                      % (check["nextpnr_delay"], check["delay"], 100 * check["error"],
                         "same" if check["same_cells"] else "DIFFERENT", "PASS" if check["pass"] else "FAIL"))
@@ -690,12 +936,13 @@ def write_text(result, stream):
     for entry in result["cross_clock"]:
         stream.write("  %-40s -> %-40s %6d endpoints, longest %.3f ns (%s -> %s)\n"
                      % (entry["from"], entry["to"], entry["endpoints"], entry["worst_delay"], entry["start"], entry["end"]))
+    write_hold(result["hold"], set(result["clocks"]), stream)
     stream.write("\nCell delay sources: %s\n" % ", ".join("%s %d" % item for item in sorted(result["delay_sources"].items())))
     stream.write("Runtime %.1f s\n" % result["runtime_s"])
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description="Setup slack of every endpoint of a routed nextpnr-ecp5 result")
+    parser = argparse.ArgumentParser(description="Setup and hold slack of every endpoint of a routed nextpnr-ecp5 result")
     parser.add_argument("routed")
     parser.add_argument("report")
     parser.add_argument("--sdf", help="SDF written by the same nextpnr run (default: gowanda_top.sdf beside ROUTED)")
@@ -718,8 +965,10 @@ def main(argv=None):
             json.dump(result, handle, indent=1)
     # An endpoint that nextpnr timed and this analysis did not find is a gap
     # in the timing graph, so it fails the run as a wrong critical path does.
-    return 0 if all(entry["acceptance"]["pass"] and not entry["nextpnr_endpoints_not_found"]
-                    for entry in result["clocks"].values()) else 1
+    setup_ok = all(entry["acceptance"]["pass"] and not entry["nextpnr_endpoints_not_found"]
+                   for entry in result["clocks"].values())
+    hold_ok = all(entry["pass"] for entry in result["hold"]["clocks"].values())
+    return 0 if setup_ok and hold_ok else 1
 
 
 if __name__ == "__main__":

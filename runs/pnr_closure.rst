@@ -989,3 +989,112 @@ the writer's ``busy`` into the capture register's low half and into ``take``
 and replay FIFO B's push (0.505 and 0.609 ns, five levels), each with about
 80% of its delay in routing (``flow/endpoint_report.py --below 0.7``).
 About half of the seeds of runs 11 to 23 did not converge in router2.
+
+Hold from the routed SDF
+------------------------
+
+nextpnr prints a hold section only when it finds a violation, so up to run 24
+the only sign of met hold was the absence of that section.
+``flow/endpoint_report.py`` now also gives the hold slack of every endpoint
+from the routed SDF, and ``flow/check_timing.py`` (in ``make pnr``,
+``make bitstream`` and
+``flow/check_seeds.py``) fails on a negative hold slack, on a clock with no
+hold figure and on an SDF line that it cannot parse.
+
+- Data paths take the minimum of every min:typ:max triple, routes and cells
+  alike. For the I/O logic, where nextpnr writes a fixed 0.5 ns clock to
+  output, the smaller Trellis speed-8 figure is taken (0.353 ns for the LVDS
+  IDDRX2F, 0.364 ns for an input register).
+- Each check takes the largest hold time of its cell.
+- nextpnr writes 0 ns for the global clock lines, so the clock reaches every
+  register at the same time, as in the setup figures. The slack is the
+  shortest data arrival less the hold time on the same edge, and it carries
+  no clock skew.
+- The 10 falling-edge USB input registers are timed as if launched on the
+  rising edge, which gives away half a period.
+
+To check the timing graph, a second pass takes the shortest cell delays with
+the longest routes, which is how nextpnr forms its own minimum arrival, and
+compares it endpoint by endpoint. On both seeds every endpoint agrees except
+the 126 launched from I/O logic, where the database figure differs by design.
+
+Left out of the hold figures, on both seeds:
+
+- 318 endpoints on paths between clocks (13 clock pairs), because every
+  crossing is asynchronous (``doc/clocks.rst``) and has no hold relation;
+- pad inputs (the reset button's 6 endpoints, and the 13 LVDS inputs after
+  their delay lines, to which nextpnr gives a clock-to-output arc) and pad
+  outputs, which the budgets in ``doc/io_timing.rst`` cover;
+- 2,167 endpoints fed only from constants or unconnected inputs;
+- the LVDS edge clock and ``sdram_pin_clk``, whose I/O logic takes only pad
+  data or constants.
+
+We ran the report on the routed seeds of run 24 (``make release`` at
+``b5675e7``). Setup is as recorded for run 24, and every hold slack is
+positive.
+
+.. list-table:: Run 24, routed maximum frequency (MHz) and worst hold slack (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Seed 1 setup
+     - Seed 1 hold
+     - Seed 2 setup
+     - Seed 2 hold
+   * - word_clk
+     - 102.4
+     - 127.5
+     - 0.359
+     - 135.7
+     - 0.359
+   * - sdram_clk
+     - 128
+     - 133.9
+     - 0.359
+     - 152.0
+     - 0.359
+   * - core_clk
+     - 51.2
+     - 60.5
+     - 0.317
+     - 61.0
+     - 0.359
+   * - usb_clk
+     - 60
+     - 80.3
+     - 0.359
+     - 77.5
+     - 0.359
+   * - clk_ref
+     - 25.6
+     - 254.5
+     - 0.361
+     - 263.9
+     - 0.361
+
+The 0.359 ns figures are a flip-flop driving the M input of its neighbour
+over the shortest route (0.329 ns out, 0.261 ns route, 0.231 ns hold). On
+seed 1 the worst core_clk endpoint is a block RAM address pin, whose hold
+time is only 0.086 ns but whose route is 0.074 ns. The I/O registers have
+more margin.
+
+.. code-block:: text
+
+   flow/endpoint_report.py, run 24 seed 1
+   Clock $glbnet$core_clk  period 19.531 ns
+     hold: endpoints 122835  failing 0  worst slack 0.317 ns  (u_core.g_lane[1].u_lane.u_timing.s_nin_TRELLIS_FF_Q_1 -> u_core.g_lane[1].u_lane.u_corr.delay_line.mem.0.0.ADB12)
+   Clock $glbnet$sdram_clk  period 7.812 ns
+     hold at I/O registers: endpoints 170  worst slack 0.719 ns  (u_capture.u_sdram_b.g_dq[6].u_pad$IOL.TXDATA0)
+   Clock $glbnet$usb_clk$TRELLIS_IO_IN  period 16.666 ns
+     hold at I/O registers: endpoints 34  worst slack 1.151 ns  (usb_pad[5].u_pad$IOL.TXDATA0)
+   Clock $glbnet$word_clk  period 9.765 ns
+     hold at I/O registers: endpoints 26  worst slack 0.453 ns  (lvds_data_p[0]$tr_io$IOL.MOVE)
+
+A copy of seed 1 whose SDF gave the ``usb_wr_n`` output register a 3 ns hold
+time failed the check (usb_clk hold slack -1.295 ns), and so did a copy with
+one unreadable route delay.
+
+The SDF has no skew for the global clock network, so clock skew is not
+checked. The smallest slack (0.317 ns) is the most skew that the closest
+pair of registers could take.

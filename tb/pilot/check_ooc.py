@@ -3,7 +3,9 @@ import sys
 
 # Prints the utilisation and fmax of an out-of-context run and fails below the target.
 target = float(sys.argv[1])
-failed = 0
+failed = 0 if len(sys.argv) > 2 else 1
+if failed:
+    print("no report given")
 for path in sys.argv[2:]:
     try:
         report = json.load(open(path))
@@ -20,5 +22,5 @@ for path in sys.argv[2:]:
         path, fmax, used["TRELLIS_COMB"], used["TRELLIS_FF"], used["DP16KD"], used["MULT18X18D"],
         "" if ok else ", below %.0f MHz" % target))
 
-print("%d passed, %d failed" % (len(sys.argv) - 2 - failed, failed))
+print("%d passed, %d failed" % (max(len(sys.argv) - 2 - failed, 0), failed))
 sys.exit(1 if failed else 0)

@@ -131,3 +131,43 @@ def test_below_lists_passing_endpoints(tmp_path):
     assert clock_a["failing_count"] == 0
     assert [(point["port"], round(point["slack"], 3)) for point in clock_a["endpoints"]] == [("LSR", 6.318)]
     assert clock_a["groups"][0]["end"] == "u_a.total"
+
+
+def test_hold_slack(tmp_path):
+    result = run(copy_case(tmp_path))
+    assert result.returncode == 0, result.stdout + result.stderr
+    hold = json.load(open(tmp_path / "out.json"))["hold"]
+    clock_a = hold["clocks"]["$glbnet$clk_a"]
+    clock_b = hold["clocks"]["$glbnet$clk_b"]
+
+    # shortest clock-to-out 0.329, routes 0.8, 0.4 and 0.2 with two LUTs of 0.153, DI hold 0.232
+    assert clock_a["worst_end_pin"] == "u_a.total_TRELLIS_FF_Q.DI"
+    assert clock_a["worst_slack"] == pytest.approx(0.329 + 0.8 + 0.153 + 0.4 + 0.153 + 0.2 - 0.232, abs=1e-6)
+    assert clock_a["endpoint_count"] == 2
+
+    # routes 3.8 and 1.4 with one LUT
+    assert clock_b["worst_slack"] == pytest.approx(0.329 + 3.8 + 0.153 + 1.4 - 0.232, abs=1e-6)
+    assert clock_b["pass"] and clock_b["nextpnr_matched"] == 1
+
+    assert hold["cross_clock"] == [{"from": "$glbnet$clk_a", "to": "$glbnet$clk_b", "endpoints": 1}]
+    assert "hold: endpoints 2  failing 0  worst slack 1.803 ns" in result.stdout
+
+
+def test_hold_mismatch_with_nextpnr_fails(tmp_path):
+    copy_case(tmp_path)
+
+    def shorten(report):
+        report["detailed_net_timings"][2]["endpoints"][0]["delay"][0] -= 0.5
+    edit(tmp_path / "report.json", shorten)
+    result = run(tmp_path)
+    assert result.returncode == 1
+    assert "1 differing" in result.stdout and "-> FAIL" in result.stdout
+
+
+def test_unparsed_sdf_line_fails(tmp_path):
+    copy_case(tmp_path)
+    text = open(tmp_path / "routes.sdf").read().replace("(1400:1450:1500)", "(1400:1450)", 1)
+    open(tmp_path / "routes.sdf", "w").write(text)
+    result = run(tmp_path)
+    assert result.returncode == 2
+    assert "unparsed SDF line" in result.stderr
