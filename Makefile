@@ -8,7 +8,7 @@ UNITS := fft front map pilot model lvds sdram host coretb toptb utest
 
 -include $(wildcard mk/*.mk)
 
-.PHONY: unit-sizes bitstream release check-constraints all lint test test-python tables ci synth pack pnr pnr-seeds release model perf fulldepth mutate clean
+.PHONY: test-flow unit-sizes bitstream release check-constraints all lint test test-python tables ci synth pack pnr pnr-seeds release model perf fulldepth mutate clean
 
 all: test synth pack
 
@@ -26,6 +26,9 @@ lint: tables $(LINT_TARGETS)
 
 test-python:
 	$(PYTHON) -m pytest -q -m "not slow" tests/model tests/flow
+
+test-flow:
+	$(PYTHON) -m pytest -q tests/flow
 
 test: lint test-python check-constraints $(TEST_TARGETS)
 

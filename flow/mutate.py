@@ -69,9 +69,9 @@ CHECKS = [
     ("rtl/shell/regbank", "test-host"),
     ("rtl/shell/results", "test-host"),
     ("rtl/shell/trace", "test-host"),
-    ("flow/check_timing.py", "test-python"),
-    ("flow/endpoint_report.py", "test-python"),
-    ("flow/check_fall_transfer.py", "test-python"),
+    ("flow/check_timing.py", "test-flow"),
+    ("flow/endpoint_report.py", "test-flow"),
+    ("flow/check_fall_transfer.py", "test-flow"),
 ]
 
 
