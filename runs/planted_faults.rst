@@ -164,3 +164,16 @@ limit and for a steady toggle over 100 us, so no decision changes. Loss
 detection and recovery move by at most those 7 word clocks (68 ns), far
 inside the bounds that the specification gives them. The row is marked ``equivalent``, and row 17
 was drawn from the LVDS receiver in its place.
+
+Row 18, a flow setting
+----------------------
+
+Row 1 is the only live row in the constraints, and no row sat in the flow's
+own scripts. ``flow/mutate.py`` now has a fixed operator list for the flow's
+check scripts (comparisons and signs), and ``make test-flow`` runs their
+tests. Row 18 was drawn from ``flow/`` with a seed of its own and committed
+(``a98be30``) before its run on a clean checkout:
+
+.. code-block:: text
+
+   mutation 18 flow/check_timing.py:114 lt_to_le -> caught (test-flow)

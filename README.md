@@ -77,7 +77,8 @@ documents, not the RTL, constraints or place-and-route flow. Each figure names t
 | SDRAM write efficiency | met: `make rate-sdram` in run 23 at `b5c459c`, 99.08% on a full-depth sweep against 60.0% of the bus needed for the capture rate |
 | Map-queue overflow (R6) at the top level | met: `make r6-toptb` in run 23 at `b5c459c`, 878 passed, `LATE_MAP_COUNT` seen at the registers on all four lanes; a burst map that never counts fails 8 checks (`doc/units/top_tb.rst`) |
 | Full-depth capture and replay | met: `make fulldepth` in run 23 at `b5c459c`, 5,592,404 samples per port captured and replayed in order, no dry pull, 9 passed, 0 failed; the refresh, SDRAM reset and retrain checks belong to other scenarios and print NOT RUN |
-| Full-device timing | met in runs 23 and 24 at `b5c459c` and `b5675e7`: seed 1 word 127.5, sdram 133.9, core 60.5 and usb 80.3 MHz; seed 2 word 135.7, sdram 152.0, core 61.0 and usb 77.5 MHz; no hold violation; seeds 3 and 4 stopped unrouted at the limit (`runs/pnr_closure.rst`) |
+| Full-device timing | met in runs 23 and 24 at `b5c459c` and `b5675e7`: seed 1 word 127.5, sdram 133.9, core 60.5 and usb 80.3 MHz; seed 2 word 135.7, sdram 152.0, core 61.0 and usb 77.5 MHz; seeds 3 and 4 stopped unrouted at the limit (`runs/pnr_closure.rst`) |
+| Hold | worst hold slack from the routed SDF at the speed-8 minimum delays, run 24's seeds 1 and 2: 0.317 ns (core_clk, seed 1), every clock positive; `flow/check_timing.py` fails on a negative or missing hold figure since `10f7e97` (`runs/pnr_closure.rst`, Hold from the routed SDF) |
 | Whole-design size | 58,188 TRELLIS_COMB (69%), 50,139 TRELLIS_FF, 152 DP16KD, 76 MULT18X18D and 149 I/O after packing, `make pack` in CI at `bf761ad`; the specification's unit sizes are estimates |
 | Clock crossings | checked on every routed seed by `flow/check_crossings.py`, data, enable and reset pins; in bound on seeds 1 and 2 of run 23 and on every routed seed of runs 13 to 22 |
 | I/O timing | budgets in `doc/io_timing.rst`: worst margins SDRAM 0.51 ns, LVDS 0.43 ns, USB 0.39 ns, each on assumed board and part figures; I/O registers and the falling-edge USB input transfers checked on every routed seed, the transfers with 5.55 ns of margin or more on seeds 1 and 2 of run 23 |
@@ -86,7 +87,7 @@ documents, not the RTL, constraints or place-and-route flow. Each figure names t
 | Bitstream | `make bitstream` in run 23 packed seed 1 at `b5c459c` after checking its key and timing: 1,651,498 bytes |
 | Netlist smoke test | met: `make smoke-toptb` in run 23 on the netlist of `b5c459c` that went to place and route, 319 passed, 0 failed |
 | Four-state run | met: `make xcheck-toptb` in run 23 at `b5c459c`, 6 passed, 0 failed |
-| Planted faults | every live row of `tests/mutations.tsv` caught in CI at `bf761ad` (rows 1, 3, 8, 9, 10, 13), rows 5 and 12 shown equivalent, rows 2, 4, 6 and 7 gone with their lines and row 11 not building (`runs/planted_faults.rst`) |
+| Planted faults | every live row of `tests/mutations.tsv` caught in CI at `bf761ad` (rows 1, 3, 8, 9, 10, 13); shell rows 14, 15 and 17 and flow row 18 caught when run alone on clean checkouts of `ff3c9e0`, `289b822` and `a98be30`; rows 5, 12 and 16 shown equivalent, rows 2, 4, 6 and 7 gone with their lines and row 11 not building (`runs/planted_faults.rst`) |
 | CI | `.ci/run` passed on a clean checkout of `bf761ad` with an empty HOME in 22 min 4 s, with two place-and-route seeds running beside it (19 min 25 s at `9723106`); `make ci` passed in run 23 at `b5c459c` in about 17 minutes, as the first stage of `make release` |
 
 ## Known issues
@@ -123,21 +124,20 @@ documents, not the RTL, constraints or place-and-route flow. Each figure names t
 9. The host link CRC can pass a double bit error in a bulk data part above
    4,093 bytes, and the zero records that a core reset puts into a results
    stream pass their CRC.
-10. nextpnr prints hold violations only when it finds one, so the timing
-    check treats their absence as no violation. nextpnr does not time the
-    falling-edge USB input registers' transfer to the rising edge;
-    `flow/check_fall_transfer.py` checks it from the routed SDF (5.55 ns of
-    margin on run 23), taking the clock to reach the I/O logic and the fabric
-    register together.
+10. The hold figures and the falling-edge USB input transfer
+    (`flow/check_fall_transfer.py`, 5.55 ns of margin on run 23) are timed
+    from the routed SDF, where nextpnr gives every global clock line 0 ns, so
+    they carry no clock skew. The worst hold slack of run 24 (0.317 ns) is
+    also the most skew that the closest register pair could take.
 11. nextpnr gives the core reset's global line no delay, so the reported
     slack of the core reset release (14.1 ns on seed 1 of run 22) is
     optimistic by the line's insertion delay (`doc/clocks.rst`).
 12. The I/O budgets rest on assumed board and part figures, and the SDRAM
     read-to-write bus turnaround is not budgeted (`doc/io_timing.rst`).
-13. `make ooc-host` fails on the host units' size: 2,716 LUTs with its
-    wrapper (about 2,655 without) against the specification's estimate of
-    2,400, at `6db1f6c`. Its clocks are met (`usb_clk` 91.9 of 80 MHz) and its
-    12 EBR are within the estimate (`doc/units/host_bridge.rst`).
+13. `make ooc-sdram` misses its out-of-context target on `sdram_clk`: 152.5
+    MHz against 171 MHz (a third above 128 MHz) at `a45fbd1`, while
+    the full device meets 128 MHz on every routed seed
+    (`doc/units/capture_replay.rst`).
 14. No port sequence puts a burst ready in the clock right after a dry pull
     (`doc/units/capture_replay.rst`), so `make test-capture` never reaches it
     and a writer that issued a burst there would pass. The writer's
