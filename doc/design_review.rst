@@ -13,8 +13,10 @@ host-requested resets) were then reviewed by a reviewer who had no part in
 them, which gave rows C1 to C5. The timing work on the full device moved the
 capture crossing beside the LVDS pins, gave the word domain local resets and
 pipelined the SDRAM command decision, and a reviewer who had no part in these
-changes worked them through, which gave rows X1 to X4. Each row names the
-test or run that covers it.
+changes worked them through, which gave rows X1 to X4. The plan for the
+sampling-clock drift change was read by a reviewer who had no part in it,
+which gave rows DR1 to DR5, and rows D5 and D6 are faults we found ourselves
+while building that change. Each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +152,38 @@ test or run that covers it.
      - low
      - As row C5.
      - as row C5
+   * - DR1
+     - No clock for the extrapolation. The rotator drives its record read one clock after the map names the owner and takes the record two clocks later, so ``drift * elapsed`` cannot be formed after the request, and no ranging-state port carries ``t_start``.
+     - high
+     - The rotator forms ``alpha_x`` on its two group multipliers, two partial products ahead of ``k * alpha_x``, and its phase leaves two clocks later with the record read unchanged. The lookahead in the ranging state was set aside because its registers alone (113 flip-flops) nearly filled the 140 that the burst map and ranging state may grow by. Every changed unit meets the growth bar (``runs/unit_sizes.rst``).
+     - cases ``drift_modems`` (one-minislot grants, record reads 64 clocks apart, a grant across DC), ``drift_host`` (host writes 28 and 68 clocks before a rotator read and one between a loop read and its write) and ``drift_ranging`` (a ranging write 499 clocks before the owner's next read) bit-exact in ``tb/core``; ``alpha_x`` checked in ``tb/map/tb_rotator.sv``; ``make unit-sizes``
+   * - DR2
+     - A modem at +50 ppm estimated at 43 ppm and silent for 24 frames at prefix 512 returns 3.38 samples off, which reads -0.97 rad at ``D = 512``, and the loop settles 4.00 samples off for good.
+     - high
+     - Every record read caps the stage by elapsed time, at ``2^17`` for stage 2 and ``2^20`` for stage 1 from a 7 ppm drift-error bound, and ``e = -2^31`` gets stage 0 and no extrapolation. The model follows the same rule.
+     - gap case of the drift performance run (``runs/model_performance.rst``): with the cap the bursts settle, without it every one settles 4.00 samples off; case ``drift_host`` with elapsed times on both sides of each cap; ``tests/model`` cap tests; a removed cap planted in ``tb/unit``
+   * - DR3
+     - A drifting modem ranged again keeps its drift but gets the slope measured on symbol 0, eight symbols before it applies. At 50 ppm the modem has moved 0.87 to 1.02 samples, and the integrator overshoots to 66 to 105 ppm.
+     - medium
+     - The ranging write reads the record's ``ranged`` and ``drift`` in the commit engine's order and advances the slope by ``drift * (2^5 + 2^(1+c))``, the frame's walk, which is exact with nine fraction bits.
+     - case ``drift_ranging`` bit-exact in ``tb/core`` at every prefix; re-ranging set of the drift performance run; ``tests/model`` ranging tests; the advance removed, planted in ``tb/unit``
+   * - DR4
+     - Read as unsigned, the elapsed time of a record whose ``t_ref`` is 5,000,000 samples ahead of the rotator adds ``2^31`` slope units (1,024 samples), a whole number of turns at every spacing, so the error is invisible and permanent.
+     - medium
+     - ``e`` is signed 32 bits, the product is formed modulo ``2^41`` before ``rnd(., 9)``, and ``e = -2^31`` gets no extrapolation.
+     - case ``drift_host`` with ``t_ref`` 5,000,000 samples ahead, ``-2^31`` and ``2^31 - 1`` bit-exact in ``tb/core``; elapsed-time corners in ``tb/map/tb_rotator.sv``; unsigned elapsed planted in ``tb/unit`` and in the model tests
+   * - DR5
+     - The slope target passes a false lock, because the edge error of a ``W``-minislot grant is a whole number of turns when the timing error is a multiple of ``256 / W`` samples.
+     - medium
+     - The slope error is taken unwrapped, from the applied slope in samples against the generator's ``tau``, and the burst set includes silences on both sides of each cap.
+     - drift performance run: the gap case without the cap fails at 12.6 rad rms where a wrapped measure would read near 0
+   * - D5
+     - The drift integrator as planned took every consecutive slope residual. A reading at ``D = 8`` carries 64 times the slope noise of one at ``D = 512``, so a narrow grant moved the drift by tens of ppm per commit up to the 122 ppm limit, and ``eps21`` took up ``k_m`` times the error. The release 1.0 carrier run fell from 98.8, 99.6 and 99.6% to 65.6, 67.4 and 74.0%.
+     - high
+     - The drift takes the residual weighted by ``D / 512``, only at ``D >= 64`` and below half a sample, which is twice the lag that a 50 ppm walk leaves in the first-order loop.
+     - carrier performance run back at 98.8, 99.6 and 99.6% (``runs/model_performance.rst``); ``tests/model/test_loop.py`` weighting, spacing and half-sample tests
+   * - D6
+     - The commit engine of release 1.0 deadlocked when the loop update's read of a record came one clock after a host ``REC_FLAGS`` commit to that record was queued: the host waited for the loop's lock and the loop's read waited for the host.
+     - high
+     - A loop commit arrives at its read. Writes to that record queued before the read go first, and those that arrive after it wait for the loop's write, so neither waits for the other.
+     - that clock in ``tb/map/tb_range_state.sv``

@@ -467,14 +467,16 @@ computes::
     dalpha'   = alpha' - alpha_x                                       (mod 2^32)
     theta_ref'= theta_ref + eps21 * (t_start - t_ref) - k_m * dalpha'  (mod 2^32)
     t_ref'    = t_start
-    d_drift   = asr(d_alpha * RECIP(L_prev), 17)
-    drift'    = next && G_D != 15 ? sat(drift + rnd(d_drift, G_D), 18) : drift
+    d_drift   = asr(phi_slope * RECIP(L_prev), 16)
+    drift'    = take ? sat(drift + rnd(d_drift, G_D), 18) : drift
+    take      = next && G_D != 15 && D >= 64 && |phi_slope| < 1024 * D
     next      = (t_start - t_ref) mod 2^32 = N + L_prev
 
 ``RECIP(L) = round(2^26 / (N + L))``, so ``d_eps21`` is ``phi_step`` turned
-from a phase step into ``eps21`` units, and ``d_drift`` is the slope residual
-over the symbol span turned into a slope per sample with the drift's nine
-fraction bits (``2^26 / 2^9 = 2^17``). The step spans ``T_s - T_(s-1) =
+from a phase step into ``eps21`` units. ``d_drift`` is ``d_alpha * D / 512``
+over the symbol span, turned into a slope per sample with the drift's nine
+fraction bits (``2^26 / 2^9 = 2^17``, and ``d_alpha * D / 512 = 2 *
+phi_slope``). The step spans ``T_s - T_(s-1) =
 N + L_prev`` samples, where ``L_prev`` is the prefix of the previous symbol,
 so the first symbol after a prefix change uses the old prefix. The pilot
 estimator passes ``L_prev`` with the request. ``G_A``, ``G_F`` and ``G_D``
@@ -487,7 +489,17 @@ commit was for symbol ``s - 1``, the pairing that the phase step also needs.
 After a silence, a ranging write or a host write that left ``t_ref``
 elsewhere the residual spans an unknown time, so the drift is kept. ``G_D =
 15`` holds the drift at its value, which with a drift of 0 gives the first
-order loop of release 1.0. A modem whose carrier and sample clock come from
+order loop of release 1.0.
+
+The residual is weighted by ``D / 512`` and taken only at ``D >= 64`` and
+below half a sample (``|phi_slope| < 1024 * D``). The noise of ``phi_slope``
+barely depends on ``D``, so a reading at ``D = 8`` carries 64 times the slope
+noise of one at ``D = 512``. Unweighted, one noisy reading of a narrow grant
+at ``D = 8`` moved the drift by tens of ppm, and the carrier estimate then
+took up ``k_m`` times that error. Half a sample is twice the lag that a
+50 ppm walk leaves in the first-order loop, so a larger residual is a timing
+step or the ranging estimate's own error, not a drift, and the first-order
+path alone removes it. A modem whose carrier and sample clock come from
 one crystal has a walk of 0.109 samples per symbol at 50 ppm and prefix 128.
 The first order loop lags that walk by about the walk divided by its gain,
 0.22 samples at ``G_A = 1``, or 0.69 rad at the edge of a full-band grant,

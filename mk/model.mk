@@ -32,7 +32,11 @@ $(MODEL_BUILD)/cases/%/case.json: tests/cases/%.json $(wildcard model/*.py)
 	$(PYTHON) -m model.cases $< $(dir $@)
 
 # PERFORMANCE RUN
+# The drift tests take 20 to 30 minutes on eight processes.
+PERF_PROCESSES ?= 8
+
 perf:
 	mkdir -p $(MODEL_BUILD)/perf
-	-$(PYTHON) -m pytest -q -p no:cacheprovider -m slow -s --junitxml=$(MODEL_BUILD)/perf/slow.xml tests/model
+	-MODEL_PERF_DIR=$(MODEL_BUILD)/perf MODEL_PERF_PROCESSES=$(PERF_PROCESSES) \
+	$(PYTHON) -m pytest -q -p no:cacheprovider -m slow -s --junitxml=$(MODEL_BUILD)/perf/slow.xml tests/model
 	$(MODEL_SUMMARY) $(MODEL_BUILD)/perf/slow.xml

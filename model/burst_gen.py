@@ -49,12 +49,16 @@ class Modem:
     phase: float
     steps: list = field(default_factory=list)     # (frame, symbol, delta)
     preset: dict = None                            # host's stored tau and eps
+    drift_ppm: float = 0.0                         # sample clock against the port's
 
-    def tau_at(self, frame, symbol):
+    def tau_at(self, frame, symbol, elapsed=0):
+        # elapsed counts samples from the port's first symbol start
         tau = self.tau
         for step_frame, step_symbol, delta in self.steps:
             if (frame, symbol) >= (step_frame, step_symbol):
                 tau += delta
+        if self.drift_ppm:
+            tau += self.drift_ppm * 1e-6 * elapsed
         return tau
 
 
@@ -124,7 +128,7 @@ def parse_port(spec, rng, min_ranging_width=MIN_RANGING_WIDTH):
                  for s in item.get("steps", [])]
         modems[ident] = Modem(ident, float(tau), float(eps),
                               float(item.get("amplitude", amplitude)), phase,
-                              steps, item.get("preset"))
+                              steps, item.get("preset"), float(item.get("drift_ppm", 0.0)))
 
     port = Port(int(spec.get("start_offset", 1024)), frames, modems,
                 float(spec.get("snr_db", DEFAULT_SNR_DB)), amplitude,
@@ -140,6 +144,7 @@ def default_tail(frames):
 
 
 def check_port(port, min_ranging_width=MIN_RANGING_WIDTH):
+    starts, _ = symbol_starts([f.prefix for f in port.frames])
     for f, frame in enumerate(port.frames):
         if frame.prefix not in PREFIX_CODES:
             raise ValueError("frame %d: prefix %d is not 128, 256 or 512" % (f, frame.prefix))
@@ -170,11 +175,13 @@ def check_port(port, min_ranging_width=MIN_RANGING_WIDTH):
         if not -0.5 < modem.eps < 0.5:
             raise ValueError("modem %d: carrier offset %.3f outside half a spacing"
                              % (modem.ident, modem.eps))
+        if not np.isfinite(modem.drift_ppm):
+            raise ValueError("modem %d: drift %r is not a number" % (modem.ident, modem.drift_ppm))
         for f, frame in enumerate(port.frames):
             if modem.ident not in frame.grants:
                 continue
             for s in range(SYMBOLS):
-                tau = modem.tau_at(f, s)
+                tau = modem.tau_at(f, s, starts[SYMBOLS * f + s] - starts[0])
                 if not -B <= tau <= frame.prefix - B:
                     raise ValueError("modem %d: tau %.2f outside the prefix in frame %d symbol %d"
                                      % (modem.ident, tau, f, s))
@@ -223,7 +230,7 @@ def synthesize(port, rng):
             for ident in sorted(frame.grants):
                 modem = port.modems[ident]
                 spectrum = symbol_spectrum(frame.grants[ident], modem.amplitude, rng)
-                begin = t_start + modem.tau_at(f, s)
+                begin = t_start + modem.tau_at(f, s, t_start - starts[0])
 
                 # the body starts at begin + prefix and may fall between samples
                 first = int(np.ceil(begin))

@@ -18,6 +18,10 @@ REGISTER_NAMES = {
     "COMMIT_COUNT": ln.COMMIT_COUNT,
 }
 END_READS = ("LATE_MAP_COUNT", "MAP_BUSY_COUNT", "HAZARD_COUNT", "UNDERRUN_COUNT", "RANGING_COUNT")
+RESET_GAINS = {"g_a": 1, "g_f": 2, "g_d": 4}
+DRIFT_SCALE = 1 << 30          # drift LSBs per unit of clock offset, 2^21 slope units and 9 fraction bits
+STAGE_LEAD = 32                # staged words of a record write go in this many samples before REC_FLAGS
+BUS_ACCESS = 2                 # samples one register access takes in the testbench
 
 
 @dataclass
@@ -30,14 +34,23 @@ class Build:
     length: int
 
 
+def drift_field(ppm):
+    # a clock running fast by ppm makes tau grow and alpha fall
+    value = -int(round(ppm * 1e-6 * DRIFT_SCALE))
+    return max(-(1 << 17), min((1 << 17) - 1, value))
+
+
 def preset_words(modem, count_start=0):
+    # (record word, value) in write order, the committing REC_FLAGS last
     preset = modem.preset if isinstance(modem.preset, dict) else {}
     eps = modem.eps + float(preset.get("eps_error", 0.0))
     tau = modem.tau + float(preset.get("tau_error", 0.0))
     eps21 = int(round(eps * (1 << 21)))
     alpha = int(round(-(gen.B + tau) * (1 << 21))) & 0xFFFFFFFF
     stage = int(preset.get("stage", 0))
-    return [0, count_start, eps21 & 0xFFFFFFFF, alpha, 0, 1 | (stage << 1)]
+    drift = drift_field(getattr(modem, "drift_ppm", 0.0) + float(preset.get("drift_error_ppm", 0.0)))
+    words = [0, count_start, eps21 & 0xFFFFFFFF, alpha, 0]
+    return list(enumerate(words)) + [(ln.REC_DRIFT, drift & 0xFFFFFFFF), (ln.REC_FLAGS, 1 | (stage << 1))]
 
 
 def frame_schedule(port, length):
@@ -89,14 +102,15 @@ def port_writes(lane, port, length, case, count_start=0, frame_start=0):
     if "corr_thresh" in case:
         setup.append((0, "W", base(ln.CORR_THRESH), int(case["corr_thresh"]) & 0xFFFFFFFF))
     if "loop_gains" in case:
-        gains = case["loop_gains"]
-        setup.append((0, "W", base(ln.LOOP_GAINS), int(gains["g_a"]) | (int(gains["g_f"]) << 4)))
+        gains = dict(RESET_GAINS, **case["loop_gains"])
+        setup.append((0, "W", base(ln.LOOP_GAINS),
+                      int(gains["g_a"]) | (int(gains["g_f"]) << 4) | (int(gains["g_d"]) << 8)))
 
     # preset records
     for ident in sorted(port.modems):
         modem = port.modems[ident]
         if modem.preset is not None and modem.preset is not False:
-            for word, value in enumerate(preset_words(modem, count_start)):
+            for word, value in preset_words(modem, count_start):
                 setup.append((0, "W", base(ln.record_address(ident, word)), value))
 
     # prefix changes in the middle of the frame before
@@ -144,9 +158,87 @@ def port_writes(lane, port, length, case, count_start=0, frame_start=0):
     for item in case.get("reads", []):
         if int(item["port"]) == lane:
             later.append((int(item["sample"]), "R", base(REGISTER_NAMES[item["register"]]), 0))
+
+    # record reads, REC_THETA taking the snapshot that the other words return
+    for item in case.get("record_reads", []):
+        if int(item["port"]) == lane:
+            sample = case_sample(item, length, port)
+            for word in (0, 1, 2, 3, 4, ln.REC_FLAGS, ln.REC_DRIFT):
+                later.append((sample, "R", base(ln.record_address(int(item["modem"]), word)), 0))
     for name in END_READS:
         later.append((length - 1, "R", base(REGISTER_NAMES[name]), 0))
     return setup, later
+
+
+def event_sample(port, modem, frame, symbol, event):
+    # input sample of a record event of the modem's grant, from the lane model's timing
+    starts, _ = gen.symbol_starts([f.prefix for f in port.frames])
+    prefix = port.frames[frame].prefix
+    following = port.start_offset + starts[gen.SYMBOLS * frame + symbol] + gen.N + prefix
+    positions = [gen.processing_position(j) for j in port.frames[frame].grants[modem]]
+    if event == "read":
+        return following + ln.ROTATOR_READ + 16 * min(positions)
+    if event == "loop read":
+        return following + ln.PILOT_INPUT + 16 * max(positions) + 8 + ln.LOOP_READ
+    if event == "ranging":
+        return following + ln.PILOT_INPUT + gen.N - 1
+    raise ValueError("unknown record event %r" % event)
+
+
+def case_sample(item, length, port=None):
+    # "sample" counts from the start, or back from the end when negative, and
+    # "at" places the access against an event of one of the modem's symbols
+    if "at" in item:
+        at = item["at"]
+        return event_sample(port, int(item["modem"]), int(at["frame"]), int(at["symbol"]), at["event"]) \
+            + int(at.get("offset", 0))
+    value = int(item["sample"])
+    return value + length if value < 0 else value
+
+
+def derived_writes(case, ports, length):
+    derived = [[] for _ in range(core.LANES)]
+    for item in case.get("record_writes", []):
+        spec = dict(item, sample=case_sample(item, length, ports[int(item["port"])]))
+        fields = dict(item.get("fields", {}))
+        if "drift_ppm" in fields:
+            fields["drift"] = drift_field(float(fields.pop("drift_ppm")))
+        spec["fields"] = fields
+        if spec["sample"] - STAGE_LEAD <= 0:
+            raise ValueError("record write at sample %d leaves no room for its staged words" % spec["sample"])
+        derived[int(item["port"])].append(spec)
+    return derived
+
+
+def derived_lines(derived, results):
+    lines = []
+    for lane, specs in enumerate(derived):
+        for spec, record in zip(specs, results[lane].derived):
+            sample = spec["sample"]
+            for word, value in ln.record_words(record):
+                address = core.lane_address(lane, ln.record_address(int(spec["modem"]), word))
+                lines.append((sample if word == ln.REC_FLAGS else sample - STAGE_LEAD, "W", address, value))
+    return lines
+
+
+def check_bus(regs):
+    # A record write or snapshot after the enable must land at its sample, not
+    # queue behind earlier lines, because the model places it against the lane's events.
+    problems = []
+    landing = 0
+    for sample, kind, address, data in regs:
+        if sample == 0:
+            continue
+        landing = max(sample, landing + BUS_ACCESS)
+        offset = (address - core.CORE_BASE) % core.LANE_SPAN
+        if not ln.RECORD_BASE <= offset < ln.RECORD_BASE + 0x20 * ln.MODEMS:
+            continue
+        word = (offset - ln.RECORD_BASE) % 0x20 // 4
+        timed = word == (ln.REC_FLAGS if kind == "W" else 0)
+        if timed and landing > sample:
+            problems.append("record access %s %06x at sample %d queues behind earlier lines until %d"
+                            % (kind, address, sample, landing))
+    return problems
 
 
 def page_override(case, lane, number):
@@ -185,10 +277,14 @@ def build(case, keep_trace=False):
         later += lane_later
     enables = [(0, "W", core.lane_address(lane, ln.CTRL), 1) for lane in range(core.LANES)]
     regs = setup + enables + sorted(later, key=lambda item: item[0])
+    derived = derived_writes(case, ports, length)
 
-    results = core.run_core(regs, [(s.i, s.q) for s in signals], keep_trace, count_starts, frame_starts)
+    results = core.run_core(regs, [(s.i, s.q) for s in signals], keep_trace, count_starts, frame_starts,
+                            derived)
+    regs = setup + enables + sorted(later + derived_lines(derived, results), key=lambda item: item[0])
     problems = ["lane %d: %s" % (lane, text)
                 for lane, result in enumerate(results) for text in result.violations]
+    problems += check_bus(regs)
     if problems:
         raise ValueError("case rejected:\n  " + "\n  ".join(problems))
     regs = core.resolve_reads(regs, results)
@@ -205,7 +301,7 @@ def parameters(built):
         modems = {}
         for ident, modem in sorted(port.modems.items()):
             modems[str(ident)] = {"tau": modem.tau, "eps": modem.eps, "amplitude": modem.amplitude,
-                                  "phase": modem.phase,
+                                  "phase": modem.phase, "drift_ppm": getattr(modem, "drift_ppm", 0.0),
                                   "steps": [list(step) for step in modem.steps],
                                   "preset": modem.preset}
         spec = built.case["ports"][lane]

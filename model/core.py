@@ -36,13 +36,14 @@ def split_lanes(regs):
     return lanes
 
 
-def run_core(regs, streams, keep_trace=False, count_starts=None, frame_starts=None):
+def run_core(regs, streams, keep_trace=False, count_starts=None, frame_starts=None, derived=None):
     results = []
     for lane, writes in enumerate(split_lanes(regs)):
         i, q = streams[lane]
         count_start = count_starts[lane] if count_starts else 0
         frame_start = frame_starts[lane] if frame_starts else 0
-        results.append(Lane(writes, keep_trace, count_start, frame_start).run(i, q))
+        lane_derived = derived[lane] if derived else ()
+        results.append(Lane(writes, keep_trace, count_start, frame_start, lane_derived).run(i, q))
     return results
 
 

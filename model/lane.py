@@ -1,13 +1,15 @@
+import copy
 from dataclasses import dataclass, field
 
 import numpy as np
 
 from model import corr, fft, window as win
 from model.burst_map import scan_page
+from model.fixed import rnd, signed32, wrap32
 from model.loop import loop_update
 from model.pilots import PilotEstimator
 from model.rotator import rotate_symbol
-from model.state import Record, apply_ranging
+from model.state import DRIFT_BITS, DRIFT_FRACTION, Record, apply_ranging, record_read
 
 N = 2048
 B = 64
@@ -28,6 +30,17 @@ RELEASE_MARGIN = 4096
 RANGING_WINDOW = (2900, 4096)      # after T_0, and after the next frame start
 COMMIT_WINDOW = (N + 3072, 4096)   # after T_s, and after T_(s+1) + N + 3072
 
+# Record events of symbol s, in input samples after T_(s+1) plus the bin. The
+# FFT puts out a symbol once the next one has been read, so bin b reaches the
+# rotator's record read 5,142 + b samples after T_(s+1) and the pilot estimator
+# 4 samples later. The loop update reads the record 19 samples after the
+# closing pilot. A host access to a record is modelled only at least
+# HOST_MARGIN samples from every one of these events on that record.
+ROTATOR_READ = READ_DELAY + 2070
+PILOT_INPUT = READ_DELAY + 2074
+LOOP_READ = 19
+HOST_MARGIN = 16
+
 # LANE REGISTERS
 CTRL = 0x0000
 PREFIX = 0x0004
@@ -45,6 +58,8 @@ MAP_BASE = 0x10000
 RECORD_BASE = 0x20000
 
 RECORD_FIELDS = ("theta_ref", "t_ref", "eps21", "alpha", "dalpha")
+REC_FLAGS = 5
+REC_DRIFT = 6
 
 
 def map_entry_address(page, j):
@@ -131,20 +146,34 @@ class LaneResult:
     records: list = None
     counters: dict = field(default_factory=dict)
     reads: list = field(default_factory=list)      # (sample, address, value)
+    derived: list = field(default_factory=list)    # record values of derived host writes
+    applied: list = field(default_factory=list)    # (frame, symbol, modem, alpha_x, stage_x) per rotated symbol
     violations: list = field(default_factory=list)
     events: list = field(default_factory=list)     # (first, last sample, counter, count)
     trace: list = field(default_factory=list)      # per symbol (tag, info, requests)
 
 
+@dataclass
+class HostAccess:
+    sample: int
+    modem: int
+    record: Record = None                          # a record write
+    derived: dict = None                           # a record write computed at its sample
+    snapshot: int = None                           # a REC_THETA read, index of its snapshot
+    margin: int = HOST_MARGIN                      # samples kept from the record's events
+
+
 class Lane:
-    def __init__(self, writes, keep_trace=False, count_start=0, frame_start=0):
+    def __init__(self, writes, keep_trace=False, count_start=0, frame_start=0, derived=()):
         # writes: (sample, "W" or "R", offset, data) in file order. count_start is
         # the local index of the first symbol and frame_start its frame number,
-        # both zero except in wrap tests.
+        # both zero except in wrap tests. derived: record writes whose values
+        # the lane computes from the record at their sample (see derived_record).
         self.writes = list(writes)
         self.keep_trace = keep_trace
         self.count_start = count_start & 0xFFFFFFFF
         self.frame_start = frame_start & 0xFFFF
+        self.derived = list(derived)
 
     # REGISTER SETUP
 
@@ -152,18 +181,24 @@ class Lane:
         self.start_offset = 0
         self.thresh = corr.CORR_THRESH
         self.confirm = corr.CORR_CONFIRM
-        self.gains = (1, 2)
+        self.gains = (1, 2, 4)
         self.records = [Record() for _ in range(MODEMS)]
         self.pages = [Page() for _ in range(SLOTS)]
         self.prefix_writes = []
         self.map_writes = []
         self.reads = []
+        self.host = []
+        self.snapshots = []
         staged = {}
         enabled = False
 
         for sample, kind, offset, data in self.writes:
             if kind == "R":
                 self.reads.append((sample, offset, data))
+                if RECORD_BASE <= offset < RECORD_BASE + 0x20 * MODEMS and (offset - RECORD_BASE) % 0x20 == 0:
+                    self.snapshots.append(None)
+                    self.host.append(HostAccess(sample, (offset - RECORD_BASE) // 0x20,
+                                                snapshot=len(self.snapshots) - 1))
                 continue
             before = not enabled
             if offset == CTRL:
@@ -186,18 +221,21 @@ class Lane:
                 elif offset == CORR_CONFIRM:
                     self.confirm = signed(data, 32)
                 else:
-                    self.gains = (data & 15, (data >> 4) & 15)
+                    self.gains = (data & 15, (data >> 4) & 15, (data >> 8) & 15)
             elif MAP_BASE <= offset < RECORD_BASE:
                 self.map_writes.append((sample, offset, data, before))
             elif RECORD_BASE <= offset < RECORD_BASE + 0x20 * MODEMS:
-                if not before:
-                    result.violations.append("record written after enable")
                 modem, word = divmod(offset - RECORD_BASE, 0x20)
                 word //= 4
                 if word < len(RECORD_FIELDS):
                     staged[RECORD_FIELDS[word]] = data
-                elif word == len(RECORD_FIELDS):
-                    self.records[modem] = host_record(staged, data)
+                elif word == REC_DRIFT:
+                    staged["drift"] = data
+                elif word == REC_FLAGS:
+                    if before:
+                        self.records[modem] = host_record(staged, data)
+                    else:
+                        self.host.append(HostAccess(sample, modem, record=host_record(staged, data)))
                 else:
                     result.violations.append("undefined record word %#x" % offset)
             else:
@@ -205,6 +243,16 @@ class Lane:
 
         if not enabled:
             result.violations.append("lane never enabled")
+
+        # derived writes join the host accesses in sample order
+        for index, spec in enumerate(self.derived):
+            access = HostAccess(int(spec["sample"]), int(spec["modem"]), derived=dict(spec, index=index),
+                                margin=int(spec.get("margin", HOST_MARGIN)))
+            position = len(self.host)
+            while position > 0 and self.host[position - 1].sample > access.sample:
+                position -= 1
+            self.host.insert(position, access)
+        result.derived = [None] * len(self.derived)
 
     def prefix_at(self, frame_sample, result):
         code = 0
@@ -334,7 +382,8 @@ class Lane:
         so = self.start_offset
         frames = self.schedule(length, result)
         result.frames = frames
-        g_a, g_f = self.gains
+        self.plans = {plan.number: plan for plan in frames}
+        g_a, g_f, g_d = self.gains
         estimator = PilotEstimator()
 
         for plan in frames:
@@ -367,6 +416,8 @@ class Lane:
                 start = win.window_start(t_start, L, win_shift)
                 xi, xq = win.window(i, q, start, so)
                 bins_i, bins_q = fft.fft2048(xi, xq)
+                self.host_before_reads(plan, s, result)
+                self.note_applied(plan, tag, result)
                 out_i, out_q, info = rotate_symbol(bins_i, bins_q, tag, plan.page, self.records)
                 result.symbols.append((tag.frame, s, np.asarray(out_i), np.asarray(out_q)))
 
@@ -374,7 +425,8 @@ class Lane:
                 requests = estimator.symbol(out_i, out_q, info, tag)
                 for request in requests:
                     modem = request["modem"]
-                    record, commit = loop_update(self.records[modem], request, g_a, g_f)
+                    self.host_before(modem, self.loop_read_time(plan, s, modem), "loop read", result)
+                    record, commit = loop_update(self.records[modem], request, g_a, g_f, g_d=g_d)
                     self.records[modem] = record
                     result.commits.append(commit_line(tag, modem, record, commit))
                     result.counters["COMMIT_COUNT"] += 1
@@ -389,13 +441,111 @@ class Lane:
                     owner = plan.ranging_owner
                     found = ranging_result
                     if found["detected"]:
+                        arrival = so + t_start + length_symbol + PILOT_INPUT + N - 1
+                        self.host_before(owner, arrival, "ranging result", result)
                         t_next = (self.count_start + t_start + length_symbol) & 0xFFFFFFFF
-                        self.records[owner] = apply_ranging(self.records[owner], found, t_next)
+                        self.records[owner] = apply_ranging(self.records[owner], found, t_next, plan.lcode)
                     result.ranging.append(ranging_line(tag.frame, owner, found))
 
+        for access in self.host:
+            self.apply_host(access, result)
+        self.host = []
         result.records = self.records
         self.expected_reads(result)
         return result
+
+    # HOST RECORD ACCESS
+
+    def groups(self, plan, modem):
+        # first bins of the modem's groups in processing order
+        if not plan.page_valid or plan.ranging or plan.page is None:
+            return []
+        starts = []
+        for b in range(0, N, 16):
+            owned, owner, _last, _km = plan.page[(b // 16 + 64) % MINISLOTS]
+            if owned and owner == modem:
+                before = plan.page[(b // 16 + 63) % MINISLOTS]
+                if b == 0 or not before[0] or before[1] != modem:
+                    starts.append(b)
+        return starts
+
+    def symbol_output(self, plan, s):
+        # T_(s+1) in input samples
+        return self.start_offset + plan.start + (s + 1) * (N + plan.prefix)
+
+    def loop_read_time(self, plan, s, modem):
+        closing = max(16 * q + 8 for q in range(MINISLOTS)
+                      if plan.page[(q + 64) % MINISLOTS][:2] == (1, modem))
+        return self.symbol_output(plan, s) + PILOT_INPUT + closing + LOOP_READ
+
+    def host_before_reads(self, plan, s, result):
+        for modem in sorted({access.modem for access in self.host}):
+            starts = self.groups(plan, modem)
+            if not starts:
+                continue
+            base = self.symbol_output(plan, s) + ROTATOR_READ
+            first, last = base + starts[0], base + starts[-1]
+            for access in self.host:
+                if access.snapshot is None and access.modem == modem \
+                        and first - access.margin < access.sample < last + access.margin:
+                    result.violations.append("record %d accessed at %d, within %d samples of the rotator's reads "
+                                             "at %d to %d" % (modem, access.sample, access.margin, first, last))
+            self.host_before(modem, first, None, result)
+
+    def host_before(self, modem, time, event, result):
+        # every host access to the record that lands before the event, in order
+        remaining = []
+        for access in self.host:
+            if access.modem != modem:
+                remaining.append(access)
+                continue
+            if event is not None and abs(access.sample - time) < access.margin:
+                result.violations.append("record %d accessed at %d, within %d samples of the %s at %d"
+                                         % (modem, access.sample, access.margin, event, time))
+            if access.sample < time:
+                self.apply_host(access, result)
+            else:
+                remaining.append(access)
+        self.host = remaining
+
+    def apply_host(self, access, result):
+        if access.snapshot is not None:
+            self.snapshots[access.snapshot] = copy.copy(self.records[access.modem])
+        elif access.derived is not None:
+            record = self.derived_record(self.records[access.modem], access.derived)
+            self.records[access.modem] = record
+            result.derived[access.derived["index"]] = copy.copy(record)
+        else:
+            self.records[access.modem] = copy.copy(access.record)
+
+    def derived_record(self, record, spec):
+        # The record as it stands, with t_ref moved so that the read of the given
+        # symbol sees the given elapsed time, and the phase and the slope at that
+        # symbol kept. Fields named in the spec are then set as given.
+        fields = spec.get("fields", {})
+        new = copy.copy(record)
+        new.drift = int(fields.get("drift", record.drift))
+        elapsed = spec.get("elapsed")
+        if elapsed is not None:
+            plan = self.plans[self.frame_start + int(elapsed["frame"])]
+            t_target = wrap32(self.count_start + plan.start + int(elapsed["symbol"]) * (N + plan.prefix))
+            e = signed32(int(elapsed["value"]))
+            alpha_target, _ = record_read(record, t_target)
+            new.t_ref = wrap32(t_target - e)
+            new.theta_ref = wrap32(record.theta_ref + record.eps21 * (new.t_ref - record.t_ref))
+            new.alpha = alpha_target if e == -(1 << 31) else wrap32(alpha_target - rnd(new.drift * e, DRIFT_FRACTION))
+        for name, value in fields.items():
+            setattr(new, name, int(value))
+        return new
+
+    def note_applied(self, plan, tag, result):
+        if not plan.page_valid or plan.ranging or plan.page is None:
+            return
+        for modem in sorted({entry[1] for entry in plan.page if entry[0]}):
+            record = self.records[modem]
+            if record.ranged:
+                alpha_x, stage_x = record_read(record, tag.t_start)
+                result.applied.append((tag.frame, tag.symbol, modem, alpha_x, stage_x))
 
     # REGISTER READS
 
@@ -404,7 +554,18 @@ class Lane:
         names = {LATE_MAP_COUNT: ("LATE_MAP_COUNT",), MAP_BUSY_COUNT: ("MAP_BUSY_COUNT",),
                  HAZARD_COUNT: ("HAZARD_COUNT",), UNDERRUN_COUNT: ("UNDERRUN_COUNT",),
                  RANGING_COUNT: ("DETECTIONS", "MISSES"), COMMIT_COUNT: ("COMMIT_COUNT",)}
+        snapshot = -1
         for sample, offset, _ in self.reads:
+            if RECORD_BASE <= offset < RECORD_BASE + 0x20 * MODEMS:
+                word = (offset - RECORD_BASE) % 0x20 // 4
+                if word == 0:
+                    snapshot += 1
+                record = self.snapshots[snapshot] if snapshot >= 0 else Record()
+                if word > REC_DRIFT:
+                    result.violations.append("read of %#x is refused" % offset)
+                else:
+                    result.reads.append((sample, offset, record_word(record, word)))
+                continue
             if offset not in names:
                 result.violations.append("read of %#x is not modelled" % offset)
                 continue
@@ -435,12 +596,25 @@ def host_record(staged, flags):
                   alpha=staged.get("alpha", 0) & 0xFFFFFFFF,
                   dalpha=staged.get("dalpha", 0) & 0xFFFFFFFF,
                   stage=(flags >> 1) & 3,
-                  ranged=flags & 1)
+                  ranged=flags & 1,
+                  drift=signed(staged.get("drift", 0), DRIFT_BITS))
+
+
+def record_word(record, word):
+    # register value of record word 0 to 6, signed fields sign-extended
+    values = (record.theta_ref, record.t_ref, record.eps21, record.alpha, record.dalpha, record.flags(),
+              record.drift)
+    return values[word] & 0xFFFFFFFF
+
+
+def record_words(record):
+    # the host's write order, REC_FLAGS last because it commits
+    return [(word, record_word(record, word)) for word in (0, 1, 2, 3, 4, REC_DRIFT, REC_FLAGS)]
 
 
 def commit_line(tag, modem, record, commit):
     return (tag.frame, tag.symbol, modem, record.eps21, record.alpha, commit["phi_step"],
-            commit["phi_slope"], record.theta_ref, record.t_ref, record.dalpha, record.stage)
+            commit["phi_slope"], record.theta_ref, record.t_ref, record.dalpha, record.stage, record.drift)
 
 
 def ranging_line(frame, owner, found):

@@ -1,12 +1,16 @@
 import copy
 
+from model import state
 from model.cordic import cordic_vec
-from model.fixed import norm, rnd, sat
+from model.fixed import asr, norm, rnd, sat
 
+N = 2048
 MASK32 = 0xFFFFFFFF
 RECIP = (30840, 29127, 26214)
 SLOPE_SHIFT = (7, 4, 1, 1)    # stage 3 is taken as stage 2
+SPACING = (8, 64, 512, 512)
 COMMIT_TYPE = 1
+DRIFT_HOLD = 15
 
 
 def signed(value, bits):
@@ -33,7 +37,18 @@ def result_words(lane, tag, modem, eps21, alpha, phi_step, phi_slope):
     return [word0, word1, word2, word3]
 
 
-def loop_update(record, request, g_a, g_f, lane=0):
+def drift_update(drift, phi_slope, lprev, elapsed, g_d, stage):
+    # second integrator: consecutive symbols only, at D >= 64 and below half a sample
+    spacing = SPACING[stage]
+    if elapsed != N + (128 << lprev) or g_d == DRIFT_HOLD:
+        return drift
+    if spacing < 64 or abs(phi_slope) >= 1024 * spacing:
+        return drift
+    d_drift = asr(phi_slope * RECIP[lprev], 16)
+    return sat(drift + rnd(d_drift, g_d), state.DRIFT_BITS)
+
+
+def loop_update(record, request, g_a, g_f, lane=0, g_d=4):
     tag = request["tag"]
     nstep, nslope = request["nstep"], request["nslope"]
 
@@ -45,14 +60,15 @@ def loop_update(record, request, g_a, g_f, lane=0):
     d_alpha = phi_slope << SLOPE_SHIFT[request["stage"]]
     d_eps21 = rnd(phi_step * RECIP[request["lprev"]], 16)
 
-    # new state
+    # new state, from the slope extrapolated to the symbol start
     eps21 = signed(record.eps21, 24)
-    alpha = record.alpha & MASK32
+    alpha_x, stage_x = state.record_read(record, tag.t_start)
     new_eps21 = sat(eps21 + rnd(d_eps21, g_f), 24) if nstep > 0 else eps21
-    new_alpha = (alpha + rnd(d_alpha, g_a)) & MASK32 if nslope > 0 else alpha
-    new_dalpha = (new_alpha - alpha) & MASK32
+    new_alpha = (alpha_x + rnd(d_alpha, g_a)) & MASK32 if nslope > 0 else alpha_x
+    new_dalpha = (new_alpha - alpha_x) & MASK32
     elapsed = (tag.t_start - record.t_ref) & MASK32
     new_theta = (record.theta_ref + eps21 * elapsed - request["km"] * new_dalpha) & MASK32
+    new_drift = drift_update(signed(record.drift, state.DRIFT_BITS), phi_slope, request["lprev"], elapsed, g_d, request["stage"])
 
     new = copy.copy(record)
     new.theta_ref = new_theta
@@ -60,7 +76,8 @@ def loop_update(record, request, g_a, g_f, lane=0):
     new.eps21 = new_eps21
     new.alpha = new_alpha
     new.dalpha = new_dalpha
-    new.stage = next_stage(record.stage, nslope, phi_slope)
+    new.stage = next_stage(stage_x, nslope, phi_slope)
+    new.drift = new_drift
 
     modem = request["modem"]
     commit = {

@@ -1,3 +1,4 @@
+from model import state
 from model.fixed import asr, rnd, sat
 from model.gen_tables import sine_table
 
@@ -37,9 +38,11 @@ def tag_field(tag, name):
     return tag[name] if isinstance(tag, dict) else getattr(tag, name)
 
 
-def phase(record, t_start, k):
+def phase(record, t_start, k, alpha_x=None):
+    if alpha_x is None:
+        alpha_x, _ = state.record_read(record, t_start)
     elapsed = (t_start - record.t_ref) & MASK32
-    return (record.theta_ref + record.eps21 * elapsed + k * record.alpha) & MASK32
+    return (record.theta_ref + record.eps21 * elapsed + k * alpha_x) & MASK32
 
 
 def rotate_bin(x_i, x_q, rho):
@@ -55,6 +58,7 @@ def rotate_symbol(bins_i, bins_q, tag, page, records):
     t_start = int(tag_field(tag, "t_start"))
 
     out_i, out_q, info = [], [], []
+    reads = {}
     for b in range(N):
         x_i, x_q = int(bins_i[b]), int(bins_q[b])
         owned, owner, last, km = page[minislot_of(b)] if page_valid else (0, 0, 0, 0)
@@ -64,10 +68,13 @@ def rotate_symbol(bins_i, bins_q, tag, page, records):
         eligible, stage, dalpha = 0, 0, 0
         if owned and not ranging:
             record = records[owner]
-            stage, dalpha = record.stage, record.dalpha
+            if owner not in reads:
+                reads[owner] = state.record_read(record, t_start)
+            alpha_x, stage = reads[owner]
+            dalpha = record.dalpha
             if record.ranged:
                 eligible = 1
-                x_i, x_q = rotate_bin(x_i, x_q, phase(record, t_start, subcarrier(b)))
+                x_i, x_q = rotate_bin(x_i, x_q, phase(record, t_start, subcarrier(b), alpha_x))
 
         out_i.append(x_i)
         out_q.append(x_q)

@@ -14,7 +14,10 @@ Stimulus
 The testbench reads the whole folder before reset: ``lane<l>.in``,
 ``regs.txt``, ``counts.txt``, ``lane<l>.bins``, ``lane<l>.commits`` and
 ``lane<l>.ranging``. A file that is missing, or a line that does not parse,
-is a failed check.
+is a failed check. ``lane<l>.commits`` is read by line, and every line must
+hold exactly the specification's twelve fields, ``drift`` last. A file with
+another number of fields therefore fails instead of parsing with its fields
+shifted.
 
 ``counts.txt`` gives each lane's ``count_start`` and ``frame_start``, in
 hexadecimal. The testbench forces the nets of those names in the lane's
@@ -79,7 +82,7 @@ Checks
      - every commit record (type 1) of a lane in order: frame (15 bits), symbol, modem, ``eps21``, ``alpha``, ``phi_step[23:8]`` and ``phi_slope[23:8]``
      - ``lane<l>.commits``
    * - ``record``
-     - every loop commit written to the ranging state (``lu_wr``, ``lu_wr_record``): modem and all record fields, ``ranged`` set
+     - every loop commit written to the ranging state (``lu_wr``, ``lu_wr_record``): modem and all record fields, ``drift`` included, ``ranged`` set
      - ``lane<l>.commits``
    * - ``ranging``
      - every ranging record (type 2): frame, owner, symbol 7, detected, candidate, ``tau_hat``, ``LM``, ``eps21`` and ``phi_P``
@@ -107,8 +110,8 @@ the padding and are counted, not compared. A record past the end of the
 lists whose symbol the model did list is a failure.
 
 The record check reads the lane's own ``lu_wr`` port, so it also compares
-``theta_ref``, ``t_ref``, ``dalpha`` and ``stage``, which the result record
-does not carry.
+``theta_ref``, ``t_ref``, ``dalpha``, ``stage`` and ``drift``, which the
+result record does not carry.
 
 ``lane<l>.ranging`` has no candidate flag, although the ranging record
 carries one. A detection needs a candidate, so the flag must be set with a
@@ -179,9 +182,9 @@ comparisons. A run without a closing line, or with a non-zero exit status,
 counts as failed. One run is bounded to 600 s by ``timeout``.
 
 On this machine a build takes about 55 s and a case 10 to 15 s. The whole
-target, ten cases written by the model, both builds and 20 runs, takes
-about 6 minutes on one core and about half of that with ``make -j 2``. The
-ASIC runs are therefore part of ``test-coretb``.
+target, thirteen cases written by the model, both builds and 26 runs, took
+3 min 42 s with ``make -j 4`` (working tree on top of 7ef3e73). The ASIC
+runs are therefore part of ``test-coretb``.
 
 ``tests/cases/deadline_minislots.json`` is written by
 ``tb/core/deadline_case.py``. Ports 0 to 2 carry 128 one-minislot modems at
@@ -193,8 +196,9 @@ Faults the testbench catches
 ----------------------------
 
 We planted each fault below in a scratch copy of the committed tree or of a
-case folder and ran ``core_smoke`` (``deadline_minislots`` for the hazard)
-with the same testbench. Every one failed the run.
+case folder and ran ``core_smoke`` (``deadline_minislots`` for the hazard,
+``drift_ranging`` for the drift rows) with the same testbench. Every one
+failed the run.
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +225,12 @@ with the same testbench. Every one failed the run.
      - 31,741 failed checks, ``bin``, ``commit`` and ``record`` on every lane from frame 0, symbol 0, because ``T_s`` no longer matches the model's. Without ``counts.txt`` the run stops with ``core``. This and the row above were run before the case had frame presets.
    * - ``count_wrap`` on the core of commit ``e08a579`` with only the frame preset added, whose pilot estimator takes frame 0, symbol 0 for the first symbol after enable
      - 11,259 failed checks (FPGA build, ``+verilator+rand+reset+2``), ``bin``, ``commit`` and ``record`` on lanes 0 to 2 from the commits of frame 0, symbol 0, whose ``phi_step`` is 0 where the model has a step. Lane 3, which has no frame preset, passes.
+   * - one ``drift`` in ``lane0.commits`` of ``drift_ranging`` raised by one
+     - one ``record`` (the commit record carries no drift)
+   * - ``lane2.commits`` of ``drift_ranging`` cut to eleven fields per line
+     - ``core``, and the run stops before the reset
+   * - ranging write with the drift shifted by ``c`` instead of ``1 + c`` at prefix 512, on ``drift_ranging``
+     - 10,272 failed checks on lane 2, the port at prefix 512, from the first ``bin`` of frame 3 (after the re-ranging of modem 15), then ``commit`` and ``record``
    * - the ``frame_start`` fields of ``count_wrap``'s ``counts.txt`` set to zero
      - 254,066 failed checks, ``bin`` on lanes 0 to 2 from their first symbol, which the model numbers 65,533 or 65,535. Lane 3, which has no frame preset, passes. A ``counts.txt`` with one field per line stops the run with ``core``.
 
@@ -233,10 +243,7 @@ the ones that change an output of these cases.
 Known failures
 --------------
 
-The end read of ``LATE_MAP_COUNT`` fails on ten lanes of six cases (for
-example ``r2_groups`` lane 1 reads 1 and expects 0). In each of them a frame
-starts inside the input but too late for its window read to complete
-(``r2_groups`` lane 1: frame 6 at input sample 111,792, the read at
-115,019). The lane latches the frame, finds no page and counts it, as the
-specification requires. The model lists only frames whose symbol 0 window
-read completes, so it neither writes a page for that frame nor counts it.
+None. The end read of ``LATE_MAP_COUNT`` used to fail where a frame starts
+inside the input but too late for its window read (``r2_groups`` lane 1,
+frame 6 at input sample 111,792). The model now counts such a frame as the
+lane does, and ``r2_groups`` expects 1 there.

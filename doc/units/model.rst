@@ -19,8 +19,8 @@ symbol by symbol, and takes the timing of register effects from the rules of
 the specification. We run a lane in these steps:
 
 - Register writes before the enable set ``START_OFFSET``, ``CORR_THRESH``,
-  ``LOOP_GAINS`` and the host records. Map and ``PREFIX`` writes are kept
-  with their sample index.
+  ``LOOP_GAINS`` and the host records. Map and ``PREFIX`` writes, and record
+  writes and reads after the enable, are kept with their sample index.
 - The symbol schedule walks the frames from ``n = 0``. At each frame start the
   lane applies the map writes up to that sample, latches ``PREFIX`` and
   decides whether the page is valid. An invalid page counts in
@@ -33,6 +33,17 @@ the specification. We run a lane in these steps:
   them.
 - After symbol 7 of a ranging frame the result is applied with
   ``state.apply_ranging`` and written to the ranging list.
+- Before each of these record events, the host accesses to that record that
+  land earlier are applied in file order. Accesses left at the end are
+  applied after the last symbol.
+
+The rotator and the loop update both read a record through
+``state.record_read``, which extrapolates the slope with the drift and caps
+the stage by the time since ``t_ref``. The stage cap is the separate function
+``state.stage_cap``, looked up at every call, so that a run can replace it to
+show what the cap prevents. ``LaneResult.applied`` lists, for every ranged
+owner of a rotated symbol, the ``alpha_x`` and ``stage_x`` that the rotator
+applied.
 
 A symbol is listed only when its window read completes inside the input
 (``window.read_complete``). Because the RTL holds back the last symbol or two
@@ -58,8 +69,11 @@ write or read that comes too close, and the case writer refuses the case.
    * - Write to a slot in use
      - after the release, which the model places 8,192 samples after the
        start of the frame's symbol 7, plus 4,096 samples of margin
-   * - Host record, ``CTRL``, ``START_OFFSET``, ``CORR_THRESH``, ``LOOP_GAINS``
+   * - ``CTRL``, ``START_OFFSET``, ``CORR_THRESH``, ``LOOP_GAINS``
      - before the enable only, with the enable at sample 0
+   * - ``REC_FLAGS`` write or ``REC_THETA`` read after the enable
+     - at least 16 samples from every event on that record (below), or the
+       margin the case gives, and not queued behind earlier register lines
    * - Read of ``RANGING_COUNT``
      - outside the span from ``T_0 + 2,900`` to 4,096 samples after the frame
    * - Read of ``COMMIT_COUNT``
@@ -70,6 +84,42 @@ write or read that comes too close, and the case writer refuses the case.
 The 1,000-sample rule for pages written before the enable means that every
 case starts its lanes with ``START_OFFSET`` of at least 1,000. The page scan
 (600 clocks) then ends well before frame 0.
+
+Record events
+~~~~~~~~~~~~~
+
+A host record write or snapshot takes effect between two events on that
+record, and the model places the events from the RTL's pipeline. The FFT puts
+out symbol ``s`` once symbol ``s + 1`` has been read, so the times below
+count input samples from ``T_(s+1)``. ``b`` is the first bin of the owner's
+group, or its closing pilot for the loop update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Input sample
+     - Host access that lands before it
+   * - rotator read of a group
+     - ``START_OFFSET + T_(s+1) + 5,142 + b``
+     - is seen by the symbol. A write between two groups of one modem is refused.
+   * - loop update read
+     - ``START_OFFSET + T_(s+1) + 5,146 + b + 19``
+     - is read by the commit. A write after the read is applied after the commit.
+   * - ranging result
+     - ``START_OFFSET + T_8 + 5,146 + 2,047``, symbol 7's last bin
+     - is read by the ranging write (``ranged``, ``drift``)
+
+We measured these times in the core testbench with a probe on the record
+ports. At 7ef3e73 the rotator read came at 5,141.5 and the closing pilot at
+5,145, the loop update read 75 clocks after the closing pilot and its write
+9 clocks after the read. The drift RTL in the working tree on top of
+7ef3e73 moves the rotator output by 4 clocks and holds the record for 10 to
+12 clocks, and the table follows it. A ``regs.txt`` line of sample ``S``
+lands between ``S - 3`` and ``S`` of each lane when no earlier line is
+queued. The model refuses a timed access that would queue, because the
+testbench applies the lines one at a time and a map page alone is up to 129
+lines.
 
 Decisions where the specification is open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -90,6 +140,11 @@ Decisions where the specification is open
   ``HAZARD_COUNT``, ``UNDERRUN_COUNT``, ``RANGING_COUNT``) are placed before
   the last input sample. ``COMMIT_COUNT`` is not read at the end, because the
   RTL may not have finished the last symbols.
+- A record read before any ``REC_THETA`` read returns zeros, the reset value
+  of the snapshot.
+- ``CTRL`` is written once, at sample 0, so a lane enabled again without a
+  core reset is not modelled. A record with ``t_ref`` ahead of the rotator
+  comes from a host write instead.
 
 Upstream signal
 ---------------
@@ -134,7 +189,14 @@ fields take the defaults below.
      - seed of the generator
    * - ``corr_thresh``, ``loop_gains``
      - reset values
-     - written before the enable (``loop_gains`` as ``{"g_a", "g_f"}``)
+     - written before the enable (``loop_gains`` as ``{"g_a", "g_f", "g_d"}``,
+       a missing gain at its reset value)
+   * - ``record_writes``
+     - none
+     - host record writes after the enable, see below
+   * - ``record_reads``
+     - none
+     - snapshot reads, ``{"port", "modem"}`` and a place, all seven words
    * - ``reads``
      - none
      - extra reads, ``{"port", "sample", "register"}``
@@ -184,11 +246,31 @@ empties the page again. The modems transmit by their grants whatever the page
 says.
 
 Per modem, ``tau`` (samples, ``-B <= tau <= L - B`` in every frame it uses),
-``eps`` (spacings, inside half a spacing), ``amplitude``, ``phase``,
+``eps`` (spacings, inside half a spacing), ``drift_ppm`` (the modem's clock
+against the port's, positive makes ``tau`` grow), ``amplitude``, ``phase``,
 ``steps`` (``{"frame", "symbol", "delta"}``, a change of ``tau`` from that
 symbol on) and ``preset``. A preset modem is written to its record before the
-enable with ``eps21`` and ``alpha`` of its true offsets plus ``eps_error``
-and ``tau_error``, and with ``stage`` (default 0).
+enable with ``eps21``, ``alpha`` and ``drift`` of its true offsets plus
+``eps_error``, ``tau_error`` and ``drift_error_ppm``, and with ``stage``
+(default 0). A drift of ``p`` ppm is ``-round(p * 2^30 / 10^6)`` in the
+record.
+
+A record write or read is placed by ``"sample"`` (negative counts back from
+the end of the input) or by ``"at": {"frame", "symbol", "event", "offset"}``,
+an offset in samples from the modem's ``read``, ``loop read`` or ``ranging``
+event of that symbol (see `Record events`_). ``"margin"`` narrows the
+16-sample margin for one access. A record write takes the record as it
+stands when it lands and changes it as the entry says:
+
+- ``"elapsed": {"frame", "symbol", "value"}`` moves ``t_ref`` so that the
+  read of that symbol sees ``e = value``. ``theta_ref`` and ``alpha`` move
+  with it, so the phase and the extrapolated slope at that symbol stay as
+  they were (to one LSB of rounding). This stands for a silence or a
+  ``t_ref`` ahead of the rotator far longer than a case can run.
+- ``"fields"`` sets record fields outright, ``drift_ppm`` in ppm.
+
+The case writer runs the model and then writes the values into
+``regs.txt``, the six staged words 32 samples before the ``REC_FLAGS`` line.
 
 Pages go in at sample 0 while their slot is free, and otherwise right after
 the margin that follows the release of the slot's previous frame.
@@ -248,6 +330,29 @@ Cases
      - one modem on all 128 minislots per port
      - stage 2 from the second symbol, band-edge phase error per frame
        falling below 0.3 rad
+   * - ``drift_modems``
+     - drifting modems of both signs up to 50 ppm at every prefix, sixteen
+       one-minislot modems in a row (a record read every 64 clocks), a grant
+       across DC whose commit comes 441 clocks before its next read, and a
+       drifting modem through two prefix changes (port 3)
+     - wide modems end within 15 ppm of their drift, half a sample and 2%
+       of a spacing
+   * - ``drift_ranging``
+     - a ranged drifting modem ranged again at each prefix, a fresh drifting
+       modem ranged, a ranging write 499 clocks before its owner's next read,
+       host writes of the drift 20 samples before and after a ranging result,
+       and on port 3 the count and frame number wraps with a ranging across
+       them
+     - ranging write of ``alpha`` with the walk and ``drift`` kept, timing
+       within half a sample at the end, drift kept across the wraps
+   * - ``drift_host``
+     - elapsed times of ``2^17 - 1``, ``2^17``, ``2^20 - 1``, ``2^20`` and
+       their negatives, -5,000,000, ``-2^31`` and ``2^31 - 1`` from host
+       writes, a silence of two frames, host writes 28 and 68 clocks before a
+       rotator read, one landing 5 clocks after a loop read and before its
+       write, one before a loop read, and snapshot reads
+     - ``stage_x`` at every cap, commits and reads in the order of the record
+       events
    * - ``count_wrap``
      - every port crosses the ``2^32`` wrap of its counts, at prefix 128
        during a ranging search, at 256 during a window read, at 512 during a
@@ -257,6 +362,9 @@ Cases
      - one wrap of ``T_s`` per port, detection with ``eps`` within 2%,
        frame-mean error below 2% for every modem in every frame, steps for
        every modem at frame 0, symbol 0 after the frame number wrap
+
+The clock figures of the drift cases come from the probe run of `Record
+events`_, on the drift RTL in the working tree on top of 7ef3e73.
 
 The timing step in ``r7_timing_step`` is a whole number of turns at the
 modem's centre (``N / |k_m|`` samples, or any step when ``k_m = 0``). A
@@ -291,3 +399,26 @@ Known issues
   detected in 7 and 1 of 100 runs at prefixes 128 and 256. The eight-symbol
   confirmation and the 16-minislot ranging width removed this
   (``runs/model_performance.rst``).
+- The drift integrator takes every residual that follows the previous
+  symbol as a rate, noise included. A residual of one sample is 28.7 ppm
+  at ``G_D = 4`` and prefix 128. A one-minislot modem, whose slope at
+  ``D = 8`` is several samples off per symbol, holds a saturated drift
+  (``drift_modems`` port 0), and a 26-minislot modem wanders by 20 to 40 ppm
+  (modem 12 of ``drift_ranging``). A drift error ``d`` (as a fraction)
+  turns the modem's centre like a carrier offset of ``k_m d`` spacings,
+  which the carrier loop takes up, so ``eps21`` moves off the true offset by
+  that much. A saturated drift at ``k_m = 784`` costs 0.08 of a spacing in
+  ``test_perf``'s single burst at prefix 128.
+- A ranging write leaves the whole-sample error of ``tau_hat``, which the
+  integrator then reads as drift. In ``drift_ranging`` the drift estimates of
+  the modems ranged again move 20 to 60 ppm away within the next frame.
+- With the drift integrator at its reset gain, five model checks of the
+  earlier cases miss their limits: the frame-mean carrier error of
+  ``r3_changes``, ``late_map`` and ``count_wrap`` (0.026 to 0.031 against
+  0.02), the carrier error after the step of ``r7_timing_step`` (0.073
+  against 0.01) and the band-edge phase of ``wide_grant`` (0.41 rad against
+  0.3). All five pass with ``G_D = 15``, and all but ``r7_timing_step``
+  with ``G_D = 8``. A timing step is read as drift at any ``G_D`` below 15.
+- A grant of 12 to 32 minislots climbs to stage 2 from ``D = 64`` and then
+  finds no pair at ``D = 512``, so its stage alternates between 1 and 2 and
+  its slope, and with it the drift, is measured only every other symbol.

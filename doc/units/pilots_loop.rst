@@ -5,8 +5,10 @@ Pilot estimators and loop update
 the current and the previous symbol, and adds each eligible pilot's step and
 slope products to its owner's sums. After the owner's last pilot of the
 symbol it sends a commit request. ``loop_update`` turns a request into two
-CORDIC angles, reads the owner's record, computes the new record and writes
-it back through the ranging state, then emits the commit result record. The
+CORDIC angles, reads the owner's record, extrapolates its slope and caps its
+stage as the rotator does, computes the new record with the drift's second
+integrator and writes it back through the ranging state, then emits the
+commit result record. The
 arithmetic is the specification's (Pilot estimators, Loop update). This note
 gives the pipelines, memories and timing, which the specification leaves
 open.
@@ -223,7 +225,9 @@ writes its record.
   and its inputs are held until done. Both angles are always taken, and
   ``phi`` is forced to zero afterwards where the count is zero.
 - Record stage. It runs the steps below and takes the next request's angles
-  only when it is idle.
+  only when it is idle. An angle whose count is zero is cleared as it is
+  taken over, and so is the slope shifter, so ``phi_step``, ``phi_slope``
+  and ``dalpha'`` need no masking afterwards (``rnd(0, G) = 0``).
 
 ``loop_norm`` never forms a magnitude. A negative component still needs a
 shift while it is below ``-2^17``, or equal to ``-2^17`` with no one bit
@@ -237,33 +241,53 @@ shifted out so far, which gives the shift count of ``norm()`` exactly.
      - Work
    * - corrections
      - 5 + ``G_A``
-     - ``d_eps21``, ``k_m * dalpha'``
+     - ``d_eps21``, ``k_m * dalpha'``, ``phi_slope * RECIP``
    * - read
      - 1 + read latency
      - ``lu_rd`` strobe, wait for ``lu_rd_valid``
    * - new record
-     - 4, plus what remains of the carrier shift
-     - ``eps21 * (t_start - t_ref)``, new record
+     - 5, plus what remains of the carrier and drift shifts beyond 4
+     - ``drift * elapsed`` and ``alpha'``, ``eps21 * elapsed``, new record
    * - write
      - 1 + acknowledge latency
      - ``lu_wr`` strobe, wait for ``lu_wr_ack``, then ``lu_res_valid``
 
-The two run-time roundings ``rnd(d_alpha, G_A)`` and ``rnd(d_eps21, G_F)``
-are formed one bit per clock. The value shifts right ``G`` times and the last
-bit shifted out is added back. For ``G >= 1`` that is
-``floor(x / 2^G) + x[G-1]``, which equals ``rnd(x, G)``. The slope shifter
+The run-time roundings ``rnd(d_alpha, G_A)``, ``rnd(d_eps21, G_F)`` and
+``rnd(d_drift, G_D)`` are formed one bit per clock. The value shifts right
+``G`` times and the last bit shifted out is added back. For ``G >= 1`` that
+is ``floor(x / 2^G) + x[G-1]``, which equals ``rnd(x, G)``. The slope shifter
 loads at the hand-over and the record stage waits for it before
-``k_m * dalpha'``. The carrier shifter loads
-after ``d_eps21`` and runs during the read, and the new record waits for it
-only when ``G_F`` exceeds the read latency plus one. Its rounding bit enters
-the ``eps21`` sum as a carry.
+``k_m * dalpha'``. The carrier and drift shifters load after ``d_eps21`` and
+run during the read. The new record waits for them only while either has
+more than four shifts left, because they are needed only at the write four
+clocks later. The carrier's rounding bit enters the ``eps21`` sum as a carry.
 
-Two 18 x 18 multipliers serve four passes in the record stage:
-``phi_step * RECIP`` and ``k_m * dalpha'`` before the read, and the three
-partial products of ``eps21 * (t_start - t_ref)`` modulo 2^32 after it. Only
-the last two passes depend on the record, so the record is locked for the
-read latency, 4 clocks, the rest of the carrier shift and the acknowledge
-latency.
+The drift shifter does the floor shift and the rounding of ``d_drift`` in one
+run. ``d_drift = asr(phi_slope * RECIP, 17 - s)``, with ``s`` = 7, 4 or 1 the
+slope shift of ``d_alpha``, and ``rnd(asr(x, a), G) = rnd(x, a + G)`` for
+``G >= 1``. The shifter therefore takes ``phi_slope * RECIP`` without its ten
+low bits, which neither rounding reaches, shifts it ``7 - s + G_D`` times (0 to
+20 clocks) and adds the last bit shifted out only when ``G_D > 0``. In the
+first clock after the read it is cleared instead when ``next`` is false or
+``G_D = 15``, so that the sum then keeps the drift. A shifted step outside 19
+bits saturates with its own sign, so the saturating sum is 20 bits wide.
+
+Two 18 x 18 multipliers serve six passes in the record stage:
+``phi_step * RECIP``, ``k_m * dalpha'`` and ``phi_slope * RECIP`` before the
+read, then ``drift * elapsed`` (the signed high and the unsigned low half of
+``elapsed`` at once) and the three partial products of ``eps21 * elapsed``
+modulo 2^32 after it. With ``A`` the low and ``B`` the high drift product,
+``alpha' = alpha + asr(A, 9) + (B << 8) + dalpha'`` modulo 2^32, with
+``A[8]`` as a carry. ``elapsed`` is taken from the read data into a register
+with the record. At ``elapsed = -2^31``
+the high half is not formed and the low half is zero, so ``alpha_x =
+alpha``. Only the last three passes depend on the record, so the record is
+locked for the read latency, 5 clocks, what remains of the shifts and the
+acknowledge latency.
+
+Sums of three or more terms are chains of two-input adders, each later adder
+starting above a bit that is formed apart, because synthesis otherwise builds
+carry-save trees.
 
 The result record on ``lu_res_data`` has word 0 in bits 31:0 and word 3 in
 bits 127:96. ``COMMIT_COUNT`` counts result records.
@@ -303,9 +327,11 @@ Latency and throughput
 
 The angle stage needs two angles of 24 clocks each, about 50 clocks per
 request, which sets the throughput. At the reset gains the record stage takes
-about ``13 + read latency + acknowledge latency`` clocks and therefore keeps
-up while both latencies stay within 18 clocks. At ``G_A = G_F = 15`` it takes
-about ``40 + acknowledge latency`` clocks. A correlator angle already in
+about ``14 + read latency + acknowledge latency`` clocks, and up to four
+clocks more for a stage 2 request whose drift shift outlasts a short read. It
+therefore keeps up while both latencies stay within 15 clocks. At
+``LOOP_GAINS`` 0xEFF (the longest shifts) it takes about ``40 + acknowledge
+latency`` clocks. A correlator angle already in
 progress delays the loop by up to 24 clocks, and a correlator request waits
 at most for both angles of one loop request.
 
@@ -321,18 +347,21 @@ gains:
      - Latency to ``lu_wr`` (clocks)
    * - 3 and 3
      - no
-     - 83 to 98
+     - 84 to 99
    * - 7 and 7
      - no
-     - 87 to 102
+     - 88 to 103
    * - 9 and 9
      - yes
-     - 89 to 123
+     - 90 to 122
 
 The upper figures include waiting in the queue when 64 modems close one
 minislot apart. Against the 256 clocks of the next-symbol budget this leaves
-at least 133 clocks. The waits for the rounding shifters add up to 25 clocks
-at ``G_A = G_F = 15``.
+at least 134 clocks. Before the drift change (a45fbd1) the runs gave 83 to
+98, 87 to 102 and 89 to 123 clocks, from vectors with other sums. On the
+a45fbd1 vectors with every drift zero, the first run now takes 84 to 99
+clocks, one more for the drift product. A stage 2 request can also wait for
+its drift shift (10 shifts at the reset gains) when the read is short.
 
 Ports beyond the lane signals
 -----------------------------
@@ -349,8 +378,8 @@ and ``rst_n``, and the loop update has these:
      - Description
    * - ``loop_gains``
      - in
-     - 8
-     - ``LOOP_GAINS[7:0]``: ``[3:0] G_A``, ``[7:4] G_F``
+     - 12
+     - ``LOOP_GAINS[11:0]``: ``[3:0] G_A``, ``[7:4] G_F``, ``[11:8] G_D``
    * - ``commit_count``
      - out
      - 32
@@ -378,7 +407,8 @@ Decisions where the specification is silent
 - Stage 3 can only come from a host write. It is taken as stage 2
   (``D = 512``) in both units, and the stage rule then only lowers it.
 - The request carries the stage of the owner's last pilot, which sets ``D``
-  in ``d_alpha``. The stage rule starts from the stage in the record read.
+  in ``d_alpha`` and so in ``d_drift``. The stage rule starts from
+  ``stage_x`` of the loop's own record read.
 - ``L_prev`` is the prefix code of the last symbol that left the estimator.
   Before the first one it is the current symbol's.
 - A commit keeps the ``ranged`` bit that it read.
@@ -429,9 +459,21 @@ figures before this revision are kept for comparison.
      - 0
      - 2
      - 165.3
+   * - ``loop_update``, drift
+     - 1,723
+     - 1,073
+     - 59
+     - 0
+     - 2
+     - 152.9
 
 The LUT figure of ``loop_update`` includes the 59 LUT RAM blocks of the
-queue, about 350 LUTs. A hierarchical synthesis (``synth_ecp5 -nowidelut
+queue, about 350 LUTs. The drift row is from the working tree on top of
+23b4f2d. Its worst path, 6.54 ns, runs from the drift products through
+the two ``alpha'`` adders into ``lu_wr_record``. Before ``elapsed`` had its
+own register, the queue's LUT RAM, the subtraction and the tests on
+``elapsed`` formed one path of 8.34 ns (119.9 MHz), with 2.6 ns of slack
+in the lane. A hierarchical synthesis (``synth_ecp5 -nowidelut
 -noflatten``) gives, in LUT4 plus two per CCU2C:
 
 .. list-table::
@@ -461,6 +503,28 @@ We saved the most with these changes:
   about 60).
 - ``loop_update``: the stage thresholds read from the top bits of
   ``phi_slope`` instead of its magnitude (about 25).
+
+With the drift, ``loop_update`` without LUT RAM comes to 1,115 (679 LUT4
+and 218 CCU2C), 160 more than before, and ``loop_norm`` is unchanged. The
+first working version with the drift counted 1,862 LUTs in
+``flow/unit_sizes.py``, 376 more than at a45fbd1. These changes, none of
+which changes a result, brought it to 1,676, and the ``elapsed`` register
+then to 1,689:
+
+- The drift products moved to ports that already held a half of
+  ``elapsed``, ``rnd(d_eps21, 16)`` became a carry into the upper 24 bits
+  instead of a 40-bit adder, and the ``theta_ref'`` and ``alpha'`` sums
+  became chains of two-input adders instead of carry-save trees (55 LUTs).
+- ``phi_step``, ``phi_slope`` and ``dalpha'`` are cleared at the hand-over
+  instead of masked where they are used, the carrier sum no longer chooses
+  between ``eps21`` and the new value, because ``d_eps21`` is then zero, and
+  the drift shifter is cleared when the drift is kept instead of a choice
+  after a 29-bit saturating sum that is now 20 bits (131 LUTs).
+
+``flow/unit_sizes.py`` counts 1,689 LUTs and 1,073 flip-flops for
+``loop_update`` and 3,353 and 2,152 for the pilot estimators with the loop
+update, against 3,150 and 2,091 at a45fbd1 and the limits of 3,465 and
+2,300.
 
 The largest remaining items in ``pilot_est`` are the shifting record register,
 the operand multiplexers of the four multipliers and the 64-slot allocation
@@ -525,7 +589,10 @@ Verification
   with several groups per modem, a grant across DC, grants that move ``k_m``
   between frames, 64 modems open at once,
   96 slot allocations in one symbol, an unranged modem, an invalid page, a
-  ranging frame, prefix changes and full-scale pilots. The frames are
+  ranging frame, prefix changes and full-scale pilots. Most records were
+  written less than 2^17 samples before the first symbol or just after it,
+  so their stage passes the caps at the first read, and the requests cover
+  stages 0 to 3. The frames are
   numbered from 65,532, so the frame number wraps between two full-band
   frames, at a prefix change from 512 to 128. ``vectors.py`` stops if frame
   0, symbol 0 comes without steps or without ``L_prev`` = 512. Symbol 5 of the
@@ -535,7 +602,14 @@ Verification
   256 clocks.
 - loop: 400 requests with extreme sums, sums at and next to every power of
   two from 2^16 to 2^39, zero counts and every stage, 300 of them 64 clocks
-  apart and the rest in bursts of three.
+  apart and the rest in bursts of three. Records carry drifts at and next to
+  the field's ends, +-50 ppm and random ones. Each request's ``t_start`` sits
+  at ``N + L_prev`` after the record's ``t_ref`` (40%), one or 128 samples off
+  it (10%), at an elapsed-time corner (30%: either side of each stage cap,
+  -2^31, -2^31 + 1, 2^31 - 1, 0, -1, -2,176) or anywhere. ``G_D`` changes
+  every 50 requests between the case's own value, 15 and 0 or 4. The
+  request file carries ``LOOP_GAINS``, and the testbench changes it only
+  after every earlier request's record write.
 
 Both modes run at the reset gains with ranging-state latencies of 3 and 7
 clocks, and again at 9 clocks with ``+corr_load=1``, which lets the correlator port of the
@@ -544,9 +618,12 @@ testbench uses the real ``cordic_share`` and ``cordic_vec``. It checks that
 the loop holds its CORDIC request and inputs until the done strobe and that a
 correlator angle completes within 80 clocks. The ranging state is a stand-in
 inside the testbench. The loop mode also runs in Icarus, and with its own
-vectors at ``LOOP_GAINS`` 0xFF (3 and 9 clocks, the latter with correlator
-angles) and 0x70 (7 clocks), which covers the longest and the shortest
-rounding shifts.
+vectors at ``LOOP_GAINS`` 0xEFF (3 and 9 clocks, the latter with correlator
+angles) and 0x070 (7 clocks), which covers the longest and the shortest
+rounding shifts. The command line gives the low eight bits (``+gains=ff``,
+``+gains=70``), and the testbench fails if they differ from the request
+file's. In the chain mode the stage that the stand-in rotator passes is
+``stage_x`` of the model's record read.
 
 Faults planted in scratch copies were each caught: a rounding constant, the
 slope sign, the step pivot, a ``RECIP`` value, the stage threshold, a slot
@@ -557,6 +634,17 @@ bits already shifted out (caught only once the power-of-two sums were added
 to the loop mode) and the slope product rounded as negated for every pilot.
 A slope shifter that ignored the top bit of ``G_A`` passed every run at the
 reset gains and was caught by the 0xFF run.
+
+With the drift, eight more faults planted in scratch copies of
+``loop_update`` were each caught by the loop mode at 3 clocks and at
+0xEFF and 0x070 with 7 clocks: ``next`` compared with ``N + 256`` for every
+prefix, the high drift product formed at ``elapsed = -2^31``, the stage cap
+left out, the drift updated at ``G_D = 15``, the rounding bit added at ``G_D =
+0``, seven instead of six floor shifts at stage 2, the rounding bit of
+``drift * elapsed`` left out, and the saturation taking the sum's sign for a
+step outside 19 bits. The chain mode caught four of them. It runs at the
+reset gains only, never reads a record at ``elapsed = -2^31``, and its 27
+stage 2 requests gave the same drifts with the extra shift.
 
 The ``pilot_est`` of commit ``867b8cd``, which has no sequence check, fails
 the chain mode on the lost symbol at 2 and 6 clocks and with correlator

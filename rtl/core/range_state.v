@@ -17,14 +17,14 @@ module range_state #(
     input                rs_rd,
     input          [7:0] rs_rd_modem,
     output reg           rs_rd_valid,
-    output       [154:0] rs_rd_record,
+    output       [172:0] rs_rd_record,
 
     input                lu_rd,
     input          [7:0] lu_modem,
     output               lu_rd_valid,
-    output       [154:0] lu_record,
+    output       [172:0] lu_record,
     input                lu_wr,
-    input        [154:0] lu_wr_record,
+    input        [172:0] lu_wr_record,
     output reg           lu_wr_ack,
 
     input                cr_valid,
@@ -54,7 +54,7 @@ module range_state #(
 
     // RECORD MEMORY
     // Record m is two words: {m, 0} holds {eps21, t_ref, theta_ref} and
-    // {m, 1} holds {ranged, stage, dalpha, alpha}. A read takes both words on
+    // {m, 1} holds {drift, ranged, stage, dalpha, alpha}. A read takes both words on
     // consecutive clocks and a write does the same, so a write never starts
     // on a record whose first word is read in that clock or whose read was
     // interrupted between its words.
@@ -109,6 +109,10 @@ module range_state #(
     reg   [31:0] rng_tref;
     reg   [23:0] rng_eps;
     reg   [10:0] rng_backoff;
+    reg    [1:0] rng_code;                  // prefix code of the ranging frame
+    reg          rng_fetch, rng_have;        // drift read issued, read back
+    reg   [17:0] rng_drift;                 // drift kept, 0 if the record was unranged
+    reg          rng_behind, host_behind;   // arrived behind the loop's lu_rd
     reg    [2:0] host_flags;
     wire   [7:0] loop_wr_modem = lu_modem;
     reg          wr_second;
@@ -127,14 +131,17 @@ module range_state #(
     wire rot_is_host  = rs_rd_modem == host_modem;
     wire rot_is_lu    = rs_rd_modem == loop_wr_modem;
 
-    // a write to the record is queued or in progress
-    wire loop_due = (rng_valid && loop_is_rng) || (host_valid && loop_is_host)
+    // A loop read waits for the writes to its record queued before its lu_rd.
+    // Slots that arrived behind the lu_rd wait for the loop's write instead,
+    // so the two never wait for each other.
+    wire loop_due = (rng_valid && !rng_behind && loop_is_rng) || (host_valid && !host_behind && loop_is_host)
                     || (loop_valid && loop_is_lu) || (wr_second && loop_is_wr);
     wire snap_due = (rng_valid && snap_is_rng) || (host_valid && snap_is_host)
                     || (loop_valid && snap_is_lu) || (wr_second && snap_is_wr);
 
     wire loop_go = !rs_rd && !rot_second && loop_wait && (loop_second || !loop_due);
     wire snap_go = !rs_rd && !rot_second && !loop_go && snap_wait && (snap_second || !snap_due);
+    wire rng_go;
 
     always @* begin
         mem_rd      = 1'b1;
@@ -147,6 +154,8 @@ module range_state #(
             mem_rd_addr = {loop_modem, loop_second};
         else if (snap_go)
             mem_rd_addr = {snap_modem, snap_second};
+        else if (rng_go)
+            mem_rd_addr = {rng_modem, 1'b1};
         else
             mem_rd = 1'b0;
     end
@@ -155,7 +164,7 @@ module range_state #(
     reg        rot_data, loop_data, snap_data;
     reg        data_second;
     reg [87:0] rot_lower, loop_lower, snap_lower;
-    reg [87:0] snap_upper;
+    reg [84:0] snap_upper;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -173,7 +182,7 @@ module range_state #(
             rot_lower   <= 88'd0;
             loop_lower  <= 88'd0;
             snap_lower  <= 88'd0;
-            snap_upper  <= 88'd0;
+            snap_upper  <= 85'd0;
         end else begin
             rot_second <= rs_rd;
             if (rs_rd)
@@ -204,27 +213,24 @@ module range_state #(
             if (snap_data && !data_second)
                 snap_lower <= mem_rd_data;
             if (snap_data && data_second)
-                snap_upper <= mem_rd_data;
+                snap_upper <= mem_rd_data[84:0];
         end
 
-    assign rs_rd_record = {mem_rd_data[66:0], rot_lower};
+    assign rs_rd_record = {mem_rd_data[84:0], rot_lower};
     assign lu_rd_valid  = loop_data && data_second;
-    assign lu_record    = {mem_rd_data[66:0], loop_lower};
+    assign lu_record    = {mem_rd_data[84:0], loop_lower};
 
     // LOCK AND PENDING MARKS
     // The lock covers a loop commit from its read to its write. Pending marks
     // cover a commit request until its write; the loop update holds at most
     // three requests, so four marks are kept.
-    reg        lock_valid;
-    reg  [7:0] lock_modem;
+    reg        lock_valid;                  // on loop_modem
     reg  [3:0] mark_valid;
     reg  [7:0] mark_modem [0:3];
 
-    wire locked_rng  = lock_valid && lock_modem == rng_modem;
-    wire locked_host = lock_valid && lock_modem == host_modem;
-
     reg  [31:0] staged_theta, staged_tref, staged_alpha, staged_dalpha;
     reg  [23:0] staged_eps;
+    reg  [17:0] staged_drift;
 
     // COMMIT ENGINE
     // Three slots served oldest first among those that may start. older_xy
@@ -239,9 +245,19 @@ module range_state #(
     wire loop_blocked = (rs_rd && rot_is_lu) || (loop_reading && loop_is_lu) || (snap_reading && snap_is_lu);
     wire host_blocked = (rs_rd && rot_is_host) || (loop_reading && loop_is_host) || (snap_reading && snap_is_host);
 
-    wire rng_ready  = rng_valid && !locked_rng && !rng_blocked;
+    // A ranging result reads the drift of its record once every write that
+    // arrived before it is done, and no later write to the record may start
+    // until its own has. Host and ranging slots therefore keep their arrival
+    // order whatever records they hold, and a younger loop read waits in loop_due.
+    wire rng_host_first = host_valid && !older_rh;
+    wire host_rng_first = rng_valid && older_rh;
+
+    assign rng_go = !rs_rd && !rot_second && !loop_go && !snap_go && rng_valid && !rng_fetch && !rng_have
+                    && !(rng_behind && loop_is_rng) && !rng_host_first && !wr_second;
+
+    wire rng_ready  = rng_valid && rng_have && !rng_blocked;
     wire loop_ready = loop_valid && !loop_blocked;
-    wire host_ready = host_valid && !locked_host && !host_blocked;
+    wire host_ready = host_valid && !(host_behind && loop_is_host) && !host_blocked && !host_rng_first;
 
     wire engine_free = !wr_second && !rs_clearing;
     wire take_rng  = engine_free && rng_ready && !(loop_ready && !older_rl) && !(host_ready && !older_rh);
@@ -250,6 +266,16 @@ module range_state #(
 
     wire   [7:0] take_modem  = take_rng ? rng_modem  : take_loop ? loop_wr_modem : host_modem;
     wire         take_any    = take_rng || take_loop || take_host;
+
+    // RANGING SLOPE
+    // The kept drift advances the slope by its walk over the frame,
+    // drift * (2^5 + 2^(1+c)), before the back-off is added to the top bits.
+    wire [20:0] walk_short = rng_code[1] ? {rng_drift, 3'd0}
+                           : rng_code[0] ? {rng_drift[17], rng_drift, 2'd0}
+                           : {{2{rng_drift[17]}}, rng_drift, 1'b0};
+    wire [18:0] walk_high  = {rng_drift[17], rng_drift} + {{3{walk_short[20]}}, walk_short[20:5]};
+    wire [23:0] walk       = {walk_high, walk_short[4:0]};
+    wire [31:0] rng_alpha  = {rng_backoff + {{8{walk[23]}}, walk[23:21]}, walk[20:0]};
 
     // WRITE DATA
     // Every source holds its record until both words are written, so each word is picked
@@ -268,11 +294,12 @@ module range_state #(
         mem_wr      = 1'b0;
         mem_wr_addr = 9'd0;
         mem_wr_data = ({88{sel_rng_lower}}  & {rng_eps, rng_tref, 32'd0})
-                    | ({88{sel_rng_upper}}  & {21'd0, 1'b1, 2'd0, 32'd0, rng_backoff, 21'd0})
+                    | ({88{sel_rng_upper}}  & {3'd0, rng_drift, 1'b1, 2'd0, 32'd0, rng_alpha})
                     | ({88{sel_loop_lower}} & lu_wr_record[87:0])
-                    | ({88{sel_loop_upper}} & {21'd0, lu_wr_record[154:88]})
+                    | ({88{sel_loop_upper}} & {3'd0, lu_wr_record[172:88]})
                     | ({88{sel_host_lower}} & {staged_eps, staged_tref, staged_theta})
-                    | ({88{sel_host_upper}} & {21'd0, host_flags[0], host_flags[2:1], staged_dalpha, staged_alpha});
+                    | ({88{sel_host_upper}} & {3'd0, staged_drift, host_flags[0], host_flags[2:1], staged_dalpha,
+                                               staged_alpha});
         if (rs_clearing) begin
             mem_wr      = 1'b1;
             mem_wr_addr = {clear_count[7:0], 1'b1};
@@ -373,8 +400,8 @@ module range_state #(
     reg   [2:0] req_word;
     reg  [31:0] req_wdata;
 
-    wire        host_good = host_offset[15:13] == 3'd0 && host_offset[4:2] <= 3'd5;
-    wire [154:0] snapshot = {snap_upper[66:0], snap_lower};
+    wire        host_good = host_offset[15:13] == 3'd0 && host_offset[4:2] != 3'd7;
+    wire [172:0] snapshot = {snap_upper, snap_lower};
     wire        commit_host = req_busy && req_we && req_word == 3'd5 && !host_valid;
 
     always @(posedge clk or negedge rst_n)
@@ -391,13 +418,13 @@ module range_state #(
             staged_eps    <= 24'd0;
             staged_alpha  <= 32'd0;
             staged_dalpha <= 32'd0;
+            staged_drift  <= 18'd0;
             host_ack      <= 1'b0;
             host_err      <= 1'b0;
             host_rdata    <= 32'd0;
         end else begin
             host_ack   <= 1'b0;
             host_err   <= 1'b0;
-            host_rdata <= 32'd0;
 
             if (host_req) begin
                 if (rs_clearing || !host_good) begin
@@ -426,6 +453,7 @@ module range_state #(
                     3'd2: staged_eps    <= req_wdata[23:0];
                     3'd3: staged_alpha  <= req_wdata;
                     3'd4: staged_dalpha <= req_wdata;
+                    3'd6: staged_drift  <= req_wdata[17:0];
                     default: ;
                 endcase
                 req_busy <= 1'b0;
@@ -441,7 +469,8 @@ module range_state #(
                     3'd2: host_rdata <= {{8{snapshot[87]}}, snapshot[87:64]};
                     3'd3: host_rdata <= snapshot[119:88];
                     3'd4: host_rdata <= snapshot[151:120];
-                    default: host_rdata <= {29'd0, snapshot[153:152], snapshot[154]};
+                    3'd5: host_rdata <= {29'd0, snapshot[153:152], snapshot[154]};
+                    default: host_rdata <= {{14{snapshot[172]}}, snapshot[172:155]};
                 endcase
             end
         end
@@ -461,6 +490,11 @@ module range_state #(
             rng_tref      <= 32'd0;
             rng_eps       <= 24'd0;
             rng_backoff   <= 11'd0;
+            rng_code      <= 2'd0;
+            rng_fetch     <= 1'b0;
+            rng_have      <= 1'b0;
+            rng_behind    <= 1'b0;
+            host_behind   <= 1'b0;
             host_flags    <= 3'd0;
             older_rl      <= 1'b0;
             older_rh      <= 1'b0;
@@ -474,11 +508,12 @@ module range_state #(
                 host_valid <= 1'b0;
 
             if (rng_new) begin
-                rng_valid  <= 1'b1;
+                rng_valid   <= 1'b1;
                 rng_modem   <= head_owner;
                 rng_tref    <= t_next;
                 rng_eps     <= eps_found;
                 rng_backoff <= backoff;
+                rng_code    <= r_tag[20:19];
             end
             if (loop_new)
                 loop_valid <= 1'b1;
@@ -487,6 +522,25 @@ module range_state #(
                 host_modem <= req_modem;
                 host_flags <= req_wdata[2:0];
             end
+
+            // drift read back one clock after rng_go
+            rng_fetch <= rng_go;
+            if (rng_fetch)
+                rng_have <= 1'b1;
+            if (take_rng)
+                rng_have <= 1'b0;
+
+            // A slot that arrives while the loop holds a record, or a host write
+            // in the clock of lu_rd, is behind that loop commit. It waits for
+            // it only if the records match.
+            if (rng_new)
+                rng_behind <= lock_valid && !loop_done;
+            else if (loop_done)
+                rng_behind <= 1'b0;
+            if (host_new)
+                host_behind <= (lock_valid && !loop_done) || lu_rd;
+            else if (loop_done)
+                host_behind <= 1'b0;
 
             // arrival order, ties taken as ranging, loop, host
             if (rng_new)
@@ -502,6 +556,12 @@ module range_state #(
             else if (host_new)
                 older_lh <= 1'b1;
         end
+
+    // The kept drift has no reset, so that an unranged record clears it
+    // through the flip-flops' own synchronous reset.
+    always @(posedge clk)
+        if (rng_fetch)
+            rng_drift <= mem_rd_data[66] ? mem_rd_data[84:67] : 18'd0;
 
     // LOCK, MARKS AND HAZARDS
     reg [1:0] free_mark;
@@ -538,16 +598,14 @@ module range_state #(
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             lock_valid <= 1'b0;
-            lock_modem <= 8'd0;
             mark_valid <= 4'd0;
             for (r = 0; r < 4; r = r + 1)
                 mark_modem[r] <= 8'd0;
             hazard_count <= 32'd0;
         end else begin
-            if (lu_rd) begin
+            if (lu_rd)
                 lock_valid <= 1'b1;
-                lock_modem <= lu_modem;
-            end else if (loop_done)
+            else if (loop_done)
                 lock_valid <= 1'b0;
 
             mark_valid <= mark_valid & ~mark_done;

@@ -18,7 +18,7 @@ module rotator #(
     output reg           rs_rd,
     output reg     [7:0] rs_rd_modem,
     input                rs_rd_valid,
-    input        [154:0] rs_rd_record,
+    input        [172:0] rs_rd_record,
 
     output reg           r_valid,
     output reg    [10:0] r_bin,
@@ -35,15 +35,15 @@ module rotator #(
 );
 
     // Stage numbers below count clocks from the f_valid cycle. Bins are at
-    // least four clocks apart, so at most four are in flight.
-    localparam OUT = 15;
+    // least four clocks apart, so at most five are in flight.
+    localparam BIN = 11;        // bin phase
+    localparam OUT = 17;
 
     // STAGE FLAGS
-    reg [OUT:1]  v;             // bin present
-    reg [OUT:2]  grp;           // first bin of a group, record read
-    reg [OUT:2]  cand;          // owned bin of a valid data frame
-    reg [9:2]    wrap;          // group continues across bin 1024
-    reg [OUT:10] rot;           // rotated
+    reg [OUT:1]   v;            // bin present
+    reg [OUT:2]   grp;          // group phase formed for this bin
+    reg [OUT:2]   cand;         // owned bin of a valid data frame
+    reg [OUT:BIN+1] rot;        // rotated
 
     // MAP LOOKUP
     assign mr_slot     = f_tag[2:0];
@@ -83,6 +83,9 @@ module rotator #(
     wire slot_start = bin1[3:0] == 4'd0;
     wire same_group = prev_cand && prev_owner == owner1 && bin1 != 11'd0;
     wire grp1       = v[1] & cand1 & slot_start & ~same_group;
+
+    // k jumps from 1,023 to -1,024 at bin 1,024. A group that runs across it
+    // forms its phase again there from the same record, without a read.
     wire wrap1      = v[1] & cand1 & ~grp1 & bin1 == 11'd1024;
 
     // The record read leaves from a register, one clock after the group
@@ -112,19 +115,17 @@ module rotator #(
             v    <= {OUT{1'b0}};
             grp  <= {(OUT-1){1'b0}};
             cand <= {(OUT-1){1'b0}};
-            wrap <= 8'd0;
         end else begin
             v    <= {v[OUT-1:1], f_valid};
-            grp  <= {grp[OUT-1:2], grp1};
+            grp  <= {grp[OUT-1:2], grp1 | wrap1};
             cand <= {cand[OUT-1:2], v[1] & cand1};
-            wrap <= {wrap[8:2], wrap1};
         end
 
     // BIN QUEUE
-    // Written at stage 1 and read at stages 13 to 15. Bins are four clocks
+    // Written at stage 1 and read at stages 15 to 17. Bins are four clocks
     // apart, so one read pointer serves the multiply and the outputs.
-    reg  [66:0] queue [0:3];
-    reg   [1:0] queue_wr, queue_rd;
+    reg  [66:0] queue [0:7];
+    reg   [2:0] queue_wr, queue_rd;
 
     always @(posedge clk)
         if (v[1])
@@ -132,32 +133,35 @@ module rotator #(
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            queue_wr <= 2'd0;
-            queue_rd <= 2'd0;
+            queue_wr <= 3'd0;
+            queue_rd <= 3'd0;
         end else begin
             if (v[1])
-                queue_wr <= queue_wr + 2'd1;
+                queue_wr <= queue_wr + 3'd1;
             if (v[OUT])
-                queue_rd <= queue_rd + 2'd1;
+                queue_rd <= queue_rd + 3'd1;
         end
 
     wire [66:0] entry = queue[queue_rd];
 
     // RECORD
-    reg  [154:0] record;
-    reg   [10:0] group_bin;
+    reg  [172:0] record;
+    reg   [11:0] group_k;           // k - 1 of the last minislot start
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
-            record <= 155'd0;
+            record <= 173'd0;
         else if (rs_rd_valid)
             record <= rs_rd_record;
 
+    // Taken at every minislot start, so that the map entry does not reach
+    // its enable. A phase starts only there, and it uses group_k before the
+    // next minislot starts. k - 1 then ends in four ones.
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
-            group_bin <= 11'd0;
-        else if (grp1)
-            group_bin <= bin1;
+            group_k <= 12'd0;
+        else if (v[1] && slot_start)
+            group_k <= {{bin1[10], bin1[10:4]} - 8'd1, 4'hF};
 
     wire [31:0] theta_ref = record[31:0];
     wire [31:0] t_ref     = record[63:32];
@@ -166,12 +170,9 @@ module rotator #(
     wire [31:0] dalpha    = record[151:120];
     wire  [1:0] stage     = record[153:152];
     wire        ranged    = record[154];
+    wire [17:0] drift     = record[172:155];
 
-    // GROUP PHASE
-    // rho = theta_ref + eps21 * (t_start - t_ref) + k * alpha, modulo 2^32,
-    // from five 16-bit partial products on two multipliers over three clocks.
-    // The operands are left free outside stages 5 to 7, so the second
-    // multiplier always takes k and each port selects from two values only.
+    // ELAPSED TIME
     reg  [31:0] elapsed;
 
     always @(posedge clk or negedge rst_n)
@@ -180,62 +181,99 @@ module rotator #(
         else if (grp[4])
             elapsed <= t_start - (rs_rd_valid ? rs_rd_record[63:32] : t_ref);
 
-    wire [31:0] eps32 = {{8{eps21[23]}}, eps21};
-    wire [17:0] k18   = {{7{group_bin[10]}}, group_bin};
+    // |elapsed| >= 2^17 and >= 2^20, and elapsed = -2^31
+    wire low_zero    = elapsed[16:0] == 17'd0;
+    wire mid_zero    = elapsed[19:17] == 3'd0;
+    wire far17       = elapsed[31] ? (~&elapsed[30:17] | low_zero) : |elapsed[30:17];
+    wire far20       = elapsed[31] ? (~&elapsed[30:20] | (mid_zero & low_zero)) : |elapsed[30:20];
+    wire elapsed_min = elapsed[31] & elapsed[30:20] == 11'd0 & mid_zero & low_zero;
 
-    wire signed [17:0] pa0 = grp[7] ? {2'b00, eps32[31:16]} : {2'b00, eps32[15:0]};
-    wire signed [17:0] pb0 = grp[6] ? {2'b00, elapsed[31:16]} : {2'b00, elapsed[15:0]};
-    wire signed [17:0] pa1 = k18;
-    wire signed [17:0] pb1 = grp[5] ? {2'b00, alpha[15:0]} : {2'b00, alpha[31:16]};
-    reg  signed [31:0] pp0, pp1;       // products modulo 2^32
+    // GROUP PHASE
+    // rho = theta_ref + eps21 * elapsed + k * alpha_x, modulo 2^32, with
+    // alpha_x = alpha + rnd(drift * elapsed, 9). The first multiplier forms
+    // drift * elapsed from an unsigned low and a signed high half of
+    // elapsed (stages 5, 6) and then eps21 * elapsed (stages 7 to 9). The
+    // second takes k - 1 against the halves of alpha_x (stages 8, 9). The
+    // operands are left free outside these stages, so each port selects
+    // from at most three values.
+    wire [17:0] eps_low   = {2'b00, eps21[15:0]};
+    wire [17:0] eps_high  = {{10{eps21[23]}}, eps21[23:16]};
+    wire [17:0] time_low  = {2'b00, elapsed[15:0]};
+    wire [17:0] time_high = {{2{elapsed[31]}}, elapsed[31:16]};
+
+    reg  [31:0] alpha_group;           // alpha_x
+    reg         far_min;                // elapsed = -2^31, one clock late
+
+    // At elapsed = -2^31 the low half is zero and takes the place of the
+    // high half, so both drift products vanish and alpha_x = alpha. The test
+    // is registered because its zero detection would otherwise lie in front
+    // of the multiplier.
+    wire signed [17:0] pa0 = grp[5] | grp[6] ? drift : grp[8] ? eps_high : eps_low;
+    wire signed [17:0] pb0 = grp[6] & ~far_min | grp[7] ? time_high : time_low;
+    wire signed [17:0] pa1 = {{6{group_k[11]}}, group_k};
+    wire signed [17:0] pb1 = grp[9] ? {2'b00, alpha_group[15:0]} : {2'b00, alpha_group[31:16]};
+    reg  signed [33:0] pp0;
+    reg  signed [31:0] pp1;             // modulo 2^32
+    reg         [33:0] pp0_last;        // previous clock's product
 
     always @(posedge clk) begin
-        pp0 <= pa0 * pb0;
-        pp1 <= pa1 * pb1;
+        pp0      <= pa0 * pb0;
+        pp1      <= pa1 * pb1;
+        pp0_last <= pp0;
+        far_min  <= elapsed_min;
     end
 
-    reg  [31:0] group_rho;
+    // Sums of three or more terms are chains of two-input adders, the later
+    // ones starting above a bit that is formed apart, which keeps synthesis
+    // from building them as carry-save trees. The rounding bit of
+    // drift * elapsed enters as the carry.
+    wire [31:0] alpha_drift = alpha + {{7{pp0_last[33]}}, pp0_last[33:9]} + {31'd0, pp0_last[8]};
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
-            group_rho <= 32'd0;
-        else if (grp[6])
-            group_rho <= theta_ref + pp0[31:0] + pp1[31:0];
+            alpha_group <= 32'd0;
         else if (grp[7])
-            group_rho <= group_rho + {pp0[15:0] + pp1[15:0], 16'd0};
-        else if (grp[8])
-            group_rho <= group_rho + {pp0[15:0], 16'd0};
+            alpha_group <= {alpha_drift[31:7] + pp0[24:0], alpha_drift[6:0]};
+
+    // upper halves of eps21 * elapsed and k * alpha_x
+    wire [15:0] upper_two = pp0_last[15:0] + pp0[15:0];
+    reg  [15:0] upper_sum;
+
+    always @(posedge clk)
+        upper_sum <= {upper_two[15:1] + pp1[15:1] + {14'd0, upper_two[0] & pp1[0]}, upper_two[0] ^ pp1[0]};
 
     // BIN PHASE
+    // rho_prev holds the phase of the group's bin before the first, so every
+    // bin adds alpha_x. The previous group's bins have left stage 11 before
+    // stage 7 of a new group.
+    wire [31:0] rho_theta = theta_ref + pp0[31:0];
+    wire [31:0] rho_lower = {rho_theta[31:1] + pp1[31:1] + {30'd0, rho_theta[0] & pp1[0]}, rho_theta[0] ^ pp1[0]};
+    wire [31:0] rho_group = {rho_lower[31:16] + upper_sum, rho_lower[15:0]};
+
     reg  [31:0] rho_prev;
-    reg  [31:0] alpha_group;
     reg         ranged_group;
 
     wire [31:0] rho_step = rho_prev + alpha_group;
-    wire [31:0] rho9     = grp[9]  ? group_rho :
-                           wrap[9] ? rho_step - {alpha_group[20:0], 11'd0} :
-                                     rho_step;
-    wire        rot9     = cand[9] & (grp[9] ? ranged : ranged_group);
+    wire        rot_bin  = cand[BIN] & (grp[BIN] ? ranged : ranged_group);
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             rho_prev     <= 32'd0;
-            alpha_group  <= 32'd0;
             ranged_group <= 1'b0;
         end else begin
-            if (cand[9])
-                rho_prev <= rho9;
-            if (grp[9]) begin
-                alpha_group  <= alpha;
+            if (grp[BIN-1])
+                rho_prev <= rho_group;
+            else if (cand[BIN])
+                rho_prev <= rho_step;
+            if (grp[BIN])
                 ranged_group <= ranged;
-            end
         end
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
-            rot <= {(OUT-9){1'b0}};
+            rot <= {(OUT-BIN){1'b0}};
         else
-            rot <= {rot[OUT-1:10], rot9};
+            rot <= {rot[OUT-1:BIN+1], rot_bin};
 
     // SINE TABLE
     reg  [11:0] idx;
@@ -243,12 +281,12 @@ module rotator #(
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             idx <= 12'd0;
-        else if (v[9])
-            idx <= rho9[31:20] + {11'd0, rho9[19]};
+        else if (v[BIN])
+            idx <= rho_step[31:20] + {11'd0, rho_step[19]};
 
-    // Sine at stage 10, cosine at stage 11 and the negated sine at stage 12,
+    // Sine at stage 12, cosine at stage 13 and the negated sine at stage 14,
     // so that both outputs come from one sum of two products.
-    wire  [1:0] quadrant = v[11] ? idx[11:10] + 2'd1 : idx[11:10];
+    wire  [1:0] quadrant = v[BIN+2] ? idx[11:10] + 2'd1 : idx[11:10];
     wire  [9:0] offset   = idx[9:0];
     wire  [9:0] rom_addr = quadrant[0] ? 10'd0 - offset : offset;
     wire [15:0] rom_data;
@@ -260,7 +298,7 @@ module rotator #(
         .INIT  (SINE_FILE)
     ) sine_rom (
         .clk     (clk),
-        .rd_en_n (~(v[10] | v[11] | v[12])),
+        .rd_en_n (~(v[BIN+1] | v[BIN+2] | v[BIN+3])),
         .rd_addr (rom_addr),
         .rd_data (rom_data)
     );
@@ -278,24 +316,24 @@ module rotator #(
             sin_val <= 17'sd0;
             cos_val <= 17'sd0;
         end else begin
-            if (v[10] || v[11] || v[12]) begin
+            if (v[BIN+1] || v[BIN+2] || v[BIN+3]) begin
                 peak   <= quadrant[0] && offset == 10'd0;
-                negate <= quadrant[1] ^ v[12];
+                negate <= quadrant[1] ^ v[BIN+3];
             end
-            if (v[11] || v[13])
+            if (v[BIN+2] || v[BIN+4])
                 sin_val <= table_val;
-            if (v[12])
+            if (v[BIN+3])
                 cos_val <= table_val;
         end
 
     // COMPLEX MULTIPLY
-    // One bin uses both multipliers for two clocks, I products at stage 13
-    // and Q products at stage 14, when sin_val already holds the negated sine.
+    // One bin uses both multipliers for two clocks, I products at stage 15
+    // and Q products at stage 16, when sin_val already holds the negated sine.
     wire signed [17:0] xi = entry[28:11];
     wire signed [17:0] xq = entry[46:29];
 
-    wire signed [17:0] ma0 = v[13] ? xi : xq;
-    wire signed [17:0] ma1 = v[13] ? xq : xi;
+    wire signed [17:0] ma0 = v[BIN+4] ? xi : xq;
+    wire signed [17:0] ma1 = v[BIN+4] ? xq : xi;
     reg  signed [34:0] mp0, mp1;
 
     always @(posedge clk) begin
@@ -313,13 +351,13 @@ module rotator #(
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             out_i <= 18'd0;
-        else if (v[14])
+        else if (v[OUT-1])
             out_i <= product;
 
     // GROUP FIELDS AT THE OUTPUT
-    // Taken from the record at stage 14 of a group's first bin. The previous
-    // group's bins have left by then and the next record is at least 64
-    // clocks away.
+    // Taken from the record at stage 16 of a group's first bin, with the
+    // stage capped by the elapsed time. The previous group's bins have left
+    // by then and the next record is at least 64 clocks away.
     reg   [1:0] stage_group;
     reg  [31:0] dalpha_group;
 
@@ -328,7 +366,7 @@ module rotator #(
             stage_group  <= 2'd0;
             dalpha_group <= 32'd0;
         end else if (grp[OUT-1]) begin
-            stage_group  <= stage;
+            stage_group  <= far20 ? 2'd0 : far17 ? {1'b0, |stage} : stage;
             dalpha_group <= dalpha;
         end
 

@@ -36,7 +36,7 @@ module sync_lane #(
     reg [31:0] start_offset;
     reg [31:0] corr_thresh;
     reg [31:0] corr_confirm;
-    reg [7:0]  loop_gains;
+    reg [11:0] loop_gains;
 
     // SYMBOL TIMING
     wire        map_latch;
@@ -148,7 +148,7 @@ module sync_lane #(
     wire         rs_rd;
     wire [7:0]   rs_rd_modem;
     wire         rs_rd_valid;
-    wire [154:0] rs_rd_record;
+    wire [172:0] rs_rd_record;
     wire         r_valid;
     wire [10:0]  r_bin;
     wire [17:0]  r_i;
@@ -207,9 +207,9 @@ module sync_lane #(
     wire         lu_rd;
     wire [7:0]   lu_modem;
     wire         lu_rd_valid;
-    wire [154:0] lu_record;
+    wire [172:0] lu_record;
     wire         lu_wr;
-    wire [154:0] lu_wr_record;
+    wire [172:0] lu_wr_record;
     wire         lu_wr_ack;
     wire         lu_res_valid;
     wire [127:0] lu_res_data;
@@ -351,7 +351,7 @@ module sync_lane #(
             start_offset   <= 32'd0;
             corr_thresh    <= 32'hFFFFFE80;
             corr_confirm   <= 32'hFFFFFEC0;
-            loop_gains     <= 8'h21;
+            loop_gains     <= 12'h421;
             reg_ack        <= 1'b0;
             reg_err        <= 1'b0;
             reg_rdata      <= 32'd0;
@@ -395,7 +395,7 @@ module sync_lane #(
                                               else prefix_code <= reg_wdata[1:0];
                             OFF_START_OFFSET: start_offset <= reg_wdata;
                             OFF_CORR_THRESH:  corr_thresh <= reg_wdata;
-                            OFF_LOOP_GAINS:   loop_gains <= reg_wdata[7:0];
+                            OFF_LOOP_GAINS:   loop_gains <= reg_wdata[11:0];
                             OFF_CORR_CONFIRM: corr_confirm <= reg_wdata;
                             default:          reg_err <= 1'b1;
                         endcase
@@ -405,7 +405,7 @@ module sync_lane #(
                             OFF_PREFIX:       reg_rdata <= {30'd0, prefix_code};
                             OFF_START_OFFSET: reg_rdata <= start_offset;
                             OFF_CORR_THRESH:  reg_rdata <= corr_thresh;
-                            OFF_LOOP_GAINS:   reg_rdata <= {24'd0, loop_gains};
+                            OFF_LOOP_GAINS:   reg_rdata <= {20'd0, loop_gains};
                             OFF_CORR_CONFIRM: reg_rdata <= corr_confirm;
                             OFF_IN_POS:       reg_rdata <= {13'd0, in_symbol, in_frame};
                             OFF_OUT_POS:      reg_rdata <= {13'd0, out_symbol, out_frame};

@@ -5,8 +5,16 @@ MINISLOTS = 128
 FRAMES = 3
 
 
+# Every modem drifts, by 50 ppm either way in turn, so that each commit after the
+# first also updates the drift. The timing offsets stay 24 samples inside the
+# shortest prefix, because a drawn one could walk out of it.
+def drifting(number):
+    return {"tau": float((number * 37) % 81 - 40), "drift_ppm": 50.0 if number % 2 == 0 else -50.0,
+            "preset": {}}
+
+
 def one_minislot_port(prefix, start_offset, first_modem):
-    modems = {str(first_modem + j): {"preset": {}} for j in range(MINISLOTS)}
+    modems = {str(first_modem + j): drifting(j) for j in range(MINISLOTS)}
     grants = {str(first_modem + j): [j] for j in range(MINISLOTS)}
     frames = [{"prefix": prefix, "grants": grants} for _ in range(FRAMES)]
     return {"start_offset": start_offset, "modems": modems, "frames": frames}
@@ -15,7 +23,7 @@ def one_minislot_port(prefix, start_offset, first_modem):
 def mixed_port(prefix, start_offset):
     # full band and one-minislot frames in turn, so the engine sees both in one stream
     port = one_minislot_port(prefix, start_offset, 0)
-    port["modems"]["200"] = {"preset": {}}
+    port["modems"]["200"] = drifting(0)
     wide = {"prefix": prefix, "grants": {"200": [[0, MINISLOTS - 1]]}}
     port["frames"] = [wide, port["frames"][0], wide, port["frames"][0]]
     return port

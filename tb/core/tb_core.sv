@@ -84,7 +84,7 @@ module tb_core #(
     logic   [3:0] rs_rd;
     logic   [7:0] lu_modem [LANES];
     logic   [7:0] rs_rd_modem [LANES];
-    logic [154:0] lu_wr_record [LANES];
+    logic [172:0] lu_wr_record [LANES];
     logic  [31:0] hazard_count [LANES];
 
     for (genvar l = 0; l < LANES; l++) begin : g_probe
@@ -152,7 +152,7 @@ module tb_core #(
     logic [23:0] samples [LANES][];
     logic [65:0] bins_exp [LANES][];                // {frame[15:0], symbol, bin, i, q}, as on the trace port
     int          bins_total [LANES];
-    longint      commit_exp [LANES][MAX_COMMITS][11];
+    longint      commit_exp [LANES][MAX_COMMITS][12];
     int          commit_total [LANES];
     longint      ranging_exp [LANES][MAX_RANGING][7];
     int          ranging_total [LANES];
@@ -196,12 +196,25 @@ module tb_core #(
         end
     end
 
+    function automatic int words_in(string line);
+        int  count;
+        bit  blank;
+        count = 0;
+        blank = 1'b1;
+        for (int n = 0; n < line.len(); n++) begin
+            if (blank && !(line[n] inside {" ", "\t", "\n", "\r"}))
+                count++;
+            blank = line[n] inside {" ", "\t", "\n", "\r"};
+        end
+        return count;
+    endfunction
+
     task automatic load_case();
         int          fd, count;
         int          sample_i, sample_q, sample;
         longint      frame, symbol, bin, value_i, value_q;
-        longint      fields [11];
-        string       kind;
+        longint      fields [12];
+        string       kind, line;
         logic [31:0] address, data;
 
         // input samples, one length for every lane
@@ -257,13 +270,17 @@ module tb_core #(
             bins_total[lane] = count;
             $fclose(fd);
 
-            // commits
+            // commits, read by line, because a file with another number of
+            // fields could otherwise parse with its fields shifted
             fd = open_file($sformatf("%s/lane%0d.commits", folder, lane));
             count = 0;
-            while (count < MAX_COMMITS &&
-                   $fscanf(fd, "%d %d %d %d %d %d %d %d %d %d %d\n", fields[0], fields[1], fields[2], fields[3],
-                           fields[4], fields[5], fields[6], fields[7], fields[8], fields[9], fields[10]) == 11) begin
-                for (int field = 0; field < 11; field++)
+            while (count < MAX_COMMITS && $fgets(line, fd) != 0) begin
+                if (words_in(line) != 12 ||
+                    $sscanf(line, "%d %d %d %d %d %d %d %d %d %d %d %d", fields[0], fields[1], fields[2], fields[3],
+                            fields[4], fields[5], fields[6], fields[7], fields[8], fields[9], fields[10],
+                            fields[11]) != 12)
+                    break;
+                for (int field = 0; field < 12; field++)
                     commit_exp[lane][count][field] = fields[field];
                 count++;
             end
@@ -486,7 +503,7 @@ module tb_core #(
     endfunction
 
     // Loop commits as the ranging state receives them, with every record field.
-    function automatic void compare_record(int lane, logic [7:0] modem, logic [154:0] record);
+    function automatic void compare_record(int lane, logic [7:0] modem, logic [172:0] record);
         int n;
         bit good;
         n = records_seen[lane];
@@ -500,14 +517,15 @@ module tb_core #(
                record[119:88] == commit_exp[lane][n][4][31:0] &&
                record[151:120] == commit_exp[lane][n][9][31:0] &&
                record[153:152] == commit_exp[lane][n][10][1:0] &&
-               record[154];
+               record[154] &&
+               longint'($signed(record[172:155])) == commit_exp[lane][n][11];
         check(lane, K_RECORD, good,
-              $sformatf("commit %0d frame %0d symbol %0d modem %0d, expected theta %08x tref %08x eps21 %06x alpha %08x dalpha %08x stage %0d, got modem %0d theta %08x tref %08x eps21 %06x alpha %08x dalpha %08x stage %0d ranged %0d",
+              $sformatf("commit %0d frame %0d symbol %0d modem %0d, expected theta %08x tref %08x eps21 %06x alpha %08x dalpha %08x stage %0d drift %0d, got modem %0d theta %08x tref %08x eps21 %06x alpha %08x dalpha %08x stage %0d ranged %0d drift %0d",
                         n, commit_exp[lane][n][0], commit_exp[lane][n][1], commit_exp[lane][n][2],
                         commit_exp[lane][n][7][31:0], commit_exp[lane][n][8][31:0], commit_exp[lane][n][3][23:0],
                         commit_exp[lane][n][4][31:0], commit_exp[lane][n][9][31:0], commit_exp[lane][n][10],
-                        modem, record[31:0], record[63:32], record[87:64], record[119:88], record[151:120],
-                        record[153:152], record[154]));
+                        commit_exp[lane][n][11], modem, record[31:0], record[63:32], record[87:64], record[119:88],
+                        record[151:120], record[153:152], record[154], $signed(record[172:155])));
     endfunction
 
     // NEXT-SYMBOL DEADLINE

@@ -14,13 +14,13 @@ module tb_range_state;
     logic         rs_rd = 1'b0;
     logic   [7:0] rs_rd_modem = '0;
     logic         rs_rd_valid;
-    logic [154:0] rs_rd_record;
+    logic [172:0] rs_rd_record;
     logic         lu_rd = 1'b0;
     logic   [7:0] lu_modem = '0;
     logic         lu_rd_valid;
-    logic [154:0] lu_record;
+    logic [172:0] lu_record;
     logic         lu_wr = 1'b0;
-    logic [154:0] lu_wr_record = '0;
+    logic [172:0] lu_wr_record = '0;
     logic         lu_wr_ack;
     logic         cr_valid = 1'b0;
     logic   [7:0] cr_modem = '0;
@@ -47,7 +47,7 @@ module tb_range_state;
 
     task automatic fail(input string text);
         if (errors < 20)
-            $display("tb_range_state: %s", text);
+            $display("tb_range_state: line %0d: %s", checks, text);
         errors++;
     endtask
 
@@ -87,7 +87,7 @@ module tb_range_state;
         rdata = host_rdata;
     endtask
 
-    task automatic rotator_read(input int modem, output logic [154:0] record);
+    task automatic rotator_read(input int modem, output logic [172:0] record);
         int clocks = 0;
         @(negedge clk);
         rs_rd       = 1'b1;
@@ -103,13 +103,88 @@ module tb_range_state;
         record = rs_rd_record;
     endtask
 
-    task automatic words(input logic [154:0] record, output logic [31:0] word [6]);
+    task automatic words(input logic [172:0] record, output logic [31:0] word [7]);
         word[0] = record[31:0];
         word[1] = record[63:32];
         word[2] = {{8{record[87]}}, record[87:64]};
         word[3] = record[119:88];
         word[4] = record[151:120];
         word[5] = {29'd0, record[153:152], record[154]};
+        word[6] = {{14{record[172]}}, record[172:155]};
+    endtask
+
+    // BACKGROUND OPERATIONS
+    // Each starts at the falling edge after its line is read, so a line "W n"
+    // between two of them sets their distance in clocks. The count is raised
+    // before the fork.
+    int running = 0;
+
+    task automatic loop_read_later(input int modem, input logic [172:0] expected);
+        int clocks = 0;
+        @(negedge clk);
+        lu_rd    = 1'b1;
+        lu_modem = 8'(modem);
+        @(negedge clk);
+        lu_rd = 1'b0;
+        while (!lu_rd_valid && clocks < 100) begin
+            @(negedge clk);
+            clocks++;
+        end
+        if (!lu_rd_valid)
+            fail($sformatf("loop read of %0d not answered", modem));
+        else if (lu_record !== expected)
+            fail($sformatf("loop read of %0d is %h, expected %h", modem, lu_record, expected));
+        running--;
+    endtask
+
+    task automatic loop_write_later(input int modem, input logic [172:0] record);
+        @(negedge clk);
+        lu_wr        = 1'b1;
+        lu_modem     = 8'(modem);
+        lu_wr_record = record;
+        @(negedge clk);
+        lu_wr = 1'b0;
+        running--;
+    endtask
+
+    task automatic host_write_later(input int modem, input int word, input logic [31:0] data);
+        bit err;
+        logic [31:0] rdata;
+        access(1'b1, modem, word, data, err, rdata);
+        if (err)
+            fail($sformatf("write %0d.%0d refused", modem, word));
+        running--;
+    endtask
+
+    task automatic rotator_read_later(input int modem, input logic [172:0] old_record,
+                                      input logic [172:0] new_record);
+        logic [172:0] record;
+        rotator_read(modem, record);
+        if (record !== old_record && record !== new_record)
+            fail($sformatf("record %0d read around a ranging write is torn: %h", modem, record));
+        running--;
+    endtask
+
+    task automatic symbol_done_later(input logic [72:0] tag, input int want, input logic [127:0] expected);
+        int count_before, clocks;
+        count_before = results;
+        @(negedge clk);
+        r_symbol_done = 1'b1;
+        r_tag         = tag;
+        @(negedge clk);
+        r_symbol_done = 1'b0;
+        clocks = 0;
+        while (!rs_res_valid && clocks < 3) begin
+            @(negedge clk);
+            clocks++;
+        end
+        if (want != 0 && !rs_res_valid)
+            fail("no ranging result");
+        else if (want != 0 && rs_res_data !== expected)
+            fail($sformatf("ranging result %h, expected %h", rs_res_data, expected));
+        else if (want == 0 && results != count_before)
+            fail("unexpected ranging result");
+        running--;
     endtask
 
     task automatic wait_ack;
@@ -125,10 +200,10 @@ module tb_range_state;
     initial begin
         string folder, line, op;
         int fd, n, a, b;
-        logic [159:0] c, d;
+        logic [191:0] c, d;
         bit err;
         logic [31:0] rdata;
-        logic [154:0] record;
+        logic [172:0] record;
 
         if (!$value$plusargs("dir=%s", folder))
             folder = "build/map/range_state";
@@ -156,8 +231,8 @@ module tb_range_state;
                 "RD": begin
                     n = $sscanf(line, "%s %h %h", op, a, c);
                     rotator_read(a, record);
-                    if (record !== c[154:0])
-                        fail($sformatf("record %0d is %h, expected %h", a, record, c[154:0]));
+                    if (record !== c[172:0])
+                        fail($sformatf("record %0d is %h, expected %h", a, record, c[172:0]));
                 end
                 "LR": begin
                     int clocks;
@@ -174,22 +249,22 @@ module tb_range_state;
                     end
                     if (!lu_rd_valid)
                         fail($sformatf("loop read of %0d not answered", a));
-                    else if (lu_record !== c[154:0])
-                        fail($sformatf("loop read of %0d is %h, expected %h", a, lu_record, c[154:0]));
+                    else if (lu_record !== c[172:0])
+                        fail($sformatf("loop read of %0d is %h, expected %h", a, lu_record, c[172:0]));
                 end
                 "LW": begin
                     n = $sscanf(line, "%s %h %h", op, a, c);
                     @(negedge clk);
                     lu_wr        = 1'b1;
                     lu_modem     = 8'(a);
-                    lu_wr_record = c[154:0];
+                    lu_wr_record = c[172:0];
                     writes++;
                     @(negedge clk);
                     lu_wr = 1'b0;
                 end
                 "LA": wait_ack();
                 "RX": begin
-                    logic [154:0] old_record, new_record;
+                    logic [172:0] old_record, new_record;
                     n = $sscanf(line, "%s %h %h %h %h", op, a, b, old_record, new_record);
                     @(negedge clk);
                     lu_wr        = 1'b1;
@@ -215,10 +290,10 @@ module tb_range_state;
                 "SX": begin
                     // A snapshot split by rotator reads every third clock, with a loop
                     // write to the same record landing b clocks after the request.
-                    logic [154:0] old_record, new_record;
-                    logic [31:0] got [6];
-                    logic [31:0] old_words [6];
-                    logic [31:0] new_words [6];
+                    logic [172:0] old_record, new_record;
+                    logic [31:0] got [7];
+                    logic [31:0] old_words [7];
+                    logic [31:0] new_words [7];
                     n = $sscanf(line, "%s %h %h %h %h", op, a, b, old_record, new_record);
                     fork
                         access(1'b0, a, 0, 0, err, got[0]);
@@ -241,7 +316,7 @@ module tb_range_state;
                         end
                     join
                     wait_ack();
-                    for (int w = 1; w < 6; w++)
+                    for (int w = 1; w < 7; w++)
                         access(1'b0, a, w, 0, err, got[w]);
                     words(old_record, old_words);
                     words(new_record, new_words);
@@ -295,6 +370,73 @@ module tb_range_state;
                     else if (want == 0 && results != count_before)
                         fail("unexpected ranging result");
                     repeat (4) @(negedge clk);
+                end
+                "W": repeat (a) @(negedge clk);
+                "LRB": begin
+                    n = $sscanf(line, "%s %h %h", op, a, c);
+                    running++;
+                    fork
+                        automatic int modem = a;
+                        automatic logic [172:0] expected = c[172:0];
+                        loop_read_later(modem, expected);
+                    join_none
+                end
+                "LWB": begin
+                    n = $sscanf(line, "%s %h %h", op, a, c);
+                    running++;
+                    writes++;
+                    fork
+                        automatic int modem = a;
+                        automatic logic [172:0] record = c[172:0];
+                        loop_write_later(modem, record);
+                    join_none
+                end
+                "HWB": begin
+                    running++;
+                    fork
+                        automatic int modem = a;
+                        automatic int word = b;
+                        automatic logic [31:0] data = c[31:0];
+                        host_write_later(modem, word, data);
+                    join_none
+                end
+                "RDB": begin
+                    logic [172:0] old_record, new_record;
+                    n = $sscanf(line, "%s %h %h %h", op, a, old_record, new_record);
+                    running++;
+                    fork
+                        automatic int modem = a;
+                        automatic logic [172:0] old_now = old_record;
+                        automatic logic [172:0] new_now = new_record;
+                        rotator_read_later(modem, old_now, new_now);
+                    join_none
+                end
+                "SDB": begin
+                    logic [72:0] tag;
+                    logic [127:0] expected;
+                    int want;
+                    expected = '0;
+                    n = $sscanf(line, "%s %h %d %h", op, tag, want, expected);
+                    running++;
+                    fork
+                        automatic logic [72:0] tag_now = tag;
+                        automatic int want_now = want;
+                        automatic logic [127:0] expected_now = expected;
+                        symbol_done_later(tag_now, want_now, expected_now);
+                    join_none
+                end
+                "JOIN": begin
+                    int clocks;
+                    clocks = 0;
+                    while (running != 0 && clocks < 300) begin
+                        @(negedge clk);
+                        clocks++;
+                    end
+                    if (running != 0)
+                        fail($sformatf("%0d background operations unfinished", running));
+                    wait_ack();
+                    // a ranging write may still be queued behind the last acknowledge
+                    repeat (16) @(negedge clk);
                 end
                 "HZ": if (hazard_count != a)
                     fail($sformatf("hazard count %0d, expected %0d", hazard_count, a));

@@ -17,7 +17,7 @@ module tb_rotator;
     logic         rs_rd;
     logic   [7:0] rs_rd_modem;
     logic         rs_rd_valid = 1'b0;
-    logic [154:0] rs_rd_record = '0;
+    logic [172:0] rs_rd_record = '0;
     logic         r_valid, r_eligible, r_last, r_symbol_done;
     logic  [10:0] r_bin, r_km;
     logic  [17:0] r_i, r_q;
@@ -30,7 +30,7 @@ module tb_rotator;
 
     // RESPONDERS
     logic  [20:0] map_mem [0:1023];
-    logic [154:0] rec_mem [0:255];
+    logic [172:0] rec_mem [0:255];
 
     always @(posedge clk)
         mr_entry <= map_mem[{mr_slot, mr_minislot}];
@@ -104,13 +104,13 @@ module tb_rotator;
 
     // CHECKER
     always @(posedge clk) begin
-        int b, ei, eq, el, ow, la, km, st;
+        int b, ei, eq, el, ow, la, km, st, rd;
         logic [72:0] tag;
-        longint da;
+        longint da, ax;
         if (r_symbol_done)
             done_count++;
         if (r_valid) begin
-            if ($fscanf(fexp, "%d %d %d %h %d %d %d %d %d %d", b, ei, eq, tag, el, ow, la, km, st, da) != 10) begin
+            if ($fscanf(fexp, "%d %d %d %h %d %d %d %d %d %d %d %d", b, ei, eq, tag, el, ow, la, km, st, da, rd, ax) != 12) begin
                 $display("tb_rotator: output beyond the expected bins");
                 errors++;
             end else if (r_bin != b[10:0] || r_i != ei[17:0] || r_q != eq[17:0] || r_tag != tag
@@ -120,6 +120,13 @@ module tb_rotator;
                     $display("tb_rotator: bin %0d got %0d %0d el %0d own %0d last %0d km %0d st %0d da %0d, expected %0d %0d el %0d own %0d last %0d km %0d st %0d da %0d tag %s",
                              r_bin, r_i, r_q, r_eligible, r_owner, r_last, r_km, r_stage, r_dalpha,
                              ei, eq, el, ow, la, km, st, da, r_tag == tag ? "ok" : "differs");
+                errors++;
+            end
+            // The extrapolated slope is also checked in the rotator's register,
+            // because an error in its last bits rarely moves a sine index.
+            if (rd != 0 && dut.alpha_group != ax[31:0]) begin
+                if (errors < 10)
+                    $display("tb_rotator: bin %0d alpha_x %0d, expected %0d", r_bin, dut.alpha_group, ax);
                 errors++;
             end
             checked++;

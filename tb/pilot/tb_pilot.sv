@@ -11,7 +11,10 @@ module tb_pilot;
     string mode;
     int    rd_delay;
     int    wr_delay;
-    logic  [7:0] gains;
+    logic [11:0] gains;
+    logic  [7:0] gains_low;
+    bit          gains_given;
+    int          gain_changes = 0;
     int    errors = 0;
     int    checks = 0;
 
@@ -67,7 +70,7 @@ module tb_pilot;
     // LOOP UPDATE
     logic         lu_rd, lu_wr, lu_rd_valid = 1'b0, lu_wr_ack = 1'b0;
     logic   [7:0] lu_modem;
-    logic [154:0] lu_record = '0, lu_wr_record;
+    logic [172:0] lu_record = '0, lu_wr_record;
     logic         lu_res_valid;
     logic [127:0] lu_res_data;
     logic         commit_count_clr = 1'b0;
@@ -153,13 +156,13 @@ module tb_pilot;
     end
 
     // RANGING STATE STAND-IN
-    logic [154:0] records [0:255];
+    logic [172:0] records [0:255];
     int rd_wait = -1;
     int wr_wait = -1;
 
-    function automatic logic [154:0] pack_record(longint theta, longint t_ref, longint eps, longint alpha,
-                                                 longint dalpha, int stage, int ranged);
-        return {ranged[0], stage[1:0], dalpha[31:0], alpha[31:0], eps[23:0], t_ref[31:0], theta[31:0]};
+    function automatic logic [172:0] pack_record(longint theta, longint t_ref, longint eps, longint alpha,
+                                                 longint dalpha, int stage, int ranged, longint drift);
+        return {drift[17:0], ranged[0], stage[1:0], dalpha[31:0], alpha[31:0], eps[23:0], t_ref[31:0], theta[31:0]};
     endfunction
 
     always @(posedge clk) begin
@@ -219,16 +222,16 @@ module tb_pilot;
         requests_seen++;
     end
 
-    logic [154:0] expected_record;
+    logic [172:0] expected_record;
     logic [127:0] expected_result;
 
     always @(posedge clk) if (lu_wr) begin
-        longint m, th, tr, ep, al, da, st, rg, w0, w1, w2, w3;
-        if ($fscanf(commit_file, "%d %d %d %d %d %d %d %d %d %d %d %d",
-                    m, th, tr, ep, al, da, st, rg, w0, w1, w2, w3) != 12)
+        longint m, th, tr, ep, al, da, st, rg, dr, w0, w1, w2, w3;
+        if ($fscanf(commit_file, "%d %d %d %d %d %d %d %d %d %d %d %d %d",
+                    m, th, tr, ep, al, da, st, rg, dr, w0, w1, w2, w3) != 13)
             check(0, "record write beyond the expected list");
         else begin
-            expected_record = pack_record(th, tr, ep, al, da, st, rg);
+            expected_record = pack_record(th, tr, ep, al, da, st, rg, dr);
             expected_result = {w3[31:0], w2[31:0], w1[31:0], w0[31:0]};
             check(lu_modem == m[7:0] && lu_wr_record == expected_record,
                   $sformatf("record write %0d modem %0d", writes_seen, m));
@@ -322,15 +325,26 @@ module tb_pilot;
         $fclose(f);
     endtask
 
+    // LOOP_GAINS comes with every request. It changes only while the loop is
+    // idle, after the record writes of all earlier requests, and its low eight
+    // bits must match the command line's where one is given.
     task automatic run_loop();
         int f = $fopen({folder, "/loop_requests.txt"}, "r");
-        longint a [0:13];
+        longint a [0:14];
+        int driven = 0;
         if (f == 0) begin
             check(0, "request file missing");
             return;
         end
-        while ($fscanf(f, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d", a[0], a[1], a[2], a[3], a[4],
-                       a[5], a[6], a[7], a[8], a[9], a[10], a[11], a[12], a[13]) == 14) begin
+        while ($fscanf(f, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d", a[0], a[1], a[2], a[3], a[4],
+                       a[5], a[6], a[7], a[8], a[9], a[10], a[11], a[12], a[13], a[14]) == 15) begin
+            if (driven == 0 && gains_given)
+                check(a[14][7:0] == gains[7:0], $sformatf("request file gains %h against +gains=%h", a[14], gains[7:0]));
+            if (a[14][11:0] != gains) begin
+                while (writes_seen < driven) @(posedge clk);
+                gains <= a[14][11:0];
+                gain_changes++;
+            end
             repeat (a[0] - 1) @(posedge clk);
             tb_valid    <= 1'b1;
             tb_modem    <= a[1][7:0];
@@ -346,6 +360,7 @@ module tb_pilot;
             tb_tag      <= {10'd0, a[13][31:0], 12'd0, a[12][2:0], a[11][15:0]};
             @(posedge clk);
             tb_valid <= 1'b0;
+            driven++;
             if (a[1] == 42 && commits_seen > 100 && commits_seen < 110)
                 clear_count();
         end
@@ -354,12 +369,13 @@ module tb_pilot;
 
     initial begin
         int f;
-        longint th, tr, ep, al, da, st, rg;
+        longint th, tr, ep, al, da, st, rg, dr;
         if (!$value$plusargs("dir=%s", folder)) folder = "build/pilot/chain";
         if (!$value$plusargs("mode=%s", mode)) mode = "chain";
         if (!$value$plusargs("rd_delay=%d", rd_delay)) rd_delay = 2;
         if (!$value$plusargs("wr_delay=%d", wr_delay)) wr_delay = 2;
-        if (!$value$plusargs("gains=%h", gains)) gains = 8'h21;
+        gains_given = $value$plusargs("gains=%h", gains_low);
+        gains = gains_given ? {4'h4, gains_low} : 12'h421;
         chain = (mode == "chain");
 
         f = $fopen({folder, "/records.txt"}, "r");
@@ -369,8 +385,9 @@ module tb_pilot;
             $finish;
         end
         for (int m = 0; m < 256; m++) begin
-            void'($fscanf(f, "%d %d %d %d %d %d %d", th, tr, ep, al, da, st, rg));
-            records[m] = pack_record(th, tr, ep, al, da, st, rg);
+            if ($fscanf(f, "%d %d %d %d %d %d %d %d", th, tr, ep, al, da, st, rg, dr) != 8)
+                check(0, "short record line");
+            records[m] = pack_record(th, tr, ep, al, da, st, rg, dr);
         end
         $fclose(f);
         request_file = $fopen({folder, "/requests.txt"}, "r");
@@ -407,6 +424,8 @@ module tb_pilot;
         if (chain)
             $display("%s: latency from closing pilot to record write %0d to %0d clocks", mode,
                      min_latency, max_latency);
+        else
+            $display("%s: LOOP_GAINS changed %0d times, last %h", mode, gain_changes, gains);
         if (corr_load != 0) begin
             check(corr_angles > 10, "too few correlator angles");
             $display("%s: %0d correlator angles in between", mode, corr_angles);

@@ -8,25 +8,37 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", ".."))
 
 from model.loop import loop_update                               # noqa: E402
 from model.pilots import PilotEstimator, pilot_sign, subcarrier  # noqa: E402
+from model.state import record_read                              # noqa: E402
 
 N = 2048
 MINISLOTS = 128
 MODEMS = 256
 PREFIXES = (128, 256, 512)
 MASK32 = 0xFFFFFFFF
-GAINS = (1, 2)
+GAINS = 0x421
 LANE = 2
 FIRST_FRAME = 65532
 
 
+# drifts at and near the field's ends and 50 ppm either way
+DRIFTS = (0, 1, -1, 53687, -53687, (1 << 17) - 1, -(1 << 17), (1 << 17) - 2, -(1 << 17) + 1)
+
+
 def new_record(rng, ranged=1):
+    drift = rng.choice(DRIFTS) if rng.random() < 0.3 else rng.randint(-(1 << 17), (1 << 17) - 1)
     return SimpleNamespace(theta_ref=rng.getrandbits(32), t_ref=rng.getrandbits(32),
                            eps21=rng.randint(-(1 << 20), 1 << 20), alpha=rng.getrandbits(32),
-                           dalpha=rng.getrandbits(32), stage=rng.randint(0, 2), ranged=ranged)
+                           dalpha=rng.getrandbits(32), stage=rng.randint(0, 2), ranged=ranged,
+                           drift=drift)
 
 
 def record_line(r):
-    return "%d %d %d %d %d %d %d" % (r.theta_ref, r.t_ref, r.eps21, r.alpha, r.dalpha, r.stage, r.ranged)
+    return "%d %d %d %d %d %d %d %d" % (r.theta_ref, r.t_ref, r.eps21, r.alpha, r.dalpha, r.stage, r.ranged,
+                                        r.drift)
+
+
+def gain_fields(gains):
+    return gains & 15, (gains >> 4) & 15, (gains >> 8) & 15
 
 
 def minislot_of_bin(b):
@@ -122,6 +134,12 @@ def chain_case(folder, seed):
     records = [new_record(rng) for _ in range(MODEMS)]
     records[3].ranged = 0
     records[9].stage = 3
+    # Most records were written shortly before the first symbol, so that their
+    # stage passes the caps at the first read, and some were written after it.
+    first_start = rng.getrandbits(32)
+    for r in records:
+        if rng.random() < 0.8:
+            r.t_ref = (first_start - rng.randint(-3000, (1 << 17) - 1)) & MASK32
     with open(os.path.join(folder, "records.txt"), "w") as f:
         for r in records:
             f.write(record_line(r) + "\n")
@@ -141,7 +159,7 @@ def chain_case(folder, seed):
     requests_file = open(os.path.join(folder, "requests.txt"), "w")
     commits_file = open(os.path.join(folder, "commits.txt"), "w")
     releases = []
-    t_start = rng.getrandbits(32)
+    t_start = first_start
     # symbol 5 of the third frame never arrives, so symbol 6 must not pair with symbol 4
     lost = {(frames[2][0], 5)}
     for frame, map_index, lcode, page_valid, ranging in frames:
@@ -171,7 +189,7 @@ def chain_case(folder, seed):
                 if frame == frames[4][0] and s == 2 and b % 8 == 0:
                     x, y = rng.choice((-(1 << 17), (1 << 17) - 1)), rng.choice((-(1 << 17), (1 << 17) - 1))
                 out_i[b], out_q[b] = clip18(x), clip18(y)
-                stage, dalpha = r.stage, r.dalpha
+                stage, dalpha = record_read(r, tag.t_start)[1], r.dalpha
                 for key, value in (("eligible", eligible), ("owner", m), ("last", last), ("km", km),
                                    ("stage", stage), ("dalpha", dalpha)):
                     info[key][b] = value
@@ -188,7 +206,8 @@ def chain_case(folder, seed):
                     m, request["zstep_i"], request["zstep_q"], request["zslope_i"], request["zslope_q"],
                     request["nstep"], request["nslope"], request["stage"], request["km"] & 0x7FF,
                     request["lprev"], frame, s))
-                record, commit = loop_update(records[m], request, *GAINS, lane=LANE)
+                g_a, g_f, g_d = gain_fields(GAINS)
+                record, commit = loop_update(records[m], request, g_a, g_f, lane=LANE, g_d=g_d)
                 records[m] = record
                 commits_file.write("%d %s %s\n" % (m, record_line(record),
                                                   " ".join("%d" % w for w in commit["words"])))
@@ -215,7 +234,25 @@ def extreme_sum(rng):
                        boundary_sum(rng), boundary_sum(rng)))
 
 
+# t_start - t_ref at the stage caps, the sign boundary and next to N + L_prev
+ELAPSED = ((1 << 17) - 1, 1 << 17, -((1 << 17) - 1), -(1 << 17), (1 << 20) - 1, 1 << 20,
+           -((1 << 20) - 1), -(1 << 20), -(1 << 31), (1 << 31) - 1, -(1 << 31) + 1, 0, -1, -2176)
+
+
+def loop_elapsed(rng, lprev):
+    choice = rng.random()
+    if choice < 0.4:
+        return N + PREFIXES[lprev]
+    if choice < 0.5:
+        return N + PREFIXES[lprev] + rng.choice((-1, 1, 128, -128))
+    if choice < 0.8:
+        return rng.choice(ELAPSED)
+    return rng.randint(-(1 << 31), (1 << 31) - 1)
+
+
 def loop_case(folder, seed, gains=GAINS):
+    # G_D changes between runs of requests: the case's own, 15 (held) and 0 or 4
+    drift_gains = (gains >> 8, 15, 4 if gains >> 8 == 0 else 0)
     rng = random.Random(seed)
     records = [new_record(rng) for _ in range(MODEMS)]
     with open(os.path.join(folder, "records.txt"), "w") as f:
@@ -236,15 +273,17 @@ def loop_case(folder, seed, gains=GAINS):
         km = rng.randint(-1024, 1023)
         lprev = rng.randint(0, 2)
         frame, symbol = rng.getrandbits(16), rng.randint(0, 7)
-        t_start = rng.getrandbits(32)
+        t_start = (records[m].t_ref + loop_elapsed(rng, lprev)) & MASK32
         tag = SimpleNamespace(frame=frame, symbol=symbol, t_start=t_start)
+        request_gains = (gains & 0xFF) | drift_gains[(n // 50) % 3 if n < 300 else 0] << 8
         request = {"modem": m, "zstep_i": sums[0], "zstep_q": sums[1], "zslope_i": sums[2],
                    "zslope_q": sums[3], "nstep": nstep, "nslope": nslope, "stage": stage,
                    "km": km, "lprev": lprev, "tag": tag}
-        requests_file.write("%d %d %d %d %d %d %d %d %d %d %d %d %d %d\n" % (
+        requests_file.write("%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d\n" % (
             gap, m, sums[0], sums[1], sums[2], sums[3], nstep, nslope, stage, km & 0x7FF, lprev,
-            frame, symbol, t_start))
-        record, commit = loop_update(records[m], request, *gains, lane=LANE)
+            frame, symbol, t_start, request_gains))
+        g_a, g_f, g_d = gain_fields(request_gains)
+        record, commit = loop_update(records[m], request, g_a, g_f, lane=LANE, g_d=g_d)
         records[m] = record
         commits_file.write("%d %s %s\n" % (m, record_line(record), " ".join("%d" % w for w in commit["words"])))
     requests_file.close()
@@ -254,10 +293,12 @@ def loop_case(folder, seed, gains=GAINS):
 if __name__ == "__main__":
     out = sys.argv[1]
     seed = int(sys.argv[2]) if len(sys.argv) > 2 else 1
-    # the longest rounding shifts, and no slope shift with a mid-range carrier one
+    # The longest rounding shifts, and no slope shift with a mid-range carrier
+    # one. The testbench takes the low eight bits of LOOP_GAINS from its
+    # command line and checks them against the request file.
     cases = (("chain", chain_case), ("loop", loop_case),
-             ("loop_ff", lambda folder, seed: loop_case(folder, seed, (15, 15))),
-             ("loop_70", lambda folder, seed: loop_case(folder, seed, (0, 7))))
+             ("loop_ff", lambda folder, seed: loop_case(folder, seed, 0xEFF)),
+             ("loop_70", lambda folder, seed: loop_case(folder, seed, 0x070)))
     for name, writer in cases:
         folder = os.path.join(out, name)
         os.makedirs(folder, exist_ok=True)

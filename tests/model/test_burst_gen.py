@@ -162,3 +162,73 @@ def test_rejects_plans_outside_the_format():
     bad({"frames": [{"prefix": 128, "grants": {"1": [[0, 3]]}}],
          "modems": {"1": {"tau": 60.0, "eps": 0.0,
                           "steps": [{"frame": 0, "symbol": 2, "delta": 5.0}]}}}, "outside the prefix")
+
+
+# SAMPLING-CLOCK DRIFT
+
+def drifting_port(drift_ppm, tau=-40.0, prefix=128, frames=3, extra=None):
+    modem = {"tau": tau, "eps": 0.0, "phase": 0.0}
+    if drift_ppm is not None:
+        modem["drift_ppm"] = drift_ppm
+    modem.update(extra or {})
+    spec = {"start_offset": 1000, "frames": [{"prefix": prefix, "grants": {"1": [[0, 31]]}}] * frames,
+            "modems": {"1": modem}}
+    return gen.parse_port(spec, gen.port_rng(1, 0))
+
+
+def symbol_slope(port, signal, prefix, s):
+    pilots = pilot_bins([(0, 31)])
+    start = port.start_offset + s * (N + prefix) + prefix - B
+    values = np.fft.fft(signal.clean[start:start + N])[pilots] * gen.PILOT_SIGN[pilots]
+    return np.angle(np.sum(values[1:] * np.conj(values[:-1]))) / 8
+
+
+@pytest.mark.parametrize("prefix", [128, 512])
+def test_drift_walks_the_timing_offset_per_symbol(prefix):
+    tau, drift_ppm = -40.0, 50.0
+    port = drifting_port(drift_ppm, tau, prefix)
+    signal = gen.generate(port, 1)
+    for s in (0, 1, 7, 8, 23):
+        expected = tau + drift_ppm * 1e-6 * s * (N + prefix)
+        assert port.modems[1].tau_at(s // 8, s % 8, s * (N + prefix)) == expected
+        assert abs(symbol_slope(port, signal, prefix, s) + 2 * np.pi * (B + expected) / N) < 1e-9
+
+
+def test_negative_drift_and_steps_add():
+    port = drifting_port(-30.0, 10.0, 256, extra={"steps": [{"frame": 1, "symbol": 2, "delta": 3.0}]})
+    signal = gen.generate(port, 1)
+    for s, step in ((9, 0.0), (10, 3.0), (20, 3.0)):
+        expected = 10.0 + step - 30e-6 * s * (N + 256)
+        assert abs(symbol_slope(port, signal, 256, s) + 2 * np.pi * (B + expected) / N) < 1e-9
+
+
+def test_drift_is_held_over_each_symbol():
+    # a constant tau within the symbol keeps the prefix an exact copy of the body end
+    prefix, drift_ppm = 256, 50.0
+    port = drifting_port(drift_ppm, 0.0, prefix)
+    signal = gen.generate(port, 1)
+    s = 13
+    tau = drift_ppm * 1e-6 * s * (N + prefix)
+    first = port.start_offset + s * (N + prefix) + int(np.ceil(tau))
+    head = signal.clean[first:first + prefix - 1]
+    tail = signal.clean[first + N:first + N + prefix - 1]
+    assert np.allclose(head, tail, atol=1e-9 * np.max(np.abs(head)))
+
+
+def test_zero_or_absent_drift_leaves_the_samples_unchanged():
+    absent = gen.generate(drifting_port(None, 5.5), 2)
+    zero = gen.generate(drifting_port(0.0, 5.5), 2)
+    assert np.array_equal(absent.i, zero.i) and np.array_equal(absent.q, zero.q)
+    drifting = gen.generate(drifting_port(1.0, 5.5), 2)
+    assert not np.array_equal(absent.i, drifting.i)
+
+
+def test_rejects_drift_that_walks_out_of_the_prefix():
+    # 50 ppm at prefix 128 walks 0.109 samples per symbol, 2.5 samples by symbol 23
+    drifting_port(50.0, 61.0, 128)
+    bad({"frames": [{"prefix": 128, "grants": {"1": [[0, 3]]}}] * 3,
+         "modems": {"1": {"tau": 62.0, "eps": 0.0, "drift_ppm": 50.0}}}, "outside the prefix")
+    bad({"frames": [{"prefix": 128, "grants": {"1": [[0, 3]]}}] * 3,
+         "modems": {"1": {"tau": -62.0, "eps": 0.0, "drift_ppm": -50.0}}}, "outside the prefix")
+    bad({"frames": [{"prefix": 128, "grants": {"1": [[0, 3]]}}],
+         "modems": {"1": {"tau": 0.0, "eps": 0.0, "drift_ppm": float("nan")}}}, "not a number")

@@ -81,7 +81,7 @@ def test_case_files(tmp_path):
         assert np.array_equal(bins[:gen.N, 2], np.arange(gen.N))
 
         commits = [line.split() for line in open(tmp_path / ("lane%d.commits" % lane))]
-        assert commits and all(len(fields) == 11 for fields in commits)
+        assert commits and all(len(fields) == 12 for fields in commits)
         ranging = [line.split() for line in open(tmp_path / ("lane%d.ranging" % lane))]
         assert len(ranging) == 1 and len(ranging[0]) == 7
 
@@ -124,10 +124,24 @@ def test_margins_reject_a_write_to_a_page_in_use():
     assert any("held by frame 0" in text for text in result.violations)
 
 
-def test_margins_reject_record_and_gain_writes_after_enable():
-    result = lane_run(SETUP + [(0, "W", ln.CTRL, 1), (3000, "W", ln.record_address(7, 5), 1),
-                               (3000, "W", ln.LOOP_GAINS, 0x33)])
-    assert any("record" in text for text in result.violations)
+def test_loop_gains_fields():
+    lane = ln.Lane(SETUP + [(0, "W", ln.LOOP_GAINS, 0xF53), (0, "W", ln.CTRL, 1)])
+    lane.setup(ln.LaneResult())
+    assert lane.gains == (3, 5, 15)
+    lane = ln.Lane(SETUP + [(0, "W", ln.CTRL, 1)])
+    lane.setup(ln.LaneResult())
+    assert lane.gains == (1, 2, 4)
+
+
+def test_case_loop_gains_word():
+    port = gen.parse_port({"start_offset": 1024, "modems": {}, "frames": [{"prefix": 128}]}, gen.port_rng(1, 0))
+    for gains, word in (({"g_d": 15}, 0xF21), ({"g_a": 2, "g_f": 3}, 0x432), ({}, 0x421)):
+        setup, _later = cases.port_writes(0, port, 40000, {"loop_gains": gains})
+        assert [d for s, k, a, d in setup if a == core.lane_address(0, ln.LOOP_GAINS)] == [word]
+
+
+def test_margins_reject_gain_writes_after_enable():
+    result = lane_run(SETUP + [(0, "W", ln.CTRL, 1), (3000, "W", ln.LOOP_GAINS, 0x33)])
     assert any("after enable" in text for text in result.violations)
 
 
@@ -407,3 +421,138 @@ def test_count_wrap_crosses_the_frame_number_wrap_with_steps():
         assert all(n > 0 for n in steps[(0, 0)]) and all(n > 0 for n in steps[(0xFFFF, 7)])
         crossed += 1
     assert crossed == 3
+
+
+# HOST RECORD ACCESS
+
+MODEM = 7
+SO = 1024
+
+
+def record_writes(sample, record, modem=MODEM, lead=32):
+    lines = [(sample - lead, "W", ln.record_address(modem, word), value)
+             for word, value in ln.record_words(record) if word != ln.REC_FLAGS]
+    return lines + [(sample, "W", ln.record_address(modem, ln.REC_FLAGS), record.flags())]
+
+
+def snapshot_reads(sample, modem=MODEM):
+    return [(sample, "R", ln.record_address(modem, word), 0) for word in range(7)]
+
+
+def granted_run(extra, length=60000, minislots=(64, 65), frames=2, derived=()):
+    # modem 7 holds the given minislots in frames 0 and 1 at prefix 128, on zero input
+    setup = [(0, "W", ln.START_OFFSET, SO), (0, "W", ln.PREFIX, 0)]
+    for number in range(frames):
+        for j in minislots:
+            setup.append((0, "W", ln.map_entry_address(number, j), 0x100 | MODEM))
+        setup.append((0, "W", ln.map_header_address(number), number))
+    preset = ln.Record(t_ref=0, eps21=1000, alpha=0xFF000000, stage=2, ranged=1, drift=-53687)
+    setup += [(0, "W", ln.record_address(MODEM, word), value) for word, value in ln.record_words(preset)]
+    writes = setup + [(0, "W", ln.CTRL, 1)] + sorted(extra, key=lambda item: item[0])
+    zeros = np.zeros(length, dtype=np.int64)
+    return ln.Lane(writes, derived=derived).run(zeros, zeros)
+
+
+def rotator_read(symbol, first_bin=0):
+    # symbols of frame 0 at prefix 128
+    return SO + (symbol + 1) * (gen.N + 128) + ln.ROTATOR_READ + first_bin
+
+
+def loop_read(symbol, closing_bin):
+    return SO + (symbol + 1) * (gen.N + 128) + ln.PILOT_INPUT + closing_bin + ln.LOOP_READ
+
+
+def applied(result, frame, symbol):
+    return [a for a in result.applied if a[:3] == (frame, symbol, MODEM)][0]
+
+
+def test_host_drift_write_and_snapshot_read():
+    written = ln.Record(theta_ref=1, t_ref=2, eps21=-3, alpha=4, dalpha=5, stage=1, ranged=1, drift=-131072)
+    result = granted_run(record_writes(3000, written) + snapshot_reads(3100) + snapshot_reads(3300, modem=8))
+    assert result.violations == []
+    values = [value for _sample, _offset, value in result.reads]
+    assert values[:7] == [1, 2, 0xFFFFFFFD, 4, 5, 3, 0xFFFE0000]
+    assert values[7:] == [0] * 7
+    assert result.records[MODEM].drift == -131072
+
+
+def test_host_drift_write_takes_the_low_18_bits():
+    lines = record_writes(3000, ln.Record(ranged=1))
+    lines = [(s, k, o, 0xFFF2ABCD if o == ln.record_address(MODEM, ln.REC_DRIFT) else d) for s, k, o, d in lines]
+    result = granted_run(lines + snapshot_reads(3100))
+    assert result.records[MODEM].drift == 0x2ABCD - (1 << 18)
+    assert result.reads[6][2] == (0x2ABCD - (1 << 18)) & 0xFFFFFFFF
+
+
+def test_staged_set_is_shared_and_kept():
+    # the REC_FLAGS write of modem 9 commits what was staged through modem 7's addresses
+    first = ln.Record(theta_ref=11, t_ref=12, eps21=13, alpha=14, dalpha=15, stage=0, ranged=1, drift=-16)
+    lines = record_writes(3000, first)
+    lines.append((3200, "W", ln.record_address(9, ln.REC_FLAGS), 5))
+    result = granted_run(lines)
+    assert result.records[9] == ln.Record(theta_ref=11, t_ref=12, eps21=13, alpha=14, dalpha=15, stage=2,
+                                          ranged=1, drift=-16)
+
+
+def test_host_write_just_before_the_rotator_read():
+    written = ln.Record(t_ref=3 * 2176, alpha=0x01000000, stage=1, ranged=1, drift=1000)
+    read = rotator_read(2)
+    result = granted_run(record_writes(read - ln.HOST_MARGIN, written))
+    assert result.violations == []
+    # symbol 2 reads the host's record with t_ref one symbol ahead
+    assert applied(result, 0, 2) == (0, 2, MODEM, 0x01000000 + ((1000 * -2176 + 256) >> 9), 1)
+    # the symbol before still had the preset record
+    assert applied(result, 0, 1)[3] == (0xFF000000 + ((-53687 * 2176 + 256) >> 9)) & 0xFFFFFFFF
+
+    late = granted_run(record_writes(read + ln.HOST_MARGIN - 1, written))
+    assert any("rotator" in text for text in late.violations)
+
+
+def test_host_write_between_two_groups_is_refused():
+    # minislots 64 and 66 are two groups of the modem, 32 bins apart
+    first, second = rotator_read(2, 0), rotator_read(2, 32)
+    result = granted_run(record_writes((first + second) // 2, ln.Record(ranged=1)), minislots=(64, 66))
+    assert any("rotator" in text for text in result.violations)
+
+
+def test_host_write_before_and_after_the_loop_read():
+    # the loop commit of frame 0 symbol 3 reads the record 19 samples after the closing pilot
+    closing = loop_read(3, 24)
+    written = ln.Record(t_ref=5 * 2176, eps21=777, alpha=0x02000000, stage=0, ranged=1, drift=-200)
+
+    before = granted_run(record_writes(closing - ln.HOST_MARGIN, written))
+    assert before.violations == []
+    commit = [c for c in before.commits if c[:3] == (0, 3, MODEM)][0]
+    # the commit starts from the host's record: eps21 kept, t_ref moves to the symbol start
+    assert commit[3] == 777 and commit[8] == 3 * 2176 and commit[11] == -200
+
+    after = granted_run(record_writes(closing + ln.HOST_MARGIN, written))
+    assert after.violations == []
+    commit = [c for c in after.commits if c[:3] == (0, 3, MODEM)][0]
+    assert commit[3] == 1000 and commit[11] != -200
+    # the host write is applied after the commit and stands at the next read
+    assert applied(after, 0, 4)[3] == (0x02000000 + ((-200 * (4 * 2176 - 5 * 2176) + 256) >> 9)) & 0xFFFFFFFF
+
+    near = granted_run(record_writes(closing + ln.HOST_MARGIN - 1, written))
+    assert any("loop read" in text for text in near.violations)
+
+
+def test_snapshot_read_is_not_bound_to_rotator_reads():
+    result = granted_run(snapshot_reads(rotator_read(1)))
+    assert result.violations == []
+    assert result.reads[0][2] == result.reads[0][2] & 0xFFFFFFFF
+
+
+def test_derived_write_sets_the_elapsed_time():
+    # t_ref moved so that frame 1 symbol 2 reads e = 2^20, phase and slope kept there
+    target = 8 * 2176 + 2 * 2176
+    spec = {"sample": rotator_read(9) - 40, "modem": MODEM, "elapsed": {"frame": 1, "symbol": 2, "value": 1 << 20}}
+    plain = granted_run([])
+    result = granted_run([], derived=[spec])
+    assert result.violations == []
+    record = result.derived[0]
+    assert record.t_ref == (target - (1 << 20)) & 0xFFFFFFFF
+    frame, symbol, modem, alpha_x, stage_x = applied(result, 1, 2)
+    assert stage_x == 0
+    reference = applied(plain, 1, 2)[3]
+    assert abs(((alpha_x - reference + (1 << 31)) & 0xFFFFFFFF) - (1 << 31)) <= 1
