@@ -181,7 +181,7 @@ def draw(args):
         else:
             pool = [path for path in sources if not path.endswith(".lpf")]
         path = rng.choice(pool)
-        candidates = candidate_lines(path)
+        candidates = [c for c in candidate_lines(path) if not args.matching or re.search(args.matching, c[2])]
         if not candidates:
             continue
         number, operator, text = rng.choice(candidates)
@@ -304,6 +304,7 @@ def main():
     parser_draw.add_argument("--count", type=int, default=3)
     parser_draw.add_argument("--constraints", action="store_true")
     parser_draw.add_argument("--within", nargs="+", help="draw only from files under these prefixes")
+    parser_draw.add_argument("--matching", help="draw only lines that match this expression")
     parser_run = sub.add_parser("run")
     parser_run.add_argument("--build", default="build")
     parser_run.add_argument("--jobs", type=int, default=4)
