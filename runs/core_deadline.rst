@@ -157,6 +157,100 @@ one clock later. We did not run 867b8cd on its own to confirm that this is
 the cause. ``HAZARD_COUNT`` stayed at zero, and the ASIC-wrapper runs gave
 the same output digests.
 
+Drift change
+~~~~~~~~~~~~
+
+The drift change lengthens both ends of the loop. The rotator forms
+``drift * elapsed`` and ``alpha_x`` before ``k * alpha_x`` and takes 17
+clocks instead of 15, so every pilot reaches the estimator two clocks later
+while the next symbol's record read stays where it was. The loop update
+forms ``drift * elapsed`` in its record stage, one more clock before the
+write, and a stage 2 request waits for the drift's rounding shift, 10 shifts
+at the reset gains, when the read is short. We measured again with the whole
+core of the change (working tree on top of 23b4f2d, the rotator, loop
+update, ranging state and lane of the drift change), FPGA wrappers, ``make
+test-coretb``. That run used a copy of the tree whose ``model/loop.py``
+applied the first drift rule of the specification, 7ef3e73
+(``d_drift = asr(d_alpha * RECIP(L_prev), 17)``, taken at every ``next``),
+and the table below comes from it. The committed rule (``c7c8c81``) weights
+the residual by ``D / 512`` and takes it only at ``D >= 64``, and its
+``make test-coretb`` gave 88 to 90 clocks at every prefix (7,248, 4,600 and
+3,960 commits at prefixes 128, 256 and 512), with ``HAZARD_COUNT`` at zero.
+
+``deadline_minislots`` now gives every modem a drift of 50 ppm, positive
+and negative in turn, and timing offsets that stay 24 samples inside the
+prefix, so each commit after a modem's first also updates its drift
+(``tb/core/deadline_case.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case and port
+     - Commits
+     - Latency at 867b8cd (clocks)
+     - Latency with drift (clocks)
+     - Smallest margin with drift (clocks)
+   * - ``wide_grant`` 0 and 3
+     - 96
+     - 86 to 87
+     - 88 to 90
+     - 438
+   * - ``wide_grant`` 1
+     - 40
+     - 86 to 87
+     - 88 to 89
+     - 951
+   * - ``wide_grant`` 2
+     - 40
+     - 86
+     - 87 to 89
+     - 1,975
+   * - ``deadline_minislots`` 0
+     - 3,072
+     - 86
+     - 87
+     - 8,569
+   * - ``deadline_minislots`` 1
+     - 3,072
+     - 86
+     - 87
+     - 9,081
+   * - ``deadline_minislots`` 2
+     - 3,072
+     - 86
+     - 87
+     - 10,105
+   * - ``deadline_minislots`` 3
+     - 2,064
+     - 86 to 87
+     - 87 to 89
+     - 439
+
+::
+
+    deadline lane 0 prefix 128: 3072 commits, min 87 mean 87.0 max 87 clocks, smallest margin to the next read 8569 clocks
+    deadline lane 3 prefix 128: 2064 commits, min 87 mean 87.0 max 89 clocks, smallest margin to the next read 439 clocks
+    deadline lane 3 prefix 128: 48 commits, min 88 mean 89.0 max 90 clocks, smallest margin to the next read 438 clocks
+    deadline prefix 128: 7248 commits, 87 to 90 clocks
+    deadline prefix 256: 4600 commits, 87 to 89 clocks
+    deadline prefix 512: 3960 commits, 87 to 89 clocks
+    9651699 passed, 0 failed
+
+The third line is ``wide_grant``. Over the 13 cases of ``make test-coretb``,
+the three drift cases among them, the 15,808 commits took 87 to 90 clocks
+against the budget of 256, and ``HAZARD_COUNT`` stayed at zero. The
+one-minislot modems still commit every 64 clocks at a constant 87 clocks, so
+the engine keeps up with the highest commit rate without a queue. The
+smallest margin to the next read fell from 443 to 438 clocks, two of them
+from the rotator and the rest from the loop. The ASIC-wrapper runs gave the
+same output digests.
+
+In ``deadline_minislots`` the one-minislot modems' drift runs to the field's
+limits within a few symbols. One pair of pilots at ``D = 8`` measures the
+slope with several samples of noise per symbol, and ``G_D = 4`` passes a
+sixteenth of that to the drift. The loop's timing does not depend on the
+values.
+
 History
 -------
 
@@ -173,6 +267,8 @@ The latency changed with the loop update while we measured it:
      - 82
    * - shared CORDIC, one rotating adder for the pilot sums (commit 42fed77)
      - 86 to 87
+   * - drift extrapolation and second integrator (working tree on top of 23b4f2d)
+     - 87 to 90
 
 Each version leaves more than 160 clocks of the budget.
 
