@@ -177,3 +177,15 @@ tests. Row 18 was drawn from ``flow/`` with a seed of its own and committed
 .. code-block:: text
 
    mutation 18 flow/check_timing.py:114 lt_to_le -> caught (test-flow)
+
+Row 19, the drift RTL
+---------------------
+
+Row 19 was drawn from the lines of the rotator, the loop update and the
+ranging state that the drift change wrote (``flow/mutate.py draw --within``
+with ``--matching`` on the drift's signal names), committed (``1aa832f``)
+and then run on a clean checkout:
+
+.. code-block:: text
+
+   mutation 19 rtl/core/loop_update.v:492 eq_to_ne -> caught (test-pilot)

@@ -87,7 +87,7 @@ documents, not the RTL, constraints or place-and-route flow. Each figure names t
 | Bitstream | `make bitstream` in run 23 packed seed 1 at `b5c459c` after checking its key and timing: 1,651,498 bytes |
 | Netlist smoke test | met: `make smoke-toptb` in run 23 on the netlist of `b5c459c` that went to place and route, 319 passed, 0 failed |
 | Four-state run | met: `make xcheck-toptb` in run 23 at `b5c459c`, 6 passed, 0 failed |
-| Planted faults | every live row of `tests/mutations.tsv` caught in CI at `bf761ad` (rows 1, 3, 8, 9, 10, 13); shell rows 14, 15 and 17 and flow row 18 caught when run alone on clean checkouts of `ff3c9e0`, `289b822` and `a98be30`; rows 5, 12 and 16 shown equivalent, rows 2, 4, 6 and 7 gone with their lines and row 11 not building (`runs/planted_faults.rst`) |
+| Planted faults | every live row of `tests/mutations.tsv` caught in CI at `bf761ad` (rows 1, 3, 8, 9, 10, 13); shell rows 14, 15 and 17, flow row 18 and drift row 19 caught when run alone on clean checkouts of `ff3c9e0`, `289b822`, `a98be30` and `1aa832f`; rows 5, 12 and 16 shown equivalent, rows 2, 4, 6 and 7 gone with their lines and row 11 not building (`runs/planted_faults.rst`) |
 | CI | `.ci/run` passed on a clean checkout of `bf761ad` with an empty HOME in 22 min 4 s, with two place-and-route seeds running beside it (19 min 25 s at `9723106`); `make ci` passed in run 23 at `b5c459c` in about 17 minutes, as the first stage of `make release` |
 
 ## Known issues
