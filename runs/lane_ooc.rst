@@ -303,6 +303,28 @@ Divider-enabled registers
 No other register takes ``phase`` as its enable, and none of the 26 is on
 the critical path.
 
+Drift change
+------------
+
+The drift change adds ``drift * elapsed`` and ``alpha_x`` to the rotator, the
+drift update to the loop update and the ranging read of ``drift`` to the
+ranging state. ``make -j 3 ooc-coretb`` on a clean checkout of ``c7c8c81``:
+
+.. code-block:: text
+
+   report_s1.json: clk achieved 76.3 MHz against 68.0, COMB 13512, FF 10856, EBR 33, MULT18 19
+   report_s2.json: clk achieved 82.7 MHz against 68.0, COMB 13512, FF 10856, EBR 33, MULT18 19
+   report_s3.json: clk achieved 81.4 MHz against 68.0, COMB 13512, FF 10856, EBR 33, MULT18 19
+   4 passed, 0 failed
+
+The lane keeps its 33 EBR and 19 multipliers. Runs on the RTL of the working
+tree before that commit, with the first drift rule in the loop update, gave
+76.9, 78.7 and 68.4 MHz. Their worst paths ran from the rotator's registered
+record request into the ranging state's memory address, 12.3 of 14.6 ns in
+routing on seed 3, and one earlier run at 67.2 MHz had a host write into the
+record memory's data as its worst path. Those paths sit between units that
+the full device places apart, so the closure run must show them again.
+
 Synthesis warnings
 ------------------
 
