@@ -50,18 +50,22 @@ coverage, `make fulldepth` the full-depth capture and replay, and
 
 ## Status
 
-The release criterion for timing is met. Run 23 is `make release` on a clean
-checkout of `b5c459c`, which holds the present RTL, constraints and flow.
-Seeds 1 (the committed seed) and 2 meet every clock, setup and hold, with
-their crossings and I/O registers in bound, and `make bitstream` packed seed 1.
-Seeds 3 and 4 did not finish routing within the 110-minute limit
-(`runs/pnr_closure.rst`, run 23). The same run passed CI and every long
-release stage (rates, R6, SDRAM efficiency, full depth, coverage, four-state
-run and the netlist smoke test). Run 24, `make release` on a clean checkout of `b5675e7` with the same
-RTL, constraints and flow, repeated every figure. It also ran the new
-falling-edge transfer check on each routed seed and the new capture testbench
-at full depth, and passed. Later commits change testbenches, checks and
-documents, not the RTL, constraints or place-and-route flow. Each figure names the commit or run it comes from.
+Release 1.1 adds sampling-clock drift tracking (`doc/spec.rst`, Loop update
+and Record read). The drift RTL landed at `c7c8c81`; the full-device closure
+of release 1.0 (runs 23 and 24 at `b5c459c` and `b5675e7`) is for the RTL
+before it, and the closure of the drift RTL has not been run yet. Each figure
+names the commit or run it comes from.
+
+| Drift target | State |
+|---|---|
+| Carrier offset below 2% on 95% of bursts, drift set | met in the model at `c7c8c81`: 98.8%, 98.8%, 99.1% at prefixes 128, 256, 512; the release 1.0 carrier run gives 98.8%, 99.6%, 99.6% (`runs/model_performance.rst`) |
+| Slope error below 0.1 rad on 95% of bursts | missed at `c7c8c81`: 63.4%, 68.8%, 64.7% (best of three attempts 74.7%); the held loop gives 17.2%, 17.5%, 14.7%, so the measure fails where it should (known issue 16) |
+| RTL bit-exact with the model, drift of both signs, silences past each cap, re-ranging, host writes around reads and commits, `t_ref` ahead | met: `make test-coretb` at `c7c8c81`, 13 cases on all four lanes, 9,651,699 checks passed, 0 failed, FPGA and ASIC wrappers |
+| Unit sizes within 110%, no new EBR or multiplier | met at `c7c8c81`: rotator 904 LUT and 938 FF (limits 974 and 988), pilot estimators and loop update 3,362 and 2,152 (3,465 and 2,300), burst map and ranging state 2,032 and 1,466 (2,066 and 1,546) (`make unit-sizes`, `runs/unit_sizes.rst`) |
+| Next-symbol deadline, one commit per 64 clocks, `HAZARD_COUNT` 0 | met at `c7c8c81`: 88 to 90 clocks from last pilot to record write at every prefix against 256 (`runs/core_deadline.rst`) |
+| Lane out of context at 68 MHz on three seeds | met at `c7c8c81`: 76.3, 82.7 and 81.4 MHz (`runs/lane_ooc.rst`) |
+
+Release 1.0 status, from before the drift RTL:
 
 | Item | State |
 |---|---|
@@ -145,3 +149,14 @@ documents, not the RTL, constraints or place-and-route flow. Each figure names t
 15. The independent unit testbench of `range_corr` compares only results, and
     a peak threshold loaded one position early passes it; `make test-front`
     catches that fault (`doc/units/unit_tests.rst`).
+16. The drift change's slope target (below 0.1 rad at the grant's outermost
+    subcarrier on 95% of bursts) is missed at every prefix: 63.4%, 68.8% and
+    64.7% at the reset gains (`c7c8c81`), and 74.7% at best with
+    `LOOP_GAINS = 0x522`, after three attempts. Above `|eps| = 0.35` the
+    inter-carrier interference that the rotator cannot remove after the FFT
+    scatters the slope readings, and grants of 16 to 31 minislots have no
+    pilot pairs at `D = 512`, so their drift converges slowly. The drift
+    estimate also exceeds the 7 ppm bound of the stage caps at the 95th
+    percentile (21 to 26 ppm), and the gap case passes 7 of 8 bursts
+    (`runs/model_performance.rst`).
+17. The full-device closure of the drift RTL (release 1.1) has not been run.
