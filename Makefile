@@ -113,7 +113,7 @@ bitstream:
 # each and the netlist build eight, and the bitstream waits for the seeds.
 # Every stage runs even when an earlier one fails, and the target fails if
 # any did.
-RELEASE_RUNS := pnr-seeds smoke-toptb xcheck-toptb fulldepth coverage rates-toptb r6-toptb rate-sdram
+RELEASE_RUNS := unit-sizes pnr-seeds smoke-toptb xcheck-toptb fulldepth coverage rates-toptb r6-toptb rate-sdram
 
 release:
 	status=0; \
