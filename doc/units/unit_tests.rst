@@ -10,10 +10,11 @@ Each unit has two parts:
 
 - A generator (``tb/unit/gen_<unit>.py``) writes the stimulus and the expected
   values into ``build/utest/<unit>``. The key formulas are coded again in
-  ``tb/unit/spec_math.py`` and the generators, and only ``asr``, ``rnd``,
-  ``sat`` and ``log2q`` come from ``model/fixed.py``. Each generator also calls
-  the unit's model on the same input and counts every disagreement as a
-  failed check.
+  ``tb/unit/spec_math.py`` and the generators, together with ``asr``, ``rnd``
+  and ``sat``. The generators of ``rotator``, ``loop_update`` and
+  ``range_state`` import nothing from ``model/``. The other generators take
+  ``log2q`` and some operators from ``model/fixed.py``, call the unit's model
+  on the same input and count every disagreement as a failed check.
 - A SystemVerilog testbench (``tb/unit/tb_<unit>.sv``) drives the unit's ports
   clock by clock, stands in for the units around it and compares every output.
   Inputs carry random values in clocks where they are not valid.
@@ -33,7 +34,7 @@ time-out as a failure, and skips a testbench whose generator did not finish.
    * - Target
      - Action
    * - ``make test-utest``
-     - builds the ten testbenches one after another (Verilator, two jobs), runs them and sums the checks, in about 75 s
+     - builds the ten testbenches one after another (Verilator, two jobs), runs them and sums the checks, in about 2.5 min, of which the runs take 30 s
    * - ``make lint-utest``
      - ``verilator --lint-only -Wall`` on the testbenches, with the waivers in ``mk/utest.vlt``
    * - ``make faults-utest``
@@ -56,15 +57,15 @@ What is computed independently
    * - ``fft2048``
      - a direct DFT divided by 32 for every bin of the unsaturated symbols
    * - ``rotator``
-     - ``rho`` for every bin from the formula (never per group), ``idx``, the quarter-wave lookup, ``rnd`` and ``sat``, and the group starts in processing order
+     - ``rho`` for every bin from the formula (never per group) with ``alpha_x``, ``stage_x`` from the signed elapsed time, ``idx``, the quarter-wave lookup, ``rnd`` and ``sat``, and the group starts in processing order
    * - ``pilot_est``
      - ``c(b)``, ``u``, ``psi`` with ``k_m_prev``, ``v``, ``w``, the pair rule, 40-bit saturating sums and the closing pilot
    * - ``loop_update``
-     - both angles, ``d_alpha`` as ``phi_slope * 1024 / D``, ``RECIP`` from ``2^26 / (N + L)``, the new record, the stage rule and the result words
+     - both angles, ``d_alpha`` as ``phi_slope * 1024 / D``, ``RECIP`` from ``2^26 / (N + L)``, the record read, the new record with ``drift'`` and its ``take`` rule, the stage rule from ``stage_x`` and the result words
    * - ``burst_map``
      - ``k_m`` from ``j_min`` and ``j_max``, ``last`` at the largest processing position, and the page state table
    * - ``range_state``
-     - the ranging record (``t_ref = T_7 + N + L``, ``eps21 = rnd(phi_P, 1)``, ``alpha = -(B + tau_hat) 2^21``) and both result records
+     - the ranging record (``t_ref = T_7 + N + L``, ``eps21 = rnd(phi_P, 1)``, ``alpha = -(B + tau_hat) 2^21 + adv``, ``drift`` kept only from a ranged record), ``REC_DRIFT`` and both result records
    * - ``cordic_vec``
      - the iteration, its angle table and the quadrant step, with the iteration checked against ``atan2``
 
@@ -112,14 +113,21 @@ FFT and rotator
   alternating, small and saturating square waves) with regular and irregular
   sample spacing and gaps from 4 to 2,048 clocks. Bins must come in natural
   order, four clocks apart, each with its tag.
-- ``rotator`` takes fourteen symbols on six pages and an invalid one. The
+- ``rotator`` takes twenty symbols on six pages and an invalid one. The
   pages hold grants across DC (minislots 63 and 64) and across bin 1,024
   (minislots 127 and 0, one group), two and three groups of one modem, a
   full-band modem, a new owner every minislot, minislots 127 and 0 with
   different owners, an unranged owner and a ranging frame. Values include
   full-scale bins that saturate. The record stand-in answers in one or two
   clocks, and records change between symbols and also in mid-symbol for
-  modems whose last group has passed. Every output is compared, with its
+  modems whose last group has passed. Before each symbol most owners get a
+  record whose ``t_ref`` puts the elapsed time ``e`` at a corner: 0, +-1,
+  +-256 and +-257 (the rounding of ``drift * e``), ``2^17 - 1``, ``2^17``,
+  ``2^20 - 1``, ``2^20`` and their negatives, ``2^31 - 1``, ``-2^31`` and
+  ``-2^31 + 1``, or a random value. Drifts include 0, +-1, +-50 ppm and both
+  limits of the field, and stored stages run from 0 to 3. The generator fails
+  unless some group reads have a negative ``e`` with a drift, ``e = -2^31``, a
+  capped stage and a drift at a limit. Every output is compared, with its
   tag and a constant latency, and ``r_symbol_done`` must follow bin 2,047. A
   record read must come at the first bin of every group of a valid data frame
   and nowhere else. We expect no reads in ranging frames or on invalid pages,
@@ -137,13 +145,25 @@ Pilots and loop
   that still pairs, and one before a left-over symbol 0. The new stream's
   frame 0 symbol 0 has no steps after either. Requests must come
   in order within 64 clocks of the closing pilot, and releases after symbol 7.
-- ``loop_update`` takes 443 requests with extreme and zero sums, every count
-  class, the stage thresholds on both sides, four gain settings, bursts of
-  three and one modem three times in a row. The record stand-in answers in 1
-  to 7 clocks and acknowledges in 0 to 7. One angle in twenty waits up to 24
-  clocks for the correlator. Every write, result record and ``COMMIT_COUNT``
-  value is compared. A request must reach ``lu_wr`` within 242 clocks, which
-  is the loop budget of 256 less the estimator's 14.
+- ``loop_update`` takes 769 requests with extreme and zero sums, every count
+  class, the stage thresholds on both sides, nine gain settings with ``G_D``
+  0, 1, 4, 14 and 15, bursts of three and one modem three times in a row. Each
+  request's ``t_start`` lies at an elapsed-time corner of the record it reads,
+  at ``N + L_prev`` and one sample either side of it, at another prefix's
+  ``N + L`` or at random. Every stored stage meets both sides of each cap and
+  ``-2^31``. Drifts next to both limits take residuals at ``D = 64`` and 512
+  that saturate them or just stay inside, and chains of twelve following
+  symbols take residuals small enough that ``rnd(d_drift, G_D)`` is not lost
+  in the saturation. At each spacing the slope angles closest to the
+  half-sample limit ``1024 D`` are used on both sides and with both signs
+  (8,189 and 8,197, 65,535 and 65,537, 524,287 and 524,289, since CORDIC
+  angles are odd). The generator fails unless each of these classes occurs,
+  and following symbols at ``D = 8`` too. A record is replaced in the
+  stand-in only after a pause with no commit in flight. The record stand-in
+  answers in 1 to 7 clocks and acknowledges in 0 to 7. One angle in twenty
+  waits up to 24 clocks for the correlator. Every write, result record and
+  ``COMMIT_COUNT`` value is compared. A request must reach ``lu_wr`` within
+  242 clocks, which is the loop budget of 256 less the estimator's 14.
 
 Map and records
 ~~~~~~~~~~~~~~~
@@ -172,6 +192,18 @@ Map and records
   clock of a clear. Ranging results are found, candidates without
   confirmation, missed, queued two deep, dropped as a third, stale, waiting
   for a later frame, and applied during a loop lock.
+- ``range_state`` also covers the drift. ``REC_DRIFT`` writes carry junk
+  above bit 17 and read back sign-extended, a staged drift stays invisible
+  until ``REC_FLAGS``, word 7 is refused and the post-reset clear leaves
+  ``drift``, ``alpha`` and ``dalpha`` at zero. Ranging writes run at every
+  prefix code from ranged and unranged records with drifts at 0, +-1, +-50 ppm,
+  both limits and a random value. Ranging results race writes to the same
+  record: a loop commit between the queued result and symbol 7, the result
+  during a loop's lock, a host commit queued behind that lock before the
+  result (loop, host, ranging) and after it (loop, ranging, host), a loop read
+  in the clock of the result or up to 3 clocks after it, which must see the
+  record wholly before or after the ranging write, and a host ``REC_FLAGS``
+  write from 6 clocks before to 6 clocks after the result.
 - ``cordic_vec`` takes 820 vectors (axes, zero, the 20-bit extremes, short
   vectors near the negative real axis and random ones). It also gets ignored
   starts while busy and starts in the ``done`` clock. ``phi`` must hold, and
@@ -195,9 +227,10 @@ count or ``ranged`` flag may survive the reset.
 Results
 -------
 
-A run of ``make test-utest`` on the working tree gives the following. The
-RTL of ``burst_map``, ``range_state`` and ``range_corr`` was still being
-changed at the time.
+A run of ``make test-utest`` on the working tree at b477eca, with the
+testbench changes for the drift not yet committed, gave 1,273,407 passed and
+0 failed. The RTL of every unit was that of b477eca. ``make faults-utest`` on
+the same tree caught all eighteen faults.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +241,7 @@ changed at the time.
      - Failed
    * - ``sym_timing``
      - 5
-     - 373,735
+     - 467,965
      - 0
    * - ``range_corr``
      - 11
@@ -220,27 +253,27 @@ changed at the time.
      - 0
    * - ``fft2048``
      - 27
-     - 97,143
+     - 97,135
      - 0
    * - ``rotator``
-     - 17
-     - 175,175
+     - 6
+     - 250,177
      - 0
    * - ``pilot_est``
-     - 22
-     - 1,189
+     - 38
+     - 2,325
      - 0
    * - ``loop_update``
-     - 444
-     - 35,354
+     - 10
+     - 103,984
      - 0
    * - ``burst_map``
      - 16
-     - 9,313
+     - 9,639
      - 0
    * - ``range_state``
-     - 14
-     - 2,874
+     - 7
+     - 4,441
      - 0
    * - ``cordic_vec``
      - 2,202
@@ -250,6 +283,16 @@ changed at the time.
 In the race between a host entry write and a frame start on its slot, the
 write was refused when the latch came 0 or 1 clocks after the request. At 2
 or 3 clocks it was taken and the frame ran late.
+
+In the race between a host ``REC_FLAGS`` write and a ranging result, the
+ranging write came first when ``r_symbol_done`` came up to 6 clocks before
+the request, in the same clock or 1 clock after it. From 2 clocks after it
+the host commit came first and the ranging write took its drift. A loop read
+in the clock of the result or up to 3 clocks after it always saw the record
+after the ranging write.
+
+The rotator, loop update and ranging state agreed with the specification's
+drift rules on every check.
 
 Two disagreements came up during the work and were settled in the
 specification before this run:
@@ -266,9 +309,10 @@ specification before this run:
 Faults planted
 --------------
 
-``make faults-utest`` builds a scratch copy of each unit with one change. A
+``make faults-utest`` builds a scratch copy of a unit with one change. A
 fault counts only if it raises the failure count above that of the unchanged
-RTL. All ten were caught.
+RTL. There is one general fault per unit and eight more for the drift rules.
+All eighteen were caught (see `Results`_ for the run).
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +333,7 @@ RTL. All ten were caught.
      - twiddle products truncated instead of rounded
      - bin 1 of the first symbol
    * - ``rotator``
-     - no ``2048 alpha`` correction at bin 1,024
+     - no new phase at bin 1,024, so ``k`` runs on to 1,024
      - bin 1,024 of the group across minislots 127 and 0
    * - ``pilot_est``
      - slope pairs allowed across bin 1,024
@@ -307,6 +351,64 @@ RTL. All ten were caught.
      - ``z`` starts with the wrong sign for ``x < 0``
      - every vector in the left half-plane
 
+The drift faults are tied to the design review rows that they guard.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Review row
+     - Unit
+     - Fault
+     - First caught by
+   * - DR1
+     - ``rotator``
+     - no extrapolation, ``alpha`` used for ``alpha_x``
+     - bin 1 of the first symbol
+   * - DR1
+     - ``range_state``
+     - a host commit writes ``drift`` as 0
+     - the snapshot after the first host commit
+   * - DR2
+     - ``rotator``
+     - stage cap removed
+     - ``r_stage`` of the first group read past a cap with a stored stage above 0
+   * - DR2
+     - ``loop_update``
+     - stage cap removed
+     - the stage written for the first request past a cap
+   * - DR3
+     - ``range_state``
+     - ranging write without the advance
+     - the snapshot after the first ranging write of a ranged record with a drift
+   * - DR4
+     - ``rotator``
+     - ``e`` read as unsigned in the extrapolation
+     - bin 1 of the first symbol, whose first owner has ``t_ref`` ahead
+   * - DR4
+     - ``loop_update``
+     - ``e`` read as unsigned in the extrapolation
+     - ``alpha'`` written for a request with ``t_ref`` ahead of ``t_start``
+   * - 
+     - ``loop_update``
+     - drift updated at every commit, without the ``next`` rule
+     - ``drift'`` of the first request that does not follow its record
+
+DR5 concerns the model's performance measure and has no unit fault. Some
+faults were also tried once by hand and caught:
+
+- the rotator without the rounding bit of ``drift * e``, by two bins only,
+  because one LSB of ``alpha_x`` moves ``rho`` by at most 1,024 against an
+  ``idx`` step of ``2^20``. The loop update compares ``alpha'`` exactly, so
+  the same fault there shows at once;
+- ``e = -2^31`` extrapolated like any other value, in both units;
+- ``rnd(d_drift, G_D)`` without its rounding, with a rounding at ``G_D = 0``,
+  the ``next`` test one sample off and ``drift'`` wrapped instead of
+  saturated. The rounding at ``G_D = 0`` was missed until the chains of small
+  residuals were added, because large residuals saturate the drift;
+- a ranging result that reads the drift during the loop's lock, one that
+  reads it ahead of a queued host commit, and the advance of prefix code 1
+  used for code 2.
+
 Staged writes that do not wait for a pending host commit were also tried once
 by hand, and only the case of staged upper words behind a locked commit
 caught them.
@@ -316,7 +418,7 @@ Decisions and limits
 
 Where the specification leaves a point open we read it as follows:
 
-- Reads of ``REC_TREF`` to ``REC_FLAGS`` are only checked after a ``REC_THETA``
+- Reads of ``REC_TREF`` to ``REC_DRIFT`` are only checked after a ``REC_THETA``
   read of the same record, because which record they return otherwise is not
   specified. The staging registers are one set per lane. Words staged for one
   record and committed with another record's ``REC_FLAGS`` are not tested.
@@ -326,6 +428,16 @@ Where the specification leaves a point open we read it as follows:
   symbol's code. It has no effect, because that symbol has no step products.
 - Without a candidate, ``rr_tau`` and ``rr_lm`` are the first maximum of the
   search, as the front-end note gives them.
+- The rotator passes ``stage_x`` with the bins of an unranged owner as well,
+  because the specification caps the stage at every record read.
+- A stored stage of 3 is read with the rules as written, so it becomes 1
+  under the first cap and 0 under the second, and the loop update's stage
+  rule starts from it. ``D`` is only requested for stages 0 to 2.
+- A host ``REC_FLAGS`` write arrives in the clock of its request and a
+  ranging result in the clock of ``r_symbol_done`` for symbol 7. The unit
+  may register either, so when the two are 3 clocks apart or less the record
+  may follow either order, but it must be wholly one of them. From 4 clocks
+  apart the specification's arrival order must hold.
 - Latency limits come from the unit notes where the specification gives
   none. A record read must be answered within 2 clocks and a loop read or
   write within 9. A map access must be answered within 1 to 3 clocks and a
@@ -347,5 +459,10 @@ The following are not covered:
   results are compared, and a copy with the threshold loaded in engine clock 2
   passed. The front-end testbench checks every decision and catches it;
 - rotator reads during the post-reset clear, which a reset lane cannot issue;
-- stage 3 in a record, a fifth pending mark and host record writes in
-  mid-symbol, which the specification excludes or leaves open.
+- stage 3 sent to the pilot estimators, a fifth pending mark and host record
+  writes in mid-symbol, which the specification excludes or leaves open;
+- a ranging result, a loop write and a host commit to one record becoming
+  ready in the same clock, whose order the unit ports cannot place exactly
+  (see the race above);
+- the rounding bit of ``drift * e`` in the rotator, beyond the two bins that
+  show it.

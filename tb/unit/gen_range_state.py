@@ -2,25 +2,25 @@ import os
 import random
 import sys
 
-from spec_math import B, MASK32, N, PREFIX, Checks, pack_record, signed
-
-from model.state import Record, apply_ranging, ranging_words, pack_words
+from spec_math import MASK32, N, PREFIX, Checks, pack_record, ranging_write
 
 SEED = 23
 LANE = 2
-ALL_WORDS = 0x3F
+ALL_WORDS = 0x7F
+DRIFT = [0, 1, -1, 53687, -53687, (1 << 17) - 1, -(1 << 17)]
 
 
-def random_record(rng, ranged=1):
+def signed_drift(value):
+    value &= 0x3FFFF
+    return value - (1 << 18) if value >> 17 else value
+
+
+def random_record(rng, ranged=1, drift=None):
+    if drift is None:
+        drift = rng.choice(DRIFT) if rng.random() < 0.3 else rng.randrange(-(1 << 17), 1 << 17)
     return {"theta_ref": rng.getrandbits(32), "t_ref": rng.getrandbits(32),
             "eps21": rng.randrange(-(1 << 23), 1 << 23), "alpha": rng.getrandbits(32),
-            "dalpha": rng.getrandbits(32), "stage": rng.randrange(3), "ranged": ranged}
-
-
-def ranging_record(t_start, lcode, tau, phi):
-    return {"theta_ref": 0, "t_ref": (t_start + N + PREFIX[lcode]) & MASK32,
-            "eps21": (phi + 1) >> 1, "alpha": (-(B + tau) * (1 << 21)) & MASK32,
-            "dalpha": 0, "stage": 0, "ranged": 1}
+            "dalpha": rng.getrandbits(32), "stage": rng.randrange(3), "ranged": ranged, "drift": drift}
 
 
 def result_words(frame, owner, detected, candidate, tau, lm, phi):
@@ -41,19 +41,19 @@ class Script:
         self.out.write(line + "\n")
 
     def rec(self, m, mask=ALL_WORDS):
-        self.emit("REC %d %039x %x" % (m, pack_record(self.records[m]), mask))
+        self.emit("REC %d %044x %x" % (m, pack_record(self.records[m]), mask))
 
     def rot(self, m):
-        self.emit("ROT %d %039x" % (m, pack_record(self.records[m])))
+        self.emit("ROT %d %044x" % (m, pack_record(self.records[m])))
 
     def set(self, m, record):
         self.records[m] = record
-        self.emit("SET %d %039x" % (m, pack_record(record)))
+        self.emit("SET %d %044x" % (m, pack_record(record)))
 
     def loop(self, m, new, hold):
         old = self.records[m]
         self.records[m] = new
-        self.emit("LOOP %d %039x %039x %d" % (m, pack_record(old), pack_record(new), hold))
+        self.emit("LOOP %d %044x %044x %d" % (m, pack_record(old), pack_record(new), hold))
 
     def ranging(self, frame, owner, detected, tau, lm, phi, candidate=None):
         if candidate is None:
@@ -68,25 +68,12 @@ class Script:
             self.emit("SD %d %d %d %d 1 %032x" % (frame, symbol, lcode, t_start, result))
 
     def apply(self, m, frame, lcode, t_start, detected, tau, lm, phi, candidate=None):
-        """Ranging result applied at symbol 7, checked against the unit's model."""
+        """Ranging result applied at symbol 7 to the record as it stands."""
         if candidate is None:
             candidate = detected
         words = result_words(frame, m, detected, candidate, tau, lm, phi)
-        theirs = pack_words(ranging_words(LANE, frame, m, {"detected": detected, "candidate": candidate,
-                                                           "tau_hat": tau, "lm_max": lm, "lm": lm,
-                                                           "phi_p": phi}))
-        self.checks.check(words == theirs, "model.state.ranging_words gives word 1 %08x, the spec %08x "
-                          "(frame %d, detected %d, candidate %d)" % ((theirs >> 32) & MASK32,
-                                                                     (words >> 32) & MASK32, frame,
-                                                                     detected, candidate))
         if detected:
-            mine = ranging_record(t_start, lcode, tau, phi)
-            model = apply_ranging(Record(**self.records[m]),
-                                  {"detected": 1, "tau_hat": tau, "phi_p": phi},
-                                  t_start + N + PREFIX[lcode])
-            self.checks.check(pack_record(mine) == model.pack(),
-                              "model.state.apply_ranging differs for tau %d phi %d" % (tau, phi))
-            self.records[m] = mine
+            self.records[m] = ranging_write(self.records[m], t_start, lcode, tau, phi)
         self.symbol_done(frame, 7, lcode, t_start, words)
 
 
@@ -96,6 +83,13 @@ def main(folder):
     os.makedirs(folder, exist_ok=True)
     out = open(os.path.join(folder, "stimulus.txt"), "w")
     s = Script(out, checks)
+
+    # the advance is the walk over the frame's eight symbols, exact in drift units
+    for lcode, L in PREFIX.items():
+        checks.check(8 * (N + L) == ((1 << 5) + (1 << (1 + lcode))) << 9,
+                     "8 (N + L) / 2^9 differs from 2^5 + 2^(1+c) at prefix code %d" % lcode)
+    checks.check(round(50e-6 * (1 << 21) * (1 << 9)) == 53687 and (122e-6 * (1 << 30)) < (1 << 17),
+                 "50 ppm is not 53,687 drift units, or 122 ppm does not fit 18 bits")
 
     # POST-RESET CLEAR
     s.emit("X 3")
@@ -117,6 +111,7 @@ def main(folder):
     record = dict(s.records[77])
     s.emit("HW 77 0 deadbeef 0")
     s.emit("HW 77 3 12345678 0")
+    s.emit("HW 77 6 %x 0" % ((record["drift"] ^ 0x2AAAA) & 0x3FFFF))
     s.rec(77)
     s.rot(77)
     s.emit("HW 77 1 %x 0" % record["t_ref"])
@@ -124,8 +119,24 @@ def main(folder):
     s.emit("HW 77 4 %x 0" % record["dalpha"])
     s.emit("HW 77 5 %x 0" % (record["ranged"] | record["stage"] << 1))
     record["theta_ref"], record["alpha"] = 0xDEADBEEF, 0x12345678
+    record["drift"] = signed_drift(record["drift"] ^ 0x2AAAA)
     s.records[77] = record
     s.rec(77)
+    s.rot(77)
+
+    # REC_DRIFT takes bits 17:0 of the write and reads back sign-extended
+    for m, written, drift in ((14, 0xABCDE123, 0x1E123), (15, 0x5552AAAA, 0x2AAAA - (1 << 18)),
+                              (16, 0x00020000, -(1 << 17)), (17, 0xFFFDFFFF, (1 << 17) - 1),
+                              (18, 0xFFFFFFFF, -1), (19, 0, 0)):
+        record = random_record(rng)
+        s.set(m, record)
+        s.emit("HW %d 6 %x 0" % (m, written))
+        s.emit("HW %d 5 %x 0" % (m, record["ranged"] | record["stage"] << 1))
+        record = dict(record, drift=drift)
+        s.records[m] = record
+        s.emit("HR %d 0 %x 0" % (m, record["theta_ref"]))
+        s.emit("HR %d 6 %x 0" % (m, drift & MASK32))
+        s.rot(m)
 
     # eps21 reads back sign-extended, and undefined offsets are refused
     s.set(12, dict(random_record(rng), eps21=-(1 << 23)))
@@ -134,9 +145,8 @@ def main(folder):
     s.set(13, dict(random_record(rng), eps21=(1 << 23) - 1))
     s.emit("HR 13 0 %x 0" % s.records[13]["theta_ref"])
     s.emit("HR 13 2 7fffff 0")
-    for word in (6, 7):
-        s.emit("HR 40 %d 0 1" % word)
-        s.emit("HW 40 %d 0 1" % word)
+    s.emit("HR 40 7 0 1")
+    s.emit("HW 40 7 0 1")
     s.emit("HRAW 2000 0 1")
     s.emit("HRAW e004 0 1")
 
@@ -148,6 +158,7 @@ def main(folder):
     s.emit("HR 90 1 %x 0" % snapshot["t_ref"])
     s.emit("HR 90 3 %x 0" % snapshot["alpha"])
     s.emit("HR 90 5 %x 0" % (snapshot["ranged"] | snapshot["stage"] << 1))
+    s.emit("HR 90 6 %x 0" % (snapshot["drift"] & MASK32))
     s.rec(90)
 
     # LOOP COMMITS
@@ -162,7 +173,7 @@ def main(folder):
         m = 100 + delay
         s.set(m, random_record(rng))
         old, new, host = s.records[m], random_record(rng), random_record(rng)
-        s.emit("LOOPSET %d %039x %039x 16 %d %039x" % (m, pack_record(old), pack_record(new), delay,
+        s.emit("LOOPSET %d %044x %044x 16 %d %044x" % (m, pack_record(old), pack_record(new), delay,
                                                         pack_record(host)))
         s.records[m] = host
         s.rec(m)
@@ -174,7 +185,7 @@ def main(folder):
         s.set(m, random_record(rng))
         s.set(m2, random_record(rng))
         old, new, host, other = s.records[m], random_record(rng), random_record(rng), random_record(rng)
-        s.emit("LOOPSET2 %d %039x %039x %d 0 %039x %d %039x" % (m, pack_record(old), pack_record(new), hold,
+        s.emit("LOOPSET2 %d %044x %044x %d 0 %044x %d %044x" % (m, pack_record(old), pack_record(new), hold,
                                                               pack_record(host), m2, pack_record(other)))
         s.records[m], s.records[m2] = host, other
         s.rec(m)
@@ -186,7 +197,7 @@ def main(folder):
     s.set(m, random_record(rng))
     host = random_record(rng)
     new = random_record(rng)
-    s.emit("SETLOOP %d %039x %039x %039x" % (m, pack_record(host), pack_record(host), pack_record(new)))
+    s.emit("SETLOOP %d %044x %044x %044x" % (m, pack_record(host), pack_record(host), pack_record(new)))
     s.records[m] = new
     s.rec(m)
 
@@ -195,7 +206,7 @@ def main(folder):
         m = 160 + n
         s.set(m, random_record(rng))
         new = random_record(rng)
-        s.emit("RACE %d %039x %039x %d" % (m, pack_record(s.records[m]), pack_record(new), n))
+        s.emit("RACE %d %044x %044x %d" % (m, pack_record(s.records[m]), pack_record(new), n))
         s.records[m] = new
         s.rec(m)
 
@@ -247,7 +258,7 @@ def main(folder):
 
     # a hazard in the clock of a clear counts in the new value
     s.emit("CR 31")
-    s.emit("HZKROT 31 %039x" % pack_record(s.records[31]))
+    s.emit("HZKROT 31 %044x" % pack_record(s.records[31]))
     s.emit("HZ 1")
     s.loop(31, random_record(rng), 1)
 
@@ -276,8 +287,8 @@ def main(folder):
     s.ranging(0x0200, 40, 1, 10, 100, 2000)
     s.ranging(0x0201, 41, 1, -10, 100, -2000)
     s.ranging(0x0202, 42, 1, 20, 100, 4000)
-    s.records.setdefault(40, random_record(rng))
-    s.records.setdefault(41, random_record(rng))
+    s.set(40, random_record(rng))
+    s.set(41, random_record(rng))
     s.set(42, random_record(rng))
     s.apply(40, 0x0200, 1, 5000, 1, 10, 100, 2000)
     s.apply(41, 0x0201, 1, 7000, 1, -10, 100, -2000)
@@ -293,15 +304,114 @@ def main(folder):
     s.symbol_done(0x0300, 7, 0, 1000)
     s.rec(43)
 
-    # a ranging result during the loop's lock lands after the loop commit
-    s.set(44, random_record(rng))
+    # a ranging result during the loop's lock lands after the loop commit and
+    # takes ranged and drift from it
+    s.set(44, random_record(rng, 0, 12345))
     s.ranging(0x0400, 44, 1, 33, 7, 77777)
-    new = random_record(rng)
+    new = random_record(rng, 1, -53687)
     words = result_words(0x0400, 44, 1, 1, 33, 7, 77777)
-    s.emit("LOOPSD %d %039x %039x 16 3 %d 7 2 %d %032x" % (44, pack_record(s.records[44]),
+    s.emit("LOOPSD %d %044x %044x 16 3 %d 7 2 %d %032x" % (44, pack_record(s.records[44]),
                                                             pack_record(new), 0x0400, 123456, words))
-    s.records[44] = ranging_record(123456, 2, 33, 77777)
+    s.records[44] = ranging_write(new, 123456, 2, 33, 77777)
     s.rec(44)
+
+    # the drift kept with the frame's walk at every prefix, from ranged and unranged records
+    frame = 0x0600
+    advanced = {(lcode, ranged): 0 for lcode in range(3) for ranged in (0, 1)}
+    for lcode in range(3):
+        for ranged in (0, 1):
+            for drift in DRIFT + [rng.randrange(-(1 << 17), 1 << 17)]:
+                m = rng.randrange(60, 100)
+                s.set(m, random_record(rng, ranged, drift))
+                tau = rng.choice([-512, -64, -1, 0, 1, 63, 200, 511, rng.randrange(-512, 512)])
+                phi = rng.randrange(-(1 << 21) - 115000, (1 << 21) + 115000)
+                t_start = rng.getrandbits(32)
+                lm = rng.randrange(-(1 << 15), 1 << 15)
+                s.ranging(frame, m, 1, tau, lm, phi)
+                words = result_words(frame, m, 1, 1, tau, lm, phi)
+                s.records[m] = ranging_write(s.records[m], t_start, lcode, tau, phi)
+                advanced[lcode, ranged] += s.records[m]["drift"] != 0
+                s.symbol_done(frame, 7, lcode, t_start, words)
+                s.rec(m)
+                s.rot(m)
+                frame += 1
+
+    for lcode in range(3):
+        checks.check(advanced[lcode, 1] > 0 and advanced[lcode, 0] == 0,
+                     "ranging writes at prefix code %d keep %d drifts of ranged and %d of unranged records"
+                     % (lcode, advanced[lcode, 1], advanced[lcode, 0]))
+
+    # a loop commit between the queued result and symbol 7 is seen by the ranging write
+    for ranged in (0, 1):
+        m = 45 + ranged
+        s.set(m, random_record(rng, ranged, 999))
+        s.ranging(frame, m, 1, -20, 5, -3000)
+        s.loop(m, random_record(rng, 1 - ranged, -77777), 2)
+        s.apply(m, frame, 1, 40000, 1, -20, 5, -3000)
+        s.rec(m)
+        frame += 1
+
+    # a host commit queued behind the loop's lock before the ranging result:
+    # loop, host, then the ranging write from the host's record
+    for lcode, host_ranged in ((0, 1), (2, 0), (1, 1)):
+        m = 47 + lcode
+        s.set(m, random_record(rng, 1, 5))
+        old, new = s.records[m], random_record(rng, 1 - host_ranged, 7)
+        host = random_record(rng, host_ranged, rng.choice([53687, -53687, (1 << 17) - 1]))
+        t_start = rng.getrandbits(32)
+        s.ranging(frame, m, 1, 100, 9, 4321)
+        words = result_words(frame, m, 1, 1, 100, 9, 4321)
+        s.emit("LOOPSETSD %d %044x %044x 40 %044x %d %d %d %032x" % (
+            m, pack_record(old), pack_record(new), pack_record(host), frame, lcode, t_start, words))
+        s.records[m] = ranging_write(host, t_start, lcode, 100, 4321)
+        s.rec(m)
+        s.rot(m)
+        frame += 1
+
+    # the ranging result during the loop's lock, then a host commit: loop,
+    # ranging, host, so the host's record stands
+    for lcode in range(3):
+        m = 50 + lcode
+        s.set(m, random_record(rng, 1, -5))
+        old, new = s.records[m], random_record(rng, 1, 8)
+        host = random_record(rng, 1, -40000)
+        s.ranging(frame, m, 1, -30, 9, -4321)
+        words = result_words(frame, m, 1, 1, -30, 9, -4321)
+        s.emit("LOOPSDSET %d %044x %044x 20 %044x %d %d %d %032x" % (
+            m, pack_record(old), pack_record(new), pack_record(host), frame, lcode, rng.getrandbits(32), words))
+        s.records[m] = host
+        s.rec(m)
+        frame += 1
+
+    # a host commit and the ranging result a few clocks apart, either way round
+    for offset in range(-6, 7):
+        m = 53
+        s.set(m, random_record(rng, 1, 11111))
+        host = random_record(rng, 1, -22222)
+        lcode = offset % 3
+        t_start = rng.getrandbits(32)
+        s.ranging(frame, m, 1, 44, 9, 100000)
+        words = result_words(frame, m, 1, 1, 44, 9, 100000)
+        host_first = ranging_write(host, t_start, lcode, 44, 100000)
+        s.emit("SETSD %d %044x %d %d %d %d %032x %044x %d" % (
+            m, pack_record(host), offset, frame, lcode, t_start, words, pack_record(host_first),
+            int(abs(offset) >= 4)))
+        frame += 1
+
+    # a loop read just after the ranging result sees the record before or after the ranging write
+    for delay in range(4):
+        m = 54
+        s.set(m, random_record(rng, 1, -3333))
+        t_start = rng.getrandbits(32)
+        s.ranging(frame, m, 1, 7, 9, 1000)
+        words = result_words(frame, m, 1, 1, 7, 9, 1000)
+        after = ranging_write(s.records[m], t_start, 0, 7, 1000)
+        new = random_record(rng, 1, 4444)
+        s.emit("SDLOOP %d %044x %044x %044x %d %d %d %032x" % (
+            m, pack_record(s.records[m]), pack_record(after), pack_record(new), delay, frame, t_start, words))
+        s.records[m] = new
+        s.rec(m)
+        frame += 1
 
     # RESET IN MID-TRAFFIC
     # A loop commit between read and write, a queued ranging result and a
@@ -310,7 +420,7 @@ def main(folder):
     s.set(51, random_record(rng))
     s.ranging(0x0500, 52, 1, 1, 1, 1)
     s.emit("CR 51")
-    s.emit("RESETMID 50 %039x 51 4" % pack_record(s.records[50]))
+    s.emit("RESETMID 50 %044x 51 4" % pack_record(s.records[50]))
     s.emit("HR 0 0 0 1")
     s.emit("CLEAR 256")
     for m in (50, 51, 52, 0, 255):

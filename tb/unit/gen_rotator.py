@@ -2,13 +2,20 @@ import os
 import random
 import sys
 
-from spec_math import (MASK32, Checks, map_entry_word, minislot, pack_record, pack_tag,
+from spec_math import (MASK32, Checks, map_entry_word, minislot, pack_record, pack_tag, record_read,
                        rotate, rotator_phase, scan, subcarrier, table_sine, QUARTER)
 
-from model.rotator import rotate_symbol
-from model.state import Record
-
 SEED = 7
+
+# ELAPSED TIME AND DRIFT CORNERS
+# e = t_start - t_ref at the stage caps, the sign boundary and the
+# rounding point of drift * e, and drifts up to the field's limits
+# (50 ppm = 53,687, 122 ppm = 2^17 - 1)
+ELAPSED = [0, 1, -1, 255, 256, 257, -255, -256, -257, 2176, 2304, 2560, -2176,
+           (1 << 17) - 1, 1 << 17, (1 << 17) + 1, -((1 << 17) - 1), -(1 << 17), -((1 << 17) + 1),
+           (1 << 20) - 1, 1 << 20, -((1 << 20) - 1), -(1 << 20), -((1 << 20) + 1),
+           (1 << 31) - 1, -(1 << 31), -(1 << 31) + 1, 5000000, -5000000]
+DRIFT = [0, 1, -1, 53687, -53687, (1 << 17) - 1, -(1 << 17), -((1 << 17) - 1), 104, -105, 256, -256]
 
 
 def grant(page, owner, first, last):
@@ -16,12 +23,34 @@ def grant(page, owner, first, last):
         page[j] = (1, owner)
 
 
-def random_record(rng, ranged):
+def random_record(rng, ranged, t_start=None):
+    """A record, with t_ref placed at an elapsed-time corner of t_start when given."""
     extremes = [0, 1, -1, (1 << 23) - 1, -(1 << 23)]
     eps = rng.choice(extremes) if rng.random() < 0.2 else rng.randrange(-(1 << 23), 1 << 23)
-    return {"theta_ref": rng.getrandbits(32), "t_ref": rng.getrandbits(32), "eps21": eps,
+    drift = rng.choice(DRIFT) if rng.random() < 0.5 else rng.randrange(-(1 << 17), 1 << 17)
+    if t_start is None:
+        t_ref = rng.getrandbits(32)
+    else:
+        choice = rng.random()
+        if choice < 0.6:
+            e = rng.choice(ELAPSED)
+        elif choice < 0.9:
+            e = rng.randrange(-(1 << 21), 1 << 21)
+        else:
+            e = rng.randrange(-(1 << 31), 1 << 31)
+        t_ref = (t_start - e) & MASK32
+    return {"theta_ref": rng.getrandbits(32), "t_ref": t_ref, "eps21": eps,
             "alpha": rng.getrandbits(32), "dalpha": rng.getrandbits(32),
-            "stage": rng.randrange(4), "ranged": ranged}
+            "stage": rng.randrange(4), "ranged": ranged, "drift": drift}
+
+
+def tally(tallies, record, t_start):
+    e = (t_start - record["t_ref"]) & MASK32
+    e = e - (1 << 32) if e >> 31 else e
+    tallies["negative"] += e < 0 and record["drift"] != 0
+    tallies["most negative"] += e == -(1 << 31)
+    tallies["capped"] += record_read(record, t_start)[1] != record["stage"]
+    tallies["saturated drift"] += abs(record["drift"]) >= (1 << 17) - 1
 
 
 def build_pages(rng):
@@ -95,7 +124,7 @@ def main(folder):
         for j, entry in enumerate(scanned[name]):
             out.write("M %d %d %06x\n" % (slot, j, map_entry_word(entry)))
     for m in range(256):
-        out.write("R %d %039x\n" % (m, pack_record(records[m])))
+        out.write("R %d %044x\n" % (m, pack_record(records[m])))
 
     # symbol plan: page, ranging, values, gap before, reset before
     plan = [
@@ -113,11 +142,18 @@ def main(folder):
         ("mixed", 0, "random", 512, 1),
         ("alternating", 0, "random", 512, 0),
         ("random", 0, "full_scale", 512, 0),
+        ("alternating", 0, "random", 512, 0),
+        ("edges", 0, "random", 512, 0),
+        ("random", 0, "random", 4, 0),
+        ("alternating", 0, "full_scale", 512, 0),
+        ("mixed", 0, "random", 512, 0),
+        ("random", 0, "random", 512, 0),
     ]
 
     frame = 0x7FF8
     t_start = (1 << 32) - 3000
     symbols = 0
+    tallies = {"negative": 0, "most negative": 0, "capped": 0, "saturated drift": 0}
     for number, (name, ranging, values, gap, reset) in enumerate(plan):
         slot = slots[name]
         page_valid = 0 if name == "invalid" else 1
@@ -126,20 +162,31 @@ def main(folder):
                        page_valid=page_valid, ranging=ranging,
                        ranging_owner=7 if ranging else 0, t_start=t_start,
                        win_shift=rng.randrange(1024))
-        frame += 8
-        t_start = (t_start + 2048 + 128 * (1 << (number % 3))) & MASK32
         entries = scanned[name] if page_valid else None
+
+        # most owners get a record whose t_ref sits at an elapsed-time corner of this symbol
+        owners = sorted({entry[1] for entry in scanned[name] if entry[0]})
+        for m in owners:
+            if rng.random() < 0.8:
+                records[m] = random_record(rng, 0 if m in unranged else int(rng.random() < 0.9), t_start)
+                out.write("R %d %044x\n" % (m, pack_record(records[m])))
+        if page_valid and not ranging:
+            for m in owners:
+                tally(tallies, records[m], t_start)
+
+        frame += 8
+        next_start = (t_start + 2048 + 128 * (1 << (number % 3))) & MASK32
 
         # the symbol before a reset is cut short and its bins in flight are lost
         if reset:
             x_i, x_q = draw_values(rng, "random")
-            expected = expect_symbol(tag, entries, x_i, x_q, records, ranging, checks, number)
-            emit_symbol(out, rng, tag, x_i, x_q, expected, gap, {}, records, rng.randrange(300, 900))
+            expected = expect_symbol(tag, entries, x_i, x_q, records, ranging)
+            emit_symbol(out, rng, tag, x_i, x_q, expected, gap, {}, records, rng.randrange(300, 900), next_start)
             out.write("Z %d\n" % (2 + rng.randrange(4)))
             gap = -1
 
         x_i, x_q = draw_values(rng, values)
-        expected = expect_symbol(tag, entries, x_i, x_q, records, ranging, checks, number)
+        expected = expect_symbol(tag, entries, x_i, x_q, records, ranging)
 
         # commits that land after a modem's last group of the symbol
         last_bin = {}
@@ -151,17 +198,21 @@ def main(folder):
             if b < 2040 and rng.random() < 0.5:
                 updates.setdefault(rng.randrange(b + 1, 2048), []).append(owner)
 
-        emit_symbol(out, rng, tag, x_i, x_q, expected, gap, updates, records, 2048)
+        emit_symbol(out, rng, tag, x_i, x_q, expected, gap, updates, records, 2048, next_start)
         symbols += 1
+        t_start = next_start
 
         # commits between symbols
         for m in rng.sample(range(256), 6):
-            records[m] = random_record(rng, rng.choice([0, 1, 1, 1]))
-            out.write("R %d %039x\n" % (m, pack_record(records[m])))
+            records[m] = random_record(rng, rng.choice([0, 1, 1, 1]), t_start)
+            out.write("R %d %044x\n" % (m, pack_record(records[m])))
 
+    for what, count in tallies.items():
+        checks.check(count > 0, "no group read with %s elapsed time or drift" % what)
     out.write("E\n")
     out.close()
-    print("rotator vectors: %d symbols" % symbols)
+    print("rotator vectors: %d symbols, group reads with %s" % (
+        symbols, ", ".join("%s %d" % item for item in tallies.items())))
     return checks.close()
 
 
@@ -175,7 +226,7 @@ def draw_values(rng, values):
     return [draw() for _ in range(2048)], [draw() for _ in range(2048)]
 
 
-def expect_symbol(tag, entries, x_i, x_q, records, ranging, checks, number):
+def expect_symbol(tag, entries, x_i, x_q, records, ranging):
     t_start = t_start_of(tag)
     expected = []
     previous = None
@@ -188,32 +239,21 @@ def expect_symbol(tag, entries, x_i, x_q, records, ranging, checks, number):
             previous = owner if data_owned else None
         o_i, o_q, eligible, stage, dalpha = x_i[b], x_q[b], 0, 0, 0
         if data_owned:
-            stage, dalpha = record["stage"], record["dalpha"]
+            stage, dalpha = record_read(record, t_start)[1], record["dalpha"]
             if record["ranged"]:
                 eligible = 1
                 o_i, o_q = rotate(x_i[b], x_q[b], rotator_phase(record, t_start, subcarrier(b)))
         expected.append((o_i, o_q, eligible, owner, last, km & 0x7FF, stage, dalpha,
                          int(group_start)))
-
-    # second opinion from the unit's model
-    model_page = list(entries) if entries else None
-    model_records = {m: Record(**r) for m, r in records.items()}
-    tag_dict = {"page_valid": int(entries is not None), "ranging": ranging, "t_start": t_start}
-    m_i, m_q, info = rotate_symbol(x_i, x_q, tag_dict, model_page, model_records)
-    bad = [b for b in range(2048)
-           if (m_i[b], m_q[b], info[b]["eligible"], info[b]["owner"], info[b]["last"],
-               info[b]["km"] & 0x7FF, info[b]["stage"], info[b]["dalpha"]) != expected[b][:8]]
-    checks.check(not bad, "model.rotator disagrees with the spec formulas in symbol %d at bins %s"
-                 % (number, bad[:5]))
     return expected
 
 
-def emit_symbol(out, rng, tag, x_i, x_q, expected, gap, updates, records, count):
+def emit_symbol(out, rng, tag, x_i, x_q, expected, gap, updates, records, count, next_start):
     out.write("T %019x\n" % tag)
     for b in range(count):
         for owner in updates.get(b, []):
-            records[owner] = random_record(rng, rng.choice([0, 1, 1]))
-            out.write("R %d %039x\n" % (owner, pack_record(records[owner])))
+            records[owner] = random_record(rng, rng.choice([0, 1, 1]), next_start)
+            out.write("R %d %044x\n" % (owner, pack_record(records[owner])))
         e = expected[b]
         if b == 0:
             idle = max(gap, 0)

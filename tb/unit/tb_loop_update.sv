@@ -15,14 +15,14 @@ module tb_loop_update;
     reg   [10:0] cr_km = 11'd0;
     reg    [1:0] cr_lprev = 2'd0;
     reg   [72:0] cr_tag = 73'd0;
-    reg    [7:0] loop_gains = 8'h21;
+    reg   [11:0] loop_gains = 12'h421;
 
     wire         lu_rd;
     wire   [7:0] lu_modem;
     reg          lu_rd_valid = 1'b0;
-    reg  [154:0] lu_record = 155'd0;
+    reg  [172:0] lu_record = 173'd0;
     wire         lu_wr;
-    wire [154:0] lu_wr_record;
+    wire [172:0] lu_wr_record;
     wire         lu_wr_ack;
     wire         lu_res_valid;
     wire [127:0] lu_res_data;
@@ -73,27 +73,28 @@ module tb_loop_update;
         end
     endtask
 
-    function automatic string show(input [154:0] r);
-        return $sformatf("{theta %h tref %h eps %h alpha %h dalpha %h stage %0d ranged %0d}",
-                         r[31:0], r[63:32], r[87:64], r[119:88], r[151:120], r[153:152], r[154]);
+    function automatic string show(input [172:0] r);
+        return $sformatf("{theta %h tref %h eps %h alpha %h dalpha %h stage %0d ranged %0d drift %0d}",
+                         r[31:0], r[63:32], r[87:64], r[119:88], r[151:120], r[153:152], r[154],
+                         $signed(r[172:155]));
     endfunction
 
     // RECORD STAND-IN
     // Reads answer after 1 to 7 clocks, writes are acknowledged after 0 to 7
     // clocks, 0 meaning in the strobe's own clock.
-    reg  [154:0] records [0:255];
+    reg  [172:0] records [0:255];
     integer      read_due = -1;
     integer      ack_due = -1;
     bit          ack_same = 0;
     reg          ack_reg = 1'b0;
     reg    [7:0] write_modem;
-    reg  [154:0] write_record;
+    reg  [172:0] write_record;
 
     assign lu_wr_ack = ack_reg || (lu_wr && ack_same);
 
     // EXPECTED COMMITS
     logic  [7:0] exp_modem [$];
-    logic [154:0] exp_record [$];
+    logic [172:0] exp_record [$];
     logic [127:0] exp_result [$];
     longint      req_cycle [$];
     integer      writes = 0, results = 0, worst = 0;
@@ -170,7 +171,7 @@ module tb_loop_update;
 
     always @(negedge clk) begin
         lu_rd_valid <= rst_n && read_due == 1;
-        lu_record   <= read_due == 1 ? records[lu_modem] : {$urandom, $urandom, $urandom, $urandom, $urandom};
+        lu_record   <= read_due == 1 ? records[lu_modem] : {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     end
 
     always @(negedge clk)
@@ -183,9 +184,9 @@ module tb_loop_update;
     logic [39:0] zsi, zsq, zli, zlq;
     logic [10:0] km;
     logic [72:0] tag;
-    logic [154:0] record;
+    logic [172:0] record;
     logic [127:0] result;
-    logic [7:0] gains;
+    logic [11:0] gains;
     bit after_reset = 0;
     string kind, dir;
 

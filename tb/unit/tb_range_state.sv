@@ -18,14 +18,14 @@ module tb_range_state;
     reg          rs_rd = 1'b0;
     reg    [7:0] rs_rd_modem = 8'd0;
     wire         rs_rd_valid;
-    wire [154:0] rs_rd_record;
+    wire [172:0] rs_rd_record;
 
     reg          lu_rd = 1'b0;
     reg    [7:0] lu_modem = 8'd0;
     wire         lu_rd_valid;
-    wire [154:0] lu_record;
+    wire [172:0] lu_record;
     reg          lu_wr = 1'b0;
-    reg  [154:0] lu_wr_record = 155'd0;
+    reg  [172:0] lu_wr_record = 173'd0;
     wire         lu_wr_ack;
 
     reg          cr_valid = 1'b0;
@@ -83,12 +83,13 @@ module tb_range_state;
         end
     endtask
 
-    function automatic string show(input [154:0] r);
-        return $sformatf("{theta %h tref %h eps %h alpha %h dalpha %h stage %0d ranged %0d}",
-                         r[31:0], r[63:32], r[87:64], r[119:88], r[151:120], r[153:152], r[154]);
+    function automatic string show(input [172:0] r);
+        return $sformatf("{theta %h tref %h eps %h alpha %h dalpha %h stage %0d ranged %0d drift %0d}",
+                         r[31:0], r[63:32], r[87:64], r[119:88], r[151:120], r[153:152], r[154],
+                         $signed(r[172:155]));
     endfunction
 
-    logic [154:0] shadow [0:255];
+    logic [172:0] shadow [0:255];
 
     // RESULT MONITOR
     logic [127:0] results [$];
@@ -103,6 +104,7 @@ module tb_range_state;
     // HOST PORT
     // One request at a time, shared by the script and the parallel tasks.
     semaphore host_lock = new(1);
+    longint   flags_cycle = -1;     // clock of the last REC_FLAGS write request
 
     task automatic host(input bit we, input [15:0] offset, input [31:0] data,
                         output bit err, output [31:0] rdata, output integer latency);
@@ -112,6 +114,8 @@ module tb_range_state;
         host_we     = we;
         host_offset = offset;
         host_wdata  = data;
+        if (we && offset[4:0] == 5'h14)
+            flags_cycle = cycle;
         @(negedge clk);
         host_req    = 1'b0;
         host_we     = $urandom;
@@ -140,19 +144,22 @@ module tb_range_state;
         return 16'h20 * m + 16'h4 * w;
     endfunction
 
-    task automatic host_set(input integer m, input [154:0] r, input bit upper_first = 0);
+    // REC_DRIFT carries junk above bit 17, which the write must ignore
+    task automatic host_stage(input integer m, input [172:0] r, input bit upper_first = 0);
         bit err;
         logic [31:0] rdata;
         integer latency, w, k;
         integer order [0:5];
-        logic [31:0] words [0:5];
+        logic [31:0] words [0:6];
+        logic [13:0] junk;
+        junk = 14'($urandom);
         words[0] = r[31:0];
         words[1] = r[63:32];
         words[2] = {8'd0, r[87:64]};
         words[3] = r[119:88];
         words[4] = r[151:120];
-        words[5] = {29'd0, r[153:152], r[154]};
-        order = upper_first ? '{3, 4, 0, 1, 2, 5} : '{0, 1, 2, 3, 4, 5};
+        words[6] = {junk, r[172:155]};
+        order = upper_first ? '{3, 4, 6, 0, 1, 2} : '{0, 1, 2, 3, 4, 6};
         for (k = 0; k < 6; k++) begin
             w = order[k];
             host(1, word_offset(m, w), words[w], err, rdata, latency);
@@ -161,12 +168,26 @@ module tb_range_state;
         end
     endtask
 
-    task automatic host_get(input integer m, output [154:0] r, output bit bad);
+    task automatic host_flags(input integer m, input [172:0] r);
+        bit err;
+        logic [31:0] rdata;
+        integer latency;
+        host(1, word_offset(m, 5), {29'd0, r[153:152], r[154]}, err, rdata, latency);
+        check(!err && latency <= 64, $sformatf("record %0d REC_FLAGS write err %0d after %0d clocks",
+                                               m, err, latency));
+    endtask
+
+    task automatic host_set(input integer m, input [172:0] r, input bit upper_first = 0);
+        host_stage(m, r, upper_first);
+        host_flags(m, r);
+    endtask
+
+    task automatic host_get(input integer m, output [172:0] r, output bit bad);
         bit err;
         logic [31:0] rdata;
         integer latency, w;
         bad = 0;
-        for (w = 0; w < 6; w++) begin
+        for (w = 0; w < 7; w++) begin
             host(0, word_offset(m, w), 0, err, rdata, latency);
             bad |= err || latency > 64;
             case (w)
@@ -178,6 +199,10 @@ module tb_range_state;
                 end
                 3: r[119:88] = rdata;
                 4: r[151:120] = rdata;
+                6: begin
+                    r[172:155] = rdata[17:0];
+                    bad |= rdata[31:18] != {14{rdata[17]}};
+                end
                 default: begin
                     r[154] = rdata[0];
                     r[153:152] = rdata[2:1];
@@ -189,7 +214,7 @@ module tb_range_state;
     // ROTATOR PORT
     longint last_rot = -10;
 
-    task automatic rot_read(input integer m, output [154:0] r, output integer latency);
+    task automatic rot_read(input integer m, output [172:0] r, output integer latency);
         @(negedge clk);
         while (cycle - last_rot < 2)
             @(negedge clk);
@@ -214,7 +239,7 @@ module tb_range_state;
     endtask
 
     // LOOP UPDATE PORT
-    task automatic loop_read(input integer m, output [154:0] r, output integer latency);
+    task automatic loop_read(input integer m, output [172:0] r, output integer latency);
         @(negedge clk);
         lu_rd = 1'b1;
         lu_modem = m;
@@ -234,9 +259,12 @@ module tb_range_state;
         end
     endtask
 
-    task automatic loop_write(input integer m, input [154:0] r, output integer latency);
+    longint loop_write_cycle = -1;
+
+    task automatic loop_write(input integer m, input [172:0] r, output integer latency);
         @(negedge clk);
         lu_wr = 1'b1;
+        loop_write_cycle = cycle;
         lu_modem = m;
         lu_wr_record = r;
         latency = 0;
@@ -250,13 +278,13 @@ module tb_range_state;
         end
         @(negedge clk);
         lu_wr = 1'b0;
-        lu_wr_record = {$urandom, $urandom, $urandom, $urandom, $urandom};
+        lu_wr_record = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
         lu_modem = $urandom;
     endtask
 
-    task automatic loop_commit(input integer m, input [154:0] old, input [154:0] new_record,
+    task automatic loop_commit(input integer m, input [172:0] old, input [172:0] new_record,
                                input integer hold);
-        logic [154:0] got;
+        logic [172:0] got;
         integer latency;
         loop_read(m, got, latency);
         check(latency <= 9, $sformatf("lu_rd of record %0d answered after %0d clocks", m, latency));
@@ -268,16 +296,21 @@ module tb_range_state;
 
     // SYMBOL DONE
     task automatic symbol_done(input integer frame, input integer symbol, input integer lcode,
-                               input [31:0] t_start, input bit want, input [127:0] expected);
+                               input [31:0] t_start, input bit want, input [127:0] expected,
+                               input integer window = 4);
+        longint strobe;
         @(negedge clk);
         r_symbol_done = 1'b1;
         r_tag = {10'd0, t_start, 8'd0, 1'b0, 1'b1, lcode[1:0], symbol[2:0], frame[15:0]};
+        strobe = cycle;
         @(negedge clk);
         r_symbol_done = 1'b0;
         r_tag = {$urandom, $urandom, $urandom};
         repeat (4) @(negedge clk);
+        while (want && results.size() == 0 && cycle - strobe < window + 2)
+            @(negedge clk);
         if (want) begin
-            check(results.size() == 1 && result_cycle[0] - cycle >= -6,
+            check(results.size() == 1 && result_cycle[0] - strobe <= window + 1,
                   $sformatf("frame %0d symbol 7: %0d ranging result records", frame, results.size()));
             if (results.size() > 0)
                 check(results[0] == expected, $sformatf("ranging result %h, expected %h", results[0], expected));
@@ -289,11 +322,11 @@ module tb_range_state;
     endtask
 
     // COMMANDS
-    task automatic compare_record(input string what, input integer m, input [154:0] got,
-                                  input [154:0] want, input [5:0] mask);
-        logic [154:0] keep;
-        keep = {{1{mask[5]}}, {2{mask[5]}}, {32{mask[4]}}, {32{mask[3]}}, {24{mask[2]}}, {32{mask[1]}},
-                {32{mask[0]}}};
+    task automatic compare_record(input string what, input integer m, input [172:0] got,
+                                  input [172:0] want, input [6:0] mask);
+        logic [172:0] keep;
+        keep = {{18{mask[6]}}, {1{mask[5]}}, {2{mask[5]}}, {32{mask[4]}}, {32{mask[3]}}, {24{mask[2]}},
+                {32{mask[1]}}, {32{mask[0]}}};
         check((got & keep) == (want & keep), $sformatf("%s of record %0d is %s, expected %s", what, m,
                                                        show(got), show(want)));
     endtask
@@ -302,9 +335,12 @@ module tb_range_state;
         integer fd, code, m, m2, w, hold, delay, clocks, n, latency, frame, symbol, lcode, want;
         integer owner, detected, candidate;
         logic [31:0] data, t_start, offset, tau, lm, phi, rdata;
-        logic [154:0] record, old, new_record, host_record, got;
+        logic [172:0] record, old, new_record, host_record, got;
         logic [127:0] result;
-        logic [5:0] mask;
+        logic [6:0] mask;
+        integer offset_sd, strict;
+        longint start;
+        logic [172:0] first_record;
         bit err, bad, release_next;
         string kind, dir;
 
@@ -371,7 +407,7 @@ module tb_range_state;
                     loop_read(m, got, latency);
                     check(got == old, $sformatf("lu_record %0d before the reset", m));
                     fork
-                        host_set(m2, {1'b1, 2'd2, 152'h5});
+                        host_set(m2, {18'h2AAAA, 1'b1, 2'd2, 152'h5});
                         begin
                             repeat (6) @(negedge clk);
                             rst_n = 1'b0;
@@ -402,6 +438,9 @@ module tb_range_state;
                     check(!bad && {got[153:152], got[154]} == data[2:0],
                           $sformatf("REC_FLAGS of record %0d after reset: ranged %0d stage %0d", m, got[154],
                                     got[153:152]));
+                    check(got[172:155] == 18'd0 && got[151:88] == 64'd0,
+                          $sformatf("record %0d after reset: drift %0d alpha %h dalpha %h", m,
+                                    $signed(got[172:155]), got[119:88], got[151:120]));
                 end
 
                 "I": begin
@@ -496,6 +535,103 @@ module tb_range_state;
                     join
                 end
 
+                "LOOPSETSD": begin
+                    // host commit queued behind the loop's lock, ranging result two clocks after it
+                    code = $fscanf(fd, "%d %h %h %d %h %d %d %d %h", m, old, new_record, hold, host_record,
+                                   frame, lcode, t_start, result);
+                    flags_cycle = -1;
+                    start = cycle;
+                    fork
+                        loop_commit(m, old, new_record, hold);
+                        begin
+                            @(negedge clk);
+                            host_set(m, host_record);
+                        end
+                        begin
+                            while (flags_cycle < 0)
+                                @(negedge clk);
+                            repeat (1) @(negedge clk);
+                            check(loop_write_cycle < start, "the loop write came before the ranging result");
+                            symbol_done(frame, 7, lcode, t_start, 1, result, 80);
+                        end
+                    join
+                end
+
+                "LOOPSDSET": begin
+                    // ranging result during the loop's lock, host commit right after it
+                    code = $fscanf(fd, "%d %h %h %d %h %d %d %d %h", m, old, new_record, hold, host_record,
+                                   frame, lcode, t_start, result);
+                    fork
+                        loop_commit(m, old, new_record, hold);
+                        begin
+                            repeat (3) @(negedge clk);
+                            fork
+                                symbol_done(frame, 7, lcode, t_start, 1, result, 80);
+                                begin
+                                    @(negedge clk);
+                                    host_set(m, host_record);
+                                end
+                            join
+                        end
+                    join
+                end
+
+                "SETSD": begin
+                    // staged words first, then REC_FLAGS and the ranging result offset_sd
+                    // clocks apart, the ranging result later for a positive offset
+                    code = $fscanf(fd, "%d %h %d %d %d %d %h %h %d", m, host_record, offset_sd, frame, lcode,
+                                   t_start, result, first_record, strict);
+                    host_stage(m, host_record);
+                    fork
+                        begin
+                            repeat (offset_sd < 0 ? -offset_sd : 0) @(negedge clk);
+                            host_flags(m, host_record);
+                        end
+                        begin
+                            repeat (offset_sd > 0 ? offset_sd : 0) @(negedge clk);
+                            symbol_done(frame, 7, lcode, t_start, 1, result, 80);
+                        end
+                    join
+                    host_get(m, got, bad);
+                    check(!bad, $sformatf("snapshot read of record %0d refused or malformed", m));
+                    if (got == first_record)
+                        $display("host commit and ranging result %0d clocks apart: host first", offset_sd);
+                    else if (got == host_record)
+                        $display("host commit and ranging result %0d clocks apart: ranging first", offset_sd);
+                    if (strict)
+                        compare_record("record after host commit and ranging result", m, got,
+                                       offset_sd > 0 ? first_record : host_record, 7'h7F);
+                    else
+                        check(got == first_record || got == host_record,
+                              $sformatf("record %0d after a host commit and a ranging result %0d clocks apart is %s, expected %s or %s",
+                                        m, offset_sd, show(got), show(first_record), show(host_record)));
+                end
+
+                "SDLOOP": begin
+                    // lu_rd delay clocks after r_symbol_done, wholly before or after the ranging write
+                    code = $fscanf(fd, "%d %h %h %h %d %d %d %h", m, old, first_record, new_record, delay, frame,
+                                   t_start, result);
+                    fork
+                        symbol_done(frame, 7, 0, t_start, 1, result, 80);
+                        begin
+                            repeat (delay) @(negedge clk);
+                            loop_read(m, got, latency);
+                            check(latency <= 9, $sformatf("lu_rd of record %0d answered after %0d clocks", m,
+                                                          latency));
+                            check(got == old || got == first_record,
+                                  $sformatf("lu_record %0d right after a ranging result is %s, expected %s or %s",
+                                            m, show(got), show(old), show(first_record)));
+                            if (got == first_record)
+                                $display("loop read %0d clocks after a ranging result: after its write", delay);
+                            else if (got == old)
+                                $display("loop read %0d clocks after a ranging result: before its write", delay);
+                            loop_write(m, new_record, latency);
+                            check(latency <= 9, $sformatf("lu_wr of record %0d acknowledged after %0d clocks",
+                                                          m, latency));
+                        end
+                    join
+                end
+
                 "RACE": begin
                     code = $fscanf(fd, "%d %h %h %d", m, old, new_record, hold);
                     race(m, old, new_record, hold);
@@ -584,7 +720,7 @@ module tb_range_state;
     // A loop commit from old to new while the rotator and the host read the
     // same record. Every read must be wholly old or wholly new, and never old
     // again once new was seen.
-    task automatic race(input integer m, input [154:0] old, input [154:0] new_record, input integer hold);
+    task automatic race(input integer m, input [172:0] old, input [172:0] new_record, input integer hold);
         bit running = 1;
         bit seen_new_rot = 0, seen_new_host = 0;
         integer rot_reads = 0, host_reads = 0;
@@ -596,7 +732,7 @@ module tb_range_state;
                 running = 0;
             end
             begin
-                logic [154:0] r;
+                logic [172:0] r;
                 integer latency;
                 while (running) begin
                     rot_read(m, r, latency);
@@ -609,7 +745,7 @@ module tb_range_state;
                 end
             end
             begin
-                logic [154:0] r;
+                logic [172:0] r;
                 bit bad;
                 while (running) begin
                     host_get(m, r, bad);
@@ -630,10 +766,10 @@ module tb_range_state;
     // in the gaps, checked against a shadow of what was written.
     task automatic stream(input integer count, input integer period);
         integer k, mm, latency, worst_read = 0, worst_ack = 0;
-        logic [154:0] r, fresh;
+        logic [172:0] r, fresh;
         longint start;
         for (k = 200; k < 240; k++) begin
-            shadow[k] = {$urandom, $urandom, $urandom, $urandom, $urandom};
+            shadow[k] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
             host_set(k, shadow[k]);
         end
         for (k = 0; k < count; k++) begin
@@ -647,7 +783,7 @@ module tb_range_state;
                     check(r == shadow[mm], $sformatf("stream lu_record %0d is %s, expected %s", mm, show(r),
                                                       show(shadow[mm])));
                     repeat (4) @(negedge clk);
-                    fresh = {$urandom, $urandom, $urandom, $urandom, $urandom};
+                    fresh = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
                     loop_write(mm, fresh, latency);
                     if (latency > worst_ack)
                         worst_ack = latency;
@@ -655,7 +791,7 @@ module tb_range_state;
                 end
                 begin
                     integer other, j;
-                    logic [154:0] r2;
+                    logic [172:0] r2;
                     for (j = 0; j < 3; j++) begin
                         other = 200 + $urandom % 40;
                         if (other != mm) begin
@@ -670,7 +806,7 @@ module tb_range_state;
             join
             if (k % 8 == 3) begin
                 mm = 200 + $urandom % 40;
-                fresh = {$urandom, $urandom, $urandom, $urandom, $urandom};
+                fresh = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
                 host_set(mm, fresh);
                 shadow[mm] = fresh;
             end

@@ -18,7 +18,7 @@ module tb_rotator;
     wire         rs_rd;
     wire   [7:0] rs_rd_modem;
     reg          rs_rd_valid = 1'b0;
-    reg  [154:0] rs_rd_record = 155'd0;
+    reg  [172:0] rs_rd_record = 173'd0;
 
     wire         r_valid;
     wire  [10:0] r_bin;
@@ -61,7 +61,7 @@ module tb_rotator;
 
     // MAP AND RECORDS
     reg  [20:0] map_mem [0:1023];
-    reg [154:0] records [0:255];
+    reg [172:0] records [0:255];
 
     always @(posedge clk)
         mr_entry <= map_mem[{mr_slot, mr_minislot}];
@@ -69,7 +69,7 @@ module tb_rotator;
     // RECORD RESPONDER
     // Answers one or two clocks after rs_rd with the record as it stood in
     // the rs_rd clock, and drives junk on the data lines otherwise.
-    reg  [154:0] answer_record;
+    reg  [172:0] answer_record;
     integer      answer_due = -1;
 
     always @(posedge clk) begin
@@ -86,7 +86,7 @@ module tb_rotator;
 
     always @(negedge clk) begin
         rs_rd_valid  <= answer_due == 1 && rst_n;
-        rs_rd_record <= answer_due == 1 ? answer_record : {$urandom, $urandom, $urandom, $urandom, $urandom};
+        rs_rd_record <= answer_due == 1 ? answer_record : {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     end
 
     // EXPECTED BINS
@@ -175,7 +175,7 @@ module tb_rotator;
     logic [10:0] km;
     logic [31:0] dalpha;
     logic [72:0] tag;
-    logic [154:0] record;
+    logic [172:0] record;
     logic [20:0] entry;
     string kind, dir;
     integer sent = 0;
