@@ -81,7 +81,11 @@ The host sequence is:
 6. Read each lane's ``UNDERRUN_COUNT`` 60 us later, which gives the phases the
    lane counted between its enable and the first replayed sample.
 7. Read the results FIFO every 40 us until the replay is done and for 1 ms
-   after it, then read the two traced symbols and the counters.
+   after it. During the replay each results read is followed by a read of
+   lane 2's ``OUT_POS``, and once it shows frame 1 symbol 2 the host takes a
+   snapshot of modem 20's record (see `Record reads`_).
+8. Take a snapshot of the record of every modem that the case's pages grant
+   or range, then read the two traced symbols and the counters.
 
 A lane counts every sample phase from its enable, and a phase without a sample
 is a zero sample. The replay cannot start in the phase of the enable, so each
@@ -93,6 +97,79 @@ equals the one written. Otherwise it runs the lane model again on the stream
 the lane saw (``lead`` zeros, then the replayed samples, with the start
 offset that was written) and compares with that. The comparison stays bit
 exact either way, and a different lead is reported in the log.
+
+Three modems of ``top_main`` have a sampling-clock drift. Modem 9 (port 1,
++45 ppm) and modem 35 (port 3, -30 ppm) are ranged in frame 0, which starts
+their drift at 0, and have 40 minislots on one side of DC in frame 1. A grant
+that wide reaches stage 2 and stays there, so the loop can update the drift
+at every symbol after the first. Modem 20 (port 2, +20 ppm) is preset with a
+drift of +12 ppm and has 40 minislots in frame 0 only.
+
+Record reads
+~~~~~~~~~~~~
+
+A snapshot is a ``REC_THETA`` read followed by reads of ``REC_TREF`` to
+``REC_DRIFT``, which return the words of that snapshot. The host reads the
+lane's ``OUT_POS`` before and after each batch of snapshots, and
+``check_top.py`` compares each snapshot, all seven words, with the records the
+model allows between the two positions.
+
+A commit for symbol ``s`` lands after bin 0 of ``s`` leaves the rotator and
+before the rotator reads the record for ``s + 1`` (``doc/spec.rst``,
+Next-symbol deadline). A ranging write lands just after symbol 7 of its frame.
+With ``OUT_POS`` at symbol ``p`` before the batch and ``q`` after it, every
+commit up to symbol ``p - 2`` must have landed, which leaves one symbol in
+hand, and commits up to symbol ``q`` may have. The snapshot must equal the
+record after the last commit that must have landed or after one of those that
+may have, as the commit lines give it (``drift`` is the last field of
+``lane<l>.commits``, or of the model run again for a different lead). A
+record whose last write is a ranging result is compared with the model's
+final record. A record that the host never wrote and that was never ranged is
+compared without ``theta_ref``, ``t_ref`` and ``eps21``, which are undefined
+after power-up. A snapshot whose possible records include any other write is
+undecided and fails.
+
+The main run reads where exactly one record is possible. Modem 20 of lane 2
+has no grant after frame 0 and is read from frame 1 symbol 2 on, and the end
+reads come after the results, when the pages have had no owners for several
+symbols. The comparison also fails if a lane has no end read, if the read
+during the replay is missing, or, after a whole replay, if no read shows a
+drift that the loop moved (non-zero and different from the host's preset).
+
+The figures below come from ``make test-toptb`` on the working tree on top of
+``16f878c``, in which every run passed (1,508 checks, 653 of them in
+``main``). Every snapshot had exactly one possible record and equalled it in
+all seven words. Within one data frame the drift reached about half of the
+offset for modem 9 and a third for modem 35, and modem 20's overshot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record read
+     - Clock offset
+     - ``REC_DRIFT``, equal to the model
+     - ``drift`` of the offset
+   * - lane 1, modem 9, end
+     - +45 ppm
+     - -23,369
+     - -48,318
+   * - lane 3, modem 35, end
+     - -30 ppm
+     - 11,887
+     - 32,212
+   * - lane 2, modem 20, frame 1 symbol 2 and end
+     - +20 ppm
+     - -32,600 (preset -12,885)
+     - -21,475
+   * - lane 0 modem 1, lane 1 modem 10, lane 3 modem 30, end
+     - 0
+     - 750, -1,796 and -2,234
+     - 0
+
+The records come to 160 more checks in ``main``, and the run's simulated time
+grew from 7.77 to 8.01 ms. The other five owners read a drift of 0. Their
+grants of 8 minislots or fewer never leave stage 0, and modem 25 is ranged in
+the last frame.
 
 Checks
 ------
@@ -131,6 +208,10 @@ Checks
    * - trace
      - trace buffer read over USB
      - both captured symbols equal ``lane<l>.bins``
+   * - records
+     - record registers over USB
+     - each snapshot equals a record that the model allows between the
+       ``OUT_POS`` reads around it (see `Record reads`_)
    * - counters
      - registers over USB
      - ``HAZARD_COUNT``, ``MAP_BUSY_COUNT``, ``RESULT_DROP_COUNT``, results
@@ -157,9 +238,11 @@ Runs
 ``make test-toptb`` builds the bench and runs ``tb/top/run_top.py``, which
 writes the case with the model, runs two simulations at a time and adds up
 their checks. A run without a closing line, with a non-zero exit or past its
-time-out counts as failed. The main run takes about 4.5 minutes, the R1 and
-R5 runs 2.5 minutes together and the two interface runs about 3 minutes. The
-Verilator build comes on top and takes several minutes on a loaded machine.
+time-out counts as failed. On a loaded machine the main run takes about 6
+minutes, the R1 and R5 runs 2.5 minutes together and the two interface runs
+about 4.5 minutes. The Verilator build comes on top and takes several minutes.
+The case is written again for every ``make test-toptb``, because a folder left
+from an older case or model would be compared without complaint.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +256,8 @@ Verilator build comes on top and takes several minutes on a loaded machine.
      - -20 ppm
      - case ``top_main``: two frames at L = 128 on all ports, preset modems,
        ranging in frame 0 (ports 1 and 3) and frame 1 (port 2), the owner's
-       data after it, a grant across DC, 45,489 samples per port
+       data after it, a grant across DC, three drifting modems, 45,489
+       samples per port
    * - ``r1_0ppm``
      - 0 ppm
      - 0 ppm
@@ -610,7 +694,9 @@ defined. ``SMOKE_NETLIST`` names another netlist file. The run covers:
 - the commit records that arrive within 3 ms after the replay
   (``+tail_reads=75``), compared in order with the model run on the stream
   each lane saw, at least one per lane, and the two symbols of lane 0 from
-  frame 0 read from the trace buffer.
+  frame 0 read from the trace buffer;
+- the end snapshots of every owner's record (see `Record reads`_), which
+  came after the netlist runs below and have run on the RTL build only.
 
 Lanes 1 and 3 range in frame 0 and commit first in frame 1, more than 1 ms
 after a replay cut at 9,000 samples ends. With the main run's 1 ms of reads
@@ -767,6 +853,12 @@ failed.
    * - one ``LUT4`` of the netlist inverted (``a_re`` bit 5 of lane 0's pilot
        estimator, ``setparam`` on the ``make synth`` netlist at ``867b8cd``)
      - netlist smoke test, all 48 commit records of lane 0 and traced symbol 1
+   * - the model's commit lines give a ``drift`` one higher than the record
+       holds (``commit_line`` in a copy of ``model/lane.py``), checked on the
+       ``main`` run's output
+     - ``check_top.py``, the 11 snapshots whose last write is a commit
+       (``REC_DRIFT -23369, model -23368`` for lane 1 modem 9), and not the
+       commit records, which carry no drift
 
 Fixed failures
 --------------
@@ -786,3 +878,9 @@ Not covered
   them, and the bench refuses such cases.
 - The ASIC clock-gate models at the top level.
 - The x36 ``INITVAL`` order of the block RAM model against the device.
+- A record read while commits to it may land. ``check_top.py`` accepts any of
+  the possible records then, but the main run reads only in gaps, where one
+  record is possible.
+- Convergence of the drift. One data frame after ranging is far too short for
+  it, so the run shows the drift path bit exact through the pins, not its
+  accuracy.

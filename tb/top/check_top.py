@@ -8,6 +8,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", ".."))
 
 from model import core  # noqa: E402
 from model import lane as ln  # noqa: E402
+from model import state  # noqa: E402
 
 SHOWN = 5
 
@@ -109,7 +110,7 @@ def case_expectation(folder, lane):
     return symbols, commits, ranging
 
 
-def rerun_expectation(streams, regs, lane, start_offset, lead, length):
+def lane_run(streams, regs, lane, start_offset, lead, length):
     # The lane as the core saw it: lead zero samples, the replayed part of the
     # case, and after a shortened replay the zero samples of the underruns
     # that followed, up to the case length so that every frame is complete.
@@ -122,9 +123,65 @@ def rerun_expectation(streams, regs, lane, start_offset, lead, length):
     tail = len(i) - length
     i = np.concatenate([np.zeros(lead, np.int64), i[:length], np.zeros(tail, np.int64)])
     q = np.concatenate([np.zeros(lead, np.int64), q[:length], np.zeros(tail, np.int64)])
-    result = ln.Lane(writes).run(i, q)
+    return ln.Lane(writes).run(i, q)
+
+
+def rerun_expectation(streams, regs, lane, start_offset, lead, length):
+    result = lane_run(streams, regs, lane, start_offset, lead, length)
     symbols = [(f, s, np.asarray(oi, np.int64), np.asarray(oq, np.int64)) for f, s, oi, oq in result.symbols]
     return symbols, result.commits, result.ranging
+
+
+def read_snapshots(path):
+    # when, lane, modem, OUT_POS before and after the batch, record words 0 to 6
+    rows = []
+    bad = []
+    with open(path) as source:
+        for line in source:
+            fields = line.split()
+            try:
+                if len(fields) != 12 or fields[0] not in ("mid", "end"):
+                    raise ValueError
+                rows.append((fields[0], int(fields[1]), int(fields[2]), int(fields[3], 16), int(fields[4], 16),
+                             [int(w, 16) for w in fields[5:]]))
+            except ValueError:
+                bad.append(line.rstrip())
+    return rows, bad
+
+
+def position(out_pos):
+    # symbol count of an OUT_POS value
+    return (out_pos & 0xFFFF) * 8 + ((out_pos >> 16) & 7)
+
+
+def commit_words(line):
+    record = state.Record(theta_ref=line[7], t_ref=line[8], eps21=line[3], alpha=line[4], dalpha=line[9],
+                          stage=line[10], ranged=1, drift=line[11])
+    return [ln.record_word(record, word) for word in range(7)]
+
+
+def possible_records(commits, ranging, modem, before, after, final):
+    # Record words the snapshot may hold. A commit of symbol s lands after bin
+    # 0 of s leaves the rotator and before bin 0 of s + 1, and a ranging write
+    # just after symbol 7 of its frame; one more symbol is left open on the
+    # early side. None stands for a record that no commit line gives. Event
+    # times count half symbols.
+    events = [(((c[0] & 0xFFFF) * 8 + c[1]) * 2, "commit", c) for c in commits if c[2] == modem]
+    events += [(((r[0] & 0xFFFF) * 8 + 7) * 2 + 1, "ranging", r) for r in ranging if r[1] == modem and r[2]]
+    events.sort(key=lambda e: e[0])
+    certain = [e for e in events if e[0] <= 2 * (before - 2)]
+    unsure = [e for e in events if 2 * (before - 2) < e[0] <= 2 * after + 1]
+    states = []
+    if not certain:
+        states.append(None if events else [ln.record_word(final, word) for word in range(7)])
+    for event in certain[-1:] + unsure:
+        if event[1] == "commit":
+            states.append(commit_words(event[2]))
+        elif event is events[-1]:
+            states.append([ln.record_word(final, word) for word in range(7)])
+        else:
+            states.append(None)
+    return states, len(unsure), events
 
 
 def read_bins(path):
@@ -188,6 +245,7 @@ def main(argv):
                     % (len(records), len(direct)))
 
     expectations = []
+    runs = []
     for lane in range(core.LANES):
         written = [d for s, k, a, d in regs if k == "W" and s == 0 and a == core.lane_address(lane, ln.START_OFFSET)]
         case_offset = written[-1]
@@ -200,6 +258,7 @@ def main(argv):
             print("lane %d: %d phases before the first sample against a start offset of %d (case %d), "
                   "model run again on %d samples" % (lane, lead, start_offset, case_offset, replay_length))
             expectations.append(rerun_expectation(streams, regs, lane, start_offset, lead, replay_length))
+        runs.append((start_offset, lead))
 
     cut = replay_length < case_length
     for lane in range(core.LANES):
@@ -257,8 +316,63 @@ def main(argv):
                         % (lane, key[0], key[1], len(rows)))
         tally.check(len(keys) >= 1, "trace holds at least one symbol (%d)" % len(keys))
 
+    check_snapshots(tally, args.run, run, streams, regs, expectations, runs, replay_length)
+
     print("%d passed, %d failed" % (tally.passed, tally.failed))
     return 1 if tally.failed else 0
+
+
+def check_snapshots(tally, folder, run, streams, regs, expectations, runs, replay_length):
+    # Records read over USB against the state the model gives between the two
+    # OUT_POS reads of their batch
+    path = os.path.join(folder, "records.txt")
+    tally.check(os.path.exists(path), "record snapshots read over USB")
+    if not os.path.exists(path):
+        return
+    rows, bad = read_snapshots(path)
+    tally.check(not bad, "record snapshot lines parsed (%d unparsed)" % len(bad))
+    finals = {}
+    moved = 0
+    for when, lane, modem, before, after, words in rows:
+        _, commits, ranging = expectations[lane]
+        name = "lane %d modem %d %s record" % (lane, modem, when)
+        if lane not in finals:
+            start_offset, lead = runs[lane]
+            finals[lane] = lane_run(streams, regs, lane, start_offset, lead, replay_length).records
+        states, unsure, events = possible_records(commits, ranging, modem, position(before), position(after),
+                                                  finals[lane][modem])
+        written = any(k == "W" and t == 0 and a == core.lane_address(lane, ln.record_address(modem, ln.REC_FLAGS))
+                      for t, k, a, d in regs) or any(e[1] == "ranging" for e in events)
+        # theta_ref, t_ref and eps21 of a record never written are undefined
+        compared = range(7) if written else range(3, 7)
+        if None in states:
+            tally.check(False, "%s: %d possible records, one set by a write no commit line gives"
+                        % (name, len(states)))
+            continue
+        match = [w for w in states if all(words[k] == w[k] for k in compared)]
+        drift = state.signed(words[ln.REC_DRIFT], 32)
+        tally.check(bool(match), "%s between frame %d symbol %d and frame %d symbol %d: REC_DRIFT %d, "
+                    "model %s, %d possible record%s (%d commits open)"
+                    % (name, before & 0xFFFF, (before >> 16) & 7, after & 0xFFFF, (after >> 16) & 7, drift,
+                       " or ".join(str(state.signed(w[ln.REC_DRIFT], 32)) for w in states), len(states),
+                       "" if len(states) == 1 else "s", unsure))
+        if not match:
+            print("  read  %s" % " ".join("%08x" % v for v in words))
+            for w in states:
+                print("  model %s" % " ".join("%08x" % v for v in w))
+        preset = [d for t, k, a, d in regs
+                  if k == "W" and t == 0 and a == core.lane_address(lane, ln.record_address(modem, ln.REC_DRIFT))]
+        if drift != 0 and drift != state.signed(preset[-1] if preset else 0, 32):
+            moved += 1
+    for lane in range(core.LANES):
+        tally.check(any(r[0] == "end" and r[1] == lane for r in rows), "lane %d records read at the end" % lane)
+    if "mid_record" in run:
+        lane, modem = [int(v) for v in run["mid_record"].split()[:2]]
+        tally.check(any(r[:3] == ("mid", lane, modem) for r in rows),
+                    "lane %d modem %d record read during the replay" % (lane, modem))
+    # a shortened replay leaves the drifting modems without data
+    if replay_length == len(streams[0][0]):
+        tally.check(moved > 0, "%d record reads show a drift moved by the loop" % moved)
 
 
 if __name__ == "__main__":

@@ -1,6 +1,7 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -17,9 +18,13 @@ CLOSING = re.compile(r"^(\d+) passed, (\d+) failed\s*$")
 # again whenever a run measures other values.
 LEADS = ["+lead0=22", "+lead1=18", "+lead2=13", "+lead3=9"]
 
+# Lane 2's modem 20 has grants in frame 0 only, so its record holds still
+# through frame 1, where the main run reads it.
+MID_RECORD = ["+mid_lane=2", "+mid_modem=20", "+mid_frame=1", "+mid_symbol=2"]
+
 # name, test, case or None, plusargs, compared with the model afterwards
 RUNS = {
-    "main": ("main", "top_main", ["+lvds_ppm=250", "+ref_ppm=-20", "+seed=1"] + LEADS, True),
+    "main": ("main", "top_main", ["+lvds_ppm=250", "+ref_ppm=-20", "+seed=1"] + LEADS + MID_RECORD, True),
     "r1_0ppm": ("r1", None, ["+lvds_ppm=0", "+ref_ppm=0", "+seed=2", "+loss", "+held"], False),
     "r1_p100": ("r1", None, ["+lvds_ppm=100", "+ref_ppm=0", "+seed=3"], False),
     "r1_m100": ("r1", None, ["+lvds_ppm=-100", "+ref_ppm=0", "+seed=4"], False),
@@ -49,9 +54,10 @@ def closing_counts(path):
 
 
 def make_case(name, folder, log):
+    # Written again for every run, because a folder from an older case or
+    # model would be compared without complaint.
     target = os.path.join(folder, name)
-    if os.path.exists(os.path.join(target, "regs.txt")):
-        return target
+    shutil.rmtree(target, ignore_errors=True)
     with open(log, "w") as out:
         code = subprocess.call([sys.executable, "-m", "model.cases",
                                 os.path.join(ROOT, "tests", "cases", name + ".json"), target],

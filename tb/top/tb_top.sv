@@ -58,6 +58,9 @@ module tb_top;
     localparam int L_UNDERRUNS  = 'h003C;
     localparam int L_RANGING    = 'h0040;
     localparam int L_COMMITS    = 'h0044;
+    localparam int L_OUT_POS    = 'h0024;
+    localparam int L_MAPS       = 'h10000;
+    localparam int L_RECORDS    = 'h20000;
 
     localparam int CAUSE_HOST = 1;
     localparam int CAUSE_LOST = 3;
@@ -77,6 +80,10 @@ module tb_top;
     int      trace_symbol;
     real     jitter_ps;
     int      skew_levels;
+    int      mid_lane;                         // record read while the replay runs, -1 for none
+    int      mid_modem;
+    int      mid_frame;
+    int      mid_symbol;
 
     initial begin
         if (!$value$plusargs("test=%s", test_name)) test_name = "main";
@@ -92,6 +99,10 @@ module tb_top;
         if (!$value$plusargs("trace_symbol=%d", trace_symbol)) trace_symbol = 0;
         if (!$value$plusargs("jitter_ps=%f", jitter_ps)) jitter_ps = 30.0;
         if (!$value$plusargs("skew_levels=%d", skew_levels)) skew_levels = 0;
+        if (!$value$plusargs("mid_lane=%d", mid_lane)) mid_lane = -1;
+        if (!$value$plusargs("mid_modem=%d", mid_modem)) mid_modem = 0;
+        if (!$value$plusargs("mid_frame=%d", mid_frame)) mid_frame = 0;
+        if (!$value$plusargs("mid_symbol=%d", mid_symbol)) mid_symbol = 0;
         for (int l = 0; l < 4; l++)
             if (!$value$plusargs($sformatf("lead%0d=%%d", l), lane_lead[l])) lane_lead[l] = 0;
         void'($urandom(seed));
@@ -551,6 +562,23 @@ module tb_top;
     logic [31:0] setup_data[$];
     int          later_writes;
     logic [31:0] expected_read [int];
+    bit          case_owner [4][256];          // modems the case's pages grant or range
+
+    // Owners named by map entries and headers
+    function automatic void note_owner(int addr, logic [31:0] data);
+        int lane;
+        int offset;
+        if (addr < A_CORE || addr >= A_CORE + 4 * LANE_SPAN)
+            return;
+        lane = (addr - A_CORE) / LANE_SPAN;
+        offset = (addr - A_CORE) % LANE_SPAN - L_MAPS;
+        if (offset < 0 || offset >= 8 * 'h400)
+            return;
+        if (offset % 'h400 < 'h200 && data[8])
+            case_owner[lane][data[7:0]] = 1'b1;
+        else if (offset % 'h400 == 'h200 && data[16])
+            case_owner[lane][data[31:24]] = 1'b1;
+    endfunction
 
     task automatic load_case();
         int    fd;
@@ -584,6 +612,7 @@ module tb_top;
             if (kind == "W" && sample == 0) begin
                 setup_addr.push_back(addr);
                 setup_data.push_back(data);
+                note_owner(addr, data);
             end else if (kind == "W")
                 later_writes++;
             else

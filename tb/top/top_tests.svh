@@ -41,6 +41,33 @@
         $fclose(fd);
     endtask
 
+    // RECORD SNAPSHOTS
+    // A lane's OUT_POS is read before and after each batch, which tells the
+    // model comparison the symbols whose commits may have landed meanwhile.
+    int record_fd = 0;
+
+    task automatic snapshot_records(int lane, int modems[$], string when);
+        int          base = A_CORE + LANE_SPAN * lane;
+        logic [31:0] pos_first;
+        logic [31:0] pos_last;
+        string       words[$];
+        read_ok(base + L_OUT_POS, pos_first);
+        foreach (modems[i]) begin
+            string text;
+            text = "";
+            for (int w = 0; w < 7; w++) begin
+                logic [31:0] value;
+                read_ok(base + L_RECORDS + 'h20 * modems[i] + 4 * w, value);
+                text = {text, $sformatf(" %08x", value)};
+            end
+            words.push_back(text);
+        end
+        read_ok(base + L_OUT_POS, pos_last);
+        foreach (modems[i])
+            $fdisplay(record_fd, "%s %0d %0d %08x %08x%s", when, lane, modems[i], pos_first, pos_last, words[i]);
+        $fflush(record_fd);
+    endtask
+
     task automatic write_results();
         int fd;
         fd = $fopen({out_dir, "/results.txt"}, "w");
@@ -97,9 +124,13 @@
         int          addrs[$];
         logic [31:0] values[$];
         int          tail_reads;                 // result reads every 40 us after the replay
+        bit          mid_done;
 
         load_case();
         check(later_writes == 0, $sformatf("case has %0d writes after sample 0", later_writes));
+        record_fd = $fopen({out_dir, "/records.txt"}, "w");
+        if (mid_lane >= 0)
+            record("mid_record", $sformatf("%0d %0d %0d %0d", mid_lane, mid_modem, mid_frame, mid_symbol));
         lvds.load_files(case_dir);
 `ifndef NETLIST
         open_core_watch();
@@ -167,14 +198,27 @@
 
         // Results are read while the replay runs, and for a while after it so
         // that the symbols the lanes hold back are pushed out by the underruns.
+        mid_done = 1'b0;
         forever begin
             int count;
             read_results(256, count);
+            if (mid_lane >= 0 && !mid_done) begin
+                read_ok(A_CORE + LANE_SPAN * mid_lane + L_OUT_POS, value);
+                if (value[15:0] > mid_frame || (value[15:0] == mid_frame && value[18:16] >= mid_symbol)) begin
+                    int modems[$];
+                    modems.push_back(mid_modem);
+                    snapshot_records(mid_lane, modems, "mid");
+                    mid_done = 1'b1;
+                end
+            end
             read_ok(A_REP_STATUS, value);
             if (value[1] || value[2] || link_broken)
                 break;
             #(40_000_000);
         end
+        if (mid_lane >= 0)
+            check(mid_done, $sformatf("lane %0d modem %0d record read from frame %0d symbol %0d on, during the replay",
+                                      mid_lane, mid_modem, mid_frame, mid_symbol));
         check(value[2:0] == 3'b010, $sformatf("replay ends done and not stopped, status %0x", value[2:0]));
         $display("%s replay done, %0d results so far", us_now(), usb_results.size());
         if (!$value$plusargs("tail_reads=%d", tail_reads))
@@ -198,6 +242,16 @@
         check(replay_word_bad == 0, $sformatf("replay engine received %0d of %0d words different from the SDRAM contents",
                                               replay_word_bad, replay_word_count));
 `endif
+
+        // Records of every owner
+        for (int l = 0; l < 4; l++) begin
+            int modems[$];
+            for (int m = 0; m < 256; m++)
+                if (case_owner[l][m])
+                    modems.push_back(m);
+            snapshot_records(l, modems, "end");
+        end
+        $fclose(record_fd);
 
         read_trace_window(trace_lane);
         final_counts();
