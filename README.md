@@ -60,7 +60,8 @@ names the commit or run it comes from.
 |---|---|
 | Carrier offset below 2% on 95% of bursts, drift set | met in the model at `c7c8c81`: 98.8%, 98.8%, 99.1% at prefixes 128, 256, 512; the release 1.0 carrier run gives 98.8%, 99.6%, 99.6% (`runs/model_performance.rst`) |
 | Slope error below 0.1 rad on 95% of bursts | missed at `c7c8c81`: 63.4%, 68.8%, 64.7% (best of three attempts 74.7%); the held loop gives 17.2%, 17.5%, 14.7%, so the measure fails where it should (known issue 16) |
-| RTL bit-exact with the model, drift of both signs, silences past each cap, re-ranging, host writes around reads and commits, `t_ref` ahead | met: `make test-coretb` at `c7c8c81`, 13 cases on all four lanes, 9,651,699 checks passed, 0 failed, FPGA and ASIC wrappers |
+| RTL bit-exact with the model, drift of both signs, silences past each cap, re-ranging, host writes around reads and commits, `t_ref` ahead | met: `make test-coretb` at `c7c8c81`, 13 cases on all four lanes, 9,651,699 checks passed, 0 failed, FPGA and ASIC wrappers; independent unit testbenches `make test-utest` at `b477eca` with the testbenches of `16f878c`, 1,273,407 passed, 0 failed, every planted drift fault caught (`doc/units/unit_tests.rst`) |
+| Top-level run with drifting modems, pins to USB, host reading the drift | met: `make test-toptb` on the tree of `2b019a2`, 1,508 passed, 0 failed, with modems at +45, -30 and +20 ppm and `REC_DRIFT` read mid-run and at the end equal to the model (`doc/units/top_tb.rst`) |
 | Unit sizes within 110%, no new EBR or multiplier | met at `c7c8c81`: rotator 904 LUT and 938 FF (limits 974 and 988), pilot estimators and loop update 3,362 and 2,152 (3,465 and 2,300), burst map and ranging state 2,032 and 1,466 (2,066 and 1,546) (`make unit-sizes`, `runs/unit_sizes.rst`) |
 | Next-symbol deadline, one commit per 64 clocks, `HAZARD_COUNT` 0 | met at `c7c8c81`: 88 to 90 clocks from last pilot to record write at every prefix against 256 (`runs/core_deadline.rst`) |
 | Lane out of context at 68 MHz on three seeds | met at `c7c8c81`: 76.3, 82.7 and 81.4 MHz (`runs/lane_ooc.rst`) |
