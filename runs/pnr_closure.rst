@@ -1098,3 +1098,59 @@ one unreadable route delay.
 The SDF has no skew for the global clock network, so clock skew is not
 checked. The smallest slack (0.317 ns) is the most skew that the closest
 pair of registers could take.
+
+Run 25: the drift RTL with the release 1.0 floorplan
+----------------------------------------------------
+
+Run 25 is ``make synth`` and ``make pnr-seeds`` on a clean checkout of
+``b477eca``, the drift RTL with the constraints, floorplan and flow of
+release 1.0, to see whether the change moved the closure before the release
+run. It is not the release criterion, because only place and route ran.
+
+.. list-table:: Run 25, routed maximum frequency (MHz) and worst hold slack (ns)
+   :header-rows: 1
+
+   * - Seed
+     - Placement wirelength
+     - Outcome
+     - word_clk
+     - sdram_clk
+     - core_clk
+     - usb_clk
+   * - 1
+     - 493,355
+     - routed in 27 min, every check passed
+     - 122.7, hold 0.359
+     - 140.1, hold 0.359
+     - 58.7, hold 0.263
+     - 79.8, hold 0.359
+   * - 2
+     - 521,211
+     - 5,293 overused wires at iteration 34, growing, stopped after 40 min
+     -
+     -
+     -
+     -
+   * - 3
+     - 534,677
+     - 5,403 at iteration 39, growing, stopped after 40 min
+     -
+     -
+     -
+     -
+   * - 4
+     - 504,941
+     - 4,492 at iteration 35, growing, stopped after 40 min
+     -
+     -
+     -
+     -
+
+Seed 1 meets every clock, setup and hold, with its crossings, I/O registers
+and falling-edge transfers in bound (``flow/check_seeds.py``, "1 passed").
+Its worst hold slack is 0.263 ns on ``core_clk``, into the write address of
+an FFT delay line's LUT RAM. The three other seeds placed above 500,000 and
+diverged in router2, as seeds above about 495,000 have since run 11, so we
+stopped them to free the machine. The drift change therefore leaves the
+closure where release 1.0 had it: the committed seed closes, and the
+convergence of the others is the open item of the floorplan work.
