@@ -53,8 +53,11 @@ coverage, `make fulldepth` the full-depth capture and replay, and
 Release 1.1 adds sampling-clock drift tracking (`doc/spec.rst`, Loop update
 and Record read). The drift RTL landed at `c7c8c81`; the full-device closure
 of release 1.0 (runs 23 and 24 at `b5c459c` and `b5675e7`) is for the RTL
-before it, and the closure of the drift RTL has not been run yet. Each figure
-names the commit or run it comes from.
+before it, and the release closure of the drift RTL has not been run yet. Run 25
+placed and routed the drift RTL of `b477eca` with the release 1.0 floorplan:
+seed 1 meets every clock, setup and hold (core_clk 58.7 MHz, worst hold
+0.263 ns), and seeds 2 to 4 diverged in router2 (`runs/pnr_closure.rst`,
+run 25). Each figure names the commit or run it comes from.
 
 | Drift target | State |
 |---|---|
@@ -160,4 +163,5 @@ Release 1.0 status, from before the drift RTL:
     estimate also exceeds the 7 ppm bound of the stage caps at the 95th
     percentile (21 to 26 ppm), and the gap case passes 7 of 8 bursts
     (`runs/model_performance.rst`).
-17. The full-device closure of the drift RTL (release 1.1) has not been run.
+17. The release closure of the drift RTL (release 1.1) has not been run: run
+    25 placed and routed it on four seeds, of which only seed 1 converged.
