@@ -87,7 +87,7 @@ Release 1.0 status, from before the drift RTL:
 | Full-depth capture and replay | met: `make fulldepth` in run 23 at `b5c459c`, 5,592,404 samples per port captured and replayed in order, no dry pull, 9 passed, 0 failed; the refresh, SDRAM reset and retrain checks belong to other scenarios and print NOT RUN |
 | Full-device timing | met in runs 23 and 24 at `b5c459c` and `b5675e7`: seed 1 word 127.5, sdram 133.9, core 60.5 and usb 80.3 MHz; seed 2 word 135.7, sdram 152.0, core 61.0 and usb 77.5 MHz; seeds 3 and 4 stopped unrouted at the limit (`runs/pnr_closure.rst`) |
 | Hold | worst hold slack from the routed SDF at the speed-8 minimum delays, run 24's seeds 1 and 2: 0.317 ns (core_clk, seed 1), every clock positive; `flow/check_timing.py` fails on a negative or missing hold figure since `10f7e97` (`runs/pnr_closure.rst`, Hold from the routed SDF) |
-| Whole-design size | 58,188 TRELLIS_COMB (69%), 50,139 TRELLIS_FF, 152 DP16KD, 76 MULT18X18D and 149 I/O after packing, `make pack` in CI at `bf761ad`; the specification's unit sizes are estimates |
+| Whole-design size | 59,807 TRELLIS_COMB (71%), 50,803 TRELLIS_FF, 152 DP16KD and 76 MULT18X18D after packing, `make pack` in CI at `2b019a2` with the drift RTL (58,188 COMB and 50,139 FF at `bf761ad` before it); the specification's unit sizes are estimates, and the out-of-context checks report sizes beside them without failing on them |
 | Clock crossings | checked on every routed seed by `flow/check_crossings.py`, data, enable and reset pins; in bound on seeds 1 and 2 of run 23 and on every routed seed of runs 13 to 22 |
 | I/O timing | budgets in `doc/io_timing.rst`: worst margins SDRAM 0.51 ns, LVDS 0.43 ns, USB 0.39 ns, each on assumed board and part figures; I/O registers and the falling-edge USB input transfers checked on every routed seed, the transfers with 5.55 ns of margin or more on seeds 1 and 2 of run 23 |
 | Line coverage | met: `make coverage` in run 23 at `b5c459c`, 95.2% of the RTL's lines, 3,695 of 3,882 (`runs/coverage.rst`) |
@@ -95,8 +95,8 @@ Release 1.0 status, from before the drift RTL:
 | Bitstream | `make bitstream` in run 23 packed seed 1 at `b5c459c` after checking its key and timing: 1,651,498 bytes |
 | Netlist smoke test | met: `make smoke-toptb` in run 23 on the netlist of `b5c459c` that went to place and route, 319 passed, 0 failed |
 | Four-state run | met: `make xcheck-toptb` in run 23 at `b5c459c`, 6 passed, 0 failed |
-| Planted faults | every live row of `tests/mutations.tsv` caught in CI at `bf761ad` (rows 1, 3, 8, 9, 10, 13); shell rows 14, 15 and 17, flow row 18 and drift row 19 caught when run alone on clean checkouts of `ff3c9e0`, `289b822`, `a98be30` and `1aa832f`; rows 5, 12 and 16 shown equivalent, rows 2, 4, 6 and 7 gone with their lines and row 11 not building (`runs/planted_faults.rst`) |
-| CI | `.ci/run` passed on a clean checkout of `bf761ad` with an empty HOME in 22 min 4 s, with two place-and-route seeds running beside it (19 min 25 s at `9723106`); `make ci` passed in run 23 at `b5c459c` in about 17 minutes, as the first stage of `make release` |
+| Planted faults | every live row of `tests/mutations.tsv` caught in CI at `2b019a2`: rows 1, 3, 8, 9, 10 and 13, shell rows 14, 15 and 17, flow row 18 and drift row 19 (11 passed, 0 failed); rows 5, 12 and 16 shown equivalent, rows 2, 4, 6 and 7 gone with their lines and row 11 not building (`runs/planted_faults.rst`) |
+| CI | `.ci/run` passed on a clean checkout of `2b019a2` with an empty HOME in 26 min 0 s, with three to seven place-and-route processes running beside it (test-coretb 9,652,403, test-toptb 1,508, test-utest 1,273,407); at `bf761ad` it took 22 min 4 s beside two seeds and 19 min 25 s at `9723106` |
 
 ## Known issues
 
