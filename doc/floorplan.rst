@@ -1,12 +1,12 @@
 Floorplan
 =========
 
-The LFE5U-85F has 126 columns and 95 rows of tiles. Its 208 EBR sit in rows
-22, 46, 70 and 82 and its 156 multipliers in rows 10, 34 and 58, each row
-across the whole width, so every lane can reach block RAM and multipliers in
-whatever columns it is placed. A lane needs 33 EBR and 19 multipliers (the
-plan's 26 before the shared CORDIC), against 52 EBR and 39 multipliers in a
-quarter of the columns.
+The LFE5U-85F has 126 columns and 95 rows of tiles, with logic in columns 2
+to 124. Its 208 EBR sit in rows 22, 46, 70 and 82 and its 156 multipliers in
+rows 10, 34 and 58, each row across the whole width, so a band of columns
+over the full height holds its share of every block RAM and multiplier row.
+A lane needs 33 EBR and 19 multipliers (the plan's 26 before the shared
+CORDIC), against 52 EBR and 39 multipliers in a quarter of the columns.
 
 The I/O fixes three places on the die:
 
@@ -17,9 +17,9 @@ The I/O fixes three places on the die:
   on the top edge.
 
 ``flow/floorplan.py`` is a nextpnr pre-place script. It keeps the word
-domain and the capture FIFOs in one rectangle beside bank 6, and leaves the
-rest to the placer: the SDRAM side and the host blocks follow their pins, and
-the core spreads its four lanes over the rest of the die.
+domain and the capture FIFOs in one rectangle beside bank 6, each lane in a
+band of columns, and capture and replay beside the SDRAM pins. The host
+blocks are left to the placer and follow the USB pins.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +32,34 @@ the core spreads its four lanes over the rest of the die.
      - ``u_lvds``, and the far side of ``u_capture.u_link`` (its FIFOs, the refusal count and the credits)
      - 0 to 34
      - 36 to 94
+   * - ``lane0``
+     - ``u_core.g_lane[0]``
+     - 0 to 42
+     - 0 to 94
+   * - ``lane1``
+     - ``u_core.g_lane[1]``
+     - 28 to 70
+     - 0 to 94
+   * - ``lane2``
+     - ``u_core.g_lane[2]``
+     - 56 to 98
+     - 0 to 94
+   * - ``lane3``
+     - ``u_core.g_lane[3]``
+     - 82 to 126
+     - 0 to 94
+   * - ``sdram_a``
+     - ``u_capture.u_sdram_a``
+     - 104 to 126
+     - 0 to 56
+   * - ``sdram_b``
+     - ``u_capture.u_sdram_b``
+     - 104 to 126
+     - 46 to 94
+   * - ``capture``
+     - the rest of ``u_capture`` but the crossing ``u_capture.u_link``
+     - 100 to 126
+     - 26 to 78
 
 The register hops of the capture crossing get bands of columns, chosen by
 the name of each flop's output net: hop 1 stays in ``lvds``, and hops 2, 3
@@ -65,8 +93,90 @@ matches one of the bands. The first bands ended at column 90, and on seed 1
 of run 18 the writer sat at column 123, so the last hop reached it through a
 4.6 ns route; the bands were moved 14 to 20 columns to the right.
 
+Lane bands
+----------
+
+The lanes share only the sample timing, the register bus and the result
+merge, so each lane has a band of columns over the full height, with its
+block RAM and multipliers. Bands of neighbouring lanes overlap by 15 to 17
+columns, and the placer sets the boundary between two lanes inside the
+overlap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - LUT sites
+     - EBR
+     - Multipliers
+   * - ``lane0``
+     - 27,880
+     - 72
+     - 54
+   * - ``lane1``
+     - 29,240
+     - 72
+     - 54
+   * - ``lane2``
+     - 29,240
+     - 72
+     - 54
+   * - ``lane3``
+     - 29,240
+     - 72
+     - 54
+
+A lane packs to 11,600 to 12,600 LUTs and 10,400 to 10,800 flip-flops, about
+40% of its band. The die as a whole is 70% full in LUTs, so the bands
+together must cover every column. When they ended at column 114 to leave the
+right edge to capture and replay, the static placer did not spread the
+lanes, its wirelength after legalisation rose by 23% to 40%, and router2
+did not converge (run B of ``runs/pnr_regions.rst``).
+
+Without the bands the placer mixed the lanes, and the middle 80% of a lane's
+block RAM spread over 40 to 108 columns. On the two seeds that did not
+converge in run 24 (``b5675e7``), the ranging state and loop update of one
+or two lanes (the record memory, the commit engine and their 173-bit record
+and 88-bit write buses) sat on block RAM row 22 beside the register bank,
+the bridge and the clock monitor. On seed 4, 85% of router2's overuse at
+iteration 25 lay in columns 32 to 79 and rows 8 to 47, and it grew there
+until the time limit. With the bands every seed of runs A, C, D and E of
+``runs/pnr_regions.rst`` converged.
+
+Yosys merges identical logic of two lanes (parts of the symbol timing and of
+the ranging state's result flags), and of the two SDRAM controllers (a carry
+chain of 73 cells). These clusters have members in two regions, so the
+script leaves them free: 277 cells, 198 of them in the lanes.
+
+Capture and replay
+------------------
+
+Capture and replay sit on the right edge between the SDRAM pins: SDRAM A in
+rows 11 to 50 (data in rows 11 to 32) and SDRAM B in rows 53 to 92 (data in
+rows 71 to 92). The last lane band reaches the edge, and three regions keep
+the block by its pins:
+
+- ``sdram_a`` and ``sdram_b`` hold each controller beside its own pins. The
+  two overlap in rows 46 to 56.
+- ``capture`` holds the writer, the reader, the replay FIFOs and the register
+  block between the two controllers.
+- The near FIFO of the capture crossing stays free and follows the writer,
+  and the hops keep their bands.
+
+Without these regions the lanes took the right edge, capture and replay
+went to the bottom rows and as far left as column 60, and sdram_clk missed
+on every seed by up to 1.3 ns through routes of up to 6.7 ns to SDRAM A's
+data registers (run A). With ``capture`` alone over the full height, the
+whole block followed the capture crossing into the bottom rows, which the
+lanes leave free, and SDRAM A's controller sat in rows 68 to 86 (run C). With the two controller
+regions added, the writer still sat near row 88, up to 40 rows from SDRAM
+A's controller (run D), so ``capture`` is limited to rows 26 to 78. In
+run E the writer sits against the lower edge of that region (median row 73
+to 75), SDRAM A's controller in rows 38 to 54 and SDRAM B's in rows 55 to 92,
+and sdram_clk met on all four seeds.
+
 Regions are given to ``flow/pnr.sh`` with ``--pre-place flow/floorplan.py``.
-The placement picture of each routed run is in its record in ``runs/``.
+Placement pictures of routed runs are in their records in ``runs/``.
 
 Placement without the region
 ----------------------------
@@ -78,9 +188,11 @@ alignment logic to column 45, away from its pins (run 6 of
 die to its pins and the four hops shared the last 35 columns. With the region the word domain and the FIFOs sit in columns 2 to
 34, and the hops spread from column 21 to 124 (run 8).
 
-The SDRAM and host regions of the first version are gone. The SDRAM side
-lands beside its pins without one, and with one the router did not converge:
-3,112 and 5,037 wires were still overused after 55 and 49 iterations (run 7).
+The SDRAM and host regions of the first version were dropped: without lane
+bands the SDRAM side landed beside its pins without one, and with one the
+router did not converge (3,112 and 5,037 wires still overused after 55 and
+49 iterations, run 7). The lane bands changed that, and capture and replay
+have regions again (above).
 
 Clusters and regions
 --------------------
@@ -112,4 +224,6 @@ every seed it placed from run 4 to run 22 but one: seed 3 of run 21 stayed in it
 strict legalisation for 100 minutes until the run's time limit stopped it,
 with the same netlist and regions on which seeds 1, 2 and 4 legalized; the
 cause was not found. The heap placer still stopped on a flip-flop of the
-capture writer, and it was not used further.
+capture writer, and it was not used further. The script constrains
+multipliers as well, and with the lane bands the static placer legalized
+every seed of runs A to E of ``runs/pnr_regions.rst``.

@@ -838,6 +838,9 @@ def summarise(cells, entry, top_count, through, below, labels=None):
                              "path": [[step[0], "%s.%s" % step[2], step[3]] for step in point["steps"]]}
                             for point in chosen]
     worst = points[0]
+    # Endpoints as late as the worst one, since nextpnr may name any of them
+    entry["worst_ties"] = [[point["steps"][0][1][0], point["cell"]] for point in points
+                           if point["slack"] <= worst["slack"] + 0.001]
     entry["worst_path"] = [[step[0], "%s.%s" % step[1], "%s.%s" % step[2], step[3]] for step in worst["steps"]]
     for point in points:
         del point["steps"]
@@ -859,7 +862,9 @@ def acceptance(report, clock, entry):
     }
     check = entry["acceptance"]
     check["error"] = (check["delay"] - nextpnr_delay) / nextpnr_delay
-    check["same_cells"] = check["start"] == check["nextpnr_start"] and check["end"] == check["nextpnr_end"]
+    ties = {tuple(pair) for pair in entry.get("worst_ties", [])}
+    check["same_cells"] = ((check["start"] == check["nextpnr_start"] and check["end"] == check["nextpnr_end"])
+                           or (check["nextpnr_start"], check["nextpnr_end"]) in ties)
     check["pass"] = abs(check["error"]) <= 0.03 and check["same_cells"]
 
 

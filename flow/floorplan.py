@@ -1,4 +1,4 @@
-# nextpnr pre-place script: keep the logic of the I/O-bound shell blocks beside their banks.
+# nextpnr pre-place script: keep the word domain beside its bank and each lane in its own columns.
 import re
 
 RECTANGLES = {
@@ -7,13 +7,35 @@ RECTANGLES = {
     "link2": (38, 0, 62, 94),
     "link3": (62, 0, 86, 94),
     "link4": (86, 0, 110, 94),
+    "lane0": (0, 0, 42, 94),
+    "lane1": (28, 0, 70, 94),
+    "lane2": (56, 0, 98, 94),
+    "lane3": (82, 0, 126, 94),
+    "capture": (100, 26, 126, 78),
+    "sdram_a": (104, 0, 126, 56),
+    "sdram_b": (104, 46, 126, 94),
 }
 
 # The first rule whose prefix starts a cell's name gives its region. The word
 # domain and the far side of the capture crossing (its FIFOs, the refusal
 # count and the credits) stay beside the LVDS pins. The crossing's register
 # hops and near FIFO are left to the placer, which puts them on the way to
-# the capture writer, and the SDRAM and host blocks follow their pins.
+# the capture writer, and the host blocks follow their pins.
+#
+# Each lane, with its block RAM and multipliers, keeps to a band of about a
+# third of the columns. Without the bands the placer stacked the record
+# memories and commit engines of two lanes beside the host blocks on block
+# RAM row 22, and router2 did not converge there. Neighbouring bands overlap
+# by 15 to 17 columns, so the placer still sets the boundaries, and the
+# bands cover every column because the static placer did not spread the
+# lanes when they ended at column 114.
+#
+# The last band takes the right edge, so capture and replay are held beside
+# their SDRAM pins: each controller beside its own half of them (SDRAM A in
+# rows 11 to 50, SDRAM B in rows 53 to 92) and the rest of the block between
+# the two. Given the full height, the block followed the capture crossing
+# into the bottom rows, which the lanes leave free, 20 to 60 rows away from
+# SDRAM A's pins.
 RULES = [
     ("u_capture.u_link.u_fifo_", "lvds"),
     ("u_capture.u_link.refused", "lvds"),
@@ -24,6 +46,14 @@ RULES = [
     ("u_capture.u_link.far_pop", "lvds"),
     ("u_capture.u_link.credits", "lvds"),
     ("u_lvds.", "lvds"),
+    ("u_core.g_lane[0].", "lane0"),
+    ("u_core.g_lane[1].", "lane1"),
+    ("u_core.g_lane[2].", "lane2"),
+    ("u_core.g_lane[3].", "lane3"),
+    ("u_capture.u_link.", None),
+    ("u_capture.u_sdram_a.", "sdram_a"),
+    ("u_capture.u_sdram_b.", "sdram_b"),
+    ("u_capture.", "capture"),
 ]
 
 # REGISTER HOPS OF THE CAPTURE CROSSING
@@ -52,7 +82,7 @@ def hop_region(cell):
             hop = int(match.group(2))
             return HOP_BANDS[LINK_STAGES + 1 - hop if reverse else hop]
     return None
-LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 
 
 # CLUSTERS

@@ -801,8 +801,9 @@ bound.
    seed 2, sdram_clk: worst slack 1.232 ns, no group under 1 ns
 
 ``make bitstream`` packed seed 1 after checking its key and timing
-(1,651,498 bytes). Its placement picture is now
-``pnr_release_placement.png``.
+(1,651,498 bytes). Its placement picture was ``pnr_release_placement.png``
+until the lane bands of ``runs/pnr_regions.rst``, whose run E seed 1 the
+picture now shows.
 
 Seeds 3 and 4 were still in router2 when the machine running the run was
 shut down, before the 110-minute limit (seed 3 at a wirelength of 499,000

@@ -171,3 +171,21 @@ def test_unparsed_sdf_line_fails(tmp_path):
     result = run(tmp_path)
     assert result.returncode == 2
     assert "unparsed SDF line" in result.stderr
+
+
+def tie_case(ties):
+    sys.path.insert(0, os.path.join(ROOT, "flow"))
+    from endpoint_report import acceptance
+    report = {"critical_paths": [{"from": "posedge clk", "to": "posedge clk", "path": [
+        {"from": {"cell": "a"}, "to": {"cell": "q30"}, "delay": 7.638}]}]}
+    entry = {"worst_path": [["logic", "a.Q", "q31.D", 7.638]], "worst_ties": ties}
+    acceptance(report, "clk", entry)
+    return entry["acceptance"]
+
+
+def test_acceptance_takes_an_equally_late_endpoint():
+    assert tie_case([["a", "q31"], ["a", "q30"]])["pass"]
+
+
+def test_acceptance_refuses_another_endpoint_that_is_not_as_late():
+    assert not tie_case([["a", "q31"]])["pass"]
