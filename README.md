@@ -100,15 +100,13 @@ Release 1.0 status, from before the drift RTL:
 
 ## Known issues
 
-1. Router2 does not converge on about half of the seeds. In run 23 seeds 3
-   and 4 stayed above 2,900 overused wires and were stopped at the
-   110-minute limit, as in runs 11 to 22. The overuse sits around the block
-   RAM and multiplier rows where the lanes' record memories and commit
-   engines are placed, spread thinly over many nets, and seeds whose placement
-   wirelength is above 500,000 rarely converge (`runs/pnr_closure.rst`,
-   Router2 congestion). `make pnr-seeds` counts such a seed as failed. On
-   seed 3 of run 21 the static placer also stayed in its second strict
-   legalisation for 100 minutes, for a reason not found.
+1. Router2 did not converge on about half of the seeds up to run 25. The
+   overuse sat on block RAM row 22, where two lanes' record memories and
+   commit engines met the host blocks. Since `ca2ae58` each lane keeps to a
+   band of columns with its block RAM and multipliers, and on the release 1.0
+   netlist all four seeds then routed and met every clock (run E in
+   `runs/pnr_regions.rst`, seed 3 by 0.089 ns on `sdram_clk`). The drift
+   netlist has not been routed with the bands yet.
 2. Carrier tracking near the edge of the acquisition range: bursts with
    `|eps|` above 0.37 end above 2% more often, because the rotator corrects
    after the FFT and the inter-carrier interference stays in the pilots
