@@ -51,6 +51,20 @@ def edge_phase_error(symbols, minislots):
     return float(np.angle(total) / spacing * edge)
 
 
+def free_grants(rng, owner, first, width):
+    # up to four other modems on minislots the owner's grant leaves free
+    taken = set(range(first, first + width))
+    others = [m for m in rng.permutation(256).tolist() if m != owner][:4]
+    for other in others:
+        size = int(rng.integers(4, 17))
+        start = int(rng.integers(0, gen.MINISLOTS - size + 1))
+        slots = set(range(start, start + size))
+        if slots & taken:
+            continue
+        taken |= slots
+        yield other, [[start, start + size - 1]]
+
+
 def burst_spec(prefix, seed, index, width=gen.MIN_RANGING_WIDTH, data_frame=True):
     rng = np.random.default_rng([seed, prefix, index])
     owner = int(rng.integers(0, 256))
@@ -63,16 +77,8 @@ def burst_spec(prefix, seed, index, width=gen.MIN_RANGING_WIDTH, data_frame=True
     # other ranged modems share the data frame on the free minislots
     if data_frame:
         grants = {str(owner): grant}
-        taken = set(range(first, first + width))
-        others = [m for m in rng.permutation(256).tolist() if m != owner][:4]
-        for other in others:
-            size = int(rng.integers(4, 17))
-            start = int(rng.integers(0, gen.MINISLOTS - size + 1))
-            slots = set(range(start, start + size))
-            if slots & taken:
-                continue
-            taken |= slots
-            grants[str(other)] = [[start, start + size - 1]]
+        for other, other_grant in free_grants(rng, owner, first, width):
+            grants[str(other)] = other_grant
             modems[str(other)] = {"tau": float(rng.uniform(-gen.B, prefix - gen.B)),
                                   "eps": float(rng.uniform(-0.5, 0.5)),
                                   "preset": {"tau_error": float(rng.normal(0, 0.3)),
@@ -260,16 +266,8 @@ def drift_burst_spec(kind, prefix, seed, index):
 
     # other preset modems on the free minislots of every data frame
     grants = {str(owner): grant}
-    taken = set(range(first, first + width))
-    others = [m for m in rng.permutation(256).tolist() if m != owner][:4]
-    for other in others:
-        size = int(rng.integers(4, 17))
-        start = int(rng.integers(0, gen.MINISLOTS - size + 1))
-        slots = set(range(start, start + size))
-        if slots & taken:
-            continue
-        taken |= slots
-        grants[str(other)] = [[start, start + size - 1]]
+    for other, other_grant in free_grants(rng, owner, first, width):
+        grants[str(other)] = other_grant
         other_drift = float(rng.uniform(-DRIFT_PPM, DRIFT_PPM))
         modems[str(other)] = {"tau": draw_tau(rng, prefix, other_drift * 1e-6 * span),
                               "eps": float(rng.uniform(-0.5, 0.5)), "drift_ppm": other_drift,

@@ -166,6 +166,11 @@ module tb_range_state;
     endtask
 
     task automatic symbol_done_later(input logic [72:0] tag, input int want, input logic [127:0] expected);
+        symbol_done_check(tag, want, expected);
+        running--;
+    endtask
+
+    task automatic symbol_done_check(input logic [72:0] tag, input int want, input logic [127:0] expected);
         int count_before, clocks;
         count_before = results;
         @(negedge clk);
@@ -184,7 +189,6 @@ module tb_range_state;
             fail($sformatf("ranging result %h, expected %h", rs_res_data, expected));
         else if (want == 0 && results != count_before)
             fail("unexpected ranging result");
-        running--;
     endtask
 
     task automatic wait_ack;
@@ -350,25 +354,9 @@ module tb_range_state;
                 "SD": begin
                     logic [72:0] tag;
                     logic [127:0] expected;
-                    int want, count_before, clocks;
+                    int want;
                     n = $sscanf(line, "%s %h %d %h", op, tag, want, expected);
-                    count_before = results;
-                    @(negedge clk);
-                    r_symbol_done = 1'b1;
-                    r_tag         = tag;
-                    @(negedge clk);
-                    r_symbol_done = 1'b0;
-                    clocks = 0;
-                    while (!rs_res_valid && clocks < 3) begin
-                        @(negedge clk);
-                        clocks++;
-                    end
-                    if (want != 0 && !rs_res_valid)
-                        fail("no ranging result");
-                    else if (want != 0 && rs_res_data !== expected)
-                        fail($sformatf("ranging result %h, expected %h", rs_res_data, expected));
-                    else if (want == 0 && results != count_before)
-                        fail("unexpected ranging result");
+                    symbol_done_check(tag, want, expected);
                     repeat (4) @(negedge clk);
                 end
                 "W": repeat (a) @(negedge clk);
