@@ -802,8 +802,7 @@ bound.
 
 ``make bitstream`` packed seed 1 after checking its key and timing
 (1,651,498 bytes). Its placement picture was ``pnr_release_placement.png``
-until the lane bands of ``runs/pnr_regions.rst``, whose run E seed 1 the
-picture now shows.
+until run 26, whose seed 1 the picture now shows.
 
 Seeds 3 and 4 were still in router2 when the machine running the run was
 shut down, before the 110-minute limit (seed 3 at a wirelength of 499,000
@@ -1155,3 +1154,91 @@ diverged in router2, as seeds above about 495,000 have since run 11, so we
 stopped them to free the machine. The drift change therefore leaves the
 closure where release 1.0 had it: the committed seed closes, and the
 convergence of the others is the open item of the floorplan work.
+
+Run 26: release 1.1
+-------------------
+
+Run 26 is ``make release`` on a clean checkout of ``ca2ae58`` with an empty
+build folder: the drift RTL with the lane bands of ``runs/pnr_regions.rst``
+(22:47 to 23:38 on this machine, rc 0). It is the first release run in which
+every seed converged in router2, all four within about 35 minutes, so the
+whole run took 51 minutes.
+
+.. list-table:: Run 26, routed maximum frequency (MHz) and worst hold slack (ns)
+   :header-rows: 1
+
+   * - Seed
+     - Wirelength
+     - word_clk (102.4)
+     - sdram_clk (128)
+     - core_clk (51.2)
+     - usb_clk (60)
+     - Outcome
+   * - 1
+     - 430,894
+     - 131.2, hold 0.359
+     - 143.6, hold 0.359
+     - 57.8, hold 0.263
+     - 82.7, hold 0.359
+     - every check passed
+   * - 2
+     - 433,721
+     - 136.7, hold 0.359
+     - 133.0, hold 0.359
+     - 53.8, hold 0.317
+     - 84.4, hold 0.359
+     - every check passed
+   * - 3
+     - 451,477
+     - 143.9, hold 0.359
+     - 126.6, hold 0.359
+     - 56.8, hold 0.317
+     - 70.0, hold 0.359
+     - sdram_clk missed by 0.088 ns
+   * - 4
+     - 440,498
+     - 134.3, hold 0.359
+     - 137.3, hold 0.359
+     - 53.7, hold 0.263
+     - 81.5, hold 0.359
+     - every check passed
+
+.. code-block:: text
+
+   build/pnr/seed3: setup and hold missed, crossings in bound, I/O registers in place, falling-edge transfers in bound, failed
+     ERROR: build/pnr/seed3: $glbnet$sdram_clk at 126.6 MHz, needs 128.0
+   seeds passing: build/pnr/seed1, build/pnr/seed2, build/pnr/seed4
+   2 passed, 0 failed
+
+   seed 3, sdram_clk     slack  ends levels  largest route
+   u_capture.select_cap_ctrl -> u_capture.replay_whole   -0.088  1  6  3.247 (112,76) -> (111,75)  81%
+
+Seeds 1, 2 and 4 meet every clock, setup and hold, with crossings, I/O
+registers and falling-edge transfers in bound, which meets the release
+criterion and the aim of three seeds of four. Seed 3 misses ``sdram_clk`` by
+0.088 ns on one path from the capture writer's control select into the
+replay reader's ``replay_whole``, 81% of it routing, and is reported as
+failed. The worst ``sdram_clk`` slack of the passing seeds is 0.291 ns
+(seed 2) and the worst ``core_clk`` slack 0.910 ns (seed 4), against 1.292 ns
+in run E on the release 1.0 netlist. The drift change therefore costs
+``core_clk`` margin (57.8, 53.8, 56.8 and 53.7 MHz against 54.8 to 61.3 in run
+E), which the lane bands still hold.
+
+Every other stage passed in the same run:
+
+- CI stage: every check as in CI, 11 planted faults caught;
+- ``make unit-sizes``: 12 passed;
+- ``make rates-toptb``: 54 passed; ``make r6-toptb``: 880 passed;
+- ``make rate-sdram``: 99.08%;
+- ``make fulldepth``: 5,592,404 samples per port replayed in order, 9
+  passed, 3 not run by design;
+- ``make coverage``: 95.8% (3,783 of 3,950 lines);
+- ``make xcheck-toptb``: 6 passed;
+- ``make smoke-toptb`` on the netlist that went to place and route: 421
+  passed;
+- ``make bitstream`` packed seed 1 after checking its key and timing
+  (1,654,637 bytes).
+
+The placement of seed 1 is ``pnr_release_placement.png`` (one colour per
+lane, capture and replay cyan, the host blocks grey, the LVDS receiver
+purple).

@@ -157,9 +157,8 @@ sdram_clk by 0.17 to 0.47 ns:
 Run E limits the capture region to rows 26 to 78. The writer sits at its
 lower edge (median row 73 to 75), SDRAM A's controller in rows 38 to 54 and
 SDRAM B's in rows 55 to 92, and 94% to 96% of the lane logic in a window
-belongs to its main lane. The placement of run E seed 1 is
-``pnr_release_placement.png`` (one colour per lane, capture and replay cyan,
-the host blocks grey).
+belongs to its main lane. Run 26 of ``runs/pnr_closure.rst`` then placed the
+drift netlist with the same bands, and its seed 1 is the placement picture.
 
 Results
 -------
