@@ -77,7 +77,7 @@ flow. Each figure names the commit or run it comes from.
 | SDRAM write efficiency | met: `make rate-sdram` in run 26, 99.08% against 60.0% of the bus needed |
 | Map-queue overflow (R6) at the top level | met: `make r6-toptb` in run 26, 880 passed |
 | Full-depth capture and replay | met: `make fulldepth` in run 26, 5,592,404 samples per port captured and replayed in order, 9 passed, 0 failed; the refresh, SDRAM reset and retrain checks belong to other scenarios and print NOT RUN |
-| Full-device timing | met in run 26: seed 1 word 131.2, sdram 143.6, core 57.8, usb 82.7 MHz; seed 2 136.7, 133.0, 53.8, 84.4; seed 4 134.3, 137.3, 53.7, 81.5; seed 3 misses sdram at 126.6 MHz (`runs/pnr_closure.rst`) |
+| Full-device timing | met in run 26 (word, sdram, core, usb in MHz against 102.4, 128, 51.2, 60; worst hold slack): seed 1 131.2, 143.6, 57.8, 82.7, hold 0.263 ns; seed 2 136.7, 133.0, 53.8, 84.4, hold 0.317 ns; seed 4 134.3, 137.3, 53.7, 81.5, hold 0.263 ns; seed 3 143.9, 126.6 (missed), 56.8, 70.0, hold 0.317 ns (`runs/pnr_closure.rst`) |
 | Hold | met in run 26 on every routed seed, from the routed SDF at the speed-8 minimum delays: worst 0.263 ns (core_clk, seeds 1 and 4), every clock positive; `flow/check_timing.py` fails on a negative or missing hold figure |
 | Whole-design size | 59,807 TRELLIS_COMB (71%), 50,803 TRELLIS_FF, 152 DP16KD and 76 MULT18X18D after packing, `make pack` in run 26; the specification's unit sizes are estimates, and the out-of-context checks report sizes beside them without failing on them |
 | Clock crossings and I/O registers | in bound on all four seeds of run 26 (`flow/check_crossings.py`, `flow/check_io_regs.py`, `flow/check_fall_transfer.py`) |
@@ -88,7 +88,7 @@ flow. Each figure names the commit or run it comes from.
 | Netlist smoke test | met: `make smoke-toptb` in run 26 on the netlist that went to place and route, 421 passed, 0 failed |
 | Four-state run | met: `make xcheck-toptb` in run 26, 6 passed, 0 failed |
 | Planted faults | every live row of `tests/mutations.tsv` caught in run 26 and in CI at `2b019a2`: rows 1, 3, 8, 9, 10 and 13, shell rows 14, 15 and 17, flow row 18 and drift row 19 (11 passed, 0 failed); rows 5, 12 and 16 shown equivalent, rows 2, 4, 6 and 7 gone with their lines and row 11 not building (`runs/planted_faults.rst`) |
-| CI | `.ci/run` passed on a clean checkout of `2b019a2` with an empty HOME in 26 min 0 s, with three to seven place-and-route processes running beside it; at `bf761ad` it took 22 min 4 s beside two seeds |
+| CI | `make ci` passed in 19 min 4 s as the first stage of run 26; `.ci/run` passed on a clean checkout of `2b019a2` with an empty HOME in 26 min 0 s, with three to seven place-and-route processes running beside it |
 
 ## Known issues
 
