@@ -79,3 +79,38 @@ a limit of 770), as it should.
 
 The CORDIC that the loop update shares with the correlator is not part of
 any group, because the change does not touch it.
+
+After the drift change
+----------------------
+
+``make unit-sizes`` in run 26 (``make release`` at ``ca2ae58``), against the
+figures above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - LUT before, after (limit)
+     - FF before, after (limit)
+     - EBR
+     - MULT18
+   * - Pilot estimators and loop update
+     - 3,150, 3,362 (3,465)
+     - 2,091, 2,152 (2,300)
+     - 4, 4
+     - 6, 6
+   * - Burst map and ranging state
+     - 1,879, 2,032 (2,066)
+     - 1,406, 1,466 (1,546)
+     - 5, 5
+     - 0, 0
+   * - Subcarrier rotator
+     - 886, 904 (974)
+     - 899, 938 (988)
+     - 1, 1
+     - 4, 4
+
+Every group is within its limit, and no group gained a block RAM or a
+multiplier. ``pilot_est`` did not change, so the first group's growth is the
+loop update's (1,486 to 1,698 LUTs). The burst map with the ranging state
+keeps the least margin, 34 LUTs.
