@@ -150,6 +150,16 @@ time-out with an error.
      - replay underrun toggle, LVDS lost level
      - ``cdc_sync``
      - ``capture_replay``
+   * - ``sdram_clk``
+     - ``core_clk``
+     - replay active level (``SYS_STATUS[5]`` and the replay output), SDRAM-domain reset level that clears the replay underrun toggle
+     - ``cdc_sync``
+     - ``capture_replay``
+   * - ``sdram_clk``
+     - ``core_clk``
+     - capture active level and SDRAM-domain reset level (``SYS_STATUS[4]`` and ``[9]``)
+     - ``cdc_sync``
+     - ``regbank``
    * - ``usb_clk``
      - ``core_clk``
      - command bytes
@@ -160,6 +170,16 @@ time-out with an error.
      - responses, result records
      - ``cdc_async_fifo``
      - ``host_bridge``, ``results_fifo``
+   * - ``usb_clk``
+     - ``core_clk``
+     - USB-domain reset view, bulk read done toggle, transmit idle level
+     - ``cdc_sync``, the idle level filtered by four quiet clocks
+     - ``host_bridge``
+   * - ``core_clk``
+     - ``usb_clk``
+     - core-domain reset view
+     - ``cdc_sync``
+     - ``host_bridge``
    * - ``core_clk``
      - ``usb_clk``
      - trace samples
@@ -177,9 +197,14 @@ time-out with an error.
      - ``regbank``
    * - ``word_clk``
      - ``core_clk``
-     - alive toggle, trained status
+     - alive toggle, trained status, word-domain reset level (``SYS_STATUS[8]``)
      - ``cdc_sync``
      - ``lvds_clock_monitor``, ``regbank``
+   * - PLL (asynchronous)
+     - ``core_clk``
+     - lock level (``SYS_STATUS[0]``)
+     - ``cdc_sync``
+     - ``regbank``
    * - ``core_clk``
      - ``clk_ref``
      - SYS_RESET requests

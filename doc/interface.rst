@@ -183,7 +183,8 @@ asynchronous to the front end. Alignment takes about 150 us and at most about
 In data mode the frame word of each sample must be 0xF0. Any other value
 counts one frame error, flags the previous sample as bad, ends data mode and
 starts a new alignment. A capture in progress ends at its last complete group
-before the flagged sample, with end cause 4.
+before the flagged sample, with end cause 4, which is seen when the stream
+resumes after the alignment.
 
 A stop of the forwarded clock is flagged on ``lvds_lost_flag`` at most 234 ns
 after its last edge. A dropout of 98 ns or more is always flagged and one
@@ -200,10 +201,10 @@ output register in its I/O cell, and each data input is taken by an input
 register there. The pins change only on rising edges of ``sdram_clk``.
 
 The clock pins are driven through ``ODDRX1F`` from ``sdram_pin_clk``, the
-PLL's CLKOS output. ``PIN_CLK_CPHASE`` 5 (3 is zero phase at a divider of 4)
-delays it by two VCO periods of the 512 MHz VCO, which is half a period, so
-the part samples each command 3.9 ns after the edge that launched it, plus the
-pin delays. A READ is on the pins from edge ``e``, and its first data word is
+PLL's CLKOS output. ``PIN_CLK_CPHASE`` 4 and ``PIN_CLK_FPHASE`` 4 (3 and 0
+are zero phase at a divider of 4) delay it by one and a half VCO periods of
+the 512 MHz VCO, which is 135 degrees, so the part samples each command
+2.93 ns after the edge that launched it, plus the pin delays. A READ is on the pins from edge ``e``, and its first data word is
 taken by the input registers at edge ``e + 4``. Later words follow one per
 clock. The margin of that edge depends on the board's round trip, which the
 testbenches take as 4.55 ns (assumed figure).
@@ -243,10 +244,11 @@ with the timing below, at 7.8125 ns per clock. The figures are assumed, from a
 Initialization after configuration waits 25,600 clocks (200 us) with NOP
 commands, then issues PRECHARGE ALL (A10 high), eight AUTO REFRESH commands
 tRFC apart and LOAD MODE with 0x037 (full page, sequential, CAS latency 3,
-programmed write bursts). The controller is ready tMRD later, and DQM falls
-then. After a later reset of the SDRAM domain the controller issues BURST
-TERMINATE in its first clock, waits 16 clocks and repeats only the precharge,
-refresh and mode sequence.
+programmed write bursts). The controller is ready tMRD later. After a later
+reset of the SDRAM domain the controller issues BURST TERMINATE in its first
+clock, waits 16 clocks and repeats only the precharge, refresh and mode
+sequence. DQM is high from a reset of the SDRAM domain until the controller is
+ready, after either sequence.
 
 The client address is 23 bits, ``{row[11:0], bank[1:0], column[8:0]}``. Each
 access is one full-page burst that starts at a column and runs for 1 to 512
@@ -500,8 +502,8 @@ Register map
      - ``regbank``
 
 Every other address answers 0x02. The rest of 0x000000 to 0x00FFFF belongs to
-the system block, and inside a block an undefined offset or a write to a
-read-only register answers 0x01 and changes nothing. The register bus carries one
+the system block, and inside a block an undefined offset or a write to an RO
+or RC register answers 0x01 and changes nothing. The register bus carries one
 request at a time. An access that ends with a nonzero status returns zero read
 data.
 
@@ -990,7 +992,7 @@ Register access outcomes
      - never
      - no answer in 1,024 core clocks, which no present block needs
    * - core lanes
-     - undefined offset, read-only register, ``PREFIX`` of 3, map write refused by the page state, any access during the 256 clocks after a core reset
+     - undefined offset, write to an RO or RC register, ``PREFIX`` of 3, map write refused by the page state, any access during the 256 clocks after a core reset
      - never
      - as above
    * - LVDS, capture and replay
@@ -1255,7 +1257,7 @@ Where requests meet
      - host entry or header write while the page is scanning or in use
      - refused (0x01), ``MAP_BUSY_COUNT`` increments, the page is unchanged
    * - map page
-     - host write decided in the clock of a frame start on its slot
+     - host write decided in the clock of a frame start that latches the page valid
      - refused as for a page in use
    * - map page
      - frame start on a page that is empty, scanning or holds another frame number

@@ -66,6 +66,9 @@ at the same corner and add the assumed on-die mismatch.
    * - Mismatch between two output pins of one bank at one corner
      - 0.15
      - assumed, because the database has one figure per standard, with no term for slew rate, drive or load
+   * - Mismatch between two output pins of two banks at one corner
+     - 0.35
+     - assumed, the one-bank figure plus half the database's corner spread of the LVCMOS33 output buffer (0.374), because each bank has its own VCCIO supply and the two can sit at opposite ends of their tolerance
 
 The buffer figures do not depend on ``SLEWRATE``. The SDRAM and USB outputs
 are set to fast slew in ``constraints/gowanda.lpf``, and the default slew may
@@ -105,66 +108,76 @@ which is ``PIN_CLK_CPHASE`` 4 and ``PIN_CLK_FPHASE`` 4 in ``gowanda_top``,
 The output paths are 1.018 + (1.819 to 2.193) = 2.837 to 3.211 for a
 register, 2.876 to 3.305 for the data enable and 2.558 to 2.936 for the clock
 pin. At one corner the clock reaches the part d = φ + 0.739 − 1.018 = 2.651
-after the command (2.655 at the slow corner), and the skews add up to
-s = 0.3 + 0.15 + 0.1 = 0.55.
+after the command (2.655 at the slow corner).
 
-- Command setup at the part: d − s − tIS = 2.651 − 0.55 − 1.5 = 0.60.
-- Command hold at the part: T − d − s − tIH = 7.8125 − 2.655 − 0.55 − 0.8 = 3.81.
+The skews add up to s = 0.3 + m + 0.1, where m is the pin mismatch. SDRAM B
+and the command pins of SDRAM A sit in bank 3 with their clock pins, so m =
+0.15 and s = 0.55. SDRAM A's address, mask and data pins sit in bank 2 while
+its clock pin is in bank 3 (``doc/pins.rst``), so for them m = 0.35 and s =
+0.75.
+
+- Command setup at the part: d − s − tIS = 2.651 − 0.55 − 1.5 = 0.60, and
+  0.40 for SDRAM A's address and mask pins.
+- Command hold at the part: T − d − s − tIH = 7.8125 − 2.655 − 0.55 − 0.8 =
+  3.81, and 3.61 for SDRAM A's address and mask pins.
 - Setup of the first word of a write burst, which waits for the enable:
-  φ + 2.936 − 3.305 − s − tIS = 0.51.
+  φ + 2.936 − 3.305 − s − tIS = 0.51, and 0.31 for SDRAM A.
 
 For a read, take the ``sdram_clk`` edge that launches the part's clock edge n
 as time 0. The part drives a word from tAC after its edge n − 1 until tOH
 after its edge n, so at the FPGA's input buffer the word is valid from
 φ + t_ck + 2 t_fl + tAC − T until φ + t_ck + 2 t_fl + tOH, where t_ck is the
 clock pin's output path and t_fl one flight. The input register takes it at
-T. The clock pin and the input buffer are taken at one corner.
+T. The clock pin and the input buffer are both taken at their slowest figure
+for setup and their fastest for hold, which also covers two banks at
+different supplies.
 
 - Read setup: 2T − φ − 2.936 − 2 × 0.5 − tAC − 0.970 − 0.317 − 0.3 = 1.77.
 - Read hold: φ + 2.558 + 2 × 0.3 + tOH + 0.921 − T − 0.258 − 0.3 = 1.14.
 
-The worst SDRAM margin is 0.51, on the first word of a write. The margins
-move with the PLL phase in steps of 0.244 (1/8 of the 512 MHz VCO period).
+The worst SDRAM margin is 0.31, on the first word of a write to SDRAM A. The
+margins move with the PLL phase in steps of 0.244 (1/8 of the 512 MHz VCO
+period). The SDRAM A figures are given where they differ.
 
 .. list-table::
    :header-rows: 1
 
    * - Phase (degrees)
-     - Command setup
-     - First write word
-     - Command hold
+     - Command setup (A)
+     - First write word (A)
+     - Command hold (A)
      - Read setup
      - Read hold
    * - 135 (used)
-     - 0.60
-     - 0.51
-     - 3.81
+     - 0.60 (0.40)
+     - 0.51 (0.31)
+     - 3.81 (3.61)
      - 1.77
      - 1.14
    * - 157.5
-     - 0.85
-     - 0.76
-     - 3.56
+     - 0.85 (0.65)
+     - 0.76 (0.56)
+     - 3.56 (3.36)
      - 1.53
      - 1.38
    * - 180
-     - 1.09
-     - 1.00
-     - 3.32
+     - 1.09 (0.89)
+     - 1.00 (0.80)
+     - 3.32 (3.12)
      - 1.28
      - 1.63
    * - 202.5
-     - 1.33
-     - 1.24
-     - 3.08
+     - 1.33 (1.13)
+     - 1.24 (1.04)
+     - 3.08 (2.88)
      - 1.04
      - 1.87
 
-With the database figures the smallest margin is largest at 180 and 202.5
-degrees (1.00 and 1.04). Two flight times enter the read margins and none the
-command margins, so the best phase moves one step earlier for about every 0.5
-of added round trip. The phase should be set from the board's measured flight
-times.
+With the database figures the smallest margin is largest at 202.5 degrees
+(1.04, read setup and SDRAM A's first write word). Two flight times enter the
+read margins and none the command margins, so the best phase moves one step
+earlier for about every 0.5 of added round trip. The phase should be set from
+the board's measured flight times.
 
 Notes:
 

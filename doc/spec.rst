@@ -134,8 +134,9 @@ grants of fast-drifting modems near the band edge.
 Lane timing
 -----------
 
-A lane counts its input samples from the moment it is enabled. The first
-``START_OFFSET`` samples are stored but start no symbol. The local sample
+A lane counts its input samples from the moment it is enabled. Input sample
+0 is the one taken at the first ``sample_phase`` in or after the clock before
+the ``CTRL`` write's ``reg_ack``. The first ``START_OFFSET`` samples are stored but start no symbol. The local sample
 index ``n`` is zero at the first sample after them, and symbol 0 of frame 0
 starts at ``n = 0``. Each symbol starts ``N + L`` samples after the previous
 one, with the ``L`` of its own frame. ``T_s`` is the local index at which symbol
@@ -154,7 +155,8 @@ At the first sample of every frame the lane latches:
   frame boundary;
 - the map page status. The page in slot ``frame mod 8`` is valid only if it is
   complete and its header carries this frame number (16 bits). A valid page is
-  marked in use until the frame's last symbol has left the pilot estimator.
+  marked in use until a symbol 7 on its slot has left the pilot estimator
+  (see `Burst map`_).
   An invalid page makes the frame run with no owners and increments
   ``LATE_MAP_COUNT``;
 - the ranging flag and ranging owner from the page header.
@@ -225,6 +227,11 @@ oldest sample read is at most 3,072 samples old, inside the 4,096 of the
 buffer. The read
 start does not depend on ``L``, so a prefix change never makes two reads
 overlap.
+
+A symbol whose read a disable cuts is dropped. Its read still runs on to its
+2,048th sample with the next stream's first samples, which keeps the FFT's
+input sequence unbroken, so every symbol read completely before the disable
+is output.
 
 A modem whose symbol starts ``tau`` samples after ``T_s`` is free of
 inter-symbol interference in the window when ``-B <= tau <= L - B``. These are
@@ -314,7 +321,7 @@ that walk, exact because ``8(N + L) / 2^9 = 2^5 + 2^(1+c)``. Without it the
 loop would read the walk as a drift error and overshoot.
 
 Without a detection no record changes. Both outcomes produce a ranging
-result record.
+result record, which leaves the lane when the result is applied.
 
 CORDIC arctangent
 -----------------
@@ -448,7 +455,9 @@ most 256 terms enter a sum, neither the 32-bit saturation of ``v`` nor the
 implementation may leave them out. When the modem's last pilot of the symbol has
 been added (the second pilot of the minislot marked last), the estimator
 sends a commit request to the loop update with ``m``, both sums and counts,
-``D``, ``k_m`` and the symbol's tag, and clears the sums.
+``D``, ``k_m`` and the symbol's tag, and clears the sums. Sums never carry
+past the end of the symbol, and a modem whose last pilot is not eligible
+sends no commit request.
 
 Loop update
 -----------
@@ -479,7 +488,13 @@ fraction bits (``2^26 / 2^9 = 2^17``, and ``d_alpha * D / 512 = 2 *
 phi_slope``). The step spans ``T_s - T_(s-1) =
 N + L_prev`` samples, where ``L_prev`` is the prefix of the previous symbol,
 so the first symbol after a prefix change uses the old prefix. The pilot
-estimator passes ``L_prev`` with the request. ``G_A``, ``G_F`` and ``G_D``
+estimator passes ``L_prev`` with the request. It is the prefix of the symbol
+that left the estimator just before, when that symbol is the predecessor in
+sequence (``8 * frame + symbol`` one lower, modulo ``2^19``), and the symbol's
+own prefix otherwise. The earlier stream's symbol that takes the first symbol
+0's place therefore keeps the prefix of its predecessor. A stream's first
+symbol takes its own prefix as ``L_prev``, except after an earlier stream whose
+last symbol out was frame 65,535, symbol 7. ``G_A``, ``G_F`` and ``G_D``
 come from ``LOOP_GAINS`` and reset to 1, 2 and 4.
 
 The drift is a second integrator on the slope residual. It takes the
@@ -704,9 +719,11 @@ after the scan.
      - refused
      - refused
 
-A refused write returns an error and increments ``MAP_BUSY_COUNT``. The page
-leaves the in-use state when the frame's last symbol has left the pilot
-estimator, and becomes complete again.
+A refused write returns an error and increments ``MAP_BUSY_COUNT``. An
+in-use page becomes complete when a symbol 7 of any frame on its slot leaves
+the pilot estimator. A frame that a disable cuts before its symbol 7 therefore
+keeps its page in use, and the next frame on that slot runs without owners
+and counts in ``LATE_MAP_COUNT``. That frame's symbol 7 releases the page.
 
 Results and trace
 -----------------
@@ -979,8 +996,8 @@ Lane registers
      - 0
      - ``drift``, sign-extended on reads, ``[17:0]`` written
 
-RC registers clear when read. A write to an undefined address, or to a
-read-only register, is refused with ``reg_err``.
+RC registers clear when read. A write to an undefined address, or to an RO
+or RC register, is refused with ``reg_err``.
 
 One core-wide register sits at 0x1F0000, in the unused top quarter of lane 3's
 window. ``RESULT_DROP_COUNT`` (RO) is the sum of the records lost in the

@@ -81,7 +81,7 @@ flow. Each figure names the commit or run it comes from.
 | Hold | met in run 26 on every routed seed, from the routed SDF at the speed-8 minimum delays: worst 0.263 ns (core_clk, seeds 1 and 4), every clock positive; `flow/check_timing.py` fails on a negative or missing hold figure |
 | Whole-design size | 59,807 TRELLIS_COMB (71%), 50,803 TRELLIS_FF, 152 DP16KD and 76 MULT18X18D after packing, `make pack` in run 26; the specification's unit sizes are estimates, and the out-of-context checks report sizes beside them without failing on them |
 | Clock crossings and I/O registers | in bound on all four seeds of run 26 (`flow/check_crossings.py`, `flow/check_io_regs.py`, `flow/check_fall_transfer.py`) |
-| I/O timing | budgets in `doc/io_timing.rst`: worst margins SDRAM 0.51 ns, LVDS 0.43 ns, USB 0.39 ns, each on assumed board and part figures |
+| I/O timing | budgets in `doc/io_timing.rst`: worst margins SDRAM 0.31 ns, LVDS 0.43 ns, USB 0.39 ns, each on assumed board and part figures |
 | Line coverage | met: `make coverage` in run 26, 95.8% of the RTL's lines, 3,783 of 3,950 |
 | Pins | met: 163 pins, every port located with its I/O standard, checked against the Trellis database in CI |
 | Bitstream | `make bitstream` in run 26 packed seed 1 after checking its key and timing: 1,654,637 bytes |
@@ -106,8 +106,9 @@ flow. Each figure names the commit or run it comes from.
    shifting the bits is not flagged (`doc/units/lvds_rx.rst`).
 4. The first captured sample is not tied to a register write: the LVDS
    stream carries no sample number (`doc/interface.rst`, Open points).
-5. End cause 6 is seen only when the word stream resumes, so a stream that
-   never returns leaves the capture running until the host stops it.
+5. End causes 4 and 6 are seen only when the word stream resumes, so a
+   stream that never returns leaves the capture running until the host stops
+   it.
 6. Up to three host command bytes can enter the command FIFO after a core
    reset starts and are then dropped, so the host resynchronizes after a core
    reset, as `doc/interface.rst` says.
@@ -123,7 +124,7 @@ flow. Each figure names the commit or run it comes from.
 10. The hold figures and the falling-edge USB input transfer
     (`flow/check_fall_transfer.py`, 5.55 ns of margin on run 23) are timed
     from the routed SDF, where nextpnr gives every global clock line 0 ns, so
-    they carry no clock skew. The worst hold slack of run 24 (0.317 ns) is
+    they carry no clock skew. The worst hold slack of run 26 (0.263 ns) is
     also the most skew that the closest register pair could take.
 11. nextpnr gives the core reset's global line no delay, so the reported
     slack of the core reset release (14.1 ns on seed 1 of run 22) is
