@@ -97,14 +97,14 @@ class PilotEstimator:
         sums = {}
         requests = []
 
-        # never at the first symbol 0 after the start, and steps only against the symbol just before
+        # L_prev and steps only from the symbol just before in sequence, and no
+        # steps at the first symbol 0 after the start
         first = self.awaiting_first and tag.symbol == 0
         if tag.symbol == 0:
             self.awaiting_first = False
-        stored = self.previous is not None and not first
-        consecutive = stored and sequence(tag) == (self.sequence_prev + 1) & SEQUENCE_MASK
-        previous = self.previous if consecutive else None
-        lprev = self.lcode_prev if stored else tag.lcode
+        follows = self.previous is not None and sequence(tag) == (self.sequence_prev + 1) & SEQUENCE_MASK
+        previous = self.previous if follows and not first else None
+        lprev = self.lcode_prev if follows else tag.lcode
 
         for index in range(PILOTS):
             b = index * PILOT_SPACING

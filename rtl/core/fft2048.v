@@ -6,6 +6,7 @@ module fft2048 (
     input  signed [11:0]     w_i,
     input  signed [11:0]     w_q,
     input                    w_first,
+    input                    w_cut,
     input         [72:0]     w_tag,
     output                   f_valid,
     output        [10:0]     f_bin,
@@ -97,9 +98,9 @@ module fft2048 (
 
     // TAG QUEUE
     // Every symbol whose 2,048 samples arrived in sequence is queued when its last sample enters
-    // and taken when its last element has been reordered. Symbols that did not start with w_first
-    // are queued as well, marked untagged, so the queue stays in step with the reorder memory.
-    // The pipeline holds at most two complete symbols.
+    // and taken when its last element has been reordered. Symbols that did not start with w_first,
+    // and reads cut by a restart, are queued as well, marked untagged, so the queue stays in step
+    // with the reorder memory. The pipeline holds at most two complete symbols.
     reg        [72:0] tag_in;
     reg               in_ok;
     reg        [73:0] queue [0:1];
@@ -107,7 +108,7 @@ module fft2048 (
 
     wire        push  = w_valid && !w_first && (in_pos == 11'd2046);
     wire        pop   = symbol_done && (queue_count != 2'd0);
-    wire [73:0] entry = {in_ok, tag_in};
+    wire [73:0] entry = {in_ok && !w_cut, tag_in};
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -118,7 +119,7 @@ module fft2048 (
         end else begin
             if (w_valid && w_first)
                 in_ok <= 1'b1;
-            else if (w_valid && in_pos == 11'd2047)
+            else if (w_valid && (in_pos == 11'd2047 || w_cut))
                 in_ok <= 1'b0;
 
             start <= pop && queue[0][73];

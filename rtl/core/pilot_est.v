@@ -72,8 +72,8 @@ module pilot_est #(
     reg         first_symbol;
     wire        symbol_begin = r_valid && (r_bin == 11'd0);
     wire [18:0] sequence_now = {tag[15:0], tag[18:16]};
-    wire        prev_stored  = have_prev && !first_symbol;
-    wire        prev_usable  = prev_stored && (sequence_now == sequence_prev + 19'd1);
+    wire        follows      = have_prev && (sequence_now == sequence_prev + 19'd1);
+    wire        prev_usable  = follows && !first_symbol;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -479,7 +479,7 @@ module pilot_est #(
     assign cr_nslope   = sums[25:17];
     assign cr_stage    = stage;
     assign cr_km       = km;
-    assign cr_lprev    = prev_stored ? lcode_prev : tag[20:19];
+    assign cr_lprev    = follows ? lcode_prev : tag[20:19];
     assign cr_tag      = tag;
 
 endmodule

@@ -119,13 +119,14 @@ module sync_lane #(
     wire [11:0] w_i;
     wire [11:0] w_q;
     wire        w_first;
+    wire        w_cut;
     wire [72:0] w_tag;
 
     window_buf u_window (
         .clk(clk), .rst_n(rst_n),
         .s_en(s_en), .s_i(s_i), .s_q(s_q), .s_n(s_n), .s_first(s_first), .s_sym_start(s_sym_start), .s_tag(s_tag),
         .corr_win_valid(corr_win_valid), .corr_win_frame(corr_win_frame), .corr_win_shift(corr_win_shift),
-        .w_valid(w_valid), .w_i(w_i), .w_q(w_q), .w_first(w_first), .w_tag(w_tag)
+        .w_valid(w_valid), .w_i(w_i), .w_q(w_q), .w_first(w_first), .w_cut(w_cut), .w_tag(w_tag)
     );
 
     // FFT
@@ -137,7 +138,7 @@ module sync_lane #(
 
     fft2048 u_fft (
         .clk(clk), .rst_n(rst_n),
-        .w_valid(w_valid), .w_i(w_i), .w_q(w_q), .w_first(w_first), .w_tag(w_tag),
+        .w_valid(w_valid), .w_i(w_i), .w_q(w_q), .w_first(w_first), .w_cut(w_cut), .w_tag(w_tag),
         .f_valid(f_valid), .f_bin(f_bin), .f_i(f_i), .f_q(f_q), .f_tag(f_tag)
     );
 

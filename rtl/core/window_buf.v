@@ -22,6 +22,7 @@ module window_buf (
     output reg [11:0] w_i,
     output reg [11:0] w_q,
     output reg        w_first,
+    output reg        w_cut,
     output reg [72:0] w_tag
 );
 
@@ -56,6 +57,7 @@ module window_buf (
     reg [11:0] rd_addr;
     reg        rd_fire;
     reg        rd_first;
+    reg        cut;                      // read cut by a restart
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -70,6 +72,7 @@ module window_buf (
             rd_addr   <= 12'd0;
             rd_fire   <= 1'b0;
             rd_first  <= 1'b0;
+            cut       <= 1'b0;
             w_tag     <= 73'd0;
         end else begin
             rd_fire  <= 1'b0;
@@ -81,6 +84,7 @@ module window_buf (
                 rd_addr   <= base_prev + {{2{shift[9]}}, shift};
                 rd_fire   <= 1'b1;
                 rd_first  <= 1'b1;
+                cut       <= 1'b0;
                 w_tag     <= {shift, tag_prev};
             end else if (s_en && reading) begin
                 rd_addr   <= rd_addr + 12'd1;
@@ -99,9 +103,11 @@ module window_buf (
                 base_prev <= tag_cur[42:31] + prefix_cur - B;
             end
 
+            // A read cut by a restart runs on to its 2,048th sample over the new
+            // stream's input and is marked, so the FFT keeps its sequence and drops it.
             if (restart) begin
-                reading <= 1'b0;
-                rd_fire <= 1'b0;
+                if (reading)
+                    cut <= 1'b1;
                 if (!s_sym_start) begin
                     cur_ok  <= 1'b0;
                     prev_ok <= 1'b0;
@@ -125,20 +131,25 @@ module window_buf (
     // OUTPUT
     reg fire_d;
     reg first_d;
+    reg cut_d;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             fire_d  <= 1'b0;
             first_d <= 1'b0;
+            cut_d   <= 1'b0;
             w_valid <= 1'b0;
             w_first <= 1'b0;
+            w_cut   <= 1'b0;
             w_i     <= 12'd0;
             w_q     <= 12'd0;
         end else begin
             fire_d  <= rd_fire;
             first_d <= rd_first;
+            cut_d   <= cut;
             w_valid <= fire_d;
             w_first <= fire_d && first_d;
+            w_cut   <= fire_d && cut_d;
             if (fire_d) begin
                 w_i <= rd_data[23:12];
                 w_q <= rd_data[11:0];

@@ -59,7 +59,7 @@ module tb_front;
     wire [15:0] corr_win_frame [2];
     wire [9:0]  corr_win_shift [2];
 
-    wire        w_valid, w_first;
+    wire        w_valid, w_first, w_cut;
     wire [11:0] w_i, w_q;
     wire [72:0] w_tag;
 
@@ -68,7 +68,7 @@ module tb_front;
         .s_en(s_en), .s_i(s_i), .s_q(s_q), .s_n(s_n), .s_first(s_first),
         .s_sym_start(s_sym_start), .s_tag(s_tag),
         .corr_win_valid(corr_win_valid[0]), .corr_win_frame(corr_win_frame[0]), .corr_win_shift(corr_win_shift[0]),
-        .w_valid(w_valid), .w_i(w_i), .w_q(w_q), .w_first(w_first), .w_tag(w_tag)
+        .w_valid(w_valid), .w_i(w_i), .w_q(w_q), .w_first(w_first), .w_cut(w_cut), .w_tag(w_tag)
     );
 
     // VECTORS

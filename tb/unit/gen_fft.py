@@ -66,7 +66,14 @@ def main(folder):
             ("square", "regular", 512, 0), ("alternating", "regular", 4, 0),
             ("small", "irregular", 512, 0), ("random", "regular", 2048, 0),
             ("random", "regular", 512, 1), ("tone", "regular", 512, 0), ("square", "irregular", 1024, 0),
-            ("random", "regular", 512, 0)]
+            ("random", "regular", 512, 0), ("four_tones", "regular", 4, 0), ("random", "irregular", 300, 0),
+            ("tone", "regular", 4, 0), ("random", "regular", 4, 0), ("impulse", "irregular", 4, 0),
+            ("square", "regular", 4, 0), ("random", "regular", 4, 0), ("dc", "regular", 512, 0)]
+
+    # Symbols with w_cut on their samples from the first to the last listed.
+    # The window buffer marks a cut read up to its end, and the pulse inside
+    # symbol 18 stands for any marked sample.
+    cuts = {13: (1, 2047), 15: (1000, 2047), 16: (2047, 2047), 18: (700, 900)}
 
     stim = open(os.path.join(folder, "stimulus.txt"), "w")
     expect = open(os.path.join(folder, "expected.txt"), "w")
@@ -76,8 +83,8 @@ def main(folder):
             cut_i, cut_q = symbol_values(rng, "random")
             stim.write("T %d %019x\n" % (999, pack_tag(frame=999)))
             for n in range(rng.randrange(100, 2000)):
-                stim.write("D %d %d %03x %03x\n" % (512 if n == 0 else 3, int(n == 0), cut_i[n] & 0xFFF,
-                                                   cut_q[n] & 0xFFF))
+                stim.write("D %d %d 0 %03x %03x\n" % (512 if n == 0 else 3, int(n == 0), cut_i[n] & 0xFFF,
+                                                     cut_q[n] & 0xFFF))
             stim.write("Z %d %d\n" % (3, number))
             gap = 0
 
@@ -104,6 +111,7 @@ def main(folder):
             checks.check(abs(out_i[1024] + 2047 * 64) < 100, "alternating symbol bin 1024 %d" % out_i[1024])
 
         stim.write("T %d %019x\n" % (number, tag))
+        first_cut, last_cut = cuts.get(number, (N, N))
         for n in range(N):
             if n == 0:
                 idle = gap - 1 if gap else 0
@@ -111,7 +119,13 @@ def main(folder):
                 idle = 3 + rng.randrange(6)
             else:
                 idle = 3
-            stim.write("D %d %d %03x %03x\n" % (idle, int(n == 0), x_i[n] & 0xFFF, x_q[n] & 0xFFF))
+            stim.write("D %d %d %d %03x %03x\n" % (idle, int(n == 0), int(first_cut <= n <= last_cut),
+                                                  x_i[n] & 0xFFF, x_q[n] & 0xFFF))
+
+        # a cut symbol is never output, and the symbols around it are
+        if number in cuts:
+            expect.write("X %d %019x\n" % (number, tag))
+            continue
         expect.write("O %d %019x\n" % (number, tag))
         for k in range(N):
             expect.write("%05x %05x\n" % (out_i[k] & 0x3FFFF, out_q[k] & 0x3FFFF))
@@ -119,12 +133,12 @@ def main(folder):
     # flush, one symbol of zeros without w_first
     stim.write("T %d %019x\n" % (len(plan), 0))
     for n in range(N):
-        stim.write("D %d 0 000 000\n" % (511 if n == 0 else 3))
+        stim.write("D %d 0 0 000 000\n" % (511 if n == 0 else 3))
     stim.write("E\n")
     expect.write("E\n")
     stim.close()
     expect.close()
-    print("fft vectors: %d symbols" % len(plan))
+    print("fft vectors: %d symbols, %d of them cut" % (len(plan), len(cuts)))
     return checks.close()
 
 

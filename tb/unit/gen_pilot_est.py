@@ -29,16 +29,17 @@ class Estimator:
         self.started = True
 
     def symbol(self, bins, tag):
-        # The first symbol 0 after the lane starts has no previous pilots. Its
-        # L_prev then has no effect, and the current code is sent. Other symbols
-        # pair only with the one numbered just before them, across the frame wrap too.
+        # L_prev is the code of the symbol out just before when that symbol is
+        # numbered one lower, across the frame wrap too, and the own code
+        # otherwise. Steps need the same order, and the first symbol 0 after the
+        # lane starts takes none, because it may be left over from the earlier stream.
         number = (tag["frame"] * 8 + tag["symbol"]) % (1 << 19)
-        if tag["symbol"] == 0 and self.started:
+        first = tag["symbol"] == 0 and self.started
+        if tag["symbol"] == 0:
             self.started = False
-            self.previous = None
-            self.lcode_prev = None
-        lprev = tag["lcode"] if self.lcode_prev is None else self.lcode_prev
-        previous = self.previous if self.number_prev == (number - 1) % (1 << 19) else None
+        follows = self.number_prev == (number - 1) % (1 << 19)
+        lprev = self.lcode_prev if follows else tag["lcode"]
+        previous = self.previous if follows and not first else None
         current = {}
         sums = {}
         requests = []
@@ -129,15 +130,24 @@ def main(folder):
             ("groups", "data", "random", 512, 0), ("groups", "data", "random", 512, 0),
             ("groups", "data", "random", 512, 0), ("groups", "data", "random", 512, 0),
             ("groups", "data", "random", 512, 0), ("nested", "data", "random", 512, 0),
-            ("nested", "data", "random", 512, 0), ("nested", "data", "random", 512, 0)]
+            ("nested", "data", "random", 512, 0), ("nested", "data", "random", 512, 0),
+            ("groups", "data", "random", 512, 0), ("moved", "data", "random", 512, 0),
+            ("groups", "data", "random", 512, 0), ("groups", "data", "random", 512, 0)]
 
     # Symbol 18 is the first symbol 0 after the reset. Lane starts follow, in the
     # middle of symbol 20, which is left over from the earlier stream and still
-    # pairs, and before symbol 23, a left-over symbol 0 that takes the place of
-    # the first one. Symbols 21 and 24 are the new streams' frame 0, symbol 0 and
-    # never pair, though 21 follows 20 in number.
-    starts = {20: 700, 23: 0}
-    frame_jumps = {18: (0xFFFF, 0), 19: (0xFFFF, 6), 23: (5, 0), 24: (0, 0)}
+    # pairs, and before symbols 23 and 27, left-over symbols 0 that take the
+    # place of the first one. Symbols 21, 24 and 28 are the new streams' frame 0,
+    # symbol 0 and never pair. Symbol 21 follows 20 in number across the wrap,
+    # and 27 follows 26, so both keep their predecessor's L_prev.
+    starts = {20: 700, 23: 0, 27: 0}
+    frame_jumps = {18: (0xFFFF, 0), 19: (0xFFFF, 6), 23: (5, 0), 24: (0, 0), 26: (9, 7), 28: (0, 0)}
+
+    # These symbols take L_prev from their predecessor only when it is one lower
+    # in number, not whenever one is stored. The check fails when a symbol's
+    # code equals its predecessor's, because L_prev could then come from either.
+    lprev_source = {11: "own", 19: "own", 21: "previous", 24: "own", 26: "own", 27: "previous", 28: "own"}
+    lcode_before = None
 
     mine, theirs = Estimator(), PilotEstimator()
     frame, symbol = 0, 0
@@ -165,6 +175,7 @@ def main(folder):
                 stim.write("B %d %d 00000 00000 0 0 0 000 0 00000000\n" % (3, b))
             stim.write("Z 3 %d\n" % (number + 1000))
             mine, theirs = Estimator(), PilotEstimator()
+            lcode_before = None
             gap = 0
 
         tag = {"frame": frame, "symbol": symbol, "lcode": rng.randrange(3), "page_valid": int(kind != "invalid"),
@@ -213,12 +224,19 @@ def main(folder):
         if number in (12, 13):
             checks.check(len(requests) == 64 and all(r[2][4] > 0 for r in requests),
                          "symbol %d at the frame number wrap has no step products" % number)
-        if number in (18, 19, 21, 23, 24):
+        if number in (18, 19, 21, 23, 24, 26, 27, 28):
             checks.check(len(requests) > 0 and all(r[2][4] == 0 for r in requests),
                          "symbol %d has step products" % number)
-        if number in (20, 22, 25):
+        if number in (20, 22, 25, 29):
             checks.check(len(requests) > 0 and all(r[2][4] > 0 for r in requests),
                          "symbol %d has no step products" % number)
+        if number in lprev_source:
+            code = tag["lcode"] if lprev_source[number] == "own" else lcode_before
+            checks.check(tag["lcode"] != lcode_before and len(requests) > 0 and all(r[5] == code for r in requests),
+                         "symbol %d (frame %d symbol %d): L_prev %s, code %d after %s, expected the %s code" % (
+                             number, tag["frame"], tag["symbol"], sorted({r[5] for r in requests}), tag["lcode"],
+                             lcode_before, lprev_source[number]))
+        lcode_before = tag["lcode"]
 
         stim.write("T %d %019x\n" % (number, packed))
         if starts.get(number) == 0:

@@ -48,6 +48,24 @@ FAULTS = [
     ("host_drift_dropped", "range_state", "rtl/core/range_state.v",
      "{3'd0, staged_drift, host_flags[0], host_flags[2:1], staged_dalpha,",
      "{3'd0, 18'd0, host_flags[0], host_flags[2:1], staged_dalpha,"),
+
+    # restart rules
+    ("window_cut_unmarked", "window_buf", "rtl/core/window_buf.v", "cut <= 1'b1;", "cut <= 1'b0;"),
+    ("window_cut_read_stops", "window_buf", "rtl/core/window_buf.v",
+     "                if (reading)\n                    cut <= 1'b1;\n",
+     "                reading <= 1'b0;\n                rd_fire <= 1'b0;\n"),
+    ("window_cut_kept", "window_buf", "rtl/core/window_buf.v",
+     "rd_first  <= 1'b1;\n                cut       <= 1'b0;\n", "rd_first  <= 1'b1;\n"),
+    ("fft_cut_last_sample", "fft2048", "rtl/core/fft2048.v",
+     "wire [73:0] entry = {in_ok && !w_cut, tag_in};", "wire [73:0] entry = {in_ok, tag_in};"),
+    ("fft_cut_inner_sample", "fft2048", "rtl/core/fft2048.v",
+     "else if (w_valid && (in_pos == 11'd2047 || w_cut))", "else if (w_valid && in_pos == 11'd2047)"),
+    ("pilot_lprev_stored", "pilot_est", "rtl/core/pilot_est.v",
+     "assign cr_lprev    = follows ? lcode_prev : tag[20:19];",
+     "assign cr_lprev    = have_prev && !first_symbol ? lcode_prev : tag[20:19];"),
+    ("pilot_lprev_not_first", "pilot_est", "rtl/core/pilot_est.v",
+     "assign cr_lprev    = follows ? lcode_prev : tag[20:19];",
+     "assign cr_lprev    = prev_usable ? lcode_prev : tag[20:19];"),
 ]
 
 

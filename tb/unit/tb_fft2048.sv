@@ -8,6 +8,7 @@ module tb_fft2048;
     reg  [11:0] w_i = 12'd0;
     reg  [11:0] w_q = 12'd0;
     reg         w_first = 1'b0;
+    reg         w_cut = 1'b0;
     reg  [72:0] w_tag = 73'd0;
     wire        f_valid;
     wire [10:0] f_bin;
@@ -15,7 +16,7 @@ module tb_fft2048;
     wire [72:0] f_tag;
 
     fft2048 dut (
-        .clk (clk), .rst_n (rst_n), .w_valid (w_valid), .w_i (w_i), .w_q (w_q), .w_first (w_first),
+        .clk (clk), .rst_n (rst_n), .w_valid (w_valid), .w_i (w_i), .w_q (w_q), .w_first (w_first), .w_cut (w_cut),
         .w_tag (w_tag), .f_valid (f_valid), .f_bin (f_bin), .f_i (f_i), .f_q (f_q), .f_tag (f_tag)
     );
 
@@ -43,6 +44,8 @@ module tb_fft2048;
     logic [72:0] exp_tag [$];
     integer      exp_slot [$];
     logic [35:0] exp_values [0:32*2048-1];
+    integer      cut_id [$];
+    logic [72:0] cut_tag [$];
     integer      efd;
 
     task automatic load_expected;
@@ -56,6 +59,11 @@ module tb_fft2048;
             if (code != 1 || kind == "E")
                 break;
             code = $fscanf(efd, "%d %h", id, tag);
+            if (kind == "X") begin
+                cut_id.push_back(id);
+                cut_tag.push_back(tag);
+                continue;
+            end
             for (k = 0; k < 2048; k++) begin
                 code = $fscanf(efd, "%h %h", re, im);
                 exp_values[slot * 2048 + k] = {re, im};
@@ -75,6 +83,9 @@ module tb_fft2048;
     longint last_bin_cycle = 0;
 
     always @(posedge clk) if (rst_n && f_valid) begin
+        if (f_bin == 0)
+            foreach (cut_tag[c])
+                check(f_tag != cut_tag[c], $sformatf("symbol %0d came out, though cut", cut_id[c]));
         if (exp_id.size() == 0)
             check(0, $sformatf("bin %0d with no symbol expected", f_bin));
         else begin
@@ -101,7 +112,7 @@ module tb_fft2048;
     end
 
     // STIMULUS
-    integer fd, code, idle, first, id, clocks, next_id;
+    integer fd, code, idle, first, cut, id, clocks, next_id;
     logic [11:0] xi, xq;
     logic [72:0] tag;
     bit after_reset = 0;
@@ -121,6 +132,7 @@ module tb_fft2048;
         end
         load_expected();
         check(exp_id.size() > 10, $sformatf("only %0d expected symbols", exp_id.size()));
+        check(cut_id.size() >= 4, $sformatf("only %0d cut symbols", cut_id.size()));
 
         repeat (3) @(negedge clk);
         rst_n = 1'b1;
@@ -139,11 +151,12 @@ module tb_fft2048;
                     fed++;
                 end
                 "D": begin
-                    code = $fscanf(fd, "%d %d %h %h", idle, first, xi, xq);
+                    code = $fscanf(fd, "%d %d %d %h %h", idle, first, cut, xi, xq);
                     repeat (idle) begin
                         @(negedge clk);
                         w_valid = 1'b0;
                         w_first = $urandom;
+                        w_cut = $urandom;
                         w_i = $urandom;
                         w_q = $urandom;
                         w_tag = {$urandom, $urandom, $urandom};
@@ -153,6 +166,7 @@ module tb_fft2048;
                     after_reset = 0;
                     w_valid = 1'b1;
                     w_first = first;
+                    w_cut = cut;
                     w_i = xi;
                     w_q = xq;
                     w_tag = first ? tag : {$urandom, $urandom, $urandom};
@@ -162,6 +176,7 @@ module tb_fft2048;
                     code = $fscanf(fd, "%d %d", clocks, next_id);
                     @(negedge clk);
                     w_valid = 1'b0;
+                    w_cut = 1'b0;
                     rst_n = 1'b0;
                     while (exp_id.size() > 0 && exp_id[0] < next_id) begin
                         $display("symbol %0d lost to the reset, %0d of its bins out", exp_id[0], next_bin);
@@ -187,7 +202,8 @@ module tb_fft2048;
 
         check(exp_id.size() == 0, $sformatf("%0d symbols never came out", exp_id.size()));
         check(dropped <= 2, $sformatf("%0d symbols lost to the reset", dropped));
-        $display("fft2048: %0d symbols fed, the last numbered %0d, %0d out", fed, id, symbols_out);
+        $display("fft2048: %0d symbols fed, the last numbered %0d, %0d out, %0d cut", fed, id, symbols_out,
+                 cut_id.size());
         $display("%0d passed, %0d failed", passed, failed);
         if (failed)
             $fatal(1);

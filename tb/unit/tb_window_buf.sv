@@ -17,6 +17,7 @@ module tb_window_buf;
     wire        w_valid;
     wire [11:0] w_i, w_q;
     wire        w_first;
+    wire        w_cut;
     wire [72:0] w_tag;
 
     window_buf dut (
@@ -24,7 +25,7 @@ module tb_window_buf;
         .s_en (s_en), .s_i (s_i), .s_q (s_q), .s_n (s_n), .s_first (s_nin == 32'd0), .s_sym_start (s_sym_start),
         .s_tag (s_tag), .corr_win_valid (corr_win_valid), .corr_win_frame (corr_win_frame),
         .corr_win_shift (corr_win_shift),
-        .w_valid (w_valid), .w_i (w_i), .w_q (w_q), .w_first (w_first), .w_tag (w_tag)
+        .w_valid (w_valid), .w_i (w_i), .w_q (w_q), .w_first (w_first), .w_cut (w_cut), .w_tag (w_tag)
     );
 
     always #5 clk = ~clk;
@@ -51,26 +52,45 @@ module tb_window_buf;
     longint      sent_at [0:131071];
 
     // EXPECTED WINDOWS
+    // A restart cuts a window after win_whole samples. The rest is read with
+    // the next stream's inputs from 0 and holds the words in cut_words.
     integer      win_start [$];
     integer      read_start [$];
     logic [72:0] win_tag [$];
-    integer      k = 0, windows = 0, worst = 0, best = 99;
+    integer      win_whole [$];
+    logic [23:0] cut_words [$];
+    integer      k = 0, windows = 0, cut_windows = 0, worst = 0, best = 99;
 
     always @(posedge clk) if (rst_n && w_valid) begin
         if (win_start.size() == 0)
             check(0, "window sample with no window expected");
         else begin
-            integer lag;
-            lag = cycle - sent_at[read_start[0] + k];
+            integer lag, input_at;
+            bit     marked;
+            marked = k >= win_whole[0];
+            input_at = marked ? k - win_whole[0] : read_start[0] + k;
+            lag = cycle - sent_at[input_at];
             if (lag > worst)
                 worst = lag;
             if (lag < best)
                 best = lag;
             check(lag >= 1 && lag <= 4, $sformatf("window sample %0d came %0d clocks after input %0d", k, lag,
-                                                  read_start[0] + k));
-            check({w_i, w_q} == samples[win_start[0] + k],
-                  $sformatf("window from %0d, sample %0d is %h, expected %h", win_start[0], k, {w_i, w_q},
-                            samples[win_start[0] + k]));
+                                                  input_at));
+            check(w_cut == marked, $sformatf("window from %0d, sample %0d: w_cut %0d, the read cut after %0d",
+                                             win_start[0], k, w_cut, win_whole[0]));
+            if (!marked)
+                check({w_i, w_q} == samples[win_start[0] + k],
+                      $sformatf("window from %0d, sample %0d is %h, expected %h", win_start[0], k, {w_i, w_q},
+                                samples[win_start[0] + k]));
+            else if (cut_words.size() == 0)
+                check(0, $sformatf("window from %0d, sample %0d after the cut with no word expected",
+                                   win_start[0], k));
+            else begin
+                logic [23:0] word;
+                word = cut_words.pop_front();
+                check({w_i, w_q} == word, $sformatf("window from %0d, sample %0d after the cut is %h, expected %h",
+                                                    win_start[0], k, {w_i, w_q}, word));
+            end
             check(w_first == (k == 0), $sformatf("w_first %0d at window sample %0d", w_first, k));
             if (k == 0)
                 check(w_tag == win_tag[0], $sformatf("window from %0d: tag %h, expected %h", win_start[0], w_tag,
@@ -79,16 +99,20 @@ module tb_window_buf;
             if (k == 2048) begin
                 k = 0;
                 windows++;
+                if (win_whole[0] < 2048)
+                    cut_windows++;
                 void'(win_start.pop_front());
                 void'(read_start.pop_front());
                 void'(win_tag.pop_front());
+                void'(win_whole.pop_front());
             end
         end
     end
 
     // STIMULUS
-    integer fd, code, gap, nin, sym, offset, clocks, valid, frame, shift, start, first;
+    integer fd, code, gap, nin, sym, offset, clocks, valid, frame, shift, start, first, whole;
     logic [11:0] xi, xq;
+    logic [23:0] word;
     logic [72:0] tag;
     bit after_reset = 0;
     string kind, dir;
@@ -116,10 +140,15 @@ module tb_window_buf;
             case (kind)
                 "G": code = $fscanf(fd, "%d", offset);
                 "W": begin
-                    code = $fscanf(fd, "%d %d %h", start, first, tag);
+                    code = $fscanf(fd, "%d %d %h %d", start, first, tag, whole);
                     win_start.push_back(start);
                     read_start.push_back(first);
                     win_tag.push_back(tag);
+                    win_whole.push_back(whole);
+                end
+                "Q": begin
+                    code = $fscanf(fd, "%h", word);
+                    cut_words.push_back(word);
                 end
                 "V": begin
                     code = $fscanf(fd, "%d %d %d", valid, frame, shift);
@@ -161,6 +190,8 @@ module tb_window_buf;
                     win_start.delete();
                     read_start.delete();
                     win_tag.delete();
+                    win_whole.delete();
+                    cut_words.delete();
                     k = 0;
                     repeat (clocks) @(negedge clk);
                     rst_n = 1'b1;
@@ -177,7 +208,10 @@ module tb_window_buf;
         repeat (20) @(negedge clk);
 
         check(win_start.size() == 0, $sformatf("%0d windows never came", win_start.size()));
-        $display("window_buf: %0d windows, %0d to %0d clocks from input to window sample", windows, best, worst);
+        check(cut_words.size() == 0, $sformatf("%0d samples of cut reads never came", cut_words.size()));
+        check(cut_windows >= 3, $sformatf("only %0d cut windows", cut_windows));
+        $display("window_buf: %0d windows, %0d of them cut, %0d to %0d clocks from input to window sample", windows,
+                 cut_windows, best, worst);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed)
             $fatal(1);
