@@ -38,6 +38,23 @@ RESET_SOURCE_CLOCKS = {"clk_ref"}
 RESET_SOURCE_FILES = {"lvds_clock_monitor.v"}
 
 
+# CROSSINGS THROUGH LOGIC
+# A level that crosses must leave a flip-flop of its own clock, because a
+# decode of several bits can pulse while they change and the far side may
+# sample the pulse. Connections through logic are allowed only into the flops
+# below, each followed by a filter that ignores such a pulse.
+THROUGH_LOGIC = {
+    "u_bridge.u_idle_sync.": "host_bridge.v, transmit idle: four quiet clocks in a row are required",
+}
+
+
+def filter_for(target):
+    for prefix, reason in THROUGH_LOGIC.items():
+        if target.startswith(prefix):
+            return reason
+    return None
+
+
 def clock_name(net):
     for pattern, name, period in CLOCKS:
         if re.search(pattern, net):
@@ -62,8 +79,14 @@ def main():
                   % (path, len(unkind)))
             failures += 1
             continue
+        unleveled = [c for c in connections if not isinstance(c.get("levels"), int)]
+        if unleveled:
+            print("ERROR: %s gives no logic depth for %d connections" % (path, len(unleveled)))
+            failures += 1
+            continue
         groups = collections.defaultdict(list)
         resets = collections.defaultdict(list)
+        through = []
         for connection in connections:
             kind = connection["kind"]
             source, source_period = clock_name(connection["from_clock"])
@@ -77,6 +100,8 @@ def main():
             if kind == "async_reset":
                 resets[(source, target)].append(connection)
                 continue
+            if connection["levels"] > 0:
+                through.append((source, target, connection))
             bound = min(source_period, target_period)
             groups[(source, target)].append((connection["delay_ns"], bound, connection))
         print("%s:" % path)
@@ -106,6 +131,17 @@ def main():
                 failures += 1
             print("  %-10s %-10s %6d %9.3f  %s" % (pair[0], pair[1], len(entries),
                                                  max(c["delay_ns"] for c in entries), status))
+        print("  data crossings through logic:")
+        print("  %-10s %-10s %6s %7s  %s" % ("from", "to", "levels", "sources", "flop"))
+        for source, target, connection in sorted(through, key=lambda entry: entry[2]["to"]):
+            reason = filter_for(connection["to"])
+            if reason:
+                status = "ok, filtered (%s)" % reason
+            else:
+                status = "THROUGH LOGIC (from %s in %s)" % (connection["from"], connection["from_file"])
+                failures += 1
+            print("  %-10s %-10s %6d %7d  %s %s" % (source, target, connection["levels"],
+                                                   connection.get("sources", 1), connection["to"], status))
     print("%d failures" % failures)
     sys.exit(1 if failures else 0)
 

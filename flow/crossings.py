@@ -1,6 +1,8 @@
-# nextpnr post-route script: routed delay of every connection between flip-flops on different clocks.
+# nextpnr post-route script: routed delay of every connection between flip-flops on different clocks,
+# direct or through logic.
 import json
 import os
+import sys
 
 # The LUT4 delay is taken as a fixed worst case because the Python API gives
 # routed net delays but no cell delays.
@@ -60,38 +62,94 @@ for name, cell in ctx.cells:
         flops[name] = cell
 
 connections = []
+
+# DIRECT CONNECTIONS
 for name, cell in flops.items():
     source_clock = clock_of(cell)
     q_net = port_net(cell, "Q")
     if q_net is None or source_clock is None:
         continue
     for user in q_net.users:
-        first = route_ns(q_net, user)
         target = user.cell
-        if target.type == "TRELLIS_FF":
-            kind = pin_kind(target, user.port)
-            if kind and clock_of(target) not in (None, source_clock):
-                connections.append({
-                    "from": name, "to": target.name, "from_clock": source_clock,
-                    "to_clock": clock_of(target), "pin": user.port, "kind": kind,
-                    "from_file": source_file(cell), "to_file": source_file(target),
-                    "delay_ns": round(first, 3), "levels": 0})
-        elif target.type == "TRELLIS_COMB":
-            f_net = port_net(target, "F")
-            if f_net is None:
+        if target.type != "TRELLIS_FF":
+            continue
+        kind = pin_kind(target, user.port)
+        if kind and clock_of(target) not in (None, source_clock):
+            connections.append({
+                "from": name, "to": target.name, "from_clock": source_clock,
+                "to_clock": clock_of(target), "pin": user.port, "kind": kind,
+                "from_file": source_file(cell), "to_file": source_file(target),
+                "delay_ns": round(route_ns(q_net, user), 3), "levels": 0, "sources": 1})
+
+# CONNECTIONS THROUGH LOGIC
+# Each net gets the flip-flops in its fan-in cone, walked back through every
+# LUT and carry cell, grouped by clock and source file with the most cells
+# passed and the longest delay. The contents of distributed RAM are not
+# traced, only its read address.
+NOT_TRACED = ("WD", "WAD", "WRE", "WCK")
+MAX_LEVELS = 256
+MAX_SOURCES = 32                                 # source names kept per clock and file
+cones = {}
+sys.setrecursionlimit(20000)
+
+
+def user_delay(net, cell_name, pin):
+    for user in net.users:
+        if user.cell.name == cell_name and user.port == pin:
+            return route_ns(net, user)
+    raise RuntimeError("crossings: %s.%s is not a user of %s" % (cell_name, pin, net.name))
+
+
+def cone(net, depth=0):
+    if net.name in cones:
+        if cones[net.name] is None:
+            raise RuntimeError("crossings: combinational loop through %s" % net.name)
+        return cones[net.name]
+    if depth > MAX_LEVELS:
+        raise RuntimeError("crossings: more than %d cells of logic before %s" % (MAX_LEVELS, net.name))
+    driver = net.driver.cell
+    result = {}
+    if driver is None:
+        pass
+    elif driver.type == "TRELLIS_FF":
+        if clock_of(driver) is not None:
+            result[(clock_of(driver), source_file(driver))] = [0, 0.0, {driver.name}]
+    elif driver.type == "TRELLIS_COMB":
+        cones[net.name] = None
+        for pin, port in driver.ports:
+            if port.net is None or not str(port.type).endswith("PORT_IN") or pin.startswith(NOT_TRACED):
                 continue
-            for next_user in f_net.users:
-                if next_user.cell.type != "TRELLIS_FF":
-                    continue
-                kind = pin_kind(next_user.cell, next_user.port)
-                target_clock = clock_of(next_user.cell)
-                if kind is None or target_clock in (None, source_clock):
-                    continue
-                connections.append({
-                    "from": name, "to": next_user.cell.name, "from_clock": source_clock,
-                    "to_clock": target_clock, "pin": next_user.port, "kind": kind, "levels": 1,
-                    "from_file": source_file(cell), "to_file": source_file(next_user.cell),
-                    "delay_ns": round(first + LUT_DELAY_NS + route_ns(f_net, next_user), 3)})
+            wire_ns = user_delay(port.net, driver.name, pin)
+            for key, (levels, delay, sources) in cone(port.net, depth + 1).items():
+                entry = result.setdefault(key, [0, 0.0, set()])
+                entry[0] = max(entry[0], levels + 1)
+                entry[1] = max(entry[1], delay + wire_ns + LUT_DELAY_NS)
+                entry[2] |= sources
+                if len(entry[2]) > MAX_SOURCES:
+                    entry[2] = set(sorted(entry[2])[:MAX_SOURCES])
+    cones[net.name] = result
+    return result
+
+
+for name, cell in flops.items():
+    target_clock = clock_of(cell)
+    if target_clock is None:
+        continue
+    for pin, port in cell.ports:
+        kind = pin_kind(cell, pin)
+        if kind is None or port.net is None or port.net.driver.cell is None:
+            continue
+        if port.net.driver.cell.type != "TRELLIS_COMB":
+            continue
+        wire_ns = user_delay(port.net, name, pin)
+        for (source_clock, source_name), (levels, delay, sources) in cone(port.net).items():
+            if source_clock == target_clock:
+                continue
+            connections.append({
+                "from": sorted(sources)[0], "to": name, "from_clock": source_clock,
+                "to_clock": target_clock, "pin": pin, "kind": kind,
+                "from_file": source_name, "to_file": source_file(cell),
+                "delay_ns": round(delay + wire_ns, 3), "levels": levels, "sources": len(sources)})
 
 with open(OUTPUT, "w") as handle:
     json.dump({"lut_delay_ns": LUT_DELAY_NS, "connections": connections}, handle, indent=1)

@@ -275,7 +275,23 @@ module capture_replay #(
         .rdata(replay_b_out), .rempty(replay_b_empty), .rlevel()
     );
 
-    cdc_sync #(.W(1)) u_active_sync (.clk(core_clk), .d(reader_busy), .q(replay_active));
+    // STATUS LEVELS
+    // The replay and capture levels cross to the core clock from flip-flops
+    // of their own, because the state decodes behind them can pulse while
+    // two state bits change.
+    reg reader_level;
+    reg writer_level;
+
+    always @(posedge sdram_clk or negedge regs_rst_n)
+        if (!regs_rst_n) begin
+            reader_level <= 1'b0;
+            writer_level <= 1'b0;
+        end else begin
+            reader_level <= reader_busy;
+            writer_level <= writer_busy;
+        end
+
+    cdc_sync #(.W(1)) u_active_sync (.clk(core_clk), .d(reader_level), .q(replay_active));
     assign replay_running = replay_active;
 
     wire underrun_rst_n;
@@ -486,6 +502,6 @@ module capture_replay #(
         endcase
     end
 
-    assign capture_active = writer_busy;
+    assign capture_active = writer_level;
 
 endmodule

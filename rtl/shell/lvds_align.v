@@ -11,7 +11,7 @@ module lvds_align #(
     output wire [12:0]  delay_move,
 
     output reg          train_req,
-    output wire         trained,
+    output reg          trained,
 
     output reg          cap_valid,
     output reg  [95:0]  cap_data,
@@ -102,7 +102,7 @@ wire evaluating = sweeping && step >= EVALUATE && step <= EVALUATE_END;
 wire frame_byte_train = lane_is_train[FRAME];
 wire frame_byte_data  = lane_is_data[FRAME];
 
-assign trained = (state == S_TRAINED) || (state == S_DATA);
+wire training_done = (state == S_TRAINED) || (state == S_DATA);
 
 // EYE SEARCH
 // One entry per lane holds the current run of stable taps, the widest run so
@@ -220,7 +220,7 @@ generate
                 match_count <= 4'd0;
                 skip <= 2'd2;
                 locked <= 1'b0;
-            end else if (state != S_SLIP && !trained) begin
+            end else if (state != S_SLIP && !training_done) begin
                 slip <= 3'd0;
                 index <= {2'b01, frame_offset};
                 match_count <= 4'd0;
@@ -288,11 +288,16 @@ always @(posedge clk or negedge ctrl_rst_n) begin
         eye_fail <= 1'b0;
         first_tap <= 1'b1;
         train_req <= 1'b1;
+        trained <= 1'b0;
     end else begin
         phase <= ~phase;
         byte_valid <= phase;
         timer <= timer + 16'd1;
-        train_req <= !trained || override;
+        train_req <= !training_done || override;
+
+        // The level crosses to the core clock, so it leaves a flip-flop and not
+        // the state decode, which can pulse as the state bits change.
+        trained <= training_done;
 
         case (state)
         S_WAIT: begin
@@ -476,7 +481,7 @@ always @(posedge clk or negedge rst_n) begin
                 if (reg_addr[15:2] == 14'd0)
                     reg_rdata <= {30'd0, override, 1'b0};
                 else if (reg_addr[15:2] == 14'd1)
-                    reg_rdata <= {13'd0, train_req, state == S_DATA, trained, 3'd0, lane_trained};
+                    reg_rdata <= {13'd0, train_req, state == S_DATA, training_done, 3'd0, lane_trained};
                 else if (reg_addr[15:2] == 14'd2)
                     reg_rdata <= {16'd0, frame_errors};
                 else if (reg_is_lane)

@@ -98,16 +98,16 @@ module regbank #(
 
     cdc_sync #(.W(8)) u_status_sync (
         .clk (clk),
-        .d   ({~sdram_rst_n, ~word_rst_n, replay_active, capture_active,
+        .d   ({sdram_rst_n, word_rst_n, replay_active, capture_active,
                lvds_trained, lvds_lost, lvds_ready, pll_locked}),
         .q   (status_sync)
     );
 
     reg         phase_held;
 
-    wire        word_down  = status_sync[6];
-    wire        sdram_down = status_sync[7];
-    wire [31:0] sys_status = {22'd0, status_sync[7:6], 1'b0, phase_held, status_sync[5:0]};
+    wire        word_down  = ~status_sync[6];
+    wire        sdram_down = ~status_sync[7];
+    wire [31:0] sys_status = {22'd0, sdram_down, word_down, 1'b0, phase_held, status_sync[5:0]};
 
     // CROSSINGS
     reg         lvds_near_req;

@@ -112,7 +112,7 @@
             usb.send_now(read_frame(A_LVDS + 4));
             get_response(status, op, body);
             expect_that(status == 8'h03, $sformatf("request before the crossing is ready answered %02x", status));
-            expect_that(u_regbank.status_sync[6] == 1'b0, "word reset still seen at decode");
+            expect_that(u_regbank.word_down == 1'b0, "word reset still seen at decode");
         end
         word_half = 4883;
         wait_core(400);
