@@ -127,6 +127,16 @@ which ``reset_ctrl`` (16 reference clocks) and ``capture_link`` (16
 when its reset ends, and a request that meets a reset is answered by a
 time-out with an error.
 
+A level that crosses leaves a flip-flop of its own clock, never a decode of
+several state bits, because such a decode can pulse while the bits change
+and the far side may sample the pulse. The replay and capture active levels
+are registered in ``capture_replay`` and the trained level in
+``lvds_align`` for that reason, and the two domain-reset levels are
+synchronized with their own polarity and inverted after ``cdc_sync``. The
+transmit idle level of ``host_bridge`` is the one exception, an AND of a
+``usb_clk`` and a ``core_clk`` level, and a pulse on it is ignored because
+the quiet flag needs it for four core clocks in a row.
+
 .. list-table::
    :header-rows: 1
 
@@ -221,10 +231,17 @@ Routed delays
 
 After routing, ``flow/crossings.py`` (a nextpnr post-route script) lists the
 routed delay of every connection between flip-flops on different clocks,
-directly or through one LUT, into a data pin (``M``, ``DI``, ``CE``) or the
-set/reset pin (``LSR``). ``flow/check_crossings.py`` fails on a clock pair
-that this table does not list and on any connection longer than the period
-of the faster clock. That bounds a Gray pointer's bit-to-bit skew, and a
+directly or through any depth of LUT and carry cells, into a data pin
+(``M``, ``DI``, ``CE``) or the set/reset pin (``LSR``). A connection through
+logic gives the number of cells passed (``levels``) and the number of source
+flops of that clock and file (``sources``, counted up to 32). The contents
+of distributed RAM are not traced, only its read address.
+``flow/check_crossings.py`` fails on a clock pair that this table does not
+list, on any connection longer than the period of the faster clock, and on
+a data or synchronous reset connection through logic into any flop other
+than the first flop of the transmit idle synchronizer. It also fails on a
+list with no connection, or with a connection that lacks its pin kind or
+logic depth. That bounds a Gray pointer's bit-to-bit skew, and a
 handshake's data path, which is held stable for at least two destination
 clocks before the request is seen. The results are in the place-and-route
 records in ``runs/``.

@@ -1242,3 +1242,89 @@ Every other stage passed in the same run:
 The placement of seed 1 is ``pnr_release_placement.png`` (one colour per
 lane, capture and replay cyan, the host blocks grey, the LVDS receiver
 purple).
+
+Probe: the restart RTL of the core alone
+----------------------------------------
+
+Before the crossing changes, ``make synth`` and ``make pnr-seeds`` ran on a
+working tree of ``fca4758`` with the four core files that ``ee9b6ac``
+commits (the cut window read and the ``L_prev`` rule), so the RTL is that
+of ``ee9b6ac``. Every seed met every check (word, sdram, core and usb clock
+in MHz, worst hold slack): seed 1 137.9, 143.8, 56.5, 63.8, hold 0.317 ns;
+seed 2 109.8, 129.0, 55.4, 80.2, hold 0.263 ns; seed 3 119.1, 132.1, 60.7,
+79.0, hold 0.263 ns; seed 4 135.2, 139.2, 58.0, 81.7, hold 0.317 ns, with
+59,716 TRELLIS_COMB. The build folder of that probe did not survive, so
+only these figures remain.
+
+Run 27: the restart and crossing changes
+----------------------------------------
+
+Run 27 is ``make release`` on a clean checkout of ``e48b1f5`` with an empty
+build folder (14:26 to 16:32, rc 2). It failed three ways.
+
+.. list-table:: Run 27, routed maximum frequency (MHz) and worst hold slack (ns)
+   :header-rows: 1
+
+   * - Seed
+     - word_clk (102.4)
+     - sdram_clk (128)
+     - core_clk (51.2)
+     - usb_clk (60)
+     - Outcome
+   * - 1
+     - 132.7, hold 0.359
+     - 146.9, hold 0.359
+     - 46.5, hold 0.317
+     - 66.2, hold 0.359
+     - core_clk missed by 1.976 ns
+   * - 2
+     - 115.7, hold 0.359
+     - 135.5, hold 0.317
+     - 55.1, hold 0.263
+     - 81.8, hold 0.359
+     - every check passed
+   * - 3
+     - 
+     - 
+     - 
+     - 
+     - router2 diverged (23,515 overused wires at iteration 116), no routed result
+   * - 4
+     - 145.8, hold 0.359
+     - 129.8, hold 0.359
+     - 54.4, hold 0.263
+     - 82.0, hold 0.359
+     - every check passed
+
+.. code-block:: text
+
+   Clock $glbnet$core_clk  period 19.531 ns
+     endpoints 125139  failing 60  worst slack -1.976 ns  total negative slack -46.711 ns
+         slack  ends levels  route largest route (from -> to)   share  start -> end
+        -1.976    30     16  5.697 (55,59) -> (55,59)           84%  u_core.g_lane[1].u_lane.u_loop.lu_modem -> u_core.g_lane[1].u_lane.u_state.record_mem.mem.0.1
+        -0.902     2     26  7.056 (10,26) -> (18,32)           84%  u_core.g_lane[0].u_lane.u_state.mem_wr_data -> u_core.g_lane[0].u_lane.u_state.record_mem.mem.0.0
+
+- The committed seed 1 misses ``core_clk`` on the record write of lanes 1
+  and 0, with 84% of the path in routing and one 5.7 ns route inside a
+  single tile, which is a congested placement rather than logic depth. The
+  same core RTL met every clock on all four seeds of the probe above, so
+  the added crossing flops moved the placement of seed 1. No fix was run.
+- The CI stage failed in ``make test-fft``: ``tb/fft/tb_fft.sv`` did not
+  connect the new ``w_cut`` input, and Verilator's lint warning stopped the
+  build (16 passed, 2 failed). The next commit connects it, and
+  ``make test-fft`` then passed 20 of 20 on the working tree.
+- ``make bitstream`` refused seed 1 because its timing failed.
+
+Every other stage passed: the rest of the CI stage (``make test-toptb``
+1,508 passed, 11 planted faults caught), ``make unit-sizes``,
+``make rates-toptb`` 54 passed, ``make r6-toptb`` 880 passed,
+``make smoke-toptb`` 421 passed, ``make xcheck-toptb`` 6 passed,
+``make fulldepth`` 9 passed, ``make coverage`` 95.8% (3,797 of 3,965 lines)
+and ``make rate-sdram``. The crossing check passed on seeds 1, 2 and 4 with
+only the filtered transmit idle synchronizer fed through logic. The same
+check on a seed-1 place and route of ``fca4758``'s RTL, run with the new
+``flow/crossings.py``, fails four times: ``u_active_sync`` and three bits of
+``u_status_sync`` (the trained bits and both inverted domain resets).
+
+Run 27 therefore does not meet the release criterion, and the image of run
+26 remains the last one that did.

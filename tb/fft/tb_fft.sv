@@ -19,7 +19,7 @@ module tb_fft;
 
     fft2048 dut (
         .clk(clk), .rst_n(rst_n),
-        .w_valid(w_valid), .w_i(w_i), .w_q(w_q), .w_first(w_first), .w_tag(w_tag),
+        .w_valid(w_valid), .w_i(w_i), .w_q(w_q), .w_first(w_first), .w_cut(1'b0), .w_tag(w_tag),
         .f_valid(f_valid), .f_bin(f_bin), .f_i(f_i), .f_q(f_q), .f_tag(f_tag)
     );
 

@@ -61,6 +61,16 @@ long release stage passed in the same run. Later commits change documents,
 a testbench and the model's performance script, not the RTL, constraints or
 flow. Each figure names the commit or run it comes from.
 
+The RTL has since changed: a lane restart keeps the earlier stream's last
+complete symbol and gives it the right `L_prev` (`ee9b6ac`), and every
+status level crosses clocks from a flip-flop, which the crossing check now
+enforces (`e48b1f5`). Run 27, `make release` on a clean checkout of
+`e48b1f5`, did not meet the release criterion: seeds 2 and 4 meet every
+clock with hold, but the committed seed 1 misses `core_clk` (46.5 MHz),
+seed 3 did not route, and the CI stage failed on a testbench that lacked
+the new FFT input (known issue 17, `runs/pnr_closure.rst`, run 27). The
+figures below are run 26's unless a row says otherwise.
+
 | Item | State |
 |---|---|
 | Specification, review table, interface, pin, clock, I/O timing and floorplan notes | written; review rows R1 to R8, S1 to S4, D1 to D6, C1 to C5, X1 to X4 and DR1 to DR5 each name their test or run |
@@ -152,3 +162,18 @@ flow. Each figure names the commit or run it comes from.
     estimate also exceeds the 7 ppm bound of the stage caps at the 95th
     percentile (21 to 26 ppm), and the gap case passes 7 of 8 bursts
     (`runs/model_performance.rst`).
+17. The RTL at `e48b1f5` and later has no released image. In run 27 the
+    committed seed 1 misses `core_clk` by 1.976 ns on the record write of
+    lanes 1 and 0 (84% routing), seed 3 diverged in router2, and seeds 2 and
+    4 met every clock with hold (worst hold 0.263 ns). The CI stage of that
+    run failed in `make test-fft` on a missing `w_cut` connection, mended
+    after it. No bitstream was packed. The earlier probe of the same core
+    RTL met every clock on all four seeds.
+18. The core testbench has no lane restart case yet: the cut-read and
+    `L_prev` mends of `ee9b6ac` are checked by the unit testbenches of
+    `window_buf`, `fft2048` and `pilot_est` (`make test-utest`, 1,551,235
+    passed, 0 failed, and 25 of 25 planted faults caught, on the working
+    tree of `ee9b6ac`), not yet against the model at core level.
+19. `flow/crossings.py` does not trace the contents of distributed RAM or
+    EBR read data across clocks, only flip-flops through LUT and carry
+    cells.
