@@ -151,6 +151,11 @@ the quiet flag needs it for four core clocks in a row.
      - ``cdc_async_fifo`` in EBR beside bank 6, Gray pointers, then registered hops on ``sdram_clk``
      - ``capture_link``
    * - ``sdram_clk``
+     - ``word_clk``
+     - read pointers and SDRAM-side reset of the capture FIFOs
+     - Gray pointers and the far reset, each through two flops
+     - ``capture_link``
+   * - ``sdram_clk``
      - ``core_clk``
      - replay samples, two FIFOs
      - ``cdc_async_fifo``, Gray pointers
@@ -247,8 +252,10 @@ clocks before the request is seen. The results are in the place-and-route
 records in ``runs/``.
 
 An asynchronous reset from another clock is allowed only where a domain
-reset is asserted, from ``reset_ctrl`` on ``clk_ref`` or from the clock-loss
-hold of ``lvds_clock_monitor``. The check fails on any other, because the
+reset is asserted, from ``reset_ctrl`` on ``clk_ref`` (its own flops and its
+``reset_sync`` and ``cdc_sync`` stages, matched by source file) or from the
+clock-loss hold of ``lvds_clock_monitor`` on ``core_clk``, and its delay is
+bounded like any other connection. The check fails on any other, because the
 flops it clears would change part-way through a clock of registers that it
 does not clear. A synchronous reset from another clock is checked like a
 data pin.

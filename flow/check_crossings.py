@@ -26,16 +26,19 @@ EXPECTED = {
 
 
 # RESET SOURCES
-# Flip-flops that may clear a flip-flop of another clock asynchronously. Only
-# the reset controller on clk_ref and the clock-loss hold of the word domain
-# (lvds_clock_monitor on core_clk, applied by reset_ctrl) do, because they
-# reset whole domains through their reset_sync. Anywhere else a reset from
-# another clock must be synchronized to the flip-flop's own clock first, or
-# the logic it clears changes part-way through a clock of registers that it
-# does not clear. Cell names follow yosys's net names, so the check goes by
-# clock and source file rather than by name.
-RESET_SOURCE_CLOCKS = {"clk_ref"}
-RESET_SOURCE_FILES = {"lvds_clock_monitor.v"}
+# Clock and source file of the flip-flops that may clear a flip-flop of
+# another clock asynchronously: the reset controller on clk_ref, with its
+# reset_sync and cdc_sync stages, and the clock-loss hold of the word domain
+# (lvds_clock_monitor on core_clk, applied by reset_ctrl). Both reset whole
+# domains through their reset_sync. Anywhere else a reset from another clock
+# must be synchronized to the flip-flop's own clock first, or the logic it
+# clears changes part-way through a clock of registers that it does not
+# clear. Cell names follow yosys's net names, so the check goes by clock and
+# source file rather than by name.
+RESET_SOURCES = {
+    ("clk_ref", "reset_ctrl.v"), ("clk_ref", "reset_sync.v"), ("clk_ref", "cdc_sync.v"),
+    ("core_clk", "lvds_clock_monitor.v"),
+}
 
 
 # CROSSINGS THROUGH LOGIC
@@ -68,7 +71,7 @@ def main():
     failures = 0
     for path in sys.argv[1:]:
         data = json.load(open(path))
-        connections = data["connections"]
+        connections = data.get("connections") if isinstance(data, dict) else None
         if not connections:
             print("ERROR: %s lists no crossing connection" % path)
             failures += 1
@@ -98,7 +101,7 @@ def main():
             if source == target:
                 continue
             if kind == "async_reset":
-                resets[(source, target)].append(connection)
+                resets[(source, target)].append((connection, min(source_period, target_period)))
                 continue
             if connection["levels"] > 0:
                 through.append((source, target, connection))
@@ -119,18 +122,21 @@ def main():
             print("  %-10s %-10s %6d %9.3f %9.3f  %s" % (pair[0], pair[1], len(entries),
                                                          max(e[0] for e in entries), worst[1], status))
         print("  asynchronous resets from another clock:")
-        print("  %-10s %-10s %6s %9s" % ("from", "to", "count", "max ns"))
+        print("  %-10s %-10s %6s %9s %9s" % ("from", "to", "count", "max ns", "bound ns"))
         for pair in sorted(resets):
             entries = resets[pair]
             status = "ok"
-            strays = [c for c in entries
-                      if pair[0] not in RESET_SOURCE_CLOCKS and c.get("from_file") not in RESET_SOURCE_FILES]
+            strays = [c for c, bound in entries if (pair[0], c.get("from_file")) not in RESET_SOURCES]
+            worst = max(entries, key=lambda entry: entry[0]["delay_ns"] - entry[1])
             if strays:
                 status = "RESET CROSSING (%s in %s -> %s in %s)" % (
                     strays[0]["from"], strays[0].get("from_file"), strays[0]["to"], strays[0].get("to_file"))
                 failures += 1
-            print("  %-10s %-10s %6d %9.3f  %s" % (pair[0], pair[1], len(entries),
-                                                 max(c["delay_ns"] for c in entries), status))
+            elif worst[0]["delay_ns"] > worst[1]:
+                status = "OVER BOUND (%s -> %s)" % (worst[0]["from"], worst[0]["to"])
+                failures += 1
+            print("  %-10s %-10s %6d %9.3f %9.3f  %s" % (pair[0], pair[1], len(entries),
+                                                         max(c["delay_ns"] for c, bound in entries), worst[1], status))
         print("  data crossings through logic:")
         print("  %-10s %-10s %6s %7s  %s" % ("from", "to", "levels", "sources", "flop"))
         for source, target, connection in sorted(through, key=lambda entry: entry[2]["to"]):
