@@ -1058,8 +1058,10 @@ record per line, fields separated by single spaces, numbers in decimal.
      - Line
    * - ``lane<l>.in``
      - ``<I> <Q>``, one input sample, signed
+   * - ``lane<l>.resume``
+     - as ``lane<l>.in``, the stream that the lane takes when it is enabled again, only for a lane that the case disables
    * - ``regs.txt``
-     - ``<sample> W <addr hex> <data hex>`` or ``<sample> R <addr hex> <expected hex>``, applied before input sample ``sample`` of every lane is presented, in file order
+     - ``<sample> W <addr hex> <data hex>`` or ``<sample> R <addr hex> <expected hex>``, applied before the port's sample ``sample`` is presented, in file order
    * - ``lane<l>.bins``
      - ``<frame> <symbol> <bin> <I> <Q>`` for every rotated bin
    * - ``lane<l>.commits``
@@ -1072,3 +1074,45 @@ record per line, fields separated by single spaces, numbers in decimal.
 The model lists every symbol it processed. The RTL can hold back the last
 symbol of a stream, so a testbench compares what the RTL produced, in order,
 and fails if fewer than all but the last two symbols of each lane arrived.
+
+The port's sample count times ``regs.txt``. It counts every sample phase
+from the first sample that any lane takes, and it runs on while lanes are
+disabled. A lane's own input position follows it, a few samples behind when
+the lane's enable landed later, until the lane is first disabled. From the
+disable on, the testbench presents the first sample of
+``lane<l>.resume``, so a lane whose ``CTRL`` enable lands at count ``R``
+takes line ``j`` of that file at about count ``R + j``. Pages written before
+the first enable must be complete by then, so the testbench waits 640 clocks
+before the first ``CTRL`` write that enables a lane.
+
+A lane can be disabled once and enabled again. The generator takes it from
+a port's ``restart`` entry in the case file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Meaning
+   * - ``disable``
+     - ``{"frame", "symbol", "offset"}``, the ``CTRL`` write that disables the lane lands ``offset`` samples after the window read of that symbol starts
+   * - ``gap``
+     - samples from the disable to the ``CTRL`` write that enables the lane again, at least 8
+   * - ``start_offset``
+     - ``START_OFFSET`` of the new stream, written during the gap with ``PREFIX`` for its frame 0
+   * - ``frames``
+     - the new stream's frames, as the port's own, with the same modems
+
+The generator writes the pages of the port's own frames before the enable, so
+such a port has at most 8 frames, and it writes no page for the new stream.
+Each frame of the new stream latches whatever its slot holds, and its grants
+must match that page. The model refuses a disable within 16 samples of a
+window read's start or end or of a frame start, and a symbol that reaches
+the pilot estimator within 16 samples of the enable. It also refuses ranging
+frames on such a lane. The lists hold the earlier stream's symbols and
+results first, the last symbol read before the disable included, and then
+the new stream's.
+
+A read in the case file's ``reads`` can name ``MAP_STATUS`` with a ``slot``,
+and any read can be placed with ``after_restart``, in samples after the
+enable that starts the new stream, instead of ``sample``. A negative
+``sample`` counts back from the end of the input.

@@ -32,6 +32,15 @@ class Build:
     regs: list
     results: list
     length: int
+    restarts: list = None
+    resumes: list = None
+
+
+@dataclass
+class Restart:
+    disable: int                   # sample of the CTRL write that disables the lane
+    enable: int                    # sample of the CTRL write that enables it again
+    port: gen.Port                 # the stream that the enable starts
 
 
 def drift_field(ppm):
@@ -53,13 +62,15 @@ def preset_words(modem, count_start=0):
     return list(enumerate(words)) + [(ln.REC_DRIFT, drift & 0xFFFFFFFF), (ln.REC_FLAGS, 1 | (stage << 1))]
 
 
-def frame_schedule(port, length):
-    # every frame the lane latches, noise-only frames of the tail included
+def frame_schedule(port, length, stop=None):
+    # every frame the lane latches, noise-only frames of the tail included, and
+    # with a stop only the frames that start before it
     prefixes = [f.prefix for f in port.frames]
     starts = []
     t = 0
     number = 0
-    while port.start_offset + t + ln.READ_DELAY + gen.N <= length:
+    while port.start_offset + t + ln.READ_DELAY + gen.N <= length and \
+            (stop is None or port.start_offset + t < stop):
         prefix = prefixes[number] if number < len(prefixes) else prefixes[-1]
         starts.append((t, prefix))
         t += gen.SYMBOLS * (gen.N + prefix)
@@ -89,13 +100,52 @@ def frame_start_of(spec):
     return int(spec.get("frame_start", 0)) & 0xFFFF
 
 
-def port_writes(lane, port, length, case, count_start=0, frame_start=0):
+def parse_restart(spec, port, lane, min_width):
+    # The disable lands the given number of samples after the read of one
+    # symbol starts, and the enable gap samples later with a new stream.
+    item = spec.get("restart")
+    if item is None:
+        return None
+    starts, _ = gen.symbol_starts([f.prefix for f in port.frames])
+    at = item["disable"]
+    symbol = gen.SYMBOLS * int(at["frame"]) + int(at["symbol"])
+    if not 0 <= symbol < len(starts):
+        raise ValueError("lane %d: the disable names a symbol outside the frames" % lane)
+    disable = port.start_offset + starts[symbol] + ln.READ_DELAY + int(at["offset"])
+    gap = int(item["gap"])
+    if gap < 4 * BUS_ACCESS:
+        raise ValueError("lane %d: a gap of %d samples leaves no room for the register writes" % (lane, gap))
+    if len(port.frames) > ln.SLOTS:
+        raise ValueError("lane %d: a lane that restarts has its pages written before the enable, "
+                         "so at most %d frames" % (lane, ln.SLOTS))
+
+    # the same modems, in frames of their own
+    for number, frame in enumerate(item["frames"]):
+        if frame.get("page", "valid") != "valid":
+            raise ValueError("lane %d: the new stream writes no pages, frame %d names one" % (lane, number))
+    resumed = gen.Port(int(item["start_offset"]), [], port.modems,
+                       float(spec.get("snr_db", gen.DEFAULT_SNR_DB)),
+                       float(spec.get("amplitude", gen.DEFAULT_AMPLITUDE)))
+    for frame in item["frames"]:
+        grants = {int(m): gen.expand_grant(r) for m, r in frame.get("grants", {}).items()}
+        resumed.frames.append(gen.Frame(int(frame["prefix"]), grants, None, "valid"))
+    gen.check_port(resumed, min_width)
+
+    # each frame of the new stream latches the page that the earlier stream left in its slot
+    for number, frame in enumerate(resumed.frames):
+        written = page_content(port.frames[number])[0] if number < len(port.frames) else None
+        if written is not None and page_content(frame)[0] != written:
+            raise ValueError("lane %d: frame %d of the new stream has grants other than its page" % (lane, number))
+    return Restart(disable, disable + gap, resumed)
+
+
+def port_writes(lane, port, length, case, count_start=0, frame_start=0, restart=None):
     def base(offset):
         return core.lane_address(lane, offset)
 
     setup = []
     later = []
-    schedule = frame_schedule(port, length)
+    schedule = frame_schedule(port, length, None if restart is None else restart.disable)
 
     setup.append((0, "W", base(ln.START_OFFSET), port.start_offset))
     setup.append((0, "W", base(ln.PREFIX), gen.PREFIX_CODES[schedule[0][1]]))
@@ -121,8 +171,10 @@ def port_writes(lane, port, length, case, count_start=0, frame_start=0):
             later.append((sample, "W", base(ln.PREFIX), gen.PREFIX_CODES[schedule[number][1]]))
 
     # map pages, at sample 0 while their slot is fresh and after the release otherwise
+    # A lane that restarts has pages for its listed frames too, for the new stream.
     slots = [[(0, 0)] * gen.MINISLOTS for _ in range(ln.SLOTS)]
-    for number, (t, prefix) in enumerate(schedule):
+    pages = len(schedule) if restart is None else max(len(schedule), len(port.frames))
+    for number in range(pages):
         frame = port.frames[number] if number < len(port.frames) else None
         state = frame.page if frame is not None else "valid"
         if state == "missing":
@@ -155,14 +207,33 @@ def port_writes(lane, port, length, case, count_start=0, frame_start=0):
             later.append((sample + 4 * ln.SCAN_SAMPLES, "W", base(ln.map_entry_address(slot, 0)),
                           (owned << 8) | modem))
 
+    # disable, the new stream's start offset and first prefix, enable
+    if restart is not None:
+        resumed = restart.port
+        later.append((restart.disable, "W", base(ln.CTRL), 0))
+        later.append((restart.disable + BUS_ACCESS, "W", base(ln.START_OFFSET), resumed.start_offset))
+        later.append((restart.disable + 2 * BUS_ACCESS, "W", base(ln.PREFIX),
+                      gen.PREFIX_CODES[resumed.frames[0].prefix]))
+        later.append((restart.enable, "W", base(ln.CTRL), 1))
+        following = frame_schedule(resumed, length - restart.enable)
+        for number in range(1, len(following)):
+            if following[number][1] != following[number - 1][1]:
+                t, prefix = following[number - 1]
+                sample = restart.enable + resumed.start_offset + t + gen.SYMBOLS * (gen.N + prefix) // 2
+                later.append((sample, "W", base(ln.PREFIX), gen.PREFIX_CODES[following[number][1]]))
+
     for item in case.get("reads", []):
         if int(item["port"]) == lane:
-            later.append((int(item["sample"]), "R", base(REGISTER_NAMES[item["register"]]), 0))
+            if item["register"] == "MAP_STATUS":
+                address = base(ln.map_header_address(int(item["slot"])) + 4)
+            else:
+                address = base(REGISTER_NAMES[item["register"]])
+            later.append((case_sample(item, length, port, restart), "R", address, 0))
 
     # record reads, REC_THETA taking the snapshot that the other words return
     for item in case.get("record_reads", []):
         if int(item["port"]) == lane:
-            sample = case_sample(item, length, port)
+            sample = case_sample(item, length, port, restart)
             for word in (0, 1, 2, 3, 4, ln.REC_FLAGS, ln.REC_DRIFT):
                 later.append((sample, "R", base(ln.record_address(int(item["modem"]), word)), 0))
     for name in END_READS:
@@ -185,9 +256,14 @@ def event_sample(port, modem, frame, symbol, event):
     raise ValueError("unknown record event %r" % event)
 
 
-def case_sample(item, length, port=None):
-    # "sample" counts from the start, or back from the end when negative, and
-    # "at" places the access against an event of one of the modem's symbols
+def case_sample(item, length, port=None, restart=None):
+    # "sample" counts from the start, or back from the end when negative,
+    # "after_restart" from the lane's second enable, and "at" places the
+    # access against an event of one of the modem's symbols
+    if "after_restart" in item:
+        if restart is None:
+            raise ValueError("an access after the restart of a lane that does not restart")
+        return restart.enable + int(item["after_restart"])
     if "at" in item:
         at = item["at"]
         return event_sample(port, int(item["modem"]), int(at["frame"]), int(at["symbol"]), at["event"]) \
@@ -222,8 +298,9 @@ def derived_lines(derived, results):
 
 
 def check_bus(regs):
-    # A record write or snapshot after the enable must land at its sample, not
-    # queue behind earlier lines, because the model places it against the lane's events.
+    # A record write or snapshot or a CTRL write after the enable must land at
+    # its sample, not queue behind earlier lines, because the model places it
+    # against the lane's events.
     problems = []
     landing = 0
     for sample, kind, address, data in regs:
@@ -231,6 +308,8 @@ def check_bus(regs):
             continue
         landing = max(sample, landing + BUS_ACCESS)
         offset = (address - core.CORE_BASE) % core.LANE_SPAN
+        if offset == ln.CTRL and landing > sample:
+            problems.append("CTRL write at sample %d queues behind earlier lines until %d" % (sample, landing))
         if not ln.RECORD_BASE <= offset < ln.RECORD_BASE + 0x20 * ln.MODEMS:
             continue
         word = (offset - ln.RECORD_BASE) % 0x20 // 4
@@ -257,22 +336,38 @@ def build(case, keep_trace=False):
     ports = [gen.parse_port(spec, gen.port_rng(seed, lane), min_width)
              for lane, spec in enumerate(specs)]
 
+    restarts = [parse_restart(spec, port, lane, min_width) for lane, (spec, port) in enumerate(zip(specs, ports))]
+
     # one common length, so every lane runs to the same sample
     length = 0
     for lane, port in enumerate(ports):
         _, content = gen.symbol_starts([f.prefix for f in port.frames])
         length = max(length, port.start_offset + content + gen.default_tail(port.frames))
+        if restarts[lane] is not None:
+            resumed = restarts[lane].port
+            _, content = gen.symbol_starts([f.prefix for f in resumed.frames])
+            length = max(length, restarts[lane].enable + resumed.start_offset + content
+                         + gen.default_tail(resumed.frames))
     for port in ports:
         _, content = gen.symbol_starts([f.prefix for f in port.frames])
         port.tail = length - port.start_offset - content
     signals = [gen.generate(port, seed, lane) for lane, port in enumerate(ports)]
+
+    # the new streams fill the samples from their enable to the common end
+    resumes = [None] * core.LANES
+    for lane, restart in enumerate(restarts):
+        if restart is not None:
+            _, content = gen.symbol_starts([f.prefix for f in restart.port.frames])
+            restart.port.tail = length - restart.enable - restart.port.start_offset - content
+            resumes[lane] = gen.generate(restart.port, seed, core.LANES + lane)
 
     count_starts = [count_start_of(spec) for spec in specs]
     frame_starts = [frame_start_of(spec) for spec in specs]
     setup = []
     later = []
     for lane, port in enumerate(ports):
-        lane_setup, lane_later = port_writes(lane, port, length, case, count_starts[lane], frame_starts[lane])
+        lane_setup, lane_later = port_writes(lane, port, length, case, count_starts[lane], frame_starts[lane],
+                                             restarts[lane])
         setup += lane_setup
         later += lane_later
     enables = [(0, "W", core.lane_address(lane, ln.CTRL), 1) for lane in range(core.LANES)]
@@ -280,7 +375,7 @@ def build(case, keep_trace=False):
     derived = derived_writes(case, ports, length)
 
     results = core.run_core(regs, [(s.i, s.q) for s in signals], keep_trace, count_starts, frame_starts,
-                            derived)
+                            derived, [None if r is None else (r.i, r.q) for r in resumes])
     regs = setup + enables + sorted(later + derived_lines(derived, results), key=lambda item: item[0])
     problems = ["lane %d: %s" % (lane, text)
                 for lane, result in enumerate(results) for text in result.violations]
@@ -288,7 +383,7 @@ def build(case, keep_trace=False):
     if problems:
         raise ValueError("case rejected:\n  " + "\n  ".join(problems))
     regs = core.resolve_reads(regs, results)
-    return Build(case, ports, signals, regs, results, length)
+    return Build(case, ports, signals, regs, results, length, restarts, resumes)
 
 
 def parameters(built):
@@ -309,6 +404,14 @@ def parameters(built):
                       "frame_start": frame_start_of(spec), "snr_db": port.snr_db,
                       "amplitude": port.amplitude, "tail": port.tail, "clipped": signal.clipped,
                       "frames": frames, "modems": modems})
+        restart = built.restarts[lane] if built.restarts else None
+        if restart is not None:
+            ports[-1]["restart"] = {
+                "disable": restart.disable, "enable": restart.enable,
+                "start_offset": restart.port.start_offset, "tail": restart.port.tail,
+                "clipped": built.resumes[lane].clipped,
+                "frames": [{"prefix": frame.prefix, "grants": {str(m): j for m, j in sorted(frame.grants.items())}}
+                           for frame in restart.port.frames]}
     return {"seed": int(built.case.get("seed", 1)), "length": built.length, "ports": ports}
 
 
@@ -318,6 +421,10 @@ def write(built, folder):
     for lane, (signal, result) in enumerate(zip(built.signals, built.results)):
         samples = np.stack([signal.i, signal.q], axis=1)
         np.savetxt(os.path.join(folder, "lane%d.in" % lane), samples, fmt="%d")
+        resume = built.resumes[lane] if built.resumes else None
+        if resume is not None:
+            samples = np.stack([resume.i, resume.q], axis=1)
+            np.savetxt(os.path.join(folder, "lane%d.resume" % lane), samples, fmt="%d")
 
         with open(os.path.join(folder, "lane%d.bins" % lane), "w") as out:
             bins = np.arange(gen.N)

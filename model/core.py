@@ -36,14 +36,16 @@ def split_lanes(regs):
     return lanes
 
 
-def run_core(regs, streams, keep_trace=False, count_starts=None, frame_starts=None, derived=None):
+def run_core(regs, streams, keep_trace=False, count_starts=None, frame_starts=None, derived=None, resumes=None):
+    # resumes: per lane the (i, q) stream that a re-enable starts, or None
     results = []
     for lane, writes in enumerate(split_lanes(regs)):
         i, q = streams[lane]
         count_start = count_starts[lane] if count_starts else 0
         frame_start = frame_starts[lane] if frame_starts else 0
         lane_derived = derived[lane] if derived else ()
-        results.append(Lane(writes, keep_trace, count_start, frame_start, lane_derived).run(i, q))
+        resume = resumes[lane] if resumes else None
+        results.append(Lane(writes, keep_trace, count_start, frame_start, lane_derived).run(i, q, resume))
     return results
 
 

@@ -41,6 +41,19 @@ PILOT_INPUT = READ_DELAY + 2074
 LOOP_READ = 19
 HOST_MARGIN = 16
 
+# Restart timing. A symbol leaves the FFT PUSH_DELAY samples after the last
+# sample of the read behind it, and its page is released once its last bin
+# has left the pilot estimator. A disable is modelled only at least
+# RESTART_MARGIN samples from every window read's start and end, every frame
+# start and the pilot estimator's first bin of every symbol.
+PUSH_DELAY = ROTATOR_READ - (READ_DELAY + N - 1)
+FREE_DELAY = PILOT_INPUT + N
+FREE_MARGIN = 32
+RESTART_MARGIN = 16
+
+# MAP_STATUS values
+EMPTY, SCANNING, COMPLETE, IN_USE = range(4)
+
 # LANE REGISTERS
 CTRL = 0x0000
 PREFIX = 0x0004
@@ -117,6 +130,8 @@ class Page:
     written: int = None                            # sample of the last write after enable
     user: int = None                               # frame holding the page
     release: int = None
+    freed: int = None                              # sample of the release, to within FREE_MARGIN
+    log: list = field(default_factory=list)        # (first, last sample, MAP_STATUS value)
 
     def complete(self, sample):
         return self.committed is not None and sample >= self.committed + SCAN_SAMPLES
@@ -131,10 +146,30 @@ class FramePlan:
     ranging: int
     ranging_owner: int
     page: list = None                              # scanned entries
+    origin: int = 0                                # sample of the stream's n = 0
+    pushed: dict = field(default_factory=dict)     # symbol pushed out by a later stream, its output time
 
     @property
     def prefix(self):
         return PREFIXES[self.lcode]
+
+
+@dataclass
+class Stream:
+    base: int                                      # sample of the stream's first input sample
+    start_offset: int
+    stop: int = None                               # sample of the disable that ends it
+    i: object = None
+    q: object = None
+
+    @property
+    def origin(self):
+        return self.base + self.start_offset
+
+    @property
+    def limit(self):
+        # input samples of the stream that the lane takes
+        return len(self.i) if self.stop is None else self.stop - self.base
 
 
 @dataclass
@@ -189,6 +224,7 @@ class Lane:
         self.reads = []
         self.host = []
         self.snapshots = []
+        self.streams = []
         staged = {}
         enabled = False
 
@@ -200,19 +236,16 @@ class Lane:
                     self.host.append(HostAccess(sample, (offset - RECORD_BASE) // 0x20,
                                                 snapshot=len(self.snapshots) - 1))
                 continue
-            before = not enabled
+            before = not self.streams
             if offset == CTRL:
-                if sample != 0 or data & 1 == 0:
-                    result.violations.append("CTRL written at sample %d, only enable at 0 is modelled"
-                                             % sample)
-                enabled = True
+                enabled = self.control(sample, data, enabled, result)
             elif offset == PREFIX:
                 if data & 3 == 3:
                     result.violations.append("prefix code 3 is refused")
                 else:
                     self.prefix_writes.append((sample, data & 3, before))
             elif offset in (START_OFFSET, CORR_THRESH, LOOP_GAINS, CORR_CONFIRM):
-                if not before:
+                if enabled or (offset != START_OFFSET and not before):
                     result.violations.append("register %#x written after enable" % offset)
                 if offset == START_OFFSET:
                     self.start_offset = data
@@ -241,8 +274,11 @@ class Lane:
             else:
                 result.violations.append("write to undefined or read-only register %#x" % offset)
 
-        if not enabled:
+        if not self.streams:
             result.violations.append("lane never enabled")
+        elif not enabled:
+            result.violations.append("lane disabled at sample %d and not enabled again" % self.streams[-1].stop)
+            self.streams[-1].stop = None
 
         # derived writes join the host accesses in sample order
         for index, spec in enumerate(self.derived):
@@ -253,6 +289,26 @@ class Lane:
                 position -= 1
             self.host.insert(position, access)
         result.derived = [None] * len(self.derived)
+
+    def control(self, sample, data, enabled, result):
+        # the first enable at sample 0 and at most one disable and enable after it
+        if not self.streams:
+            if sample != 0 or data & 1 == 0:
+                result.violations.append("CTRL written at sample %d, only enable at 0 is modelled" % sample)
+            self.streams.append(Stream(0, self.start_offset))
+            return True
+        if data & 1 == int(enabled):
+            result.violations.append("CTRL written with %d at sample %d, where it already holds it"
+                                     % (data & 1, sample))
+        elif enabled and len(self.streams) == 2:
+            result.violations.append("a second disable at sample %d is not modelled" % sample)
+        elif enabled:
+            self.streams[-1].stop = sample
+        elif len(self.streams) == 2:
+            result.violations.append("a second enable after a disable at sample %d is not modelled" % sample)
+        else:
+            self.streams.append(Stream(sample, self.start_offset))
+        return bool(data & 1)
 
     def prefix_at(self, frame_sample, result):
         code = 0
@@ -272,7 +328,7 @@ class Lane:
         page = self.pages[slot]
 
         if page.user is not None and not before:
-            if sample < page.release + RELEASE_MARGIN:
+            if page.release is None or sample < page.release + RELEASE_MARGIN:
                 result.violations.append("map write at %d to slot %d held by frame %d"
                                          % (sample, slot, page.user))
                 result.counters["MAP_BUSY_COUNT"] += 1
@@ -283,15 +339,22 @@ class Lane:
             result.counters["MAP_BUSY_COUNT"] += 1
             return
 
+        # The testbench lets the scans of pages written before the enable end
+        # before it enables the first lane, so those pages are complete from sample 0.
         if not before:
             page.written = sample
+        else:
+            sample -= HEADER_MARGIN + SCAN_SAMPLES
         if word < 0x200 and word % 4 == 0:
             page.entries = list(page.entries)
             page.entries[word // 4] = ((data >> 8) & 1, data & 0xFF)
             page.committed = None
+            page.log.append((sample, sample + HOST_MARGIN, EMPTY))
         elif word == 0x200:
             page.header = (data & 0xFFFF, (data >> 16) & 1, (data >> 24) & 0xFF)
             page.committed = sample
+            page.log.append((sample, sample + HOST_MARGIN, SCANNING))
+            page.log.append((sample, sample + SCAN_SAMPLES + HOST_MARGIN, COMPLETE))
         else:
             result.violations.append("write to map address %#x" % offset)
 
@@ -304,9 +367,16 @@ class Lane:
             sample, offset, data, before = self.map_writes.pop(0)
             self.map_write(sample, offset, data, before, result)
 
+        # A page still in use at the frame start leaves the frame without owners.
+        # The release of a frame that a disable cut comes only with a later symbol 7.
         if page.user is not None:
-            result.violations.append("slot %d still held by frame %d at frame %d"
-                                     % (slot, page.user, number))
+            if page.release is None or (page.freed is not None and frame_sample < page.freed - FREE_MARGIN):
+                return False, 0, 0, None
+            if page.freed is not None and frame_sample > page.freed + FREE_MARGIN:
+                page.user = None
+            else:
+                result.violations.append("slot %d still held by frame %d at frame %d"
+                                         % (slot, page.user, number))
         if page.committed is not None and frame_sample - page.committed < HEADER_MARGIN:
             result.violations.append("slot %d committed %d samples before frame %d starts"
                                      % (slot, frame_sample - page.committed, number))
@@ -317,29 +387,42 @@ class Lane:
         if not valid:
             return False, 0, 0, None
         page.user = number
+        page.release = None
+        page.freed = None
+        page.log.append((frame_sample - PREFIX_MARGIN, frame_sample + PREFIX_MARGIN, IN_USE))
         ranging = page.header[1]
         return True, ranging, page.header[2] if ranging else 0, scan_page(page.entries)
 
     # SCHEDULE
 
-    def schedule(self, length, result):
-        so = self.start_offset
+    def schedule(self, index, result):
+        stream = self.streams[index]
+        so = stream.start_offset
+        length = stream.limit
+        stopped = stream.stop is not None
         frames = []
         t = 0
         number = self.frame_start
         # Frames keep starting while the input runs on to the last register
         # read, and each one latches its page, so late pages are counted up to
-        # there. Only frames whose first window is complete are processed.
-        horizon = max([sample for sample, _offset, _data in self.reads] + [length])
+        # there. Only frames whose first window is complete are processed. A
+        # stream that a disable ends has its frames up to the disable.
+        if stopped:
+            horizon = length
+        else:
+            horizon = max([sample - stream.base for sample, _offset, _data in self.reads] + [length])
         while so + t < horizon:
-            frame_sample = so + t
+            frame_sample = stream.origin + t
             if so + t + READ_DELAY + N > length:
                 valid, _ranging, _owner, _scanned = self.latch_page(number, frame_sample, result)
                 if not valid:
                     result.counters["LATE_MAP_COUNT"] += 1
                     result.events.append((frame_sample - PREFIX_MARGIN, frame_sample + PREFIX_MARGIN,
                                           "LATE_MAP_COUNT", 1))
-                t += SYMBOLS * (N + (128 << self.prefix_at(frame_sample, result)))
+                lcode = self.prefix_at(frame_sample, result)
+                if stopped:
+                    self.stop_margins(stream, t, N + PREFIXES[lcode], result)
+                t += SYMBOLS * (N + (128 << lcode))
                 number += 1
                 continue
             for slot_page in self.pages:
@@ -348,104 +431,181 @@ class Lane:
                     slot_page.user = None
 
             lcode = self.prefix_at(frame_sample, result)
+            page = self.pages[number % SLOTS]
             valid, ranging, owner, scanned = self.latch_page(number, frame_sample, result)
             if not valid:
                 result.counters["LATE_MAP_COUNT"] += 1
                 result.events.append((frame_sample - PREFIX_MARGIN, frame_sample + PREFIX_MARGIN,
                                       "LATE_MAP_COUNT", 1))
-            plan = FramePlan(number, t, lcode, int(valid), int(valid and ranging), owner, scanned)
+            plan = FramePlan(number, t, lcode, int(valid), int(valid and ranging), owner, scanned,
+                             origin=stream.origin)
             frames.append(plan)
 
+            # the last symbol read before a disable leaves the FFT with the next stream
             length_symbol = N + plan.prefix
-            if valid:
-                self.pages[number % SLOTS].release = so + t + 7 * length_symbol + RELEASE_DELAY
+            if stopped:
+                self.stop_margins(stream, t, length_symbol, result)
+                for s in range(SYMBOLS):
+                    read_end = so + t + s * length_symbol + READ_DELAY + N
+                    if read_end <= length < read_end + length_symbol:
+                        plan.pushed[s] = self.push_time(index, read_end + length_symbol - N, result)
+
+            # Symbol 7 releases the page of its own frame, or a page that a cut
+            # frame left in use. A symbol 7 that a disable cuts releases nothing.
+            held = not valid and page.user is not None and page.release is None
+            if valid or held:
+                if not stopped or 7 in plan.pushed or \
+                        so + t + 7 * length_symbol + READ_DELAY + N + length_symbol <= length:
+                    out = self.symbol_output(plan, 7)
+                    page.release = out - length_symbol + RELEASE_DELAY
+                    page.freed = out + FREE_DELAY
+                    page.log.append((page.freed - FREE_MARGIN, page.freed + FREE_MARGIN, COMPLETE))
+                else:
+                    page.release = None
+                    page.freed = None
             t += SYMBOLS * length_symbol
             number += 1
 
-        while self.map_writes:
-            sample, offset, data, before = self.map_writes.pop(0)
-            self.map_write(sample, offset, data, before, result)
+        if stopped:
+            self.stop_margins(stream, t, 0, result)
+        else:
+            while self.map_writes:
+                sample, offset, data, before = self.map_writes.pop(0)
+                self.map_write(sample, offset, data, before, result)
         return frames
+
+    def stop_margins(self, stream, t, length_symbol, result):
+        # a disable close to a frame start or to the start or end of a read is not modelled
+        stop = stream.limit
+        so = stream.start_offset
+        times = [(so + t, "frame start")]
+        for s in range(SYMBOLS if length_symbol else 0):
+            read = so + t + s * length_symbol + READ_DELAY
+            times += [(read, "read start"), (read + N, "read end")]
+        for time, event in times:
+            if abs(stop - time) < RESTART_MARGIN:
+                result.violations.append("disable at %d within %d samples of a %s at %d"
+                                         % (stream.stop, RESTART_MARGIN, event, stream.base + time))
+
+    def push_time(self, index, next_read, result):
+        # T_(s+1) as the output timing sees it, for the last symbol read before
+        # the disable. A cut read runs on over the next stream and pushes it out,
+        # and otherwise the next stream's first read does.
+        stream = self.streams[index]
+        following = self.streams[index + 1]
+        if next_read < stream.limit:
+            last = following.base + N - (stream.limit - next_read) - 1
+        else:
+            last = following.origin + READ_DELAY + N - 1
+            if following.start_offset + READ_DELAY + N > following.limit:
+                result.violations.append("the stream enabled at %d ends before its first read" % following.base)
+        return last + PUSH_DELAY - ROTATOR_READ
 
     # RUN
 
-    def run(self, i, q):
+    def run(self, i, q, resume=None):
+        # resume: the input samples of the stream that a re-enable starts
         result = LaneResult()
         result.counters = {name: 0 for name in ("LATE_MAP_COUNT", "MAP_BUSY_COUNT", "HAZARD_COUNT",
                                                 "UNDERRUN_COUNT", "DETECTIONS", "MISSES",
                                                 "COMMIT_COUNT")}
         self.setup(result)
 
-        i = np.asarray(i, dtype=np.int64)
-        q = np.asarray(q, dtype=np.int64)
-        length = len(i)
-        so = self.start_offset
-        frames = self.schedule(length, result)
-        result.frames = frames
-        self.plans = {plan.number: plan for plan in frames}
+        inputs = [(i, q)] + ([] if resume is None else [resume])
+        if len(inputs) != max(1, len(self.streams)):
+            result.violations.append("%d input streams for %d enables" % (len(inputs), len(self.streams)))
+            self.streams = self.streams[:len(inputs)]
+        if not self.streams:
+            self.streams = [Stream(0, self.start_offset)]
+        for stream, (stream_i, stream_q) in zip(self.streams, inputs):
+            stream.i = np.asarray(stream_i, dtype=np.int64)
+            stream.q = np.asarray(stream_q, dtype=np.int64)
+
         g_a, g_f, g_d = self.gains
         estimator = PilotEstimator()
+        restarts = [stream.base for stream in self.streams[1:]]
+        result.frames = []
 
-        for plan in frames:
-            L = plan.prefix
-            length_symbol = N + L
-            ranging_result = None
-            win_shift = 0
+        for index, stream in enumerate(self.streams):
+            i, q = stream.i, stream.q
+            so = stream.start_offset
+            frames = self.schedule(index, result)
+            result.frames += frames
+            if index == 0:
+                self.plans = {plan.number: plan for plan in frames}
 
-            # correlator on ranging frames
-            if plan.ranging:
-                found = corr.ranging_search(i, q, plan.start, L, self.thresh, so, self.confirm)
-                ranging_result = found
-                if found["candidate"]:
-                    win_shift = found["tau_hat"]
-                if found["detected"]:
-                    result.counters["DETECTIONS"] += 1
-                else:
-                    result.counters["MISSES"] += 1
-                begin = so + plan.start + RANGING_WINDOW[0]
-                end = so + plan.start + SYMBOLS * length_symbol + RANGING_WINDOW[1]
-                result.events.append((begin, end, "DETECTIONS" if found["detected"] else "MISSES", 1))
+            for plan in frames:
+                L = plan.prefix
+                length_symbol = N + L
+                ranging_result = None
+                win_shift = 0
 
-            for s in range(SYMBOLS):
-                t_start = plan.start + s * length_symbol
-                if not win.read_complete(t_start, so, length):
-                    break
-                tag = Tag(plan.number & 0xFFFF, s, plan.lcode, plan.page_valid, plan.ranging,
-                          plan.ranging_owner, (self.count_start + t_start) & 0xFFFFFFFF, win_shift)
-
-                start = win.window_start(t_start, L, win_shift)
-                xi, xq = win.window(i, q, start, so)
-                bins_i, bins_q = fft.fft2048(xi, xq)
-                self.host_before_reads(plan, s, result)
-                self.note_applied(plan, tag, result)
-                out_i, out_q, info = rotate_symbol(bins_i, bins_q, tag, plan.page, self.records)
-                result.symbols.append((tag.frame, s, np.asarray(out_i), np.asarray(out_q)))
-
-                # loop commits, in the order the estimator issues them
-                requests = estimator.symbol(out_i, out_q, info, tag)
-                for request in requests:
-                    modem = request["modem"]
-                    self.host_before(modem, self.loop_read_time(plan, s, modem), "loop read", result)
-                    record, commit = loop_update(self.records[modem], request, g_a, g_f, g_d=g_d)
-                    self.records[modem] = record
-                    result.commits.append(commit_line(tag, modem, record, commit))
-                    result.counters["COMMIT_COUNT"] += 1
-                    result.events.append((so + t_start + COMMIT_WINDOW[0],
-                                          so + t_start + length_symbol + COMMIT_WINDOW[0]
-                                          + COMMIT_WINDOW[1], "COMMIT_COUNT", 1))
-                if self.keep_trace:
-                    result.trace.append((tag, info, requests))
-
-                # ranging result after symbol 7 has left the rotator
-                if s == SYMBOLS - 1 and ranging_result is not None:
-                    owner = plan.ranging_owner
-                    found = ranging_result
+                # correlator on ranging frames
+                if plan.ranging:
+                    if len(self.streams) > 1:
+                        result.violations.append("ranging frame %d on a lane that is enabled again" % plan.number)
+                    found = corr.ranging_search(i, q, plan.start, L, self.thresh, so, self.confirm)
+                    ranging_result = found
+                    if found["candidate"]:
+                        win_shift = found["tau_hat"]
                     if found["detected"]:
-                        arrival = so + t_start + length_symbol + PILOT_INPUT + N - 1
-                        self.host_before(owner, arrival, "ranging result", result)
-                        t_next = (self.count_start + t_start + length_symbol) & 0xFFFFFFFF
-                        self.records[owner] = apply_ranging(self.records[owner], found, t_next, plan.lcode)
-                    result.ranging.append(ranging_line(tag.frame, owner, found))
+                        result.counters["DETECTIONS"] += 1
+                    else:
+                        result.counters["MISSES"] += 1
+                    begin = plan.origin + plan.start + RANGING_WINDOW[0]
+                    end = plan.origin + plan.start + SYMBOLS * length_symbol + RANGING_WINDOW[1]
+                    result.events.append((begin, end, "DETECTIONS" if found["detected"] else "MISSES", 1))
+
+                for s in range(SYMBOLS):
+                    t_start = plan.start + s * length_symbol
+                    if not win.read_complete(t_start, so, stream.limit):
+                        break
+                    tag = Tag(plan.number & 0xFFFF, s, plan.lcode, plan.page_valid, plan.ranging,
+                              plan.ranging_owner, (self.count_start + t_start) & 0xFFFFFFFF, win_shift)
+                    out = self.symbol_output(plan, s)
+
+                    # the first symbol 0 after an enable takes no steps
+                    arrival = out + PILOT_INPUT
+                    while restarts and arrival > restarts[0] - RESTART_MARGIN:
+                        if arrival < restarts[0] + RESTART_MARGIN:
+                            result.violations.append("frame %d symbol %d reaches the pilot estimator at %d, "
+                                                     "within %d samples of the enable at %d"
+                                                     % (plan.number, s, arrival, RESTART_MARGIN, restarts[0]))
+                        estimator.lane_start()
+                        restarts.pop(0)
+
+                    start = win.window_start(t_start, L, win_shift)
+                    xi, xq = win.window(i, q, start, so)
+                    bins_i, bins_q = fft.fft2048(xi, xq)
+                    self.host_before_reads(plan, s, result)
+                    self.note_applied(plan, tag, result)
+                    out_i, out_q, info = rotate_symbol(bins_i, bins_q, tag, plan.page, self.records)
+                    result.symbols.append((tag.frame, s, np.asarray(out_i), np.asarray(out_q)))
+
+                    # loop commits, in the order the estimator issues them
+                    requests = estimator.symbol(out_i, out_q, info, tag)
+                    for request in requests:
+                        modem = request["modem"]
+                        self.host_before(modem, self.loop_read_time(plan, s, modem), "loop read", result)
+                        record, commit = loop_update(self.records[modem], request, g_a, g_f, g_d=g_d)
+                        self.records[modem] = record
+                        result.commits.append(commit_line(tag, modem, record, commit))
+                        result.counters["COMMIT_COUNT"] += 1
+                        result.events.append((out - length_symbol + COMMIT_WINDOW[0],
+                                              out + COMMIT_WINDOW[0] + COMMIT_WINDOW[1], "COMMIT_COUNT", 1))
+                    if self.keep_trace:
+                        result.trace.append((tag, info, requests))
+
+                    # ranging result after symbol 7 has left the rotator
+                    if s == SYMBOLS - 1 and ranging_result is not None:
+                        owner = plan.ranging_owner
+                        found = ranging_result
+                        if found["detected"]:
+                            arrival = out + PILOT_INPUT + N - 1
+                            self.host_before(owner, arrival, "ranging result", result)
+                            t_next = (self.count_start + t_start + length_symbol) & 0xFFFFFFFF
+                            self.records[owner] = apply_ranging(self.records[owner], found, t_next, plan.lcode)
+                        result.ranging.append(ranging_line(tag.frame, owner, found))
 
         for access in self.host:
             self.apply_host(access, result)
@@ -470,8 +630,10 @@ class Lane:
         return starts
 
     def symbol_output(self, plan, s):
-        # T_(s+1) in input samples
-        return self.start_offset + plan.start + (s + 1) * (N + plan.prefix)
+        # T_(s+1) in input samples, or its place for a symbol that a later stream pushes out
+        if s in plan.pushed:
+            return plan.pushed[s]
+        return plan.origin + plan.start + (s + 1) * (N + plan.prefix)
 
     def loop_read_time(self, plan, s, modem):
         closing = max(16 * q + 8 for q in range(MINISLOTS)
@@ -566,6 +728,10 @@ class Lane:
                 else:
                     result.reads.append((sample, offset, record_word(record, word)))
                 continue
+            if MAP_BASE <= offset < RECORD_BASE and (offset - MAP_BASE) % 0x400 == 0x204:
+                result.reads.append((sample, offset, self.page_status((offset - MAP_BASE) // 0x400, sample,
+                                                                      result)))
+                continue
             if offset not in names:
                 result.violations.append("read of %#x is not modelled" % offset)
                 continue
@@ -587,6 +753,19 @@ class Lane:
             else:
                 value = values[0] & 0xFFFFFFFF
             result.reads.append((sample, offset, value))
+
+
+    def page_status(self, slot, sample, result):
+        # MAP_STATUS from the last change that is over by the read
+        value = EMPTY
+        last = None
+        for first, end, state in sorted(self.pages[slot].log, key=lambda change: change[1]):
+            if first <= sample < end:
+                result.violations.append("read of MAP_STATUS %d at %d while it changes between %d and %d"
+                                         % (slot, sample, first, end))
+            if end <= sample and (last is None or end >= last):
+                value, last = state, end
+        return value
 
 
 def host_record(staged, flags):

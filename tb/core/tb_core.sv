@@ -14,6 +14,7 @@ module tb_core #(
     localparam int MAX_RANGING  = 256;
     localparam int DRAIN_CLOCKS = 4 * 12288;
     localparam int SHOWN        = 8;                // failures printed per lane and kind
+    localparam int SCAN_WAIT    = 640;              // clocks for the page scans before the first enable
 
     // check kinds
     localparam int K_REG      = 0;
@@ -156,6 +157,10 @@ module tb_core #(
     int          commit_total [LANES];
     longint      ranging_exp [LANES][MAX_RANGING][7];
     int          ranging_total [LANES];
+    int          commit_symbol [LANES][MAX_COMMITS]; // index of the listed symbol of each result
+    int          ranging_symbol [LANES][MAX_RANGING];
+    int          resume_at [LANES];                 // first sample of lane<l>.resume, -1 without one
+    int          resume_end [LANES];
 
     int          reg_count;
     int          reg_sample [MAX_REGS];
@@ -209,6 +214,15 @@ module tb_core #(
         return count;
     endfunction
 
+    // index of the first listed symbol from 'from' on with this frame and
+    // symbol number, -1 if there is none
+    function automatic int find_listed(int lane, int from, longint frame, longint symbol);
+        for (int found = from; found < bins_total[lane] / 2048; found++)
+            if (bins_exp[lane][2048 * found][65:47] == {frame[15:0], symbol[2:0]})
+                return found;
+        return -1;
+    endfunction
+
     task automatic load_case();
         int          fd, count;
         int          sample_i, sample_q, sample;
@@ -231,6 +245,22 @@ module tb_core #(
             if (lane == 0)
                 length = count;
             check_core(count == length && count > 0, $sformatf("lane%0d.in has %0d samples", lane, count));
+
+            // the stream after a re-enable, kept behind the first one
+            resume_at[lane] = -1;
+            fd = $fopen($sformatf("%s/lane%0d.resume", folder, lane), "r");
+            if (fd != 0) begin
+                resume_at[lane] = count;
+                while (count < MAX_SAMPLES && $fscanf(fd, "%d %d\n", sample_i, sample_q) == 2) begin
+                    samples[lane][count] = {sample_i[11:0], sample_q[11:0]};
+                    count++;
+                end
+                check_core($feof(fd) != 0, $sformatf("lane%0d.resume line %0d does not parse", lane,
+                                                     count - resume_at[lane] + 1));
+                check_core(count > resume_at[lane], $sformatf("lane%0d.resume is empty", lane));
+                $fclose(fd);
+            end
+            resume_end[lane] = count;
         end
 
         // register accesses
@@ -301,6 +331,22 @@ module tb_core #(
             check_core($feof(fd) != 0, $sformatf("lane%0d.ranging line %0d does not parse", lane, count + 1));
             ranging_total[lane] = count;
             $fclose(fd);
+
+            // the listed symbol of every result, in list order
+            count = 0;
+            for (int n = 0; n < commit_total[lane]; n++) begin
+                commit_symbol[lane][n] = find_listed(lane, count, commit_exp[lane][n][0], commit_exp[lane][n][1]);
+                check_core(commit_symbol[lane][n] >= 0,
+                           $sformatf("lane%0d.commits line %0d names no listed symbol", lane, n + 1));
+                count = commit_symbol[lane][n] >= 0 ? commit_symbol[lane][n] : count;
+            end
+            count = 0;
+            for (int n = 0; n < ranging_total[lane]; n++) begin
+                ranging_symbol[lane][n] = find_listed(lane, count, ranging_exp[lane][n][0], 7);
+                check_core(ranging_symbol[lane][n] >= 0,
+                           $sformatf("lane%0d.ranging line %0d names no listed symbol", lane, n + 1));
+                count = ranging_symbol[lane][n] >= 0 ? ranging_symbol[lane][n] : count;
+            end
         end
     endtask
 
@@ -308,34 +354,58 @@ module tb_core #(
     // A sample is consumed when the clock after its boundary load finds the
     // lane enabled, so every lane's stream starts at its own enable. After
     // the case each lane gets valid zero samples. They push the last symbols
-    // out of the FFT without counting underruns.
+    // out of the FFT without counting underruns. A lane with a resume file
+    // moves to it when it is disabled, so its next enable takes the new stream.
+    // The register lines are timed by the port's sample count, which runs
+    // from the first sample any lane takes, on every sample phase, whether
+    // lanes are enabled or not.
     int next_sample [LANES];                        // index of the sample on the port
+    int stream_end [LANES];
     bit loading [LANES];
+    bit was_enabled [LANES];
+    bit resumed [LANES];
+    bit enabled_again [LANES];
     bit input_done;
+    int port_sample;
+    bit port_counting;
 
     always @(negedge clk)
         if (rst_n) begin
             bit done;
             done = 1'b1;
+            if (loading[0] && (port_counting || lane_enable != '0)) begin
+                port_sample++;
+                port_counting = 1'b1;
+            end
             for (int lane = 0; lane < LANES; lane++) begin
-                if (loading[lane] && lane_enable[lane] && next_sample[lane] < length)
+                if (loading[lane] && lane_enable[lane] && next_sample[lane] < stream_end[lane])
                     next_sample[lane]++;
+
+                if (lane_enable[lane]) begin
+                    enabled_again[lane] = resumed[lane];
+                    was_enabled[lane] = 1'b1;
+                end else if (enabled_again[lane]) begin
+                    check(lane, K_END, 0, $sformatf("lane disabled a second time at clock %0d", cycle));
+                    enabled_again[lane] = 1'b0;
+                end else if (was_enabled[lane] && !resumed[lane]) begin
+                    resumed[lane] = 1'b1;
+                    if (resume_at[lane] < 0)
+                        check(lane, K_END, 0, $sformatf("lane disabled at clock %0d without a lane%0d.resume", cycle,
+                                                        lane));
+                    else begin
+                        next_sample[lane] = resume_at[lane];
+                        stream_end[lane]  = resume_end[lane];
+                    end
+                end
+
                 loading[lane] = sample_phase;
-                sample_data[24 * lane +: 24] = next_sample[lane] < length ? samples[lane][next_sample[lane]] : 24'd0;
-                if (next_sample[lane] < length)
+                sample_data[24 * lane +: 24] = next_sample[lane] < stream_end[lane] ? samples[lane][next_sample[lane]]
+                                                                                    : 24'd0;
+                if (next_sample[lane] < stream_end[lane] || (resume_at[lane] >= 0 && !resumed[lane]))
                     done = 1'b0;
             end
             input_done = done;
         end
-
-    function automatic int leading_sample();
-        int most;
-        most = 0;
-        for (int lane = 0; lane < LANES; lane++)
-            if (next_sample[lane] > most)
-                most = next_sample[lane];
-        return most;
-    endfunction
 
     // REGISTER BUS
     task automatic bus_access(input bit write, input logic [23:0] address, input logic [31:0] data,
@@ -363,17 +433,25 @@ module tb_core #(
         return -1;
     endfunction
 
-    // Lines of one sample start when the leading lane presents the sample
+    // Lines of one sample start when the port's count reaches the sample
     // before it. A long batch runs on while the samples go on, because the
-    // port cannot pause.
+    // port cannot pause. The first enable waits for the scans of the pages
+    // written before it.
     task automatic apply_regs();
         logic [31:0] rdata;
         bit          err, timeout;
         int          lane;
+        bit          enabling;
+        enabling = 1'b1;
         for (int n = 0; n < reg_count; n++) begin
-            while (leading_sample() < reg_sample[n] - 1 && !input_done)
+            while (port_sample < reg_sample[n] - 1 && !input_done)
                 @(negedge clk);
             check_core(reg_sample[n] < length, $sformatf("regs.txt line %0d is past the input", n + 1));
+            if (enabling && reg_write[n] && lane_of(reg_address[n]) >= 0 && reg_address[n][17:0] == 18'd0 &&
+                reg_value[n][0]) begin
+                repeat (SCAN_WAIT) @(negedge clk);
+                enabling = 1'b0;
+            end
             bus_access(reg_write[n], reg_address[n], reg_value[n], rdata, err, timeout);
             lane = lane_of(reg_address[n]);
             if (lane < 0) begin
@@ -660,7 +738,7 @@ module tb_core #(
         logic [31:0] rdata;
         bit          err, timeout;
         int          listed, missing;
-        longint      arrived_frame, arrived_symbol, listed_frame, listed_symbol;
+        longint      listed_frame, listed_symbol;
         logic [65:0] word;
 
         for (int lane = 0; lane < LANES; lane++) begin
@@ -676,28 +754,21 @@ module tb_core #(
             word = bins_exp[lane][bins_total[lane] - 1];
             listed_frame  = longint'(word[65:50]);
             listed_symbol = longint'(word[49:47]);
-            // with nothing arrived, the frame before the first listed symbol's
-            word = bins_exp[lane][0];
-            arrived_frame  = longint'(word[65:50]) - 1;
-            arrived_symbol = 7;
-            if (symbols_arrived[lane] > 0) begin
-                word = bins_exp[lane][2048 * symbols_arrived[lane] - 1];
-                arrived_frame  = longint'(word[65:50]);
-                arrived_symbol = longint'(word[49:47]);
-            end
 
             // every result of an arrived symbol
             missing = 0;
             for (int n = commits_seen[lane]; n < commit_total[lane]; n++)
-                if (!after(commit_exp[lane][n][0], commit_exp[lane][n][1], arrived_frame, arrived_symbol))
+                if (commit_symbol[lane][n] < symbols_arrived[lane])
                     missing++;
             check(lane, K_COMMIT, missing == 0, $sformatf("%0d commit records of arrived symbols are missing", missing));
             missing = 0;
             for (int n = ranging_seen[lane]; n < ranging_total[lane]; n++)
-                if (!after(ranging_exp[lane][n][0], 7, arrived_frame, arrived_symbol))
+                if (ranging_symbol[lane][n] < symbols_arrived[lane])
                     missing++;
             check(lane, K_RANGING, missing == 0,
                   $sformatf("%0d ranging records of arrived symbols are missing", missing));
+            check(lane, K_END, resumed[lane] == (resume_at[lane] >= 0),
+                  resumed[lane] ? "lane disabled without a resume file" : "lane never moved to its resume file");
             check(lane, K_RECORD, records_seen[lane] >= commits_seen[lane],
                   $sformatf("%0d record writes for %0d commit records", records_seen[lane], commits_seen[lane]));
 
@@ -828,6 +899,14 @@ module tb_core #(
             $fatal(1);
         end
         load_case();
+        port_sample   = 0;
+        port_counting = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            stream_end[lane]    = length;
+            was_enabled[lane]   = 1'b0;
+            resumed[lane]       = 1'b0;
+            enabled_again[lane] = 1'b0;
+        end
         fork watchdog(); join_none
         $display("case %s: %0d samples per lane, %0d register accesses, counts from %08x %08x %08x %08x, frames from %0d %0d %0d %0d",
                  folder, length, reg_count, count_start[0], count_start[1], count_start[2], count_start[3],
