@@ -362,6 +362,19 @@ Cases
      - one wrap of ``T_s`` per port, detection with ``eps`` within 2%,
        frame-mean error below 2% for every modem in every frame, steps for
        every modem at frame 0, symbol 0 after the frame number wrap
+   * - ``restart_cut``
+     - ports 0 and 1 disabled 900 samples into the window read of frame 1
+       symbol 1 and symbol 0, enabled again 500 samples later with a new
+       stream and ``START_OFFSET`` 80, ports 2 and 3 streaming beside them
+     - the symbol read completely before the cut leaves first and commits,
+       the cut symbol is dropped, a symbol 7 pushed out by the cut read
+       releases its page, ``COMMIT_COUNT`` and ``MAP_STATUS`` as listed
+   * - ``restart_lprev``
+     - ranged drifting modems at stage 2, frame 0 at one prefix and frame 1
+       at another (512 to 128, 128 to 256, 256 to 512), disabled 24 samples
+       after the read of frame 1 symbol 0, port 3 disabled after a symbol 7
+     - the earlier stream's symbol 0 that leaves after the new enable takes
+       the held ``L_prev`` and updates ``drift``
 
 The clock figures of the drift cases come from the probe run of `Record
 events`_, on the drift RTL in the working tree on top of 7ef3e73.

@@ -74,7 +74,7 @@ figures below are run 26's unless a row says otherwise.
 | Item | State |
 |---|---|
 | Specification, review table, interface, pin, clock, I/O timing and floorplan notes | written; review rows R1 to R8, S1 to S4, D1 to D6, C1 to C5, X1 to X4 and DR1 to DR5 each name their test or run |
-| Core RTL at full size, bit-exact with the model, drift of both signs, silences past each cap, re-ranging, host writes around reads and commits, `t_ref` ahead | met: `make test-coretb` in run 26, 13 cases on all four lanes, 9,652,403 checks passed, 0 failed, on FPGA and ASIC wrapper models |
+| Core RTL at full size, bit-exact with the model, drift of both signs, silences past each cap, re-ranging, host writes around reads and commits, `t_ref` ahead | met: `make test-coretb` at `d7a474b`, 15 cases on all four lanes (two of them a lane disabled and enabled again), 11,181,961 checks passed, 0 failed, on FPGA and ASIC wrapper models |
 | Independent unit testbenches | met: `make test-utest` in run 26, 1,273,407 passed, 0 failed, every planted drift fault caught (`doc/units/unit_tests.rst`); `make test-front` 729 passed |
 | Carrier offset below 2% on 95% of bursts at 20 dB | met in the model at `c7c8c81`: 98.8%, 98.8%, 99.1% at prefixes 128, 256, 512 with drift, and 98.8%, 99.6%, 99.6% on the release 1.0 bursts (`runs/model_performance.rst`) |
 | Slope error below 0.1 rad on 95% of bursts with drift | missed at `c7c8c81`: 63.4%, 68.8%, 64.7%, best of three attempts 74.7%; the held loop gives 17.2%, 17.5%, 14.7% (known issue 16) |
@@ -169,11 +169,6 @@ figures below are run 26's unless a row says otherwise.
     run failed in `make test-fft` on a missing `w_cut` connection, mended
     after it. No bitstream was packed. The earlier probe of the same core
     RTL met every clock on all four seeds.
-18. The core testbench has no lane restart case yet: the cut-read and
-    `L_prev` mends of `ee9b6ac` are checked by the unit testbenches of
-    `window_buf`, `fft2048` and `pilot_est` (`make test-utest`, 1,551,235
-    passed, 0 failed, and 25 of 25 planted faults caught, on the working
-    tree of `ee9b6ac`), not yet against the model at core level.
-19. `flow/crossings.py` does not trace the contents of distributed RAM or
+18. `flow/crossings.py` does not trace the contents of distributed RAM or
     EBR read data across clocks, only flip-flops through LUT and carry
     cells.
