@@ -123,6 +123,9 @@ def parse_restart(spec, port, lane, min_width):
     for number, frame in enumerate(item["frames"]):
         if frame.get("page", "valid") != "valid":
             raise ValueError("lane %d: the new stream writes no pages, frame %d names one" % (lane, number))
+        if frame.get("ranging") is not None:
+            raise ValueError("lane %d: frame %d of the new stream is a ranging frame, which a lane that "
+                             "restarts refuses" % (lane, number))
     resumed = gen.Port(int(item["start_offset"]), [], port.modems,
                        float(spec.get("snr_db", gen.DEFAULT_SNR_DB)),
                        float(spec.get("amplitude", gen.DEFAULT_AMPLITUDE)))

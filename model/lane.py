@@ -276,7 +276,7 @@ class Lane:
 
         if not self.streams:
             result.violations.append("lane never enabled")
-        elif not enabled:
+        elif not enabled and self.streams[-1].stop is not None:
             result.violations.append("lane disabled at sample %d and not enabled again" % self.streams[-1].stop)
             self.streams[-1].stop = None
 
@@ -311,9 +311,13 @@ class Lane:
         return bool(data & 1)
 
     def prefix_at(self, frame_sample, result):
+        # A frame start before a disable has latched its prefix, so a write
+        # after the disable cannot reach it.
+        stops = [stream.stop for stream in self.streams if stream.stop is not None]
         code = 0
         for sample, value, before in self.prefix_writes:
-            if not before and abs(sample - frame_sample) < PREFIX_MARGIN:
+            latched = any(frame_sample < stop <= sample for stop in stops)
+            if not before and not latched and abs(sample - frame_sample) < PREFIX_MARGIN:
                 result.violations.append("PREFIX write at %d within %d samples of the frame start at %d"
                                          % (sample, PREFIX_MARGIN, frame_sample))
             if before or sample <= frame_sample:

@@ -142,9 +142,10 @@ Decisions where the specification is open
   RTL may not have finished the last symbols.
 - A record read before any ``REC_THETA`` read returns zeros, the reset value
   of the snapshot.
-- ``CTRL`` is written once, at sample 0, so a lane enabled again without a
-  core reset is not modelled. A record with ``t_ref`` ahead of the rotator
-  comes from a host write instead.
+- ``CTRL`` enables every lane at sample 0, and a lane can then be disabled
+  and enabled again once (the ``restart`` entry of a case). A record with
+  ``t_ref`` ahead of the rotator comes from a host write or from such a
+  restart.
 
 Upstream signal
 ---------------
