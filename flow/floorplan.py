@@ -14,6 +14,14 @@ RECTANGLES = {
     "capture": (100, 26, 126, 78),
     "sdram_a": (104, 0, 126, 56),
     "sdram_b": (104, 46, 126, 94),
+    "record0": (0, 44, 42, 48),
+    "record1": (28, 44, 70, 48),
+    "record2": (56, 44, 98, 48),
+    "record3": (82, 44, 126, 48),
+    "state0": (0, 36, 42, 58),
+    "state1": (28, 36, 70, 58),
+    "state2": (56, 36, 98, 58),
+    "state3": (82, 36, 126, 58),
 }
 
 # The first rule whose prefix starts a cell's name gives its region. The word
@@ -29,6 +37,12 @@ RECTANGLES = {
 # by 15 to 17 columns, so the placer still sets the boundaries, and the
 # bands cover every column because the static placer did not spread the
 # lanes when they ended at column 114.
+#
+# Each lane's ranging state sits in rows 36 to 58 of its band, around block
+# RAM row 46, and its record memory is held on that row. Left to the placer,
+# one seed split a record memory between rows 22 and 46 and another put the
+# commit engine 13 rows from its memory, and the 88-bit write missed
+# core_clk on the routes in between.
 #
 # The last band takes the right edge, so capture and replay are held beside
 # their SDRAM pins: each controller beside its own half of them (SDRAM A in
@@ -46,6 +60,10 @@ RULES = [
     ("u_capture.u_link.far_pop", "lvds"),
     ("u_capture.u_link.credits", "lvds"),
     ("u_lvds.", "lvds"),
+    ("u_core.g_lane[0].u_lane.u_state.", "state0"),
+    ("u_core.g_lane[1].u_lane.u_state.", "state1"),
+    ("u_core.g_lane[2].u_lane.u_state.", "state2"),
+    ("u_core.g_lane[3].u_lane.u_state.", "state3"),
     ("u_core.g_lane[0].", "lane0"),
     ("u_core.g_lane[1].", "lane1"),
     ("u_core.g_lane[2].", "lane2"),
@@ -136,7 +154,15 @@ for name, cell in ctx.cells:
                 join(net.driver.cell.name, name)
 
 
-def region_of(name):
+RECORD_MEMORY = re.compile(r"u_core\.g_lane\[(\d)\]\.u_lane\.u_state\.record_mem\.")
+
+
+def region_of(name, cell):
+    # Logic cells take their names from nets, so only the block RAM itself
+    # goes to the record row.
+    record = RECORD_MEMORY.match(name)
+    if record and cell.type == "DP16KD":
+        return "record" + record.group(1)
     for prefix, region in RULES:
         if name.startswith(prefix):
             return region
@@ -151,7 +177,7 @@ for name, cell in ctx.cells:
         if region is not None:
             hop_cells[region] += 1
         else:
-            region = region_of(name)
+            region = region_of(name, cell)
         if region is not None:
             cluster_regions.setdefault(find(name), set()).add(region)
 for region in ("link2", "link3", "link4"):
