@@ -60,6 +60,14 @@ blocks are left to the placer and follow the USB pins.
      - the rest of ``u_capture`` but the crossing ``u_capture.u_link``
      - 100 to 126
      - 26 to 78
+   * - ``state0`` to ``state3``
+     - ``u_core.g_lane[l].u_lane.u_state``, the ranging state of lane ``l``
+     - the band of lane ``l``
+     - 36 to 58
+   * - ``record0`` to ``record3``
+     - the three block RAMs of lane ``l``'s ``record_mem``
+     - the band of lane ``l``
+     - 44 to 48 (block RAM row 46)
 
 The register hops of the capture crossing get bands of columns, chosen by
 the name of each flop's output net: hop 1 stays in ``lvds``, and hops 2, 3
@@ -147,6 +155,30 @@ Yosys merges identical logic of two lanes (parts of the symbol timing and of
 the ranging state's result flags), and of the two SDRAM controllers (a carry
 chain of 73 cells). These clusters have members in two regions, so the
 script leaves them free: 277 cells, 198 of them in the lanes.
+
+Ranging state
+-------------
+
+Each lane's ranging state writes its record memory through an 88-bit
+multiplexer at the end of the commit engine's decision, about 15 logic
+levels from the loop update's ``lu_modem``, and reads it through a 173-bit
+record bus. It is also the longest path of a lane placed alone (70.0 to
+78.6 MHz out of context at e48b1f5, ``runs/lane_ooc.rst``), so it has
+little room for long routes. The ranging state therefore keeps to rows 36 to 58 of its
+lane's band, and the three block RAMs of its record memory to row 46 in the
+middle of that range.
+
+Without these regions the placer split lane 0's record memory between rows
+22 and 46 on seed 1 of run 27, and put lane 1's commit engine in rows 53 to
+59, 13 rows above its memory. The write bus then took routes of 7.1 ns and
+of up to 5.7 ns in a congested tile, and core_clk missed by 1.976 ns. On the
+seeds that met core_clk every record block RAM was already on row 46. With
+both regions all four seeds of the same netlist converged and met every
+clock (``runs/pnr_closure.rst``, probe before run 28). Holding only the
+block RAMs on row 46 was not enough: two seeds missed a clock.
+
+The record memory's address and data logic takes its name from the memory,
+so only the block RAM cells themselves go to the record regions.
 
 Capture and replay
 ------------------

@@ -90,9 +90,24 @@ its pipeline (see below), both with router2.
      - 10,703
      - 33
      - 19
+   * - e48b1f5 (drift, restart and crossing RTL)
+     - 77.53
+     - 78.65
+     - 70.04
+     - 13,281
+     - 10,859
+     - 33
+     - 19
 
 COMB is nextpnr's ``TRELLIS_COMB`` count, so it includes carry cells and
-LUT RAM. In the second run the router of seed 2 still had 761 overused wires
+LUT RAM. The lane RTL of e48b1f5 was run with ``make -j 4 ooc-coretb`` on a
+checkout of 94c9246, whose core RTL is the same. The drift change took the
+lane from 80 to 85 MHz down to 70 to 79 MHz, and the ranging state's record
+write is again the worst path on all three seeds: from the loop update's
+``lu_rd`` or the commit engine's modem compare, through the loop and
+snapshot read grants and the slot choice, to the write data or address of
+``record_mem`` (12.9, 12.7 and 14.3 ns, of which 9.9, 9.9 and 11.2 ns
+routing). Seed 3 meets 68 MHz by 2.0 MHz. In the second run the router of seed 2 still had 761 overused wires
 after 40 minutes, and we stopped it. The lane at 42fed77 meets 68 MHz on
 both seeds, with 0.6 MHz to spare on seed 1.
 
