@@ -120,7 +120,9 @@ Crossings
 Every crossing is reset as a whole. Each FIFO side takes its own domain's
 reset at once and the other domain's reset through two flops on its own
 clock, so it never changes part-way through its clock for a reset of the
-other domain, and both ends are empty before either is released. This
+other domain, and both ends are empty before either is released. The first
+of the two flops reaches the second through one LUT, which ANDs it with the
+side's own reset stage. This
 needs every domain reset to last at least three clocks of the other side,
 which ``reset_ctrl`` (16 reference clocks) and ``capture_link`` (16
 ``sdram_clk`` clocks) give. Each handshake receiver takes a request as seen
@@ -133,9 +135,11 @@ and the far side may sample the pulse. The replay and capture active levels
 are registered in ``capture_replay`` and the trained level in
 ``lvds_align`` for that reason, and the two domain-reset levels are
 synchronized with their own polarity and inverted after ``cdc_sync``. The
-transmit idle level of ``host_bridge`` is the one exception, an AND of a
-``usb_clk`` and a ``core_clk`` level, and a pulse on it is ignored because
-the quiet flag needs it for four core clocks in a row.
+transmit idle level of ``host_bridge`` is the one exception. It is decoded
+from ``usb_clk`` flops of the USB interface, the transmitter and the
+response FIFO (``tx_idle`` and not ``tx_busy``), and a pulse on it is
+ignored because the quiet flag needs it for four core clocks in a row. The
+core-side terms join it after the synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +202,7 @@ the quiet flag needs it for four core clocks in a row.
    * - ``core_clk``
      - ``usb_clk``
      - trace samples
-     - dual-clock EBR, written before ``trace_done`` toggles
+     - dual-clock EBR, complete before the response that reports the trace done enters the response FIFO
      - ``trace_buffer``, ``host_bridge``
    * - ``core_clk``
      - ``sdram_clk``, and back
@@ -213,7 +217,7 @@ the quiet flag needs it for four core clocks in a row.
    * - ``word_clk``
      - ``core_clk``
      - alive toggle, trained status, word-domain reset level (``SYS_STATUS[8]``)
-     - ``cdc_sync``
+     - ``cdc_sync`` (synthesis merges the two trained synchronizers into one)
      - ``lvds_clock_monitor``, ``regbank``
    * - PLL (asynchronous)
      - ``core_clk``
@@ -240,11 +244,14 @@ directly or through any depth of LUT and carry cells, into a data pin
 (``M``, ``DI``, ``CE``) or the set/reset pin (``LSR``). A connection through
 logic gives the number of cells passed (``levels``) and the number of source
 flops of that clock and file (``sources``, counted up to 32). The contents
-of distributed RAM are not traced, only its read address.
+of distributed RAM and the data of block RAM are not traced, only the
+addresses and pointers, so the data words of the FIFOs and the trace memory
+do not appear. Neither does the PLL lock level, whose source is not a flop.
 ``flow/check_crossings.py`` fails on a clock pair that this table does not
 list, on any connection longer than the period of the faster clock, and on
 a data or synchronous reset connection through logic into any flop other
-than the first flop of the transmit idle synchronizer. It also fails on a
+than those of the transmit idle synchronizer. It checks clock pairs only,
+not the module of each row. It also fails on a
 list with no connection, or with a connection that lacks its pin kind or
 logic depth. That bounds a Gray pointer's bit-to-bit skew, and a
 handshake's data path, which is held stable for at least two destination
@@ -255,7 +262,9 @@ An asynchronous reset from another clock is allowed only where a domain
 reset is asserted, from ``reset_ctrl`` on ``clk_ref`` (its own flops and its
 ``reset_sync`` and ``cdc_sync`` stages, matched by source file) or from the
 clock-loss hold of ``lvds_clock_monitor`` on ``core_clk``, and its delay is
-bounded like any other connection. The check fails on any other, because the
+bounded like any other connection. Each such reset passes one LUT that
+combines the domain's reset sources, which the check allows because all of
+them assert the reset. The check fails on any other, because the
 flops it clears would change part-way through a clock of registers that it
 does not clear. A synchronous reset from another clock is checked like a
 data pin.
