@@ -44,8 +44,9 @@ HOST_MARGIN = 16
 # Restart timing. A symbol leaves the FFT PUSH_DELAY samples after the last
 # sample of the read behind it, and its page is released once its last bin
 # has left the pilot estimator. A disable is modelled only at least
-# RESTART_MARGIN samples from every window read's start and end, every frame
-# start and the pilot estimator's first bin of every symbol.
+# RESTART_MARGIN samples from every window read's start and end and every
+# frame start, and an enable only that far from any symbol's arrival at the
+# pilot estimator.
 PUSH_DELAY = ROTATOR_READ - (READ_DELAY + N - 1)
 FREE_DELAY = PILOT_INPUT + N
 FREE_MARGIN = 32

@@ -51,62 +51,54 @@ coverage, `make fulldepth` the full-depth capture and replay, and
 ## Status
 
 Release 1.1 adds sampling-clock drift tracking (`doc/spec.rst`, Loop update
-and Record read) and closes the image again. Run 26 is `make release` on a
-clean checkout of `ca2ae58` with an empty build folder: the drift RTL with
-one column band per lane (`runs/pnr_regions.rst`). All four seeds routed;
-seeds 1 (the committed seed), 2 and 4 meet every clock, setup and hold, with
-their crossings, I/O registers and falling-edge transfers in bound, and seed
-3 misses `sdram_clk` by 0.088 ns (`runs/pnr_closure.rst`, run 26). Every
-long release stage passed in the same run. Later commits change documents,
-a testbench and the model's performance script, not the RTL, constraints or
-flow. Each figure names the commit or run it comes from.
-
-The RTL has since changed: a lane restart keeps the earlier stream's last
-complete symbol and gives it the right `L_prev` (`ee9b6ac`), and every
-status level crosses clocks from a flip-flop, which the crossing check now
-enforces (`e48b1f5`). Run 27, `make release` on a clean checkout of
-`e48b1f5`, did not meet the release criterion: seeds 2 and 4 meet every
-clock with hold, but the committed seed 1 misses `core_clk` (46.5 MHz),
-seed 3 did not route, and the CI stage failed on a testbench that lacked
-the new FFT input (known issue 17, `runs/pnr_closure.rst`, run 27). The
-figures below are run 26's unless a row says otherwise.
+and Record read). Since then a lane restart keeps the earlier stream's last
+complete symbol and gives it the right `L_prev` (`ee9b6ac`), every status
+level crosses clocks from a flip-flop, which the crossing check enforces
+(`e48b1f5`), the core testbench runs a lane disabled and enabled again
+against the model (`d7a474b`), and each lane's ranging state keeps to a
+region around its record memory (`68cc1f3`). Run 28 is `make release` on a
+clean checkout of `68cc1f3` with an empty build folder. All four seeds
+routed and meet every clock, setup and hold, with their crossings, I/O
+registers and falling-edge transfers in bound, and every long release stage
+passed (`runs/pnr_closure.rst`, run 28). Later commits change documents, run
+records and a comment of the model, not the RTL, constraints, flow or tests. The figures
+below are run 28's unless a row says otherwise.
 
 | Item | State |
 |---|---|
 | Specification, review table, interface, pin, clock, I/O timing and floorplan notes | written; review rows R1 to R8, S1 to S4, D1 to D6, C1 to C5, X1 to X4 and DR1 to DR5 each name their test or run |
-| Core RTL at full size, bit-exact with the model, drift of both signs, silences past each cap, re-ranging, host writes around reads and commits, `t_ref` ahead | met: `make test-coretb` at `d7a474b`, 15 cases on all four lanes (two of them a lane disabled and enabled again), 11,181,961 checks passed, 0 failed, on FPGA and ASIC wrapper models |
-| Independent unit testbenches | met: `make test-utest` in run 26, 1,273,407 passed, 0 failed, every planted drift fault caught (`doc/units/unit_tests.rst`); `make test-front` 729 passed |
+| Core RTL at full size, bit-exact with the model, drift of both signs, silences past each cap, re-ranging, host writes around reads and commits, `t_ref` ahead | met: `make test-coretb` in run 28, 15 cases on all four lanes (two of them a lane disabled and enabled again), 11,181,961 checks passed, 0 failed, on FPGA and ASIC wrapper models |
+| Independent unit testbenches | met: `make test-utest` in run 28, 1,551,235 passed, 0 failed (`doc/units/unit_tests.rst`); `make test-front` 729 passed |
 | Carrier offset below 2% on 95% of bursts at 20 dB | met in the model at `c7c8c81`: 98.8%, 98.8%, 99.1% at prefixes 128, 256, 512 with drift, and 98.8%, 99.6%, 99.6% on the release 1.0 bursts (`runs/model_performance.rst`) |
 | Slope error below 0.1 rad on 95% of bursts with drift | missed at `c7c8c81`: 63.4%, 68.8%, 64.7%, best of three attempts 74.7%; the held loop gives 17.2%, 17.5%, 14.7% (known issue 16) |
-| Unit sizes within 110% of release 1.0, no new EBR or multiplier | met: `make unit-sizes` in run 26, rotator 904 LUT and 938 FF (limits 974 and 988), pilot estimators and loop update 3,362 and 2,152 (3,465 and 2,300), burst map and ranging state 2,032 and 1,466 (2,066 and 1,546) (`runs/unit_sizes.rst`) |
+| Unit sizes within 110% of release 1.0, no new EBR or multiplier | met: `make unit-sizes` in run 28, rotator 904 LUT and 938 FF (limits 974 and 988), pilot estimators and loop update 3,362 and 2,152 (3,465 and 2,300), burst map and ranging state 2,032 and 1,466 (2,066 and 1,546) (`runs/unit_sizes.rst`) |
 | Next-symbol deadline | met at `c7c8c81`: 88 to 90 clocks from last pilot to record write at every prefix against 256, one commit every 64 clocks, `HAZARD_COUNT` 0 (`runs/core_deadline.rst`) |
-| Lane out of context at 68 MHz | met on three seeds at `c7c8c81`: 76.3, 82.7 and 81.4 MHz (`runs/lane_ooc.rst`) |
-| Top-level testbench, LVDS pins to SDRAM to core to USB, bit-exact | met: `make test-toptb` in run 26, 1,508 passed, 0 failed (main with drifting modems at +45, -30 and +20 ppm and `REC_DRIFT` read by the host, R1 at 0 and +-100 ppm, each domain reset alone, and the interface runs), with every crossing reset checked for length |
-| Shell units | `test-lvds` 387, `test-cdc` 276, `test-capture` 51 and `test-host` 60 passed, 0 failed, in run 26 |
-| Stated rates at the top level | met: `make rates-toptb` in run 26, 54 passed |
-| SDRAM write efficiency | met: `make rate-sdram` in run 26, 99.08% against 60.0% of the bus needed |
-| Map-queue overflow (R6) at the top level | met: `make r6-toptb` in run 26, 880 passed |
-| Full-depth capture and replay | met: `make fulldepth` in run 26, 5,592,404 samples per port captured and replayed in order, 9 passed, 0 failed; the refresh, SDRAM reset and retrain checks belong to other scenarios and print NOT RUN |
-| Full-device timing | met in run 26 (word, sdram, core, usb in MHz against 102.4, 128, 51.2, 60; worst hold slack): seed 1 131.2, 143.6, 57.8, 82.7, hold 0.263 ns; seed 2 136.7, 133.0, 53.8, 84.4, hold 0.317 ns; seed 4 134.3, 137.3, 53.7, 81.5, hold 0.263 ns; seed 3 143.9, 126.6 (missed), 56.8, 70.0, hold 0.317 ns (`runs/pnr_closure.rst`) |
-| Hold | met in run 26 on every routed seed, from the routed SDF at the speed-8 minimum delays: worst 0.263 ns (core_clk, seeds 1 and 4), every clock positive; `flow/check_timing.py` fails on a negative or missing hold figure |
-| Whole-design size | 59,807 TRELLIS_COMB (71%), 50,803 TRELLIS_FF, 152 DP16KD and 76 MULT18X18D after packing, `make pack` in run 26; the specification's unit sizes are estimates, and the out-of-context checks report sizes beside them without failing on them |
-| Clock crossings and I/O registers | in bound on all four seeds of run 26 (`flow/check_crossings.py`, `flow/check_io_regs.py`, `flow/check_fall_transfer.py`) |
+| Lane out of context at 68 MHz | met on three seeds at `e48b1f5`: 77.5, 78.7 and 70.0 MHz, the record write the worst path on each (`runs/lane_ooc.rst`, known issue 17) |
+| Top-level testbench, LVDS pins to SDRAM to core to USB, bit-exact | met: `make test-toptb` in run 28, 1,508 passed, 0 failed (main with drifting modems at +45, -30 and +20 ppm and `REC_DRIFT` read by the host, R1 at 0 and +-100 ppm, each domain reset alone, and the interface runs), with every crossing reset checked for length |
+| Shell units | `test-lvds` 387, `test-cdc` 276, `test-capture` 51 and `test-host` 60 passed, 0 failed, in run 28 |
+| Stated rates at the top level | met: `make rates-toptb` in run 28, 54 passed |
+| SDRAM write efficiency | met: `make rate-sdram` in run 28, 99.08% against 60.0% of the bus needed |
+| Map-queue overflow (R6) at the top level | met: `make r6-toptb` in run 28, 880 passed |
+| Full-depth capture and replay | met: `make fulldepth` in run 28, 5,592,404 samples per port captured and replayed in order, 9 passed, 0 failed; the refresh, SDRAM reset and retrain checks belong to other scenarios and print NOT RUN |
+| Full-device timing | met in run 28 (word, sdram, core, usb in MHz against 102.4, 128, 51.2, 60; worst hold slack): seed 1 140.2, 134.2, 56.3, 74.4, hold 0.317 ns; seed 2 125.1, 145.6, 51.3, 79.8, hold 0.317 ns; seed 3 139.8, 136.2, 53.7, 69.5, hold 0.263 ns; seed 4 121.1, 141.3, 54.4, 84.2, hold 0.317 ns (`runs/pnr_closure.rst`); core_clk keeps 0.032 ns on seed 2 (known issue 17) |
+| Hold | met in run 28 on every routed seed, from the routed SDF at the speed-8 minimum delays: worst 0.263 ns (core_clk, seed 3), every clock positive; `flow/check_timing.py` fails on a negative or missing hold figure |
+| Whole-design size | 59,747 TRELLIS_COMB (71%), 50,818 TRELLIS_FF, 152 DP16KD and 76 MULT18X18D after packing, `make pack` in run 28; the specification's unit sizes are estimates, and the out-of-context checks report sizes beside them without failing on them |
+| Clock crossings and I/O registers | in bound on all four seeds of run 28 (`flow/check_crossings.py`, `flow/check_io_regs.py`, `flow/check_fall_transfer.py`); `doc/clocks.rst` read against the 339 routed crossings of seed 1 |
 | I/O timing | budgets in `doc/io_timing.rst`: worst margins SDRAM 0.31 ns, LVDS 0.43 ns, USB 0.39 ns, each on assumed board and part figures |
-| Line coverage | met: `make coverage` in run 26, 95.8% of the RTL's lines, 3,783 of 3,950 |
+| Line coverage | met: `make coverage` in run 28, 95.8% of the RTL's lines, 3,800 of 3,965 |
 | Pins | met: 163 pins, every port located with its I/O standard, checked against the Trellis database in CI |
-| Bitstream | `make bitstream` in run 26 packed seed 1 after checking its key and timing: 1,654,637 bytes |
-| Netlist smoke test | met: `make smoke-toptb` in run 26 on the netlist that went to place and route, 421 passed, 0 failed |
-| Four-state run | met: `make xcheck-toptb` in run 26, 6 passed, 0 failed |
-| Planted faults | every live row of `tests/mutations.tsv` caught in run 26 and in CI at `2b019a2`: rows 1, 3, 8, 9, 10 and 13, shell rows 14, 15 and 17, flow row 18 and drift row 19 (11 passed, 0 failed); rows 5, 12 and 16 shown equivalent, rows 2, 4, 6 and 7 gone with their lines and row 11 not building (`runs/planted_faults.rst`) |
+| Bitstream | `make bitstream` in run 28 packed seed 1 after checking its key and timing: 1,671,471 bytes |
+| Netlist smoke test | met: `make smoke-toptb` in run 28 on the netlist that went to place and route, 421 passed, 0 failed |
+| Four-state run | met: `make xcheck-toptb` in run 28, 6 passed, 0 failed |
+| Planted faults | every live row of `tests/mutations.tsv` caught in run 28: rows 1, 3, 8, 9, 10 and 13, shell rows 14, 15 and 17, flow row 18 and drift row 19 (11 passed, 0 failed); rows 5, 12 and 16 shown equivalent, rows 2, 4, 6 and 7 gone with their lines and row 11 not building (`runs/planted_faults.rst`) |
 | CI | `.ci/run` passed on a clean checkout of `3adcbb3` with an empty HOME in 16 min 20 s, every live planted fault caught; `make ci` passed in 19 min 4 s as the first stage of run 26 |
 
 ## Known issues
 
-1. Router2 converged on every seed of run 26 with the lane bands, but seed 3
-   misses `sdram_clk` by 0.088 ns on one capture-to-replay path, and the
-   passing seeds keep 0.291 ns of `sdram_clk` slack at worst. Up to run 25,
-   without the bands, about half of the seeds diverged in router2
-   (`runs/pnr_regions.rst`).
+1. Router2 converged on every seed of runs 26 and 28 with the lane bands.
+   Up to run 25, without the bands, about half of the seeds diverged, and
+   in run 27, before the ranging state regions, seed 3 diverged and seed 1
+   took 271 iterations (`runs/pnr_regions.rst`, `runs/pnr_closure.rst`).
 2. Carrier tracking near the edge of the acquisition range: bursts with
    `|eps|` above 0.37 end above 2% more often, because the rotator corrects
    after the FFT and the inter-carrier interference stays in the pilots
@@ -134,7 +126,7 @@ figures below are run 26's unless a row says otherwise.
 10. The hold figures and the falling-edge USB input transfer
     (`flow/check_fall_transfer.py`, 5.55 ns of margin on run 23) are timed
     from the routed SDF, where nextpnr gives every global clock line 0 ns, so
-    they carry no clock skew. The worst hold slack of run 26 (0.263 ns) is
+    they carry no clock skew. The worst hold slack of run 28 (0.263 ns) is
     also the most skew that the closest register pair could take.
 11. nextpnr gives the core reset's global line no delay, so the reported
     slack of the core reset release (14.1 ns on seed 1 of run 22) is
@@ -143,8 +135,8 @@ figures below are run 26's unless a row says otherwise.
     read-to-write bus turnaround is not budgeted (`doc/io_timing.rst`).
 13. `make ooc-sdram` misses its out-of-context target on `sdram_clk`: 152.5
     MHz against 171 MHz (a third above 128 MHz) at `a45fbd1`. The full
-    device meets 128 MHz on seeds 1, 2 and 4 of run 26 and misses it by
-    0.088 ns on seed 3 (`doc/units/capture_replay.rst`).
+    device meets 128 MHz on all four seeds of run 28, at 134.2 MHz and above
+    (`doc/units/capture_replay.rst`).
 14. No port sequence puts a burst ready in the clock right after a dry pull
     (`doc/units/capture_replay.rst`), so `make test-capture` never reaches it
     and a writer that issued a burst there would pass. The writer's
@@ -162,13 +154,22 @@ figures below are run 26's unless a row says otherwise.
     estimate also exceeds the 7 ppm bound of the stage caps at the 95th
     percentile (21 to 26 ppm), and the gap case passes 7 of 8 bursts
     (`runs/model_performance.rst`).
-17. The RTL at `e48b1f5` and later has no released image. In run 27 the
-    committed seed 1 misses `core_clk` by 1.976 ns on the record write of
-    lanes 1 and 0 (84% routing), seed 3 diverged in router2, and seeds 2 and
-    4 met every clock with hold (worst hold 0.263 ns). The CI stage of that
-    run failed in `make test-fft` on a missing `w_cut` connection, mended
-    after it. No bitstream was packed. The earlier probe of the same core
-    RTL met every clock on all four seeds.
+17. The core clock has little margin in the full device. The ranging
+    state's record write (about 15 logic levels from the loop update's
+    `lu_modem` through the read grants and slot choice to the record
+    memory) is the lane's worst path alone (70.0 MHz at worst against the
+    68 MHz out-of-context aim) and the core's worst path on the seeds of run
+    28 that have one under 1 ns: 0.032 ns on seed 2 and 0.911 ns on seed 3.
+    Without the ranging state regions seed 1 missed by 1.976 ns (run 27).
+    Registering the write port with a bypass would cut the path but needs
+    about 190 flip-flops per lane, and the burst map and ranging state have
+    80 left of their growth limit (`runs/unit_sizes.rst`).
 18. `flow/crossings.py` does not trace the contents of distributed RAM or
     EBR read data across clocks, only flip-flops through LUT and carry
-    cells.
+    cells, so the data words of the FIFOs and the trace memory and the PLL
+    lock level have no routed bound (`doc/clocks.rst`, Routed delays).
+19. The lane model notes say that frames after a port's last planned frame
+    get a valid empty page and raise no late-map count. A trial of the
+    independent restart tests saw such a frame without a page and a
+    `LATE_MAP_COUNT` of 1 when another lane made the case longer. It was not
+    investigated further.
