@@ -128,9 +128,17 @@ Decisions where the specification is open
   in a frame that is not a ranging frame.
 - A ranging line without a detection carries the ``tau_hat`` and ``LM_max`` of
   the largest metric in the search, and zero for ``eps21`` and ``phi_P``.
-- All four lanes get the same number of samples. Frames that start after a
-  port's last planned frame carry noise only and get a valid empty page, so
-  they raise no late-map count.
+- All four lanes get the same number of samples. A frame after a port's
+  last planned frame carries noise only, and it gets a valid empty page
+  when it starts at least 5,120 samples (``READ_DELAY + N``) before the end
+  of the input. A frame that starts later gets no page and raises
+  ``LATE_MAP_COUNT``, and so does every frame of a restarted stream
+  numbered beyond the earlier stream's frames, because a lane that restarts
+  has its pages written only before the enable. A restarted stream with
+  fewer frames than the earlier one runs its noise frames on the earlier
+  stream's pages, with their grants. The end reads of 11 of the
+  15 cases count such frames, and the core testbench compares them with the
+  RTL like any other read.
 - The phase-step removal ``(k - k_m) * dalpha`` takes ``k_m`` from the
   previous-symbol pilot, which is the centre the last commit pivoted on. With
   the current page's ``k_m``, a grant change that moves the centre leaves
@@ -325,7 +333,8 @@ Cases
        modem's largest change between two symbols
    * - ``late_map``
      - missing, incomplete and reopened pages
-     - ``LATE_MAP_COUNT`` of 2, no eligible bin and no commit in those frames,
+     - ``LATE_MAP_COUNT`` of 2 for the case's own pages (3 on lanes 1 and 3
+       with a frame after the plan), no eligible bin and no commit in those frames,
        bins equal to the FFT output, no phase step after them
    * - ``wide_grant``
      - one modem on all 128 minislots per port

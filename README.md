@@ -168,8 +168,7 @@ below are run 28's unless a row says otherwise.
     EBR read data across clocks, only flip-flops through LUT and carry
     cells, so the data words of the FIFOs and the trace memory and the PLL
     lock level have no routed bound (`doc/clocks.rst`, Routed delays).
-19. The lane model notes say that frames after a port's last planned frame
-    get a valid empty page and raise no late-map count. A trial of the
-    independent restart tests saw such a frame without a page and a
-    `LATE_MAP_COUNT` of 1 when another lane made the case longer. It was not
-    investigated further.
+19. A restarted stream with fewer frames than the earlier one runs its
+    noise frames on the earlier stream's pages, which still hold grants, so
+    the model commits on noise there. The case generator does not refuse
+    such a case. No committed case has one (`doc/units/model.rst`).
