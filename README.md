@@ -91,7 +91,7 @@ below are run 28's unless a row says otherwise.
 | Netlist smoke test | met: `make smoke-toptb` in run 28 on the netlist that went to place and route, 421 passed, 0 failed |
 | Four-state run | met: `make xcheck-toptb` in run 28, 6 passed, 0 failed |
 | Planted faults | every live row of `tests/mutations.tsv` caught in run 28: rows 1, 3, 8, 9, 10 and 13, shell rows 14, 15 and 17, flow row 18 and drift row 19 (11 passed, 0 failed); rows 5, 12 and 16 shown equivalent, rows 2, 4, 6 and 7 gone with their lines and row 11 not building (`runs/planted_faults.rst`) |
-| CI | `.ci/run` passed on a clean checkout of `3adcbb3` with an empty HOME in 16 min 20 s, every live planted fault caught; `make ci` passed in 19 min 4 s as the first stage of run 26 |
+| CI | `.ci/run` passed on a clean checkout of `0235ca3` (the tests and RTL of run 28) with an empty HOME in 10 min 39 s, every live planted fault caught (11 passed, 0 failed); `make ci` passed as the first stage of run 28 |
 
 ## Known issues
 
